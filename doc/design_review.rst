@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviews that had only the
+requirements and the plan, in two rounds. Each finding below was worked as a
+concrete case. The first column keys the finding, R for the first round and S
+for the second. The last column names the run or check of this repository
+that covers it, as listed in :doc:`verification`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - high
+     - 12 cells on one timing with eight paths each put every cell's last
+       path in passes 85 to 96, so 48 users reach the SIR unit within about
+       860 cycles. At over 100 cycles a user the passes fall behind and
+       record latency passes 640 chips within five symbols.
+     - The SIR unit finishes a cell's users within one pass on its own
+       pipelined multiplier and never waits for the record queue.
+     - bench run ``workload`` (12 aligned cells, equal path profiles,
+       ``FIGURE passes_per_symbol`` and ``record_latency_chips``)
+   * - R2
+     - high
+     - An APB reset alone after the core took a toggled request resets the
+       bridge's request to 0, and the core writes a stale word. After a core
+       reset alone the core replays a write already answered with an error.
+     - Either reset clears the handshake registers on both sides. The bridge
+       answers with ``pslverr`` until the combined reset has ended and
+       request equals acknowledge.
+     - bench run ``resets`` (each reset in each cycle of an APB write and
+       read, then an access in the first cycle after release)
+   * - R3
+     - high
+     - With ``m_axis_rec_tready`` low for 20,000 cycles the record queue
+       fills, the SIR unit stalls the combiner and the passes, and passes
+       read overwritten samples. The drop count stays 0.
+     - Records that find the queue full are dropped and counted. Filter
+       updates are still written. Nothing behind the despreader stalls it.
+     - bench run ``backpressure`` (records after release match, ``DROPPED``
+       equals the records missing)
+   * - R4
+     - high
+     - A code state kept per cell is overwritten by the first path's pass
+       before the other seven paths of the symbol use it. A cell idle for 20
+       symbols, or a new timing, despreads with a code thousands of chips
+       off. y was not reloaded at the frame start.
+     - Each cell keeps one state with its symbol number, advances it by a
+       256-chip jump, and reloads x and y at symbol 0 or after a timing or
+       x-state change.
+     - bench runs ``config_midrun`` and ``delays_wrap``
+   * - R5
+     - medium
+     - With the buffer addressed by the frame count, chips 37,888 to 38,399
+       are overwritten after 512 chips because 38,400 is not a multiple of
+       1,024.
+     - The buffer is addressed by a free-running 10-bit write position and
+       the frame position is kept apart.
+     - bench run ``delays_wrap`` (symbols across each cell's frame wrap and
+       a frame strobe in mid-stream)
+   * - R6
+     - medium
+     - With the ready chip at timing + 256 + delay in half-chips, a delay of
+       300 half-chips started 150 chips late, and from 257 on symbol ``s``
+       became ready after symbol ``s+1``'s first path.
+     - Ready chip is the symbol start + 256 + ``(d >> 1)``, ``d[0]`` the
+       phase.
+     - bench run ``delays_wrap`` (delays 0, 1, 257, 510 and 511)
+   * - R7
+     - medium
+     - Passes ordered on the frame count put symbol ``s+1`` (ready chip 0)
+       ahead of symbol ``s`` (ready chip 38,399) and mix two symbols in one
+       partial sum.
+     - Ready paths enter a queue in the order in which they become ready,
+       so the oldest starts first across the wrap.
+     - bench run ``delays_wrap`` with all 96 paths enabled
+   * - R8
+     - high
+     - Macro input hold is up to 1.06 ns at the slow corner and 0.41 ns at
+       the fast one. With a 0.4 ns clock advance, 700 to 1,000 macro input
+       pins miss hold, about half the hold-buffer budget.
+     - The macro clock pins are clocked about 1.0 ns ahead of the register
+       sinks at the slow corner.
+     - clock tree stage and its hold report at the macro pins, hold-buffer
+       area script
+   * - R9
+     - medium
+     - With banks 0 and 1 ending at the notch edge, about 150 read nets had
+       to loop 1.7 to 2.1 mm under bank 1 to the corner.
+     - The left pair stands 120 um back from the notch edge, opening a
+       corridor to the inner corner.
+     - placed layout picture and the worst bank-select read paths in the
+       placement run record
+   * - R10
+     - medium
+     - A cell area 25% under the estimate shrinks the L below H = 1,341 um,
+       and bank 2 no longer fits under the notch.
+     - H has a floor of 1,345 um. Below it the macro slots are re-planned
+       and the utilization stays.
+     - floorplan script, which fails when a macro slot does not fit
+   * - R11
+     - medium
+     - A 100 um channel between the path table and the partial sums holds
+       about 40,000 um2 of logic in 46,000 um2 with 400 macro pins.
+     - The channel is 170 um wide.
+     - placement density and congestion of that channel in the placement
+       run record
+   * - R12
+     - medium
+     - The size limit of the sign-off configuration lets synthesis pass up
+       to 96,000 cells.
+     - None in the limit, which is a ceiling against gross errors. The size
+       target is the project's own count against 32,000 instances, set by
+       ``NUM_CHANNELS``.
+     - first synthesis count and the ``NUM_CHANNELS`` decision in runs/
+   * - S1
+     - high
+     - The CPICH symbol is ``1+j``, so an estimate that keeps it makes a
+       noise-free TPC symbol combine to ``2+0j``. ``Re-Im`` then carries the
+       whole signal power as noise and the measured SIR stays near 1.
+     - The CPICH result is turned by ``1-j`` before the channel filter.
+     - bench run ``sir`` (noise-free cell: noise stays 0 and commands are
+       down) and the model self-test
+   * - S2
+     - high
+     - A path moved or disabled between two passes of one symbol removes
+       the last flag from the remaining pass, so the symbol is never closed
+       and its sums are added to the next symbol's users.
+     - Each cell's delays and enables are staged and become active together
+       at its symbol boundary, so one set serves a whole symbol.
+     - bench run ``config_midrun``
+   * - S3
+     - high
+     - Twelve cells with their last paths tied finish on successive passes,
+       a hand-over every 66 cycles. At 18 cycles a user the SIR unit falls
+       6 cycles behind a cell and a sum is overwritten.
+     - The SIR unit takes at most 16 cycles a user, user-state read and
+       write included, and asserts that its input queue never overflows.
+     - bench run ``workload`` (aligned cells) with the SIR queue assertion
+   * - S4
+     - high
+     - An asynchronous assertion of one reset can clear the held address
+       and the write enable of a macro or register at different times around
+       a clock edge, and write a wrong word or report a lost write as done.
+     - Reset assertion is synchronized as well as release in each running
+       domain.
+     - bench run ``resets`` (each reset in each cycle of an APB transfer,
+       register contents checked after)
+   * - S5
+     - medium
+     - Nothing initializes the estimates and user filters held in SRAM, so
+       a path or user starts from random state and takes hundreds of
+       symbols to settle.
+     - Start flags: a path whose delay or enable changes, every path after
+       a core reset, and a user whose control word is written with its
+       enable set load their first measurement.
+     - bench runs ``workload`` and ``config_midrun``, and the sign-off's
+       gate-level runs, which fill memories at random
+   * - S6
+     - medium
+     - Twelve cells finishing on successive passes give 48 records in about
+       800 cycles. A sink taking one record in 30 cycles takes 27, and an
+       8-record queue drops more than ten.
+     - The record queue holds 64 records in unused words of the path table.
+     - bench run ``cadence`` (slow sink, no record dropped)

@@ -1,0 +1,310 @@
+Interface
+=========
+
+This document gives what is seen at the ports and registers of ``fdpch``,
+fully enough to verify the block from outside. The function and the
+arithmetic are in :doc:`spec`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 115.2 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``s_axis_samp_tdata``
+     - in
+     - 64
+     - ``clk_core``
+     - one chip: ``[32*phase + 16*antenna +: 16] = {Q, I}``
+   * - ``s_axis_samp_tvalid``
+     - in
+     - 1
+     - ``clk_core``
+     -
+   * - ``s_axis_samp_tready``
+     - out
+     - 1
+     - ``clk_core``
+     - low while the write queue is full and during core reset
+   * - ``frame_strobe``
+     - in
+     - 1
+     - ``clk_core``
+     - the next accepted beat is frame position 0
+   * - ``m_axis_rec_tdata``
+     - out
+     - 64
+     - ``clk_core``
+     - record
+   * - ``m_axis_rec_tvalid``
+     - out
+     - 1
+     - ``clk_core``
+     - low during core reset
+   * - ``m_axis_rec_tready``
+     - in
+     - 1
+     - ``clk_core``
+     -
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz, asynchronous to ``clk_core``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``apb_paddr``
+     - in
+     - 14
+     - ``pclk``
+     - byte address, bits 1:0 ignored
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     -
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     -
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - valid with ``apb_pready`` on reads, 0 on errors
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - ``pclk``
+     -
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - ``clk_core``
+     - low in functional operation
+   * - ``scan_in``
+     - in
+     - 8
+     - ``clk_core``
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - ``clk_core``
+     - scan chain outputs
+
+The AXI4-Stream ports follow the usual rule: a beat moves in a cycle where
+``tvalid`` and ``tready`` are both high.
+
+Record
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:55
+     - user number (0 to 479)
+   * - 54:47
+     - symbol number ``k`` in the frame (0 to 149)
+   * - 46
+     - received TPC bit
+   * - 45
+     - own command, 1 for up
+   * - 44
+     - the filters were loaded (start flag), not updated
+   * - 43:28
+     - amplitude ``A``
+   * - 27:4
+     - noise power ``N``
+   * - 3:0
+     - 0
+
+Records leave in the order in which the SIR unit finishes them: by the
+finishing pass, then by code.
+
+Registers
+---------
+
+APB accesses complete in one ``clk_core`` round trip through the bridge.
+Every access to an address that is not listed, a write to a read-only
+register and a write of a value outside its range completes with
+``pslverr`` high, reads 0 and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - R
+     - 0x46445043
+     - constant
+   * - 0x0004
+     - ``PARAMS``
+     - R
+     - 0x00000005
+     - [3:0] ``NUM_CHANNELS``
+   * - 0x0008
+     - ``FILTER``
+     - RW
+     - 0
+     - [3:0] ``est_shift``, [11:8] ``amp_shift``, [19:16] ``noise_shift``
+   * - 0x000C
+     - ``DROPPED``
+     - RW
+     - 0
+     - [31:0] records dropped, saturating; any write clears it
+   * - 0x0010
+     - ``PASSES``
+     - R
+     - 0
+     - [31:0] passes finished since core reset, wrapping
+   * - 0x0400 + 0x40 c
+     - ``CELL_TIMING[c]``
+     - RW
+     - 0
+     - [15:0] ``T[c]``, 0 to 38,399
+   * - 0x0404 + 0x40 c
+     - ``CELL_XSTATE[c]``
+     - RW
+     - 0
+     - [17:0] x-register state at symbol 0
+   * - 0x0408 + 0x40 c
+     - ``CELL_CODES[c]``
+     - RW
+     - 0
+     - [8n+7:8n] code number of F-DPCH code ``n``
+   * - 0x0420 + 0x40 c + 4 p
+     - ``PATH[c][p]``
+     - RW
+     - 0
+     - [31] enable, [8:0] delay ``d`` in half-chips
+   * - 0x1800 + 8 q
+     - ``EST_HI[q]``
+     - RW
+     - undefined
+     - path ``q = 8c + p``: [31:16] ``h0I``, [15:0] ``h0Q``
+   * - 0x1804 + 8 q
+     - ``EST_LO[q]``
+     - RW
+     - undefined
+     - [31:16] ``h1I``, [15:0] ``h1Q``
+   * - 0x2000 + 16 u
+     - ``USER_CTRL[u]``
+     - RW
+     - undefined
+     - [31] enable, [30] start flag (read only), [11:0] target ``T``
+   * - 0x2004 + 16 u
+     - ``USER_AMP[u]``
+     - R
+     - undefined
+     - [15:0] ``A``
+   * - 0x2008 + 16 u
+     - ``USER_NOISE[u]``
+     - R
+     - undefined
+     - [23:0] ``N``
+
+``c`` is the cell (0 to 11), ``p`` the path (0 to 7), ``q`` 0 to 95 and ``u``
+the user (0 to 479). A write to ``USER_CTRL`` sets the enable and the target,
+and sets the start flag to the written enable, so a user that is enabled (or
+whose target is rewritten while it is enabled) loads its filters from its next
+measurement. The estimate and user registers are memory words. The memories
+are not initialized, so software must write ``USER_CTRL`` of all 480 users
+before traffic.
+
+Configuration writes go to the staged copy. A cell's staged timing,
+scrambling state, code numbers, path delays and enables become active together
+at its next symbol boundary (see :doc:`spec`, *Scheduling*).
+
+Conflicts and their outcome
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - sample write and pass read on the banks in one cycle
+     - the write goes first, the pass read waits one cycle
+   * - APB and the estimator on the path table
+     - APB is served only when the estimator has no update between its
+       read and its write of a word, so an APB write lands wholly before or
+       wholly after the update
+   * - APB and the record queue on the path table
+     - the estimator goes first, then queue writes, then queue reads, then
+       APB
+   * - APB and the SIR unit on the user state
+     - the SIR unit goes first. Its write masks only ``A``, ``N`` and, if it
+       read it set, the start flag. An APB write between its read and write
+       keeps its enable and target, and a start flag set by APB in that
+       interval is cleared only if the SIR unit had read it set
+   * - APB write of a cell or path register while passes run
+     - staged, applied at the cell's next boundary. A write in the cycle of
+       the boundary's load takes effect at the following boundary
+   * - record queue full
+     - the record is dropped and ``DROPPED`` counts it. The user's filter
+       update is still written
+   * - APB access during core reset, or before the handshake has settled
+       after it
+     - completes at once with ``pslverr`` high, read data 0, no effect
+   * - APB access during APB reset
+     - not accepted (``apb_pready`` low, the bridge is in reset)
+   * - ``s_axis_samp`` during core reset
+     - ``tready`` low, no beat accepted
+   * - ``m_axis_rec`` during core reset
+     - ``tvalid`` low, queued records are lost
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect alone
+   * - ``rst_core_n``
+     - 200 ns
+     - clears the core pipeline, queues, active configuration, record queue
+       and partial sums. Configuration registers and memory contents stay.
+       ``PASSES`` restarts from 0 and the next beat is frame position 0
+   * - ``presetn``
+     - 200 ns
+     - aborts the APB transfer in progress, clears the handshake in both
+       domains and every configuration register. The pipeline runs on with
+       the active configuration until each cell's next boundary
+
+Both resets are asserted asynchronously at the ports and reach the registers
+through two-stage synchronizers, for assertion and release alike. After
+``rst_core_n`` rises, ``s_axis_samp_tready`` rises within three ``clk_core``
+cycles. After either reset rises, an APB access completes with ``pslverr``
+high and no effect until the release has reached both domains, at most four
+``pclk`` cycles after the later release. An access that starts in the first
+``pclk`` cycle after a release therefore either completes with ``pslverr``
+and no effect, or completes normally. A read never returns stale data.

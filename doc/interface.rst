@@ -178,12 +178,14 @@ register and a write of a value outside its range completes with
      - ``DROPPED``
      - RW
      - 0
-     - [31:0] records dropped, saturating; any write clears it
+     - [31:0] records dropped, saturating. Any write and a core reset
+       clear it
    * - 0x0010
      - ``PASSES``
      - R
      - 0
-     - [31:0] passes finished since core reset, wrapping
+     - [31:0] passes whose correlator results are complete, since core
+       reset, wrapping
    * - 0x0400 + 0x40 c
      - ``CELL_TIMING[c]``
      - RW
@@ -237,6 +239,9 @@ whose target is rewritten while it is enabled) loads its filters from its next
 measurement. The estimate and user registers are memory words. The memories
 are not initialized, so software must write ``USER_CTRL`` of all 480 users
 before traffic.
+
+``FILTER`` is not staged. It applies to every estimator and SIR update that
+starts after the write completes, so it is changed while no pass runs.
 
 Configuration writes go to the staged copy. A cell's staged timing,
 scrambling state, code numbers, path delays and enables become active together

@@ -82,11 +82,20 @@ Scheduling
 
 After a chip is written, the scheduler scans the cells (see *Chip scan*).
 For cell ``c`` it first checks for a symbol boundary, where
-``(f - T_active[c]) mod 256 = 0`` for the chip's frame position ``f``. At a
-boundary the cell's staged configuration (timing, scrambling state, code
-numbers, path delays and enables, written over APB at any time) becomes its
-active configuration. Every path then uses one set of delays and enables for a
-whole symbol, so each symbol of a cell is closed exactly once.
+``(f - T_active[c] - 255) mod 256 = 0`` for the chip's frame position ``f``.
+That chip is the last chip of a symbol at zero delay, so it opens the window of
+256 chips in which the paths of that symbol become ready. At a boundary the
+cell's staged configuration (timing, scrambling state, code numbers, path
+delays and enables, written over APB at any time) becomes its active
+configuration. Every path of a symbol then becomes ready under one set of
+delays and enables, so each symbol of a cell is closed exactly once.
+
+A write reaches the staged copy when its APB access completes. It is applied
+at the first boundary whose scan starts after that. Because up to four beats
+can wait in the write queue, a write that completes within four beats of a
+boundary at the input may be applied at that boundary or at the next one.
+After a core reset the active timing is 0, so the first boundary is the 256th
+chip after the reset, and every pass reads written chips.
 
 A path becomes *ready* for symbol ``k`` when the last chip that the pass
 reads has been written. With ``r = (d >> 1) + 255`` this is the chip whose
@@ -121,7 +130,9 @@ a generation whose timing or scrambling state differs from the one before, and
 for the first pass after a core reset (the *reload* flag).
 
 Path delays lie within 0 to 511 half-chips, so every pass of symbol ``k`` of a
-cell ends before any pass of its symbol ``k + 1`` is ready.
+cell is queued before any pass of its symbol ``k + 1``. A frame strobe that
+moves the frame position by other than a multiple of 256 chips breaks this for
+the symbols that it cuts, whose records are then undefined.
 
 Chip scan
 ~~~~~~~~~
@@ -333,7 +344,10 @@ All signals are on ``clk_core`` and active high unless named otherwise.
      - ``estimate_valid`` (pulse), ``estimate_cell``, ``estimate_symbol``,
        ``estimate_last``, ``estimate_h[63:0]`` as ``{h0I, h0Q, h1I, h1Q}``,
        ``estimate_data[271:0]``: code ``n``, antenna ``a`` at
-       ``j = 2n + a`` as ``{I[16:0], Q[16:0]}``. Held until the next pulse.
+       ``j = 2n + a`` as ``{I[16:0], Q[16:0]}``. ``estimate_h`` is held until
+       the next pulse. ``estimate_data`` is the despreader's
+       ``result_data`` and is held until the next ``result_valid``, at least
+       60 cycles after ``estimate_valid``.
    * - ``combiner`` to ``sir_unit``
      - ``sum_valid`` (pulse, at most four in 64 cycles), ``sum_cell[3:0]``,
        ``sum_code[1:0]``, ``sum_symbol[7:0]``, ``sum_re[31:0]``,
@@ -344,8 +358,8 @@ All signals are on ``clk_core`` and active high unless named otherwise.
      - queue port on the path table: ``queue_request``, ``queue_write``,
        ``queue_address[5:0]`` (path table word ``128 + address``),
        ``queue_write_data[63:0]``, ``queue_grant`` (the request was taken in
-       this cycle), ``queue_read_valid`` and ``queue_read_data[63:0]`` two
-       cycles after a granted read
+       this cycle), ``queue_read_valid`` and ``queue_read_data[63:0]`` three
+       cycles after the grant of a read
    * - ``record_out`` to ``cfg_regs``
      - ``dropped_count[31:0]`` (saturating), ``dropped_clear`` (pulse)
    * - ``cfg_regs`` to ``channel_est`` and ``sir_unit``

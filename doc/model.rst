@@ -1,0 +1,133 @@
+Reference model and test cases
+==============================
+
+The reference model (``model/fdpch_model.py``) computes every record of
+``fdpch`` from the input beats and the control events, bit for bit as given in
+:doc:`spec` and :doc:`interface`. It works per beat, not per cycle. After each
+beat it writes the sample buffer and runs the chip scan with the staged and
+active configuration of every cell, the start flags, the last-path rule and
+the ready queue order. Each pass is then despread with the Gold and OVSF codes
+of its own generation, filtered, combined and, after the last path, handed to
+the SIR unit in queue order. Records come out in that order with their user,
+symbol and the beat that ends the user's symbol at the cell's own timing.
+
+Small functions of the model can be used on their own to check units:
+``gold_step``, ``gold_chips``, ``jump_matrices``, ``ovsf_chip``,
+``despread_symbol``, ``channel_filter``, ``combine`` and ``sir_update``.
+``python3 model/fdpch_model.py --jump-matrices`` prints the 256-chip jump of
+the x and y registers as one row mask per result bit, and ``--selftest``
+checks hand-worked values and a noise-free single-path cell.
+
+What the model cannot know
+--------------------------
+
+Records and reads that depend on cycle timing are bounded, not simulated. The
+model assumes that no beat is offered before its place in a schedule of one
+beat every 30 ``clk_core`` cycles (plus the waits of the control entries),
+that bursts hold at most 12 beats, that a pass takes at most 72 cycles plus
+its code jumps, and that ``m_axis_rec_tready`` is high except between a hold
+and a release. A record is marked uncertain when it may be produced while
+``m_axis_rec_tready`` is held low (up to 16 beats after the release) or when
+a core reset may cut it off. Filter updates are modelled whether or not the
+record is dropped.
+
+The model also tracks undefined state: the sample buffer before it is written,
+the beats that a core reset may catch in the write queue, estimates and user
+filters before their start flag, and any value whose update races a register
+write. A case whose expected records or reads depend on such state, or whose
+configuration write could land on either side of a cell boundary, is refused
+by the generator.
+
+Test cases
+----------
+
+``python3 model/gen_cases.py`` writes every case folder under ``tests/cases``
+(a case name as argument writes only that case). The output depends only on
+fixed seeds, so a rerun gives identical files. The input signal of each cell
+is a CPICH and four F-DPCH codes carrying the TPC symbols of its ten user
+offsets, scrambled, passed through up to eight paths with the configured
+delays and complex gains per antenna, summed over cells, with noise, and
+rounded to 8 bits. The signal follows the frame position that the block
+counts, so it moves with a frame strobe or a core reset. SIR targets are set
+from a first run of the model, near each user's measured SIR, so that both
+commands occur.
+
+Path enables are written 256 beats after traffic starts, at a beat clear of
+every cell boundary. An earlier enable would let the first passes read
+buffer words that were never written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Content
+   * - ``workload``
+     - 12 cells on one timing, eight paths each with delays of 480 to 511
+       half-chips, all 480 users, 15 symbols. Every symbol period has 96
+       passes.
+   * - ``delays_wrap``
+     - delays of 0, 1, 257, 510 and 511 half-chips among 96 paths, cells that
+       cross from symbol 149 to 0 (code reload), and a frame strobe at beat
+       2400 that moves every symbol boundary
+   * - ``config_midrun``
+     - a path moved and another disabled between two passes of one symbol, a
+       cell timing, an x state and the code numbers written mid-run, one cell
+       silent for 20 symbols and then enabled again
+   * - ``backpressure``
+     - ``m_axis_rec_tready`` held low for 20 symbols with 96 paths, so the
+       record queue overflows. Records after the release are certain.
+   * - ``sir``
+     - a noise-free cell heard on antenna 0 only (its N stays 0 and every
+       command is down) and three noisy cells heard on antenna 1 only, with
+       targets that give both commands
+   * - ``core_reset``
+     - core reset in mid-traffic, ``PASSES`` read as 0 after it, user control
+       words rewritten, traffic resumed
+   * - ``apb_reset``
+     - APB reset after a short pause, registers read back as cleared, traffic
+       with the cleared configuration for three symbols, then rewritten
+   * - ``sir_cadence``
+     - 12 cells whose last paths finish on successive passes, with a record
+       sink that takes one record in 30 cycles
+   * - ``registers``
+     - reset values, refused accesses, range checks, read-back of every
+       register type, then short traffic and reads of estimates and user
+       state
+
+Case files
+----------
+
+Every file is read with ``$readmemh`` and starts with a comment line. One
+item is given per line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Line contents
+   * - ``params.hex``
+     - number of chips, control entries and expected records, then the
+       options (bit 0 set for a record sink that takes one record in 30
+       cycles)
+   * - ``chips.hex``
+     - bit 64 pulses ``frame_strobe`` with the beat, bits 63:0 are
+       ``s_axis_samp_tdata``
+   * - ``control.hex``
+     - [95:64] chip index N, [63:56] kind, [55:48] flags, [47:32] APB
+       address, [31:0] data, sorted by N and carried out in file order after
+       beat N-1 and before beat N (N may equal the number of chips)
+   * - ``expected.hex``
+     - the record, in model order
+   * - ``expected_info.hex``
+     - [63:32] beat that ends the user's symbol at the cell's own timing,
+       [0] uncertain
+   * - ``passes.hex``
+     - for each chip index N, [63:32] most and [31:0] fewest passes finished
+       when the entries of N are carried out
+
+Control kinds are 1 (APB write), 2 (APB read with expected data), 3 (core
+reset pulse of 200 ns), 4 (APB reset pulse of 200 ns), 5 (hold
+``m_axis_rec_tready`` low), 6 (release it) and 7 (wait the number of cycles
+in the data field before beat N is offered). Flag bit 0 expects ``pslverr``.
+Reads that follow a pause are placed one chip index after it, and the beat
+in between starts no pass.

@@ -1,0 +1,599 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import fdpch_model as fm
+
+CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+ORIGIN = "// written by model/gen_cases.py, do not edit"
+SETTLE_CYCLES = 10000
+
+
+@dataclass
+class CellPlan:
+    timing: int
+    xstate: int
+    codes: list
+    delays: list
+    gains: list
+    bits: np.ndarray
+    pilot: float = 1.0
+    amplitude: float = 1.0
+    exact: bool = False
+    enables: list = None
+
+    def path_words(self):
+        words = []
+        for p in range(fm.NUM_PATHS):
+            enabled = p < len(self.delays) and (self.enables is None or self.enables[p])
+            delay = self.delays[p] if p < len(self.delays) else 0
+            words.append((1 << 31 if enabled else 0) | delay)
+        return words
+
+    def codes_word(self):
+        return sum(code << (8 * n) for n, code in enumerate(self.codes))
+
+
+class Case:
+    def __init__(self, name, seed, chips):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.chips = chips
+        self.strobes = np.zeros(chips, dtype=np.int64)
+        self.controls = []
+        self.signal = {}
+        self.options = 0
+        self.scale = 24.0
+        self.noise = (4.0, 4.0)
+        self.filter = 2 | 3 << 8 | 3 << 16
+        self.targets = {}
+        self.user_writes = []
+        self.checks = []
+
+    # stimulus description
+
+    def new_cell(self, timing, delays, profile=3.0, exact=False, gains=None, antennas=(1.0, 1.0)):
+        taken = {code for plans in self.signal.values() for _, plan in plans for code in plan.codes}
+        choices = [code for code in range(1, 256) if code not in taken]
+        codes = [int(code) for code in self.rng.choice(choices, size=fm.NUM_CODES, replace=False)]
+        xstate = int(self.rng.integers(1, 1 << 18))
+        if gains is None:
+            power = np.exp(-np.arange(len(delays)) / profile)
+            power /= power.sum()
+            gains = []
+            for p in range(len(delays)):
+                draw = self.rng.normal(size=(2, 2)) @ np.array([1.0, 1.0j]) * np.sqrt(power[p] / 2)
+                gains.append(tuple(complex(draw[a]) * antennas[a] for a in range(2)))
+        bits = self.rng.choice([-1, 1], size=(fm.NUM_CODES, fm.SYMBOLS_PER_FRAME))
+        return CellPlan(timing, xstate, codes, list(delays), gains, bits, exact=exact)
+
+    def add_cell(self, c, plan, from_beat=-1024):
+        self.signal.setdefault(c, []).append((from_beat, plan))
+
+    def plan(self, c, beat=None):
+        plans = self.signal[c]
+        if beat is None:
+            return plans[-1][1]
+        return [plan for start, plan in plans if start <= beat][-1]
+
+    def add(self, entry):
+        self.controls.append(entry)
+
+    def write(self, chip, address, data):
+        self.add(fm.write(chip, address, data))
+
+    def read(self, chip, address, flags=0):
+        entry = fm.read(chip, address)
+        entry.flags = flags
+        self.add(entry)
+
+    def idle(self, chip, cycles):
+        self.add(fm.Control(chip, fm.KIND_IDLE, 0, 0, cycles))
+
+    def write_cell(self, chip, c, plan):
+        self.write(chip, fm.cell_timing_address(c), plan.timing)
+        self.write(chip, fm.cell_xstate_address(c), plan.xstate)
+        self.write(chip, fm.cell_codes_address(c), plan.codes_word())
+
+    def write_paths(self, chip, c, plan):
+        for p, word in enumerate(plan.path_words()):
+            self.write(chip, fm.path_address(c, p), word)
+
+    def write_users(self, chip, users):
+        for u in users:
+            self.write(chip, fm.user_address(u), self.user_word(u))
+            self.user_writes.append((self.controls[-1], u))
+
+    def user_word(self, u):
+        if u not in self.targets:
+            return 0
+        return 1 << 31 | self.targets[u]
+
+    def enable_users(self, cells):
+        for c in cells:
+            for u in range(c * fm.NUM_CODES * 10, (c + 1) * fm.NUM_CODES * 10):
+                self.targets[u] = 0
+
+    def clear_chip(self, chip, cells=None):
+        # move a configuration write away from the boundaries that the write queue could still hold back
+        positions = self.frame_positions()
+        cells = sorted(self.signal) if cells is None else cells
+        # the first boundary after a core reset falls on the reset timing of 0
+        while any((positions[j] - timing - 255) % fm.SYMBOL_CHIPS == 0
+                  for c in cells for j in range(max(0, chip - fm.WRITE_QUEUE_BEATS), chip)
+                  for timing in (0, self.plan(c, j).timing)):
+            chip += 1
+        return chip
+
+    def standard_setup(self, enable_chip=256):
+        enable_chip = self.clear_chip(enable_chip)
+        self.write(0, fm.REG_FILTER, self.filter)
+        for c in sorted(self.signal):
+            self.write_cell(0, c, self.plan(c, 0))
+        self.write_users(0, range(fm.NUM_USERS))
+        for c in sorted(self.signal):
+            self.write_paths(enable_chip, c, self.plan(c, enable_chip))
+
+    def ready_beats(self):
+        model = fm.Fdpch()
+        model.run(np.zeros(self.chips, dtype=np.uint64), self.strobes, self.controls)
+        return {entry[0] for entry in model.pass_log}
+
+    def quiet_chip(self, chip):
+        # the pause before beat chip - 1 drains the pipeline, so that beat must start no pass itself
+        ready = self.ready_beats()
+        while chip - 1 in ready or self.clear_chip(chip) != chip:
+            chip += 1
+        return chip
+
+    def final_reads(self, users=(), paths=(), passes=True, dropped=True):
+        ready = self.ready_beats()
+        while self.chips - 1 in ready:
+            self.chips += 1
+            self.strobes = np.append(self.strobes, 0)
+        chip = self.chips
+        self.idle(chip - 1, SETTLE_CYCLES)
+        if passes:
+            self.read(chip, fm.REG_PASSES)
+        if dropped:
+            self.read(chip, fm.REG_DROPPED)
+        for u in users:
+            for offset in (0x0, 0x4, 0x8):
+                self.read(chip, fm.user_address(u, offset))
+        for q in paths:
+            self.read(chip, fm.est_address(q))
+            self.read(chip, fm.est_address(q, low=True))
+
+    # frame positions as the block counts them
+
+    def frame_positions(self):
+        resets = {entry.chip for entry in self.controls if entry.kind == fm.KIND_CORE_RESET}
+        positions = np.zeros(self.chips, dtype=np.int64)
+        f = 0
+        for j in range(self.chips):
+            if j in resets:
+                f = 0
+            if self.strobes[j]:
+                f = 0
+            positions[j] = f
+            f = (f + 1) % fm.FRAME_CHIPS
+        return positions
+
+    # signal generator
+
+    def transmitted(self, plan, positions, first, last):
+        beats = np.arange(first, last)
+        frame = np.where(beats >= 0, positions[np.clip(beats, 0, self.chips - 1)], beats % fm.FRAME_CHIPS)
+        frame = np.where(beats >= self.chips, (positions[-1] + beats - self.chips + 1) % fm.FRAME_CHIPS, frame)
+        g = (frame - plan.timing) % fm.FRAME_CHIPS
+        k = g >> 8
+        i = g & 255
+        s_i, s_q = fm.frame_code(plan.xstate)
+        level = np.full(len(beats), plan.pilot, dtype=float)
+        for n, code in enumerate(plan.codes):
+            level += plan.amplitude * plan.bits[n][k] * fm.ovsf_row(code)[i]
+        return level * ((s_i[g] - s_q[g]) + 1j * (s_i[g] + s_q[g]))
+
+    def received(self, exact):
+        positions = self.frame_positions()
+        margin = 300
+        first, last = -margin, self.chips + 2
+        rx = np.zeros((2, 2, self.chips), dtype=complex)
+        half = 2 * np.arange(self.chips)
+        for c, plans in self.signal.items():
+            for index, (start, plan) in enumerate(plans):
+                if plan.exact != exact:
+                    continue
+                stop = plans[index + 1][0] if index + 1 < len(plans) else last
+                tx = np.zeros(last - first, dtype=complex)
+                lo, hi = max(start, first), min(stop, last)
+                if lo < hi:
+                    tx[lo - first:hi - first] = self.transmitted(plan, positions, lo, hi)
+                for delay, gain in zip(plan.delays, plan.gains):
+                    for phase in range(2):
+                        h = half + phase - delay
+                        wave = tx[(h >> 1) - first]
+                        odd = (h & 1) == 1
+                        wave = np.where(odd, (wave + tx[np.minimum((h >> 1) + 1 - first, last - first - 1)]) / 2,
+                                        wave)
+                        for antenna in range(2):
+                            rx[antenna, phase] += gain[antenna] * wave
+        return rx
+
+    def beats(self):
+        rx = self.received(exact=False)
+        rms = np.sqrt(np.mean(rx.real ** 2 + rx.imag ** 2) / 2)
+        if rms > 0:
+            rx *= self.scale / rms
+        for antenna in range(2):
+            shape = rx[antenna].shape
+            rx[antenna] += self.noise[antenna] * (self.rng.normal(size=shape) + 1j * self.rng.normal(size=shape))
+        rx += self.received(exact=True)
+        i = np.clip(np.round(rx.real), -128, 127).astype(np.int64)
+        q = np.clip(np.round(rx.imag), -128, 127).astype(np.int64)
+        self.clipped = float(np.mean((np.abs(rx.real) > 127.5) | (np.abs(rx.imag) > 127.5)))
+        words = np.zeros(self.chips, dtype=np.uint64)
+        for phase in range(2):
+            for antenna in range(2):
+                field16 = ((q[antenna, phase] & 0xFF) << 8) | (i[antenna, phase] & 0xFF)
+                words |= field16.astype(np.uint64) << np.uint64(32 * phase + 16 * antenna)
+        return words
+
+    # model runs
+
+    def simulate(self, beats):
+        self.refresh_user_writes()
+        model = fm.Fdpch()
+        model.run(beats, self.strobes, self.controls)
+        return model
+
+    def refresh_user_writes(self):
+        for entry, u in self.user_writes:
+            entry.data = self.user_word(u)
+
+    def calibrate_targets(self, model):
+        # aim each target near the user's measured sir so that both commands occur
+        latest = {}
+        for record in model.records:
+            latest[record.user] = fm.record_fields(record.word)
+        for u in self.targets:
+            fields = latest.get(u)
+            if fields is None or fields["noise"] == 0:
+                self.targets[u] = int(self.rng.integers(0, 4096))
+                continue
+            sir = fields["amp"] ** 2 / (256 * fields["noise"])
+            self.targets[u] = int(np.clip(round(16 * sir * 2 ** self.rng.uniform(-1.2, 1.2)), 0, 4095))
+
+    def build(self):
+        beats = self.beats()
+        if self.targets:
+            self.calibrate_targets(self.simulate(beats))
+        model = self.simulate(beats)
+        if model.problems:
+            raise RuntimeError(f"{self.name}: " + "; ".join(model.problems[:5]))
+        for index, (data, error) in model.access_results.items():
+            entry = self.controls[index]
+            if entry.kind == fm.KIND_READ:
+                entry.data = data
+            entry.flags = (entry.flags & ~fm.FLAG_ERROR) | (fm.FLAG_ERROR if error else 0)
+        for check in self.checks:
+            check(self, model)
+        return beats, model
+
+    def write_files(self, beats, model):
+        folder = CASES_DIR / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        order = sorted(range(len(self.controls)), key=lambda index: self.controls[index].chip)
+        controls = [self.controls[index] for index in order]
+        records = model.records
+
+        def dump(name, lines):
+            (folder / name).write_text("\n".join([ORIGIN] + lines) + "\n")
+
+        dump("params.hex", [f"{value:08x}" for value in (self.chips, len(controls), len(records), self.options)])
+        dump("chips.hex", [f"{int(self.strobes[j]) << 64 | int(beats[j]):017x}" for j in range(self.chips)])
+        dump("control.hex", [f"{entry.word():024x}" for entry in controls])
+        dump("expected.hex", [f"{record.word:016x}" for record in records])
+        dump("expected_info.hex", [f"{record.end_beat << 32 | int(record.uncertain):016x}" for record in records])
+        dump("passes.hex", [f"{high << 32 | low:016x}" for low, high in model.passes_bounds])
+        uncertain = sum(record.uncertain for record in records)
+        print(f"{self.name}: {self.chips} chips, {len(controls)} control entries, "
+              f"{len(records)} records ({uncertain} uncertain), clipped {100 * self.clipped:.2f}%")
+
+def symbols(count):
+    return fm.SYMBOL_CHIPS * count
+
+
+def passes_per_window(model, cells, first, last):
+    counts = {}
+    for beat, c, _, _, _ in model.pass_log:
+        if c in cells and first <= beat < last:
+            counts[beat // fm.SYMBOL_CHIPS] = counts.get(beat // fm.SYMBOL_CHIPS, 0) + 1
+    return counts
+
+
+def require(condition, text):
+    if not condition:
+        raise RuntimeError(text)
+
+
+# cases
+
+def case_workload():
+    case = Case("workload", 101, 256 + symbols(15))
+    delays = [480, 484, 488, 492, 497, 502, 506, 511]
+    for c in range(fm.NUM_CELLS):
+        case.add_cell(c, case.new_cell(100, delays))
+    case.enable_users(range(fm.NUM_CELLS))
+    case.standard_setup()
+    case.final_reads(users=(0, 239, 479), paths=(0, 95))
+
+    def check(case, model):
+        counts = passes_per_window(model, range(fm.NUM_CELLS), 356 + symbols(1), 356 + symbols(13))
+        require(set(counts.values()) == {96}, f"workload passes per symbol {counts}")
+    case.checks.append(check)
+    return case
+
+
+def case_delays_wrap():
+    case = Case("delays_wrap", 202, 2400 + symbols(9))
+    timings = [300, 555, 810, 1200, 1700, 2100, 38300, 38350, 50, 10, 3000, 20000]
+    special = [0, 1, 257, 510, 511]
+    for c, timing in enumerate(timings):
+        others = sorted(int(d) for d in case.rng.choice(np.arange(2, 510), size=8, replace=False))
+        picks = [special[(c + n) % 5] for n in range(3)] + others[:5]
+        if c in (2, 7):
+            picks[:3] = [0, 510, 511]
+        case.add_cell(c, case.new_cell(timing, sorted(picks), profile=6.0))
+    case.enable_users(range(fm.NUM_CELLS))
+    case.strobes[2400] = 1
+    case.standard_setup()
+    case.final_reads(users=(5, 300), paths=(17, 60))
+
+    def check(case, model):
+        crossings = set()
+        last_symbol = {}
+        for _, c, p, k, _ in model.pass_log:
+            if last_symbol.get(c) == 149 and k == 0:
+                crossings.add(c)
+            last_symbol[c] = k
+        require(len(crossings) >= 4, f"delays_wrap crosses 149 to 0 in cells {sorted(crossings)}")
+        delays = {d for c in range(fm.NUM_CELLS) for d in case.plan(c).delays}
+        require(set(special) <= delays, "delays_wrap misses a special delay")
+    case.checks.append(check)
+    return case
+
+
+def case_config_midrun():
+    case = Case("config_midrun", 303, 512 + symbols(30))
+    cells = range(6)
+    for c in cells:
+        delays = sorted(int(d) for d in case.rng.choice(np.arange(0, 512), size=4, replace=False))
+        case.add_cell(c, case.new_cell(400 + 37 * c, delays))
+    cell_a = case.plan(0)
+    cell_a.delays = [20, 150, 300, 420]
+    case.enable_users(cells)
+    case.standard_setup()
+
+    # path moved and path disabled between two passes of one symbol of cell 0
+    symbol_start = 400 + symbols(3)
+    chip = symbol_start + (150 >> 1) + 255 + 20
+    moved = case.plan(0)
+    moved_plan = CellPlan(moved.timing, moved.xstate, list(moved.codes), [20, 150, 360, 420],
+                          list(moved.gains), moved.bits, enables=[1, 1, 1, 0])
+    case.write(chip, fm.path_address(0, 2), 1 << 31 | 360)
+    case.write(chip, fm.path_address(0, 3), 420)
+    case.add_cell(0, moved_plan, from_beat=symbol_start + 256)
+
+    # cell 1 moves its timing, cell 2 changes its scrambling code, cell 3 its code numbers
+    chip = 437 + symbols(6) + 100
+    old = case.plan(1)
+    retimed = CellPlan(old.timing + 1000, old.xstate, old.codes, old.delays, old.gains, old.bits)
+    case.write(chip, fm.cell_timing_address(1), retimed.timing)
+    case.add_cell(1, retimed, from_beat=chip + 60)
+    chip = 474 + symbols(8) + 40
+    old = case.plan(2)
+    rescrambled = CellPlan(old.timing, int(case.rng.integers(1, 1 << 18)), old.codes, old.delays, old.gains, old.bits)
+    case.write(chip, fm.cell_xstate_address(2), rescrambled.xstate)
+    case.add_cell(2, rescrambled, from_beat=474 + symbols(9))
+    chip = 511 + symbols(9) + 70
+    old = case.plan(3)
+    recoded = CellPlan(old.timing, old.xstate, [old.codes[1], old.codes[0], 201, 202], old.delays, old.gains,
+                       old.bits)
+    case.write(chip, fm.cell_codes_address(3), recoded.codes_word())
+    case.add_cell(3, recoded, from_beat=511 + symbols(10))
+
+    # cell 4 silent on every path for 20 symbols
+    chip = 548 + symbols(4) + 10
+    for p in range(fm.NUM_PATHS):
+        case.write(chip, fm.path_address(4, p), 0)
+    chip += symbols(20)
+    case.write_paths(chip, 4, case.plan(4))
+    case.final_reads(users=(3, 41, 199), paths=(2, 3, 33))
+    return case
+
+
+def case_backpressure():
+    case = Case("backpressure", 404, 256 + symbols(27))
+    delays = [0, 40, 96, 150, 230, 310, 400, 505]
+    for c in range(fm.NUM_CELLS):
+        case.add_cell(c, case.new_cell(180 + 20 * c, delays, profile=4.0))
+    case.enable_users(range(fm.NUM_CELLS))
+    case.standard_setup()
+    hold = 256 + symbols(4) + 10
+    case.add(fm.Control(hold, fm.KIND_HOLD))
+    case.add(fm.Control(hold + symbols(20), fm.KIND_RELEASE))
+    case.final_reads(users=(7, 400), paths=(5,), dropped=False)
+
+    def check(case, model):
+        after = [r for r in model.records if r.ready_beat > hold + symbols(20) + 64]
+        require(len(after) > 100 and not any(r.uncertain for r in after), "backpressure: no certain tail")
+    case.checks.append(check)
+    return case
+
+
+def case_sir():
+    case = Case("sir", 505, 256 + symbols(42))
+    case.filter = 2 | 3 << 8 | 4 << 16
+    clean = case.new_cell(700, [40], gains=[(1.0, 0.0)])
+    clean.pilot, clean.amplitude, clean.exact = 4, 6, True
+    case.add_cell(0, clean)
+    for c in range(1, 4):
+        delays = sorted(int(d) for d in case.rng.choice(np.arange(0, 512), size=4, replace=False))
+        noisy = case.new_cell(200 + 301 * c, delays, antennas=(0.0, 1.0))
+        noisy.pilot, noisy.amplitude = 2.0, 0.7
+        case.add_cell(c, noisy)
+    case.scale = 8.0
+    case.noise = (0.0, 5.0)
+    case.enable_users(range(4))
+    case.standard_setup()
+    case.final_reads(users=(0, 17, 39, 40, 120), paths=(0, 8))
+
+    def check(case, model):
+        clean_records = [fm.record_fields(r.word) for r in model.records if r.user < 40]
+        noisy = [fm.record_fields(r.word) for r in model.records if r.user >= 40]
+        require(all(f["noise"] == 0 and f["up"] == 0 for f in clean_records), "sir: clean cell has noise")
+        require(len(clean_records) >= 150, "sir: too few clean records")
+        ups = sum(f["up"] for f in noisy if not f["start"])
+        require(0.2 < ups / len(noisy) < 0.8, f"sir: {ups} up commands of {len(noisy)}")
+        require(sum(f["noise"] > 0 for f in noisy) > 0.4 * len(noisy), "sir: noisy users without noise")
+    case.checks.append(check)
+    return case
+
+
+def case_core_reset():
+    reset_chip = 256 + symbols(9) + 90
+    case = Case("core_reset", 606, reset_chip + symbols(10))
+    cells = range(6)
+    for c in cells:
+        delays = sorted(int(d) for d in case.rng.choice(np.arange(0, 512), size=4, replace=False))
+        case.add_cell(c, case.new_cell(150 + 200 * c, delays))
+    case.enable_users(cells)
+    case.standard_setup()
+    case.add(fm.Control(reset_chip, fm.KIND_CORE_RESET))
+    case.read(reset_chip, fm.REG_ID)
+    case.read(reset_chip, fm.REG_PASSES)
+    case.write_users(reset_chip, sorted(case.targets))
+    case.write(reset_chip, fm.REG_DROPPED, 0)
+    case.final_reads(users=(0, 100, 239), paths=(0, 41))
+
+    def check(case, model):
+        after = [r for r in model.records if r.ready_beat >= reset_chip]
+        before = [r for r in model.records if r.ready_beat < reset_chip]
+        require(len(after) > 100 and not any(r.uncertain for r in after), "core_reset: post-reset records")
+        require(any(r.uncertain for r in before), "core_reset: no record in flight at the reset")
+    case.checks.append(check)
+    return case
+
+
+def case_apb_reset():
+    case = Case("apb_reset", 707, 256 + symbols(16))
+    cells = range(6)
+    for c in cells:
+        delays = sorted(int(d) for d in case.rng.choice(np.arange(0, 300), size=4, replace=False))
+        case.add_cell(c, case.new_cell(20 + 7 * c, delays))
+    case.enable_users(cells)
+    case.standard_setup()
+
+    # a short pause drains the passes in flight, so that FILTER changes between two known passes
+    reset_chip = case.quiet_chip(256 + symbols(5) + 90)
+    case.idle(reset_chip - 1, 3000)
+    case.add(fm.Control(reset_chip, fm.KIND_APB_RESET))
+    case.read(reset_chip, fm.REG_ID)
+    for address in (fm.REG_FILTER, fm.cell_timing_address(0), fm.cell_codes_address(5), fm.path_address(0, 0)):
+        case.read(reset_chip, address)
+
+    rewrite_chip = reset_chip + symbols(3) + 20
+    case.write(rewrite_chip, fm.REG_FILTER, case.filter)
+    for c in cells:
+        case.write_cell(rewrite_chip, c, case.plan(c))
+        case.write_paths(rewrite_chip, c, case.plan(c))
+    case.write(rewrite_chip, fm.REG_DROPPED, 0)
+    case.final_reads(users=(1, 200), paths=(3, 43))
+    return case
+
+
+def case_sir_cadence():
+    case = Case("sir_cadence", 808, 256 + symbols(12))
+    case.options = fm.OPTION_SLOW_SINK
+    for c in range(fm.NUM_CELLS):
+        case.add_cell(c, case.new_cell(64, [60, 230], profile=1.0))
+    case.enable_users(range(fm.NUM_CELLS))
+    case.standard_setup()
+    case.final_reads(users=(11, 471), paths=(1, 89))
+    return case
+
+
+def case_registers():
+    case = Case("registers", 909, 256 + symbols(7))
+    for c in (3, 9):
+        case.add_cell(c, case.new_cell(512 + c, [10, 77]))
+    case.enable_users((3, 9))
+
+    # reset values, constants and refused accesses before any configuration
+    for address in (fm.REG_ID, 0x0003, fm.REG_PARAMS, fm.REG_FILTER, fm.REG_DROPPED, fm.REG_PASSES,
+                    fm.cell_timing_address(11), fm.cell_xstate_address(0), fm.path_address(7, 7)):
+        case.read(0, address)
+    for address in (0x0014, 0x03FC, 0x040C, 0x041C, 0x0700, 0x1B00, 0x200C, 0x3E00, 0x3FFC):
+        case.read(0, address)
+    for address in (fm.REG_ID, fm.REG_PARAMS, fm.REG_PASSES, 0x0014, fm.user_address(3, 4), fm.user_address(3, 8)):
+        case.write(0, address, 0x5A5A5A5A)
+    case.write(0, fm.cell_timing_address(4), fm.FRAME_CHIPS)
+    case.read(0, fm.cell_timing_address(4))
+    case.write(0, fm.cell_timing_address(4), fm.FRAME_CHIPS - 1)
+    case.read(0, fm.cell_timing_address(4))
+    case.write(0, fm.cell_xstate_address(4), 0x3FFFF)
+    case.read(0, fm.cell_xstate_address(4))
+    case.write(0, fm.cell_codes_address(4), 0xFF01807F)
+    case.read(0, fm.cell_codes_address(4))
+    case.write(0, fm.path_address(4, 6), 1 << 31 | 511)
+    case.read(0, fm.path_address(4, 6))
+    case.write(0, fm.REG_FILTER, 0x000F0F0F)
+    case.read(0, fm.REG_FILTER)
+    case.write(0, fm.REG_DROPPED, 0x1234)
+    case.read(0, fm.REG_DROPPED)
+    case.write(0, fm.est_address(50), 0x8000_7FFF)
+    case.write(0, fm.est_address(50, low=True), 0x1234_FEDC)
+    case.read(0, fm.est_address(50))
+    case.read(0, fm.est_address(50, low=True))
+    case.write(0, fm.user_address(479), 1 << 31 | 0xFFF)
+    case.read(0, fm.user_address(479))
+    case.write(0, fm.user_address(479), 0x123)
+    case.read(0, fm.user_address(479))
+    for c in range(fm.NUM_CELLS):
+        case.write(0, fm.cell_timing_address(c), 0)
+        case.write(0, fm.cell_xstate_address(c), 0)
+        case.write(0, fm.cell_codes_address(c), 0)
+        case.write_paths(0, c, CellPlan(0, 0, [0] * 4, [], [], None))
+
+    case.standard_setup()
+    case.read(256, fm.path_address(9, 1))
+    case.final_reads(users=(120, 121, 360, 391), paths=(24, 25, 72, 73))
+    case.read(case.chips, fm.user_address(130))
+    return case
+
+
+CASES = [case_workload, case_delays_wrap, case_config_midrun, case_backpressure, case_sir,
+         case_core_reset, case_apb_reset, case_sir_cadence, case_registers]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the fdpch test cases")
+    parser.add_argument("names", nargs="*", help="cases to write (default all)")
+    args = parser.parse_args()
+    for make in CASES:
+        case = make()
+        if args.names and case.name not in args.names:
+            continue
+        beats, model = case.build()
+        case.write_files(beats, model)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

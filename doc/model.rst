@@ -52,9 +52,9 @@ counts, so it moves with a frame strobe or a core reset. SIR targets are set
 from a first run of the model, near each user's measured SIR, so that both
 commands occur.
 
-Path enables are written 256 beats after traffic starts, at a beat clear of
-every cell boundary. An earlier enable would let the first passes read
-buffer words that were never written.
+Path enables are written about 256 beats after traffic starts, at a beat
+clear of every cell boundary, so that the first symbols already run under
+each cell's own timing.
 
 .. list-table::
    :header-rows: 1

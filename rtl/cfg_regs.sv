@@ -1,0 +1,380 @@
+module cfg_regs #(
+  parameter int NUM_CHANNELS = 5
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         apb_rst_n,
+  input  logic         test_enable,
+
+  input  logic         request_toggle,
+  input  logic [13:0]  address,
+  input  logic         write,
+  input  logic [31:0]  write_data,
+  output logic         acknowledge_toggle,
+  output logic [31:0]  read_data,
+  output logic         error,
+
+  input  logic         result_valid,
+  input  logic [31:0]  dropped_count,
+  output logic         dropped_clear,
+
+  output logic         estimate_apb_request,
+  output logic         estimate_apb_write,
+  output logic [6:0]   estimate_apb_address,
+  output logic [63:0]  estimate_apb_write_data,
+  output logic [63:0]  estimate_apb_write_mask,
+  input  logic         estimate_apb_done,
+  input  logic [63:0]  estimate_apb_read_data,
+
+  output logic         user_apb_request,
+  output logic         user_apb_write,
+  output logic [8:0]   user_apb_address,
+  output logic [63:0]  user_apb_write_data,
+  output logic [63:0]  user_apb_write_mask,
+  input  logic         user_apb_done,
+  input  logic [63:0]  user_apb_read_data,
+
+  output logic [3:0]   est_shift,
+  output logic [3:0]   amp_shift,
+  output logic [3:0]   noise_shift,
+  output logic [191:0] cell_timing,
+  output logic [215:0] cell_xstate,
+  output logic [383:0] cell_codes,
+  output logic [863:0] path_delay,
+  output logic [95:0]  path_enable
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4644_5043;
+  localparam logic [15:0] LAST_FRAME_CHIP = 16'd38399;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    DECODE,
+    ANSWER,
+    MEMORY
+  } state_t;
+
+  // handshake reset from either domain
+  logic handshake_rst_n;
+  logic request_sync;
+
+  assign handshake_rst_n = rst_n & apb_rst_n;
+
+  sync_2ff u_request_sync (
+    .clk   (clk),
+    .rst_n (handshake_rst_n),
+    .d     (request_toggle),
+    .q     (request_sync)
+  );
+
+  // access capture
+  state_t      state;
+  logic        live;
+  logic [13:2] access_address;
+  logic        access_write;
+  logic [31:0] access_data;
+  logic        start;
+
+  assign start = (state == IDLE) & (request_sync != acknowledge_toggle);
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      access_address <= address[13:2];
+      access_write <= write;
+      access_data <= write_data;
+    end
+  end
+
+  // address decode
+  logic [3:0] cell_index;
+  logic [6:0] path_index;
+  logic       global_hit;
+  logic       cell_hit;
+  logic       timing_hit;
+  logic       xstate_hit;
+  logic       codes_hit;
+  logic       path_hit;
+  logic       estimate_hit;
+  logic       user_hit;
+  logic       user_control;
+  logic       read_only;
+  logic       out_of_range;
+  logic       access_error;
+  logic       register_write;
+
+  assign cell_index = access_address[9:6];
+  assign path_index = {cell_index, access_address[4:2]};
+  assign global_hit = (access_address[13:5] == 9'd0) & (access_address[4:2] <= 3'd4);
+  assign cell_hit = (access_address[13:10] == 4'b0001) & (cell_index < 4'd12);
+  assign timing_hit = cell_hit & (access_address[5:2] == 4'd0);
+  assign xstate_hit = cell_hit & (access_address[5:2] == 4'd1);
+  assign codes_hit = cell_hit & (access_address[5:2] == 4'd2);
+  assign path_hit = cell_hit & access_address[5];
+  assign estimate_hit = (access_address[13:10] == 4'b0110) & (access_address[9:3] < 7'd96);
+  assign user_hit = access_address[13] & (access_address[12:4] < 9'd480) & (access_address[3:2] != 2'd3);
+  assign user_control = access_address[3:2] == 2'd0;
+
+  // ID, PARAMS and PASSES, and the user filter words, are read only
+  assign read_only = (global_hit & ((access_address[4:2] <= 3'd1) | (access_address[4:2] == 3'd4))) | (user_hit & ~user_control);
+  assign out_of_range = timing_hit & (access_data[15:0] > LAST_FRAME_CHIP);
+  assign access_error = ~(global_hit | timing_hit | xstate_hit | codes_hit | path_hit | estimate_hit | user_hit)
+                      | (access_write & (read_only | out_of_range));
+  assign register_write = (state == DECODE) & access_write & ~access_error;
+
+  // staged configuration, clock gated per register
+  logic [3:0] filter_est;
+  logic [3:0] filter_amp;
+  logic [3:0] filter_noise;
+  logic       filter_gated_clk;
+
+  clock_gate u_filter_gate (
+    .clk         (clk),
+    .enable      (register_write & global_hit & (access_address[4:2] == 3'd2)),
+    .test_enable (test_enable),
+    .gated_clk   (filter_gated_clk)
+  );
+
+  always_ff @(posedge filter_gated_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      filter_est <= '0;
+      filter_amp <= '0;
+      filter_noise <= '0;
+    end else begin
+      filter_est <= access_data[3:0];
+      filter_amp <= access_data[11:8];
+      filter_noise <= access_data[19:16];
+    end
+  end
+
+  assign est_shift = filter_est;
+  assign amp_shift = filter_amp;
+  assign noise_shift = filter_noise;
+
+  for (genvar c = 0; c < 12; c++) begin : cells
+    logic        cell_write;
+    logic        timing_clk;
+    logic        xstate_clk;
+    logic        codes_clk;
+    logic [15:0] timing;
+    logic [17:0] xstate;
+    logic [31:0] codes;
+
+    assign cell_write = register_write & (cell_index == 4'(c));
+
+    clock_gate u_timing_gate (
+      .clk         (clk),
+      .enable      (cell_write & timing_hit),
+      .test_enable (test_enable),
+      .gated_clk   (timing_clk)
+    );
+
+    clock_gate u_xstate_gate (
+      .clk         (clk),
+      .enable      (cell_write & xstate_hit),
+      .test_enable (test_enable),
+      .gated_clk   (xstate_clk)
+    );
+
+    clock_gate u_codes_gate (
+      .clk         (clk),
+      .enable      (cell_write & codes_hit),
+      .test_enable (test_enable),
+      .gated_clk   (codes_clk)
+    );
+
+    always_ff @(posedge timing_clk or negedge apb_rst_n) begin
+      if (!apb_rst_n) begin
+        timing <= '0;
+      end else begin
+        timing <= access_data[15:0];
+      end
+    end
+
+    always_ff @(posedge xstate_clk or negedge apb_rst_n) begin
+      if (!apb_rst_n) begin
+        xstate <= '0;
+      end else begin
+        xstate <= access_data[17:0];
+      end
+    end
+
+    always_ff @(posedge codes_clk or negedge apb_rst_n) begin
+      if (!apb_rst_n) begin
+        codes <= '0;
+      end else begin
+        codes <= access_data;
+      end
+    end
+
+    assign cell_timing[16*c +: 16] = timing;
+    assign cell_xstate[18*c +: 18] = xstate;
+    assign cell_codes[32*c +: 32] = codes;
+  end
+
+  for (genvar q = 0; q < 96; q++) begin : paths
+    logic       path_clk;
+    logic [8:0] delay;
+    logic       enable;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (register_write & path_hit & (path_index == 7'(q))),
+      .test_enable (test_enable),
+      .gated_clk   (path_clk)
+    );
+
+    always_ff @(posedge path_clk or negedge apb_rst_n) begin
+      if (!apb_rst_n) begin
+        delay <= '0;
+        enable <= 1'b0;
+      end else begin
+        delay <= access_data[8:0];
+        enable <= access_data[31];
+      end
+    end
+
+    assign path_delay[9*q +: 9] = delay;
+    assign path_enable[q] = enable;
+  end
+
+  // passes since core reset
+  logic [31:0] passes;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      passes <= '0;
+    end else if (result_valid) begin
+      passes <= passes + 32'd1;
+    end
+  end
+
+  // register read data, registered because the select fans out over the whole register file
+  logic [31:0] register_value;
+  logic [31:0] register_read;
+
+  always_comb begin
+    register_value = '0;
+    if (global_hit) begin
+      case (access_address[4:2])
+        3'd0: register_value = ID_VALUE;
+        3'd1: register_value = 32'(NUM_CHANNELS);
+        3'd2: register_value = {12'd0, filter_noise, 4'd0, filter_amp, 4'd0, filter_est};
+        3'd3: register_value = dropped_count;
+        default: register_value = passes;
+      endcase
+    end else if (timing_hit) begin
+      register_value = {16'd0, cell_timing[16*cell_index +: 16]};
+    end else if (xstate_hit) begin
+      register_value = {14'd0, cell_xstate[18*cell_index +: 18]};
+    end else if (codes_hit) begin
+      register_value = cell_codes[32*cell_index +: 32];
+    end else if (path_hit) begin
+      register_value = {path_enable[path_index], 22'd0, path_delay[9*path_index +: 9]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == DECODE) begin
+      register_read <= register_value;
+    end
+  end
+
+  // memory words
+  logic [31:0] memory_value;
+
+  assign estimate_apb_address = access_address[9:3];
+  assign estimate_apb_write = access_write;
+  assign estimate_apb_write_data = access_address[2] ? {32'd0, access_data} : {access_data, 32'd0};
+  assign estimate_apb_write_mask = access_address[2] ? {32'd0, 32'hFFFF_FFFF} : {32'hFFFF_FFFF, 32'd0};
+
+  // a control write sets the start flag to the written enable
+  assign user_apb_address = access_address[12:4];
+  assign user_apb_write = access_write;
+  assign user_apb_write_data = {access_data[31], access_data[31], access_data[11:0], 50'd0};
+  assign user_apb_write_mask = {14'h3FFF, 50'd0};
+
+  always_comb begin
+    memory_value = '0;
+    if (estimate_hit) begin
+      memory_value = access_address[2] ? estimate_apb_read_data[31:0] : estimate_apb_read_data[63:32];
+    end else begin
+      case (access_address[3:2])
+        2'd0: memory_value = {user_apb_read_data[63:62], 18'd0, user_apb_read_data[61:50]};
+        2'd1: memory_value = {16'd0, user_apb_read_data[49:34]};
+        default: memory_value = {8'd0, user_apb_read_data[33:10]};
+      endcase
+    end
+  end
+
+  // access sequence
+  logic memory_done;
+  logic finish;
+
+  assign memory_done = (estimate_apb_request & estimate_apb_done) | (user_apb_request & user_apb_done);
+  assign finish = (state == ANSWER) | ((state == MEMORY) & memory_done);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      estimate_apb_request <= 1'b0;
+      user_apb_request <= 1'b0;
+      dropped_clear <= 1'b0;
+    end else begin
+      dropped_clear <= register_write & global_hit & (access_address[4:2] == 3'd3);
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= DECODE;
+          end
+        end
+        DECODE: begin
+          if (access_error | ~(estimate_hit | user_hit)) begin
+            state <= ANSWER;
+          end else begin
+            state <= MEMORY;
+            estimate_apb_request <= estimate_hit;
+            user_apb_request <= user_hit;
+          end
+        end
+        ANSWER: begin
+          state <= IDLE;
+        end
+        default: begin
+          if (memory_done) begin
+            state <= IDLE;
+            estimate_apb_request <= 1'b0;
+            user_apb_request <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // an APB reset during a memory access lets the access finish but must not answer it, because the bridge has forgotten it
+  always_ff @(posedge clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
+      live <= 1'b0;
+      acknowledge_toggle <= 1'b0;
+    end else if (start) begin
+      live <= 1'b1;
+    end else if (finish & live) begin
+      live <= 1'b0;
+      acknowledge_toggle <= ~acknowledge_toggle;
+    end
+  end
+
+  // the answer has no reset, because a core reset can arrive while the bridge is still sampling it
+  always_ff @(posedge clk) begin
+    if (finish & live) begin
+      error <= access_error;
+      if (access_error | access_write) begin
+        read_data <= '0;
+      end else if (state == MEMORY) begin
+        read_data <= memory_value;
+      end else begin
+        read_data <= register_read;
+      end
+    end
+  end
+
+endmodule

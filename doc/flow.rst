@@ -1,0 +1,271 @@
+Physical flow
+=============
+
+The layout of ``fdpch`` is an L on IHP SG13G2, a 3:2 rectangle of width W
+and height H whose top-right corner (0.4 W by 0.45 H) is left to the
+down-converter of the chip. The seven SRAM macros stand along the arms so
+that their pin edges face the logic that reads them, and the samples enter on
+the notch's vertical edge. The flow is a set of OpenROAD Tcl scripts in
+``flow/``, one per stage, with every size and margin in ``flow/settings.tcl``.
+Each stage reads the database of the one before and writes its own, so make
+repeats only the stages whose inputs changed. The place-and-route tool that
+runs the scripts is named in ``tools/``.
+
+Outline
+-------
+
+The die and the core are polygons. The place-and-route tool makes rows,
+grid and pins only inside the L, and the notch is outside the die, so no
+cell, row, strap or pin of the block can fall there. The core is the die
+shrunk by 10.08 um at the sides (21 sites) and 11.34 um at the top and bottom
+(three rows). The kit's flow platform asks for 17.5 um, but only to hold a
+core ring, and this block has none because its TopMetal1 straps are its
+supply pins.
+
+Sizing
+~~~~~~
+
+The floorplan is sized from the synthesized netlist at 52% utilization,
+counted as cell and macro area over the core area of the L:
+
+.. math::
+
+   A_{core} = \frac{1.20\,(A_{cells} + A_{scan}) + A_{macros}}{0.52}
+
+``A_scan`` is the area that the swap to scan flops adds, taken flop by flop
+from the scan twin that the swap will use (a ``sg13g2_dfrbpq_1`` grows from
+49.0 to 63.5 um2). The factor 1.20 covers the clock tree, hold buffers and
+timing repair, which the sign-off command's notes on this kit
+(``signoff help closing``) put at 15 to 20%. The upper end is taken
+because hold repair into the SRAM inputs has only one delay cell to work
+with. With W = 1.5 H and margins m\ :sub:`x` and m\ :sub:`y`, the core of the
+L is
+
+.. math::
+
+   A_{core} = (1.5H - 2m_x)(H - 2m_y) - 0.18 \cdot 1.5 H^2
+
+and ``flow/floorplan.tcl`` solves this for H, then puts the core edges on the
+site and row grid.
+
+H has a floor of 1,345 um. Bank 2 and its halo must lie under the notch,
+so 0.4 W = 0.6 H must be at least 784.48 + 20 um, which needs H of 1,341 um.
+If the netlist gives a smaller H the floorplan stops and asks for the macro
+slots to be planned again. It never lowers the utilization to make them fit.
+It also stops when any slot leaves the core or when two halos overlap.
+
+Macros
+------
+
+Every macro is found by its master and the name of its wrapper instance, and
+placed at a computed slot with the orientation below. R0 has the pins on the
+bottom edge, MX on the top edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Slot
+     - Orientation
+   * - ``*sbuf_bank0*``
+     - top edge of the left arm, right end 120 um short of the notch edge
+     - R0
+   * - ``*sbuf_bank1*``
+     - under bank 0, across a 90 um read channel
+     - MX
+   * - ``*sbuf_bank2*``
+     - under the notch's horizontal edge, right end at the core edge
+     - R0
+   * - ``*sbuf_bank3*``
+     - under bank 2, across a 90 um read channel
+     - MX
+   * - ``*user_state*``
+     - bottom edge, right end at the core edge
+     - MX
+   * - ``*path_table*``
+     - bottom edge, left end at the core edge
+     - MX
+   * - ``*psum*``
+     - above the path table, across a 170 um channel
+     - R0
+
+The 120 um between bank 0, bank 1 and the notch edge is the corridor from the
+sample pins to the inner corner. Rows are cut 20 um around every macro, which
+leaves 50 um of rows in the read channels for the pin registers and 130 um in
+the channel between the path table and the partial sums. Soft placement
+blockages, 30 um deep, cover the open ends of the three channels: both ends
+of the left pair's channel, the west end of the right pair's channel and the
+east end of the path table's channel. The macro pins lie off the routing
+grid whatever the position, so slots are kept exactly as computed.
+
+Pins
+----
+
+Signal pins are on Metal2 (bottom edge) and Metal3 (side edges), 0.72 um
+long, at a pitch of 4.2 um, and are placed by explicit position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Position
+   * - ``s_axis_samp_*``, ``clk_core``
+     - notch vertical edge
+     - centred on the read channel of banks 0 and 1, ``clk_core`` in the
+       middle of the group
+   * - ``m_axis_rec_*``
+     - bottom
+     - ending at the halo of the user-state macro
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - left
+     - side by side at the middle of the i-th eighth of the height
+   * - ``apb_*``, ``pclk``, ``presetn``, ``frame_strobe``, ``rst_core_n``,
+       ``scan_en``, ``test_mode``
+     - left
+     - centred on the height of the notch's horizontal edge, two pitches
+       clear of the scan pins
+
+The samples' pins touch the inner edge of the polygon. OpenROAD's design rule
+check passes them, while the router's own check marks each as a short with
+the outside of the die. The routing stage must allow for that.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width and pitch
+   * - Metal1
+     - rails along the rows
+     - 0.44 um
+   * - Metal5
+     - horizontal straps over the core
+     - 2.0 um, a VDD and VSS pair every 60.48 um (16 rows)
+   * - Metal5
+     - horizontal straps over each macro, across its Metal4 supply pins
+     - 2.0 um, a pair every 20 um
+   * - TopMetal1
+     - vertical straps, also the block's supply pins
+     - 4.0 um, a pair every 100.8 um
+   * - TopMetal2
+     - nothing
+     -
+
+The rails join TopMetal1 through stacked vias, and the Metal5 straps join
+TopMetal1 where they cross. A Metal5 strap over a rail would block that
+rail's stacked vias, so the core straps sit midway between two rails.
+``VDD!`` and ``VDDARRAY!`` of the macros join ``VDD``, ``VSS!`` joins
+``VSS``.
+
+The supply pins are the TopMetal1 straps over their full length, so the
+parent feeds the block wherever its TopMetal2 crosses them. The drop inside
+the block is then the drop along the rails between two straps of one net,
+j h r s\ :sup:`2` / 8 for a current density j, a height h of 7.56 um served by
+each rail (two rows), a rail resistance r of 0.31 ohm/um (0.135 ohm per
+square at 0.44 um) and a strap spacing s of 100.8 um. Even at 1 W/mm2 this is
+2.5 mV, 0.2% of the 1.2 V supply, and nearly all of the 3% is left to the
+chip's own grid. The TopMetal1 straps stay narrower than 5 um and 46.4 um
+apart, and the block draws nothing on TopMetal2, so no wide-line spacing rule
+of the top metals applies to it.
+
+Scan
+----
+
+Every flop is replaced by the scan flop of the same drive (``sg13g2_dfrbpq_1``
+by ``sg13g2_sdfrbpq_1``, ``sg13g2_dfrbp_1`` by ``sg13g2_sdfrbp_1``), or the next
+larger one if that drive is off the approved list. The swap runs after the
+floorplan and before the grid, on the database itself, keeping names and
+connections. Scan inputs stay open until the first global placement.
+
+The stitch then sorts the scan flops by height and cuts them into eight bands
+of equal count, so the chains differ by at most one flop. Each band is walked
+in an even number of strips about 40 um high, left to right and back, so every
+chain starts and ends at the left edge beside its scan pins. Chain i runs
+from ``scan_in[i]`` to ``scan_out[i]``, and ``scan_en`` drives every
+``SCE``. A chain never ends on the first stage of a synchronizer, nor on a
+flop whose output is already a port. A synchronizer is an instance whose name
+ends in ``_sync`` or contains ``sync_2ff`` or ``reset_sync``, and its first
+stage is the flop whose D comes from outside it. The cells that held
+``scan_out`` low until then are removed.
+
+Placement
+---------
+
+Global placement is timing driven at a target density of 0.60. After the
+stitch, ``repair_design`` buffers the scan enable and mends slew, load and
+fanout, and detailed placement legalizes. The flow then stops with an error
+if an endpoint is unconstrained or a register unclocked, if a macro is not
+fixed, on the manufacturing grid and inside the core, if two macros overlap,
+if any supply pin is unconnected, or if the grid of ``VDD`` or ``VSS`` is
+broken. An endpoint that only a ``set_max_delay`` from a port bounds, such as
+the first stage of a reset synchronizer, counts as constrained, as it does in
+sign-off. Every stage also stops if the SDC reads with a warning, such as a
+constraint that matches nothing.
+
+The placed database is also written as DEF (``fdpch.placed.def``), for the
+pictures, the checks and the sign-off command's early run, and as a Verilog
+netlist (``fdpch.placed.v``) with the scan chains, for equivalence checking.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Database in ``build/pnr``
+   * - floorplan, macros, pins
+     - ``flow/floorplan.tcl``
+     - ``1_floorplan.odb``
+   * - scan flops
+     - ``flow/scan_swap.tcl``
+     - ``2_scan_swap.odb``
+   * - power grid
+     - ``flow/pdn.tcl``
+     - ``3_pdn.odb``
+   * - global placement
+     - ``flow/place.tcl`` (``PLACE_STEP=global``)
+     - ``4_1_global.odb``
+   * - scan chains
+     - ``flow/scan_stitch.tcl``
+     - ``4_2_scan_stitch.odb``
+   * - repair, detailed placement
+     - ``flow/place.tcl`` (``PLACE_STEP=detail``)
+     - ``4_3_place.odb``, ``fdpch.placed.def``
+
+Logs are in ``build/pnr/logs`` and reports in ``build/pnr/reports``. The
+databases of the place-and-route tool can only be read by that tool, so
+other tools get the layout as DEF. The technology LEF is the flow platform's
+copy for the kit, which the sign-off command also reads. Cell and macro
+LEFs and Liberty are the kit's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make floorplan``
+     - floorplanned database and ``reports/floorplan.txt``
+   * - ``make place``
+     - placed database, ``fdpch.placed.def``, ``reports/place.txt``
+   * - ``make picture``
+     - ``doc/placed.png`` from the placed DEF
+   * - ``make check-floorplan``
+     - ``scripts/check_floorplan.py`` on the placed DEF
+   * - ``make early``
+     - the sign-off command's early run on the placed DEF
+   * - ``make cts``, ``route``, ``gds``, ``signoff``
+     - not written yet, each fails with a message
+
+``scripts/check_floorplan.py`` holds the placed DEF to this document and to
+``flow/settings.tcl``. It checks the outline, the projected utilization
+(placed cells times 1.20 plus macros, within 2 points of 52%), every macro's
+slot and orientation, the 20 um keep-out around each macro, the empty notch,
+the edge of every pin, pin and wire layers (signals on Metal1 to Metal5,
+supplies on TopMetal1, nothing on TopMetal2), and the scan chains, traced
+through the nets from each ``scan_in`` to its ``scan_out``.

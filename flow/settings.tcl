@@ -1,0 +1,66 @@
+# design and inputs
+set design fdpch
+set flow_dir [file dirname [file normalize [info script]]]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/fdpch.v"}]
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/func.sdc"}]
+set dont_use_file [expr {[info exists ::env(DONT_USE_FILE)] ? $::env(DONT_USE_FILE) : "build/synth/cells/dont_use.txt"}]
+set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
+
+# kit
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The sign-off reads the layout against the technology LEF of the flow
+# platform, whose generated via rules are named apart from the kit's copy.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macro_masters {
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+set corner_libs [dict create \
+  slow [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib _slow_1p08V_125C.lib] \
+  fast [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib _fast_1p32V_m55C.lib]]
+set rc_script $platform_dir/setRC.tcl
+
+# floorplan
+set site CoreSite
+set target_utilization 0.52
+set growth_after_scan 1.20
+set aspect_ratio 1.5
+set notch_width_share 0.40
+set notch_height_share 0.45
+set min_height 1345.0
+set core_margin_x 10.08
+set core_margin_y 11.34
+set macro_halo 20.0
+set read_channel 90.0
+set table_channel 170.0
+set bank_setback 120.0
+set mouth_depth 30.0
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# pins
+set pin_pitch 4.2
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_length 0.72
+set pin_width 0.2
+set signal_layers Metal1-Metal5
+
+# power grid
+set rail_width 0.44
+set core_strap_width 2.0
+set core_strap_pitch 60.48
+set top_strap_width 4.0
+set top_strap_pitch 100.8
+set top_strap_offset 25.2
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+
+# placement
+set place_density 0.60
+set scan_chains 8
+set scan_strip_height 40.0
+set synchronizer_patterns {*_sync *sync_2ff* *reset_sync*}

@@ -1,0 +1,80 @@
+file mkdir $pnr_dir/reports
+
+# libraries by corner
+define_corners {*}[dict keys $corner_libs]
+dict for {corner libs} $corner_libs {
+  lassign $libs cell_lib macro_suffix
+  read_liberty -corner $corner $cell_lib
+  foreach master $macro_masters {
+    read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/$master$macro_suffix
+  }
+}
+
+# design or last stage
+if {[info exists stage_input]} {
+  read_db $pnr_dir/$stage_input
+} else {
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $macro_masters {
+    read_lef $kit_dir/sg13g2_sram/lef/$master.lef
+  }
+  read_verilog $netlist
+  link_design $design
+}
+
+# constraints, every object found
+utl::redirectStringBegin
+read_sdc $sdc_file
+set sdc_messages [utl::redirectStringEnd]
+puts -nonewline $sdc_messages
+if {[regexp -nocase {warning|error} $sdc_messages]} {
+  error "$sdc_file does not read cleanly"
+}
+source $rc_script
+if {[info exists stage_input]} {
+  set_routing_layers -signal $signal_layers
+}
+
+# approved cells only
+if {![file exists $dont_use_file]} {
+  error "no list of barred cells at $dont_use_file: synthesis writes it"
+}
+set dont_use [regexp -all -inline {\S+} [read [open $dont_use_file]]]
+set_dont_use $dont_use
+
+# allowed scan flop of the same drive, else the next larger, else the largest
+proc scan_twin {master} {
+  global dont_use
+  if {![regexp {^sg13g2_d(f\w+)_(\d+)$} [$master getName] -> kind drive]} {
+    return NULL
+  }
+  set twins {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^sg13g2_sd${kind}_(\\d+)\$" $name -> size]} {
+        continue
+      }
+      set barred 0
+      foreach pattern $dont_use {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred} {
+        dict set twins $size $candidate
+      }
+    }
+  }
+  if {[dict size $twins] == 0} {
+    return NULL
+  }
+  set sizes [lsort -integer [dict keys $twins]]
+  foreach size $sizes {
+    if {$size >= $drive} {
+      return [dict get $twins $size]
+    }
+  }
+  return [dict get $twins [lindex $sizes end]]
+}

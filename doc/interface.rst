@@ -124,7 +124,7 @@ Record
    * - Bits
      - Field
    * - 63:55
-     - user number (0 to 479)
+     - user number (0 to 239)
    * - 54:47
      - symbol number ``k`` in the frame (0 to 149)
    * - 46
@@ -167,7 +167,7 @@ register and a write of a value outside its range completes with
    * - 0x0004
      - ``PARAMS``
      - R
-     - 0x00000005
+     - 0x00000003
      - [3:0] ``NUM_CHANNELS``
    * - 0x0008
      - ``FILTER``
@@ -200,7 +200,8 @@ register and a write of a value outside its range completes with
      - ``CELL_CODES[c]``
      - RW
      - 0
-     - [8n+7:8n] code number of F-DPCH code ``n``
+     - [8n+7:8n] code number of F-DPCH code ``n`` (``n`` below
+       ``NUM_CHANNELS - 1``). Other bits read 0
    * - 0x0420 + 0x40 c + 4 p
      - ``PATH[c][p]``
      - RW
@@ -233,11 +234,11 @@ register and a write of a value outside its range completes with
      - [23:0] ``N``
 
 ``c`` is the cell (0 to 11), ``p`` the path (0 to 7), ``q`` 0 to 95 and ``u``
-the user (0 to 479). A write to ``USER_CTRL`` sets the enable and the target,
+the user (0 to 239). A write to ``USER_CTRL`` sets the enable and the target,
 and sets the start flag to the written enable, so a user that is enabled (or
 whose target is rewritten while it is enabled) loads its filters from its next
 measurement. The estimate and user registers are memory words. The memories
-are not initialized, so software must write ``USER_CTRL`` of all 480 users
+are not initialized, so software must write ``USER_CTRL`` of all 240 users
 before traffic.
 
 ``FILTER`` is not staged. It applies to every estimator and SIR update that

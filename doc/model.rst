@@ -63,7 +63,7 @@ each cell's own timing.
      - Content
    * - ``workload``
      - 12 cells on one timing, eight paths each with delays of 480 to 511
-       half-chips, all 480 users, 15 symbols. Every symbol period has 96
+       half-chips, all 240 users, 15 symbols. Every symbol period has 96
        passes.
    * - ``delays_wrap``
      - delays of 0, 1, 257, 510 and 511 half-chips among 96 paths, cells that

@@ -2,7 +2,7 @@ F-DPCH power-control symbol extractor
 ======================================
 
 The ``fdpch`` block despreads the fractional dedicated physical channel
-(F-DPCH) of 12 emulated WCDMA cells for up to 480 emulated handsets. For
+(F-DPCH) of 12 emulated WCDMA cells for up to 240 emulated handsets. For
 every enabled user it produces one 64-bit record per slot with the received
 TPC bit and the handset's own power command, derived from a signal-to-
 interference estimate against the user's target. It is one flat level on IHP
@@ -44,7 +44,8 @@ Signal model
 
 Each cell ``c`` (0 to 11) has a frame timing ``T[c]`` in chips (0 to 38,399)
 relative to the input frame position, a downlink scrambling code given by its
-18-bit x-register start state, a CPICH on OVSF code 0 and four F-DPCH codes of
+18-bit x-register start state, a CPICH on OVSF code 0 and ``NUM_CHANNELS - 1``
+F-DPCH codes of
 spreading factor 256 with configurable code numbers. Symbol ``k`` (0 to 149)
 of cell ``c`` occupies frame positions ``T[c] + 256 k`` to ``T[c] + 256 k +
 255``, modulo 38,400. On each F-DPCH code, symbol ``k`` carries the TPC symbol
@@ -52,7 +53,7 @@ of user offset ``k mod 10``. The user number is::
 
     user = (c * (NUM_CHANNELS - 1) + code) * 10 + (k mod 10)
 
-so with ``NUM_CHANNELS`` = 5 the block serves 12 x 4 x 10 = 480 users.
+so with ``NUM_CHANNELS`` = 3 the block serves 12 x 2 x 10 = 240 users.
 
 Each cell has eight paths. Path ``p`` has an enable and a delay ``d`` of 0 to
 511 half-chips. Chip ``i`` (0 to 255) of symbol ``k`` on that path is the
@@ -174,8 +175,8 @@ bits. The CPICH is code 0, so ``o = +1``.
 Despreading
 -----------
 
-For each chip ``i``, antenna ``a`` and channel (the CPICH, then F-DPCH codes 0
-to 3), the sample ``I + jQ`` is multiplied by ``o * conj(sI + j sQ)``::
+For each chip ``i``, antenna ``a`` and channel (the CPICH, then the F-DPCH
+codes), the sample ``I + jQ`` is multiplied by ``o * conj(sI + j sQ)``::
 
     sI == sQ == s :  re = o*s*(I + Q),  im = -o*s*(I - Q)
     sI == s, sQ == -s :  re = o*s*(I - Q),  im = o*s*(I + Q)
@@ -186,7 +187,7 @@ modulo 2^17. Only chips of -128 on both I and Q throughout a symbol reach the
 wrap. The hardware sums four chips a cycle: a sign select of ``I+Q`` or
 ``I-Q``, one carry-save tree of four chips and the accumulator, and one 17-bit
 carry-propagate adder, all in one register-to-register stage. There are
-``NUM_CHANNELS`` x 2 = 10 correlators.
+``NUM_CHANNELS`` x 2 = 6 correlators.
 
 Channel estimation
 ------------------
@@ -218,8 +219,8 @@ For each code ``n`` and antenna ``a`` of a pass::
 The products are 33 bits and their sums 34 bits before the shift. The partial
 sum of the cell and code (32-bit I and Q, modulo 2^32) adds
 ``re[0] + re[1]`` and ``im[0] + im[1]``. One pipelined signed 16 x 17
-multiplier gives one product a cycle, 32 products a pass. After the pass with
-the last flag, the four sums of the cell go to the SIR unit with the user
+multiplier gives one product a cycle, 16 products a pass. After the pass with
+the last flag, the sums of the cell go to the SIR unit with the user
 numbers of symbol ``k``, and the partial sums are cleared.
 
 SIR and TPC
@@ -256,7 +257,7 @@ For a noise-free path of gain ``g`` the CPICH estimate is proportional to
 ``b(1+j)|g|^2``, so ``v`` and ``N`` go to zero and the command is down at any
 target.
 
-The SIR unit finishes a cell's four users within 64 cycles (at most 16 cycles
+The SIR unit finishes a cell's users within 64 cycles (at most 16 cycles
 a user, user-state read and write included), on its own pipelined
 multiplier, so it is idle before the next hand-over, which comes at least one
 pass later. It never waits for the record queue.
@@ -290,7 +291,7 @@ Pipeline and units
      - per-cell Gold state with its symbol, 256-chip jump, four chips a
        cycle, OVSF chips
    * - ``despreader``
-     - 10 correlators, one-cycle four-chip descramble, sum and accumulate
+     - six correlators, one-cycle four-chip descramble, sum and accumulate
    * - ``channel_est``
      - CPICH turn and filter, path table port and its arbitration
    * - ``combiner``
@@ -311,7 +312,8 @@ Unit interfaces
 ~~~~~~~~~~~~~~~
 
 All signals are on ``clk_core`` and active high unless named otherwise.
-``rst_n`` is the core reset after its synchronizer. ``test_enable`` is
+``rst_n`` is the core reset after its synchronizer. ``port_rst_n`` is the
+reset port ahead of it, read only by assertions. ``test_enable`` is
 ``scan_en``, the test enable of every clock gate.
 
 .. list-table::
@@ -336,20 +338,20 @@ All signals are on ``clk_core`` and active high unless named otherwise.
    * - ``despreader`` to ``channel_est`` and ``cfg_regs``
      - ``result_valid`` (pulse), ``result_cell``, ``result_path``,
        ``result_symbol``, ``result_last``, ``result_first`` and
-       ``result_data[339:0]``: correlator ``j = 2*channel + antenna``
+       ``result_data[68*NUM_CHANNELS-1:0]``: correlator ``j = 2*channel + antenna``
        (channel 0 the CPICH, channel ``n+1`` code ``n``) in bits
        ``34j+33:34j`` as ``{I[16:0], Q[16:0]}``. Held until the next
        ``result_valid``, at least 64 cycles later.
    * - ``channel_est`` to ``combiner``
      - ``estimate_valid`` (pulse), ``estimate_cell``, ``estimate_symbol``,
        ``estimate_last``, ``estimate_h[63:0]`` as ``{h0I, h0Q, h1I, h1Q}``,
-       ``estimate_data[271:0]``: code ``n``, antenna ``a`` at
+       ``estimate_data[68*(NUM_CHANNELS-1)-1:0]``: code ``n``, antenna ``a`` at
        ``j = 2n + a`` as ``{I[16:0], Q[16:0]}``. ``estimate_h`` is held until
        the next pulse. ``estimate_data`` is the despreader's
        ``result_data`` and is held until the next ``result_valid``, at least
        60 cycles after ``estimate_valid``.
    * - ``combiner`` to ``sir_unit``
-     - ``sum_valid`` (pulse, at most four in 64 cycles), ``sum_cell[3:0]``,
+     - ``sum_valid`` (pulse, at most ``NUM_CHANNELS - 1`` in 64 cycles), ``sum_cell[3:0]``,
        ``sum_code[1:0]``, ``sum_symbol[7:0]``, ``sum_re[31:0]``,
        ``sum_im[31:0]``
    * - ``sir_unit`` to ``record_out``
@@ -367,7 +369,7 @@ All signals are on ``clk_core`` and active high unless named otherwise.
        ``*_address``, ``*_write_data[63:0]``, ``*_write_mask[63:0]``,
        ``*_done`` (pulse), ``*_read_data[63:0]`` valid with done. Prefix
        ``estimate_apb_`` (address: path 0 to 95) and ``user_apb_`` (address:
-       user 0 to 479)
+       user 0 to 239)
    * - ``cfg_regs`` to units
      - ``est_shift[3:0]``, ``amp_shift[3:0]``, ``noise_shift[3:0]``; staged
        configuration to the scheduler as flat vectors ``cell_timing[191:0]``,
@@ -461,9 +463,16 @@ no macro write or register write is cut short by an asynchronous assertion.
 The other domain's synchronized reset clears this domain's handshake
 registers.
 
+The synchronizers have no reset of their own, so one can power up released,
+and its domain can then run for up to two cycles from its start state before
+the reset reaches the registers. Only macro writes outlast that, into memories
+that are undefined or cleared after the release. Every clock gate in front of
+a register with a reset is open while that reset is asserted, so the register
+is cleared even when its synchronizer powers up asserted.
+
 A core reset (``rst_core_n``) clears the pipeline, the write queue, the
 ready queue, the active configuration, the record queue and the output stage,
-and clears the partial sums in the 48 cycles after release (before any pass
+and clears the 48 partial-sum words in the 48 cycles after release (before any pass
 can end). Configuration registers and the memories keep their contents. While
 the core is in reset, ``s_axis_samp_tready`` and ``m_axis_rec_tvalid`` are
 low and every APB access completes at once with ``pslverr`` and read data 0.
@@ -484,8 +493,12 @@ Sizing
 ------
 
 The sizing parameter is ``NUM_CHANNELS``, the correlator channels per pass
-(the CPICH and ``NUM_CHANNELS - 1`` F-DPCH codes). It is 5, giving 10
-correlators and 480 users. Each F-DPCH channel adds 120 users.
+(the CPICH and ``NUM_CHANNELS - 1`` F-DPCH codes), accepted from 3 to 5. It
+is 3, giving six correlators and 240 users. Each F-DPCH channel adds 120
+users. The value was chosen after the first synthesis, because it comes
+nearest the planned 32,000 instances (see the run record of the first
+synthesis). The channel count sets the size less than planned: the pass
+scheduler, sized by the 12 cells and 96 paths, is the largest unit.
 
 Pass rate
 ~~~~~~~~~

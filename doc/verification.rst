@@ -108,7 +108,7 @@ Runs
      - Covers
    * - ``+test=workload``
      - sustained load: 96 passes per symbol and the record latency with 12
-       aligned cells and delays of 480 to 511 half-chips (review R1)
+       aligned cells and delays of 480 to 511 half-chips (review R1), 240 users
    * - ``+test=delays_wrap``
      - delays of 0, 1, 257, 510 and 511 half-chips, symbols across the frame
        wrap, a frame strobe mid-run (R4 to R7)
@@ -134,6 +134,10 @@ Runs
      - core reset alone in each cycle of an APB write and read (R2)
    * - ``+test=reset_apb`` (random start)
      - APB reset alone in each cycle of an APB write and read (R2)
+
+The RTL's own assertions (queue and holding-register overflow, spacing of
+results and estimates, no pass read over a sample write) are disabled while
+``rst_core_n`` or its synchronized copy is low.
 
 The two reset runs add ``+verilator+rand+reset+2`` and a seed, so that
 Verilator starts every register and memory from a random value. Each first

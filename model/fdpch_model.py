@@ -5,7 +5,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-NUM_CHANNELS = 5
+NUM_CHANNELS = 3
 NUM_CODES = NUM_CHANNELS - 1
 NUM_CELLS = 12
 NUM_PATHS = 8
@@ -926,7 +926,7 @@ def selftest():
           {"user": 479, "symbol": 149, "tpc": 1, "up": 0, "start": 1, "amp": 0xFFFF, "noise": 0xABCDEF})
 
     # noise-free single path: N stays 0 and every command is down
-    codes = [1, 17, 100, 255]
+    codes = [1, 17, 100, 255][:NUM_CODES]
     bits = rng.choice([-1, 1], size=(NUM_CODES, SYMBOLS_PER_FRAME)).tolist()
     beats = noise_free_beats(0x2A5, 0, codes, bits, 256 * 24)
     controls = [write(0, REG_FILTER, 2 | 3 << 8 | 4 << 16), write(0, cell_xstate_address(0), 0x2A5),
@@ -936,7 +936,7 @@ def selftest():
     model = Fdpch()
     records = model.run(beats, [0] * len(beats), controls)
     check("noise-free problems", model.problems, [])
-    check("noise-free record count", len(records), 4 * 23)
+    check("noise-free record count", len(records), NUM_CODES * 23)
     for record in records:
         fields = record_fields(record.word)
         n = record.user // 10 % NUM_CODES

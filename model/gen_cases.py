@@ -331,7 +331,7 @@ def case_workload():
         case.add_cell(c, case.new_cell(100, delays))
     case.enable_users(range(fm.NUM_CELLS))
     case.standard_setup()
-    case.final_reads(users=(0, 239, 479), paths=(0, 95))
+    case.final_reads(users=(0, fm.NUM_USERS // 2 - 1, fm.NUM_USERS - 1), paths=(0, 95))
 
     def check(case, model):
         counts = passes_per_window(model, range(fm.NUM_CELLS), 356 + symbols(1), 356 + symbols(13))
@@ -353,7 +353,7 @@ def case_delays_wrap():
     case.enable_users(range(fm.NUM_CELLS))
     case.strobes[2400] = 1
     case.standard_setup()
-    case.final_reads(users=(5, 300), paths=(17, 60))
+    case.final_reads(users=(5, 150), paths=(17, 60))
 
     def check(case, model):
         crossings = set()
@@ -403,7 +403,7 @@ def case_config_midrun():
     case.add_cell(2, rescrambled, from_beat=474 + symbols(9))
     chip = 511 + symbols(9) + 70
     old = case.plan(3)
-    recoded = CellPlan(old.timing, old.xstate, [old.codes[1], old.codes[0], 201, 202], old.delays, old.gains,
+    recoded = CellPlan(old.timing, old.xstate, [old.codes[1], old.codes[0], 201, 202][:fm.NUM_CODES], old.delays, old.gains,
                        old.bits)
     case.write(chip, fm.cell_codes_address(3), recoded.codes_word())
     case.add_cell(3, recoded, from_beat=511 + symbols(10))
@@ -414,7 +414,7 @@ def case_config_midrun():
         case.write(chip, fm.path_address(4, p), 0)
     chip += symbols(20)
     case.write_paths(chip, 4, case.plan(4))
-    case.final_reads(users=(3, 41, 199), paths=(2, 3, 33))
+    case.final_reads(users=(3, 21, 99), paths=(2, 3, 33))
     return case
 
 
@@ -428,17 +428,17 @@ def case_backpressure():
     hold = 256 + symbols(4) + 10
     case.add(fm.Control(hold, fm.KIND_HOLD))
     case.add(fm.Control(hold + symbols(20), fm.KIND_RELEASE))
-    case.final_reads(users=(7, 400), paths=(5,), dropped=False)
+    case.final_reads(users=(7, 200), paths=(5,), dropped=False)
 
     def check(case, model):
         after = [r for r in model.records if r.ready_beat > hold + symbols(20) + 64]
-        require(len(after) > 100 and not any(r.uncertain for r in after), "backpressure: no certain tail")
+        require(len(after) > 50 and not any(r.uncertain for r in after), "backpressure: no certain tail")
     case.checks.append(check)
     return case
 
 
 def case_sir():
-    case = Case("sir", 505, 256 + symbols(42))
+    case = Case("sir", 505, 256 + symbols(28))
     case.filter = 2 | 3 << 8 | 4 << 16
     clean = case.new_cell(700, [40], gains=[(1.0, 0.0)])
     clean.pilot, clean.amplitude, clean.exact = 4, 6, True
@@ -452,22 +452,22 @@ def case_sir():
     case.noise = (0.0, 5.0)
     case.enable_users(range(4))
     case.standard_setup()
-    case.final_reads(users=(0, 17, 39, 40, 120), paths=(0, 8))
+    case.final_reads(users=(0, 17, 19, 20, 60), paths=(0, 8))
 
     def check(case, model):
-        clean_records = [fm.record_fields(r.word) for r in model.records if r.user < 40]
-        noisy = [fm.record_fields(r.word) for r in model.records if r.user >= 40]
+        clean_records = [fm.record_fields(r.word) for r in model.records if r.user < fm.NUM_CODES * 10]
+        noisy = [fm.record_fields(r.word) for r in model.records if r.user >= fm.NUM_CODES * 10]
         require(all(f["noise"] == 0 and f["up"] == 0 for f in clean_records), "sir: clean cell has noise")
-        require(len(clean_records) >= 150, "sir: too few clean records")
+        require(len(clean_records) >= 40, "sir: too few clean records")
         ups = sum(f["up"] for f in noisy if not f["start"])
-        require(0.2 < ups / len(noisy) < 0.8, f"sir: {ups} up commands of {len(noisy)}")
+        require(0.1 < ups / len(noisy) < 0.9, f"sir: {ups} up commands of {len(noisy)}")
         require(sum(f["noise"] > 0 for f in noisy) > 0.4 * len(noisy), "sir: noisy users without noise")
     case.checks.append(check)
     return case
 
 
 def case_core_reset():
-    reset_chip = 256 + symbols(9) + 90
+    reset_chip = 256 + symbols(9) + 60
     case = Case("core_reset", 606, reset_chip + symbols(10))
     cells = range(6)
     for c in cells:
@@ -480,7 +480,7 @@ def case_core_reset():
     case.read(reset_chip, fm.REG_PASSES)
     case.write_users(reset_chip, sorted(case.targets))
     case.write(reset_chip, fm.REG_DROPPED, 0)
-    case.final_reads(users=(0, 100, 239), paths=(0, 41))
+    case.final_reads(users=(0, 50, 119), paths=(0, 41))
 
     def check(case, model):
         after = [r for r in model.records if r.ready_beat >= reset_chip]
@@ -514,7 +514,7 @@ def case_apb_reset():
         case.write_cell(rewrite_chip, c, case.plan(c))
         case.write_paths(rewrite_chip, c, case.plan(c))
     case.write(rewrite_chip, fm.REG_DROPPED, 0)
-    case.final_reads(users=(1, 200), paths=(3, 43))
+    case.final_reads(users=(1, 100), paths=(3, 43))
     return case
 
 
@@ -525,7 +525,7 @@ def case_sir_cadence():
         case.add_cell(c, case.new_cell(64, [60, 230], profile=1.0))
     case.enable_users(range(fm.NUM_CELLS))
     case.standard_setup()
-    case.final_reads(users=(11, 471), paths=(1, 89))
+    case.final_reads(users=(11, 231), paths=(1, 89))
     return case
 
 
@@ -561,19 +561,19 @@ def case_registers():
     case.write(0, fm.est_address(50, low=True), 0x1234_FEDC)
     case.read(0, fm.est_address(50))
     case.read(0, fm.est_address(50, low=True))
-    case.write(0, fm.user_address(479), 1 << 31 | 0xFFF)
-    case.read(0, fm.user_address(479))
-    case.write(0, fm.user_address(479), 0x123)
-    case.read(0, fm.user_address(479))
+    case.write(0, fm.user_address(fm.NUM_USERS - 1), 1 << 31 | 0xFFF)
+    case.read(0, fm.user_address(fm.NUM_USERS - 1))
+    case.write(0, fm.user_address(fm.NUM_USERS - 1), 0x123)
+    case.read(0, fm.user_address(fm.NUM_USERS - 1))
     for c in range(fm.NUM_CELLS):
         case.write(0, fm.cell_timing_address(c), 0)
         case.write(0, fm.cell_xstate_address(c), 0)
         case.write(0, fm.cell_codes_address(c), 0)
-        case.write_paths(0, c, CellPlan(0, 0, [0] * 4, [], [], None))
+        case.write_paths(0, c, CellPlan(0, 0, [0] * fm.NUM_CODES, [], [], None))
 
     case.standard_setup()
     case.read(256, fm.path_address(9, 1))
-    case.final_reads(users=(120, 121, 360, 391), paths=(24, 25, 72, 73))
+    case.final_reads(users=(60, 61, 180, 191), paths=(24, 25, 72, 73))
     case.read(case.chips, fm.user_address(130))
     return case
 

@@ -122,6 +122,8 @@ module cfg_regs #(
   assign register_write = (state == DECODE) & access_write & ~access_error;
 
   // staged configuration, clock gated per register
+  // every gate here opens during the APB reset. its synchronizer can power up low, and a flop behind a closed
+  // gate then sees neither a reset edge nor a clock edge in simulation and keeps its start value
   logic [3:0] filter_est;
   logic [3:0] filter_amp;
   logic [3:0] filter_noise;
@@ -129,7 +131,7 @@ module cfg_regs #(
 
   clock_gate u_filter_gate (
     .clk         (clk),
-    .enable      (register_write & global_hit & (access_address[4:2] == 3'd2)),
+    .enable      ((register_write & global_hit & (access_address[4:2] == 3'd2)) | ~apb_rst_n),
     .test_enable (test_enable),
     .gated_clk   (filter_gated_clk)
   );
@@ -150,6 +152,8 @@ module cfg_regs #(
   assign amp_shift = filter_amp;
   assign noise_shift = filter_noise;
 
+  localparam int CODE_BITS = 8 * (NUM_CHANNELS - 1);
+
   for (genvar c = 0; c < 12; c++) begin : cells
     logic        cell_write;
     logic        timing_clk;
@@ -157,27 +161,27 @@ module cfg_regs #(
     logic        codes_clk;
     logic [15:0] timing;
     logic [17:0] xstate;
-    logic [31:0] codes;
+    logic [CODE_BITS-1:0] codes;
 
     assign cell_write = register_write & (cell_index == 4'(c));
 
     clock_gate u_timing_gate (
       .clk         (clk),
-      .enable      (cell_write & timing_hit),
+      .enable      ((cell_write & timing_hit) | ~apb_rst_n),
       .test_enable (test_enable),
       .gated_clk   (timing_clk)
     );
 
     clock_gate u_xstate_gate (
       .clk         (clk),
-      .enable      (cell_write & xstate_hit),
+      .enable      ((cell_write & xstate_hit) | ~apb_rst_n),
       .test_enable (test_enable),
       .gated_clk   (xstate_clk)
     );
 
     clock_gate u_codes_gate (
       .clk         (clk),
-      .enable      (cell_write & codes_hit),
+      .enable      ((cell_write & codes_hit) | ~apb_rst_n),
       .test_enable (test_enable),
       .gated_clk   (codes_clk)
     );
@@ -202,13 +206,13 @@ module cfg_regs #(
       if (!apb_rst_n) begin
         codes <= '0;
       end else begin
-        codes <= access_data;
+        codes <= access_data[CODE_BITS-1:0];
       end
     end
 
     assign cell_timing[16*c +: 16] = timing;
     assign cell_xstate[18*c +: 18] = xstate;
-    assign cell_codes[32*c +: 32] = codes;
+    assign cell_codes[32*c +: 32] = 32'(codes);
   end
 
   for (genvar q = 0; q < 96; q++) begin : paths
@@ -218,7 +222,7 @@ module cfg_regs #(
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (register_write & path_hit & (path_index == 7'(q))),
+      .enable      ((register_write & path_hit & (path_index == 7'(q))) | ~apb_rst_n),
       .test_enable (test_enable),
       .gated_clk   (path_clk)
     );

@@ -3,6 +3,7 @@ module channel_est #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        port_rst_n,
   input  logic                        test_enable,
 
   input  logic                        result_valid,
@@ -216,8 +217,10 @@ module channel_est #(
   assign estimate_apb_read_data = table_read_data;
 
   // results come at least 64 cycles apart, so updates never overlap
+  // the check also waits for the reset port, because its synchronizer can power up released and leave the flops at
+  // their start values for two cycles
   result_spacing: assert property (
-    @(posedge clk) disable iff (!rst_n) !(result_valid & (read_wait | data_wait | update | estimate_valid))
+    @(posedge clk) disable iff (!rst_n || !port_rst_n) !(result_valid & (read_wait | data_wait | update | estimate_valid))
   );
 
 endmodule

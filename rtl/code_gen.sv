@@ -203,9 +203,10 @@ module code_gen (
     logic [17:0] y;
     logic [7:0]  symbol;
 
+    // open during reset, so that the store is cleared even without a falling edge of rst_n
     clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (store_write && slot_cell == c),
+      .enable      ((store_write && slot_cell == c) || !rst_n),
       .test_enable (test_enable),
       .gated_clk   (store_clk[c])
     );

@@ -3,6 +3,7 @@ module combiner #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         port_rst_n,
 
   input  logic                         estimate_valid,
   input  logic [3:0]                   estimate_cell,
@@ -229,8 +230,10 @@ module combiner #(
   assign sum_im = accumulator_im;
 
   // a pass must end before the next estimate and after the clear
+  // the check also waits for the reset port, because its synchronizer can power up released and leave the flops at
+  // their start values for two cycles
   estimate_spacing: assert property (
-    @(posedge clk) disable iff (!rst_n) !(estimate_valid & (running | clearing))
+    @(posedge clk) disable iff (!rst_n || !port_rst_n) !(estimate_valid & (running | clearing))
   );
 
 endmodule

@@ -104,9 +104,10 @@ module despreader (
     end
   end
 
+  // both gates open during reset, so that the reset reaches these flops even without a falling edge of rst_n
   clock_gate u_acc_gate (
     .clk         (clk),
-    .enable      (sample_valid),
+    .enable      (sample_valid | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (acc_clk)
   );
@@ -130,7 +131,7 @@ module despreader (
 
   clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (result_load),
+    .enable      (result_load | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (result_clk)
   );

@@ -1,5 +1,5 @@
 module fdpch #(
-  parameter int NUM_CHANNELS = 5
+  parameter int NUM_CHANNELS = 3
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -207,6 +207,7 @@ module fdpch #(
   sample_buffer u_sample_buffer (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .port_rst_n        (rst_core_n),
     .buffer_write      (buffer_write),
     .buffer_write_pos  (buffer_write_pos),
     .buffer_write_data (buffer_write_data),
@@ -226,7 +227,9 @@ module fdpch #(
     .sample_minus      (sample_minus)
   );
 
-  pass_scheduler u_pass_scheduler (
+  pass_scheduler #(
+    .NUM_CHANNELS (NUM_CHANNELS)
+  ) u_pass_scheduler (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
     .test_enable    (scan_en),
@@ -308,6 +311,7 @@ module fdpch #(
   ) u_channel_est (
     .clk                     (clk_core),
     .rst_n                   (core_rst_n),
+    .port_rst_n              (rst_core_n),
     .test_enable             (scan_en),
     .result_valid            (result_valid),
     .result_cell             (result_cell),
@@ -344,6 +348,7 @@ module fdpch #(
   ) u_combiner (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .port_rst_n      (rst_core_n),
     .estimate_valid  (estimate_valid),
     .estimate_cell   (estimate_cell),
     .estimate_symbol (estimate_symbol),
@@ -363,6 +368,7 @@ module fdpch #(
   ) u_sir_unit (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .port_rst_n          (rst_core_n),
     .test_enable         (scan_en),
     .sum_valid           (sum_valid),
     .sum_cell            (sum_cell),
@@ -386,6 +392,7 @@ module fdpch #(
   record_out u_record_out (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .port_rst_n        (rst_core_n),
     .test_enable       (scan_en),
     .record_valid      (record_valid),
     .record_data       (record_data),

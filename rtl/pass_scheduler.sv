@@ -1,4 +1,6 @@
-module pass_scheduler (
+module pass_scheduler #(
+  parameter int NUM_CHANNELS = 5
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_enable,
@@ -24,6 +26,8 @@ module pass_scheduler (
   output logic [31:0]  pass_codes,
   output logic [17:0]  pass_xstate
 );
+
+  localparam int CODE_BITS = 8 * (NUM_CHANNELS - 1);
 
   localparam int CELLS = 12;
   localparam int PATHS = 96;
@@ -150,9 +154,9 @@ module pass_scheduler (
     logic        rotate;
     logic [15:0] timing;
     logic [17:0] xstate;
-    logic [31:0] codes;
+    logic [CODE_BITS-1:0] codes;
     logic [17:0] xstate_before;
-    logic [31:0] codes_before;
+    logic [CODE_BITS-1:0] codes_before;
     logic        cell_generation;
     logic        issue_here;
     logic        issue_current;
@@ -164,22 +168,24 @@ module pass_scheduler (
     assign load[c] = boundary_fire & boundary & (scan_cell == 4'(c));
     assign timing_changed = cell_timing[16*c +: 16] != timing;
     assign xstate_changed = cell_xstate[18*c +: 18] != xstate;
-    assign codes_changed = cell_codes[32*c +: 32] != codes;
+    assign codes_changed = cell_codes[32*c +: CODE_BITS] != codes;
 
     // the generation moves on only when the cell configuration changes, so that the short symbol after a timing
     // change cannot bring back the generation of entries still queued from two boundaries before
     assign rotate = load[c] & (timing_changed | xstate_changed | codes_changed);
 
+    // both gates open during reset. a synchronizer that powers up low gives the flops behind them no reset
+    // edge, and in simulation they would then keep their start values through the whole reset
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (load[c]),
+      .enable      (load[c] | ~rst_n),
       .test_enable (test_enable),
       .gated_clk   (gated_clk)
     );
 
     clock_gate u_copy_gate (
       .clk         (clk),
-      .enable      (rotate),
+      .enable      (rotate | ~rst_n),
       .test_enable (test_enable),
       .gated_clk   (copy_gated_clk)
     );
@@ -192,7 +198,7 @@ module pass_scheduler (
       end else begin
         timing <= cell_timing[16*c +: 16];
         xstate <= cell_xstate[18*c +: 18];
-        codes <= cell_codes[32*c +: 32];
+        codes <= cell_codes[32*c +: CODE_BITS];
       end
     end
 
@@ -210,9 +216,9 @@ module pass_scheduler (
 
     assign active_timing[c] = timing;
     assign active_xstate[c] = xstate;
-    assign active_codes[c] = codes;
+    assign active_codes[c] = 32'(codes);
     assign previous_xstate[c] = xstate_before;
-    assign previous_codes[c] = codes_before;
+    assign previous_codes[c] = 32'(codes_before);
     assign generation[c] = cell_generation;
 
     for (genvar p = 0; p < 8; p++) begin : path

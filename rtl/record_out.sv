@@ -1,6 +1,7 @@
 module record_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        test_enable,
 
   input  logic        record_valid,
@@ -140,12 +141,14 @@ module record_out (
     end
   end
 
+  // the checks also wait for the reset port, because its synchronizer can power up released and leave the flops at
+  // their start values for two cycles
   holding_overflow: assert property (
-    @(posedge clk) disable iff (!rst_n) !(accept & holding_valid & ~write_taken)
+    @(posedge clk) disable iff (!rst_n || !port_rst_n) !(accept & holding_valid & ~write_taken)
   );
 
   stage_overflow: assert property (
-    @(posedge clk) disable iff (!rst_n) !(queue_read_valid & staged_valid & ~pop)
+    @(posedge clk) disable iff (!rst_n || !port_rst_n) !(queue_read_valid & staged_valid & ~pop)
   );
 
 endmodule

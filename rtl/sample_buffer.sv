@@ -1,6 +1,7 @@
 module sample_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        buffer_write,
   input  logic [9:0]  buffer_write_pos,
   input  logic [63:0] buffer_write_data,
@@ -73,7 +74,11 @@ module sample_buffer (
 
   // bank requests, the write goes first
   // the read issue already waits for a write cycle, so the two never meet here.
-  read_write_apart: assert property (@(posedge clk) disable iff (!rst_n) !(read_issue && buffer_write));
+  // the check also waits for the reset port, because its synchronizer can power up released and leave the flops at
+  // their start values for two cycles
+  read_write_apart: assert property (
+    @(posedge clk) disable iff (!rst_n || !port_rst_n) !(read_issue && buffer_write)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -75,9 +75,10 @@ module sample_writer (
     logic [63:0] data;
     logic [15:0] frame_pos;
 
+    // open during reset, so that the reset reaches the entry even without a falling edge of rst_n
     clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (push && write_index == e),
+      .enable      ((push && write_index == e) || !rst_n),
       .test_enable (test_enable),
       .gated_clk   (entry_clk[e])
     );

@@ -3,6 +3,7 @@ module sir_unit #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        test_enable,
 
   input  logic        sum_valid,
@@ -294,8 +295,10 @@ module sir_unit #(
 
   assign user_apb_read_data = state_read_data;
 
+  // the check also waits for the reset port, because its synchronizer can power up released and leave the flops at
+  // their start values for two cycles
   queue_overflow: assert property (
-    @(posedge clk) disable iff (!rst_n) !(sum_valid & (queue_count == 3'd4))
+    @(posedge clk) disable iff (!rst_n || !port_rst_n) !(sum_valid & (queue_count == 3'd4))
   );
 
 endmodule

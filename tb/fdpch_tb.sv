@@ -25,10 +25,13 @@ module fdpch_tb;
   localparam logic [13:0] ADDR_PASSES = 14'h0010;
   localparam logic [13:0] ADDR_CELL_BASE = 14'h0400;
   localparam logic [31:0] ID_VALUE = 32'h46445043;
-  localparam logic [31:0] PARAMS_VALUE = 32'h00000005;
+  localparam int NUM_CHANNELS = 3;
+  localparam int NUM_USERS = 12 * (NUM_CHANNELS - 1) * 10;
+  localparam logic [31:0] PARAMS_VALUE = 32'(NUM_CHANNELS);
 
   // the sweep register is CELL_CODES[11], which takes any value
   localparam logic [13:0] ADDR_SWEEP = 14'h06C8;
+  localparam logic [31:0] SWEEP_MASK = 32'((64'd1 << (8 * (NUM_CHANNELS - 1))) - 1);
 
   localparam logic [7:0] KIND_WRITE = 8'h01;
   localparam logic [7:0] KIND_READ = 8'h02;
@@ -242,7 +245,7 @@ module fdpch_tb;
     if ($isunknown(record))
       fail($sformatf("record carries X: %h", record));
     received_total++;
-    if (record[63:55] >= 480 || record[54:47] >= 150 || record[3:0] != 4'h0)
+    if (record[63:55] >= NUM_USERS || record[54:47] >= 150 || record[3:0] != 4'h0)
       fail($sformatf("record with fields out of range: %s", record_text(record)));
     if (loose)
       return;
@@ -946,8 +949,8 @@ module fdpch_tb;
     string where;
 
     old_value = sweep_value;
-    first_value = random_next();
-    second_value = random_next();
+    first_value = random_next() & SWEEP_MASK;
+    second_value = random_next() & SWEEP_MASK;
     where = {domain_name(core), $sformatf(" reset %0.2f ns into a ", offset_ns), access_name(first_write),
              ", then a ", access_name(second_write)};
 
@@ -1035,7 +1038,7 @@ module fdpch_tb;
     int steps;
 
     // length of an undisturbed write
-    sweep_value = random_next();
+    sweep_value = random_next() & SWEEP_MASK;
     write_ok(ADDR_SWEEP, sweep_value);
     shadow_write(ADDR_SWEEP, sweep_value);
     duration = last_done_ns - last_setup_ns;

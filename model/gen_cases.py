@@ -327,8 +327,9 @@ def require(condition, text):
 def case_workload():
     case = Case("workload", 101, 256 + symbols(15))
     delays = [480, 484, 488, 492, 497, 502, 506, 511]
+    # symbols 39 to 54 of the frame, so that stored symbol numbers use their upper bits
     for c in range(fm.NUM_CELLS):
-        case.add_cell(c, case.new_cell(100, delays))
+        case.add_cell(c, case.new_cell(fm.FRAME_CHIPS - symbols(40) + 100, delays))
     case.enable_users(range(fm.NUM_CELLS))
     case.standard_setup()
     case.final_reads(users=(0, fm.NUM_USERS // 2 - 1, fm.NUM_USERS - 1), paths=(0, 95))
@@ -414,6 +415,13 @@ def case_config_midrun():
         case.write(chip, fm.path_address(4, p), 0)
     chip += symbols(20)
     case.write_paths(chip, 4, case.plan(4))
+    # users switched off and on again while their cells run
+    chip = 400 + symbols(12) + 128
+    for u in (5, 14, 25):
+        case.write(chip, fm.user_address(u), 0)
+    chip += symbols(12)
+    for u in (5, 14):
+        case.write(chip, fm.user_address(u), case.user_word(u))
     case.final_reads(users=(3, 21, 99), paths=(2, 3, 33))
     return case
 

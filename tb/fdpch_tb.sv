@@ -851,6 +851,8 @@ module fdpch_tb;
     longint beat_time;
     int beat;
     logic [31:0] dropped;
+    logic [31:0] dropped_again;
+    logic [31:0] filter_value;
 
     // certain records
     deadline = cycle;
@@ -879,6 +881,17 @@ module fdpch_tb;
         fail($sformatf("DROPPED reads %0d, but %0d records are missing", dropped, record_count - matched_count));
       if (!had_hold && sink_gap == 0 && dropped != 0)
         fail($sformatf("DROPPED reads %0d without back-pressure", dropped));
+      if (had_hold) begin
+        read_ok(ADDR_FILTER, filter_value);
+        write_ok(ADDR_FILTER, filter_value);
+        read_ok(ADDR_DROPPED, dropped_again);
+        if (dropped_again != dropped)
+          fail($sformatf("DROPPED moved from %0d to %0d on a FILTER write", dropped, dropped_again));
+        write_ok(ADDR_DROPPED, 32'hFFFF_FFFF);
+        read_ok(ADDR_DROPPED, dropped_again);
+        if (dropped_again != 0)
+          fail($sformatf("DROPPED reads %0d after its clearing write", dropped_again));
+      end
     end
     $display("case %s: %0d beats, %0d control entries, %0d of %0d records received (%0d certain)",
              case_name, chip_count, control_count, matched_count, record_count, certain_count);

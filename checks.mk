@@ -1,0 +1,117 @@
+include tools/sim.mk
+
+CHECK_DIR := $(BUILD)/checks
+CHECK_DEF ?= $(PNR_DIR)/final.def
+CHECK_GDS ?= $(PNR_DIR)/final.gds
+CHECK_GDS_TOP ?= $(SYNTH_TOP)
+CHECK_NETLIST ?= $(PNR_DIR)/fdpch.final.v
+CHECK_SPEF ?=
+CHECK_THREADS ?= 4
+CHECK_PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+CHECK_LEFS = $(addprefix --lef ,$(TECH_LEFS) $(SRAM_LEFS))
+
+UTILIZATION_MAX_PCT := 52
+HOLD_AREA_MAX_PCT := 8
+CLOCK_MODES := func shift
+CLOCK_CORNERS := slow fast typ
+
+.PHONY: own-checks check-scan check-xprop check-xprop-rtl check-xprop-synth check-xprop-netlist \
+    check-utilization check-hold-area check-offlist check-tm2 check-clocks
+
+own-checks: check-scan check-xprop check-utilization check-hold-area check-offlist check-tm2 check-clocks
+
+check_input = @test -f $(1) || { echo "$@: $(1) not found"; exit 1; }
+
+# cell models for simulation
+# the kit's own models update Q at once, so a flop behind a deeper clock path
+# takes its neighbour's new value; models written from the Liberty use
+# nonblocking updates and have no such race
+SIM_CELLS := $(CHECK_DIR)/cells/liberty_cells.v
+SIM_MODELS = $(SIM_CELLS) tb/cells/clock_gates.v \
+    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
+
+$(SIM_CELLS): $(STDCELL_SLOW_LIB)
+	@mkdir -p $(dir $@)
+	TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@" > $(dir $@)/yosys.log 2>&1 \
+	    || { cat $(dir $@)/yosys.log; rm -f $@; exit 1; }
+
+# run a bench, show its summary, and pass only on exit 0 with a figure of 0
+define sim_check
+	@mkdir -p $(dir $(4))
+	@printf '%s\n' $(5) > $(basename $(4)).f
+	$(call sim_run,$(basename $(4)).f,$(1),$(2)) > $(4) 2>&1; status=$$?; \
+	grep -E '$(3)' $(4); \
+	if [ $$status -ne 0 ] || ! grep -qE '^FIGURE \S+ 0$$' $(4); then \
+	    grep -E '^(ERROR|FATAL|%Error)|error:' $(4) | head -5; echo "$@: failed, see $(4)"; exit 1; fi
+endef
+
+# scan shift through every chain
+check-scan: $(SIM_CELLS)
+	$(call check_input,$(CHECK_NETLIST))
+	@mkdir -p $(CHECK_DIR)/scan
+	python3 scripts/scan_chains.py $(CHECK_NETLIST) $(CHECK_LEFS) \
+	    --plusargs $(CHECK_DIR)/scan/chains.f
+	$(call sim_check,scan_shift_tb,-f $(CHECK_DIR)/scan/chains.f,^(chain|FIGURE),$(CHECK_DIR)/scan/sim.log,\
+	    $(SIM_MODELS) $(CHECK_NETLIST) tb/scan_shift_tb.sv)
+
+# no control output unknown after reset
+XPROP_RTL_FILES ?= $(SYNTH_FILES)
+XPROP_SUMMARY := ^(FIGURE|\S+ unknown at|[0-9]+ clk_core)
+
+check-xprop: check-xprop-rtl check-xprop-synth check-xprop-netlist
+
+check-xprop-rtl: $(SIM_CELLS)
+	$(call sim_check,xprop_tb,,$(XPROP_SUMMARY),$(CHECK_DIR)/xprop/rtl.log,\
+	    $(SIM_MODELS) $(XPROP_RTL_FILES) tb/xprop_tb.sv)
+
+check-xprop-synth: $(SIM_CELLS)
+	$(call check_input,$(SYNTH_NETLIST))
+	$(call sim_check,xprop_tb,,$(XPROP_SUMMARY),$(CHECK_DIR)/xprop/synth.log,\
+	    $(SIM_MODELS) $(SYNTH_NETLIST) tb/xprop_tb.sv)
+
+check-xprop-netlist: $(SIM_CELLS)
+	$(call check_input,$(CHECK_NETLIST))
+	$(call sim_check,xprop_tb,,$(XPROP_SUMMARY),$(CHECK_DIR)/xprop/netlist.log,\
+	    $(SIM_MODELS) $(CHECK_NETLIST) tb/xprop_tb.sv)
+
+# layout figures
+check-utilization:
+	$(call check_input,$(CHECK_DEF))
+	python3 scripts/check_utilization.py $(CHECK_DEF) $(CHECK_LEFS) --max $(UTILIZATION_MAX_PCT)
+
+check-hold-area:
+	$(call check_input,$(CHECK_DEF))
+	python3 scripts/check_hold_area.py $(CHECK_DEF) $(CHECK_LEFS) --max $(HOLD_AREA_MAX_PCT)
+
+check-offlist: $(APPROVED_LIST)
+	$(call check_input,$(CHECK_NETLIST))
+	$(call check_input,$(CHECK_DEF))
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/check_offlist.py --approved $(APPROVED_LIST) $(CHECK_NETLIST) $(CHECK_DEF) \
+	    > $(CHECK_DIR)/offlist.txt; status=$$?; \
+	grep '^off-list' $(CHECK_DIR)/offlist.txt | head -20; \
+	grep -v '^off-list' $(CHECK_DIR)/offlist.txt; \
+	sed -nE 's/.* instances, .* ([0-9]+) off-list.*/\1/p' $(CHECK_DIR)/offlist.txt \
+	    | awk '{ total += $$1 } END { print "FIGURE offlist_instances", total + 0 }'; \
+	exit $$status
+
+check-tm2:
+	$(call check_input,$(CHECK_GDS))
+	$(CHECK_PYTHON_KLAYOUT) scripts/check_tm2.py $(CHECK_GDS) --top $(CHECK_GDS_TOP)
+
+# clock tree figures, one session for each mode and corner
+check-clocks:
+	$(call check_input,$(CHECK_DEF))
+	@mkdir -p $(CHECK_DIR)/clocks
+	@status=0; \
+	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	    log=$(CHECK_DIR)/clocks/$$mode.$$corner.log; \
+	    CLOCK_DEF=$(CHECK_DEF) CLOCK_SDC=constraints/$$mode.sdc CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	    CLOCK_SPEF=$$(echo "$(CHECK_SPEF)" | sed "s/CORNER/$$corner/g") \
+	    timeout 1800 openroad -exit -no_init -threads $(CHECK_THREADS) scripts/check_clocks.tcl > $$log 2>&1 \
+	        || status=1; \
+	    grep -E '^(mode|clock|clk|pclk|macro|FIGURE|FAIL|PASS)' $$log; \
+	    grep -q '^FIGURE' $$log || { grep -E 'Error|ERROR' $$log | head -3; status=1; }; \
+	done; done; \
+	exit $$status

@@ -1,0 +1,19 @@
+SIGNOFF_CONFIG := signoff/fdpch.toml
+SIGNOFF_JOBS ?= 4
+BENCH_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: bench eq-placed ci
+
+# testbench, mutants and the lock through the sign-off command
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_bench
+
+# equivalence of the scan-stitched placed netlist with the RTL
+eq-placed: $(PLACED_NETLIST)
+	$(MAKE) eqcheck EQ_NETLIST=$(PLACED_NETLIST) EQ_SCAN=1
+
+# continuous integration: bench, flow through placement, equivalence, early sign-off, floorplan rules
+ci: bench place eq-placed check-floorplan
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+
+include checks.mk

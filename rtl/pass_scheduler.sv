@@ -60,6 +60,11 @@ module pass_scheduler #(
   logic        reload_current [CELLS];
   logic        reload_previous [CELLS];
   logic        start_flag [PATHS];
+
+  // pending flags are stored inverted, so that every register resets to 0
+  logic        current_loaded [CELLS];
+  logic        previous_loaded [CELLS];
+  logic        start_taken [PATHS];
   logic [PATHS-1:0] start_clear;
   logic        issue;
   entry_t      head;
@@ -244,13 +249,15 @@ module pass_scheduler #(
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          start_flag[Q] <= 1'b1;
+          start_taken[Q] <= 1'b0;
         end else if (start_set) begin
-          start_flag[Q] <= 1'b1;
+          start_taken[Q] <= 1'b0;
         end else if (start_clear[Q]) begin
-          start_flag[Q] <= 1'b0;
+          start_taken[Q] <= 1'b1;
         end
       end
+
+      assign start_flag[Q] = ~start_taken[Q];
     end
 
     // a reload not yet taken stays pending, so a code change in a symbol without passes is not lost
@@ -262,13 +269,16 @@ module pass_scheduler #(
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        reload_current[c] <= 1'b1;
-        reload_previous[c] <= 1'b1;
+        current_loaded[c] <= 1'b0;
+        previous_loaded[c] <= 1'b0;
       end else begin
-        reload_current[c] <= reload_current_kept | (load[c] & (timing_changed | xstate_changed));
-        reload_previous[c] <= rotate ? reload_current_kept : reload_previous_kept;
+        current_loaded[c] <= ~(reload_current_kept | (load[c] & (timing_changed | xstate_changed)));
+        previous_loaded[c] <= ~(rotate ? reload_current_kept : reload_previous_kept);
       end
     end
+
+    assign reload_current[c] = ~current_loaded[c];
+    assign reload_previous[c] = ~previous_loaded[c];
 
     // queued entries of each generation
     for (genvar g = 0; g < 2; g++) begin : parity

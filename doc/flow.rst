@@ -210,6 +210,144 @@ The placed database is also written as DEF (``fdpch.placed.def``), for the
 pictures, the checks and the sign-off command's early run, and as a Verilog
 netlist (``fdpch.placed.v``) with the scan chains, for equivalence checking.
 
+Clock trees
+-----------
+
+The register tree is built from the ``clk_core`` port with ``sg13g2_buf_2``,
+``sg13g2_buf_4`` and ``sg13g2_buf_8``. The drive-1 buffer and ``sg13g2_buf_16``
+are kept out of the tree, and a cell on the barred list stops the stage. The
+kit's Liberty limits fanout to 8 on clock nets too, so no buffer of the tree
+drives more than 8 sinks. Skew is bounded at 0.15 ns. Clock gates are never
+copied, so each gate keeps its own branch and its registers. The ``pclk``
+domain gets its tree behind the clock mux ``u_pclk_mux``.
+
+The SRAMs read and write on a clock that arrives about 1.0 ns before the
+mean register clock at the slow corner. The advance is sized from the input
+hold of the macros at the slow corner, up to 1.06 ns on ``A_DIN``, and their
+input setup still keeps over 6 ns. The tree builder ignores latencies that
+are set on pins, so the macro clock pins are taken off the clock before the
+register tree is built. They then get a tree of their own from the clock
+port, behind the buffer ``macro_clock_root``. Buffer stages are added at the
+root of whichever tree is early until the mean advance at the slow corner is
+1.0 ns within 0.08 ns. Both trees are made of buffers, so the advance shrinks
+with the cell delays at the fast corner, to about 0.4 ns against a fast-corner
+input hold of 0.41 ns, and hold repair covers what is left there.
+
+Before the trees, every port that switches gets a buffer, and each scan input
+gets the approved delay cell as well. In shift mode the ``pclk`` registers
+run on ``clk_core`` behind the clock mux, so a chain that starts on one of
+them has a hold check from its scan input that the functional constraints,
+which the flow repairs against, do not show.
+
+After the trees the constraints are read again with ``clock_tree_built`` set,
+so that port budgets count from the mean register arrival. Repair then mends
+slew, load and fanout, setup and hold, at both corners with the macros'
+views. Repair keeps 10% of the slew and load limits in hand, because it
+reads estimated nominal wires while sign-off reads the slow corner with the
+largest extracted ones. It also holds every slew to 1.5 ns, against the
+library's 2.5 ns, because long reset nets to the SRAM output registers broke
+the library's limit at sign-off with the margin alone. Hold is repaired to a margin of 0.1 ns, which the inputs of the SRAMs
+need, with the approved buffers and the one approved delay cell
+(``sg13g2_dlygate4sd1_1``). The report gives the macro clock advance at both
+corners, the scan enable tree (every ``SCE`` behind buffers of fanout 8 at
+most) and the count and area of the hold cells.
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5. Metal1 carries only the wires into
+cell pins, and nothing of the block is routed above Metal5. The global router
+gets less capacity on the lower layers, as the sign-off command's notes on
+this kit (``signoff help closing``) advise for IHP at this size, because
+detailed routing slows down most on a crowded Metal2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Capacity removed
+   * - Metal2
+     - 65%
+   * - Metal3
+     - 50%
+   * - Metal4, Metal5
+     - 15%
+
+The global route must end without overflow, or the stage stops. On the
+global routes slew, load and hold are repaired again with the same margins,
+and setup too if it misses at either corner, inside an incremental global
+route. Antenna diodes
+(``sg13g2_antennanp``) are then inserted to a margin of 10% below the
+allowed ratios.
+
+The rows are filled with ``sg13g2_fill_1`` to ``sg13g2_fill_8`` before
+detailed routing. Decap cells are not used because they break the kit's
+Metal1 spacing rule (M1.b) beside some cells. After detailed routing, antenna
+repair and a new detailed route run up to three times while violations are
+left. The stage stops on any router marker or antenna violation that is left,
+with one exception. Each port on the notch's vertical edge (``clk_core`` and
+the samples) is marked by the router as a short with the outside of the die.
+These markers have no width, lie on the die edge itself and are not raised by
+the sign-off check, so they are counted apart in the report.
+
+The routed database, ``final.def`` and the netlist ``fdpch.final.v`` are
+written before any parasitic extraction, because extraction drops the
+router's patches.
+
+Finishing
+---------
+
+Parasitics are extracted with the flow platform's rules, whose one model
+serves both corners, and written as ``fdpch.spef``. The constraints are read
+again on the routed tree, and the report gives setup and hold at both
+corners, the macro clock advance, the worst hold slack at the macro inputs
+and the slew, capacitance and fanout violators. The paths into the macro
+inputs at both corners are in ``reports/final_macro_hold.txt``.
+
+The GDS is merged by KLayout (``scripts/merge_gds.py``) from ``final.def``,
+the technology LEF that the layout was made with, and the kit's cell and SRAM
+layouts. The kit's layer map writes every pin on its metal's pin datatype (2)
+beside the drawing (0), and each port name as text on the label datatype
+(25), which the sign-off decks read. The merge stops if a placed cell has no
+layout.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/views``
+     - Contents
+   * - ``fdpch.gds``
+     - merged layout
+   * - ``fdpch.lef``
+     - abstract, every used layer blocked over the die
+   * - ``fdpch.v``
+     - routed netlist with the scan chains, without filler cells
+   * - ``fdpch_slow.lib``, ``fdpch_fast.lib``
+     - timing model of each corner
+   * - ``fdpch_slow.spef``, ``fdpch_fast.spef``
+     - extracted parasitics
+   * - ``func.sdc``, ``shift.sdc``
+     - constraints of both modes
+
+Each timing model is written in a session that holds its own corner alone.
+With several corners loaded, the fast model would take the clock-to-output of
+the slow one and hide hold misses at the level above. The models are made
+from a copy of the functional constraints without ``set_driving_cell``,
+which the model would otherwise add to every arc. The extraction rules have
+one model, so both SPEF files hold nominal parasitics.
+
+Changes on the routed layout
+----------------------------
+
+``make eco ECO_SCRIPT=FILE`` applies the edits in FILE to the routed
+database. Fillers are removed and the cells that stand are locked, so that
+only new and resized cells move in legalization. Nets whose pins changed lose
+their wires, the incremental global route and a detailed route follow, and
+the rows are filled again. The result is written to ``build/pnr/eco``.
+
 Stages
 ------
 
@@ -237,6 +375,18 @@ Stages
    * - repair, detailed placement
      - ``flow/place.tcl`` (``PLACE_STEP=detail``)
      - ``4_3_place.odb``, ``fdpch.placed.def``
+   * - clock trees, repair
+     - ``flow/cts.tcl``
+     - ``5_cts.odb``
+   * - global route, repair, antenna diodes
+     - ``flow/route.tcl`` (``ROUTE_STEP=global``)
+     - ``6_1_global_route.odb``
+   * - fill, detailed route
+     - ``flow/route.tcl`` (``ROUTE_STEP=detail``)
+     - ``6_2_detail_route.odb``, ``final.def``, ``fdpch.final.v``
+   * - extraction, routed timing
+     - ``flow/finish.tcl``
+     - ``fdpch.spef``
 
 Logs are in ``build/pnr/logs`` and reports in ``build/pnr/reports``. The
 databases of the place-and-route tool can only be read by that tool, so
@@ -259,8 +409,18 @@ LEFs and Liberty are the kit's.
      - ``scripts/check_floorplan.py`` on the placed DEF
    * - ``make early``
      - the sign-off command's early run on the placed DEF
-   * - ``make cts``, ``route``, ``gds``, ``signoff``
-     - not written yet, each fails with a message
+   * - ``make cts``
+     - clock trees and repair, ``reports/cts.txt``
+   * - ``make route``
+     - routed database, ``final.def``, ``fdpch.spef``, ``reports/final.txt``
+   * - ``make gds``
+     - ``final.gds`` and ``doc/routed.png``
+   * - ``make views``
+     - the hand-off views in ``build/views``
+   * - ``make eco``
+     - the routed database with the edits of ``ECO_SCRIPT``
+   * - ``make signoff``
+     - not written yet, fails with a message
 
 ``scripts/check_floorplan.py`` holds the placed DEF to this document and to
 ``flow/settings.tcl``. It checks the outline, the projected utilization

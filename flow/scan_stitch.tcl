@@ -98,6 +98,35 @@ if {$scan_enable eq "NULL"} {
   [$block findBTerm scan_en] connect $scan_enable
 }
 
+# Synthesis ties the test enable of the clock gates that it infers low, which
+# would stop their flops in shift. Every gate is opened by scan_en instead.
+set gates {}
+foreach inst [$block getInsts] {
+  set test_pin [$inst findITerm SCE]
+  if {$test_pin ne "NULL" && [$inst findITerm GCLK] ne "NULL" && [$test_pin getNet] ne $scan_enable} {
+    lappend gates $inst
+  }
+}
+set opened 0
+foreach inst $gates {
+  set test_pin [$inst findITerm SCE]
+  set old [$test_pin getNet]
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  if {$old ne "NULL"} {
+    remove_unloaded $old
+  }
+  incr opened
+}
+puts "scan stitch: $opened clock gates moved to scan_en"
+
+# scan outputs are gated by test_mode, so that they stay known in functional mode
+set test_mode [[$block findBTerm test_mode] getNet]
+set gate_master [[ord::get_db] findMaster $scan_out_gate_cell]
+if {$test_mode eq "NULL" || $gate_master eq "NULL"} {
+  error "scan output gating needs the test_mode net and $scan_out_gate_cell"
+}
+
 # Bands of equal flop count from the bottom up, one per chain. Each band is
 # walked in an even number of strips, left to right and back, so that every
 # chain starts and ends at the left edge beside its scan ports.
@@ -157,12 +186,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $scan_out disconnect
     remove_unloaded $old
   }
-  $scan_out connect $net
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $test_mode
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm X] connect $gated
+  $scan_out connect $gated
+  set end_box [[lindex $chain_insts end] getBBox]
+  $gate setLocation [$end_box xMin] [$end_box yMin]
+  $gate setPlacementStatus PLACED
 
   puts $report "chain $chain: [llength $chain_insts] flops, $strips strips,\
     [[lindex $chain_insts 0] getName] to [[lindex $chain_insts end] getName]"
 }
 close $report
 puts "scan stitch: $total flops in $scan_chains chains"
+
+# supplies of the scan output gates
+global_connect
 
 write_db $pnr_dir/4_2_scan_stitch.odb

@@ -26,7 +26,7 @@ set rc_script $platform_dir/setRC.tcl
 # floorplan
 set site CoreSite
 set target_utilization 0.52
-set growth_after_scan 1.20
+set growth_after_scan 1.14
 set aspect_ratio 1.5
 set notch_width_share 0.40
 set notch_height_share 0.45
@@ -62,5 +62,32 @@ set macro_strap_pitch 20.0
 # placement
 set place_density 0.60
 set scan_chains 8
+set scan_out_gate_cell sg13g2_and2_2
 set scan_strip_height 40.0
 set synchronizer_patterns {*_sync *sync_2ff* *reset_sync*}
+
+# clock tree
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_8
+set clock_cluster_size 8
+set clock_max_skew 0.15
+set macro_clock_pin A_CLK
+set clock_delay_buffer sg13g2_buf_4
+set macro_clock_advance 1.0
+set macro_clock_tolerance 0.08
+set hold_margin 0.1
+set scan_input_delay_cell sg13g2_dlygate4sd1_1
+set slew_margin 10
+set repair_max_slew 1.5
+set cap_margin 10
+
+# routing
+set route_layers Metal2-Metal5
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set antenna_rounds 3
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# finishing
+set rcx_rules $platform_dir/rcx_patterns.rules

@@ -6,8 +6,9 @@ foreach lef [glob $kit_dir/sg13g2_sram/lef/RM_IHPSG13_1P_*x64_c2_bm_bist.lef] {
 }
 read_def $::env(DEF)
 
+set layers [expr {[info exists ::env(LAYERS)] ? $::env(LAYERS) : false}]
 save_image -width $::env(WIDTH) \
-  -display_option {Layers/* false} \
+  -display_option [list Layers/* $layers] \
   -display_option {Instances/* true} \
   -display_option {Misc/Instances/Names false} \
   -display_option {Tracks/* false} \

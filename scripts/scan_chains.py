@@ -79,6 +79,17 @@ def read_netlist(path, directions):
     return instances, drivers, aliases
 
 
+def source(net, instances, drivers, aliases):
+    net = aliases.get(net, net)
+    while net in drivers:
+        name, pin = drivers[net]
+        master, pins = instances[name]
+        if not re.match(r"sg13g2_buf", master):
+            break
+        net = aliases.get(pins["A"], pins["A"])
+    return net
+
+
 def trace(index, instances, drivers, aliases, ports):
     net = aliases.get(f"scan_out[{index}]", f"scan_out[{index}]")
     flops = []
@@ -103,6 +114,9 @@ def trace(index, instances, drivers, aliases, ports):
             net = pins["A"]
         elif re.match(r"sg13g2_inv", master):
             inverted ^= 1
+            net = pins["A"]
+        elif re.match(r"sg13g2_and2", master) and source(pins["B"], instances, drivers, aliases) == "test_mode":
+            # scan output gate, open in test mode
             net = pins["A"]
         else:
             raise TraceError(f"chain {index}: {master} {name} drives the chain after {len(flops)} flops")

@@ -30,15 +30,14 @@ counted as cell and macro area over the core area of the L:
 
 .. math::
 
-   A_{core} = \frac{1.20\,(A_{cells} + A_{scan}) + A_{macros}}{0.52}
+   A_{core} = \frac{1.14\,(A_{cells} + A_{scan}) + A_{macros}}{0.52}
 
 ``A_scan`` is the area that the swap to scan flops adds, taken flop by flop
 from the scan twin that the swap will use (a ``sg13g2_dfrbpq_1`` grows from
-49.0 to 63.5 um2). The factor 1.20 covers the clock tree, hold buffers and
-timing repair, which the sign-off command's notes on this kit
-(``signoff help closing``) put at 15 to 20%. The upper end is taken
-because hold repair into the SRAM inputs has only one delay cell to work
-with. With W = 1.5 H and margins m\ :sub:`x` and m\ :sub:`y`, the core of the
+49.0 to 63.5 um2). The factor 1.14 covers the clock tree, hold buffers and
+timing repair. It is the growth that the first routed layout measured (run
+record 02): 1.20, the upper end of the usual 15 to 20% on this kit, left that
+layout at 49.7%. With W = 1.5 H and margins m\ :sub:`x` and m\ :sub:`y`, the core of the
 L is
 
 .. math::

@@ -39,6 +39,18 @@ foreach port [$block getBTerms] {
   set_dont_touch [list [get_cells [$port_buffer getName]] $delay_cell]
 }
 
+# scan outputs
+# The test_mode gates hold the scan outputs constant in functional mode, so
+# buffering of the ports passes them by. Each gets its output buffer here.
+foreach port [$block getBTerms] {
+  if {![string match {scan_out\[*\]} [$port getName]]} {
+    continue
+  }
+  set port_buffer [insert_buffer -buffer_cell $scan_output_buffer_cell -net [get_nets [[$port getNet] getName]] \
+    -buffer_name scan_output_buffer -net_name scan_output_buffer]
+  set_dont_touch [list $port_buffer]
+}
+
 # macro clock pins off the tree
 # The tree builder ignores latencies set on pins, so the SRAM clock pins are
 # taken off the clock while the register tree is built.

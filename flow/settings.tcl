@@ -77,6 +77,7 @@ set macro_clock_advance 1.0
 set macro_clock_tolerance 0.08
 set hold_margin 0.1
 set scan_input_delay_cell sg13g2_dlygate4sd1_1
+set scan_output_buffer_cell sg13g2_buf_4
 set slew_margin 10
 set repair_max_slew 1.5
 set cap_margin 10

@@ -1,6 +1,6 @@
 SIGNOFF_CONFIG := signoff/fdpch.toml
 SIGNOFF_JOBS ?= 4
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench eq-placed ci
 

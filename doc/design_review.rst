@@ -34,8 +34,9 @@ that covers it, as listed in :doc:`verification`.
      - Either reset clears the handshake registers on both sides. The bridge
        answers with ``pslverr`` until the combined reset has ended and
        request equals acknowledge.
-     - bench run ``resets`` (each reset in each cycle of an APB write and
-       read, then an access in the first cycle after release)
+     - bench runs ``reset_core`` and ``reset_apb`` (each reset in each cycle
+       of an APB write and read, then an access in the first cycle after
+       release), ``core_reset`` and ``apb_reset``
    * - R3
      - high
      - With ``m_axis_rec_tready`` low for 20,000 cycles the record queue
@@ -87,16 +88,17 @@ that covers it, as listed in :doc:`verification`.
        pins miss hold, about half the hold-buffer budget.
      - The macro clock pins are clocked about 1.0 ns ahead of the register
        sinks at the slow corner.
-     - clock tree stage and its hold report at the macro pins, hold-buffer
-       area script
+     - clock tree stage (macro clocks 0.89 to 1.07 ns ahead at the slow
+       corner), its hold report at the macro pins, the hold-buffer area
+       script, run record 02
    * - R9
      - medium
      - With banks 0 and 1 ending at the notch edge, about 150 read nets had
        to loop 1.7 to 2.1 mm under bank 1 to the corner.
      - The left pair stands 120 um back from the notch edge, opening a
        corridor to the inner corner.
-     - placed layout picture and the worst bank-select read paths in the
-       placement run record
+     - placed and routed layout pictures (``doc/placed.png``,
+       ``doc/routed.png``)
    * - R10
      - medium
      - A cell area 25% under the estimate shrinks the L below H = 1,341 um,
@@ -109,8 +111,8 @@ that covers it, as listed in :doc:`verification`.
      - A 100 um channel between the path table and the partial sums holds
        about 40,000 um2 of logic in 46,000 um2 with 400 macro pins.
      - The channel is 170 um wide.
-     - placement density and congestion of that channel in the placement
-       run record
+     - global route without overflow in run record 02. The density and
+       congestion of the channel itself were not measured
    * - R12
      - medium
      - The size limit of the sign-off configuration lets synthesis pass up
@@ -118,7 +120,8 @@ that covers it, as listed in :doc:`verification`.
      - None in the limit, which is a ceiling against gross errors. The size
        target is the project's own count against 32,000 instances, set by
        ``NUM_CHANNELS``.
-     - first synthesis count and the ``NUM_CHANNELS`` decision in runs/
+     - first synthesis count and the ``NUM_CHANNELS`` decision in run
+       record 01
    * - S1
      - high
      - The CPICH symbol is ``1+j``, so an estimate that keeps it makes a
@@ -142,7 +145,8 @@ that covers it, as listed in :doc:`verification`.
        6 cycles behind a cell and a sum is overwritten.
      - The SIR unit takes at most 16 cycles a user, user-state read and
        write included, and asserts that its input queue never overflows.
-     - bench run ``workload`` (aligned cells) with the SIR queue assertion
+     - bench runs ``workload`` and ``sir_cadence`` (aligned cells) with the
+       SIR queue assertion
    * - S4
      - high
      - An asynchronous assertion of one reset can clear the held address
@@ -150,8 +154,9 @@ that covers it, as listed in :doc:`verification`.
        a clock edge, and write a wrong word or report a lost write as done.
      - Reset assertion is synchronized as well as release in each running
        domain.
-     - bench run ``resets`` (each reset in each cycle of an APB transfer,
-       register contents checked after)
+     - bench runs ``reset_core`` and ``reset_apb`` from random start states
+       (each reset in each cycle of an APB transfer, register contents
+       checked after)
    * - S5
      - medium
      - Nothing initializes the estimates and user filters held in SRAM, so
@@ -168,4 +173,5 @@ that covers it, as listed in :doc:`verification`.
        800 cycles. A sink taking one record in 30 cycles takes 27, and an
        8-record queue drops more than ten.
      - The record queue holds 64 records in unused words of the path table.
-     - bench run ``cadence`` (slow sink, no record dropped)
+     - bench run ``sir_cadence`` (sink taking one record in 30 cycles, no
+       record dropped)

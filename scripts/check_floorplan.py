@@ -351,6 +351,17 @@ def main():
         for component, pin in connections:
             pin_net[(component, pin)] = net
 
+    def driven_by_test_mode(net, depth=8):
+        connections = layout["nets"].get(net, [])
+        if ("PIN", "test_mode") in connections:
+            return True
+        for component, pin in connections:
+            if depth and component != "PIN" and pin == "X" and re.match(r"sg13g2_buf", components[component]["master"]):
+                source = pin_net.get((component, "A"))
+                if source and driven_by_test_mode(source, depth - 1):
+                    return True
+        return False
+
     def next_flops(net):
         found_flops = []
         pending = [net]
@@ -370,6 +381,11 @@ def main():
                     for output in ("X", "Y"):
                         if (component, output) in pin_net:
                             pending.append(pin_net[(component, output)])
+                elif (re.match(r"sg13g2_and2", master) and pin == "A"
+                      and driven_by_test_mode(pin_net.get((component, "B"), ""))):
+                    # scan output gate, open in test mode
+                    if (component, "X") in pin_net:
+                        pending.append(pin_net[(component, "X")])
         return found_flops, seen
 
     chains = []

@@ -172,9 +172,5 @@ eco: $(PNR_DIR)/6_2_detail_route.odb
 	    || { tail -20 $(PNR_DIR)/logs/eco.log; exit 1; }
 	@cat $(ECO_DIR)/eco.txt
 
-# sign-off
-signoff:
-	@echo "make $@: this stage of the flow is not written yet"
-	@exit 1
 
 include project.mk

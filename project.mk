@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/fdpch.toml
 SIGNOFF_JOBS ?= 4
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: bench eq-placed ci
+.PHONY: bench eq-placed ci signoff
 
 # testbench, mutants and the lock through the sign-off command
 bench:
@@ -17,3 +17,10 @@ ci: bench place eq-placed check-floorplan
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
 include checks.mk
+
+# whole sign-off of the routed layout, then the project's own checks
+signoff: $(FINAL_GDS) $(FINAL_SPEF) $(VIEWS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fdpch || status=$$?; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status

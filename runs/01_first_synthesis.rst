@@ -57,3 +57,14 @@ that comes nearest 32,000 instances. The block then serves 240 users (12
 cells, two F-DPCH codes, ten symbol offsets). The instance target is still
 missed by about 30%, because of the scheduler, and stands as an open item
 with its cause.
+
+Area goal in synthesis
+----------------------
+
+A second attempt synthesized the three-channel RTL of commit 4957014 for area
+(the synthesis script's goal set to area at high effort, in a scratch copy of
+the script). It gave 40,299 cells against 40,966 (1.6% fewer) and 0.6% less
+standard-cell area, with the estimated setup slack down from 0.16 to 0.04 ns.
+The gain does not reach the target, so the script keeps its balanced goal.
+The remaining lever is the scheduler's storage: the ready queue could move
+into the 96 unused words of the path table. That attempt is not made yet.

@@ -354,6 +354,17 @@ def case_delays_wrap():
     case.enable_users(range(fm.NUM_CELLS))
     case.strobes[2400] = 1
     case.standard_setup()
+
+    # cell 10 changes its code numbers while passes of its previous symbol are queued
+    chip = case.clear_chip(1000, cells=[10])
+    old = case.plan(10)
+    positions = case.frame_positions()
+    boundary = next(j for j in range(chip + fm.WRITE_QUEUE_BEATS + 1, case.chips)
+                    if (positions[j] - old.timing - 255) % fm.SYMBOL_CHIPS == 0)
+    recoded = CellPlan(old.timing, old.xstate, [old.codes[1], old.codes[0], 201, 202][:fm.NUM_CODES], old.delays,
+                       old.gains, old.bits)
+    case.write(chip, fm.cell_codes_address(10), recoded.codes_word())
+    case.add_cell(10, recoded, from_beat=boundary - 255)
     case.final_reads(users=(5, 150), paths=(17, 60))
 
     def check(case, model):

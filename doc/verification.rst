@@ -111,10 +111,12 @@ Runs
        aligned cells and delays of 480 to 511 half-chips (review R1), 240 users
    * - ``+test=delays_wrap``
      - delays of 0, 1, 257, 510 and 511 half-chips, symbols across the frame
-       wrap, a frame strobe mid-run (R4 to R7)
+       wrap, a frame strobe mid-run, a code change while passes of the
+       previous symbol are queued (R4 to R7)
    * - ``+test=config_midrun +stalls +seed=2``
      - configuration written between passes, a cell silent for 20 symbols
-       and enabled again (R4), with input bursts and gaps
+       and enabled again (R4), users switched off and on, with input bursts
+       and gaps
    * - ``+test=backpressure``
      - ``m_axis_rec_tready`` low for 20 symbols: passes per symbol, dropped
        records counted, records after the release (R3)

@@ -86,6 +86,10 @@ module pass_scheduler #(
 
   assign chip_ready = ~scanning;
   assign scan_cell = scan_step[4:1];
+
+  // a cell number held to the table, so that no read lies past its end
+  logic [3:0]  scan_index;
+  assign scan_index = scan_cell < 4'd12 ? scan_cell : 4'd11;
   assign boundary_fire = scanning & ~scan_step[0] & advance;
   assign fetch_fire = scanning & scan_step[0] & advance;
 
@@ -134,8 +138,8 @@ module pass_scheduler #(
   logic [15:0] offset;
   logic [CELLS-1:0] load;
 
-  assign selected_active_timing = active_timing[scan_cell];
-  assign selected_staged_timing = cell_timing[16*scan_cell +: 16];
+  assign selected_active_timing = active_timing[scan_index];
+  assign selected_staged_timing = cell_timing[16*scan_index +: 16];
   assign boundary = boundary_ahead;
   assign selected_timing = boundary ? selected_staged_timing : selected_active_timing;
 
@@ -318,11 +322,11 @@ module pass_scheduler #(
   always_ff @(posedge clk) begin
     if (fetch_fire) begin
       for (int p = 0; p < 8; p++) begin
-        fetch_delay[p] <= active_delay[8*scan_cell + p];
-        fetch_enable[p] <= active_enable[8*scan_cell + p];
-        fetch_first[p] <= start_flag[8*scan_cell + p];
+        fetch_delay[p] <= active_delay[8*scan_index + p];
+        fetch_enable[p] <= active_enable[8*scan_index + p];
+        fetch_first[p] <= start_flag[8*scan_index + p];
       end
-      fetch_generation <= generation[scan_cell];
+      fetch_generation <= generation[scan_index];
       fetch_cell <= scan_cell;
       fetch_symbol_same <= offset[15:8];
       fetch_symbol_previous <= offset[15:8] == 8'd0 ? LAST_SYMBOL : offset[15:8] - 8'd1;
@@ -493,7 +497,7 @@ module pass_scheduler #(
 
   assign pop = (stored != 7'd0) & (~head_valid | issue);
   assign issue = head_valid & (~pass_valid | pass_ready);
-  assign advance = (~evaluating | room) & ~(scanning & ~scan_step[0] & boundary & blocked[scan_cell]);
+  assign advance = (~evaluating | room) & ~(scanning & ~scan_step[0] & boundary & blocked[scan_index]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -528,6 +532,9 @@ module pass_scheduler #(
   end
 
   // pass descriptor
+  logic [3:0]  head_index;
+  assign head_index = head.cell_number < 4'd12 ? head.cell_number : 4'd11;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_valid <= 1'b0;
@@ -547,14 +554,14 @@ module pass_scheduler #(
       pass_phase <= head.phase;
       pass_last <= head.last;
       pass_first <= head.first;
-      if (head.generation == generation[head.cell_number]) begin
-        pass_codes <= active_codes[head.cell_number];
-        pass_xstate <= active_xstate[head.cell_number];
-        pass_reload <= reload_current[head.cell_number];
+      if (head.generation == generation[head_index]) begin
+        pass_codes <= active_codes[head_index];
+        pass_xstate <= active_xstate[head_index];
+        pass_reload <= reload_current[head_index];
       end else begin
-        pass_codes <= previous_codes[head.cell_number];
-        pass_xstate <= previous_xstate[head.cell_number];
-        pass_reload <= reload_previous[head.cell_number];
+        pass_codes <= previous_codes[head_index];
+        pass_xstate <= previous_xstate[head_index];
+        pass_reload <= reload_previous[head_index];
       end
     end
   end

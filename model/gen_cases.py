@@ -327,9 +327,10 @@ def require(condition, text):
 def case_workload():
     case = Case("workload", 101, 256 + symbols(15))
     delays = [480, 484, 488, 492, 497, 502, 506, 511]
-    # symbols 39 to 54 of the frame, so that stored symbol numbers use their upper bits
+    # symbols 79 to 94 of the frame: stored symbol numbers use their upper bits, and a code state rebuilt
+    # from symbol 0 would cost more jumps than a pass can hide
     for c in range(fm.NUM_CELLS):
-        case.add_cell(c, case.new_cell(fm.FRAME_CHIPS - symbols(40) + 100, delays))
+        case.add_cell(c, case.new_cell(fm.FRAME_CHIPS - symbols(80) + 100, delays))
     case.enable_users(range(fm.NUM_CELLS))
     case.standard_setup()
     case.final_reads(users=(0, fm.NUM_USERS // 2 - 1, fm.NUM_USERS - 1), paths=(0, 95))

@@ -1221,6 +1221,8 @@ module fdpch_tb;
       if (passes_figure < 0)
         fail("run too short to measure passes per symbol");
       $display("FIGURE passes_per_symbol %0d", passes_figure);
+      if (test_name == "workload" && passes_figure < 96)
+        fail($sformatf("%0d passes in a symbol period, fewer than the 96 paths", passes_figure));
     end
     if (latency_eligible && max_latency_chips >= 0)
       $display("FIGURE record_latency_chips %0d", max_latency_chips);

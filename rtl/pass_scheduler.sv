@@ -409,7 +409,9 @@ module pass_scheduler #(
       evaluate_entry[i].last = p == last_path;
       evaluate_entry[i].first = fetch_first[p];
       evaluate_entry[i].generation = fetch_generation;
-      start_clear[{fetch_cell, p}] = evaluate_ready[i];
+      if (fetch_cell < 4'd12) begin
+        start_clear[{fetch_cell, p}] = evaluate_ready[i];
+      end
     end
   end
 
@@ -525,9 +527,13 @@ module pass_scheduler #(
     end
   end
 
+  logic [4:0]   read_index;
+
+  assign read_index = read_row < 5'(ROWS) ? read_row : 5'(ROWS - 1);
+
   always_ff @(posedge clk) begin
     if (pop) begin
-      head <= queue[read_bank][read_row];
+      head <= queue[read_bank][read_index];
     end
   end
 

@@ -173,6 +173,8 @@ module pass_scheduler #(
     logic [6:0]  queued_count [2];
     logic        reload_current_kept;
     logic        reload_previous_kept;
+    logic        loaded_current;
+    logic        loaded_previous;
 
     assign load[c] = boundary_fire & boundary & (scan_cell == 4'(c));
     assign timing_changed = cell_timing[16*c +: 16] != timing;
@@ -233,6 +235,7 @@ module pass_scheduler #(
     for (genvar p = 0; p < 8; p++) begin : path
       localparam int Q = 8 * c + p;
       logic       start_set;
+      logic       taken;
       logic [8:0] delay;
       logic       enable;
 
@@ -253,15 +256,16 @@ module pass_scheduler #(
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          start_taken[Q] <= 1'b0;
+          taken <= 1'b0;
         end else if (start_set) begin
-          start_taken[Q] <= 1'b0;
+          taken <= 1'b0;
         end else if (start_clear[Q]) begin
-          start_taken[Q] <= 1'b1;
+          taken <= 1'b1;
         end
       end
 
-      assign start_flag[Q] = ~start_taken[Q];
+      assign start_taken[Q] = taken;
+      assign start_flag[Q] = ~taken;
     end
 
     // a reload not yet taken stays pending, so a code change in a symbol without passes is not lost
@@ -273,13 +277,16 @@ module pass_scheduler #(
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        current_loaded[c] <= 1'b0;
-        previous_loaded[c] <= 1'b0;
+        loaded_current <= 1'b0;
+        loaded_previous <= 1'b0;
       end else begin
-        current_loaded[c] <= ~(reload_current_kept | (load[c] & (timing_changed | xstate_changed)));
-        previous_loaded[c] <= ~(rotate ? reload_current_kept : reload_previous_kept);
+        loaded_current <= ~(reload_current_kept | (load[c] & (timing_changed | xstate_changed)));
+        loaded_previous <= ~(rotate ? reload_current_kept : reload_previous_kept);
       end
     end
+
+    assign current_loaded[c] = loaded_current;
+    assign previous_loaded[c] = loaded_previous;
 
     assign reload_current[c] = ~current_loaded[c];
     assign reload_previous[c] = ~previous_loaded[c];

@@ -351,14 +351,17 @@ def main():
         for component, pin in connections:
             pin_net[(component, pin)] = net
 
-    def driven_by_test_mode(net, depth=8):
+    def driven_by_test_mode(net, depth=8, inverted=False):
         connections = layout["nets"].get(net, [])
         if ("PIN", "test_mode") in connections:
-            return True
+            return not inverted
         for component, pin in connections:
-            if depth and component != "PIN" and pin == "X" and re.match(r"sg13g2_buf", components[component]["master"]):
+            if not depth or component == "PIN":
+                continue
+            master = components[component]["master"]
+            if pin in ("X", "Y") and re.match(r"sg13g2_(buf|inv)", master):
                 source = pin_net.get((component, "A"))
-                if source and driven_by_test_mode(source, depth - 1):
+                if source and driven_by_test_mode(source, depth - 1, inverted ^ (pin == "Y")):
                     return True
         return False
 

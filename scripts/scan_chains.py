@@ -80,14 +80,18 @@ def read_netlist(path, directions):
 
 
 def source(net, instances, drivers, aliases):
+    # through buffers and inverter pairs; an odd number of inverters has no plain source
     net = aliases.get(net, net)
+    inverted = False
     while net in drivers:
         name, pin = drivers[net]
         master, pins = instances[name]
-        if not re.match(r"sg13g2_buf", master):
+        if re.match(r"sg13g2_inv", master):
+            inverted = not inverted
+        elif not re.match(r"sg13g2_buf", master):
             break
         net = aliases.get(pins["A"], pins["A"])
-    return net
+    return None if inverted else net
 
 
 def trace(index, instances, drivers, aliases, ports):

@@ -195,3 +195,31 @@ The kit's own cell models take their inputs through the delayed signals of
 their timing checks, which Verilator leaves undriven, so a plain behavioural
 model of each cell is used there. The same files run in the four-state
 simulator, as described in ``tools/README.rst``.
+
+Surviving mutants
+-----------------
+
+The last whole sign-off run (run record 03) drew 50 mutants and the runs
+caught all but these four, which the bars of the sign-off allow. No better
+test is in place for them yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run catches it
+   * - ``u_pclk_mux`` clock input inverted
+     - the ``pclk`` domain then runs on the falling edge, which is
+       asynchronous to ``clk_core`` either way, so no port shows it
+   * - bit 5 of the stored symbol number of cell 3 stuck at 0
+     - no run has cell 3 on a frame symbol from 32 to 63 or 96 to 127 at a
+       pass start. The workload run reached it while it ran symbols 39 to
+       54, before it moved to 79 to 94
+   * - the queued-entry count of generation 0 of cell 10 never decremented
+     - it only delays a configuration change of cell 10 while its queue
+       count is nonzero, and the mid-run code change of ``delays_wrap`` on
+       cell 10 lands on generation 1
+   * - the estimator's APB access in flight not counted as pending
+     - a second access to the path table issues while the first is in
+       flight, but the bridge's round trip is too long for its answer to be
+       mistaken for the next access's

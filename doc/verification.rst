@@ -201,7 +201,8 @@ Surviving mutants
 
 The last whole sign-off run (run record 03) drew 50 mutants and the runs
 caught all but these four, which the bars of the sign-off allow. No better
-test is in place for them yet.
+test is in place for them yet. The reasons below come from reading the RTL,
+not from a run.
 
 .. list-table::
    :header-rows: 1
@@ -217,8 +218,8 @@ test is in place for them yet.
        54, before it moved to 79 to 94
    * - the queued-entry count of generation 0 of cell 10 never decremented
      - it only delays a configuration change of cell 10 while its queue
-       count is nonzero, and the mid-run code change of ``delays_wrap`` on
-       cell 10 lands on generation 1
+       count is nonzero. The mid-run code change of ``delays_wrap`` on cell
+       10, added for this mutant, did not expose it
    * - the estimator's APB access in flight not counted as pending
      - a second access to the path table issues while the first is in
        flight, but the bridge's round trip is too long for its answer to be

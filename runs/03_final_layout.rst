@@ -72,3 +72,63 @@ from synthesis. With each flag a register of its own generate block (commit
 fefa0c6), ``signoff run --only rtl`` passes (7 of 7 items, 83 of 36,351
 compare points resting on 20,000 random cycles, all in the combiner's
 multiplier).
+
+Whole sign-off
+--------------
+
+``signoff run signoff/fdpch.toml -D synth=... -D layout=... -j 8 --record``
+on a copy of this layout took 42 minutes, most of it in DRC with the extra
+rules. Its lines::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 7 s
+    PASS  structure    7 of 7 items passed, 23 s
+    PASS  placement    3 of 3 items passed, 36 s
+    PASS  bench        15 of 15 items passed, 49 s
+    PASS  antenna      1 of 1 items passed, 61 s
+    PASS  grid         7 of 7 items passed, 72 s
+    PASS  crossings    5 of 5 items passed, 85 s
+    PASS  equiv        6 of 6 items passed, 89 s
+    PASS  coverage     3 of 3 items passed, 100 s
+    PASS  parasitics   3 of 3 items passed, 121 s
+    PASS  electrical   19 of 19 items passed, 122 s
+    PASS  corners      12 of 12 items passed, 124 s
+    PASS  slack        36 of 36 items passed, 128 s
+    PASS  exceptions   3 of 3 items passed, 225 s
+    PASS  constrained  19 of 19 items passed, 226 s
+    PASS  clocks       13 of 13 items passed, 226 s
+    PASS  sdc          23 of 23 items passed, 226 s
+    PASS  macros       15 of 15 items passed, 236 s
+    PASS  routing      6 of 6 items passed, 397 s
+    PASS  gatesim      22 of 22 items passed, 406 s
+    PASS  power        4 of 4 items passed, 444 s
+    PASS  ir           2 of 2 items passed, 531 s
+    PASS  rtl          7 of 7 items passed, 573 s
+    PASS  lvs          12 of 12 items passed, 656 s
+    PASS  mutants      2 of 2 items passed, 732 s
+    PASS  drc          3 of 3 items passed, 2156 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fdpch: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Sign-off figures: setup slack +1.310 ns (func, slow) and +20.69 ns (shift,
+slow), hold slack +0.080 ns (fast, both modes), clock skew 0.238 ns, port
+skew 0.138 ns, clock-pin slew 66.6 ps at typical, IR drop 0.10%, power
+39.7 mW on the workload run, 0 DRC markers, LVS clean. ``runs/signoff.csv``
+holds the recorded figures.
+
+The project's checks on the same layout (``make -k own-checks``): eight
+chains shift (1,421 or 1,422 flops), no unknown control output after reset in
+the RTL, synthesized and routed netlists, 51.3% utilization on the L, hold
+buffers 1.79% of cell area, no off-list instance, nothing on TopMetal2. The
+clock check fails: 76 pins inside the clock trees exceed 150 ps at the
+typical corner (worst 336.9 ps at ``clkbuf_1_0_0_clk_core/A``), while the
+macro clocks lead the registers by 0.82 to 1.01 ns at the slow corner. The
+scan check first failed on this layout because repair had put an inverter
+pair on ``test_mode`` in front of the scan output gates; the tracer now
+follows inverter pairs.

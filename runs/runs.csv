@@ -3,3 +3,4 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 01_first_synthesis,2990dfc,synthesis,0.16 (estimate),0,n/a,n/a,n/a,934260,NUM_CHANNELS 3 by parameter override; 41727 cells
 02_first_signoff,a137034,routed and signed off (FAIL),0.62,0,-0.015 (shift fast),0,0,1205446,first whole sign-off; 24 checks passed
 03_final_layout,fefa0c6,routed,1.112,0,0.036 (fast),0,0,1201151,flow report with nominal extraction; 55151 instances
+03_final_signoff,fefa0c6,signed off (SIGNOFF PASS),1.310,0,0.080 (fast),0,0,1201162,whole sign-off; 29 checks passed; 55153 placed instances

@@ -1,6 +1,6 @@
-# Targets: cells (approved and don't-use lists), synth (SYNTH_NETLIST with its reports), eqcheck.
+# Targets: cells (approved and don't-use lists), synth (SYNTH_NETLIST with its reports), equivalence.
 # For other steps: SYNTH_NETLIST, SYNTH_SDC, APPROVED_LIST, DONT_USE_LIST, STDCELL_SLOW_LIB, SRAM_MACROS.
-# eqcheck proves EQ_NETLIST (default SYNTH_NETLIST) against the RTL; EQ_SCAN=1 for a scan-stitched netlist.
+# equivalence proves EQ_NETLIST (default SYNTH_NETLIST) against the RTL; EQ_SCAN=1 for a scan-stitched netlist.
 
 BUILD ?= build
 DESIGN_JSON ?= design.json
@@ -13,7 +13,7 @@ SRAM_SLOW_LIBS := $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)
 SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 TECH_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
-.PHONY: FORCE cells synth eqcheck
+.PHONY: FORCE cells synth equivalence
 
 # cell lists
 CELL_DIR := $(BUILD)/synth/cells
@@ -88,7 +88,7 @@ EQ_REMOVED_PORTS = $(if $(filter 1,$(EQ_SCAN)),$(EQ_SCAN_OUTPUTS))
 EQ_CONSTANTS = $(if $(filter 1,$(EQ_SCAN)),scan_en: 0)
 EQ_OPEN_VALUES := ^(x|undriven|full_case|parallel_case)
 
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	@test -d $(EQ_HINTS) || { echo "eqcheck: hints folder $(EQ_HINTS) not found"; exit 1; }
 	mkdir -p $(BUILD)/eq
 	set -e; eq_dir=$$(cd $(BUILD)/eq && pwd -P); \

@@ -10,7 +10,7 @@ bench:
 
 # equivalence of the scan-stitched placed netlist with the RTL
 eq-placed: $(PLACED_NETLIST)
-	$(MAKE) eqcheck EQ_NETLIST=$(PLACED_NETLIST) EQ_SCAN=1
+	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST) EQ_SCAN=1
 
 # continuous integration: bench, flow through placement, equivalence, early sign-off, floorplan rules
 ci: bench place eq-placed check-floorplan

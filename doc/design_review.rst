@@ -88,9 +88,10 @@ that covers it, as listed in :doc:`verification`.
        pins miss hold, about half the hold-buffer budget.
      - The macro clock pins are clocked about 1.0 ns ahead of the register
        sinks at the slow corner.
-     - clock tree stage (macro clocks 0.89 to 1.07 ns ahead at the slow
-       corner), its hold report at the macro pins, the hold-buffer area
-       script, run record 02
+     - clock tree stage and ``make check-clocks`` (macro clocks 0.82 to
+       1.01 ns ahead of the mean register at the slow corner), hold at the
+       macro pins in the sign-off's slack check, the hold-buffer area script
+       (1.79%), run record 03
    * - R9
      - medium
      - With banks 0 and 1 ending at the notch edge, about 150 read nets had

@@ -86,3 +86,9 @@ min = 96
 [[goal]]
 figure = "bench_max_record_latency_chips"
 max = 640
+
+# outline: the L at 52% utilization of its core, as the bounding box of the die
+# (standard cells 1,201,151 um2 and macros 666,494 um2 at the frozen RTL)
+[[goal]]
+figure = "die_area_um2"
+max = 4500000

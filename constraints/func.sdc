@@ -6,6 +6,11 @@ create_clock -name pclk -period $apb_period [get_ports pclk]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# clock network transition
+# 150 ps at typical, the limit at register clock pins, scaled by 1.54, the
+# least ratio of slow to typical output transition among the tree's cells
+set_max_transition -clock_path 0.23 [all_clocks]
+
 # functional mode
 # test_mode low selects pclk at the pclk-domain clock mux and the synchronized resets; scan_en stays free,
 # so shift paths and the scan enable tree are timed here at the functional period

@@ -4,6 +4,11 @@ create_clock -name clk_core -period $shift_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# clock network transition
+# 150 ps at typical, the limit at register clock pins, scaled by 1.54, the
+# least ratio of slow to typical output transition among the tree's cells
+set_max_transition -clock_path 0.23 [all_clocks]
+
 # scan shift mode
 # test_mode high runs the pclk domain on clk_core through its clock mux and bypasses the reset
 # synchronizers, so clk_core is the only clock

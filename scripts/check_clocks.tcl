@@ -40,19 +40,19 @@ foreach master $macro_masters {
 }
 read_def $def_file
 
-# parasitics
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-  if {![file exists $::env(CLOCK_SPEF)]} {
-    puts "FAIL: $::env(CLOCK_SPEF) not found"
-    exit 1
-  }
-  read_spef $::env(CLOCK_SPEF)
-  set parasitics "extracted ([file tail $::env(CLOCK_SPEF)])"
-} else {
-  source $rc_script
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
+# extracted parasitics
+# Slews of long tree nets estimated from placement read up to three times the
+# extracted ones, so the check judges the extracted layout only.
+if {![info exists ::env(CLOCK_SPEF)] || $::env(CLOCK_SPEF) eq ""} {
+  puts "FAIL: no parasitics given (CLOCK_SPEF)"
+  exit 1
 }
+if {![file exists $::env(CLOCK_SPEF)]} {
+  puts "FAIL: $::env(CLOCK_SPEF) not found"
+  exit 1
+}
+read_spef $::env(CLOCK_SPEF)
+set parasitics "extracted ([file tail $::env(CLOCK_SPEF)])"
 
 # the SDC's clock-path transition limit, if it sets one
 set clock_path_limit ""
@@ -235,32 +235,37 @@ foreach clock [all_clocks] {
 }
 
 # slew at every pin of the tree
+# The SDC's clock-path limit holds at every corner. At the typical corner the
+# sign-off's 150 ps for register clock pins is held at every pin of the tree.
+if {$clock_path_limit eq ""} {
+  fail "$sdc_file sets no clock-path transition limit"
+  set clock_path_limit 1e9
+}
+set limit $clock_path_limit
+if {$corner eq "typ"} {
+  set limit [expr {min($limit, $typical_slew_limit)}]
+}
 set worst 0.0
 set worst_pin ""
-set limit $clock_path_limit
-if {$limit eq "" && $corner eq "typ"} {
-  set limit $typical_slew_limit
-}
-set over 0
+set over {}
 dict for {name entry} $network {
   set slew [get_property [lindex $entry 0] slew_max]
   if {$slew > $worst} {
     set worst $slew
     set worst_pin $name
   }
-  if {$limit ne "" && $slew > $limit} {
-    incr over
+  if {$slew > $limit} {
+    lappend over [list $name $slew]
   }
 }
-if {$limit eq ""} {
-  set judged "not judged at this corner, the SDC sets no clock-path limit"
-} else {
-  set judged [format "limit %.0f ps" [expr {$limit * 1000}]]
+puts [format "clock slew: worst %.1f ps at %s over %d pins, %d over the limit of %.0f ps" \
+  [expr {$worst * 1000}] $worst_pin [dict size $network] [llength $over] [expr {$limit * 1000}]]
+foreach entry [lrange [lsort -real -decreasing -index 1 $over] 0 9] {
+  puts [format "  %s %.1f ps" {*}[lreplace $entry 1 1 [expr {[lindex $entry 1] * 1000}]]]
 }
-puts [format "clock slew: worst %.1f ps at %s, %d pins over, %s" [expr {$worst * 1000}] $worst_pin $over $judged]
 puts [format "FIGURE clock_slew_ps_%s_%s %.1f" $mode $corner [expr {$worst * 1000}]]
-if {$over} {
-  fail "$over clock pins have a slew over [format %.0f [expr {$limit * 1000}]] ps at $corner"
+if {[llength $over]} {
+  fail "[llength $over] clock pins have a slew over [format %.0f [expr {$limit * 1000}]] ps at $corner"
 }
 
 if {[llength $failures]} {

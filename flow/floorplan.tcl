@@ -35,7 +35,7 @@ set height [expr {(-$a1 + sqrt($a1 * $a1 - 4.0 * $a2 * $a0)) / (2.0 * $a2)}]
 set width [expr {$aspect_ratio * $height}]
 puts [format "sizing: cells %.0f um2, scan %+.0f um2, grown %.0f um2, macros %.0f um2, core %.0f um2" \
   $cell_area $scan_growth $final_cell_area $macro_area $core_needed]
-puts [format "sizing: L of %.1f x %.1f um at %.0f%%" $width $height [expr {100 * $target_utilization}]]
+puts [format "sizing: L of %.1f x %.1f um at %.1f%%" $width $height [expr {100 * $target_utilization}]]
 if {$height < $min_height} {
   error [format "the L at %.0f%% is %.0f um high, under the %.0f um that bank 2 needs below the notch: re-plan the macro slots" \
     [expr {100 * $target_utilization}] $height $min_height]

@@ -3,12 +3,96 @@ set step $::env(PLACE_STEP)
 set stage_input [dict get {global 3_pdn.odb detail 4_2_scan_stitch.odb} $step]
 source $flow_dir/setup.tcl
 
+# tie nets
+# Synthesis leaves one tie cell for every constant, so the tie-high of the
+# 5,300 flops without a reset drives one net. Repairs would buffer that net as
+# a tree; it is held whole here and split into local tie cells once placed.
+proc tie_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [list $inst [$iterm getNet]]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 # global placement, scan chains still open
 if {$step eq "global"} {
+  foreach tie [tie_nets] {
+    set_dont_touch [get_nets [[lindex $tie 1] getName]]
+  }
   global_placement -timing_driven -density $place_density
   write_db $pnr_dir/4_1_global.odb
   exit
 }
+
+# local tie cells
+# Loads are split by location across the longer side, in parts of whole
+# groups, until a group is within the fanout limit. Each group gets its own
+# tie cell at its centre, and its net stays out of the repairs.
+proc tie_groups {loads} {
+  global tie_fanout
+  if {[llength $loads] <= $tie_fanout} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 1 : 2}] $loads]
+  set groups [expr {([llength $sorted] + $tie_fanout - 1) / $tie_fanout}]
+  set half [expr {$tie_fanout * (($groups + 1) / 2)}]
+  concat [tie_groups [lrange $sorted 0 $half-1]] [tie_groups [lrange $sorted $half end]]
+}
+
+set block [ord::get_db_block]
+set tie_cells 0
+foreach tie [tie_nets] {
+  lassign $tie tie_inst tie_net
+  unset_dont_touch [get_nets [$tie_net getName]]
+  set master [$tie_inst getMaster]
+  foreach iterm [$tie_inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [[$iterm getMTerm] getName]
+    }
+  }
+  set loads {}
+  foreach iterm [$tie_net getITerms] {
+    if {[$iterm getInst] eq $tie_inst} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend loads [list $iterm $x $y]
+  }
+  foreach group [tie_groups $loads] {
+    set cell [odb::dbInst_create $block $master tie_[incr tie_cells]]
+    set net [odb::dbNet_create $block tie_net_$tie_cells]
+    [$cell findITerm $output] connect $net
+    foreach load $group {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $net
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group]))}]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set_dont_touch [get_nets [$net getName]]
+  }
+  odb::dbInst_destroy $tie_inst
+  odb::dbNet_destroy $tie_net
+}
+global_connect
+puts "tie cells: $tie_cells, at most $tie_fanout loads each"
 
 # repair and legalize
 estimate_parasitics -placement

@@ -50,6 +50,7 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   lappend lines "run time [expr {[clock seconds] - $start_time}] s"
   write_stage_report global_route $lines
+  write_guides $pnr_dir/reports/route.guide
   report_checks -path_delay max -group_path_count 10 -corner slow -format full_clock_expanded \
     > $pnr_dir/reports/global_route_setup.txt
   report_checks -path_delay min -group_path_count 10 -corner fast -format full_clock_expanded \

@@ -4,6 +4,15 @@ source $flow_dir/setup.tcl
 
 set block [ord::get_db_block]
 
+# tie nets, held whole through placement, are open to the edits below
+set tie_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend tie_nets [$net getName]
+  }
+}
+
 # scan flops and their centres
 set flops {}
 foreach inst [$block getInsts] {
@@ -205,4 +214,9 @@ puts "scan stitch: $total flops in $scan_chains chains"
 # supplies of the scan output gates
 global_connect
 
+foreach name $tie_nets {
+  if {[$block findNet $name] ne "NULL"} {
+    [$block findNet $name] setDoNotTouch 1
+  }
+}
 write_db $pnr_dir/4_2_scan_stitch.odb

@@ -25,8 +25,8 @@ set rc_script $platform_dir/setRC.tcl
 
 # floorplan
 set site CoreSite
-set target_utilization 0.52
-set growth_after_scan 1.14
+set target_utilization 0.515
+set growth_after_scan 1.10
 set aspect_ratio 1.5
 set notch_width_share 0.40
 set notch_height_share 0.45
@@ -64,6 +64,7 @@ set place_density 0.60
 set scan_chains 8
 set scan_out_gate_cell sg13g2_and2_2
 set scan_strip_height 40.0
+set tie_fanout 8
 set synchronizer_patterns {*_sync *sync_2ff* *reset_sync*}
 
 # clock tree

@@ -11,6 +11,7 @@ CHECK_PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 CHECK_LEFS = $(addprefix --lef ,$(TECH_LEFS) $(SRAM_LEFS))
 
 UTILIZATION_MAX_PCT := 52
+UTILIZATION_MIN_PCT := 50.5
 HOLD_AREA_MAX_PCT := 8
 CLOCK_MODES := func shift
 CLOCK_CORNERS := slow fast typ
@@ -78,7 +79,8 @@ check-xprop-netlist: $(SIM_CELLS)
 # layout figures
 check-utilization:
 	$(call check_input,$(CHECK_DEF))
-	python3 scripts/check_utilization.py $(CHECK_DEF) $(CHECK_LEFS) --max $(UTILIZATION_MAX_PCT)
+	python3 scripts/check_utilization.py $(CHECK_DEF) $(CHECK_LEFS) \
+	    --min $(UTILIZATION_MIN_PCT) --max $(UTILIZATION_MAX_PCT)
 
 check-hold-area:
 	$(call check_input,$(CHECK_DEF))

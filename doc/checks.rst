@@ -33,10 +33,9 @@ earlier stage, such as ``CHECK_DEF=build/pnr/fdpch.placed.def``.
      - ``build/pnr/final.gds``
      - merged GDS, top cell ``CHECK_GDS_TOP`` (``fdpch``)
    * - ``CHECK_SPEF``
-     - none
+     - ``build/pnr/fdpch.spef``
      - parasitics for the clock check, with ``CORNER`` in the name standing
-       for ``slow``, ``fast`` or ``typ``; without it wires are estimated from
-       placement
+       for ``slow``, ``fast`` or ``typ``
 
 Limits
 ------
@@ -58,7 +57,7 @@ Limits
      - RTL, synthesized netlist, netlist
    * - ``check-utilization``
      - ``utilization_pct``
-     - 52 at most
+     - 50.5 to 52
      - DEF
    * - ``check-hold-area``
      - ``hold_buffer_area_pct``
@@ -74,8 +73,8 @@ Limits
      - GDS
    * - ``check-clocks``
      - ``clock_slew_ps_MODE_CORNER``
-     - 150 ps at the typical corner, or the SDC's clock-path limit at
-       every corner
+     - the SDC's clock-path limit at every corner, and 150 ps at the
+       typical corner
      - DEF, SDC, Liberty
 
 Scan shift
@@ -148,9 +147,19 @@ cells other than fill and decap cells (LEF class ``CORE SPACER``) and the
 macros are counted at their LEF size. At placement the figure is only a
 guide, because the clock tree and hold repair are still to come.
 
+The target is 52%, and the check holds it from both sides, failing over 52%
+and under 50.5%. The outline is sized in ``flow/floorplan.tcl`` from the cell
+area after the scan swap, grown by the share that the clock tree and repair
+are expected to add, and from the macro area, so the routed layout lands just
+under the target (51.3% at commit fefa0c6). The 1.5 points below it allow for
+a growth after scan that falls short of that estimate. A lower figure means
+that the outline is larger than the design needs, or that cells were lost,
+and the outline must be sized again.
+
 A DEF whose outline was made a rectangle failed with ``FAIL: the outline is
 not an L but has 4 corners``, and one with an extra 500 by 500 um block with
-``FIGURE utilization_pct 54.57``.
+``FIGURE utilization_pct 54.57``. The floor failed on the final DEF with
+every tenth standard cell removed (``utilization_low`` under Planted faults).
 
 Hold buffers
 ------------
@@ -188,8 +197,8 @@ Clocks
 ------
 
 ``scripts/check_clocks.tcl`` runs in OpenROAD once for each mode (``func``,
-``shift``) and corner (``slow``, ``fast``, ``typ``) on the DEF, that
-corner's Liberty and the mode's SDC. The tree counts as built when no clock
+``shift``) and corner (``slow``, ``fast``, ``typ``) on the DEF, the
+extracted parasitics, that corner's Liberty and the mode's SDC. The tree counts as built when no clock
 port drives more than 8 pins, the kit's fanout limit, and every other net of
 the clock network is held to the same limit.
 
@@ -202,10 +211,97 @@ same clock. The plan aims for about -1.0 ns at the slow corner, and the
 offset is reported but not judged.
 
 Every pin of the clock network (buffers, inverters, gates, the mux and the
-clock pins) is measured for slew. A ``set_max_transition -clock_path`` in
-the SDC is judged at every corner. The constraints set none, so the worst
-slew is judged against the sign-off command's 150 ps at the typical corner
-and only reported at the others.
+clock pins) is measured for slew. The SDC's ``set_max_transition
+-clock_path`` is judged at every corner, and at the typical corner the
+sign-off command's 150 ps for register clock pins is held at every pin of the
+tree too. An SDC without a clock-path limit fails, and so does a run without
+parasitics, because slews of long tree nets estimated from placement read up
+to three times the extracted ones.
 
 The placed DEF, which has no tree, failed with ``FAIL: no clock tree is
 built: the clock port net clk_core drives 3256 pins``.
+
+Planted faults
+--------------
+
+Every check is seen to fail on a damaged input. The damage is a script or a
+patch in ``tests/faults``, and each is listed as a ``[[fault]]`` in
+``signoff/fdpch.toml``. The sign-off command plants it in a copy of the
+project and its build, runs the check's make target there, and requires the
+target to fail with the text given as ``says``, while the same target passes
+on an undamaged copy. The scan, x-propagation and clock faults are planted
+only with ``--release``, to keep the everyday run short.
+
+The results below come from damaged copies of the layout of commit fefa0c6,
+made by the same scripts and checked through ``CHECK_DEF``,
+``CHECK_NETLIST``, ``CHECK_GDS``, ``SYNTH_NETLIST`` and ``XPROP_RTL_FILES``.
+The undamaged layout passed every one of these targets, the clock check with
+the extracted parasitics (``CHECK_SPEF``). The register named below is
+``u_record_out.m_axis_rec_tvalid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Damage
+     - Target
+     - Result
+   * - ``scan_chain_cut``
+     - ``SCD`` of the register tied low in the final netlist
+     - ``check-scan``
+     - ``FAIL: chain 0: net 1'b0 has no driver after 1129 flops``
+   * - ``scan_enable_stuck``
+     - ``SCE`` of the register tied low in the final netlist
+     - ``check-scan``
+     - ``chain 0: length 1422, 257 bits compared, 136 wrong, 0 unknown``
+   * - ``record_valid_no_reset``
+     - reset of ``m_axis_rec_tvalid`` removed from ``rtl/record_out.sv``
+     - ``check-xprop-rtl``
+     - ``m_axis_rec_tvalid unknown at 553 edges, first at 203.98 ns``
+   * - ``synth_valid_no_reset``
+     - ``RESET_B`` of the register tied high in the synthesized netlist
+     - ``check-xprop-synth``
+     - ``m_axis_rec_tvalid unknown at 3 edges, first at 203.98 ns``
+   * - ``netlist_valid_no_reset``
+     - ``RESET_B`` of the register tied high in the final netlist
+     - ``check-xprop-netlist``
+     - ``m_axis_rec_tvalid unknown at 3 edges, first at 203.98 ns``
+   * - ``utilization_low``
+     - every tenth standard cell removed from the DEF
+     - ``check-utilization``
+     - ``FAIL: utilization 48.01% is under 50.5%``
+   * - ``utilization_high``
+     - every tenth standard cell of the DEF duplicated
+     - ``check-utilization``
+     - ``FAIL: utilization 54.63% is over 52%``
+   * - ``hold_cells_renamed``
+     - the 17,289 buffers and inverters of the DEF renamed ``hold`` and a
+       number
+     - ``check-hold-area``
+     - ``FIGURE hold_buffer_area_pct 12.37``
+   * - ``offlist_and4``
+     - one ``sg13g2_nand3_1`` of the DEF made an ``sg13g2_and4_1``
+     - ``check-offlist``
+     - ``1 off-list (sg13g2_and4_1 1)``
+   * - ``tm2_close_bars``
+     - two TopMetal2 bars 6 um wide, 3 um apart over 60 um, drawn in the top
+       cell of the GDS
+     - ``check-tm2``
+     - ``TM2.bR: 3.000 um apart within (0,6;60,9)``
+   * - ``clock_leaf_unbuffered``
+     - the leaf clock buffer under the widest parent net removed from the DEF,
+       its eight loads moved to that net
+     - ``check-clocks``
+     - ``FAIL: 1 clock nets drive more than 8 pins, clknet_2_0__f__00694_
+       drives 14``, in all six sessions
+   * - ``clock_slew_tight``
+     - ``set_max_transition -clock_path 0.02`` appended to both SDC files
+     - ``check-clocks``
+     - ``FAIL: 16673 clock pins have a slew over 20 ps at slow``
+
+The last fault was run by hand only for ``func`` at the slow corner and
+``shift`` at the typical corner, with the check's script called directly,
+because the make target reads the SDC files from ``constraints``. The second
+session failed as well (``16633 clock pins have a slew over 20 ps at typ``).
+In the netlists ``m_axis_rec_tvalid`` is unknown for three edges only,
+against the whole run in the RTL, and each of the three fails.

@@ -65,7 +65,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF")
-    parser.add_argument("--max", type=float, default=52.0, help="limit in percent")
+    parser.add_argument("--max", type=float, default=52.0, help="upper limit in percent")
+    parser.add_argument("--min", type=float, default=0.0, help="lower limit in percent")
     arguments = parser.parse_args()
 
     try:
@@ -131,7 +132,10 @@ def main():
     if utilization > arguments.max:
         print(f"FAIL: utilization {utilization:.2f}% is over {arguments.max:g}%")
         return 1
-    print(f"PASS: utilization {utilization:.2f}% is within {arguments.max:g}%")
+    if utilization < arguments.min:
+        print(f"FAIL: utilization {utilization:.2f}% is under {arguments.min:g}%")
+        return 1
+    print(f"PASS: utilization {utilization:.2f}% is within {arguments.min:g}% to {arguments.max:g}%")
     return 0
 
 

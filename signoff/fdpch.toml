@@ -59,3 +59,94 @@ reason = "registers are 32-bit words, so the byte-address bits are ignored"
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the bridge starts an access on psel alone, so that a setup phase seen while the bridge was still in reset is served; the master holds penable until pready"
+
+# faults of the own checks, planted in built files of the copy
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/tie_pin.py build/pnr/fdpch.final.v u_record_out.m_axis_rec_tvalid SCD 0"
+command = "make check-scan"
+says = "net 1'b0 has no driver"
+needs = ["build/pnr/fdpch.final.v"]
+release = true
+
+[[fault]]
+name = "scan_enable_stuck"
+build = "python3 tests/faults/tie_pin.py build/pnr/fdpch.final.v u_record_out.m_axis_rec_tvalid SCE 0"
+command = "make check-scan"
+says = "chains did not shift the pattern through"
+needs = ["build/pnr/fdpch.final.v"]
+release = true
+
+[[fault]]
+name = "record_valid_no_reset"
+patch = "tests/faults/record_valid_no_reset.patch"
+command = "make check-xprop-rtl"
+says = "m_axis_rec_tvalid unknown at"
+release = true
+
+[[fault]]
+name = "synth_valid_no_reset"
+build = "python3 tests/faults/tie_pin.py build/synth/fdpch.v u_record_out.m_axis_rec_tvalid RESET_B 1"
+command = "make check-xprop-synth"
+says = "m_axis_rec_tvalid unknown at"
+needs = ["build/synth/fdpch.v"]
+release = true
+
+[[fault]]
+name = "netlist_valid_no_reset"
+build = "python3 tests/faults/tie_pin.py build/pnr/fdpch.final.v u_record_out.m_axis_rec_tvalid RESET_B 1"
+command = "make check-xprop-netlist"
+says = "m_axis_rec_tvalid unknown at"
+needs = ["build/pnr/fdpch.final.v"]
+release = true
+
+[[fault]]
+name = "utilization_low"
+build = "python3 tests/faults/change_cells.py build/pnr/final.def remove"
+command = "make check-utilization"
+says = "% is under"
+needs = ["build/pnr/final.def"]
+
+[[fault]]
+name = "utilization_high"
+build = "python3 tests/faults/change_cells.py build/pnr/final.def duplicate"
+command = "make check-utilization"
+says = "% is over"
+needs = ["build/pnr/final.def"]
+
+[[fault]]
+name = "hold_cells_renamed"
+build = "python3 tests/faults/rename_hold.py build/pnr/final.def"
+command = "make check-hold-area"
+says = "FAIL: hold cells take"
+needs = ["build/pnr/final.def"]
+
+[[fault]]
+name = "offlist_and4"
+build = "python3 tests/faults/swap_master.py build/pnr/final.def sg13g2_nand3_1 sg13g2_and4_1"
+command = "make check-offlist"
+says = "1 off-list (sg13g2_and4_1 1)"
+needs = ["build/pnr/final.def", "build/pnr/fdpch.final.v"]
+
+[[fault]]
+name = "tm2_close_bars"
+build = "python3 tests/faults/tm2_bars.py build/pnr/final.gds"
+command = "make check-tm2"
+says = "TM2.bR: 3.000 um apart"
+needs = ["build/pnr/final.gds"]
+
+[[fault]]
+name = "clock_leaf_unbuffered"
+build = "python3 tests/faults/unbuffer_clock.py build/pnr/final.def"
+command = "make check-clocks CLOCK_MODES=func CLOCK_CORNERS=slow"
+says = "clock nets drive more than"
+needs = ["build/pnr/final.def", "build/pnr/fdpch.spef"]
+release = true
+
+[[fault]]
+name = "clock_slew_tight"
+build = "python3 tests/faults/tighten_clock_slew.py constraints/func.sdc constraints/shift.sdc"
+command = "make check-clocks CLOCK_MODES=func CLOCK_CORNERS=slow"
+says = "clock pins have a slew over"
+needs = ["build/pnr/final.def", "build/pnr/fdpch.spef"]
+release = true

@@ -140,25 +140,85 @@ gds: $(FINAL_GDS) $(ROUTED_PICTURE)
 # alone, from the constraints less set_driving_cell, which the model would
 # otherwise count into every arc.
 VIEWS_DIR := $(BUILD)/views
-VIEW_SDC := $(VIEWS_DIR)/fdpch.views.sdc
+VIEW_WORK := $(VIEWS_DIR)/work
+VIEW_TABLES := $(VIEWS_DIR)/tables
+VIEW_SDC := $(VIEW_WORK)/fdpch.model.sdc
 VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
+VIEW_LEFS := $(addprefix --lef ,$(TECH_LEFS) $(SRAM_LEFS))
+VIEW_SCRIPTS := flow/views.tcl scripts/abstract_lef.py scripts/handoff_sdc.tcl scripts/handoff_timing.tcl \
+    scripts/compare_models.tcl scripts/view_tables.py scripts/pin_table.py scripts/def_layout.py scripts/check_tm2.py \
+    scripts/scan_chains.py scripts/cell_list.py scripts/liberty.py
 VIEWS := $(VIEWS_DIR)/fdpch.gds $(VIEWS_DIR)/fdpch.lef $(VIEWS_DIR)/fdpch.v \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fdpch_$(corner).lib $(VIEWS_DIR)/fdpch_$(corner).spef) \
-    $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
+    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(mode).sdc) $(VIEWS_DIR)/scan_chains.txt \
+    $(VIEWS_DIR)/cell_list.py $(VIEWS_DIR)/liberty.py $(VIEWS_DIR)/cell_list.sh \
+    $(foreach table,outline pins supplies models constraints,$(VIEW_TABLES)/$(table).csv)
 
-$(VIEWS) &: $(FINAL_SPEF) $(FINAL_GDS) flow/views.tcl constraints/func.sdc constraints/shift.sdc
-	@mkdir -p $(VIEWS_DIR)
+CELL_LIST_COMMAND = python3 "$$(dirname "$$0")/cell_list.py" --liberty "$${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib" approved.txt dont_use.txt
+VIEW_OPENROAD = openroad -exit -no_init -threads $(PNR_THREADS)
+
+# a failed step shows the end of its log and leaves no views behind, so that make runs them all again
+view_step = echo "views: $(1)"; $(2) > $(VIEW_WORK)/$(1).log 2>&1 || { tail -20 $(VIEW_WORK)/$(1).log; rm -f $(VIEWS); exit 1; }
+
+$(VIEWS) &: $(FINAL_SPEF) $(FINAL_GDS) $(VIEW_SCRIPTS) constraints/func.sdc constraints/shift.sdc
+	@rm -f $(VIEWS)
+	@mkdir -p $(VIEW_WORK) $(VIEW_TABLES)
 	grep -v '^ *set_driving_cell' constraints/func.sdc > $(VIEW_SDC)
-	for view in abstract $(VIEW_CORNERS); do \
-	    $(PNR_ENV) SDC_FILE=$(VIEW_SDC) VIEWS_DIR=$(VIEWS_DIR) VIEW=$$view \
-	        $(PNR_RUN) flow/views.tcl > $(PNR_DIR)/logs/views_$$view.log 2>&1 \
-	        || { tail -20 $(PNR_DIR)/logs/views_$$view.log; exit 1; }; \
+
+# netlist, abstract, parasitics and timing models
+	@for view in abstract $(VIEW_CORNERS); do \
+	    $(call view_step,views_$$view,$(PNR_ENV) SDC_FILE=$(VIEW_SDC) VIEWS_DIR=$(VIEWS_DIR) VIEW_WORK=$(VIEW_WORK) \
+	        VIEW=$$view $(PNR_RUN) flow/views.tcl); \
 	done
+	@$(call view_step,abstract,python3 scripts/abstract_lef.py $(VIEW_WORK)/fdpch.abstract.lef $(FINAL_DEF) \
+	    $(VIEWS_DIR)/fdpch.lef)
+	@cat $(VIEW_WORK)/abstract.log
+
+# layout, with nothing on TopMetal2
 	cp $(FINAL_GDS) $(VIEWS_DIR)/fdpch.gds
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
+	@$(call view_step,gds,python3 scripts/check_tm2.py $(VIEWS_DIR)/fdpch.gds --top fdpch)
+	@grep -q ': 0 shapes on TopMetal2' $(VIEW_WORK)/gds.log \
+	    || { head -3 $(VIEW_WORK)/gds.log; echo "views: fdpch.gds has shapes on TopMetal2"; rm -f $(VIEWS); exit 1; }
+
+# constraints of each mode without the sign-off helper, read back at every corner
+	@for mode in $(VIEW_MODES); do \
+	    $(call view_step,sdc_$$mode,VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) $(VIEW_OPENROAD) scripts/handoff_sdc.tcl); \
+	    for corner in $(VIEW_CORNERS); do \
+	        $(call view_step,sdc_$${mode}_$$corner,VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
+	            $(VIEW_OPENROAD) scripts/handoff_timing.tcl); \
+	    done; \
+	done
+
+# timing models against the routed block
+	@for corner in $(VIEW_CORNERS); do for side in block model; do \
+	    $(call view_step,compare_$${corner}_$$side,VIEW_SIDE=$$side VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
+	        VIEW_FIGURES=$(VIEW_WORK)/$$corner.$$side.txt $(VIEW_OPENROAD) scripts/compare_models.tcl); \
+	done; done
+	@$(call view_step,tables,python3 scripts/view_tables.py $(VIEW_WORK) $(VIEW_TABLES) --corners $(VIEW_CORNERS) \
+	    --modes $(VIEW_MODES))
+	@$(call view_step,pins,python3 scripts/pin_table.py $(FINAL_DEF) $(VIEW_TABLES))
+	@cat $(VIEW_WORK)/tables.log
+
+# scan chains of the netlist
+	@$(call view_step,scan_chains,python3 scripts/scan_chains.py $(VIEWS_DIR)/fdpch.v $(VIEW_LEFS))
+	cp $(VIEW_WORK)/scan_chains.log $(VIEWS_DIR)/scan_chains.txt
+
+# cell list script with its command, checked against the lists that synthesis used
+	cp scripts/cell_list.py scripts/liberty.py $(VIEWS_DIR)/
+	printf '%s\n' '#!/bin/sh' '$(CELL_LIST_COMMAND)' > $(VIEWS_DIR)/cell_list.sh
+	chmod +x $(VIEWS_DIR)/cell_list.sh
+	@$(call view_step,cell_list,(cd $(VIEW_WORK) && PDK_ROOT=$(PDK_ROOT) sh ../cell_list.sh))
+	cmp $(VIEW_WORK)/approved.txt $(APPROVED_LIST) && cmp $(VIEW_WORK)/dont_use.txt $(DONT_USE_LIST) \
+	    || { echo "views: the cell list script does not give the lists of synthesis"; rm -f $(VIEWS); exit 1; }
 	@ls -l $(VIEWS)
 
 views: $(VIEWS)
+
+# tables of the integration notes, from the views
+.PHONY: integration-tables
+integration-tables: $(VIEWS)
+	cp $(VIEW_TABLES)/*.csv doc/integration/
 
 # change on the routed layout
 # ECO_SCRIPT holds the edits, in the place-and-route tool's Tcl, and runs

@@ -1,15 +1,22 @@
 Integration notes
 =================
 
-``fdpch`` is delivered as a hard macro for the chip's top level. It is an L of
-2,656.8 um by 1,772.8 um whose top-right corner is left to the down-converter,
-with supplies on TopMetal1 and nothing of the block on TopMetal2. The chip
-joins the supplies from TopMetal2 over the block's TopMetal1 straps.
+``fdpch`` is delivered as a hard macro for the chip's top level. It is an L
+whose top-right corner (the notch) is left to the down-converter. Signals are
+routed on Metal1 to Metal5, the supply grid uses Metal5 and TopMetal1, and the
+block's supply pins are its TopMetal1 straps. Nothing of the block is drawn on
+TopMetal2, which belongs to the chip.
+
+The figures below come from the routed layout of commit fefa0c6 (run record
+03). The tables are written by ``make views`` and copied here by
+``make integration-tables``, so they are regenerated from any later layout.
+Figures in the text name their run.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views``:
+``make views`` writes the views into ``build/views``, and builds the routed
+layout and its GDS first where they are missing.
 
 .. list-table::
    :header-rows: 1
@@ -17,60 +24,240 @@ Views
    * - File
      - Contents
    * - ``fdpch.gds``
-     - layout merged with the kit's cells and SRAM macros
+     - layout merged with the kit's standard cells and SRAM macros, checked
+       to hold no TopMetal2 shape
    * - ``fdpch.lef``
-     - abstract with pins, obstructions on Metal1 to Metal5 and the supply
-       straps
-   * - ``fdpch_slow.lib``, ``fdpch_fast.lib``
-     - timing models, each written with only its own corner loaded
-   * - ``fdpch_slow.spef``, ``fdpch_fast.spef``
-     - extracted parasitics
+     - abstract: pins, supply pins on TopMetal1, the outline of the L and
+       obstructions on Metal1 to Metal5
    * - ``fdpch.v``
-     - scan-inserted netlist of the routed layout
+     - scan-inserted netlist of the routed layout, without filler cells
+   * - ``fdpch_slow.spef``, ``fdpch_fast.spef``
+     - extracted parasitics of the routed layout
+   * - ``fdpch_slow.lib``, ``fdpch_fast.lib``
+     - timing models of the functional mode at 1.08 V, 125 C and at 1.32 V,
+       -40 C
    * - ``func.sdc``, ``shift.sdc``
-     - constraints of the two modes
+     - constraints of the two modes for the block's netlist, without the
+       sign-off helper
+   * - ``scan_chains.txt``
+     - length and end flops of each scan chain, traced in ``fdpch.v``
+   * - ``cell_list.py``, ``liberty.py``, ``cell_list.sh``
+     - the script that derives the approved cell list from the kit's slow
+       Liberty, and the command that runs it
+   * - ``tables/*.csv``
+     - the tables of this document
 
-The approved cell list is produced by ``scripts/cell_list.py`` from the kit's
-Liberty, and ``scripts/check_offlist.py`` holds a netlist or DEF to it.
+``cell_list.sh`` writes ``approved.txt`` and ``dont_use.txt`` into the
+current folder from the kit under ``$PDK_ROOT`` (``/opt/pdk`` if unset). The
+views step runs it and stops if its lists differ from those that synthesis
+used. Any instance of the chip that is not on ``approved.txt`` is off the
+fab's list.
+
+Outline
+-------
+
+.. csv-table::
+   :file: integration/outline.csv
+   :header-rows: 1
+
+Coordinates are in um from the block's origin at the lower-left corner. LEF
+can give a macro only a rectangular ``SIZE``, so the abstract marks the L in
+its ``OBS`` section instead:
+
+- the two rectangles of the L are drawn on the technology's ``OVERLAP``
+  layer, which LEF provides for the outline of a block that is not a
+  rectangle;
+- Metal1 to Metal5 are obstructed over the L only, stopping 0.48 um short of
+  each signal pin on the pin's own layer so that a wire can reach the pin from
+  outside;
+- TopMetal1 carries only the supply pins, and TopMetal2 is not mentioned.
+
+The notch holds no shape of the abstract on any layer. The views step reads
+the written abstract back and stops if any obstruction or pin shape lies in
+the notch, or if a signal pin does not touch the edge of the L. The chip may
+place the down-converter in the notch and route over it on every layer.
 
 Pins
 ----
 
-The sample inputs and ``clk_core`` stand on the notch's vertical edge, the
-record outputs on the bottom edge left of the user-state macro, and APB,
-``frame_strobe``, the resets and the scan ports on the left edge. Every port
-is timed against the mean clock arrival at the registers, with the budgets of
-:doc:`interface` and the constraints in ``constraints/``.
+.. csv-table::
+   :file: integration/pins.csv
+   :header-rows: 1
 
-Clocks and resets
------------------
+Signal pins are 0.72 um deep and 0.2 um wide, on Metal2 along the bottom edge
+and on Metal3 along the vertical edges. The position is the centre of the pin
+along its edge, y on vertical edges and x on the bottom edge. The sample
+inputs, ``s_axis_samp_tready`` and ``clk_core`` stand on the notch's
+vertical edge and face the down-converter, with ``clk_core`` among the sample
+bits. Records leave on the bottom edge, and APB, ``frame_strobe``, the resets
+and the test ports enter on the left. Each scan input stands beside its scan
+output, one pair in each eighth of the height.
 
-``clk_core`` and ``pclk`` are asynchronous. The only paths between them are
-the APB bridge's toggle handshake and its held data, which the block
-synchronizes itself, and the constraints bound them with ``set_max_delay``.
-Both resets are asynchronous at the ports and are synchronized inside, for
-assertion and release. The chip must hold each reset low for at least 200 ns
-with both clocks running.
+Supply and grid
+---------------
 
-The SRAM clock pins are clocked about 1.0 ns ahead of the register sinks at
-the slow corner (0.4 ns at the fast one), so that the macro inputs meet their
-hold times without delay cells. The timing models carry this inside the
-block.
+.. csv-table::
+   :file: integration/supplies.csv
+   :header-rows: 1
 
-Test
+The supply pins are vertical TopMetal1 straps over the whole height of each
+arm, VDD and VSS alternating 50.4 um apart. The straps of the right arm end
+below the notch. The chip joins them with horizontal TopMetal2 straps and a
+TopVia2 array at every crossing. Where one of the chip's TopMetal2 lines is
+wider than 5 um, it must keep 5 um from every other TopMetal2 line that runs
+beside it for more than 50 um (the kit's rule TM2.bR), over the block as
+anywhere else. The block draws nothing on TopMetal2, so its own layout cannot
+break the rule.
+
+The static IR drop inside the block is 0.10% of 1.2 V on VDD (1.22 mV) and
+0.044% on VSS (0.53 mV), from the whole sign-off run of record 03 with the
+supplies fed at every TopMetal1 pin shape. Of the specification's 3% per
+rail, the chip's grid may therefore drop 2.90% (34.8 mV) on VDD and 2.96%
+(35.5 mV) on VSS up to the block's TopMetal1 pins. This holds when every
+strap is joined. If the chip feeds fewer straps, the drop along the block's
+straps grows, which was not measured. The block drew 39.7 mW on the
+testbench's workload in the same run.
+
+Clocks
+------
+
+``clk_core`` (115.2 MHz) and ``pclk`` (50 MHz) are asynchronous. Every
+crossing between them is inside the block, through two-flop synchronizers
+and a toggle handshake, so the chip needs no relation between the two.
+
+The block contains its own clock trees from the two ports. The SRAM clock
+pins are driven by a separate tree that clocks them about 1.0 ns before the
+registers at the slow corner, so that the macro inputs meet their hold times.
+In the routed layout of commit fefa0c6 the macros led the mean register by
+0.944 to 1.012 ns at the slow corner (mean register 2.075 ns after the port)
+and by 0.410 to 0.433 ns at the fast corner (mean register 0.897 ns), from
+the flow's final report. This advance is inside the block and inside its
+timing models. The chip sees only the insertion delay from the port to the
+earliest and latest sink, which the models give as clock tree arcs (table
+below).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Active
+     - Minimum length
+     - Clears
+   * - ``rst_core_n``
+     - low
+     - 200 ns
+     - the core pipeline, queues, active configuration, record queue and
+       partial sums
+   * - ``presetn``
+     - low
+     - 200 ns
+     - the APB transfer in progress, the handshake in both domains and the
+       configuration registers
+
+Both resets may be asserted and released at any time. Each is synchronized
+inside the block in both clock domains, for assertion and release, and both
+clocks must run during the minimum length. The effect of each reset alone
+and the first accesses after release are specified in :doc:`interface`.
+
+Scan
 ----
 
-In ``shift`` mode (``test_mode`` and ``scan_en`` high) every register is on one
-of eight chains from ``scan_in[i]`` to ``scan_out[i]``, the ``pclk`` domain
-runs on ``clk_core``, the reset synchronizers pass the reset ports straight
-through and every clock gate is open. The scan clock is ``clk_core`` at up to
-25 MHz. The scan outputs are gated by ``test_mode`` and stay low in
-functional operation. The SRAMs' BIST ports are tied off.
+Every register is a scan flop on one of eight chains from ``scan_in[i]`` to
+``scan_out[i]``. To shift, hold ``test_mode`` and ``scan_en`` high and both
+resets released, and clock ``clk_core`` at up to 25 MHz (``shift.sdc``). In
+this mode the ``pclk`` domain runs on ``clk_core`` through its clock mux,
+the reset synchronizers pass the reset ports straight through and every
+clock gate is open. ``pclk`` is not used. The scan outputs are gated by
+``test_mode`` and stay low in functional operation, where ``test_mode`` and
+``scan_en`` must be held low.
+
+In the netlist of commit fefa0c6, chains 0 to 4 hold 1,422 flops and chains 5
+to 7 hold 1,421 (11,373 in all), from ``scan_chains.txt`` of the views.
+Only the shift mode has constraints. Capture cycles (``test_mode`` high,
+``scan_en`` low) are not timed by any delivered SDC, and no test patterns
+are delivered.
 
 Memories
 --------
 
-The seven macros are the kit's single-port SRAMs (four 256x64 sample banks,
+The seven macros are the kit's single-port SRAMs: four 256x64 sample banks,
 a 256x64 path table, a 64x64 partial-sum memory and a 512x64 user-state
-memory). Their contents are undefined after power-up. Software must write
-the control word of every user before traffic (:doc:`interface`).
+memory. Their contents are undefined after power-up. The core reset clears
+the 48 partial-sum words in the 48 cycles after its release, and software
+must write the control word of every user before traffic
+(:doc:`interface`). The SRAMs' BIST ports are tied off inside the block.
+
+Constraints
+-----------
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` count every port
+budget from the register clock pin nearest the mean clock arrival, which a
+helper of the sign-off machine finds once the trees are built. The delivered
+SDC files give that pin by name instead, so they read without the helper.
+``scripts/handoff_sdc.tcl`` finds the pins on the routed netlist with the
+parasitics of both corners loaded, and ``scripts/handoff_timing.tcl`` reads
+each delivered file back at each corner in a session of its own, where any
+warning stops the views step.
+
+.. csv-table::
+   :file: integration/constraints.csv
+   :header-rows: 1
+
+The slack is that of the whole mode at the corner, with the views' own
+parasitics. In the functional mode it agrees within 1 ps with the flow's
+final report. The reference pins name
+instances of ``fdpch.v``. At the chip level they take the block's instance
+path in front. The delivered files propagate the clocks, because the trees
+are built.
+
+Timing models
+-------------
+
+Each model is written by the place-and-route tool in a session that holds
+only its own corner, from the functional constraints without
+``set_driving_cell`` and with the views' parasitics of that corner.
+``scripts/compare_models.tcl`` times the same arcs on the model and on the
+routed block at each corner, with zero port delays, zero uncertainty, the
+functional derates and clocks, 20 fF loads and a 0.0966 ns input transition
+(a breakpoint of the models' tables).
+
+.. csv-table::
+   :file: integration/models.csv
+   :header-rows: 1
+
+Setup, hold and clock-to-output arcs agree with the block within 1 ps at both
+corners. The least pulse width of the model is larger than the block needs,
+which is safe. The clock tree arcs are the insertion delays without the 5%
+derates, while the block's figures include them. The chip must derate these
+arcs itself if it balances its own clocks against them.
+
+The models leave out:
+
+- the shift mode. ``test_mode`` is held low, so it and ``scan_out`` have no
+  arcs, and scan timing is only in ``shift.sdc`` with the netlist;
+- the bound on the reset inputs. ``set_max_delay`` from ``rst_core_n`` and
+  ``presetn`` to the reset synchronizers, and the false hold path beside it,
+  end at pins inside the block, and the model writer drops exceptions with
+  ``-to`` or ``-through`` (it warns so in its log). Both ports therefore get
+  ordinary setup and hold arcs against both clocks in place of the bound;
+- ``apb_paddr[1:0]`` and ``apb_penable``, which the block does not read;
+- the sign-off's parasitic corners. Both SPEF files and both models use the
+  flow's single nominal extraction model, while sign-off uses maximum
+  wiring at the slow corner and minimum at the fast one (about 11% either
+  way). At the slow corner sign-off measured the mean ``clk_core`` register
+  arrival at 2.177 ns against the models' 2.076 ns (run record 03 and the
+  table above).
+
+Sources of the figures
+----------------------
+
+The five tables are written by ``make views`` (``scripts/pin_table.py``
+from ``final.def``, ``scripts/view_tables.py`` from the timing sessions) and
+copied here by ``make integration-tables``. The text takes the macro clock
+advance from ``build/pnr/reports/final.txt``, the IR drop, power and the
+sign-off clock arrival from the whole sign-off run, and the chain lengths
+from ``scan_chains.txt``. These figures must be taken again from each new
+routed layout.

@@ -13,7 +13,7 @@ if {$view ne "abstract"} {
 source $flow_dir/setup.tcl
 
 if {$view eq "abstract"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_WORK)/$design.abstract.lef
   write_verilog -remove_cells $fill_cells $views_dir/$design.v
   exit
 }

@@ -32,6 +32,10 @@ Every input changes 1 ns after the clock edge that it follows. Verilator lets
 a nonblocking write of a resumed process reach flops on the same edge, so
 inputs written at the edge would be taken one cycle early.
 
+The APB accesses of one chip index run back to back. ``apb_psel`` stays high
+and the setup phase of each access follows the access phase of the one
+before.
+
 Checks
 ------
 
@@ -64,6 +68,13 @@ Checks
      - ``s_axis_samp_tready`` and ``m_axis_rec_tvalid`` are known in every
        cycle after reset. In an access phase ``apb_pready`` is known, and at
        its end ``apb_pslverr`` and, on reads, ``apb_prdata``.
+   * - APB output timing
+     - ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` change only within
+       0.5 ns after a rising ``pclk`` edge
+   * - write rate
+     - a beat offered to a full write queue is accepted within 25 cycles
+       (one chip scan of 24 cycles and the write), except in the first four
+       cycles after a core reset
    * - core reset
      - from the fourth ``clk_core`` edge after ``rst_core_n`` falls until it
        rises, ``s_axis_samp_tready`` and ``m_axis_rec_tvalid`` are low.
@@ -116,7 +127,10 @@ Runs
    * - ``+test=config_midrun +stalls +seed=2``
      - configuration written between passes, a cell silent for 20 symbols
        and enabled again (R4), users switched off and on, with input bursts
-       and gaps
+       and gaps. Cell 10 swaps between two sets of code numbers at 24
+       boundaries in a row, while passes of its symbol before are queued,
+       and six bursts of 13 back-to-back reads and writes of estimate words
+       meet its passes
    * - ``+test=backpressure``
      - ``m_axis_rec_tready`` low for 20 symbols: passes per symbol, dropped
        records counted, records after the release (R3)
@@ -124,7 +138,7 @@ Runs
      - the SIR filters and both commands, a noise-free cell
    * - ``+test=sir_cadence``
      - cells finishing on successive passes, a sink taking one record in 30
-       cycles
+       cycles, on frame symbols 32 to 43
    * - ``+test=core_reset``
      - core reset in mid-traffic, an access right after it, traffic resumed
    * - ``+test=apb_reset``
@@ -196,31 +210,56 @@ their timing checks, which Verilator leaves undriven, so a plain behavioural
 model of each cell is used there. The same files run in the four-state
 simulator, as described in ``tools/README.rst``.
 
+The bench has 11 runs. In the sign-off bench check, four at a time, they took
+27.4 s together (the sum of the runs' wall times) and 24 s from start to end.
+
 Surviving mutants
 -----------------
 
-The last whole sign-off run (run record 03) drew 50 mutants and the runs
-caught all but these four, which the bars of the sign-off allow. No better
-test is in place for them yet. The reasons below come from reading the RTL,
-not from a run.
+The sign-off run of run record 03 drew 50 mutants, and four of them survived
+the bench. A test was then written for each from :doc:`spec` and
+:doc:`interface`, and the mutant check was run again on the present bench
+(``signoff run signoff/fdpch.toml --only mutants``, 264 s). It caught all 30
+mutants drawn over all modules and 19 of the 20 in control logic. Mutant 90
+still survives. Mutant numbers are those of ``mutants.csv``.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why no run catches it
-   * - ``u_pclk_mux`` clock input inverted
-     - the ``pclk`` domain then runs on the falling edge, which is
-       asynchronous to ``clk_core`` either way, so no port shows it
-   * - bit 5 of the stored symbol number of cell 3 stuck at 0
-     - no run has cell 3 on a frame symbol from 32 to 63 or 96 to 127 at a
-       pass start. The workload run reached it while it ran symbols 39 to
-       54, before it moved to 79 to 94
-   * - the queued-entry count of generation 0 of cell 10 never decremented
-     - it only delays a configuration change of cell 10 while its queue
-       count is nonzero. The mid-run code change of ``delays_wrap`` on cell
-       10, added for this mutant, did not expose it
-   * - the estimator's APB access in flight not counted as pending
-     - a second access to the path table issues while the first is in
-       flight, but the bridge's round trip is too long for its answer to be
-       mistaken for the next access's
+     - Test
+     - Outcome
+   * - 16: ``u_pclk_mux`` clock input inverted
+     - APB output timing check, in every run
+     - caught by ``registers`` in the mutant check. Every run fails on it,
+       because ``apb_pready`` then rises 10 ns after a rising ``pclk`` edge
+   * - 21: bit 5 of the stored symbol number of cell 3 stuck at 0
+     - ``sir_cadence`` moved to frame symbols 32 to 43 (cell timing
+       30,272 in place of 64, so every cell keeps its place in the pass
+       order)
+     - caught by ``sir_cadence``. The record of user 62 for symbol 32
+       differs from the model's
+   * - 27: the queued-entry count of generation 0 of cell 10 never
+       decremented
+     - ``config_midrun`` with cell 10 swapping its code numbers at 24
+       boundaries in a row, and the write rate check
+     - caught by ``config_midrun``, through the write rate check (beat 904
+       refused for 26 cycles). With the write rate check turned off in a
+       copy of the testbench the run passed, so the records of cell 10 do
+       not show it. From reading the RTL, the count is read only to hold
+       the chip scan at a boundary with a changed configuration, and the
+       mutant holds the scan there for up to 127 cycles. Burst seeds 1 and
+       3 to 9 also caught it
+   * - 90: the estimator's APB access in flight not counted as pending
+     - six bursts of 13 back-to-back reads and writes of estimate words
+       in ``config_midrun``, while cell 10's passes run, with every read
+       checked against the model
+     - survives. The mutant lets the estimator repeat an APB access in the
+       two cycles after taking it. The repeat reads or writes the same word
+       with the same data and mask, and its done pulses come after the
+       configuration block has dropped its request. A monitor on that request
+       and ``estimate_apb_done`` (a copy of the testbench, not kept) measured
+       at least 14 ``clk_core`` cycles from a done to the next request in
+       ``config_midrun`` and ``registers``. From reading ``cfg_regs``, the
+       next request needs at least three cycles after a done, so no sequence
+       of accesses at the ports can meet the repeat

@@ -390,7 +390,9 @@ def case_config_midrun():
         case.add_cell(c, case.new_cell(400 + 37 * c, delays))
     cell_a = case.plan(0)
     cell_a.delays = [20, 150, 300, 420]
-    case.enable_users(cells)
+    swapping = case.new_cell(900, list(range(496, 510, 2)) + [511])
+    case.add_cell(10, swapping)
+    case.enable_users(list(cells) + [10])
     case.standard_setup()
 
     # path moved and path disabled between two passes of one symbol of cell 0
@@ -434,7 +436,43 @@ def case_config_midrun():
     chip += symbols(12)
     for u in (5, 14):
         case.write(chip, fm.user_address(u), case.user_word(u))
-    case.final_reads(users=(3, 21, 99), paths=(2, 3, 33))
+
+    # cell 10 swaps two code sets at 24 boundaries in a row. its eight paths end the symbol, so passes of the
+    # symbol before are still queued at each change
+    taken = {code for plans in case.signal.values() for _, plan in plans for code in plan.codes}
+    spare = [code for code in range(1, 256) if code not in taken][:fm.NUM_CODES]
+    positions = case.frame_positions()
+    boundaries = [j for j in range(case.chips) if (positions[j] - swapping.timing - 255) % fm.SYMBOL_CHIPS == 0]
+    for n, boundary in enumerate(boundaries[3:27]):
+        codes = spare if n % 2 == 0 else swapping.codes
+        swapped = CellPlan(swapping.timing, swapping.xstate, codes, swapping.delays, swapping.gains, swapping.bits)
+        case.write(case.clear_chip(boundary - 128), fm.cell_codes_address(10), swapped.codes_word())
+        case.add_cell(10, swapped, from_beat=boundary - 255)
+
+    # back-to-back accesses to estimate words of unused paths while cell 10's passes run
+    for n, boundary in enumerate(boundaries[4:28:4]):
+        chip = boundary - 2
+        first, second, third = 48 + 6 * n, 49 + 6 * n, 88 + n
+        words = [int(value) for value in case.rng.integers(0, 1 << 32, size=5)]
+        case.write(chip, fm.est_address(first), words[0])
+        case.write(chip, fm.est_address(first, low=True), words[1])
+        case.write(chip, fm.est_address(second), words[2])
+        case.read(chip, fm.est_address(first))
+        case.read(chip, fm.est_address(first, low=True))
+        case.write(chip, fm.est_address(second, low=True), words[3])
+        case.read(chip, fm.est_address(second))
+        case.write(chip, fm.est_address(third, low=True), words[4])
+        case.read(chip, fm.est_address(second, low=True))
+        case.write(chip, fm.est_address(first), words[4])
+        case.read(chip, fm.est_address(first, low=True))
+        case.read(chip, fm.est_address(first))
+        case.read(chip, fm.est_address(third, low=True))
+    case.final_reads(users=(3, 21, 99, 205), paths=(2, 3, 33, 87))
+
+    def check(case, model):
+        last_passes = [k for _, c, p, k, _ in model.pass_log if c == 10 and p == 7]
+        require(len(last_passes) >= 26, f"config_midrun: cell 10 ran {len(last_passes)} symbols")
+    case.checks.append(check)
     return case
 
 
@@ -541,8 +579,9 @@ def case_apb_reset():
 def case_sir_cadence():
     case = Case("sir_cadence", 808, 256 + symbols(12))
     case.options = fm.OPTION_SLOW_SINK
+    # a timing 118 symbols on from 64 puts the passes on frame symbols 32 to 43, where bit 5 of the symbol is set
     for c in range(fm.NUM_CELLS):
-        case.add_cell(c, case.new_cell(64, [60, 230], profile=1.0))
+        case.add_cell(c, case.new_cell(64 + symbols(118), [60, 230], profile=1.0))
     case.enable_users(range(fm.NUM_CELLS))
     case.standard_setup()
     case.final_reads(users=(11, 231), paths=(1, 89))

@@ -8,9 +8,13 @@ module fdpch_tb;
   localparam longint CHIP_CYCLES = 30;
   localparam longint SYMBOL_CYCLES = 7680;
   localparam int LATENCY_MARGIN_CHIPS = 700;
+  localparam int SCAN_CYCLES = 24;
   localparam int SETTLE_PCLK = 8;
   localparam real PCLK_PERIOD = 20.0;
   localparam real PCLK_PHASE = 3.17;
+  localparam longint PCLK_PERIOD_PS = longint'(PCLK_PERIOD * 1000.0);
+  localparam longint PCLK_RISE_PS = longint'((PCLK_PHASE + PCLK_PERIOD / 2.0) * 1000.0);
+  localparam longint EDGE_WINDOW_PS = 500;
   localparam real RESET_NS = 200.0;
   localparam real LONG_RESET_NS = 1000.0;
 
@@ -298,6 +302,7 @@ module fdpch_tb;
   logic samp_stalled = 1'b0;
   int core_low_edges = 0;
   int core_high_edges = 0;
+  int refused_edges = 0;
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -327,6 +332,14 @@ module fdpch_tb;
         fail("s_axis_samp_tdata changed before its handshake");
       if (samp_stalled && !s_axis_samp_tvalid)
         fail("s_axis_samp_tvalid dropped before its handshake");
+
+      // a full write queue frees an entry after every chip scan and its write
+      if (rst_core_n && core_high_edges > 4 && s_axis_samp_tvalid && s_axis_samp_tready === 1'b0)
+        refused_edges++;
+      else
+        refused_edges = 0;
+      if (refused_edges > SCAN_CYCLES + 1)
+        fail($sformatf("beat %0d refused for %0d cycles at a full write queue", bus_beat, refused_edges));
 
       if (m_axis_rec_tvalid && m_axis_rec_tready)
         receive_record(m_axis_rec_tdata);
@@ -370,6 +383,19 @@ module fdpch_tb;
       if (apb_low_edges >= 4 && apb_pready)
         fail("apb_pready high during APB reset");
     end
+  end
+
+  // apb outputs move only on a rising pclk edge
+  always @(apb_prdata or apb_pready or apb_pslverr) begin
+    real now_ns;
+    longint since_rise;
+
+    // the time goes through a real variable, because Verilator casts $realtime in an expression to whole nanoseconds
+    now_ns = $realtime;
+    since_rise = (longint'(now_ns * 1000.0) - PCLK_RISE_PS) % PCLK_PERIOD_PS;
+    if (checks_on && !failed && since_rise > EDGE_WINDOW_PS)
+      fail($sformatf("APB outputs changed %0.3f ns after a rising pclk edge (pready %b pslverr %b prdata %h)",
+                     real'(since_rise) / 1000.0, apb_pready, apb_pslverr, apb_prdata));
   end
 
   // apb master, taken in turn
@@ -446,23 +472,27 @@ module fdpch_tb;
     apb_penable = 1'b0;
   endtask
 
+  // with held set the caller already owns the bus, and with chained the setup phase follows the last transfer at once
+  task automatic bus_access(input logic write, input logic [13:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic error, input bit held = 1'b0,
+                            input bit chained = 1'b0);
+    logic aborted;
+    if (!held)
+      apb_lock();
+    apb_transfer(write, address, wdata, rdata, error, aborted, chained);
+    if (!held)
+      apb_unlock();
+    if (aborted)
+      fail($sformatf("%s of %h aborted outside a reset", access_name(write), address));
+  endtask
+
   task automatic apb_write(input logic [13:0] address, input logic [31:0] wdata, output logic error);
     logic [31:0] rdata;
-    logic aborted;
-    apb_lock();
-    apb_transfer(1'b1, address, wdata, rdata, error, aborted);
-    apb_unlock();
-    if (aborted)
-      fail($sformatf("write of %h aborted outside a reset", address));
+    bus_access(1'b1, address, wdata, rdata, error);
   endtask
 
   task automatic apb_read(input logic [13:0] address, output logic [31:0] rdata, output logic error);
-    logic aborted;
-    apb_lock();
-    apb_transfer(1'b0, address, '0, rdata, error, aborted);
-    apb_unlock();
-    if (aborted)
-      fail($sformatf("read of %h aborted outside a reset", address));
+    bus_access(1'b0, address, '0, rdata, error);
   endtask
 
   task automatic write_ok(input logic [13:0] address, input logic [31:0] wdata);
@@ -618,7 +648,11 @@ module fdpch_tb;
   endtask
 
   // control entries
-  task automatic do_control(input int index, input bit checked);
+  function automatic bit bus_entry(input int index);
+    return control[index][63:56] == KIND_WRITE || control[index][63:56] == KIND_READ;
+  endfunction
+
+  task automatic do_control(input int index, input bit checked, input bit held = 1'b0, input bit chained = 1'b0);
     logic [7:0] kind;
     logic expect_error;
     logic either;
@@ -638,7 +672,7 @@ module fdpch_tb;
 
     case (kind)
       KIND_WRITE: begin
-        apb_write(address, value, error);
+        bus_access(1'b1, address, value, rdata, error, held, chained);
         if (checked && !either && error !== expect_error)
           fail($sformatf("%s: write of %h to %h ended with pslverr %b, expected %b",
                          where, value, address, error, expect_error));
@@ -646,7 +680,7 @@ module fdpch_tb;
           shadow_write(address, value);
       end
       KIND_READ: begin
-        apb_read(address, rdata, error);
+        bus_access(1'b0, address, '0, rdata, error, held, chained);
         if (checked && !either && error !== expect_error)
           fail($sformatf("%s: read of %h ended with pslverr %b, expected %b", where, address, error, expect_error));
         if (checked && !error && rdata !== value)
@@ -832,7 +866,17 @@ module fdpch_tb;
     entry = 0;
     for (int n = 0; n < chip_count; n++) begin
       while (entry < control_count && control[entry][95:64] == n) begin
-        do_control(entry, 1'b1);
+        if (bus_entry(entry)) begin
+          apb_lock();
+          do_control(entry, 1'b1, 1'b1);
+          while (entry + 1 < control_count && control[entry + 1][95:64] == n && bus_entry(entry + 1)) begin
+            entry++;
+            do_control(entry, 1'b1, 1'b1, 1'b1);
+          end
+          apb_unlock();
+        end else begin
+          do_control(entry, 1'b1);
+        end
         entry++;
       end
       send_beat(n);

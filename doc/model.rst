@@ -72,7 +72,10 @@ each cell's own timing.
    * - ``config_midrun``
      - a path moved and another disabled between two passes of one symbol, a
        cell timing, an x state and the code numbers written mid-run, one cell
-       silent for 20 symbols and then enabled again
+       silent for 20 symbols and then enabled again. Cell 10 swaps between
+       two sets of code numbers at 24 boundaries in a row while passes of its
+       symbol before are queued, and six bursts of back-to-back writes and
+       reads of estimate words of unused paths meet its passes
    * - ``backpressure``
      - ``m_axis_rec_tready`` held low for 20 symbols with 96 paths, so the
        record queue overflows. Records after the release are certain.
@@ -88,7 +91,7 @@ each cell's own timing.
        with the cleared configuration for three symbols, then rewritten
    * - ``sir_cadence``
      - 12 cells whose last paths finish on successive passes, with a record
-       sink that takes one record in 30 cycles
+       sink that takes one record in 30 cycles, on frame symbols 32 to 43
    * - ``registers``
      - reset values, refused accesses, range checks, read-back of every
        register type, then short traffic and reads of estimates and user

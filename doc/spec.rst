@@ -8,8 +8,9 @@ TPC bit and the handset's own power command, derived from a signal-to-
 interference estimate against the user's target. It is one flat level on IHP
 SG13G2, restricted to the yield-approved cell list, clocked by ``clk_core`` at
 115.2 MHz (30 cycles per chip) and configured over APB on ``pclk`` (50 MHz,
-asynchronous). The block contains about 32,000 instances and seven SRAM
-macros.
+asynchronous). The routed block contains about 52,500 standard-cell
+instances, fill cells apart, of which 40,800 come from synthesis, and seven
+SRAM macros.
 
 Ports, registers, the record format and the outcome of conflicting requests
 are given in :doc:`interface`. This document gives the function, the
@@ -124,9 +125,14 @@ pass and is then cleared.
 Passes of one cell are taken from the queue in symbol order, so a pass still
 queued at a boundary belongs to the previous symbol. The scheduler keeps two
 copies of each cell's code numbers and scrambling state (current and
-previous) and a generation bit per cell that toggles at every boundary. Each
-queue entry records the generation, and a pass uses the copy of its own
-generation. The code state must be rebuilt from symbol 0 for the first pass of
+previous) and a generation bit per cell. The generation moves on at a
+boundary where the cell's active timing, scrambling state or code numbers
+change, and stays at other boundaries, so that the short symbol after a timing
+change cannot bring back the generation of entries still queued from two
+boundaries before. A change at a boundary while entries of the other
+generation are still queued waits for them, and the chip scan holds at that
+cell meanwhile. Each queue entry records the generation, and a pass uses the
+copy of its own generation. The code state must be rebuilt from symbol 0 for the first pass of
 a generation whose timing or scrambling state differs from the one before, and
 for the first pass after a core reset (the *reload* flag).
 
@@ -141,7 +147,11 @@ Chip scan
 The scan evaluates four paths (half a cell) a cycle and takes 24 cycles for
 96 paths. The sample writer writes a chip only when no scan is running, so it
 writes at most one chip in 25 cycles. The average input rate is one chip in 30
-cycles, and the 4-entry write queue absorbs bursts.
+cycles, and the 4-entry write queue absorbs bursts. The scan also pauses while
+the ready queue holds more than 88 entries (room for two pushes of four,
+judged a cycle late), and at a boundary whose configuration change waits for
+older entries (see above). Both pauses are rare in operation, and a longer
+scan delays the next chip's write.
 
 Scrambling and channelization codes
 -----------------------------------
@@ -495,10 +505,31 @@ Sizing
 The sizing parameter is ``NUM_CHANNELS``, the correlator channels per pass
 (the CPICH and ``NUM_CHANNELS - 1`` F-DPCH codes), accepted from 3 to 5. It
 is 3, giving six correlators and 240 users. Each F-DPCH channel adds 120
-users. The value was chosen after the first synthesis, because it comes
-nearest the planned 32,000 instances (see the run record of the first
-synthesis). The channel count sets the size less than planned: the pass
-scheduler, sized by the 12 cells and 96 paths, is the largest unit.
+users. The value was chosen after the first synthesis, because it came
+nearest the first estimate of 32,000 instances (see the run record of the
+first synthesis). That estimate did not hold. The channel count sets the
+size less than expected, because the pass scheduler, sized by the 12 cells
+and 96 paths, is the largest unit, and the layout adds about a third to the
+synthesized count. The measured counts at three channels are below, and the
+ceiling of the sign-off is 64,000 instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Instances
+     - Source
+   * - synthesis
+     - 40,791 cells, 11,373 of them flops
+     - run record 01 and the synthesis report
+   * - routed layout, fill apart
+     - 52,480 standard cells and 7 macros
+     - run record 04, ``scripts/instance_count.py``
+
+The composition of the routed count is given in run record 04. Flops take
+62% of the standard-cell area, and the clock tree, the scan enable tree, the
+reset trees, repairs and hold cells make up most of the 11,700 instances that
+the layout adds.
 
 Pass rate
 ~~~~~~~~~

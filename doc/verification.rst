@@ -263,3 +263,19 @@ still survives. Mutant numbers are those of ``mutants.csv``.
        ``config_midrun`` and ``registers``. From reading ``cfg_regs``, the
        next request needs at least three cycles after a done, so no sequence
        of accesses at the ports can meet the repeat
+
+Known weaknesses
+----------------
+
+- The write rate check allows one chip scan of 24 cycles and the write. The
+  scan also pauses while the ready queue holds more than 88 entries and at a
+  boundary whose configuration change waits for older entries
+  (:doc:`spec`, *Chip scan*). A run that bursts input while the queue is that
+  full could fail the check although the design works as specified. No
+  present run does so.
+- The back-to-back path-table bursts of ``config_midrun`` meet the
+  estimator's own table accesses and the record queue seldom (four waiting
+  cycles in the whole run), so that arbitration is exercised only lightly.
+- ``registers`` catches the inverted ``pclk`` mux input only through the
+  APB output timing check, whose 0.5 ns window follows the bench's own
+  ``pclk`` edges.

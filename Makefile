@@ -181,7 +181,7 @@ $(VIEWS) &: $(FINAL_SPEF) $(FINAL_GDS) $(VIEW_SCRIPTS) constraints/func.sdc cons
 	@grep -q ': 0 shapes on TopMetal2' $(VIEW_WORK)/gds.log \
 	    || { head -3 $(VIEW_WORK)/gds.log; echo "views: fdpch.gds has shapes on TopMetal2"; rm -f $(VIEWS); exit 1; }
 
-# constraints of each mode without the sign-off helper, read back at every corner
+# constraints of each mode without the sign-off's SDC procedures, read back at every corner
 	@for mode in $(VIEW_MODES); do \
 	    $(call view_step,sdc_$$mode,VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) $(VIEW_OPENROAD) scripts/handoff_sdc.tcl); \
 	    for corner in $(VIEW_CORNERS); do \

@@ -1,6 +1,7 @@
 SIGNOFF_CONFIG := signoff/fdpch.toml
 SIGNOFF_JOBS ?= 4
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_FLAGS ?=
 
 .PHONY: bench eq-placed ci signoff
 
@@ -21,6 +22,6 @@ include checks.mk
 # whole sign-off of the routed layout, then the project's own checks
 signoff: $(FINAL_GDS) $(FINAL_SPEF) $(VIEWS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fdpch || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fdpch || status=$$?; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status

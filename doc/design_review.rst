@@ -112,17 +112,19 @@ that covers it, as listed in :doc:`verification`.
      - A 100 um channel between the path table and the partial sums holds
        about 40,000 um2 of logic in 46,000 um2 with 400 macro pins.
      - The channel is 170 um wide.
-     - global route without overflow in run record 02. The density and
-       congestion of the channel itself were not measured
+     - global route without overflow in run record 02. Channel usage from
+       the route guides in run record 04: below the die's mean on every
+       layer but Metal3, whose worst gcell edge is as full as the die's
+       worst
    * - R12
      - medium
      - The size limit of the sign-off configuration lets synthesis pass up
        to 96,000 cells.
-     - None in the limit, which is a ceiling against gross errors. The size
-       target is the project's own count against 32,000 instances, set by
-       ``NUM_CHANNELS``.
+     - None in the limit, which is a ceiling against gross errors. The
+       estimate of 32,000 instances was replaced by the measured counts
+       (40,791 synthesized, 52,480 routed), under the ceiling of 64,000.
      - first synthesis count and the ``NUM_CHANNELS`` decision in run
-       record 01
+       record 01, routed composition in run record 04
    * - S1
      - high
      - The CPICH symbol is ``1+j``, so an estimate that keeps it makes a
@@ -176,3 +178,30 @@ that covers it, as listed in :doc:`verification`.
      - The record queue holds 64 records in unused words of the path table.
      - bench run ``sir_cadence`` (sink taking one record in 30 cycles, no
        record dropped)
+   * - C1
+     - medium
+     - The outline sized at 52% from a growth of 1.14 came out at 51.3%
+       with a die of 4,550,277 um2, over the 4,500,000 um2 that the L at
+       52% of its core needs.
+     - The growth factor is taken from the routed layout (1.10) and the
+       outline is sized for 51.5%, within the die-area goal. The
+       utilization check holds the result between 50.5% and 52%.
+     - sign-off goal ``die_area_um2`` and ``make check-utilization`` in run
+       record 04
+   * - C2
+     - medium
+     - The constraints set no limit on clock-path transition, so a slow
+       edge inside the tree at the slow corner would be judged by nobody.
+     - ``set_max_transition -clock_path 0.23`` in both modes, the slow-corner
+       image of the sign-off's 150 ps at typical. The clock check reads
+       every tree pin at each corner and mode on extracted parasitics.
+     - ``make check-clocks`` and the sign-off's electrical check in run
+       record 04
+   * - C3
+     - low
+     - The tie-high of the 5,306 flops without a reset was one net, which
+       repair buffered with about 1,100 cells, and each constant SRAM pin
+       got a tie cell of its own (1,315).
+     - Tie nets are held whole through global placement and split by
+       location into groups of eight loads, each with its own tie cell.
+     - instance composition in run record 04 (833 tie cells, none buffered)

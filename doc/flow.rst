@@ -25,19 +25,24 @@ supply pins.
 Sizing
 ~~~~~~
 
-The floorplan is sized from the synthesized netlist at 52% utilization,
+The floorplan is sized from the synthesized netlist for 51.5% utilization,
 counted as cell and macro area over the core area of the L:
 
 .. math::
 
-   A_{core} = \frac{1.14\,(A_{cells} + A_{scan}) + A_{macros}}{0.52}
+   A_{core} = \frac{1.10\,(A_{cells} + A_{scan}) + A_{macros}}{0.515}
 
 ``A_scan`` is the area that the swap to scan flops adds, taken flop by flop
 from the scan twin that the swap will use (a ``sg13g2_dfrbpq_1`` grows from
-49.0 to 63.5 um2). The factor 1.14 covers the clock tree, hold buffers and
-timing repair. It is the growth that the first routed layout measured (run
-record 02): 1.20, the upper end of the usual 15 to 20% on this kit, left that
-layout at 49.7%. With W = 1.5 H and margins m\ :sub:`x` and m\ :sub:`y`, the core of the
+49.0 to 63.5 um2). The factor 1.10 covers the clock tree, hold buffers,
+timing repair and tie cells. It is the growth measured on the layout with
+local tie cells (run record 04: 1,174,116 um2 of routed cells from
+1,072,958 um2 after scan, a factor of 1.094). Two limits bound the outline
+from both sides. Utilization must not pass 52%, and the die, taken as the
+bounding box of the L, must not pass 4,500,000 um2. At the measured cell
+area the die reaches that size at 51.4%, so the flow aims at 51.5% and the
+utilization check holds the result between the limits (:doc:`checks`).
+With W = 1.5 H and margins m\ :sub:`x` and m\ :sub:`y`, the core of the
 L is
 
 .. math::
@@ -194,7 +199,15 @@ stage is the flop whose D comes from outside it. The cells that held
 Placement
 ---------
 
-Global placement is timing driven at a target density of 0.60. After the
+Global placement is timing driven at a target density of 0.60. Synthesis
+leaves one tie cell for each constant, so the tie-high of the 5,306 flops
+without a reset and the constant pins of the SRAMs (their BIST inputs and
+bit masks) hang on a few nets with thousands of loads. Repair would buffer
+such a net as a tree (about 1,100 buffers), and would give each SRAM pin a
+tie cell of its own (1,315). The tie nets are therefore held out of repair
+through global placement. After the stitch each one is split by location
+into groups of at most eight loads, the fanout limit, and every group gets
+its own tie cell at its centre (833 tie cells in run record 04). After the
 stitch, ``repair_design`` buffers the scan enable and mends slew, load and
 fanout, and detailed placement legalizes. The flow then stops with an error
 if an endpoint is unconstrained or a register unclocked, if a macro is not
@@ -216,7 +229,19 @@ The register tree is built from the ``clk_core`` port with ``sg13g2_buf_2``,
 ``sg13g2_buf_4`` and ``sg13g2_buf_8``. The drive-1 buffer and ``sg13g2_buf_16``
 are kept out of the tree, and a cell on the barred list stops the stage. The
 kit's Liberty limits fanout to 8 on clock nets too, so no buffer of the tree
-drives more than 8 sinks. Skew is bounded at 0.15 ns. Clock gates are never
+drives more than 8 sinks. Skew is bounded at 0.15 ns.
+
+Both modes' constraints limit the transition on every clock path to 0.23 ns
+(``set_max_transition -clock_path``). The sign-off holds register clock pins
+to 150 ps at the typical corner. At the slow corner the tree's cells
+(``sg13g2_buf_2`` to ``sg13g2_buf_8``, ``sg13g2_slgcp_1`` and
+``sg13g2_mux2_2``) give output transitions 1.54 to 1.63 times their typical
+ones at equal load and input slew, in the kit's Liberty. The lower ratio
+gives 150 ps x 1.54 = 231 ps, so 0.23 ns at slow is the image of the typical
+limit, and it is held at every pin of the trees, buffers and gates included.
+The tree builder takes the same figure as its aim at the register pins. On
+the routed layout of run record 04 the worst pin reads 174.6 ps at slow, at
+the input of a leaf buffer of the macro tree, whose nets are the longest. Clock gates are never
 copied, so each gate keeps its own branch and its registers. The ``pclk``
 domain gets its tree behind the clock mux ``u_pclk_mux``.
 
@@ -284,10 +309,21 @@ detailed routing. Decap cells are not used because they break the kit's
 Metal1 spacing rule (M1.b) beside some cells. After detailed routing, antenna
 repair and a new detailed route run up to three times while violations are
 left. The stage stops on any router marker or antenna violation that is left,
-with one exception. Each port on the notch's vertical edge (``clk_core`` and
-the samples) is marked by the router as a short with the outside of the die.
-These markers have no width, lie on the die edge itself and are not raised by
-the sign-off check, so they are counted apart in the report.
+with one exception. Each of the 67 ports on the notch's vertical edge
+(``clk_core`` and the samples) is marked by the router as a short between
+its Metal3 pin shape and an obstruction, as in this line of
+``reports/route_drc.rpt``::
+
+    violation type: Short
+        srcs: net:s_axis_samp_tdata[0] obstruction:
+        bbox = (1556.6390, 1417.4000) - (1556.6410, 1417.6000) on Layer Metal3
+
+The marker is 2 nm wide and straddles the notch edge (x = 1,556.64 um). The
+router blocks the area outside the die polygon, and that blockage reaches
+1 nm into the die, where the outer edge of each pin lies. The pins must
+touch the edge for the abstract, the shapes are legal, and the sign-off's
+routing check and DRC find nothing there, so the markers are counted apart
+in the report. Ports on the outer edges of the bounding box give no marker.
 
 The routed database, ``final.def`` and the netlist ``fdpch.final.v`` are
 written before any parasitic extraction, because extraction drops the
@@ -313,23 +349,13 @@ layout.
 Hand-off views
 --------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - File in ``build/views``
-     - Contents
-   * - ``fdpch.gds``
-     - merged layout
-   * - ``fdpch.lef``
-     - abstract, every used layer blocked over the die
-   * - ``fdpch.v``
-     - routed netlist with the scan chains, without filler cells
-   * - ``fdpch_slow.lib``, ``fdpch_fast.lib``
-     - timing model of each corner
-   * - ``fdpch_slow.spef``, ``fdpch_fast.spef``
-     - extracted parasitics
-   * - ``func.sdc``, ``shift.sdc``
-     - constraints of both modes
+``make views`` writes the views that the chip receives into
+``build/views``. The list and the use of each file are given in
+:doc:`integration`. The abstract is written by the place-and-route tool and
+then rewritten by ``scripts/abstract_lef.py``, which marks the L on the
+``OVERLAP`` layer and keeps the obstructions of Metal1 to Metal5 inside the L,
+so that the notch is free on every layer. The step reads its own abstract
+back and fails on any shape in the notch.
 
 Each timing model is written in a session that holds its own corner alone.
 With several corners loaded, the fast model would take the clock-to-output of
@@ -337,6 +363,13 @@ the slow one and hide hold misses at the level above. The models are made
 from a copy of the functional constraints without ``set_driving_cell``,
 which the model would otherwise add to every arc. The extraction rules have
 one model, so both SPEF files hold nominal parasitics.
+
+The project's SDC files take their port budgets from the mean register clock
+arrival through procedures of the sign-off command, which the chip team does
+not have. ``scripts/handoff_sdc.tcl`` resolves those procedures on the routed
+layout and writes each mode's constraints with the reference pins by name,
+and ``scripts/handoff_timing.tcl`` reads them back at each corner and fails
+on any warning.
 
 Changes on the routed layout
 ----------------------------
@@ -419,11 +452,12 @@ LEFs and Liberty are the kit's.
    * - ``make eco``
      - the routed database with the edits of ``ECO_SCRIPT``
    * - ``make signoff``
-     - not written yet, fails with a message
+     - the whole sign-off and the project's own checks (:doc:`checks`)
 
 ``scripts/check_floorplan.py`` holds the placed DEF to this document and to
 ``flow/settings.tcl``. It checks the outline, the projected utilization
-(placed cells times 1.20 plus macros, within 2 points of 52%), every macro's
+(placed cells times the growth factor of the settings plus macros, within 2
+points of the target), every macro's
 slot and orientation, the 20 um keep-out around each macro, the empty notch,
 the edge of every pin, pin and wire layers (signals on Metal1 to Metal5,
 supplies on TopMetal1, nothing on TopMetal2), and the scan chains, traced

@@ -38,7 +38,7 @@ layout and its GDS first where they are missing.
        -40 C
    * - ``func.sdc``, ``shift.sdc``
      - constraints of the two modes for the block's netlist, without the
-       sign-off helper
+       sign-off's SDC procedures
    * - ``scan_chains.txt``
      - length and end flops of each scan chain, traced in ``fdpch.v``
    * - ``cell_list.py``, ``liberty.py``, ``cell_list.sh``
@@ -195,8 +195,8 @@ Constraints
 
 ``constraints/func.sdc`` and ``constraints/shift.sdc`` count every port
 budget from the register clock pin nearest the mean clock arrival, which a
-helper of the sign-off machine finds once the trees are built. The delivered
-SDC files give that pin by name instead, so they read without the helper.
+procedure of the sign-off command finds once the trees are built. The
+delivered SDC files give that pin by name instead, so they read without it.
 ``scripts/handoff_sdc.tcl`` finds the pins on the routed netlist with the
 parasitics of both corners loaded, and ``scripts/handoff_timing.tcl`` reads
 each delivered file back at each corner in a session of its own, where any

@@ -76,3 +76,26 @@ proves the new netlist equal to the RTL.
 The sign-off reads the core as the bounding rectangle of the L, so its
 ``utilisation_pct`` (40.6%) is not the figure of the target. The project's
 own script measures utilization on the L.
+
+Worst paths in the sign-off
+---------------------------
+
+Setup at the slow corner and hold at the fast corner, three paths each from
+the sign-off's timing reports, one line a path (``scripts/path_summary.py``)::
+
+    func, setup, slow
+      +0.623 ns  clk_core     u_combiner.u_psum.read_data[0]$_DFF_P_ -> u_combiner.accumulator_re[30]$_DFFE_PP_
+      +0.625 ns  clk_core     u_combiner.u_psum.read_data[0]$_DFF_P_ -> u_combiner.accumulator_re[31]$_DFFE_PP_
+      +0.625 ns  clk_core     u_combiner.u_psum.read_data[0]$_DFF_P_ -> u_combiner.accumulator_im[30]$_DFFE_PP_
+    func, hold, fast
+      +0.078 ns  clk_core     u_combiner.psum_write_data[59]$_DFF_P_ -> u_sir_unit.queue_entry[3].data[50]$_DFF_P_
+      +0.087 ns  clk_core     u_pass_scheduler.stored[2]$_DFF_PP0_ -> u_pass_scheduler.cells[6].parity[0].queued[3]$_DFF_PP0_
+      +0.087 ns  clk_core     u_pass_scheduler.cells[2].parity[1].queued[0]$_DFF_PP0_ -> u_pass_scheduler.cells[2].parity[0].queued[6]$_DFF_PP0_
+    shift, setup, slow
+     +20.527 ns  clk_core     s_axis_samp_tvalid -> u_sample_writer.entry[0].u_clock_gate.u_cell
+     +20.621 ns  clk_core     s_axis_samp_tvalid -> u_sample_writer.entry[1].u_clock_gate.u_cell
+     +20.691 ns  clk_core     s_axis_samp_tvalid -> u_sample_writer.next_frame_pos[5]$_DFFE_PP0P_
+    shift, hold, fast
+      -0.015 ns  clk_core     scan_in[4] -> u_apb_bridge.apb_prdata[1]$_DFF_PP0_
+      -0.002 ns  clk_core     scan_in[6] -> u_apb_bridge.write_data[13]$_DFFE_PN0P_
+      -0.001 ns  clk_core     scan_in[5] -> u_apb_reset_sync.first$_DFF_P_

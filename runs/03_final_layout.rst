@@ -132,3 +132,26 @@ macro clocks lead the registers by 0.82 to 1.01 ns at the slow corner. The
 scan check first failed on this layout because repair had put an inverter
 pair on ``test_mode`` in front of the scan output gates; the tracer now
 follows inverter pairs.
+
+Worst paths in the sign-off
+---------------------------
+
+Setup at the slow corner and hold at the fast corner, three paths each from
+the sign-off's timing reports, one line a path (``scripts/path_summary.py``)::
+
+    func, setup, slow
+      +1.310 ns  path         scan_en -> u_apb_bridge.write_data[26]$_DFFE_PN0P_
+      +1.310 ns  path         scan_en -> u_apb_bridge.write_data[22]$_DFFE_PN0P_
+      +1.310 ns  path         scan_en -> u_apb_bridge.write_data[16]$_DFFE_PN0P_
+    func, hold, fast
+      +0.081 ns  clk_core     u_apb_reset_core_sync.second$_DFF_P_ -> u_pass_scheduler.cells[3].path[3].delay[1]$_DFF_PP0_
+      +0.087 ns  clk_core     u_cfg_regs.paths[26].delay[7]$_DFF_PP0_ -> u_pass_scheduler.cells[3].path[2].delay[7]$_DFF_PP0_
+      +0.089 ns  clk_core     u_cfg_regs.paths[90].delay[6]$_DFF_PP0_ -> u_pass_scheduler.cells[3].path[2].delay[5]$_DFF_PP0_
+    shift, setup, slow
+     +20.687 ns  clk_core     s_axis_samp_tvalid -> u_sample_writer.entry[0].u_clock_gate.u_cell
+     +20.773 ns  clk_core     s_axis_samp_tvalid -> u_sample_writer.entry[1].u_clock_gate.u_cell
+     +20.974 ns  clk_core     s_axis_samp_tvalid -> u_sample_writer.s_axis_samp_tready$_DFF_PP0_
+    shift, hold, fast
+      +0.081 ns  clk_core     u_apb_reset_core_sync.second$_DFF_P_ -> u_pass_scheduler.cells[3].path[3].delay[1]$_DFF_PP0_
+      +0.087 ns  clk_core     u_cfg_regs.paths[26].delay[7]$_DFF_PP0_ -> u_pass_scheduler.cells[3].path[2].delay[7]$_DFF_PP0_
+      +0.089 ns  clk_core     u_cfg_regs.paths[90].delay[6]$_DFF_PP0_ -> u_pass_scheduler.cells[3].path[2].delay[5]$_DFF_PP0_

@@ -46,7 +46,7 @@ foreach clock $clocks {
 }
 close $summary
 
-# literal reference pins in place of the helper
+# literal reference pins in place of the sign-off procedures
 set lines {}
 set replaced 0
 foreach line [split [string trimright $text] "\n"] {
@@ -65,7 +65,7 @@ foreach line [split [string trimright $text] "\n"] {
 }
 set written [join $lines "\n"]
 if {$replaced != 1 || [regexp {at_mean_arrival|mean_clock_arrival|^\s*source\s|\n\s*source\s} $written]} {
-  error "$sdc_file: expected one source of the helper and every at_mean_arrival resolved"
+  error "$sdc_file: expected one source of the sign-off procedures and every at_mean_arrival resolved"
 }
 set channel [open $output w]
 puts $channel $written

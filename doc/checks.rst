@@ -150,9 +150,10 @@ guide, because the clock tree and hold repair are still to come.
 The target is 52%, and the check holds it from both sides, failing over 52%
 and under 50.5%. The outline is sized in ``flow/floorplan.tcl`` from the cell
 area after the scan swap, grown by the share that the clock tree and repair
-are expected to add, and from the macro area, so the routed layout lands just
-under the target (51.3% at commit fefa0c6). The 1.5 points below it allow for
-a growth after scan that falls short of that estimate. A lower figure means
+are expected to add, and from the macro area, for 51.5%. The die-area goal
+of 4,500,000 um2 keeps the outline from shrinking further, so the routed
+layout lands just under the target (51.27% in run record 04). The 1.5 points
+below it allow for a growth after scan that falls short of the estimate. A lower figure means
 that the outline is larger than the design needs, or that cells were lost,
 and the outline must be sized again.
 

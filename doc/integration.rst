@@ -7,8 +7,8 @@ routed on Metal1 to Metal5, the supply grid uses Metal5 and TopMetal1, and the
 block's supply pins are its TopMetal1 straps. Nothing of the block is drawn on
 TopMetal2, which belongs to the chip.
 
-The figures below come from the routed layout of commit fefa0c6 (run record
-03). The tables are written by ``make views`` and copied here by
+The figures below come from the routed layout of the release, built from a
+clean checkout and signed off in run record 05. The tables are written by ``make views`` and copied here by
 ``make integration-tables``, so they are regenerated from any later layout.
 Figures in the text name their run.
 
@@ -109,14 +109,14 @@ beside it for more than 50 um (the kit's rule TM2.bR), over the block as
 anywhere else. The block draws nothing on TopMetal2, so its own layout cannot
 break the rule.
 
-The static IR drop inside the block is 0.10% of 1.2 V on VDD (1.22 mV) and
-0.044% on VSS (0.53 mV), from the whole sign-off run of record 03 with the
+The static IR drop inside the block is 0.052% of 1.2 V on VDD (0.62 mV) and
+0.044% on VSS (0.53 mV), from the whole sign-off run of record 05 with the
 supplies fed at every TopMetal1 pin shape. Of the specification's 3% per
-rail, the chip's grid may therefore drop 2.90% (34.8 mV) on VDD and 2.96%
+rail, the chip's grid may therefore drop 2.948% (35.4 mV) on VDD and 2.956%
 (35.5 mV) on VSS up to the block's TopMetal1 pins. This holds when every
 strap is joined. If the chip feeds fewer straps, the drop along the block's
-straps grows, which was not measured. The block drew 39.7 mW on the
-testbench's workload in the same run.
+straps grows, which was not measured. The block drew 38.3 mW on the
+testbench's workload at the typical corner in the same run.
 
 Clocks
 ------
@@ -128,9 +128,9 @@ and a toggle handshake, so the chip needs no relation between the two.
 The block contains its own clock trees from the two ports. The SRAM clock
 pins are driven by a separate tree that clocks them about 1.0 ns before the
 registers at the slow corner, so that the macro inputs meet their hold times.
-In the routed layout of commit fefa0c6 the macros led the mean register by
-0.944 to 1.012 ns at the slow corner (mean register 2.075 ns after the port)
-and by 0.410 to 0.433 ns at the fast corner (mean register 0.897 ns), from
+In the routed layout of run record 05 the macros led the mean register by
+0.823 to 0.959 ns at the slow corner (mean register 2.000 ns after the port)
+and by 0.360 to 0.407 ns at the fast corner (mean register 0.854 ns), from
 the flow's final report. This advance is inside the block and inside its
 timing models. The chip sees only the insertion delay from the port to the
 earliest and latest sink, which the models give as clock tree arcs (table
@@ -174,7 +174,7 @@ clock gate is open. ``pclk`` is not used. The scan outputs are gated by
 ``test_mode`` and stay low in functional operation, where ``test_mode`` and
 ``scan_en`` must be held low.
 
-In the netlist of commit fefa0c6, chains 0 to 4 hold 1,422 flops and chains 5
+In the netlist of run record 05, chains 0 to 4 hold 1,422 flops and chains 5
 to 7 hold 1,421 (11,373 in all), from ``scan_chains.txt`` of the views.
 Only the shift mode has constraints. Capture cycles (``test_mode`` high,
 ``scan_en`` low) are not timed by any delivered SDC, and no test patterns
@@ -248,7 +248,7 @@ The models leave out:
   flow's single nominal extraction model, while sign-off uses maximum
   wiring at the slow corner and minimum at the fast one (about 11% either
   way). At the slow corner sign-off measured the mean ``clk_core`` register
-  arrival at 2.177 ns against the models' 2.076 ns (run record 03 and the
+  arrival at 2.128 ns against the views' 2.000 ns (run record 05 and the
   table above).
 
 Sources of the figures

@@ -6,3 +6,5 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 03_final_signoff,fefa0c6,signed off (SIGNOFF PASS),1.310,0,0.080 (fast),0,0,1201162,whole sign-off; 29 checks passed; 55153 placed instances
 04_closure_layout,38e748d,routed,0.653,0,0.069 (fast),0,0,1174116,flow report with nominal extraction; 52480 instances; die 4491527 um2
 04_closure_signoff,38e748d,signed off except record (SIGNOFF FAIL),0.875,0,0.072 (shift fast),0,0,1174133,whole sign-off; 28 checks passed; record not yet renewed
+05_recorded_signoff,254e817,signed off (SIGNOFF PASS) from a clean checkout,0.875,0,0.072 (shift fast),0,0,1174133,make signoff --record; 30 checks passed; own checks passed
+05_release,9430813,released (SIGNOFF PASS with --release) from a clean checkout,0.875,0,0.072 (shift fast),0,0,1174133,make signoff --release; 31 checks passed; 12 faults caught; own checks passed

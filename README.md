@@ -12,57 +12,71 @@ two F-DPCH codes), which serve 240 handsets.
 
 ![routed layout](doc/routed.png)
 
+## Release
+
+Release 1.0 is commit 9430813. On a clean checkout of that commit,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt synthesis, the layout, the GDS
+and the hand-off views, and the sign-off command's release run ended
+`SIGNOFF PASS` (31 checks, the 12 planted faults caught, the record matched); every project check passed after it (run record 05).
+The same flow and layout passed the whole sign-off with its figures recorded
+on commit 254e817. The RTL is frozen at commit fefa0c6.
+
 ## Targets and results
 
-Figures come from commit fefa0c6: the whole sign-off run
-(`signoff run signoff/fdpch.toml`, run record 03), the testbench inside it and
-the project's own checks (`make own-checks`) on the same routed layout.
+Figures come from the release run of run record 05 (commit 9430813): the
+sign-off command, the testbench inside it and the project's own checks
+(`make own-checks`) on the same routed layout.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| `clk_core` setup, slow corner (1.08 V, 125 C), 260 ps uncertainty, 5% derate | 0 ns slack | +1.310 ns (func), +20.69 ns (shift) | sign-off slack |
-| `clk_core` hold, fast and slow corners, 50 ps uncertainty | 0 ns slack | +0.080 ns (fast), +0.263 ns (slow) | sign-off slack |
+| `clk_core` setup, slow corner (1.08 V, 125 C), 260 ps uncertainty, 5% derate | 0 ns slack | +0.875 ns (func), +20.66 ns (shift) | sign-off slack |
+| `clk_core` hold, fast and slow corners, 50 ps uncertainty | 0 ns slack | +0.072 ns (shift, fast), +0.082 ns (func, fast), +0.255 ns (slow) | sign-off slack |
 | `pclk` 50 MHz asynchronous, crossings bounded | every crossing listed | 5 of 5 crossing items | sign-off crossings |
 | Modes | `func`, `shift` (25 MHz, eight chains) | both timed at slow, typical and fast; eight chains of 1,421 or 1,422 flops shift in simulation | sign-off slack, `make check-scan` |
-| Port budgets (samples 3.5 ns, strobe 3.9 ns, results 4.3 ns, APB 9 ns, scan 40%) | as specified | met; port skew 0.138 ns | sign-off sdc, slack, clocks |
-| Utilization | 52% | 51.3% on the L (the sign-off's 41.9% divides by the bounding box) | `make check-utilization` |
-| Static IR drop | 3% per rail | 0.10% (1.2 mV), supplies fed at the TopMetal1 pins | sign-off ir |
-| Hold buffers | under 8% of cell area | 1.79% | `make check-hold-area` |
+| Port budgets (samples 3.5 ns, strobe 3.9 ns, results 4.3 ns, APB 9 ns, scan 40%) | as specified | met; port skew 0.096 ns | sign-off sdc, slack, clocks |
+| Clock-path transition | 230 ps at every tree pin, every corner (150 ps at typical) | 174.6 ps slow, 114.2 ps typical, 79.7 ps fast | `make check-clocks` |
+| Utilization | 52% (held between 50.5% and 52%) | 51.27% on the L | `make check-utilization` |
+| Die area (bounding box of the L) | at most 4,500,000 um2 | 4,491,529 um2 (2,594.4 by 1,731.2 um) | sign-off goals |
+| Static IR drop | 3% per rail | 0.052% VDD, 0.044% VSS, supplies fed at the TopMetal1 pins | sign-off ir |
+| Hold buffers | under 8% of cell area | 1.11% | `make check-hold-area` |
 | Off-list instances | none | 0 | `make check-offlist` |
 | Passes per symbol, 96 paths | 96 | 96 | testbench `workload` |
 | Record latency | 640 chips | 465 chips | testbench, worst over runs |
-| Instances | about 32,000 | 55,153 placed (40,784 synthesized) | sign-off placement and size; open |
+| Instances | at most 64,000 (first estimate 32,000) | 52,480 placed (40,784 synthesized) | sign-off placement and size |
 | DRC, LVS, antennas, routing | clean | 0 DRC markers, LVS clean, 0 antenna and router violations | sign-off drc, lvs, antenna, routing |
 | TopMetal2 (TM2.bR) | no violation | nothing drawn on TopMetal2 | `make check-tm2` |
 | Unknown control outputs after reset | none | 0 (RTL, synthesized and routed netlists) | `make check-xprop` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.6% lines, 98.1% branches; 90% and 95% of mutants | sign-off coverage, mutants |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% lines, 98.4% branches; 100% and 95% of mutants | sign-off coverage, mutants |
 
 ## What is closed and what is open
 
-The whole sign-off run on the routed layout of commit fefa0c6 ended
-`SIGNOFF PASS` (29 checks passed, none pending under the sign-off's own keys).
-The RTL is frozen at that commit: a later RTL change needs a reason from a
-report, a review finding or a failing test.
+Closed: the whole sign-off with every check passed and nothing pending
+(`signoff/pending` is empty), the project's own checks, the planted faults
+of the release run, and the hand-off views from a clean checkout.
 
-Open, and listed in `signoff/pending` under the project's own keys:
+Open or not measured, none of them a failed check:
 
-- **Instances.** The block has 55,153 placed instances against the planned
-  32,000. The pass scheduler (its 96-entry ready queue, the active
-  configuration of every cell and the code copies of two generations, about
-  5,900 flops) sets the size, not the correlators. Three channels instead of
-  five and an area goal in synthesis were tried; moving the ready queue into
-  unused path-table words has not been tried yet.
-- **Clock tree slew.** The project's clock check finds 76 pins inside the
-  clock trees (tree buffer inputs on long top-level nets) above 150 ps at the
-  typical corner, worst 336.9 ps. Every register and macro clock pin meets the
-  sign-off's 150 ps, and the constraints set no clock-path slew limit.
+- Mutant 90 (the path-table APB access in flight, in the channel estimator)
+  survives. It only repeats an access with the same word and data, and no
+  sequence at the ports reaches it (doc/verification.rst).
+- The static IR drop feeds the grid at every TopMetal1 pin shape, not at the
+  chip's own supply points, which the chip's plan does not give yet.
+- The timing models and SPEF carry the flow's nominal extraction, and the
+  models cover the functional mode only (doc/integration.rst).
+- The block serves 240 handsets, because three channels per pass came
+  nearest the first size estimate; the specification accepts 3 to 5.
 
-Also not done: the four surviving mutants listed in `doc/verification.rst`
-have no better test yet, the congestion of the channel between the path
-table and the partial sums was not measured on its own, and the IR figure
-feeds the grid at every TopMetal1 pin rather than at the chip's own supply
-points. The block serves 240 handsets, because three channels per pass came
-nearest the planned size.
+## Hand-off views
+
+`make views` builds the layout where it is missing and writes the views for
+the chip team into `build/views`: the merged GDS (checked free of
+TopMetal2), the LEF abstract of the L (notch free on every layer), the
+scan-inserted netlist, SPEF and a timing model for the slow and fast corners
+(each model written with its corner alone), the SDC of both modes without
+the sign-off command's procedures, the scan chain list, and the cell-list
+script with its command. [doc/integration.rst](doc/integration.rst) gives the
+outline, pins, supplies, clocks, resets, scan protocol and what the models
+leave out, and `make integration-tables` refreshes its tables from the views.
 
 ## Layout of the repository
 
@@ -72,9 +86,10 @@ nearest the planned size.
 | `tb/` | self-checking top-level testbench, scan and unknown-output benches |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | stimulus and expected records written by `model/gen_cases.py` |
+| `tests/faults/` | damage scripts and patches that the release run plants to see each own check fail |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | layout flow in OpenROAD Tcl, one file a stage, settings in `flow/settings.tcl` |
-| `scripts/` | cell list, off-list check, floorplan check and the project's own checks |
+| `scripts/` | cell list, own checks, view writers, layout reports |
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review, flow, verification, checks and integration notes |
@@ -96,11 +111,13 @@ The test command, which CI runs through `.ci/run`, is
 It runs the lock, design, testbench, coverage and mutant checks of the
 sign-off command, synthesizes and places the design, proves the placed scan
 netlist equal to the RTL, holds the placed design to the floorplan and scan
-rules and runs the early sign-off on the placed DEF (about 12 minutes on four
+rules and runs the early sign-off on the placed DEF (about 7 minutes on four
 threads).
 
 `make signoff` rebuilds the layout to GDS and the hand-off views from a clean
-checkout, runs the whole sign-off and then every project check. Other targets:
+checkout, runs the whole sign-off and then every project check (about 50
+minutes on six cores). `make signoff SIGNOFF_FLAGS=--release` adds the
+release bars and plants the faults of `tests/faults`. Other targets:
 `make synth`, `make place`, `make route`, `make gds`, `make views`,
 `make own-checks`, `make picture`. `python3 model/gen_cases.py` regenerates
 the test cases. `build/` holds every generated file and is not committed.

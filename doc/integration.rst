@@ -74,7 +74,9 @@ its ``OBS`` section instead:
 
 The notch holds no shape of the abstract on any layer. The views step reads
 the written abstract back and stops if any obstruction or pin shape lies in
-the notch, or if a signal pin does not touch the edge of the L. The chip may
+the notch, or if a signal pin does not touch the edge of the L. An abstract
+with the pin of ``s_axis_samp_tdata[0]`` moved 100 um into the notch failed
+with ``FAIL: pin s_axis_samp_tdata[0] has a shape in the notch``. The chip may
 place the down-converter in the notch and route over it on every layer.
 
 Pins

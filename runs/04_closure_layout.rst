@@ -185,7 +185,12 @@ The worst pin is the input of a leaf buffer of the macro tree
 (``clkbuf_leaf_3_macro_clock/A``), whose nets span the arms of the L. The
 macros lead the mean register by 0.823 to 0.959 ns at slow and 0.360 to
 0.407 ns at fast in the flow's final report, against 0.944 to 1.012 and 0.410
-to 0.433 ns in record 03. The spread of ``clk_core`` arrivals over all
+to 0.433 ns in record 03. At tree building the estimate put every macro
+within 0.956 to 0.962 ns; after routing, the branch to banks 2 and 3 under
+the notch is 0.13 ns slower than estimated (0.824 ns ahead, against 0.918 to
+0.960 ns for the other five macros, in the clock check). Hold at the macro
+inputs still has 0.092 ns at fast in the flow's report, and the sign-off's
+hold slack covers them. The spread of ``clk_core`` arrivals over all
 11,286 register sinks at slow, as the clock check reads it with the flow's
 extraction, fell from 0.273 ns to 0.210 ns.
 

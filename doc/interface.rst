@@ -113,7 +113,10 @@ Ports
      - scan chain outputs
 
 The AXI4-Stream ports follow the usual rule: a beat moves in a cycle where
-``tvalid`` and ``tready`` are both high.
+``tvalid`` and ``tready`` are both high. The block writes at most one chip
+in two cycles from its 4-entry write queue. A beat refused because the queue
+is full is accepted in the next cycle, except while a chip event waits (see
+*Conflicts and their outcome*).
 
 Record
 ------
@@ -146,10 +149,13 @@ finishing pass, then by code.
 Registers
 ---------
 
-APB accesses complete in one ``clk_core`` round trip through the bridge.
-Every access to an address that is not listed, a write to a read-only
-register and a write of a value outside its range completes with
-``pslverr`` high, reads 0 and changes nothing.
+A register access completes in one ``clk_core`` round trip through the
+bridge. An access to a memory word (``PATH``, ``EST_*`` and ``USER_*``) also
+waits for a free cycle of its memory port, and an access to ``PATH[c][p]``
+waits while the boundary work of cell ``c`` takes its path words (see
+*Conflicts and their outcome*). Every access to an address that is not
+listed, a write to a read-only register and a write of a value outside its
+range completes with ``pslverr`` high, reads 0 and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -241,6 +247,14 @@ measurement. The estimate and user registers are memory words. The memories
 are not initialized, so software must write ``USER_CTRL`` of all 240 users
 before traffic.
 
+The ``PATH`` registers are words of the path table, each with a valid flop
+(see :doc:`spec`, *Memories*). A write sets the flop of its word, and the APB
+reset clears all 96 flops at once. A ``PATH`` register whose flop is clear
+reads 0 and is taken as 0 (disabled, ``d`` = 0) at the cell's boundary, so
+every ``PATH`` register reads its reset value after an APB reset although the
+memory is not cleared. A write in flight when the APB reset arrives leaves
+the flop clear.
+
 ``FILTER`` is not staged. It applies to every estimator and SIR update that
 starts after the write completes, so it is changed while no pass runs.
 
@@ -262,17 +276,37 @@ Conflicts and their outcome
      - APB is served only when the estimator has no update between its
        read and its write of a word, so an APB write lands wholly before or
        wholly after the update
-   * - APB and the record queue on the path table
-     - the estimator goes first, then queue writes, then queue reads, then
-       APB
+   * - the estimator, the record queue, the scheduler and APB on the path
+       table
+     - served in that order. Queue writes go before queue reads, and the
+       scheduler's boundary work before its offer reads. Every request
+       waits for a free cycle and then completes normally
+   * - APB and the boundary work on one path word
+     - APB writes only the staged field and the boundary work only a slot
+       field, each with the bit mask, so neither overwrites the other
+   * - APB access to ``PATH[c][p]`` while cell ``c``'s boundary work is
+       queued or running
+     - waits from the processing of the cell's boundary chip until the work
+       has written the cell's new list, at most about 300 ``clk_core``
+       cycles, and then completes normally. The cell's path words are taken
+       as one set as of the boundary chip, and a write that completes after
+       the wait is applied at the following boundary
+   * - a chip at which a cell needs a new window while both of its windows
+       are live, or a new slot while the other slot or the cell's boundary
+       work is still in use
+     - the chip event waits and the write queue fills, so
+       ``s_axis_samp_tready`` stays low until the older window's passes have
+       started or the boundary work is done (see :doc:`spec`, *Chip
+       events*). No beat is lost
    * - APB and the SIR unit on the user state
      - the SIR unit goes first. Its write masks only ``A``, ``N`` and, if it
        read it set, the start flag. An APB write between its read and write
        keeps its enable and target, and a start flag set by APB in that
        interval is cleared only if the SIR unit had read it set
    * - APB write of a cell or path register while passes run
-     - staged, applied at the cell's next boundary. A write in the cycle of
-       the boundary's load takes effect at the following boundary
+     - staged, applied at the cell's next boundary. A cell register written
+       in the cycle in which the boundary chip is processed takes effect at
+       the following boundary
    * - record queue full
      - the record is dropped and ``DROPPED`` counts it. The user's filter
        update is still written
@@ -297,14 +331,19 @@ Resets
      - Effect alone
    * - ``rst_core_n``
      - 200 ns
-     - clears the core pipeline, queues, active configuration, record queue
-       and partial sums. Configuration registers and memory contents stay.
-       ``PASSES`` restarts from 0 and the next beat is frame position 0
+     - clears the core pipeline, queues, active timing, record queue and
+       partial sums, and empties every cell's lists of paths, so the first
+       boundary of each cell takes its whole staged configuration.
+       Configuration registers, the path-word valid flops and memory
+       contents stay. ``PASSES`` restarts from 0 and the next beat is frame
+       position 0
    * - ``presetn``
      - 200 ns
      - aborts the APB transfer in progress, clears the handshake in both
-       domains and every configuration register. The pipeline runs on with
-       the active configuration until each cell's next boundary
+       domains and every configuration register, and clears the path-word
+       valid flops, so every ``PATH`` register reads 0 at once. The pipeline
+       runs on with the active configuration until each cell's next
+       boundary, which takes the cleared configuration with a code reload
 
 Both resets are asserted asynchronously at the ports and reach the registers
 through two-stage synchronizers, for assertion and release alike. After

@@ -4,12 +4,20 @@ Reference model and test cases
 The reference model (``model/fdpch_model.py``) computes every record of
 ``fdpch`` from the input beats and the control events, bit for bit as given in
 :doc:`spec` and :doc:`interface`. It works per beat, not per cycle. After each
-beat it writes the sample buffer and runs the chip scan with the staged and
-active configuration of every cell, the start flags, the last-path rule and
-the ready queue order. Each pass is then despread with the Gold and OVSF codes
-of its own generation, filtered, combined and, after the last path, handed to
-the SIR unit in queue order. Records come out in that order with their user,
-symbol and the beat that ends the user's symbol at the cell's own timing.
+beat it writes the sample buffer and goes through every cell and path with
+the staged and active configuration of each cell, the start flags and the
+last-path rule. A boundary takes the staged configuration, and a path that
+becomes ready at that beat runs its pass at once, so passes come in the order
+of chip, cell and path. Each pass is despread with the Gold and OVSF codes of
+the configuration that was active when it became ready, filtered, combined
+and, after the last path, handed to the SIR unit. Records come out in that
+order with their user, symbol and the beat that ends the user's symbol at the
+cell's own timing.
+
+The model is the reference of the function and the order, not of the
+scheduler's structure. It follows the readiness rule of release 1.0, which the
+windows and offers of release 1.1 reproduce, and it knows nothing of windows,
+slots or the path table.
 
 Small functions of the model can be used on their own to check units:
 ``gold_step``, ``gold_chips``, ``jump_matrices``, ``ovsf_chip``,
@@ -74,7 +82,7 @@ each cell's own timing.
        cell timing, an x state and the code numbers written mid-run, one cell
        silent for 20 symbols and then enabled again. Cell 10 swaps between
        two sets of code numbers at 24 boundaries in a row while passes of its
-       symbol before are queued, and six bursts of back-to-back writes and
+       symbol before still wait, and six bursts of back-to-back writes and
        reads of estimate words of unused paths meet its passes
    * - ``backpressure``
      - ``m_axis_rec_tready`` held low for 20 symbols with 96 paths, so the

@@ -8,9 +8,15 @@ TPC bit and the handset's own power command, derived from a signal-to-
 interference estimate against the user's target. It is one flat level on IHP
 SG13G2, restricted to the yield-approved cell list, clocked by ``clk_core`` at
 115.2 MHz (30 cycles per chip) and configured over APB on ``pclk`` (50 MHz,
-asynchronous). The routed block contains about 52,500 standard-cell
-instances, fill cells apart, of which 40,800 come from synthesis, and seven
-SRAM macros.
+asynchronous). It contains seven SRAM macros, and its standard-cell count is
+given under *Sizing*.
+
+Release 1.1 changes where the pass order and the configuration are kept. Its
+function, register map, outcome of conflicting requests and order of passes
+and records are those of release 1.0. The one difference at the ports is
+that the input is held in more cases, at a frame strobe that moves the phase
+or soon after a timing change, while passes of the cell wait (see *Chip
+events*).
 
 Ports, registers, the record format and the outcome of conflicting requests
 are given in :doc:`interface`. This document gives the function, the
@@ -82,18 +88,24 @@ of the chip written next), reset to 0. Chip ``w`` is stored in bank
 Scheduling
 ----------
 
-After a chip is written, the scheduler scans the cells (see *Chip scan*).
-For cell ``c`` it first checks for a symbol boundary, where
-``(f - T_active[c] - 255) mod 256 = 0`` for the chip's frame position ``f``.
-That chip is the last chip of a symbol at zero delay, so it opens the window of
-256 chips in which the paths of that symbol become ready. At a boundary the
-cell's staged configuration (timing, scrambling state, code numbers, path
-delays and enables, written over APB at any time) becomes its active
-configuration. Every path of a symbol then becomes ready under one set of
-delays and enables, so each symbol of a cell is closed exactly once.
+Each cell's configuration is written over APB into a staged copy and becomes
+active at the cell's symbol boundaries. A written chip with frame position
+``f`` is a boundary of cell ``c`` when::
 
-A write reaches the staged copy when its APB access completes. It is applied
-at the first boundary whose scan starts after that. Because up to four beats
+    (f - T_active[c] - 255) mod 256 = 0
+
+That chip is the last chip of a symbol at zero delay, so it opens the window
+of 256 chips in which the paths of that symbol become ready. At a boundary
+the cell takes its staged timing, scrambling state, code numbers, path delays
+and enables as one set. Every path of a symbol then becomes ready under one
+set of delays and enables, and each symbol of a cell is closed once.
+
+A write of a cell register reaches the staged copy when its APB access
+completes. A write of a path register reaches the path table a few cycles
+earlier and sets the word's valid flop when it completes. Either write marks
+the cell (see *Generation slots*), and it is applied at the first boundary of
+the cell processed after it completes. A boundary processed while a path write
+is in flight can also take it (see *Boundary work*). Because up to four beats
 can wait in the write queue, a write that completes within four beats of a
 boundary at the input may be applied at that boundary or at the next one.
 After a core reset the active timing is 0, so the first boundary is the 256th
@@ -109,9 +121,8 @@ frame position satisfies::
 The pass reads buffer chips ``w_start`` to ``w_start + 255`` (modulo 1,024)
 with ``w_start = w_f - 255``, where ``w_f`` is the buffer index of chip ``f``.
 
-Ready paths enter the ready queue (96 entries) in scan order: by chip, then
-by cell, then by path. Passes start in queue order, so the oldest starts
-first across the frame wrap and ties go by cell, then path. A pass carries its
+Passes start in the order in which they became ready: by chip, the oldest
+first across the frame wrap, then by cell, then by path. A pass carries its
 cell, path, symbol ``k``, ``w_start``, phase, the *last* flag and the *start*
 flag.
 
@@ -122,36 +133,253 @@ path's active delay changes while it is enabled, or where its enable goes from
 0 to 1, and after a core reset for every path. It travels with the path's next
 pass and is then cleared.
 
-Passes of one cell are taken from the queue in symbol order, so a pass still
-queued at a boundary belongs to the previous symbol. The scheduler keeps two
-copies of each cell's code numbers and scrambling state (current and
-previous) and a generation bit per cell. The generation moves on at a
-boundary where the cell's active timing, scrambling state or code numbers
-change, and stays at other boundaries, so that the short symbol after a timing
-change cannot bring back the generation of entries still queued from two
-boundaries before. A change at a boundary while entries of the other
-generation are still queued waits for them, and the chip scan holds at that
-cell meanwhile. Each queue entry records the generation, and a pass uses the
-copy of its own generation. The code state must be rebuilt from symbol 0 for the first pass of
-a generation whose timing or scrambling state differs from the one before, and
-for the first pass after a core reset (the *reload* flag).
-
 Path delays lie within 0 to 511 half-chips, so every pass of symbol ``k`` of a
-cell is queued before any pass of its symbol ``k + 1``. A frame strobe that
+cell becomes ready before any pass of its symbol ``k + 1``. A frame strobe that
 moves the frame position by other than a multiple of 256 chips breaks this for
 the symbols that it cuts, whose records are then undefined.
 
-Chip scan
-~~~~~~~~~
+The scheduler meets these rules without scanning the paths. Each cell keeps
+the enabled paths of a taken configuration as a list, sorted once when the
+boundary takes it, and offers the next pass of that list.
 
-The scan evaluates four paths (half a cell) a cycle and takes 24 cycles for
-96 paths. The sample writer writes a chip only when no scan is running, so it
-writes at most one chip in 25 cycles. The average input rate is one chip in 30
-cycles, and the 4-entry write queue absorbs bursts. The scan also pauses while
-the ready queue holds more than 88 entries (room for two pushes of four,
-judged a cycle late), and at a boundary whose configuration change waits for
-older entries (see above). Both pauses are rare in operation, and a longer
-scan delays the next chip's write.
+Chip events
+~~~~~~~~~~~
+
+The sample writer passes every chip that it writes to the scheduler as a chip
+event with its frame position. The scheduler keeps a 12-bit chip count,
+cleared by core reset together with the write position and advanced by each
+event, so the low ten bits of the count equal the buffer index ``w`` of the
+chip in hand. The count gives the stamps and ``w_start`` below.
+
+A chip event takes two cycles. In the cycle in which the chip is written, the
+boundary test of every cell and the jump test are registered. The jump test
+finds a chip whose frame position is not the previous chip's plus one, modulo
+38,400, and never fires on the first chip after a core reset. In the next
+cycle the event is processed: windows open and close, and at a boundary the
+cell takes its staged timing and, if it must, moves to its other slot. The
+scheduler refuses a chip in that cycle, so the sample writer writes at most
+one chip in two cycles. The input rate is one chip in 30 cycles, and the
+4-entry write queue absorbs bursts.
+
+A chip event waits, and the sample writer with it, while a cell that needs a
+new window at that chip cannot take one. This happens in three cases:
+
+- All three windows of the cell are live. Only two phase jumps (a frame
+  strobe that moves the phase, or a boundary that changes the timing) within
+  the time that a window takes to drain bring a fourth window, so the event
+  waits there while the oldest window still has passes waiting. A single
+  timing change under full load, which opens a window at the change and
+  another at the next boundary while the window closed at the change still
+  waits, needs three and does not wait.
+- The chip is a boundary at which the cell moves to a new slot, and that slot
+  is still used by a live window of the cell.
+- The chip is such a boundary, and the cell's own boundary work from an
+  earlier boundary is still pending.
+
+The passes and the boundary work go on during the wait, and the event is
+processed once the condition clears. The write queue fills meanwhile, so
+``s_axis_samp_tready`` can stay low for as long as the older window's passes
+take to start (up to about 240 chips at full load, see *Record latency*) or
+the boundary work takes to finish (about 300 cycles). None of the cases
+occurs in steady operation. Release 1.0 did not hold its input at a frame
+strobe.
+
+Generation slots
+~~~~~~~~~~~~~~~~
+
+Each cell has two generation slots and a slot pointer that names its current
+slot. A slot holds one taken configuration: the x state, the code numbers, a
+reload flag and the list of enabled paths. The list is kept in the path words
+(see *Memories*) and its length, the count of 0 to 8, in a register. Slots
+are selected by the pointer rather than by symbol parity, because a timing
+change can repeat or skip a symbol number.
+
+``cfg_regs`` keeps two written flags per cell, listed below. Both are cleared
+when a boundary moves the cell to a new slot. A write in the cycle in which
+that boundary is processed leaves them set, so the write is taken at the next
+boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Set by
+   * - ``config_written``
+     - a write of the cell's ``CELL_TIMING``, ``CELL_XSTATE``, ``CELL_CODES``
+       or any of its ``PATH`` registers, and the APB reset
+   * - ``restart_written``
+     - a write of the cell's ``CELL_TIMING`` or ``CELL_XSTATE``, and the APB
+       reset
+
+The cell takes its staged timing at every boundary. It moves to its other
+slot when its ``config_written`` flag is set, and at its first boundary after
+a core reset. Values are not compared, so a write of an unchanged value also
+moves the cell. The staged x state and code numbers are copied into the new
+slot when the boundary chip is processed, and the boundary work is queued for
+the cell. At a boundary without a move the current slot is kept and the path
+table is not accessed.
+
+The reload flag of the new slot is set when ``restart_written`` is set, at the
+first boundary after a core reset, and when the reload flag of the slot that
+it follows was never taken. The first pass of the slot carries it as
+``pass_reload`` and clears it. A reload rebuilds the same code state, so a
+write of an unchanged timing or x state costs only the boundary work and the
+jump cycles of the next pass. Every pass takes the x state and code numbers of
+the slot of its own window.
+
+A move needs the other slot free. No live window of the cell may use it, and
+the cell's boundary work from an earlier boundary must be done. Otherwise
+the chip event waits (see *Chip events*). At a normal boundary the older
+window has ended long before, since its last pass starts within about 240
+chips of its last ready chip.
+
+Boundary work
+~~~~~~~~~~~~~
+
+One engine takes the path words of every cell with work queued, the lowest
+cell first. For each cell it reads the cell's eight path words. They give the
+staged field of every path and the list of the slot being left, which gives
+each path's previous enable and delay. The staged fields are qualified by a
+copy of the cell's eight valid flops (``boundary_valid``, 96 flops in all),
+taken when the boundary chip is processed, so an APB reset during the work
+cannot mix cleared and written words in one set. The engine then ranks each
+enabled path by ``d >> 1`` and path number, seven comparisons a cycle. It
+writes the path's entry ``{p, d}`` into the new slot's field of word
+``96 + 8c + rank`` with the bit mask, and sets the slot's count and the start
+flags (see *Start flags*).
+
+With the port free a cell takes 21 cycles: 8 reads, 3 cycles of read
+latency, 8 rank cycles with a write for each enabled path, and 2 cycles to
+pass to the next cell. The work of 12 aligned cells that all move takes about
+250 cycles, and up to about 300 while the estimator and the record queue use
+the port.
+
+The words are taken as one set as of the boundary chip. From the processing
+of the boundary chip until the engine has written the cell's new list, APB
+accesses to that cell's ``PATH`` registers wait. Accesses to the path words
+of other cells do not wait. A write that completes after the wait is applied
+at the next boundary, as the four-beat rule allows. Note that a ``PATH``
+write which the path table took in the few cycles before the boundary chip
+was processed reaches the memory before the engine reads it, although its
+access completes only after the wait (the access is repeated then). The
+boundary takes the new value if the word's valid flop was already set, and 0
+if not, and the next boundary takes it in any case. Both outcomes lie within
+the four-beat rule.
+
+While boundary work is pending, no pass is chosen whose ready chip is at or
+after the boundary chip that queued the work, because the list of that
+boundary is not yet complete. The gate keeps the chip count of the first
+boundary chip with a move after the engine was last idle, until all pending
+work is done, and compares stamps with it modulo 4,096 chips. A cell's offer
+is not loaded from a slot whose list is being written. This keeps the order
+of the readiness rule, at the cost of up to about 300 cycles (10 chips) of
+delay at a boundary where cells move.
+
+Windows
+~~~~~~~
+
+For a chip of frame position ``f``, the position of cell ``c`` is::
+
+    x = (f - T_active[c] - 255) mod 256
+
+A path with ``e = d >> 1`` is ready at the chip where ``x = e``. A window is
+one symbol of one cell under one phase of the frame position. Each cell has
+three windows, used in turn: the open window, which the chips reach, and up
+to two closed windows before it, whose passes may still wait. A new window opens at
+every boundary and at every jump. Its fields are set when the opening chip is
+processed, under the timing that is active after that chip. At a boundary
+that changes the timing, ``x`` is therefore taken under the new timing and
+need not be 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Value
+   * - base stamp ``B``
+     - 12
+     - chip count of the opening chip minus its ``x``
+   * - symbol ``k``
+     - 8
+     - ``((f - T_active[c] - 255) mod 38,400) >> 8`` of the opening chip
+   * - lowest position ``e_min``
+     - 8
+     - ``x`` of the opening chip
+   * - highest position ``e_max``
+     - 8
+     - the position counter when the window closes
+   * - slot
+     - 1
+     - the cell's current slot, after any move at that chip
+
+Each cell also has an 8-bit position counter, the ``x`` of the last chip
+processed in its open window. It is loaded with ``e_min`` when a window opens
+and advanced by every other chip event. An entry of the open window is ready
+when its ``e`` is not above the counter. The open window closes when the next
+one opens, and its ``e_max`` is then the counter, 255 at a normal boundary.
+An entry of a window's slot list belongs to the window when ``e_min <= e <=
+e_max``. Its ready chip has the stamp ``B + e``, its pass reads from
+``w_start = (B + e)[9:0] - 255``, and its symbol is the window's ``k``.
+
+These windows give the readiness rule at every chip, including the passes
+that a frame strobe repeats or skips. When a strobe moves the phase, the
+entries of the closed window that were not yet ready are dropped, and the new
+window rebuilds them at the new phase. A timing change taken at a boundary
+moves the phase in the same way.
+
+A closed window ends when its last pass has been chosen (see *Offers and the
+choice*), and its place is then free for the next window. A cell that needs a
+new window while all three are live holds the chip event (see *Chip
+events*).
+
+Offers and the choice
+~~~~~~~~~~~~~~~~~~~~~
+
+Each cell offers one pass at a time, from its oldest live window. The offer
+register holds the entry at the cell's pointer in that window's slot list,
+loaded by one read of word ``96 + 8c + pointer``: the path number, the delay,
+the stamp ``B + e`` and the last flag, which is set for the entry at position
+``count - 1``. An entry below the window's ``e_min`` is skipped, and the next
+entry is read. A closed window ends when the pointer reaches the count or an
+entry above its ``e_max`` is read, and the pointer returns to 0 for the next
+window. When a new window of the cell opens, a loaded offer is dropped and
+read again, because its window may have closed. An offer is ready when its
+window has closed, or when its ``e`` is not above the cell's position
+counter.
+
+The choice takes two cycles. In the first, the 12 offers are reduced to the
+oldest of each group of four and registered. In the second, the oldest of the
+three is picked into a register, provided that no cell's offer was being
+loaded, no chip event was processed and no pass was taken in either cycle,
+because a loading cell may hold the oldest pass. The pass is taken in the
+third cycle if the same still holds and the descriptor is free. Offers change
+only at chip events, loads and choices, so the pick is still the oldest when
+it is taken. Stamps are
+compared modulo 4,096 chips, and ties go to the lower cell. Within a cell the
+list is ordered by ``d >> 1``, then path number, so the choice follows the
+readiness order by chip, then cell, then path.
+
+The chosen offer becomes the pass descriptor, with ``w_start``, the phase
+``d[0]``, its window's symbol and its slot's code numbers, x state and reload
+flag. The pointer moves on, and the cell loads its next offer while the pass
+runs. The despreader takes at most one pass in 64 cycles, so the load does
+not delay the next choice in steady state. On the path table port the
+boundary work goes ahead of offer reads, and offer reads go by the lower
+cell.
+
+Start flags
+~~~~~~~~~~~
+
+Each path has a start flag with a one-bit tag that names a slot, 96 of each.
+The boundary work sets the flag and tags it with the new slot when the path
+is enabled in the new list and was disabled in the previous list or had
+another delay ``d`` there. A core reset sets every flag with the tag of slot
+1, the slot that the first boundary after the reset takes. A pass takes the
+flag of its path as ``pass_first`` and clears it when the tag names the
+pass's own slot, or when the tagged slot is in no live window of the cell. A
+pass still waiting from the slot before therefore leaves the flag to the
+path's first pass under the new list.
 
 Scrambling and channelization codes
 -----------------------------------
@@ -276,7 +504,7 @@ Records
 -------
 
 Each enabled user gives one record per slot (the symbol of its offset). The
-record queue holds 64 records in the path table (words 128 to 191) and the
+record queue holds 64 records in the path table (words 192 to 255) and the
 two-entry output stage. A record that finds the queue full is dropped and
 counted in ``DROPPED``. Its filter update is still written.
 
@@ -295,7 +523,8 @@ Pipeline and units
      - four bank wrappers, phase select, the bank rotation by
        ``w_start[1:0]``, ``I+Q`` and ``I-Q`` of four chips and two antennas
    * - ``pass_scheduler``
-     - staged-to-active configuration per cell, chip scan, ready queue,
+     - boundary test, active timing, generation slots, windows, boundary
+       work on the path words, offers and the choice among 12, start flags,
        pass descriptors
    * - ``code_gen``
      - per-cell Gold state with its symbol, 256-chip jump, four chips a
@@ -311,8 +540,9 @@ Pipeline and units
    * - ``record_out``
      - record queue in the path table, ``m_axis_rec`` master, drop count
    * - ``apb_bridge``, ``cfg_regs``
-     - APB slave on ``pclk``, register file and memory requests on
-       ``clk_core``, toggle handshake between them
+     - APB slave on ``pclk``. Register file, staged cell words, path-word
+       valid flops, written flags and memory requests on ``clk_core``.
+       Toggle handshake between them
    * - ``sram_sp``, ``clock_gate``, ``sync_2ff``, ``reset_sync``,
        ``clock_mux``
      - wrappers of the macros, the clock gate cell, synchronizers and the
@@ -332,10 +562,10 @@ reset port ahead of it, read only by assertions. ``test_enable`` is
    * - From, to
      - Signals
    * - ``sample_writer`` to ``pass_scheduler``
-     - ``chip_valid`` (pulse when a chip is written), ``chip_frame_pos[15:0]``,
-       ``chip_write_pos[9:0]`` (the buffer index written). The scheduler
-       returns ``chip_ready``, low while a scan runs. The writer writes only
-       in a cycle with ``chip_ready`` high.
+     - ``chip_valid`` (pulse when a chip is written) and
+       ``chip_frame_pos[15:0]``. The scheduler returns ``chip_ready``, low in
+       the cycle after each chip and while a chip event waits. The writer
+       writes only in a cycle with ``chip_ready`` high.
    * - ``sample_writer`` to ``sample_buffer``
      - ``buffer_write``, ``buffer_write_pos[9:0]``, ``buffer_write_data[63:0]``.
        A write takes the banks in that cycle and the pass read waits.
@@ -345,6 +575,14 @@ reset port ahead of it, read only by assertions. ``test_enable`` is
        ``pass_start[9:0]``, ``pass_phase``, ``pass_last``, ``pass_first``
        (start flag), ``pass_reload``, ``pass_codes[31:0]`` (code ``n`` in bits
        ``8n+7:8n``), ``pass_xstate[17:0]``
+   * - ``pass_scheduler`` to ``channel_est``
+     - scheduler port on the path table, for offer reads and the boundary
+       work: ``schedule_request``, ``schedule_write``,
+       ``schedule_address[7:0]`` (path table word, 96 to 191),
+       ``schedule_write_data[63:0]``, ``schedule_write_mask[63:0]``,
+       ``schedule_grant`` (the request was taken in this cycle),
+       ``schedule_read_valid`` and ``schedule_read_data[63:0]`` three cycles
+       after the grant of a read
    * - ``despreader`` to ``channel_est`` and ``cfg_regs``
      - ``result_valid`` (pulse), ``result_cell``, ``result_path``,
        ``result_symbol``, ``result_last``, ``result_first`` and
@@ -365,10 +603,10 @@ reset port ahead of it, read only by assertions. ``test_enable`` is
        ``sum_code[1:0]``, ``sum_symbol[7:0]``, ``sum_re[31:0]``,
        ``sum_im[31:0]``
    * - ``sir_unit`` to ``record_out``
-     - ``record_valid`` (pulse), ``record_data[63:0]``; no back-pressure
+     - ``record_valid`` (pulse), ``record_data[63:0]``, without back-pressure
    * - ``record_out`` to ``channel_est``
      - queue port on the path table: ``queue_request``, ``queue_write``,
-       ``queue_address[5:0]`` (path table word ``128 + address``),
+       ``queue_address[5:0]`` (path table word ``192 + address``),
        ``queue_write_data[63:0]``, ``queue_grant`` (the request was taken in
        this cycle), ``queue_read_valid`` and ``queue_read_data[63:0]`` three
        cycles after the grant of a read
@@ -378,14 +616,23 @@ reset port ahead of it, read only by assertions. ``test_enable`` is
      - memory request for APB: ``*_request`` (held until done), ``*_write``,
        ``*_address``, ``*_write_data[63:0]``, ``*_write_mask[63:0]``,
        ``*_done`` (pulse), ``*_read_data[63:0]`` valid with done. Prefix
-       ``estimate_apb_`` (address: path 0 to 95) and ``user_apb_`` (address:
-       user 0 to 239)
+       ``table_apb_`` (address: path table word 0 to 191, estimate and path
+       words) and ``user_apb_`` (address: user 0 to 239). A path-word write
+       carries ``{enable, d}`` in bits 9:0 and masks only those bits.
    * - ``cfg_regs`` to units
-     - ``est_shift[3:0]``, ``amp_shift[3:0]``, ``noise_shift[3:0]``; staged
-       configuration to the scheduler as flat vectors ``cell_timing[191:0]``,
+     - ``est_shift[3:0]``, ``amp_shift[3:0]``, ``noise_shift[3:0]``, and the
+       staged cell words to the scheduler as flat vectors ``cell_timing[191:0]``,
        ``cell_xstate[215:0]``, ``cell_codes[383:0]`` (cell ``c`` at
-       ``c*16``, ``c*18``, ``c*32``), ``path_delay[863:0]`` (path
-       ``q = 8c + p`` at ``9q``), ``path_enable[95:0]``
+       ``c*16``, ``c*18``, ``c*32``)
+   * - ``cfg_regs`` and ``pass_scheduler``
+     - ``path_valid[95:0]`` (the valid flop of path word ``q = 8c + p``),
+       ``config_written[11:0]`` and ``restart_written[11:0]`` (the written
+       flags of each cell) to the scheduler. The scheduler returns
+       ``config_taken[11:0]`` (pulse when a boundary moves the cell to a new
+       slot, clears both flags) and ``path_hold[11:0]`` (the cell's boundary
+       work is queued or running).
+       While ``path_hold[c]`` is high, ``cfg_regs`` does not request the
+       path table for an access to ``PATH[c][p]``.
    * - ``apb_bridge`` and ``cfg_regs``
      - ``request_toggle`` with held ``address[13:0]``, ``write``,
        ``write_data[31:0]`` (``pclk``), ``acknowledge_toggle`` with held
@@ -411,8 +658,7 @@ The BIST pins are tied off and ``A_DLY`` is tied high.
      - sample buffer, 1,024 chips, one beat a word
    * - ``u_path_table``
      - RM_IHPSG13_1P_256x64_c2_bm_bist
-     - words 0 to 95: estimates of path ``8c + p`` as ``{h0I, h0Q, h1I,
-       h1Q}``. Words 128 to 191: record queue
+     - estimates, path words and the record queue, see below
    * - ``u_psum``
      - RM_IHPSG13_1P_64x64_c2_bm_bist
      - word ``4c + n``: partial sum of cell ``c``, code ``n`` as ``{I[31:0],
@@ -420,6 +666,68 @@ The BIST pins are tied off and ``A_DLY`` is tied high.
    * - ``u_user_state``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - word ``user``: see below
+
+All 256 words of the path table are used, at three and at five channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Contents
+     - Written by
+     - Read by
+   * - 0 to 95
+     - estimate of path ``q = 8c + p`` as ``{h0I, h0Q, h1I, h1Q}``
+     - estimator, APB
+     - estimator, APB
+   * - 96 to 191
+     - path word ``96 + 8c + j`` of cell ``c``, ``j`` from 0 to 7
+     - APB (staged field), boundary work (slot fields)
+     - APB, boundary work, offer reads
+   * - 192 to 255
+     - record queue, 64 records
+     - record queue
+     - record queue
+
+A path word holds two different things. Its staged field belongs to path
+``j`` of the cell. Its slot fields hold the entries at sorted position ``j``
+of the cell's two lists, so that a list is read in order one word at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:34
+     - unused, never written or read
+   * - 33:31
+     - slot 1, entry at position ``j``: path number ``p``
+   * - 30:22
+     - slot 1, entry at position ``j``: delay ``d`` of that path
+   * - 21:19
+     - slot 0, entry at position ``j``: path number ``p``
+   * - 18:10
+     - slot 0, entry at position ``j``: delay ``d`` of that path
+   * - 9
+     - staged enable of path ``j``
+   * - 8:0
+     - staged delay ``d`` of path ``j`` in half-chips
+
+APB writes only the staged field and the boundary work only one slot field,
+each with the bit mask, so neither overwrites the other. Positions 0 to
+``count - 1`` of a list hold the enabled paths of the taken configuration in
+the order of ``d >> 1``, then path number. Entries at later positions are
+never read.
+
+Each path word has a valid flop in ``cfg_regs``, 96 in all. The APB reset
+clears every flop, and an APB write of the word sets its flop when the write
+completes. A word whose flop is clear reads as 0 over APB and is taken as 0
+(disabled, ``d`` = 0) by the boundary work, which uses the copy of the flops
+taken at the boundary chip. The flop qualifies only the staged field, and the
+slot fields are used whatever its state. The flops are needed because the 200 ns
+APB reset lasts 23 ``clk_core`` cycles, too short to clear 96 words through
+the port, and they return every ``PATH`` register to its reset value at
+once.
 
 User-state word:
 
@@ -441,11 +749,14 @@ User-state word:
    * - 9:0
      - unused
 
-Path delays, enables, cell timing, scrambling state and code numbers are
-registers, because the scan reads all 96 paths every chip. The memories come
-up with undefined contents. The start flags load the first estimate and the
-first filter values, and software writes every user's control word before
-traffic (:doc:`interface`).
+The staged cell words (timing, scrambling state and code numbers) remain
+registers, because a cell takes its staged timing in the cycle of its
+boundary chip, and the path table has no free word at five channels. The
+memories come up with undefined contents. The path words need no
+initialization, because the valid flops and the list counts are cleared by
+the resets. The start flags load the first estimate and the first filter
+values, and software writes every user's control word before traffic
+(:doc:`interface`).
 
 Clocks, resets and modes
 ------------------------
@@ -480,16 +791,24 @@ that are undefined or cleared after the release. Every clock gate in front of
 a register with a reset is open while that reset is asserted, so the register
 is cleared even when its synchronizer powers up asserted.
 
-A core reset (``rst_core_n``) clears the pipeline, the write queue, the
-ready queue, the active configuration, the record queue and the output stage,
-and clears the 48 partial-sum words in the 48 cycles after release (before any pass
-can end). Configuration registers and the memories keep their contents. While
-the core is in reset, ``s_axis_samp_tready`` and ``m_axis_rec_tvalid`` are
-low and every APB access completes at once with ``pslverr`` and read data 0.
+A core reset (``rst_core_n``) clears the pipeline, the write queue, the chip
+count, the windows, offers and boundary work, the active timing, the record
+queue and the output stage. It empties every cell's lists by clearing their
+counts, and sets every start flag and reload flag. It also marks every cell in
+the scheduler, so that the first boundary after the reset moves the cell to a
+new slot and takes the whole staged configuration whatever its written flags.
+It clears the 48 partial-sum words in the 48 cycles after release (before any
+pass can end). Configuration registers, the path-word valid flops, the written
+flags and the memories keep their contents. While the core is in reset,
+``s_axis_samp_tready`` and ``m_axis_rec_tvalid`` are low and every APB access
+completes at once with ``pslverr`` and read data 0.
 
 An APB reset (``presetn``) aborts the transfer in progress, clears the
-handshake on both sides and clears the configuration registers to their reset
-values (every path and cell disabled). The core pipeline keeps running.
+handshake on both sides, clears the configuration registers to their reset
+values (every path and cell disabled) and clears the path-word valid flops.
+It sets both written flags of every cell, so each cell takes the cleared
+configuration, with a code reload, at its next boundary. The core pipeline
+keeps running.
 
 The minimum length of each reset is 200 ns (10 ``pclk`` periods), long enough
 for both synchronizers in both domains and the bridge's handshake.
@@ -507,29 +826,167 @@ The sizing parameter is ``NUM_CHANNELS``, the correlator channels per pass
 is 3, giving six correlators and 240 users. Each F-DPCH channel adds 120
 users. The value was chosen after the first synthesis, because it came
 nearest the first estimate of 32,000 instances (see the run record of the
-first synthesis). That estimate did not hold. The channel count sets the
-size less than expected, because the pass scheduler, sized by the 12 cells
-and 96 paths, is the largest unit, and the layout adds about a third to the
-synthesized count. The measured counts at three channels are below, and the
-ceiling of the sign-off is 64,000 instances.
+first synthesis). In release 1.0 that estimate did not hold. The pass
+scheduler, sized by the 12 cells and 96 paths, was the largest unit, and the
+layout added about a third to the synthesized count. The ceiling of the
+sign-off is 64,000 instances.
+
+Release 1.0 held staged, active and previous copies of the configuration and
+a 96-entry ready queue in flops. Release 1.1 keeps the path configuration and
+the pass order in the path table. Its figures below come from a flat
+synthesis of the design at three channels, and those of release 1.0 from the
+synthesis report of that release.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
-     - Instances
-     - Source
-   * - synthesis
-     - 40,791 cells, 11,373 of them flops
-     - run record 01 and the synthesis report
-   * - routed layout, fill apart
-     - 52,480 standard cells and 7 macros
-     - run record 04, ``scripts/instance_count.py``
+   * - Synthesis, three channels
+     - Release 1.0
+     - Release 1.1
+   * - cells
+     - 40,791
+     - 38,316
+   * - flops
+     - 11,373
+     - 8,772
+   * - standard-cell area
+     - 907,877 um2
+     - 780,736 um2
+   * - flops of ``pass_scheduler``
+     - 5,466
+     - 3,705
+   * - flops of ``cfg_regs``
+     - 1,723
+     - 883
 
-The composition of the routed count is given in run record 04. Flops take
-62% of the standard-cell area, and the clock tree, the scan enable tree, the
-reset trees, repairs and hold cells make up most of the 11,700 instances that
-the layout adds.
+The routed layout of release 1.0 held 52,480 standard cells and 7 macros,
+fill apart (run record 04, ``scripts/instance_count.py``). Flops took 62% of
+its standard-cell area, and the clock tree, the scan enable tree, the reset
+trees, repairs and hold cells made up most of the 11,700 instances that the
+layout added.
+
+Release 1.1 was expected to bring the two units to about 2,000 flops and the
+design to about 26,000 synthesized cells. Neither figure is reached, because
+each of the 12 cells keeps its own windows, slots and offer in flops (2,796
+flops), and the staged cell words stay in flops (600) since boundary
+detection needs the staged timing of every cell at once.
+
+Flops kept
+~~~~~~~~~~
+
+The flops of the two units are listed by purpose. Each row is counted from
+the registers of the RTL at three channels, and the totals are those of the
+synthesis, which the rows add up to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Purpose
+     - Flops
+   * - ``cfg_regs``
+     - staged cell words, 12 x (16 + 18 + 16) for timing, x state and code
+       numbers
+     - 600
+   * - ``cfg_regs``
+     - path-word valid flops
+     - 96
+   * - ``cfg_regs``
+     - written flags, 12 x 2
+     - 24
+   * - ``cfg_regs``
+     - ``FILTER``
+     - 12
+   * - ``cfg_regs``
+     - ``PASSES``
+     - 32
+   * - ``cfg_regs``
+     - APB handshake, access capture, register read and answer
+     - 119
+   * - ``cfg_regs``
+     - total
+     - 883
+   * - ``pass_scheduler``
+     - chip events: the chip count, the frame positions of the chip in hand
+       and the one before, the jump and event flags and the 12 boundary
+       tests
+     - 59
+   * - ``pass_scheduler``
+     - active timing, slot pointer and core-reset mark, 12 x (16 + 1 + 1)
+     - 216
+   * - ``pass_scheduler``
+     - generation slots, 12 x 2 x (18 + 16 + 4 + 1) for x state, code
+       numbers, count and reload flag
+     - 936
+   * - ``pass_scheduler``
+     - windows, 12 x (3 x 37 + 8 + 4) for three windows of base, symbol,
+       lowest and highest position and slot, the position counter, and the
+       head and fill count
+     - 1,476
+   * - ``pass_scheduler``
+     - offers, 12 x 32 for state, pointer, stamp, path, delay and last flag
+     - 384
+   * - ``pass_scheduler``
+     - start flags and their tags, 96 x 2
+     - 192
+   * - ``pass_scheduler``
+     - copy of the valid flops at the boundary chip, 12 x 8
+     - 96
+   * - ``pass_scheduler``
+     - boundary engine, 22 for its state, indices, cell and count, and
+       160 for the staged and previous enables and delays of one cell
+     - 182
+   * - ``pass_scheduler``
+     - pending work flags and the pass gate, 12 + 13
+     - 25
+   * - ``pass_scheduler``
+     - path-table read returns
+     - 18
+   * - ``pass_scheduler``
+     - choice and pass descriptor, 51 + 6 + 64 for the three registered
+       groups of four, the pick and the quiet flag, and the descriptor (the
+       code field has 16 bits at three channels)
+     - 121
+   * - ``pass_scheduler``
+     - total
+     - 3,705
+
+Path table port
+~~~~~~~~~~~~~~~
+
+The port is shared by the estimator, the record queue, the scheduler and APB,
+in that order of priority. The budget is worked at five channels, the largest
+accepted value, for one symbol period of 7,680 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requester
+     - Cycles per symbol
+     - Note
+   * - estimator
+     - 192 (96 reads, 96 writes)
+     - first, never delayed
+   * - record queue
+     - 96 (48 writes, 48 reads) on average
+     - up to 48 writes within one pass
+   * - offer reads
+     - 108 (96 passes, 12 offers read again when a window opens)
+     - one more for each entry skipped or dropped after a phase change
+   * - boundary work
+     - up to 192 (96 reads, 96 writes)
+     - only at boundaries where a cell moves to a new slot
+   * - APB
+     - as accessed
+     - last
+   * - total
+     - about 400, under 600 when every cell moves
+     - of 7,680
+
+The port keeps a large margin on average. At a boundary of 12 aligned cells
+that all move, the boundary work takes about 250 to 300 cycles, 192 of them
+on the port, and the pass gate of *Boundary work* keeps the pass order while
+it runs.
 
 Pass rate
 ~~~~~~~~~
@@ -537,7 +994,10 @@ Pass rate
 96 passes of 64 read cycles take 6,144 of the 7,680 cycles of a symbol.
 Sample writes take at most 256 read cycles a symbol, and each pass has at
 most four set-up and jump cycles, so a pass takes at most 72 cycles and 96
-passes at most 6,912 cycles (90%).
+passes at most 6,912 cycles (90%). The next offer is loaded and chosen while
+a pass runs, so the choice adds no cycles. Boundary work can hold passes for
+up to about 300 cycles in a symbol, whether the cells are aligned or not,
+which gives at most 7,212 cycles (94%).
 
 Record latency
 ~~~~~~~~~~~~~~
@@ -545,12 +1005,15 @@ Record latency
 Latency counts from the end of the user's symbol at the cell's own timing, so
 the path delay (up to 255.5 chips) is the block's. When all 96 paths are ready
 together, the last pass starts after 95 x 72 cycles (228 chips). Its pass,
-estimator, combiner, SIR unit and record queue add under 10 chips, so the
-worst record leaves about 500 chips after the symbol, against 640.
+estimator, combiner, SIR unit and record queue add under 10 chips, and the
+boundary wait up to 10 chips more, so the worst record leaves about 510 chips
+after the symbol, against 640.
 
 Buffer lifetime
 ~~~~~~~~~~~~~~~
 
 A chip is overwritten 1,024 chips after it is written. A pass ends at most
-231 chips after its ready chip, so it reads chips at most 487 chips old.
-Nothing behind the despreader stalls it.
+about 241 chips after its ready chip, the boundary wait included, so it reads
+chips at most about 497 chips old. Nothing behind the despreader stalls it. A
+chip event that waits stops the sample writer too, so it cannot shorten this
+margin.

@@ -72,9 +72,9 @@ Checks
      - ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` change only within
        0.5 ns after a rising ``pclk`` edge
    * - write rate
-     - a beat offered to a full write queue is accepted within 25 cycles
-       (one chip scan of 24 cycles and the write), except in the first four
-       cycles after a core reset
+     - a beat offered to a full write queue is accepted within 25 cycles,
+       except in the first four cycles after a core reset. The design's
+       own rule is given in :doc:`interface`, *Ports*
    * - core reset
      - from the fourth ``clk_core`` edge after ``rst_core_n`` falls until it
        rises, ``s_axis_samp_tready`` and ``m_axis_rec_tvalid`` are low.
@@ -123,12 +123,12 @@ Runs
    * - ``+test=delays_wrap``
      - delays of 0, 1, 257, 510 and 511 half-chips, symbols across the frame
        wrap, a frame strobe mid-run, a code change while passes of the
-       previous symbol are queued (R4 to R7)
+       previous symbol still wait (R4 to R7)
    * - ``+test=config_midrun +stalls +seed=2``
      - configuration written between passes, a cell silent for 20 symbols
        and enabled again (R4), users switched off and on, with input bursts
        and gaps. Cell 10 swaps between two sets of code numbers at 24
-       boundaries in a row, while passes of its symbol before are queued,
+       boundaries in a row, while passes of its symbol before still wait,
        and six bursts of 13 back-to-back reads and writes of estimate words
        meet its passes
    * - ``+test=backpressure``
@@ -216,7 +216,8 @@ The bench has 11 runs. In the sign-off bench check, four at a time, they took
 Surviving mutants
 -----------------
 
-The sign-off run of run record 03 drew 50 mutants, and four of them survived
+The sign-off run of run record 03 drew 50 mutants of the release 1.0 RTL,
+whose scheduler had a chip scan and a ready queue, and four of them survived
 the bench. A test was then written for each from :doc:`spec` and
 :doc:`interface`, and the mutant check was run again on the present bench
 (``signoff run signoff/fdpch.toml --only mutants``, 264 s). It caught all 30
@@ -246,10 +247,10 @@ still survives. Mutant numbers are those of ``mutants.csv``.
      - caught by ``config_midrun``, through the write rate check (beat 904
        refused for 26 cycles). With the write rate check turned off in a
        copy of the testbench the run passed, so the records of cell 10 do
-       not show it. From reading the RTL, the count is read only to hold
-       the chip scan at a boundary with a changed configuration, and the
-       mutant holds the scan there for up to 127 cycles. Burst seeds 1 and
-       3 to 9 also caught it
+       not show it. From reading the release 1.0 RTL, the count was read
+       only to hold the chip scan at a boundary with a changed
+       configuration, and the mutant held the scan there for up to 127
+       cycles. Burst seeds 1 and 3 to 9 also caught it
    * - 90: the estimator's APB access in flight not counted as pending
      - six bursts of 13 back-to-back reads and writes of estimate words
        in ``config_midrun``, while cell 10's passes run, with every read
@@ -267,12 +268,12 @@ still survives. Mutant numbers are those of ``mutants.csv``.
 Known weaknesses
 ----------------
 
-- The write rate check allows one chip scan of 24 cycles and the write. The
-  scan also pauses while the ready queue holds more than 88 entries and at a
-  boundary whose configuration change waits for older entries
-  (:doc:`spec`, *Chip scan*). A run that bursts input while the queue is that
-  full could fail the check although the design works as specified. No
-  present run does so.
+- The write rate check allows 25 cycles, but a chip event can wait much
+  longer at a frame strobe that moves the phase or soon after a timing
+  change, while older passes of the cell wait, and at a move to a slot that
+  is still in use (:doc:`spec`, *Chip events*). A run that meets such a wait
+  could fail the check although the design works as specified. No present
+  run fails it.
 - The back-to-back path-table bursts of ``config_midrun`` meet the
   estimator's own table accesses and the record queue seldom (four waiting
   cycles in the whole run), so that arbitration is exercised only lightly.

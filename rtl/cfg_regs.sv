@@ -18,13 +18,13 @@ module cfg_regs #(
   input  logic [31:0]  dropped_count,
   output logic         dropped_clear,
 
-  output logic         estimate_apb_request,
-  output logic         estimate_apb_write,
-  output logic [6:0]   estimate_apb_address,
-  output logic [63:0]  estimate_apb_write_data,
-  output logic [63:0]  estimate_apb_write_mask,
-  input  logic         estimate_apb_done,
-  input  logic [63:0]  estimate_apb_read_data,
+  output logic         table_apb_request,
+  output logic         table_apb_write,
+  output logic [7:0]   table_apb_address,
+  output logic [63:0]  table_apb_write_data,
+  output logic [63:0]  table_apb_write_mask,
+  input  logic         table_apb_done,
+  input  logic [63:0]  table_apb_read_data,
 
   output logic         user_apb_request,
   output logic         user_apb_write,
@@ -40,12 +40,16 @@ module cfg_regs #(
   output logic [191:0] cell_timing,
   output logic [215:0] cell_xstate,
   output logic [383:0] cell_codes,
-  output logic [863:0] path_delay,
-  output logic [95:0]  path_enable
+  output logic [95:0]  path_valid,
+  output logic [11:0]  config_written,
+  output logic [11:0]  restart_written,
+  input  logic [11:0]  config_taken,
+  input  logic [11:0]  path_hold
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4644_5043;
   localparam logic [15:0] LAST_FRAME_CHIP = 16'd38399;
+  localparam logic [7:0] FIRST_PATH_WORD = 8'd96;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -215,30 +219,44 @@ module cfg_regs #(
     assign cell_codes[32*c +: 32] = 32'(codes);
   end
 
+  // staged path words live in the path table. a word whose valid flop is clear reads as its reset value, so that
+  // the APB reset clears all 96 at once
+  logic path_write_done;
+
+  assign path_write_done = table_apb_request & table_apb_done & path_hit & access_write & live;
+
   for (genvar q = 0; q < 96; q++) begin : paths
-    logic       path_clk;
-    logic [8:0] delay;
-    logic       enable;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      ((register_write & path_hit & (path_index == 7'(q))) | ~apb_rst_n),
-      .test_enable (test_enable),
-      .gated_clk   (path_clk)
-    );
-
-    always_ff @(posedge path_clk or negedge apb_rst_n) begin
+    always_ff @(posedge clk or negedge apb_rst_n) begin
       if (!apb_rst_n) begin
-        delay <= '0;
-        enable <= 1'b0;
-      end else begin
-        delay <= access_data[8:0];
-        enable <= access_data[31];
+        path_valid[q] <= 1'b0;
+      end else if (path_write_done & (path_index == 7'(q))) begin
+        path_valid[q] <= 1'b1;
       end
     end
+  end
 
-    assign path_delay[9*q +: 9] = delay;
-    assign path_enable[q] = enable;
+  // a cell whose registers were written takes a new slot at its next boundary, and rebuilds its code state if
+  // the timing or the scrambling state was written
+  for (genvar c = 0; c < 12; c++) begin : written
+    logic cell_write;
+    logic restart_write;
+
+    assign restart_write = register_write & (cell_index == 4'(c)) & (timing_hit | xstate_hit);
+    assign cell_write = restart_write | (register_write & (cell_index == 4'(c)) & codes_hit)
+                      | (path_write_done & (cell_index == 4'(c)));
+
+    always_ff @(posedge clk or negedge apb_rst_n) begin
+      if (!apb_rst_n) begin
+        config_written[c] <= 1'b1;
+        restart_written[c] <= 1'b1;
+      end else if (cell_write) begin
+        config_written[c] <= 1'b1;
+        restart_written[c] <= restart_written[c] | restart_write;
+      end else if (config_taken[c]) begin
+        config_written[c] <= 1'b0;
+        restart_written[c] <= 1'b0;
+      end
+    end
   end
 
   // passes since core reset
@@ -272,8 +290,6 @@ module cfg_regs #(
       register_value = {14'd0, cell_xstate[18*cell_index +: 18]};
     end else if (codes_hit) begin
       register_value = cell_codes[32*cell_index +: 32];
-    end else if (path_hit) begin
-      register_value = {path_enable[path_index], 22'd0, path_delay[9*path_index +: 9]};
     end
   end
 
@@ -285,11 +301,25 @@ module cfg_regs #(
 
   // memory words
   logic [31:0] memory_value;
+  logic        table_access;
+  logic        path_held;
 
-  assign estimate_apb_address = access_address[9:3];
-  assign estimate_apb_write = access_write;
-  assign estimate_apb_write_data = access_address[2] ? {32'd0, access_data} : {access_data, 32'd0};
-  assign estimate_apb_write_mask = access_address[2] ? {32'd0, 32'hFFFF_FFFF} : {32'hFFFF_FFFF, 32'd0};
+  // an access to a cell's path words waits while its boundary work takes them
+  assign path_held = path_hit & path_hold[cell_index];
+  assign table_apb_request = table_access & ~path_held;
+  assign table_apb_write = access_write;
+
+  always_comb begin
+    if (path_hit) begin
+      table_apb_address = FIRST_PATH_WORD + {1'b0, path_index};
+      table_apb_write_data = {54'd0, access_data[31], access_data[8:0]};
+      table_apb_write_mask = {54'd0, 10'h3FF};
+    end else begin
+      table_apb_address = {1'b0, access_address[9:3]};
+      table_apb_write_data = access_address[2] ? {32'd0, access_data} : {access_data, 32'd0};
+      table_apb_write_mask = access_address[2] ? {32'd0, 32'hFFFF_FFFF} : {32'hFFFF_FFFF, 32'd0};
+    end
+  end
 
   // a control write sets the start flag to the written enable
   assign user_apb_address = access_address[12:4];
@@ -299,8 +329,12 @@ module cfg_regs #(
 
   always_comb begin
     memory_value = '0;
-    if (estimate_hit) begin
-      memory_value = access_address[2] ? estimate_apb_read_data[31:0] : estimate_apb_read_data[63:32];
+    if (path_hit) begin
+      if (path_valid[path_index]) begin
+        memory_value = {table_apb_read_data[9], 22'd0, table_apb_read_data[8:0]};
+      end
+    end else if (estimate_hit) begin
+      memory_value = access_address[2] ? table_apb_read_data[31:0] : table_apb_read_data[63:32];
     end else begin
       case (access_address[3:2])
         2'd0: memory_value = {user_apb_read_data[63:62], 18'd0, user_apb_read_data[61:50]};
@@ -314,13 +348,13 @@ module cfg_regs #(
   logic memory_done;
   logic finish;
 
-  assign memory_done = (estimate_apb_request & estimate_apb_done) | (user_apb_request & user_apb_done);
+  assign memory_done = (table_apb_request & table_apb_done) | (user_apb_request & user_apb_done);
   assign finish = (state == ANSWER) | ((state == MEMORY) & memory_done);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      estimate_apb_request <= 1'b0;
+      table_access <= 1'b0;
       user_apb_request <= 1'b0;
       dropped_clear <= 1'b0;
     end else begin
@@ -332,11 +366,11 @@ module cfg_regs #(
           end
         end
         DECODE: begin
-          if (access_error | ~(estimate_hit | user_hit)) begin
+          if (access_error | ~(estimate_hit | path_hit | user_hit)) begin
             state <= ANSWER;
           end else begin
             state <= MEMORY;
-            estimate_apb_request <= estimate_hit;
+            table_access <= estimate_hit | path_hit;
             user_apb_request <= user_hit;
           end
         end
@@ -346,7 +380,7 @@ module cfg_regs #(
         default: begin
           if (memory_done) begin
             state <= IDLE;
-            estimate_apb_request <= 1'b0;
+            table_access <= 1'b0;
             user_apb_request <= 1'b0;
           end
         end

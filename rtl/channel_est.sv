@@ -30,13 +30,22 @@ module channel_est #(
   output logic                        queue_read_valid,
   output logic [63:0]                 queue_read_data,
 
-  input  logic                        estimate_apb_request,
-  input  logic                        estimate_apb_write,
-  input  logic [6:0]                  estimate_apb_address,
-  input  logic [63:0]                 estimate_apb_write_data,
-  input  logic [63:0]                 estimate_apb_write_mask,
-  output logic                        estimate_apb_done,
-  output logic [63:0]                 estimate_apb_read_data
+  input  logic                        schedule_request,
+  input  logic                        schedule_write,
+  input  logic [7:0]                  schedule_address,
+  input  logic [63:0]                 schedule_write_data,
+  input  logic [63:0]                 schedule_write_mask,
+  output logic                        schedule_grant,
+  output logic                        schedule_read_valid,
+  output logic [63:0]                 schedule_read_data,
+
+  input  logic                        table_apb_request,
+  input  logic                        table_apb_write,
+  input  logic [7:0]                  table_apb_address,
+  input  logic [63:0]                 table_apb_write_data,
+  input  logic [63:0]                 table_apb_write_mask,
+  output logic                        table_apb_done,
+  output logic [63:0]                 table_apb_read_data
 );
 
   // cpich turned by 1 - j
@@ -127,7 +136,7 @@ module channel_est #(
   // passed through, because the despreader holds its result for 64 cycles, longer than the combiner reads it
   assign estimate_data = result_data[68*NUM_CHANNELS-1:68];
 
-  // path table arbitration: estimator, queue, then apb outside an update
+  // path table arbitration: estimator, queue, scheduler, then apb outside an update
   logic estimator_busy;
   logic apb_pending;
   logic apb_take;
@@ -137,28 +146,39 @@ module channel_est #(
   logic apb_data_wait;
   logic queue_slot;
   logic queue_data_wait;
+  logic schedule_read_take;
+  logic schedule_slot;
+  logic schedule_data_wait;
 
   assign estimator_busy = result_valid | read_wait | data_wait | update;
   assign queue_grant = queue_request & ~result_valid & ~update;
   assign queue_read_take = queue_grant & ~queue_write;
-  assign apb_pending = apb_slot | apb_data_wait | estimate_apb_done;
-  assign apb_take = estimate_apb_request & ~apb_pending & ~estimator_busy & ~queue_request;
+  assign schedule_grant = schedule_request & ~result_valid & ~update & ~queue_request;
+  assign schedule_read_take = schedule_grant & ~schedule_write;
+  assign apb_pending = apb_slot | apb_data_wait | table_apb_done;
+  assign apb_take = table_apb_request & ~apb_pending & ~estimator_busy & ~queue_request & ~schedule_request;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       apb_slot <= 1'b0;
       apb_data_wait <= 1'b0;
-      estimate_apb_done <= 1'b0;
+      table_apb_done <= 1'b0;
       queue_slot <= 1'b0;
       queue_data_wait <= 1'b0;
       queue_read_valid <= 1'b0;
+      schedule_slot <= 1'b0;
+      schedule_data_wait <= 1'b0;
+      schedule_read_valid <= 1'b0;
     end else begin
       apb_slot <= apb_take;
       apb_data_wait <= apb_slot;
-      estimate_apb_done <= apb_data_wait;
+      table_apb_done <= apb_data_wait;
       queue_slot <= queue_read_take;
       queue_data_wait <= queue_slot;
       queue_read_valid <= queue_data_wait;
+      schedule_slot <= schedule_read_take;
+      schedule_data_wait <= schedule_slot;
+      schedule_read_valid <= schedule_data_wait;
     end
   end
 
@@ -174,8 +194,9 @@ module channel_est #(
       table_enable <= 1'b0;
       table_write <= 1'b0;
     end else begin
-      table_enable <= result_valid | update | queue_grant | apb_take;
-      table_write <= update | (queue_grant & queue_write) | (apb_take & estimate_apb_write);
+      table_enable <= result_valid | update | queue_grant | schedule_grant | apb_take;
+      table_write <= update | (queue_grant & queue_write) | (schedule_grant & schedule_write)
+                   | (apb_take & table_apb_write);
     end
   end
 
@@ -183,19 +204,25 @@ module channel_est #(
     if (result_valid | update) begin
       table_address <= {1'b0, result_cell, result_path};
     end else if (queue_request) begin
-      table_address <= {2'b10, queue_address};
+      table_address <= {2'b11, queue_address};
+    end else if (schedule_request) begin
+      table_address <= schedule_address;
     end else begin
-      table_address <= {1'b0, estimate_apb_address};
+      table_address <= table_apb_address;
     end
     if (update) begin
       table_write_data <= filtered;
     end else if (queue_request) begin
       table_write_data <= queue_write_data;
+    end else if (schedule_request) begin
+      table_write_data <= schedule_write_data;
     end else begin
-      table_write_data <= estimate_apb_write_data;
+      table_write_data <= table_apb_write_data;
     end
-    if (apb_take) begin
-      table_write_mask <= estimate_apb_write_mask;
+    if (schedule_grant) begin
+      table_write_mask <= schedule_write_mask;
+    end else if (apb_take) begin
+      table_write_mask <= table_apb_write_mask;
     end else begin
       table_write_mask <= {64{1'b1}};
     end
@@ -214,7 +241,8 @@ module channel_est #(
   );
 
   assign queue_read_data = table_read_data;
-  assign estimate_apb_read_data = table_read_data;
+  assign schedule_read_data = table_read_data;
+  assign table_apb_read_data = table_read_data;
 
   // results come at least 64 cycles apart, so updates never overlap
   // the check also waits for the reset port, because its synchronizer can power up released and leave the flops at

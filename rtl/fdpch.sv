@@ -82,7 +82,6 @@ module fdpch #(
   logic        chip_valid;
   logic        chip_ready;
   logic [15:0] chip_frame_pos;
-  logic [9:0]  chip_write_pos;
   logic        buffer_write;
   logic [9:0]  buffer_write_pos;
   logic [63:0] buffer_write_data;
@@ -159,17 +158,30 @@ module fdpch #(
   logic [191:0] cell_timing;
   logic [215:0] cell_xstate;
   logic [383:0] cell_codes;
-  logic [863:0] path_delay;
-  logic [95:0]  path_enable;
+  logic [95:0]  path_valid;
+  logic [11:0]  config_written;
+  logic [11:0]  restart_written;
+  logic [11:0]  config_taken;
+  logic [11:0]  path_hold;
+
+  // path table port of the scheduler
+  logic        schedule_request;
+  logic        schedule_write;
+  logic [7:0]  schedule_address;
+  logic [63:0] schedule_write_data;
+  logic [63:0] schedule_write_mask;
+  logic        schedule_grant;
+  logic        schedule_read_valid;
+  logic [63:0] schedule_read_data;
 
   // memory requests for APB
-  logic        estimate_apb_request;
-  logic        estimate_apb_write;
-  logic [6:0]  estimate_apb_address;
-  logic [63:0] estimate_apb_write_data;
-  logic [63:0] estimate_apb_write_mask;
-  logic        estimate_apb_done;
-  logic [63:0] estimate_apb_read_data;
+  logic        table_apb_request;
+  logic        table_apb_write;
+  logic [7:0]  table_apb_address;
+  logic [63:0] table_apb_write_data;
+  logic [63:0] table_apb_write_mask;
+  logic        table_apb_done;
+  logic [63:0] table_apb_read_data;
   logic        user_apb_request;
   logic        user_apb_write;
   logic [8:0]  user_apb_address;
@@ -198,7 +210,6 @@ module fdpch #(
     .chip_ready         (chip_ready),
     .chip_valid         (chip_valid),
     .chip_frame_pos     (chip_frame_pos),
-    .chip_write_pos     (chip_write_pos),
     .buffer_write       (buffer_write),
     .buffer_write_pos   (buffer_write_pos),
     .buffer_write_data  (buffer_write_data)
@@ -235,13 +246,23 @@ module fdpch #(
     .test_enable    (scan_en),
     .chip_valid     (chip_valid),
     .chip_frame_pos (chip_frame_pos),
-    .chip_write_pos (chip_write_pos),
     .chip_ready     (chip_ready),
     .cell_timing    (cell_timing),
     .cell_xstate    (cell_xstate),
     .cell_codes     (cell_codes),
-    .path_delay     (path_delay),
-    .path_enable    (path_enable),
+    .path_valid     (path_valid),
+    .config_written  (config_written),
+    .restart_written (restart_written),
+    .config_taken    (config_taken),
+    .path_hold      (path_hold),
+    .table_request    (schedule_request),
+    .table_write      (schedule_write),
+    .table_address    (schedule_address),
+    .table_write_data (schedule_write_data),
+    .table_write_mask (schedule_write_mask),
+    .table_grant      (schedule_grant),
+    .table_read_valid (schedule_read_valid),
+    .table_read_data  (schedule_read_data),
     .pass_valid     (pass_valid),
     .pass_ready     (pass_ready),
     .pass_cell      (pass_cell),
@@ -334,13 +355,21 @@ module fdpch #(
     .queue_grant             (queue_grant),
     .queue_read_valid        (queue_read_valid),
     .queue_read_data         (queue_read_data),
-    .estimate_apb_request    (estimate_apb_request),
-    .estimate_apb_write      (estimate_apb_write),
-    .estimate_apb_address    (estimate_apb_address),
-    .estimate_apb_write_data (estimate_apb_write_data),
-    .estimate_apb_write_mask (estimate_apb_write_mask),
-    .estimate_apb_done       (estimate_apb_done),
-    .estimate_apb_read_data  (estimate_apb_read_data)
+    .schedule_request        (schedule_request),
+    .schedule_write          (schedule_write),
+    .schedule_address        (schedule_address),
+    .schedule_write_data     (schedule_write_data),
+    .schedule_write_mask     (schedule_write_mask),
+    .schedule_grant          (schedule_grant),
+    .schedule_read_valid     (schedule_read_valid),
+    .schedule_read_data      (schedule_read_data),
+    .table_apb_request       (table_apb_request),
+    .table_apb_write         (table_apb_write),
+    .table_apb_address       (table_apb_address),
+    .table_apb_write_data    (table_apb_write_data),
+    .table_apb_write_mask    (table_apb_write_mask),
+    .table_apb_done          (table_apb_done),
+    .table_apb_read_data     (table_apb_read_data)
   );
 
   combiner #(
@@ -448,13 +477,13 @@ module fdpch #(
     .result_valid            (result_valid),
     .dropped_count           (dropped_count),
     .dropped_clear           (dropped_clear),
-    .estimate_apb_request    (estimate_apb_request),
-    .estimate_apb_write      (estimate_apb_write),
-    .estimate_apb_address    (estimate_apb_address),
-    .estimate_apb_write_data (estimate_apb_write_data),
-    .estimate_apb_write_mask (estimate_apb_write_mask),
-    .estimate_apb_done       (estimate_apb_done),
-    .estimate_apb_read_data  (estimate_apb_read_data),
+    .table_apb_request       (table_apb_request),
+    .table_apb_write         (table_apb_write),
+    .table_apb_address       (table_apb_address),
+    .table_apb_write_data    (table_apb_write_data),
+    .table_apb_write_mask    (table_apb_write_mask),
+    .table_apb_done          (table_apb_done),
+    .table_apb_read_data     (table_apb_read_data),
     .user_apb_request        (user_apb_request),
     .user_apb_write          (user_apb_write),
     .user_apb_address        (user_apb_address),
@@ -468,8 +497,11 @@ module fdpch #(
     .cell_timing             (cell_timing),
     .cell_xstate             (cell_xstate),
     .cell_codes              (cell_codes),
-    .path_delay              (path_delay),
-    .path_enable             (path_enable)
+    .path_valid              (path_valid),
+    .config_written          (config_written),
+    .restart_written         (restart_written),
+    .config_taken            (config_taken),
+    .path_hold               (path_hold)
   );
 
 endmodule

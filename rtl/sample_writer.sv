@@ -9,7 +9,6 @@ module sample_writer (
   input  logic        chip_ready,
   output logic        chip_valid,
   output logic [15:0] chip_frame_pos,
-  output logic [9:0]  chip_write_pos,
   output logic        buffer_write,
   output logic [9:0]  buffer_write_pos,
   output logic [63:0] buffer_write_data
@@ -100,7 +99,6 @@ module sample_writer (
   // head of the queue
   assign chip_valid = pop;
   assign chip_frame_pos = entry_frame_pos[read_index];
-  assign chip_write_pos = write_pos;
   assign buffer_write = pop;
   assign buffer_write_pos = write_pos;
   assign buffer_write_data = entry_data[read_index];

@@ -1,6 +1,7 @@
 # Targets: cells (approved and don't-use lists), synth (SYNTH_NETLIST with its reports), equivalence.
 # For other steps: SYNTH_NETLIST, SYNTH_SDC, APPROVED_LIST, DONT_USE_LIST, STDCELL_SLOW_LIB, SRAM_MACROS.
 # equivalence proves EQ_NETLIST (default SYNTH_NETLIST) against the RTL; EQ_SCAN=1 for a scan-stitched netlist.
+# SYNTH_PARAMETERS (NAME=VALUE ..) overrides parameters of the top; SYNTH_UNIT_NAMES=1 names every cell by its unit.
 
 BUILD ?= build
 DESIGN_JSON ?= design.json
@@ -39,6 +40,8 @@ SYNTH_RESETS := rst_core_n presetn
 SYNTH_CLOCK_GATING ?= 1
 SYNTH_GATE_MIN_BITS := 4
 SYNTH_TEST_ENABLE := scan_en
+SYNTH_PARAMETERS ?=
+SYNTH_UNIT_NAMES ?= 0
 
 design_field = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN_JSON)")).get("$(1)") or []; \
     print(" ".join(value) if isinstance(value, list) else " ".join(f"{k}={v}" for k, v in value.items()))' 2>/dev/null)
@@ -52,7 +55,9 @@ $(SYNTH_DIR)/inputs.sha256: FORCE $(APPROVED_LIST) $(DONT_USE_LIST)
 	@mkdir -p $(SYNTH_DIR)
 	@printf '%s\n' "top $(SYNTH_TOP)" "threads $(SYNTH_THREADS)" "resets $(SYNTH_RESETS)" \
 	    "clock gating $(SYNTH_CLOCK_GATING) $(SYNTH_GATE_MIN_BITS) $(SYNTH_TEST_ENABLE)" \
-	    "macros $(SRAM_MACROS)" "defines $(SYNTH_DEFINES)" > $(SYNTH_DIR)/settings.txt
+	    "macros $(SRAM_MACROS)" "defines $(SYNTH_DEFINES)" \
+	    $(if $(SYNTH_PARAMETERS),"parameters $(SYNTH_PARAMETERS)") \
+	    $(if $(filter 1,$(SYNTH_UNIT_NAMES)),"unit names") > $(SYNTH_DIR)/settings.txt
 	@python3 scripts/stamp.py $@ $(DESIGN_JSON) $(SYNTH_FILES) $(SYNTH_INCLUDES) $(SYNTH_SDC) \
 	    tools/synth.tcl $(SYNTH_DIR)/settings.txt $(APPROVED_LIST) $(DONT_USE_LIST) \
 	    $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS) $(TECH_LEFS) $(SRAM_LEFS)
@@ -61,6 +66,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 $(APPROVED_LIST) $(DONT_USE_LIST)
 	rm -rf $(SYNTH_DIR)/stages
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_TOP=$(SYNTH_TOP) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_FILES="$(SYNTH_FILES)" SYNTH_INCLUDES="$(SYNTH_INCLUDES)" SYNTH_DEFINES="$(SYNTH_DEFINES)" \
+	SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_UNIT_NAMES=$(SYNTH_UNIT_NAMES) \
 	SYNTH_SDC=$(SYNTH_SDC) SYNTH_RESETS="$(SYNTH_RESETS)" SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) \
 	SYNTH_GATE_MIN_BITS=$(SYNTH_GATE_MIN_BITS) SYNTH_TEST_ENABLE=$(SYNTH_TEST_ENABLE) \
 	SYNTH_MACROS="$(SRAM_MACROS)" APPROVED_CELLS=$(APPROVED_LIST) DONT_USE_CELLS=$(DONT_USE_LIST) \

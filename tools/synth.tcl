@@ -51,6 +51,16 @@ if {$::env(SYNTH_CLOCK_GATING)} {
     set_clock_gating -off
 }
 
+# unit paths
+# logic is still optimised across units, then each cell is grouped into its unit and named by its path
+# the kept borders buffer some high-fanout nets that the flat netlist leaves to layout
+# modules under 20 gates (reset synchronizers, clock mux) stay flat, so the constraints still find their flops
+set write_options {}
+if {$::env(SYNTH_UNIT_NAMES)} {
+    set_keep_hierarchy -all -across -min_size 20
+    set write_options {-flat -paths}
+}
+
 # design
 set options {}
 foreach folder $::env(SYNTH_INCLUDES) {
@@ -59,11 +69,14 @@ foreach folder $::env(SYNTH_INCLUDES) {
 foreach define $::env(SYNTH_DEFINES) {
     lappend options -define $define
 }
+foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend options -parameter $parameter
+}
 read_rtl -top $::env(SYNTH_TOP) {*}$options {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $out_dir/stages
-write_netlist $out_dir/$::env(SYNTH_TOP).v
+write_netlist {*}$write_options $out_dir/$::env(SYNTH_TOP).v
 write_hints $out_dir/stages
 
 # reports
@@ -110,6 +123,7 @@ foreach cell [all_registers -cells -edge_triggered] {
 }
 
 # inferred gates get their test enable tied low; the scan step must move it to the scan enable
+# inside kept units the enable reaches the gates through port nets and buffers, so there it is not checked
 set untied_gates {}
 foreach cell [get_cells -quiet -filter "ref_name == $clock_gate_cell" *] {
     set pin [get_pins -of_objects $cell -filter "name == SCE"]
@@ -117,8 +131,11 @@ foreach cell [get_cells -quiet -filter "ref_name == $clock_gate_cell" *] {
         lappend untied_gates [get_name $cell]
     }
 }
-if {[llength $untied_gates]} {
-    puts "Warning: [llength $untied_gates] clock gates have SCE off $::env(SYNTH_TEST_ENABLE), such as [lindex $untied_gates 0]"
+set untied_count [llength $untied_gates]
+if {$::env(SYNTH_UNIT_NAMES)} {
+    set untied_count unchecked
+} elseif {$untied_count} {
+    puts "Warning: $untied_count clock gates have SCE off $::env(SYNTH_TEST_ENABLE), such as [lindex $untied_gates 0]"
 }
 
 set handle [open $out_dir/summary.txt w]
@@ -129,10 +146,10 @@ foreach {label value} [list \
         "inverters" $inverters \
         "tie cells" $ties \
         "clock gates" $clock_gates \
-        "clock gates with SCE off the scan enable" [llength $untied_gates] \
+        "clock gates with SCE off the scan enable" $untied_count \
         "flops" $flops \
         "macros" $macros] {
-    puts $handle [format "%-40s %10d" $label $value]
+    puts $handle [format "%-40s %10s" $label $value]
 }
 foreach {label value} [list \
         "standard cell area (um2)" [expr {$area - $macro_area}] \

@@ -232,5 +232,25 @@ eco: $(PNR_DIR)/6_2_detail_route.odb
 	    || { tail -20 $(PNR_DIR)/logs/eco.log; exit 1; }
 	@cat $(ECO_DIR)/eco.txt
 
+# synthesis at each accepted channel count, with the cells and flops of every unit
+# Every cell is named by its unit here. The kept unit borders buffer some high-fanout nets that the
+# flow's netlist leaves to layout, so the totals run slightly above those of make synth.
+CHANNEL_COUNTS := 3 4 5
+CHANNEL_SYNTH_THREADS := 4
+CHANNEL_TABLES := $(foreach count,$(CHANNEL_COUNTS),$(BUILD)/synth_ch$(count)/units.txt)
+UNIT_COUNT_LIBS := $(addprefix --liberty ,$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS))
+
+.PHONY: channel-counts
+
+channel-counts: $(CHANNEL_TABLES)
+	@for table in $(CHANNEL_TABLES); do echo "$$table"; cat $$table; echo; done
+
+$(BUILD)/synth_ch%/units.txt: FORCE $(APPROVED_LIST) $(DONT_USE_LIST)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(BUILD)/synth_ch$* SYNTH_PARAMETERS=NUM_CHANNELS=$* \
+	    SYNTH_UNIT_NAMES=1 SYNTH_THREADS=$(CHANNEL_SYNTH_THREADS)
+	python3 scripts/unit_counts.py $(BUILD)/synth_ch$*/$(SYNTH_TOP).v $(UNIT_COUNT_LIBS) \
+	    --csv $(BUILD)/synth_ch$*/units.csv > $@.tmp || { rm -f $@ $@.tmp $(BUILD)/synth_ch$*/units.csv; exit 1; }
+	@mv $@.tmp $@
+
 
 include project.mk

@@ -119,5 +119,8 @@ checkout, runs the whole sign-off and then every project check (about 50
 minutes on six cores). `make signoff SIGNOFF_FLAGS=--release` adds the
 release bars and plants the faults of `tests/faults`. Other targets:
 `make synth`, `make place`, `make route`, `make gds`, `make views`,
-`make own-checks`, `make picture`. `python3 model/gen_cases.py` regenerates
+`make own-checks`, `make picture`. `make channel-counts` synthesizes the
+design at three, four and five channels per pass into `build/synth_ch3` to
+`build/synth_ch5` and lists the cells and flops of every unit
+(`scripts/unit_counts.py`). `python3 model/gen_cases.py` regenerates
 the test cases. `build/` holds every generated file and is not committed.

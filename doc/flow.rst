@@ -30,18 +30,19 @@ counted as cell and macro area over the core area of the L:
 
 .. math::
 
-   A_{core} = \frac{1.10\,(A_{cells} + A_{scan}) + A_{macros}}{0.515}
+   A_{core} = \frac{1.09\,(A_{cells} + A_{scan}) + A_{macros}}{0.515}
 
 ``A_scan`` is the area that the swap to scan flops adds, taken flop by flop
 from the scan twin that the swap will use (a ``sg13g2_dfrbpq_1`` grows from
-49.0 to 63.5 um2). The factor 1.10 covers the clock tree, hold buffers,
-timing repair and tie cells. It is the growth measured on the layout with
-local tie cells (run record 04: 1,174,116 um2 of routed cells from
-1,072,958 um2 after scan, a factor of 1.094). Two limits bound the outline
-from both sides. Utilization must not pass 52%, and the die, taken as the
-bounding box of the L, must not pass 4,500,000 um2. At the measured cell
-area the die reaches that size at 51.4%, so the flow aims at 51.5% and the
-utilization check holds the result between the limits (:doc:`checks`).
+49.0 to 63.5 um2). The factor 1.09 covers the clock tree, hold buffers,
+timing repair and tie cells. It is the growth measured on the first routed
+layout of the release 1.1 netlist (run record 06: 982,744 um2 of routed cells
+from 908,063 um2 after scan, a factor of 1.082, with the outline sized by the
+factor 1.10 of release 1.0). The utilization check holds the result between
+50.5% and 52% (:doc:`checks`), and the die, taken as the bounding box of the
+L, must not pass the die-area goal. At 1.09 the L is 2,458.6 um by
+1,639.1 um (4,029,945 um2) and the routed utilization is 51.3% (run record
+06).
 With W = 1.5 H and margins m\ :sub:`x` and m\ :sub:`y`, the core of the
 L is
 
@@ -209,7 +210,13 @@ through global placement. After the stitch each one is split by location
 into groups of at most eight loads, the fanout limit, and every group gets
 its own tie cell at its centre (833 tie cells in run record 04). After the
 stitch, ``repair_design`` buffers the scan enable and mends slew, load and
-fanout, and detailed placement legalizes. The flow then stops with an error
+fanout, ``repair_timing -setup`` sizes the paths that miss, and detailed
+placement legalizes. Setup is repaired at this stage so that the placed
+timing, which must come within 5% of the period before the tree is built, is
+judged with the drive strengths that the later stages would give those paths
+anyway. Without it the first release 1.1 layout read -1.110 ns at placement
+on an SIR-unit adder behind two drive-1 gates, against +0.508 ns after the
+tree (run record 06). The flow then stops with an error
 if an endpoint is unconstrained or a register unclocked, if a macro is not
 fixed, on the manufacturing grid and inside the core, if two macros overlap,
 if any supply pin is unconnected, or if the grid of ``VDD`` or ``VSS`` is

@@ -95,8 +95,11 @@ global_connect
 puts "tie cells: $tie_cells, at most $tie_fanout loads each"
 
 # repair and legalize
+# setup is repaired here too, so that the placed timing is judged with the drive strengths that the tree stage
+# would give the same paths
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

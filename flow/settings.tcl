@@ -26,7 +26,7 @@ set rc_script $platform_dir/setRC.tcl
 # floorplan
 set site CoreSite
 set target_utilization 0.515
-set growth_after_scan 1.10
+set growth_after_scan 1.09
 set aspect_ratio 1.5
 set notch_width_share 0.40
 set notch_height_share 0.45

@@ -136,21 +136,23 @@ $(ROUTED_PICTURE): $(FINAL_DEF) scripts/picture.tcl
 gds: $(FINAL_GDS) $(ROUTED_PICTURE)
 
 # hand-off views
-# Each corner's timing model is written in a session that holds that corner
-# alone, from the constraints less set_driving_cell, which the model would
-# otherwise count into every arc.
+# Each timing model is written in a session that holds its corner alone, from
+# its mode's constraints less set_driving_cell, which the model would otherwise
+# count into every arc.
 VIEWS_DIR := $(BUILD)/views
 VIEW_WORK := $(VIEWS_DIR)/work
 VIEW_TABLES := $(VIEWS_DIR)/tables
-VIEW_SDC := $(VIEW_WORK)/fdpch.model.sdc
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
+# functional models are named by corner alone, the others by mode and corner
+view_model = $(if $(filter func,$(1)),fdpch_$(2),fdpch_$(1)_$(2))
 VIEW_LEFS := $(addprefix --lef ,$(TECH_LEFS) $(SRAM_LEFS))
 VIEW_SCRIPTS := flow/views.tcl scripts/abstract_lef.py scripts/handoff_sdc.tcl scripts/handoff_timing.tcl \
     scripts/compare_models.tcl scripts/view_tables.py scripts/pin_table.py scripts/def_layout.py scripts/check_tm2.py \
     scripts/scan_chains.py scripts/cell_list.py scripts/liberty.py
 VIEWS := $(VIEWS_DIR)/fdpch.gds $(VIEWS_DIR)/fdpch.lef $(VIEWS_DIR)/fdpch.v \
-    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fdpch_$(corner).lib $(VIEWS_DIR)/fdpch_$(corner).spef) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fdpch_$(corner).spef) \
+    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(call view_model,$(mode),$(corner)).lib)) \
     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(mode).sdc) $(VIEWS_DIR)/scan_chains.txt \
     $(VIEWS_DIR)/cell_list.py $(VIEWS_DIR)/liberty.py $(VIEWS_DIR)/cell_list.sh \
     $(foreach table,outline pins supplies models constraints,$(VIEW_TABLES)/$(table).csv)
@@ -164,13 +166,15 @@ view_step = echo "views: $(1)"; $(2) > $(VIEW_WORK)/$(1).log 2>&1 || { tail -20 
 $(VIEWS) &: $(FINAL_SPEF) $(FINAL_GDS) $(VIEW_SCRIPTS) constraints/func.sdc constraints/shift.sdc
 	@rm -f $(VIEWS)
 	@mkdir -p $(VIEW_WORK) $(VIEW_TABLES)
-	grep -v '^ *set_driving_cell' constraints/func.sdc > $(VIEW_SDC)
+	for mode in $(VIEW_MODES); do grep -v '^ *set_driving_cell' constraints/$$mode.sdc > $(VIEW_WORK)/$$mode.model.sdc; done
 
-# netlist, abstract, parasitics and timing models
-	@for view in abstract $(VIEW_CORNERS); do \
-	    $(call view_step,views_$$view,$(PNR_ENV) SDC_FILE=$(VIEW_SDC) VIEWS_DIR=$(VIEWS_DIR) VIEW_WORK=$(VIEW_WORK) \
-	        VIEW=$$view $(PNR_RUN) flow/views.tcl); \
-	done
+# netlist, abstract, parasitics and timing models, the functional session of a corner first
+	@$(call view_step,views_abstract,$(PNR_ENV) SDC_FILE=$(VIEW_WORK)/func.model.sdc VIEWS_DIR=$(VIEWS_DIR) \
+	    VIEW_WORK=$(VIEW_WORK) VIEW=abstract $(PNR_RUN) flow/views.tcl)
+	@$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
+	    $(call view_step,views_$(mode)_$(corner),$(PNR_ENV) SDC_FILE=$(VIEW_WORK)/$(mode).model.sdc VIEWS_DIR=$(VIEWS_DIR) \
+	        VIEW_WORK=$(VIEW_WORK) VIEW=$(corner) VIEW_MODE=$(mode) VIEW_MODEL=$(call view_model,$(mode),$(corner)) \
+	        $(PNR_RUN) flow/views.tcl);))
 	@$(call view_step,abstract,python3 scripts/abstract_lef.py $(VIEW_WORK)/fdpch.abstract.lef $(FINAL_DEF) \
 	    $(VIEWS_DIR)/fdpch.lef)
 	@cat $(VIEW_WORK)/abstract.log
@@ -190,11 +194,11 @@ $(VIEWS) &: $(FINAL_SPEF) $(FINAL_GDS) $(VIEW_SCRIPTS) constraints/func.sdc cons
 	    done; \
 	done
 
-# timing models against the routed block
-	@for corner in $(VIEW_CORNERS); do for side in block model; do \
-	    $(call view_step,compare_$${corner}_$$side,VIEW_SIDE=$$side VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
-	        VIEW_FIGURES=$(VIEW_WORK)/$$corner.$$side.txt $(VIEW_OPENROAD) scripts/compare_models.tcl); \
-	done; done
+# timing models against the routed block in the same mode
+	@$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach side,block model,\
+	    $(call view_step,compare_$(mode)_$(corner)_$(side),VIEW_SIDE=$(side) VIEW_MODE=$(mode) VIEW_CORNER=$(corner) \
+	        VIEW_MODEL=$(call view_model,$(mode),$(corner)) VIEWS_DIR=$(VIEWS_DIR) \
+	        VIEW_FIGURES=$(VIEW_WORK)/$(mode).$(corner).$(side).txt $(VIEW_OPENROAD) scripts/compare_models.tcl);)))
 	@$(call view_step,tables,python3 scripts/view_tables.py $(VIEW_WORK) $(VIEW_TABLES) --corners $(VIEW_CORNERS) \
 	    --modes $(VIEW_MODES))
 	@$(call view_step,pins,python3 scripts/pin_table.py $(FINAL_DEF) $(VIEW_TABLES))

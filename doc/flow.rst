@@ -364,12 +364,14 @@ then rewritten by ``scripts/abstract_lef.py``, which marks the L on the
 so that the notch is free on every layer. The step reads its own abstract
 back and fails on any shape in the notch.
 
-Each timing model is written in a session that holds its own corner alone.
-With several corners loaded, the fast model would take the clock-to-output of
-the slow one and hide hold misses at the level above. The models are made
-from a copy of the functional constraints without ``set_driving_cell``,
-which the model would otherwise add to every arc. The extraction rules have
-one model, so both SPEF files hold nominal parasitics.
+Each timing model, functional or shift, is written in a session that holds
+its own corner alone. With several corners loaded, the fast model would take
+the clock-to-output of the slow one and hide hold misses at the level above.
+The models are made from a copy of their mode's constraints without
+``set_driving_cell``, which the model would otherwise add to every arc. A
+corner's parasitics are extracted in the session of its functional model and
+read back in that of its shift model. The extraction rules have one model,
+so both SPEF files hold nominal parasitics.
 
 The project's SDC files take their port budgets from the mean register clock
 arrival through procedures of the sign-off command, which the chip team does

@@ -36,6 +36,8 @@ layout and its GDS first where they are missing.
    * - ``fdpch_slow.lib``, ``fdpch_fast.lib``
      - timing models of the functional mode at 1.08 V, 125 C and at 1.32 V,
        -40 C
+   * - ``fdpch_shift_slow.lib``, ``fdpch_shift_fast.lib``
+     - timing models of the scan shift mode at the same two corners
    * - ``func.sdc``, ``shift.sdc``
      - constraints of the two modes for the block's netlist, without the
        sign-off's SDC procedures
@@ -169,12 +171,12 @@ Scan
 
 Every register is a scan flop on one of eight chains from ``scan_in[i]`` to
 ``scan_out[i]``. To shift, hold ``test_mode`` and ``scan_en`` high and both
-resets released, and clock ``clk_core`` at up to 25 MHz (``shift.sdc``). In
-this mode the ``pclk`` domain runs on ``clk_core`` through its clock mux,
-the reset synchronizers pass the reset ports straight through and every
-clock gate is open. ``pclk`` is not used. The scan outputs are gated by
-``test_mode`` and stay low in functional operation, where ``test_mode`` and
-``scan_en`` must be held low.
+resets released, and clock ``clk_core`` at up to 25 MHz (``shift.sdc`` and
+the shift timing models). In this mode the ``pclk`` domain runs on
+``clk_core`` through its clock mux, the reset synchronizers pass the reset
+ports straight through and every clock gate is open. ``pclk`` is not used.
+The scan outputs are gated by ``test_mode`` and stay low in functional
+operation, where ``test_mode`` and ``scan_en`` must be held low.
 
 In the netlist of run record 05, chains 0 to 4 hold 1,422 flops and chains 5
 to 7 hold 1,421 (11,373 in all), from ``scan_chains.txt`` of the views.
@@ -219,35 +221,49 @@ Timing models
 -------------
 
 Each model is written by the place-and-route tool in a session that holds
-only its own corner, from the functional constraints without
-``set_driving_cell`` and with the views' parasitics of that corner.
+only its own corner, from its mode's constraints without
+``set_driving_cell`` and with the views' parasitics of that corner. The
+functional models are ``fdpch_slow.lib`` and ``fdpch_fast.lib``. The shift
+models, ``fdpch_shift_slow.lib`` and ``fdpch_shift_fast.lib``, are those
+with which the chip times its scan chains.
 ``scripts/compare_models.tcl`` times the same arcs on the model and on the
-routed block at each corner, with zero port delays, zero uncertainty, the
-functional derates and clocks, 20 fF loads and a 0.0966 ns input transition
-(a breakpoint of the models' tables).
+routed block in each mode and at each corner, with zero port delays, zero
+uncertainty, the mode's clocks, case analysis and derates, 20 fF loads and a
+0.0966 ns input transition (a breakpoint of the models' tables). In the
+shift mode the compared ports are ``scan_in`` and ``scan_out``.
 
 .. csv-table::
    :file: integration/models.csv
    :header-rows: 1
 
-Setup, hold and clock-to-output arcs agree with the block within 1 ps at both
-corners. The least pulse width of the model is larger than the block needs,
-which is safe. The clock tree arcs are the insertion delays without the 5%
-derates, while the block's figures include them. The chip must derate these
-arcs itself if it balances its own clocks against them.
+Setup, hold and clock-to-output arcs agree with the block within 3 ps in
+both modes and at both corners. The least pulse width of the model is larger
+than the block needs, which is safe. The clock tree arcs are the insertion
+delays without the 5% derates, while the block's figures include them. The
+chip must derate these arcs itself if it balances its own clocks against
+them. The shift models have the same clock tree arcs as the functional ones.
+In shift mode ``clk_core`` also reaches the ``pclk`` registers through their
+clock mux, but none of them is its earliest or latest sink.
+
+In the shift models every port that is not held constant is timed against
+``clk_core`` at 40 ns, the APB ports included, as ``shift.sdc`` constrains
+them.
 
 The models leave out:
 
-- the shift mode. ``test_mode`` is held low, so it and ``scan_out`` have no
-  arcs, and scan timing is only in ``shift.sdc`` with the netlist;
-- the bound on the reset inputs. ``set_max_delay`` from ``rst_core_n`` and
-  ``presetn`` to the reset synchronizers, and the false hold path beside it,
-  end at pins inside the block, and the model writer drops exceptions with
-  ``-to`` or ``-through`` (it warns so in its log). Both ports therefore get
-  ordinary setup and hold arcs against both clocks in place of the bound;
+- the ports that a mode holds constant or does not use. In the functional
+  models ``test_mode`` and ``scan_out`` have no arcs, and in the shift models
+  ``test_mode``, ``scan_en``, ``rst_core_n``, ``presetn`` and ``pclk`` have
+  none. Capture cycles are in no model;
+- the bound on the reset inputs in the functional models. ``set_max_delay``
+  from ``rst_core_n`` and ``presetn`` to the reset synchronizers, and the
+  false hold path beside it, end at pins inside the block, and the model
+  writer drops exceptions with ``-to`` or ``-through`` (it warns so in its
+  log). Both ports therefore get ordinary setup and hold arcs against both
+  clocks in place of the bound;
 - ``apb_paddr[1:0]`` and ``apb_penable``, which the block does not read;
-- the sign-off's parasitic corners. Both SPEF files and both models use the
-  flow's single nominal extraction model, while sign-off uses maximum
+- the sign-off's parasitic corners. Both SPEF files and all four models use
+  the flow's single nominal extraction model, while sign-off uses maximum
   wiring at the slow corner and minimum at the fast one (about 11% either
   way). At the slow corner sign-off measured the mean ``clk_core`` register
   arrival at 2.128 ns against the views' 2.000 ns (run record 05 and the

@@ -9,6 +9,9 @@ set ::clock_tree_built 1
 # clock-to-output of the slow one, which would hide hold misses above.
 if {$view ne "abstract"} {
   set corner_libs [dict filter $corner_libs key $view]
+  if {[dict size $corner_libs] != 1} {
+    error "views.tcl: VIEW must be abstract or one corner, not $view"
+  }
 }
 source $flow_dir/setup.tcl
 
@@ -18,8 +21,15 @@ if {$view eq "abstract"} {
   exit
 }
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $views_dir/${design}_$view.spef
-read_spef $views_dir/${design}_$view.spef
+# parasitics, extracted in the functional session of each corner
+set spef $views_dir/${design}_$view.spef
+if {$::env(VIEW_MODE) eq "func"} {
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef
+}
+read_spef $spef
+
+# timing model of the mode
+set model $::env(VIEW_MODEL)
 set_propagated_clock [all_clocks]
-write_timing_model -corner $view -library_name ${design}_$view $views_dir/${design}_$view.lib
+write_timing_model -corner $view -library_name $model $views_dir/$model.lib

@@ -1,12 +1,12 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set side $::env(VIEW_SIDE)
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
+set model $::env(VIEW_MODEL)
 set views_dir $::env(VIEWS_DIR)
 set output $::env(VIEW_FIGURES)
 set input_transition 0.0966
-set sample_ports {s_axis_samp_tdata[*] s_axis_samp_tvalid frame_strobe}
-set result_ports {m_axis_rec_tdata[*] m_axis_rec_tvalid s_axis_samp_tready}
 
 read_lef $tech_lef
 if {$side eq "block"} {
@@ -23,7 +23,7 @@ if {$side eq "block"} {
   link_design $design
   read_spef $views_dir/${design}_$corner.spef
 } else {
-  read_liberty $views_dir/${design}_$corner.lib
+  read_liberty $views_dir/$model.lib
   read_lef $views_dir/$design.lef
 
   # one instance of the model behind the block's own ports
@@ -57,12 +57,13 @@ if {![regexp {Total capacitance:\s+([0-9.]+)(?:-([0-9.]+))?} $report -> low high
 }
 figure capacitance_clk_core_pf [expr {$high eq "" ? $low : $high}]
 
-# the functional clocks, derates and loads, then zero port delays at a breakpoint of the models' tables
+# the mode's clocks, case analysis, derates and loads, with an input transition at a breakpoint of the models' tables
 # Uncertainty is set to zero so that every figure is the block's own delay or constraint.
-set text [read [open constraints/func.sdc]]
+set sdc_file constraints/$mode.sdc
+set text [read [open $sdc_file]]
 set head [lindex [regexp -inline {^(.*?)\n\s*source\s} $text] 1]
 if {$head eq ""} {
-  error "constraints/func.sdc: no source line ends the clock and boundary part"
+  error "$sdc_file: no source line ends the clock and boundary part"
 }
 foreach line [split $head "\n"] {
   if {[regexp {^\s*(#|$|set_driving_cell)} $line]} continue
@@ -71,13 +72,28 @@ foreach line [split $head "\n"] {
 set_clock_uncertainty 0 [all_clocks]
 set_propagated_clock [all_clocks]
 set_input_transition $input_transition [all_inputs]
-set_input_delay 0 -clock clk_core [get_ports $sample_ports]
-set_output_delay 0 -clock clk_core [get_ports $result_ports]
+set period [get_property [get_clocks clk_core] period]
+
+# ports compared in each mode, at zero delay
+set port_groups {
+  func {
+    inputs {s_axis_samp_tdata {s_axis_samp_tdata[*]} frame_strobe frame_strobe}
+    outputs {m_axis_rec_tdata {m_axis_rec_tdata[*]} s_axis_samp_tready s_axis_samp_tready}
+  }
+  shift {
+    inputs {scan_in {scan_in[*]}}
+    outputs {scan_out {scan_out[*]}}
+  }
+}
+set input_groups [dict get $port_groups $mode inputs]
+set output_groups [dict get $port_groups $mode outputs]
+set_input_delay 0 -clock clk_core [get_ports [dict values $input_groups]]
+set_output_delay 0 -clock clk_core [get_ports [dict values $output_groups]]
 
 # input setup and hold, and clock to output, over each group of ports
-foreach {name ports} [list s_axis_samp_tdata {s_axis_samp_tdata[*]} frame_strobe frame_strobe] {
+foreach {name ports} $input_groups {
   set setup [lmap port [get_ports $ports] {
-    expr {$core_period - [get_property [lindex [find_timing_paths -from $port -path_delay max] 0] slack]}
+    expr {$period - [get_property [lindex [find_timing_paths -from $port -path_delay max] 0] slack]}
   }]
   set hold [lmap port [get_ports $ports] {
     expr {-[get_property [lindex [find_timing_paths -from $port -path_delay min] 0] slack]}
@@ -85,9 +101,9 @@ foreach {name ports} [list s_axis_samp_tdata {s_axis_samp_tdata[*]} frame_strobe
   figure setup_$name [tcl::mathfunc::max {*}$setup]
   figure hold_$name [tcl::mathfunc::max {*}$hold]
 }
-foreach {name ports} [list m_axis_rec_tdata {m_axis_rec_tdata[*]} s_axis_samp_tready s_axis_samp_tready] {
+foreach {name ports} $output_groups {
   set latest [lmap port [get_ports $ports] {
-    expr {$core_period - [get_property [lindex [find_timing_paths -to $port -path_delay max] 0] slack]}
+    expr {$period - [get_property [lindex [find_timing_paths -to $port -path_delay max] 0] slack]}
   }]
   set earliest [lmap port [get_ports $ports] {
     get_property [lindex [find_timing_paths -to $port -path_delay min] 0] slack
@@ -105,7 +121,7 @@ if {$side eq "block"} {
     error "no latency in report_clock_latency -clock clk_core"
   }
 } else {
-  set liberty [read [open $views_dir/${design}_$corner.lib]]
+  set liberty [read [open $views_dir/$model.lib]]
   regexp {pin\("clk_core"\) \{(.*?)\n    \}} $liberty -> clock_pin
   foreach kind {min max} {
     set table [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)}]

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Tabulates what the view scripts measured: each timing model against the routed block at the same
-corner (compare_models.tcl), and the reference pins and slack of the hand-off constraints
+"""Tabulates what the view scripts measured: each timing model against the routed block in the same mode
+and at the same corner (compare_models.tcl), and the reference pins and slack of the hand-off constraints
 (handoff_sdc.tcl, handoff_timing.tcl), as CSV tables."""
 
 import argparse
@@ -8,15 +8,25 @@ import csv
 import sys
 from pathlib import Path
 
-ARCS = {
-    "setup_s_axis_samp_tdata": "``s_axis_samp_tdata`` setup to ``clk_core``, worst bit",
-    "hold_s_axis_samp_tdata": "``s_axis_samp_tdata`` hold to ``clk_core``, worst bit",
-    "setup_frame_strobe": "``frame_strobe`` setup",
-    "hold_frame_strobe": "``frame_strobe`` hold",
-    "clock_to_m_axis_rec_tdata_max": "``clk_core`` to ``m_axis_rec_tdata``, latest bit",
-    "clock_to_m_axis_rec_tdata_min": "``clk_core`` to ``m_axis_rec_tdata``, earliest bit",
-    "clock_to_s_axis_samp_tready_max": "``clk_core`` to ``s_axis_samp_tready``, max",
-    "clock_to_s_axis_samp_tready_min": "``clk_core`` to ``s_axis_samp_tready``, min",
+PORT_ARCS = {
+    "func": {
+        "setup_s_axis_samp_tdata": "``s_axis_samp_tdata`` setup to ``clk_core``, worst bit",
+        "hold_s_axis_samp_tdata": "``s_axis_samp_tdata`` hold to ``clk_core``, worst bit",
+        "setup_frame_strobe": "``frame_strobe`` setup",
+        "hold_frame_strobe": "``frame_strobe`` hold",
+        "clock_to_m_axis_rec_tdata_max": "``clk_core`` to ``m_axis_rec_tdata``, latest bit",
+        "clock_to_m_axis_rec_tdata_min": "``clk_core`` to ``m_axis_rec_tdata``, earliest bit",
+        "clock_to_s_axis_samp_tready_max": "``clk_core`` to ``s_axis_samp_tready``, max",
+        "clock_to_s_axis_samp_tready_min": "``clk_core`` to ``s_axis_samp_tready``, min",
+    },
+    "shift": {
+        "setup_scan_in": "``scan_in`` setup to ``clk_core``, worst chain",
+        "hold_scan_in": "``scan_in`` hold to ``clk_core``, worst chain",
+        "clock_to_scan_out_max": "``clk_core`` to ``scan_out``, latest chain",
+        "clock_to_scan_out_min": "``clk_core`` to ``scan_out``, earliest chain",
+    },
+}
+CLOCK_ARCS = {
     "capacitance_clk_core_pf": "``clk_core`` capacitance (pF)",
     "min_pulse_width_clk_core": "``clk_core`` least pulse width",
     "latency_clk_core_min": "``clk_core`` insertion delay, earliest sink",
@@ -43,34 +53,39 @@ def main():
     arguments = parser.parse_args()
 
     rows = []
-    for corner in arguments.corners:
-        try:
-            block = read_figures(Path(arguments.folder) / f"{corner}.block.txt")
-            model = read_figures(Path(arguments.folder) / f"{corner}.model.txt")
-        except (OSError, ValueError) as error:
-            print(f"FAIL: {error}")
+    for mode in arguments.modes:
+        if mode not in PORT_ARCS:
+            print(f"FAIL: no arcs listed for mode {mode}")
             return 1
-        for name, label in ARCS.items():
-            if name not in block or name not in model:
-                print(f"FAIL: {name} missing at {corner}")
+        arcs = {**PORT_ARCS[mode], **CLOCK_ARCS}
+        for corner in arguments.corners:
+            try:
+                block = read_figures(Path(arguments.folder) / f"{mode}.{corner}.block.txt")
+                model = read_figures(Path(arguments.folder) / f"{mode}.{corner}.model.txt")
+            except (OSError, ValueError) as error:
+                print(f"FAIL: {error}")
                 return 1
-            digits = 4 if name.endswith("_pf") else 3
-            difference = round(model[name] - block[name], digits) + 0.0
-            rows.append([label, corner, f"{block[name]:.{digits}f}", f"{model[name]:.{digits}f}",
-                         f"{difference:+.{digits}f}"])
-        unknown = (set(block) | set(model)) - set(ARCS)
-        if unknown:
-            print(f"FAIL: figures without a label at {corner}: {' '.join(sorted(unknown))}")
-            return 1
+            for name, label in arcs.items():
+                if name not in block or name not in model:
+                    print(f"FAIL: {name} missing in {mode} at {corner}")
+                    return 1
+                digits = 4 if name.endswith("_pf") else 3
+                difference = round(model[name] - block[name], digits) + 0.0
+                rows.append([label, mode, corner, f"{block[name]:.{digits}f}", f"{model[name]:.{digits}f}",
+                             f"{difference:+.{digits}f}"])
+            unknown = (set(block) | set(model)) - set(arcs)
+            if unknown:
+                print(f"FAIL: figures without a label in {mode} at {corner}: {' '.join(sorted(unknown))}")
+                return 1
 
     folder = Path(arguments.tables)
     folder.mkdir(parents=True, exist_ok=True)
     with open(folder / "models.csv", "w", newline="") as handle:
         writer = csv.writer(handle, lineterminator="\n")
-        writer.writerow(["Arc (ns unless noted)", "Corner", "Block", "Model", "Model less block"])
+        writer.writerow(["Arc (ns unless noted)", "Mode", "Corner", "Block", "Model", "Model less block"])
         writer.writerows(rows)
     for row in rows:
-        print(f"{row[1]:5} {row[2]:>8} {row[3]:>8} {row[4]:>8}  {row[0].replace('``', '')}")
+        print(f"{row[1]:5} {row[2]:5} {row[3]:>8} {row[4]:>8} {row[5]:>8}  {row[0].replace('``', '')}")
 
     # reference pins, mean register arrival and slack of each mode
     rows = []

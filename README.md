@@ -61,8 +61,8 @@ Open or not measured, none of them a failed check:
   sequence at the ports reaches it (doc/verification.rst).
 - The static IR drop feeds the grid at every TopMetal1 pin shape, not at the
   chip's own supply points, which the chip's plan does not give yet.
-- The timing models and SPEF carry the flow's nominal extraction, and the
-  models cover the functional mode only (doc/integration.rst).
+- The timing models and SPEF carry the flow's nominal extraction
+  (doc/integration.rst).
 - The block serves 240 handsets, because three channels per pass came
   nearest the first size estimate; the specification accepts 3 to 5.
 
@@ -71,12 +71,13 @@ Open or not measured, none of them a failed check:
 `make views` builds the layout where it is missing and writes the views for
 the chip team into `build/views`: the merged GDS (checked free of
 TopMetal2), the LEF abstract of the L (notch free on every layer), the
-scan-inserted netlist, SPEF and a timing model for the slow and fast corners
-(each model written with its corner alone), the SDC of both modes without
-the sign-off command's procedures, the scan chain list, and the cell-list
-script with its command. [doc/integration.rst](doc/integration.rst) gives the
-outline, pins, supplies, clocks, resets, scan protocol and what the models
-leave out, and `make integration-tables` refreshes its tables from the views.
+scan-inserted netlist, SPEF for the slow and fast corners, timing models of
+the functional and shift modes at both corners (each written with its corner
+alone), the SDC of both modes without the sign-off command's procedures, the
+scan chain list, and the cell-list script with its command.
+[doc/integration.rst](doc/integration.rst) gives the outline, pins,
+supplies, clocks, resets, scan protocol and what the models leave out, and
+`make integration-tables` refreshes its tables from the views.
 
 ## Layout of the repository
 

@@ -322,6 +322,38 @@ def require(condition, text):
         raise RuntimeError(text)
 
 
+def boundary_beats(case, timing, first=0):
+    positions = case.frame_positions()
+    return [j for j in range(first, case.chips) if (positions[j] - timing - 255) % fm.SYMBOL_CHIPS == 0]
+
+
+def beat_cycles(case):
+    # the model's own clock: one beat in 30 cycles, the shortest APB access and the idle entries
+    extra = np.zeros(case.chips, dtype=np.int64)
+    for entry in case.controls:
+        if entry.chip >= case.chips:
+            continue
+        if entry.kind in (fm.KIND_WRITE, fm.KIND_READ):
+            extra[entry.chip] += fm.APB_CYCLES_MIN
+        elif entry.kind == fm.KIND_IDLE:
+            extra[entry.chip] += entry.data
+    return np.cumsum(extra) + fm.BEAT_CYCLES_MIN * (np.arange(case.chips) + 1)
+
+
+def passes_waiting(case, model, beat, pass_cycles=64):
+    # passes ready before the beat and not yet started when it is written. the model has no cycle timing, so this
+    # is an estimate
+    times = beat_cycles(case)
+    free = 0
+    waiting = []
+    for ready, c, p, k, _ in model.pass_log:
+        begin = max(times[ready], free)
+        free = begin + pass_cycles
+        if ready < beat and begin > times[beat]:
+            waiting.append((c, p, k))
+    return waiting
+
+
 # cases
 
 def case_workload():
@@ -637,8 +669,134 @@ def case_registers():
     return case
 
 
+def case_aligned_zero():
+    case = Case("aligned_zero", 1010, 256 + symbols(12))
+    timing = 700
+
+    # every cell has a short first path, so passes of a new symbol are ready while the boundary work of 12 cells runs
+    for c in range(fm.NUM_CELLS):
+        first = 0 if c == 11 else 4 if c == 0 else int(case.rng.integers(0, 24))
+        others = sorted(int(d) for d in case.rng.choice(np.arange(24, 460), size=7, replace=False))
+        case.add_cell(c, case.new_cell(timing, [first] + others))
+
+    # path 1 of cells 0 and 11 takes three delays in turn, so a slot never gets back the list that it held
+    early = {0: [8, 13, 18], 11: [6, 9, 12]}
+    for c, choices in early.items():
+        case.plan(c).delays[1] = choices[0]
+    case.enable_users(range(fm.NUM_CELLS))
+    case.standard_setup()
+
+    # every cell swaps its code numbers at every second boundary
+    taken = {code for plans in case.signal.values() for _, plan in plans for code in plan.codes}
+    spare = iter(code for code in range(1, 256) if code not in taken)
+    code_sets = {c: [case.plan(c).codes, [next(spare) for _ in range(fm.NUM_CODES)]] for c in range(fm.NUM_CELLS)}
+    changes = boundary_beats(case, timing, first=512)[1:9:2]
+    for n, boundary in enumerate(changes, start=1):
+        chip = case.clear_chip(boundary - 128)
+        for c in range(fm.NUM_CELLS):
+            old = case.plan(c)
+            delays = list(old.delays)
+            if c in early:
+                delays[1] = early[c][n % 3]
+            plan = CellPlan(timing, old.xstate, code_sets[c][n % 2], delays, old.gains, old.bits)
+            case.write(chip, fm.cell_codes_address(c), plan.codes_word())
+            if c in early:
+                case.write(chip, fm.path_address(c, 1), 1 << 31 | delays[1])
+            case.add_cell(c, plan, from_beat=boundary - 255)
+    case.final_reads(users=(0, 119, 239), paths=(0, 1, 88, 89))
+
+    def check(case, model):
+        ready = {(beat, c, p) for beat, c, p, _, _ in model.pass_log}
+        for boundary in changes:
+            require((boundary, 11, 0) in ready, f"aligned_zero: cell 11 path 0 not ready at boundary {boundary}")
+            require((boundary + 2, 0, 0) in ready, f"aligned_zero: cell 0 path 0 not ready at {boundary + 2}")
+            first_chips = sum(boundary <= beat < boundary + 10 for beat, _, _, _, _ in model.pass_log)
+            require(first_chips >= 10, f"aligned_zero: {first_chips} passes in the 10 chips after {boundary}")
+    case.checks.append(check)
+    return case
+
+
+def case_retime_load():
+    case = Case("retime_load", 1111, 256 + symbols(13))
+    timing = fm.FRAME_CHIPS - symbols(80) + 100
+    delays = [480, 484, 488, 492, 497, 502, 506, 511]
+    for c in range(fm.NUM_CELLS):
+        case.add_cell(c, case.new_cell(timing, delays))
+    case.enable_users(range(fm.NUM_CELLS))
+    case.standard_setup()
+
+    # a 16-chip move readies the last 16 chips of the symbol again, and a 256-chip move gives the next window the
+    # symbol number of the one that still waits
+    boundaries = boundary_beats(case, timing, first=512)
+    moves = [(11, boundaries[2], 16), (5, boundaries[7], 256)]
+    for c, boundary, shift in moves:
+        old = case.plan(c)
+        moved = CellPlan(old.timing + shift, old.xstate, old.codes, old.delays, old.gains, old.bits)
+        case.write(case.clear_chip(boundary - 128, cells=[c]), fm.cell_timing_address(c), moved.timing)
+        case.add_cell(c, moved, from_beat=boundary - 255 + shift % fm.SYMBOL_CHIPS)
+    case.final_reads(users=(5, 115, 235), paths=(40, 95))
+
+    def check(case, model):
+        for c, boundary, _ in moves:
+            waiting = passes_waiting(case, model, boundary)
+            require(len(waiting) >= 72, f"retime_load: {len(waiting)} passes wait at boundary {boundary}")
+            symbols_after = [k for beat, cell, p, k, _ in model.pass_log
+                             if cell == c and p == 0 and boundary - 256 <= beat < boundary + 256]
+            require(len(symbols_after) == 2 and symbols_after[1] == symbols_after[0],
+                    f"retime_load: cell {c} symbols {symbols_after} around boundary {boundary}")
+    case.checks.append(check)
+    return case
+
+
+def case_paths_boundary():
+    case = Case("paths_boundary", 1212, 256 + symbols(12))
+    timing = fm.FRAME_CHIPS - symbols(80) + 100
+    delays = [480, 484, 488, 492, 497, 502, 506, 511]
+    for c in range(fm.NUM_CELLS):
+        case.add_cell(c, case.new_cell(timing, delays))
+    watched = case.plan(11)
+    watched.enables = [1] * 7 + [0]
+    case.enable_users(range(fm.NUM_CELLS))
+    case.standard_setup()
+    boundaries = boundary_beats(case, timing, first=512)
+
+    # the whole set of cell 11 in the last chip before its boundary, path 3 off and path 7 on
+    before = boundaries[2]
+    reordered = CellPlan(timing, watched.xstate, watched.codes, [511, 300, 496, 488, 481, 150, 503, 20],
+                         watched.gains, watched.bits, enables=[1, 1, 1, 0, 1, 1, 1, 1])
+    case.write_paths(before, 11, reordered)
+    case.add_cell(11, reordered, from_beat=before - 255)
+
+    # every cell moves at a later boundary, and cell 11's set is written again five chips after it, while the
+    # boundary work of cell 11, the last of 12, can still be running. it belongs to the next boundary
+    after = boundaries[6]
+    chip = case.clear_chip(after - 128)
+    for c in range(fm.NUM_CELLS):
+        case.write(chip, fm.cell_codes_address(c), case.plan(c).codes_word())
+    third = CellPlan(timing, watched.xstate, watched.codes, [470, 300, 490, 488, 481, 150, 508, 40],
+                     watched.gains, watched.bits, enables=[0, 1, 1, 1, 1, 1, 1, 1])
+    chip = after + fm.WRITE_QUEUE_BEATS + 1
+    case.write_paths(chip, 11, third)
+    case.read(chip, fm.path_address(11, 0))
+    case.read(chip, fm.path_address(11, 7))
+    case.add_cell(11, third, from_beat=after + 1)
+    case.final_reads(users=(220, 230, 239), paths=(88, 91, 95))
+
+    def check(case, model):
+        waiting = [entry for entry in passes_waiting(case, model, before) if entry[0] == 11]
+        require(len(waiting) == 7, f"paths_boundary: {len(waiting)} passes of cell 11 wait at {before}")
+        for boundary, plan in ((before, reordered), (after, reordered), (after + 256, third)):
+            want = sorted((boundary + (d >> 1), p) for p, d in enumerate(plan.delays) if plan.enables[p])
+            got = sorted((beat, p) for beat, c, p, _, _ in model.pass_log
+                         if c == 11 and boundary <= beat < boundary + 256)
+            require(got == want, f"paths_boundary: cell 11 passes after {boundary} are {got}")
+    case.checks.append(check)
+    return case
+
+
 CASES = [case_workload, case_delays_wrap, case_config_midrun, case_backpressure, case_sir,
-         case_core_reset, case_apb_reset, case_sir_cadence, case_registers]
+         case_core_reset, case_apb_reset, case_sir_cadence, case_registers, case_aligned_zero, case_retime_load,
+         case_paths_boundary]
 
 
 def main():

@@ -33,6 +33,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
+# boundary work, timing moves and path sets under load
+[[extra_bench]]
+top = "fdpch_tb"
+files = ["tb/fdpch_tb.sv"]
+plusargs = ["+test=aligned_zero", "+test=retime_load", "+test=paths_boundary"]
+
 # clock-domain crossings of the APB bridge
 [[crossing]]
 scheme = "synchroniser"

@@ -205,3 +205,135 @@ that covers it, as listed in :doc:`verification`.
      - Tie nets are held whole through global placement and split by
        location into groups of eight loads, each with its own tie cell.
      - instance composition in run record 04 (833 tie cells, none buffered)
+
+Release 1.1 storage
+-------------------
+
+The storage of the pass order and the configuration was planned again for
+release 1.1 and reviewed twice in the same way. The first table keeps the
+findings of the review of the plan. Its identifiers are those of that review
+and are unrelated to the S rows above. The second table keeps the findings of
+a review of this repository's release 1.1 specification (:doc:`spec`), made
+from the requirements, the plan and the specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - high
+     - 12 aligned cells, cell 11 path 0 with d = 0 and cell 0 with a path at
+       d = 4. Taking eight path words for 12 cells takes 192 port cycles, so
+       cell 0's pass would start before cell 11's list exists and the order
+       would differ from 1.0.
+     - No pass whose ready chip is at or after a boundary with work still
+       pending is chosen. The work of 12 cells takes 253 cycles.
+     - locked runs ``workload`` and ``delays_wrap`` (d = 0 and 1), and the
+       own case ``aligned_zero`` (all 12 cells move at one boundary, d = 0 on
+       cell 11, d = 4 on cell 0)
+   * - S2
+     - high
+     - A write to cell 11's path 0 completing after the boundary work read
+       it and one to path 7 completing before gives a set that was never
+       staged. A staged timing kept in memory would reach boundary detection
+       too late.
+     - Staged timing and cell words stay in flops. APB accesses to a cell's
+       path words wait from its boundary until its boundary work is done.
+     - locked run ``config_midrun``, and the own case ``paths_boundary`` (all
+       eight paths rewritten just before the boundary, and again during the
+       work of 12 cells, where the first access waited 131 cycles)
+   * - S3
+     - high
+     - Under the ``workload`` load, CELL_TIMING[11] raised by 16 chips while
+       about 90 passes of symbol s wait readies symbol s again and opens
+       s + 1 16 chips later, so three lists of one cell are alive. A slot
+       chosen by symbol parity would overwrite the waiting one.
+     - Slots are chosen by a per-cell slot pointer, each symbol of a cell
+       under one phase is a window with its own base, symbol and slot, and
+       a cell holds three windows. Code state is kept per slot.
+     - locked runs ``delays_wrap`` and ``config_midrun``, and the own case
+       ``retime_load`` (timing raised by 16 and by 256 chips under full
+       load, three windows live, no chip event held)
+   * - S4
+     - high
+     - ``reset_apb`` and ``registers`` start from random memories and expect
+       every PATH register to read 0 after an APB reset. Clearing 96 words
+       takes 96 cycles against a reset of 23.
+     - One valid flop per staged path word, cleared by the APB reset and set
+       by a completed write. A write that the reset interrupts leaves its
+       flop clear. Core reset empties every cell's lists.
+     - locked runs ``reset_apb``, ``registers``, ``core_reset``,
+       ``apb_reset`` and ``reset_core``
+   * - S5
+     - high
+     - ``delays_wrap`` strobes at beat 2400 and moves the phase by 96 chips.
+       Ready chips fixed at the boundary would keep the old phase.
+     - Readiness is judged at each chip from the frame position. A jump
+       closes the open window and opens one at the new phase, which repeats
+       or skips passes exactly as 1.0 did.
+     - locked run ``delays_wrap``
+
+The review of the specification found the following faults. Each was shown on
+the RTL of that time with a case of its own, and release 1.0's RTL passed the
+same cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - high
+     - Under the ``workload`` load, cell 11's path 7 changes at two boundaries
+       in a row while its pass of the first new list still waits. The flag
+       kept with a one-bit slot tag was re-tagged by the second boundary
+       work, so the waiting pass lost its start flag and filtered its
+       estimate (record of user 223, symbol 83). 7 of 77 random
+       reconfiguration runs failed the same way.
+     - One start flag per path and slot. A move clears the new slot's flags
+       of the cell, a pass takes its own slot's flag, or the other slot's
+       when no window uses it.
+     - own case ``start_twice`` (a path changed at two boundaries in a row,
+       and a path enabled and then changed at the next)
+   * - T2
+     - high
+     - 12 cells on a timing of 2 modulo 256 with positions 239 to 254 and a
+       frame strobe one chip after a boundary. The boundary after the strobe
+       needed a fourth window while about 90 passes of the oldest waited, so
+       ``s_axis_samp_tready`` stayed low for 5,270 cycles and the record
+       latency reached 638 chips (651 with reloads).
+     - Four windows per cell. A single phase jump, also one chip after a
+       boundary, never holds the input. Two jumps within the drain time of a
+       window still can, which is listed in :doc:`spec` (*Chip events*).
+     - own case ``strobe_hold``
+   * - T3
+     - medium
+     - With a chip event held, a ``CELL_CODES`` write accepted five beats
+       after the held boundary completed during the wait and was taken at
+       that boundary, outside the four-beat rule (record of user 109,
+       symbol 79).
+     - Writes of cell and path registers wait while a chip event waits.
+     - own case ``hold_write`` where the model can express it (see
+       :doc:`verification`)
+   * - T4
+     - medium
+     - A ``PATH`` write that the path table had taken was withdrawn when the
+       cell's boundary work started and repeated after it. A core reset
+       during the wait ended the access with ``pslverr``, yet the word in
+       memory held the new value and the boundary took it.
+     - The wait for the boundary work comes before the path table is
+       requested, and a requested access always completes. The remaining
+       window is the three cycles between the table write and the answer,
+       as in release 1.0.
+     - locked runs ``reset_core`` and ``core_reset``. The sweep of the
+       locked bench does not write ``PATH`` registers, so this case is
+       covered by reading the RTL only

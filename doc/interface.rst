@@ -291,13 +291,16 @@ Conflicts and their outcome
        cycles, and then completes normally. The cell's path words are taken
        as one set as of the boundary chip, and a write that completes after
        the wait is applied at the following boundary
-   * - a chip at which a cell needs a new window while both of its windows
-       are live, or a new slot while the other slot or the cell's boundary
-       work is still in use
+   * - a chip at which a cell needs a new window while all four of its
+       windows are live, or a new slot while the other slot or the cell's
+       boundary work is still in use
      - the chip event waits and the write queue fills, so
        ``s_axis_samp_tready`` stays low until the older window's passes have
        started or the boundary work is done (see :doc:`spec`, *Chip
        events*). No beat is lost
+   * - APB write of a cell or path register while a chip event waits
+     - the write waits with the chip event and completes after it, so the
+       held boundary does not take it
    * - APB and the SIR unit on the user state
      - the SIR unit goes first. Its write masks only ``A``, ``N`` and, if it
        read it set, the start flag. An APB write between its read and write

@@ -14,9 +14,9 @@ given under *Sizing*.
 Release 1.1 changes where the pass order and the configuration are kept. Its
 function, register map, outcome of conflicting requests and order of passes
 and records are those of release 1.0. The one difference at the ports is
-that the input is held in more cases, at a frame strobe that moves the phase
-or soon after a timing change, while passes of the cell wait (see *Chip
-events*).
+that the input can be held where release 1.0 did not hold it, after two
+phase jumps of a cell within the time that its oldest window takes to drain
+(see *Chip events*).
 
 Ports, registers, the record format and the outcome of conflicting requests
 are given in :doc:`interface`. This document gives the function, the
@@ -164,13 +164,12 @@ one chip in two cycles. The input rate is one chip in 30 cycles, and the
 A chip event waits, and the sample writer with it, while a cell that needs a
 new window at that chip cannot take one. This happens in three cases:
 
-- All three windows of the cell are live. Only two phase jumps (a frame
-  strobe that moves the phase, or a boundary that changes the timing) within
-  the time that a window takes to drain bring a fourth window, so the event
-  waits there while the oldest window still has passes waiting. A single
-  timing change under full load, which opens a window at the change and
-  another at the next boundary while the window closed at the change still
-  waits, needs three and does not wait.
+- All four windows of the cell are live. A phase jump (a frame strobe that
+  moves the phase, or a boundary that changes the timing) opens a window, and
+  the boundary after it opens another, so one jump under full load needs
+  three windows and a jump one chip after a boundary needs four. Only two
+  jumps within the time that the oldest window takes to drain bring a fifth,
+  and the event waits there while that window still has passes waiting.
 - The chip is a boundary at which the cell moves to a new slot, and that slot
   is still used by a live window of the cell.
 - The chip is such a boundary, and the cell's own boundary work from an
@@ -256,15 +255,22 @@ the port.
 
 The words are taken as one set as of the boundary chip. From the processing
 of the boundary chip until the engine has written the cell's new list, APB
-accesses to that cell's ``PATH`` registers wait. Accesses to the path words
-of other cells do not wait. A write that completes after the wait is applied
-at the next boundary, as the four-beat rule allows. Note that a ``PATH``
-write which the path table took in the few cycles before the boundary chip
-was processed reaches the memory before the engine reads it, although its
-access completes only after the wait (the access is repeated then). The
-boundary takes the new value if the word's valid flop was already set, and 0
-if not, and the next boundary takes it in any case. Both outcomes lie within
-the four-beat rule.
+accesses to that cell's ``PATH`` registers wait before they request the path
+table. Accesses to the path words of other cells do not wait. A write that
+completes after the wait is applied at the next boundary, as the four-beat
+rule allows. A ``PATH`` write that already requested the path table when the
+boundary chip was processed is not held back, and always completes. It
+reaches the memory before or after the engine reads the word, because the
+engine's reads come first on the port. The boundary takes the new value if
+the write landed first and the word's valid flop was already set, and the old
+value otherwise, and the next boundary takes the new value in any case. Both
+outcomes lie within the four-beat rule.
+
+While a chip event waits (see *Chip events*), a write of any ``CELL_TIMING``,
+``CELL_XSTATE``, ``CELL_CODES`` or ``PATH`` register waits too, before it
+changes a register or requests the path table. A held boundary therefore
+takes no write that completes after its chip was written, which keeps the
+four-beat rule during the wait.
 
 While boundary work is pending, no pass is chosen whose ready chip is at or
 after the boundary chip that queued the work, because the list of that
@@ -284,8 +290,8 @@ For a chip of frame position ``f``, the position of cell ``c`` is::
 
 A path with ``e = d >> 1`` is ready at the chip where ``x = e``. A window is
 one symbol of one cell under one phase of the frame position. Each cell has
-three windows, used in turn: the open window, which the chips reach, and up
-to two closed windows before it, whose passes may still wait. A new window opens at
+four windows, used in turn: the open window, which the chips reach, and up
+to three closed windows before it, whose passes may still wait. A new window opens at
 every boundary and at every jump. Its fields are set when the opening chip is
 processed, under the timing that is active after that chip. At a boundary
 that changes the timing, ``x`` is therefore taken under the new timing and
@@ -330,7 +336,7 @@ moves the phase in the same way.
 
 A closed window ends when its last pass has been chosen (see *Offers and the
 choice*), and its place is then free for the next window. A cell that needs a
-new window while all three are live holds the chip event (see *Chip
+new window while all four are live holds the chip event (see *Chip
 events*).
 
 Offers and the choice
@@ -371,15 +377,19 @@ cell.
 Start flags
 ~~~~~~~~~~~
 
-Each path has a start flag with a one-bit tag that names a slot, 96 of each.
-The boundary work sets the flag and tags it with the new slot when the path
-is enabled in the new list and was disabled in the previous list or had
-another delay ``d`` there. A core reset sets every flag with the tag of slot
-1, the slot that the first boundary after the reset takes. A pass takes the
-flag of its path as ``pass_first`` and clears it when the tag names the
-pass's own slot, or when the tagged slot is in no live window of the cell. A
-pass still waiting from the slot before therefore leaves the flag to the
-path's first pass under the new list.
+Each path has one start flag for each generation slot, 192 in all. A move
+to a new slot clears the cell's flags of that slot, and the boundary work
+sets the flag of a path there when the path is enabled in the new list and
+was disabled in the previous list or had another delay ``d`` there. A core
+reset sets every flag. A pass carries, as ``pass_first``, its path's flag of
+its own slot, or the flag of the other slot when no live window of the cell
+uses that slot. It clears the flag of its own slot, and the flag of the other
+slot in the second case. A pass still waiting from the slot before therefore
+keeps its own flag, and the path's first pass under the new list takes the
+new one, as each path's next ready pass does in release 1.0, also when a path
+changes at two moves in a row. A flag of a slot that no window uses any more
+is one that no pass of that list took, for example because a phase jump
+dropped the pass, and it goes to the path's next pass.
 
 Scrambling and channelization codes
 -----------------------------------
@@ -630,9 +640,10 @@ reset port ahead of it, read only by assertions. ``test_enable`` is
        flags of each cell) to the scheduler. The scheduler returns
        ``config_taken[11:0]`` (pulse when a boundary moves the cell to a new
        slot, clears both flags) and ``path_hold[11:0]`` (the cell's boundary
-       work is queued or running).
+       work is queued or running), and ``config_hold`` (a chip event waits).
        While ``path_hold[c]`` is high, ``cfg_regs`` does not request the
-       path table for an access to ``PATH[c][p]``.
+       path table for an access to ``PATH[c][p]``. While ``config_hold`` is
+       high, a write of a cell or path register waits in ``cfg_regs``.
    * - ``apb_bridge`` and ``cfg_regs``
      - ``request_toggle`` with held ``address[13:0]``, ``write``,
        ``write_data[31:0]`` (``pclk``), ``acknowledge_toggle`` with held
@@ -845,16 +856,16 @@ synthesis report of that release.
      - Release 1.1
    * - cells
      - 40,791
-     - 38,316
+     - 40,838
    * - flops
      - 11,373
-     - 8,772
+     - 9,228
    * - standard-cell area
      - 907,877 um2
-     - 780,736 um2
+     - 820,693 um2
    * - flops of ``pass_scheduler``
      - 5,466
-     - 3,705
+     - 4,161
    * - flops of ``cfg_regs``
      - 1,723
      - 883
@@ -867,9 +878,14 @@ layout added.
 
 Release 1.1 was expected to bring the two units to about 2,000 flops and the
 design to about 26,000 synthesized cells. Neither figure is reached, because
-each of the 12 cells keeps its own windows, slots and offer in flops (2,796
+each of the 12 cells keeps its own windows, slots and offer in flops (3,252
 flops), and the staged cell words stay in flops (600) since boundary
-detection needs the staged timing of every cell at once.
+detection needs the staged timing of every cell at once. The cell count stays
+near that of release 1.0. The logic of the windows, the offers and the choice
+among 12 takes about as many cells as the ready queue's multiplexers did, and
+the fourth window and the start flags of both slots, which the review of this
+design asked for, add about 2,500 cells. The flops fall by 19% and the
+standard-cell area by 10%.
 
 Flops kept
 ~~~~~~~~~~
@@ -919,15 +935,15 @@ synthesis, which the rows add up to.
        numbers, count and reload flag
      - 936
    * - ``pass_scheduler``
-     - windows, 12 x (3 x 37 + 8 + 4) for three windows of base, symbol,
+     - windows, 12 x (4 x 37 + 8 + 5) for four windows of base, symbol,
        lowest and highest position and slot, the position counter, and the
        head and fill count
-     - 1,476
+     - 1,932
    * - ``pass_scheduler``
      - offers, 12 x 32 for state, pointer, stamp, path, delay and last flag
      - 384
    * - ``pass_scheduler``
-     - start flags and their tags, 96 x 2
+     - start flags, 96 x 2 for the two slots
      - 192
    * - ``pass_scheduler``
      - copy of the valid flops at the boundary chip, 12 x 8
@@ -949,7 +965,7 @@ synthesis, which the rows add up to.
      - 121
    * - ``pass_scheduler``
      - total
-     - 3,705
+     - 4,161
 
 Path table port
 ~~~~~~~~~~~~~~~

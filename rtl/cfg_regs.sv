@@ -44,7 +44,8 @@ module cfg_regs #(
   output logic [11:0]  config_written,
   output logic [11:0]  restart_written,
   input  logic [11:0]  config_taken,
-  input  logic [11:0]  path_hold
+  input  logic [11:0]  path_hold,
+  input  logic         config_hold
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4644_5043;
@@ -105,6 +106,7 @@ module cfg_regs #(
   logic       out_of_range;
   logic       access_error;
   logic       register_write;
+  logic       held;
 
   assign cell_index = access_address[9:6];
   assign path_index = {cell_index, access_address[4:2]};
@@ -123,7 +125,7 @@ module cfg_regs #(
   assign out_of_range = timing_hit & (access_data[15:0] > LAST_FRAME_CHIP);
   assign access_error = ~(global_hit | timing_hit | xstate_hit | codes_hit | path_hit | estimate_hit | user_hit)
                       | (access_write & (read_only | out_of_range));
-  assign register_write = (state == DECODE) & access_write & ~access_error;
+  assign register_write = (state == DECODE) & access_write & ~access_error & ~held;
 
   // staged configuration, clock gated per register
   // every gate here opens during the APB reset. its synchronizer can power up low, and a flop behind a closed
@@ -299,14 +301,17 @@ module cfg_regs #(
     end
   end
 
+  // an access to a cell's path words waits while its boundary work takes them, and a write of a cell or path
+  // register waits while a chip event waits, so that a held boundary takes no write that completes after its chip.
+  // Either wait ends before the path table takes the access, which then always completes.
+  assign held = ~access_error & ((path_hit & path_hold[cell_index])
+                                 | (config_hold & access_write & (timing_hit | xstate_hit | codes_hit | path_hit)));
+
   // memory words
   logic [31:0] memory_value;
   logic        table_access;
-  logic        path_held;
 
-  // an access to a cell's path words waits while its boundary work takes them
-  assign path_held = path_hit & path_hold[cell_index];
-  assign table_apb_request = table_access & ~path_held;
+  assign table_apb_request = table_access;
   assign table_apb_write = access_write;
 
   always_comb begin
@@ -366,7 +371,9 @@ module cfg_regs #(
           end
         end
         DECODE: begin
-          if (access_error | ~(estimate_hit | path_hit | user_hit)) begin
+          if (held) begin
+            state <= DECODE;
+          end else if (access_error | ~(estimate_hit | path_hit | user_hit)) begin
             state <= ANSWER;
           end else begin
             state <= MEMORY;

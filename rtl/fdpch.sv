@@ -163,6 +163,7 @@ module fdpch #(
   logic [11:0]  restart_written;
   logic [11:0]  config_taken;
   logic [11:0]  path_hold;
+  logic         config_hold;
 
   // path table port of the scheduler
   logic        schedule_request;
@@ -255,6 +256,7 @@ module fdpch #(
     .restart_written (restart_written),
     .config_taken    (config_taken),
     .path_hold      (path_hold),
+    .config_hold    (config_hold),
     .table_request    (schedule_request),
     .table_write      (schedule_write),
     .table_address    (schedule_address),
@@ -501,7 +503,8 @@ module fdpch #(
     .config_written          (config_written),
     .restart_written         (restart_written),
     .config_taken            (config_taken),
-    .path_hold               (path_hold)
+    .path_hold               (path_hold),
+    .config_hold             (config_hold)
   );
 
 endmodule

@@ -15,6 +15,7 @@ module pass_scheduler #(
   input  logic [11:0]  restart_written,
   output logic [11:0]  config_taken,
   output logic [11:0]  path_hold,
+  output logic         config_hold,
   output logic         table_request,
   output logic         table_write,
   output logic [7:0]   table_address,
@@ -39,7 +40,7 @@ module pass_scheduler #(
 
   localparam int CODE_BITS = 8 * (NUM_CHANNELS - 1);
   localparam int CELLS = 12;
-  localparam int WINDOWS = 3;
+  localparam int WINDOWS = 4;
   localparam logic [7:0] FIRST_PATH_WORD = 8'd96;
   localparam logic [7:0] SYMBOLS = 8'd150;
   localparam logic [7:0] LAST_SYMBOL = 8'd149;
@@ -74,6 +75,10 @@ module pass_scheduler #(
 
   assign chip_ready = ~event_valid;
   assign event_go = event_valid & ~(|cell_stall);
+
+  // configuration writes wait while a chip event waits, so that a held boundary takes no write that completes
+  // after its chip
+  assign config_hold = event_valid & (|cell_stall);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -149,11 +154,14 @@ module pass_scheduler #(
 
   logic [95:0] taken_valid;
 
-  // start flags, one per path with the slot that set them
-  logic [95:0] start_flag;
-  logic [95:0] start_tag;
-  logic [95:0] start_set;
-  logic [95:0] start_clear;
+  // start flags, one per path and slot
+  logic [95:0] start_flag [2];
+  logic [95:0] start_set [2];
+  logic [95:0] start_clear [2];
+  logic [95:0] start_drop [2];
+  logic [95:0] set_path;
+  logic [95:0] chosen_path;
+  logic [CELLS-1:0] offer_other;
 
   for (genvar c = 0; c < CELLS; c++) begin : cells
     logic [15:0] staged_timing;
@@ -202,7 +210,7 @@ module pass_scheduler #(
 
     // windows, oldest at head
     logic [1:0]  head;
-    logic [1:0]  filled;
+    logic [2:0]  filled;
     logic [1:0]  newest;
     logic [1:0]  tail;
     logic [11:0] window_base [WINDOWS];
@@ -217,15 +225,15 @@ module pass_scheduler #(
     logic        closed;
     logic [2:0]  end_index;
 
-    assign end_index = {1'b0, head} + {1'b0, filled};
-    assign tail = end_index >= 3'(WINDOWS) ? 2'(end_index - 3'(WINDOWS)) : 2'(end_index);
-    assign newest = tail == 2'd0 ? 2'(WINDOWS - 1) : tail - 2'd1;
-    assign closed = filled > 2'd1;
+    assign end_index = {1'b0, head} + filled;
+    assign tail = end_index[1:0];
+    assign newest = tail - 2'd1;
+    assign closed = filled > 3'd1;
     assign open_event = event_go & new_window;
 
     // a change needs the other slot free and no work of its own in hand
     assign cell_stall[c] = event_valid & new_window
-                         & ((filled == 2'(WINDOWS)) | (change[c] & (slot_live[c][~slot] | work_pending[c])));
+                         & ((filled == 3'(WINDOWS)) | (change[c] & (slot_live[c][~slot] | work_pending[c])));
 
     for (genvar w = 0; w < WINDOWS; w++) begin : window
       logic        gated_clk;
@@ -240,9 +248,9 @@ module pass_scheduler #(
       logic        window_slot_bit;
 
       assign append = open_event & (tail == 2'(w));
-      assign close = open_event & (filled != 2'd0) & (newest == 2'(w));
-      assign distance = 2'(w) >= head ? 2'(w) - head : 2'(w + WINDOWS) - head;
-      assign window_live[w] = distance < filled;
+      assign close = open_event & (filled != 3'd0) & (newest == 2'(w));
+      assign distance = 2'(w) - head;
+      assign window_live[w] = {1'b0, distance} < filled;
 
       clock_gate u_gate (
         .clk         (clk),
@@ -300,9 +308,9 @@ module pass_scheduler #(
         filled <= '0;
       end else begin
         if (pop) begin
-          head <= head == 2'(WINDOWS - 1) ? 2'd0 : head + 2'd1;
+          head <= head + 2'd1;
         end
-        filled <= filled + 2'(open_event) - 2'(pop);
+        filled <= filled + 3'(open_event) - 3'(pop);
       end
     end
 
@@ -437,7 +445,7 @@ module pass_scheduler #(
     assign head_count = count[head_slot[c]];
     assign head_blocked = work_pending[c] & (head_slot[c] == slot);
     assign exhausted = pointer >= head_count;
-    assign can_request = (state == OFFER_IDLE) & (filled != 2'd0) & ~head_blocked & ~exhausted;
+    assign can_request = (state == OFFER_IDLE) & (filled != 3'd0) & ~head_blocked & ~exhausted;
     assign can_pop = (state == OFFER_IDLE) & closed & ~head_blocked & exhausted & ~event_go;
     assign arrival = return_offer & (return_cell == 4'(c)) & (state == OFFER_WAIT);
     assign entry = head_slot[c] ? table_read_data[33:22] : table_read_data[21:10];
@@ -446,12 +454,13 @@ module pass_scheduler #(
     assign beyond = closed & (entry_position > window_high[head]);
     assign issue_here = choose & (chosen_cell == 4'(c));
 
-    // start flag that this offer would carry, unless a newer slot of the cell set it
+    // start flag of the offer's own slot, or one left in the other slot once no window uses it
     logic [6:0] path_index;
 
     assign path_index = {4'(c), path};
-    assign offer_take[c] = start_flag[path_index]
-                         & ((start_tag[path_index] == head_slot[c]) | ~slot_live[c][start_tag[path_index]]);
+    assign offer_other[c] = ~slot_live[c][~head_slot[c]];
+    assign offer_take[c] = start_flag[head_slot[c]][path_index]
+                         | (start_flag[~head_slot[c]][path_index] & offer_other[c]);
     assign pop = can_pop | (arrival & ~stale & ~open_event & ~skip & beyond);
     assign offer_request[c] = state == OFFER_REQUEST;
     assign unsettled[c] = (state == OFFER_REQUEST) | (state == OFFER_WAIT) | can_request | can_pop;
@@ -642,25 +651,39 @@ module pass_scheduler #(
   assign chosen_path_index = {chosen_cell[3:0], offer_path[chosen_cell]};
   assign chosen_take = offer_take[chosen_cell];
 
+  // a pass takes its own slot's flag, and one left in the other slot when no window uses that slot. a move
+  // clears the new slot's flags of the cell before the boundary work sets them for the changed paths
+  logic chosen_slot;
+
+  assign chosen_slot = head_slot[chosen_cell];
+
   always_comb begin
-    start_clear = '0;
-    start_clear[chosen_path_index] = choose & chosen_take;
+    chosen_path = '0;
+    chosen_path[chosen_path_index] = choose;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      start_flag <= '1;
-      start_tag <= '1;
-    end else begin
-      for (int q = 0; q < 96; q++) begin
-        if (start_set[q]) begin
-          start_flag[q] <= 1'b1;
-          start_tag[q] <= current_slot[q / 8];
-        end else if (start_clear[q]) begin
-          start_flag[q] <= 1'b0;
-        end
+  for (genvar s = 0; s < 2; s++) begin : start_slot
+    logic [95:0] flags;
+    logic [95:0] drop;
+
+    assign start_set[s] = work_slot == 1'(s) ? set_path : '0;
+    assign start_clear[s] = chosen_slot == 1'(s) | offer_other[chosen_cell] ? chosen_path : '0;
+
+    for (genvar c = 0; c < CELLS; c++) begin : cell_drop
+      assign drop[8*c +: 8] = {8{event_go & change[c] & (current_slot[c] != 1'(s))}};
+    end
+
+    assign start_drop[s] = drop;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        flags <= '1;
+      end else begin
+        flags <= start_set[s] | (flags & ~start_clear[s] & ~start_drop[s]);
       end
     end
+
+    assign start_flag[s] = flags;
   end
 
   // pass descriptor
@@ -803,9 +826,9 @@ module pass_scheduler #(
   always_comb begin
     work_done = '0;
     work_done[work_cell] = work_state == WORK_DONE;
-    start_set = '0;
-    start_set[{work_cell, rank_path}] = (work_state == WORK_RANK) & staged_enable[rank_path] & engine_grant
-                                      & (~old_enable[rank_path] | (old_delay[rank_path] != staged_delay[rank_path]));
+    set_path = '0;
+    set_path[{work_cell, rank_path}] = (work_state == WORK_RANK) & staged_enable[rank_path] & engine_grant
+                                     & (~old_enable[rank_path] | (old_delay[rank_path] != staged_delay[rank_path]));
   end
 
   // path table requests, boundary work first

@@ -794,9 +794,158 @@ def case_paths_boundary():
     return case
 
 
+def case_start_twice():
+    case = Case("start_twice", 1313, 256 + symbols(10))
+    timing = fm.FRAME_CHIPS - symbols(80) + 100
+    delays = [480, 484, 488, 492, 497, 502, 506, 511]
+    for c in range(fm.NUM_CELLS):
+        case.add_cell(c, case.new_cell(timing, delays))
+    case.plan(10).enables = [1] * 7 + [0]
+    case.enable_users(range(fm.NUM_CELLS))
+    case.standard_setup()
+
+    # path 7 of cell 11 goes to 510 and back, and path 7 of cell 10 is switched on and then moved, at two
+    # boundaries in a row. the pass of the first change still waits at the second, so both carry the start flag
+    boundaries = boundary_beats(case, timing, first=512)
+    first, second = boundaries[2], boundaries[3]
+    for boundary, changes in ((first, {10: 511, 11: 510}), (second, {10: 510, 11: 511})):
+        chip = case.clear_chip(boundary - 128)
+        for c, delay in changes.items():
+            old = case.plan(c)
+            plan = CellPlan(timing, old.xstate, old.codes, delays[:7] + [delay], old.gains, old.bits)
+            case.write(chip, fm.path_address(c, 7), 1 << 31 | delay)
+            case.add_cell(c, plan, from_beat=boundary - 255)
+    case.final_reads(users=(208, 228, 238), paths=(87, 95))
+
+    def check(case, model):
+        waiting = passes_waiting(case, model, second)
+        for c in (10, 11):
+            flags = [(beat, start) for beat, cell, p, _, start in model.pass_log
+                     if cell == c and p == 7 and first <= beat < second + 256]
+            require(flags == [(second - 1, True), (second + 255, True)],
+                    f"start_twice: cell {c} path 7 passes {flags}")
+            require(any(entry[:2] == (c, 7) for entry in waiting),
+                    f"start_twice: cell {c} path 7 does not wait at boundary {second}")
+    case.checks.append(check)
+    return case
+
+
+def case_strobe_hold():
+    boundary = 1 + symbols(6)
+    strobe = boundary + 1
+    case = Case("strobe_hold", 1414, strobe + symbols(5))
+    timing = symbols(70) + 2
+    delays = [478, 482, 486, 490, 495, 500, 504, 509]
+    for c in range(fm.NUM_CELLS):
+        case.add_cell(c, case.new_cell(timing, delays))
+    case.enable_users(range(fm.NUM_CELLS))
+
+    # the strobe puts every cell at position 255, so a boundary follows at once. the window before the strobe
+    # still waits, and the two windows that the strobe cuts hold no pass
+    case.strobes[strobe] = 1
+    case.standard_setup()
+    case.final_reads(users=(0, 119, 239), paths=(0, 95))
+
+    def check(case, model):
+        require(boundary_beats(case, timing, first=boundary)[:2] == [boundary, strobe + 1],
+                "strobe_hold: boundaries around the strobe moved")
+        waiting = passes_waiting(case, model, boundary)
+        require(len(waiting) >= 72, f"strobe_hold: {len(waiting)} passes wait at boundary {boundary}")
+        cut = [entry for entry in model.pass_log if boundary <= entry[0] < strobe + 1 + 239]
+        require(not cut, f"strobe_hold: passes in the cut symbols {cut[:4]}")
+    case.checks.append(check)
+    return case
+
+
+def case_retime_reload():
+    case = Case("retime_reload", 1515, 256 + symbols(14))
+    timing = fm.FRAME_CHIPS - symbols(80) + 100
+    delays = [480, 484, 488, 492, 497, 502, 506, 511]
+
+    # cell 0 runs three chips behind the others, so its first pass of a symbol waits behind their passes for the
+    # despreader, and its slot's reload flag must survive the wait
+    for c in range(fm.NUM_CELLS):
+        case.add_cell(c, case.new_cell(timing + 3 * (c == 0), delays))
+    case.enable_users(range(fm.NUM_CELLS))
+    case.standard_setup()
+
+    # a timing change alone rebuilds the same code state, so each cell also gets a new x state. the timing moves
+    # by whole symbols to an equal or later symbol number, so that only the reload flag forces the rebuild.
+    # cell 0 takes both at once, into slot 1, and cell 4 takes them at two boundaries
+    changes = {0: [(4, -256, True)], 4: [(3, -512, False), (7, 0, True)]}
+    moved = {}
+    for c, steps in changes.items():
+        for index, shift, rescramble in steps:
+            old = case.plan(c)
+            boundary = boundary_beats(case, old.timing, first=512)[index]
+            chip = case.clear_chip(boundary - 100, cells=[c])
+            timing = (old.timing + shift) % fm.FRAME_CHIPS
+            xstate = int(case.rng.integers(1, 1 << 18)) if rescramble else old.xstate
+            if shift:
+                case.write(chip, fm.cell_timing_address(c), timing)
+            if rescramble:
+                case.write(chip, fm.cell_xstate_address(c), xstate)
+            plan = CellPlan(timing, xstate, old.codes, old.delays, old.gains, old.bits)
+            case.add_cell(c, plan, from_beat=boundary - 255)
+            moved.setdefault(c, []).append(boundary)
+    case.final_reads(users=(0, 19, 80, 99), paths=(0, 33))
+
+    def check(case, model):
+        for c, boundaries in moved.items():
+            for boundary in boundaries:
+                symbols_around = [k for beat, cell, _, k, _ in model.pass_log
+                                  if cell == c and boundary - 256 <= beat < boundary + 256]
+                before = [k for beat, cell, _, k, _ in model.pass_log if cell == c and beat < boundary]
+                after = [k for beat, cell, _, k, _ in model.pass_log if cell == c and beat >= boundary]
+                require(before and after and after[0] >= before[-1],
+                        f"retime_reload: cell {c} symbols {symbols_around} around {boundary}")
+    case.checks.append(check)
+    return case
+
+
+def case_hold_write():
+    boundary = 1 + symbols(6)
+    first_strobe = boundary + 100
+    second_strobe = first_strobe + 20
+    case = Case("hold_write", 1616, second_strobe + symbols(5))
+    timing = symbols(70) + 2
+    delays = [478, 482, 486, 490, 495, 500, 504, 509]
+    written = 5
+
+    # every strobe puts cell 0 at position 255 and the other cells at position 0, a boundary. at the second
+    # strobe cell 0 needs a fifth window while its passes of the symbol before still wait, so the chip event
+    # waits on a boundary of cell 5. cell 0 is read first for offers, so it frees a window again at once
+    for c in range(fm.NUM_CELLS):
+        case.add_cell(c, case.new_cell(timing - (c != 0), delays))
+    case.enable_users(range(fm.NUM_CELLS))
+    case.strobes[first_strobe] = 1
+    case.strobes[second_strobe] = 1
+    case.standard_setup()
+
+    # the write comes five beats after the held boundary and belongs to the boundary after it
+    old = case.plan(written)
+    taken = {code for plans in case.signal.values() for _, plan in plans for code in plan.codes}
+    spare = [code for code in range(1, 256) if code not in taken][:fm.NUM_CODES]
+    recoded = CellPlan(old.timing, old.xstate, spare, old.delays, old.gains, old.bits)
+    case.write(second_strobe + fm.WRITE_QUEUE_BEATS + 1, fm.cell_codes_address(written), recoded.codes_word())
+    case.add_cell(written, recoded, from_beat=second_strobe + 1)
+    case.final_reads(users=(100, 119, 239), paths=(40, 95))
+
+    def check(case, model):
+        held = boundary_beats(case, old.timing, first=boundary)
+        require(second_strobe in held and second_strobe + 256 in held,
+                f"hold_write: cell {written} boundaries {held[:4]}")
+        waiting = passes_waiting(case, model, second_strobe)
+        require(len(waiting) >= 24, f"hold_write: {len(waiting)} passes wait at the second strobe")
+        cut = [entry for entry in model.pass_log if boundary <= entry[0] < second_strobe + 238]
+        require(not cut, f"hold_write: passes in the cut symbols {cut[:4]}")
+    case.checks.append(check)
+    return case
+
+
 CASES = [case_workload, case_delays_wrap, case_config_midrun, case_backpressure, case_sir,
          case_core_reset, case_apb_reset, case_sir_cadence, case_registers, case_aligned_zero, case_retime_load,
-         case_paths_boundary]
+         case_paths_boundary, case_start_twice, case_strobe_hold, case_retime_reload, case_hold_write]
 
 
 def main():

@@ -33,11 +33,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
-# boundary work, timing moves and path sets under load
+# boundary work, timing moves, path sets, start flags, reloads and held chip events under load
 [[extra_bench]]
 top = "fdpch_tb"
 files = ["tb/fdpch_tb.sv"]
-plusargs = ["+test=aligned_zero", "+test=retime_load", "+test=paths_boundary"]
+plusargs = ["+test=aligned_zero", "+test=retime_load", "+test=paths_boundary", "+test=start_twice",
+            "+test=strobe_hold", "+test=retime_reload", "+test=hold_write"]
 
 # clock-domain crossings of the APB bridge
 [[crossing]]

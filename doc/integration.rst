@@ -8,7 +8,7 @@ block's supply pins are its TopMetal1 straps. Nothing of the block is drawn on
 TopMetal2, which belongs to the chip.
 
 The figures below come from the routed layout of the release, built from a
-clean checkout and signed off in run record 05. The tables are written by ``make views`` and copied here by
+clean checkout and signed off in run record 06 (release 1.1). The tables are written by ``make views`` and copied here by
 ``make integration-tables``, so they are regenerated from any later layout.
 Figures in the text name their run.
 
@@ -132,9 +132,9 @@ and a toggle handshake, so the chip needs no relation between the two.
 The block contains its own clock trees from the two ports. The SRAM clock
 pins are driven by a separate tree that clocks them about 1.0 ns before the
 registers at the slow corner, so that the macro inputs meet their hold times.
-In the routed layout of run record 05 the macros led the mean register by
-0.823 to 0.959 ns at the slow corner (mean register 2.000 ns after the port)
-and by 0.360 to 0.407 ns at the fast corner (mean register 0.854 ns), from
+In the routed layout of run record 06 the macros led the mean register by
+0.988 to 1.054 ns at the slow corner (mean register 2.184 ns after the port)
+and by 0.409 to 0.440 ns at the fast corner (mean register 0.922 ns), from
 the flow's final report. This advance is inside the block and inside its
 timing models. The chip sees only the insertion delay from the port to the
 earliest and latest sink, which the models give as clock tree arcs (table
@@ -178,8 +178,8 @@ ports straight through and every clock gate is open. ``pclk`` is not used.
 The scan outputs are gated by ``test_mode`` and stay low in functional
 operation, where ``test_mode`` and ``scan_en`` must be held low.
 
-In the netlist of run record 05, chains 0 to 4 hold 1,422 flops and chains 5
-to 7 hold 1,421 (11,373 in all), from ``scan_chains.txt`` of the views.
+In the netlist of run record 06, chains 0 to 3 hold 1,154 flops and chains 4
+to 7 hold 1,153 (9,228 in all), from ``scan_chains.txt`` of the views.
 Only the shift mode has constraints. Capture cycles (``test_mode`` high,
 ``scan_en`` low) are not timed by any delivered SDC, and no test patterns
 are delivered.
@@ -265,9 +265,9 @@ The models leave out:
 - the sign-off's parasitic corners. Both SPEF files and all four models use
   the flow's single nominal extraction model, while sign-off uses maximum
   wiring at the slow corner and minimum at the fast one (about 11% either
-  way). At the slow corner sign-off measured the mean ``clk_core`` register
-  arrival at 2.128 ns against the views' 2.000 ns (run record 05 and the
-  table above).
+  way). On the release 1.0 layout sign-off measured the mean ``clk_core``
+  register arrival at the slow corner at 2.128 ns against the views' 2.000 ns
+  (run record 05). That comparison was not repeated for this layout.
 
 Sources of the figures
 ----------------------

@@ -151,6 +151,46 @@ Runs
    * - ``+test=reset_apb`` (random start)
      - APB reset alone in each cycle of an APB write and read (R2)
 
+Seven more cases run on the same testbench as the sign-off's extra bench
+(``[[extra_bench]]`` in ``signoff/fdpch.toml``). They were written for the
+review of the release 1.1 storage (:doc:`design_review`) and for two
+mutants, and count for coverage and mutants while working but not at a
+release, where the locked runs above alone must meet the bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``+test=aligned_zero``
+     - 12 aligned cells that all move to a new slot at one boundary, with
+       d = 0 on cell 11 and d = 4 on cell 0, so the boundary work of 12 cells
+       (253 cycles) runs while the first passes are ready (S1)
+   * - ``+test=retime_load``
+     - the ``workload`` load, one cell's timing raised by 16 chips and
+       another's by 256, three windows of a cell live (S3)
+   * - ``+test=paths_boundary``
+     - all eight paths of a cell rewritten just before its boundary, and again
+       while the boundary work of 12 cells runs (S2)
+   * - ``+test=start_twice``
+     - a path changed at two boundaries in a row while its pass waits, and a
+       path enabled and then changed at the next boundary (T1)
+   * - ``+test=strobe_hold``
+     - a frame strobe one chip after a boundary under full load, four
+       windows of every cell live, no chip event held (T2)
+   * - ``+test=hold_write``
+     - two strobes 20 chips apart under full load hold a chip event for
+       1,965 cycles, and a ``CELL_CODES`` write five beats after the held
+       boundary is applied at the boundary after (T3)
+   * - ``+test=retime_reload``
+     - timing and x state of cells 0 and 4 changed under load, so the first
+       pass after each change rebuilds its code from symbol 0
+
+``start_twice``, ``strobe_hold`` and ``hold_write`` fail on the RTL from
+before the review's fixes (a start flag lost on symbol 83, and beats refused
+for 26 cycles), and pass on the present RTL. Every case also passes with
+``+stalls`` at seeds 1 to 3, in a run outside the sign-off.
+
 The RTL's own assertions (queue and holding-register overflow, spacing of
 results and estimates, no pass read over a sample write) are disabled while
 ``rst_core_n`` or its synchronized copy is low.
@@ -210,19 +250,17 @@ their timing checks, which Verilator leaves undriven, so a plain behavioural
 model of each cell is used there. The same files run in the four-state
 simulator, as described in ``tools/README.rst``.
 
-The bench has 11 runs. In the sign-off bench check, four at a time, they took
-27.4 s together (the sum of the runs' wall times) and 24 s from start to end.
+The bench has 11 locked runs and the extra bench seven more.
 
 Surviving mutants
 -----------------
 
-The sign-off run of run record 03 drew 50 mutants of the release 1.0 RTL,
-whose scheduler had a chip scan and a ready queue, and four of them survived
-the bench. A test was then written for each from :doc:`spec` and
-:doc:`interface`, and the mutant check was run again on the present bench
-(``signoff run signoff/fdpch.toml --only mutants``, 264 s). It caught all 30
-mutants drawn over all modules and 19 of the 20 in control logic. Mutant 90
-still survives. Mutant numbers are those of ``mutants.csv``.
+The recorded sign-off of release 1.1 (run record 06) drew 30 mutants over all
+modules and 20 in control logic from the 1.1 RTL. The locked runs alone
+caught 28 of the 30 (93.3%, against 85%) and 16 of the 20 (80%, against 70%),
+and the bars bind on them alone at a release. With the extra bench, mutants
+93 and 112 are caught as well (by ``retime_reload``), and four survive.
+Mutant numbers are those of ``mutants.csv`` of that run.
 
 .. list-table::
    :header-rows: 1
@@ -230,50 +268,64 @@ still survives. Mutant numbers are those of ``mutants.csv``.
    * - Mutant
      - Test
      - Outcome
-   * - 16: ``u_pclk_mux`` clock input inverted
-     - APB output timing check, in every run
-     - caught by ``registers`` in the mutant check. Every run fails on it,
-       because ``apb_pready`` then rises 10 ns after a rising ``pclk`` edge
-   * - 21: bit 5 of the stored symbol number of cell 3 stuck at 0
-     - ``sir_cadence`` moved to frame symbols 32 to 43 (cell timing
-       30,272 in place of 64, so every cell keeps its place in the pass
-       order)
-     - caught by ``sir_cadence``. The record of user 62 for symbol 32
-       differs from the model's
-   * - 27: the queued-entry count of generation 0 of cell 10 never
-       decremented
-     - ``config_midrun`` with cell 10 swapping its code numbers at 24
-       boundaries in a row, and the write rate check
-     - caught by ``config_midrun``, through the write rate check (beat 904
-       refused for 26 cycles). With the write rate check turned off in a
-       copy of the testbench the run passed, so the records of cell 10 do
-       not show it. From reading the release 1.0 RTL, the count was read
-       only to hold the chip scan at a boundary with a changed
-       configuration, and the mutant held the scan there for up to 127
-       cycles. Burst seeds 1 and 3 to 9 also caught it
+   * - 17: the pass of slot 1 of cell 11 never clears that slot's reload
+       flag
+     - ``retime_reload`` and ``retime_load`` (reloads after timing changes
+       under load)
+     - survives. Every later pass of cell 11 from that slot rebuilds its code
+       from symbol 0, which gives the same code state and costs up to 149
+       jump cycles a pass. Even at symbol 149 the eight passes of one cell
+       add about 1,200 cycles, and the 96 passes of a symbol still fit in
+       7,680 cycles, so no record and no ``PASSES`` count changes
+   * - 22: any decoded access to ``CELL_TIMING[10]`` or ``CELL_XSTATE[10]``,
+       reads and refused writes too, marks cell 10 for a reload
+     - ``registers`` and ``config_midrun`` (reads and refused writes of cell
+       registers)
+     - survives. Cell 10 then moves to a new slot at its next boundary and
+       rebuilds its code, with the same configuration, so only the time of
+       its first pass changes
    * - 90: the estimator's APB access in flight not counted as pending
      - six bursts of 13 back-to-back reads and writes of estimate words
-       in ``config_midrun``, while cell 10's passes run, with every read
-       checked against the model
-     - survives. The mutant lets the estimator repeat an APB access in the
-       two cycles after taking it. The repeat reads or writes the same word
-       with the same data and mask, and its done pulses come after the
-       configuration block has dropped its request. A monitor on that request
-       and ``estimate_apb_done`` (a copy of the testbench, not kept) measured
-       at least 14 ``clk_core`` cycles from a done to the next request in
-       ``config_midrun`` and ``registers``. From reading ``cfg_regs``, the
-       next request needs at least three cycles after a done, so no sequence
-       of accesses at the ports can meet the repeat
+       in ``config_midrun``, with every read checked against the model
+     - survives, as in release 1.0. The repeat that the mutant allows reads
+       or writes the same word with the same data and mask, and from reading
+       ``cfg_regs`` the next request needs at least three cycles after a
+       done, so no sequence of accesses at the ports can meet it
+   * - 94: cell 3 may end a closed window on an offer read in the cycle in
+       which a chip event opens a window
+     - ``strobe_hold``, ``retime_load`` and ``delays_wrap`` (windows opened
+       while offers load)
+     - survives. From reading ``pass_scheduler``, the ended window is the
+       oldest and the opened one is appended after the newest, so the two
+       updates touch different windows, and the offer read is dropped either
+       way. The mutant only ends the window earlier than the read that would
+       otherwise follow
+
+Release 1.0's mutants 16, 21 and 27 were answered by the APB output timing
+check, ``sir_cadence`` on frame symbols 32 to 43 and the write rate check
+(see the run records of that release). Their code changed in release 1.1,
+except for the ``pclk`` multiplexer that mutant 16 inverted.
 
 Known weaknesses
 ----------------
 
 - The write rate check allows 25 cycles, but a chip event can wait much
-  longer at a frame strobe that moves the phase or soon after a timing
-  change, while older passes of the cell wait, and at a move to a slot that
-  is still in use (:doc:`spec`, *Chip events*). A run that meets such a wait
-  could fail the check although the design works as specified. No present
-  run fails it.
+  longer after two phase jumps of a cell within the drain time of its oldest
+  window, at a move to a slot that is still in use, or while the cell's own
+  boundary work is pending (:doc:`spec`, *Chip events*). A run that meets
+  such a wait with a full write queue fails the check although the design
+  works as specified. ``hold_write`` waits 1,965 cycles and passes only
+  because the queue is not full then. A first version of that case, with all
+  12 cells held, failed the check after the wait: each empty window is freed
+  by an offer read, one cell at a time in cell order, and cell 11 needed more
+  than 25 cycles.
+- A start flag set for a slot whose windows all ended before any pass of the
+  path was taken (a pass dropped by a phase jump) goes to the path's next
+  pass from either slot. No present case drops such a pass.
+- A ``PATH`` write that the path table takes in the three cycles before a
+  core reset ends with ``pslverr``, yet reaches the memory, as in release
+  1.0. The reset sweep writes ``CELL_CODES[11]`` only, so this is known from
+  reading the RTL.
 - The back-to-back path-table bursts of ``config_midrun`` meet the
   estimator's own table accesses and the record queue seldom (four waiting
   cycles in the whole run), so that arbitration is exercised only lightly.

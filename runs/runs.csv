@@ -8,3 +8,7 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 04_closure_signoff,38e748d,signed off except record (SIGNOFF FAIL),0.875,0,0.072 (shift fast),0,0,1174133,whole sign-off; 28 checks passed; record not yet renewed
 05_recorded_signoff,254e817,signed off (SIGNOFF PASS) from a clean checkout,0.875,0,0.072 (shift fast),0,0,1174133,make signoff --record; 30 checks passed; own checks passed
 05_release,9430813,released (SIGNOFF PASS with --release) from a clean checkout,0.875,0,0.072 (shift fast),0,0,1174133,make signoff --release; 31 checks passed; 12 faults caught; own checks passed
+06_size_attempts,05d2d43,synthesis of pass_scheduler alone,n/a,n/a,n/a,n/a,n/a,n/a,three size attempts before the review; 20263 / 17457 / 15305 cells alone
+06_first_layout,14282bb,routed,0.397,0,0.046 (fast),0,0,984733,1.1 netlist before the review fixes; growth 1.09; utilization 51.3%
+06_release_1_1_layout,9a6cb14,routed,0.731,0,0.088 (fast),0,0,1037008,flow report with nominal extraction; 50305 instances; die 4150549 um2
+06_release_1_1_signoff,9a6cb14,signed off (SIGNOFF PASS) from a clean checkout,0.586,0,0.091 (fast),0,0,1037010,make signoff --record; 30 checks passed; own checks passed

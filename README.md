@@ -14,57 +14,80 @@ two F-DPCH codes), which serve 240 handsets.
 
 ## Release
 
-Release 1.0 is commit 9430813. On a clean checkout of that commit,
-`make signoff SIGNOFF_FLAGS=--release` rebuilt synthesis, the layout, the GDS
-and the hand-off views, and the sign-off command's release run ended
-`SIGNOFF PASS` (31 checks, the 12 planted faults caught, the record matched); every project check passed after it (run record 05).
-The same flow and layout passed the whole sign-off with its figures recorded
-on commit 254e817. The RTL is frozen at commit fefa0c6.
+Release 1.1 keeps the scheduler's path words in the path table and replaces
+the 96-entry ready queue of release 1.0 by per-cell windows and offers, with
+the same function, registers and order of passes and records
+([doc/spec.rst](doc/spec.rst)). On a clean checkout of commit 9a6cb14,
+`make signoff SIGNOFF_FLAGS=--record` rebuilt synthesis, the layout, the GDS
+and the hand-off views, and the sign-off command ended `SIGNOFF PASS`
+(30 checks); every project check passed after it (run record 06). The RTL is
+frozen at commit 05d2d43. The release run of 1.1 is recorded in run record
+07 when it has been made.
+
+Release 1.0 is commit 9430813 (run record 05) and stays buildable from its own
+checkout. Against it, release 1.1 has 9,228 flops instead of 11,373, 10% less
+standard-cell area in synthesis and 12% less after layout, and a die of
+4,150,549 um2 instead of 4,491,529. Its synthesized cell count (40,838) is that
+of 1.0, against the plan's expectation of about 26,000 (see below).
 
 ## Targets and results
 
-Figures come from the release run of run record 05 (commit 9430813): the
+Figures come from the recorded sign-off of run record 06 (commit 9a6cb14): the
 sign-off command, the testbench inside it and the project's own checks
 (`make own-checks`) on the same routed layout.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| `clk_core` setup, slow corner (1.08 V, 125 C), 260 ps uncertainty, 5% derate | 0 ns slack | +0.875 ns (func), +20.66 ns (shift) | sign-off slack |
-| `clk_core` hold, fast and slow corners, 50 ps uncertainty | 0 ns slack | +0.072 ns (shift, fast), +0.082 ns (func, fast), +0.255 ns (slow) | sign-off slack |
+| `clk_core` setup, slow corner (1.08 V, 125 C), 260 ps uncertainty, 5% derate | 0 ns slack | +0.586 ns (func), +20.84 ns (shift) | sign-off slack |
+| `clk_core` hold, fast and slow corners, 50 ps uncertainty | 0 ns slack | +0.091 ns (func and shift, fast), +0.287 ns (slow) | sign-off slack |
 | `pclk` 50 MHz asynchronous, crossings bounded | every crossing listed | 5 of 5 crossing items | sign-off crossings |
-| Modes | `func`, `shift` (25 MHz, eight chains) | both timed at slow, typical and fast; eight chains of 1,421 or 1,422 flops shift in simulation | sign-off slack, `make check-scan` |
-| Port budgets (samples 3.5 ns, strobe 3.9 ns, results 4.3 ns, APB 9 ns, scan 40%) | as specified | met; port skew 0.096 ns | sign-off sdc, slack, clocks |
-| Clock-path transition | 230 ps at every tree pin, every corner (150 ps at typical) | 174.6 ps slow, 114.2 ps typical, 79.7 ps fast | `make check-clocks` |
-| Utilization | 52% (held between 50.5% and 52%) | 51.27% on the L | `make check-utilization` |
-| Die area (bounding box of the L) | at most 4,500,000 um2 | 4,491,529 um2 (2,594.4 by 1,731.2 um) | sign-off goals |
-| Static IR drop | 3% per rail | 0.052% VDD, 0.044% VSS, supplies fed at the TopMetal1 pins | sign-off ir |
-| Hold buffers | under 8% of cell area | 1.11% | `make check-hold-area` |
+| Modes | `func`, `shift` (25 MHz, eight chains) | both timed at slow, typical and fast; eight chains of 1,153 or 1,154 flops shift in simulation | sign-off slack, `make check-scan` |
+| Port budgets (samples 3.5 ns, strobe 3.9 ns, results 4.3 ns, APB 9 ns, scan 40%) | as specified | met; port skew 0.102 ns | sign-off sdc, slack, clocks |
+| Clock-path transition | 230 ps at every tree pin, every corner (150 ps at typical) | 199.6 ps slow, 131.5 ps typical, 86.9 ps fast | `make check-clocks` |
+| Utilization | 52% (held between 50.5% and 52%) | 51.41% on the L | `make check-utilization` |
+| Die area (bounding box of the L) | at most 4,500,000 um2 | 4,150,549 um2 (2,495.5 by 1,663.2 um) | sign-off goals |
+| Static IR drop | 3% per rail | 0.056% VDD, 0.045% VSS, supplies fed at the TopMetal1 pins | sign-off ir |
+| Hold buffers | under 8% of cell area | 0.92% | `make check-hold-area` |
 | Off-list instances | none | 0 | `make check-offlist` |
 | Passes per symbol, 96 paths | 96 | 96 | testbench `workload` |
 | Record latency | 640 chips | 465 chips | testbench, worst over runs |
-| Instances | at most 64,000 (first estimate 32,000) | 52,480 placed (40,784 synthesized) | sign-off placement and size |
+| Instances | at most 64,000 (first estimate 32,000) | 50,305 placed (40,838 synthesized) | sign-off placement and size |
 | DRC, LVS, antennas, routing | clean | 0 DRC markers, LVS clean, 0 antenna and router violations | sign-off drc, lvs, antenna, routing |
 | TopMetal2 (TM2.bR) | no violation | nothing drawn on TopMetal2 | `make check-tm2` |
 | Unknown control outputs after reset | none | 0 (RTL, synthesized and routed netlists) | `make check-xprop` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% lines, 98.4% branches; 100% and 95% of mutants | sign-off coverage, mutants |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% lines, 99.3% branches; 93.3% and 80% of mutants by the locked testbench | sign-off coverage, mutants |
+| Power, `workload` run, typical corner | none given | 40.7 mW | sign-off power |
 
 ## What is closed and what is open
 
 Closed: the whole sign-off with every check passed and nothing pending
-(`signoff/pending` is empty), the project's own checks, the planted faults
-of the release run, and the hand-off views from a clean checkout.
+(`signoff/pending` is empty), the project's own checks, and the hand-off
+views from a clean checkout, with timing models of both modes.
 
 Open or not measured, none of them a failed check:
 
-- Mutant 90 (the path-table APB access in flight, in the channel estimator)
-  survives. It only repeats an access with the same word and data, and no
-  sequence at the ports reaches it (doc/verification.rst).
+- The plan expected the scheduler and configuration block at about 2,000
+  flops and the design at about 26,000 synthesized cells. They reach 5,044
+  flops and 40,838 cells after three size attempts and the review's fixes
+  (run record 06): each of the 12 cells keeps its own windows, slots and
+  offer, and the staged cell words stay in flops because boundary detection
+  needs every cell's timing at once.
+- Four mutants survive the testbench and the extra bench: two only change how
+  long a pass takes (a code rebuilt from symbol 0 with the same result), one
+  reaches no port sequence (as in 1.0), and one updates two different windows
+  in one cycle with the same outcome (doc/verification.rst).
+- A chip event can still hold the input for longer than the testbench's
+  25-cycle rule after two phase jumps of a cell within the drain time of its
+  oldest window (doc/spec.rst, *Chip events*); no case shows it with a full
+  write queue.
 - The static IR drop feeds the grid at every TopMetal1 pin shape, not at the
   chip's own supply points, which the chip's plan does not give yet.
 - The timing models and SPEF carry the flow's nominal extraction
   (doc/integration.rst).
-- The block serves 240 handsets, because three channels per pass came
-  nearest the first size estimate; the specification accepts 3 to 5.
+- The block serves 240 handsets (three channels per pass). The channel count
+  is left for the next release, whose testbench follows it; the design was
+  synthesized at 3, 4 and 5 channels (`make channel-counts`, run record 06).
+- The locked die-area goal is still release 1.0's ceiling of 4,500,000 um2.
 
 ## Hand-off views
 

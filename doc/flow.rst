@@ -210,8 +210,13 @@ through global placement. After the stitch each one is split by location
 into groups of at most eight loads, the fanout limit, and every group gets
 its own tie cell at its centre (833 tie cells in run record 04). After the
 stitch, ``repair_design`` buffers the scan enable and mends slew, load and
-fanout, ``repair_timing -setup`` sizes the paths that miss, and detailed
-placement legalizes. Setup is repaired at this stage so that the placed
+fanout, ``repair_timing -setup`` sizes and buffers the paths that miss, and
+detailed placement legalizes. That repair rebuilds no logic cone, swaps no
+pins and copies no register (``-skip_remap -skip_pin_swap -copy_registers
+off``): the placed netlist is proved equal to the RTL in CI with the
+synthesis's hints, and cones that the repair had rebuilt (the path-table write
+data and the combiner's multiplier) left that proof undecided after 12
+minutes. Setup is repaired at this stage so that the placed
 timing, which must come within 5% of the period before the tree is built, is
 judged with the drive strengths that the later stages would give those paths
 anyway. Without it the first release 1.1 layout read -1.110 ns at placement

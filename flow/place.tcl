@@ -99,7 +99,7 @@ puts "tie cells: $tie_cells, at most $tie_fanout loads each"
 # would give the same paths
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -skip_remap -skip_pin_swap -copy_registers off
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

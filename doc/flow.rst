@@ -35,14 +35,14 @@ counted as cell and macro area over the core area of the L:
 ``A_scan`` is the area that the swap to scan flops adds, taken flop by flop
 from the scan twin that the swap will use (a ``sg13g2_dfrbpq_1`` grows from
 49.0 to 63.5 um2). The factor 1.09 covers the clock tree, hold buffers,
-timing repair and tie cells. It is the growth measured on the first routed
-layout of the release 1.1 netlist (run record 06: 982,744 um2 of routed cells
-from 908,063 um2 after scan, a factor of 1.082, with the outline sized by the
-factor 1.10 of release 1.0). The utilization check holds the result between
+timing repair and tie cells. It was taken from the first routed layout of
+the release 1.1 netlist (a factor of 1.082) and holds for the released
+layout (run record 06: 1,040,938 um2 of routed cells from 954,639 um2 after
+scan, a factor of 1.090). The utilization check holds the result between
 50.5% and 52% (:doc:`checks`), and the die, taken as the bounding box of the
-L, must not pass the die-area goal. At 1.09 the L is 2,458.6 um by
-1,639.1 um (4,029,945 um2) and the routed utilization is 51.3% (run record
-06).
+L, must not pass the die-area goal. For the release 1.1 netlist the L is
+2,495.5 um by 1,663.7 um (the die 2,495.5 um by 1,663.2 um on the grid,
+4,150,549 um2) and the routed utilization is 51.5% (run record 06).
 With W = 1.5 H and margins m\ :sub:`x` and m\ :sub:`y`, the core of the
 L is
 

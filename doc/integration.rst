@@ -133,8 +133,8 @@ The block contains its own clock trees from the two ports. The SRAM clock
 pins are driven by a separate tree that clocks them about 1.0 ns before the
 registers at the slow corner, so that the macro inputs meet their hold times.
 In the routed layout of run record 06 the macros led the mean register by
-0.988 to 1.054 ns at the slow corner (mean register 2.184 ns after the port)
-and by 0.409 to 0.440 ns at the fast corner (mean register 0.922 ns), from
+0.959 to 1.071 ns at the slow corner (mean register 2.179 ns after the port)
+and by 0.412 to 0.449 ns at the fast corner (mean register 0.923 ns), from
 the flow's final report. This advance is inside the block and inside its
 timing models. The chip sees only the insertion delay from the port to the
 earliest and latest sink, which the models give as clock tree arcs (table

@@ -870,13 +870,13 @@ synthesis report of that release.
      - 1,723
      - 883
 
-The routed layout of release 1.1 holds 50,305 standard cells and 7 macros,
-fill apart, with 1,037,008 um2 of standard cells (run record 06,
+The routed layout of release 1.1 holds 50,234 standard cells and 7 macros,
+fill apart, with 1,040,938 um2 of standard cells (run record 06,
 ``scripts/instance_count.py``). That of release 1.0 held 52,480 standard
-cells with 1,174,116 um2 (run record 04). In release 1.1 flops take 57% of
+cells with 1,174,116 um2 (run record 04). In release 1.1 flops take 56% of
 the routed standard-cell area (62% in 1.0), and the clock tree, the scan
 enable tree, the reset trees, repairs and hold cells make up most of the
-9,467 instances that the layout adds to the synthesized netlist (11,700 in
+9,396 instances that the layout adds to the synthesized netlist (11,700 in
 1.0).
 
 Release 1.1 was expected to bring the two units to about 2,000 flops and the

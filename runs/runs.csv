@@ -12,3 +12,7 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 06_first_layout,14282bb,routed,0.397,0,0.046 (fast),0,0,984733,1.1 netlist before the review fixes; growth 1.09; utilization 51.3%
 06_release_1_1_layout,9a6cb14,routed,0.731,0,0.088 (fast),0,0,1037008,flow report with nominal extraction; 50305 instances; die 4150549 um2
 06_release_1_1_signoff,9a6cb14,signed off (SIGNOFF PASS) from a clean checkout,0.586,0,0.091 (fast),0,0,1037010,make signoff --record; 30 checks passed; own checks passed
+06_ci_equivalence,872a263,CI on a clean checkout (FAIL),n/a,n/a,n/a,n/a,n/a,n/a,equivalence of the placed netlist undecided after 12 min (exit 2); placement repair had rebuilt logic cones
+06_release_1_1_layout_b,3b050f5,routed,0.913,0,0.093 (fast),0,0,1040938,placement repair sizes and buffers only; 50234 instances; die 4150549 um2
+06_release_1_1_signoff_b,3b050f5,signed off (SIGNOFF PASS) from a clean checkout,0.745,0,0.099 (shift fast),0,0,1040940,make signoff --record; 30 checks passed; own checks passed
+07_release_1_1,6c2a30e,released (SIGNOFF PASS with --release) from a clean checkout,0.745,0,0.099 (shift fast),0,0,1040940,make signoff --release; 31 checks passed; 12 faults caught; record matched; own checks passed

@@ -17,46 +17,48 @@ two F-DPCH codes), which serve 240 handsets.
 Release 1.1 keeps the scheduler's path words in the path table and replaces
 the 96-entry ready queue of release 1.0 by per-cell windows and offers, with
 the same function, registers and order of passes and records
-([doc/spec.rst](doc/spec.rst)). On a clean checkout of commit 9a6cb14,
+([doc/spec.rst](doc/spec.rst)). On a clean checkout of commit 3b050f5,
 `make signoff SIGNOFF_FLAGS=--record` rebuilt synthesis, the layout, the GDS
 and the hand-off views, and the sign-off command ended `SIGNOFF PASS`
-(30 checks); every project check passed after it (run record 06). The RTL is
-frozen at commit 05d2d43. The release run of 1.1 is recorded in run record
-07 when it has been made.
+(30 checks); every project check passed after it (run record 06). Release
+1.1 is commit 6c2a30e, which holds those figures: on a clean checkout of it,
+`make signoff SIGNOFF_FLAGS=--release` ended `SIGNOFF PASS` with the release
+bars (31 checks, the 12 planted faults caught, the record matched) and every
+project check passed (run record 07). The RTL is frozen at commit 05d2d43.
 
 Release 1.0 is commit 9430813 (run record 05) and stays buildable from its own
 checkout. Against it, release 1.1 has 9,228 flops instead of 11,373, 10% less
-standard-cell area in synthesis and 12% less after layout, and a die of
+standard-cell area in synthesis and 11% less after layout, and a die of
 4,150,549 um2 instead of 4,491,529. Its synthesized cell count (40,838) is that
 of 1.0, against the plan's expectation of about 26,000 (see below).
 
 ## Targets and results
 
-Figures come from the recorded sign-off of run record 06 (commit 9a6cb14): the
+Figures come from the recorded sign-off of run record 06 (commit 3b050f5): the
 sign-off command, the testbench inside it and the project's own checks
 (`make own-checks`) on the same routed layout.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| `clk_core` setup, slow corner (1.08 V, 125 C), 260 ps uncertainty, 5% derate | 0 ns slack | +0.586 ns (func), +20.84 ns (shift) | sign-off slack |
-| `clk_core` hold, fast and slow corners, 50 ps uncertainty | 0 ns slack | +0.091 ns (func and shift, fast), +0.287 ns (slow) | sign-off slack |
+| `clk_core` setup, slow corner (1.08 V, 125 C), 260 ps uncertainty, 5% derate | 0 ns slack | +0.745 ns (func), +20.74 ns (shift) | sign-off slack |
+| `clk_core` hold, fast and slow corners, 50 ps uncertainty | 0 ns slack | +0.099 ns (shift, fast), +0.102 ns (func, fast), +0.343 ns (slow) | sign-off slack |
 | `pclk` 50 MHz asynchronous, crossings bounded | every crossing listed | 5 of 5 crossing items | sign-off crossings |
 | Modes | `func`, `shift` (25 MHz, eight chains) | both timed at slow, typical and fast; eight chains of 1,153 or 1,154 flops shift in simulation | sign-off slack, `make check-scan` |
-| Port budgets (samples 3.5 ns, strobe 3.9 ns, results 4.3 ns, APB 9 ns, scan 40%) | as specified | met; port skew 0.102 ns | sign-off sdc, slack, clocks |
-| Clock-path transition | 230 ps at every tree pin, every corner (150 ps at typical) | 199.6 ps slow, 131.5 ps typical, 86.9 ps fast | `make check-clocks` |
-| Utilization | 52% (held between 50.5% and 52%) | 51.41% on the L | `make check-utilization` |
+| Port budgets (samples 3.5 ns, strobe 3.9 ns, results 4.3 ns, APB 9 ns, scan 40%) | as specified | met; port skew 0.116 ns | sign-off sdc, slack, clocks |
+| Clock-path transition | 230 ps at every tree pin, every corner (150 ps at typical) | 178.2 ps slow, 117.2 ps typical, 79.4 ps fast | `make check-clocks` |
+| Utilization | 52% (held between 50.5% and 52%) | 51.53% on the L | `make check-utilization` |
 | Die area (bounding box of the L) | at most 4,500,000 um2 | 4,150,549 um2 (2,495.5 by 1,663.2 um) | sign-off goals |
-| Static IR drop | 3% per rail | 0.056% VDD, 0.045% VSS, supplies fed at the TopMetal1 pins | sign-off ir |
-| Hold buffers | under 8% of cell area | 0.92% | `make check-hold-area` |
+| Static IR drop | 3% per rail | 0.052% VDD, 0.052% VSS, supplies fed at the TopMetal1 pins | sign-off ir |
+| Hold buffers | under 8% of cell area | 0.90% | `make check-hold-area` |
 | Off-list instances | none | 0 | `make check-offlist` |
 | Passes per symbol, 96 paths | 96 | 96 | testbench `workload` |
 | Record latency | 640 chips | 465 chips | testbench, worst over runs |
-| Instances | at most 64,000 (first estimate 32,000) | 50,305 placed (40,838 synthesized) | sign-off placement and size |
+| Instances | at most 64,000 (first estimate 32,000) | 50,234 placed (40,838 synthesized) | sign-off placement and size |
 | DRC, LVS, antennas, routing | clean | 0 DRC markers, LVS clean, 0 antenna and router violations | sign-off drc, lvs, antenna, routing |
 | TopMetal2 (TM2.bR) | no violation | nothing drawn on TopMetal2 | `make check-tm2` |
 | Unknown control outputs after reset | none | 0 (RTL, synthesized and routed netlists) | `make check-xprop` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% lines, 99.3% branches; 93.3% and 80% of mutants by the locked testbench | sign-off coverage, mutants |
-| Power, `workload` run, typical corner | none given | 40.7 mW | sign-off power |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% lines, 99.3% branches; 93.3% and 80% of mutants by the locked testbench (93.3% and 90% with the extra bench) | sign-off coverage, mutants |
+| Power, `workload` run, typical corner | none given | 41.5 mW | sign-off power |
 
 ## What is closed and what is open
 

@@ -88,7 +88,7 @@ figure = "bench_max_record_latency_chips"
 max = 640
 
 # outline: the L at 52% utilization of its core, as the bounding box of the die
-# (standard cells 1,201,151 um2 and macros 666,494 um2 at the frozen RTL)
+# (release 1.1: 2,495.5 by 1,663.2 um, routed cell area 1,040,938 um2 and macros 666,494 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 4500000
+max = 4151000

@@ -114,9 +114,10 @@ Ports
 
 The AXI4-Stream ports follow the usual rule: a beat moves in a cycle where
 ``tvalid`` and ``tready`` are both high. The block writes at most one chip
-in two cycles from its 4-entry write queue. A beat refused because the queue
-is full is accepted in the next cycle, except while a chip event waits (see
-*Conflicts and their outcome*).
+in 14 cycles from its 4-entry write queue, so a beat refused because the
+queue is full is accepted within 15 cycles (the locked testbench allows 25),
+and not always in the next cycle. A longer wait occurs only while a cell
+holds the chip walk (see *Conflicts and their outcome*).
 
 Record
 ------
@@ -286,7 +287,7 @@ Conflicts and their outcome
        field, each with the bit mask, so neither overwrites the other
    * - APB access to ``PATH[c][p]`` while cell ``c``'s boundary work is
        queued or running
-     - waits from the processing of the cell's boundary chip until the work
+     - waits from the cell's write of its boundary chip until the work
        has written the cell's new list, at most about 300 ``clk_core``
        cycles, and then completes normally. The cell's path words are taken
        as one set as of the boundary chip, and a write that completes after
@@ -294,13 +295,18 @@ Conflicts and their outcome
    * - a chip at which a cell needs a new window while all four of its
        windows are live, or a new slot while the other slot or the cell's
        boundary work is still in use
-     - the chip event waits and the write queue fills, so
+     - the chip walk waits at that cell and the write queue fills, so
        ``s_axis_samp_tready`` stays low until the older window's passes have
        started or the boundary work is done (see :doc:`spec`, *Chip
-       events*). No beat is lost
-   * - APB write of a cell or path register while a chip event waits
-     - the write waits with the chip event and completes after it, so the
-       held boundary does not take it
+       events*). Cells before it have taken the chip. No beat is lost
+   * - APB write of a cell or path register while the chip walk waits
+     - the write waits from the cycle after the walk stops until the walk
+       has passed cell 11, and then completes, so no cell after the held one
+       takes it at the held chip
+   * - APB write of a cell register, or of a path register, completing
+       while the chip walk handles that cell
+     - a write completing before the walk's write stage of the cell is
+       taken at this boundary, one completing in that cycle at the next
    * - APB and the SIR unit on the user state
      - the SIR unit goes first. Its write masks only ``A``, ``N`` and, if it
        read it set, the start flag. An APB write between its read and write

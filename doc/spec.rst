@@ -11,12 +11,16 @@ SG13G2, restricted to the yield-approved cell list, clocked by ``clk_core`` at
 asynchronous). It contains seven SRAM macros, and its standard-cell count is
 given under *Sizing*.
 
-Release 1.1 changes where the pass order and the configuration are kept. Its
-function, register map, outcome of conflicting requests and order of passes
-and records are those of release 1.0. The one difference at the ports is
-that the input can be held where release 1.0 did not hold it, after two
-phase jumps of a cell within the time that its oldest window takes to drain
-(see *Chip events*).
+Release 1.2 serves the 12 cells with one copy of the scheduling logic: a
+walk over the cells for each chip, one loader of offers and one scan for the
+choice, over per-cell state kept in arrays. Its function, register map,
+outcome of conflicting requests and order of passes and records are those of
+release 1.1, which kept the pass order and the path configuration in the path
+table, with those of release 1.0. At the ports, the scheduler takes one chip
+in 14 cycles rather than one in two, so a beat refused at a full write queue
+can wait up to 15 cycles (see *Chip events*). As in release 1.1, the input
+can be held after two phase jumps of a cell within the time that its oldest
+window takes to drain.
 
 Ports, registers, the record format and the outcome of conflicting requests
 are given in :doc:`interface`. This document gives the function, the
@@ -104,7 +108,8 @@ A write of a cell register reaches the staged copy when its APB access
 completes. A write of a path register reaches the path table a few cycles
 earlier and sets the word's valid flop when it completes. Either write marks
 the cell (see *Generation slots*), and it is applied at the first boundary of
-the cell processed after it completes. A boundary processed while a path write
+the cell processed after it completes (the walk's write stage of the cell,
+see *Chip events*). A boundary processed while a path write
 is in flight can also take it (see *Boundary work*). Because up to four beats
 can wait in the write queue, a write that completes within four beats of a
 boundary at the input may be applied at that boundary or at the next one.
@@ -142,6 +147,74 @@ The scheduler meets these rules without scanning the paths. Each cell keeps
 the enabled paths of a taken configuration as a list, sorted once when the
 boundary takes it, and offers the next pass of that list.
 
+Scheduler engines
+~~~~~~~~~~~~~~~~~
+
+The scheduler keeps the state of the 12 cells in arrays indexed by cell, and
+four engines serve the cells in turn: the walk, which processes chip events,
+the loader, which loads offers, the choice, which picks the next pass, and
+the boundary work, which takes path words. Each engine reads the fields that
+it needs through a multiplexer by cell and writes them from one shared bus,
+through a clock gate per cell and field group. No arithmetic or compare is
+repeated per cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field group (per cell)
+     - Bits
+     - Written by
+     - Read by
+   * - active timing, slot pointer, core-reset mark
+     - 16 + 1 + 1
+     - walk, at a boundary
+     - walk, boundary work
+   * - slot contents, two slots of x state, code numbers
+     - 2 x (18 + 16)
+     - walk, when the cell moves to a new slot
+     - choice (descriptor)
+   * - reload flags, two slots
+     - 2
+     - set by the walk at a move, cleared by the choice
+     - walk, choice
+   * - list counts, two slots
+     - 2 x 4
+     - boundary work
+     - loader, boundary work
+   * - windows: base stamp, symbol, lowest position and slot
+     - 4 x 29
+     - walk, when a window opens
+     - loader, walk (slots only)
+   * - windows: highest position
+     - 4 x 8
+     - walk, when a window closes
+     - loader
+   * - position counter
+     - 8
+     - walk, at every chip
+     - walk
+   * - head and fill count of the windows
+     - 2 + 3
+     - walk (fill, when a window opens), loader (both, when a window ends)
+     - walk, loader, choice
+   * - work flag and copy of the valid flops
+     - 1 + 8
+     - set and copied by the walk at a move, cleared by the boundary work
+     - walk, loader, boundary work
+   * - offer: valid flag, stamp, path, delay, last flag, symbol and slot
+     - 1 + 12 + 3 + 9 + 1 + 8 + 1
+     - loader; the flag is cleared by the choice and by the walk
+     - choice
+   * - pointer into the head window's list
+     - 4
+     - loader (skip, window end), choice (take)
+     - loader, choice
+   * - load request flag
+     - 1
+     - set by the walk, the choice and the boundary work, cleared by the
+       loader
+     - loader, choice
+
 Chip events
 ~~~~~~~~~~~
 
@@ -151,37 +224,58 @@ cleared by core reset together with the write position and advanced by each
 event, so the low ten bits of the count equal the buffer index ``w`` of the
 chip in hand. The count gives the stamps and ``w_start`` below.
 
-A chip event takes two cycles. In the cycle in which the chip is written, the
-boundary test of every cell and the jump test are registered. The jump test
-finds a chip whose frame position is not the previous chip's plus one, modulo
-38,400, and never fires on the first chip after a core reset. In the next
-cycle the event is processed: windows open and close, and at a boundary the
-cell takes its staged timing and, if it must, moves to its other slot. The
-scheduler refuses a chip in that cycle, so the sample writer writes at most
-one chip in two cycles. The input rate is one chip in 30 cycles, and the
-4-entry write queue absorbs bursts.
+The scheduler takes a chip into its event register when the register is
+empty. The jump test is registered with it: it finds a chip whose frame
+position is not the previous chip's plus one, modulo 38,400, and never fires
+on the first chip after a core reset. The walk then takes the event and frees
+the register, so the next chip can wait there while the walk runs.
 
-A chip event waits, and the sample writer with it, while a cell that needs a
-new window at that chip cannot take one. This happens in three cases:
+The walk processes the event for the cells in turn, cell 0 first, in two
+pipeline stages. In the read stage the cell's fields are read through the
+multiplexers and registered. In the write stage the boundary test, the window
+arithmetic and the hold conditions are computed, and the results are
+written: windows open and close, the position counter moves, and at a
+boundary the cell takes its staged timing and, if it must, moves to its other
+slot. The staged cell words, the written flags, the valid flops and the work
+and reload flags are read as they stand in the write stage, not in the read
+stage. The read of the next cell overlaps the write of the one before, so a
+walk takes 14 cycles from the event register to the end of cell 11, and the
+scheduler takes one chip in 14 cycles at most. The input rate is one chip in
+30 cycles, and the 4-entry write queue absorbs bursts.
+
+From its read to its write a cell belongs to the walk. The loader neither
+reads a cell that the walk writes in that cycle nor writes a cell that the
+walk reads or writes in that cycle; such a load step is given up and
+repeated. The choice does not take a pass of the cell that the walk writes in
+that cycle, and takes it in the next one. ``N_done``, the chip count of the
+walk's chip, is set when the walk has written cell 11.
+
+A cell holds the walk when it needs a new window at that chip and cannot take
+one. This happens in three cases:
 
 - All four windows of the cell are live. A phase jump (a frame strobe that
   moves the phase, or a boundary that changes the timing) opens a window, and
   the boundary after it opens another, so one jump under full load needs
   three windows and a jump one chip after a boundary needs four. Only two
   jumps within the time that the oldest window takes to drain bring a fifth,
-  and the event waits there while that window still has passes waiting.
+  and the walk waits there while that window still has passes waiting.
 - The chip is a boundary at which the cell moves to a new slot, and that slot
   is still used by a live window of the cell.
 - The chip is such a boundary, and the cell's own boundary work from an
   earlier boundary is still pending.
 
-The passes and the boundary work go on during the wait, and the event is
-processed once the condition clears. The write queue fills meanwhile, so
-``s_axis_samp_tready`` can stay low for as long as the older window's passes
-take to start (up to about 240 chips at full load, see *Record latency*) or
-the boundary work takes to finish (about 300 cycles). None of the cases
-occurs in steady operation. Release 1.0 did not hold its input at a frame
-strobe.
+The held cell writes nothing. Cells before it have taken the chip and cells
+after it have not. The walk reads the held cell again whenever a window of
+any cell ends or the boundary work finishes a cell, and goes on when the
+condition has cleared. The passes, the loader and the boundary work go on
+during the wait. From the cycle after the walk stops until it has written
+cell 11, a write of any ``CELL_TIMING``, ``CELL_XSTATE``, ``CELL_CODES`` or
+``PATH`` register waits before it changes a register or requests the path
+table, so no cell after the held one takes a write that completes after the
+held chip. The write queue fills meanwhile, so ``s_axis_samp_tready`` can
+stay low for as long as the older window's passes take to start (up to about
+240 chips at full load, see *Record latency*) or the boundary work takes to
+finish (about 300 cycles). None of the cases occurs in steady operation.
 
 Generation slots
 ~~~~~~~~~~~~~~~~
@@ -194,9 +288,11 @@ are selected by the pointer rather than by symbol parity, because a timing
 change can repeat or skip a symbol number.
 
 ``cfg_regs`` keeps two written flags per cell, listed below. Both are cleared
-when a boundary moves the cell to a new slot. A write in the cycle in which
-that boundary is processed leaves them set, so the write is taken at the next
-boundary.
+when a boundary moves the cell to a new slot, in the walk's write stage of
+that cell. A write that completes in that cycle leaves them set, so the write
+is taken at the next boundary. A write that completes between the cell's read
+and write stages is taken at this boundary, since the write stage reads the
+flags and the staged words as they stand.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +324,7 @@ the slot of its own window.
 
 A move needs the other slot free. No live window of the cell may use it, and
 the cell's boundary work from an earlier boundary must be done. Otherwise
-the chip event waits (see *Chip events*). At a normal boundary the older
+the walk waits at the cell (see *Chip events*). At a normal boundary the older
 window has ended long before, since its last pass starts within about 240
 chips of its last ready chip.
 
@@ -266,11 +362,10 @@ the write landed first and the word's valid flop was already set, and the old
 value otherwise, and the next boundary takes the new value in any case. Both
 outcomes lie within the four-beat rule.
 
-While a chip event waits (see *Chip events*), a write of any ``CELL_TIMING``,
-``CELL_XSTATE``, ``CELL_CODES`` or ``PATH`` register waits too, before it
-changes a register or requests the path table. A held boundary therefore
-takes no write that completes after its chip was written, which keeps the
-four-beat rule during the wait.
+While the walk waits at a cell, writes of cell and path registers wait as
+given in *Chip events*. A held boundary therefore takes no write that
+completes after its chip was written, which keeps the four-beat rule during
+the wait.
 
 While boundary work is pending, no pass is chosen whose ready chip is at or
 after the boundary chip that queued the work, because the list of that
@@ -322,7 +417,8 @@ need not be 0.
 Each cell also has an 8-bit position counter, the ``x`` of the last chip
 processed in its open window. It is loaded with ``e_min`` when a window opens
 and advanced by every other chip event. An entry of the open window is ready
-when its ``e`` is not above the counter. The open window closes when the next
+when its ``e`` is not above the counter, which the offers test through their
+stamps (see *Offers and the loader*). The open window closes when the next
 one opens, and its ``e_max`` is then the counter, 255 at a normal boundary.
 An entry of a window's slot list belongs to the window when ``e_min <= e <=
 e_max``. Its ready chip has the stamp ``B + e``, its pass reads from
@@ -339,40 +435,100 @@ choice*), and its place is then free for the next window. A cell that needs a
 new window while all four are live holds the chip event (see *Chip
 events*).
 
-Offers and the choice
+Offers and the loader
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each cell offers one pass at a time, from its oldest live window. The offer
-register holds the entry at the cell's pointer in that window's slot list,
+Each cell offers one pass at a time, from its oldest live window, the head.
+The offer holds the entry at the cell's pointer in that window's slot list,
 loaded by one read of word ``96 + 8c + pointer``: the path number, the delay,
-the stamp ``B + e`` and the last flag, which is set for the entry at position
-``count - 1``. An entry below the window's ``e_min`` is skipped, and the next
-entry is read. A closed window ends when the pointer reaches the count or an
-entry above its ``e_max`` is read, and the pointer returns to 0 for the next
-window. When a new window of the cell opens, a loaded offer is dropped and
-read again, because its window may have closed. An offer is ready when its
-window has closed, or when its ``e`` is not above the cell's position
-counter.
+the stamp ``B + e``, the last flag, which is set for the entry at position
+``count - 1``, and the window's symbol and slot. An offer is ready when its
+stamp is not after ``N_done``, compared modulo 4,096 chips. This is the
+readiness rule, since ``B`` plus the position counter is the count of the
+cell's last processed chip, and every closed window's entries lie at or below
+its ``e_max``.
 
-The choice takes two cycles. In the first, the 12 offers are reduced to the
-oldest of each group of four and registered. In the second, the oldest of the
-three is picked into a register, provided that no cell's offer was being
-loaded, no chip event was processed and no pass was taken in either cycle,
-because a loading cell may hold the oldest pass. The pass is taken in the
-third cycle if the same still holds and the descriptor is free. Offers change
-only at chip events, loads and choices, so the pick is still the oldest when
-it is taken. Stamps are
-compared modulo 4,096 chips, and ties go to the lower cell. Within a cell the
+One loader serves every cell whose load request flag is set, the lowest cell
+first. The flag is set when a window of the cell opens (which drops a loaded
+offer), when the choice takes the cell's offer and when the boundary work
+finishes the cell. The loader reads the cell's head and fill count, pointer,
+list count and head window in one cycle and decides in the next:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell state
+     - Loader action
+   * - offer loaded, no live window, or the head window's slot list being
+       written by the boundary work
+     - clears the flag
+   * - pointer at the count, head window open
+     - clears the flag
+   * - pointer at the count, head window closed
+     - ends the head window (head moves on, fill count down, pointer 0) and
+       keeps the flag
+   * - otherwise
+     - reads word ``96 + 8c + pointer``
+   * - read entry below the window's ``e_min``
+     - moves the pointer on and keeps the flag
+   * - read entry above ``e_max`` of a closed window
+     - ends the head window and keeps the flag
+   * - otherwise
+     - loads the offer and clears the flag
+
+A set of the flag in the cycle of the loader's read or decision wins over
+the loader's clear, so no request is lost. A read whose cell opened a window
+after the loader read the cell is dropped, and the cell is served again.
+
+The choice
+~~~~~~~~~~
+
+The choice scans the 12 offers, one a cycle, and keeps the oldest ready
+stamp, ties to the lower cell. Each scan copies ``N_done`` and the pass gate
+of *Boundary work* when it begins and judges every offer against the copy, so
+a chip or a gate release in mid-scan cannot make a later cell win a tie. A
+scan is started when an offer was loaded, dropped or taken since the last
+scan began, and when ``N_done`` moves or the gate is released while no pick
+stands. A scan takes 14 cycles.
+
+The pick of a finished scan stands while no offer has been loaded, dropped or
+taken since that scan began. It is taken as a pass when the descriptor is
+free and no cell's load request flag is set and the loader is idle, because a
+cell that is still loading may hold an older pass. A move of ``N_done`` or a
+gate release does not change a standing pick: an offer that becomes ready
+later has a stamp after the copy, and so after the pick. Within a cell the
 list is ordered by ``d >> 1``, then path number, so the choice follows the
 readiness order by chip, then cell, then path.
 
-The chosen offer becomes the pass descriptor, with ``w_start``, the phase
-``d[0]``, its window's symbol and its slot's code numbers, x state and reload
-flag. The pointer moves on, and the cell loads its next offer while the pass
-runs. The despreader takes at most one pass in 64 cycles, so the load does
-not delay the next choice in steady state. On the path table port the
-boundary work goes ahead of offer reads, and offer reads go by the lower
-cell.
+The taken offer becomes the pass descriptor, with ``w_start``, the phase
+``d[0]``, the window's symbol and the code numbers, x state and reload flag of
+the offer's slot, read from the chosen cell in one cycle. The pointer moves
+on, the offer is cleared and the cell's load request flag is set, so the
+loader reads the next entry while the pass runs.
+
+Two engines can write one cell's fields in one cycle. The outcomes are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Writers in one cycle
+     - Outcome
+   * - walk writes the cell, choice takes the cell's offer
+     - the take waits one cycle. If the walk opened a window, the offer is
+       dropped and the choice scans again.
+   * - walk opens a window, loader loads an offer
+     - the offer is dropped and read again
+   * - walk writes the cell, loader ends a window or moves the pointer
+     - the loader's step is given up and repeated
+   * - choice takes an offer, loader acts on the same cell
+     - cannot occur: the loader acts only on a cell without an offer
+   * - boundary work finishes the cell, loader clears its request flag
+     - the flag stays set
+
+The despreader takes at most one pass in 64 cycles. After a take the loader
+needs about 6 to 10 cycles with the port shared, and the next scan 14, so the
+next pick stands about 25 cycles after a take. On the path table port the
+boundary work goes ahead of offer reads.
 
 Start flags
 ~~~~~~~~~~~
@@ -573,8 +729,8 @@ reset port ahead of it, read only by assertions. ``test_enable`` is
      - Signals
    * - ``sample_writer`` to ``pass_scheduler``
      - ``chip_valid`` (pulse when a chip is written) and
-       ``chip_frame_pos[15:0]``. The scheduler returns ``chip_ready``, low in
-       the cycle after each chip and while a chip event waits. The writer
+       ``chip_frame_pos[15:0]``. The scheduler returns ``chip_ready``, low
+       while its event register holds a chip. The writer
        writes only in a cycle with ``chip_ready`` high.
    * - ``sample_writer`` to ``sample_buffer``
      - ``buffer_write``, ``buffer_write_pos[9:0]``, ``buffer_write_data[63:0]``.
@@ -640,7 +796,8 @@ reset port ahead of it, read only by assertions. ``test_enable`` is
        flags of each cell) to the scheduler. The scheduler returns
        ``config_taken[11:0]`` (pulse when a boundary moves the cell to a new
        slot, clears both flags) and ``path_hold[11:0]`` (the cell's boundary
-       work is queued or running), and ``config_hold`` (a chip event waits).
+       work is queued or running), and ``config_hold`` (from the cycle after
+       the walk stops at a cell until it has written cell 11).
        While ``path_hold[c]`` is high, ``cfg_regs`` does not request the
        path table for an access to ``PATH[c][p]``. While ``config_hold`` is
        high, a write of a cell or path register waits in ``cfg_regs``.
@@ -1014,9 +1171,12 @@ Pass rate
 Sample writes take at most 256 read cycles a symbol, and each pass has at
 most four set-up and jump cycles, so a pass takes at most 72 cycles and 96
 passes at most 6,912 cycles (90%). The next offer is loaded and chosen while
-a pass runs, so the choice adds no cycles. Boundary work can hold passes for
-up to about 300 cycles in a symbol, whether the cells are aligned or not,
-which gives at most 7,212 cycles (94%).
+a pass runs (about 25 cycles), so the choice adds no cycles in steady
+operation. A window opening drops the cell's offer, so a boundary of 12
+aligned cells, or a phase jump, costs 72 to 120 cycles of loads before the
+next pick. Boundary work can hold passes for up to about 300 cycles in a
+symbol, whether the cells are aligned or not, which gives at most about 7,330
+cycles (95%).
 
 Record latency
 ~~~~~~~~~~~~~~
@@ -1025,8 +1185,9 @@ Latency counts from the end of the user's symbol at the cell's own timing, so
 the path delay (up to 255.5 chips) is the block's. When all 96 paths are ready
 together, the last pass starts after 95 x 72 cycles (228 chips). Its pass,
 estimator, combiner, SIR unit and record queue add under 10 chips, and the
-boundary wait up to 10 chips more, so the worst record leaves about 510 chips
-after the symbol, against 640.
+boundary wait up to 10 chips more, and the walk delays each ready time by
+at most 14 cycles, so the worst record leaves about 515 chips after the
+symbol, against 640.
 
 Buffer lifetime
 ~~~~~~~~~~~~~~~

@@ -41,6 +41,7 @@ module pass_scheduler #(
   localparam int CODE_BITS = 8 * (NUM_CHANNELS - 1);
   localparam int CELLS = 12;
   localparam int WINDOWS = 4;
+  localparam logic [3:0] LAST_CELL = 4'd11;
   localparam logic [7:0] FIRST_PATH_WORD = 8'd96;
   localparam logic [7:0] SYMBOLS = 8'd150;
   localparam logic [7:0] LAST_SYMBOL = 8'd149;
@@ -50,11 +51,11 @@ module pass_scheduler #(
   localparam int ENTRY_BITS = 12;
 
   typedef enum logic [1:0] {
-    OFFER_IDLE,
-    OFFER_REQUEST,
-    OFFER_WAIT,
-    OFFER_LOADED
-  } offer_state_t;
+    LOAD_IDLE,
+    LOAD_DECIDE,
+    LOAD_REQUEST,
+    LOAD_WAIT
+  } load_state_t;
 
   typedef enum logic [1:0] {
     WORK_IDLE,
@@ -63,22 +64,75 @@ module pass_scheduler #(
     WORK_DONE
   } work_state_t;
 
+  // stamps are compared modulo 4,096 chips
+  function automatic logic not_later(input logic [11:0] first, input logic [11:0] second);
+    logic [11:0] difference;
+    difference = second - first;
+    return ~difference[11];
+  endfunction
+
+  function automatic logic [CELLS-1:0] cell_bit(input logic [3:0] index);
+    logic [CELLS-1:0] bits;
+    bits = '0;
+    for (int c = 0; c < CELLS; c++) begin
+      bits[c] = index == 4'(c);
+    end
+    return bits;
+  endfunction
+
+  // staged cell words by cell
+  logic [15:0]          staged_timing [CELLS];
+  logic [17:0]          staged_xstate [CELLS];
+  logic [CODE_BITS-1:0] staged_codes [CELLS];
+  logic [7:0]           staged_valid [CELLS];
+
+  for (genvar c = 0; c < CELLS; c++) begin : staged
+    assign staged_timing[c] = cell_timing[16*c +: 16];
+    assign staged_xstate[c] = cell_xstate[18*c +: 18];
+    assign staged_codes[c] = cell_codes[32*c +: CODE_BITS];
+    assign staged_valid[c] = path_valid[8*c +: 8];
+  end
+
+  // per-cell state
+  logic [15:0]          timing [CELLS];
+  logic                 slot [CELLS];
+  logic                 fresh [CELLS];
+  logic [17:0]          slot_xstate [CELLS][2];
+  logic [CODE_BITS-1:0] slot_codes [CELLS][2];
+  logic [1:0]           reload [CELLS];
+  logic [3:0]           count [CELLS][2];
+  logic [11:0]          window_base [CELLS][WINDOWS];
+  logic [7:0]           window_symbol [CELLS][WINDOWS];
+  logic [7:0]           window_low [CELLS][WINDOWS];
+  logic [7:0]           window_high [CELLS][WINDOWS];
+  logic [WINDOWS-1:0]   window_slot [CELLS];
+  logic [7:0]           position [CELLS];
+  logic [1:0]           head [CELLS];
+  logic [2:0]           filled [CELLS];
+  logic [CELLS-1:0]     work_pending;
+  logic [7:0]           boundary_valid [CELLS];
+  logic [CELLS-1:0]     offer_valid;
+  logic [11:0]          offer_stamp [CELLS];
+  logic [2:0]           offer_path [CELLS];
+  logic [8:0]           offer_delay [CELLS];
+  logic                 offer_last [CELLS];
+  logic [7:0]           offer_symbol [CELLS];
+  logic                 offer_slot [CELLS];
+  logic [3:0]           pointer [CELLS];
+  logic [CELLS-1:0]     need;
+
   // chip events
   logic        event_valid;
   logic [15:0] event_frame_pos;
+  logic        event_jump;
   logic [15:0] previous_frame_pos;
+  logic [15:0] expected_frame_pos;
   logic        previous_known;
   logic [11:0] chip_count;
-  logic        event_go;
-  logic        jump;
-  logic [CELLS-1:0] cell_stall;
+  logic        walk_start;
 
   assign chip_ready = ~event_valid;
-  assign event_go = event_valid & ~(|cell_stall);
-
-  // configuration writes wait while a chip event waits, so that a held boundary takes no write that completes
-  // after its chip
-  assign config_hold = event_valid & (|cell_stall);
+  assign expected_frame_pos = previous_frame_pos == LAST_FRAME_POS ? 16'd0 : previous_frame_pos + 16'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -88,10 +142,10 @@ module pass_scheduler #(
     end else begin
       if (chip_valid) begin
         event_valid <= 1'b1;
-      end else if (event_go) begin
+      end else if (walk_start) begin
         event_valid <= 1'b0;
       end
-      if (event_go) begin
+      if (walk_start) begin
         chip_count <= chip_count + 12'd1;
         previous_known <= 1'b1;
       end
@@ -99,587 +153,741 @@ module pass_scheduler #(
   end
 
   // a frame position other than the previous plus one is a phase jump, and every cell opens a new window
-  logic [15:0] expected_frame_pos;
-
-  assign expected_frame_pos = previous_frame_pos == LAST_FRAME_POS ? 16'd0 : previous_frame_pos + 16'd1;
-
   always_ff @(posedge clk) begin
     if (chip_valid) begin
       event_frame_pos <= chip_frame_pos;
-      jump <= previous_known & (chip_frame_pos != expected_frame_pos);
+      event_jump <= previous_known & (chip_frame_pos != expected_frame_pos);
     end
-    if (event_go) begin
+    if (walk_start) begin
       previous_frame_pos <= event_frame_pos;
     end
   end
 
-  // shared state seen by every cell
-  logic [CELLS-1:0] work_pending;
-  logic             threshold_valid;
-  logic [11:0]      threshold;
-  logic             choose;
-  logic [3:0]       chosen_cell;
-  logic             pick_valid;
-  logic [CELLS-1:0] offer_take;
-  logic             engine_request;
-  logic             engine_grant;
-  logic [CELLS-1:0] offer_request;
-  logic [CELLS-1:0] offer_grant;
-  logic [3:0]       request_cell;
-  logic             return_engine;
-  logic             return_offer;
-  logic [3:0]       return_cell;
+  // walk over the cells, read stage then write stage
+  logic        walk_active;
+  logic        walk_held;
+  logic [3:0]  walk_index;
+  logic        walk_reading;
+  logic [15:0] walk_frame_pos;
+  logic        walk_jump;
+  logic [11:0] walk_count;
+  logic [11:0] done_count;
+  logic        done_valid;
+  logic        walk_end;
+  logic        wake;
+  logic        hold_writes;
+
+  logic        read_valid;
+  logic [3:0]  read_cell;
+  logic [15:0] read_timing;
+  logic        read_slot;
+  logic        read_fresh;
+  logic [1:0]  read_head;
+  logic [2:0]  read_filled;
+  logic [WINDOWS-1:0] read_window_slot;
+  logic [7:0]  read_position;
+
+  logic        stall;
+  logic        write_go;
+
+  assign walk_start = event_valid & ~walk_active;
+  assign walk_reading = walk_active & ~walk_held & (walk_index <= LAST_CELL);
+  assign walk_end = write_go & (read_cell == LAST_CELL);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_active <= 1'b0;
+      walk_held <= 1'b0;
+      walk_index <= '0;
+      read_valid <= 1'b0;
+      done_valid <= 1'b0;
+      hold_writes <= 1'b0;
+    end else begin
+      if (walk_start) begin
+        walk_active <= 1'b1;
+        walk_index <= '0;
+      end else if (stall) begin
+        walk_index <= read_cell;
+      end else if (walk_reading) begin
+        walk_index <= walk_index + 4'd1;
+      end
+      if (walk_end) begin
+        walk_active <= 1'b0;
+        done_valid <= 1'b1;
+      end
+
+      // a held cell is read again once a window ends or boundary work finishes
+      if (stall) begin
+        walk_held <= ~wake;
+      end else if (wake) begin
+        walk_held <= 1'b0;
+      end
+      read_valid <= walk_reading & ~stall;
+
+      if (stall) begin
+        hold_writes <= 1'b1;
+      end else if (walk_end) begin
+        hold_writes <= 1'b0;
+      end
+    end
+  end
+
+  assign config_hold = hold_writes;
+
+  always_ff @(posedge clk) begin
+    if (walk_start) begin
+      walk_frame_pos <= event_frame_pos;
+      walk_jump <= event_jump;
+      walk_count <= chip_count;
+    end
+    if (walk_end) begin
+      done_count <= walk_count;
+    end
+  end
+
+  // read stage
+  always_ff @(posedge clk) begin
+    if (walk_reading) begin
+      read_cell <= walk_index;
+      read_timing <= timing[walk_index];
+      read_slot <= slot[walk_index];
+      read_fresh <= fresh[walk_index];
+      read_head <= head[walk_index];
+      read_filled <= filled[walk_index];
+      read_window_slot <= window_slot[walk_index];
+      read_position <= position[walk_index];
+    end
+  end
+
+  // write stage: the staged words, flags and reload flags are taken as they stand in this cycle
+  logic [15:0] write_staged_timing;
+  logic        write_written;
+  logic        write_restart;
+  logic        write_work_pending;
+  logic        write_reload;
+  logic [7:0]  position_test;
+  logic        boundary;
+  logic [15:0] new_timing;
+  logic [8:0]  chip_difference;
+  logic [8:0]  symbol_difference;
+  logic [7:0]  symbol_index;
+  logic [7:0]  new_low;
+  logic [7:0]  new_symbol;
+  logic        new_window;
+  logic        change;
+  logic        new_slot;
+  logic [1:0]  tail;
+  logic [1:0]  newest;
+  logic [WINDOWS-1:0] read_live;
+  logic        other_slot_live;
+  logic        open_window;
+  logic        take_boundary;
+  logic        take_change;
+  logic [CELLS-1:0] write_cell;
+
+  assign write_staged_timing = staged_timing[read_cell];
+  assign write_written = config_written[read_cell];
+  assign write_restart = restart_written[read_cell];
+  assign write_work_pending = work_pending[read_cell];
+  assign write_reload = reload[read_cell][read_slot];
+
+  assign position_test = walk_frame_pos[7:0] - read_timing[7:0] + 8'd1;
+  assign boundary = position_test == 8'd0;
+  assign new_timing = boundary ? write_staged_timing : read_timing;
+  assign chip_difference = {1'b0, walk_frame_pos[7:0]} - {1'b0, new_timing[7:0]};
+  assign symbol_difference = {1'b0, walk_frame_pos[15:8]} - {1'b0, new_timing[15:8]} - 9'(chip_difference[8]);
+  assign symbol_index = symbol_difference[8] ? symbol_difference[7:0] + SYMBOLS : symbol_difference[7:0];
+  assign new_low = chip_difference[7:0] + 8'd1;
+  assign new_symbol = new_low == 8'd0 ? symbol_index : (symbol_index == 8'd0 ? LAST_SYMBOL : symbol_index - 8'd1);
+  assign new_window = boundary | walk_jump;
+  assign change = boundary & (write_written | read_fresh);
+  assign new_slot = read_slot ^ change;
+
+  assign tail = read_head + read_filled[1:0];
+  assign newest = tail - 2'd1;
+
+  always_comb begin
+    for (int w = 0; w < WINDOWS; w++) begin
+      read_live[w] = {1'b0, 2'(w) - read_head} < read_filled;
+    end
+  end
+
+  assign other_slot_live = |(read_live & (read_slot ? ~read_window_slot : read_window_slot));
+
+  // a cell that cannot take a new window holds the walk: all windows live, or a move into a slot still in use
+  assign stall = read_valid & new_window
+               & ((read_filled == 3'(WINDOWS)) | (change & (other_slot_live | write_work_pending)));
+  assign write_go = read_valid & ~stall;
+  assign open_window = write_go & new_window;
+  assign take_boundary = write_go & boundary;
+  assign take_change = write_go & change;
+  assign write_cell = read_valid ? cell_bit(read_cell) : '0;
+
+  assign config_taken = take_change ? write_cell : '0;
+  assign path_hold = work_pending;
+
+  logic [11:0] new_base;
+
+  assign new_base = walk_count - 12'(new_low);
+
+  // engines that meet the walk
+  logic [CELLS-1:0] walk_touch;
+  logic [CELLS-1:0] take_cell;
+  logic [CELLS-1:0] load_cell_bit;
+  logic             take;
+  logic [3:0]       best_cell;
+  logic [3:0]       take_pointer;
+  logic             take_slot;
+  logic             loader_pop;
+  logic             loader_skip;
+  logic             loader_load;
+  logic             loader_clear;
+  logic [3:0]       load_cell;
+  logic [1:0]       load_head;
+  logic [2:0]       load_filled;
+  logic [3:0]       load_pointer;
+  logic [11:0]      load_stamp;
+  logic [ENTRY_BITS-1:0] load_entry;
+  logic             load_last;
+  logic [7:0]       load_symbol;
+  logic             load_window_slot;
+  logic [CELLS-1:0] need_set;
   logic [CELLS-1:0] work_done;
   logic [3:0]       work_cell;
   logic [3:0]       work_count;
-  logic [7:0]       work_start;
-  logic [CELLS-1:0] change;
 
-  // per-cell views for the choice and the descriptor
-  logic [CELLS-1:0] candidate;
-  logic [CELLS-1:0] unsettled;
-  logic [11:0]      offer_stamp [CELLS];
-  logic [2:0]       offer_path [CELLS];
-  logic [8:0]       offer_delay [CELLS];
-  logic             offer_last [CELLS];
-  logic [7:0]       head_symbol [CELLS];
-  logic             head_slot [CELLS];
-  logic             head_reload [CELLS];
-  logic [CODE_BITS-1:0] head_codes [CELLS];
-  logic [17:0]      head_xstate [CELLS];
-  logic [1:0]       slot_live [CELLS];
-  logic [3:0]       offer_pointer [CELLS];
-  logic             current_slot [CELLS];
-  logic [3:0]       slot_count [CELLS][2];
+  assign walk_touch = (walk_reading ? cell_bit(walk_index) : '0) | write_cell;
+  assign take_cell = take ? cell_bit(best_cell) : '0;
+  assign load_cell_bit = cell_bit(load_cell);
+  assign need_set = (open_window ? write_cell : '0) | take_cell | work_done;
+  assign wake = loader_pop | (|work_done);
 
-  logic [95:0] taken_valid;
-
-  // start flags, one per path and slot
-  logic [95:0] start_flag [2];
-  logic [95:0] start_set [2];
-  logic [95:0] start_clear [2];
-  logic [95:0] start_drop [2];
-  logic [95:0] set_path;
-  logic [95:0] chosen_path;
-  logic [CELLS-1:0] offer_other;
-
+  // per-cell registers, written from the shared buses
   for (genvar c = 0; c < CELLS; c++) begin : cells
-    logic [15:0] staged_timing;
-    logic [17:0] staged_xstate;
-    logic [CODE_BITS-1:0] staged_codes;
-    logic [15:0] timing;
-    logic        slot;
-    logic        fresh;
-    logic [17:0] xstate [2];
-    logic [CODE_BITS-1:0] codes [2];
-    logic [3:0]  count [2];
-    logic        reload [2];
+    logic boundary_clk;
+    logic change_clk;
+    logic position_clk;
+    logic offer_clk;
+    logic write_here;
+    logic pop_here;
 
-    assign staged_timing = cell_timing[16*c +: 16];
-    assign staged_xstate = cell_xstate[18*c +: 18];
-    assign staged_codes = cell_codes[32*c +: CODE_BITS];
+    assign write_here = write_go & write_cell[c];
+    assign pop_here = loader_pop & load_cell_bit[c];
 
-    // boundary and window of this chip
-    logic [7:0]  position;
-    logic        boundary;
-    logic [15:0] new_timing;
-    logic [8:0]  chip_difference;
-    logic [8:0]  symbol_difference;
-    logic [7:0]  symbol_index;
-    logic [7:0]  new_low;
-    logic [7:0]  new_symbol;
-    logic        new_window;
+    // both gates open during reset. a synchronizer that powers up low gives the flops behind them no reset
+    // edge, and in simulation they would then keep their start values through the whole reset
+    clock_gate u_boundary_gate (
+      .clk         (clk),
+      .enable      ((take_boundary & write_cell[c]) | ~rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (boundary_clk)
+    );
 
-    // found when the chip arrives, which keeps the compare off the window path
-    assign position = chip_frame_pos[7:0] - timing[7:0] + 8'd1;
+    logic [15:0] cell_timing_active;
+    logic        cell_slot;
+    logic        cell_fresh;
 
-    always_ff @(posedge clk) begin
-      if (chip_valid) begin
-        boundary <= position == 8'd0;
+    always_ff @(posedge boundary_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cell_timing_active <= '0;
+        cell_slot <= 1'b0;
+        cell_fresh <= 1'b1;
+      end else begin
+        cell_timing_active <= write_staged_timing;
+        cell_slot <= new_slot;
+        cell_fresh <= 1'b0;
       end
     end
 
-    assign new_timing = boundary ? staged_timing : timing;
-    assign chip_difference = {1'b0, event_frame_pos[7:0]} - {1'b0, new_timing[7:0]};
-    assign symbol_difference = {1'b0, event_frame_pos[15:8]} - {1'b0, new_timing[15:8]} - 9'(chip_difference[8]);
-    assign symbol_index = symbol_difference[8] ? symbol_difference[7:0] + SYMBOLS : symbol_difference[7:0];
-    assign new_low = chip_difference[7:0] + 8'd1;
-    assign new_symbol = new_low == 8'd0 ? symbol_index : (symbol_index == 8'd0 ? LAST_SYMBOL : symbol_index - 8'd1);
-    assign new_window = boundary | jump;
-    assign change[c] = boundary & (config_written[c] | fresh);
+    assign timing[c] = cell_timing_active;
+    assign slot[c] = cell_slot;
+    assign fresh[c] = cell_fresh;
 
-    // windows, oldest at head
-    logic [1:0]  head;
-    logic [2:0]  filled;
-    logic [1:0]  newest;
-    logic [1:0]  tail;
-    logic [11:0] window_base [WINDOWS];
-    logic [7:0]  window_symbol [WINDOWS];
-    logic [7:0]  window_low [WINDOWS];
-    logic [7:0]  window_high [WINDOWS];
-    logic [7:0]  position_now;
-    logic        window_slot [WINDOWS];
-    logic [WINDOWS-1:0] window_live;
-    logic        open_event;
-    logic        pop;
-    logic        closed;
-    logic [2:0]  end_index;
+    clock_gate u_change_gate (
+      .clk         (clk),
+      .enable      (take_change & write_cell[c]),
+      .test_enable (test_enable),
+      .gated_clk   (change_clk)
+    );
 
-    assign end_index = {1'b0, head} + filled;
-    assign tail = end_index[1:0];
-    assign newest = tail - 2'd1;
-    assign closed = filled > 3'd1;
-    assign open_event = event_go & new_window;
+    logic [7:0] valid_copy;
 
-    // a change needs the other slot free and no work of its own in hand
-    assign cell_stall[c] = event_valid & new_window
-                         & ((filled == 3'(WINDOWS)) | (change[c] & (slot_live[c][~slot] | work_pending[c])));
+    always_ff @(posedge change_clk) begin
+      valid_copy <= staged_valid[read_cell];
+    end
 
+    assign boundary_valid[c] = valid_copy;
+
+    for (genvar s = 0; s < 2; s++) begin : slots
+      logic                 slot_clk;
+      logic [17:0]          xstate_copy;
+      logic [CODE_BITS-1:0] codes_copy;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      ((take_change & write_cell[c] & (new_slot == 1'(s))) | ~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          xstate_copy <= '0;
+          codes_copy <= '0;
+        end else begin
+          xstate_copy <= staged_xstate[read_cell];
+          codes_copy <= staged_codes[read_cell];
+        end
+      end
+
+      assign slot_xstate[c][s] = xstate_copy;
+      assign slot_codes[c][s] = codes_copy;
+
+      // a reload not yet taken by a pass carries into the next slot, so that a code change in a symbol without
+      // passes is not lost
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          reload[c][s] <= 1'b1;
+          count[c][s] <= '0;
+        end else begin
+          if (take_change & write_cell[c] & (new_slot == 1'(s))) begin
+            reload[c][s] <= write_reload | write_restart | read_fresh;
+          end else if (take_cell[c] & (take_slot == 1'(s))) begin
+            reload[c][s] <= 1'b0;
+          end
+          if (work_done[c] & (slot[c] == 1'(s))) begin
+            count[c][s] <= work_count;
+          end
+        end
+      end
+    end
+
+    // windows
     for (genvar w = 0; w < WINDOWS; w++) begin : window
-      logic        gated_clk;
-      logic        high_gated_clk;
-      logic        append;
-      logic        close;
-      logic [1:0]  distance;
+      logic        open_clk;
+      logic        close_clk;
       logic [11:0] base;
       logic [7:0]  symbol;
       logic [7:0]  low;
       logic [7:0]  high;
       logic        window_slot_bit;
 
-      assign append = open_event & (tail == 2'(w));
-      assign close = open_event & (filled != 3'd0) & (newest == 2'(w));
-      assign distance = 2'(w) - head;
-      assign window_live[w] = {1'b0, distance} < filled;
-
-      clock_gate u_gate (
+      clock_gate u_open_gate (
         .clk         (clk),
-        .enable      (append),
+        .enable      (open_window & write_cell[c] & (tail == 2'(w))),
         .test_enable (test_enable),
-        .gated_clk   (gated_clk)
+        .gated_clk   (open_clk)
       );
 
-      clock_gate u_high_gate (
+      clock_gate u_close_gate (
         .clk         (clk),
-        .enable      (close),
+        .enable      (open_window & write_cell[c] & (read_filled != 3'd0) & (newest == 2'(w))),
         .test_enable (test_enable),
-        .gated_clk   (high_gated_clk)
+        .gated_clk   (close_clk)
       );
 
-      always_ff @(posedge gated_clk) begin
-        base <= chip_count - 12'(new_low);
+      always_ff @(posedge open_clk) begin
+        base <= new_base;
         symbol <= new_symbol;
         low <= new_low;
-        window_slot_bit <= change[c] ? ~slot : slot;
+        window_slot_bit <= new_slot;
       end
 
       // the window that was open ends at the last position that it saw, 255 at a boundary
-      always_ff @(posedge high_gated_clk) begin
-        high <= position_now;
+      always_ff @(posedge close_clk) begin
+        high <= read_position;
       end
 
-      assign window_base[w] = base;
-      assign window_symbol[w] = symbol;
-      assign window_low[w] = low;
-      assign window_high[w] = high;
-      assign window_slot[w] = window_slot_bit;
+      assign window_base[c][w] = base;
+      assign window_symbol[c][w] = symbol;
+      assign window_low[c][w] = low;
+      assign window_high[c][w] = high;
+      assign window_slot[c][w] = window_slot_bit;
     end
 
-    logic [WINDOWS-1:0] slot_one;
-
-    for (genvar w = 0; w < WINDOWS; w++) begin : slot_of
-      assign slot_one[w] = window_slot[w];
-    end
-
-    assign slot_live[c] = {|(window_live & slot_one), |(window_live & ~slot_one)};
-
-    // position of the last chip in the open window
-    always_ff @(posedge clk) begin
-      if (open_event) begin
-        position_now <= new_low;
-      end else if (event_go) begin
-        position_now <= position_now + 8'd1;
-      end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        head <= '0;
-        filled <= '0;
-      end else begin
-        if (pop) begin
-          head <= head + 2'd1;
-        end
-        filled <= filled + 3'(open_event) - 3'(pop);
-      end
-    end
-
-    // active timing, slots and their code state
-    // both gates open during reset. a synchronizer that powers up low gives the flops behind them no reset
-    // edge, and in simulation they would then keep their start values through the whole reset
-    logic config_gated_clk;
-
-    clock_gate u_config_gate (
+    clock_gate u_position_gate (
       .clk         (clk),
-      .enable      ((event_go & boundary) | ~rst_n),
+      .enable      (write_here),
       .test_enable (test_enable),
-      .gated_clk   (config_gated_clk)
+      .gated_clk   (position_clk)
     );
 
-    always_ff @(posedge config_gated_clk or negedge rst_n) begin
+    logic [7:0] position_now;
+
+    always_ff @(posedge position_clk) begin
+      position_now <= new_window ? new_low : read_position + 8'd1;
+    end
+
+    assign position[c] = position_now;
+
+    // head and fill count: the walk adds a window, the loader ends one, never both in one cycle
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        timing <= '0;
-        slot <= 1'b0;
-        fresh <= 1'b1;
-      end else begin
-        timing <= staged_timing;
-        slot <= slot ^ change[c];
-        fresh <= 1'b0;
+        head[c] <= '0;
+        filled[c] <= '0;
+      end else if (open_window & write_cell[c]) begin
+        filled[c] <= read_filled + 3'd1;
+      end else if (pop_here) begin
+        head[c] <= load_head + 2'd1;
+        filled[c] <= load_filled - 3'd1;
       end
     end
 
-    for (genvar s = 0; s < 2; s++) begin : slots
-      logic                 gated_clk;
-      logic                 take;
-      logic                 issued;
-      logic [17:0]          slot_xstate;
-      logic [CODE_BITS-1:0] slot_codes;
-      logic                 slot_reload;
-      logic [3:0]           slot_paths;
-
-      assign take = event_go & change[c] & (slot != 1'(s));
-      assign issued = choose & (chosen_cell == 4'(c)) & (head_slot[c] == 1'(s));
-
-      clock_gate u_gate (
-        .clk         (clk),
-        .enable      (take | ~rst_n),
-        .test_enable (test_enable),
-        .gated_clk   (gated_clk)
-      );
-
-      always_ff @(posedge gated_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          slot_xstate <= '0;
-          slot_codes <= '0;
-        end else begin
-          slot_xstate <= staged_xstate;
-          slot_codes <= staged_codes;
-        end
-      end
-
-      // a reload not yet taken by a pass carries into the next slot, so that a code change in a symbol without
-      // passes is not lost
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          slot_reload <= 1'b1;
-          slot_paths <= '0;
-        end else begin
-          if (take) begin
-            slot_reload <= reload[1 - s] | restart_written[c] | fresh;
-          end else if (issued) begin
-            slot_reload <= 1'b0;
-          end
-          if (work_done[c] & (slot == 1'(s))) begin
-            slot_paths <= work_count;
-          end
-        end
-      end
-
-      assign xstate[s] = slot_xstate;
-      assign codes[s] = slot_codes;
-      assign reload[s] = slot_reload;
-      assign count[s] = slot_paths;
-      assign slot_count[c][s] = slot_paths;
-    end
-
-    assign current_slot[c] = slot;
-
-    // work queued at a boundary that takes a new slot
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         work_pending[c] <= 1'b0;
-      end else if (event_go & change[c]) begin
+      end else if (take_change & write_cell[c]) begin
         work_pending[c] <= 1'b1;
       end else if (work_done[c]) begin
         work_pending[c] <= 1'b0;
       end
     end
 
-    assign config_taken[c] = event_go & change[c];
+    // offer
+    clock_gate u_offer_gate (
+      .clk         (clk),
+      .enable      (loader_load & load_cell_bit[c]),
+      .test_enable (test_enable),
+      .gated_clk   (offer_clk)
+    );
 
-    // validity of the staged words as at the boundary chip, so that an APB reset during the work does not mix
-    // the set
-    logic [7:0] boundary_valid;
-
-    always_ff @(posedge clk) begin
-      if (event_go & change[c]) begin
-        boundary_valid <= path_valid[8*c +: 8];
-      end
-    end
-
-    assign taken_valid[8*c +: 8] = boundary_valid;
-    assign path_hold[c] = work_pending[c];
-
-    // offer: the entry at the pointer in the head window
-    offer_state_t state;
-    logic        stale;
-    logic [3:0]  pointer;
     logic [11:0] stamp;
     logic [2:0]  path;
     logic [8:0]  delay;
     logic        last;
-    logic        head_blocked;
-    logic [3:0]  head_count;
-    logic        exhausted;
-    logic        can_request;
-    logic        can_pop;
-    logic        arrival;
-    logic [ENTRY_BITS-1:0] entry;
-    logic [7:0]  entry_position;
-    logic        skip;
-    logic        beyond;
-    logic        issue_here;
+    logic [7:0]  symbol;
+    logic        offer_slot_bit;
 
-    assign head_slot[c] = window_slot[head];
-    assign head_symbol[c] = window_symbol[head];
-    assign head_count = count[head_slot[c]];
-    assign head_blocked = work_pending[c] & (head_slot[c] == slot);
-    assign exhausted = pointer >= head_count;
-    assign can_request = (state == OFFER_IDLE) & (filled != 3'd0) & ~head_blocked & ~exhausted;
-    assign can_pop = (state == OFFER_IDLE) & closed & ~head_blocked & exhausted & ~event_go;
-    assign arrival = return_offer & (return_cell == 4'(c)) & (state == OFFER_WAIT);
-    assign entry = head_slot[c] ? table_read_data[33:22] : table_read_data[21:10];
-    assign entry_position = entry[8:1];
-    assign skip = entry_position < window_low[head];
-    assign beyond = closed & (entry_position > window_high[head]);
-    assign issue_here = choose & (chosen_cell == 4'(c));
-
-    // start flag of the offer's own slot, or one left in the other slot once no window uses it
-    logic [6:0] path_index;
-
-    assign path_index = {4'(c), path};
-    assign offer_other[c] = ~slot_live[c][~head_slot[c]];
-    assign offer_take[c] = start_flag[head_slot[c]][path_index]
-                         | (start_flag[~head_slot[c]][path_index] & offer_other[c]);
-    assign pop = can_pop | (arrival & ~stale & ~open_event & ~skip & beyond);
-    assign offer_request[c] = state == OFFER_REQUEST;
-    assign unsettled[c] = (state == OFFER_REQUEST) | (state == OFFER_WAIT) | can_request | can_pop;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        state <= OFFER_IDLE;
-        stale <= 1'b0;
-        pointer <= '0;
-      end else begin
-        if (pop) begin
-          pointer <= '0;
-        end else if (issue_here | (arrival & ~stale & ~open_event & skip)) begin
-          pointer <= pointer + 4'd1;
-        end
-
-        case (state)
-          OFFER_IDLE: begin
-            if (can_request & ~open_event) begin
-              state <= OFFER_REQUEST;
-            end
-          end
-          OFFER_REQUEST: begin
-            if (offer_grant[c]) begin
-              state <= OFFER_WAIT;
-              stale <= open_event;
-            end else if (open_event) begin
-              state <= OFFER_IDLE;
-            end
-          end
-          OFFER_WAIT: begin
-            if (arrival) begin
-              state <= stale | open_event | skip | beyond ? OFFER_IDLE : OFFER_LOADED;
-              stale <= 1'b0;
-            end else if (open_event) begin
-              stale <= 1'b1;
-            end
-          end
-          default: begin
-            if (issue_here | open_event) begin
-              state <= OFFER_IDLE;
-            end
-          end
-        endcase
-      end
+    always_ff @(posedge offer_clk) begin
+      stamp <= load_stamp;
+      path <= load_entry[11:9];
+      delay <= load_entry[8:0];
+      last <= load_last;
+      symbol <= load_symbol;
+      offer_slot_bit <= load_window_slot;
     end
 
-    always_ff @(posedge clk) begin
-      if (arrival) begin
-        stamp <= window_base[head] + 12'(entry_position);
-        path <= entry[11:9];
-        delay <= entry[8:0];
-        last <= pointer == head_count - 4'd1;
-      end
-    end
-
-    // ready once the window has closed, or once its chip has been written
-    logic [11:0] lead;
-
-    assign lead = stamp - threshold;
-    assign candidate[c] = (state == OFFER_LOADED) & (closed | (delay[8:1] <= position_now))
-                        & (~threshold_valid | lead[11]);
-
-    assign offer_pointer[c] = pointer;
     assign offer_stamp[c] = stamp;
     assign offer_path[c] = path;
     assign offer_delay[c] = delay;
     assign offer_last[c] = last;
-    assign head_reload[c] = reload[head_slot[c]];
-    assign head_codes[c] = codes[head_slot[c]];
-    assign head_xstate[c] = xstate[head_slot[c]];
+    assign offer_symbol[c] = symbol;
+    assign offer_slot[c] = offer_slot_bit;
+
+    // an opening window drops the offer, and the loader reads it again. a set of the load request wins over
+    // the loader's clear
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        offer_valid[c] <= 1'b0;
+        need[c] <= 1'b0;
+        pointer[c] <= '0;
+      end else begin
+        if ((open_window & write_cell[c]) | take_cell[c]) begin
+          offer_valid[c] <= 1'b0;
+        end else if (loader_load & load_cell_bit[c]) begin
+          offer_valid[c] <= 1'b1;
+        end
+        if (need_set[c]) begin
+          need[c] <= 1'b1;
+        end else if ((loader_clear | loader_load) & load_cell_bit[c]) begin
+          need[c] <= 1'b0;
+        end
+        if (take_cell[c]) begin
+          pointer[c] <= take_pointer;
+        end else if (pop_here) begin
+          pointer[c] <= '0;
+        end else if (loader_skip & load_cell_bit[c]) begin
+          pointer[c] <= load_pointer + 4'd1;
+        end
+      end
+    end
   end
 
   // boundary work waits hold back passes from the oldest boundary on, so that the order stays that of the chips
+  logic        gate_valid;
+  logic [11:0] gate_count;
+  logic        gate_release;
+
+  assign gate_release = gate_valid & ~take_change & ~(|work_pending);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      threshold_valid <= 1'b0;
-    end else if (event_go & (|change)) begin
-      threshold_valid <= 1'b1;
-    end else if (~(|work_pending)) begin
-      threshold_valid <= 1'b0;
+      gate_valid <= 1'b0;
+    end else if (take_change) begin
+      gate_valid <= 1'b1;
+    end else if (gate_release) begin
+      gate_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (event_go & (|change) & ~threshold_valid) begin
-      threshold <= chip_count;
+    if (take_change & ~gate_valid) begin
+      gate_count <= walk_count;
     end
   end
 
-  // oldest stamp among the offers, lower cell on ties. stamps are compared modulo 4,096 chips
-  function automatic logic not_later(input logic [11:0] first, input logic [11:0] second);
-    logic [11:0] difference;
-    difference = second - first;
-    return ~difference[11];
-  endfunction
+  // loader: reads the lowest cell with a load request that the walk is not handling, decides in the next cycle
+  load_state_t load_state;
+  logic        load_count_slot;
+  logic [3:0]  load_count;
+  logic        load_blocked;
+  logic        load_offered;
+  logic        load_set_seen;
+  logic        load_stale;
+  logic [CELLS-1:0] load_candidates;
+  logic [3:0]  next_load_cell;
+  logic        load_pick;
+  logic        load_cancel;
+  logic        load_exhausted;
+  logic        load_closed;
+  logic        load_grant;
+  logic        load_arrival;
+  logic        load_opened;
+  logic [7:0]  entry_position;
+  logic [11:0] head_base;
+  logic [7:0]  head_low;
+  logic [7:0]  head_high;
+  logic        return_offer;
 
-  logic        pair_valid [6];
-  logic [3:0]  pair_cell [6];
-  logic [11:0] pair_stamp [6];
-  logic        quad_valid [3];
-  logic [3:0]  quad_cell [3];
-  logic [11:0] quad_stamp [3];
-  logic        half_valid;
-  logic [3:0]  half_cell;
-  logic [11:0] half_stamp;
+  assign load_candidates = need & ~walk_touch;
+  assign load_pick = (load_state == LOAD_IDLE) & (|load_candidates);
+
+  always_comb begin
+    next_load_cell = '0;
+    for (int c = CELLS - 1; c >= 0; c--) begin
+      if (load_candidates[c]) begin
+        next_load_cell = 4'(c);
+      end
+    end
+  end
+
+  assign load_count_slot = window_slot[next_load_cell][head[next_load_cell]];
+
+  always_ff @(posedge clk) begin
+    if (load_pick) begin
+      load_cell <= next_load_cell;
+      load_head <= head[next_load_cell];
+      load_filled <= filled[next_load_cell];
+      load_pointer <= pointer[next_load_cell];
+      load_window_slot <= load_count_slot;
+      load_count <= count[next_load_cell][load_count_slot];
+      load_blocked <= work_pending[next_load_cell] & (load_count_slot == slot[next_load_cell]);
+      load_offered <= offer_valid[next_load_cell];
+      load_set_seen <= need_set[next_load_cell];
+    end
+  end
+
+  assign load_cancel = walk_touch[load_cell];
+  assign load_exhausted = load_pointer >= load_count;
+  assign load_closed = load_filled > 3'd1;
+  assign load_opened = open_window & write_cell[load_cell];
+  assign load_arrival = (load_state == LOAD_WAIT) & return_offer;
+
+  // window fields of the head, read when the entry arrives. a window that opened since then marks the load stale
+  assign head_base = window_base[load_cell][load_head];
+  assign head_low = window_low[load_cell][load_head];
+  assign head_high = window_high[load_cell][load_head];
+  assign load_symbol = window_symbol[load_cell][load_head];
+  assign load_entry = load_window_slot ? table_read_data[33:22] : table_read_data[21:10];
+  assign entry_position = load_entry[8:1];
+  assign load_stamp = head_base + 12'(entry_position);
+  assign load_last = load_pointer == load_count - 4'd1;
+
+  always_comb begin
+    loader_pop = 1'b0;
+    loader_skip = 1'b0;
+    loader_load = 1'b0;
+    loader_clear = 1'b0;
+    if ((load_state == LOAD_DECIDE) & ~load_cancel) begin
+      if (load_offered | (load_filled == 3'd0) | load_blocked | (load_exhausted & ~load_closed)) begin
+        loader_clear = ~load_set_seen;
+      end else if (load_exhausted) begin
+        loader_pop = 1'b1;
+      end
+    end
+    if (load_arrival & ~load_stale & ~load_opened) begin
+      if (entry_position < head_low) begin
+        loader_skip = 1'b1;
+      end else if (load_closed & (entry_position > head_high)) begin
+        loader_pop = ~load_cancel;
+      end else begin
+        loader_load = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_state <= LOAD_IDLE;
+      load_stale <= 1'b0;
+    end else begin
+      case (load_state)
+        LOAD_IDLE: begin
+          if (load_pick) begin
+            load_state <= LOAD_DECIDE;
+          end
+        end
+        LOAD_DECIDE: begin
+          if (~load_cancel & ~load_offered & (load_filled != 3'd0) & ~load_blocked & ~load_exhausted) begin
+            load_state <= LOAD_REQUEST;
+          end else begin
+            load_state <= LOAD_IDLE;
+          end
+        end
+        LOAD_REQUEST: begin
+          if (load_grant) begin
+            load_state <= LOAD_WAIT;
+          end
+        end
+        default: begin
+          if (load_arrival) begin
+            load_state <= LOAD_IDLE;
+          end
+        end
+      endcase
+      if (load_pick) begin
+        load_stale <= 1'b0;
+      end else if (load_opened) begin
+        load_stale <= 1'b1;
+      end
+    end
+  end
+
+  // choice: a scan of the 12 offers against a copy of the chip count and the gate taken when it begins
+  logic        scan_active;
+  logic [3:0]  scan_index;
+  logic        scan_begin;
+  logic        scan_finished;
+  logic        candidate_valid;
+  logic [3:0]  candidate_cell;
+  logic        candidate_offered;
+  logic [11:0] candidate_stamp;
+  logic        copy_done_valid;
+  logic [11:0] copy_done_count;
+  logic        copy_gate_valid;
+  logic [11:0] copy_gate_count;
   logic        best_valid;
-  logic [3:0]  best_cell;
+  logic [11:0] best_stamp;
+  logic        candidate_ready;
+  logic        offer_event;
+  logic        offers_changed;
+  logic        time_moved;
+  logic        pick_stands;
+  logic [11:0] gate_lead;
+  logic        loading;
 
-  logic        quad_valid_kept [3];
-  logic [3:0]  quad_cell_kept [3];
-  logic [11:0] quad_stamp_kept [3];
-
-  always_comb begin
-    for (int i = 0; i < 6; i++) begin
-      if (candidate[2*i] & (~candidate[2*i+1] | not_later(offer_stamp[2*i], offer_stamp[2*i+1]))) begin
-        pair_cell[i] = 4'(2*i);
-        pair_stamp[i] = offer_stamp[2*i];
-      end else begin
-        pair_cell[i] = 4'(2*i+1);
-        pair_stamp[i] = offer_stamp[2*i+1];
-      end
-      pair_valid[i] = candidate[2*i] | candidate[2*i+1];
-    end
-    for (int i = 0; i < 3; i++) begin
-      if (pair_valid[2*i] & (~pair_valid[2*i+1] | not_later(pair_stamp[2*i], pair_stamp[2*i+1]))) begin
-        quad_cell[i] = pair_cell[2*i];
-        quad_stamp[i] = pair_stamp[2*i];
-      end else begin
-        quad_cell[i] = pair_cell[2*i+1];
-        quad_stamp[i] = pair_stamp[2*i+1];
-      end
-      quad_valid[i] = pair_valid[2*i] | pair_valid[2*i+1];
-    end
-  end
-
-  // the choice takes two cycles: four cells to one here, three to one in the next cycle
-  always_ff @(posedge clk) begin
-    quad_valid_kept <= quad_valid;
-    quad_cell_kept <= quad_cell;
-    quad_stamp_kept <= quad_stamp;
-  end
-
-  always_comb begin
-    if (quad_valid_kept[0] & (~quad_valid_kept[1] | not_later(quad_stamp_kept[0], quad_stamp_kept[1]))) begin
-      half_cell = quad_cell_kept[0];
-      half_stamp = quad_stamp_kept[0];
-    end else begin
-      half_cell = quad_cell_kept[1];
-      half_stamp = quad_stamp_kept[1];
-    end
-    half_valid = quad_valid_kept[0] | quad_valid_kept[1];
-    if (half_valid & (~quad_valid_kept[2] | not_later(half_stamp, quad_stamp_kept[2]))) begin
-      best_cell = half_cell;
-    end else begin
-      best_cell = quad_cell_kept[2];
-    end
-    best_valid = half_valid | quad_valid_kept[2];
-  end
-
-  // a pass is picked only when every offer has been settled for two cycles, since a reloading cell may hold
-  // the oldest. the pick stays the oldest into the next cycle, because offers change only at chip events, loads
-  // and choices, and each of them stops it
-  logic quiet;
-  logic quiet_kept;
-
-  assign quiet = ~(|unsettled) & ~event_go & ~choose;
+  assign offer_event = loader_load | open_window | take;
+  assign pick_stands = scan_finished & best_valid & ~offers_changed;
+  assign scan_begin = ~scan_active & (offers_changed | (time_moved & ~pick_stands));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      quiet_kept <= 1'b0;
-      pick_valid <= 1'b0;
+      scan_active <= 1'b0;
+      scan_index <= '0;
+      scan_finished <= 1'b0;
+      candidate_valid <= 1'b0;
+      offers_changed <= 1'b0;
+      time_moved <= 1'b0;
     end else begin
-      quiet_kept <= quiet;
-      pick_valid <= best_valid & quiet & quiet_kept;
+      if (scan_begin) begin
+        scan_active <= 1'b1;
+        scan_index <= '0;
+        scan_finished <= 1'b0;
+      end else if (scan_active & (scan_index != LAST_CELL + 4'd1)) begin
+        scan_index <= scan_index + 4'd1;
+      end else if (scan_active & ~candidate_valid) begin
+        scan_active <= 1'b0;
+        scan_finished <= 1'b1;
+      end
+      candidate_valid <= scan_active & (scan_index <= LAST_CELL);
+      if (scan_begin) begin
+        offers_changed <= offer_event;
+        time_moved <= walk_end | gate_release;
+      end else begin
+        offers_changed <= offers_changed | offer_event;
+        time_moved <= time_moved | walk_end | gate_release;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    chosen_cell <= best_cell;
+    if (scan_begin) begin
+      copy_done_valid <= done_valid;
+      copy_done_count <= done_count;
+      copy_gate_valid <= gate_valid;
+      copy_gate_count <= gate_count;
+    end
+    candidate_cell <= scan_index;
+    candidate_offered <= offer_valid[scan_index];
+    candidate_stamp <= offer_stamp[scan_index];
   end
 
-  assign choose = pick_valid & ~(|unsettled) & ~event_go & (~pass_valid | pass_ready);
+  assign gate_lead = candidate_stamp - copy_gate_count;
+  assign candidate_ready = candidate_valid & candidate_offered & copy_done_valid
+                         & not_later(candidate_stamp, copy_done_count) & (~copy_gate_valid | gate_lead[11]);
 
-  logic [6:0] chosen_path_index;
-  logic       chosen_take;
+  // the lowest cell wins a tie, since it is scanned first
+  always_ff @(posedge clk) begin
+    if (scan_begin) begin
+      best_valid <= 1'b0;
+    end else if (candidate_ready & (~best_valid | ~not_later(best_stamp, candidate_stamp))) begin
+      best_valid <= 1'b1;
+      best_cell <= candidate_cell;
+      best_stamp <= candidate_stamp;
+    end
+  end
 
-  assign chosen_path_index = {chosen_cell[3:0], offer_path[chosen_cell]};
-  assign chosen_take = offer_take[chosen_cell];
+  // a cell still loading may hold an older pass, and the walk's write of the picked cell goes first
+  assign loading = (|need) | (load_state != LOAD_IDLE);
+  assign take = pick_stands & ~loading & (~pass_valid | pass_ready) & ~write_cell[best_cell];
+  assign take_slot = offer_slot[best_cell];
+  assign take_pointer = pointer[best_cell] + 4'd1;
+
+  // start flags, one per path and slot
+  logic [95:0] start_flag [2];
+  logic [95:0] set_path;
+  logic [95:0] taken_path;
+  logic [6:0]  taken_index;
+  logic [WINDOWS-1:0] best_live;
+  logic        other_free;
+  logic        taken_start;
+  logic        work_slot;
+
+  always_comb begin
+    for (int w = 0; w < WINDOWS; w++) begin
+      best_live[w] = {1'b0, 2'(w) - head[best_cell]} < filled[best_cell];
+    end
+  end
 
   // a pass takes its own slot's flag, and one left in the other slot when no window uses that slot. a move
   // clears the new slot's flags of the cell before the boundary work sets them for the changed paths
-  logic chosen_slot;
-
-  assign chosen_slot = head_slot[chosen_cell];
+  assign other_free = ~(|(best_live & (take_slot ? ~window_slot[best_cell] : window_slot[best_cell])));
+  assign taken_index = {best_cell, offer_path[best_cell]};
+  assign taken_start = start_flag[take_slot][taken_index] | (start_flag[~take_slot][taken_index] & other_free);
 
   always_comb begin
-    chosen_path = '0;
-    chosen_path[chosen_path_index] = choose;
+    taken_path = '0;
+    taken_path[taken_index] = take;
   end
 
   for (genvar s = 0; s < 2; s++) begin : start_slot
     logic [95:0] flags;
+    logic [95:0] set;
+    logic [95:0] clear;
     logic [95:0] drop;
 
-    assign start_set[s] = work_slot == 1'(s) ? set_path : '0;
-    assign start_clear[s] = chosen_slot == 1'(s) | offer_other[chosen_cell] ? chosen_path : '0;
+    assign set = work_slot == 1'(s) ? set_path : '0;
+    assign clear = (take_slot == 1'(s)) | other_free ? taken_path : '0;
 
     for (genvar c = 0; c < CELLS; c++) begin : cell_drop
-      assign drop[8*c +: 8] = {8{event_go & change[c] & (current_slot[c] != 1'(s))}};
+      assign drop[8*c +: 8] = {8{take_change & write_cell[c] & (new_slot == 1'(s))}};
     end
-
-    assign start_drop[s] = drop;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         flags <= '1;
       end else begin
-        flags <= start_set[s] | (flags & ~start_clear[s] & ~start_drop[s]);
+        flags <= set | (flags & ~clear & ~drop);
       end
     end
 
@@ -690,7 +898,7 @@ module pass_scheduler #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_valid <= 1'b0;
-    end else if (choose) begin
+    end else if (take) begin
       pass_valid <= 1'b1;
     end else if (pass_ready) begin
       pass_valid <= 1'b0;
@@ -698,17 +906,17 @@ module pass_scheduler #(
   end
 
   always_ff @(posedge clk) begin
-    if (choose) begin
-      pass_cell <= chosen_cell;
-      pass_path <= offer_path[chosen_cell];
-      pass_symbol <= head_symbol[chosen_cell];
-      pass_start <= offer_stamp[chosen_cell][9:0] - 10'd255;
-      pass_phase <= offer_delay[chosen_cell][0];
-      pass_last <= offer_last[chosen_cell];
-      pass_first <= chosen_take;
-      pass_reload <= head_reload[chosen_cell];
-      pass_codes <= 32'(head_codes[chosen_cell]);
-      pass_xstate <= head_xstate[chosen_cell];
+    if (take) begin
+      pass_cell <= best_cell;
+      pass_path <= offer_path[best_cell];
+      pass_symbol <= offer_symbol[best_cell];
+      pass_start <= offer_stamp[best_cell][9:0] - 10'd255;
+      pass_phase <= offer_delay[best_cell][0];
+      pass_last <= offer_last[best_cell];
+      pass_first <= taken_start;
+      pass_reload <= reload[best_cell][take_slot];
+      pass_codes <= 32'(slot_codes[best_cell][take_slot]);
+      pass_xstate <= slot_xstate[best_cell][take_slot];
     end
   end
 
@@ -717,7 +925,6 @@ module pass_scheduler #(
   logic [3:0]  read_index;
   logic [3:0]  received;
   logic [3:0]  rank_index;
-  logic        work_slot;
   logic        old_slot;
   logic [3:0]  old_count;
   logic [7:0]  staged_enable;
@@ -728,6 +935,10 @@ module pass_scheduler #(
   logic        work_arrival;
   logic [ENTRY_BITS-1:0] old_entry;
   logic        arrival_valid;
+  logic        engine_request;
+  logic        engine_grant;
+  logic        return_engine;
+  logic [7:0]  work_start;
 
   always_comb begin
     next_work_cell = '0;
@@ -738,12 +949,12 @@ module pass_scheduler #(
     end
   end
 
-  assign work_slot = current_slot[work_cell];
+  assign work_slot = slot[work_cell];
   assign old_slot = ~work_slot;
-  assign old_count = slot_count[work_cell][old_slot];
+  assign old_count = count[work_cell][old_slot];
   assign work_arrival = return_engine;
   assign old_entry = old_slot ? table_read_data[33:22] : table_read_data[21:10];
-  assign arrival_valid = taken_valid[{work_cell, received[2:0]}];
+  assign arrival_valid = boundary_valid[work_cell][received[2:0]];
 
   // rank of the path in hand among the enabled paths, by delay and then path number
   logic [2:0] rank_path;
@@ -835,26 +1046,9 @@ module pass_scheduler #(
   assign engine_request = ((work_state == WORK_READ) & (read_index < 4'd8))
                         | ((work_state == WORK_RANK) & staged_enable[rank_path]);
   assign engine_grant = engine_request & table_grant;
+  assign load_grant = (load_state == LOAD_REQUEST) & ~engine_request & table_grant;
 
-  always_comb begin
-    request_cell = '0;
-    for (int c = CELLS - 1; c >= 0; c--) begin
-      if (offer_request[c]) begin
-        request_cell = 4'(c);
-      end
-    end
-  end
-
-  always_comb begin
-    offer_grant = '0;
-    offer_grant[request_cell] = ~engine_request & (|offer_request) & table_grant;
-  end
-
-  logic [3:0] request_pointer;
-
-  assign request_pointer = offer_pointer[request_cell];
-
-  assign table_request = engine_request | (|offer_request);
+  assign table_request = engine_request | (load_state == LOAD_REQUEST);
   assign table_write = engine_request & (work_state == WORK_RANK);
   assign work_start = FIRST_PATH_WORD + {1'b0, work_cell, 3'd0};
 
@@ -873,14 +1067,13 @@ module pass_scheduler #(
         table_address = work_start + 8'(rank[2:0]);
       end
     end else begin
-      table_address = FIRST_PATH_WORD + {1'b0, request_cell, 3'd0} + 8'(request_pointer[2:0]);
+      table_address = FIRST_PATH_WORD + {1'b0, load_cell, 3'd0} + 8'(load_pointer[2:0]);
     end
   end
 
   // read data comes three cycles after the grant
   logic [2:0] return_valid;
   logic [2:0] return_from_engine;
-  logic [3:0] return_cells [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -892,19 +1085,14 @@ module pass_scheduler #(
 
   always_ff @(posedge clk) begin
     return_from_engine <= {return_from_engine[1:0], engine_request};
-    return_cells[0] <= request_cell;
-    return_cells[1] <= return_cells[0];
-    return_cells[2] <= return_cells[1];
   end
 
   assign return_engine = return_valid[2] & return_from_engine[2];
   assign return_offer = return_valid[2] & ~return_from_engine[2];
-  assign return_cell = return_cells[2];
 
   // the port returns read data in grant order, three cycles on
   read_latency: assert property (
     @(posedge clk) disable iff (!rst_n) return_valid[2] |-> table_read_valid
   );
-
 
 endmodule

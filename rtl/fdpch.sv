@@ -81,6 +81,7 @@ module fdpch #(
   // sample writer to scheduler and buffer
   logic        chip_valid;
   logic        chip_ready;
+  logic        chip_waiting;
   logic [15:0] chip_frame_pos;
   logic        buffer_write;
   logic [9:0]  buffer_write_pos;
@@ -210,6 +211,7 @@ module fdpch #(
     .frame_strobe       (frame_strobe),
     .chip_ready         (chip_ready),
     .chip_valid         (chip_valid),
+    .chip_waiting       (chip_waiting),
     .chip_frame_pos     (chip_frame_pos),
     .buffer_write       (buffer_write),
     .buffer_write_pos   (buffer_write_pos),
@@ -248,6 +250,7 @@ module fdpch #(
     .chip_valid     (chip_valid),
     .chip_frame_pos (chip_frame_pos),
     .chip_ready     (chip_ready),
+    .chip_waiting   (chip_waiting),
     .cell_timing    (cell_timing),
     .cell_xstate    (cell_xstate),
     .cell_codes     (cell_codes),

@@ -7,6 +7,7 @@ module pass_scheduler #(
   input  logic         chip_valid,
   input  logic [15:0]  chip_frame_pos,
   output logic         chip_ready,
+  input  logic         chip_waiting,
   input  logic [191:0] cell_timing,
   input  logic [215:0] cell_xstate,
   input  logic [383:0] cell_codes,
@@ -232,7 +233,9 @@ module pass_scheduler #(
     end
   end
 
-  assign config_hold = hold_writes;
+  // cell and path writes also wait while chips are queued or walked, so that a write is taken at the first
+  // boundary after every chip accepted before it, as the four-beat rule expects
+  assign config_hold = hold_writes | chip_waiting | event_valid | walk_active;
 
   always_ff @(posedge clk) begin
     if (walk_start) begin

@@ -8,6 +8,7 @@ module sample_writer (
   input  logic        frame_strobe,
   input  logic        chip_ready,
   output logic        chip_valid,
+  output logic        chip_waiting,
   output logic [15:0] chip_frame_pos,
   output logic        buffer_write,
   output logic [9:0]  buffer_write_pos,
@@ -98,6 +99,7 @@ module sample_writer (
 
   // head of the queue
   assign chip_valid = pop;
+  assign chip_waiting = count != 3'd0;
   assign chip_frame_pos = entry_frame_pos[read_index];
   assign buffer_write = pop;
   assign buffer_write_pos = write_pos;

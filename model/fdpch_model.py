@@ -511,7 +511,10 @@ class Fdpch:
     def in_flight(self):
         return bool(self.pass_done) and self.pass_done[-1] + RECORD_TAIL_CYCLES > self.now
 
-    def guard_config_write(self, c):
+    def guard_config_write(self, c, changed=True):
+        # a write of the staged value gives the same set at either boundary, so it may come at any beat
+        if not changed:
+            return
         last = self.last_boundary[c]
         if last is not None and self.beat_index - last <= WRITE_QUEUE_BEATS:
             self.problem(f"cell {c} configuration written within {WRITE_QUEUE_BEATS} beats of its boundary")
@@ -533,17 +536,19 @@ class Fdpch:
         elif name == "timing":
             if data & 0xFFFF >= FRAME_CHIPS:
                 return True
-            self.guard_config_write(reg[1])
+            self.guard_config_write(reg[1], data & 0xFFFF != self.staged[reg[1]].timing)
             self.staged[reg[1]].timing = data & 0xFFFF
         elif name == "xstate":
-            self.guard_config_write(reg[1])
+            self.guard_config_write(reg[1], data & MASK18 != self.staged[reg[1]].xstate)
             self.staged[reg[1]].xstate = data & MASK18
         elif name == "codes":
-            self.guard_config_write(reg[1])
-            self.staged[reg[1]].codes = [data >> (8 * n) & 0xFF for n in range(NUM_CODES)]
+            codes = [data >> (8 * n) & 0xFF for n in range(NUM_CODES)]
+            self.guard_config_write(reg[1], codes != self.staged[reg[1]].codes)
+            self.staged[reg[1]].codes = codes
         elif name == "path":
             c, p = reg[1], reg[2]
-            self.guard_config_write(c)
+            changed = (data >> 31 & 1, data & 0x1FF) != (self.staged[c].enable[p], self.staged[c].delay[p])
+            self.guard_config_write(c, changed)
             self.staged[c].enable[p] = data >> 31 & 1
             self.staged[c].delay[p] = data & 0x1FF
         elif name == "est":

@@ -354,6 +354,53 @@ def passes_waiting(case, model, beat, pass_cycles=64):
     return waiting
 
 
+# cycle figures that aim the sweeps of walk_take and aligned_scan. the bus, write and pass figures were measured in
+# the testbench, which hides a wait of up to 28 cycles before a beat in that beat's slot. the walk, scan and work
+# figures are those of the chip walk over one cell a cycle and of the choice that scans one offer a cycle
+OFFER_SLACK_CYCLES = 28
+BUS_ACCESS_CYCLES = 16
+WRITE_DONE_CYCLES = 7
+WALK_WRITE_CYCLES = 3
+WALK_CYCLES = 14
+SCAN_CYCLES = 14
+PICK_CYCLES = WALK_CYCLES + SCAN_CYCLES + 2
+PICK_AFTER_TAKE_CYCLES = 25
+PASS_START_CYCLES = 8
+PASS_RUN_CYCLES = 66
+WORK_CELL_CYCLES = 21
+
+
+def offer_cycles(case):
+    # acceptance cycle of every beat, one beat in 30 cycles unless its control entries take longer
+    extra = np.zeros(case.chips, dtype=np.int64)
+    for entry in case.controls:
+        if entry.chip >= case.chips:
+            continue
+        if entry.kind in (fm.KIND_WRITE, fm.KIND_READ):
+            extra[entry.chip] += BUS_ACCESS_CYCLES
+        elif entry.kind == fm.KIND_IDLE:
+            extra[entry.chip] += entry.data
+    return np.cumsum(np.maximum(fm.BEAT_CYCLES_MIN, extra + 2))
+
+
+def slot_wait(wait):
+    return OFFER_SLACK_CYCLES + wait if wait > 0 else 0
+
+
+def pass_takes(arrivals, model):
+    # a pass is taken when its pick stands and the code generator's slot is free, which it is once the pass before
+    # has started
+    takes = {}
+    last_take = start = end = -(1 << 40)
+    for ready, c, p, _, _ in model.pass_log:
+        pick = max(arrivals[ready] + PICK_CYCLES, last_take + PICK_AFTER_TAKE_CYCLES)
+        last_take = max(pick, start + 1)
+        start = max(last_take + PASS_START_CYCLES, end)
+        end = start + PASS_RUN_CYCLES
+        takes[ready, c, p] = (last_take, pick, end)
+    return takes
+
+
 # cases
 
 def case_workload():
@@ -943,9 +990,152 @@ def case_hold_write():
     return case
 
 
+def case_walk_take():
+    # the last beat falls between the passes of cell 0 and the late passes of cell 1, so it starts no pass
+    case = Case("walk_take", 1717, symbols(14) + 14)
+    stagger = 21
+
+    # cells 21 chips apart, so every boundary opens a window in one cell only. two passes are ready two chips before
+    # the boundary and the last one a chip before it, and the last is taken when the second starts, near the walk of
+    # the boundary chip
+    late = {}
+    for c in range(fm.NUM_CELLS):
+        paths = [int(p) for p in case.rng.permutation(7)]
+        first, second = sorted(paths[4:6])
+        late[c] = (first, second, paths[6])
+        delays = [0] * 7
+        early = sorted(int(d) for d in case.rng.choice(np.arange(0, 25), size=4, replace=False))
+        for p, d in zip(paths[:4], early):
+            delays[p] = d
+        delays[first] = 508 + int(case.rng.integers(0, 2))
+        delays[second] = 508 + int(case.rng.integers(0, 2))
+        delays[paths[6]] = 510 + int(case.rng.integers(0, 2))
+        case.add_cell(c, case.new_cell(stagger * c, delays))
+    case.enable_users(range(fm.NUM_CELLS))
+    case.standard_setup()
+
+    # a wait before the boundary beat moves the take against the walk, and a wait before the x state write moves the
+    # write against it. the x state is written unchanged, because a write this close to the boundary may be taken
+    # there or at the next one
+    samples = sorted((b, c) for c in range(fm.NUM_CELLS) for b in boundary_beats(case, stagger * c, first=700)
+                     if b < case.chips - 300)
+    reach = PICK_CYCLES + PASS_START_CYCLES + PASS_RUN_CYCLES + 1 - 2 * fm.BEAT_CYCLES_MIN - WALK_WRITE_CYCLES
+    sweeps = []
+    for n, (boundary, c) in enumerate(samples):
+        take_offset = -14 + (11 * n) % 35
+        write_offset = -6 + (4 * n) % 17
+        case.idle(boundary, slot_wait(reach - c - take_offset))
+        wait = max(0, write_offset + c + WALK_WRITE_CYCLES - WRITE_DONE_CYCLES)
+        case.idle(boundary + 1, wait)
+        case.write(boundary + 1, fm.cell_xstate_address(c), case.plan(c).xstate)
+        sweeps.append((c, boundary, wait))
+    case.final_reads(users=(0, 119, 239), paths=(0, 94))
+
+    def check(case, model):
+        arrivals = offer_cycles(case)
+        takes = pass_takes(arrivals, model)
+        take_offsets = []
+        write_offsets = []
+        for c, boundary, wait in sweeps:
+            first, second, last = late[c]
+            keys = [(boundary - 2, c, first), (boundary - 2, c, second), (boundary - 1, c, last)]
+            require(all(key in takes for key in keys), f"walk_take: cell {c} late passes missing before {boundary}")
+            require(case.plan(c).delays[last] >> 1 == 255, f"walk_take: cell {c} path {last} is not its last")
+            take, pick, _ = takes[keys[0]]
+            require(take == pick, f"walk_take: despreader busy at cell {c} before {boundary}")
+            walk = arrivals[boundary] + WALK_WRITE_CYCLES + c
+            take_offsets.append(takes[keys[2]][0] - walk)
+            write_offsets.append(arrivals[boundary] + wait + WRITE_DONE_CYCLES - walk)
+        missing = set(range(-12, 13)) - set(take_offsets)
+        require(not missing, f"walk_take: no take at walk offsets {sorted(missing)}")
+        missing = set(range(-3, 7)) - set(write_offsets)
+        require(not missing, f"walk_take: no write at walk offsets {sorted(missing)}")
+        both = sum(abs(t) <= 2 and abs(w) <= 2 for t, w in zip(take_offsets, write_offsets))
+        require(both >= 4, f"walk_take: take and write meet the walk together {both} times")
+    case.checks.append(check)
+    return case
+
+
+def case_aligned_scan():
+    case = Case("aligned_scan", 1818, 256 + symbols(12))
+    timing = 100
+
+    # short lists on one timing, every cell with a path at d = 0 or 1, so passes are ready at the boundary chip and
+    # the records of a chip come out by cell. all passes end long before the next boundary
+    choices = [0, 1, 2, 3, 5, 8, 12, 17, 24, 33]
+    for c in range(fm.NUM_CELLS):
+        count = int(case.rng.integers(2, 5))
+        delays = [int(c % 2)] + [int(d) for d in case.rng.choice(choices, size=count - 1)]
+        paths = sorted(int(p) for p in case.rng.choice(fm.NUM_PATHS, size=count, replace=False))
+        plan = case.new_cell(timing, [0] * fm.NUM_PATHS)
+        plan.enables = [0] * fm.NUM_PATHS
+        for p, d in zip(case.rng.permutation(paths), delays):
+            plan.delays[int(p)] = d
+            plan.enables[int(p)] = 1
+        plan.gains = [gain if enabled else (0j, 0j) for gain, enabled in zip(plan.gains, plan.enables)]
+        case.add_cell(c, plan)
+    case.enable_users(range(fm.NUM_CELLS))
+    case.standard_setup()
+    boundaries = boundary_beats(case, timing, first=512)
+
+    # unchanged code numbers move the listed cells, so the boundary work holds the passes of the boundary chip. a
+    # wait before the next beat puts the end of the work at a new phase of the chip period each time, against the
+    # scans that start at each chip
+    moves = {2: range(12), 3: range(12), 5: (0, 2, 4, 6, 7, 8, 10), 6: range(1, 12), 7: range(12), 9: range(4, 12)}
+    for step, (index, cells) in enumerate(moves.items()):
+        boundary = boundaries[index]
+        chip = case.clear_chip(boundary - 128)
+        for c in cells:
+            case.write(chip, fm.cell_codes_address(c), case.plan(c).codes_word())
+        work = WALK_WRITE_CYCLES + WORK_CELL_CYCLES * len(cells) - 1 - WALK_CYCLES
+        case.idle(boundary + 1, slot_wait((work - 5 * step) % fm.BEAT_CYCLES_MIN))
+
+    # cell 7 takes an empty list at boundary 3 and its own list again at boundary 5
+    empty = 7
+    listed = case.plan(empty)
+    for index, enables in ((3, [0] * fm.NUM_PATHS), (5, listed.enables)):
+        boundary = boundaries[index]
+        plan = CellPlan(timing, listed.xstate, listed.codes, listed.delays, listed.gains, listed.bits,
+                        enables=list(enables))
+        case.write_paths(case.clear_chip(boundary - 128), empty, plan)
+        case.add_cell(empty, plan, from_beat=boundary - 255)
+    case.final_reads(users=(0, 70, 79, 239), paths=(0, 95))
+
+    def check(case, model):
+        require(all(plan.timing == timing for plans in case.signal.values() for _, plan in plans),
+                "aligned_scan: cells on more than one timing")
+        arrivals = offer_cycles(case)
+        takes = pass_takes(arrivals, model)
+        for boundary in boundaries[1:11]:
+            ends = [takes[key][2] for key in takes if key[0] < boundary]
+            require(max(ends) < arrivals[boundary], f"aligned_scan: a pass still runs at boundary {boundary}")
+            first = [(c, p) for beat, c, p, _, _ in model.pass_log if beat == boundary]
+            delays = {case.plan(c, boundary).delays[p] for c, p in first}
+            require(len({c for c, _ in first}) >= 10 and {0, 1} <= delays,
+                    f"aligned_scan: passes at boundary {boundary} are {first}")
+        counts = [sum(c == empty and boundaries[index] <= beat < boundaries[index + 1]
+                      for beat, c, _, _, _ in model.pass_log) for index in range(2, 6)]
+        require(counts[0] > 0 and counts[1:3] == [0, 0] and counts[3] > 0,
+                f"aligned_scan: cell {empty} passes per symbol {counts}")
+
+        # the gate opens when the work of the last moving cell ends, and a scan starts at each chip's N_done
+        phases = []
+        for index, cells in moves.items():
+            boundary = boundaries[index]
+            release = arrivals[boundary] + WALK_WRITE_CYCLES + WORK_CELL_CYCLES * len(cells)
+            scans = [arrivals[j] + 1 + WALK_CYCLES for j in range(boundary, boundary + 20)]
+            phases.append(int(release - max(start for start in scans if start <= release)))
+        spread = sorted(phase % fm.BEAT_CYCLES_MIN for phase in phases)
+        gaps = [b - a for a, b in zip(spread, spread[1:])] + [spread[0] + fm.BEAT_CYCLES_MIN - spread[-1]]
+        require(max(gaps) <= SCAN_CYCLES - 4, f"aligned_scan: gate releases at scan phases {phases}")
+    case.checks.append(check)
+    return case
+
+
 CASES = [case_workload, case_delays_wrap, case_config_midrun, case_backpressure, case_sir,
          case_core_reset, case_apb_reset, case_sir_cadence, case_registers, case_aligned_zero, case_retime_load,
-         case_paths_boundary, case_start_twice, case_strobe_hold, case_retime_reload, case_hold_write]
+         case_paths_boundary, case_start_twice, case_strobe_hold, case_retime_reload, case_hold_write,
+         case_walk_take, case_aligned_scan]
 
 
 def main():

@@ -48,20 +48,25 @@ module pass_scheduler #(
   localparam logic [7:0] LAST_SYMBOL = 8'd149;
   localparam logic [15:0] LAST_FRAME_POS = 16'd38399;
 
-  // path word fields: staged {enable, delay} of path j, then one sorted entry {path, delay} per slot
+  // path word fields: staged {enable, delay} of path j, one sorted entry {path, delay} per slot, and the start
+  // flags of path j in slots 0 and 1
   localparam int ENTRY_BITS = 12;
+  localparam int FLAG_BIT = 34;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     LOAD_IDLE,
     LOAD_DECIDE,
     LOAD_REQUEST,
-    LOAD_WAIT
+    LOAD_WAIT,
+    FLAG_REQUEST,
+    FLAG_WAIT
   } load_state_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     WORK_IDLE,
     WORK_READ,
     WORK_RANK,
+    WORK_FLAGS,
     WORK_DONE
   } work_state_t;
 
@@ -119,6 +124,7 @@ module pass_scheduler #(
   logic                 offer_last [CELLS];
   logic [7:0]           offer_symbol [CELLS];
   logic                 offer_slot [CELLS];
+  logic [1:0]           offer_flags [CELLS];
   logic [3:0]           pointer [CELLS];
   logic [CELLS-1:0]     need;
 
@@ -344,6 +350,9 @@ module pass_scheduler #(
   logic             loader_pop;
   logic             loader_skip;
   logic             loader_load;
+  logic             loader_entry;
+  logic             clear_pending;
+  logic [1:0]       load_flags;
   logic             loader_clear;
   logic [3:0]       load_cell;
   logic [1:0]       load_head;
@@ -549,7 +558,7 @@ module pass_scheduler #(
     // offer
     clock_gate u_offer_gate (
       .clk         (clk),
-      .enable      (loader_load & load_cell_bit[c]),
+      .enable      (loader_entry & load_cell_bit[c]),
       .test_enable (test_enable),
       .gated_clk   (offer_clk)
     );
@@ -576,6 +585,16 @@ module pass_scheduler #(
     assign offer_last[c] = last;
     assign offer_symbol[c] = symbol;
     assign offer_slot[c] = offer_slot_bit;
+
+    logic [1:0] flags;
+
+    always_ff @(posedge clk) begin
+      if (loader_load & load_cell_bit[c]) begin
+        flags <= load_flags;
+      end
+    end
+
+    assign offer_flags[c] = flags;
 
     // an opening window drops the offer, and the loader reads it again. a set of the load request wins over
     // the loader's clear
@@ -645,6 +664,8 @@ module pass_scheduler #(
   logic        load_closed;
   logic        load_grant;
   logic        load_arrival;
+  logic        flag_arrival;
+  logic [2:0]  load_path;
   logic        load_opened;
   logic [7:0]  entry_position;
   logic [11:0] head_base;
@@ -685,6 +706,7 @@ module pass_scheduler #(
   assign load_closed = load_filled > 3'd1;
   assign load_opened = open_window & write_cell[load_cell];
   assign load_arrival = (load_state == LOAD_WAIT) & return_offer;
+  assign flag_arrival = (load_state == FLAG_WAIT) & return_offer;
 
   // window fields of the head, read when the entry arrives. a window that opened since then marks the load stale
   assign head_base = window_base[load_cell][load_head];
@@ -696,10 +718,21 @@ module pass_scheduler #(
   assign load_stamp = head_base + 12'(entry_position);
   assign load_last = load_pointer == load_count - 4'd1;
 
+  // the offer's start flags come from the word of its own path, read after the entry
+  assign load_flags = load_window_slot ? {table_read_data[FLAG_BIT], table_read_data[FLAG_BIT+1]}
+                                       : {table_read_data[FLAG_BIT+1], table_read_data[FLAG_BIT]};
+
+  always_ff @(posedge clk) begin
+    if (loader_entry) begin
+      load_path <= load_entry[11:9];
+    end
+  end
+
   always_comb begin
     loader_pop = 1'b0;
     loader_skip = 1'b0;
     loader_load = 1'b0;
+    loader_entry = 1'b0;
     loader_clear = 1'b0;
     if ((load_state == LOAD_DECIDE) & ~load_cancel) begin
       if (load_offered | (load_filled == 3'd0) | load_blocked | (load_exhausted & ~load_closed)) begin
@@ -714,8 +747,11 @@ module pass_scheduler #(
       end else if (load_closed & (entry_position > head_high)) begin
         loader_pop = ~load_cancel;
       end else begin
-        loader_load = 1'b1;
+        loader_entry = 1'b1;
       end
+    end
+    if (flag_arrival & ~load_stale & ~load_opened) begin
+      loader_load = 1'b1;
     end
   end
 
@@ -742,8 +778,18 @@ module pass_scheduler #(
             load_state <= LOAD_WAIT;
           end
         end
-        default: begin
+        LOAD_WAIT: begin
           if (load_arrival) begin
+            load_state <= loader_entry ? FLAG_REQUEST : LOAD_IDLE;
+          end
+        end
+        FLAG_REQUEST: begin
+          if (load_grant) begin
+            load_state <= FLAG_WAIT;
+          end
+        end
+        default: begin
+          if (flag_arrival) begin
             load_state <= LOAD_IDLE;
           end
         end
@@ -840,21 +886,22 @@ module pass_scheduler #(
     end
   end
 
-  // a cell still loading may hold an older pass, and the walk's write of the picked cell goes first
+  // a cell still loading may hold an older pass, and the walk's write of the picked cell goes first. the flag
+  // clear of the pass before must have reached the table
   assign loading = (|need) | (load_state != LOAD_IDLE);
-  assign take = pick_stands & ~loading & (~pass_valid | pass_ready) & ~write_cell[best_cell];
+  assign take = pick_stands & ~loading & ~clear_pending & (~pass_valid | pass_ready) & ~write_cell[best_cell];
   assign take_slot = offer_slot[best_cell];
   assign take_pointer = pointer[best_cell] + 4'd1;
 
-  // start flags, one per path and slot
-  logic [95:0] start_flag [2];
-  logic [95:0] set_path;
-  logic [95:0] taken_path;
-  logic [6:0]  taken_index;
+  // start flags: a pass takes its own slot's flag, and one left in the other slot when no window uses that slot,
+  // and clears what it took in its path's word
   logic [WINDOWS-1:0] best_live;
   logic        other_free;
   logic        taken_start;
   logic        work_slot;
+  logic        clear_grant;
+  logic [7:0]  clear_address;
+  logic [1:0]  clear_slots;
 
   always_comb begin
     for (int w = 0; w < WINDOWS; w++) begin
@@ -862,39 +909,25 @@ module pass_scheduler #(
     end
   end
 
-  // a pass takes its own slot's flag, and one left in the other slot when no window uses that slot. a move
-  // clears the new slot's flags of the cell before the boundary work sets them for the changed paths
   assign other_free = ~(|(best_live & (take_slot ? ~window_slot[best_cell] : window_slot[best_cell])));
-  assign taken_index = {best_cell, offer_path[best_cell]};
-  assign taken_start = start_flag[take_slot][taken_index] | (start_flag[~take_slot][taken_index] & other_free);
+  assign taken_start = offer_flags[best_cell][0] | (offer_flags[best_cell][1] & other_free);
 
-  always_comb begin
-    taken_path = '0;
-    taken_path[taken_index] = take;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_pending <= 1'b0;
+    end else if (take & taken_start) begin
+      clear_pending <= 1'b1;
+    end else if (clear_grant) begin
+      clear_pending <= 1'b0;
+    end
   end
 
-  for (genvar s = 0; s < 2; s++) begin : start_slot
-    logic [95:0] flags;
-    logic [95:0] set;
-    logic [95:0] clear;
-    logic [95:0] drop;
-
-    assign set = work_slot == 1'(s) ? set_path : '0;
-    assign clear = (take_slot == 1'(s)) | other_free ? taken_path : '0;
-
-    for (genvar c = 0; c < CELLS; c++) begin : cell_drop
-      assign drop[8*c +: 8] = {8{take_change & write_cell[c] & (new_slot == 1'(s))}};
+  always_ff @(posedge clk) begin
+    if (take) begin
+      clear_address <= FIRST_PATH_WORD + {1'b0, best_cell, offer_path[best_cell]};
+      clear_slots[take_slot] <= 1'b1;
+      clear_slots[~take_slot] <= other_free;
     end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        flags <= '1;
-      end else begin
-        flags <= set | (flags & ~clear & ~drop);
-      end
-    end
-
-    assign start_flag[s] = flags;
   end
 
   // pass descriptor
@@ -1013,6 +1046,14 @@ module pass_scheduler #(
             rank_index <= rank_index + 4'd1;
             work_count <= work_count + 4'(staged_enable[rank_path]);
             if (rank_index == 4'd7) begin
+              work_state <= WORK_FLAGS;
+            end
+          end
+        end
+        WORK_FLAGS: begin
+          if (engine_grant) begin
+            rank_index <= rank_index + 4'd1;
+            if (rank_index == 4'd15) begin
               work_state <= WORK_DONE;
             end
           end
@@ -1037,38 +1078,67 @@ module pass_scheduler #(
     end
   end
 
+  // a path's flag of the new slot is set when the path is enabled and was disabled or had another delay before
+  logic rank_changed;
+
+  assign rank_changed = staged_enable[rank_path]
+                      & (~old_enable[rank_path] | (old_delay[rank_path] != staged_delay[rank_path]));
+
   always_comb begin
     work_done = '0;
     work_done[work_cell] = work_state == WORK_DONE;
-    set_path = '0;
-    set_path[{work_cell, rank_path}] = (work_state == WORK_RANK) & staged_enable[rank_path] & engine_grant
-                                     & (~old_enable[rank_path] | (old_delay[rank_path] != staged_delay[rank_path]));
   end
 
-  // path table requests, boundary work first
-  assign engine_request = ((work_state == WORK_READ) & (read_index < 4'd8))
-                        | ((work_state == WORK_RANK) & staged_enable[rank_path]);
-  assign engine_grant = engine_request & table_grant;
-  assign load_grant = (load_state == LOAD_REQUEST) & ~engine_request & table_grant;
+  // path table requests: a flag clear first, so that no later read or set of the flag overtakes it, then the
+  // boundary work, then the loader
+  logic engine_wants;
+  logic load_request;
 
-  assign table_request = engine_request | (load_state == LOAD_REQUEST);
-  assign table_write = engine_request & (work_state == WORK_RANK);
+  assign engine_wants = ((work_state == WORK_READ) & (read_index < 4'd8))
+                      | ((work_state == WORK_RANK) & staged_enable[rank_path])
+                      | (work_state == WORK_FLAGS);
+  assign engine_request = engine_wants & ~clear_pending;
+  assign load_request = ((load_state == LOAD_REQUEST) | (load_state == FLAG_REQUEST)) & ~clear_pending;
+  assign clear_grant = clear_pending & table_grant;
+  assign engine_grant = engine_request & table_grant;
+  assign load_grant = load_request & ~engine_request & table_grant;
+
+  assign table_request = clear_pending | engine_request | load_request;
+  assign table_write = clear_pending | (engine_request & ((work_state == WORK_RANK) | (work_state == WORK_FLAGS)));
   assign work_start = FIRST_PATH_WORD + {1'b0, work_cell, 3'd0};
 
   always_comb begin
-    if (work_slot) begin
-      table_write_data = {30'd0, rank_path, staged_delay[rank_path], 22'd0};
-      table_write_mask = {30'd0, 12'hFFF, 22'd0};
+    table_write_data = '0;
+    table_write_mask = '0;
+    if (clear_pending) begin
+      table_write_mask[FLAG_BIT +: 2] = clear_slots;
+    end else if (work_state == WORK_FLAGS) begin
+      if (work_slot) begin
+        table_write_data[FLAG_BIT+1] = rank_changed;
+        table_write_mask[FLAG_BIT+1] = 1'b1;
+      end else begin
+        table_write_data[FLAG_BIT] = rank_changed;
+        table_write_mask[FLAG_BIT] = 1'b1;
+      end
+    end else if (work_slot) begin
+      table_write_data[33:22] = {rank_path, staged_delay[rank_path]};
+      table_write_mask[33:22] = 12'hFFF;
     end else begin
-      table_write_data = {42'd0, rank_path, staged_delay[rank_path], 10'd0};
-      table_write_mask = {42'd0, 12'hFFF, 10'd0};
+      table_write_data[21:10] = {rank_path, staged_delay[rank_path]};
+      table_write_mask[21:10] = 12'hFFF;
     end
-    if (engine_request) begin
+    if (clear_pending) begin
+      table_address = clear_address;
+    end else if (engine_request) begin
       if (work_state == WORK_READ) begin
         table_address = work_start + 8'(read_index[2:0]);
+      end else if (work_state == WORK_FLAGS) begin
+        table_address = work_start + 8'(rank_path);
       end else begin
         table_address = work_start + 8'(rank[2:0]);
       end
+    end else if (load_state == FLAG_REQUEST) begin
+      table_address = FIRST_PATH_WORD + {1'b0, load_cell, load_path};
     end else begin
       table_address = FIRST_PATH_WORD + {1'b0, load_cell, 3'd0} + 8'(load_pointer[2:0]);
     end
@@ -1087,7 +1157,7 @@ module pass_scheduler #(
   end
 
   always_ff @(posedge clk) begin
-    return_from_engine <= {return_from_engine[1:0], engine_request};
+    return_from_engine <= {return_from_engine[1:0], engine_request & ~clear_pending};
   end
 
   assign return_engine = return_valid[2] & return_from_engine[2];

@@ -1132,10 +1132,42 @@ def case_aligned_scan():
     return case
 
 
+def case_reenable_path():
+    case = Case("reenable_path", 1818, 256 + symbols(10))
+    timing = fm.FRAME_CHIPS - symbols(80) + 100
+    delays = [480, 484, 488, 492, 497, 502, 506, 511]
+    changed = 3
+    for c in range(fm.NUM_CELLS):
+        case.add_cell(c, case.new_cell(timing, delays))
+    case.enable_users(range(fm.NUM_CELLS))
+    case.standard_setup()
+
+    # path 0 of one cell is switched off at one boundary and on again with its old delay at the next, while no
+    # other cell moves. only the enable tells the boundary work that the path changed
+    boundaries = boundary_beats(case, timing, first=512)
+    first, second = boundaries[2], boundaries[3]
+    for boundary, enable in ((first, 0), (second, 1)):
+        chip = case.clear_chip(boundary - 128)
+        old = case.plan(changed)
+        plan = CellPlan(timing, old.xstate, old.codes, delays, old.gains, old.bits)
+        plan.enables = [enable] + [1] * 7
+        case.write(chip, fm.path_address(changed, 0), enable << 31 | delays[0])
+        case.add_cell(changed, plan, from_beat=boundary - 255)
+    case.final_reads(users=(120, 128, 238), paths=(24, 95))
+
+    def check(case, model):
+        flags = [(beat, start) for beat, cell, p, _, start in model.pass_log
+                 if cell == changed and p == 0 and first - 256 <= beat < second + 256]
+        require([start for _, start in flags] == [False, True],
+                f"reenable_path: cell {changed} path 0 passes {flags}")
+    case.checks.append(check)
+    return case
+
+
 CASES = [case_workload, case_delays_wrap, case_config_midrun, case_backpressure, case_sir,
          case_core_reset, case_apb_reset, case_sir_cadence, case_registers, case_aligned_zero, case_retime_load,
          case_paths_boundary, case_start_twice, case_strobe_hold, case_retime_reload, case_hold_write,
-         case_walk_take, case_aligned_scan]
+         case_walk_take, case_aligned_scan, case_reenable_path]
 
 
 def main():

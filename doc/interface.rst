@@ -303,10 +303,12 @@ Conflicts and their outcome
      - the write waits from the cycle after the walk stops until the walk
        has passed cell 11, and then completes, so no cell after the held one
        takes it at the held chip
-   * - APB write of a cell register, or of a path register, completing
-       while the chip walk handles that cell
-     - a write completing before the walk's write stage of the cell is
-       taken at this boundary, one completing in that cycle at the next
+   * - APB write of a cell or path register while a chip is in the write
+       queue or is being processed
+     - the write waits until every accepted chip has been processed by every
+       cell (up to 14 ``clk_core`` cycles, about 170 after a burst of 12
+       beats), and is then applied at the first boundary after it at the
+       input
    * - APB and the SIR unit on the user state
      - the SIR unit goes first. Its write masks only ``A``, ``N`` and, if it
        read it set, the start flag. An APB write between its read and write

@@ -266,13 +266,24 @@ one. This happens in three cases:
 
 The held cell writes nothing. Cells before it have taken the chip and cells
 after it have not. The walk reads the held cell again whenever a window of
-any cell ends or the boundary work finishes a cell, and goes on when the
+any cell ends or the boundary work finishes a cell, including a window end or
+a finish in the cycle of the hold decision itself, and goes on when the
 condition has cleared. The passes, the loader and the boundary work go on
 during the wait. From the cycle after the walk stops until it has written
 cell 11, a write of any ``CELL_TIMING``, ``CELL_XSTATE``, ``CELL_CODES`` or
 ``PATH`` register waits before it changes a register or requests the path
 table, so no cell after the held one takes a write that completes after the
-held chip. The write queue fills meanwhile, so ``s_axis_samp_tready`` can
+held chip.
+
+Such a write also waits while a chip is in the write queue, in the event
+register or in the walk. A burst of beats can put six chips between the
+input and the walk's write stage (four in the queue, one in the event
+register and one in the walk), and a write that completed among them could be
+taken at a boundary up to six beats before it. With the wait, every chip
+accepted before the write completes has been processed by every cell, so the
+write is applied at the first boundary after it at the input. This costs an
+APB write up to 14 cycles in steady operation and up to about 170 cycles
+after a burst of 12 beats. The write queue fills meanwhile, so ``s_axis_samp_tready`` can
 stay low for as long as the older window's passes take to start (up to about
 240 chips at full load, see *Record latency*) or the boundary work takes to
 finish (about 300 cycles). None of the cases occurs in steady operation.
@@ -474,6 +485,9 @@ list count and head window in one cycle and decides in the next:
    * - read entry above ``e_max`` of a closed window
      - ends the head window and keeps the flag
    * - otherwise
+     - writes the offer's fields and reads the word of the offer's path for
+       its start flags (see *Start flags*)
+   * - start flags read
      - loads the offer and clears the flag
 
 A set of the flag in the cycle of the loader's read or decision wins over
@@ -488,13 +502,16 @@ stamp, ties to the lower cell. Each scan copies ``N_done`` and the pass gate
 of *Boundary work* when it begins and judges every offer against the copy, so
 a chip or a gate release in mid-scan cannot make a later cell win a tie. A
 scan is started when an offer was loaded, dropped or taken since the last
-scan began, and when ``N_done`` moves or the gate is released while no pick
-stands. A scan takes 14 cycles.
+scan began, and when ``N_done`` has moved or the gate has been released since
+the last scan began and no pick stands. A move in mid-scan therefore starts
+the next scan as soon as the running one ends without a pick. A scan takes
+14 cycles.
 
 The pick of a finished scan stands while no offer has been loaded, dropped or
 taken since that scan began. It is taken as a pass when the descriptor is
-free and no cell's load request flag is set and the loader is idle, because a
-cell that is still loading may hold an older pass. A move of ``N_done`` or a
+free, no cell's load request flag is set, the loader is idle and the start
+flag clear of the pass before has been written, because a cell that is still
+loading may hold an older pass. A move of ``N_done`` or a
 gate release does not change a standing pick: an offer that becomes ready
 later has a stamp after the copy, and so after the pick. Within a cell the
 list is ordered by ``d >> 1``, then path number, so the choice follows the
@@ -526,21 +543,34 @@ Two engines can write one cell's fields in one cycle. The outcomes are:
      - the flag stays set
 
 The despreader takes at most one pass in 64 cycles. After a take the loader
-needs about 6 to 10 cycles with the port shared, and the next scan 14, so the
-next pick stands about 25 cycles after a take. On the path table port the
+needs about 10 to 16 cycles for the entry and the start flags with the port
+shared, and the next scan 14, so the next pick stands about 30 cycles after a
+take. On the path table port the
 boundary work goes ahead of offer reads.
 
 Start flags
 ~~~~~~~~~~~
 
-Each path has one start flag for each generation slot, 192 in all. A move
-to a new slot clears the cell's flags of that slot, and the boundary work
-sets the flag of a path there when the path is enabled in the new list and
-was disabled in the previous list or had another delay ``d`` there. A core
-reset sets every flag. A pass carries, as ``pass_first``, its path's flag of
+Each path has one start flag for each generation slot, 192 in all, kept in
+bits 35:34 of the path's own word (word ``96 + 8c + p``, see *Memories*).
+When a cell moves to a new slot, the boundary work writes the flag of every
+path of the cell in that slot, after the cell's list. The flag is set when
+the path is enabled in the new list and was disabled in the previous list or
+had another delay ``d`` there, and cleared otherwise. The first move after a
+core reset finds an empty previous list, so it sets the flag of every enabled
+path. The loader reads the word of the offer's path after its entry, and the
+offer keeps both flags. A pass carries, as ``pass_first``, its path's flag of
 its own slot, or the flag of the other slot when no live window of the cell
 uses that slot. It clears the flag of its own slot, and the flag of the other
-slot in the second case. A pass still waiting from the slot before therefore
+slot in the second case, by one masked write of the path's word. That write
+goes ahead of every other scheduler request on the path table port, and the
+next pass is not taken until it is done, so no later read or write of the
+flag overtakes it.
+
+The flags of the slot that a cell has not yet used since the memories came up
+are undefined. Such a flag is read only as the other slot's flag of a path's
+first pass after a core reset, whose own flag is set, and that pass clears
+it. The slot is written in full by the cell's next move. A pass still waiting from the slot before therefore
 keeps its own flag, and the path's first pass under the new list takes the
 new one, as each path's next ready pass does in release 1.0, also when a path
 changes at two moves in a row. A flag of a slot that no window uses any more
@@ -866,8 +896,12 @@ of the cell's two lists, so that a list is read in order one word at a time.
 
    * - Bits
      - Field
-   * - 63:34
+   * - 63:36
      - unused, never written or read
+   * - 35
+     - start flag of path ``j`` in slot 1
+   * - 34
+     - start flag of path ``j`` in slot 0
    * - 33:31
      - slot 1, entry at position ``j``: path number ``p``
    * - 30:22
@@ -881,8 +915,9 @@ of the cell's two lists, so that a list is read in order one word at a time.
    * - 8:0
      - staged delay ``d`` of path ``j`` in half-chips
 
-APB writes only the staged field and the boundary work only one slot field,
-each with the bit mask, so neither overwrites the other. Positions 0 to
+APB writes only the staged field, the boundary work only one slot field or
+one start flag, and a pass only start flags, each with the bit mask, so
+none overwrites another. Positions 0 to
 ``count - 1`` of a list hold the enabled paths of the taken configuration in
 the order of ``d >> 1``, then path number. Entries at later positions are
 never read.

@@ -17,7 +17,7 @@ CLOCK_MODES := func shift
 CLOCK_CORNERS := slow fast typ
 
 .PHONY: own-checks check-scan check-xprop check-xprop-rtl check-xprop-synth check-xprop-netlist \
-    check-utilization check-hold-area check-offlist check-tm2 check-clocks
+    check-utilization check-hold-area check-offlist check-tm2 check-clocks measure
 
 own-checks: check-scan check-xprop check-utilization check-hold-area check-offlist check-tm2 check-clocks
 
@@ -117,3 +117,18 @@ check-clocks:
 	    grep -q '^FIGURE' $$log || { grep -E 'Error|ERROR' $$log | head -3; status=1; }; \
 	done; done; \
 	exit $$status
+
+# scheduler figures of the workload and of input bursts: walk length, cycles from a take to the next pick,
+# longest refusal of a beat at a full write queue
+MEASURE_RUNS := "+test=workload" "+test=config_midrun +stalls +seed=2"
+MEASURE_MONITORS := tests/monitors/refusal_monitor.sv tests/monitors/scheduler_monitor.sv
+
+measure: $(SIM_CELLS)
+	@mkdir -p $(CHECK_DIR)/measure
+	@printf '%s\n' $(SIM_MODELS) $(SYNTH_FILES) tb/fdpch_tb.sv $(MEASURE_MONITORS) > $(CHECK_DIR)/measure/files.f
+	@printf '%s\n' $(MEASURE_RUNS) > $(CHECK_DIR)/measure/runs.txt
+	@status=0; index=0; while read -r run; do index=$$((index + 1)); \
+	    log=$(CHECK_DIR)/measure/run$$index.log; echo "$$run"; \
+	    $(call sim_run,$(CHECK_DIR)/measure/files.f,fdpch_tb,$$run) < /dev/null > $$log 2>&1 || status=1; \
+	    grep -E '^(FIGURE|BENCH)' $$log; grep -q '^BENCH PASS' $$log || status=1; \
+	done < $(CHECK_DIR)/measure/runs.txt; exit $$status

@@ -286,7 +286,7 @@ APB write up to 14 cycles in steady operation and up to about 170 cycles
 after a burst of 12 beats. The write queue fills meanwhile, so ``s_axis_samp_tready`` can
 stay low for as long as the older window's passes take to start (up to about
 240 chips at full load, see *Record latency*) or the boundary work takes to
-finish (about 300 cycles). None of the cases occurs in steady operation.
+finish (about 400 cycles). None of the cases occurs in steady operation.
 
 Generation slots
 ~~~~~~~~~~~~~~~~
@@ -354,11 +354,11 @@ writes the path's entry ``{p, d}`` into the new slot's field of word
 ``96 + 8c + rank`` with the bit mask, and sets the slot's count and the start
 flags (see *Start flags*).
 
-With the port free a cell takes 21 cycles: 8 reads, 3 cycles of read
-latency, 8 rank cycles with a write for each enabled path, and 2 cycles to
-pass to the next cell. The work of 12 aligned cells that all move takes about
-250 cycles, and up to about 300 while the estimator and the record queue use
-the port.
+With the port free a cell takes 29 cycles: 8 reads, 3 cycles of read
+latency, 8 rank cycles with a write for each enabled path, 8 start-flag
+writes (see *Start flags*) and 2 cycles to pass to the next cell. The work of
+12 aligned cells that all move takes about 350 cycles, and up to about 400
+while the estimator and the record queue use the port.
 
 The words are taken as one set as of the boundary chip. From the processing
 of the boundary chip until the engine has written the cell's new list, APB
@@ -384,7 +384,7 @@ boundary is not yet complete. The gate keeps the chip count of the first
 boundary chip with a move after the engine was last idle, until all pending
 work is done, and compares stamps with it modulo 4,096 chips. A cell's offer
 is not loaded from a slot whose list is being written. This keeps the order
-of the readiness rule, at the cost of up to about 300 cycles (10 chips) of
+of the readiness rule, at the cost of up to about 400 cycles (13 chips) of
 delay at a boundary where cells move.
 
 Windows
@@ -1035,10 +1035,13 @@ layout added about a third to the synthesized count. The ceiling of the
 sign-off is 64,000 instances.
 
 Release 1.0 held staged, active and previous copies of the configuration and
-a 96-entry ready queue in flops. Release 1.1 keeps the path configuration and
-the pass order in the path table. Its figures below come from a flat
-synthesis of the design at three channels, and those of release 1.0 from the
-synthesis report of that release.
+a 96-entry ready queue in flops. Release 1.1 kept the path configuration and
+the pass order in the path table, but repeated the scheduling logic for each
+of the 12 cells. Release 1.2 serves the cells with one copy of that logic and
+keeps the start flags in the path words. The figures below come from a flat
+synthesis of the design at three channels (``make synth``), the scheduler's
+from the synthesis with unit names (``make channel-counts``), and those of the
+earlier releases from their synthesis reports.
 
 .. list-table::
    :header-rows: 1
@@ -1046,121 +1049,99 @@ synthesis report of that release.
    * - Synthesis, three channels
      - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - cells
      - 40,791
      - 40,838
+     - 34,777
    * - flops
      - 11,373
      - 9,228
+     - 9,177
    * - standard-cell area
      - 907,877 um2
      - 820,693 um2
+     - 752,461 um2
+   * - cells of ``pass_scheduler``
+     -
+     - 18,288
+     - 12,345
    * - flops of ``pass_scheduler``
      - 5,466
      - 4,161
+     - 4,110
    * - flops of ``cfg_regs``
      - 1,723
      - 883
+     - 883
 
-The routed layout of release 1.1 holds 50,234 standard cells and 7 macros,
-fill apart, with 1,040,938 um2 of standard cells (run record 06,
-``scripts/instance_count.py``). That of release 1.0 held 52,480 standard
-cells with 1,174,116 um2 (run record 04). In release 1.1 flops take 56% of
-the routed standard-cell area (62% in 1.0), and the clock tree, the scan
-enable tree, the reset trees, repairs and hold cells make up most of the
-9,396 instances that the layout adds to the synthesized netlist (11,700 in
-1.0).
+The same synthesis at four and five channels gives 36,975 and 39,003 cells
+with unit names (35,113 at three), so three channels remain nearest the
+estimate of 32,000 instances.
 
-Release 1.1 was expected to bring the two units to about 2,000 flops and the
-design to about 26,000 synthesized cells. Neither figure is reached, because
-each of the 12 cells keeps its own windows, slots and offer in flops (3,252
-flops), and the staged cell words stay in flops (600) since boundary
-detection needs the staged timing of every cell at once. The cell count stays
-near that of release 1.0. The logic of the windows, the offers and the choice
-among 12 takes about as many cells as the ready queue's multiplexers did, and
-the fourth window and the start flags of both slots, which the review of this
-design asked for, add about 2,500 cells. The flops fall by 19% and the
-standard-cell area by 10%.
+The scheduler was expected near 11,000 cells and the design near 33,500. The
+scheduler stays about 1,300 cells above that, because the per-cell state
+keeps its flops (windows 1,932, generation slots 936, offers 408) and the
+read multiplexers by cell are wider than the estimate assumed: the loader
+reads 36 bits of the head window through a 48 to 1 multiplexer, and the
+descriptor reads 34 bits of slot contents through a 24 to 1 multiplexer.
+Copies of the scheduler synthesized alone without a group gave its cost
+(release 1.2 with the start flags still in flops, 13,899 cells alone): the
+start flags 2,218 cells, the head-window fields of the loader with windows 1
+to 3 3,701 cells with 1,692 flops, the descriptor's slot contents 1,689 cells
+with 782 flops, and the staged words read by the walk 520 cells. Moving the
+start flags into the path words saved 1,469 of the 2,218 cells.
 
 Flops kept
 ~~~~~~~~~~
 
-The flops of the two units are listed by purpose. Each row is counted from
-the registers of the RTL at three channels, and the totals are those of the
-synthesis, which the rows add up to.
+The flops of the scheduler are listed by purpose. Each row is counted from
+the flop names of the flat synthesis at three channels, and the rows add up
+to its total. ``cfg_regs`` keeps the 883 flops of release 1.1.
 
 .. list-table::
    :header-rows: 1
 
-   * - Unit
-     - Purpose
+   * - Purpose
      - Flops
-   * - ``cfg_regs``
-     - staged cell words, 12 x (16 + 18 + 16) for timing, x state and code
-       numbers
-     - 600
-   * - ``cfg_regs``
-     - path-word valid flops
-     - 96
-   * - ``cfg_regs``
-     - written flags, 12 x 2
-     - 24
-   * - ``cfg_regs``
-     - ``FILTER``
-     - 12
-   * - ``cfg_regs``
-     - ``PASSES``
-     - 32
-   * - ``cfg_regs``
-     - APB handshake, access capture, register read and answer
-     - 119
-   * - ``cfg_regs``
-     - total
-     - 883
-   * - ``pass_scheduler``
-     - chip events: the chip count, the frame positions of the chip in hand
-       and the one before, the jump and event flags and the 12 boundary
-       tests
-     - 59
-   * - ``pass_scheduler``
-     - active timing, slot pointer and core-reset mark, 12 x (16 + 1 + 1)
+   * - chip events: the chip count, the frame positions of the chip in hand
+       and the one before, the jump and event flags
+     - 47
+   * - walk: state, index, the walk's chip and count, ``N_done``, the write
+       hold, and the 40 flops of the read stage
+     - 89
+   * - active timing, slot pointer and core-reset mark, 12 x (16 + 1 + 1)
      - 216
-   * - ``pass_scheduler``
-     - generation slots, 12 x 2 x (18 + 16 + 4 + 1) for x state, code
+   * - generation slots, 12 x 2 x (18 + 16 + 4 + 1) for x state, code
        numbers, count and reload flag
      - 936
-   * - ``pass_scheduler``
-     - windows, 12 x (4 x 37 + 8 + 5) for four windows of base, symbol,
+   * - windows, 12 x (4 x 37 + 8 + 5) for four windows of base, symbol,
        lowest and highest position and slot, the position counter, and the
        head and fill count
      - 1,932
-   * - ``pass_scheduler``
-     - offers, 12 x 32 for state, pointer, stamp, path, delay and last flag
-     - 384
-   * - ``pass_scheduler``
-     - start flags, 96 x 2 for the two slots
-     - 192
-   * - ``pass_scheduler``
-     - copy of the valid flops at the boundary chip, 12 x 8
-     - 96
-   * - ``pass_scheduler``
-     - boundary engine, 22 for its state, indices, cell and count, and
-       160 for the staged and previous enables and delays of one cell
-     - 182
-   * - ``pass_scheduler``
-     - pending work flags and the pass gate, 12 + 13
-     - 25
-   * - ``pass_scheduler``
-     - path-table read returns
-     - 18
-   * - ``pass_scheduler``
-     - choice and pass descriptor, 51 + 6 + 64 for the three registered
-       groups of four, the pick and the quiet flag, and the descriptor (the
-       code field has 16 bits at three channels)
-     - 121
-   * - ``pass_scheduler``
-     - total
-     - 4,161
+   * - work flags and the copy of the valid flops at the boundary chip,
+       12 x (1 + 8)
+     - 108
+   * - offers, 12 x 29 for the valid flag, stamp, path, phase, last flag,
+       symbol, slot and two start flags, and 12 x 5 for the pointer and the
+       load request flag
+     - 408
+   * - loader
+     - 28
+   * - choice: scan, candidate, copies of ``N_done`` and the gate, best
+       offer, and the pass gate itself
+     - 82
+   * - start-flag clear
+     - 11
+   * - pass descriptor (the code field has 16 bits at three channels)
+     - 64
+   * - boundary engine, 23 for its state, indices, cell and count, and 160
+       for the staged and previous enables and delays of one cell
+     - 183
+   * - path-table read returns
+     - 6
+   * - total
+     - 4,110
 
 Path table port
 ~~~~~~~~~~~~~~~
@@ -1182,20 +1163,24 @@ accepted value, for one symbol period of 7,680 cycles.
      - 96 (48 writes, 48 reads) on average
      - up to 48 writes within one pass
    * - offer reads
-     - 108 (96 passes, 12 offers read again when a window opens)
+     - 216 (an entry and its path's start flags for 96 passes, and 12 offers
+       read again when a window opens)
      - one more for each entry skipped or dropped after a phase change
+   * - start-flag clears
+     - up to 96 writes
+     - one for each pass that carries a start flag, so only after moves
    * - boundary work
-     - up to 192 (96 reads, 96 writes)
+     - up to 288 (96 reads, 96 list writes, 96 flag writes)
      - only at boundaries where a cell moves to a new slot
    * - APB
      - as accessed
      - last
    * - total
-     - about 400, under 600 when every cell moves
+     - about 520, under 900 when every cell moves
      - of 7,680
 
 The port keeps a large margin on average. At a boundary of 12 aligned cells
-that all move, the boundary work takes about 250 to 300 cycles, 192 of them
+that all move, the boundary work takes about 350 to 400 cycles, 288 of them
 on the port, and the pass gate of *Boundary work* keeps the pass order while
 it runs.
 
@@ -1206,12 +1191,14 @@ Pass rate
 Sample writes take at most 256 read cycles a symbol, and each pass has at
 most four set-up and jump cycles, so a pass takes at most 72 cycles and 96
 passes at most 6,912 cycles (90%). The next offer is loaded and chosen while
-a pass runs (about 25 cycles), so the choice adds no cycles in steady
-operation. A window opening drops the cell's offer, so a boundary of 12
-aligned cells, or a phase jump, costs 72 to 120 cycles of loads before the
-next pick. Boundary work can hold passes for up to about 300 cycles in a
-symbol, whether the cells are aligned or not, which gives at most about 7,330
-cycles (95%).
+a pass runs (31 cycles in the ``workload`` run, ``make measure``), so the
+choice adds no cycles in steady operation. A window opening drops the cell's
+offer, so a boundary of 12 aligned cells, or a phase jump, costs up to about
+190 cycles of loads (12 entries and 12 flag reads) before the next pick.
+Boundary work can hold passes for up to about 400 cycles in a symbol, whether
+the cells are aligned or not. With both, a symbol needs at most about 7,500
+of its 7,680 cycles (98%). Both occur only where cells move or the phase
+jumps, and the ``workload`` run finishes 96 passes in every symbol.
 
 Record latency
 ~~~~~~~~~~~~~~
@@ -1219,10 +1206,11 @@ Record latency
 Latency counts from the end of the user's symbol at the cell's own timing, so
 the path delay (up to 255.5 chips) is the block's. When all 96 paths are ready
 together, the last pass starts after 95 x 72 cycles (228 chips). Its pass,
-estimator, combiner, SIR unit and record queue add under 10 chips, and the
-boundary wait up to 10 chips more, and the walk delays each ready time by
-at most 14 cycles, so the worst record leaves about 515 chips after the
-symbol, against 640.
+estimator, combiner, SIR unit and record queue add under 10 chips, the
+boundary wait up to 13 chips more, and the walk delays each ready time by
+at most 14 cycles, so the worst record leaves about 520 chips after the
+symbol, against 640. The ``workload`` run measures 466 chips (465 in release
+1.1).
 
 Buffer lifetime
 ~~~~~~~~~~~~~~~

@@ -354,9 +354,10 @@ def passes_waiting(case, model, beat, pass_cycles=64):
     return waiting
 
 
-# cycle figures that aim the sweeps of walk_take and aligned_scan. the bus, write and pass figures were measured in
-# the testbench, which hides a wait of up to 28 cycles before a beat in that beat's slot. the walk, scan and work
-# figures are those of the chip walk over one cell a cycle and of the choice that scans one offer a cycle
+# cycle figures that aim the sweeps of the own cases. the bus, write and pass figures were measured in the testbench,
+# which hides a wait of up to 28 cycles before a beat in that beat's slot. a cell write issued after a boundary beat
+# waits for the walk of that chip and then takes HELD_WRITE_CYCLES more. the walk, scan and work figures are those
+# of the chip walk over one cell a cycle and of the choice that scans one offer a cycle
 OFFER_SLACK_CYCLES = 28
 BUS_ACCESS_CYCLES = 16
 WRITE_DONE_CYCLES = 7
@@ -367,7 +368,8 @@ PICK_CYCLES = WALK_CYCLES + SCAN_CYCLES + 2
 PICK_AFTER_TAKE_CYCLES = 25
 PASS_START_CYCLES = 8
 PASS_RUN_CYCLES = 66
-WORK_CELL_CYCLES = 21
+WORK_CELL_CYCLES = 29
+HELD_WRITE_CYCLES = 12
 
 
 def offer_cycles(case):
@@ -1164,10 +1166,138 @@ def case_reenable_path():
     return case
 
 
+def case_scan_tie():
+    case = Case("scan_tie", 1919, 256 + symbols(9))
+    timing = 100
+
+    # cells 1 to 11 have one path at e = 1, so all their passes are ready one chip after the boundary and tie. cell 0
+    # has no paths and its boundary falls on that chip, so its window opening starts a scan in the middle of the walk,
+    # and N_done moves while that scan runs
+    case.add_cell(0, case.new_cell(timing + 1, []))
+    for c in range(1, fm.NUM_CELLS):
+        case.add_cell(c, case.new_cell(timing, [2 + c % 2]))
+    case.enable_users(range(1, fm.NUM_CELLS))
+    case.standard_setup()
+
+    # a wait before the tied chip lets the loader load all 11 offers and end its scans first
+    boundaries = boundary_beats(case, timing, first=768)[:6]
+    for boundary in boundaries:
+        case.idle(boundary + 1, 200)
+    case.final_reads(paths=(8, 88))
+
+    def check(case, model):
+        for boundary in boundaries:
+            tied = sorted(c for beat, c, _, _, _ in model.pass_log if beat == boundary + 1)
+            require(tied == list(range(1, fm.NUM_CELLS)), f"scan_tie: passes at {boundary + 1} of cells {tied}")
+            near = [entry for entry in model.pass_log if boundary - 128 <= entry[0] <= boundary]
+            require(not near, f"scan_tie: passes ready before the tie at {boundary + 1}: {near[:4]}")
+            require(boundary + 1 in boundary_beats(case, timing + 1, first=boundary),
+                    f"scan_tie: cell 0 has no boundary at {boundary + 1}")
+    case.checks.append(check)
+    return case
+
+
+def case_hold_wake():
+    case = Case("hold_wake", 2020, 256 + symbols(18))
+    timing = 100
+    first, held = 5, 11
+
+    # cells 5 and 11 share a timing and the other cells run half a symbol away, so the path table is quiet at the
+    # boundaries of cells 5 and 11. cell 5 has no paths, so its offers never keep the loader busy
+    for c in range(fm.NUM_CELLS):
+        delays = sorted(int(d) for d in case.rng.choice(np.arange(40, 200), size=3, replace=False))
+        case.add_cell(c, case.new_cell(timing + 128 * (c not in (first, held)), [] if c == first else delays))
+    case.enable_users(c for c in range(fm.NUM_CELLS) if c != first)
+    case.standard_setup()
+
+    # both cells move one chip later at a boundary, so their next boundary is the chip after it, and cell 11 is
+    # written again before that chip. its boundary work, queued behind that of cell 5, can still be pending when the
+    # walk reaches cell 11 there, and a wait before the chip moves that walk against the end of the work. cell 5 ends
+    # its old window a few cycles before, so only the end of the work can wake the walk
+    steps = []
+    boundary = boundary_beats(case, timing, first=700)[0]
+    for step in range(14):
+        chip = case.clear_chip(boundary - 128, cells=[first, held])
+        for c in (first, held):
+            old = case.plan(c)
+            moved = CellPlan(old.timing + 1, old.xstate, old.codes, old.delays, old.gains, old.bits)
+            case.write(chip, fm.cell_timing_address(c), moved.timing)
+            case.add_cell(c, moved, from_beat=boundary - 254)
+        wait = 8 + 2 * (WORK_CELL_CYCLES - 21) + step % 7 - 1
+        case.write(boundary + 1, fm.cell_codes_address(held), case.plan(held).codes_word())
+        case.idle(boundary + 1, wait)
+        steps.append((boundary, wait))
+        boundary = boundary_beats(case, case.plan(held).timing, first=boundary + 2)[0]
+    case.chips = boundary + 64
+    case.strobes = case.strobes[:case.chips]
+    case.final_reads(paths=(8 * held,))
+
+    def check(case, model):
+        for boundary, _ in steps:
+            for c in (first, held):
+                found = boundary_beats(case, case.plan(c, boundary + 1).timing, first=boundary - 1)[:1]
+                require(found == [boundary + 1], f"hold_wake: cell {c} boundaries {found} after {boundary}")
+            near = [entry for entry in model.pass_log if boundary - 8 <= entry[0] <= boundary + 8]
+            require(not near, f"hold_wake: passes ready near {boundary}: {near[:4]}")
+
+        # the write after the boundary waits for the walk of the boundary chip, and the work of cell 11 follows that
+        # of cell 5
+        arrivals = offer_cycles(case)
+        offsets = set()
+        for boundary, wait in steps:
+            walk = arrivals[boundary] + WALK_CYCLES + HELD_WRITE_CYCLES + wait + WALK_WRITE_CYCLES + held
+            work = arrivals[boundary] + WALK_WRITE_CYCLES + first + 2 * WORK_CELL_CYCLES
+            offsets.add(int(walk - work))
+        missing = set(range(-2, 3)) - offsets
+        require(not missing, f"hold_wake: the walk of cell {held} never meets the work at offsets {sorted(missing)}")
+    case.checks.append(check)
+    return case
+
+def case_walk_pop():
+    period = 131
+    steps = 24
+    case = Case("walk_pop", 2121, 1024 + period * steps + 64)
+
+    # a strobe every 131 chips. it cuts the window of cell 2 at e_max = 127 and opens one at x = 253, so the window
+    # before the strobe ends by a read above e_max and the cell's next boundary is three chips after the strobe.
+    # cells 0 and 1 open their windows at x = 250 with 13 entries to skip between them, which keeps the loader away
+    # from cell 2 for about 100 cycles. the path at e = 255 gives cell 2 a pass in every window that opens at the
+    # strobe, and cells 3 to 11 have no paths
+    target = 2
+    timings = {0: 7, 1: 7, target: 4}
+    lists = {0: [10, 60, 120, 180, 270, 330, 390, 460], 1: [10, 60, 120, 270, 330],
+             target: [20, 80, 140, 200, 290, 350, 410, 510]}
+    for c in range(fm.NUM_CELLS):
+        case.add_cell(c, case.new_cell(timings.get(c, 128 + 10 * c), lists.get(c, [])))
+    case.enable_users(timings)
+    case.standard_setup()
+
+    # a wait before the boundary chip of cell 2 moves its walk against the loader's end of the old window
+    strobes = []
+    for step in range(steps):
+        strobe = 1024 + period * step
+        case.strobes[strobe] = 1
+        wait = 28 + step
+        case.idle(strobe + 3, wait)
+        strobes.append((strobe, wait))
+    case.final_reads(paths=[8 * c + p for c in timings for p in range(3)])
+
+    def check(case, model):
+        for strobe, _ in strobes:
+            for c, timing in timings.items():
+                found = boundary_beats(case, timing, first=strobe)[:1]
+                require(found == [strobe + timing - 1], f"walk_pop: cell {c} boundary {found} after strobe {strobe}")
+            ready = sorted((beat - strobe, c, p) for beat, c, p, _, _ in model.pass_log
+                           if strobe - 12 <= beat < strobe + 6)
+            require(ready == [(2, target, 7)], f"walk_pop: passes ready around strobe {strobe}: {ready}")
+    case.checks.append(check)
+    return case
+
 CASES = [case_workload, case_delays_wrap, case_config_midrun, case_backpressure, case_sir,
          case_core_reset, case_apb_reset, case_sir_cadence, case_registers, case_aligned_zero, case_retime_load,
          case_paths_boundary, case_start_twice, case_strobe_hold, case_retime_reload, case_hold_write,
-         case_walk_take, case_aligned_scan, case_reenable_path]
+         case_walk_take, case_aligned_scan, case_reenable_path, case_scan_tie, case_hold_wake,
+         case_walk_pop]
 
 
 def main():

@@ -39,7 +39,8 @@ top = "fdpch_tb"
 files = ["tb/fdpch_tb.sv"]
 plusargs = ["+test=aligned_zero", "+test=retime_load", "+test=paths_boundary", "+test=start_twice",
             "+test=strobe_hold", "+test=retime_reload", "+test=hold_write", "+test=walk_take",
-            "+test=aligned_scan", "+test=reenable_path", "+test=paths_boundary +stalls +seed=1",
+            "+test=aligned_scan", "+test=reenable_path", "+test=scan_tie", "+test=hold_wake",
+            "+test=walk_pop", "+test=paths_boundary +stalls +seed=1",
             "+test=hold_write +stalls +seed=3"]
 
 # clock-domain crossings of the APB bridge

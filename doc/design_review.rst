@@ -337,3 +337,104 @@ same cases.
      - locked runs ``reset_core`` and ``core_reset``. The sweep of the
        locked bench does not write ``PATH`` registers, so this case is
        covered by reading the RTL only
+
+Release 1.2 scheduling engine
+-----------------------------
+
+The scheduler of release 1.2 serves the 12 cells with one walk, one loader
+and one choice scan. Its plan was reviewed as above, and the resulting
+specification (:doc:`spec`, *Scheduler engines* to *The choice*) was reviewed
+again, from the requirements, the plan and the specification alone, across
+ordinary operation, limits and mode changes, and budgets. U marks the plan's
+review and V the specification's. Each fix was seen to matter by a copy of the
+scheduler without it, which fails the listed run while the RTL passes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - U1
+     - high
+     - The walk reads cell 4 (head 0, fill 2), the choice takes the last pass
+       of window 0 in the next cycle, and the walk then writes fill 3 from
+       its stale read, so an ended window is live again. A ``CELL_XSTATE``
+       write completing between the walk's read and write of the cell would
+       be lost when the write stage clears the written flags.
+     - The loader, which alone ends windows, neither reads a cell that the
+       walk writes in that cycle nor writes a cell that the walk reads or
+       writes, and repeats such a step. The write stage reads the written
+       flags and staged words as they stand. Since V1, no cell or path write
+       completes while a chip is walked at all.
+     - own cases ``walk_pop`` (fails on a copy whose loader ignores the walk:
+       an ended window's passes run again) and ``walk_take`` (takes and
+       writes swept around the walk of the cell). A copy that reads the flags
+       in the read stage passes every run, because the V1 wait leaves no
+       write to lose
+   * - U2
+     - medium
+     - Twelve aligned cells offer stamp n, a scan starts with ``N_done`` at
+       n - 1, and ``N_done`` reaches n in mid-scan, so a later cell wins
+       over cell 0. A scan that found only gated offers is not repeated when
+       the gate clears.
+     - Each scan judges against copies of ``N_done`` and the gate taken when
+       it begins, and a scan without a pick is repeated once either has
+       moved since it began.
+     - own case ``scan_tie`` (fails on a copy that judges against the live
+       values: records out of order), ``aligned_scan``, and ``walk_take``
+       with seven locked runs, which fail on a copy without the repeat
+   * - U3
+     - medium
+     - Locked ``hold_write``: the walk stops at cell 0, and the waiting
+       ``CELL_CODES[5]`` write is released before the walk reaches cell 5,
+       which takes the new codes one boundary early.
+     - Cell and path writes wait from the cycle after the walk stops until
+       it has written cell 11.
+     - locked runs ``hold_write`` and ``strobe_hold``, and ``hold_write``
+       with input bursts
+   * - V1
+     - high
+     - In an input burst the walk can be six chips behind the input (four in
+       the write queue, one in the event register, one in the walk), so a
+       write completing five beats after a boundary is taken at it. Locked
+       ``paths_boundary`` with ``+stalls +seed=1`` mixes old and new path
+       words of cell 11, and ``hold_write`` with ``+stalls +seed=3`` takes
+       the codes early.
+     - Cell and path writes also wait while a chip is in the write queue,
+       in the event register or in the walk.
+     - extra runs ``paths_boundary +stalls +seed=1`` and ``hold_write
+       +stalls +seed=3`` (both fail on a copy without the wait)
+   * - V2
+     - medium
+     - The boundary work finishes the held cell in the cycle of the walk's
+       hold decision. The only event that could wake the walk is lost, and
+       the walk stays held.
+     - A window end or a finish of boundary work in the cycle of the hold
+       decision makes the walk read the cell again at once.
+     - own case ``hold_wake`` (fails on a copy that drops that wake: a beat
+       refused for 26 cycles)
+   * - V3
+     - medium
+     - ``N_done`` moves while a scan started by a load runs. The scan ends
+       without a pick and is not repeated, so with the input paused a ready
+       pass never starts.
+     - As U2: the next scan starts once a scan without a pick ends after a
+       move.
+     - ``walk_take`` and seven locked runs fail on a copy without the repeat
+       (a ``PASSES`` read short at the end)
+
+The specification's review also recomputed the budgets: a refused beat is
+accepted within 15 or 16 cycles against the testbench's 25, the walk uses 14
+of every 30 cycles, a symbol needs about 7,300 of its 7,680 cycles, the next
+pick comes 20 to 24 cycles after a take, the record latency is about 506
+chips against 640, and the path-table port is used about 590 of 7,680 cycles
+at five channels. The start flags moved into the path words after that
+review, which adds one read a pass and eight writes a move, so the next pick
+comes about 31 cycles after a take (``make measure``). A hold of the walk can
+last up to about 7,200 cycles, as in release 1.1, and an APB write that waits
+through it exceeds the testbench's transfer limit of 4,608 ``clk_core``
+cycles.

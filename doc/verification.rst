@@ -151,11 +151,14 @@ Runs
    * - ``+test=reset_apb`` (random start)
      - APB reset alone in each cycle of an APB write and read (R2)
 
-Seven more cases run on the same testbench as the sign-off's extra bench
-(``[[extra_bench]]`` in ``signoff/fdpch.toml``). They were written for the
-review of the release 1.1 storage (:doc:`design_review`) and for two
-mutants, and count for coverage and mutants while working but not at a
-release, where the locked runs above alone must meet the bars.
+Fifteen more runs use the same testbench as the sign-off's extra bench
+(``[[extra_bench]]`` in ``signoff/fdpch.toml``). The first seven cases were
+written for the review of the release 1.1 storage (:doc:`design_review`) and
+for two mutants, and are locked as well. The rest were written for the
+review of the release 1.2 scheduler and for one mutant, and two replay locked
+cases with input bursts. They count for coverage and mutants while working
+but not at a release, where the locked runs above alone must meet the
+bars.
 
 .. list-table::
    :header-rows: 1
@@ -185,11 +188,40 @@ release, where the locked runs above alone must meet the bars.
    * - ``+test=retime_reload``
      - timing and x state of cells 0 and 4 changed under load, so the first
        pass after each change rebuilds its code from symbol 0
+   * - ``+test=walk_take``
+     - cells 21 chips apart, each taking its window's last pass close to its
+       next boundary, with unchanged ``CELL_XSTATE`` writes, both swept over
+       the cycles around the walk of that cell (U1)
+   * - ``+test=aligned_scan``
+     - 12 aligned cells with paths at d = 0 and 1 and an idle despreader, a
+       cell whose list is empty for two symbols, and pass gates released at
+       six points of the chip period (U2)
+   * - ``+test=reenable_path``
+     - path 0 of a cell switched off at one boundary and on again with its
+       old delay at the next, which must carry the start flag (mutant 100 of
+       the first 1.2 run)
+   * - ``+test=scan_tie``
+     - eleven cells whose passes tie one chip after a shared boundary, with a
+       scan started in mid-walk (U2)
+   * - ``+test=hold_wake``
+     - a held walk whose only wake is the end of the cell's boundary work,
+       swept around the hold decision (V2)
+   * - ``+test=walk_pop``
+     - frame strobes that cut a cell's window while the loader ends the old
+       one, swept around the walk of that cell (U1)
+   * - ``+test=paths_boundary +stalls +seed=1``, ``+test=hold_write +stalls +seed=3``
+     - the locked cases under input bursts that put six chips between the
+       input and the walk (V1)
 
 ``start_twice``, ``strobe_hold`` and ``hold_write`` fail on the RTL from
 before the review's fixes (a start flag lost on symbol 83, and beats refused
-for 26 cycles), and pass on the present RTL. Every case also passes with
-``+stalls`` at seeds 1 to 3, in a run outside the sign-off.
+for 26 cycles), and pass on the present RTL. ``walk_pop``, ``scan_tie``,
+``hold_wake`` and the two burst runs each fail on a copy of the release 1.2
+scheduler without the fix that they cover (see :doc:`design_review`).
+``hold_wake`` and ``walk_pop`` meet their race in a few steps of their sweep
+only (two and one), so a change of the scheduler's cycle timing can move it
+out of their range. Their check functions confirm the boundaries and the
+ready passes but not the cycle of the race.
 
 The RTL's own assertions (queue and holding-register overflow, spacing of
 results and estimates, no pass read over a sample write) are disabled while

@@ -36,13 +36,14 @@ counted as cell and macro area over the core area of the L:
 from the scan twin that the swap will use (a ``sg13g2_dfrbpq_1`` grows from
 49.0 to 63.5 um2). The factor 1.09 covers the clock tree, hold buffers,
 timing repair and tie cells. It was taken from the first routed layout of
-the release 1.1 netlist (a factor of 1.082) and holds for the released
-layout (run record 06: 1,040,938 um2 of routed cells from 954,639 um2 after
-scan, a factor of 1.090). The utilization check holds the result between
-50.5% and 52% (:doc:`checks`), and the die, taken as the bounding box of the
-L, must not pass the die-area goal. For the release 1.1 netlist the L is
-2,495.5 um by 1,663.7 um (the die 2,495.5 um by 1,663.2 um on the grid,
-4,150,549 um2) and the routed utilization is 51.5% (run record 06).
+the release 1.1 netlist (a factor of 1.082) and held for its released layout
+(run record 06: 1,040,938 um2 of routed cells from 954,639 um2 after scan,
+1.090) and for that of release 1.2 (run record 08: 969,884 um2 from
+885,667 um2, 1.095). The utilization check holds the result between 50.5%
+and 52% (:doc:`checks`), and the die, taken as the bounding box of the L,
+must not pass the die-area goal. For the release 1.2 netlist the L is
+2,440.7 um by 1,627.1 um (the die 2,440.8 um by 1,625.4 um on the grid,
+3,967,276 um2) and the routed utilization is 51.7% (run record 08).
 With W = 1.5 H and margins m\ :sub:`x` and m\ :sub:`y`, the core of the
 L is
 

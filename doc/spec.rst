@@ -201,8 +201,9 @@ repeated per cell.
      - 1 + 8
      - set and copied by the walk at a move, cleared by the boundary work
      - walk, loader, boundary work
-   * - offer: valid flag, stamp, path, delay, last flag, symbol and slot
-     - 1 + 12 + 3 + 9 + 1 + 8 + 1
+   * - offer: valid flag, stamp, path, delay, last flag, symbol, slot and
+       the path's two start flags
+     - 1 + 12 + 3 + 9 + 1 + 8 + 1 + 2
      - loader; the flag is cleared by the choice and by the walk
      - choice
    * - pointer into the head window's list
@@ -1078,6 +1079,13 @@ earlier releases from their synthesis reports.
 The same synthesis at four and five channels gives 36,975 and 39,003 cells
 with unit names (35,113 at three), so three channels remain nearest the
 estimate of 32,000 instances.
+
+The routed layout of release 1.2 holds 44,098 standard cells and 7 macros,
+fill apart, with 969,884 um2 of standard cells (run record 08,
+``scripts/instance_count.py``). That of release 1.1 held 50,234 cells with
+1,040,938 um2 (run record 06). The clock tree, the scan enable tree, the
+reset trees, repairs and hold cells make up most of the 9,321 instances that
+the layout adds to the synthesized netlist.
 
 The scheduler was expected near 11,000 cells and the design near 33,500. The
 scheduler stays about 1,300 cells above that, because the per-cell state

@@ -198,8 +198,8 @@ bars.
        six points of the chip period (U2)
    * - ``+test=reenable_path``
      - path 0 of a cell switched off at one boundary and on again with its
-       old delay at the next, which must carry the start flag (mutant 100 of
-       the first 1.2 run)
+       old delay at the next, which must carry the start flag (written for
+       mutant 100, see below)
    * - ``+test=scan_tie``
      - eleven cells whose passes tie one chip after a shared boundary, with a
        scan started in mid-walk (U2)
@@ -282,16 +282,16 @@ their timing checks, which Verilator leaves undriven, so a plain behavioural
 model of each cell is used there. The same files run in the four-state
 simulator, as described in ``tools/README.rst``.
 
-The bench has 11 locked runs and the extra bench seven more.
+The bench has 11 locked runs and the extra bench 15 more.
 
 Surviving mutants
 -----------------
 
-The recorded sign-off of release 1.1 (run record 06) drew 30 mutants over all
-modules and 20 in control logic from the 1.1 RTL. The locked runs alone
-caught 28 of the 30 (93.3%, against 85%) and 16 of the 20 (80%, against 70%),
-and the bars bind on them alone at a release. With the extra bench, mutants
-93 and 112 are caught as well (by ``retime_reload``), and four survive.
+The recorded sign-off of release 1.2 (run record 08) drew 30 mutants over all
+modules and 20 in control logic from the 1.2 RTL. The locked runs alone
+caught 28 of the 30 (93.3%, against 85%) and 17 of the 20 (85.0%, against
+70%), and the bars bind on them alone at a release. With the extra bench,
+mutant 91 is caught as well (by ``retime_reload``), and four survive.
 Mutant numbers are those of ``mutants.csv`` of that run.
 
 .. list-table::
@@ -300,38 +300,41 @@ Mutant numbers are those of ``mutants.csv`` of that run.
    * - Mutant
      - Test
      - Outcome
-   * - 17: the pass of slot 1 of cell 11 never clears that slot's reload
-       flag
-     - ``retime_reload`` and ``retime_load`` (reloads after timing changes
-       under load)
-     - survives. Every later pass of cell 11 from that slot rebuilds its code
-       from symbol 0, which gives the same code state and costs up to 149
-       jump cycles a pass. Even at symbol 149 the eight passes of one cell
-       add about 1,200 cycles, and the 96 passes of a symbol still fit in
-       7,680 cycles, so no record and no ``PASSES`` count changes
-   * - 22: any decoded access to ``CELL_TIMING[10]`` or ``CELL_XSTATE[10]``,
+   * - 25: any decoded access to ``CELL_TIMING[10]`` or ``CELL_XSTATE[10]``,
        reads and refused writes too, marks cell 10 for a reload
      - ``registers`` and ``config_midrun`` (reads and refused writes of cell
        registers)
-     - survives. Cell 10 then moves to a new slot at its next boundary and
-       rebuilds its code, with the same configuration, so only the time of
-       its first pass changes
+     - survives, as its twin did in release 1.1. Cell 10 then moves to a new
+       slot at its next boundary and rebuilds its code, with the same
+       configuration, so only the time of its first pass changes
+   * - 26: bit 1 of the walk's cell index inverted in the test that the
+       walk still has cells to read
+     - every run
+     - survives, and cannot be caught: the index runs from 0 to 12, and the
+       inverted bit maps 0 to 11 onto 0 to 11 and 12 onto 14, so the test
+       ``index <= 11`` gives the same answer for every value it can hold
    * - 90: the estimator's APB access in flight not counted as pending
      - six bursts of 13 back-to-back reads and writes of estimate words
        in ``config_midrun``, with every read checked against the model
-     - survives, as in release 1.0. The repeat that the mutant allows reads
-       or writes the same word with the same data and mask, and from reading
-       ``cfg_regs`` the next request needs at least three cycles after a
-       done, so no sequence of accesses at the ports can meet it
-   * - 94: cell 3 may end a closed window on an offer read in the cycle in
-       which a chip event opens a window
-     - ``strobe_hold``, ``retime_load`` and ``delays_wrap`` (windows opened
-       while offers load)
-     - survives. From reading ``pass_scheduler``, the ended window is the
-       oldest and the opened one is appended after the newest, so the two
-       updates touch different windows, and the offer read is dropped either
-       way. The mutant only ends the window earlier than the read that would
-       otherwise follow
+     - survives, as in releases 1.0 and 1.1. The repeat that the mutant
+       allows reads or writes the same word with the same data and mask,
+       and from reading ``cfg_regs`` the next request needs at least three
+       cycles after a done, so no sequence of accesses at the ports can meet
+       it
+   * - 100: the previous delays of the boundary work written in every idle
+       cycle, from whatever the path table's read data holds
+     - own case ``reenable_path`` (path 0 of a cell switched off and on
+       again with its old delay), written for it
+     - survives, and cannot be caught: from reading ``pass_scheduler``, a
+       previous delay is read only where its previous enable is set, and
+       both are written by the same read of the cell's word during the work,
+       after the idle cycles. ``reenable_path`` catches the nearby change in
+       which the previous enables are set instead of cleared (a record of
+       user 64 differs), which the draw did not pick
+
+The draw of release 1.1 (run record 06) left mutants 17, 22, 90 and 94
+alive. Their code is kept (22 and 90 are drawn again above as 25 and 90) or
+rewritten in release 1.2 (17 and 94, in the slot reload and the window end).
 
 Release 1.0's mutants 16, 21 and 27 were answered by the APB output timing
 check, ``sir_cadence`` on frame symbols 32 to 43 and the write rate check

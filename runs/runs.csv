@@ -16,3 +16,7 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 06_release_1_1_layout_b,3b050f5,routed,0.913,0,0.093 (fast),0,0,1040938,placement repair sizes and buffers only; 50234 instances; die 4150549 um2
 06_release_1_1_signoff_b,3b050f5,signed off (SIGNOFF PASS) from a clean checkout,0.745,0,0.099 (shift fast),0,0,1040940,make signoff --record; 30 checks passed; own checks passed
 07_release_1_1,6c2a30e,released (SIGNOFF PASS with --release) from a clean checkout,0.745,0,0.099 (shift fast),0,0,1040940,make signoff --release; 31 checks passed; 12 faults caught; record matched; own checks passed
+08_release_1_2_scheduler,9bacf42,synthesis,0.23 (estimate),0,n/a,n/a,n/a,752461,one walk loader and choice scan; start flags in the path words; 34777 cells (scheduler 12345 unit-named)
+08_release_1_2_layout,9bacf42,routed,0.612,0,0.068 (fast),0,0,969878,die 3967276 um2; 44098 instances; placed slack 0.919 ns
+08_release_1_2_signoff_trial,5d9026a,sign-off from a clean checkout (FAIL: record only),0.932,0,0.093 (fast),0,0,969884,make signoff without --record; figures of release 1.1 in runs/signoff.csv
+08_release_1_2_signoff,2949f4b,signed off (SIGNOFF PASS) from a clean checkout,0.932,0,0.093 (fast),0,0,969884,make signoff --record; 30 checks passed; own checks passed; 39.2 min

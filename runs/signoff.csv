@@ -1,16 +1,16 @@
 name,figure,value
 fdpch,bench_passes_per_symbol,96
-fdpch,bench_record_latency_chips,465
-fdpch,cell_area_um2,1.04094e+06
-fdpch,core_area_um2,4.06088e+06
-fdpch,die_area_um2,4.15055e+06
-fdpch,excepted_endpoints,400
+fdpch,bench_record_latency_chips,466
+fdpch,cell_area_um2,969884
+fdpch,core_area_um2,3.87961e+06
+fdpch,die_area_um2,3.96728e+06
+fdpch,excepted_endpoints,380
 fdpch,exceptions,10
-fdpch,hold_slack_ns,0.098759
+fdpch,hold_slack_ns,0.092866
 fdpch,max_delays_ns,8.68
 fdpch,period_ns,8.68
-fdpch,power_mw,41.4833
-fdpch,setup_slack_ns,0.745483
-fdpch,synth_cells,40831
-fdpch,timed_endpoints,52627
-fdpch,wire_length_um,3.56327e+06
+fdpch,power_mw,38.6526
+fdpch,setup_slack_ns,0.932364
+fdpch,synth_cells,34770
+fdpch,timed_endpoints,52310
+fdpch,wire_length_um,3.29507e+06

@@ -14,51 +14,57 @@ two F-DPCH codes), which serve 240 handsets.
 
 ## Release
 
-Release 1.1 keeps the scheduler's path words in the path table and replaces
-the 96-entry ready queue of release 1.0 by per-cell windows and offers, with
-the same function, registers and order of passes and records
-([doc/spec.rst](doc/spec.rst)). On a clean checkout of commit 3b050f5,
+Release 1.2 serves the 12 cells with one scheduling engine (a walk over the
+cells at each chip, one loader of offers and one scan for the choice, over
+per-cell arrays) and keeps the start flags in the path words, with the
+function, registers and order of passes and records of release 1.1
+([doc/spec.rst](doc/spec.rst)). On a clean checkout of commit 2949f4b,
 `make signoff SIGNOFF_FLAGS=--record` rebuilt synthesis, the layout, the GDS
 and the hand-off views, and the sign-off command ended `SIGNOFF PASS`
-(30 checks); every project check passed after it (run record 06). Release
-1.1 is commit 6c2a30e, which holds those figures: on a clean checkout of it,
-`make signoff SIGNOFF_FLAGS=--release` ended `SIGNOFF PASS` with the release
-bars (31 checks, the 12 planted faults caught, the record matched) and every
-project check passed (run record 07). The RTL is frozen at commit 05d2d43.
+(30 checks); every project check passed after it (run record 08). The
+commit that records those figures becomes release 1.2 once
+`make signoff SIGNOFF_FLAGS=--release` passes on a clean checkout of it. The
+RTL is frozen at commit 9bacf42.
 
-Release 1.0 is commit 9430813 (run record 05) and stays buildable from its own
-checkout. Against it, release 1.1 has 9,228 flops instead of 11,373, 10% less
-standard-cell area in synthesis and 11% less after layout, and a die of
-4,150,549 um2 instead of 4,491,529. Its synthesized cell count (40,838) is that
-of 1.0, against the plan's expectation of about 26,000 (see below).
+Release 1.1 is commit 6c2a30e (run record 07) and release 1.0 is commit
+9430813 (run record 05); both stay buildable from their own checkouts.
+Against release 1.1, release 1.2 has 34,777 synthesized cells instead of
+40,838 (the scheduler 12,345 instead of 18,288), 7% less routed cell area, a
+die of 3,967,276 um2 instead of 4,150,549 and 38.7 mW instead of 41.5 in the
+`workload` run. The scheduler now takes one chip in 14 cycles rather than one
+in two, so a beat refused at a full write queue waits up to 13 cycles in the
+testbench's bursts (1 in release 1.1, 25 allowed), and cell and path writes
+wait while chips are queued or processed.
 
 ## Targets and results
 
-Figures come from the recorded sign-off of run record 06 (commit 3b050f5): the
-sign-off command, the testbench inside it and the project's own checks
-(`make own-checks`) on the same routed layout.
+Figures come from the recorded sign-off of run record 08 (commit 2949f4b):
+the sign-off command, the testbench inside it and the project's own checks
+(`make own-checks`) on the same routed layout, and `make measure` for the
+scheduler figures.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| `clk_core` setup, slow corner (1.08 V, 125 C), 260 ps uncertainty, 5% derate | 0 ns slack | +0.745 ns (func), +20.74 ns (shift) | sign-off slack |
-| `clk_core` hold, fast and slow corners, 50 ps uncertainty | 0 ns slack | +0.099 ns (shift, fast), +0.102 ns (func, fast), +0.343 ns (slow) | sign-off slack |
+| `clk_core` setup, slow corner (1.08 V, 125 C), 260 ps uncertainty, 5% derate | 0 ns slack | +0.932 ns (func) | sign-off slack |
+| `clk_core` hold, fast and slow corners, 50 ps uncertainty | 0 ns slack | +0.093 ns (func and shift, fast), +0.283 ns (slow) | sign-off slack |
 | `pclk` 50 MHz asynchronous, crossings bounded | every crossing listed | 5 of 5 crossing items | sign-off crossings |
-| Modes | `func`, `shift` (25 MHz, eight chains) | both timed at slow, typical and fast; eight chains of 1,153 or 1,154 flops shift in simulation | sign-off slack, `make check-scan` |
-| Port budgets (samples 3.5 ns, strobe 3.9 ns, results 4.3 ns, APB 9 ns, scan 40%) | as specified | met; port skew 0.116 ns | sign-off sdc, slack, clocks |
-| Clock-path transition | 230 ps at every tree pin, every corner (150 ps at typical) | 178.2 ps slow, 117.2 ps typical, 79.4 ps fast | `make check-clocks` |
-| Utilization | 52% (held between 50.5% and 52%) | 51.53% on the L | `make check-utilization` |
-| Die area (bounding box of the L) | at most 4,500,000 um2 | 4,150,549 um2 (2,495.5 by 1,663.2 um) | sign-off goals |
-| Static IR drop | 3% per rail | 0.052% VDD, 0.052% VSS, supplies fed at the TopMetal1 pins | sign-off ir |
-| Hold buffers | under 8% of cell area | 0.90% | `make check-hold-area` |
+| Modes | `func`, `shift` (25 MHz, eight chains) | both timed at slow, typical and fast; eight chains shift in simulation | sign-off slack, `make check-scan` |
+| Port budgets (samples 3.5 ns, strobe 3.9 ns, results 4.3 ns, APB 9 ns, scan 40%) | as specified | met; port skew 0.142 ns | sign-off sdc, slack, clocks |
+| Clock-path transition | 230 ps at every tree pin, every corner (150 ps at typical) | 188.6 ps slow, 123.4 ps typical, 87.2 ps fast | `make check-clocks` |
+| Utilization | 52% (held between 50.5% and 52%) | 51.66% on the L | `make check-utilization` |
+| Die area (bounding box of the L) | at most 4,151,000 um2 | 3,967,276 um2 (2,440.8 by 1,625.4 um) | sign-off goals |
+| Static IR drop | 3% per rail | 0.053%, supplies fed at the TopMetal1 pins | sign-off ir |
+| Hold buffers | under 8% of cell area | 1.09% | `make check-hold-area` |
 | Off-list instances | none | 0 | `make check-offlist` |
 | Passes per symbol, 96 paths | 96 | 96 | testbench `workload` |
-| Record latency | 640 chips | 465 chips | testbench, worst over runs |
-| Instances | at most 64,000 (first estimate 32,000) | 50,234 placed (40,838 synthesized) | sign-off placement and size |
+| Record latency | 640 chips | 466 chips | testbench, worst over runs |
+| Input: refused beat at a full write queue | accepted within 25 cycles (testbench) | 13 cycles in bursts | testbench, `make measure` |
+| Instances | at most 64,000 (first estimate 32,000) | 44,098 placed (34,777 synthesized) | sign-off placement and size |
 | DRC, LVS, antennas, routing | clean | 0 DRC markers, LVS clean, 0 antenna and router violations | sign-off drc, lvs, antenna, routing |
 | TopMetal2 (TM2.bR) | no violation | nothing drawn on TopMetal2 | `make check-tm2` |
 | Unknown control outputs after reset | none | 0 (RTL, synthesized and routed netlists) | `make check-xprop` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% lines, 99.3% branches; 93.3% and 80% of mutants by the locked testbench (93.3% and 90% with the extra bench) | sign-off coverage, mutants |
-| Power, `workload` run, typical corner | none given | 41.5 mW | sign-off power |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% lines, 98.8% branches; 93.3% and 85.0% of mutants by the locked testbench | sign-off coverage, mutants |
+| Power, `workload` run, typical corner | none given | 38.7 mW | sign-off power |
 
 ## What is closed and what is open
 
@@ -68,28 +74,31 @@ views from a clean checkout, with timing models of both modes.
 
 Open or not measured, none of them a failed check:
 
-- The plan expected the scheduler and configuration block at about 2,000
-  flops and the design at about 26,000 synthesized cells. They reach 5,044
-  flops and 40,838 cells after three size attempts and the review's fixes
-  (run record 06): each of the 12 cells keeps its own windows, slots and
-  offer, and the staged cell words stay in flops because boundary detection
-  needs every cell's timing at once.
-- Four mutants survive the testbench and the extra bench: two only change how
-  long a pass takes (a code rebuilt from symbol 0 with the same result), one
-  reaches no port sequence (as in 1.0), and one updates two different windows
-  in one cycle with the same outcome (doc/verification.rst).
-- A chip event can still hold the input for longer than the testbench's
+- The plan expected the scheduler near 11,000 cells and the design near
+  33,500 synthesized cells. They reach 12,345 and 34,777: the per-cell
+  windows, slots and offers keep their 3,276 flops, and the loader and the
+  descriptor read 36 and 34 bits through 48-to-1 and 24-to-1 multiplexers
+  (run record 08).
+- Four mutants survive the testbench and the extra bench: one only changes
+  when a cell's first pass starts (a read marks the cell for a reload of the
+  same code), two cannot change any output (an index that never passes 12,
+  and previous delays rewritten while nothing reads them), and one reaches no
+  port sequence (as in 1.0) (doc/verification.rst).
+- A held walk can keep the input low for longer than the testbench's
   25-cycle rule after two phase jumps of a cell within the drain time of its
-  oldest window (doc/spec.rst, *Chip events*); no case shows it with a full
-  write queue.
+  oldest window (doc/spec.rst, *Chip events*), as in release 1.1, and an APB
+  write that waits through such a hold can pass the testbench's transfer
+  limit. No locked case shows it with a full write queue.
+- Two own cases (`hold_wake`, `walk_pop`) meet their race in only a few steps
+  of their sweeps, so a change of the scheduler's cycle timing can move the
+  race out of their range (doc/verification.rst).
 - The static IR drop feeds the grid at every TopMetal1 pin shape, not at the
   chip's own supply points, which the chip's plan does not give yet.
 - The timing models and SPEF carry the flow's nominal extraction
   (doc/integration.rst).
-- The block serves 240 handsets (three channels per pass). The channel count
-  is left for the next release, whose testbench follows it; the design was
-  synthesized at 3, 4 and 5 channels (`make channel-counts`, run record 06).
-- The locked die-area goal is still release 1.0's ceiling of 4,500,000 um2.
+- The block serves 240 handsets (three channels per pass). By the channel
+  rule three channels stay nearest 32,000 instances (35,113, 36,975 and
+  39,003 cells at 3, 4 and 5 channels, `make channel-counts`).
 
 ## Hand-off views
 
@@ -148,5 +157,8 @@ release bars and plants the faults of `tests/faults`. Other targets:
 `make own-checks`, `make picture`. `make channel-counts` synthesizes the
 design at three, four and five channels per pass into `build/synth_ch3` to
 `build/synth_ch5` and lists the cells and flops of every unit
-(`scripts/unit_counts.py`). `python3 model/gen_cases.py` regenerates
-the test cases. `build/` holds every generated file and is not committed.
+(`scripts/unit_counts.py`). `make measure` runs the `workload` and an input
+burst run with monitors bound into the testbench and prints the scheduler's
+walk length, the cycles from a take to the next pick and the longest refusal
+of a beat. `python3 model/gen_cases.py NAME` regenerates a test case (the
+locked cases are never regenerated). `build/` holds every generated file and is not committed.

@@ -20,3 +20,4 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 08_release_1_2_layout,9bacf42,routed,0.612,0,0.068 (fast),0,0,969878,die 3967276 um2; 44098 instances; placed slack 0.919 ns
 08_release_1_2_signoff_trial,5d9026a,sign-off from a clean checkout (FAIL: record only),0.932,0,0.093 (fast),0,0,969884,make signoff without --record; figures of release 1.1 in runs/signoff.csv
 08_release_1_2_signoff,2949f4b,signed off (SIGNOFF PASS) from a clean checkout,0.932,0,0.093 (fast),0,0,969884,make signoff --record; 30 checks passed; own checks passed; 39.2 min
+09_release_1_2,0df7db1,released (SIGNOFF PASS with --release) from a clean checkout,0.932,0,0.093 (fast),0,0,969884,make signoff --release; 31 checks passed; 12 faults caught; record matched; own checks passed; 25.8 min

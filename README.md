@@ -21,10 +21,11 @@ function, registers and order of passes and records of release 1.1
 ([doc/spec.rst](doc/spec.rst)). On a clean checkout of commit 2949f4b,
 `make signoff SIGNOFF_FLAGS=--record` rebuilt synthesis, the layout, the GDS
 and the hand-off views, and the sign-off command ended `SIGNOFF PASS`
-(30 checks); every project check passed after it (run record 08). The
-commit that records those figures becomes release 1.2 once
-`make signoff SIGNOFF_FLAGS=--release` passes on a clean checkout of it. The
-RTL is frozen at commit 9bacf42.
+(30 checks); every project check passed after it (run record 08). Release
+1.2 is commit 0df7db1, which holds those figures: on a clean checkout of it,
+`make signoff SIGNOFF_FLAGS=--release` ended `SIGNOFF PASS` with the release
+bars (31 checks, the 12 planted faults caught, the record matched) and every
+project check passed (run record 09). The RTL is frozen at commit 9bacf42.
 
 Release 1.1 is commit 6c2a30e (run record 07) and release 1.0 is commit
 9430813 (run record 05); both stay buildable from their own checkouts.

@@ -8,7 +8,7 @@ block's supply pins are its TopMetal1 straps. Nothing of the block is drawn on
 TopMetal2, which belongs to the chip.
 
 The figures below come from the routed layout of the release, built from a
-clean checkout and signed off in run record 06 (release 1.1). The tables are written by ``make views`` and copied here by
+clean checkout and signed off in run record 08 (release 1.2). The tables are written by ``make views`` and copied here by
 ``make integration-tables``, so they are regenerated from any later layout.
 Figures in the text name their run.
 
@@ -132,9 +132,9 @@ and a toggle handshake, so the chip needs no relation between the two.
 The block contains its own clock trees from the two ports. The SRAM clock
 pins are driven by a separate tree that clocks them about 1.0 ns before the
 registers at the slow corner, so that the macro inputs meet their hold times.
-In the routed layout of run record 06 the macros led the mean register by
-0.959 to 1.071 ns at the slow corner (mean register 2.179 ns after the port)
-and by 0.412 to 0.449 ns at the fast corner (mean register 0.923 ns), from
+In the routed layout of run record 08 the macros led the mean register by
+0.947 to 1.077 ns at the slow corner (mean register 1.975 ns after the port)
+and by 0.412 to 0.452 ns at the fast corner (mean register 0.850 ns), from
 the flow's final report. This advance is inside the block and inside its
 timing models. The chip sees only the insertion delay from the port to the
 earliest and latest sink, which the models give as clock tree arcs (table
@@ -178,8 +178,8 @@ ports straight through and every clock gate is open. ``pclk`` is not used.
 The scan outputs are gated by ``test_mode`` and stay low in functional
 operation, where ``test_mode`` and ``scan_en`` must be held low.
 
-In the netlist of run record 06, chains 0 to 3 hold 1,154 flops and chains 4
-to 7 hold 1,153 (9,228 in all), from ``scan_chains.txt`` of the views.
+In the netlist of run record 08, chain 0 holds 1,148 flops and chains 1 to 7
+hold 1,147 (9,177 in all), from ``scan_chains.txt`` of the views.
 Only the shift mode has constraints. Capture cycles (``test_mode`` high,
 ``scan_en`` low) are not timed by any delivered SDC, and no test patterns
 are delivered.

@@ -240,6 +240,11 @@ reports of the layout::
     cells 44090, cell area 969878 um2, macro area 666494 um2, core 3167344 um2, utilization 51.7%
     router violations 0, port markers on the notch edge 67
 
+The routed layout (``make gds``, ``doc/routed.png``):
+
+.. image:: ../doc/routed.png
+   :width: 600
+
 Worst paths at sign-off
 -----------------------
 

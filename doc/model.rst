@@ -44,7 +44,9 @@ the beats that a core reset may catch in the write queue, estimates and user
 filters before their start flag, and any value whose update races a register
 write. A case whose expected records or reads depend on such state, or whose
 configuration write could land on either side of a cell boundary, is refused
-by the generator.
+by the generator. A write of the value already staged is allowed there,
+because either boundary then takes the same set. It still moves the cell to a
+new slot, which changes only when passes run.
 
 Test cases
 ----------

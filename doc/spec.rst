@@ -760,8 +760,9 @@ reset port ahead of it, read only by assertions. ``test_enable`` is
      - Signals
    * - ``sample_writer`` to ``pass_scheduler``
      - ``chip_valid`` (pulse when a chip is written) and
-       ``chip_frame_pos[15:0]``. The scheduler returns ``chip_ready``, low
-       while its event register holds a chip. The writer
+       ``chip_frame_pos[15:0]``, and ``chip_waiting`` (the write queue holds
+       a chip). The scheduler returns ``chip_ready``, low while its event
+       register holds a chip. The writer
        writes only in a cycle with ``chip_ready`` high.
    * - ``sample_writer`` to ``sample_buffer``
      - ``buffer_write``, ``buffer_write_pos[9:0]``, ``buffer_write_data[63:0]``.

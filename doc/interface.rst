@@ -117,7 +117,9 @@ The AXI4-Stream ports follow the usual rule: a beat moves in a cycle where
 in 14 cycles from its 4-entry write queue, so a beat refused because the
 queue is full is accepted within 15 cycles (the locked testbench allows 25),
 and not always in the next cycle. A longer wait occurs only while a cell
-holds the chip walk (see *Conflicts and their outcome*).
+holds the chip walk (see *Conflicts and their outcome*). ``INPUT_WAIT``
+gives the longest wait of a beat, so the buffer in front of the block can be
+sized from a run.
 
 Record
 ------
@@ -193,6 +195,15 @@ range completes with ``pslverr`` high, reads 0 and changes nothing.
      - 0
      - [31:0] passes whose correlator results are complete, since core
        reset, wrapping
+   * - 0x0014
+     - ``INPUT_WAIT``
+     - RW
+     - 0
+     - [15:0] the most ``clk_core`` cycles that one beat waited at
+       ``s_axis_samp`` (``tvalid`` high and ``tready`` low) since the last
+       clear, saturating at 0xFFFF. [31:16] read 0. Any write clears it
+       (the data is ignored, ``pslverr`` low). A core reset clears it, an
+       APB reset does not
    * - 0x0400 + 0x40 c
      - ``CELL_TIMING[c]``
      - RW
@@ -321,6 +332,28 @@ Conflicts and their outcome
    * - record queue full
      - the record is dropped and ``DROPPED`` counts it. The user's filter
        update is still written
+   * - read of ``INPUT_WAIT`` while a beat waits
+     - returns the longest wait including the running one, counted up to
+       two ``clk_core`` cycles before the cycle that answers the read, which
+       lies between the start of the transfer and ``apb_pready``
+   * - write of ``INPUT_WAIT`` while a beat waits
+     - clears the register. The running wait is counted again from the
+       cycle after the write is decoded, as if the beat had arrived then
+   * - write of ``INPUT_WAIT`` in the cycle in which a running wait would
+       become the longest
+     - the write wins: the register reads 0 afterwards unless the wait goes
+       on, and then counts that wait from the cycle after the write
+   * - core reset alone while a beat waits
+     - clears ``INPUT_WAIT`` and ends the count. Refused cycles while the
+       core is in reset are not counted. Counting resumes at the third rising
+       ``clk_core`` edge after ``rst_core_n`` rises, so a beat that waits for
+       ``tready`` after the release is counted from there
+   * - APB reset alone while a beat waits
+     - ``INPUT_WAIT`` keeps its value and the count runs on. A read after the
+       APB reset returns it, including cycles counted during the APB reset
+   * - ``INPUT_WAIT`` access in the first ``pclk`` cycle after a reset
+     - as for every register: either completes with ``pslverr`` high, read
+       data 0 and no effect, or completes normally
    * - APB access during core reset, or before the handshake has settled
        after it
      - completes at once with ``pslverr`` high, read data 0, no effect

@@ -22,6 +22,13 @@ can wait up to 15 cycles (see *Chip events*). As in release 1.1, the input
 can be held after two phase jumps of a cell within the time that its oldest
 window takes to drain.
 
+Release 1.3 adds the register ``INPUT_WAIT``, the longest time that a beat
+waited at ``s_axis_samp``, so that the buffer in front of the block can be
+sized and checked in the tester (see *Input wait*). The held input itself is
+unchanged. The register was added as a functional change on the routed
+release 1.2 layout, so the outline, pins and clock tree are those of release
+1.2 (see :doc:`flow`, *Change on the routed layout*).
+
 Ports, registers, the record format and the outcome of conflicting requests
 are given in :doc:`interface`. This document gives the function, the
 arithmetic, the units and their interfaces, clocking, resets and the sizing.
@@ -705,6 +712,50 @@ record queue holds 64 records in the path table (words 192 to 255) and the
 two-entry output stage. A record that finds the queue full is dropped and
 counted in ``DROPPED``. Its filter update is still written.
 
+Input wait
+----------
+
+A beat *waits* in each cycle in which ``s_axis_samp_tvalid`` is high and
+``s_axis_samp_tready`` is low at the rising edge of ``clk_core``. Since
+``tvalid`` stays high until the beat is taken, the waiting cycles of one beat
+are consecutive, and the cycle that takes it ends them. ``INPUT_WAIT`` holds
+the largest number of waiting cycles of one beat since the register was last
+cleared, saturating at 65,535.
+
+The sample writer registers one bit, ``input_waiting``, which is high in the
+cycle after each waiting cycle. It is the only signal of the change that
+crosses the die, from the sample pins at the notch to the register block on
+the left arm, and it is a register at both ends. In ``cfg_regs`` a 16-bit
+count of consecutive cycles with ``input_waiting`` high and the 16-bit longest
+count follow it:
+
+- In a cycle with ``input_waiting`` high, the count grows by one unless it is
+  65,535, and the longest count grows by one if it equals the count. The count
+  therefore never passes the longest count, and the longest count follows a
+  running wait that is longer than every earlier one.
+- In a cycle with ``input_waiting`` low, the count returns to 0.
+- A write of ``INPUT_WAIT`` clears both in the cycle in which ``cfg_regs``
+  decodes it. The bit that the write's cycle receives is lost, so a wait
+  that runs through the write is counted again from the next cycle, and a
+  wait that would have become the longest in the write's cycle is dropped.
+- A core reset clears ``input_waiting``, the count and the longest count. An
+  APB reset changes none of them.
+
+A refused edge is therefore in the register two rising edges of ``clk_core``
+after it: the edge that sets ``input_waiting`` and the edge that counts it. A
+read of ``INPUT_WAIT`` takes the longest count in the cycle in which
+``cfg_regs`` answers it, so a wait that still runs is seen with the cycles
+counted by then. Reads and writes of ``INPUT_WAIT`` are decoded beside the
+register file and answered without the read-data register of the other
+registers, which keeps them off the register select behind the access
+address. Both are taken with ``clk_core`` cycles between the start of the APB
+transfer and ``apb_pready``, as for every register.
+
+The 33 flops are plain registers of ``clk_core`` with the core reset, without
+a clock gate, and scan flops of the eight chains like every other register.
+``input_waiting`` sits beside the sample pins, and the count and the longest
+count beside the other counters of the register block.
+
 Pipeline and units
 ------------------
 
@@ -715,7 +766,7 @@ Pipeline and units
      - Function
    * - ``sample_writer``
      - 4-entry write queue for ``s_axis_samp``, frame position, write
-       position, chip events to the scheduler
+       position, chip events to the scheduler, the waiting bit of the input
    * - ``sample_buffer``
      - four bank wrappers, phase select, the bank rotation by
        ``w_start[1:0]``, ``I+Q`` and ``I-Q`` of four chips and two antennas
@@ -738,7 +789,8 @@ Pipeline and units
      - record queue in the path table, ``m_axis_rec`` master, drop count
    * - ``apb_bridge``, ``cfg_regs``
      - APB slave on ``pclk``. Register file, staged cell words, path-word
-       valid flops, written flags and memory requests on ``clk_core``.
+       valid flops, written flags, the input wait counters and memory
+       requests on ``clk_core``.
        Toggle handshake between them
    * - ``sram_sp``, ``clock_gate``, ``sync_2ff``, ``reset_sync``,
        ``clock_mux``
@@ -810,6 +862,9 @@ reset port ahead of it, read only by assertions. ``test_enable`` is
        cycles after the grant of a read
    * - ``record_out`` to ``cfg_regs``
      - ``dropped_count[31:0]`` (saturating), ``dropped_clear`` (pulse)
+   * - ``sample_writer`` to ``cfg_regs``
+     - ``input_waiting``, registered: high in the cycle after a cycle in
+       which a beat was offered and refused
    * - ``cfg_regs`` to ``channel_est`` and ``sir_unit``
      - memory request for APB: ``*_request`` (held until done), ``*_write``,
        ``*_address``, ``*_write_data[63:0]``, ``*_write_mask[63:0]``,

@@ -88,7 +88,7 @@ figure = "bench_max_record_latency_chips"
 max = 640
 
 # outline: the L at 52% utilization of its core, as the bounding box of the die
-# (release 1.1: 2,495.5 by 1,663.2 um, routed cell area 1,040,938 um2 and macros 666,494 um2)
+# (release 1.2: 2,440.8 by 1,625.4 um, routed cell area 969,884 um2 and macros 666,494 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 4151000
+max = 3968000

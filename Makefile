@@ -258,3 +258,4 @@ $(BUILD)/synth_ch%/units.txt: FORCE $(APPROVED_LIST) $(DONT_USE_LIST)
 
 
 include project.mk
+include eco/eco.mk

@@ -338,19 +338,24 @@ Conflicts and their outcome
        lies between the start of the transfer and ``apb_pready``
    * - write of ``INPUT_WAIT`` while a beat waits
      - clears the register. The running wait is counted again from the
-       cycle after the write is decoded, as if the beat had arrived then
+       refused edge that ends the write's decode cycle in ``clk_core``, as if
+       the beat had arrived in that cycle
    * - write of ``INPUT_WAIT`` in the cycle in which a running wait would
        become the longest
      - the write wins: the register reads 0 afterwards unless the wait goes
-       on, and then counts that wait from the cycle after the write
+       on, and then counts that wait from the clearing edge on
    * - core reset alone while a beat waits
-     - clears ``INPUT_WAIT`` and ends the count. Refused cycles while the
+     - clears ``INPUT_WAIT`` and ends the count. Refused edges while the
        core is in reset are not counted. Counting resumes at the third rising
-       ``clk_core`` edge after ``rst_core_n`` rises, so a beat that waits for
-       ``tready`` after the release is counted from there
+       ``clk_core`` edge after ``rst_core_n`` rises (the fourth if the rise
+       falls close to an edge), and ``tready`` is still low there, so a beat
+       held through the reset reads 1
    * - APB reset alone while a beat waits
      - ``INPUT_WAIT`` keeps its value and the count runs on. A read after the
-       APB reset returns it, including cycles counted during the APB reset
+       APB reset returns it, including cycles counted during the APB reset.
+       A write of ``INPUT_WAIT`` in flight when ``presetn`` falls may clear
+       it or not, since the register block can decode it before the reset
+       reaches the handshake
    * - ``INPUT_WAIT`` access in the first ``pclk`` cycle after a reset
      - as for every register: either completes with ``pslverr`` high, read
        data 0 and no effect, or completes normally
@@ -379,13 +384,14 @@ Resets
        partial sums, and empties every cell's lists of paths, so the first
        boundary of each cell takes its whole staged configuration.
        Configuration registers, the path-word valid flops and memory
-       contents stay. ``PASSES`` restarts from 0 and the next beat is frame
-       position 0
+       contents stay. ``PASSES`` restarts from 0, ``INPUT_WAIT`` reads 0 and
+       the next beat is frame position 0
    * - ``presetn``
      - 200 ns
      - aborts the APB transfer in progress, clears the handshake in both
        domains and every configuration register, and clears the path-word
-       valid flops, so every ``PATH`` register reads 0 at once. The pipeline
+       valid flops, so every ``PATH`` register reads 0 at once. The counters
+       ``DROPPED``, ``PASSES`` and ``INPUT_WAIT`` keep their values. The pipeline
        runs on with the active configuration until each cell's next
        boundary, which takes the cleared configuration with a code reload
 

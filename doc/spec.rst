@@ -26,8 +26,9 @@ Release 1.3 adds the register ``INPUT_WAIT``, the longest time that a beat
 waited at ``s_axis_samp``, so that the buffer in front of the block can be
 sized and checked in the tester (see *Input wait*). The held input itself is
 unchanged. The register was added as a functional change on the routed
-release 1.2 layout, so the outline, pins and clock tree are those of release
-1.2 (see :doc:`flow`, *Change on the routed layout*).
+release 1.2 layout. The outline, pins, placed cells and clock buffers of
+release 1.2 are kept, and the new flops hang on existing clock leaves (see
+:doc:`flow`, *Release 1.3 change on the routed layout*).
 
 Ports, registers, the record format and the outcome of conflicting requests
 are given in :doc:`interface`. This document gives the function, the
@@ -725,27 +726,29 @@ cleared, saturating at 65,535.
 The sample writer registers one bit, ``input_waiting``, which is high in the
 cycle after each waiting cycle. It is the only signal of the change that
 crosses the die, from the sample pins at the notch to the register block on
-the left arm, and it is a register at both ends. In ``cfg_regs`` a 16-bit
-count of consecutive cycles with ``input_waiting`` high and the 16-bit longest
-count follow it:
+the left arm. It is launched by its flop beside the sample pins and captured
+by the count and longest-count flops through their increment logic, within
+one ``clk_core`` cycle. In ``cfg_regs`` a 16-bit count of consecutive cycles
+with ``input_waiting`` high and the 16-bit longest count follow it:
 
 - In a cycle with ``input_waiting`` high, the count grows by one unless it is
   65,535, and the longest count grows by one if it equals the count. The count
   therefore never passes the longest count, and the longest count follows a
   running wait that is longer than every earlier one.
 - In a cycle with ``input_waiting`` low, the count returns to 0.
-- A write of ``INPUT_WAIT`` clears both in the cycle in which ``cfg_regs``
-  decodes it. The bit that the write's cycle receives is lost, so a wait
-  that runs through the write is counted again from the next cycle, and a
-  wait that would have become the longest in the write's cycle is dropped.
+- A write of ``INPUT_WAIT`` clears both at the edge that ends the cycle in
+  which ``cfg_regs`` decodes it. The waiting bit present in that cycle is
+  lost, so a wait that runs through the write is counted again from the
+  refused edge that ends the decode cycle, and a wait that would have become
+  the longest at the clearing edge is dropped.
 - A core reset clears ``input_waiting``, the count and the longest count. An
   APB reset changes none of them.
 
-A refused edge is therefore in the register two rising edges of ``clk_core``
-after it: the edge that sets ``input_waiting`` and the edge that counts it. A
-read of ``INPUT_WAIT`` takes the longest count in the cycle in which
-``cfg_regs`` answers it, so a wait that still runs is seen with the cycles
-counted by then. Reads and writes of ``INPUT_WAIT`` are decoded beside the
+A refused edge sets ``input_waiting``, and the next rising edge of
+``clk_core`` counts it. A read of ``INPUT_WAIT`` takes the longest count in
+the cycle in which ``cfg_regs`` answers it, which holds the refused edges up
+to two edges before the one that takes the answer. A wait that still runs is
+therefore seen with the cycles counted by then. Reads and writes of ``INPUT_WAIT`` are decoded beside the
 register file and answered without the read-data register of the other
 registers, which keeps them off the register select behind the access
 address. Both are taken with ``clk_core`` cycles between the start of the APB
@@ -753,6 +756,7 @@ transfer and ``apb_pready``, as for every register.
 
 The 33 flops are plain registers of ``clk_core`` with the core reset, without
 a clock gate, and scan flops of the eight chains like every other register.
+The core reset clears them, and an APB reset does not reach them.
 ``input_waiting`` sits beside the sample pins, and the count and the longest
 count beside the other counters of the register block.
 
@@ -1058,8 +1062,8 @@ counts, and sets every start flag and reload flag. It also marks every cell in
 the scheduler, so that the first boundary after the reset moves the cell to a
 new slot and takes the whole staged configuration whatever its written flags.
 It clears the 48 partial-sum words in the 48 cycles after release (before any
-pass can end). Configuration registers, the path-word valid flops, the written
-flags and the memories keep their contents. While the core is in reset,
+pass can end). It also clears ``INPUT_WAIT``. Configuration registers, the path-word valid
+flops, the written flags and the memories keep their contents. While the core is in reset,
 ``s_axis_samp_tready`` and ``m_axis_rec_tvalid`` are low and every APB access
 completes at once with ``pslverr`` and read data 0.
 
@@ -1068,7 +1072,7 @@ handshake on both sides, clears the configuration registers to their reset
 values (every path and cell disabled) and clears the path-word valid flops.
 It sets both written flags of every cell, so each cell takes the cleared
 configuration, with a code reload, at its next boundary. The core pipeline
-keeps running.
+keeps running, and ``INPUT_WAIT`` keeps its value and its count.
 
 The minimum length of each reset is 200 ns (10 ``pclk`` periods), long enough
 for both synchronizers in both domains and the bridge's handshake.

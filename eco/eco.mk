@@ -31,3 +31,49 @@ eco-src: $(ECO_SRC)/applied
 # synthesis of the patched RTL with the base's script and settings
 eco-synth: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_DESIGN_JSON)
+
+# new and changed logic against the routed base, as data for the layout change
+ECO_PNR := $(ECO_BUILD)/pnr
+ECO_PATCH_TCL := $(ECO_BUILD)/patch.tcl
+ECO_PATCH_LEFS := $(addprefix --lef ,$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(SRAM_LEFS))
+
+$(ECO_BUILD)/patch.sha256: eco-synth FORCE
+	@python3 scripts/stamp.py $@ $(FINAL_NETLIST) $(ECO_SYNTH_NETLIST) scripts/eco_patch.py scripts/scan_chains.py \
+	    scripts/liberty.py
+
+# the routed base is compared in functional mode
+$(ECO_PATCH_TCL): $(ECO_BUILD)/patch.sha256 $(FINAL_NETLIST)
+	python3 scripts/eco_patch.py $(FINAL_NETLIST) $(ECO_SYNTH_NETLIST) $@ $(ECO_PATCH_LEFS) \
+	    --liberty $(STDCELL_SLOW_LIB) --hold scan_en=0 --hold test_mode=0 --ignore-output 'scan_out*' \
+	    > $(ECO_BUILD)/patch.log 2>&1 || { tail -5 $(ECO_BUILD)/patch.log; rm -f $@; exit 1; }
+	@head -1 $(ECO_BUILD)/patch.log
+
+# the change on the routed base: new cells placed beside the locked base, clocked from leaves with room,
+# stitched into the chains, repaired on the touched nets and routed incrementally
+ECO_STAGE_INPUTS := $(FLOW_INPUTS) flow/eco.tcl flow/report.tcl eco/input_wait.tcl constraints/func.sdc
+
+$(ECO_BUILD)/stage.sha256: FORCE $(DONT_USE_LIST)
+	@mkdir -p $(ECO_PNR)
+	@echo "threads $(PNR_THREADS)" > $(ECO_BUILD)/stage.settings
+	@python3 scripts/stamp.py $@ $(ECO_STAGE_INPUTS) $(ECO_BUILD)/stage.settings
+
+$(ECO_PNR)/6_3_eco.odb: $(PNR_DIR)/6_2_detail_route.odb $(FINAL_SPEF) $(ECO_PATCH_TCL) $(ECO_BUILD)/stage.sha256
+	rm -rf $(ECO_PNR) $(ECO_BUILD)/views
+	mkdir -p $(ECO_PNR)/logs
+	$(PNR_ENV) ECO_SCRIPT=eco/input_wait.tcl ECO_DIR=$(ECO_PNR) ECO_PATCH_TCL=$(ECO_PATCH_TCL) \
+	    $(PNR_RUN) flow/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/eco.log; rm -f $@; exit 1; }
+	@cat $(ECO_PNR)/changes.txt $(ECO_PNR)/eco.txt
+	ln -sfn 6_3_eco.odb $(ECO_PNR)/6_2_detail_route.odb
+
+# extraction, layout and views of the changed database, by the base's own rules
+ECO_BASE_RULES = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) VIEWS_DIR=$(ECO_BUILD)/views \
+    -o $(ECO_PNR)/6_2_detail_route.odb -o $(ECO_PNR)/final.def -o $(ECO_PNR)/$(SYNTH_TOP).final.v
+
+.PHONY: eco-route eco-views
+
+eco-route: $(ECO_PNR)/6_3_eco.odb
+	$(ECO_BASE_RULES) route $(ECO_PNR)/final.gds
+
+eco-views: eco-route
+	$(ECO_BASE_RULES) views

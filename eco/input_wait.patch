@@ -1,6 +1,6 @@
 diff -ruN a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
 --- a/rtl/cfg_regs.sv	2026-12-25 20:09:01.527889887 +0000
-+++ b/rtl/cfg_regs.sv	2026-12-25 20:09:06.335982485 +0000
++++ b/rtl/cfg_regs.sv	2026-12-25 20:58:54.573906124 +0000
 @@ -14,6 +14,7 @@
    output logic [31:0]  read_data,
    output logic         error,
@@ -37,27 +37,50 @@ diff -ruN a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
 +      wait_count <= '0;
 +      wait_longest <= '0;
 +    end else begin
-+      wait_count <= {16{input_waiting}} & (wait_count + 16'(~wait_saturated));
-+      wait_longest <= wait_longest + 16'(wait_longer);
++      wait_count <= {16{input_waiting}} & (wait_count + {15'd0, ~wait_saturated});
++      wait_longest <= wait_longest + {15'd0, wait_longer};
 +    end
 +  end
 +
    // an APB reset during a memory access lets the access finish but must not answer it, because the bridge has forgotten it
    always_ff @(posedge clk or negedge handshake_rst_n) begin
      if (!handshake_rst_n) begin
-@@ -411,8 +441,10 @@
+@@ -408,16 +438,29 @@
+     end
+   end
+ 
++  // answer of the register file and the memories
++  // kept as a net of its own, so that the change on the routed layout puts the INPUT_WAIT select in front of
++  // the answer register without rebuilding the memory and register selects behind it
++  (* keep *) logic [31:0] answer_value;
++
++  always_comb begin
++    if (access_error | access_write) begin
++      answer_value = '0;
++    end else if (state == MEMORY) begin
++      answer_value = memory_value;
++    end else begin
++      answer_value = register_read;
++    end
++  end
++
    // the answer has no reset, because a core reset can arrive while the bridge is still sampling it
    always_ff @(posedge clk) begin
      if (finish & live) begin
 -      error <= access_error;
 -      if (access_error | access_write) begin
+-        read_data <= '0;
+-      end else if (state == MEMORY) begin
+-        read_data <= memory_value;
 +      error <= access_error & ~wait_hit;
 +      if (wait_hit & ~access_write) begin
 +        read_data <= {16'd0, wait_longest};
-+      end else if (access_error | access_write) begin
-         read_data <= '0;
-       end else if (state == MEMORY) begin
-         read_data <= memory_value;
+       end else begin
+-        read_data <= register_read;
++        read_data <= answer_value;
+       end
+     end
+   end
 diff -ruN a/rtl/fdpch.sv b/rtl/fdpch.sv
 --- a/rtl/fdpch.sv	2026-12-25 20:09:01.528166275 +0000
 +++ b/rtl/fdpch.sv	2026-12-25 20:09:08.844802419 +0000

@@ -16,10 +16,11 @@ HOLD_AREA_MAX_PCT := 8
 CLOCK_MODES := func shift
 CLOCK_CORNERS := slow fast typ
 
-.PHONY: own-checks check-scan check-xprop check-xprop-rtl check-xprop-synth check-xprop-netlist \
+.PHONY: own-checks check-scan check-chain-balance check-xprop check-xprop-rtl check-xprop-synth check-xprop-netlist \
     check-utilization check-hold-area check-offlist check-tm2 check-clocks measure
 
-own-checks: check-scan check-xprop check-utilization check-hold-area check-offlist check-tm2 check-clocks
+own-checks: check-scan check-chain-balance check-xprop check-utilization check-hold-area check-offlist check-tm2 \
+    check-clocks
 
 check_input = @test -f $(1) || { echo "$@: $(1) not found"; exit 1; }
 
@@ -55,6 +56,11 @@ check-scan: $(SIM_CELLS)
 	    --plusargs $(CHECK_DIR)/scan/chains.f
 	$(call sim_check,scan_shift_tb,-f $(CHECK_DIR)/scan/chains.f,^(chain|FIGURE),$(CHECK_DIR)/scan/sim.log,\
 	    $(SIM_MODELS) $(CHECK_NETLIST) tb/scan_shift_tb.sv)
+
+# chains within one flop of each other, traced in the netlist of the final layout
+check-chain-balance:
+	$(call check_input,$(CHECK_NETLIST))
+	python3 scripts/scan_chains.py $(CHECK_NETLIST) $(CHECK_LEFS) --max-spread 1
 
 # no control output unknown after reset
 XPROP_RTL_FILES ?= $(SYNTH_FILES)

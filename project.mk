@@ -19,9 +19,21 @@ ci: bench place eq-placed check-floorplan
 
 include checks.mk
 
-# whole sign-off of the routed layout, then the project's own checks
-signoff: $(FINAL_GDS) $(FINAL_SPEF) $(VIEWS)
+# whole sign-off of the base and of the change on it, each with the project's own checks
+# The two configurations run side by side, each with its own share of the cores.
+ECO_SIGNOFF_CONFIG := signoff/fdpch_eco.toml
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+
+signoff: $(FINAL_GDS) $(FINAL_SPEF) $(VIEWS) eco-views
+	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fdpch || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fdpch \
+	    > $(SIGNOFF_LOGS)/fdpch.log 2>&1 & base=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fdpch-eco \
+	    > $(SIGNOFF_LOGS)/fdpch-eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	cat $(SIGNOFF_LOGS)/fdpch.log $(SIGNOFF_LOGS)/fdpch-eco.log; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status

@@ -37,15 +37,18 @@ ECO_PNR := $(ECO_BUILD)/pnr
 ECO_PATCH_TCL := $(ECO_BUILD)/patch.tcl
 ECO_PATCH_LEFS := $(addprefix --lef ,$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(SRAM_LEFS))
 
-$(ECO_BUILD)/patch.sha256: eco-synth FORCE
-	@python3 scripts/stamp.py $@ $(FINAL_NETLIST) $(ECO_SYNTH_NETLIST) scripts/eco_patch.py scripts/scan_chains.py \
-	    scripts/liberty.py
+ECO_PATCH_OPTIONS := --hold scan_en=0 --ignore-output 'scan_out*'
 
 # the routed base is compared in functional mode
+$(ECO_BUILD)/patch.sha256: eco-synth FORCE
+	@echo "options $(ECO_PATCH_OPTIONS)" > $(ECO_BUILD)/patch.settings
+	@python3 scripts/stamp.py $@ $(FINAL_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_BUILD)/patch.settings \
+	    scripts/eco_patch.py scripts/scan_chains.py scripts/liberty.py
+
 $(ECO_PATCH_TCL): $(ECO_BUILD)/patch.sha256 $(FINAL_NETLIST)
 	python3 scripts/eco_patch.py $(FINAL_NETLIST) $(ECO_SYNTH_NETLIST) $@ $(ECO_PATCH_LEFS) \
-	    --liberty $(STDCELL_SLOW_LIB) --hold scan_en=0 --hold test_mode=0 --ignore-output 'scan_out*' \
-	    > $(ECO_BUILD)/patch.log 2>&1 || { tail -5 $(ECO_BUILD)/patch.log; rm -f $@; exit 1; }
+	    --liberty $(STDCELL_SLOW_LIB) $(ECO_PATCH_OPTIONS) > $(ECO_BUILD)/patch.log 2>&1 \
+	    || { tail -5 $(ECO_BUILD)/patch.log; rm -f $@; exit 1; }
 	@head -1 $(ECO_BUILD)/patch.log
 
 # the change on the routed base: new cells placed beside the locked base, clocked from leaves with room,
@@ -63,7 +66,8 @@ $(ECO_PNR)/6_3_eco.odb: $(PNR_DIR)/6_2_detail_route.odb $(FINAL_SPEF) $(ECO_PATC
 	$(PNR_ENV) ECO_SCRIPT=eco/input_wait.tcl ECO_DIR=$(ECO_PNR) ECO_PATCH_TCL=$(ECO_PATCH_TCL) \
 	    $(PNR_RUN) flow/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 \
 	    || { tail -20 $(ECO_BUILD)/eco.log; rm -f $@; exit 1; }
-	@cat $(ECO_PNR)/changes.txt $(ECO_PNR)/eco.txt
+	@grep -v '^removed:' $(ECO_PNR)/changes.txt | grep -v '^new clock sink:'
+	@cat $(ECO_PNR)/eco.txt
 	ln -sfn 6_3_eco.odb $(ECO_PNR)/6_2_detail_route.odb
 
 # extraction, layout and views of the changed database, by the base's own rules
@@ -73,7 +77,18 @@ ECO_BASE_RULES = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) VIEWS_DIR=$(ECO
 .PHONY: eco-route eco-views
 
 eco-route: $(ECO_PNR)/6_3_eco.odb
+	python3 scripts/check_eco_removed.py $(ECO_PNR)/changes.txt $(ECO_SIGNOFF_CONFIG)
 	$(ECO_BASE_RULES) route $(ECO_PNR)/final.gds
 
 eco-views: eco-route
 	$(ECO_BASE_RULES) views
+
+# the project's own checks on the changed layout, against the patched RTL
+ECO_CHECK_VARS = CHECK_DIR=$(BUILD)/checks_eco CHECK_DEF=$(ECO_PNR)/final.def CHECK_GDS=$(ECO_PNR)/final.gds \
+    CHECK_NETLIST=$(ECO_PNR)/$(SYNTH_TOP).final.v CHECK_SPEF=$(ECO_PNR)/$(SYNTH_TOP).spef \
+    SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) DESIGN_JSON=$(ECO_DESIGN_JSON)
+
+.PHONY: eco-own-checks
+
+eco-own-checks:
+	$(MAKE) --no-print-directory -k own-checks $(ECO_CHECK_VARS)

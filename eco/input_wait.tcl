@@ -42,10 +42,22 @@ proc buffered_copies {net} {
   return $copies
 }
 
-# the copy of a base net nearest to a place, never a port's own net
+# The copy of a base net nearest to a place, never a port's own net. A copy
+# at the fanout limit counts 100 um further away, so that repair seldom has
+# to split a net.
+proc load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 proc nearest_copy {net place} {
+  global max_fanout full_penalty
   set best NULL
-  set best_distance 0
   foreach copy [buffered_copies $net] {
     if {[llength [$copy getBTerms]] > 0} {
       continue
@@ -55,6 +67,9 @@ proc nearest_copy {net place} {
       continue
     }
     set gap [distance [centre [$driver getInst]] $place]
+    if {[load_count $copy] >= $max_fanout} {
+      set gap [expr {$gap + $full_penalty}]
+    }
     if {$best eq "NULL" || $gap < $best_distance} {
       set best $copy
       set best_distance $gap
@@ -65,6 +80,8 @@ proc nearest_copy {net place} {
   }
   return $best
 }
+set max_fanout 8
+set full_penalty [expr {100 * $dbu}]
 
 # base net of a reference from the patch: {port NAME} or {net NAME}
 proc base_net {reference} {
@@ -94,11 +111,12 @@ proc base_net {reference} {
 set new_insts [dict create]
 set new_nets [dict create]
 set unit_of [dict create]
+# names as the database keeps them, with bus brackets escaped
 proc new_name {name} {
   if {[regexp {^_(\d+)_$} $name -> number]} {
     return eco_$number
   }
-  return $name
+  return [string map {[ \\[ ] \\]} $name]
 }
 
 foreach entry [concat $eco_registers $eco_cells] {
@@ -518,9 +536,13 @@ foreach entry $eco_changed_pins {
   set net [[[$block findInst [lindex $entry 0]] findITerm [lindex $entry 1]] getNet]
   dict set touched_nets [$net getName] 1
 }
+set new_names [dict create]
+foreach inst [dict values $new_insts] {
+  dict set new_names [$inst getName] 1
+}
 set held_insts {}
 foreach inst [$block getInsts] {
-  if {![dict exists $new_insts [$inst getName]] && ![$inst isDoNotTouch]} {
+  if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held_insts $inst
   }

@@ -132,6 +132,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell or macro LEF, for pin directions")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--plusargs", help="file for the simulator's chain lengths")
+    parser.add_argument("--max-spread", type=int, help="most flops by which the longest chain may pass the shortest")
     arguments = parser.parse_args()
 
     try:
@@ -152,6 +153,13 @@ def main():
     print(f"{len(scan_flops)} scan flops, {len(on_chains)} on chains")
     if off_chains:
         print(f"FAIL: {len(off_chains)} scan flops on no chain, first {off_chains[0]}")
+        return 1
+
+    lengths = [len(flops) for flops, _ in chains]
+    spread = max(lengths) - min(lengths)
+    print(f"chain lengths {min(lengths)} to {max(lengths)}, spread {spread}")
+    if arguments.max_spread is not None and spread > arguments.max_spread:
+        print(f"FAIL: the chains differ by {spread} flops, more than {arguments.max_spread}")
         return 1
 
     if arguments.plusargs:

@@ -92,11 +92,21 @@ names = ["apb_penable"]
 reason = "the bridge starts an access on psel alone, so that a setup phase seen while the bridge was still in reset is served; the master holds penable until pready"
 
 # the change keeps the release 1.2 layout but for its own cells
+# The removed cells are the base logic that only the old answer and error
+# inputs read; make eco-route stops if the change removes any other.
 [frozen]
 start = "$base/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_cfg_regs.wait_count*", "u_cfg_regs.wait_longest*", "u_sample_writer.input_waiting*"]
-reason = "the 33 new flops are new sinks of existing clock leaves"
+except = ["u_cfg_regs.wait_count*", "u_cfg_regs.wait_longest*", "u_sample_writer.input_waiting*",
+          "_29194_", "_29338_", "_29339_", "_29344_", "_29353_", "_29354_", "_29358_", "_29359_", "_29364_",
+          "_29365_", "_29368_", "_29369_", "_29370_", "_29372_", "_29373_", "_29374_", "_29377_", "_29379_",
+          "_29384_", "_29385_", "_29398_", "_29402_", "_29403_", "_29406_", "_29407_", "_29417_", "_29426_",
+          "_29430_", "_29431_", "_29434_", "_29435_", "_29439_", "_29440_", "_29444_", "_29445_", "_29450_",
+          "_29451_", "_29452_", "_29453_", "_29454_", "_29455_", "_29460_", "_29461_", "_29462_", "_29463_",
+          "_29464_", "_29466_", "_29467_", "_29468_", "_29469_", "_29470_", "_29471_", "_29476_", "_29481_",
+          "_29486_", "_29491_", "_50493_", "fanout12081", "fanout7148", "rebuffer2810", "rebuffer2812",
+          "rebuffer393", "rebuffer394", "rebuffer416", "rebuffer421", "rebuffer422", "rebuffer423"]
+reason = "the 33 new flops are new sinks of existing clock leaves, and the removed cells fed only the replaced register inputs"
 
 # size of the change
 [[goal]]

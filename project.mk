@@ -13,8 +13,8 @@ bench:
 eq-placed: $(PLACED_NETLIST)
 	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST) EQ_SCAN=1
 
-# continuous integration: bench, flow through placement, equivalence, early sign-off, floorplan rules
-ci: bench place eq-placed check-floorplan
+# continuous integration: bench, patched bench, flow through placement, equivalence, early sign-off, floorplan rules
+ci: bench eco-bench place eq-placed check-floorplan
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
 include checks.mk

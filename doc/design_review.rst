@@ -438,3 +438,122 @@ comes about 31 cycles after a take (``make measure``). A hold of the walk can
 last up to about 7,200 cycles, as in release 1.1, and an APB write that waits
 through it exceeds the testbench's transfer limit of 4,608 ``clk_core``
 cycles.
+
+Release 1.3 input wait register
+-------------------------------
+
+Release 1.3 adds ``INPUT_WAIT`` as a change on the routed release 1.2
+layout. Its plan was reviewed from the requirements, the plan, the release
+1.2 specification, the register block's RTL and the sign-off command's notes
+on frozen checks (W), and the resulting specification (:doc:`interface` and
+:doc:`spec`, *Input wait*) was reviewed again from the requirements, the plan
+and the specification alone, with the register block's RTL and the patch at
+hand (X). The X review checked its cycle counts in simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - W1
+     - high
+     - The new RTL in ``rtl/`` with the base rebuilt from a reversed patch:
+       once a later edit touches a patched hunk, the reversed patch fails or
+       applies with fuzz, and the frozen check compares the change with a
+       base that is not release 1.2.
+     - ``rtl/``, ``tb/``, ``model/``, ``tests/cases/`` and the layout
+       scripts stay at release 1.2. ``eco/input_wait.patch`` is applied
+       forward, without fuzz, to a copy in the build folder. The base keeps
+       its own configuration and the change has one of its own.
+     - ``make signoff`` of both configurations from a clean checkout; the
+       base's record check against the release 1.2 figures
+   * - W2
+     - high
+     - Copying the whole fan-in of the answer and error registers brings in
+       the memory and register selects, about 1,780 cells, and rebuilds the
+       read path from ``access_address``.
+     - The change takes only the logic whose value no base net has, cut at
+       base nets of equal value (or equal wherever a register input depends
+       on them). The answer of the other registers is kept as a net of its
+       own in the patched RTL, so the select goes in front of the answer
+       register.
+     - the frozen check's figures and size goals; equivalence of the
+       changed netlist with the patched RTL's synthesis
+   * - W3
+     - medium
+     - About 34 new flops on one leaf pass the fanout limit of 8, break the
+       clock slew limit and move that leaf's other registers.
+     - Each new flop goes to the nearest ``clk_core`` leaf ahead of every
+       gate that has room under fanout 8. No new clock buffer was needed.
+     - sign-off fanout and slew, ``make check-clocks`` and the frozen
+       clock-tree check on the changed layout
+   * - W4
+     - medium
+     - Scan enable, reset and address nets that gain loads break the
+       fanout, slew and capacitance limits, which setup and hold repair do
+       not mend.
+     - The change takes the nearest buffered copy of each base net that is
+       below the fanout limit, and repairs the electrical rules on every net
+       that gained a load, with new buffers only. Every other base cell and
+       net is held during repair.
+     - sign-off slew, capacitance and fanout on the changed layout
+   * - W5
+     - medium
+     - All new flops on one chain make it about 35 flops longer than the
+       others, and the floorplan check reads only the placed database.
+     - The new flops are shared over the eight chains so that the chains
+       end within one flop of each other; the stage stops otherwise.
+       ``make check-chain-balance`` traces the chains in the final netlist.
+     - ``check-chain-balance`` on the changed layout; its fault
+       ``chain_unbalanced`` (a flop moved to another chain) fails it
+   * - X1
+     - high
+     - The count was written ``wait_count + 16'(~wait_saturated)``. The cast
+       widens the bit before the inversion, so each waiting cycle adds
+       0xFFFF, and every wait read 1.
+     - The increment is written ``{15'd0, ~wait_saturated}``. The RTL of
+       the patch was fixed before the testbench was written.
+     - own cases ``input_wait_hold`` and ``input_wait_clear``, which read
+       waits of up to 1,878 cycles exactly
+   * - X2
+     - medium
+     - A write of ``INPUT_WAIT`` cut short by an APB reset can still clear
+       the register, because the register block decodes it before the reset
+       reaches the handshake, while the text said an APB reset leaves the
+       register as it is.
+     - The conflicts table says that such a write may clear it or not. The
+       testbench accepts either outcome for an aborted write.
+     - own case ``input_wait_resets``
+   * - X3
+     - medium
+     - The text called ``input_waiting`` a register at both ends and put a
+       refused edge two edges into the register, and counted a wait that
+       runs through a write from the cycle after the decode. The RTL counts
+       a refused edge at the next edge, and counts the decode cycle's own
+       refused edge.
+     - The text gives the path as launched by the waiting flop and captured
+       by the counters through their increment, within one cycle, and gives
+       the edge counts as the RTL has them.
+     - own cases ``input_wait_clear`` (writes swept over the cycle in which
+       a wait overtakes the longest) and ``input_wait_burst``
+   * - X4
+     - low
+     - The reset table cleared every configuration register at an APB reset
+       and kept them at a core reset, which reads as the reverse of the
+       register row, and a beat held through a core reset reads 1, not 0.
+     - Both reset rows and the core reset paragraph name ``INPUT_WAIT``, and
+       the conflicts table says that a beat held through a core reset reads
+       1, counted from the third or fourth edge after the release.
+     - own case ``input_wait_resets``
+   * - X5
+     - low
+     - The text said that the clock tree is that of release 1.2, while new
+       sinks hang on its leaves, and pointed to a section that did not
+       exist.
+     - The text says which parts of release 1.2 are kept and points to the
+       release 1.3 section of :doc:`flow`.
+     - this document set

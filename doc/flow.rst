@@ -395,6 +395,56 @@ only new and resized cells move in legalization. Nets whose pins changed lose
 their wires, the incremental global route and a detailed route follow, and
 the rows are filled again. The result is written to ``build/pnr/eco``.
 
+Release 1.3 change on the routed layout
+---------------------------------------
+
+Release 1.3 adds ``INPUT_WAIT`` (:doc:`spec`, *Input wait*) to the routed
+release 1.2 database without a new layout. The sources of release 1.2 stay
+as they are, so make rebuilds the 1.2 database, and the change is
+``eco/input_wait.patch``, which make applies without fuzz to a copy of
+``rtl/``, ``tb/``, ``model/`` and ``tests/cases/`` in ``build/eco/src``. A
+source that drifted from release 1.2 stops the build there. The patched RTL
+is synthesized with the base's script and settings (``make eco-synth``).
+
+``scripts/eco_patch.py`` finds the logic to add. It simulates the routed
+base netlist (with ``scan_en`` held low) and the patched synthesis over the
+same 8,192 random patterns at registers, macros and ports, in which each
+word also takes small values and their complements, so that compares with
+constants are met. A register of the patched netlist whose inputs have the
+same values in both is unchanged. From the inputs of new and changed
+registers the script walks back through the patched netlist and stops at
+every net whose value a base net also has, or has wherever a register input
+depends on it. Nets that rarely change are never matched, so that a rare
+term cannot be taken for a constant. What the walk passes is the new logic
+(33 registers and 182 gates). Equivalence of the changed netlist with the
+patched synthesis proves the cut.
+
+``eco/input_wait.tcl`` runs inside ``flow/eco.tcl``, which locks the base
+cells, reroutes what changed and fills the rows again. It
+
+- creates the new cells, with the new flops as their scan twins, and places
+  each at the mean of the base pins that it reads and its neighbours in the
+  same unit, so the waiting flop stays at the sample pins and the counters
+  at the register block,
+- connects each input to the nearest buffered copy of its base net, where a
+  copy at the fanout limit counts 100 um further away and one that the
+  change already loads 50 um nearer,
+- moves the changed register inputs to the new logic and removes the base
+  cells that only the old inputs read (``make eco-route`` holds them to the
+  frozen check's exceptions),
+- clocks each new flop from the nearest ``clk_core`` leaf, ahead of every
+  clock gate, that has room under the fanout limit of 8 and whose sinks see
+  the clock within 0.15 ns of the registers' mean arrival at the slow corner,
+- stitches the new flops behind the nearest flops of chains that are short
+  of their share, so the eight chains end within one flop of each other, and
+- repairs slew, capacitance, fanout, setup and hold with every other base
+  cell and net held, so that no base cell is moved or resized.
+
+``make eco-route`` then extracts the changed database, writes its GDS and
+reports with the base's own rules in ``build/eco/pnr``, and ``make
+eco-views`` writes its hand-off views in ``build/eco/views``. Both reuse the
+base's rules with the ECO folder in place of the base's.
+
 Stages
 ------
 

@@ -142,5 +142,13 @@ Control kinds are 1 (APB write), 2 (APB read with expected data), 3 (core
 reset pulse of 200 ns), 4 (APB reset pulse of 200 ns), 5 (hold
 ``m_axis_rec_tready`` low), 6 (release it) and 7 (wait the number of cycles
 in the data field before beat N is offered). Flag bit 0 expects ``pslverr``.
+The patched copy of release 1.3 adds kind 8 (offer beat N at once and hold
+the following entries until it has been refused for the cycles in the data
+field; the run fails if it is taken earlier) and kind 9 (both resets
+together), flag bit 2 (an ``INPUT_WAIT`` read that must be exact) and bit 3
+(on a reset, the next access starts at the release), and option bit 1 of
+``params.hex`` (long waits allowed). The model answers a read of
+``INPUT_WAIT`` with no value, which the bench's wait monitor checks instead,
+and its data field holds the least value that the case needs.
 Reads that follow a pause are placed one chip index after it, and the beat
 in between starts no pass.

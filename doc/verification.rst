@@ -223,6 +223,65 @@ only (two and one), so a change of the scheduler's cycle timing can move it
 out of their range. Their check functions confirm the boundaries and the
 ready passes but not the cycle of the race.
 
+Release 1.3 testbench
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 changes the bench, model and cases only in the patched copy
+(``eco/input_wait.patch``, :doc:`flow`, *Release 1.3 change on the routed
+layout*). The patched bench takes the folder of the cases from
+``+cases=DIR`` (default ``tests/cases/``), and the sign-off of the change runs
+every run above on the patched copy in ``build/eco/src``.
+
+The bench keeps a monitor of waits at the input. It records every run of
+rising ``clk_core`` edges with ``s_axis_samp_tvalid`` high and
+``s_axis_samp_tready`` low, from the third edge after ``rst_core_n`` rises,
+and every clear with the first and last edge at which it can act: a write
+that completes normally clears within its transfer, a write that ends with
+``pslverr`` clears nothing, a write that an APB reset cut short may have
+cleared, and a core reset clears within three edges of its fall. Every read
+of ``INPUT_WAIT`` must give [31:16] zero and [15:0] between two bounds. The
+low bound is the longest wait counted up to the edge before the transfer
+starts, from the latest edge at which a clear could have acted. The high
+bound is the longest wait counted up to two edges before ``apb_pready``,
+from the earliest edge of the last clear that surely acted. Both saturate at
+65,535. A read is exact where the bounds meet, that is, where no wait and no
+clear overlap its transfer. The patched ``registers`` case reads and writes
+``INPUT_WAIT`` and probes the unlisted address 0x0018.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - What it shows
+   * - ``+test=input_wait_hold``
+     - the held walk after two phase jumps 20 chips apart makes one beat wait
+       1,878 cycles, read exactly after the hold and also while the beat
+       waits, then again after a clear
+   * - ``+test=input_wait_clear``
+     - writes during held waits, right after a clear (where the running wait
+       is the longest in every cycle) and with a longer earlier wait in the
+       register, and a write swept over eight cycles around the edge at
+       which a held wait overtakes a 13-cycle longest wait
+   * - ``+test=input_wait_resets``
+     - core reset alone, APB reset alone and both together in mid-wait, each
+       followed by an access of ``INPUT_WAIT`` in the first ``pclk`` cycle
+       after the release (either outcome accepted) and a settled read
+   * - ``+test=input_wait_burst +stalls +seed=5``
+     - input bursts, with a read and a clear every 11 chips and every fourth
+       read while a beat waits (values 0 to 13)
+
+``input_wait_hold`` and ``input_wait_clear`` set option bit 1 of
+``params.hex``, which lifts the 25-cycle rule for refused beats: the held
+walk that they need waits far longer by design (see *Known weaknesses*).
+Each case was seen to fail on a patched RTL copy with the fault that it
+targets: saturation tested on the low byte (``input_wait_hold``), a clear
+that leaves the count, and a clear that loses to the longest-count update in
+its cycle (``input_wait_clear``), an APB reset that clears the register, a
+core reset that leaves the longest count, and a waiting bit without reset
+(``input_wait_resets``), and a longest-count compare taken one early
+(``input_wait_burst``).
+
 The RTL's own assertions (queue and holding-register overflow, spacing of
 results and estimates, no pass read over a sample write) are disabled while
 ``rst_core_n`` or its synchronized copy is low.
@@ -364,6 +423,15 @@ Known weaknesses
 - The back-to-back path-table bursts of ``config_midrun`` meet the
   estimator's own table accesses and the record queue seldom (four waiting
   cycles in the whole run), so that arbitration is exercised only lightly.
+- ``INPUT_WAIT`` reads are exact only where no wait and no clear overlap the
+  transfer. Elsewhere the bounds are as wide as the transfer, so a fault
+  that moves the count by a cycle or two inside it is not seen. A copy whose
+  waiting bit is not registered passes all four cases for this reason.
+- That the sweep of ``input_wait_clear`` meets the overtaking edge rests on
+  the present crossing timing (the clear acts about six edges after the
+  write's setup phase). The bench cannot tell which step meets it.
+- Saturation at 65,535 cannot be reached at the ports: held waits reach
+  about 1,900 cycles here and about 7,200 at most by the specification.
 - ``registers`` catches the inverted ``pclk`` mux input only through the
   APB output timing check, whose 0.5 ns window follows the bench's own
   ``pclk`` edges.

@@ -8,7 +8,7 @@ ECO_DESIGN_JSON := eco/design.json
 ECO_SYNTH_DIR := $(ECO_BUILD)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(SYNTH_TOP).v
 
-.PHONY: eco-src eco-synth
+.PHONY: eco-src eco-synth eco-bench
 
 # patched copy of the sources
 # the patch must apply exactly, so a source that drifted from release 1.2 stops the build here
@@ -28,6 +28,12 @@ $(ECO_SRC)/applied: $(ECO_BUILD)/src.sha256
 
 eco-src: $(ECO_SRC)/applied
 
+# the patched testbench with its own cases, through the sign-off command
+ECO_BENCH_CHECKS ?= lock,design,bench,coverage
+
+eco-bench: $(ECO_SRC)/applied
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(ECO_BENCH_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_eco_bench
+
 # synthesis of the patched RTL with the base's script and settings
 eco-synth: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_DESIGN_JSON)
@@ -37,7 +43,7 @@ ECO_PNR := $(ECO_BUILD)/pnr
 ECO_PATCH_TCL := $(ECO_BUILD)/patch.tcl
 ECO_PATCH_LEFS := $(addprefix --lef ,$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(SRAM_LEFS))
 
-ECO_PATCH_OPTIONS := --hold scan_en=0 --ignore-output 'scan_out*'
+ECO_PATCH_OPTIONS := --hold scan_en=0 --ignore-output 'scan_out*' --dont-cares
 
 # the routed base is compared in functional mode
 $(ECO_BUILD)/patch.sha256: eco-synth FORCE

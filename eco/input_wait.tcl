@@ -44,7 +44,8 @@ proc buffered_copies {net} {
 
 # The copy of a base net nearest to a place, never a port's own net. A copy
 # at the fanout limit counts 100 um further away, so that repair seldom has
-# to split a net.
+# to split a net, and one that the change already loads 50 um nearer, so
+# that fewer base nets are rerouted.
 proc load_count {net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -56,7 +57,7 @@ proc load_count {net} {
 }
 
 proc nearest_copy {net place} {
-  global max_fanout full_penalty
+  global max_fanout full_penalty reuse_bonus
   set best NULL
   foreach copy [buffered_copies $net] {
     if {[llength [$copy getBTerms]] > 0} {
@@ -70,6 +71,9 @@ proc nearest_copy {net place} {
     if {[load_count $copy] >= $max_fanout} {
       set gap [expr {$gap + $full_penalty}]
     }
+    if {[dict exists $::used_nets [$copy getName]]} {
+      set gap [expr {$gap - $reuse_bonus}]
+    }
     if {$best eq "NULL" || $gap < $best_distance} {
       set best $copy
       set best_distance $gap
@@ -78,10 +82,13 @@ proc nearest_copy {net place} {
   if {$best eq "NULL"} {
     error "no usable copy of [$net getName]"
   }
+  dict set ::used_nets [$best getName] 1
   return $best
 }
 set max_fanout 8
 set full_penalty [expr {100 * $dbu}]
+set reuse_bonus [expr {50 * $dbu}]
+set used_nets [dict create]
 
 # base net of a reference from the patch: {port NAME} or {net NAME}
 proc base_net {reference} {
@@ -333,7 +340,8 @@ foreach inst [dict values $new_insts] {
 }
 
 # Clock leaves of clk_core ahead of every gate, each taking new sinks up to
-# the fanout limit. A flop goes to the nearest leaf that still has room.
+# the fanout limit. A flop goes to the nearest leaf that still has room, one
+# that already took a new flop counting 50 um nearer.
 set clock_max_fanout 8
 set trunk [list [[$block findBTerm clk_core] getNet]]
 set leaves {}
@@ -365,6 +373,28 @@ foreach leaf $leaves {
   }
   dict set room $leaf [expr {$clock_max_fanout - $loads}]
 }
+set free $room
+
+# Only leaves whose sinks see the clock near the registers' mean arrival at
+# the slow corner take new flops, because every register on a port path (the
+# scan enable makes that all of them) must lie within 0.5 ns of the mean.
+set mean_arrival [mean_clock_arrival clk_core slow]
+set leaf_window 0.15
+set leaf_reach [expr {400 * $dbu}]
+set leaf_arrivals [dict create]
+proc leaf_arrival {leaf} {
+  global leaf_arrivals
+  if {![dict exists $leaf_arrivals $leaf]} {
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+        dict set leaf_arrivals $leaf [clock_arrival $pin slow]
+        break
+      }
+    }
+  }
+  return [dict get $leaf_arrivals $leaf]
+}
 set new_sinks {}
 foreach entry $eco_registers {
   set inst [dict get $new_insts [lindex $entry 0]]
@@ -375,9 +405,14 @@ foreach entry $eco_registers {
       continue
     }
     set gap [distance [centre [[driver_of $leaf] getInst]] $place]
-    if {$best eq "NULL" || $gap < $best_gap} {
+    if {$gap > $leaf_reach || abs([leaf_arrival $leaf] - $mean_arrival) > $leaf_window} {
+      continue
+    }
+    set score [expr {$gap - ([dict get $room $leaf] < [dict get $free $leaf] ? $reuse_bonus : 0)}]
+    if {$best eq "NULL" || $score < $best_score} {
       set best $leaf
       set best_gap $gap
+      set best_score $score
     }
   }
   if {$best eq "NULL"} {
@@ -385,7 +420,8 @@ foreach entry $eco_registers {
   }
   [$inst findITerm CLK] connect $best
   dict incr room $best -1
-  lappend new_sinks [list [$inst getName] [$best getName] [expr {$best_gap / double($dbu)}]]
+  lappend new_sinks [list [$inst getName] [$best getName] [expr {$best_gap / double($dbu)}] \
+    [format %.3f [leaf_arrival $best]]]
 }
 
 # scan enable from the nearest copy of scan_en
@@ -570,6 +606,7 @@ foreach net $held_nets {
 set handle [open $eco_dir/changes.txt w]
 puts $handle [join $report_lines \n]
 puts $handle "removed: [join $removed_names { }]"
+puts $handle [format "mean register clock arrival at slow: %.3f ns" $mean_arrival]
 foreach sink $new_sinks {
   puts $handle "new clock sink: [join $sink { }]"
 }

@@ -3,7 +3,9 @@
 as Tcl data for the layout change: python3 scripts/eco_patch.py BASE.v NEW.v OUT.tcl --lef LEF --liberty LIB"""
 
 import argparse
+import collections
 import fnmatch
+import functools
 import hashlib
 import re
 import sys
@@ -192,6 +194,8 @@ def main():
                         help="an input held at 0 or 1, such as the scan enable of a scan-inserted base")
     parser.add_argument("--ignore-output", action="append", default=[], metavar="PATTERN",
                         help="outputs that only the base drives, such as scan outputs")
+    parser.add_argument("--dont-cares", action="store_true",
+                        help="also take base nets that agree with a new net wherever a register input depends on it")
     parser.add_argument("--bits", type=int, default=8192)
     parser.add_argument("--max-cells", type=int, default=300)
     args = parser.parse_args()
@@ -250,25 +254,60 @@ def main():
         if new.value(port) != base.value(port):
             raise SystemExit(f"output {port} changed, which the change does not handle")
 
-    # the new logic: cells behind new nets, back to nets whose value the base also has
+    # The new logic: cells behind new nets, back to nets whose value the base also has, nearest to the
+    # registers first. Where no base net has a net's whole value, one that agrees wherever a register input
+    # depends on the net will do (its observability don't-cares), so that the change keeps base logic that
+    # the new synthesis merged with the new terms.
+    roots = [net for name in new_leaves for _, net in new.inputs_of(name)]
+    roots += [net for _, _, net in changed_pins]
+    roots = list(dict.fromkeys(new.root(net) for net in roots))
     needed = {}
+    order = []
     cut = {}
-    stack = [net for name in new_leaves for _, net in new.inputs_of(name)]
-    stack += [net for _, _, net in changed_pins]
-    while stack:
-        net = new.root(stack.pop())
+    replaced = {}
+    base_values = sorted((value, net) for value, net in base_by_value.items() if usable(value))
+
+    def evaluate(flipped):
+        values = dict(replaced)
+        if flipped is not None:
+            values[flipped] = mask ^ values.get(flipped, new.value(flipped))
+        for cell in reversed(order):
+            master, pins = new.cells[cell]
+            if new.is_leaf(cell):
+                continue
+            inputs = {pin: values.get(new.root(net), new.value(new.root(net))) for pin, net in new.inputs_of(cell)}
+            for pin, net in pins.items():
+                if directions[master].get(pin) == "OUTPUT" and net in needed:
+                    values[net] = new.functions[master][pin](inputs)
+        return [values.get(root, new.value(root)) for root in roots]
+
+    def observed(net):
+        return functools.reduce(lambda a, b: a | b, (x ^ y for x, y in zip(evaluate(None), evaluate(net))), 0)
+
+    queue = collections.deque(roots)
+    while queue:
+        net = new.root(queue.popleft())
         if net in needed or net in cut:
             continue
         value = new.value(net)
         if value in base_by_value and usable(value):
             cut[net] = base_source(value)
             continue
+        if args.dont_cares and net not in roots and net in new.driver and not new.is_leaf(new.driver[net][0]):
+            care = observed(net)
+            if bin(care & value).count("1") >= rare // 8 and bin(care & ~value & mask).count("1") >= rare // 8:
+                match = next((base for base_value, base in base_values if not (base_value ^ value) & care), None)
+                if match is not None:
+                    cut[net] = base_source(base.value(match))
+                    replaced[net] = base.value(match)
+                    continue
         if net not in new.driver:
             raise SystemExit(f"{net} is new but has no driver")
         cell, _ = new.driver[net]
         needed[net] = cell
+        order.append(cell)
         if not new.is_leaf(cell):
-            stack.extend(input_net for _, input_net in new.inputs_of(cell))
+            queue.extend(input_net for _, input_net in new.inputs_of(cell))
 
     cells = sorted(set(needed.values()) - set(new_leaves))
     total = len(cells) + len(new_leaves)

@@ -98,3 +98,12 @@ ECO_CHECK_VARS = CHECK_DIR=$(BUILD)/checks_eco CHECK_DEF=$(ECO_PNR)/final.def CH
 
 eco-own-checks:
 	$(MAKE) --no-print-directory -k own-checks $(ECO_CHECK_VARS)
+
+# picture of the changed layout with the cells of the change in red
+ECO_PICTURE := doc/eco.png
+
+.PHONY: eco-picture
+
+eco-picture: $(ECO_PNR)/6_3_eco.odb scripts/eco_picture.py
+	python3 scripts/eco_picture.py $(ECO_PNR)/final.def $(PNR_DIR)/final.def $(ECO_PICTURE) \
+	    $(ECO_PATCH_LEFS) --cells $(ECO_BUILD)/added_cells.txt

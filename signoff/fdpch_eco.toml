@@ -114,10 +114,17 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# 1% of the 44,668 nets of the release 1.2 layout
+# Under 1% of the 44,668 nets of the release 1.2 layout rerouted or removed.
+# nets_rerouted also counts the net that each added cell drives, which the
+# change routes for the first time, so the bound is on the difference.
 [[goal]]
-figure = "nets_rerouted"
+figure = "base_nets_rerouted"
+value = "nets_rerouted - cells_added"
 max = 446
+
+[[goal]]
+figure = "nets_rerouted_per_mille"
+value = "nets_rerouted / 44.668"
 
 # the chain balance check on the changed layout
 [[fault]]

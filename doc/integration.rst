@@ -12,6 +12,29 @@ clean checkout and signed off in run record 08 (release 1.2). The tables are wri
 ``make integration-tables``, so they are regenerated from any later layout.
 Figures in the text name their run.
 
+Release 1.3
+-----------
+
+Release 1.3 adds the register ``INPUT_WAIT`` (:doc:`interface`) by a change
+on the routed release 1.2 layout, so the chip keeps its floorplan of the
+block. For the chip team:
+
+- The outline, the pins (shapes, layers and order) and the supply pins are
+  those of release 1.2, and the LEF abstract is byte for byte the same
+  (``cmp`` of ``fdpch.lef`` in ``build/views`` and ``build/eco/views``).
+- The GDS, the scan-inserted netlist, the SPEF and the timing models of both
+  modes are rebuilt from the changed layout, in ``build/eco/views`` (``make
+  eco-views``). The SDC of both modes is unchanged.
+- Every base cell keeps its place and size. The change adds the cells of the
+  new register and the buffers of its repair, removes eight base cells that
+  only fed the replaced answer inputs, and hangs the 33 new flops on
+  existing clock leaves; no clock buffer was added or moved.
+- The scan chains hold 9,210 flops, 1,152 on chains 0 and 1 and 1,151 on
+  the others, with the new flops inside the chains
+  (``scan_chains.txt`` of the views gives their order).
+- The port timing of the block is unchanged within the figures of the
+  timing models below; the new register adds no port.
+
 Views
 -----
 

@@ -107,3 +107,12 @@ ECO_PICTURE := doc/eco.png
 eco-picture: $(ECO_PNR)/6_3_eco.odb scripts/eco_picture.py
 	python3 scripts/eco_picture.py $(ECO_PNR)/final.def $(PNR_DIR)/final.def $(ECO_PICTURE) \
 	    $(ECO_PATCH_LEFS) --cells $(ECO_BUILD)/added_cells.txt
+
+# clock arrival of each new flop against the other sinks of its leaf, slow corner
+.PHONY: eco-sinks
+
+eco-sinks: eco-picture
+	SINKS_DEF=$(ECO_PNR)/final.def SINKS_SPEF=$(ECO_PNR)/$(SYNTH_TOP).spef SINKS_CELLS=$(ECO_BUILD)/added_cells.txt \
+	    openroad -exit -no_init -threads $(PNR_THREADS) scripts/eco_sinks.tcl > $(ECO_BUILD)/sinks.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/sinks.log; exit 1; }
+	@grep -E '^(sink|FIGURE)' $(ECO_BUILD)/sinks.log

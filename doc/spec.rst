@@ -756,7 +756,10 @@ transfer and ``apb_pready``, as for every register.
 
 The 33 flops are plain registers of ``clk_core`` with the core reset, without
 a clock gate, and scan flops of the eight chains like every other register.
-The core reset clears them, and an APB reset does not reach them.
+The core reset clears them, and an APB reset does not reach them. The
+synthesis of the patched RTL has 34,848 cells and 9,210 flops, against
+34,777 and 9,177 in release 1.2, and the change on the routed layout takes
+33 flops and 182 gates from it (run record 10).
 ``input_waiting`` sits beside the sample pins, and the count and the longest
 count beside the other counters of the register block.
 

@@ -13,7 +13,46 @@ rebuilt base and ``signoff/fdpch_eco.toml`` on the change.
 Recorded run
 ------------
 
-@RECORD@
+Commit 49ba07a was checked out clean with an empty build folder, and ``make
+signoff SIGNOFF_FLAGS=--record PNR_THREADS=4 SIGNOFF_JOBS=4`` rebuilt
+synthesis and the release 1.2 layout, applied the patch, synthesized the
+patched RTL, ran the change on the routed base, wrote the GDS and views of
+both layouts, ran both configurations side by side and then every own check
+on both layouts. It took 49.5 minutes. Both ended ``SIGNOFF PASS``, and every
+own check passed on both::
+
+    SIGNOFF PASS fdpch: 30 passed; not applicable: frozen, rebuilt, levels, record
+    PASS  frozen       7 of 7 items passed, 156 s
+            note: placement: frozen.except allows 8 changes
+            note: clock_tree: frozen.except allows 33 changes
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 6 s
+    figures: ... power_mw=38.885 setup_slack_ns=0.34754 hold_slack_ns=0.09289
+      base_nets_rerouted=201 nets_rerouted_per_mille=10.455
+    SIGNOFF PASS fdpch-eco: 31 passed; not applicable: rebuilt, levels, record
+
+    chain lengths 1151 to 1152, spread 1
+    PASS: utilization 51.81% is within 50.5% to 52%
+    FIGURE clock_slew_ps_func_slow 210.0
+
+A sign-off of the base configuration on the same sources, run before this
+one without ``--record``, passed its record check against the figures of
+release 1.2 (run record 08), and this run's base figures are those figures,
+so the rebuilt base is release 1.2. Both configurations' figures are now in
+``runs/signoff.csv``. The frozen check found no base cell moved or resized,
+eight removed (the listed exceptions) and 33 new clock sinks (the listed
+flops); ports, pins, pin order, outline and the clock tree's cells and
+places are unchanged. The LEF abstracts of both layouts are equal
+(``cmp``). By the patched testbench alone, coverage is 99.5% of lines and
+98.8% of branches and 28 of 30 and 18 of 20 mutants are caught; the
+survivors 25 and 26 are those of release 1.2.
+
+The patch changes 32 files: the RTL of ``sample_writer``, ``cfg_regs`` and
+``fdpch``, the testbench, the model, the case generator, the ``registers``
+case and the four new cases. Its synthesis has 34,848 cells and 9,210 flops
+(34,777 and 9,177 for release 1.2). ``scripts/eco_patch.py`` found 17
+changed register inputs (the 16 answer bits and the error bit) and took 33
+registers and 182 gates, cut at 49 base nets.
 
 How the change was found
 ------------------------
@@ -81,9 +120,9 @@ first gave these figures, each a layout of the change on the same base:
      - +0.519 ns
    * - and observability don't-cares
      - 182
-     - @CELLS_ADDED@
+     - 266
      - 8
-     - @NETS_REROUTED@
+     - 467
      - +0.563 ns
 
 The frozen check counts every net of an added cell as rerouted. Its figure
@@ -93,7 +132,62 @@ less the added cells is the base nets rerouted or removed (goal
 Before and after
 ----------------
 
-@TABLE@
+Sign-off figures of run record 08 (release 1.2) and of this run (the
+change), and the composition of the layout from ``scripts/instance_count.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - setup slack, slow, ``func``
+     - +0.932 ns
+     - +0.348 ns (new counters)
+   * - hold slack, fast
+     - +0.093 ns
+     - +0.093 ns
+   * - hold slack, slow
+     - +0.283 ns
+     - +0.282 ns
+   * - power, ``workload``
+     - 38.65 mW
+     - 38.88 mW
+   * - clock-path slew, slow / typical / fast
+     - 188.6 / 123.4 / 87.2 ps
+     - 210.0 / 139.3 / 92.9 ps
+   * - port skew
+     - 0.142 ns
+     - 0.137 ns
+   * - hold cells, share of cell area
+     - 1.09%
+     - 1.09%
+   * - utilization
+     - 51.66%
+     - 51.81%
+   * - scan chains
+     - 1,148 and 7 x 1,147
+     - 2 x 1,152 and 6 x 1,151
+   * - instances (fill apart)
+     - 44,098
+     - 44,356
+   * - logic / flops
+     - 21,177 / 9,177
+     - 21,163 / 9,210
+   * - scan enable tree / reset trees
+     - 1,798 / 781
+     - 1,807 / 791
+   * - repair buffers / hold cells
+     - 4,528 / 1,245
+     - 4,597 / 1,245
+   * - clock tree / clock gates
+     - 1,920 / 243
+     - 1,920 / 243
+
+Of the 266 cells added, 215 are the change (33 flops, 182 gates) and 51 are
+buffers of its repair (fanout, slew and setup). The clock-path slew rose at
+the leaves that took a new flop up to 161 um from their buffer; it stays
+under the limit of 230 ps, and the typical corner under 150 ps.
 
 New clock sinks
 ---------------
@@ -107,7 +201,26 @@ arrival of 1.975 ns in the flow's final report.
 Worst paths through the new logic
 ---------------------------------
 
-@PATHS@
+The sign-off's setup report at the slow corner (``func``) has the new
+counters as its worst paths; the worst base path keeps its release 1.2
+slack::
+
+    0.3475  u_cfg_regs.wait_longest[2]  ->  u_cfg_regs.wait_longest[13]   longest-count compare and increment
+    0.3789  u_cfg_regs.wait_count[8]    ->  u_cfg_regs.wait_count[15]     count increment with saturation
+    0.4004  u_cfg_regs.wait_longest[2]  ->  u_cfg_regs.wait_longest[15]
+    0.5312  u_cfg_regs.wait_longest[2]  ->  u_cfg_regs.wait_longest[12]
+
+The worst of them runs through 15 gates of the patched synthesis, mostly
+``nand3_1`` and ``inv_1`` at 0.25 to 0.5 ns each with 10 to 35 fF of load,
+after 0.93 ns from the flop into 123 fF. The wire from ``input_waiting``
+across the die and the answer select are not among the worst paths.
+Four more layouts tried to win the missing 0.15 ns against the budget of
++0.5 ns, each judged by the flow's final timing, which read +0.563 ns for
+the released layout: setup repair to a margin of 0.8 ns with buffers
+(+0.426 ns, 55 more buffers), the same by sizing only (+0.234 ns), the
+counters started from one point for the legalizer (-0.549 ns, cells moved
+up to 180 um to free sites) and the new flops at drive 2 (+0.203 ns). Each
+was worse, so the released layout keeps the plain repair.
 
 Picture
 -------
@@ -122,4 +235,11 @@ buffers where new loads joined base nets elsewhere.
 Not checked
 -----------
 
-@UNCHECKED@
+- The setup budget of the change (+0.5 ns at slow) is missed on the new
+  counters (+0.348 ns); the specification's 0 ns is met.
+- The equivalence tool's proof of the routed netlist of the change ended
+  undecided (no relation found between the registers over the routed base's
+  repair cells); the sign-off command's equivalence check proved the changed
+  netlist against the patched synthesis, and its ``rtl`` check against the
+  patched RTL.
+- DRC density was not checked, as in release 1.2.

@@ -51,6 +51,10 @@ Limits
      - ``scan_chains_failing``
      - 0
      - netlist
+   * - ``check-chain-balance``
+     - chain lengths and their spread
+     - a spread of 1 flop at most
+     - netlist
    * - ``check-xprop``
      - ``unknown_control_outputs``
      - 0
@@ -221,6 +225,22 @@ to three times the extracted ones.
 
 The placed DEF, which has no tree, failed with ``FAIL: no clock tree is
 built: the clock port net clk_core drives 3256 pins``.
+
+Chain balance
+-------------
+
+``check-chain-balance`` traces the eight chains of the final netlist with
+``scripts/scan_chains.py`` and fails when the longest passes the shortest by
+more than one flop. It guards changes on the routed layout, which stitch new
+flops into the chains after the floorplan's own rule was checked. ``make
+eco-own-checks`` runs every check of this document on the release 1.3
+layout, with ``CHECK_*``, ``SYNTH_NETLIST`` and the patched RTL pointed at
+``build/eco``. The fault ``chain_unbalanced`` of ``signoff/fdpch_eco.toml``
+moves ``u_cfg_regs.wait_count[3]`` behind a flop of chain 0 in that
+netlist, and the check then failed with ``FAIL: the chains differ by 3
+flops, more than 1``. The script ``scripts/check_eco_removed.py``, which
+``make eco-route`` runs, failed in the same way when the change removed 8
+base cells and the frozen table still listed 67.
 
 Planted faults
 --------------

@@ -339,7 +339,8 @@ Conflicts and their outcome
    * - write of ``INPUT_WAIT`` while a beat waits
      - clears the register. The running wait is counted again from the
        refused edge that ends the write's decode cycle in ``clk_core``, as if
-       the beat had arrived in that cycle
+       the beat had arrived in that cycle. The decode cycle lies between the
+       start of the transfer and ``apb_pready``
    * - write of ``INPUT_WAIT`` in the cycle in which a running wait would
        become the longest
      - the write wins: the register reads 0 afterwards unless the wait goes

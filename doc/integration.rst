@@ -7,9 +7,13 @@ routed on Metal1 to Metal5, the supply grid uses Metal5 and TopMetal1, and the
 block's supply pins are its TopMetal1 straps. Nothing of the block is drawn on
 TopMetal2, which belongs to the chip.
 
-The figures below come from the routed layout of the release, built from a
-clean checkout and signed off in run record 08 (release 1.2). The tables are written by ``make views`` and copied here by
-``make integration-tables``, so they are regenerated from any later layout.
+The tables below come from the views of the release 1.3 layout, built from a
+clean checkout and signed off in run record 10; the outline, pin and supply
+tables equal those of release 1.2. The tables are written by ``make
+eco-views`` and copied here by ``make eco-integration-tables`` (``make views``
+and ``make integration-tables`` for the base), so they are regenerated from
+any later layout. Figures
+in the text that come from release 1.2 (run record 08) say so.
 Figures in the text name their run.
 
 Release 1.3

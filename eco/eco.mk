@@ -116,3 +116,9 @@ eco-sinks: eco-picture
 	    openroad -exit -no_init -threads $(PNR_THREADS) scripts/eco_sinks.tcl > $(ECO_BUILD)/sinks.log 2>&1 \
 	    || { tail -20 $(ECO_BUILD)/sinks.log; exit 1; }
 	@grep -E '^(sink|FIGURE)' $(ECO_BUILD)/sinks.log
+
+# tables of the integration notes, from the views of the changed layout
+.PHONY: eco-integration-tables
+
+eco-integration-tables: eco-views
+	$(ECO_BASE_RULES) integration-tables

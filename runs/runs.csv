@@ -23,3 +23,4 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 09_release_1_2,0df7db1,released (SIGNOFF PASS with --release) from a clean checkout,0.932,0,0.093 (fast),0,0,969884,make signoff --release; 31 checks passed; 12 faults caught; record matched; own checks passed; 25.8 min
 10_release_1_3_eco_trial,work before 996efac,ECO layout: every check passed but clocks (bench groups not run),passed (not recorded),0,passed (not recorded),0,0,n/a,change on the routed 1.2 layout; port skew 0.751 ns on four new flops on an early leaf; 356 cells added; 747 nets rerouted
 10_release_1_3_signoff,49ba07a,signed off (SIGNOFF PASS) from a clean checkout: base and change,0.348,0,0.093 (fast),0,0,974405,make signoff --record; base 30 and change 31 checks passed; own checks passed on both; 266 cells added; 8 removed; 467 nets rerouted (201 base); 49.5 min
+11_release_1_3,f58581e,released (SIGNOFF PASS with --release) from a clean checkout: base and change,0.348,0,0.093 (fast),0,0,974405,make signoff --release; base 31 checks with 12 faults and record 17 of 17; change 32 checks with 1 fault and record 19 of 19; own checks passed on both; 32.3 min

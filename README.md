@@ -35,9 +35,13 @@ limits, a frozen table against the base and its own size goals.
 
 On a clean checkout of commit 49ba07a, `make signoff SIGNOFF_FLAGS=--record`
 ended `SIGNOFF PASS` for both configurations and every project check passed
-on both layouts (run record 10). The release run with
-`SIGNOFF_FLAGS=--release` on the commit that holds these figures is run
-record 11.
+on both layouts (run record 10). Release 1.3 is commit f58581e, which holds
+those figures: on a clean checkout of it, `make signoff
+SIGNOFF_FLAGS=--release` ended `SIGNOFF PASS` for both configurations with
+the release bars (31 checks with 12 planted faults caught and the record
+matched for the base, 32 checks with its fault caught and the record matched
+for the change) and every project check passed on both layouts (run record
+11). CI passed on the same checkout in 10.8 minutes.
 
 Release 1.2 is commit 0df7db1 (run record 09), release 1.1 is commit 6c2a30e
 (run record 07) and release 1.0 is commit 9430813 (run record 05); each
@@ -182,13 +186,14 @@ sign-off command, applies the release 1.3 patch to a copy and runs the
 patched testbench with its own cases and its coverage, synthesizes and
 places the design, proves the placed scan netlist equal to the RTL, holds
 the placed design to the floorplan and scan rules and runs the early
-sign-off on the placed DEF (9.5 minutes on a clean checkout).
+sign-off on the placed DEF (10.8 minutes on a clean checkout of release 1.3).
 
 `make signoff` rebuilds the release 1.2 layout and the release 1.3 change to
 GDS and the hand-off views of both from a clean checkout, runs the whole
 sign-off of both configurations side by side and then every project check on
 both layouts (49.5 minutes on a clean checkout, four threads a stage and four jobs a configuration). `make signoff SIGNOFF_FLAGS=--release` adds the
-release bars and plants the faults of `tests/faults`. Other targets:
+release bars and plants the faults of `tests/faults` (32.3 minutes for
+release 1.3). Other targets:
 `make synth`, `make place`, `make route`, `make gds`, `make views`,
 `make own-checks`, `make picture`, and for the change `make eco-synth`,
 `make eco-route`, `make eco-views`, `make eco-own-checks`, `make eco-bench`,

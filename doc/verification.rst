@@ -353,6 +353,12 @@ caught 28 of the 30 (93.3%, against 85%) and 17 of the 20 (85.0%, against
 mutant 91 is caught as well (by ``retime_reload``), and four survive.
 Mutant numbers are those of ``mutants.csv`` of that run.
 
+On the patched design of release 1.3 the recorded sign-off of the change
+(run record 10) drew the same mutants in the modules that the patch leaves
+alone, and 28 of 30 and 18 of 20 were caught by the patched testbench. The
+survivors are 25 and 26, as below; the new register's own lines gave no
+survivor, and the control draw set aside 95 and 97 by the RAM rule.
+
 .. list-table::
    :header-rows: 1
 

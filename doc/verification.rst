@@ -354,10 +354,10 @@ mutant 91 is caught as well (by ``retime_reload``), and four survive.
 Mutant numbers are those of ``mutants.csv`` of that run.
 
 On the patched design of release 1.3 the recorded sign-off of the change
-(run record 10) drew the same mutants in the modules that the patch leaves
-alone, and 28 of 30 and 18 of 20 were caught by the patched testbench. The
-survivors are 25 and 26, as below; the new register's own lines gave no
-survivor, and the control draw set aside 95 and 97 by the RAM rule.
+(run record 10) caught 28 of 30 and 18 of 20 mutants with the patched
+testbench. Its survivors are mutants 25 and 26 of its own draw, the same
+changes as 25 and 26 below, so the new register's lines left no survivor.
+The control draw set aside 95 and 97 by the rule for RAM pins.
 
 .. list-table::
    :header-rows: 1

@@ -311,10 +311,16 @@ KIND_APB_RESET = 0x04
 KIND_HOLD = 0x05
 KIND_RELEASE = 0x06
 KIND_IDLE = 0x07
+KIND_OFFER = 0x08
+KIND_BOTH_RESETS = 0x09
 
 FLAG_ERROR = 0x01
+FLAG_EITHER = 0x02
+FLAG_EXACT = 0x04
+FLAG_AT_RELEASE = 0x08
 
 OPTION_SLOW_SINK = 0x01
+OPTION_LONG_WAITS = 0x02
 
 ID_VALUE = 0x46445043
 REG_ID = 0x0000
@@ -322,6 +328,7 @@ REG_PARAMS = 0x0004
 REG_FILTER = 0x0008
 REG_DROPPED = 0x000C
 REG_PASSES = 0x0010
+REG_INPUT_WAIT = 0x0014
 CELL_BASE = 0x0400
 CELL_STRIDE = 0x40
 EST_BASE = 0x1800
@@ -355,7 +362,7 @@ def user_address(u, offset=0):
 def decode_address(address):
     address &= 0x3FFC
     fixed = {REG_ID: ("id",), REG_PARAMS: ("params",), REG_FILTER: ("filter",),
-             REG_DROPPED: ("dropped",), REG_PASSES: ("passes",)}
+             REG_DROPPED: ("dropped",), REG_PASSES: ("passes",), REG_INPUT_WAIT: ("input_wait",)}
     if address in fixed:
         return fixed[address]
     if CELL_BASE <= address < CELL_BASE + CELL_STRIDE * NUM_CELLS:
@@ -524,6 +531,8 @@ class Fdpch:
         if reg is None or reg[0] in ("id", "params", "passes", "user_amp", "user_noise"):
             return True
         name = reg[0]
+        if name == "input_wait":
+            return False
         if name == "filter":
             shifts = (data & 0xF, data >> 8 & 0xF, data >> 16 & 0xF)
             if shifts != (self.est_shift, self.amp_shift, self.noise_shift) and self.in_flight():
@@ -574,6 +583,9 @@ class Fdpch:
         if reg is None:
             return 0, True
         name = reg[0]
+        # the input wait depends on cycle timing, so the testbench checks it against its own monitor
+        if name == "input_wait":
+            return None, False
         if name == "id":
             return ID_VALUE, False
         if name == "params":
@@ -639,12 +651,12 @@ class Fdpch:
             self.core_reset()
         elif kind == KIND_APB_RESET:
             self.now += RESET_CYCLES_MIN
-            for c in range(NUM_CELLS):
-                self.guard_config_write(c)
-            if (self.est_shift, self.amp_shift, self.noise_shift) != (0, 0, 0) and self.in_flight():
-                self.problem("APB reset clears FILTER while passes are in flight")
-            self.clear_registers()
-            self.dropped_known = False
+            self.apb_reset()
+        elif kind == KIND_BOTH_RESETS:
+            self.apb_reset()
+            self.core_reset()
+        elif kind == KIND_OFFER:
+            pass
         elif kind == KIND_HOLD:
             if self.holding is None:
                 self.holding = self.now
@@ -656,6 +668,14 @@ class Fdpch:
             self.idle_pending += entry.data
         else:
             self.problem(f"unknown control kind {kind:#x}")
+
+    def apb_reset(self):
+        for c in range(NUM_CELLS):
+            self.guard_config_write(c)
+        if (self.est_shift, self.amp_shift, self.noise_shift) != (0, 0, 0) and self.in_flight():
+            self.problem("APB reset clears FILTER while passes are in flight")
+        self.clear_registers()
+        self.dropped_known = False
 
     def core_reset(self):
         # work in flight is lost or half done, so its records and user updates are uncertain

@@ -92,6 +92,15 @@ class Case:
         entry.flags = flags
         self.add(entry)
 
+    def read_wait(self, chip, least=0, exact=False):
+        entry = fm.read(chip, fm.REG_INPUT_WAIT)
+        entry.data = least
+        entry.flags = fm.FLAG_EXACT if exact else 0
+        self.add(entry)
+
+    def offer(self, chip, refusals=0):
+        self.add(fm.Control(chip, fm.KIND_OFFER, 0, 0, refusals))
+
     def idle(self, chip, cycles):
         self.add(fm.Control(chip, fm.KIND_IDLE, 0, 0, cycles))
 
@@ -278,7 +287,8 @@ class Case:
             raise RuntimeError(f"{self.name}: " + "; ".join(model.problems[:5]))
         for index, (data, error) in model.access_results.items():
             entry = self.controls[index]
-            if entry.kind == fm.KIND_READ:
+            # a read that the model leaves open keeps the least value that the case needs
+            if entry.kind == fm.KIND_READ and data is not None:
                 entry.data = data
             entry.flags = (entry.flags & ~fm.FLAG_ERROR) | (fm.FLAG_ERROR if error else 0)
         for check in self.checks:
@@ -679,10 +689,13 @@ def case_registers():
     for address in (fm.REG_ID, 0x0003, fm.REG_PARAMS, fm.REG_FILTER, fm.REG_DROPPED, fm.REG_PASSES,
                     fm.cell_timing_address(11), fm.cell_xstate_address(0), fm.path_address(7, 7)):
         case.read(0, address)
-    for address in (0x0014, 0x03FC, 0x040C, 0x041C, 0x0700, 0x1B00, 0x200C, 0x3E00, 0x3FFC):
+    case.read(0, fm.REG_INPUT_WAIT, flags=fm.FLAG_EXACT)
+    for address in (0x0018, 0x03FC, 0x040C, 0x041C, 0x0700, 0x1B00, 0x200C, 0x3E00, 0x3FFC):
         case.read(0, address)
-    for address in (fm.REG_ID, fm.REG_PARAMS, fm.REG_PASSES, 0x0014, fm.user_address(3, 4), fm.user_address(3, 8)):
+    for address in (fm.REG_ID, fm.REG_PARAMS, fm.REG_PASSES, 0x0018, fm.user_address(3, 4), fm.user_address(3, 8)):
         case.write(0, address, 0x5A5A5A5A)
+    case.write(0, fm.REG_INPUT_WAIT, 0x5A5A5A5A)
+    case.read(0, fm.REG_INPUT_WAIT, flags=fm.FLAG_EXACT)
     case.write(0, fm.cell_timing_address(4), fm.FRAME_CHIPS)
     case.read(0, fm.cell_timing_address(4))
     case.write(0, fm.cell_timing_address(4), fm.FRAME_CHIPS - 1)
@@ -715,6 +728,7 @@ def case_registers():
     case.read(256, fm.path_address(9, 1))
     case.final_reads(users=(60, 61, 180, 191), paths=(24, 25, 72, 73))
     case.read(case.chips, fm.user_address(130))
+    case.read(case.chips, fm.REG_INPUT_WAIT, flags=fm.FLAG_EXACT)
     return case
 
 
@@ -1293,11 +1307,143 @@ def case_walk_pop():
     case.checks.append(check)
     return case
 
+def hold_pairs(case, first_strobe, pairs):
+    # two strobes 20 chips apart hold the chip walk as in hold_write. each pair comes 121 chips past four whole
+    # symbols after the pair before, so every hold meets the same state. the sixth beat after the second strobe
+    # waits through the hold, as found in the testbench, and an offer entry on another beat fails there
+    held = []
+    for n in range(pairs):
+        strobe = first_strobe + n * (symbols(4) + 121)
+        case.strobes[strobe] = 1
+        case.strobes[strobe + 20] = 1
+        held.append(strobe + 26)
+    return held
+
+
+def hold_cells(case):
+    timing = symbols(70) + 2
+    delays = [478, 482, 486, 490, 495, 500, 504, 509]
+    for c in range(fm.NUM_CELLS):
+        case.add_cell(c, case.new_cell(timing - (c != 0), delays))
+    case.enable_users(range(fm.NUM_CELLS))
+
+
+def case_input_wait_hold():
+    first_strobe = 101 + symbols(6)
+    case = Case("input_wait_hold", 2323, first_strobe + 2 * (symbols(4) + 121) + symbols(1))
+    case.options = fm.OPTION_LONG_WAITS
+    hold_cells(case)
+    held = hold_pairs(case, first_strobe, 2)
+    case.standard_setup()
+
+    # reads before, during and after each held wait, with a clear between the two holds
+    case.read_wait(held[0] - 100, exact=True)
+    for beat in held:
+        case.offer(beat, 300)
+        case.read_wait(beat, least=300)
+        case.read_wait(beat, least=300)
+        case.read_wait(beat + 40, least=26, exact=True)
+    case.write(held[0] + 200, fm.REG_INPUT_WAIT, 0)
+    case.read_wait(held[0] + 200, exact=True)
+    case.final_reads(users=(100, 119, 239), paths=(40, 95))
+    case.read_wait(case.chips, least=26, exact=True)
+    return case
+
+
+def case_input_wait_clear():
+    first_strobe = 101 + symbols(6)
+    pairs = 10
+    case = Case("input_wait_clear", 2222, first_strobe + pairs * (symbols(4) + 121) + symbols(1))
+    # a write takes longer than any wait at a full write queue, so only a held walk gives a wait that surely runs
+    # through it
+    case.options = fm.OPTION_LONG_WAITS
+    hold_cells(case)
+    held = hold_pairs(case, first_strobe, pairs)
+    case.standard_setup()
+
+    # a write while the held beat waits, first right after a clear, so the wait is the longest in every cycle, then
+    # with the longer wait of the hold before still in the register
+    case.write(held[0] - 200, fm.REG_INPUT_WAIT, 0)
+    case.read_wait(held[0] - 200, exact=True)
+    for beat, refusals in ((held[0], 400), (held[1], 600)):
+        case.offer(beat, refusals)
+        case.write(beat, fm.REG_INPUT_WAIT, 0)
+        case.read_wait(beat)
+        case.read_wait(beat + 1, least=1000)
+
+    # a burst after a clear leaves a short longest wait, and the write during the next hold is swept over the
+    # cycles in which the held wait overtakes it
+    for n in range(2, pairs):
+        after = held[n - 1] + 1
+        case.write(after, fm.REG_INPUT_WAIT, 0)
+        for beat in range(after, after + 6):
+            case.offer(beat)
+        case.read_wait(after + 40, least=1, exact=True)
+        case.offer(held[n], n + 3)
+        case.write(held[n], fm.REG_INPUT_WAIT, 0)
+        case.read_wait(held[n] + 1, least=1000)
+    case.final_reads(users=(100, 119, 239), paths=(40, 95))
+    return case
+
+
+def case_input_wait_resets():
+    case = Case("input_wait_resets", 2424, 1400)
+    case.write(0, fm.REG_FILTER, case.filter)
+
+    # every step starts with a burst that fills the write queue, so the last beat of the burst waits when the
+    # reset comes. the access after the release starts in the first pclk cycle after it
+    steps = [(fm.KIND_CORE_RESET, 5, True), (fm.KIND_APB_RESET, 3, True), (fm.KIND_BOTH_RESETS, 5, True),
+             (fm.KIND_APB_RESET, 3, False), (fm.KIND_CORE_RESET, 8, False), (fm.KIND_BOTH_RESETS, 8, False)]
+    for n, (kind, refusals, read) in enumerate(steps):
+        first = 100 + 200 * n
+        for beat in range(first, first + 6):
+            case.offer(beat)
+        case.offer(first + 6, refusals)
+        flags = 0 if kind == fm.KIND_APB_RESET else fm.FLAG_AT_RELEASE
+        case.add(fm.Control(first + 6, kind, flags))
+        if read:
+            case.read(first + 6, fm.REG_INPUT_WAIT, flags=fm.FLAG_EITHER)
+        else:
+            case.write(first + 6, fm.REG_INPUT_WAIT, 0)
+            case.controls[-1].flags = fm.FLAG_EITHER
+        # the beat that waited through a core reset is refused once more at the third edge after the release, and
+        # a write at the release may clear the register before or after that edge
+        case.read_wait(first + 100, exact=read or kind == fm.KIND_APB_RESET)
+    case.final_reads(dropped=False)
+    case.write(case.chips, fm.REG_INPUT_WAIT, 0)
+    case.read_wait(case.chips, exact=True)
+    return case
+
+
+def case_input_wait_burst():
+    case = Case("input_wait_burst", 2525, 256 + symbols(8))
+    for c in range(4):
+        delays = sorted(int(d) for d in case.rng.choice(np.arange(0, 512), size=4, replace=False))
+        case.add_cell(c, case.new_cell(300 + 500 * c, delays))
+    case.enable_users(range(4))
+    case.standard_setup()
+
+    # with input bursts the longest wait changes from one read to the next, so each read is followed by a clear.
+    # every fourth step also offers six beats at once and reads while the last one waits
+    for n, chip in enumerate(range(400, case.chips - 64, 11)):
+        if n % 4 == 3:
+            for beat in range(chip - 7, chip - 1):
+                case.offer(beat)
+            case.offer(chip - 1, 4)
+            case.read_wait(chip - 1, least=4)
+        case.read_wait(chip, exact=True)
+        case.write(chip, fm.REG_INPUT_WAIT, 0)
+    case.final_reads(users=(0, 39, 70), paths=(0, 9))
+    case.read_wait(case.chips, exact=True)
+    return case
+
+
 CASES = [case_workload, case_delays_wrap, case_config_midrun, case_backpressure, case_sir,
          case_core_reset, case_apb_reset, case_sir_cadence, case_registers, case_aligned_zero, case_retime_load,
          case_paths_boundary, case_start_twice, case_strobe_hold, case_retime_reload, case_hold_write,
          case_walk_take, case_aligned_scan, case_reenable_path, case_scan_tie, case_hold_wake,
-         case_walk_pop]
+         case_walk_pop, case_input_wait_hold, case_input_wait_clear, case_input_wait_resets,
+         case_input_wait_burst]
 
 
 def main():

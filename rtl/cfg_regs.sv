@@ -14,6 +14,7 @@ module cfg_regs #(
   output logic [31:0]  read_data,
   output logic         error,
 
+  input  logic         input_waiting,
   input  logic         result_valid,
   input  logic [31:0]  dropped_count,
   output logic         dropped_clear,
@@ -395,6 +396,35 @@ module cfg_regs #(
     end
   end
 
+  // longest input wait
+  // INPUT_WAIT is decoded apart from the register file and answered at the end of the access, so the register
+  // select behind access_address keeps its depth. The count never passes the longest wait, so the longest wait
+  // grows by one in each cycle in which the running wait reaches it.
+  logic        wait_hit;
+  logic        wait_clear;
+  logic        wait_saturated;
+  logic        wait_longer;
+  logic [15:0] wait_count;
+  logic [15:0] wait_longest;
+
+  assign wait_hit = access_address == 12'd5;
+  assign wait_clear = (state == DECODE) & access_write & wait_hit;
+  assign wait_saturated = &wait_count;
+  assign wait_longer = input_waiting & ~wait_saturated & (wait_count == wait_longest);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_count <= '0;
+      wait_longest <= '0;
+    end else if (wait_clear) begin
+      wait_count <= '0;
+      wait_longest <= '0;
+    end else begin
+      wait_count <= {16{input_waiting}} & (wait_count + {15'd0, ~wait_saturated});
+      wait_longest <= wait_longest + {15'd0, wait_longer};
+    end
+  end
+
   // an APB reset during a memory access lets the access finish but must not answer it, because the bridge has forgotten it
   always_ff @(posedge clk or negedge handshake_rst_n) begin
     if (!handshake_rst_n) begin
@@ -408,16 +438,29 @@ module cfg_regs #(
     end
   end
 
+  // answer of the register file and the memories
+  // kept as a net of its own, so that the change on the routed layout puts the INPUT_WAIT select in front of
+  // the answer register without rebuilding the memory and register selects behind it
+  (* keep *) logic [31:0] answer_value;
+
+  always_comb begin
+    if (access_error | access_write) begin
+      answer_value = '0;
+    end else if (state == MEMORY) begin
+      answer_value = memory_value;
+    end else begin
+      answer_value = register_read;
+    end
+  end
+
   // the answer has no reset, because a core reset can arrive while the bridge is still sampling it
   always_ff @(posedge clk) begin
     if (finish & live) begin
-      error <= access_error;
-      if (access_error | access_write) begin
-        read_data <= '0;
-      end else if (state == MEMORY) begin
-        read_data <= memory_value;
+      error <= access_error & ~wait_hit;
+      if (wait_hit & ~access_write) begin
+        read_data <= {16'd0, wait_longest};
       end else begin
-        read_data <= register_read;
+        read_data <= answer_value;
       end
     end
   end

@@ -82,6 +82,7 @@ module fdpch #(
   logic        chip_valid;
   logic        chip_ready;
   logic        chip_waiting;
+  logic        input_waiting;
   logic [15:0] chip_frame_pos;
   logic        buffer_write;
   logic [9:0]  buffer_write_pos;
@@ -212,6 +213,7 @@ module fdpch #(
     .chip_ready         (chip_ready),
     .chip_valid         (chip_valid),
     .chip_waiting       (chip_waiting),
+    .input_waiting      (input_waiting),
     .chip_frame_pos     (chip_frame_pos),
     .buffer_write       (buffer_write),
     .buffer_write_pos   (buffer_write_pos),
@@ -479,6 +481,7 @@ module fdpch #(
     .acknowledge_toggle      (acknowledge_toggle),
     .read_data               (acknowledge_read_data),
     .error                   (acknowledge_error),
+    .input_waiting           (input_waiting),
     .result_valid            (result_valid),
     .dropped_count           (dropped_count),
     .dropped_clear           (dropped_clear),

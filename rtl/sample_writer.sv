@@ -9,6 +9,7 @@ module sample_writer (
   input  logic        chip_ready,
   output logic        chip_valid,
   output logic        chip_waiting,
+  output logic        input_waiting,
   output logic [15:0] chip_frame_pos,
   output logic        buffer_write,
   output logic [9:0]  buffer_write_pos,
@@ -53,6 +54,15 @@ module sample_writer (
         read_index <= read_index + 2'd1;
         write_pos <= write_pos + 10'd1;
       end
+    end
+  end
+
+  // a beat offered and refused, counted by INPUT_WAIT
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_waiting <= 1'b0;
+    end else begin
+      input_waiting <= s_axis_samp_tvalid & ~s_axis_samp_tready;
     end
   end
 

@@ -27,6 +27,7 @@ module fdpch_tb;
   localparam logic [13:0] ADDR_FILTER = 14'h0008;
   localparam logic [13:0] ADDR_DROPPED = 14'h000C;
   localparam logic [13:0] ADDR_PASSES = 14'h0010;
+  localparam logic [13:0] ADDR_INPUT_WAIT = 14'h0014;
   localparam logic [13:0] ADDR_CELL_BASE = 14'h0400;
   localparam logic [31:0] ID_VALUE = 32'h46445043;
   localparam int NUM_CHANNELS = 3;
@@ -44,6 +45,13 @@ module fdpch_tb;
   localparam logic [7:0] KIND_HOLD = 8'h05;
   localparam logic [7:0] KIND_RELEASE = 8'h06;
   localparam logic [7:0] KIND_IDLE = 8'h07;
+  localparam logic [7:0] KIND_OFFER = 8'h08;
+  localparam logic [7:0] KIND_BOTH_RESETS = 8'h09;
+
+  // input wait monitor sizes, and the saturation value of INPUT_WAIT
+  localparam int WAIT_RUNS = 1 << 16;
+  localparam int WAIT_CLEARS = 1 << 12;
+  localparam longint WAIT_LIMIT = 65535;
 
   // clocks
   real period_ns = 8.68;
@@ -109,6 +117,7 @@ module fdpch_tb;
   // run options
   string test_name = "workload";
   string case_name = "";
+  string cases_root = "tests/cases/";
   int unsigned seed = 1;
   int stalls = 0;
   int sink_gap = 0;
@@ -138,6 +147,7 @@ module fdpch_tb;
   bit latency_eligible = 1'b1;
   bit had_reset = 1'b0;
   bit had_hold = 1'b0;
+  bit long_waits = 1'b0;
   bit traffic_done = 1'b0;
   bit passes_running = 1'b0;
   bit background_on = 1'b0;
@@ -295,6 +305,115 @@ module fdpch_tb;
     end
   endtask
 
+  // input wait monitor
+  // every run of refused edges that INPUT_WAIT can count is kept, and every clear with the first and last edge at
+  // which it can act, so that a read can be checked against the bounds over its whole transfer
+  longint core_edge = 0;
+  longint wait_first [0:WAIT_RUNS-1];
+  longint wait_last [0:WAIT_RUNS-1];
+  int wait_runs = 0;
+  bit wait_open = 1'b0;
+  longint clear_early [0:WAIT_CLEARS-1];
+  longint clear_late [0:WAIT_CLEARS-1];
+  bit clear_sure [0:WAIT_CLEARS-1];
+  int clear_count = 0;
+  int offer_refusals = 0;
+  longint transfer_setup_edge = 0;
+  longint transfer_done_edge = 0;
+  longint last_wait_low = 0;
+  longint last_wait_high = 0;
+  int wait_reads = 0;
+  int wait_exact_reads = 0;
+  longint wait_read_most = 0;
+
+  function automatic void add_clear(input longint early, input longint late, input bit sure);
+    int slot;
+    slot = clear_count % WAIT_CLEARS;
+    clear_early[slot] = early;
+    clear_late[slot] = late;
+    clear_sure[slot] = sure;
+    clear_count++;
+  endfunction
+
+  // longest part of one run that lies within the edges from_edge to to_edge
+  task automatic longest_between(input longint from_edge, input longint to_edge, output longint longest);
+    longint first;
+    longint last;
+    int index;
+    longest = 0;
+    index = wait_runs - 1;
+    while (index >= 0 && wait_last[index % WAIT_RUNS] >= from_edge) begin
+      if (index < wait_runs - WAIT_RUNS)
+        fail($sformatf("input wait monitor holds too few runs to bound a read from edge %0d", from_edge));
+      first = wait_first[index % WAIT_RUNS] > from_edge ? wait_first[index % WAIT_RUNS] : from_edge;
+      last = wait_last[index % WAIT_RUNS] < to_edge ? wait_last[index % WAIT_RUNS] : to_edge;
+      if (last - first + 1 > longest)
+        longest = last - first + 1;
+      index--;
+    end
+    if (longest > WAIT_LIMIT)
+      longest = WAIT_LIMIT;
+  endtask
+
+  // the answer comes after setup_edge and no later than done_edge, and counts refused edges up to two before it.
+  // the low bound starts at the latest clear that may act before done_edge, the high bound at the earliest edge of
+  // the last clear that surely acted before the transfer
+  task automatic wait_bounds(input longint setup_edge, input longint done_edge, output longint low,
+                             output longint high);
+    longint latest;
+    longint certain;
+    int slot;
+    bit found;
+    latest = 0;
+    certain = 0;
+    found = 1'b0;
+    for (int i = clear_count > WAIT_CLEARS ? clear_count - WAIT_CLEARS : 0; i < clear_count; i++) begin
+      slot = i % WAIT_CLEARS;
+      if (clear_early[slot] <= done_edge) begin
+        if ((clear_late[slot] < done_edge ? clear_late[slot] : done_edge) > latest)
+          latest = clear_late[slot] < done_edge ? clear_late[slot] : done_edge;
+      end
+      if (clear_sure[slot] && clear_late[slot] <= setup_edge) begin
+        found = 1'b1;
+        if (clear_early[slot] > certain)
+          certain = clear_early[slot];
+      end
+    end
+    if (!found)
+      fail($sformatf("input wait monitor has no clear before the read at edge %0d", setup_edge));
+    longest_between(latest, setup_edge - 1, low);
+    longest_between(certain, done_edge - 2, high);
+  endtask
+
+  task automatic input_wait_access(input logic write, input logic [31:0] rdata, input logic error,
+                                   input logic aborted);
+    longint low;
+    longint high;
+
+    // a write that ends with pslverr has no effect, but one that the APB reset cut off may have cleared
+    if (write) begin
+      if (aborted)
+        add_clear(transfer_setup_edge, transfer_done_edge + 16, 1'b0);
+      else if (!error)
+        add_clear(transfer_setup_edge, transfer_done_edge, 1'b1);
+      return;
+    end
+    if (error || aborted)
+      return;
+
+    wait_bounds(transfer_setup_edge, transfer_done_edge, low, high);
+    last_wait_low = low;
+    last_wait_high = high;
+    wait_reads++;
+    if (low == high)
+      wait_exact_reads++;
+    if (longint'(rdata) > wait_read_most)
+      wait_read_most = longint'(rdata);
+    if (rdata[31:16] !== 16'd0 || rdata[15:0] < low || rdata[15:0] > high)
+      fail($sformatf("INPUT_WAIT reads %0d (%h), the input waited between %0d and %0d cycles over the transfer",
+                     rdata[15:0], rdata, low, high));
+  endtask
+
   // stream monitors
   logic [63:0] rec_data_held = '0;
   logic rec_stalled = 1'b0;
@@ -305,12 +424,31 @@ module fdpch_tb;
   int refused_edges = 0;
 
   always @(posedge clk_core) begin
+    core_edge++;
     if (!rst_core_n) begin
       core_low_edges++;
       core_high_edges = 0;
     end else begin
       core_high_edges++;
       core_low_edges = 0;
+    end
+
+    // refused edges, counted from the third edge after a core reset
+    if (!rst_core_n && core_low_edges == 1)
+      add_clear(core_edge, core_edge + 3, 1'b1);
+    if (s_axis_samp_tvalid && s_axis_samp_tready === 1'b0)
+      offer_refusals++;
+    else
+      offer_refusals = 0;
+    if (rst_core_n && core_high_edges >= 3 && s_axis_samp_tvalid && s_axis_samp_tready === 1'b0) begin
+      if (!wait_open) begin
+        wait_first[wait_runs % WAIT_RUNS] = core_edge;
+        wait_runs++;
+      end
+      wait_last[(wait_runs - 1) % WAIT_RUNS] = core_edge;
+      wait_open = 1'b1;
+    end else begin
+      wait_open = 1'b0;
     end
 
     if (checks_on && !failed) begin
@@ -338,7 +476,7 @@ module fdpch_tb;
         refused_edges++;
       else
         refused_edges = 0;
-      if (refused_edges > SCAN_CYCLES + 1)
+      if (refused_edges > SCAN_CYCLES + 1 && !long_waits)
         fail($sformatf("beat %0d refused for %0d cycles at a full write queue", bus_beat, refused_edges));
 
       if (m_axis_rec_tvalid && m_axis_rec_tready)
@@ -434,6 +572,7 @@ module fdpch_tb;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     last_setup_ns = $realtime;
+    transfer_setup_edge = core_edge;
 
     @(posedge pclk);
     if (!presetn)
@@ -467,6 +606,9 @@ module fdpch_tb;
         fail($sformatf("apb_pready never came for %s of %h", access_name(write), address));
     end
     last_done_ns = $realtime;
+    transfer_done_edge = core_edge;
+    if (address[13:2] == ADDR_INPUT_WAIT[13:2])
+      input_wait_access(write, rdata, error, aborted);
     #(DRIVE_SKEW);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -583,7 +725,7 @@ module fdpch_tb;
     string folder;
     logic [16:0] key;
 
-    folder = {"tests/cases/", name, "/"};
+    folder = {cases_root, name, "/"};
     for (int i = 0; i < 16; i++)
       params[i] = '0;
     $readmemh({folder, "params.hex"}, params);
@@ -624,7 +766,8 @@ module fdpch_tb;
     end
 
     for (int i = 0; i < control_count; i++) begin
-      if (control[i][63:56] == KIND_CORE_RESET || control[i][63:56] == KIND_APB_RESET)
+      if (control[i][63:56] == KIND_CORE_RESET || control[i][63:56] == KIND_APB_RESET ||
+          control[i][63:56] == KIND_BOTH_RESETS)
         had_reset = 1'b1;
       if (control[i][63:56] == KIND_HOLD)
         had_hold = 1'b1;
@@ -656,6 +799,8 @@ module fdpch_tb;
     logic [7:0] kind;
     logic expect_error;
     logic either;
+    logic exact;
+    logic at_release;
     logic [13:0] address;
     logic [31:0] value;
     logic [31:0] rdata;
@@ -665,6 +810,8 @@ module fdpch_tb;
     kind = control[index][63:56];
     expect_error = control[index][48];
     either = control[index][49];
+    exact = control[index][50];
+    at_release = control[index][51];
     address = control[index][45:32];
     value = control[index][31:0];
     where = $sformatf("control entry %0d (chip %0d)", index, control[index][95:64]);
@@ -683,15 +830,24 @@ module fdpch_tb;
         bus_access(1'b0, address, '0, rdata, error, held, chained);
         if (checked && !either && error !== expect_error)
           fail($sformatf("%s: read of %h ended with pslverr %b, expected %b", where, address, error, expect_error));
-        if (checked && !error && rdata !== value)
+        if (address[13:2] == ADDR_INPUT_WAIT[13:2]) begin
+          // the monitor has checked the value, and the data field holds the least value that the case needs
+          if (checked && !error && exact && last_wait_low != last_wait_high)
+            fail($sformatf("%s: INPUT_WAIT can read %0d to %0d here, but the case needs one value",
+                           where, last_wait_low, last_wait_high));
+          if (checked && !error && rdata < value)
+            fail($sformatf("%s: INPUT_WAIT reads %0d, the case needs at least %0d", where, rdata, value));
+        end else if (checked && !error && rdata !== value) begin
           fail($sformatf("%s: read of %h returned %h, expected %h", where, address, rdata, value));
+        end
         if (checked && error && rdata !== '0)
           fail($sformatf("%s: read of %h ended with pslverr and data %h, expected 0", where, address, rdata));
       end
       KIND_CORE_RESET: begin
         apb_lock();
         pulse_core_reset(RESET_NS);
-        wait_core_ready();
+        if (!at_release)
+          wait_core_ready();
         apb_unlock();
       end
       KIND_APB_RESET: begin
@@ -699,6 +855,20 @@ module fdpch_tb;
         pulse_apb_reset(RESET_NS);
         apb_unlock();
         shadow_clear();
+      end
+      KIND_BOTH_RESETS: begin
+        apb_lock();
+        fork
+          pulse_core_reset(RESET_NS);
+          pulse_apb_reset(RESET_NS);
+        join
+        if (!at_release)
+          wait_core_ready();
+        apb_unlock();
+        shadow_clear();
+      end
+      KIND_OFFER: begin
+        offer_early(int'(control[index][95:64]), int'(value), where);
       end
       KIND_HOLD:
         sink_hold = 1'b1;
@@ -735,10 +905,40 @@ module fdpch_tb;
     aligned = 1'b1;
   endtask
 
+  // a beat offered ahead of its slot, so that the entries after it meet its wait
+  int offered_beat = -1;
+  bit offer_running = 1'b0;
+
+  task automatic offer_early(input int index, input int refusals, input string where);
+    if (offered_beat >= 0)
+      fail($sformatf("%s: beat %0d is still offered", where, offered_beat));
+    if (index >= chip_count)
+      fail($sformatf("%s: no beat %0d to offer", where, index));
+    @(posedge clk_core);
+    #(DRIVE_SKEW);
+    offered_beat = index;
+    offer_running = 1'b1;
+    fork
+      begin
+        drive_beat(index, 1'b1);
+        offer_running = 1'b0;
+      end
+    join_none
+    wait (!offer_running || offer_refusals >= refusals);
+    if (offer_refusals < refusals)
+      fail($sformatf("%s: beat %0d was taken before it was refused for %0d cycles", where, index, refusals));
+  endtask
+
   // with stalls, beats come in bursts of 1 to 12, each after an idle time of its own length
   task automatic send_beat(input int index);
     longint offer;
     bit after_control;
+    if (offered_beat == index) begin
+      wait (!offer_running);
+      offered_beat = -1;
+      next_offer += CHIP_CYCLES;
+      return;
+    end
     after_control = !aligned;
     if (!aligned) begin
       @(posedge clk_core);
@@ -1226,6 +1426,9 @@ module fdpch_tb;
     void'($value$plusargs("test=%s", test_name));
     measured = test_name == "workload" || test_name == "backpressure";
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("cases=%s", cases_root));
+    if (cases_root.len() > 0 && cases_root[cases_root.len() - 1] != "/")
+      cases_root = {cases_root, "/"};
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("sink_gap=%d", sink_gap));
     if ($test$plusargs("stalls"))
@@ -1245,6 +1448,9 @@ module fdpch_tb;
     load_case(case_name);
     if (params[3][0] && sink_gap == 0)
       sink_gap = int'(CHIP_CYCLES);
+    // a case that holds the chip walk on purpose keeps a beat refused far longer than the rate rule allows.
+    // INPUT_WAIT measures that wait there, so the rule is left out for such a case only
+    long_waits = params[3][1];
     latency_eligible = !had_reset && !had_hold && stalls == 0 && sink_gap == 0 &&
                        test_name != "reset_core" && test_name != "reset_apb";
     watchdog_ns = (real'(chip_count + LATENCY_MARGIN_CHIPS) * CHIP_CYCLES * period_ns + real'(idle_total) * period_ns +
@@ -1270,6 +1476,9 @@ module fdpch_tb;
     end
     if (latency_eligible && max_latency_chips >= 0)
       $display("FIGURE record_latency_chips %0d", max_latency_chips);
+    if (wait_reads > 0)
+      $display("INPUT_WAIT: %0d reads within the monitor's bounds, %0d of them exact, highest %0d",
+               wait_reads, wait_exact_reads, wait_read_most);
     $display("simulated %0.1f us", ($realtime - started) / 1000.0);
     if (!failed) begin
       $display("BENCH PASS");

@@ -20,7 +20,7 @@ CLOCK_CORNERS := slow fast typ
     check-utilization check-hold-area check-offlist check-tm2 check-clocks measure
 
 own-checks: check-scan check-chain-balance check-xprop check-utilization check-hold-area check-offlist check-tm2 \
-    check-clocks
+    check-clocks check-input-wait check-input-wait-synth check-spares
 
 check_input = @test -f $(1) || { echo "$@: $(1) not found"; exit 1; }
 
@@ -138,3 +138,21 @@ measure: $(SIM_CELLS)
 	    $(call sim_run,$(CHECK_DIR)/measure/files.f,fdpch_tb,$$run) < /dev/null > $$log 2>&1 || status=1; \
 	    grep -E '^(FIGURE|BENCH)' $$log; grep -q '^BENCH PASS' $$log || status=1; \
 	done < $(CHECK_DIR)/measure/runs.txt; exit $$status
+
+# exact INPUT_WAIT reads around waits, clears and resets
+INPUT_WAIT_BENCH := tests/input_wait/input_wait_exact_tb.sv
+INPUT_WAIT_SUMMARY := ^(INPUT_WAIT:|FIGURE|BENCH)
+input_wait_figure = @grep -qx 'FIGURE input_wait_mismatches 0' $(1) || { echo "$@: $(1) has no zero mismatch figure"; exit 1; }
+
+.PHONY: check-input-wait check-input-wait-synth
+
+check-input-wait: $(SIM_CELLS)
+	$(call sim_check,input_wait_exact_tb,,$(INPUT_WAIT_SUMMARY),$(CHECK_DIR)/input_wait/rtl.log,\
+	    $(SIM_MODELS) $(SYNTH_FILES) $(INPUT_WAIT_BENCH))
+	$(call input_wait_figure,$(CHECK_DIR)/input_wait/rtl.log)
+
+check-input-wait-synth: $(SIM_CELLS)
+	$(call check_input,$(SYNTH_NETLIST))
+	$(call sim_check,input_wait_exact_tb,-DINPUT_WAIT_NETLIST,$(INPUT_WAIT_SUMMARY),$(CHECK_DIR)/input_wait/synth.log,\
+	    $(SIM_MODELS) $(SYNTH_NETLIST) $(INPUT_WAIT_BENCH))
+	$(call input_wait_figure,$(CHECK_DIR)/input_wait/synth.log)

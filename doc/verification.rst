@@ -322,6 +322,144 @@ values after the core resets and 0 after the APB resets. At last, after the
 APB run has written the case's configuration again, at least one pass must
 finish in the next three symbols.
 
+Exact input wait check
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-input-wait`` runs a testbench of its own,
+``tests/input_wait/input_wait_exact_tb.sv`` (module ``input_wait_exact_tb``),
+on the RTL files of ``design.json`` with the SRAM and cell models of the
+other simulations. ``make check-input-wait-synth`` runs it on the synthesized
+netlist (``SYNTH_NETLIST``). It reads ``INPUT_WAIT`` exactly where the bench
+above only bounds it, while a beat waits and around clears. The check passes
+on exit 0 with ``FIGURE input_wait_mismatches 0``.
+
+Clocks, drive skew and reset length are those of the locked testbench. No
+cell is configured and the record sink is always ready. The walk takes one
+chip in 14 cycles (:doc:`spec`, *Chip events*), so beats offered faster fill
+the write queue and then wait up to 14 cycles each. After each accepted beat
+the bench draws the gap before the next one: none (40%), 1 to 12 cycles
+(45%) or 14 to 40 cycles (15%). Beats offered back to back wait about 13
+cycles, later ones less, and the queue drains in the long gaps. Meanwhile
+1,600 accesses to ``INPUT_WAIT`` follow each other 0 to 4 ``pclk`` cycles
+apart, 30% of them writes.
+
+At each rising ``clk_core`` edge the bench records whether a beat was refused
+(``tvalid`` high, ``tready`` low) and whether ``u_cfg_regs.acknowledge_toggle``
+changed. That toggle is the answer of the bridge handshake (:doc:`spec`,
+*Unit interfaces*), and the edge at which it changes is the edge that takes
+the answer. The expected value of every read is computed from these records
+by the rules of :doc:`spec`, *Input wait*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Rule in the bench
+   * - refused edge
+     - seen in the register from the next edge on
+   * - read answered at edge A
+     - longest run of consecutive refused edges up to edge A - 2 since the
+       last clear, saturating at 65,535
+   * - write answered at edge A
+     - clears at edge A - 1, the end of its decode cycle. Refused edges before
+       it are dropped, and a wait that runs through it counts from edge A - 1
+   * - core reset
+     - clears, and refused edges up to the second edge after ``rst_core_n``
+       rises are dropped
+   * - APB reset
+     - no effect
+
+Every access must end without ``pslverr`` and with one answer edge inside its
+transfer, and every read must return the expected value with [31:16] zero. A
+mismatch prints an ``ERROR`` line with the read's number, the place of edge
+A - 2 against the nearest wait, and both values.
+
+The specification places the decode cycle of a write only somewhere within
+the transfer. The bench takes it as the cycle before the answer cycle, which
+is the register block's access sequence (decode, then answer), so a change of
+that sequence will show as mismatches after clears.
+
+Apart from the random accesses, the register is read after the power-on
+reset, after a core reset with the input idle, after a core reset asserted
+at the first refused edge of a wait, and after an APB reset asserted at the
+first refused edge of a wait while beats keep coming back to back. The beat
+held through the core reset must read 1 (:doc:`interface`, *Conflicts and
+their outcome*). A last read follows with the input idle.
+
+The bench sorts every access by the place of its edge and fails when any case
+below was not met. The counts are those of the run with seed 1, which had
+1,100 reads and 506 writes over 34,998 ``clk_core`` edges and 1,668 waits.
+Waits in traffic were at most 14 cycles long, and the beat held through the
+core reset was refused for 28 edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Case
+     - Edge A - 2 of a read, or clear edge A - 1 of a write
+     - Accesses
+   * - read idle, before, first, within, last, take
+     - away from any wait, one edge before a wait, at its first refused
+       edge, inside it, at its last refused edge, at the edge that takes
+       the beat
+     - 563, 55, 48, 357, 49, 28
+   * - read running longest
+     - inside a wait that goes on and is the longest counted
+     - 66
+   * - read running shorter
+     - inside a wait that goes on, with a longer one counted before it
+     - 338
+   * - read after a cut wait
+     - the value is that of a wait cut by a clear
+     - 98
+   * - read after second longer, second shorter
+     - the last two counted waits were those of consecutive beats, and the
+       second was longer or shorter
+     - 333, 220
+   * - write idle, before, first, within, last, take
+     - places as for reads
+     - 235, 26, 20, 167, 41, 17
+   * - reads after power-on, core reset, held beat, APB reset
+     - as above, with 23 refused edges inside the APB reset
+     - 1 each
+
+Two faults were applied with ``patch -p1`` to copies of the project. In
+``tests/faults/input_wait_unregistered.patch`` the ``input_waiting`` flop of
+``rtl/sample_writer.sv`` is a wire, so a refused edge is counted at that
+edge. In ``tests/faults/input_wait_count_long.patch`` ``input_waiting`` also
+stays high after the edge that takes a refused beat, so every wait counts
+one cycle more, and the wait of a beat refused right after it joins it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Design
+     - Command
+     - Result
+   * - RTL
+     - ``make check-input-wait``
+     - pass, in under a second
+   * - synthesized netlist of the same RTL
+     - ``make check-input-wait-synth``
+     - pass, in about 4 s
+   * - ``input_wait_unregistered``
+     - ``make check-input-wait``
+     - 168 mismatches, first ``ERROR: INPUT_WAIT read 4 (random, within)
+       answered at edge 147 returns 6, expected 5``
+   * - ``input_wait_count_long``
+     - ``make check-input-wait``
+     - 909 mismatches, first ``ERROR: INPUT_WAIT read 5 (random, within)
+       answered at edge 170 returns 16, expected 8``
+
+In the four-state simulator the locked ``registers`` case, which meets no
+wait, passes on both copies. The four ``input_wait`` cases pass on the copy
+with the unregistered bit and fail on the copy with the long count. The
+faults were not synthesized, and saturation, a write cut short by an APB
+reset and a ``rst_core_n`` release close to a ``clk_core`` edge are not part
+of this check.
+
 Running
 -------
 
@@ -432,7 +570,8 @@ Known weaknesses
 - ``INPUT_WAIT`` reads are exact only where no wait and no clear overlap the
   transfer. Elsewhere the bounds are as wide as the transfer, so a fault
   that moves the count by a cycle or two inside it is not seen. A copy whose
-  waiting bit is not registered passes all four cases for this reason.
+  waiting bit is not registered passes all four cases for this reason, and
+  fails ``make check-input-wait`` (see *Exact input wait check*).
 - That the sweep of ``input_wait_clear`` meets the overtaking edge rests on
   the present crossing timing (the clear acts about six edges after the
   write's setup phase). The bench cannot tell which step meets it.

@@ -45,7 +45,7 @@ $(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/2_scan_swap.odb $(PNR_DIR)/3_pdn.stamp
 
 # global placement, scan stitching, repair and legalization
 $(PNR_DIR)/4_place.stamp: FORCE $(DONT_USE_LIST)
-	@python3 scripts/stamp.py $@ $(FLOW_INPUTS) flow/place.tcl $(SYNTH_SDC)
+	@python3 scripts/stamp.py $@ $(FLOW_INPUTS) flow/place.tcl flow/spares.tcl flow/spare_cells.csv $(SYNTH_SDC)
 
 $(PNR_DIR)/4_1_global.odb: $(PNR_DIR)/3_pdn.odb $(PNR_DIR)/4_place.stamp
 	$(call run_stage,flow/place.tcl,4_1_global,PLACE_STEP=global)
@@ -149,12 +149,13 @@ view_model = $(if $(filter func,$(1)),fdpch_$(2),fdpch_$(1)_$(2))
 VIEW_LEFS := $(addprefix --lef ,$(TECH_LEFS) $(SRAM_LEFS))
 VIEW_SCRIPTS := flow/views.tcl scripts/abstract_lef.py scripts/handoff_sdc.tcl scripts/handoff_timing.tcl \
     scripts/compare_models.tcl scripts/view_tables.py scripts/pin_table.py scripts/def_layout.py scripts/check_tm2.py \
-    scripts/scan_chains.py scripts/cell_list.py scripts/liberty.py
+    scripts/scan_chains.py scripts/cell_list.py scripts/liberty.py scripts/spare_table.py flow/spare_cells.csv
 VIEWS := $(VIEWS_DIR)/fdpch.gds $(VIEWS_DIR)/fdpch.lef $(VIEWS_DIR)/fdpch.v \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fdpch_$(corner).spef) \
     $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(call view_model,$(mode),$(corner)).lib)) \
     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(mode).sdc) $(VIEWS_DIR)/scan_chains.txt \
     $(VIEWS_DIR)/cell_list.py $(VIEWS_DIR)/liberty.py $(VIEWS_DIR)/cell_list.sh \
+    $(VIEWS_DIR)/spares.csv $(VIEWS_DIR)/spare_groups.csv \
     $(foreach table,outline pins supplies models constraints,$(VIEW_TABLES)/$(table).csv)
 
 CELL_LIST_COMMAND = python3 "$$(dirname "$$0")/cell_list.py" --liberty "$${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib" approved.txt dont_use.txt
@@ -208,6 +209,10 @@ $(VIEWS) &: $(FINAL_SPEF) $(FINAL_GDS) $(VIEW_SCRIPTS) constraints/func.sdc cons
 	@$(call view_step,scan_chains,python3 scripts/scan_chains.py $(VIEWS_DIR)/fdpch.v $(VIEW_LEFS))
 	cp $(VIEW_WORK)/scan_chains.log $(VIEWS_DIR)/scan_chains.txt
 
+# spare cells and groups of the layout
+	@$(call view_step,spares,python3 scripts/spare_table.py $(FINAL_DEF) $(VIEW_LEFS) \
+	    --cells $(VIEWS_DIR)/spares.csv --groups $(VIEWS_DIR)/spare_groups.csv)
+
 # cell list script with its command, checked against the lists that synthesis used
 	cp scripts/cell_list.py scripts/liberty.py $(VIEWS_DIR)/
 	printf '%s\n' '#!/bin/sh' '$(CELL_LIST_COMMAND)' > $(VIEWS_DIR)/cell_list.sh
@@ -222,7 +227,7 @@ views: $(VIEWS)
 # tables of the integration notes, from the views
 .PHONY: integration-tables
 integration-tables: $(VIEWS)
-	cp $(VIEW_TABLES)/*.csv doc/integration/
+	cp $(VIEW_TABLES)/*.csv $(VIEWS_DIR)/spare_groups.csv doc/integration/
 
 # change on the routed layout
 # ECO_SCRIPT holds the edits, in the place-and-route tool's Tcl, and runs
@@ -258,4 +263,3 @@ $(BUILD)/synth_ch%/units.txt: FORCE $(APPROVED_LIST) $(DONT_USE_LIST)
 
 
 include project.mk
-include eco/eco.mk

@@ -3,7 +3,7 @@ SIGNOFF_JOBS ?= 4
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_FLAGS ?=
 
-.PHONY: bench eq-placed ci signoff
+.PHONY: bench eq-placed ci signoff check-footprint
 
 # testbench, mutants and the lock through the sign-off command
 bench:
@@ -13,27 +13,40 @@ bench:
 eq-placed: $(PLACED_NETLIST)
 	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST) EQ_SCAN=1
 
-# continuous integration: bench, patched bench, flow through placement, equivalence, early sign-off, floorplan rules
-ci: bench eco-bench place eq-placed check-floorplan
+# continuous integration: bench, flow through placement, equivalence, early sign-off, floorplan rules, exact reads
+ci: bench place eq-placed check-floorplan check-input-wait
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
 include checks.mk
+include spares.mk
 
-# whole sign-off of the base and of the change on it, each with the project's own checks
-# The two configurations run side by side, each with its own share of the cores.
-ECO_SIGNOFF_CONFIG := signoff/fdpch_eco.toml
+# footprint of the hand-off abstract against release 1.2
+# Outline, pins and obstructions must match byte for byte. The antenna
+# figures follow the wires and gates behind each pin, so they are left out of
+# the comparison and their changes are counted.
+RELEASE_LEF := doc/integration/fdpch_release_1_2.lef
+FOOTPRINT_DIR := $(CHECK_DIR)/footprint
+
+check-footprint: $(VIEWS)
+	$(call check_input,$(RELEASE_LEF))
+	@mkdir -p $(FOOTPRINT_DIR)
+	grep -v -e '^#' -e 'ANTENNA' $(VIEWS_DIR)/fdpch.lef > $(FOOTPRINT_DIR)/release_1_4.lef
+	grep -v -e '^#' -e 'ANTENNA' $(RELEASE_LEF) > $(FOOTPRINT_DIR)/release_1_2.lef
+	cmp $(FOOTPRINT_DIR)/release_1_4.lef $(FOOTPRINT_DIR)/release_1_2.lef
+	@grep -v '^#' $(RELEASE_LEF) > $(FOOTPRINT_DIR)/antenna_1_2.lef
+	@grep -v '^#' $(VIEWS_DIR)/fdpch.lef > $(FOOTPRINT_DIR)/antenna_1_4.lef
+	@echo "antenna lines changed since release 1.2: $$(diff $(FOOTPRINT_DIR)/antenna_1_2.lef \
+	    $(FOOTPRINT_DIR)/antenna_1_4.lef | grep -c '^>.*ANTENNA')"
+	@echo "PASS: outline, pins and obstructions of the abstract equal those of release 1.2"
+
+# whole sign-off with the project's own checks on the same layout
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
-signoff: $(FINAL_GDS) $(FINAL_SPEF) $(VIEWS) eco-views
+signoff: $(FINAL_GDS) $(FINAL_SPEF) $(VIEWS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fdpch \
-	    > $(SIGNOFF_LOGS)/fdpch.log 2>&1 & base=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fdpch-eco \
-	    > $(SIGNOFF_LOGS)/fdpch-eco.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	cat $(SIGNOFF_LOGS)/fdpch.log $(SIGNOFF_LOGS)/fdpch-eco.log; \
-	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) -k eco-own-checks || status=1; \
+	    > $(SIGNOFF_LOGS)/fdpch.log 2>&1 || status=1; \
+	cat $(SIGNOFF_LOGS)/fdpch.log; \
+	$(MAKE) -k own-checks check-footprint || status=1; \
 	exit $$status

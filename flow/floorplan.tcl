@@ -26,7 +26,9 @@ foreach inst [$block getInsts] {
 set final_cell_area [expr {($cell_area + $scan_growth) * $growth_after_scan}]
 set core_needed [expr {($final_cell_area + $macro_area) / $target_utilization}]
 
-# height of the L whose core holds that area
+# height of the L that the sizing rule gives, for the report
+# The outline is held at the figures of settings.tcl, which integration uses,
+# so the rule only shows how far the netlist has moved from them.
 set notch_share [expr {$notch_width_share * $notch_height_share}]
 set a2 [expr {$aspect_ratio * (1.0 - $notch_share)}]
 set a1 [expr {-2.0 * ($aspect_ratio * $core_margin_y + $core_margin_x)}]
@@ -36,10 +38,6 @@ set width [expr {$aspect_ratio * $height}]
 puts [format "sizing: cells %.0f um2, scan %+.0f um2, grown %.0f um2, macros %.0f um2, core %.0f um2" \
   $cell_area $scan_growth $final_cell_area $macro_area $core_needed]
 puts [format "sizing: L of %.1f x %.1f um at %.1f%%" $width $height [expr {100 * $target_utilization}]]
-if {$height < $min_height} {
-  error [format "the L at %.0f%% is %.0f um high, under the %.0f um that bank 2 needs below the notch: re-plan the macro slots" \
-    [expr {100 * $target_utilization}] $height $min_height]
-}
 
 # outline on the site and row grid
 foreach lib [$db getLibs] {
@@ -48,16 +46,34 @@ foreach lib [$db getLibs] {
     set site_width [expr {[[$lib findSite $site] getWidth] / double($dbu)}]
   }
 }
+set sized_rows [expr {round(($height - 2 * $core_margin_y) / $row_height)}]
+
+# The fixed figures give whole sites and rows, and every edge is then worked
+# out from the core corner as the sizing rule did, so that pins and macros land
+# on exactly the same grid points.
+lassign $die_size fixed_right fixed_top
+lassign $die_notch_corner fixed_notch_left fixed_notch_bottom
 set core_left $core_margin_x
 set core_bottom $core_margin_y
-set core_right [expr {$core_left + round(($width - 2 * $core_margin_x) / $site_width) * $site_width}]
-set core_top [expr {$core_bottom + round(($height - 2 * $core_margin_y) / $row_height) * $row_height}]
+set core_right [expr {$core_left + round(($fixed_right - 2 * $core_margin_x) / $site_width) * $site_width}]
+set core_top [expr {$core_bottom + round(($fixed_top - 2 * $core_margin_y) / $row_height) * $row_height}]
 set die_right [expr {$core_right + $core_margin_x}]
 set die_top [expr {$core_top + $core_margin_y}]
-set notch_left [expr {$core_left + round(((1.0 - $notch_width_share) * $die_right - 2 * $core_margin_x) / $site_width) * $site_width}]
-set notch_bottom [expr {$core_bottom + round(((1.0 - $notch_height_share) * $die_top - 2 * $core_margin_y) / $row_height) * $row_height}]
+set notch_left [expr {$core_left + round(($fixed_notch_left - 2 * $core_margin_x) / $site_width) * $site_width}]
+set notch_bottom [expr {$core_bottom + round(($fixed_notch_bottom - 2 * $core_margin_y) / $row_height) * $row_height}]
 set die_notch_left [expr {$notch_left + $core_margin_x}]
 set die_notch_bottom [expr {$notch_bottom + $core_margin_y}]
+foreach {name fixed value} [list "die width" $fixed_right $die_right "die height" $fixed_top $die_top \
+    "notch corner x" $fixed_notch_left $die_notch_left "notch corner y" $fixed_notch_bottom $die_notch_bottom] {
+  if {abs($fixed - $value) > 1e-6} {
+    error "the fixed outline's $name of $fixed um is off the site and row grid"
+  }
+}
+set rows [expr {round(($core_top - $core_bottom) / $row_height)}]
+if {$die_top < $min_height} {
+  error [format "the fixed L is %.0f um high, under the %.0f um that bank 2 needs below the notch" $die_top $min_height]
+}
+puts "sizing: the rule gives $sized_rows rows, the fixed outline has $rows"
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_right 0 $die_right $die_notch_bottom $die_notch_left $die_notch_bottom \
@@ -268,6 +284,7 @@ if {[llength $unplaced] > 0} {
 set report [open $pnr_dir/reports/floorplan.txt w]
 puts $report [format "cell area %.0f um2, scan growth %.0f um2, grown cell area %.0f um2, macro area %.0f um2" \
   $cell_area $scan_growth $final_cell_area $macro_area]
+puts $report "rows: $rows fixed, $sized_rows by the sizing rule at [format %.1f%% [expr {100 * $target_utilization}]]"
 puts $report [format "die %.2f x %.2f um, notch corner at %.2f %.2f, core %.2f %.2f to %.2f %.2f" \
   $die_right $die_top $die_notch_left $die_notch_bottom $core_left $core_bottom $core_right $core_top]
 close $report

@@ -32,6 +32,8 @@ if {$step eq "global"} {
   global_route -start_incremental
   set_max_transition $repair_max_slew [current_design]
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  # Global routing reads setup about 0.3 ns worse than the tree stage and the
+  # extracted layout, so the margin is repaired after the tree and only a miss here.
   if {![setup_met]} {
     repair_timing -setup
   }

@@ -24,6 +24,10 @@ set corner_libs [dict create \
 set rc_script $platform_dir/setRC.tcl
 
 # floorplan
+# The die and notch corner are the release 1.2 figures, which integration
+# holds. The sizing figures below derive them and report the drift.
+set die_size {2440.80 1625.40}
+set die_notch_corner {1464.48 895.86}
 set site CoreSite
 set target_utilization 0.515
 set growth_after_scan 1.09
@@ -67,6 +71,26 @@ set scan_strip_height 40.0
 set tie_fanout 8
 set synchronizer_patterns {*_sync *sync_2ff* *reset_sync*}
 
+# spare cells
+# Groups of spare_cells.csv, one at the centre of each named unit and the
+# rest on a diamond lattice, so that every row lies within the reach of a
+# group's centre.
+set spare_prefix spare_
+set spare_cells_file spare_cells.csv
+set spare_units {u_despreader u_combiner u_sir_unit u_cfg_regs u_pass_scheduler}
+set spare_group_rows 3
+set spare_reach 400.0
+set spare_lattice 370.0
+set spare_sample_pitch 20.0
+set spare_search 150.0
+set spare_gap 20.0
+set spare_min_groups 16
+set spare_clock_port clk_core
+set spare_clock_pin CLK
+set spare_reset_pin RESET_B
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+
 # clock tree
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_8
@@ -77,6 +101,7 @@ set clock_delay_buffer sg13g2_buf_4
 set macro_clock_advance 1.0
 set macro_clock_tolerance 0.08
 set hold_margin 0.1
+set setup_margin 0.8
 set scan_input_delay_cell sg13g2_dlygate4sd1_1
 set scan_output_buffer_cell sg13g2_buf_4
 set slew_margin 10

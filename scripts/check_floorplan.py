@@ -26,6 +26,7 @@ LEFT_PORTS = ["apb_*", "pclk", "presetn", "frame_strobe", "rst_core_n", "scan_*"
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SUPPLY_LAYERS = SIGNAL_LAYERS | {"TopMetal1"}
 PASS_THROUGH = {"A": ("X", "Y")}
+SPARE_PREFIX = "spare_"
 
 
 def read_settings(path):
@@ -183,6 +184,8 @@ def main():
     parser.add_argument("--settings", default=str(ROOT / "flow" / "settings.tcl"))
     parser.add_argument("--tolerance", type=float, default=0.01,
                         help="allowed distance of the sized utilization from the target")
+    parser.add_argument("--spare-prefix", default=SPARE_PREFIX,
+                        help="start of the names of spare flops, which stay off the chains")
     args = parser.parse_args()
 
     settings = read_settings(Path(args.settings))
@@ -413,7 +416,11 @@ def main():
     result.check(not broken, "chains run from scan_in to scan_out", f"{broken}")
     result.check(max(lengths) - min(lengths) <= 1, "chains balanced within one flop")
     on_chains = {name for chain in chains for name in chain}
-    result.check(on_chains == flops, "every scan flop on a chain", f"{len(flops - on_chains)} off")
+    spares = {name for name in flops if args.spare_prefix and name.startswith(args.spare_prefix)}
+    print(f"note  {len(spares)} spare flops ({args.spare_prefix}*) skipped")
+    off = sorted(flops - spares - on_chains)
+    result.check(not off, "every scan flop on a chain", f"{len(off)} off, first {off[:3]}")
+    result.check(not spares & on_chains, "no spare flop on a chain", f"{sorted(spares & on_chains)[:3]}")
 
     # no chain ends on a synchronizer's first stage
     groups = {}

@@ -12,6 +12,7 @@ INSTANCE = re.compile(rf"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+({IDENTIFIER})\s*\((.*?
 CONNECTION = re.compile(rf"\.([A-Za-z_][A-Za-z0-9_]*)\s*\(\s*({IDENTIFIER}|\d+'[bh][0-9a-fA-FxXzZ]+)?\s*\)")
 ASSIGN = re.compile(rf"^\s*assign\s+({IDENTIFIER})\s*=\s*({IDENTIFIER}|\d+'[bh][0-9a-fA-FxXzZ]+)\s*;", re.M)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
+SPARE_PREFIX = "spare_"
 
 
 class TraceError(Exception):
@@ -133,6 +134,8 @@ def main():
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--plusargs", help="file for the simulator's chain lengths")
     parser.add_argument("--max-spread", type=int, help="most flops by which the longest chain may pass the shortest")
+    parser.add_argument("--spare-prefix", default=SPARE_PREFIX,
+                        help="start of the names of spare flops, which stay off the chains")
     arguments = parser.parse_args()
 
     try:
@@ -140,6 +143,8 @@ def main():
         instances, drivers, aliases = read_netlist(arguments.netlist, directions)
         ports = {f"scan_in[{index}]" for index in range(arguments.chains)}
         scan_flops = {name for name, (master, pins) in instances.items() if "SCD" in pins and "SCE" in pins}
+        spares = {name for name in scan_flops if arguments.spare_prefix and name.startswith(arguments.spare_prefix)}
+        scan_flops -= spares
         chains = [trace(index, instances, drivers, aliases, ports) for index in range(arguments.chains)]
     except (OSError, TraceError) as error:
         print(f"FAIL: {error}")
@@ -150,9 +155,14 @@ def main():
               f"from {flops[-1]} to {flops[0]}")
     on_chains = set().union(*(set(flops) for flops, _ in chains))
     off_chains = sorted(scan_flops - on_chains)
-    print(f"{len(scan_flops)} scan flops, {len(on_chains)} on chains")
+    print(f"{len(scan_flops)} scan flops, {len(on_chains)} on chains, "
+          f"{len(spares)} spare flops ({arguments.spare_prefix}*) skipped")
     if off_chains:
         print(f"FAIL: {len(off_chains)} scan flops on no chain, first {off_chains[0]}")
+        return 1
+    stitched = sorted(spares & on_chains)
+    if stitched:
+        print(f"FAIL: {len(stitched)} spare flops on a chain, first {stitched[0]}")
         return 1
 
     lengths = [len(flops) for flops, _ in chains]

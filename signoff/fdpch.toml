@@ -43,6 +43,13 @@ plusargs = ["+test=aligned_zero", "+test=retime_load", "+test=paths_boundary", "
             "+test=walk_pop", "+test=paths_boundary +stalls +seed=1",
             "+test=hold_write +stalls +seed=3"]
 
+# input wait: long waits, clears, both resets and bursts under stalls
+[[extra_bench]]
+top = "fdpch_tb"
+files = ["tb/fdpch_tb.sv"]
+plusargs = ["+test=input_wait_hold", "+test=input_wait_clear", "+test=input_wait_resets",
+            "+test=input_wait_burst +stalls +seed=5"]
+
 # clock-domain crossings of the APB bridge
 [[crossing]]
 scheme = "synchroniser"
@@ -58,6 +65,15 @@ reason = "held while the toggle handshake is open, and read only after the synch
 scheme = "reset"
 from = ["rst_core_n", "presetn"]
 reason = "asynchronous reset ports, asserted and released through reset_sync in each domain"
+
+# timing room for a later metal-only change, and hold at the fast corner
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.5
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
 
 # APB inputs that the bridge does not need
 [[allow]]
@@ -159,4 +175,33 @@ build = "python3 tests/faults/tighten_clock_slew.py constraints/func.sdc constra
 command = "make check-clocks CLOCK_MODES=func CLOCK_CORNERS=slow"
 says = "clock pins have a slew over"
 needs = ["build/pnr/final.def", "build/pnr/fdpch.spef"]
+release = true
+
+[[fault]]
+name = "chain_unbalanced"
+build = "python3 tests/faults/move_scan_flop.py build/pnr/fdpch.final.v 'u_cfg_regs.wait_count[3]$' 'u_record_out.m_axis_rec_tdata[61]$'"
+command = "make check-chain-balance"
+says = "the chains differ by 3 flops"
+needs = ["build/pnr/fdpch.final.v"]
+
+[[fault]]
+name = "input_wait_unregistered"
+patch = "tests/faults/input_wait_unregistered.patch"
+command = "make check-input-wait"
+says = "ERROR: INPUT_WAIT read"
+release = true
+
+[[fault]]
+name = "input_wait_count_long"
+patch = "tests/faults/input_wait_count_long.patch"
+command = "make check-input-wait"
+says = "ERROR: INPUT_WAIT read"
+release = true
+
+[[fault]]
+name = "spare_group_missing"
+build = "python3 tests/faults/remove_spare_group.py build/pnr/final.def"
+command = "make check-spares"
+says = "FAIL: spare group 05 is missing"
+needs = ["build/pnr/final.def"]
 release = true

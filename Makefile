@@ -233,11 +233,13 @@ integration-tables: $(VIEWS)
 # ECO_SCRIPT holds the edits, in the place-and-route tool's Tcl, and runs
 # between an incremental global route and a detailed route of what it touched.
 ECO_DIR := $(PNR_DIR)/eco
+ECO_METAL_ONLY ?= 0
 
 eco: $(PNR_DIR)/6_2_detail_route.odb
 	@test -n "$(ECO_SCRIPT)" || { echo "make eco: give the edits as ECO_SCRIPT=FILE"; exit 1; }
 	@mkdir -p $(ECO_DIR) $(PNR_DIR)/logs
-	$(PNR_ENV) ECO_SCRIPT=$(ECO_SCRIPT) ECO_DIR=$(ECO_DIR) $(PNR_RUN) flow/eco.tcl > $(PNR_DIR)/logs/eco.log 2>&1 \
+	$(PNR_ENV) ECO_SCRIPT=$(ECO_SCRIPT) ECO_DIR=$(ECO_DIR) ECO_METAL_ONLY=$(ECO_METAL_ONLY) $(PNR_RUN) flow/eco.tcl \
+	    > $(PNR_DIR)/logs/eco.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/logs/eco.log; exit 1; }
 	@cat $(ECO_DIR)/eco.txt
 

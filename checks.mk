@@ -20,7 +20,7 @@ CLOCK_CORNERS := slow fast typ
     check-utilization check-hold-area check-offlist check-tm2 check-clocks measure
 
 own-checks: check-scan check-chain-balance check-xprop check-utilization check-hold-area check-offlist check-tm2 \
-    check-clocks check-input-wait check-input-wait-synth check-spares
+    check-clocks check-input-wait check-input-wait-synth check-spares check-metal-eco
 
 check_input = @test -f $(1) || { echo "$@: $(1) not found"; exit 1; }
 
@@ -156,3 +156,19 @@ check-input-wait-synth: $(SIM_CELLS)
 	$(call sim_check,input_wait_exact_tb,-DINPUT_WAIT_NETLIST,$(INPUT_WAIT_SUMMARY),$(CHECK_DIR)/input_wait/synth.log,\
 	    $(SIM_MODELS) $(SYNTH_NETLIST) $(INPUT_WAIT_BENCH))
 	$(call input_wait_figure,$(CHECK_DIR)/input_wait/synth.log)
+
+# trial of a metal-only change on the routed layout
+# The trial takes three spares of one group into use and must leave every
+# cell, fill included, where it stood, with the router and antenna checks clean.
+METAL_TRIAL_DIR := $(BUILD)/metal_trial
+METAL_TRIAL_SCRIPT := tests/eco/spare_trial.tcl
+
+.PHONY: check-metal-eco
+
+check-metal-eco:
+	$(call check_input,$(PNR_DIR)/6_2_detail_route.odb)
+	$(MAKE) --no-print-directory eco -o $(PNR_DIR)/6_2_detail_route.odb ECO_SCRIPT=$(METAL_TRIAL_SCRIPT) \
+	    ECO_METAL_ONLY=1 ECO_DIR=$(METAL_TRIAL_DIR)
+	python3 scripts/compare_base_layers.py $(CHECK_DEF) $(METAL_TRIAL_DIR)/final.def
+	python3 scripts/check_spares.py $(METAL_TRIAL_DIR)/final.def $(CHECK_LEFS) --cells $(SPARE_CELLS) \
+	    --min-groups $(SPARE_MIN_GROUPS) --reach $(SPARE_REACH_UM) --used tests/eco/spare_trial_used.txt

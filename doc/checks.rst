@@ -80,6 +80,18 @@ Limits
      - the SDC's clock-path limit at every corner, and 150 ps at the
        typical corner
      - DEF, SDC, Liberty
+   * - ``check-input-wait``, ``check-input-wait-synth``
+     - ``input_wait_mismatches``
+     - 0
+     - RTL, synthesized netlist
+   * - ``check-spares``
+     - ``spare_groups``, ``spare_reach_um``
+     - at least 16 groups, every row within 400 um
+     - DEF, ``flow/spares_used.txt``
+   * - ``check-metal-eco``
+     - cells moved, router and antenna violations
+     - 0, 0 and 0
+     - routed database, DEF
 
 Scan shift
 ----------
@@ -232,15 +244,55 @@ Chain balance
 ``check-chain-balance`` traces the eight chains of the final netlist with
 ``scripts/scan_chains.py`` and fails when the longest passes the shortest by
 more than one flop. It guards changes on the routed layout, which stitch new
-flops into the chains after the floorplan's own rule was checked. ``make
-eco-own-checks`` runs every check of this document on the release 1.3
-layout, with ``CHECK_*``, ``SYNTH_NETLIST`` and the patched RTL pointed at
-``build/eco``. The fault ``chain_unbalanced`` of ``signoff/fdpch_eco.toml``
-moves ``u_cfg_regs.wait_count[3]`` behind a flop of chain 0 in that
-netlist, and the check then failed with ``FAIL: the chains differ by 3
-flops, more than 1``. The script ``scripts/check_eco_removed.py``, which
-``make eco-route`` runs, failed in the same way when the change removed 8
-base cells and the frozen table still listed 67.
+flops into the chains after the floorplan's own rule was checked. Idle spare
+flops, whose output drives nothing and whose scan pins are tied, are on no
+chain and are skipped, and the script says how many. A spare flop that drives
+a load counts as a functional flop and must be on a chain. The fault
+``chain_unbalanced`` moves ``u_cfg_regs.wait_count[3]`` behind a flop of
+another chain in the final netlist.
+
+Exact input wait reads
+----------------------
+
+``check-input-wait`` runs the bench ``tests/input_wait/input_wait_exact_tb.sv``
+on the RTL, and ``check-input-wait-synth`` on the synthesized netlist. The
+bench and its faults are described in :doc:`verification`, *Exact input wait
+check*.
+
+Spare cells
+-----------
+
+``check-spares`` runs ``scripts/check_spares.py`` on the final DEF. It holds
+every group to the mix of ``flow/spare_cells.csv``, the names, the numbering
+without a gap, fixed placement on row sites out of the notch and the macro
+halos, compact groups, inputs on tie cells of their own group with at most
+eight loads on a tie net, open outputs, no spare on a chain, the spare flop
+on a ``clk_core`` leaf with eight sinks at most, at least 16 groups, and
+every row site within 400 um (Manhattan) of a group's centre, computed
+exactly and sampled every 10 um. Spares listed in ``flow/spares_used.txt``
+keep every item but the tie, open-output and clock items.
+
+``check-metal-eco`` runs the trial metal-only change of :doc:`flow`,
+*Metal-only changes*, on a copy of the routed database in
+``build/metal_trial``, compares every cell of the result with the released
+layout (``scripts/compare_base_layers.py``) and runs the spare check on it
+with the trial's list of used spares.
+
+Footprint
+---------
+
+``make check-footprint``, which ``make signoff`` runs after the own checks,
+compares the LEF abstract of the views with that of release 1.2
+(``doc/integration/fdpch_release_1_2.lef``) by ``cmp``, with comment and
+antenna lines left out of both. Outline, pins, their shapes and layers and
+the obstructions must be identical. The antenna figures of a pin follow the
+wires and gates behind it, so they change with every new layout, and the
+target prints how many antenna lines changed (499 of them on the release 1.4
+layout). The comparison failed on the abstract of a first release 1.4 layout
+whose floorplan took the core's right edge from the die figure by floating
+point, so that one result pin fell 0.48 um to the right (``differ: byte
+13487, line 697``). The floorplan now counts every edge in whole sites from
+the core corner.
 
 Planted faults
 --------------

@@ -557,3 +557,114 @@ hand (X). The X review checked its cycle counts in simulation.
      - The text says which parts of release 1.2 are kept and points to the
        release 1.3 section of :doc:`flow`.
      - this document set
+
+Release 1.4 base with spare cells
+---------------------------------
+
+Release 1.4 takes ``INPUT_WAIT`` into the sources and adds spare cells in a
+full layout on the release 1.2 footprint. Its plan was reviewed from the
+requirements, the plan, the flow scripts (floorplan, placement, scan stitch,
+clock tree, routing), the own checks, the release 1.3 run record and the
+sign-off command's notes on frozen checks, equivalence and spare cells (Y).
+The resulting specification (:doc:`spec`, *Spare cells*) and the flow changes
+(:doc:`flow`) were reviewed again from the requirements, the plan and this
+text, with the flow scripts, the checks and a routed layout at hand (Z).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - Y1
+     - high
+     - The scan stitch puts every instance with a scan input into a chain.
+       Spare flops made before it are stitched and lose their tie cells.
+       Made after it, they are scan flops on no chain, and the scan check and
+       the floorplan check fail on every run.
+     - Spares are made after the stitch, all named ``spare_``, and the
+       stitch, ``scripts/scan_chains.py`` and ``scripts/check_floorplan.py``
+       skip that prefix and say how many they skipped.
+     - ``make check-scan``, ``make check-chain-balance`` and ``make
+       check-floorplan`` on the 1.4 layout in CI and sign-off, and the faults
+       ``scan_chain_cut``, ``scan_enable_stuck`` and ``chain_unbalanced`` on
+       functional flops
+   * - Y2
+     - high
+     - A group has 32 tied inputs. With one tie-low and one tie-high cell a
+       tie net carries 15 or more loads against the fanout limit of 8, so the
+       electrical check fails if the net is held and repair buffers it if
+       not. Groups made before the tie split lose their tie cells.
+     - Four tie-low cells and one tie-high in each group, at most eight
+       inputs each, on nets held from repair. Groups are made after the tie
+       split. The spare flop is not held, because a held flop stops the tree
+       builder.
+     - the sign-off's electrical check (fanout) on the 1.4 layout, and
+       ``make check-spares``, which counts the loads of every tie net
+   * - Y3
+     - high
+     - The floorplan sizes the L from the netlist's cell area. The 33 flops
+       of ``INPUT_WAIT`` round the core up to 425 rows, and the die grows to
+       about 3,979,600 um2, over the goal, with pins, grid and abstract
+       moved.
+     - The die and notch corner are the release 1.2 figures in
+       ``flow/settings.tcl``, and every edge is worked out from them in whole
+       sites and rows as before. The rule's row count is only reported.
+     - the die-area goal, and ``make check-footprint`` in ``make signoff``,
+       which compares the abstract with that of release 1.2
+   * - Y4
+     - medium
+     - Nothing enforced +0.5 ns of setup. Repair ran without margin, routing
+       repaired only misses, and no configuration had a setup goal, which is
+       how release 1.3 passed at +0.348 ns. Sign-off has read up to 0.21 ns
+       below the flow.
+     - The tree stage repairs setup to a margin of 0.8 ns, and
+       ``signoff/fdpch.toml`` has goals of at least +0.5 ns setup and
+       +0.05 ns hold.
+     - the goals check of the recorded sign-off
+   * - Y5
+     - medium
+     - A group without buffers or a delay cell cannot close a metal-only
+       change. The 1.3 change needed 51 buffers for fanout, slew and setup,
+       hold is fixed with the one approved delay cell, and a long new wire on
+       a drive-1 input can break the antenna rule.
+     - Two buffers and the shortest delay cell in each group. Antennas are
+       met by a jump to a higher metal near the gate, and long connections
+       go through a spare buffer.
+     - ``make check-spares`` on the group mix; the metal-only change of a
+       later release, judged with ``base_layers`` frozen
+   * - Z1
+     - high
+     - No spare could be rewired. The spare cells and tie nets are held from
+       repair in the routed database, and the router refuses to connect or
+       disconnect a pin of a held cell, so the first edit of a metal-only
+       change stopped with an error.
+     - ``make eco ECO_METAL_ONLY=1`` opens every spare and tie net for the
+       edits and holds the unused spares and the tie nets again afterwards.
+     - ``make check-metal-eco``, a trial change that takes three spares into
+       use on the routed layout
+   * - Z2
+     - medium
+     - The change stage was not metal only. It removed and placed fill
+       again, accepted any added cell, and repaired no antenna on new wires,
+       while the text said antennas are met by jumps to a higher metal.
+     - In metal-only mode the stage keeps fill, stops if a cell was added,
+       removed, moved or resized, repairs antennas with bridges alone and
+       stops if a router or antenna violation is left.
+     - ``make check-metal-eco`` (every cell in place by
+       ``scripts/compare_base_layers.py``, a wire of 320 um) and the planted
+       fault ``metal_eco_adds_cell``
+   * - Z3
+     - medium
+     - A spare taken into use failed the spare check (mix, ties, open
+       outputs), with no way to declare it used, while the scan checks
+       exempted every ``spare_`` flop from the chains, so a spare flop that
+       drives logic off the chains would pass.
+     - ``flow/spares_used.txt`` lists the spares in use, and the spare check
+       skips their tie and open-output items. The scan checks exempt a spare
+       flop only while it drives nothing.
+     - ``make check-metal-eco`` with its list of used spares, and the planted
+       fault ``spare_flop_off_chain``

@@ -54,6 +54,18 @@ L is
 and ``flow/floorplan.tcl`` solves this for H, then puts the core edges on the
 site and row grid.
 
+Since release 1.4 the outline is no longer sized again from the netlist. The
+die (2,440.8 um by 1,625.4 um) and the notch corner (1,464.48 um, 895.86 um)
+are the release 1.2 figures, set in ``flow/settings.tcl``, because chip
+integration holds that footprint. The 33 flops of ``INPUT_WAIT`` add about
+2,100 um2 after scan, so the rule above now gives 425 rows where the layout
+has 424, and a die of about 3,979,600 um2, over the goal, with pins, grid and
+abstract moved. The floorplan stage still evaluates the rule and reports its
+row count beside the fixed one (``reports/floorplan.txt``). Every edge is
+worked out from the core corner in whole sites and rows, as the rule did, so
+macros and pins fall on exactly the grid points of release 1.2, and the stage
+stops if a fixed figure is off that grid.
+
 H has a floor of 1,345 um. Bank 2 and its halo must lie under the notch,
 so 0.4 W = 0.6 H must be at least 784.48 + 20 um, which needs H of 1,341 um.
 If the netlist gives a smaller H the floorplan stops and asks for the macro
@@ -231,6 +243,43 @@ the first stage of a reset synchronizer, counts as constrained, as it does in
 sign-off. Every stage also stops if the SDC reads with a warning, such as a
 constraint that matches nothing.
 
+Setup repair sizes up cells beside the worst paths too. Once it has run,
+``repair_timing -recover_power 100`` gives the slack that those cells do not
+need back as area. On the release 1.4 netlist with its spares this took the
+routed cell area from 985,644 um2 to 975,329 um2, 0.33% of the core, with
+the final setup slack at +0.951 ns against +0.964 ns. The tree stage recovers
+once more after hold repair, keeping the setup margin.
+
+Spare cells
+~~~~~~~~~~~
+
+``flow/spares.tcl`` adds the spare groups once the chains are stitched and the
+tie cells split, so that neither step takes a spare (:doc:`spec`, *Spare
+cells*). The mix of a group is ``flow/spare_cells.csv``. A group is packed
+into a block three rows high and 24 um wide, widest cells first into the
+shortest row. The script finds the rows (cut around the macro halos, so the
+notch and the halos have none), the centres of the named units and the free
+room by query:
+
+1. one group at the centre of the cells of each of ``u_despreader``,
+   ``u_combiner``, ``u_sir_unit``, ``u_cfg_regs`` and ``u_pass_scheduler``,
+   where the logic is densest,
+2. one at each point of a diamond lattice of 370 um that lies within 370 um
+   of a row, unless a group made before is nearer than half that (in the
+   plane every point is within 370 um of a lattice point),
+3. one more at the first uncovered row point while any row point, sampled
+   every 20 um, lies over 400 um (Manhattan) from every group centre.
+
+Each point moves to the nearest block of free sites on three adjacent rows
+within 150 um, at least 20 um from another group. The cells are placed on
+their row's sites and orientation and locked, and the combinational cells,
+the tie cells and the tie nets are held from repair (``dont_touch``). The
+spare flop is left free, because a held sink stops the tree builder. It is
+clocked from the ``clk_core`` port net, so the tree builder puts it on a leaf
+like any other register. The stage stops if a row stays out of reach, if a
+unit has no room, or if fewer than 16 groups result. On release 1.4 it makes
+23 groups of 21 cells (run record 12).
+
 The placed database is also written as DEF (``fdpch.placed.def``), for the
 pictures, the checks and the sign-off command's early run, and as a Verilog
 netlist (``fdpch.placed.v``) with the scan chains, for equivalence checking.
@@ -283,7 +332,14 @@ views. Repair keeps 10% of the slew and load limits in hand, because it
 reads estimated nominal wires while sign-off reads the slow corner with the
 largest extracted ones. It also holds every slew to 1.5 ns, against the
 library's 2.5 ns, because long reset nets to the SRAM output registers broke
-the library's limit at sign-off with the margin alone. Hold is repaired to a margin of 0.1 ns, which the inputs of the SRAMs
+the library's limit at sign-off with the margin alone. Setup is repaired to a
+margin of 0.8 ns at this stage, where the estimate of the routed timing is
+closest. Sign-off has read up to 0.21 ns below the flow's final figure, the
+final figure has come out up to 0.13 ns below the tree stage's, and the
+sign-off goal is +0.5 ns, which leaves a later metal-only change room. Global
+routing reads setup about 0.3 ns worse than both, so the route stage repairs
+only a miss. A margin of 0.8 ns there as well added 1,600 cells and took
+utilization to 52.4%. Hold is repaired to a margin of 0.1 ns, which the inputs of the SRAMs
 need, with the approved buffers and the one approved delay cell
 (``sg13g2_dlygate4sd1_1``). The report gives the macro clock advance at both
 corners, the scan enable tree (every ``SCE`` behind buffers of fanout 8 at
@@ -395,55 +451,48 @@ only new and resized cells move in legalization. Nets whose pins changed lose
 their wires, the incremental global route and a detailed route follow, and
 the rows are filled again. The result is written to ``build/pnr/eco``.
 
-Release 1.3 change on the routed layout
----------------------------------------
+Metal-only changes
+------------------
 
-Release 1.3 adds ``INPUT_WAIT`` (:doc:`spec`, *Input wait*) to the routed
-release 1.2 database without a new layout. The sources of release 1.2 stay
-as they are, so make rebuilds the 1.2 database, and the change is
-``eco/input_wait.patch``, which make applies without fuzz to a copy of
-``rtl/``, ``tb/``, ``model/`` and ``tests/cases/`` in ``build/eco/src``. A
-source that drifted from release 1.2 stops the build there. The patched RTL
-is synthesized with the base's script and settings (``make eco-synth``).
+A change of a released layout that must keep its base layers rewires spare
+cells on Metal1 to Metal5 and vias only (:doc:`spec`, *Spare cells*). The
+edits are written as an ``ECO_SCRIPT`` and run by ``make eco
+ECO_METAL_ONLY=1``. The spare cells and their tie nets are held from repair
+in the base layout, and the router refuses to connect a held cell, so the
+stage opens every spare for the edits and holds again those that stay
+unused, with every tie net. It keeps fill as it stands and stops if the
+edits added, removed, moved or resized any cell. Nets whose pins changed lose
+their wires and are routed again. Antennas on the new wires are repaired with
+bridges to a higher metal alone (``repair_antennas -jumper_only``), since a
+diode would be a new cell, and the stage stops if a router or antenna
+violation is left. A long new wire on a drive-1 input is split by a spare
+buffer on the way.
 
-``scripts/eco_patch.py`` finds the logic to add. It simulates the routed
-base netlist (with ``scan_en`` held low) and the patched synthesis over the
-same 8,192 random patterns at registers, macros and ports, in which each
-word also takes small values and their complements, so that compares with
-constants are met. A register of the patched netlist whose inputs have the
-same values in both is unchanged. From the inputs of new and changed
-registers the script walks back through the patched netlist and stops at
-every net whose value a base net also has, or has wherever a register input
-depends on it. Nets that rarely change are never matched, so that a rare
-term cannot be taken for a constant. What the walk passes is the new logic
-(33 registers and 182 gates). Equivalence of the changed netlist with the
-patched synthesis proves the cut.
+The spares that a change takes into use are listed in
+``flow/spares_used.txt``, empty in release 1.4. The spare check skips the
+tie and open-output items for the listed cells and keeps the others, and
+the scan checks exempt a spare flop from the chains only while it drives
+nothing. The sign-off configuration of such a change freezes
+``base_layers`` against the released layout.
 
-``eco/input_wait.tcl`` runs inside ``flow/eco.tcl``, which locks the base
-cells, reroutes what changed and fills the rows again. It
+``make check-metal-eco``, one of the own checks, makes a trial change on the
+routed layout (``tests/eco/spare_trial.tcl``): a spare NAND2 of group 12
+takes the outputs of the nearest register and of one 320 um away, the
+group's inverter makes the AND, and its spare flop registers the bit, which
+drives nothing. ``scripts/compare_base_layers.py`` then shows every cell, fill
+included, in its place with its master and orientation, and the spare check
+passes with the three cells listed as used. A change that places a cell
+stops the stage (planted fault ``metal_eco_adds_cell``).
+``scripts/eco_patch.py`` finds the logic that a change of the RTL needs by
+simulating the routed netlist against the new synthesis, and
+``scripts/check_eco_removed.py`` holds removed cells to the frozen check's
+exceptions.
 
-- creates the new cells, with the new flops as their scan twins, and places
-  each at the mean of the base pins that it reads and its neighbours in the
-  same unit, so the waiting flop stays at the sample pins and the counters
-  at the register block,
-- connects each input to the nearest buffered copy of its base net, where a
-  copy at the fanout limit counts 100 um further away and one that the
-  change already loads 50 um nearer,
-- moves the changed register inputs to the new logic and removes the base
-  cells that only the old inputs read (``make eco-route`` holds them to the
-  frozen check's exceptions),
-- clocks each new flop from the nearest ``clk_core`` leaf, ahead of every
-  clock gate, that has room under the fanout limit of 8 and whose sinks see
-  the clock within 0.15 ns of the registers' mean arrival at the slow corner,
-- stitches the new flops behind the nearest flops of chains that are short
-  of their share, so the eight chains end within one flop of each other, and
-- repairs slew, capacitance, fanout, setup and hold with every other base
-  cell and net held, so that no base cell is moved or resized.
-
-``make eco-route`` then extracts the changed database, writes its GDS and
-reports with the base's own rules in ``build/eco/pnr``, and ``make
-eco-views`` writes its hand-off views in ``build/eco/views``. Both reuse the
-base's rules with the ECO folder in place of the base's.
+Release 1.3 was such a change on the routed release 1.2 layout, but with new
+cells in the base layers. Its sources, patch, layout script and sign-off
+configuration stay in its own commit (``f58581e``), where ``make signoff``
+rebuilds and signs it off. Release 1.4 takes its function into the sources
+and is a full layout again.
 
 Stages
 ------
@@ -469,8 +518,8 @@ Stages
    * - scan chains
      - ``flow/scan_stitch.tcl``
      - ``4_2_scan_stitch.odb``
-   * - repair, detailed placement
-     - ``flow/place.tcl`` (``PLACE_STEP=detail``)
+   * - tie split, spare cells, repair, detailed placement
+     - ``flow/place.tcl`` (``PLACE_STEP=detail``), ``flow/spares.tcl``
      - ``4_3_place.odb``, ``fdpch.placed.def``
    * - clock trees, repair
      - ``flow/cts.tcl``
@@ -515,7 +564,8 @@ LEFs and Liberty are the kit's.
    * - ``make views``
      - the hand-off views in ``build/views``
    * - ``make eco``
-     - the routed database with the edits of ``ECO_SCRIPT``
+     - the routed database with the edits of ``ECO_SCRIPT``, metal only with
+       ``ECO_METAL_ONLY=1``
    * - ``make signoff``
      - the whole sign-off and the project's own checks (:doc:`checks`)
 

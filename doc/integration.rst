@@ -7,37 +7,40 @@ routed on Metal1 to Metal5, the supply grid uses Metal5 and TopMetal1, and the
 block's supply pins are its TopMetal1 straps. Nothing of the block is drawn on
 TopMetal2, which belongs to the chip.
 
-The tables below come from the views of the release 1.3 layout, built from a
-clean checkout and signed off in run record 10; the outline, pin and supply
-tables equal those of release 1.2. The tables are written by ``make
-eco-views`` and copied here by ``make eco-integration-tables`` (``make views``
-and ``make integration-tables`` for the base), so they are regenerated from
-any later layout. Figures
-in the text that come from release 1.2 (run record 08) say so.
-Figures in the text name their run.
+The tables below come from the views of the release 1.4 layout, built from a
+clean checkout and signed off in run record 12. They are written by ``make
+views`` and copied here by ``make integration-tables``, so they are
+regenerated from any later layout. Figures in the text name their run.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 adds the register ``INPUT_WAIT`` (:doc:`interface`) by a change
-on the routed release 1.2 layout, so the chip keeps its floorplan of the
-block. For the chip team:
+Release 1.4 is a new layout of the release 1.3 function (the register
+``INPUT_WAIT``, :doc:`interface`), with spare cells for later changes on the
+metal masks alone. For the chip team:
 
-- The outline, the pins (shapes, layers and order) and the supply pins are
-  those of release 1.2, and the LEF abstract is byte for byte the same
-  (``cmp`` of ``fdpch.lef`` in ``build/views`` and ``build/eco/views``).
-- The GDS, the scan-inserted netlist, the SPEF and the timing models of both
-  modes are rebuilt from the changed layout, in ``build/eco/views`` (``make
-  eco-views``). The SDC of both modes is unchanged.
-- Every base cell keeps its place and size. The change adds the cells of the
-  new register and the buffers of its repair, removes eight base cells that
-  only fed the replaced answer inputs, and hangs the 33 new flops on
-  existing clock leaves; no clock buffer was added or moved.
-- The scan chains hold 9,210 flops, 1,152 on chains 0 and 1 and 1,151 on
-  the others, with the new flops inside the chains
-  (``scan_chains.txt`` of the views gives their order).
-- The port timing of the block is unchanged within the figures of the
-  timing models below; the new register adds no port.
+- The outline, the pins (shapes, layers and order), the supply pins and the
+  obstructions of the LEF abstract are those of release 1.2 and 1.3. ``make
+  check-footprint`` compares them with the release 1.2 abstract by ``cmp``.
+  The antenna figures of the pins (``ANTENNAGATEAREA``,
+  ``ANTENNADIFFAREA``, ``ANTENNAPARTIAL*`` and ``ANTENNAMAX*``) follow the
+  new wires and gates behind each pin and differ from release 1.2, so the
+  chip's antenna check must read the new abstract.
+- The GDS, the scan-inserted netlist, the SPEF, the timing models of both
+  modes and the scan chain list are new. The SDC of both modes is unchanged.
+- The layout carries spare cell groups (:doc:`spec`, *Spare cells*), listed
+  by ``make views`` in ``spares.csv`` (instance, cell, group, place and
+  orientation of each spare) and ``spare_groups.csv`` (one line a group),
+  and in the table below. A later metal-only change rewires them on Metal1
+  to Metal5 and vias, with base layers and fill as they are. A change in the
+  ``pclk`` domain needs a spare flop's clock pin rewired from its
+  ``clk_core`` leaf.
+- The scan chains hold the 9,210 functional flops, 1,152 on chains 0 and 1
+  and 1,151 on the others. The 23 spare flops are on no chain.
+
+.. csv-table::
+   :file: integration/spare_groups.csv
+   :header-rows: 1
 
 Views
 -----
@@ -70,6 +73,9 @@ layout and its GDS first where they are missing.
        sign-off's SDC procedures
    * - ``scan_chains.txt``
      - length and end flops of each scan chain, traced in ``fdpch.v``
+   * - ``spares.csv``, ``spare_groups.csv``
+     - every spare instance with its cell, group, place and orientation, and
+       each group with its centre, cell count and area
    * - ``cell_list.py``, ``liberty.py``, ``cell_list.sh``
      - the script that derives the approved cell list from the kit's slow
        Liberty, and the command that runs it

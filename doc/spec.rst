@@ -25,10 +25,12 @@ window takes to drain.
 Release 1.3 adds the register ``INPUT_WAIT``, the longest time that a beat
 waited at ``s_axis_samp``, so that the buffer in front of the block can be
 sized and checked in the tester (see *Input wait*). The held input itself is
-unchanged. The register was added as a functional change on the routed
-release 1.2 layout. The outline, pins, placed cells and clock buffers of
-release 1.2 are kept, and the new flops hang on existing clock leaves (see
-:doc:`flow`, *Release 1.3 change on the routed layout*).
+unchanged. Release 1.3 reached the layout as a change on the routed release
+1.2 database. Release 1.4 has the same function, cycle for cycle, with the
+register in the sources, and is a full layout again on the release 1.2
+footprint (outline, pins and abstract). It carries groups of spare cells in
+the base layers, so that a later fix can be made on the metal masks alone
+(see *Spare cells*).
 
 Ports, registers, the record format and the outcome of conflicting requests
 are given in :doc:`interface`. This document gives the function, the
@@ -757,9 +759,9 @@ transfer and ``apb_pready``, as for every register.
 The 33 flops are plain registers of ``clk_core`` with the core reset, without
 a clock gate, and scan flops of the eight chains like every other register.
 The core reset clears them, and an APB reset does not reach them. The
-synthesis of the patched RTL has 34,848 cells and 9,210 flops, against
-34,777 and 9,177 in release 1.2, and the change on the routed layout takes
-33 flops and 182 gates from it (run record 10).
+synthesis with the register has 34,848 cells and 9,210 flops, against 34,777
+and 9,177 in release 1.2. Release 1.3 added 33 flops and 182 gates of it to
+the routed release 1.2 layout (run record 10).
 ``input_waiting`` sits beside the sample pins, and the count and the longest
 count beside the other counters of the register block.
 
@@ -1084,6 +1086,83 @@ In ``shift`` mode ``test_mode`` and ``scan_en`` are high. The ``pclk`` domain
 runs on ``clk_core`` through ``clock_mux``, the reset synchronizers pass the
 reset ports straight through, and every clock gate is open. All registers are
 scan flops on eight chains from ``scan_in[i]`` to ``scan_out[i]``.
+
+Spare cells
+-----------
+
+The layout carries at least 16 groups of spare cells for changes on the
+metal masks alone. Every group holds the same mix of cells from the
+yield-approved list, each at the smallest size that the list allows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Cell
+     - Inputs tied
+   * - 2 inverters
+     - ``sg13g2_inv_1``
+     - 1 each
+   * - 2 buffers
+     - ``sg13g2_buf_1``
+     - 1 each
+   * - 2 NAND2
+     - ``sg13g2_nand2_2``
+     - 2 each
+   * - 2 NOR2
+     - ``sg13g2_nor2_2``
+     - 2 each
+   * - AND2, OR2
+     - ``sg13g2_and2_2``, ``sg13g2_or2_2``
+     - 2 each
+   * - XOR2
+     - ``sg13g2_xor2_1``
+     - 2
+   * - MUX2
+     - ``sg13g2_mux2_2``
+     - 3
+   * - AOI21, OAI21
+     - ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``
+     - 3 each
+   * - delay cell
+     - ``sg13g2_dlygate4sd1_1``
+     - 1
+   * - scan flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - 4 (``D``, ``SCD``, ``SCE`` low, ``RESET_B`` high)
+
+A group can make a status bit, a compare of a few bits, a select or a gated
+enable. Its buffers and delay cell serve the slew, setup and hold repair that
+such a change needs, since a change of the size of release 1.3 needed 51
+buffers, and hold is mended with the one approved delay cell. The 31 low
+inputs of a group hang on four ``sg13g2_tielo`` cells and ``RESET_B`` on one
+``sg13g2_tiehi``, at most eight inputs to a tie cell, the fanout limit. Every
+output is open. A group covers 263 um2 in a block three rows high and 24 um
+wide.
+
+The spare flop is clocked by ``clk_core`` from a leaf of the register tree, so
+that a change that uses it needs no clock work. It counts in its leaf's
+fanout of 8 and in the tree's balance. Its scan input and scan enable are
+tied low and it is on no scan chain, so the eight chains keep every
+functional flop within one flop of each other. A change in the ``pclk``
+domain would need the flop's clock pin rewired to that tree.
+
+Every spare instance name begins with ``spare_`` (``spare_g07_nand2_1``, with
+the tie cells ``spare_g07_tie_low_0`` to ``_3`` and ``spare_g07_tie_high_0``).
+The scan stitch leaves every spare out, and the scan checks and the chain
+list skip a spare flop while it drives nothing and its scan pins are tied. Groups
+stand where the logic is densest (the correlators, the combiner, the SIR
+unit, the register block and the scheduler) and on a lattice over the rows
+of both arms, never in the notch or a macro halo. Every row of standard
+cells lies within 400 um (Manhattan) of a group's centre. With a drive-1
+input at the end, the reach bounds the length of a new wire, and a longer
+connection takes a spare buffer on the way.
+
+A later change rewires spares on Metal1 to Metal5 and vias only. Base
+layers, fill included, stay as they are. An antenna on a new wire is met by a
+jump to a higher metal layer near the gate, because a diode would be a new
+base-layer cell. The groups, their cells and places are listed in the
+hand-off (:doc:`integration`).
 
 Sizing
 ------

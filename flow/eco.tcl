@@ -24,25 +24,106 @@ proc net_pins {} {
   return $pins
 }
 
-# edits on a locked placement
-# Cells that stood before the edits are locked while the new ones are
-# legalized, so that only new and resized cells move.
-set before [net_pins]
-remove_fillers
-global_route -start_incremental
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked [$inst getName]
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
+  return $places
 }
-source $eco_script
-detailed_placement
-foreach name $locked {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setPlacementStatus PLACED
+
+# a spare is unused while its inputs hang on tie cells or the clock and its outputs are open
+proc unused_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      return 0
+    }
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"
+        && ![string match "$::spare_prefix*tie_*" [$net getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set before [net_pins]
+set places [cell_places]
+set metal_only [expr {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY)}]
+
+if {$metal_only} {
+  # metal-only edits
+  # The spares are held from repair in the base layout. They are opened for
+  # the edits and held again where they stay unused. No cell may be added,
+  # removed, moved or resized, fill included.
+  foreach inst [$block getInsts] {
+    if {[string match $spare_prefix* [$inst getName]]} {
+      $inst setDoNotTouch 0
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match $spare_prefix* [$net getName]]} {
+      $net setDoNotTouch 0
+    }
+  }
+  global_route -start_incremental
+  source $eco_script
+  set changed {}
+  set after_places [cell_places]
+  dict for {name place} $places {
+    if {![dict exists $after_places $name] || [dict get $after_places $name] ne $place} {
+      lappend changed $name
+    }
+  }
+  dict for {name place} $after_places {
+    if {![dict exists $places $name]} {
+      lappend changed $name
+    }
+  }
+  if {[llength $changed] > 0} {
+    error "a metal-only change added, removed, moved or resized [llength $changed] cells, first [lindex $changed 0]"
+  }
+  set used 0
+  foreach inst [$block getInsts] {
+    if {![string match $spare_prefix* [$inst getName]]} {
+      continue
+    }
+    if {[string match "*_tie_*" [$inst getName]]} {
+      $inst setDoNotTouch 1
+    } elseif {![unused_spare $inst]} {
+      incr used
+    } elseif {![string match "*_flop_*" [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match "$spare_prefix*tie_*" [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+} else {
+  # edits on a locked placement
+  # Cells that stood before the edits are locked while the new ones are
+  # legalized, so that only new and resized cells move.
+  remove_fillers
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+    }
+  }
+  source $eco_script
+  detailed_placement
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
   }
 }
 
@@ -57,13 +138,37 @@ foreach net [$block getNets] {
   }
 }
 global_route -end_incremental
+file delete -force $eco_dir/route_drc.rpt
 detailed_route -output_drc $eco_dir/route_drc.rpt -verbose 1
-filler_placement $fill_cells
+
+# antennas of new wires
+# A metal-only change meets the rule with bridges to a higher metal, since a
+# diode would be a new cell in the base layers.
+if {$metal_only} {
+  for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin -jumper_only
+    detailed_route -output_drc $eco_dir/route_drc.rpt -verbose 1
+  }
+} else {
+  filler_placement $fill_cells
+}
 global_connect
 check_placement -verbose
+lassign [router_markers $eco_dir/route_drc.rpt] violations edge_markers
+set antennas [check_antennas -report_file $eco_dir/antennas.txt]
 
-write_stage_report eco [list "nets unwired for rerouting $touched" "run time [expr {[clock seconds] - $start_time}] s"] 0
+set lines [list "nets unwired for rerouting $touched" "router violations $violations, port markers on the notch edge $edge_markers" \
+  "antenna violations $antennas"]
+if {$metal_only} {
+  lappend lines "metal only: no cell added, removed, moved or resized; $used spare cells in use"
+}
+lappend lines "run time [expr {[clock seconds] - $start_time}] s"
+write_stage_report eco $lines 0
 file rename -force $pnr_dir/reports/eco.txt $eco_dir/eco.txt
 write_db $eco_dir/6_3_eco.odb
 write_def $eco_dir/final.def
 write_verilog $eco_dir/$design.final.v
+
+if {$violations > 0 || $antennas > 0} {
+  error "$violations router violations and $antennas antenna violations are left"
+}

@@ -84,3 +84,35 @@ proc write_stage_report {stage {extra {}} {timing 1}} {
   }
   close $report
 }
+
+# router markers
+# The router marks each port on the notch's vertical edge as a short with the
+# die outline. These markers have no width and lie on the edge itself, and
+# the sign-off check does not raise them, so they are counted apart.
+proc router_markers {report_file} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+      set notch_edge [expr {$x / double($dbu)}]
+    }
+  }
+  set violations 0
+  set edge_markers 0
+  set text ""
+  if {[file exists $report_file]} {
+    set text [read [open $report_file]]
+  }
+  foreach {marker kind sources x1 y1 x2 y2} [regexp -all -inline \
+      {violation type: (\S+)\s+srcs: ([^\n]*)\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    if {$kind eq "Short" && [regexp {^net:(\S+) obstruction:\s*$} $sources -> net] && [$block findBTerm $net] ne "NULL"
+        && abs($x1 - $notch_edge) < 0.01 && abs($x2 - $notch_edge) < 0.01} {
+      incr edge_markers
+    } else {
+      incr violations
+    }
+  }
+  return [list $violations $edge_markers]
+}

@@ -76,33 +76,7 @@ for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round
   detailed_route -output_drc $pnr_dir/reports/route_drc.rpt -verbose 1
 }
 
-# router markers
-# The router marks each port on the notch's vertical edge as a short with the
-# die outline. These markers have no width and lie on the edge itself, and
-# the sign-off check does not raise them, so they are counted apart.
-set die [$block getDieArea]
-set dbu [$block getDbUnitsPerMicron]
-foreach point [[$block getDieAreaPolygon] getPoints] {
-  lassign $point x y
-  if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
-    set notch_edge [expr {$x / double($dbu)}]
-  }
-}
-set violations 0
-set edge_markers 0
-set text ""
-if {[file exists $pnr_dir/reports/route_drc.rpt]} {
-  set text [read [open $pnr_dir/reports/route_drc.rpt]]
-}
-foreach {marker kind sources x1 y1 x2 y2} [regexp -all -inline \
-    {violation type: (\S+)\s+srcs: ([^\n]*)\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-  if {$kind eq "Short" && [regexp {^net:(\S+) obstruction:\s*$} $sources -> net] && [$block findBTerm $net] ne "NULL"
-      && abs($x1 - $notch_edge) < 0.01 && abs($x2 - $notch_edge) < 0.01} {
-    incr edge_markers
-  } else {
-    incr violations
-  }
-}
+lassign [router_markers $pnr_dir/reports/route_drc.rpt] violations edge_markers
 set antennas [check_antennas -report_file $pnr_dir/reports/antennas.txt]
 write_stage_report detail_route [list "router violations $violations, port markers on the notch edge $edge_markers" \
   "antenna violations $antennas" "run time [expr {[clock seconds] - $start_time}] s"] 0

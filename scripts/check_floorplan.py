@@ -27,6 +27,7 @@ SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SUPPLY_LAYERS = SIGNAL_LAYERS | {"TopMetal1"}
 PASS_THROUGH = {"A": ("X", "Y")}
 SPARE_PREFIX = "spare_"
+TIE_CELLS = {"sg13g2_tielo", "sg13g2_tiehi"}
 
 
 def read_settings(path):
@@ -185,7 +186,7 @@ def main():
     parser.add_argument("--tolerance", type=float, default=0.01,
                         help="allowed distance of the sized utilization from the target")
     parser.add_argument("--spare-prefix", default=SPARE_PREFIX,
-                        help="start of the names of spare flops, which stay off the chains")
+                        help="start of the names of spare flops, which stay off the chains while idle")
     args = parser.parse_args()
 
     settings = read_settings(Path(args.settings))
@@ -217,6 +218,10 @@ def main():
                  f"{(width - notch_x) / width:.3f} and {(height - notch_y) / height:.3f}")
     result.check(height >= settings["min_height"], "height above the floor",
                  f"{height:.1f} um against {settings['min_height']:.0f}")
+    fixed = [float(value) for value in settings["die_size"] + settings["die_notch_corner"]]
+    result.check(all(abs(a - b) < 0.001 for a, b in zip((width, height, notch_x, notch_y), fixed)),
+                 "outline at the fixed figures of the floorplan settings",
+                 f"die {width:.2f} x {height:.2f}, notch corner {notch_x:.2f} {notch_y:.2f}")
 
     # utilization on the L
     margin_x = settings["core_margin_x"]
@@ -416,11 +421,27 @@ def main():
     result.check(not broken, "chains run from scan_in to scan_out", f"{broken}")
     result.check(max(lengths) - min(lengths) <= 1, "chains balanced within one flop")
     on_chains = {name for chain in chains for name in chain}
-    spares = {name for name in flops if args.spare_prefix and name.startswith(args.spare_prefix)}
-    print(f"note  {len(spares)} spare flops ({args.spare_prefix}*) skipped")
-    off = sorted(flops - spares - on_chains)
+
+    def spare_use(name):
+        for pin, kind in sorted(masters[components[name]["master"]]["pins"].items()):
+            net = pin_net.get((name, pin))
+            if kind == "OUTPUT" and net and len(layout["nets"][net]) > 1:
+                return f"{pin} drives {net}"
+        for pin in ("SCD", "SCE"):
+            net = pin_net.get((name, pin))
+            drivers = [component for component, other in layout["nets"].get(net, []) if component != "PIN"
+                       and masters[components[component]["master"]]["pins"].get(other) == "OUTPUT"]
+            if not drivers or components[drivers[0]]["master"] not in TIE_CELLS:
+                return f"{pin} is on {net or 'no net'}, which no tie cell drives"
+        return None
+
+    spares = {name: spare_use(name) for name in flops if args.spare_prefix and name.startswith(args.spare_prefix)}
+    idle = {name for name, use in spares.items() if use is None}
+    print(f"note  {len(idle)} idle spare flops ({args.spare_prefix}*) skipped")
+    for name in sorted(set(spares) - idle):
+        print(f"note  spare flop {name} is in use, {spares[name]}")
+    off = sorted(flops - idle - on_chains)
     result.check(not off, "every scan flop on a chain", f"{len(off)} off, first {off[:3]}")
-    result.check(not spares & on_chains, "no spare flop on a chain", f"{sorted(spares & on_chains)[:3]}")
 
     # no chain ends on a synchronizer's first stage
     groups = {}

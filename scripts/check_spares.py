@@ -21,6 +21,10 @@ FAMILY = {"N": "N", "FN": "N", "S": "S", "FS": "S"}
 REPORT_LIMIT = 10
 
 
+def counted(number, noun):
+    return f"{number} {noun}" + ("" if number == 1 else "s")
+
+
 def name_pattern(prefix):
     return re.compile(re.escape(prefix) + r"g(\d{2})_(\w+?)_(\d+)")
 
@@ -63,6 +67,15 @@ def read_mix(path):
     return mix
 
 
+def read_used(path):
+    names = []
+    for line in Path(path).read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            names.append(line)
+    return names
+
+
 def worst_reach(segments, centres, pitch):
     """Largest Manhattan distance from a point of the segments to its nearest centre, exact and sampled.
     Between two centres the nearest distance peaks where one's rising slope meets the other's
@@ -93,6 +106,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF")
     parser.add_argument("--cells", default=str(ROOT / "flow" / "spare_cells.csv"), help="mix of one group")
     parser.add_argument("--settings", default=str(ROOT / "flow" / "settings.tcl"), help="for the macro halo")
+    parser.add_argument("--used", help="spare instances that a metal-only change has taken into use, one a line")
     parser.add_argument("--prefix", default=SPARE_PREFIX)
     parser.add_argument("--min-groups", type=int, default=16)
     parser.add_argument("--reach", type=float, default=400.0, help="um, Manhattan, from a row site to a group centre")
@@ -107,6 +121,7 @@ def main():
 
     try:
         mix = read_mix(arguments.cells)
+        listed = read_used(arguments.used) if arguments.used else []
         halo = float(read_settings(Path(arguments.settings))["macro_halo"])
         masters = read_pins(arguments.lef)
         _, sites = read_sites(arguments.lef)
@@ -291,76 +306,103 @@ def main():
     report(problems, f"every spare cell within {arguments.spread:g} um (Manhattan) of its group centre, "
                      f"every group on at most {arguments.rows} adjacent rows")
 
-    # inputs on tie cells of the group
+    # spare pins
     # A tie net is known by its tie cell and the group's prefix, not by its full name, because a netlist
     # cannot hold a net and an instance of one name, so the flow names the two apart.
     def tied(number, members, net, role):
         return net is not None and net.startswith(f"{prefix}g{number}_") and any(
             pin_net.get((tie, TIE_CELLS[role][1])) == net for (tie_role, _), tie in members.items() if tie_role == role)
 
-    untied = set()
-    problems = []
-    for number, members in sorted(groups.items()):
-        for (role, _), name in sorted(members.items()):
-            if role in TIE_CELLS:
-                continue
-            for pin, kind in sorted(masters[components[name]["master"]]["pins"].items()):
-                if kind != "INPUT" or pin == CLOCK_PIN:
-                    continue
-                tie_role = "tie_high" if pin in HIGH_PINS else "tie_low"
-                net = pin_net.get((name, pin))
-                if not tied(number, members, net, tie_role):
-                    untied.add((name, pin))
-                    problems.append(f"{name} {pin} is open" if net is None
-                                    else f"{name} {pin} is on {net}, not on a {tie_role} net of group {number}")
-    report(problems, f"every spare input on a tie net of its own group, {'/'.join(sorted(HIGH_PINS))} high, "
-                     "the rest low")
-
-    # tie cell loads
-    problems = []
+    untied = {}
+    driving = {}
+    tie_loads = {}
     for number, members in sorted(groups.items()):
         inputs = {name for (role, _), name in members.items() if role not in TIE_CELLS}
         for (role, _), name in sorted(members.items()):
-            if role not in TIE_CELLS:
-                continue
-            output = TIE_CELLS[role][1]
-            net = pin_net.get((name, output))
-            if net is None or not net.startswith(f"{prefix}g{number}_"):
-                problems.append(f"{name} {output} is on {net or 'no net'}, not on a net named {prefix}g{number}_*")
-                continue
-            loads = [(instance, pin) for instance, pin in layout["nets"][net] if (instance, pin) != (name, output)]
-            outside = [f"{instance} {pin}" for instance, pin in loads
-                       if instance not in inputs or direction(instance, pin) != "INPUT"]
-            if outside:
-                problems.append(f"{name} drives {outside[0]}, which is no spare input of group {number}")
-            if not loads:
-                problems.append(f"{name} drives nothing")
-            elif len(loads) > arguments.tie_fanout:
-                problems.append(f"{name} drives {len(loads)} inputs, more than {arguments.tie_fanout}")
-    report(problems, f"every tie net drives 1 to {arguments.tie_fanout} spare inputs of its own group")
-
-    # open outputs
-    driving = set()
-    problems = []
-    for number, members in sorted(groups.items()):
-        for (role, _), name in sorted(members.items()):
             if role in TIE_CELLS:
+                output = TIE_CELLS[role][1]
+                net = pin_net.get((name, output))
+                loads = [(instance, pin) for instance, pin in layout["nets"].get(net, [])
+                         if (instance, pin) != (name, output)]
+                outside = [f"{instance} {pin}" for instance, pin in loads
+                           if instance not in inputs or direction(instance, pin) != "INPUT"]
+                tie_loads[name] = (role, net, loads, outside)
                 continue
             for pin, kind in sorted(masters[components[name]["master"]]["pins"].items()):
                 net = pin_net.get((name, pin))
                 if kind == "OUTPUT" and net is not None and len(layout["nets"][net]) > 1:
-                    driving.add((name, pin))
-                    problems.append(f"{name} {pin} drives {net}")
-    report(problems, "every spare output is open")
+                    driving.setdefault(name, []).append((pin, f"{name} {pin} drives {net}"))
+                if kind != "INPUT" or pin == CLOCK_PIN:
+                    continue
+                tie_role = "tie_high" if pin in HIGH_PINS else "tie_low"
+                if not tied(number, members, net, tie_role):
+                    untied.setdefault(name, []).append(
+                        (pin, f"{name} {pin} is open" if net is None
+                         else f"{name} {pin} is on {net}, not on a {tie_role} net of group {number}"))
+
+    # spares in use
+    # A listed spare that is still idle means a stale list, and it would escape the checks below.
+    grouped = {name: number for number, members in groups.items() for name in members.values()}
+    used = set(listed) & set(grouped)
+    if arguments.used:
+        problems = [f"{name} is listed {listed.count(name)} times in {arguments.used}"
+                    for name in sorted(set(listed)) if listed.count(name) > 1]
+        for name in sorted(set(listed) - used):
+            problems.append(f"{name} in {arguments.used} is not a spare instance of the layout")
+        for name in sorted(used):
+            if name in tie_loads and not tie_loads[name][3]:
+                problems.append(f"{name} is listed as used, but drives only spare inputs of group {grouped[name]}")
+            elif name not in tie_loads and name not in untied and name not in driving:
+                problems.append(f"{name} is listed as used, but its inputs are tied and its outputs open")
+        report(problems, f"{counted(len(used), 'spare instance')} listed as used in {arguments.used}"
+                         + (", each wired into other logic" if used else ""))
+    used_cells = used - set(tie_loads)
+    exempt = f", {counted(len(used_cells), 'used spare')} exempt" if used_cells else ""
+
+    # inputs on tie cells of the group
+    report([problem for name, pins in sorted(untied.items()) if name not in used for _, problem in pins],
+           f"every spare input on a tie net of its own group, {'/'.join(sorted(HIGH_PINS))} high, "
+           f"the rest low{exempt}")
+
+    # tie cell loads
+    # A tie cell whose loads a change has moved away stays in place, so it may drive nothing.
+    in_use = {grouped[name] for name in used}
+    problems = []
+    for name, (role, net, loads, outside) in sorted(tie_loads.items()):
+        number = grouped[name]
+        output = TIE_CELLS[role][1]
+        if net is None or not net.startswith(f"{prefix}g{number}_"):
+            problems.append(f"{name} {output} is on {net or 'no net'}, not on a net named {prefix}g{number}_*")
+            continue
+        if outside and name not in used:
+            problems.append(f"{name} drives {outside[0]}, which is no spare input of group {number}")
+        if not loads and number not in in_use:
+            problems.append(f"{name} drives nothing")
+        elif len(loads) > arguments.tie_fanout:
+            problems.append(f"{name} drives {len(loads)} inputs, more than {arguments.tie_fanout}")
+    passed = f"every tie net drives 1 to {arguments.tie_fanout} spare inputs of its own group"
+    if in_use:
+        passed += f", 0 to {arguments.tie_fanout} in groups with used spares ({' '.join(sorted(in_use))})"
+    if used - used_cells:
+        passed += (f", {counted(len(used - used_cells), 'used tie cell')} "
+                   f"up to {arguments.tie_fanout} inputs of any cell")
+    report(problems, passed)
+
+    # open outputs
+    report([problem for name, pins in sorted(driving.items()) if name not in used for _, problem in pins],
+           f"every spare output is open{exempt}")
 
     # scan chains
     flops = [name for members in groups.values() for (role, _), name in members.items()
              if role not in TIE_CELLS and all(pin in masters[components[name]["master"]]["pins"] for pin in SCAN_PINS)]
+    unused_flops = [name for name in flops if name not in used]
     problems = [f"{name} {pin} is on {pin_net.get((name, pin)) or 'no net'}, not tied low"
-                for name in flops for pin in SCAN_PINS if (name, pin) in untied]
-    problems += [f"{name} {pin} drives {pin_net[(name, pin)]}" for name, pin in sorted(driving) if name in flops]
-    report(problems, f"no spare flop on a scan chain: {len(flops)} flops with "
-                     f"{' and '.join(SCAN_PINS)} tied low and outputs open")
+                for name in unused_flops for pin, _ in untied.get(name, []) if pin in SCAN_PINS]
+    problems += [problem for name in unused_flops for _, problem in driving.get(name, [])]
+    report(problems, f"no spare flop on a scan chain: {len(unused_flops)} flops with "
+                     f"{' and '.join(SCAN_PINS)} tied low and outputs open"
+                     + (f", {counted(len(flops) - len(unused_flops), 'used flop')} exempt"
+                        if len(unused_flops) < len(flops) else ""))
 
     # flop clocks
     def source_of(net):
@@ -385,8 +427,11 @@ def main():
                      and components.get(instance, {}).get("master") in masters
                      and direction(instance, pin) == "OUTPUT"), None)
 
+    # A used flop may take another clock, so only the idle ones are held to the tree.
     clocked = [name for members in groups.values() for (role, _), name in members.items()
                if role not in TIE_CELLS and CLOCK_PIN in masters[components[name]["master"]]["pins"]]
+    used_clocked = [name for name in clocked if name in used]
+    clocked = [name for name in clocked if name not in used]
     problems = []
     for name in clocked:
         net = pin_net.get((name, CLOCK_PIN))
@@ -408,7 +453,8 @@ def main():
             problems.append(f"{name} {CLOCK_PIN} is on {net} with {len(sinks)} sinks, "
                             f"more than {arguments.leaf_fanout}")
     report(problems, f"every spare flop ({len(clocked)}) clocked from a leaf of the {arguments.clock} tree "
-                     f"with at most {arguments.leaf_fanout} sinks")
+                     f"with at most {arguments.leaf_fanout} sinks"
+                     + (f", {counted(len(used_clocked), 'used flop')} exempt" if used_clocked else ""))
 
     # reach
     if not centres:
@@ -426,6 +472,7 @@ def main():
                for name in spares)
     print(f"FIGURE spare_groups {len(groups)}")
     print(f"FIGURE spare_cells {len(spares)}")
+    print(f"FIGURE spare_used {len(used)}")
     print(f"FIGURE spare_area_um2 {area:.1f}")
     print(f"FIGURE spare_reach_um {worst:.1f}")
     return 1 if failures else 0

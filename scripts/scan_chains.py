@@ -11,8 +11,11 @@ IDENTIFIER = r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\s*\[\d+\])?"
 INSTANCE = re.compile(rf"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+({IDENTIFIER})\s*\((.*?)\)\s*;", re.S | re.M)
 CONNECTION = re.compile(rf"\.([A-Za-z_][A-Za-z0-9_]*)\s*\(\s*({IDENTIFIER}|\d+'[bh][0-9a-fA-FxXzZ]+)?\s*\)")
 ASSIGN = re.compile(rf"^\s*assign\s+({IDENTIFIER})\s*=\s*({IDENTIFIER}|\d+'[bh][0-9a-fA-FxXzZ]+)\s*;", re.M)
+OUTPUT_PORT = re.compile(r"^\s*output\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);", re.M)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
 SPARE_PREFIX = "spare_"
+TIE_CELLS = {"sg13g2_tielo", "sg13g2_tiehi"}
+CONSTANTS = {"1'b0", "1'b1"}
 
 
 class TraceError(Exception):
@@ -59,6 +62,7 @@ def read_netlist(path, directions):
         raise TraceError(f"{path}: expected one flat module")
 
     drivers = {}
+    loads = {}
     instances = {}
     for master, name, body in INSTANCE.findall(text):
         if master in KEYWORDS:
@@ -73,11 +77,36 @@ def read_netlist(path, directions):
                 if net in drivers:
                     raise TraceError(f"net {net} has two drivers")
                 drivers[net] = (name, pin)
+            else:
+                loads.setdefault(net, []).append(f"{name} {pin}")
 
-    aliases = {net_name(left): net_name(right) for left, right in ASSIGN.findall(text)}
+    aliases = {}
+    for left, right in ASSIGN.findall(text):
+        aliases[net_name(left)] = net_name(right)
+        loads.setdefault(net_name(right), []).append(net_name(left))
+    for high, low, names in OUTPUT_PORT.findall(text):
+        for port in names.split(","):
+            port = net_name(port)
+            bits = sorted((int(high), int(low))) if high else None
+            for net in [f"{port}[{bit}]" for bit in range(bits[0], bits[1] + 1)] if bits else [port]:
+                loads.setdefault(net, []).append(f"port {net}")
     if not instances:
         raise TraceError(f"{path}: no cell instance found")
-    return instances, drivers, aliases
+    return instances, drivers, aliases, loads
+
+
+def spare_use(name, instances, drivers, aliases, loads, directions):
+    """Why a spare flop counts as functional, or None while it drives nothing and its scan pins are tied."""
+    master, pins = instances[name]
+    for pin, net in sorted(pins.items()):
+        if directions[master].get(pin) == "OUTPUT" and loads.get(net):
+            return f"{pin} drives {loads[net][0]}"
+    for pin in ("SCD", "SCE"):
+        net = aliases.get(pins.get(pin), pins.get(pin))
+        driver = drivers.get(net)
+        if net not in CONSTANTS and (driver is None or instances[driver[0]][0] not in TIE_CELLS):
+            return f"{pin} is on {net or 'no net'}, which no tie cell drives"
+    return None
 
 
 def source(net, instances, drivers, aliases):
@@ -135,18 +164,20 @@ def main():
     parser.add_argument("--plusargs", help="file for the simulator's chain lengths")
     parser.add_argument("--max-spread", type=int, help="most flops by which the longest chain may pass the shortest")
     parser.add_argument("--spare-prefix", default=SPARE_PREFIX,
-                        help="start of the names of spare flops, which stay off the chains")
+                        help="start of the names of spare flops, which stay off the chains while idle")
     arguments = parser.parse_args()
 
     try:
         directions = read_directions(arguments.lef)
-        instances, drivers, aliases = read_netlist(arguments.netlist, directions)
+        instances, drivers, aliases, loads = read_netlist(arguments.netlist, directions)
         ports = {f"scan_in[{index}]" for index in range(arguments.chains)}
         scan_flops = {name for name, (master, pins) in instances.items() if "SCD" in pins and "SCE" in pins}
         spares = {name for name in scan_flops if arguments.spare_prefix and name.startswith(arguments.spare_prefix)}
-        scan_flops -= spares
+        uses = {name: spare_use(name, instances, drivers, aliases, loads, directions) for name in spares}
+        idle = {name for name, use in uses.items() if use is None}
+        scan_flops -= idle
         chains = [trace(index, instances, drivers, aliases, ports) for index in range(arguments.chains)]
-    except (OSError, TraceError) as error:
+    except (OSError, TraceError, ValueError) as error:
         print(f"FAIL: {error}")
         return 1
 
@@ -156,13 +187,11 @@ def main():
     on_chains = set().union(*(set(flops) for flops, _ in chains))
     off_chains = sorted(scan_flops - on_chains)
     print(f"{len(scan_flops)} scan flops, {len(on_chains)} on chains, "
-          f"{len(spares)} spare flops ({arguments.spare_prefix}*) skipped")
+          f"{len(idle)} idle spare flops ({arguments.spare_prefix}*) skipped")
     if off_chains:
+        for name in sorted(set(off_chains) & spares):
+            print(f"FAIL: spare flop {name} is on no chain, but {uses[name]}")
         print(f"FAIL: {len(off_chains)} scan flops on no chain, first {off_chains[0]}")
-        return 1
-    stitched = sorted(spares & on_chains)
-    if stitched:
-        print(f"FAIL: {len(stitched)} spare flops on a chain, first {stitched[0]}")
         return 1
 
     lengths = [len(flops) for flops, _ in chains]

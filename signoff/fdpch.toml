@@ -205,3 +205,20 @@ command = "make check-spares"
 says = "FAIL: spare group 05 is missing"
 needs = ["build/pnr/final.def"]
 release = true
+
+# a metal-only change that places a cell must stop the change stage
+[[fault]]
+name = "metal_eco_adds_cell"
+command = "make eco -o build/pnr/6_2_detail_route.odb ECO_SCRIPT=tests/faults/eco_adds_cell.tcl ECO_METAL_ONLY=1 ECO_DIR=build/eco_fault"
+says = "a metal-only change added, removed, moved or resized 1 cells"
+needs = ["build/pnr/6_2_detail_route.odb", "build/pnr/fdpch.spef", "build/synth/cells/dont_use.txt"]
+release = true
+
+# a spare flop that drives logic must be on a chain
+[[fault]]
+name = "spare_flop_off_chain"
+build = "python3 tests/faults/use_spare_flop.py build/pnr/fdpch.final.v spare_g05_flop_0 'u_sir_unit.state_write_data[31]$' D"
+command = "make check-chain-balance"
+says = "FAIL: spare flop spare_g05_flop_0 is on no chain"
+needs = ["build/pnr/fdpch.final.v"]
+release = true

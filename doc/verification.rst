@@ -580,3 +580,14 @@ Known weaknesses
 - ``registers`` catches the inverted ``pclk`` mux input only through the
   APB output timing check, whose 0.5 ns window follows the bench's own
   ``pclk`` edges.
+- The spare check numbers groups from 00 and finds a missing group by the
+  gap it leaves, so a layout that lost its last group is caught only if it
+  then has fewer than 16 groups or a row out of reach.
+- The scan checks call a spare flop idle while its output drives nothing,
+  even if a change has rewired its data or clock pins, and the clock of a
+  spare flop listed as used is left to the clock and timing checks. The trial
+  change of ``make check-metal-eco`` leaves its spare flop idle in that sense.
+- The exact input wait bench reads ``u_cfg_regs.acknowledge_toggle`` by a
+  hierarchical name to know the cycle of each answer, and it assumes that a
+  write of ``INPUT_WAIT`` is decoded in the cycle before the answer, which
+  the specification does not state.

@@ -154,6 +154,8 @@ def main():
             group = "macros"
         elif lef_class == "CORE SPACER" or master.startswith(("sg13g2_fill", "sg13g2_decap")):
             group = "fill and decap (apart)"
+        elif inst.startswith("spare_"):
+            group = "spare cells"
         elif master.startswith("sg13g2_antenna"):
             group = "antenna diodes"
         elif master.startswith("sg13g2_tie"):
@@ -185,7 +187,7 @@ def main():
 
     order = ["logic", "buffers and inverters of synthesis", "flops", "clock gates", "tie cells", "clock tree",
              "port and scan port buffers", "scan enable tree", "reset trees", "buffers behind tie cells",
-             "repair buffers", "hold cells", "antenna diodes", "logic changed by repair", "macros",
+             "repair buffers", "hold cells", "spare cells", "antenna diodes", "logic changed by repair", "macros",
              "fill and decap (apart)"]
     total = sum(count for group, count in counts.items() if group != "fill and decap (apart)")
     total_area = sum(area for group, area in areas.items() if group not in ("fill and decap (apart)", "macros"))

@@ -24,3 +24,5 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 10_release_1_3_eco_trial,work before 996efac,ECO layout: every check passed but clocks (bench groups not run),passed (not recorded),0,passed (not recorded),0,0,n/a,change on the routed 1.2 layout; port skew 0.751 ns on four new flops on an early leaf; 356 cells added; 747 nets rerouted
 10_release_1_3_signoff,49ba07a,signed off (SIGNOFF PASS) from a clean checkout: base and change,0.348,0,0.093 (fast),0,0,974405,make signoff --record; base 30 and change 31 checks passed; own checks passed on both; 266 cells added; 8 removed; 467 nets rerouted (201 base); 49.5 min
 11_release_1_3,f58581e,released (SIGNOFF PASS with --release) from a clean checkout: base and change,0.348,0,0.093 (fast),0,0,974405,make signoff --release; base 31 checks with 12 faults and record 17 of 17; change 32 checks with 1 fault and record 19 of 19; own checks passed on both; 32.3 min
+12_release_1_4_working_tree,work before de64ce2,every check passed but record (new layout against the release 1.2 figures),1.112,0,0.090 (fast),0,0,975334,signoff run from the working tree without --record; 30 checks passed; 23 spare groups; utilization 51.84%
+12_release_1_4_signoff,de64ce2,signed off (SIGNOFF PASS) from a clean checkout,1.112,0,0.090 (fast),0,0,975334,make signoff --record; 30 checks passed; own checks and footprint passed; 23 spare groups of 21 cells; 51.7 min

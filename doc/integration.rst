@@ -146,13 +146,13 @@ beside it for more than 50 um (the kit's rule TM2.bR), over the block as
 anywhere else. The block draws nothing on TopMetal2, so its own layout cannot
 break the rule.
 
-The static IR drop inside the block is 0.052% of 1.2 V on VDD (0.62 mV) and
-0.044% on VSS (0.53 mV), from the whole sign-off run of record 05 with the
+The static IR drop inside the block is 0.047% of 1.2 V on VDD (0.56 mV) and
+0.064% on VSS (0.77 mV), from the whole sign-off run of record 12 with the
 supplies fed at every TopMetal1 pin shape. Of the specification's 3% per
-rail, the chip's grid may therefore drop 2.948% (35.4 mV) on VDD and 2.956%
-(35.5 mV) on VSS up to the block's TopMetal1 pins. This holds when every
+rail, the chip's grid may therefore drop 2.953% (35.4 mV) on VDD and 2.936%
+(35.2 mV) on VSS up to the block's TopMetal1 pins. This holds when every
 strap is joined. If the chip feeds fewer straps, the drop along the block's
-straps grows, which was not measured. The block drew 38.3 mW on the
+straps grows, which was not measured. The block drew 38.4 mW on the
 testbench's workload at the typical corner in the same run.
 
 Clocks
@@ -165,9 +165,9 @@ and a toggle handshake, so the chip needs no relation between the two.
 The block contains its own clock trees from the two ports. The SRAM clock
 pins are driven by a separate tree that clocks them about 1.0 ns before the
 registers at the slow corner, so that the macro inputs meet their hold times.
-In the routed layout of run record 08 the macros led the mean register by
-0.947 to 1.077 ns at the slow corner (mean register 1.975 ns after the port)
-and by 0.412 to 0.452 ns at the fast corner (mean register 0.850 ns), from
+In the routed layout of run record 12 the macros led the mean register by
+0.995 to 1.113 ns at the slow corner (mean register 2.075 ns after the port)
+and by 0.417 to 0.463 ns at the fast corner (mean register 0.889 ns), from
 the flow's final report. This advance is inside the block and inside its
 timing models. The chip sees only the insertion delay from the port to the
 earliest and latest sink, which the models give as clock tree arcs (table
@@ -211,8 +211,9 @@ ports straight through and every clock gate is open. ``pclk`` is not used.
 The scan outputs are gated by ``test_mode`` and stay low in functional
 operation, where ``test_mode`` and ``scan_en`` must be held low.
 
-In the netlist of run record 08, chain 0 holds 1,148 flops and chains 1 to 7
-hold 1,147 (9,177 in all), from ``scan_chains.txt`` of the views.
+In the netlist of run record 12, chains 0 and 1 hold 1,152 flops and chains
+2 to 7 hold 1,151 (9,210 in all), from ``scan_chains.txt`` of the views. The
+23 spare flops are on no chain.
 Only the shift mode has constraints. Capture cycles (``test_mode`` high,
 ``scan_en`` low) are not timed by any delivered SDC, and no test patterns
 are delivered.

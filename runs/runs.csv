@@ -26,3 +26,5 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 11_release_1_3,f58581e,released (SIGNOFF PASS with --release) from a clean checkout: base and change,0.348,0,0.093 (fast),0,0,974405,make signoff --release; base 31 checks with 12 faults and record 17 of 17; change 32 checks with 1 fault and record 19 of 19; own checks passed on both; 32.3 min
 12_release_1_4_working_tree,work before de64ce2,every check passed but record (new layout against the release 1.2 figures),1.112,0,0.090 (fast),0,0,975334,signoff run from the working tree without --record; 30 checks passed; 23 spare groups; utilization 51.84%
 12_release_1_4_signoff,de64ce2,signed off (SIGNOFF PASS) from a clean checkout,1.112,0,0.090 (fast),0,0,975334,make signoff --record; 30 checks passed; own checks and footprint passed; 23 spare groups of 21 cells; 51.7 min
+12_release_1_4_ci,efbbb16,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run; bench, coverage, mutants, placed equivalence, floorplan check, exact INPUT_WAIT bench, early sign-off; 11.3 min
+12_release_1_4_release_attempt,efbbb16,release run failed (SIGNOFF FAIL): one fault entry could not be read,1.112,0,0.090 (fast),0,0,975334,make signoff --release; 30 checks passed and record 17 of 17; faults 17 of 18: metal_eco_adds_cell had neither a build nor a patch; own checks and footprint passed; 30.2 min

@@ -206,12 +206,13 @@ says = "FAIL: spare group 05 is missing"
 needs = ["build/pnr/final.def"]
 release = true
 
-# a metal-only change that places a cell must stop the change stage
+# a trial metal-only change that places a cell must stop the change stage
 [[fault]]
 name = "metal_eco_adds_cell"
-command = "make eco -o build/pnr/6_2_detail_route.odb ECO_SCRIPT=tests/faults/eco_adds_cell.tcl ECO_METAL_ONLY=1 ECO_DIR=build/eco_fault"
+build = "cp tests/faults/eco_adds_cell.tcl tests/eco/spare_trial.tcl"
+command = "make check-metal-eco"
 says = "a metal-only change added, removed, moved or resized 1 cells"
-needs = ["build/pnr/6_2_detail_route.odb", "build/pnr/fdpch.spef", "build/synth/cells/dont_use.txt"]
+needs = ["build/pnr/6_2_detail_route.odb", "build/pnr/fdpch.spef", "build/pnr/final.def", "build/synth/cells/dont_use.txt"]
 release = true
 
 # a spare flop that drives logic must be on a chain

@@ -378,3 +378,47 @@ because the make target reads the SDC files from ``constraints``. The second
 session failed as well (``16633 clock pins have a slew over 20 ps at typ``).
 In the netlists ``m_axis_rec_tvalid`` is unknown for three edges only,
 against the whole run in the RTL, and each of the three fails.
+
+The faults added in release 1.4 were caught in the release runs of run
+record 12, each with the line below. ``metal_eco_adds_cell`` first had no
+build step, which the sign-off command refused on commit efbbb16. Rewritten
+as a build step, it was caught on commit 1db113f with the other 17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Damage
+     - Target
+     - Result
+   * - ``chain_unbalanced``
+     - ``u_cfg_regs.wait_count[3]`` moved behind a flop of another chain in
+       the final netlist
+     - ``check-chain-balance``
+     - ``FAIL: the chains differ by 3 flops, more than 1``
+   * - ``input_wait_unregistered``
+     - the waiting bit of ``rtl/sample_writer.sv`` made a wire
+     - ``check-input-wait``
+     - ``ERROR: INPUT_WAIT read 4 (random, within) answered at edge 147
+       returns 6, expected 5``
+   * - ``input_wait_count_long``
+     - the waiting bit held one edge longer
+     - ``check-input-wait``
+     - ``ERROR: INPUT_WAIT read 5 (random, within) answered at edge 170
+       returns 16, expected 8``
+   * - ``spare_group_missing``
+     - spare group 05 removed from the DEF with its nets
+     - ``check-spares``
+     - ``FAIL: spare group 05 is missing``, and a row 549.8 um from the
+       nearest group
+   * - ``spare_flop_off_chain``
+     - the output of ``spare_g05_flop_0`` made to drive a functional flop in
+       the final netlist
+     - ``check-chain-balance``
+     - ``FAIL: spare flop spare_g05_flop_0 is on no chain, but Q drives
+       u_sir_unit.state_write_data[31]$_DFF_P_ D``
+   * - ``metal_eco_adds_cell``
+     - the trial metal-only change replaced by an edit that places a buffer
+     - ``check-metal-eco``
+     - ``a metal-only change added, removed, moved or resized 1 cells,
+       first eco_fault_buffer``

@@ -36,6 +36,29 @@ figures (setup +1.112 ns against +0.932 ns, 390 excepted endpoints against
 380). The routed DEF and the abstract of the clean run equal those of the
 working tree byte for byte.
 
+Release run
+-----------
+
+The first release run, on a clean checkout of efbbb16 (the commit that holds
+this run's figures, the README and the integration notes), passed every
+check and matched the record (17 of 17), but the sign-off command refused
+one fault entry: ``metal_eco_adds_cell`` named a command but neither a build
+nor a patch, so the faults check ended 17 of 18 and the verdict was
+``SIGNOFF FAIL``. The fault now puts a cell-adding edit in place of the
+trial change, which ``make check-metal-eco`` must refuse. On a clean
+checkout of 1db113f, ``make signoff SIGNOFF_FLAGS=--release PNR_THREADS=4
+SIGNOFF_JOBS=4`` then ended ``SIGNOFF PASS`` with every own check passed,
+in 29.8 minutes::
+
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       18 of 18 items passed, 50 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS fdpch: 31 passed; not applicable: frozen, rebuilt, levels
+
+Release 1.4 is commit 1db113f. CI (``.ci/run`` with an empty ``HOME``)
+passed on clean checkouts of efbbb16 (11.3 minutes) and 1db113f (11.0
+minutes).
+
 Before and after
 ----------------
 

@@ -28,3 +28,5 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 12_release_1_4_signoff,de64ce2,signed off (SIGNOFF PASS) from a clean checkout,1.112,0,0.090 (fast),0,0,975334,make signoff --record; 30 checks passed; own checks and footprint passed; 23 spare groups of 21 cells; 51.7 min
 12_release_1_4_ci,efbbb16,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run; bench, coverage, mutants, placed equivalence, floorplan check, exact INPUT_WAIT bench, early sign-off; 11.3 min
 12_release_1_4_release_attempt,efbbb16,release run failed (SIGNOFF FAIL): one fault entry could not be read,1.112,0,0.090 (fast),0,0,975334,make signoff --release; 30 checks passed and record 17 of 17; faults 17 of 18: metal_eco_adds_cell had neither a build nor a patch; own checks and footprint passed; 30.2 min
+12_release_1_4,1db113f,released (SIGNOFF PASS with --release) from a clean checkout,1.112,0,0.090 (fast),0,0,975334,make signoff --release; 31 checks passed; 18 faults caught; record 17 of 17; own checks and footprint passed; 29.8 min
+12_release_1_4_ci,1db113f,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run; 11.0 min

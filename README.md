@@ -36,6 +36,12 @@ and clears (`make check-input-wait`).
 
 On a clean checkout of commit de64ce2, `make signoff SIGNOFF_FLAGS=--record`
 ended `SIGNOFF PASS` and every project check passed (run record 12).
+Release 1.4 is commit 1db113f, which holds those figures: on a clean
+checkout of it, `make signoff SIGNOFF_FLAGS=--release` ended `SIGNOFF PASS`
+with the release bars (31 checks, 18 planted faults caught, the record
+matched) and every project check and the footprint comparison passed, in
+29.8 minutes. CI passed on the same checkout in 11.0 minutes. A first release
+run on efbbb16 failed only because one fault entry had no build step.
 
 Release 1.3 is commit f58581e (run record 11), a change on the routed
 release 1.2 layout whose patch, layout script and second sign-off

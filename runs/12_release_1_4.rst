@@ -203,6 +203,10 @@ views list every instance and group, and
 Each group holds 21 cells on 263.09 um2, the whole 6,051 um2 (0.19% of the
 core), and the farthest row site lies 376.9 um from a group centre.
 
+.. csv-table:: Spare groups of release 1.4 (``spare_groups.csv`` of the views)
+   :file: ../doc/integration/spare_groups.csv
+   :header-rows: 1
+
 The trial metal-only change of ``make check-metal-eco`` took
 ``spare_g12_nand2_0``, ``spare_g12_inverter_0`` and ``spare_g12_flop_0``
 into use with a register 320 um away. Four nets lost their wires and were

@@ -230,18 +230,32 @@ integration-tables: $(VIEWS)
 	cp $(VIEW_TABLES)/*.csv $(VIEWS_DIR)/spare_groups.csv doc/integration/
 
 # change on the routed layout
-# ECO_SCRIPT holds the edits, in the place-and-route tool's Tcl, and runs
-# between an incremental global route and a detailed route of what it touched.
+# ECO_SCRIPT holds the edits, in the place-and-route tool's Tcl. A change
+# that may add cells runs between an incremental global route and a detailed
+# route of what it touched. A metal-only change (ECO_METAL_ONLY=1) unwires
+# the nets whose pins it changes, routes them alone against every other net
+# held as fixed wiring, and splices their wiring into the patched layout.
 ECO_DIR := $(PNR_DIR)/eco
 ECO_METAL_ONLY ?= 0
+eco_step = $(1) > $(ECO_DIR)/$(2).log 2>&1 || { tail -20 $(ECO_DIR)/$(2).log; exit 1; }
 
 eco: $(PNR_DIR)/6_2_detail_route.odb
 	@test -n "$(ECO_SCRIPT)" || { echo "make eco: give the edits as ECO_SCRIPT=FILE"; exit 1; }
-	@mkdir -p $(ECO_DIR) $(PNR_DIR)/logs
-	$(PNR_ENV) ECO_SCRIPT=$(ECO_SCRIPT) ECO_DIR=$(ECO_DIR) ECO_METAL_ONLY=$(ECO_METAL_ONLY) $(PNR_RUN) flow/eco.tcl \
-	    > $(PNR_DIR)/logs/eco.log 2>&1 \
-	    || { tail -20 $(PNR_DIR)/logs/eco.log; exit 1; }
+	@rm -rf $(ECO_DIR)
+	@mkdir -p $(ECO_DIR)
+	@$(call eco_step,$(PNR_ENV) ECO_SCRIPT=$(ECO_SCRIPT) ECO_DIR=$(ECO_DIR) ECO_METAL_ONLY=$(ECO_METAL_ONLY) \
+	    $(PNR_RUN) flow/eco.tcl,eco)
+ifeq ($(ECO_METAL_ONLY),1)
+	@cat $(ECO_DIR)/eco_edit.txt
+	@$(call eco_step,$(PNR_ENV) ECO_DIR=$(ECO_DIR) ECO_ROUTE_STEP=route $(PNR_RUN) flow/eco_route.tcl,eco_route)
+	@cat $(ECO_DIR)/eco_route.txt
+	python3 scripts/splice_def.py $(ECO_DIR)/patched.def $(ECO_DIR)/routed_changes.def $(ECO_DIR)/changed_nets.txt \
+	    $(ECO_DIR)/final.def
+	@$(call eco_step,$(PNR_ENV) ECO_DIR=$(ECO_DIR) ECO_ROUTE_STEP=load $(PNR_RUN) flow/eco_route.tcl,eco_load)
+	@cat $(ECO_DIR)/eco_load.txt
+else
 	@cat $(ECO_DIR)/eco.txt
+endif
 
 # synthesis at each accepted channel count, with the cells and flops of every unit
 # Every cell is named by its unit here. The kept unit borders buffer some high-fanout nets that the

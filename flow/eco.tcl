@@ -69,7 +69,6 @@ if {$metal_only} {
       $net setDoNotTouch 0
     }
   }
-  global_route -start_incremental
   source $eco_script
   set changed {}
   set after_places [cell_places]
@@ -104,6 +103,40 @@ if {$metal_only} {
       $net setDoNotTouch 1
     }
   }
+
+  # nets whose pins changed lose their wires and go to the router alone
+  # Every other net keeps its wiring exactly. flow/eco_route.tcl routes the
+  # changed nets against the rest held as fixed wiring.
+  set after [net_pins]
+  set rerouted {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+      lappend rerouted $name
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  set removed_nets 0
+  dict for {name pins} $before {
+    if {[$block findNet $name] eq "NULL"} {
+      incr removed_nets
+    }
+  }
+  if {$removed_nets > 0} {
+    error "a metal-only change removed $removed_nets nets"
+  }
+  set list_file [open $eco_dir/changed_nets.txt w]
+  puts $list_file [join $rerouted "\n"]
+  close $list_file
+  write_def $eco_dir/patched.def
+  set lines [list "nets unwired for rerouting [llength $rerouted]" \
+    "metal only: no cell added, removed, moved or resized; $used spare cells in use" \
+    "run time [expr {[clock seconds] - $start_time}] s"]
+  write_stage_report eco_edit $lines 0
+  file rename -force $pnr_dir/reports/eco_edit.txt $eco_dir/eco_edit.txt
+  exit
 } else {
   # edits on a locked placement
   # Cells that stood before the edits are locked while the new ones are
@@ -141,17 +174,7 @@ global_route -end_incremental
 file delete -force $eco_dir/route_drc.rpt
 detailed_route -output_drc $eco_dir/route_drc.rpt -verbose 1
 
-# antennas of new wires
-# A metal-only change meets the rule with bridges to a higher metal, since a
-# diode would be a new cell in the base layers.
-if {$metal_only} {
-  for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
-    repair_antennas $antenna_cell -ratio_margin $antenna_margin -jumper_only
-    detailed_route -output_drc $eco_dir/route_drc.rpt -verbose 1
-  }
-} else {
-  filler_placement $fill_cells
-}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 lassign [router_markers $eco_dir/route_drc.rpt] violations edge_markers
@@ -159,9 +182,6 @@ set antennas [check_antennas -report_file $eco_dir/antennas.txt]
 
 set lines [list "nets unwired for rerouting $touched" "router violations $violations, port markers on the notch edge $edge_markers" \
   "antenna violations $antennas"]
-if {$metal_only} {
-  lappend lines "metal only: no cell added, removed, moved or resized; $used spare cells in use"
-}
 lappend lines "run time [expr {[clock seconds] - $start_time}] s"
 write_stage_report eco $lines 0
 file rename -force $pnr_dir/reports/eco.txt $eco_dir/eco.txt

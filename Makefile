@@ -279,3 +279,4 @@ $(BUILD)/synth_ch%/units.txt: FORCE $(APPROVED_LIST) $(DONT_USE_LIST)
 
 
 include project.mk
+include eco/revision1.mk

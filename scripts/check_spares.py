@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds the spare cell groups of a final DEF to their mix, names, places, tie cells, clock and reach."""
+"""Holds the spare cells of a final DEF to the release 1.4 spare table, their mix, places, ties, clock and reach,
+and to the list of spares in use."""
 
 import argparse
 import csv
@@ -18,6 +19,7 @@ HIGH_PINS = {"RESET_B"}
 SCAN_PINS = ("SCD", "SCE")
 CLOCK_STAGE = re.compile(r"sg13g2_(buf|inv)_")
 FAMILY = {"N": "N", "FN": "N", "S": "S", "FS": "S"}
+TABLE_COLUMNS = ("instance", "cell", "group", "x_um", "y_um", "orientation")
 REPORT_LIMIT = 10
 
 
@@ -67,6 +69,26 @@ def read_mix(path):
     return mix
 
 
+def read_table(path):
+    """Spare instances of the committed table as {name: (cell, group, x, y, orientation)}, x and y in um."""
+    lines = [line for line in Path(path).read_text().splitlines() if line.strip() and not line.startswith("#")]
+    reader = csv.DictReader(lines)
+    if tuple(reader.fieldnames or ()) != TABLE_COLUMNS:
+        raise LayoutError(f"{path}: columns {','.join(reader.fieldnames or [])}, not {','.join(TABLE_COLUMNS)}")
+    table = {}
+    for number, line in enumerate(reader, 1):
+        if None in line or any(value is None or not value.strip() for value in line.values()):
+            raise LayoutError(f"{path}: row {number} of the table does not have {len(TABLE_COLUMNS)} fields")
+        name = line["instance"].strip()
+        if name in table:
+            raise LayoutError(f"{path}: {name} is listed twice")
+        table[name] = (line["cell"].strip(), line["group"].strip(), float(line["x_um"]), float(line["y_um"]),
+                       line["orientation"].strip())
+    if not table:
+        raise LayoutError(f"{path}: no spare instance listed")
+    return table
+
+
 def read_used(path):
     names = []
     for line in Path(path).read_text().splitlines():
@@ -104,6 +126,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF")
+    parser.add_argument("--table", default=str(ROOT / "doc" / "integration" / "spares_release_1_4.csv"),
+                        help="committed spare table of the base layout")
     parser.add_argument("--cells", default=str(ROOT / "flow" / "spare_cells.csv"), help="mix of one group")
     parser.add_argument("--settings", default=str(ROOT / "flow" / "settings.tcl"), help="for the macro halo")
     parser.add_argument("--used", help="spare instances that a metal-only change has taken into use, one a line")
@@ -118,9 +142,12 @@ def main():
     parser.add_argument("--clock", default="clk_core")
     arguments = parser.parse_args()
     prefix = arguments.prefix
+    table_name = Path(arguments.table).name
+    used_name = arguments.used or "the list of used spares, which is not given"
 
     try:
         mix = read_mix(arguments.cells)
+        table = read_table(arguments.table)
         listed = read_used(arguments.used) if arguments.used else []
         halo = float(read_settings(Path(arguments.settings))["macro_halo"])
         masters = read_pins(arguments.lef)
@@ -167,16 +194,49 @@ def main():
     def direction(name, pin):
         return masters[components[name]["master"]]["pins"].get(pin)
 
-    # names and numbering
+    # names
     groups, stray = spare_groups(spares, prefix)
     report([f"{name} does not follow {prefix}g<NN>_<role>_<k>" for name in stray],
            f"{len(spares)} spare instances named {prefix}g<NN>_<role>_<k>")
-    numbers = sorted(int(number) for number in groups)
-    if not numbers:
+    if not groups:
         print("FAIL: no spare group found")
         return 1
-    report([f"spare group {number:02d} is missing" for number in range(numbers[-1]) if number not in numbers],
-           f"groups numbered 00 to {numbers[-1]:02d} without a gap")
+
+    # against the committed table
+    # A group whose every cell is gone is named once, so that the loss of a whole group reads as such.
+    table_groups = {}
+    for name, (_, number, _, _, _) in table.items():
+        table_groups.setdefault(number, []).append(name)
+    present = set(spares)
+    problems = []
+    for number, names in sorted(table_groups.items()):
+        lost = [name for name in names if name not in present]
+        if len(lost) == len(names):
+            problems.append(f"spare group {number} is missing: none of its {len(names)} cells in {table_name} "
+                            f"is in the layout")
+        else:
+            problems += [f"{name} ({table[name][0]}) of group {number} in {table_name} is missing" for name in lost]
+    problems += [f"{name} is not in {table_name}" for name in spares if name not in table]
+    for name in spares:
+        if name not in table:
+            continue
+        cell, number, x, y, orient = table[name]
+        item = components[name]
+        match = name_pattern(prefix).fullmatch(name)
+        if match and match.group(1) != number:
+            problems.append(f"{table_name} puts {name} in group {number}")
+        if item["master"] != cell:
+            problems.append(f"{name} is {item['master']}, {table_name} has {cell}")
+        if item["location"] is None:
+            problems.append(f"{name} is not placed, {table_name} has it at {x:.3f} {y:.3f} um")
+        elif (round(item["location"][0] * units), round(item["location"][1] * units)) != \
+                (round(x * units), round(y * units)):
+            problems.append(f"{name} is at {item['location'][0]:.3f} {item['location'][1]:.3f} um, "
+                            f"{table_name} has {x:.3f} {y:.3f} um")
+        elif item["orient"] != orient:
+            problems.append(f"{name} is {item['orient']}, {table_name} has {orient}")
+    report(problems, f"{len(spares)} spare cells in {len(groups)} groups as in {table_name}: "
+                     f"cell, group, place and orientation")
     report([] if len(groups) >= arguments.min_groups
            else [f"{len(groups)} spare groups, fewer than {arguments.min_groups}"],
            f"{len(groups)} spare groups, at least {arguments.min_groups}")
@@ -306,111 +366,28 @@ def main():
     report(problems, f"every spare cell within {arguments.spread:g} um (Manhattan) of its group centre, "
                      f"every group on at most {arguments.rows} adjacent rows")
 
-    # spare pins
-    # A tie net is known by its tie cell and the group's prefix, not by its full name, because a netlist
-    # cannot hold a net and an instance of one name, so the flow names the two apart.
-    def tied(number, members, net, role):
-        return net is not None and net.startswith(f"{prefix}g{number}_") and any(
-            pin_net.get((tie, TIE_CELLS[role][1])) == net for (tie_role, _), tie in members.items() if tie_role == role)
+    # clock tree
+    def is_stage(instance):
+        item = components.get(instance)
+        return item is not None and not instance.startswith(prefix) and CLOCK_STAGE.match(item["master"]) is not None
 
-    untied = {}
-    driving = {}
-    tie_loads = {}
-    for number, members in sorted(groups.items()):
-        inputs = {name for (role, _), name in members.items() if role not in TIE_CELLS}
-        for (role, _), name in sorted(members.items()):
-            if role in TIE_CELLS:
-                output = TIE_CELLS[role][1]
-                net = pin_net.get((name, output))
-                loads = [(instance, pin) for instance, pin in layout["nets"].get(net, [])
-                         if (instance, pin) != (name, output)]
-                outside = [f"{instance} {pin}" for instance, pin in loads
-                           if instance not in inputs or direction(instance, pin) != "INPUT"]
-                tie_loads[name] = (role, net, loads, outside)
-                continue
-            for pin, kind in sorted(masters[components[name]["master"]]["pins"].items()):
-                net = pin_net.get((name, pin))
-                if kind == "OUTPUT" and net is not None and len(layout["nets"][net]) > 1:
-                    driving.setdefault(name, []).append((pin, f"{name} {pin} drives {net}"))
-                if kind != "INPUT" or pin == CLOCK_PIN:
-                    continue
-                tie_role = "tie_high" if pin in HIGH_PINS else "tie_low"
-                if not tied(number, members, net, tie_role):
-                    untied.setdefault(name, []).append(
-                        (pin, f"{name} {pin} is open" if net is None
-                         else f"{name} {pin} is on {net}, not on a {tie_role} net of group {number}"))
+    def is_flop(instance, pin):
+        item = components.get(instance)
+        return (pin == CLOCK_PIN and item is not None and item["master"] in masters
+                and "Q" in masters[item["master"]]["pins"])
 
-    # spares in use
-    # A listed spare that is still idle means a stale list, and it would escape the checks below.
-    grouped = {name: number for number, members in groups.items() for name in members.values()}
-    used = set(listed) & set(grouped)
-    if arguments.used:
-        problems = [f"{name} is listed {listed.count(name)} times in {arguments.used}"
-                    for name in sorted(set(listed)) if listed.count(name) > 1]
-        for name in sorted(set(listed) - used):
-            problems.append(f"{name} in {arguments.used} is not a spare instance of the layout")
-        for name in sorted(used):
-            if name in tie_loads and not tie_loads[name][3]:
-                problems.append(f"{name} is listed as used, but drives only spare inputs of group {grouped[name]}")
-            elif name not in tie_loads and name not in untied and name not in driving:
-                problems.append(f"{name} is listed as used, but its inputs are tied and its outputs open")
-        report(problems, f"{counted(len(used), 'spare instance')} listed as used in {arguments.used}"
-                         + (", each wired into other logic" if used else ""))
-    used_cells = used - set(tie_loads)
-    exempt = f", {counted(len(used_cells), 'used spare')} exempt" if used_cells else ""
+    def driver_of(net):
+        drivers = [(instance, pin) for instance, pin in layout["nets"].get(net, [])
+                   if instance == "PIN" or (components.get(instance, {}).get("master") in masters
+                                            and direction(instance, pin) == "OUTPUT")]
+        return drivers[0] if len(drivers) == 1 else None
 
-    # inputs on tie cells of the group
-    report([problem for name, pins in sorted(untied.items()) if name not in used for _, problem in pins],
-           f"every spare input on a tie net of its own group, {'/'.join(sorted(HIGH_PINS))} high, "
-           f"the rest low{exempt}")
-
-    # tie cell loads
-    # A tie cell whose loads a change has moved away stays in place, so it may drive nothing.
-    in_use = {grouped[name] for name in used}
-    problems = []
-    for name, (role, net, loads, outside) in sorted(tie_loads.items()):
-        number = grouped[name]
-        output = TIE_CELLS[role][1]
-        if net is None or not net.startswith(f"{prefix}g{number}_"):
-            problems.append(f"{name} {output} is on {net or 'no net'}, not on a net named {prefix}g{number}_*")
-            continue
-        if outside and name not in used:
-            problems.append(f"{name} drives {outside[0]}, which is no spare input of group {number}")
-        if not loads and number not in in_use:
-            problems.append(f"{name} drives nothing")
-        elif len(loads) > arguments.tie_fanout:
-            problems.append(f"{name} drives {len(loads)} inputs, more than {arguments.tie_fanout}")
-    passed = f"every tie net drives 1 to {arguments.tie_fanout} spare inputs of its own group"
-    if in_use:
-        passed += f", 0 to {arguments.tie_fanout} in groups with used spares ({' '.join(sorted(in_use))})"
-    if used - used_cells:
-        passed += (f", {counted(len(used - used_cells), 'used tie cell')} "
-                   f"up to {arguments.tie_fanout} inputs of any cell")
-    report(problems, passed)
-
-    # open outputs
-    report([problem for name, pins in sorted(driving.items()) if name not in used for _, problem in pins],
-           f"every spare output is open{exempt}")
-
-    # scan chains
-    flops = [name for members in groups.values() for (role, _), name in members.items()
-             if role not in TIE_CELLS and all(pin in masters[components[name]["master"]]["pins"] for pin in SCAN_PINS)]
-    unused_flops = [name for name in flops if name not in used]
-    problems = [f"{name} {pin} is on {pin_net.get((name, pin)) or 'no net'}, not tied low"
-                for name in unused_flops for pin, _ in untied.get(name, []) if pin in SCAN_PINS]
-    problems += [problem for name in unused_flops for _, problem in driving.get(name, [])]
-    report(problems, f"no spare flop on a scan chain: {len(unused_flops)} flops with "
-                     f"{' and '.join(SCAN_PINS)} tied low and outputs open"
-                     + (f", {counted(len(flops) - len(unused_flops), 'used flop')} exempt"
-                        if len(unused_flops) < len(flops) else ""))
-
-    # flop clocks
     def source_of(net):
         seen = set()
         while net and net not in seen:
             seen.add(net)
             drivers = [(instance, pin) for instance, pin in layout["nets"].get(net, [])
-                       if instance == "PIN" or (instance in components and components[instance]["master"] in masters
+                       if instance == "PIN" or (components.get(instance, {}).get("master") in masters
                                                 and direction(instance, pin) == "OUTPUT")]
             if len(drivers) != 1:
                 return f"{len(drivers)} drivers on {net}"
@@ -422,39 +399,153 @@ def main():
             net = pin_net.get((instance, "A"))
         return "a loop" if net else "an open buffer input"
 
-    def driver_of(net):
-        return next((instance for instance, pin in layout["nets"][net] if instance != "PIN"
-                     and components.get(instance, {}).get("master") in masters
-                     and direction(instance, pin) == "OUTPUT"), None)
-
-    # A used flop may take another clock, so only the idle ones are held to the tree.
-    clocked = [name for members in groups.values() for (role, _), name in members.items()
-               if role not in TIE_CELLS and CLOCK_PIN in masters[components[name]["master"]]["pins"]]
-    used_clocked = [name for name in clocked if name in used]
-    clocked = [name for name in clocked if name not in used]
-    problems = []
-    for name in clocked:
-        net = pin_net.get((name, CLOCK_PIN))
+    def off_leaf(net):
+        """Why a clock pin on this net is not on a leaf of the tree, or None."""
         if net is None:
-            problems.append(f"{name} {CLOCK_PIN} is open")
-            continue
-        source = source_of(net)
+            return f"{CLOCK_PIN} is open"
         driver = driver_of(net)
-        sinks = [(instance, pin) for instance, pin in layout["nets"][net] if instance != driver]
-        stages = [instance for instance, _ in sinks
-                  if instance in components and CLOCK_STAGE.match(components[instance]["master"])]
+        if driver is None or driver[0] == "PIN" or not is_stage(driver[0]):
+            return f"{CLOCK_PIN} is on {net}, which no buffer of the clock tree drives"
+        source = source_of(net)
         if source != arguments.clock:
-            problems.append(f"{name} {CLOCK_PIN} is on {net}, which comes from {source}, not from {arguments.clock}")
-        elif driver is None or not CLOCK_STAGE.match(components[driver]["master"]):
-            problems.append(f"{name} {CLOCK_PIN} is on {net}, which no buffer of the tree drives")
-        elif stages:
-            problems.append(f"{name} {CLOCK_PIN} is on {net}, which feeds the tree stage {stages[0]}, not a leaf")
-        elif len(sinks) > arguments.leaf_fanout:
-            problems.append(f"{name} {CLOCK_PIN} is on {net} with {len(sinks)} sinks, "
-                            f"more than {arguments.leaf_fanout}")
-    report(problems, f"every spare flop ({len(clocked)}) clocked from a leaf of the {arguments.clock} tree "
-                     f"with at most {arguments.leaf_fanout} sinks"
-                     + (f", {counted(len(used_clocked), 'used flop')} exempt" if used_clocked else ""))
+            return f"{CLOCK_PIN} is on {net}, which comes from {source}, not from {arguments.clock}"
+        sinks = [(instance, pin) for instance, pin in layout["nets"][net] if (instance, pin) != driver]
+        others = [f"{instance} {pin}" for instance, pin in sinks if not is_flop(instance, pin)]
+        if others:
+            return f"{CLOCK_PIN} is on {net}, which feeds {others[0]}, so it is no leaf"
+        return None
+
+    # tie nets
+    # A tie net is known by the tie cell that drives it, and its name must carry the group's prefix too,
+    # because a netlist cannot hold a net and an instance of one name, so the flow names the two apart.
+    grouped = {name: number for number, members in groups.items() for name in members.values()}
+    ties = {name: role for members in groups.values() for (role, _), name in members.items() if role in TIE_CELLS}
+    tie_of_net = {}
+    for name, role in ties.items():
+        net = pin_net.get((name, TIE_CELLS[role][1]))
+        if net is not None:
+            tie_of_net[net] = name
+
+    # idle spares
+    # A spare is idle only if every input hangs on a tie net of its own group, its clock on a leaf of the
+    # tree and every output drives nothing. Anything else is a connection of a change.
+    connected = {}
+    polarity = []
+    leaf_sinks = {}
+    for name in spares:
+        if name in ties or name not in grouped:
+            continue
+        number = grouped[name]
+        reasons = []
+        for pin, kind in sorted(masters[components[name]["master"]]["pins"].items()):
+            net = pin_net.get((name, pin))
+            if kind == "OUTPUT":
+                if net is not None and len(layout["nets"][net]) > 1:
+                    reasons.append(f"{pin} drives {net}")
+                continue
+            if kind != "INPUT":
+                continue
+            if pin == CLOCK_PIN:
+                reason = off_leaf(net)
+                if reason:
+                    reasons.append(reason)
+                else:
+                    leaf_sinks[name] = (net, len(layout["nets"][net]) - 1)
+                continue
+            tie = tie_of_net.get(net)
+            if net is None:
+                reasons.append(f"{pin} is open")
+            elif tie is None or grouped[tie] != number:
+                reasons.append(f"{pin} is on {net}, not on a tie net of group {number}")
+            elif (ties[tie] == "tie_high") != (pin in HIGH_PINS):
+                polarity.append(f"{name} {pin} is on the {ties[tie].replace('_', '-')} net {net}")
+        if reasons:
+            connected[name] = reasons
+    idle = {name for name in grouped if name not in ties and name not in connected}
+    leaf_sinks = {name: leaf for name, leaf in leaf_sinks.items() if name in idle}
+
+    def idle_input(instance, pin):
+        return instance in idle and direction(instance, pin) == "INPUT" and pin != CLOCK_PIN
+
+    # tie cells
+    # A tie cell that feeds a spare beyond its group's idle inputs is in use, but that spare is connected
+    # too and must be listed itself. Only a tie cell that feeds other logic needs a listing of its own.
+    used = set(listed) & set(grouped)
+    tie_loads = {}
+    for name, role in sorted(ties.items()):
+        output = TIE_CELLS[role][1]
+        net = pin_net.get((name, output))
+        loads = [(instance, pin) for instance, pin in layout["nets"].get(net, []) if (instance, pin) != (name, output)]
+        beyond = [(instance, pin) for instance, pin in loads
+                  if not (idle_input(instance, pin) and grouped.get(instance) == grouped[name])]
+        tie_loads[name] = (role, net, loads, beyond)
+        outside = [(instance, pin) for instance, pin in beyond if instance not in grouped]
+        if outside:
+            connected[name] = [f"{output} drives {instance} {pin}, which is no spare" for instance, pin in outside]
+
+    # spares in use and the list
+    problems = [f"{name} is listed {listed.count(name)} times in {used_name}"
+                for name in sorted(set(listed)) if listed.count(name) > 1]
+    problems += [f"{name} in {used_name} is not a spare instance of the layout" for name in sorted(set(listed) - used)]
+    for name in sorted(used):
+        if name in ties:
+            if not tie_loads[name][3]:
+                problems.append(f"{name} is listed as used, but drives only idle spare inputs of group {grouped[name]}")
+        elif name in idle:
+            clock = "clock on a leaf of the tree, " if name in leaf_sinks else ""
+            problems.append(f"{name} is listed as used, but it is idle: inputs on its group's tie nets, "
+                            f"{clock}outputs open")
+    report(problems, f"{counted(len(used), 'spare instance')} listed as used in {used_name}"
+                     + (", each connected beyond its idle state" if used else ""))
+
+    problems = []
+    for name, reasons in sorted(connected.items()):
+        if name in used:
+            continue
+        more = f", and {len(reasons) - 1} more" if len(reasons) > 1 else ""
+        problems.append(f"{name} is connected but not listed in {used_name}: {reasons[0]}{more}")
+    idle_flops = [name for name in idle if all(pin in masters[components[name]["master"]]["pins"] for pin in SCAN_PINS)]
+    report(problems, f"every spare idle or listed: {len(idle)} idle with inputs on tie nets of their own group, "
+                     f"clocks on leaves of the {arguments.clock} tree and outputs open, so {len(idle_flops)} "
+                     f"idle flops on no scan chain; {counted(len(used), 'listed spare')} in use")
+
+    # idle spares as placed
+    polarity = [problem for problem in polarity if problem.split()[0] in idle]
+    report(polarity, f"every idle spare with {'/'.join(sorted(HIGH_PINS))} on tie-high and the other inputs "
+                     f"on tie-low")
+    problems = [f"{name} {CLOCK_PIN} is on {net} with {sinks} sinks, more than {arguments.leaf_fanout}"
+                for name, (net, sinks) in sorted(leaf_sinks.items()) if sinks > arguments.leaf_fanout]
+    alone = sorted(name for name, (_, sinks) in leaf_sinks.items() if sinks == 1)
+    report(problems, f"every idle spare flop ({len(leaf_sinks)}) on a leaf of the {arguments.clock} tree with at most "
+                     f"{arguments.leaf_fanout} sinks" + (f", {len(alone)} alone on its leaf ({' '.join(alone)})"
+                                                          if alone else ""))
+
+    # tie cell loads
+    # A tie cell whose loads a change has moved away stays in place, so it may drive nothing.
+    in_use = {grouped[name] for name in used}
+    problems = []
+    for name, (role, net, loads, beyond) in sorted(tie_loads.items()):
+        number = grouped[name]
+        output = TIE_CELLS[role][1]
+        if net is None or not net.startswith(f"{prefix}g{number}_"):
+            problems.append(f"{name} {output} is on {net or 'no net'}, not on a net named {prefix}g{number}_*")
+            continue
+        others = [f"{instance} {pin}" for instance, pin in loads
+                  if instance == "PIN" or instance not in components or direction(instance, pin) != "INPUT"]
+        if others:
+            problems.append(f"{name} drives {others[0]}, which is no cell input")
+        if not loads and number not in in_use:
+            problems.append(f"{name} drives nothing")
+        elif len(loads) > arguments.tie_fanout:
+            problems.append(f"{name} drives {len(loads)} inputs, more than {arguments.tie_fanout}")
+    passed = f"every tie net drives 1 to {arguments.tie_fanout} idle inputs of its own group"
+    if in_use:
+        passed += (f", 0 to {arguments.tie_fanout} inputs of its group or of listed spares in groups with "
+                   f"used spares ({' '.join(sorted(in_use))})")
+    if used & set(ties):
+        passed += (f", {counted(len(used & set(ties)), 'listed tie cell')} up to {arguments.tie_fanout} "
+                   f"inputs of any cell")
+    report(problems, passed)
 
     # reach
     if not centres:
@@ -473,6 +564,7 @@ def main():
     print(f"FIGURE spare_groups {len(groups)}")
     print(f"FIGURE spare_cells {len(spares)}")
     print(f"FIGURE spare_used {len(used)}")
+    print(f"FIGURE spare_connected_unlisted {len(set(connected) - used)}")
     print(f"FIGURE spare_area_um2 {area:.1f}")
     print(f"FIGURE spare_reach_um {worst:.1f}")
     return 1 if failures else 0

@@ -20,7 +20,7 @@ CLOCK_CORNERS := slow fast typ
     check-utilization check-hold-area check-offlist check-tm2 check-clocks measure
 
 own-checks: check-scan check-chain-balance check-xprop check-utilization check-hold-area check-offlist check-tm2 \
-    check-clocks check-input-wait check-input-wait-synth check-spares check-metal-eco
+    check-clocks check-input-wait check-input-wait-synth check-spares check-metal-eco check-base
 
 check_input = @test -f $(1) || { echo "$@: $(1) not found"; exit 1; }
 
@@ -144,7 +144,7 @@ INPUT_WAIT_BENCH := tests/input_wait/input_wait_exact_tb.sv
 INPUT_WAIT_SUMMARY := ^(INPUT_WAIT:|FIGURE|BENCH)
 input_wait_figure = @grep -qx 'FIGURE input_wait_mismatches 0' $(1) || { echo "$@: $(1) has no zero mismatch figure"; exit 1; }
 
-.PHONY: check-input-wait check-input-wait-synth
+.PHONY: check-input-wait check-input-wait-synth check-input-wait-netlist
 
 check-input-wait: $(SIM_CELLS)
 	$(call sim_check,input_wait_exact_tb,,$(INPUT_WAIT_SUMMARY),$(CHECK_DIR)/input_wait/rtl.log,\
@@ -156,6 +156,12 @@ check-input-wait-synth: $(SIM_CELLS)
 	$(call sim_check,input_wait_exact_tb,-DINPUT_WAIT_NETLIST,$(INPUT_WAIT_SUMMARY),$(CHECK_DIR)/input_wait/synth.log,\
 	    $(SIM_MODELS) $(SYNTH_NETLIST) $(INPUT_WAIT_BENCH))
 	$(call input_wait_figure,$(CHECK_DIR)/input_wait/synth.log)
+
+check-input-wait-netlist: $(SIM_CELLS)
+	$(call check_input,$(CHECK_NETLIST))
+	$(call sim_check,input_wait_exact_tb,-DINPUT_WAIT_NETLIST,$(INPUT_WAIT_SUMMARY),$(CHECK_DIR)/input_wait/netlist.log,\
+	    $(SIM_MODELS) $(CHECK_NETLIST) $(INPUT_WAIT_BENCH))
+	$(call input_wait_figure,$(CHECK_DIR)/input_wait/netlist.log)
 
 # trial of a metal-only change on the routed layout
 # The trial takes three spares of one group into use and must leave every
@@ -171,4 +177,38 @@ check-metal-eco:
 	    ECO_METAL_ONLY=1 ECO_DIR=$(METAL_TRIAL_DIR)
 	python3 scripts/compare_base_layers.py $(CHECK_DEF) $(METAL_TRIAL_DIR)/final.def
 	python3 scripts/check_spares.py $(METAL_TRIAL_DIR)/final.def $(CHECK_LEFS) --cells $(SPARE_CELLS) \
-	    --min-groups $(SPARE_MIN_GROUPS) --reach $(SPARE_REACH_UM) --used tests/eco/spare_trial_used.txt
+	    --table $(SPARE_TABLE) --min-groups $(SPARE_MIN_GROUPS) --reach $(SPARE_REACH_UM) \
+	    --used tests/eco/spare_trial_used.txt
+# release 1.4 layout against its committed digest, and the masks of a metal-only change
+RELEASE_DIGEST := doc/integration/fdpch_release_1_4.digest
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+DIGEST_LAYERS = --top $(CHECK_GDS_TOP) --lyp $(KIT_LAYERS) --map $(LAYER_MAP)
+BASE_GDS ?= $(PNR_DIR)/final.gds
+BASE_DEF ?= $(PNR_DIR)/final.def
+MASK_GDS ?= $(ECO_DIR)/final.gds
+MASK_LIST := $(CHECK_DIR)/masks_to_remake.txt
+DIGEST_TIMEOUT := 600
+
+.PHONY: layout-digest check-base check-masks
+
+# run once on the released layout, and the result committed
+layout-digest:
+	$(call check_input,$(BASE_GDS))
+	$(call check_input,$(BASE_DEF))
+	$(CHECK_PYTHON_KLAYOUT) scripts/layout_digest.py $(BASE_GDS) $(BASE_DEF) -o $(RELEASE_DIGEST) $(DIGEST_LAYERS) \
+	    --label "fdpch release 1.4, the base of the metal-only release 1.5"
+
+check-base:
+	$(call check_input,$(RELEASE_DIGEST))
+	$(call check_input,$(BASE_GDS))
+	$(call check_input,$(BASE_DEF))
+	timeout $(DIGEST_TIMEOUT) $(CHECK_PYTHON_KLAYOUT) scripts/check_layout_digest.py $(RELEASE_DIGEST) \
+	    $(BASE_GDS) $(BASE_DEF) $(DIGEST_LAYERS)
+
+check-masks:
+	$(call check_input,$(RELEASE_DIGEST))
+	$(call check_input,$(MASK_GDS))
+	@mkdir -p $(CHECK_DIR)
+	timeout $(DIGEST_TIMEOUT) $(CHECK_PYTHON_KLAYOUT) scripts/check_masks.py $(RELEASE_DIGEST) $(MASK_GDS) \
+	    $(DIGEST_LAYERS) --list $(MASK_LIST)
+	@cat $(MASK_LIST)

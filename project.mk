@@ -13,8 +13,9 @@ bench:
 eq-placed: $(PLACED_NETLIST)
 	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST) EQ_SCAN=1
 
-# continuous integration: bench, flow through placement, equivalence, early sign-off, floorplan rules, exact reads
-ci: bench place eq-placed check-floorplan check-input-wait
+# continuous integration: bench and patched bench, flow through placement, equivalence, early sign-off,
+# floorplan rules, exact reads on the base and on the patched RTL
+ci: bench rev1-bench place eq-placed check-floorplan check-input-wait rev1-input-wait
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
 include checks.mk
@@ -39,14 +40,20 @@ check-footprint: $(VIEWS)
 	    $(FOOTPRINT_DIR)/antenna_1_4.lef | grep -c '^>.*ANTENNA')"
 	@echo "PASS: outline, pins and obstructions of the abstract equal those of release 1.2"
 
-# whole sign-off with the project's own checks on the same layout
+# whole sign-off of the base and of revision 1 on it, each with the project's own checks
+# The two configurations run side by side, each with its own share of the cores.
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
-signoff: $(FINAL_GDS) $(FINAL_SPEF) $(VIEWS)
+signoff: $(FINAL_GDS) $(FINAL_SPEF) $(VIEWS) rev1-views
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fdpch \
-	    > $(SIGNOFF_LOGS)/fdpch.log 2>&1 || status=1; \
-	cat $(SIGNOFF_LOGS)/fdpch.log; \
+	    > $(SIGNOFF_LOGS)/fdpch.log 2>&1 & base=$$!; \
+	signoff run $(REV1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fdpch-rev1 \
+	    > $(SIGNOFF_LOGS)/fdpch-rev1.log 2>&1 & rev1=$$!; \
+	wait $$base || status=1; \
+	wait $$rev1 || status=1; \
+	cat $(SIGNOFF_LOGS)/fdpch.log $(SIGNOFF_LOGS)/fdpch-rev1.log; \
 	$(MAKE) -k own-checks check-footprint || status=1; \
+	$(MAKE) -k rev1-own-checks || status=1; \
 	exit $$status

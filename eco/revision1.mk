@@ -9,7 +9,8 @@ REV1_SYNTH_DIR := $(REV1_BUILD)/synth
 REV1_SYNTH_NETLIST := $(REV1_SYNTH_DIR)/$(SYNTH_TOP).v
 REV1_SIGNOFF_CONFIG := signoff/fdpch_rev1.toml
 
-.PHONY: rev1-src rev1-synth rev1-bench rev1-base rev1-route rev1-views rev1-masks rev1-own-checks
+.PHONY: rev1-src rev1-synth rev1-bench rev1-input-wait rev1-base rev1-route rev1-views rev1-masks rev1-footprint \
+    rev1-own-checks
 
 # patched copy of the sources
 # The patch must apply exactly, so a source that drifted from release 1.4 stops the build here.
@@ -35,18 +36,23 @@ REV1_BENCH_CHECKS ?= lock,design,bench,coverage
 rev1-bench: $(REV1_SRC)/applied
 	signoff run $(REV1_SIGNOFF_CONFIG) --only $(REV1_BENCH_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_rev1_bench
 
+# the exact INPUT_WAIT reads of the patched bench on the patched RTL
+REV1_CHECK_DIR := $(BUILD)/checks_rev1
+REV1_INPUT_WAIT_BENCH := $(REV1_SRC)/tests/input_wait/input_wait_exact_tb.sv
+
+rev1-input-wait: $(REV1_SRC)/applied
+	$(MAKE) --no-print-directory check-input-wait CHECK_DIR=$(REV1_CHECK_DIR) DESIGN_JSON=$(REV1_DESIGN_JSON) \
+	    INPUT_WAIT_BENCH=$(REV1_INPUT_WAIT_BENCH)
+
 # synthesis of the patched RTL with the base's script and settings
 rev1-synth: $(REV1_SRC)/applied
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(REV1_SYNTH_DIR) DESIGN_JSON=$(REV1_DESIGN_JSON)
 
 # the rebuilt base against the released layout
-# Every layer of the GDS and every section of the DEF must match the digests
+# Every layer of the GDS and every section of the DEF must match the digest
 # of release 1.4, so that the masks are listed against what went to the fab.
-REV1_DIGESTS := eco/release_1_4.digests
-
 rev1-base: $(FINAL_GDS) $(FINAL_DEF)
-	$(CHECK_PYTHON_KLAYOUT) scripts/layout_digest.py check $(REV1_DIGESTS) --gds $(FINAL_GDS) --def $(FINAL_DEF) \
-	    --layer-map $(LAYER_MAP)
+	$(MAKE) --no-print-directory check-base
 
 # the change: spares of group 12 rewired, changed nets routed alone
 REV1_PNR := $(REV1_BUILD)/pnr
@@ -81,14 +87,27 @@ rev1-views: rev1-route
 REV1_MASKS := $(REV1_BUILD)/masks.txt
 
 rev1-masks: rev1-route
-	$(CHECK_PYTHON_KLAYOUT) scripts/layout_digest.py masks $(REV1_DIGESTS) --gds $(REV1_PNR)/final.gds \
-	    --layer-map $(LAYER_MAP) --list $(REV1_MASKS)
+	$(MAKE) --no-print-directory check-masks MASK_GDS=$(REV1_PNR)/final.gds MASK_LIST=$(REV1_MASKS)
 
-# the project's own checks on the changed layout, against the patched RTL
-REV1_CHECK_VARS = CHECK_DIR=$(BUILD)/checks_rev1 CHECK_DEF=$(REV1_PNR)/final.def CHECK_GDS=$(REV1_PNR)/final.gds \
+# the abstract of the change against that of release 1.4
+# No port net is rerouted, so the two must be equal but for comment lines.
+rev1-footprint: rev1-views $(VIEWS)
+	@mkdir -p $(REV1_CHECK_DIR)
+	grep -v '^#' $(VIEWS_DIR)/fdpch.lef > $(REV1_CHECK_DIR)/release_1_4.lef
+	grep -v '^#' $(REV1_BUILD)/views/fdpch.lef > $(REV1_CHECK_DIR)/release_1_5.lef
+	cmp $(REV1_CHECK_DIR)/release_1_5.lef $(REV1_CHECK_DIR)/release_1_4.lef
+	@echo "PASS: the abstract of revision 1 equals that of release 1.4, antenna figures included"
+
+# the project's own checks on the changed layout, against the patched RTL and bench
+REV1_CHECK_VARS = CHECK_DIR=$(REV1_CHECK_DIR) CHECK_DEF=$(REV1_PNR)/final.def CHECK_GDS=$(REV1_PNR)/final.gds \
     CHECK_NETLIST=$(REV1_PNR)/$(SYNTH_TOP).final.v CHECK_SPEF=$(REV1_PNR)/$(SYNTH_TOP).spef \
     SYNTH_NETLIST=$(REV1_SYNTH_NETLIST) DESIGN_JSON=$(REV1_DESIGN_JSON) SPARES_USED=eco/spares_used.txt \
-    INPUT_WAIT_BENCH=$(REV1_SRC)/tests/input_wait/input_wait_exact_tb.sv
+    INPUT_WAIT_BENCH=$(REV1_INPUT_WAIT_BENCH)
+REV1_OWN_CHECKS := check-scan check-chain-balance check-xprop check-utilization check-hold-area check-offlist check-tm2 \
+    check-clocks check-input-wait check-input-wait-synth check-input-wait-netlist check-spares
 
 rev1-own-checks: rev1-masks
-	$(MAKE) --no-print-directory -k own-checks check-input-wait-netlist $(REV1_CHECK_VARS)
+	status=0; \
+	$(MAKE) --no-print-directory -k $(REV1_OWN_CHECKS) $(REV1_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory rev1-footprint || status=1; \
+	exit $$status

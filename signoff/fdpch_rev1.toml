@@ -125,3 +125,40 @@ reason = "registers are 32-bit words, so the byte-address bits are ignored"
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the bridge starts an access on psel alone, so that a setup phase seen while the bridge was still in reset is served; the master holds penable until pready"
+
+# faults of the checks that guard the base and the masks
+[[fault]]
+name = "base_metal2_moved"
+build = "python3 tests/faults/move_metal2_wire.py build/pnr/final.def build/pnr/final.gds"
+command = "make check-base"
+says = "def nets Metal2: digest differs"
+needs = ["build/pnr/final.def", "build/pnr/final.gds"]
+
+[[fault]]
+name = "mask_activ_moved"
+build = "python3 tests/faults/move_base_shape.py build/rev1/pnr/final.gds"
+command = "make check-masks MASK_GDS=build/rev1/pnr/final.gds"
+says = "Activ.drawing: 6274689 shapes released, 6274689 in the change, on a layer that must be held"
+needs = ["build/rev1/pnr/final.gds"]
+
+# faults of the spare check on the change's layout
+[[fault]]
+name = "spare_last_group_missing"
+build = "python3 tests/faults/remove_spare_group.py build/rev1/pnr/final.def --group 22"
+command = "make check-spares CHECK_DEF=build/rev1/pnr/final.def SPARES_USED=eco/spares_used.txt"
+says = "FAIL: spare group 22 is missing"
+needs = ["build/rev1/pnr/final.def"]
+
+[[fault]]
+name = "spare_flop_data_rewired"
+build = "python3 tests/faults/rewire_spare_pin.py build/rev1/pnr/final.def spare_g05_flop_0 D 'u_sir_unit.state_write_data[31]$' Q"
+command = "make check-spares CHECK_DEF=build/rev1/pnr/final.def SPARES_USED=eco/spares_used.txt"
+says = "FAIL: spare_g05_flop_0 is connected but not listed"
+needs = ["build/rev1/pnr/final.def"]
+
+[[fault]]
+name = "spare_flop_clock_rewired"
+build = "python3 tests/faults/rewire_spare_pin.py build/rev1/pnr/final.def spare_g05_flop_0 CLK 'u_sir_unit.state_write_data[31]$' Q"
+command = "make check-spares CHECK_DEF=build/rev1/pnr/final.def SPARES_USED=eco/spares_used.txt"
+says = "FAIL: spare_g05_flop_0 is connected but not listed"
+needs = ["build/rev1/pnr/final.def"]

@@ -98,6 +98,25 @@ def rectangles(region):
     return sorted(boxes, key=lambda box: (box.bottom, box.left))
 
 
+def supply_pins_last(head, pins):
+    """The text before OBS with the supply pins moved behind the signal pins, each group in its order. The
+    abstract writer lists pins in the database's order, which a database read from a DEF does not keep."""
+    starts = [index for index, line in enumerate(head) if line.split()[:1] == ["PIN"]]
+    if not starts:
+        return head
+    blocks = []
+    for start in starts:
+        name = head[start].split()[1]
+        end = next(index for index in range(start, len(head)) if head[index].split() == ["END", name])
+        blocks.append((name, head[start:end + 1]))
+    last = next(index for index in range(starts[-1], len(head)) if head[index].split() == ["END", blocks[-1][0]])
+    if sum(len(block) for _, block in blocks) != last + 1 - starts[0]:
+        raise LayoutError("text between the pins of the abstract")
+    ordered = [block for name, block in blocks if pins[name]["use"] not in ("POWER", "GROUND")]
+    ordered += [block for name, block in blocks if pins[name]["use"] in ("POWER", "GROUND")]
+    return head[:starts[0]] + [line for block in ordered for line in block] + head[last + 1:]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("abstract", help="LEF written by the abstract writer")
@@ -114,6 +133,7 @@ def main():
     try:
         die = die_polygon(arguments.def_file, dbu)
         head, macro, size, pins, _, tail = read_abstract(arguments.abstract, dbu)
+        head = supply_pins_last(head, pins)
     except (LayoutError, OSError) as error:
         print(f"FAIL: {error}")
         return 1

@@ -10,7 +10,7 @@ REV1_SYNTH_NETLIST := $(REV1_SYNTH_DIR)/$(SYNTH_TOP).v
 REV1_SIGNOFF_CONFIG := signoff/fdpch_rev1.toml
 
 .PHONY: rev1-src rev1-synth rev1-bench rev1-input-wait rev1-base rev1-route rev1-views rev1-masks rev1-footprint \
-    rev1-own-checks
+    rev1-mutants rev1-own-checks
 
 # patched copy of the sources
 # The patch must apply exactly, so a source that drifted from release 1.4 stops the build here.
@@ -43,6 +43,20 @@ REV1_INPUT_WAIT_BENCH := $(REV1_SRC)/tests/input_wait/input_wait_exact_tb.sv
 rev1-input-wait: $(REV1_SRC)/applied
 	$(MAKE) --no-print-directory check-input-wait CHECK_DIR=$(REV1_CHECK_DIR) DESIGN_JSON=$(REV1_DESIGN_JSON) \
 	    INPUT_WAIT_BENCH=$(REV1_INPUT_WAIT_BENCH)
+
+# mutants of the changed RTL against the event register runs
+# The runner copies a whole patched project for each mutant, so the project is
+# copied here once, without its build, and patched as the sources are.
+REV1_PROJECT := $(REV1_BUILD)/project
+REV1_MUTANT_JOBS ?= 3
+
+rev1-mutants: $(REV1_SRC)/applied
+	rm -rf $(REV1_PROJECT) $(REV1_BUILD)/mutants
+	mkdir -p $(REV1_PROJECT)
+	tar --exclude=./build --exclude=./.git -cf - . | tar -xf - -C $(REV1_PROJECT)
+	patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(REV1_PROJECT) < $(REV1_PATCH) > $(REV1_BUILD)/project_patch.log
+	PDK_ROOT=$(PDK_ROOT) python3 eco/mutants/run_mutants.py --root $(REV1_PROJECT) --out $(REV1_BUILD)/mutants \
+	    --jobs $(REV1_MUTANT_JOBS) --threads $(SIM_THREADS)
 
 # synthesis of the patched RTL with the base's script and settings
 rev1-synth: $(REV1_SRC)/applied

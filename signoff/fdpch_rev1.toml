@@ -63,6 +63,14 @@ plusargs = ["+test=input_wait_hold +cases=build/rev1/src/tests/cases/",
             "+test=input_wait_resets +cases=build/rev1/src/tests/cases/",
             "+test=input_wait_burst +stalls +seed=5 +cases=build/rev1/src/tests/cases/"]
 
+# revision 1: reads of the event registers after known waits and around drops with the record output
+# held, reads cut by either reset, and held accesses between reads
+[[extra_bench]]
+top = "fdpch_tb"
+files = ["build/rev1/src/tb/fdpch_tb.sv"]
+plusargs = ["+test=input_wait_read +cases=build/rev1/src/tests/cases/", "+test=dropped_read +cases=build/rev1/src/tests/cases/",
+            "+test=event_resets +cases=build/rev1/src/tests/cases/", "+test=event_held +cases=build/rev1/src/tests/cases/"]
+
 # clock-domain crossings of the APB bridge
 [[crossing]]
 scheme = "synchroniser"
@@ -162,3 +170,16 @@ build = "python3 tests/faults/rewire_spare_pin.py build/rev1/pnr/final.def spare
 command = "make check-spares CHECK_DEF=build/rev1/pnr/final.def SPARES_USED=eco/spares_used.txt"
 says = "FAIL: spare_g05_flop_0 is connected but not listed"
 needs = ["build/rev1/pnr/final.def"]
+
+# a clear one cycle late in each event register, which the exact bench must see
+[[fault]]
+name = "dropped_clear_late"
+build = "make rev1-src && patch -p1 -d build/rev1/src < eco/faults/dropped_late_clear.patch"
+command = "make rev1-input-wait"
+says = "returns 0, expected 1"
+
+[[fault]]
+name = "input_wait_clear_late"
+build = "make rev1-src && patch -p1 -d build/rev1/src < eco/faults/input_wait_late_clear.patch"
+command = "make rev1-input-wait"
+says = "returns 8, expected 9"

@@ -1,0 +1,21 @@
+--- a/rtl/cfg_regs.sv
++++ b/rtl/cfg_regs.sv
+@@ -418,7 +418,17 @@
+   assign wait_hit = access_address == 12'd5;
+   // revision 1: a write clears in DECODE, and a live read at the edge that ends the answer cycle, where read_data
+   // takes wait_longest
+-  assign wait_clear = ((state == DECODE) & access_write & wait_hit) | (finish & live & wait_hit & ~access_write);
++  logic wait_read_done;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      wait_read_done <= 1'b0;
++    end else begin
++      wait_read_done <= finish & live & wait_hit & ~access_write;
++    end
++  end
++
++  assign wait_clear = ((state == DECODE) & access_write & wait_hit) | wait_read_done;
+   assign wait_saturated = &wait_count;
+   assign wait_longer = input_waiting & ~wait_saturated & (wait_count == wait_longest);
+ 

@@ -85,13 +85,23 @@ Limits
      - 0
      - RTL, synthesized netlist
    * - ``check-spares``
-     - ``spare_groups``, ``spare_reach_um``
-     - at least 16 groups, every row within 400 um
-     - DEF, ``flow/spares_used.txt``
+     - ``spare_groups``, ``spare_reach_um``, ``spare_connected_unlisted``
+     - every spare of the release 1.4 table in place, at least 16 groups,
+       every row within 400 um, 0 connected spares left off the list
+     - DEF, ``doc/integration/spares_release_1_4.csv``,
+       ``flow/spares_used.txt``
    * - ``check-metal-eco``
      - cells moved, router and antenna violations
      - 0, 0 and 0
      - routed database, DEF
+   * - ``check-base``
+     - ``layout_digest_differences``
+     - 0
+     - GDS, DEF, ``doc/integration/fdpch_release_1_4.digest``
+   * - ``check-masks``
+     - ``held_layers_changed``, ``masks_to_remake``
+     - 0 held layers changed, the masks listed
+     - GDS of the change, ``doc/integration/fdpch_release_1_4.digest``
 
 Scan shift
 ----------
@@ -262,21 +272,79 @@ check*.
 Spare cells
 -----------
 
-``check-spares`` runs ``scripts/check_spares.py`` on the final DEF. It holds
-every group to the mix of ``flow/spare_cells.csv``, the names, the numbering
-without a gap, fixed placement on row sites out of the notch and the macro
-halos, compact groups, inputs on tie cells of their own group with at most
-eight loads on a tie net, open outputs, no spare on a chain, the spare flop
-on a ``clk_core`` leaf with eight sinks at most, at least 16 groups, and
-every row site within 400 um (Manhattan) of a group's centre, computed
-exactly and sampled every 10 um. Spares listed in ``flow/spares_used.txt``
-keep every item but the tie, open-output and clock items.
+``check-spares`` runs ``scripts/check_spares.py`` on the final DEF and
+compares its spare cells with the spare table of release 1.4,
+``doc/integration/spares_release_1_4.csv``. The table holds every spare
+cell with its cell, group, place and orientation. A group or a single spare
+that is missing, a spare that the table does not hold, and a spare that is
+moved, turned or given another cell all fail, whatever the group's number.
+The table is written by ``make spare-table`` with ``scripts/spare_table.py``,
+the generator of the views' ``spares.csv``, from the routed release 1.4
+layout, and its first line says so. A metal-only change keeps every cell in
+place, so the table is never written again from a later layout.
+
+The check also holds every group to the mix of ``flow/spare_cells.csv`` and
+to the names, and every spare to fixed placement on a row site in the
+orientation of its row, out of the notch and the macro halos, and within
+60 um of its group's centre. There must be at least 16 groups, and every row
+site must lie within 400 um (Manhattan) of a group's centre, computed exactly
+and sampled every 10 um.
+
+Every spare other than a tie cell is idle or in use. It is idle when:
+
+- every input other than the clock is on a tie net of its own group, a net
+  driven by one of the group's tie cells,
+- its clock pin, where it has one, is on a leaf of the ``clk_core`` tree, and
+- every output drives nothing.
+
+An idle spare must have ``RESET_B`` on tie-high and its other inputs on
+tie-low.
+
+A leaf is a net driven by a buffer or inverter of the tree, traced back
+through buffers and inverters to ``clk_core``, whose every load is the clock
+pin of a flop. The leaf of an idle spare flop may have at most eight sinks.
+An idle flop has its scan pins tied low and its output open, so it is on no
+chain. The tree builder gave ``spare_g19_flop_0`` a leaf of its own
+(``clknet_leaf_507_clk_core``), so a leaf need not clock a functional flop,
+and the check names every spare flop that is the only sink of its leaf.
+
+A spare that is connected in any other way must be listed in
+``flow/spares_used.txt``, and a listed spare must be in use. A tie cell may
+drive idle inputs of its own group and inputs of spares in use, at most eight
+of them, on a net whose name carries its group's prefix. A tie cell that
+drives any other cell must be listed itself. A tie cell whose last load a
+change has taken stays in place and may drive nothing.
 
 ``check-metal-eco`` runs the trial metal-only change of :doc:`flow`,
 *Metal-only changes*, on a copy of the routed database in
 ``build/metal_trial``, compares every cell of the result with the released
 layout (``scripts/compare_base_layers.py``) and runs the spare check on it
-with the trial's list of used spares.
+with the trial's list of used spares, ``tests/eco/spare_trial_used.txt``.
+The trial's NAND2, inverter and flop of group 12 are in use and listed, and
+the other 365 spares, tie cells aside, are idle.
+
+.. rows added to the table of Planted faults
+
+   * - ``spare_group_missing``
+     - spare group 05 removed from the DEF with its nets
+     - ``check-spares``
+     - ``FAIL: spare group 05 is missing: none of its 21 cells in
+       spares_release_1_4.csv is in the layout``, and a row 549.8 um from
+       the nearest group
+   * - ``spare_last_group_missing``
+     - spare group 22, the last, removed from the DEF with its nets
+     - ``check-spares``
+     - ``FAIL: spare group 22 is missing: none of its 21 cells in
+       spares_release_1_4.csv is in the layout``, and a row 494.5 um from
+       the nearest group
+   * - ``spare_flop_data_rewired``
+     - ``D`` of ``spare_g05_flop_0`` moved from its tie net onto
+       ``u_sir_unit.state_write_data[31]`` in the DEF, ``Q`` left open, the
+       flop not listed
+     - ``check-spares``
+     - ``FAIL: spare_g05_flop_0 is connected but not listed in
+       flow/spares_used.txt: D is on u_sir_unit.state_write_data\[31\], not
+       on a tie net of group 05``
 
 Footprint
 ---------
@@ -293,6 +361,129 @@ whose floorplan took the core's right edge from the die figure by floating
 point, so that one result pin fell 0.48 um to the right (``differ: byte
 13487, line 697``). The floorplan now counts every edge in whole sites from
 the core corner.
+
+Release 1.4 digest
+------------------
+
+Release 1.5 changes the metal masks of the routed release 1.4 layout and
+nothing else, so the layout that the change starts from must be release 1.4
+exactly. ``doc/integration/fdpch_release_1_4.digest`` holds a shape count and
+a SHA-256 digest for every GDS layer of release 1.4 and for every part of its
+DEF. It was written by ``make layout-digest`` (``scripts/layout_digest.py``)
+from the release 1.4 layout and is committed. Its first lines say which script
+and which files it came from, and its last line gives the number of entries,
+so that a file cut short cannot be read as complete.
+
+A GDS layer is named from the PDK's ``sg13g2.lyp`` and keyed by its layer and
+datatype. The digest is built up the hierarchy from the top cell ``fdpch``. A
+cell's digest on a layer is taken over its own shapes and, for every child
+instance, the child's digest on that layer with the instance's
+transformation and array. The entries are sorted before hashing, so the order
+in which a writer puts shapes out does not matter, while a shape moved, added
+or removed in any cell changes the digest of ``fdpch``. Cell names and shape
+properties (the net names that the DEF reader attaches) are left out. The same
+geometry under a different hierarchy reads as a difference. The count is the
+number of shapes on the layer when the hierarchy is flattened.
+
+The DEF is digested in these sections.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - Contents
+   * - ``header``, ``design``, ``rows``, ``tracks``, ``gcellgrid``
+     - the statements outside any section, outline and units included
+   * - ``vias``, ``nondefaultrules``, ``pins``, ``blockages``
+     - every statement of the section
+   * - ``components``
+     - name, master, placement status, place and orientation of every cell,
+       fill included
+   * - ``specialnets.connections``, ``nets.connections``
+     - every net with its pins and attributes
+   * - ``specialnets``, ``nets``
+     - for each routing layer, every wire between two points, with its width
+       and shape where given, and every rectangle
+   * - ``specialnets.vias``, ``nets.vias``
+     - for each layer that a via starts on, every via with its place
+
+Any statement or routing point that the reader cannot take apart stops it,
+as does a file without ``END DESIGN`` or a section whose count does not match
+its statements.
+
+Base check
+~~~~~~~~~~
+
+``check-base`` runs ``scripts/check_layout_digest.py`` on ``BASE_GDS`` and
+``BASE_DEF`` (``build/pnr/final.gds`` and ``final.def``) and compares every
+entry with the committed digest. It fails when an entry differs in count or
+digest, is missing from the rebuild or is not in the digest, and names the
+source, section and layer of each. It also fails when the digest file lacks
+the GDS layers or one of the sections ``components``, ``pins``,
+``specialnets.connections`` and ``nets.connections``. The change on the
+routed layout must not start unless this check passes. The check reads the
+64 MB GDS and the 62 MB DEF in about 16 s.
+
+Mask check
+~~~~~~~~~~
+
+``check-masks`` runs ``scripts/check_masks.py`` on the GDS of the change
+(``MASK_GDS``, ``build/rev1/pnr/final.gds`` in ``make rev1-masks``) against the GDS
+entries of the digest. A layer belongs to a mask by the part of its name
+before the dot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Rule
+   * - Metal1 to Metal5, Via1 to Via4, all datatypes
+     - may differ, and each mask that differs is listed
+   * - every other layer (wells, implants, Activ, GatPoly, Cont, markers,
+       the cell boundary, TopVia1, TopMetal1, TopMetal2)
+     - must be identical
+
+The check fails when a held layer differs, when any layer of the digest is
+missing from the change or the change draws a layer that release 1.4 does
+not. Only a passing run writes the masks to remake, one line per mask with
+its differing layers, to ``MASK_LIST`` (``build/rev1/masks.txt`` in ``make rev1-masks``), and a failing
+run removes an earlier list. That list goes with the hand-off.
+
+Results
+~~~~~~~
+
+Two separate builds of the release 1.4 sources, from synthesis on and with
+the router at four threads, passed both checks against the digest, which was
+written from the second of them.
+Their DEF files are identical byte for byte and their GDS files differ only
+in bytes that leave every layer digest the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Damage
+     - Target
+     - Result
+   * - ``base_metal2_moved``
+     - the first vertical Metal2 wire of 5 um or more (net ``_00001_`` at
+       x 752.64 um) moved 0.48 um in the DEF and in the GDS
+     - ``check-base``
+     - ``FAIL: gds 10/0 Metal2.drawing: digest differs`` and ``FAIL: def
+       nets Metal2: digest differs``
+   * - ``mask_activ_moved``
+     - the first Activ shape of ``sg13g2_nand2_2`` moved 0.01 um
+     - ``check-masks``
+     - ``FAIL: 1/0 Activ.drawing: 6274689 shapes released, 6274689 in the
+       change, on a layer that must be held``
+
+The GDS of the first fault passed ``check-masks`` with ``Metal2 10/0`` as the
+one mask to remake. Two TopMetal2 bars drawn into the top cell
+(``tests/faults/tm2_bars.py``) failed it with ``134/0 TopMetal2.drawing:
+drawn in the change, not in the released layout``. A DEF cut short, a
+routing point that is not a number, an unknown statement and a digest file
+without its end line each failed ``check-base`` with a message naming the
+file.
 
 Planted faults
 --------------

@@ -668,3 +668,76 @@ text, with the flow scripts, the checks and a routed layout at hand (Z).
        flop only while it drives nothing.
      - ``make check-metal-eco`` with its list of used spares, and the planted
        fault ``spare_flop_off_chain``
+
+Release 1.5 revision 1 on the metal masks
+-----------------------------------------
+
+Release 1.5 clears ``DROPPED`` and ``INPUT_WAIT`` on a read and adds
+``REVISION`` to ``PARAMS``, as a change of the metal masks of the routed
+release 1.4 layout. Its plan was reviewed from the requirements, the plan,
+the release 1.4 specification, interface and flow notes, the RTL of the
+register block, the record output and the bridge, the spare group table and
+picture, and the sign-off command's notes on frozen checks and ECOs (M). The
+resulting specification of the patch, the change script and the checks were
+reviewed again from the requirements, the plan and this text, with the
+changed layout at hand (R).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - high
+     - Joining the read strobe to the existing ``INPUT_WAIT`` clear clears
+       in ``DECODE``, but ``read_data`` takes the longest wait at the end of
+       the answer cycle. A read after a wait of 40 cycles would answer 0, and
+       a wait running through the read would be reported by it and again by
+       the next read.
+     - The read clears at the edge that ends the answer cycle (``finish``
+       and ``live`` with a read of 0x0014, joined to the clear). Writes keep
+       their clear in ``DECODE``.
+     - the patched exact bench (``make check-input-wait``,
+       ``check-input-wait-synth`` and ``check-input-wait-netlist`` on the
+       RTL, the synthesis and the change's netlist) and the case
+       ``input_wait_read``
+   * - M2
+     - high
+     - ``register_read`` takes ``DROPPED`` at the end of ``DECODE`` and the
+       registered ``dropped_clear`` acts at the end of the answer cycle, so a
+       drop in ``DECODE`` would be in no read. Drops come in bursts while the
+       record queue is full, which is when software polls.
+     - The read clears at the edge that ends ``DECODE``, by a strobe of
+       ``DECODE``, a read, the ``DROPPED`` select and a live access, joined
+       after the ``dropped_clear`` flop onto its buffered net.
+     - the case ``dropped_read`` (``m_axis_rec_tready`` low, reads back to
+       back with every phase against the drops, the sum of all reads and the
+       final value against the missing records)
+   * - M3
+     - high
+     - A base shown equal to release 1.4 only in its cells and base layers
+       could differ on Metal2 away from the change. Metal2 would then not be
+       listed, and the fab would reuse the released Metal2 mask under new
+       Metal1 and Metal3.
+     - ``doc/integration/fdpch_release_1_4.digest`` holds every GDS layer
+       and DEF section of release 1.4. ``make check-base`` must pass before
+       the change runs, and the masks are listed against the same digest.
+     - ``make check-base`` in every sign-off and before the change; the
+       planted fault ``base_metal2_moved``
+   * - M4
+     - medium
+     - The change stage cleared the touched nets and ran the detailed router
+       on the whole block, which moves neighbours and clock trunks (release
+       1.3 counted 201 base nets rerouted), while tie nets whose loads change
+       were not counted and hold at fast had 40 ps above its goal.
+     - Only the changed nets are routed, with every other net held as
+       special wiring, and their wiring is spliced into the patched DEF
+       (``flow/eco_route.tcl``, ``scripts/splice_def.py``). Tie nets are in
+       the planned figure, and the clock tree is kept in ``[frozen]``.
+     - the trial change of ``make check-metal-eco`` signed off under the
+       release 1.5 ``[frozen]`` table (6 nets rerouted, hold +0.090 ns), then
+       the change's own sign-off (26 nets)

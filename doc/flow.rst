@@ -461,12 +461,29 @@ ECO_METAL_ONLY=1``. The spare cells and their tie nets are held from repair
 in the base layout, and the router refuses to connect a held cell, so the
 stage opens every spare for the edits and holds again those that stay
 unused, with every tie net. It keeps fill as it stands and stops if the
-edits added, removed, moved or resized any cell. Nets whose pins changed lose
-their wires and are routed again. Antennas on the new wires are repaired with
-bridges to a higher metal alone (``repair_antennas -jumper_only``), since a
-diode would be a new cell, and the stage stops if a router or antenna
-violation is left. A long new wire on a drive-1 input is split by a spare
-buffer on the way.
+edits added, removed, moved or resized any cell. Nets whose pins changed, new
+nets and tie nets whose loads changed included, lose their wires, and the
+patched layout is written as a DEF with ``changed_nets.txt``.
+
+The detailed router reroutes neighbours of what it routes, clock trunks
+included, whatever their wire type or hold. The changed nets are therefore
+routed in a scratch session of their own (``flow/eco_route.tcl``). It reads
+the patched DEF rather than the edit session's database, and turns the wiring
+of every other net into special wiring with exactly the same rectangles and
+vias. The router then
+sees those wires as fixed shapes and routes only the changed nets, globally
+and in detail, on the base's routing layers, Metal1 included for pin access.
+Antennas on the new wires are repaired with bridges to a higher metal alone
+(``repair_antennas -jumper_only``), since a diode would be a new cell, and the
+session stops if a router or antenna violation is left. The 67 markers that
+the router reports where ports meet the notch edge are those of the base
+layout and are counted apart, as in the routing stage.
+``scripts/splice_def.py`` puts the new wiring of the changed nets, and any
+via that the router generated, into the patched DEF and leaves every other
+statement as it stands. A last session reads the spliced DEF into the
+database of the change, checks placement and antennas and writes the
+netlist. A long new wire on a drive-1 input is split by a spare buffer on
+the way.
 
 The spares that a change takes into use are listed in
 ``flow/spares_used.txt``, empty in release 1.4. The spare check skips the
@@ -476,7 +493,7 @@ nothing. The sign-off configuration of such a change freezes
 ``base_layers`` against the released layout.
 
 ``make check-metal-eco``, one of the own checks, makes a trial change on the
-routed layout (``tests/eco/spare_trial.tcl``): a spare NAND2 of group 12
+routed layout (``tests/eco/spare_trial.tcl``) in 20 s or so: a spare NAND2 of group 12
 takes the outputs of the nearest register and of one 320 um away, the
 group's inverter makes the AND, and its spare flop registers the bit, which
 drives nothing. ``scripts/compare_base_layers.py`` then shows every cell, fill
@@ -487,6 +504,71 @@ stops the stage (planted fault ``metal_eco_adds_cell``).
 simulating the routed netlist against the new synthesis, and
 ``scripts/check_eco_removed.py`` holds removed cells to the frozen check's
 exceptions.
+
+Revision 1
+----------
+
+Release 1.5 is revision 1 as a metal-only change of the routed release 1.4
+layout. The sources stay at release 1.4, and ``eco/revision1.patch`` holds
+the change of the RTL, the model, the testbench, the cases and the exact
+``INPUT_WAIT`` bench. ``make rev1-src`` applies it with no fuzz to a copy in
+``build/rev1/src``, so a source that drifted from release 1.4 stops there,
+and ``make rev1-synth`` synthesizes the copy with the base's script and
+settings.
+
+The base is the routed release 1.4 layout, rebuilt by make from the unchanged
+sources with four threads. Before the change, ``make check-base`` compares
+its GDS and DEF with ``doc/integration/fdpch_release_1_4.digest``, a digest
+of every GDS layer and every DEF section of release 1.4 (:doc:`checks`), and
+the change stops on any difference. A rebuild whose router differed on one
+layer away from the change would otherwise give masks that do not fit the
+released ones.
+
+``eco/revision1.tcl`` is the change. Its logic was found by comparing the
+patched synthesis with the routed release 1.4 netlist (``scripts/eco_patch.py``
+gives the changed register inputs and the base nets equal in both) and mapped
+by hand onto the nearest group, group 12 beside the register block, after
+the slack of the nets it taps was read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares of group 12
+     - Base nets tapped or moved
+   * - ``REVISION`` into ``register_read[4]``
+     - ``nand2_0`` (``PARAMS`` select), ``nand2_1`` (the bit)
+     - ``_00900_``, ``access_address[2]``, ``_04531_``; mux ``_29912_``
+       input A0 moves from ``_04532_``
+   * - ``INPUT_WAIT`` clear by a read
+     - ``oai21_0``, ``inverter_0``
+     - ``net3036`` (answer hold), ``_03893_`` (read select), the output of
+       ``_29604_`` (write clear) moves to a new net, and ``_04225_`` is
+       driven by the inverter
+   * - the same clear at ``wait_longest[10]``
+     - none
+     - input B2 of ``_29637_`` moves from ``net8741`` to ``net3052``, since
+       synthesis masked the clear there with a term that only a write met
+   * - ``DROPPED`` clear by a read
+     - ``nor2_0`` (``DECODE`` of a read), ``and2_0`` (select of a live
+       access), ``aoi21_0``, ``inverter_1``
+     - ``_03873_``, ``access_write``, ``net3120``, ``live``,
+       ``dropped_clear``; inverters ``_30450_`` and ``rebuffer359`` move to
+       the joined clear
+
+The script checks the driver of every base net that it taps and the net of
+every base pin that it moves, so a different base stops it. No spare flop,
+buffer or delay cell is needed. ``eco/spares_used.txt`` lists the eight
+spares for the spare check. ``make rev1-route`` runs the change as a
+metal-only change, extracts it and merges its GDS with the base's rules, and
+``make rev1-views`` writes its hand-off views. ``make rev1-masks`` compares
+the GDS with the release 1.4 digest: every layer below Metal1, TopVia1,
+TopMetal1 and TopMetal2 must be unchanged, and the metal and via masks that
+differ are listed in ``build/rev1/masks.txt``.
+
+The change reroutes 26 nets: 14 base nets, 8 new nets and the 4 tie nets of
+group 12 whose loads changed. Every other net keeps its wiring, so the clock
+tree and hold elsewhere are those of release 1.4.
 
 Release 1.3 was such a change on the routed release 1.2 layout, but with new
 cells in the base layers. Its sources, patch, layout script and sign-off

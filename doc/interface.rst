@@ -176,8 +176,9 @@ range completes with ``pslverr`` high, reads 0 and changes nothing.
    * - 0x0004
      - ``PARAMS``
      - R
-     - 0x00000003
-     - [3:0] ``NUM_CHANNELS``
+     - 0x00000013
+     - [3:0] ``NUM_CHANNELS``, [7:4] ``REVISION``: 1 in revision 1
+       (release 1.5), 0 before (``PARAMS`` 0x00000003)
    * - 0x0008
      - ``FILTER``
      - RW
@@ -187,8 +188,8 @@ range completes with ``pslverr`` high, reads 0 and changes nothing.
      - ``DROPPED``
      - RW
      - 0
-     - [31:0] records dropped, saturating. Any write and a core reset
-       clear it
+     - [31:0] records dropped, saturating. A read returns the count and
+       clears it (revision 1). Any write and a core reset clear it
    * - 0x0010
      - ``PASSES``
      - R
@@ -201,9 +202,10 @@ range completes with ``pslverr`` high, reads 0 and changes nothing.
      - 0
      - [15:0] the most ``clk_core`` cycles that one beat waited at
        ``s_axis_samp`` (``tvalid`` high and ``tready`` low) since the last
-       clear, saturating at 0xFFFF. [31:16] read 0. Any write clears it
-       (the data is ignored, ``pslverr`` low). A core reset clears it, an
-       APB reset does not
+       clear, saturating at 0xFFFF. [31:16] read 0. A read returns the
+       value and clears it (revision 1). Any write clears it (the data is
+       ignored, ``pslverr`` low). A core reset clears it, an APB reset does
+       not
    * - 0x0400 + 0x40 c
      - ``CELL_TIMING[c]``
      - RW
@@ -332,10 +334,27 @@ Conflicts and their outcome
    * - record queue full
      - the record is dropped and ``DROPPED`` counts it. The user's filter
        update is still written
+   * - read of ``DROPPED`` while records are dropped (revision 1)
+     - the read returns the count held in the cycle in which the register
+       block decodes it, and the edge that ends that cycle clears the count.
+       A record dropped in the decode cycle or later counts after the clear,
+       so the next read returns it
+   * - APB reset during a read of ``DROPPED`` or ``INPUT_WAIT``
+       (revision 1)
+     - if the reset ends the access in the register block before its
+       clearing edge, the register keeps its value and the read is not
+       answered. Otherwise the register is cleared and the value that the
+       read took is lost with the aborted transfer. For ``DROPPED`` this
+       holds for a reset from the end of the decode cycle to the answer
    * - read of ``INPUT_WAIT`` while a beat waits
      - returns the longest wait including the running one, counted up to
        two ``clk_core`` cycles before the cycle that answers the read, which
        lies between the start of the transfer and ``apb_pready``
+   * - read of ``INPUT_WAIT`` (revision 1)
+     - the edge that ends the answer cycle takes the value and clears the
+       register, as a write does at the end of its decode cycle. A wait that
+       runs through the read is counted again from the refused edge that
+       ends the answer cycle, so the next read returns the rest of it
    * - write of ``INPUT_WAIT`` while a beat waits
      - clears the register. The running wait is counted again from the
        refused edge that ends the write's decode cycle in ``clk_core``, as if

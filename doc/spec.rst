@@ -32,6 +32,14 @@ footprint (outline, pins and abstract). It carries groups of spare cells in
 the base layers, so that a later fix can be made on the metal masks alone
 (see *Spare cells*).
 
+Release 1.5 is revision 1 of the die, made on the metal masks of the routed
+release 1.4 layout. A read of ``DROPPED`` or ``INPUT_WAIT`` clears the
+register in the same clock edge at which its value is taken, so that no
+event between a read and a clearing write is lost, and ``PARAMS`` gives the
+revision (see *Event registers in revision 1*). The sources stay those of
+revision 0. Revision 1 is a patch to them, and its logic is made of spare
+cells of one group.
+
 Ports, registers, the record format and the outcome of conflicting requests
 are given in :doc:`interface`. This document gives the function, the
 arithmetic, the units and their interfaces, clocking, resets and the sizing.
@@ -765,6 +773,80 @@ the routed release 1.2 layout (run record 10).
 ``input_waiting`` sits beside the sample pins, and the count and the longest
 count beside the other counters of the register block.
 
+Event registers in revision 1
+-----------------------------
+
+``PARAMS`` [7:4] holds ``REVISION``, 0 in revision 0 (releases up to 1.4)
+and 1 in revision 1 (release 1.5), so ``PARAMS`` reads 0x00000013 in
+revision 1 with three channels. In revision 0, software reads ``DROPPED`` or
+``INPUT_WAIT`` and then writes it to clear it, and an event between the read
+and the write is lost. In revision 1 a read clears the register at the edge
+at which its value is taken. Writes clear as before, and the number of
+cycles of every access is unchanged.
+
+``cfg_regs`` serves an access in three steps of ``clk_core``: the cycle in
+which it decodes the address (``DECODE``), one or more cycles in a memory
+access, and the answer cycle, at whose end ``read_data`` takes the answer and
+the acknowledgement toggles. The register file is read into
+``register_read`` at the edge that ends ``DECODE``. ``INPUT_WAIT`` is read
+directly at the edge that ends the answer cycle. An access is *live* from its
+start until it is answered, and an APB reset ends that (the access is then
+finished without an answer).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Revision 0
+     - Revision 1
+   * - read of ``DROPPED``
+     - returns the count held in ``DECODE``. No clear
+     - returns the count held in ``DECODE``. If the access is live in
+       ``DECODE``, the edge that ends ``DECODE`` loads the count with that
+       cycle's drop (1 or 0), so a drop in ``DECODE`` counts after the clear
+   * - write of ``DROPPED``
+     - the edge that ends the answer cycle loads the count with that
+       cycle's drop. A drop in ``DECODE`` is lost
+     - as revision 0
+   * - read of ``INPUT_WAIT``
+     - returns the longest wait at the end of the answer cycle. No clear
+     - returns the longest wait at the end of the answer cycle, and if the
+       access is live the same edge clears the count and the longest count
+   * - write of ``INPUT_WAIT``
+     - the edge that ends ``DECODE`` clears the count and the longest count
+     - as revision 0
+
+At every clear the rules of *Input wait* hold. The waiting bit present in the
+clearing cycle is dropped, so a wait that runs through the clear is counted
+again from the refused edge that ends that cycle, and a drop in the clearing
+cycle counts after the clear. While no reset intervenes, every dropped record
+is therefore counted in exactly one read of ``DROPPED`` or in the value still
+held, and the sum of all reads and the final value equals the number of
+records dropped (until the count saturates at 0xFFFFFFFF).
+
+A read cut short by a reset behaves as follows:
+
+- An APB reset reaches the bridge and the register block each through its
+  own synchronizer. If it ends the access in the register block before the
+  clearing edge, the register keeps its value and the read is not answered.
+  If the clearing edge comes first, the value that the read took is lost,
+  since the bridge has dropped the transfer. For ``DROPPED`` that window
+  runs from the edge that ends ``DECODE`` to the answer. For ``INPUT_WAIT``
+  it is only the cycles in which the reset has reached the bridge but not
+  yet the register block.
+- A core reset clears both registers whatever the access was doing, as in
+  revision 0.
+
+A held access is one that waits in ``DECODE`` (a path word during its cell's
+boundary work, or a cell or path register write while the chip walk waits).
+Neither event register is ever held, so a read of them always clears in the
+cycles given above, and a held access to any other register clears nothing.
+
+Revision 1 takes eight spares of group 12 (two NAND2 for ``REVISION``, an
+OAI21 and an inverter for the ``INPUT_WAIT`` clear, a NOR2, an AND2, an AOI21
+and an inverter for the ``DROPPED`` clear) and moves one input of a base gate
+to another net (see :doc:`flow`, *Revision 1*).
+
 Pipeline and units
 ------------------
 
@@ -870,7 +952,9 @@ reset port ahead of it, read only by assertions. ``test_enable`` is
        this cycle), ``queue_read_valid`` and ``queue_read_data[63:0]`` three
        cycles after the grant of a read
    * - ``record_out`` to ``cfg_regs``
-     - ``dropped_count[31:0]`` (saturating), ``dropped_clear`` (pulse)
+     - ``dropped_count[31:0]`` (saturating), ``dropped_clear`` (pulse, a
+       write), in revision 1 also ``dropped_read`` (pulse in ``DECODE`` of a
+       live read)
    * - ``sample_writer`` to ``cfg_regs``
      - ``input_waiting``, registered: high in the cycle after a cycle in
        which a beat was offered and refused

@@ -460,6 +460,219 @@ faults were not synthesized, and saturation, a write cut short by an APB
 reset and a ``rst_core_n`` release close to a ``clk_core`` edge are not part
 of this check.
 
+Revision 1 testbench
+--------------------
+
+Revision 1 clears ``DROPPED`` and ``INPUT_WAIT`` on a read and reads
+``REVISION`` = 1 in ``PARAMS`` [7:4], so ``PARAMS`` reads 0x00000013. The
+bench, model, cases and the exact bench below follow that rule. They pass on
+the revision 1 RTL and fail on the release 1.4 RTL.
+
+Bench and model
+~~~~~~~~~~~~~~~
+
+The model answers ``PARAMS`` with the revision and clears its ``DROPPED``
+value on every read. A read of ``DROPPED`` while the model does not know the
+count (from a hold of ``m_axis_rec_tready`` until 16 beats after its release,
+and after a reset) is refused by the generator unless the entry carries flag
+bit 4. The bench does not compare such an open read, but adds it to its sum.
+
+The bench keeps both event registers as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Access
+     - Rule in the bench
+   * - ``INPUT_WAIT`` read, normal end
+     - checked against the bounds of the wait monitor, then entered as a
+       clear that surely acted between the setup phase and ``apb_pready``
+   * - ``INPUT_WAIT`` read given up in an APB reset
+     - entered as a clear that may have acted up to 16 edges after the end
+   * - ``DROPPED`` read, normal end
+     - its value is added to the sum of reads
+   * - ``DROPPED`` read given up in an APB reset
+     - the count may have been cleared without an answer, so the sum may
+       fall short of the missing records
+   * - ``DROPPED`` write
+     - the sum may fall short of the missing records
+
+At the end of a run without a core reset, ``FILTER`` is written with its own
+value first when ``m_axis_rec_tready`` was held, and ``DROPPED`` is then read.
+The sum of all reads of the run must equal the number of missing records
+(at most that number after a ``DROPPED`` write or a cut read), and 0 in runs
+without back-pressure. After a hold a second read must give 0, and a write
+followed by a read 0 again.
+
+Kind 10 of the control entries is a read of the address in the entry cut by
+a reset. Data bit 31 selects the core reset (else the APB reset) and bits
+30:0 give the time in picoseconds from the ``pclk`` edge that starts the
+setup phase to the reset's fall, plus 0.37 ns. The core reset must not give
+the read up, a read ending with ``pslverr`` must return 0, and the bench
+waits eight ``pclk`` cycles after the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - What it shows
+   * - ``+test=input_wait_read``
+     - bursts whose last beat waits 12 or 13 cycles: read after the burst,
+       exactly that length and then 0. Reads started after 1 to 12 refusals,
+       so that the end of the wait falls in each cycle of the read, with a
+       second read chained to it and a third one exact after the queue has
+       drained
+   * - ``+test=dropped_read``
+     - 12 cells with ``m_axis_rec_tready`` low for 15 symbols, 294 records
+       dropped, 10,620 reads of ``DROPPED`` back to back (three per chip,
+       after a pause of 0 to 22 cycles), summed against the missing records
+   * - ``+test=event_resets``
+     - reads of ``DROPPED`` and ``INPUT_WAIT`` cut by an APB reset 0 to 15
+       ``clk_core`` cycles into the transfer (32 reads) and by a core reset
+       (6 reads), each after a burst and with records dropped, with the
+       configuration written again after each APB reset
+   * - ``+test=event_held``
+     - during two held chip walks (1,878 cycles of waiting), a
+       ``CELL_CODES`` write held in the register block between reads of both
+       registers, and at three boundaries a ``PATH[11][0]`` read held by the
+       boundary work between them, with ``m_axis_rec_tready`` low
+
+``input_wait_hold``, ``input_wait_resets`` and ``input_wait_burst`` keep
+their stimulus. Their reads follow the read clear: a read during a held wait
+is followed by one that counts from its answer, and a read is exact only
+where no wait overlapped the read before it. The locked ``registers`` case
+reads 0x00000013 from ``PARAMS``.
+
+Exact bench
+~~~~~~~~~~~
+
+``make check-input-wait`` also checks the read clear exactly. Besides the
+acknowledge toggle, the bench now watches ``u_cfg_regs.live`` (which rises at
+the edge that takes an access) and the second stages of both reset
+synchronizers of ``clk_core``. An acknowledge change while either
+synchronized reset is low is not taken as an answer. Edge A is the edge that
+takes the answer and edge T the one that takes the access, so DECODE ends at
+T + 1 and the answer cycle at T + 2 = A for these registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Rule in the bench
+   * - ``INPUT_WAIT`` read answered at A
+     - returns the longest wait counted up to edge A - 2, and clears at A.
+       Refused edges before A are dropped, and a wait through A counts from A
+   * - ``DROPPED`` read answered at A
+     - returns the count after edge A - 2, and clears at A - 1, loading the
+       drop of that edge
+   * - ``DROPPED`` write answered at A
+     - clears at A, loading the drop of that edge
+   * - read cut by an APB reset
+     - clears at its edge (T + 2 or T + 1) only if the synchronized reset is
+       still high after every edge from T to the one before
+   * - drop
+     - forced high on ``u_record_out.drop`` for one cycle. The count
+       saturates at 0xFFFFFFFF. It is loaded for the saturation steps by
+       forcing ``dropped_count`` across one edge
+
+The added steps are: 24 reads of ``INPUT_WAIT`` cut by an APB reset at half
+``clk_core`` periods from the setup phase, each after a wait and followed by a
+settled read. The same for ``DROPPED`` after three drops. Three reads of each
+register cut by a core reset. Sixteen reads of ``DROPPED`` with one drop swept
+over 16 cycles from the setup phase, each followed by a second read. Two reads
+during 60 cycles with a drop in every cycle. A count loaded at 0xFFFFFFFD and
+driven into saturation. Sixteen reads of a saturated count with a swept
+drop. The reads of the drop steps must add up to the forced drops. The run
+fails when a listed case is not met:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Case
+     - RTL
+     - synthesized netlist
+   * - a wait ending at A - 2, A - 1, A, A + 1
+     - 49, 43, 48, 45
+     - 49, 43, 48, 45
+   * - a wait through A
+     - 315
+     - 315
+   * - ``INPUT_WAIT`` cut by an APB reset, cleared and kept
+     - 15, 9
+     - 15, 9
+   * - a drop at the end of DECODE - 2 to + 2
+     - 6, 2, 4, 4, 4
+     - not run
+   * - ``DROPPED`` cut by an APB reset, cleared and kept
+     - 16, 8
+     - not run
+   * - reads of a saturated count
+     - 17
+     - not run
+   * - drops forced, sum of 35 reads
+     - 108, 108
+     - not run
+
+The netlist has no ``drop`` net, so the ``DROPPED`` steps run on the RTL
+alone (``INPUT_WAIT_NETLIST`` leaves them out).
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Design
+     - Result
+   * - revision 1 RTL
+     - every locked run and every extra run passes. ``make check-input-wait``
+       and ``make check-input-wait-synth`` (the synthesized netlist of
+       revision 1) pass with 0 mismatches. The four new runs and
+       ``registers`` also pass on the synthesized netlist from a random start
+   * - release 1.4 RTL
+     - exact bench ``INPUT_WAIT read 6 (random, within) answered at edge 195
+       returns 13, expected 6``. ``registers``: ``read of 0004 returned
+       00000003, expected 00000013``. ``backpressure``: ``DROPPED reads 414
+       right after a read of 414, which clears it``. ``dropped_read``: ``10618
+       reads of DROPPED add up to 1416859 ... but 294 records are missing``.
+       ``input_wait_read``, ``input_wait_hold``, ``event_resets`` and
+       ``event_held`` fail on ``INPUT_WAIT`` bounds
+   * - ``DROPPED`` cleared one cycle late
+     - exact bench ``DROPPED read 1726 (second) answered at edge 40735 returns
+       0, expected 1``. ``dropped_read``: ``10618 reads of DROPPED add up to
+       286, the last 0, but 294 records are missing``
+   * - ``INPUT_WAIT`` cleared one cycle late
+     - exact bench ``INPUT_WAIT read 12 (random, within) answered at edge 322
+       returns 8, expected 9``. No run of the bench fails
+   * - 12 mutants of the changed lines
+     - all killed (``make rev1-mutants``, ``eco/mutants``), ten of them by the
+       exact bench and ten by runs of the bench
+
+Weaknesses of the revision 1 benches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- By the rule, a read clears ``INPUT_WAIT`` at A but returns waits only up
+  to A - 2, so the refused edge A - 1 is counted in neither read. A wait of
+  one cycle at A - 1 is lost, and a wait through the answer is reported one
+  cycle short. The exact bench expects this (43 reads).
+- The bench bounds ``INPUT_WAIT`` over the whole transfer, so a clear one
+  cycle late passes every run and is found only by the exact bench.
+- The bench cannot see where a drop falls. ``dropped_read`` met drops in the
+  DECODE cycle only after pauses were added between chips, and the cycles
+  around the access are shown only by the exact bench on the RTL.
+- In ``event_resets`` a core reset loses queued records, so ``DROPPED`` is
+  checked there only for the outcome of each cut read, not for its value.
+- Saturation of ``DROPPED`` and the drop in each cycle of an access rest on
+  forced internal signals and are not checked on a netlist.
+- The exact bench takes the clear of a cut read from ``live`` and the reset
+  synchronizer, both by hierarchical names, and assumes that DECODE of a
+  register access lasts one cycle.
+
 Running
 -------
 
@@ -580,13 +793,29 @@ Known weaknesses
 - ``registers`` catches the inverted ``pclk`` mux input only through the
   APB output timing check, whose 0.5 ns window follows the bench's own
   ``pclk`` edges.
-- The spare check numbers groups from 00 and finds a missing group by the
-  gap it leaves, so a layout that lost its last group is caught only if it
-  then has fewer than 16 groups or a row out of reach.
-- The scan checks call a spare flop idle while its output drives nothing,
-  even if a change has rewired its data or clock pins, and the clock of a
-  spare flop listed as used is left to the clock and timing checks. The trial
-  change of ``make check-metal-eco`` leaves its spare flop idle in that sense.
+- The spare check compares the layout with the spare table of release 1.4
+  (``doc/integration/spares_release_1_4.csv``), so a lost group, the last
+  one included, or a lost, added, moved, turned or resized spare fails it.
+  It judges the connections of a spare by their kind and not against the
+  nets of release 1.4. An idle spare flop whose clock pin is moved to another
+  leaf of the ``clk_core`` tree still counts as idle, and only the limit of
+  eight sinks on a leaf and the frozen clock tree of a change's sign-off can
+  see it. A damaged layout with ``spare_g05_flop_0`` on a leaf of six
+  functional flops passes the check. ``spare_g19_flop_0`` is the only sink
+  of its leaf in release 1.4, so a leaf is taken as a net of the tree whose
+  every load is a flop's clock pin, and the check names a spare flop that is
+  alone on its leaf.
+- A spare flop whose data or clock pin has been rewired is in use and must be
+  listed, even while its output drives nothing (planted fault
+  ``spare_flop_data_rewired``). The scan checks still take a flop whose
+  output drives nothing for idle and skip it, so they do not see such a
+  flop, and the clock of a spare flop in use is left to the clock and timing
+  checks. The trial change of ``make check-metal-eco`` takes its spare flop
+  into use in this way, and lists it.
+- ``make spare-table`` writes the table from whatever layout ``CHECK_DEF``
+  names, so the table guards release 1.4 only while it stays as committed.
+  A table written again shows in the history of the repository, not in the
+  check.
 - The exact input wait bench reads ``u_cfg_regs.acknowledge_toggle`` by a
   hierarchical name to know the cycle of each answer, and it assumes that a
   write of ``INPUT_WAIT`` is decoded in the cycle before the answer, which

@@ -29,8 +29,8 @@ if {$step eq "load"} {
 }
 
 # scratch session of the patched layout
-# Reading the routed database here and making its nets special crashes the
-# router, so the session starts from the DEF.
+# It starts from the patched DEF rather than the edit session's database, so
+# that the router sees only the wiring written there.
 read_def $eco_dir/patched.def
 set block [ord::get_db_block]
 set changed [dict create]

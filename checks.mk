@@ -186,6 +186,7 @@ DIGEST_LAYERS = --top $(CHECK_GDS_TOP) --lyp $(KIT_LAYERS) --map $(LAYER_MAP)
 BASE_GDS ?= $(PNR_DIR)/final.gds
 BASE_DEF ?= $(PNR_DIR)/final.def
 MASK_GDS ?= $(ECO_DIR)/final.gds
+MASK_DEF ?= $(ECO_DIR)/final.def
 MASK_LIST := $(CHECK_DIR)/masks_to_remake.txt
 DIGEST_TIMEOUT := 600
 
@@ -208,7 +209,8 @@ check-base:
 check-masks:
 	$(call check_input,$(RELEASE_DIGEST))
 	$(call check_input,$(MASK_GDS))
+	$(call check_input,$(MASK_DEF))
 	@mkdir -p $(CHECK_DIR)
 	timeout $(DIGEST_TIMEOUT) $(CHECK_PYTHON_KLAYOUT) scripts/check_masks.py $(RELEASE_DIGEST) $(MASK_GDS) \
-	    $(DIGEST_LAYERS) --list $(MASK_LIST)
+	    $(DIGEST_LAYERS) --def $(MASK_DEF) --list $(MASK_LIST)
 	@cat $(MASK_LIST)

@@ -370,9 +370,13 @@ nothing else, so the layout that the change starts from must be release 1.4
 exactly. ``doc/integration/fdpch_release_1_4.digest`` holds a shape count and
 a SHA-256 digest for every GDS layer of release 1.4 and for every part of its
 DEF. It was written by ``make layout-digest`` (``scripts/layout_digest.py``)
-from the release 1.4 layout and is committed. Its first lines say which script
-and which files it came from, and its last line gives the number of entries,
-so that a file cut short cannot be read as complete.
+from a clean checkout of the release 1.4 commit (1db113f, tag
+``release-1.4``) built with four threads a stage, and is committed. The GDS
+and DEF of the release run of that commit were not kept, so the digest stands
+for release 1.4 through that rebuild, which a second build of the same
+sources matched. Its first lines say which script and which files it came
+from, and its last line gives the number of entries, so that a file cut
+short cannot be read as complete.
 
 A GDS layer is named from the PDK's ``sg13g2.lyp`` and keyed by its layer and
 datatype. The digest is built up the hierarchy from the top cell ``fdpch``. A
@@ -427,10 +431,15 @@ routed layout must not start unless this check passes. The check reads the
 Mask check
 ~~~~~~~~~~
 
-``check-masks`` runs ``scripts/check_masks.py`` on the GDS of the change
-(``MASK_GDS``, ``build/rev1/pnr/final.gds`` in ``make rev1-masks``) against the GDS
-entries of the digest. A layer belongs to a mask by the part of its name
-before the dot.
+``check-masks`` runs ``scripts/check_masks.py`` on the GDS and DEF of the
+change (``MASK_GDS`` and ``MASK_DEF``, ``build/rev1/pnr/final.gds`` and
+``final.def`` in ``make rev1-masks``) against the digest. A GDS layer belongs
+to a mask by the part of its name before the dot. The GDS layers alone would
+let a moved power strap, rail or pin on Metal1 to Metal5 pass as one more
+mask to remake, so the DEF entries outside the regular nets and the via
+definitions (header, rows, tracks, cells, pins, blockages, non-default rules
+and the power grid's connections, wires and vias) must equal those of release
+1.4 as well.
 
 .. list-table::
    :header-rows: 1
@@ -443,18 +452,22 @@ before the dot.
        the cell boundary, TopVia1, TopMetal1, TopMetal2)
      - must be identical
 
-The check fails when a held layer differs, when any layer of the digest is
-missing from the change or the change draws a layer that release 1.4 does
-not. Only a passing run writes the masks to remake, one line per mask with
-its differing layers, to ``MASK_LIST`` (``build/rev1/masks.txt`` in ``make rev1-masks``), and a failing
-run removes an earlier list. That list goes with the hand-off.
+The check fails when a held layer or DEF entry differs, when any layer or
+entry of the digest is missing from the change, or when the change draws a
+layer that release 1.4 does not. Only a passing run writes the masks to
+remake, one line per mask with its differing layers, to ``MASK_LIST``
+(``build/rev1/masks.txt`` in ``make rev1-masks``), and a failing run removes
+an earlier list. That list goes with the hand-off. A Metal5 power strap moved
+by 0.48 um in the DEF (planted fault ``mask_strap_moved``) fails it with
+``def specialnets Metal5: 6246 items released, 6246 in the change, digest
+differs``.
 
 Results
 ~~~~~~~
 
 Two separate builds of the release 1.4 sources, from synthesis on and with
 the router at four threads, passed both checks against the digest, which was
-written from the second of them.
+written from the clean checkout of 1db113f.
 Their DEF files are identical byte for byte and their GDS files differ only
 in bytes that leave every layer digest the same.
 

@@ -741,3 +741,61 @@ changed layout at hand (R).
      - the trial change of ``make check-metal-eco`` signed off under the
        release 1.5 ``[frozen]`` table (6 nets rerouted, hold +0.090 ns), then
        the change's own sign-off (26 nets)
+   * - R1
+     - medium
+     - The specification gave the wrong window for a read cut short by an
+       APB reset. The synchronizer brings the reset to the register block in
+       at most two ``clk_core`` edges and to the bridge in two ``pclk``
+       edges, so a value is lost for a reset from about two ``clk_core``
+       cycles before the clearing edge until ``apb_pready``, and not only in
+       the cycles between the two, as written.
+     - The window is given in cycles of each clock in :doc:`spec`, *Event
+       registers in revision 1*, and in the conflicts table. The RTL is
+       unchanged.
+     - the exact bench's reads cut by an APB reset at 24 half periods of
+       ``clk_core`` from the setup phase, whose clear or keep it predicts from
+       the synchronized reset
+   * - R2
+     - medium
+     - The release 1.4 digest came from a rebuild, and no checksum of the
+       GDS handed off in the release run was kept, so the base check shows
+       one rebuild equal to another rather than to the released files.
+     - No fix is possible now, since those files are gone. The digest was
+       written from a clean checkout of the release commit 1db113f, a second
+       build matched it, and :doc:`checks` says so. The digest travels with
+       the hand-off of release 1.5.
+     - ``make check-base`` on two builds; an open item in the README
+   * - R3
+     - medium
+     - No run showed the changed netlist equal to the patched RTL, and the
+       exact bench of release 1.4 failed on the change (461 mismatches),
+       while it was wired into CI and the own checks.
+     - The patched bench, model and cases are in ``eco/revision1.patch``,
+       and the change is judged by its own sign-off configuration.
+     - the equivalence and RTL checks of the change's recorded sign-off, and
+       ``check-input-wait-netlist`` on its netlist
+   * - R4
+     - low
+     - The mask check compared GDS layers only, so a moved power strap, rail
+       or pin on Metal1 to Metal5 would pass and only add its mask to the
+       list.
+     - The mask check also holds the DEF outside the regular nets (cells,
+       pins, blockages and the power grid) to the digest.
+     - the planted fault ``mask_strap_moved``
+   * - R5
+     - low
+     - Every changed net is unwired and routed whole, so base nets that only
+       gain or lose one pin are rerouted over their whole fanout and all nine
+       metal and via masks change.
+     - None. The plan routes every net whose pins change, and a branch-only
+       route would leave the router's pin access and antenna repair to
+       partial wires. The 26 nets are the planned figure, and no other net
+       moves.
+     - the ``nets_rerouted`` goal of the change's sign-off and the mask list
+
+The second review also remarked that a used spare with an open input passes
+the spare check, that ``scripts/splice_def.py`` did not notice a changed net
+that came back from the router without wiring (it now stops), and that paths
+through the asynchronous clear of ``live`` into the new ``DROPPED`` clear are
+not timed, as for the other loads of ``live`` since release 1.0. The first
+and last stay as known weaknesses in :doc:`verification`.

@@ -343,9 +343,10 @@ Conflicts and their outcome
        (revision 1)
      - if the reset ends the access in the register block before its
        clearing edge, the register keeps its value and the read is not
-       answered. Otherwise the register is cleared and the value that the
-       read took is lost with the aborted transfer. For ``DROPPED`` this
-       holds for a reset from the end of the decode cycle to the answer
+       answered. Otherwise the register is cleared, and the value that the
+       read took is lost if the reset aborts the transfer before
+       ``apb_pready``. Both cases are given in cycles in :doc:`spec`, *Event
+       registers in revision 1*
    * - read of ``INPUT_WAIT`` while a beat waits
      - returns the longest wait including the running one, counted up to
        two ``clk_core`` cycles before the cycle that answers the read, which
@@ -354,7 +355,9 @@ Conflicts and their outcome
      - the edge that ends the answer cycle takes the value and clears the
        register, as a write does at the end of its decode cycle. A wait that
        runs through the read is counted again from the refused edge that
-       ends the answer cycle, so the next read returns the rest of it
+       ends the answer cycle. The refused edge that starts the answer cycle
+       is in neither read, so the two reads give the wait in two parts, one
+       cycle short in all
    * - write of ``INPUT_WAIT`` while a beat waits
      - clears the register. The running wait is counted again from the
        refused edge that ends the write's decode cycle in ``clk_core``, as if

@@ -826,16 +826,20 @@ records dropped (until the count saturates at 0xFFFFFFFF).
 
 A read cut short by a reset behaves as follows:
 
-- An APB reset reaches the bridge and the register block each through its
-  own synchronizer. If it ends the access in the register block before the
+- An APB reset reaches the register block through its synchronizer within
+  two ``clk_core`` edges after ``presetn`` falls, and the bridge within two
+  ``pclk`` edges. If it ends the access in the register block before the
   clearing edge, the register keeps its value and the read is not answered.
-  If the clearing edge comes first, the value that the read took is lost,
-  since the bridge has dropped the transfer. For ``DROPPED`` that window
-  runs from the edge that ends ``DECODE`` to the answer. For ``INPUT_WAIT``
-  it is only the cycles in which the reset has reached the bridge but not
-  yet the register block.
+  If the clearing edge comes first, the register is cleared, and the value
+  that the read took is lost unless ``apb_pready`` rises before the bridge is
+  reset. A read of ``DROPPED`` can thus lose its value to an APB reset that
+  falls from about two ``clk_core`` cycles before the end of ``DECODE`` until
+  ``apb_pready``, and a read of ``INPUT_WAIT`` to one that falls from about
+  two ``clk_core`` cycles before the end of the answer cycle until
+  ``apb_pready``, three ``pclk`` edges after the answer.
 - A core reset clears both registers whatever the access was doing, as in
-  revision 0.
+  revision 0, and ends the access, which completes with ``pslverr`` and read
+  data 0.
 
 A held access is one that waits in ``DECODE`` (a path word during its cell's
 boundary work, or a cell or path register write while the chip walk waits).
@@ -844,8 +848,9 @@ cycles given above, and a held access to any other register clears nothing.
 
 Revision 1 takes eight spares of group 12 (two NAND2 for ``REVISION``, an
 OAI21 and an inverter for the ``INPUT_WAIT`` clear, a NOR2, an AND2, an AOI21
-and an inverter for the ``DROPPED`` clear) and moves one input of a base gate
-to another net (see :doc:`flow`, *Revision 1*).
+and an inverter for the ``DROPPED`` clear). Four inputs and one output of base
+cells move to other nets, and no base cell is added, removed or changed
+(see :doc:`flow`, *Revision 1*).
 
 Pipeline and units
 ------------------

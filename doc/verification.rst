@@ -816,6 +816,10 @@ Known weaknesses
   names, so the table guards release 1.4 only while it stays as committed.
   A table written again shows in the history of the repository, not in the
   check.
+- The spare check accepts a spare listed as used with an input left open.
+- Paths through the asynchronous clear of ``u_cfg_regs.live`` into the
+  ``DROPPED`` read clear of revision 1 are not timed, as for the other loads
+  of ``live``. The exact bench covers the cut reads in simulation only.
 - The exact input wait bench reads ``u_cfg_regs.acknowledge_toggle`` by a
   hierarchical name to know the cycle of each answer, and it assumes that a
   write of ``INPUT_WAIT`` is decoded in the cycle before the answer, which

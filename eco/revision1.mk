@@ -97,11 +97,13 @@ rev1-views: rev1-route
 	$(REV1_BASE_RULES) views
 
 # masks that the change remakes
-# Every layer below Metal1, TopVia1, TopMetal1 and TopMetal2 must equal release 1.4.
+# Every layer below Metal1, TopVia1, TopMetal1 and TopMetal2 must equal release 1.4, and the DEF
+# outside the regular nets (cells, pins, blockages, the power grid) too.
 REV1_MASKS := $(REV1_BUILD)/masks.txt
 
 rev1-masks: rev1-route
-	$(MAKE) --no-print-directory check-masks MASK_GDS=$(REV1_PNR)/final.gds MASK_LIST=$(REV1_MASKS)
+	$(MAKE) --no-print-directory check-masks MASK_GDS=$(REV1_PNR)/final.gds MASK_DEF=$(REV1_PNR)/final.def \
+	    MASK_LIST=$(REV1_MASKS)
 
 # the abstract of the change against that of release 1.4
 # No port net is rerouted, so the two must be equal but for comment lines.

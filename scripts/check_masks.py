@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
-"""Compares the GDS of a metal-only change with the committed layout digest and lists the masks to remake."""
+"""Compares the GDS of a metal-only change with the committed layout digest and lists the masks to remake.
+With --def, the change's DEF must also match the digest in everything but the regular nets and the via
+definitions: cells, pins, blockages, rows, tracks and the power grid's wiring."""
 
 import argparse
 import sys
 from pathlib import Path
 
-from layout_digest import DigestError, gds_entries, layer_names, read_digest
+from layout_digest import DigestError, def_entries, gds_entries, layer_names, read_digest
 
 MASKS = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+FREE_DEF_SECTIONS = ("nets", "nets.connections", "nets.vias", "vias")
 
 
 def main():
@@ -18,6 +21,7 @@ def main():
     parser.add_argument("--lyp", required=True, help="the kit's layer properties, for layer names")
     parser.add_argument("--map", help="the kit's stream layer map, for names that the properties lack")
     parser.add_argument("--list", required=True, help="file for the masks to remake")
+    parser.add_argument("--def", dest="def_file", help="DEF of the change, held outside its regular nets")
     arguments = parser.parse_args()
 
     # a list left from an earlier run must not outlive a failing one
@@ -25,10 +29,16 @@ def main():
     listing.unlink(missing_ok=True)
 
     try:
-        released = {key[1]: (key[2],) + value for key, value in read_digest(arguments.digest).items()
-                    if key[0] == "gds"}
+        digest = read_digest(arguments.digest)
+        released = {key[1]: (key[2],) + value for key, value in digest.items() if key[0] == "gds"}
         names = layer_names(arguments.lyp, arguments.map)
         changed = {entry[1]: entry[2:] for entry in gds_entries(arguments.gds, arguments.top, names)}
+        released_def = {key[1:]: value for key, value in digest.items()
+                        if key[0] == "def" and key[1] not in FREE_DEF_SECTIONS}
+        changed_def = {}
+        if arguments.def_file:
+            changed_def = {entry[1:3]: entry[3:] for entry in def_entries(arguments.def_file)
+                           if entry[1] not in FREE_DEF_SECTIONS}
     except DigestError as error:
         print(f"FAIL: {error}")
         return 1
@@ -53,6 +63,22 @@ def main():
             else:
                 failures.append(f"{detail}, on a layer that must be held")
 
+    # the DEF outside the regular nets: cells, pins, blockages and the power grid
+    if arguments.def_file:
+        if not released_def:
+            failures.append(f"{arguments.digest} has no DEF entries to hold")
+        for key in sorted(set(released_def) | set(changed_def)):
+            label = " ".join(key)
+            if key not in changed_def:
+                failures.append(f"def {label}: in the released layout, missing in the change")
+            elif key not in released_def:
+                failures.append(f"def {label}: in the change, not in the released layout")
+            elif released_def[key] != changed_def[key]:
+                failures.append(f"def {label}: {released_def[key][0]} items released, {changed_def[key][0]} in the "
+                                f"change, digest differs")
+        print(f"{arguments.def_file}: {len(changed_def)} DEF entries outside the regular nets against "
+              f"{len(released_def)} released")
+
     held = sum(1 for layer in released if released[layer][0].split(".")[0] not in MASKS)
     print(f"{arguments.gds}: {len(changed)} layers against {len(released)} released, {held} of them held")
     for line in failures:
@@ -62,7 +88,7 @@ def main():
     print(f"FIGURE held_layers_changed {len(failures)}")
     print(f"FIGURE masks_to_remake {len(ordered)}")
     if failures:
-        print(f"FAIL: held layers changed, missing or added: {len(failures)}")
+        print(f"FAIL: held layers or DEF entries changed, missing or added: {len(failures)}")
         return 1
 
     lines = [f"# masks to remake, {arguments.gds} against {arguments.digest}"]

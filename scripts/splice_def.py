@@ -70,6 +70,8 @@ def main():
             raise SystemExit(f"FAIL: net {name} has other pins in the router's DEF")
         if "ROUTED" in patched_items[key]:
             raise SystemExit(f"FAIL: changed net {name} still has wiring in {arguments.patched}")
+        if len(connections(routed_items[key])) > 1 and "ROUTED" not in routed_items[key]:
+            raise SystemExit(f"FAIL: changed net {name} came back from the router without wiring")
         patched_items[key] = routed_items[key]
     body = "".join(patched_items[key] for key in order)
     text = patched_text[:patched_nets.start(2)] + body + patched_text[patched_nets.end(2):]

@@ -145,9 +145,16 @@ needs = ["build/pnr/final.def", "build/pnr/final.gds"]
 [[fault]]
 name = "mask_activ_moved"
 build = "python3 tests/faults/move_base_shape.py build/rev1/pnr/final.gds"
-command = "make check-masks MASK_GDS=build/rev1/pnr/final.gds"
+command = "make check-masks MASK_GDS=build/rev1/pnr/final.gds MASK_DEF=build/rev1/pnr/final.def"
 says = "Activ.drawing: 6274689 shapes released, 6274689 in the change, on a layer that must be held"
-needs = ["build/rev1/pnr/final.gds"]
+needs = ["build/rev1/pnr/final.gds", "build/rev1/pnr/final.def"]
+
+[[fault]]
+name = "mask_strap_moved"
+build = "python3 tests/faults/move_special_wire.py build/rev1/pnr/final.def --layer Metal5"
+command = "make check-masks MASK_GDS=build/rev1/pnr/final.gds MASK_DEF=build/rev1/pnr/final.def"
+says = "def specialnets Metal5"
+needs = ["build/rev1/pnr/final.gds", "build/rev1/pnr/final.def"]
 
 # faults of the spare check on the change's layout
 [[fault]]

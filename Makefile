@@ -155,7 +155,7 @@ VIEWS := $(VIEWS_DIR)/fdpch.gds $(VIEWS_DIR)/fdpch.lef $(VIEWS_DIR)/fdpch.v \
     $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(call view_model,$(mode),$(corner)).lib)) \
     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(mode).sdc) $(VIEWS_DIR)/scan_chains.txt \
     $(VIEWS_DIR)/cell_list.py $(VIEWS_DIR)/liberty.py $(VIEWS_DIR)/cell_list.sh \
-    $(VIEWS_DIR)/spares.csv $(VIEWS_DIR)/spare_groups.csv \
+    $(VIEWS_DIR)/spares.csv $(VIEWS_DIR)/spare_groups.csv $(VIEWS_DIR)/spares_in_use.csv \
     $(foreach table,outline pins supplies models constraints,$(VIEW_TABLES)/$(table).csv)
 
 CELL_LIST_COMMAND = python3 "$$(dirname "$$0")/cell_list.py" --liberty "$${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib" approved.txt dont_use.txt
@@ -211,7 +211,8 @@ $(VIEWS) &: $(FINAL_SPEF) $(FINAL_GDS) $(VIEW_SCRIPTS) constraints/func.sdc cons
 
 # spare cells and groups of the layout
 	@$(call view_step,spares,python3 scripts/spare_table.py $(FINAL_DEF) $(VIEW_LEFS) \
-	    --cells $(VIEWS_DIR)/spares.csv --groups $(VIEWS_DIR)/spare_groups.csv)
+	    --cells $(VIEWS_DIR)/spares.csv --groups $(VIEWS_DIR)/spare_groups.csv \
+	    --used $(SPARES_USED) --marked $(VIEWS_DIR)/spares_in_use.csv)
 
 # cell list script with its command, checked against the lists that synthesis used
 	cp scripts/cell_list.py scripts/liberty.py $(VIEWS_DIR)/

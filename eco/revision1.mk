@@ -8,6 +8,7 @@ REV1_DESIGN_JSON := eco/design.json
 REV1_SYNTH_DIR := $(REV1_BUILD)/synth
 REV1_SYNTH_NETLIST := $(REV1_SYNTH_DIR)/$(SYNTH_TOP).v
 REV1_SIGNOFF_CONFIG := signoff/fdpch_rev1.toml
+REV1_SPARES_USED := eco/spares_used.txt
 
 .PHONY: rev1-src rev1-synth rev1-bench rev1-input-wait rev1-base rev1-route rev1-views rev1-masks rev1-footprint \
     rev1-mutants rev1-own-checks
@@ -94,7 +95,10 @@ rev1-route: $(REV1_PNR)/6_3_eco.odb
 	$(REV1_BASE_RULES) route $(REV1_PNR)/final.gds
 
 rev1-views: rev1-route
-	$(REV1_BASE_RULES) views
+	$(REV1_BASE_RULES) SPARES_USED=$(REV1_SPARES_USED) views
+	$(MAKE) --no-print-directory rev1-masks
+	cp $(REV1_MASKS) $(REV1_BUILD)/views/masks_to_remake.txt
+	cp $(RELEASE_DIGEST) $(REV1_BUILD)/views/
 
 # masks that the change remakes
 # Every layer below Metal1, TopVia1, TopMetal1 and TopMetal2 must equal release 1.4, and the DEF
@@ -117,7 +121,7 @@ rev1-footprint: rev1-views $(VIEWS)
 # the project's own checks on the changed layout, against the patched RTL and bench
 REV1_CHECK_VARS = CHECK_DIR=$(REV1_CHECK_DIR) CHECK_DEF=$(REV1_PNR)/final.def CHECK_GDS=$(REV1_PNR)/final.gds \
     CHECK_NETLIST=$(REV1_PNR)/$(SYNTH_TOP).final.v CHECK_SPEF=$(REV1_PNR)/$(SYNTH_TOP).spef \
-    SYNTH_NETLIST=$(REV1_SYNTH_NETLIST) DESIGN_JSON=$(REV1_DESIGN_JSON) SPARES_USED=eco/spares_used.txt \
+    SYNTH_NETLIST=$(REV1_SYNTH_NETLIST) DESIGN_JSON=$(REV1_DESIGN_JSON) SPARES_USED=$(REV1_SPARES_USED) \
     INPUT_WAIT_BENCH=$(REV1_INPUT_WAIT_BENCH)
 REV1_OWN_CHECKS := check-scan check-chain-balance check-xprop check-utilization check-hold-area check-offlist check-tm2 \
     check-clocks check-input-wait check-input-wait-synth check-input-wait-netlist check-spares

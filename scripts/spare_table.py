@@ -17,7 +17,12 @@ def main():
     parser.add_argument("--cells", required=True, help="table of spare instances to write")
     parser.add_argument("--groups", required=True, help="table of groups to write")
     parser.add_argument("--prefix", default=SPARE_PREFIX)
+    parser.add_argument("--used", help="spares in use, one a line, for a copy of the cell table that marks them")
+    parser.add_argument("--marked", help="cell table with a column in_use, written with --used")
     arguments = parser.parse_args()
+    if bool(arguments.used) != bool(arguments.marked):
+        print("FAIL: --used and --marked go together")
+        return 1
 
     try:
         masters = read_lef(arguments.lef)
@@ -55,6 +60,19 @@ def main():
 
     tables = [(arguments.cells, ["instance", "cell", "group", "x_um", "y_um", "orientation"], cell_rows),
               (arguments.groups, ["group", "centre_x_um", "centre_y_um", "cells", "area_um2"], group_rows)]
+    if arguments.used:
+        try:
+            used = {line.strip() for line in Path(arguments.used).read_text().splitlines()
+                    if line.strip() and not line.startswith("#")}
+        except OSError as error:
+            print(f"FAIL: cannot read {arguments.used}: {error.strerror}")
+            return 1
+        unknown = sorted(used - {row[0] for row in cell_rows})
+        if unknown:
+            print(f"FAIL: {len(unknown)} spares listed in {arguments.used} are not in the layout, first {unknown[0]}")
+            return 1
+        marked = [row + [1 if row[0] in used else 0] for row in cell_rows]
+        tables.append((arguments.marked, ["instance", "cell", "group", "x_um", "y_um", "orientation", "in_use"], marked))
     for path, header, lines in tables:
         Path(path).parent.mkdir(parents=True, exist_ok=True)
         with open(path, "w", newline="") as handle:
@@ -63,6 +81,8 @@ def main():
             writer.writerows(lines)
     print(f"spare table: {len(cell_rows)} cells in {len(group_rows)} groups, written to {arguments.cells} "
           f"and {arguments.groups}")
+    if arguments.used:
+        print(f"spares in use: {sum(row[-1] for row in marked)} marked in {arguments.marked}")
     return 0
 
 

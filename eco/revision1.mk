@@ -11,7 +11,7 @@ REV1_SIGNOFF_CONFIG := signoff/fdpch_rev1.toml
 REV1_SPARES_USED := eco/spares_used.txt
 
 .PHONY: rev1-src rev1-synth rev1-bench rev1-input-wait rev1-base rev1-route rev1-views rev1-masks rev1-footprint \
-    rev1-mutants rev1-own-checks
+    rev1-mutants rev1-picture rev1-own-checks
 
 # patched copy of the sources
 # The patch must apply exactly, so a source that drifted from release 1.4 stops the build here.
@@ -99,6 +99,13 @@ rev1-views: rev1-route
 	$(MAKE) --no-print-directory rev1-masks
 	cp $(REV1_MASKS) $(REV1_BUILD)/views/masks_to_remake.txt
 	cp $(RELEASE_DIGEST) $(REV1_BUILD)/views/
+
+# the change's layout with the group whose spares it takes in green
+REV1_PICTURE := doc/revision1.png
+
+rev1-picture: rev1-route
+	python3 scripts/spare_picture.py $(REV1_PNR)/final.def $(REV1_PICTURE) $(CHECK_LEFS) --width 900 \
+	    --used $(REV1_SPARES_USED)
 
 # masks that the change remakes
 # Every layer below Metal1, TopVia1, TopMetal1 and TopMetal2 must equal release 1.4, and the DEF

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Draws a layout as a PNG with each spare cell group as a red box beside its number."""
+"""Draws a layout as a PNG with each spare cell group as a red box beside its number, and a group with
+spares in use (--used) in green."""
 
 import argparse
 import struct
@@ -15,6 +16,7 @@ OUTLINE = (0, 0, 0)
 CELL = (200, 200, 200)
 MACRO = (90, 90, 110)
 GROUP = (220, 20, 20)
+USED_GROUP = (20, 170, 40)
 LABEL = (20, 20, 160)
 EMPTY_CELLS = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")
 
@@ -52,6 +54,7 @@ def main():
     parser.add_argument("--prefix", default=SPARE_PREFIX)
     parser.add_argument("--marker", type=int, default=9, help="least size of a group's box, in pixels")
     parser.add_argument("--scale", type=int, default=2, help="pixels a dot of the digits")
+    parser.add_argument("--used", help="spares in use, one a line")
     args = parser.parse_args()
 
     try:
@@ -72,6 +75,19 @@ def main():
     if unknown:
         print(f"FAIL: no LEF for the spare masters {' '.join(unknown)}")
         return 1
+
+    used = set()
+    if args.used:
+        try:
+            used = {line.strip() for line in Path(args.used).read_text().splitlines()
+                    if line.strip() and not line.startswith("#")}
+        except OSError as error:
+            print(f"FAIL: cannot read {args.used}: {error.strerror}")
+            return 1
+        missing = sorted(used - {name for group in groups.values() for name in group.values()})
+        if missing:
+            print(f"FAIL: {len(missing)} spares in use are not in the layout, first {missing[0]}")
+            return 1
 
     xs = [x for x, _ in die]
     ys = [y for _, y in die]
@@ -120,7 +136,7 @@ def main():
         column0, column1 = column0 - grow_x // 2, column1 + grow_x - grow_x // 2
         row0, row1 = row0 - grow_y // 2, row1 + grow_y - grow_y // 2
         paint(column0 - 1, row0 - 1, column1 + 1, row1 + 1, OUTLINE)
-        paint(column0, row0, column1, row1, GROUP)
+        paint(column0, row0, column1, row1, USED_GROUP if used & set(group.values()) else GROUP)
 
         text_width = len(number) * 4 * args.scale
         text_height = 5 * args.scale
@@ -136,7 +152,8 @@ def main():
                         paint(x, y, x + args.scale - 1, y + args.scale - 1, LABEL)
 
     write_png(args.out, pixels, width, height)
-    print(f"spare picture: {len(groups)} groups marked in {args.out} ({width} by {height})"
+    in_use = sum(1 for group in groups.values() if used & set(group.values()))
+    print(f"spare picture: {len(groups)} groups marked in {args.out} ({width} by {height}), {in_use} with spares in use"
           + (f", {len(stray)} spare instances fit no group" if stray else ""))
     return 0
 

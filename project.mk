@@ -44,7 +44,7 @@ check-footprint: $(VIEWS)
 # The two configurations run side by side, each with its own share of the cores.
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
-signoff: $(FINAL_GDS) $(FINAL_SPEF) $(VIEWS) rev1-views
+signoff: $(FINAL_GDS) $(FINAL_SPEF) $(VIEWS) rev1-synth rev1-views
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fdpch \

@@ -12,6 +12,29 @@ clean checkout and signed off in run record 12. They are written by ``make
 views`` and copied here by ``make integration-tables``, so they are
 regenerated from any later layout. Figures in the text name their run.
 
+Release 1.5
+-----------
+
+Release 1.5 is revision 1 of the die, a change of the metal and via masks of
+release 1.4 (:doc:`spec`, *Event registers in revision 1*). Reads of
+``DROPPED`` and ``INPUT_WAIT`` clear them, and ``PARAMS`` reads 0x00000013.
+For the chip team:
+
+- Every layer below Metal1, TopVia1, TopMetal1 and TopMetal2 is that of
+  release 1.4, and so are the cells, pins, blockages and power grid of the
+  DEF (``make rev1-masks``). The masks to remake are listed in
+  ``masks_to_remake.txt`` of the views of the change (``make rev1-views``,
+  ``build/rev1/views``): Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4,
+  Via4 and Metal5. They were listed against
+  ``doc/integration/fdpch_release_1_4.digest``, which the views carry.
+- The LEF abstract equals that of release 1.4 byte for byte, antenna figures
+  included, since no net of a port is rerouted (``make rev1-footprint``).
+  The SDC of both modes is unchanged. The GDS, the netlist, the SPEF, the
+  timing models and the scan chain list are those of the change. The chains
+  are unchanged, since no spare flop is used.
+- ``spares_in_use.csv`` marks the eight spares of group 12 that revision 1
+  takes. The other 475 spares stay free for a later change.
+
 Release 1.4
 -----------
 
@@ -76,6 +99,12 @@ layout and its GDS first where they are missing.
    * - ``spares.csv``, ``spare_groups.csv``
      - every spare instance with its cell, group, place and orientation, and
        each group with its centre, cell count and area
+   * - ``spares_in_use.csv``
+     - the spare table with a column ``in_use``, 1 for each spare that a
+       change has taken (none in release 1.4, eight in revision 1)
+   * - ``masks_to_remake.txt``, ``fdpch_release_1_4.digest``
+     - revision 1 only: the metal and via masks that differ from release
+       1.4, and the digest of release 1.4 that they were listed against
    * - ``cell_list.py``, ``liberty.py``, ``cell_list.sh``
      - the script that derives the approved cell list from the kit's slow
        Liberty, and the command that runs it

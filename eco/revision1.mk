@@ -133,7 +133,7 @@ REV1_CHECK_VARS = CHECK_DIR=$(REV1_CHECK_DIR) CHECK_DEF=$(REV1_PNR)/final.def CH
 REV1_OWN_CHECKS := check-scan check-chain-balance check-xprop check-utilization check-hold-area check-offlist check-tm2 \
     check-clocks check-input-wait check-input-wait-synth check-input-wait-netlist check-spares
 
-rev1-own-checks: rev1-masks
+rev1-own-checks: rev1-synth rev1-masks
 	status=0; \
 	$(MAKE) --no-print-directory -k $(REV1_OWN_CHECKS) $(REV1_CHECK_VARS) || status=1; \
 	$(MAKE) --no-print-directory rev1-footprint || status=1; \

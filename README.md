@@ -10,7 +10,8 @@ fab's yield-approved cell list, with seven single-port SRAM macros on an
 L-shaped outline. It runs three correlator channels per pass (the CPICH and
 two F-DPCH codes), which serve 240 handsets. A register gives the longest
 wait of a sample beat at the input, and spare cells in the base layers take
-later fixes on the metal masks alone.
+later fixes on the metal masks alone. Revision 1 of the die (release 1.5),
+made on the metal masks alone, clears the event registers on a read.
 
 ![routed layout](doc/routed.png)
 
@@ -19,29 +20,30 @@ The 23 spare cell groups are marked on the routed layout in
 
 ## Release
 
-Release 1.4 is a new layout of the release 1.3 function. The sources now
-hold the register `INPUT_WAIT` (0x0014, [doc/interface.rst](doc/interface.rst)),
-which release 1.3 added as a change on the routed release 1.2 layout, so they
-describe the released function without a patch. The layout keeps the
-release 1.2 footprint: die, core, notch, macro places and pin places are
-fixed figures in `flow/settings.tcl`, and `make check-footprint` shows the
-abstract's outline, pins and obstructions equal to those of release 1.2. It
-carries 23 groups of spare cells (two inverters, two buffers, two NAND2, two
-NOR2, AND2, OR2, XOR2, MUX2, AOI21, OAI21, a delay cell and a scan flop with
-reset, on tie cells), every row within 400 um of a group, and `make eco
-ECO_METAL_ONLY=1` rewires them on Metal1 to Metal5 without touching a cell
-([doc/spec.rst](doc/spec.rst), *Spare cells*; [doc/flow.rst](doc/flow.rst),
-*Metal-only changes*). An own bench reads `INPUT_WAIT` exactly around waits
-and clears (`make check-input-wait`).
+Release 1.5 is revision 1 of the die, a change of the metal and via masks of
+the routed release 1.4 layout. A read of `DROPPED` or `INPUT_WAIT` clears the
+register at the edge at which its value is taken (the end of DECODE for
+`DROPPED`, the end of the answer cycle for `INPUT_WAIT`), so that no event
+between a read and a clearing write is lost, and `PARAMS` reads 0x00000013
+with `REVISION` 1 in [7:4] ([doc/spec.rst](doc/spec.rst), *Event registers
+in revision 1*; [doc/interface.rst](doc/interface.rst)). The sources stay at
+release 1.4, and `eco/revision1.patch` holds the change of the RTL, model,
+testbench, cases and exact bench, which make applies to a copy. The change
+(`eco/revision1.tcl`) takes eight spares of group 12 and moves four inputs
+and one output of base cells. Only its 26 nets are routed again, against
+every other net held as fixed wiring, so no cell, no other wire and no layer
+below Metal1 or above Metal5 moves; the metal and via masks Metal1 to Metal5
+are remade ([doc/flow.rst](doc/flow.rst), *Revision 1*). Before the change,
+`make check-base` holds the rebuilt release 1.4 layout to a committed digest
+of every GDS layer and DEF section.
 
-On a clean checkout of commit de64ce2, `make signoff SIGNOFF_FLAGS=--record`
-ended `SIGNOFF PASS` and every project check passed (run record 12).
-Release 1.4 is commit 1db113f, which holds those figures: on a clean
-checkout of it, `make signoff SIGNOFF_FLAGS=--release` ended `SIGNOFF PASS`
-with the release bars (31 checks, 18 planted faults caught, the record
-matched) and every project check and the footprint comparison passed, in
-29.8 minutes. CI passed on the same checkout in 11.0 minutes. A first release
-run on efbbb16 failed only because one fault entry had no build step.
+@RECORD@
+
+Release 1.4 (commit 1db113f) is the base: a new layout of the release 1.3
+function with `INPUT_WAIT` in the sources, on the release 1.2 footprint, with
+23 groups of spare cells (run record 12). On a clean checkout of it, `make
+signoff SIGNOFF_FLAGS=--release` ended `SIGNOFF PASS` with the release bars
+(31 checks, 18 planted faults caught, the record matched) in 29.8 minutes.
 
 Release 1.3 is commit f58581e (run record 11), a change on the routed
 release 1.2 layout whose patch, layout script and second sign-off
@@ -83,34 +85,53 @@ and the project's own checks on the same layout; those of releases 1.3 and
 
 ## What is closed and what is open
 
-Closed: the whole sign-off with every check passed, the setup and hold
-goals, the project's own checks, the footprint of release 1.2, the spare
-groups with their check, a trial metal-only change, and the hand-off views
-with the spare table. `signoff/pending` is empty.
+Closed: the whole sign-off of the release 1.4 base and of revision 1 on it,
+each with every check passed, the setup and hold goals, the goals of the
+change (no cell added, removed, moved or resized, at most 26 nets rerouted),
+the project's own checks on both layouts, the base check against the
+release 1.4 digest, the mask check, the abstract of revision 1 equal to that
+of release 1.4, the mutants of the changed RTL, and the hand-off views with
+the masks to remake and the spares in use. `signoff/pending` is empty.
 
 Open or not measured, none of them a failed check:
 
-- The LEF abstract is not byte for byte that of release 1.2. Its outline,
-  pins and obstructions are (`cmp` with antenna lines left out), but 499
-  antenna lines differ, because the antenna figures follow the wires and
-  gates behind each pin, which a new layout changes. The chip's antenna
-  check must read the new abstract (doc/integration.rst).
-- The trial metal-only change is checked for cells, routing and antennas,
-  not signed off with frozen base layers, since it is no release.
-- The spare check finds a removed group by the gap in the numbering, so the
-  loss of the last group would be seen only through the group count or the
-  reach; the scan checks call a spare flop idle while its output drives
-  nothing (doc/verification.rst).
-- The exact `INPUT_WAIT` bench reads an internal toggle by name and assumes
-  that a write is decoded in the cycle before its answer, which the
-  specification does not state. Saturation at 65,535 cannot be reached at
-  the ports.
+- The release 1.4 digest was written from a clean rebuild of its commit,
+  which a second build matched, since the GDS and DEF handed off by its
+  release run were not kept (doc/checks.rst).
+- A read of `INPUT_WAIT` clears at the end of the answer cycle but returns
+  waits counted up to the edge before, so the refused edge that starts the
+  answer cycle is in neither read, as at a write clear in release 1.4: a
+  one-cycle wait there is lost, and a wait through a read is reported in two
+  parts, one cycle short (doc/spec.rst). The plan keeps the rules at a clear,
+  so the RTL does not load that cycle's waiting bit.
+- A read cut short by an APB reset loses its value when the reset falls from
+  about two `clk_core` cycles before its clearing edge until `apb_pready`
+  (doc/spec.rst). The exact bench sweeps the reset over the first 12 cycles
+  of the transfer.
+- Every changed net is routed whole, so the 14 base nets that gain or lose a
+  pin move their wires and all nine metal and via masks change. Routing only
+  a branch to each new pin was not tried.
+- The `DROPPED` steps of the exact bench (forced drops, saturation) run on
+  the RTL only, since a netlist has no `drop` net; the `INPUT_WAIT` steps
+  also run on the synthesized and the changed netlist.
+- The trial metal-only change of `make check-metal-eco` was signed off under
+  the release 1.5 frozen table for its frozen and slack checks only (6 nets
+  rerouted, setup +1.112 ns, hold +0.090 ns), since its function differs from
+  the design.
+- The release 1.4 abstract is not byte for byte that of release 1.2: 499
+  antenna lines differ, outline, pins and obstructions do not
+  (`make check-footprint`).
+- Spare check: an idle spare flop moved to another `clk_core` leaf and a used
+  spare with an open input still pass; the scan checks call a spare flop
+  idle while its output drives nothing (doc/verification.rst).
+- The exact `INPUT_WAIT` bench reads internal nets by name (the acknowledge
+  toggle, `live`, the reset synchronizers) and assumes one DECODE cycle for a
+  register access.
 - The plan expected the scheduler near 11,000 cells and the design near
   33,500 synthesized cells; they reach 12,345 and 34,848.
 - A held walk can keep the input low for longer than the testbench's
   25-cycle rule, and an APB write that waits through such a hold can pass
-  the testbench's transfer limit (doc/spec.rst, *Chip events*). `INPUT_WAIT`
-  shows such waits.
+  the testbench's transfer limit (doc/spec.rst, *Chip events*).
 - Two own cases (`hold_wake`, `walk_pop`) meet their race in only a few
   steps of their sweeps (doc/verification.rst).
 - The static IR drop feeds the grid at every TopMetal1 pin shape, not at the
@@ -133,7 +154,10 @@ scan chain list, and the cell-list script with its command.
 [doc/integration.rst](doc/integration.rst) gives the outline, pins,
 supplies, clocks, resets, scan protocol and what the models leave out, and
 `make integration-tables` refreshes its tables from the views. The views
-also list the spare cells and groups (`spares.csv`, `spare_groups.csv`).
+also list the spare cells and groups (`spares.csv`, `spare_groups.csv`) and
+mark the spares in use (`spares_in_use.csv`). `make rev1-views` writes the
+same views of revision 1 into `build/rev1/views`, with the masks to remake
+(`masks_to_remake.txt`) and the release 1.4 digest they were listed against.
 
 ## Layout of the repository
 
@@ -145,11 +169,12 @@ also list the spare cells and groups (`spares.csv`, `spare_groups.csv`).
 | `tests/cases/` | stimulus and expected records written by `model/gen_cases.py` |
 | `tests/faults/` | damage scripts and patches that the release run plants to see each own check fail |
 | `tests/input_wait/`, `tests/eco/` | the exact `INPUT_WAIT` bench and the trial metal-only change |
+| `eco/` | revision 1: the patch of the sources, the change script, its make rules, the spares it uses, mutants of the changed RTL and faults of its exact bench |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | layout flow in OpenROAD Tcl, one file a stage, settings in `flow/settings.tcl` |
 | `scripts/` | cell list, own checks, view writers, layout reports |
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configurations of the base (`fdpch.toml`) and of revision 1 (`fdpch_rev1.toml`), locked limits and the pending list |
 | `doc/` | specification, interface, design review, flow, verification, checks and integration notes |
 | `runs/` | run table (`runs/runs.csv`), sign-off figures (`runs/signoff.csv`) and run records |
 
@@ -167,19 +192,23 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the lock, design, testbench, coverage and mutant checks of the
-sign-off command, synthesizes and places the design, proves the placed scan
-netlist equal to the RTL, holds the placed design to the floorplan and scan
-rules, runs the exact `INPUT_WAIT` bench and the early sign-off on the placed
-DEF.
+sign-off command on the sources and the lock, design, testbench and
+coverage checks on the sources patched to revision 1, synthesizes and places
+the design, proves the placed scan netlist equal to the RTL, holds the
+placed design to the floorplan and scan rules, runs the exact `INPUT_WAIT`
+bench on both RTLs and the early sign-off on the placed DEF.
 
-`make signoff` rebuilds the layout to GDS and the hand-off views from a clean
-checkout, runs the whole sign-off and then every project check and the
-footprint comparison (51.7 minutes on a clean checkout, four threads a stage
-and four sign-off jobs). `make signoff SIGNOFF_FLAGS=--release` adds the
-release bars and plants the faults of `tests/faults`. Other targets:
-`make synth`, `make place`, `make route`, `make gds`, `make views`,
-`make own-checks`, `make picture`, `make spare-picture`, `make
-check-footprint` and `make eco ECO_SCRIPT=FILE [ECO_METAL_ONLY=1]`.
+`make signoff` rebuilds the release 1.4 layout to GDS and its views from a
+clean checkout, holds it to the release 1.4 digest, makes revision 1 on it
+with its GDS and views, runs the sign-off of both configurations side by
+side and then the project checks of each (@SIGNOFF_TIME@, four threads a
+stage and four sign-off jobs each). `make signoff SIGNOFF_FLAGS=--release`
+adds the release bars and plants the faults. Other targets: `make synth`,
+`make place`, `make route`, `make gds`, `make views`, `make own-checks`,
+`make picture`, `make spare-picture`, `make check-footprint`, `make
+check-base`, `make eco ECO_SCRIPT=FILE [ECO_METAL_ONLY=1]`, and for revision
+1 `make rev1-src`, `rev1-synth`, `rev1-bench`, `rev1-route`, `rev1-views`,
+`rev1-masks`, `rev1-mutants` and `rev1-own-checks`.
 `make channel-counts` synthesizes the
 design at three, four and five channels per pass into `build/synth_ch3` to
 `build/synth_ch5` and lists the cells and flops of every unit

@@ -54,4 +54,90 @@ and slack checks::
 
 with 6 nets rerouted and no cell added, removed, moved or resized.
 
-@RUNS@
+Recorded run
+------------
+
+The first recorded run, on a clean checkout of 4fe536d, signed off the base
+(``SIGNOFF PASS``, 30 checks) but failed the change's configuration, since
+``make signoff`` built the change's layout without the patched sources and
+their synthesis, which the change's function and logic checks read::
+
+    FAIL  design       2 of 4 items passed, 0 s
+            fail files: 20 named files do not exist: build/rev1/src/rtl/sync_2ff.sv, ...
+    ERROR equiv        0 of 1 items passed, 18 s
+            error run: files.synth: there is no file build/rev1/synth/fdpch.v
+    SIGNOFF FAIL fdpch-rev1 (not signed off): 19 passed; failed: design, bench, coverage, ...
+
+Its layout checks of the change passed, DRC and LVS included, and so did its
+eight planted faults. ``make signoff`` and the change's own checks now build
+both first. On a clean checkout of 05e36f9, ``make signoff
+SIGNOFF_FLAGS=--record PNR_THREADS=4 SIGNOFF_JOBS=4`` rebuilt the release
+1.4 layout, held it to the digest, made the change, its GDS and views, ran
+both configurations side by side and then the project checks of each. It
+took 59 minutes and ended ``SIGNOFF PASS`` twice with every project check
+passed::
+
+    SIGNOFF PASS fdpch: 30 passed; not applicable: frozen, rebuilt, levels, record
+    PASS  frozen       8 of 8 items passed, 198 s
+    PASS  equiv        6 of 6 items passed, 340 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 48 s
+    SIGNOFF PASS fdpch-rev1: 31 passed; not applicable: rebuilt, levels, record
+    figures: ... power_mw=38.438 setup_slack_ns=1.1118 hold_slack_ns=0.090167
+    PASS: every one of the 66 entries matches
+    masks to remake: Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+    PASS: every held layer matches the released layout, the masks to remake are listed ...
+    PASS: 8 spare instances listed as used in eco/spares_used.txt, each connected beyond its idle state
+    FIGURE input_wait_mismatches 0
+    PASS: the abstract of revision 1 equals that of release 1.4, antenna figures included
+
+``runs/signoff.csv`` holds the figures of both configurations; those of the
+base equal release 1.4's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Revision 1
+   * - cells added, removed, moved, resized
+     - 
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - 
+     - 26 (goal at most 26)
+   * - setup, slow corner
+     - +1.112 ns
+     - +1.112 ns
+   * - hold, fast corner
+     - +0.090 ns
+     - +0.090 ns
+   * - slack at ``register_read[4]``, slow corner (flow)
+     - +2.539 ns
+     - +1.579 ns
+   * - power, ``workload`` run
+     - 38.436 mW
+     - 38.438 mW
+   * - static IR drop
+     - 0.064%
+     - 0.064%
+   * - utilization, hold cells, clock slew (slow)
+     - 51.84%, 1.01%, 181.9 ps
+     - the same
+   * - coverage, mutants (all, control)
+     - 99.5%, 98.8%; 93.3%, 90.0%
+     - 99.5%, 98.8%; 93.3%, 90.0%
+   * - spares in use
+     - 0
+     - 8 of group 12
+   * - masks to remake
+     - 
+     - Metal1 to Metal5, Via1 to Via4
+
+The twelve mutants of the changed RTL (``make rev1-mutants``) were all
+killed, in 9 minutes with three at a time. Not checked: the reset sweep of
+the exact bench reaches the first 12 cycles of the transfer, not
+``apb_pready``, and the ``DROPPED`` steps of that bench run on the RTL only.
+
+.. image:: ../doc/revision1.png
+

@@ -30,3 +30,7 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 12_release_1_4_release_attempt,efbbb16,release run failed (SIGNOFF FAIL): one fault entry could not be read,1.112,0,0.090 (fast),0,0,975334,make signoff --release; 30 checks passed and record 17 of 17; faults 17 of 18: metal_eco_adds_cell had neither a build nor a patch; own checks and footprint passed; 30.2 min
 12_release_1_4,1db113f,released (SIGNOFF PASS with --release) from a clean checkout,1.112,0,0.090 (fast),0,0,975334,make signoff --release; 31 checks passed; 18 faults caught; record 17 of 17; own checks and footprint passed; 29.8 min
 12_release_1_4_ci,1db113f,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run; 11.0 min
+13_release_1_5_trial,0f6cb83,trial metal-only change signed off under the release 1.5 frozen table (frozen and slack only),1.112,0,0.090 (fast),0,0,975334,signoff --only frozen,slack with layout=build/metal_trial; 6 nets rerouted; no cell added, removed, moved or resized
+13_release_1_5_signoff_attempt,4fe536d,base signed off; change failed (SIGNOFF FAIL): patched sources and synthesis not built,1.112,0,0.090 (fast),0,0,975334,make signoff --record; fdpch 30 passed; fdpch-rev1 19 passed, design/bench/equiv and others could not run; 53 min
+13_release_1_5_ci,4fe536d,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run; bench and patched bench, placed equivalence, floorplan check, exact reads on both RTLs, early sign-off; 12 min
+13_release_1_5_signoff,05e36f9,signed off (SIGNOFF PASS) base and change from a clean checkout,1.112,0,0.090 (fast),0,0,975334,make signoff --record; fdpch 30 and fdpch-rev1 31 checks passed; 0 cells changed; 26 nets rerouted; 9 masks; own checks of both passed; 59 min

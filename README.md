@@ -16,7 +16,8 @@ made on the metal masks alone, clears the event registers on a read.
 ![routed layout](doc/routed.png)
 
 The 23 spare cell groups are marked on the routed layout in
-[doc/spares.png](doc/spares.png).
+[doc/spares.png](doc/spares.png), and the group that revision 1 takes in
+[doc/revision1.png](doc/revision1.png).
 
 ## Release
 
@@ -37,7 +38,15 @@ are remade ([doc/flow.rst](doc/flow.rst), *Revision 1*). Before the change,
 `make check-base` holds the rebuilt release 1.4 layout to a committed digest
 of every GDS layer and DEF section.
 
-@RECORD@
+On a clean checkout of commit 05e36f9, `make signoff SIGNOFF_FLAGS=--record`
+rebuilt release 1.4, held it to the digest, made revision 1 on it and ended
+`SIGNOFF PASS` for both configurations (the base with 30 checks, the change
+with 31 checks, its goals of 0 cells added, removed, moved or resized and 26
+nets rerouted, and 8 planted faults caught), and every project check passed
+on both layouts, in 59 minutes (run record 13). A first recorded run on
+4fe536d signed off the base but failed the change's function and logic
+checks, since `make signoff` did not yet build the patched sources and their
+synthesis.
 
 Release 1.4 (commit 1db113f) is the base: a new layout of the release 1.3
 function with `INPUT_WAIT` in the sources, on the release 1.2 footprint, with
@@ -54,34 +63,36 @@ each stays buildable from its own checkout.
 
 ## Targets and results
 
-Figures come from the recorded sign-off of run record 12 (commit de64ce2)
-and the project's own checks on the same layout; those of releases 1.3 and
-1.2 from run records 10 and 08.
+Figures of release 1.5 come from the recorded sign-off of the change in run
+record 13 (commit 05e36f9) and the project's own checks on the changed layout;
+those of releases 1.4 and 1.3 from run records 12 and 10.
 
-| Target | Limit | Release 1.4 | Release 1.3 | Release 1.2 | Source |
+| Target | Limit | Release 1.5 (revision 1) | Release 1.4 | Release 1.3 | Source |
 | --- | --- | --- | --- | --- | --- |
-| `clk_core` setup, slow corner, 260 ps uncertainty, 5% derate | 0 ns slack; +0.5 ns goal since 1.4 | +1.112 ns (func) | +0.348 ns | +0.932 ns | sign-off slack, goals |
-| `clk_core` hold, fast and slow corners | 0 ns slack; +0.05 ns goal since 1.4 | +0.090 ns (fast) | +0.093 ns | +0.093 ns | sign-off slack, goals |
+| `clk_core` setup, slow corner, 260 ps uncertainty, 5% derate | 0 ns slack; +0.5 ns goal since 1.4 | +1.112 ns (func) | +1.112 ns (func) | +0.348 ns | sign-off slack, goals |
+| `clk_core` hold, fast and slow corners | 0 ns slack; +0.05 ns goal since 1.4 | +0.090 ns (fast) | +0.090 ns (fast) | +0.093 ns | sign-off slack, goals |
+| Metal-only change | no cell added, removed, moved or resized; nets rerouted as planned | 0 cells; 26 nets (14 base, 8 new, 4 tie); masks Metal1 to Metal5 and Via1 to Via4 | trial on group 12: 6 nets | 266 cells added (33 flops, 182 gates, 51 buffers) | sign-off frozen and goals, `make rev1-masks` |
+| Base layers, TopVia1, TopMetal1, TopMetal2, power grid, pins | those of release 1.4 | identical to the release 1.4 digest | | | `make rev1-masks`, `make check-base` |
+| LEF abstract | that of release 1.4 (1.2 footprint) | identical to release 1.4, antenna figures included | outline, pins, obstructions as 1.2 | as 1.2 | `make rev1-footprint`, `make check-footprint` |
 | `pclk` 50 MHz asynchronous, crossings bounded | every crossing listed | 5 of 5 crossing items | same | same | sign-off crossings |
-| Modes | `func`, `shift` (25 MHz, eight chains) | both timed; chains of 1,151 to 1,152 flops shift in simulation | 1,151 to 1,152 | 1,147 to 1,148 | sign-off slack, `make check-scan`, `make check-chain-balance` |
-| Clock-path transition | 230 ps at every tree pin and corner (150 ps typical) | 181.9 ps slow, 137.3 ps typical, 113.0 ps fast | 210.0, 139.3, 92.9 | 188.6, 123.4, 87.2 | `make check-clocks` |
-| Utilization | 52% (held between 50.5% and 52%) | 51.84% with the spares | 51.81% | 51.66% | `make check-utilization` |
+| Modes | `func`, `shift` (25 MHz, eight chains) | both timed; chains of 1,151 to 1,152 flops shift in simulation | same | 1,151 to 1,152 | sign-off slack, `make check-scan`, `make check-chain-balance` |
+| Clock-path transition | 230 ps at every tree pin and corner (150 ps typical) | 181.9 ps slow, 137.3 ps typical, 113.0 ps fast | same | 210.0, 139.3, 92.9 | `make check-clocks` |
+| Utilization | 52% (held between 50.5% and 52%) | 51.84% | 51.84% with the spares | 51.81% | `make check-utilization` |
 | Die area | at most 3,968,000 um2 | 3,967,276 um2 | same | same | sign-off goals |
-| Footprint | that of release 1.2 | outline, pins, obstructions identical; antenna figures new | identical | | `make check-footprint` |
-| Static IR drop | 3% per rail | 0.064% | 0.053% | 0.053% | sign-off ir |
-| Hold buffers | under 8% of cell area | 1.01% | 1.09% | 1.09% | `make check-hold-area` |
+| Static IR drop | 3% per rail | 0.064% | 0.064% | 0.053% | sign-off ir |
+| Hold buffers | under 8% of cell area | 1.01% | 1.01% | 1.09% | `make check-hold-area` |
 | Off-list instances | none | 0 | 0 | 0 | `make check-offlist` |
-| Spare cells | at least 16 groups, every row within 400 um | 23 groups, 483 cells, 6,051 um2, worst row 376.9 um | none | none | `make check-spares` |
-| Metal-only change | no cell moved, no violation | trial on group 12: every cell in place, 0 router and antenna violations | | | `make check-metal-eco` |
+| Spare cells | at least 16 groups, every row within 400 um | 8 of group 12 in use, 475 free | 23 groups, 483 cells, 6,051 um2, worst row 376.9 um | none | `make check-spares` |
 | Passes per symbol, 96 paths | 96 | 96 | 96 | 96 | testbench `workload` |
 | Record latency | 640 chips | 466 chips | 466 | 466 | testbench |
-| Instances | at most 64,000 | 45,009 placed (34,848 synthesized) | 44,356 | 44,098 | `scripts/instance_count.py`, synthesis |
+| Instances | at most 64,000 | 45,009 placed, as 1.4 | 45,009 placed (34,848 synthesized) | 44,356 | `scripts/instance_count.py`, synthesis |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean | sign-off drc, lvs, antenna, routing |
 | TopMetal2 (TM2.bR) | no violation | nothing on TopMetal2 | same | same | `make check-tm2` |
 | Unknown control outputs after reset | none | 0 | 0 | 0 | `make check-xprop` |
-| `INPUT_WAIT` exact reads | no mismatch | 0 in 1,100 reads and 506 writes | not checked | | `make check-input-wait` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.5% lines, 98.8% branches; 93.3% and 85.0% | 99.5%, 98.8%; 93.3%, 90.0% | 99.5%, 98.8%; 93.3%, 85.0% | sign-off coverage, mutants |
-| Power, `workload` run | none given | 38.4 mW | 38.9 mW | 38.7 mW | sign-off power |
+| `INPUT_WAIT` and `DROPPED` exact reads | no mismatch | 0 on the RTL, the synthesis and the change's netlist | 0 in 1,100 reads and 506 writes | not checked | `make check-input-wait`, `-synth`, `-netlist` |
+| Mutants of the changed RTL | every one killed | 12 of 12 | | | `make rev1-mutants` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.5% lines, 98.8% branches; 93.3% and 90.0% (85.0% by the locked bench alone) | 99.5% lines, 98.8% branches; 93.3% and 85.0% | 99.5%, 98.8%; 93.3%, 90.0% | sign-off coverage, mutants |
+| Power, `workload` run | none given | 38.4 mW | 38.4 mW | 38.9 mW | sign-off power |
 
 ## What is closed and what is open
 
@@ -201,7 +212,7 @@ bench on both RTLs and the early sign-off on the placed DEF.
 `make signoff` rebuilds the release 1.4 layout to GDS and its views from a
 clean checkout, holds it to the release 1.4 digest, makes revision 1 on it
 with its GDS and views, runs the sign-off of both configurations side by
-side and then the project checks of each (@SIGNOFF_TIME@, four threads a
+side and then the project checks of each (59 minutes on a clean checkout, four threads a
 stage and four sign-off jobs each). `make signoff SIGNOFF_FLAGS=--release`
 adds the release bars and plants the faults. Other targets: `make synth`,
 `make place`, `make route`, `make gds`, `make views`, `make own-checks`,

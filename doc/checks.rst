@@ -502,12 +502,20 @@ Planted faults
 --------------
 
 Every check is seen to fail on a damaged input. The damage is a script or a
-patch in ``tests/faults``, and each is listed as a ``[[fault]]`` in
-``signoff/fdpch.toml``. The sign-off command plants it in a copy of the
+patch in ``tests/faults`` or ``eco/faults``, and each is listed as a
+``[[fault]]`` in ``signoff/fdpch.toml`` or, for the checks of revision 1, in
+``signoff/fdpch_rev1.toml``. The sign-off command plants it in a copy of the
 project and its build, runs the check's make target there, and requires the
 target to fail with the text given as ``says``, while the same target passes
-on an undamaged copy. The scan, x-propagation and clock faults are planted
-only with ``--release``, to keep the everyday run short.
+on an undamaged copy. The scan, x-propagation and clock faults of the base
+are planted only with ``--release``, to keep the everyday run short. The
+eight faults of revision 1 are planted in every run of its configuration:
+a Metal2 wire moved in the rebuilt base (``check-base``), an Activ shape and
+a Metal5 strap moved in the change (``check-masks``), the last spare group
+removed and a spare flop's data or clock pin rewired in the change
+(``check-spares``), and each read clear one cycle late in the patched RTL
+(``make rev1-input-wait``, the exact bench). The recorded run of 05e36f9
+caught all eight (run record 13).
 
 The results below come from damaged copies of the layout of commit fefa0c6,
 made by the same scripts and checked through ``CHECK_DEF``,

@@ -94,6 +94,25 @@ passed::
 ``runs/signoff.csv`` holds the figures of both configurations; those of the
 base equal release 1.4's.
 
+Release run
+-----------
+
+On a clean checkout of 44b5c75 (the commit that holds this run's figures,
+the README and the integration notes), ``make signoff SIGNOFF_FLAGS=--release
+PNR_THREADS=4 SIGNOFF_JOBS=4`` ended ``SIGNOFF PASS`` for both
+configurations, with every project check of both passed, in 42 minutes::
+
+    PASS  faults       18 of 18 items passed, 115 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS fdpch: 31 passed; not applicable: frozen, rebuilt, levels
+    PASS  faults       8 of 8 items passed, 83 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS fdpch-rev1: 32 passed; not applicable: rebuilt, levels
+
+Release 1.5 is commit 44b5c75. CI (``.ci/run`` with an empty ``HOME``)
+passed on clean checkouts of 4fe536d (12 minutes) and 44b5c75 (13
+minutes).
+
 .. list-table::
    :header-rows: 1
 

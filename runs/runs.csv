@@ -34,3 +34,5 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 13_release_1_5_signoff_attempt,4fe536d,base signed off; change failed (SIGNOFF FAIL): patched sources and synthesis not built,1.112,0,0.090 (fast),0,0,975334,make signoff --record; fdpch 30 passed; fdpch-rev1 19 passed, design/bench/equiv and others could not run; 53 min
 13_release_1_5_ci,4fe536d,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run; bench and patched bench, placed equivalence, floorplan check, exact reads on both RTLs, early sign-off; 12 min
 13_release_1_5_signoff,05e36f9,signed off (SIGNOFF PASS) base and change from a clean checkout,1.112,0,0.090 (fast),0,0,975334,make signoff --record; fdpch 30 and fdpch-rev1 31 checks passed; 0 cells changed; 26 nets rerouted; 9 masks; own checks of both passed; 59 min
+13_release_1_5,44b5c75,released (SIGNOFF PASS with --release) base and change from a clean checkout,1.112,0,0.090 (fast),0,0,975334,make signoff --release; fdpch 31 checks and 18 faults; fdpch-rev1 32 checks and 8 faults; records 17 of 17 each; own checks of both passed; 42 min
+13_release_1_5_ci,44b5c75,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run; 13 min

@@ -46,7 +46,12 @@ nets rerouted, and 8 planted faults caught), and every project check passed
 on both layouts, in 59 minutes (run record 13). A first recorded run on
 4fe536d signed off the base but failed the change's function and logic
 checks, since `make signoff` did not yet build the patched sources and their
-synthesis.
+synthesis. Release 1.5 is commit 44b5c75, which holds those figures: on a
+clean checkout of it, `make signoff SIGNOFF_FLAGS=--release` ended `SIGNOFF
+PASS` for the base (31 checks, 18 planted faults caught, the record matched)
+and for revision 1 (32 checks, 8 planted faults caught, the record matched),
+and every project check of both passed, in 42 minutes. CI passed on the same
+checkout in 13 minutes.
 
 Release 1.4 (commit 1db113f) is the base: a new layout of the release 1.3
 function with `INPUT_WAIT` in the sources, on the release 1.2 footprint, with

@@ -6,6 +6,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 NUM_CHANNELS = 3
+REVISION = 1
 NUM_CODES = NUM_CHANNELS - 1
 NUM_CELLS = 12
 NUM_PATHS = 8
@@ -313,11 +314,15 @@ KIND_RELEASE = 0x06
 KIND_IDLE = 0x07
 KIND_OFFER = 0x08
 KIND_BOTH_RESETS = 0x09
+KIND_CUT_READ = 0x0A
 
 FLAG_ERROR = 0x01
 FLAG_EITHER = 0x02
 FLAG_EXACT = 0x04
 FLAG_AT_RELEASE = 0x08
+FLAG_OPEN = 0x10
+
+CUT_CORE = 1 << 31
 
 OPTION_SLOW_SINK = 0x01
 OPTION_LONG_WAITS = 0x02
@@ -539,9 +544,7 @@ class Fdpch:
                 self.problem("FILTER changed while passes are in flight")
             self.est_shift, self.amp_shift, self.noise_shift = shifts
         elif name == "dropped":
-            self.dropped = 0
-            self.dropped_known = self.holding is None and not self.in_flight() and all(
-                self.beat_index >= release + RELEASE_MARGIN_BEATS for _, release in self.hold_windows)
+            self.clear_dropped()
         elif name == "timing":
             if data & 0xFFFF >= FRAME_CHIPS:
                 return True
@@ -578,7 +581,12 @@ class Fdpch:
             self.user_target[u] = data & 0xFFF
         return False
 
-    def apb_read(self, address):
+    def clear_dropped(self):
+        self.dropped = 0
+        self.dropped_known = self.holding is None and not self.in_flight() and all(
+            self.beat_index >= release + RELEASE_MARGIN_BEATS for _, release in self.hold_windows)
+
+    def apb_read(self, address, open_value=False):
         reg = decode_address(address)
         if reg is None:
             return 0, True
@@ -589,13 +597,16 @@ class Fdpch:
         if name == "id":
             return ID_VALUE, False
         if name == "params":
-            return NUM_CHANNELS, False
+            return REVISION << 4 | NUM_CHANNELS, False
         if name == "filter":
             return self.est_shift | self.amp_shift << 8 | self.noise_shift << 16, False
+        # a read clears DROPPED. an open read leaves its value to the testbench, which adds up every read
         if name == "dropped":
-            if not self.dropped_known:
+            value = self.dropped if self.dropped_known else None
+            if value is None and not open_value:
                 self.problem("DROPPED read while its value is not known")
-            return self.dropped, False
+            self.clear_dropped()
+            return value, False
         if name == "passes":
             low, high = self.passes_range()
             if low != high:
@@ -646,7 +657,16 @@ class Fdpch:
             self.access_results[index] = (entry.data, error)
         elif kind == KIND_READ:
             self.now += APB_CYCLES_MIN
-            self.access_results[index] = self.apb_read(entry.address)
+            self.access_results[index] = self.apb_read(entry.address, bool(entry.flags & FLAG_OPEN))
+        elif kind == KIND_CUT_READ:
+            # the outcome of a read cut short by a reset is left to the testbench
+            if decode_address(entry.address)[0] not in ("dropped", "input_wait"):
+                self.problem(f"read cut by a reset on {entry.address:#06x}, which the testbench cannot judge")
+            if entry.data & CUT_CORE:
+                self.core_reset()
+            else:
+                self.now += RESET_CYCLES_MIN
+                self.apb_reset()
         elif kind == KIND_CORE_RESET:
             self.core_reset()
         elif kind == KIND_APB_RESET:

@@ -98,6 +98,12 @@ class Case:
         entry.flags = fm.FLAG_EXACT if exact else 0
         self.add(entry)
 
+    def read_dropped(self, chip):
+        self.read(chip, fm.REG_DROPPED, flags=fm.FLAG_OPEN)
+
+    def cut_read(self, chip, address, offset_ps, core=False):
+        self.add(fm.Control(chip, fm.KIND_CUT_READ, 0, address, offset_ps | (fm.CUT_CORE if core else 0)))
+
     def offer(self, chip, refusals=0):
         self.add(fm.Control(chip, fm.KIND_OFFER, 0, 0, refusals))
 
@@ -181,7 +187,8 @@ class Case:
     # frame positions as the block counts them
 
     def frame_positions(self):
-        resets = {entry.chip for entry in self.controls if entry.kind == fm.KIND_CORE_RESET}
+        resets = {entry.chip for entry in self.controls if entry.kind == fm.KIND_CORE_RESET
+                  or (entry.kind == fm.KIND_CUT_READ and entry.data & fm.CUT_CORE)}
         positions = np.zeros(self.chips, dtype=np.int64)
         f = 0
         for j in range(self.chips):
@@ -1336,17 +1343,22 @@ def case_input_wait_hold():
     held = hold_pairs(case, first_strobe, 2)
     case.standard_setup()
 
-    # reads before, during and after each held wait, with a clear between the two holds
+    # the first hold is read twice while the beat waits. every read clears, so the second read and the one after
+    # the hold count the wait from the answer of the read before
     case.read_wait(held[0] - 100, exact=True)
-    for beat in held:
-        case.offer(beat, 300)
-        case.read_wait(beat, least=300)
-        case.read_wait(beat, least=300)
-        case.read_wait(beat + 40, least=26, exact=True)
+    case.offer(held[0], 300)
+    case.read_wait(held[0], least=300)
+    case.read_wait(held[0], least=1)
+    case.read_wait(held[0] + 40, least=300)
+    case.read_wait(held[0] + 40, exact=True)
     case.write(held[0] + 200, fm.REG_INPUT_WAIT, 0)
     case.read_wait(held[0] + 200, exact=True)
+
+    # the second hold is read only after it, whole, and then as 0
+    case.read_wait(held[1] + 40, least=1000, exact=True)
+    case.read_wait(held[1] + 40, exact=True)
     case.final_reads(users=(100, 119, 239), paths=(40, 95))
-    case.read_wait(case.chips, least=26, exact=True)
+    case.read_wait(case.chips, exact=True)
     return case
 
 
@@ -1407,8 +1419,8 @@ def case_input_wait_resets():
             case.write(first + 6, fm.REG_INPUT_WAIT, 0)
             case.controls[-1].flags = fm.FLAG_EITHER
         # the beat that waited through a core reset is refused once more at the third edge after the release, and
-        # a write at the release may clear the register before or after that edge
-        case.read_wait(first + 100, exact=read or kind == fm.KIND_APB_RESET)
+        # an access at the release, which clears on a read too, may meet that edge
+        case.read_wait(first + 100, exact=kind == fm.KIND_APB_RESET)
     case.final_reads(dropped=False)
     case.write(case.chips, fm.REG_INPUT_WAIT, 0)
     case.read_wait(case.chips, exact=True)
@@ -1431,10 +1443,154 @@ def case_input_wait_burst():
                 case.offer(beat)
             case.offer(chip - 1, 4)
             case.read_wait(chip - 1, least=4)
-        case.read_wait(chip, exact=True)
+        case.read_wait(chip, exact=n % 4 != 3)
         case.write(chip, fm.REG_INPUT_WAIT, 0)
     case.final_reads(users=(0, 39, 70), paths=(0, 9))
     case.read_wait(case.chips, exact=True)
+    return case
+
+
+def case_input_wait_read():
+    case = Case("input_wait_read", 2626, 2200)
+    case.write(0, fm.REG_FILTER, case.filter)
+
+    # a burst fills the write queue and its last beat waits about 13 cycles. read after the burst, the register
+    # gives that wait exactly and then 0
+    chip = 100
+    for _ in range(4):
+        for beat in range(chip, chip + 7):
+            case.offer(beat)
+        case.read_wait(chip + 30, least=10, exact=True)
+        case.read_wait(chip + 30, exact=True)
+        chip += 60
+
+    # the read starts after 1 to 12 refusals of the last beat, so the end of its wait falls in each cycle of the
+    # read. the read and the one chained to it share the wait, and a third read after the queue has drained
+    # sees none of it again
+    for repeat in range(2):
+        for refusals in range(1, 13):
+            for beat in range(chip, chip + 6):
+                case.offer(beat)
+            case.offer(chip + 6, refusals)
+            case.read_wait(chip + 6)
+            case.read_wait(chip + 6)
+            case.read_wait(chip + 30)
+            case.read_wait(chip + 30, exact=True)
+            chip += 60 + repeat
+    require(chip < case.chips, f"input_wait_read: {chip} chips needed")
+    case.final_reads(dropped=False)
+    case.read_wait(case.chips, exact=True)
+    return case
+
+
+def case_dropped_read():
+    case = Case("dropped_read", 2727, 256 + symbols(20))
+    delays = [0, 40, 96, 150, 230, 310, 400, 505]
+    for c in range(fm.NUM_CELLS):
+        case.add_cell(c, case.new_cell(180 + 20 * c, delays, profile=4.0))
+    case.enable_users(range(fm.NUM_CELLS))
+    case.standard_setup()
+
+    # the queue fills about three symbols into the hold. from then on records are dropped in bursts while reads
+    # of DROPPED follow each other back to back, so that drops fall in every cycle of a read
+    hold = 256 + symbols(2) + 10
+    release = hold + symbols(15)
+    case.read(hold - 1, fm.REG_DROPPED)
+    case.add(fm.Control(hold, fm.KIND_HOLD))
+    # a pause of 0 to 22 cycles before each chip's reads moves them against the pass that drops the records
+    for chip in range(hold, release + 40):
+        if chip >= hold + symbols(2):
+            case.idle(chip, chip * 7 % 23)
+        for _ in range(3 if chip >= hold + symbols(2) else 1):
+            case.read_dropped(chip)
+    case.add(fm.Control(release, fm.KIND_RELEASE))
+    case.final_reads(users=(7, 200), paths=(5,), dropped=False)
+
+    def check(case, model):
+        dropped = [r for r in model.records if hold <= r.ready_beat < release]
+        require(len(dropped) > 300, f"dropped_read: {len(dropped)} records in the hold")
+    case.checks.append(check)
+    return case
+
+
+def case_event_resets():
+    case = Case("event_resets", 2828, 512 + symbols(42))
+    cells = range(4)
+    for c in cells:
+        delays = sorted(int(d) for d in case.rng.choice(np.arange(0, 300), size=4, replace=False))
+        case.add_cell(c, case.new_cell(20 + 7 * c, delays))
+    case.enable_users(cells)
+    # FILTER at 0, so that an APB reset during passes leaves the filters as they are
+    case.filter = 0
+    case.standard_setup()
+    case.add(fm.Control(300, fm.KIND_HOLD))
+
+    # each step is one symbol apart. a burst makes a beat wait, DROPPED has counted records since the step before,
+    # and a read of one of the two registers is cut by a reset that starts 0 to 15 clk_core cycles into the
+    # transfer. the burst ends 20 chips before, because beats still in the write queue at a core reset are lost.
+    # after an APB reset the configuration is written again, and both registers are read
+    period_ps = 8680
+    steps = [(fm.REG_DROPPED, False, k) for k in range(0, 16)] + [(fm.REG_INPUT_WAIT, False, k) for k in range(0, 16)]
+    steps += [(address, True, k) for address in (fm.REG_DROPPED, fm.REG_INPUT_WAIT) for k in (2, 6, 10)]
+    base = 512 + symbols(2)
+    for n, (address, core, k) in enumerate(steps):
+        # an APB reset clears the staged words of every cell, so no boundary may lie just before it
+        chip = base + n * (symbols(1) + 3)
+        positions = case.frame_positions()
+        timings = {0} | {case.plan(c).timing for c in cells}
+        while any((positions[j] - timing - 255) % fm.SYMBOL_CHIPS == 0
+                  for timing in timings for j in range(chip - 1 - fm.WRITE_QUEUE_BEATS - 1, chip)):
+            chip += 1
+        for beat in range(chip - 27, chip - 20):
+            case.offer(beat)
+        case.cut_read(chip - 1, address, k * period_ps + 5 * (n % 7) * 100, core=core)
+        if not core:
+            rewrite = case.clear_chip(chip + 2)
+            case.write(rewrite, fm.REG_FILTER, case.filter)
+            for c in cells:
+                case.write_cell(rewrite, c, case.plan(c))
+                case.write_paths(rewrite, c, case.plan(c))
+        case.read_dropped(chip + 40)
+        case.read_wait(chip + 40)
+    require(base + len(steps) * (symbols(1) + 3) + 64 < case.chips, "event_resets: too few chips")
+    case.add(fm.Control(case.chips - 200, fm.KIND_RELEASE))
+    case.final_reads(users=(1, 70), paths=(3, 25), dropped=False)
+    case.read_dropped(case.chips)
+    return case
+
+
+def case_event_held():
+    first_strobe = 101 + symbols(6)
+    case = Case("event_held", 2929, first_strobe + 2 * (symbols(4) + 121) + symbols(1))
+    case.options = fm.OPTION_LONG_WAITS
+    hold_cells(case)
+    held = hold_pairs(case, first_strobe, 2)
+    case.standard_setup()
+    case.add(fm.Control(first_strobe - symbols(3), fm.KIND_HOLD))
+
+    # while the walk is held, a write of a cell register waits in the register block until the walk has passed
+    # cell 11. reads of both registers are chained before and after it, with records dropped and a beat waiting
+    codes = case.plan(5).codes_word()
+    for beat in held:
+        case.offer(beat, 200)
+        case.read_dropped(beat)
+        case.read_wait(beat, least=200)
+        case.write(beat, fm.cell_codes_address(5), codes)
+        case.read_dropped(beat)
+        case.read_wait(beat, least=1)
+        case.read_wait(beat + 40)
+
+    # a read of a path word of cell 11 waits while the boundary work of the 12 cells takes the path words
+    timing = case.plan(11).timing
+    for boundary in boundary_beats(case, timing, first=held[0] + symbols(1))[:3]:
+        chip = boundary + 1
+        case.read_dropped(chip)
+        case.read_wait(chip)
+        case.read(chip, fm.path_address(11, 0))
+        case.read_dropped(chip)
+        case.read_wait(chip)
+    case.add(fm.Control(case.chips - symbols(1), fm.KIND_RELEASE))
+    case.final_reads(users=(100, 119, 239), paths=(40, 95), dropped=False)
     return case
 
 
@@ -1443,7 +1599,7 @@ CASES = [case_workload, case_delays_wrap, case_config_midrun, case_backpressure,
          case_paths_boundary, case_start_twice, case_strobe_hold, case_retime_reload, case_hold_write,
          case_walk_take, case_aligned_scan, case_reenable_path, case_scan_tie, case_hold_wake,
          case_walk_pop, case_input_wait_hold, case_input_wait_clear, case_input_wait_resets,
-         case_input_wait_burst]
+         case_input_wait_burst, case_input_wait_read, case_dropped_read, case_event_resets, case_event_held]
 
 
 def main():

@@ -18,6 +18,7 @@ module cfg_regs #(
   input  logic         result_valid,
   input  logic [31:0]  dropped_count,
   output logic         dropped_clear,
+  output logic         dropped_read,
 
   output logic         table_apb_request,
   output logic         table_apb_write,
@@ -50,6 +51,7 @@ module cfg_regs #(
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4644_5043;
+  localparam logic [3:0] REVISION = 4'd1;
   localparam logic [15:0] LAST_FRAME_CHIP = 16'd38399;
   localparam logic [7:0] FIRST_PATH_WORD = 8'd96;
 
@@ -282,7 +284,7 @@ module cfg_regs #(
     if (global_hit) begin
       case (access_address[4:2])
         3'd0: register_value = ID_VALUE;
-        3'd1: register_value = 32'(NUM_CHANNELS);
+        3'd1: register_value = {24'd0, REVISION, 4'(NUM_CHANNELS)};
         3'd2: register_value = {12'd0, filter_noise, 4'd0, filter_amp, 4'd0, filter_est};
         3'd3: register_value = dropped_count;
         default: register_value = passes;
@@ -353,9 +355,15 @@ module cfg_regs #(
   // access sequence
   logic memory_done;
   logic finish;
+  logic dropped_hit;
 
   assign memory_done = (table_apb_request & table_apb_done) | (user_apb_request & user_apb_done);
   assign finish = (state == ANSWER) | ((state == MEMORY) & memory_done);
+  assign dropped_hit = global_hit & (access_address[4:2] == 3'd3);
+
+  // revision 1: a live read of DROPPED clears it at the edge that ends DECODE, the edge at which register_read
+  // takes its value; a write still clears it through the registered dropped_clear at the end of the answer cycle
+  assign dropped_read = (state == DECODE) & ~access_write & dropped_hit & live;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -364,7 +372,7 @@ module cfg_regs #(
       user_apb_request <= 1'b0;
       dropped_clear <= 1'b0;
     end else begin
-      dropped_clear <= register_write & global_hit & (access_address[4:2] == 3'd3);
+      dropped_clear <= register_write & dropped_hit;
       case (state)
         IDLE: begin
           if (start) begin
@@ -408,7 +416,9 @@ module cfg_regs #(
   logic [15:0] wait_longest;
 
   assign wait_hit = access_address == 12'd5;
-  assign wait_clear = (state == DECODE) & access_write & wait_hit;
+  // revision 1: a write clears in DECODE, and a live read at the edge that ends the answer cycle, where read_data
+  // takes wait_longest
+  assign wait_clear = ((state == DECODE) & access_write & wait_hit) | (finish & live & wait_hit & ~access_write);
   assign wait_saturated = &wait_count;
   assign wait_longer = input_waiting & ~wait_saturated & (wait_count == wait_longest);
 

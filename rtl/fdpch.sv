@@ -151,6 +151,7 @@ module fdpch #(
   logic        queue_read_valid;
   logic [63:0] queue_read_data;
   logic        dropped_clear;
+  logic        dropped_read;
   logic [31:0] dropped_count;
 
   // configuration
@@ -440,6 +441,7 @@ module fdpch #(
     .queue_read_valid  (queue_read_valid),
     .queue_read_data   (queue_read_data),
     .dropped_clear     (dropped_clear),
+    .dropped_read      (dropped_read),
     .dropped_count     (dropped_count),
     .m_axis_rec_tdata  (m_axis_rec_tdata),
     .m_axis_rec_tvalid (m_axis_rec_tvalid),
@@ -485,6 +487,7 @@ module fdpch #(
     .result_valid            (result_valid),
     .dropped_count           (dropped_count),
     .dropped_clear           (dropped_clear),
+    .dropped_read            (dropped_read),
     .table_apb_request       (table_apb_request),
     .table_apb_write         (table_apb_write),
     .table_apb_address       (table_apb_address),

@@ -16,6 +16,7 @@ module record_out (
   input  logic [63:0] queue_read_data,
 
   input  logic        dropped_clear,
+  input  logic        dropped_read,
   output logic [31:0] dropped_count,
 
   output logic [63:0] m_axis_rec_tdata,
@@ -130,11 +131,12 @@ module record_out (
     end
   end
 
-  // drop count saturates, and a drop in the cycle of a clear counts after it
+  // drop count saturates, and a drop in the cycle of a clear counts after it; a clear comes from a write (registered)
+  // or from a read (in DECODE)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped_count <= '0;
-    end else if (dropped_clear) begin
+    end else if (dropped_clear | dropped_read) begin
       dropped_count <= 32'(drop);
     end else if (drop & (dropped_count != '1)) begin
       dropped_count <= dropped_count + 32'd1;

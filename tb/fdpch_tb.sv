@@ -32,7 +32,8 @@ module fdpch_tb;
   localparam logic [31:0] ID_VALUE = 32'h46445043;
   localparam int NUM_CHANNELS = 3;
   localparam int NUM_USERS = 12 * (NUM_CHANNELS - 1) * 10;
-  localparam logic [31:0] PARAMS_VALUE = 32'(NUM_CHANNELS);
+  localparam int REVISION = 1;
+  localparam logic [31:0] PARAMS_VALUE = 32'(REVISION * 16 + NUM_CHANNELS);
 
   // the sweep register is CELL_CODES[11], which takes any value
   localparam logic [13:0] ADDR_SWEEP = 14'h06C8;
@@ -47,6 +48,7 @@ module fdpch_tb;
   localparam logic [7:0] KIND_IDLE = 8'h07;
   localparam logic [7:0] KIND_OFFER = 8'h08;
   localparam logic [7:0] KIND_BOTH_RESETS = 8'h09;
+  localparam logic [7:0] KIND_CUT_READ = 8'h0A;
 
   // input wait monitor sizes, and the saturation value of INPUT_WAIT
   localparam int WAIT_RUNS = 1 << 16;
@@ -398,8 +400,14 @@ module fdpch_tb;
         add_clear(transfer_setup_edge, transfer_done_edge, 1'b1);
       return;
     end
-    if (error || aborted)
+    if (error)
       return;
+
+    // a read clears at its answer, and one that the APB reset cut off may have cleared
+    if (aborted) begin
+      add_clear(transfer_setup_edge, transfer_done_edge + 16, 1'b0);
+      return;
+    end
 
     wait_bounds(transfer_setup_edge, transfer_done_edge, low, high);
     last_wait_low = low;
@@ -412,6 +420,32 @@ module fdpch_tb;
     if (rdata[31:16] !== 16'd0 || rdata[15:0] < low || rdata[15:0] > high)
       fail($sformatf("INPUT_WAIT reads %0d (%h), the input waited between %0d and %0d cycles over the transfer",
                      rdata[15:0], rdata, low, high));
+    add_clear(transfer_setup_edge, transfer_done_edge, 1'b1);
+  endtask
+
+  // drop monitor
+  // every read of DROPPED clears it, so the reads since the last clearing write add up to the records dropped.
+  // a read that the APB reset cut off may have cleared the count without answering
+  longint dropped_sum = 0;
+  int dropped_reads = 0;
+  bit dropped_written = 1'b0;
+  bit dropped_lost = 1'b0;
+
+  task automatic dropped_access(input logic write, input logic [31:0] rdata, input logic error,
+                                input logic aborted);
+    if (write) begin
+      if (!error || aborted)
+        dropped_written = 1'b1;
+      return;
+    end
+    if (aborted) begin
+      dropped_lost = 1'b1;
+      return;
+    end
+    if (error)
+      return;
+    dropped_sum += longint'(rdata);
+    dropped_reads++;
   endtask
 
   // stream monitors
@@ -609,6 +643,8 @@ module fdpch_tb;
     transfer_done_edge = core_edge;
     if (address[13:2] == ADDR_INPUT_WAIT[13:2])
       input_wait_access(write, rdata, error, aborted);
+    if (address[13:2] == ADDR_DROPPED[13:2])
+      dropped_access(write, rdata, error, aborted);
     #(DRIVE_SKEW);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -767,7 +803,7 @@ module fdpch_tb;
 
     for (int i = 0; i < control_count; i++) begin
       if (control[i][63:56] == KIND_CORE_RESET || control[i][63:56] == KIND_APB_RESET ||
-          control[i][63:56] == KIND_BOTH_RESETS)
+          control[i][63:56] == KIND_BOTH_RESETS || control[i][63:56] == KIND_CUT_READ)
         had_reset = 1'b1;
       if (control[i][63:56] == KIND_HOLD)
         had_hold = 1'b1;
@@ -790,6 +826,38 @@ module fdpch_tb;
       certain_cursor++;
   endtask
 
+  // a read cut short by a reset that falls offset_ns after the pclk edge at which the setup phase starts
+  int cut_outcomes [0:2] = '{0, 0, 0};
+
+  task automatic cut_read(input logic [13:0] address, input bit core, input real offset_ns, input string where);
+    logic [31:0] rdata;
+    logic error;
+    logic aborted;
+    apb_lock();
+    fork
+      apb_transfer(1'b0, address, '0, rdata, error, aborted);
+      begin
+        @(posedge pclk);
+        #(offset_ns + 0.37);
+        if (core)
+          pulse_core_reset(RESET_NS);
+        else
+          pulse_apb_reset(RESET_NS);
+      end
+    join
+    if (core)
+      wait_core_ready();
+    wait_pclk(SETTLE_PCLK);
+    apb_unlock();
+    if (!core)
+      shadow_clear();
+    if (core && aborted)
+      fail($sformatf("%s: read of %h given up in a core reset", where, address));
+    if (error && rdata !== '0)
+      fail($sformatf("%s: cut read of %h ended with pslverr and data %h", where, address, rdata));
+    cut_outcomes[aborted ? 2 : error ? 1 : 0]++;
+  endtask
+
   // control entries
   function automatic bit bus_entry(input int index);
     return control[index][63:56] == KIND_WRITE || control[index][63:56] == KIND_READ;
@@ -801,6 +869,7 @@ module fdpch_tb;
     logic either;
     logic exact;
     logic at_release;
+    logic open_value;
     logic [13:0] address;
     logic [31:0] value;
     logic [31:0] rdata;
@@ -812,6 +881,7 @@ module fdpch_tb;
     either = control[index][49];
     exact = control[index][50];
     at_release = control[index][51];
+    open_value = control[index][52];
     address = control[index][45:32];
     value = control[index][31:0];
     where = $sformatf("control entry %0d (chip %0d)", index, control[index][95:64]);
@@ -837,7 +907,7 @@ module fdpch_tb;
                            where, last_wait_low, last_wait_high));
           if (checked && !error && rdata < value)
             fail($sformatf("%s: INPUT_WAIT reads %0d, the case needs at least %0d", where, rdata, value));
-        end else if (checked && !error && rdata !== value) begin
+        end else if (checked && !error && !open_value && rdata !== value) begin
           fail($sformatf("%s: read of %h returned %h, expected %h", where, address, rdata, value));
         end
         if (checked && error && rdata !== '0)
@@ -866,6 +936,9 @@ module fdpch_tb;
           wait_core_ready();
         apb_unlock();
         shadow_clear();
+      end
+      KIND_CUT_READ: begin
+        cut_read(address, value[31], real'(value[30:0]) / 1000.0, where);
       end
       KIND_OFFER: begin
         offer_early(int'(control[index][95:64]), int'(value), where);
@@ -1097,6 +1170,7 @@ module fdpch_tb;
     logic [31:0] dropped;
     logic [31:0] dropped_again;
     logic [31:0] filter_value;
+    longint missing;
 
     // certain records
     deadline = cycle;
@@ -1119,24 +1193,37 @@ module fdpch_tb;
                      record_text(expected[certain_cursor])));
 
     // dropped records
+    // every read clears DROPPED, so the last read and all reads before it add up to the records missing. a FILTER
+    // write first meets the held count, which it must leave alone
     if (!had_reset) begin
-      read_ok(ADDR_DROPPED, dropped);
-      if (had_hold && dropped != record_count - matched_count)
-        fail($sformatf("DROPPED reads %0d, but %0d records are missing", dropped, record_count - matched_count));
-      if (!had_hold && sink_gap == 0 && dropped != 0)
-        fail($sformatf("DROPPED reads %0d without back-pressure", dropped));
       if (had_hold) begin
         read_ok(ADDR_FILTER, filter_value);
         write_ok(ADDR_FILTER, filter_value);
+      end
+      read_ok(ADDR_DROPPED, dropped);
+      missing = record_count - matched_count;
+      if (had_hold && !dropped_written && !dropped_lost && dropped_sum != missing)
+        fail($sformatf("%0d reads of DROPPED add up to %0d, the last %0d, but %0d records are missing",
+                       dropped_reads, dropped_sum, dropped, missing));
+      if (had_hold && dropped_sum > missing)
+        fail($sformatf("%0d reads of DROPPED add up to %0d, but only %0d records are missing",
+                       dropped_reads, dropped_sum, missing));
+      if (!had_hold && sink_gap == 0 && dropped_sum != 0)
+        fail($sformatf("%0d reads of DROPPED add up to %0d without back-pressure", dropped_reads, dropped_sum));
+      if (had_hold) begin
         read_ok(ADDR_DROPPED, dropped_again);
-        if (dropped_again != dropped)
-          fail($sformatf("DROPPED moved from %0d to %0d on a FILTER write", dropped, dropped_again));
+        if (dropped_again != 0)
+          fail($sformatf("DROPPED reads %0d right after a read of %0d, which clears it", dropped_again, dropped));
         write_ok(ADDR_DROPPED, 32'hFFFF_FFFF);
         read_ok(ADDR_DROPPED, dropped_again);
         if (dropped_again != 0)
           fail($sformatf("DROPPED reads %0d after its clearing write", dropped_again));
       end
+      $display("DROPPED: %0d reads add up to %0d, %0d records missing", dropped_reads, dropped_sum, missing);
     end
+    if (cut_outcomes[0] + cut_outcomes[1] + cut_outcomes[2] > 0)
+      $display("cut reads: %0d normal, %0d pslverr, %0d given up", cut_outcomes[0], cut_outcomes[1],
+               cut_outcomes[2]);
     $display("case %s: %0d beats, %0d control entries, %0d of %0d records received (%0d certain)",
              case_name, chip_count, control_count, matched_count, record_count, certain_count);
   endtask

@@ -54,6 +54,7 @@ module cfg_regs #(
   localparam logic [3:0] REVISION = 4'd1;
   localparam logic [15:0] LAST_FRAME_CHIP = 16'd38399;
   localparam logic [7:0] FIRST_PATH_WORD = 8'd96;
+  localparam logic [8:0] USERS = 9'(120 * (NUM_CHANNELS - 1));
 
   typedef enum logic [1:0] {
     IDLE,
@@ -120,7 +121,7 @@ module cfg_regs #(
   assign codes_hit = cell_hit & (access_address[5:2] == 4'd2);
   assign path_hit = cell_hit & access_address[5];
   assign estimate_hit = (access_address[13:10] == 4'b0110) & (access_address[9:3] < 7'd96);
-  assign user_hit = access_address[13] & (access_address[12:4] < 9'd480) & (access_address[3:2] != 2'd3);
+  assign user_hit = access_address[13] & (access_address[12:4] < USERS) & (access_address[3:2] != 2'd3);
   assign user_control = access_address[3:2] == 2'd0;
 
   // ID, PARAMS and PASSES, and the user filter words, are read only

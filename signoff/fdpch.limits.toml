@@ -87,6 +87,11 @@ min = 96
 figure = "bench_max_record_latency_chips"
 max = 640
 
+# every handset of the product served: distinct users whose record the workload run matched
+[[goal]]
+figure = "bench_users_served"
+min = 240
+
 # outline: the L at 52% utilization of its core, as the bounding box of the die
 # (release 1.2: 2,440.8 by 1,625.4 um, routed cell area 969,884 um2 and macros 666,494 um2)
 [[goal]]

@@ -1,15 +1,27 @@
 F-DPCH power-control symbol extractor
 ======================================
 
-The ``fdpch`` block despreads the fractional dedicated physical channel
-(F-DPCH) of 12 emulated WCDMA cells for up to 240 emulated handsets. For
-every enabled user it produces one 64-bit record per slot with the received
-TPC bit and the handset's own power command, derived from a signal-to-
-interference estimate against the user's target. It is one flat level on IHP
-SG13G2, restricted to the yield-approved cell list, clocked by ``clk_core`` at
-115.2 MHz (30 cycles per chip) and configured over APB on ``pclk`` (50 MHz,
-asynchronous). It contains seven SRAM macros, and its standard-cell count is
-given under *Sizing*.
+The block despreads the fractional dedicated physical channel (F-DPCH) of 12
+emulated WCDMA cells. For every enabled user it produces one 64-bit record
+per slot with the received TPC bit and the handset's own power command,
+derived from a signal-to-interference estimate against the user's target. It
+is built on IHP SG13G2, restricted to the yield-approved cell list, clocked by
+``clk_core`` at 115.2 MHz (30 cycles per chip) and configured over APB on
+``pclk`` (50 MHz, asynchronous). It contains seven SRAM macros, and its
+standard-cell count is given under *Sizing*.
+
+One RTL gives two products, which differ only in ``NUM_CHANNELS``, the
+correlator channels per pass (see *Products*):
+
+- ``fdpch`` has three channels and serves 240 emulated handsets.
+- ``fdpch480`` has five channels and serves 480. Its top holds ``fdpch``
+  with ``NUM_CHANNELS`` set to 5 as ``u_fdpch`` and adds nothing, so its
+  ports, clocks, modes, register map, record format and cycle rules are those
+  of ``fdpch``. The instance names of this document lie under ``u_fdpch``
+  in it.
+
+Each product is synthesized flat and laid out as a level of its own, so both
+can stand on one chip.
 
 Release 1.2 serves the 12 cells with one copy of the scheduling logic: a
 walk over the cells for each chip, one loader of offers and one scan for the
@@ -32,13 +44,18 @@ footprint (outline, pins and abstract). It carries groups of spare cells in
 the base layers, so that a later fix can be made on the metal masks alone
 (see *Spare cells*).
 
-Release 1.5 is revision 1 of the die, made on the metal masks of the routed
-release 1.4 layout. A read of ``DROPPED`` or ``INPUT_WAIT`` clears the
-register in the same clock edge at which its value is taken, so that no
-event between a read and a clearing write is lost, and ``PARAMS`` gives the
-revision (see *Event registers in revision 1*). The sources stay those of
-revision 0. Revision 1 is a patch to them, and its logic is made of spare
-cells of one group.
+Release 1.5 is revision 1 of the 240-handset die, made on the metal masks
+of the routed release 1.4 layout. A read of ``DROPPED`` or ``INPUT_WAIT``
+clears the register at the clock edge at which its value is taken, so that
+no event between a read and a clearing write is lost, and ``PARAMS`` gives
+the revision (see *Event registers in revision 1*). On that die the logic of
+revision 1 is made of spare cells of one group.
+
+Release 1.6 takes revision 1 into the sources, so both products carry it,
+and adds ``fdpch480``. It also decodes the user registers from
+``NUM_CHANNELS``. Releases 1.0 to 1.5 answer the user registers of users 240
+to 479 at three channels, an erratum of the released die
+(:doc:`integration`, *Users above 239 on the released die*).
 
 Ports, registers, the record format and the outcome of conflicting requests
 are given in :doc:`interface`. This document gives the function, the
@@ -82,12 +99,69 @@ of user offset ``k mod 10``. The user number is::
 
     user = (c * (NUM_CHANNELS - 1) + code) * 10 + (k mod 10)
 
-so with ``NUM_CHANNELS`` = 3 the block serves 12 x 2 x 10 = 240 users.
+so the block serves 120 (``NUM_CHANNELS`` - 1) users, numbered from 0.
 
 Each cell has eight paths. Path ``p`` has an enable and a delay ``d`` of 0 to
 511 half-chips. Chip ``i`` (0 to 255) of symbol ``k`` on that path is the
 input chip at frame position ``T[c] + 256 k + (d >> 1) + i`` in half-chip
 phase ``d[0]``.
+
+Products
+--------
+
+Every quantity that depends on the channel count follows from
+``NUM_CHANNELS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - From ``NUM_CHANNELS``
+     - ``fdpch``
+     - ``fdpch480``
+   * - ``NUM_CHANNELS``
+     -
+     - 3
+     - 5
+   * - F-DPCH codes a cell (code ``n``)
+     - ``NUM_CHANNELS`` - 1
+     - 2 (0 and 1)
+     - 4 (0 to 3)
+   * - users
+     - 120 (``NUM_CHANNELS`` - 1)
+     - 240 (0 to 239)
+     - 480 (0 to 479)
+   * - correlators
+     - 2 ``NUM_CHANNELS``
+     - 6
+     - 10
+   * - combiner products a pass
+     - 8 (``NUM_CHANNELS`` - 1)
+     - 16
+     - 32
+   * - sums handed to the SIR unit, and users updated, a cell symbol
+     - ``NUM_CHANNELS`` - 1
+     - 2
+     - 4
+   * - records a slot with every user enabled
+     - 120 (``NUM_CHANNELS`` - 1)
+     - 240
+     - 480
+   * - partial-sum words in use (``4c + n``)
+     - 12 (``NUM_CHANNELS`` - 1)
+     - 24
+     - 48
+
+The register values and addresses that follow from it are given in
+:doc:`interface`. Everything else is the same in both products: the 12 cells
+and 96 paths, the seven macros, the path table, the record queue, the pass
+rate and the cycle rules at the ports and registers.
+
+The code generator makes the chips of four codes and the despreader holds
+ten correlators whatever ``NUM_CHANNELS`` is. In ``fdpch`` the code fields 2
+and 3 are 0 and the results of correlators 6 to 9 are left unconnected, so
+synthesis removes those correlators, and the synthesized ``fdpch`` netlist
+holds the accumulators of correlators 0 to 5 alone.
 
 Input samples
 -------------
@@ -188,7 +262,7 @@ repeated per cell.
      - walk, at a boundary
      - walk, boundary work
    * - slot contents, two slots of x state, code numbers
-     - 2 x (18 + 16)
+     - 2 x (18 + 8 (``NUM_CHANNELS`` - 1))
      - walk, when the cell moves to a new slot
      - choice (descriptor)
    * - reload flags, two slots
@@ -640,7 +714,7 @@ modulo 2^17. Only chips of -128 on both I and Q throughout a symbol reach the
 wrap. The hardware sums four chips a cycle: a sign select of ``I+Q`` or
 ``I-Q``, one carry-save tree of four chips and the accumulator, and one 17-bit
 carry-propagate adder, all in one register-to-register stage. There are
-``NUM_CHANNELS`` x 2 = 6 correlators.
+2 ``NUM_CHANNELS`` correlators.
 
 Channel estimation
 ------------------
@@ -672,9 +746,11 @@ For each code ``n`` and antenna ``a`` of a pass::
 The products are 33 bits and their sums 34 bits before the shift. The partial
 sum of the cell and code (32-bit I and Q, modulo 2^32) adds
 ``re[0] + re[1]`` and ``im[0] + im[1]``. One pipelined signed 16 x 17
-multiplier gives one product a cycle, 16 products a pass. After the pass with
-the last flag, the sums of the cell go to the SIR unit with the user
-numbers of symbol ``k``, and the partial sums are cleared.
+multiplier gives one product a cycle, 8 (``NUM_CHANNELS`` - 1) products a
+pass, within the 64 cycles of the next pass. After the pass with the last
+flag, the ``NUM_CHANNELS`` - 1 sums of the cell go to the SIR unit with the
+user numbers of symbol ``k``, one every 8 cycles, and the partial sums are
+cleared.
 
 SIR and TPC
 -----------
@@ -710,18 +786,21 @@ For a noise-free path of gain ``g`` the CPICH estimate is proportional to
 ``b(1+j)|g|^2``, so ``v`` and ``N`` go to zero and the command is down at any
 target.
 
-The SIR unit finishes a cell's users within 64 cycles (at most 16 cycles
-a user, user-state read and write included), on its own pipelined
-multiplier, so it is idle before the next hand-over, which comes at least one
-pass later. It never waits for the record queue.
+The SIR unit starts one user every 8 cycles, user-state read and write
+included, on its own pipelined multiplier, so it keeps pace with the
+combiner's sums. Its input queue holds four sums. A cell's users take 16
+cycles in ``fdpch`` and 32 in ``fdpch480``, so the unit is idle before the
+next hand-over, which comes at least one pass later. It never waits for the
+record queue.
 
 Records
 -------
 
-Each enabled user gives one record per slot (the symbol of its offset). The
-record queue holds 64 records in the path table (words 192 to 255) and the
-two-entry output stage. A record that finds the queue full is dropped and
-counted in ``DROPPED``. Its filter update is still written.
+Each enabled user gives one record per slot (the symbol of its offset), so a
+cell symbol gives at most ``NUM_CHANNELS`` - 1 records. The record queue
+holds 64 records in the path table (words 192 to 255) and the two-entry
+output stage. A record that finds the queue full is dropped and counted in
+``DROPPED``. Its filter update is still written.
 
 Input wait
 ----------
@@ -751,6 +830,8 @@ with ``input_waiting`` high and the 16-bit longest count follow it:
   lost, so a wait that runs through the write is counted again from the
   refused edge that ends the decode cycle, and a wait that would have become
   the longest at the clearing edge is dropped.
+- A read of ``INPUT_WAIT`` clears both at the edge that ends its answer
+  cycle, by the same rule (see *Event registers in revision 1*).
 - A core reset clears ``input_waiting``, the count and the longest count. An
   APB reset changes none of them.
 
@@ -767,8 +848,8 @@ transfer and ``apb_pready``, as for every register.
 The 33 flops are plain registers of ``clk_core`` with the core reset, without
 a clock gate, and scan flops of the eight chains like every other register.
 The core reset clears them, and an APB reset does not reach them. The
-synthesis with the register has 34,848 cells and 9,210 flops, against 34,777
-and 9,177 in release 1.2. Release 1.3 added 33 flops and 182 gates of it to
+synthesis of ``fdpch`` with the register has 34,848 cells and 9,210 flops,
+against 34,777 and 9,177 in release 1.2. Release 1.3 added 33 flops and 182 gates of it to
 the routed release 1.2 layout (run record 10).
 ``input_waiting`` sits beside the sample pins, and the count and the longest
 count beside the other counters of the register block.
@@ -776,13 +857,9 @@ count beside the other counters of the register block.
 Event registers in revision 1
 -----------------------------
 
-``PARAMS`` [7:4] holds ``REVISION``, 0 in revision 0 (releases up to 1.4)
-and 1 in revision 1 (release 1.5), so ``PARAMS`` reads 0x00000013 in
-revision 1 with three channels. In revision 0, software reads ``DROPPED`` or
-``INPUT_WAIT`` and then writes it to clear it, and an event between the read
-and the write is lost. In revision 1 a read clears the register at the edge
-at which its value is taken. Writes clear as before, and the number of
-cycles of every access is unchanged.
+Both products are revision 1. A read of ``DROPPED`` or ``INPUT_WAIT`` clears
+the register at the edge at which its value is taken, and a write clears it
+as well. ``PARAMS`` [7:4] holds ``REVISION``, which is 1.
 
 ``cfg_regs`` serves an access in three steps of ``clk_core``: the cycle in
 which it decodes the address (``DECODE``), one or more cycles in a memory
@@ -797,24 +874,19 @@ finished without an answer).
    :header-rows: 1
 
    * - Access
-     - Revision 0
-     - Revision 1
+     - Value and clear
    * - read of ``DROPPED``
-     - returns the count held in ``DECODE``. No clear
      - returns the count held in ``DECODE``. If the access is live in
        ``DECODE``, the edge that ends ``DECODE`` loads the count with that
        cycle's drop (1 or 0), so a drop in ``DECODE`` counts after the clear
    * - write of ``DROPPED``
      - the edge that ends the answer cycle loads the count with that
        cycle's drop. A drop in ``DECODE`` is lost
-     - as revision 0
    * - read of ``INPUT_WAIT``
-     - returns the longest wait at the end of the answer cycle. No clear
      - returns the longest wait at the end of the answer cycle, and if the
        access is live the same edge clears the count and the longest count
    * - write of ``INPUT_WAIT``
      - the edge that ends ``DECODE`` clears the count and the longest count
-     - as revision 0
 
 At every clear the rules of *Input wait* hold. The waiting bit present in the
 clearing cycle is dropped, so a wait that runs through the clear is counted
@@ -837,20 +909,23 @@ A read cut short by a reset behaves as follows:
   ``apb_pready``, and a read of ``INPUT_WAIT`` to one that falls from about
   two ``clk_core`` cycles before the end of the answer cycle until
   ``apb_pready``, three ``pclk`` edges after the answer.
-- A core reset clears both registers whatever the access was doing, as in
-  revision 0, and ends the access, which completes with ``pslverr`` and read
-  data 0.
+- A core reset clears both registers whatever the access was doing, and ends
+  the access, which completes with ``pslverr`` and read data 0.
 
 A held access is one that waits in ``DECODE`` (a path word during its cell's
 boundary work, or a cell or path register write while the chip walk waits).
 Neither event register is ever held, so a read of them always clears in the
 cycles given above, and a held access to any other register clears nothing.
 
-Revision 1 takes eight spares of group 12 (two NAND2 for ``REVISION``, an
-OAI21 and an inverter for the ``INPUT_WAIT`` clear, a NOR2, an AND2, an AOI21
-and an inverter for the ``DROPPED`` clear). Four inputs and one output of base
-cells move to other nets, and no base cell is added, removed or changed
-(see :doc:`flow`, *Revision 1*).
+The dies of releases 1.0 to 1.4 are revision 0, with ``REVISION`` 0. There a
+read clears neither register, so software reads and then writes to clear,
+and an event between the read and the write is lost. Writes clear as in
+revision 1, and every access takes the same cycles in both revisions. On the
+die of release 1.5, revision 1 takes eight spares of group 12 (two NAND2 for
+``REVISION``, an OAI21 and an inverter for the ``INPUT_WAIT`` clear, a NOR2,
+an AND2, an AOI21 and an inverter for the ``DROPPED`` clear). Four inputs and
+one output of base cells move to other nets, and no base cell is added,
+removed or changed (see :doc:`flow`, *Revision 1*).
 
 Pipeline and units
 ------------------
@@ -874,7 +949,8 @@ Pipeline and units
      - per-cell Gold state with its symbol, 256-chip jump, four chips a
        cycle, OVSF chips
    * - ``despreader``
-     - six correlators, one-cycle four-chip descramble, sum and accumulate
+     - 2 ``NUM_CHANNELS`` correlators, one-cycle four-chip descramble, sum
+       and accumulate
    * - ``channel_est``
      - CPICH turn and filter, path table port and its arbitration
    * - ``combiner``
@@ -957,9 +1033,9 @@ reset port ahead of it, read only by assertions. ``test_enable`` is
        this cycle), ``queue_read_valid`` and ``queue_read_data[63:0]`` three
        cycles after the grant of a read
    * - ``record_out`` to ``cfg_regs``
-     - ``dropped_count[31:0]`` (saturating), ``dropped_clear`` (pulse, a
-       write), in revision 1 also ``dropped_read`` (pulse in ``DECODE`` of a
-       live read)
+     - ``dropped_count[31:0]`` (saturating), ``dropped_clear`` (pulse in
+       the answer cycle of a write) and ``dropped_read`` (pulse in
+       ``DECODE`` of a live read)
    * - ``sample_writer`` to ``cfg_regs``
      - ``input_waiting``, registered: high in the cycle after a cycle in
        which a beat was offered and refused
@@ -968,8 +1044,9 @@ reset port ahead of it, read only by assertions. ``test_enable`` is
        ``*_address``, ``*_write_data[63:0]``, ``*_write_mask[63:0]``,
        ``*_done`` (pulse), ``*_read_data[63:0]`` valid with done. Prefix
        ``table_apb_`` (address: path table word 0 to 191, estimate and path
-       words) and ``user_apb_`` (address: user 0 to 239). A path-word write
-       carries ``{enable, d}`` in bits 9:0 and masks only those bits.
+       words) and ``user_apb_`` (address: the user, below 120
+       (``NUM_CHANNELS`` - 1)). A path-word write carries ``{enable, d}`` in
+       bits 9:0 and masks only those bits.
    * - ``cfg_regs`` to units
      - ``est_shift[3:0]``, ``amp_shift[3:0]``, ``noise_shift[3:0]``, and the
        staged cell words to the scheduler as flat vectors ``cell_timing[191:0]``,
@@ -1018,9 +1095,10 @@ The BIST pins are tied off and ``A_DLY`` is tied high.
        Q[31:0]}``
    * - ``u_user_state``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
-     - word ``user``: see below
+     - word ``user``: see below. Words from 120 (``NUM_CHANNELS`` - 1) up
+       are never read or written
 
-All 256 words of the path table are used, at three and at five channels.
+All 256 words of the path table are used in both products.
 
 .. list-table::
    :header-rows: 1
@@ -1109,7 +1187,7 @@ User-state word:
 
 The staged cell words (timing, scrambling state and code numbers) remain
 registers, because a cell takes its staged timing in the cycle of its
-boundary chip, and the path table has no free word at five channels. The
+boundary chip, and the path table has no free word in ``fdpch480``. The
 memories come up with undefined contents. The path words need no
 initialization, because the valid flops and the list counts are cleared by
 the resets. The start flags load the first estimate and the first filter
@@ -1257,23 +1335,24 @@ Sizing
 ------
 
 The sizing parameter is ``NUM_CHANNELS``, the correlator channels per pass
-(the CPICH and ``NUM_CHANNELS - 1`` F-DPCH codes), accepted from 3 to 5. It
-is 3, giving six correlators and 240 users. Each F-DPCH channel adds 120
-users. The value was chosen after the first synthesis, because it came
-nearest the first estimate of 32,000 instances (see the run record of the
-first synthesis). In release 1.0 that estimate did not hold. The pass
-scheduler, sized by the 12 cells and 96 paths, was the largest unit, and the
-layout added about a third to the synthesized count. The ceiling of the
-sign-off is 64,000 instances.
+(the CPICH and ``NUM_CHANNELS - 1`` F-DPCH codes), accepted from 3 to 5. Each
+F-DPCH channel adds 120 users. ``fdpch`` sets it to 3, the value chosen after
+the first synthesis because it came nearest the first estimate of 32,000
+instances (see the run record of the first synthesis). ``fdpch480`` sets it
+to 5 for the testers that need all 480 handsets, on an outline of its own.
+In release 1.0 the estimate did not hold. The pass scheduler, sized by the
+12 cells and 96 paths, was the largest unit, and the layout added about a
+third to the synthesized count. The ceiling of the sign-off is 64,000
+instances.
 
 Release 1.0 held staged, active and previous copies of the configuration and
 a 96-entry ready queue in flops. Release 1.1 kept the path configuration and
 the pass order in the path table, but repeated the scheduling logic for each
 of the 12 cells. Release 1.2 serves the cells with one copy of that logic and
 keeps the start flags in the path words. The figures below come from a flat
-synthesis of the design at three channels (``make synth``), the scheduler's
-from the synthesis with unit names (``make channel-counts``), and those of the
-earlier releases from their synthesis reports.
+synthesis of ``fdpch`` (``make synth``), the scheduler's from the synthesis
+with unit names (``make channel-counts``), and those of the earlier releases
+from their synthesis reports.
 
 .. list-table::
    :header-rows: 1
@@ -1386,8 +1465,8 @@ Path table port
 ~~~~~~~~~~~~~~~
 
 The port is shared by the estimator, the record queue, the scheduler and APB,
-in that order of priority. The budget is worked at five channels, the largest
-accepted value, for one symbol period of 7,680 cycles.
+in that order of priority. The budget is worked for ``fdpch480``, whose five
+channels load the record queue most, for one symbol period of 7,680 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1448,8 +1527,10 @@ together, the last pass starts after 95 x 72 cycles (228 chips). Its pass,
 estimator, combiner, SIR unit and record queue add under 10 chips, the
 boundary wait up to 13 chips more, and the walk delays each ready time by
 at most 14 cycles, so the worst record leaves about 520 chips after the
-symbol, against 640. The ``workload`` run measures 466 chips (465 in release
-1.1).
+symbol, against 640. The ``workload`` run of ``fdpch`` measures 466 chips
+(465 in release 1.1). In ``fdpch480`` the combiner takes 16 more products a
+pass and the SIR unit keeps pace with its sums, so the last record of a cell
+comes about 16 cycles later, under one chip.
 
 Buffer lifetime
 ~~~~~~~~~~~~~~~

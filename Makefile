@@ -1,14 +1,23 @@
 .DEFAULT_GOAL := place
 
+# level: fdpch (three channels) or fdpch480 (five channels), each in its own build folder
+LEVELS := fdpch fdpch480
+LEVEL ?= fdpch
+export LEVEL
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL is $(LEVEL), not one of $(LEVELS))
+endif
+BUILD := build/$(LEVEL)
+include flow/levels/$(LEVEL).mk
+
 include tools/synth.mk
 include tools/pnr.mk
 
 PNR_DIR := $(BUILD)/pnr
-PLACED_DEF := $(PNR_DIR)/fdpch.placed.def
-PLACED_NETLIST := $(PNR_DIR)/fdpch.placed.v
-PICTURE := doc/placed.png
-FLOW_INPUTS := flow/settings.tcl flow/setup.tcl $(DONT_USE_LIST)
-PNR_ENV = NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SYNTH_SDC) DONT_USE_FILE=$(DONT_USE_LIST) PNR_DIR=$(PNR_DIR)
+PLACED_DEF := $(PNR_DIR)/$(SYNTH_TOP).placed.def
+PLACED_NETLIST := $(PNR_DIR)/$(SYNTH_TOP).placed.v
+FLOW_INPUTS := flow/settings.tcl flow/levels/$(LEVEL).tcl flow/setup.tcl $(DONT_USE_LIST)
+PNR_ENV = LEVEL=$(LEVEL) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SYNTH_SDC) DONT_USE_FILE=$(DONT_USE_LIST) PNR_DIR=$(PNR_DIR)
 
 .PHONY: floorplan place picture early check-floorplan cts route gds views eco signoff
 
@@ -65,10 +74,10 @@ place: $(PLACED_DEF)
 
 # checks on the placed layout
 check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py $(PLACED_DEF)
+	python3 scripts/check_floorplan.py $(PLACED_DEF) --level $(LEVEL)
 
 early: $(PLACED_DEF)
-	signoff run signoff/fdpch.toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
 picture: $(PICTURE)
 
@@ -89,8 +98,8 @@ cts: $(PNR_DIR)/5_cts.odb
 
 # global route, repair at global route and antenna diodes
 FINAL_DEF := $(PNR_DIR)/final.def
-FINAL_NETLIST := $(PNR_DIR)/fdpch.final.v
-FINAL_SPEF := $(PNR_DIR)/fdpch.spef
+FINAL_NETLIST := $(PNR_DIR)/$(SYNTH_TOP).final.v
+FINAL_SPEF := $(PNR_DIR)/$(SYNTH_TOP).spef
 
 $(PNR_DIR)/6_route.stamp: FORCE $(DONT_USE_LIST)
 	@python3 scripts/stamp.py $@ $(FLOW_INPUTS) flow/report.tcl flow/route.tcl $(SYNTH_SDC)
@@ -116,13 +125,12 @@ route: $(FINAL_SPEF)
 
 # layout with the kit's cells and macros
 FINAL_GDS := $(PNR_DIR)/final.gds
-ROUTED_PICTURE := doc/routed.png
 PLATFORM_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
 $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
-	klayout -zz -r scripts/merge_gds.py -rd routed=$(FINAL_DEF) -rd out=$@ -rd top=fdpch -rd layer_map=$(LAYER_MAP) \
+	klayout -zz -r scripts/merge_gds.py -rd routed=$(FINAL_DEF) -rd out=$@ -rd top=$(SYNTH_TOP) -rd layer_map=$(LAYER_MAP) \
 	    -rd lefs="$(PLATFORM_TECH_LEF) $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(SRAM_LEFS)" \
 	    -rd gds="$(CELL_GDS)" > $(PNR_DIR)/logs/gds.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/logs/gds.log; rm -f $@; exit 1; }
@@ -145,13 +153,13 @@ VIEW_TABLES := $(VIEWS_DIR)/tables
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
 # functional models are named by corner alone, the others by mode and corner
-view_model = $(if $(filter func,$(1)),fdpch_$(2),fdpch_$(1)_$(2))
+view_model = $(if $(filter func,$(1)),$(SYNTH_TOP)_$(2),$(SYNTH_TOP)_$(1)_$(2))
 VIEW_LEFS := $(addprefix --lef ,$(TECH_LEFS) $(SRAM_LEFS))
 VIEW_SCRIPTS := flow/views.tcl scripts/abstract_lef.py scripts/handoff_sdc.tcl scripts/handoff_timing.tcl \
     scripts/compare_models.tcl scripts/view_tables.py scripts/pin_table.py scripts/def_layout.py scripts/check_tm2.py \
     scripts/scan_chains.py scripts/cell_list.py scripts/liberty.py scripts/spare_table.py flow/spare_cells.csv
-VIEWS := $(VIEWS_DIR)/fdpch.gds $(VIEWS_DIR)/fdpch.lef $(VIEWS_DIR)/fdpch.v \
-    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fdpch_$(corner).spef) \
+VIEWS := $(VIEWS_DIR)/$(SYNTH_TOP).gds $(VIEWS_DIR)/$(SYNTH_TOP).lef $(VIEWS_DIR)/$(SYNTH_TOP).v \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(SYNTH_TOP)_$(corner).spef) \
     $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(call view_model,$(mode),$(corner)).lib)) \
     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(mode).sdc) $(VIEWS_DIR)/scan_chains.txt \
     $(VIEWS_DIR)/cell_list.py $(VIEWS_DIR)/liberty.py $(VIEWS_DIR)/cell_list.sh \
@@ -176,15 +184,15 @@ $(VIEWS) &: $(FINAL_SPEF) $(FINAL_GDS) $(VIEW_SCRIPTS) constraints/func.sdc cons
 	    $(call view_step,views_$(mode)_$(corner),$(PNR_ENV) SDC_FILE=$(VIEW_WORK)/$(mode).model.sdc VIEWS_DIR=$(VIEWS_DIR) \
 	        VIEW_WORK=$(VIEW_WORK) VIEW=$(corner) VIEW_MODE=$(mode) VIEW_MODEL=$(call view_model,$(mode),$(corner)) \
 	        $(PNR_RUN) flow/views.tcl);))
-	@$(call view_step,abstract,python3 scripts/abstract_lef.py $(VIEW_WORK)/fdpch.abstract.lef $(FINAL_DEF) \
-	    $(VIEWS_DIR)/fdpch.lef)
+	@$(call view_step,abstract,python3 scripts/abstract_lef.py $(VIEW_WORK)/$(SYNTH_TOP).abstract.lef $(FINAL_DEF) \
+	    $(VIEWS_DIR)/$(SYNTH_TOP).lef)
 	@cat $(VIEW_WORK)/abstract.log
 
 # layout, with nothing on TopMetal2
-	cp $(FINAL_GDS) $(VIEWS_DIR)/fdpch.gds
-	@$(call view_step,gds,python3 scripts/check_tm2.py $(VIEWS_DIR)/fdpch.gds --top fdpch)
+	cp $(FINAL_GDS) $(VIEWS_DIR)/$(SYNTH_TOP).gds
+	@$(call view_step,gds,python3 scripts/check_tm2.py $(VIEWS_DIR)/$(SYNTH_TOP).gds --top $(SYNTH_TOP))
 	@grep -q ': 0 shapes on TopMetal2' $(VIEW_WORK)/gds.log \
-	    || { head -3 $(VIEW_WORK)/gds.log; echo "views: fdpch.gds has shapes on TopMetal2"; rm -f $(VIEWS); exit 1; }
+	    || { head -3 $(VIEW_WORK)/gds.log; echo "views: $(SYNTH_TOP).gds has shapes on TopMetal2"; rm -f $(VIEWS); exit 1; }
 
 # constraints of each mode without the sign-off's SDC procedures, read back at every corner
 	@for mode in $(VIEW_MODES); do \
@@ -206,7 +214,7 @@ $(VIEWS) &: $(FINAL_SPEF) $(FINAL_GDS) $(VIEW_SCRIPTS) constraints/func.sdc cons
 	@cat $(VIEW_WORK)/tables.log
 
 # scan chains of the netlist
-	@$(call view_step,scan_chains,python3 scripts/scan_chains.py $(VIEWS_DIR)/fdpch.v $(VIEW_LEFS))
+	@$(call view_step,scan_chains,python3 scripts/scan_chains.py $(VIEWS_DIR)/$(SYNTH_TOP).v $(VIEW_LEFS))
 	cp $(VIEW_WORK)/scan_chains.log $(VIEWS_DIR)/scan_chains.txt
 
 # spare cells and groups of the layout
@@ -280,4 +288,3 @@ $(BUILD)/synth_ch%/units.txt: FORCE $(APPROVED_LIST) $(DONT_USE_LIST)
 
 
 include project.mk
-include eco/revision1.mk

@@ -4,8 +4,8 @@ CHECK_DIR := $(BUILD)/checks
 CHECK_DEF ?= $(PNR_DIR)/final.def
 CHECK_GDS ?= $(PNR_DIR)/final.gds
 CHECK_GDS_TOP ?= $(SYNTH_TOP)
-CHECK_NETLIST ?= $(PNR_DIR)/fdpch.final.v
-CHECK_SPEF ?= $(PNR_DIR)/fdpch.spef
+CHECK_NETLIST ?= $(PNR_DIR)/$(SYNTH_TOP).final.v
+CHECK_SPEF ?= $(PNR_DIR)/$(SYNTH_TOP).spef
 CHECK_THREADS ?= 4
 CHECK_PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 CHECK_LEFS = $(addprefix --lef ,$(TECH_LEFS) $(SRAM_LEFS))
@@ -20,7 +20,7 @@ CLOCK_CORNERS := slow fast typ
     check-utilization check-hold-area check-offlist check-tm2 check-clocks measure
 
 own-checks: check-scan check-chain-balance check-xprop check-utilization check-hold-area check-offlist check-tm2 \
-    check-clocks check-input-wait check-input-wait-synth check-spares check-metal-eco check-base
+    check-clocks check-input-wait check-input-wait-synth check-spares check-metal-eco
 
 check_input = @test -f $(1) || { echo "$@: $(1) not found"; exit 1; }
 
@@ -42,7 +42,7 @@ $(SIM_CELLS): $(STDCELL_SLOW_LIB)
 define sim_check
 	@mkdir -p $(dir $(4))
 	@printf '%s\n' $(5) > $(basename $(4)).f
-	$(call sim_run,$(basename $(4)).f,$(1),$(2)) > $(4) 2>&1; status=$$?; \
+	$(call sim_run,$(basename $(4)).f,$(1),$(2) $(BENCH_DEFINES)) > $(4) 2>&1; status=$$?; \
 	grep -E '$(3)' $(4); \
 	if [ $$status -ne 0 ] || ! grep -qE '^FIGURE \S+ 0$$' $(4); then \
 	    grep -E '^(ERROR|FATAL|%Error)|error:' $(4) | head -5; echo "$@: failed, see $(4)"; exit 1; fi
@@ -135,7 +135,7 @@ measure: $(SIM_CELLS)
 	@printf '%s\n' $(MEASURE_RUNS) > $(CHECK_DIR)/measure/runs.txt
 	@status=0; index=0; while read -r run; do index=$$((index + 1)); \
 	    log=$(CHECK_DIR)/measure/run$$index.log; echo "$$run"; \
-	    $(call sim_run,$(CHECK_DIR)/measure/files.f,fdpch_tb,$$run) < /dev/null > $$log 2>&1 || status=1; \
+	    $(call sim_run,$(CHECK_DIR)/measure/files.f,fdpch_tb,$$run $(BENCH_DEFINES)) < /dev/null > $$log 2>&1 || status=1; \
 	    grep -E '^(FIGURE|BENCH)' $$log; grep -q '^BENCH PASS' $$log || status=1; \
 	done < $(CHECK_DIR)/measure/runs.txt; exit $$status
 
@@ -169,12 +169,14 @@ check-input-wait-netlist: $(SIM_CELLS)
 METAL_TRIAL_DIR := $(BUILD)/metal_trial
 METAL_TRIAL_SCRIPT := tests/eco/spare_trial.tcl
 
-.PHONY: check-metal-eco
+.PHONY: metal-trial check-metal-eco
 
-check-metal-eco:
+metal-trial:
 	$(call check_input,$(PNR_DIR)/6_2_detail_route.odb)
 	$(MAKE) --no-print-directory eco -o $(PNR_DIR)/6_2_detail_route.odb ECO_SCRIPT=$(METAL_TRIAL_SCRIPT) \
 	    ECO_METAL_ONLY=1 ECO_DIR=$(METAL_TRIAL_DIR)
+
+check-metal-eco: metal-trial
 	python3 scripts/compare_base_layers.py $(CHECK_DEF) $(METAL_TRIAL_DIR)/final.def
 	python3 scripts/check_spares.py $(METAL_TRIAL_DIR)/final.def $(CHECK_LEFS) --cells $(SPARE_CELLS) \
 	    --table $(SPARE_TABLE) --min-groups $(SPARE_MIN_GROUPS) --reach $(SPARE_REACH_UM) \

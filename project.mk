@@ -1,9 +1,9 @@
-SIGNOFF_CONFIG := signoff/fdpch.toml
 SIGNOFF_JOBS ?= 4
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_FLAGS ?=
+LEVEL_LOGS := build/logs
 
-.PHONY: bench eq-placed ci signoff check-footprint
+.PHONY: bench eq-placed ci ci-level signoff signoff-inputs signoff-level own-checks-level check-footprint
 
 # testbench, mutants and the lock through the sign-off command
 bench:
@@ -13,15 +13,31 @@ bench:
 eq-placed: $(PLACED_NETLIST)
 	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST) EQ_SCAN=1
 
-# continuous integration: bench and patched bench, flow through placement, equivalence, early sign-off,
-# floorplan rules, exact reads on the base and on the patched RTL
-ci: bench rev1-bench place eq-placed check-floorplan check-input-wait rev1-input-wait
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+# one target for every level, side by side, each with its own log
+# usage: $(call each_level,TARGET,MAKE FLAGS)
+define each_level
+	@mkdir -p $(LEVEL_LOGS)
+	@status=0; pids=""; \
+	for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory LEVEL=$$level $(2) $(1) > $(LEVEL_LOGS)/$$level.$(1).log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do echo "== $$level: make $(1)"; cat $(LEVEL_LOGS)/$$level.$(1).log; done; \
+	exit $$status
+endef
+
+# continuous integration of one level: bench, flow through placement, equivalence, floorplan rules,
+# exact INPUT_WAIT reads and the early sign-off
+ci-level: bench place eq-placed check-floorplan check-input-wait early
+
+ci:
+	$(call each_level,ci-level)
 
 include checks.mk
 include spares.mk
 
-# footprint of the hand-off abstract against release 1.2
+# footprint of the fdpch abstract against release 1.2, which release 1.4 kept
 # Outline, pins and obstructions must match byte for byte. The antenna
 # figures follow the wires and gates behind each pin, so they are left out of
 # the comparison and their changes are counted.
@@ -29,31 +45,37 @@ RELEASE_LEF := doc/integration/fdpch_release_1_2.lef
 FOOTPRINT_DIR := $(CHECK_DIR)/footprint
 
 check-footprint: $(VIEWS)
+	@test "$(LEVEL)" = fdpch || { echo "check-footprint: only fdpch holds a released footprint"; exit 1; }
 	$(call check_input,$(RELEASE_LEF))
 	@mkdir -p $(FOOTPRINT_DIR)
-	grep -v -e '^#' -e 'ANTENNA' $(VIEWS_DIR)/fdpch.lef > $(FOOTPRINT_DIR)/release_1_4.lef
+	grep -v -e '^#' -e 'ANTENNA' $(VIEWS_DIR)/fdpch.lef > $(FOOTPRINT_DIR)/layout.lef
 	grep -v -e '^#' -e 'ANTENNA' $(RELEASE_LEF) > $(FOOTPRINT_DIR)/release_1_2.lef
-	cmp $(FOOTPRINT_DIR)/release_1_4.lef $(FOOTPRINT_DIR)/release_1_2.lef
+	cmp $(FOOTPRINT_DIR)/layout.lef $(FOOTPRINT_DIR)/release_1_2.lef
 	@grep -v '^#' $(RELEASE_LEF) > $(FOOTPRINT_DIR)/antenna_1_2.lef
-	@grep -v '^#' $(VIEWS_DIR)/fdpch.lef > $(FOOTPRINT_DIR)/antenna_1_4.lef
+	@grep -v '^#' $(VIEWS_DIR)/fdpch.lef > $(FOOTPRINT_DIR)/antenna_layout.lef
 	@echo "antenna lines changed since release 1.2: $$(diff $(FOOTPRINT_DIR)/antenna_1_2.lef \
-	    $(FOOTPRINT_DIR)/antenna_1_4.lef | grep -c '^>.*ANTENNA')"
-	@echo "PASS: outline, pins and obstructions of the abstract equal those of release 1.2"
+	    $(FOOTPRINT_DIR)/antenna_layout.lef | grep -c '^>.*ANTENNA')"
+	@echo "PASS: outline, pins and obstructions of the abstract equal those of releases 1.2 and 1.4"
 
-# whole sign-off of the base and of revision 1 on it, each with the project's own checks
-# The two configurations run side by side, each with its own share of the cores.
-SIGNOFF_LOGS := $(BUILD)/signoff_logs
+# whole sign-off of both levels, each with the project's own checks
+# The levels build and sign off side by side, each with its own share of the cores.
+signoff-inputs: $(FINAL_GDS) $(FINAL_SPEF) $(VIEWS) metal-trial
 
-signoff: $(FINAL_GDS) $(FINAL_SPEF) $(VIEWS) rev1-synth rev1-views
-	@mkdir -p $(SIGNOFF_LOGS)
+signoff-level:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SYNTH_TOP)
+
+own-checks-level: own-checks $(if $(filter fdpch,$(LEVEL)),check-footprint)
+
+signoff:
+	$(call each_level,signoff-inputs)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fdpch \
-	    > $(SIGNOFF_LOGS)/fdpch.log 2>&1 & base=$$!; \
-	signoff run $(REV1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fdpch-rev1 \
-	    > $(SIGNOFF_LOGS)/fdpch-rev1.log 2>&1 & rev1=$$!; \
-	wait $$base || status=1; \
-	wait $$rev1 || status=1; \
-	cat $(SIGNOFF_LOGS)/fdpch.log $(SIGNOFF_LOGS)/fdpch-rev1.log; \
-	$(MAKE) -k own-checks check-footprint || status=1; \
-	$(MAKE) -k rev1-own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-sessions || status=1; \
+	$(MAKE) --no-print-directory -k own-checks-all || status=1; \
 	exit $$status
+
+.PHONY: signoff-sessions own-checks-all
+signoff-sessions:
+	$(call each_level,signoff-level)
+
+own-checks-all:
+	$(call each_level,own-checks-level,-k)

@@ -26,9 +26,9 @@ foreach inst [$block getInsts] {
 set final_cell_area [expr {($cell_area + $scan_growth) * $growth_after_scan}]
 set core_needed [expr {($final_cell_area + $macro_area) / $target_utilization}]
 
-# height of the L that the sizing rule gives, for the report
-# The outline is held at the figures of settings.tcl, which integration uses,
-# so the rule only shows how far the netlist has moved from them.
+# height of the L that the sizing rule gives
+# Once a level's outline is fixed in its settings, which integration then
+# holds, the rule only shows how far the netlist has moved from it.
 set notch_share [expr {$notch_width_share * $notch_height_share}]
 set a2 [expr {$aspect_ratio * (1.0 - $notch_share)}]
 set a1 [expr {-2.0 * ($aspect_ratio * $core_margin_y + $core_margin_x)}]
@@ -50,7 +50,13 @@ set sized_rows [expr {round(($height - 2 * $core_margin_y) / $row_height)}]
 
 # The fixed figures give whole sites and rows, and every edge is then worked
 # out from the core corner as the sizing rule did, so that pins and macros land
-# on exactly the same grid points.
+# on exactly the same grid points. A level without fixed figures takes the
+# rule's L, rounded the same way.
+set sized_outline [expr {[llength $die_size] == 0}]
+if {$sized_outline} {
+  set die_size [list $width $height]
+  set die_notch_corner [list [expr {(1.0 - $notch_width_share) * $width}] [expr {(1.0 - $notch_height_share) * $height}]]
+}
 lassign $die_size fixed_right fixed_top
 lassign $die_notch_corner fixed_notch_left fixed_notch_bottom
 set core_left $core_margin_x
@@ -65,7 +71,7 @@ set die_notch_left [expr {$notch_left + $core_margin_x}]
 set die_notch_bottom [expr {$notch_bottom + $core_margin_y}]
 foreach {name fixed value} [list "die width" $fixed_right $die_right "die height" $fixed_top $die_top \
     "notch corner x" $fixed_notch_left $die_notch_left "notch corner y" $fixed_notch_bottom $die_notch_bottom] {
-  if {abs($fixed - $value) > 1e-6} {
+  if {!$sized_outline && abs($fixed - $value) > 1e-6} {
     error "the fixed outline's $name of $fixed um is off the site and row grid"
   }
 }

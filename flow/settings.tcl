@@ -1,10 +1,10 @@
 # design and inputs
-set design fdpch
+set design [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "fdpch"}]
 set flow_dir [file dirname [file normalize [info script]]]
-set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/fdpch.v"}]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/$design/synth/$design.v"}]
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/func.sdc"}]
-set dont_use_file [expr {[info exists ::env(DONT_USE_FILE)] ? $::env(DONT_USE_FILE) : "build/synth/cells/dont_use.txt"}]
-set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
+set dont_use_file [expr {[info exists ::env(DONT_USE_FILE)] ? $::env(DONT_USE_FILE) : "build/$design/synth/cells/dont_use.txt"}]
+set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/$design/pnr"}]
 
 # kit
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -24,10 +24,6 @@ set corner_libs [dict create \
 set rc_script $platform_dir/setRC.tcl
 
 # floorplan
-# The die and notch corner are the release 1.2 figures, which integration
-# holds. The sizing figures below derive them and report the drift.
-set die_size {2440.80 1625.40}
-set die_notch_corner {1464.48 895.86}
 set site CoreSite
 set target_utilization 0.515
 set growth_after_scan 1.09
@@ -72,12 +68,11 @@ set tie_fanout 8
 set synchronizer_patterns {*_sync *sync_2ff* *reset_sync*}
 
 # spare cells
-# Groups of spare_cells.csv, one at the centre of each named unit and the
-# rest on a diamond lattice, so that every row lies within the reach of a
-# group's centre.
+# Groups of spare_cells.csv, one at the centre of each unit named in the
+# level's settings and the rest on a diamond lattice, so that every row lies
+# within the reach of a group's centre.
 set spare_prefix spare_
 set spare_cells_file spare_cells.csv
-set spare_units {u_despreader u_combiner u_sir_unit u_cfg_regs u_pass_scheduler}
 set spare_group_rows 3
 set spare_reach 400.0
 set spare_lattice 370.0
@@ -118,3 +113,6 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # finishing
 set rcx_rules $platform_dir/rcx_patterns.rules
+
+# outline and unit names of the level
+source $flow_dir/levels/$design.tcl

@@ -2,8 +2,8 @@ include = "signoff/fdpch.limits.toml"
 design = "design.json"
 
 [vars]
-synth = "build/synth/fdpch.v"
-layout = "build/pnr"
+synth = "build/fdpch/synth/fdpch.v"
+layout = "build/fdpch/pnr"
 
 [files]
 synth = "$synth"
@@ -89,18 +89,18 @@ reason = "the bridge starts an access on psel alone, so that a setup phase seen 
 # faults of the own checks, planted in built files of the copy
 [[fault]]
 name = "scan_chain_cut"
-build = "python3 tests/faults/tie_pin.py build/pnr/fdpch.final.v u_record_out.m_axis_rec_tvalid SCD 0"
+build = "python3 tests/faults/tie_pin.py build/fdpch/pnr/fdpch.final.v u_record_out.m_axis_rec_tvalid SCD 0"
 command = "make check-scan"
 says = "net 1'b0 has no driver"
-needs = ["build/pnr/fdpch.final.v"]
+needs = ["build/fdpch/pnr/fdpch.final.v"]
 release = true
 
 [[fault]]
 name = "scan_enable_stuck"
-build = "python3 tests/faults/tie_pin.py build/pnr/fdpch.final.v u_record_out.m_axis_rec_tvalid SCE 0"
+build = "python3 tests/faults/tie_pin.py build/fdpch/pnr/fdpch.final.v u_record_out.m_axis_rec_tvalid SCE 0"
 command = "make check-scan"
 says = "chains did not shift the pattern through"
-needs = ["build/pnr/fdpch.final.v"]
+needs = ["build/fdpch/pnr/fdpch.final.v"]
 release = true
 
 [[fault]]
@@ -112,61 +112,61 @@ release = true
 
 [[fault]]
 name = "synth_valid_no_reset"
-build = "python3 tests/faults/tie_pin.py build/synth/fdpch.v u_record_out.m_axis_rec_tvalid RESET_B 1"
+build = "python3 tests/faults/tie_pin.py build/fdpch/synth/fdpch.v u_record_out.m_axis_rec_tvalid RESET_B 1"
 command = "make check-xprop-synth"
 says = "m_axis_rec_tvalid unknown at"
-needs = ["build/synth/fdpch.v"]
+needs = ["build/fdpch/synth/fdpch.v"]
 release = true
 
 [[fault]]
 name = "netlist_valid_no_reset"
-build = "python3 tests/faults/tie_pin.py build/pnr/fdpch.final.v u_record_out.m_axis_rec_tvalid RESET_B 1"
+build = "python3 tests/faults/tie_pin.py build/fdpch/pnr/fdpch.final.v u_record_out.m_axis_rec_tvalid RESET_B 1"
 command = "make check-xprop-netlist"
 says = "m_axis_rec_tvalid unknown at"
-needs = ["build/pnr/fdpch.final.v"]
+needs = ["build/fdpch/pnr/fdpch.final.v"]
 release = true
 
 [[fault]]
 name = "utilization_low"
-build = "python3 tests/faults/change_cells.py build/pnr/final.def remove"
+build = "python3 tests/faults/change_cells.py build/fdpch/pnr/final.def remove"
 command = "make check-utilization"
 says = "% is under"
-needs = ["build/pnr/final.def"]
+needs = ["build/fdpch/pnr/final.def"]
 
 [[fault]]
 name = "utilization_high"
-build = "python3 tests/faults/change_cells.py build/pnr/final.def duplicate"
+build = "python3 tests/faults/change_cells.py build/fdpch/pnr/final.def duplicate"
 command = "make check-utilization"
 says = "% is over"
-needs = ["build/pnr/final.def"]
+needs = ["build/fdpch/pnr/final.def"]
 
 [[fault]]
 name = "hold_cells_renamed"
-build = "python3 tests/faults/rename_hold.py build/pnr/final.def"
+build = "python3 tests/faults/rename_hold.py build/fdpch/pnr/final.def"
 command = "make check-hold-area"
 says = "FAIL: hold cells take"
-needs = ["build/pnr/final.def"]
+needs = ["build/fdpch/pnr/final.def"]
 
 [[fault]]
 name = "offlist_and4"
-build = "python3 tests/faults/swap_master.py build/pnr/final.def sg13g2_nand3_1 sg13g2_and4_1"
+build = "python3 tests/faults/swap_master.py build/fdpch/pnr/final.def sg13g2_nand3_1 sg13g2_and4_1"
 command = "make check-offlist"
 says = "1 off-list (sg13g2_and4_1 1)"
-needs = ["build/pnr/final.def", "build/pnr/fdpch.final.v"]
+needs = ["build/fdpch/pnr/final.def", "build/fdpch/pnr/fdpch.final.v"]
 
 [[fault]]
 name = "tm2_close_bars"
-build = "python3 tests/faults/tm2_bars.py build/pnr/final.gds"
+build = "python3 tests/faults/tm2_bars.py build/fdpch/pnr/final.gds"
 command = "make check-tm2"
 says = "TM2.bR: 3.000 um apart"
-needs = ["build/pnr/final.gds"]
+needs = ["build/fdpch/pnr/final.gds"]
 
 [[fault]]
 name = "clock_leaf_unbuffered"
-build = "python3 tests/faults/unbuffer_clock.py build/pnr/final.def"
+build = "python3 tests/faults/unbuffer_clock.py build/fdpch/pnr/final.def"
 command = "make check-clocks CLOCK_MODES=func CLOCK_CORNERS=slow"
 says = "clock nets drive more than"
-needs = ["build/pnr/final.def", "build/pnr/fdpch.spef"]
+needs = ["build/fdpch/pnr/final.def", "build/fdpch/pnr/fdpch.spef"]
 release = true
 
 [[fault]]
@@ -174,15 +174,15 @@ name = "clock_slew_tight"
 build = "python3 tests/faults/tighten_clock_slew.py constraints/func.sdc constraints/shift.sdc"
 command = "make check-clocks CLOCK_MODES=func CLOCK_CORNERS=slow"
 says = "clock pins have a slew over"
-needs = ["build/pnr/final.def", "build/pnr/fdpch.spef"]
+needs = ["build/fdpch/pnr/final.def", "build/fdpch/pnr/fdpch.spef"]
 release = true
 
 [[fault]]
 name = "chain_unbalanced"
-build = "python3 tests/faults/move_scan_flop.py build/pnr/fdpch.final.v 'u_cfg_regs.wait_count[3]$' 'u_record_out.m_axis_rec_tdata[61]$'"
+build = "python3 tests/faults/move_scan_flop.py build/fdpch/pnr/fdpch.final.v 'u_cfg_regs.wait_count[3]$' 'u_record_out.m_axis_rec_tdata[61]$'"
 command = "make check-chain-balance"
 says = "the chains differ by 3 flops"
-needs = ["build/pnr/fdpch.final.v"]
+needs = ["build/fdpch/pnr/fdpch.final.v"]
 
 [[fault]]
 name = "input_wait_unregistered"
@@ -200,10 +200,10 @@ release = true
 
 [[fault]]
 name = "spare_group_missing"
-build = "python3 tests/faults/remove_spare_group.py build/pnr/final.def"
+build = "python3 tests/faults/remove_spare_group.py build/fdpch/pnr/final.def"
 command = "make check-spares"
 says = "FAIL: spare group 05 is missing"
-needs = ["build/pnr/final.def"]
+needs = ["build/fdpch/pnr/final.def"]
 release = true
 
 # a trial metal-only change that places a cell must stop the change stage
@@ -212,14 +212,14 @@ name = "metal_eco_adds_cell"
 build = "cp tests/faults/eco_adds_cell.tcl tests/eco/spare_trial.tcl"
 command = "make check-metal-eco"
 says = "a metal-only change added, removed, moved or resized 1 cells"
-needs = ["build/pnr/6_2_detail_route.odb", "build/pnr/fdpch.spef", "build/pnr/final.def", "build/synth/cells/dont_use.txt"]
+needs = ["build/fdpch/pnr/6_2_detail_route.odb", "build/fdpch/pnr/fdpch.spef", "build/fdpch/pnr/final.def", "build/fdpch/synth/cells/dont_use.txt"]
 release = true
 
 # a spare flop that drives logic must be on a chain
 [[fault]]
 name = "spare_flop_off_chain"
-build = "python3 tests/faults/use_spare_flop.py build/pnr/fdpch.final.v spare_g05_flop_0 'u_sir_unit.state_write_data[31]$' D"
+build = "python3 tests/faults/use_spare_flop.py build/fdpch/pnr/fdpch.final.v spare_g05_flop_0 'u_sir_unit.state_write_data[31]$' D"
 command = "make check-chain-balance"
 says = "FAIL: spare flop spare_g05_flop_0 is on no chain"
-needs = ["build/pnr/fdpch.final.v"]
+needs = ["build/fdpch/pnr/fdpch.final.v"]
 release = true

@@ -1,0 +1,8 @@
+SYNTH_TOP := fdpch480
+DESIGN_JSON := design480.json
+SIGNOFF_CONFIG := signoff/fdpch480.toml
+SPARE_TABLE := doc/integration/spares_fdpch480.csv
+PICTURE := doc/fdpch480_placed.png
+ROUTED_PICTURE := doc/fdpch480_routed.png
+SPARE_PICTURE := doc/fdpch480_spares.png
+BENCH_DEFINES := -DDUT_TOP=fdpch480 -DNUM_CHANNELS=5

@@ -32,7 +32,7 @@ cells: $(APPROVED_LIST) $(DONT_USE_LIST)
 
 # synthesis
 SYNTH_DIR := $(BUILD)/synth
-SYNTH_TOP := fdpch
+SYNTH_TOP ?= fdpch
 SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
 SYNTH_SDC := constraints/func.sdc
 SYNTH_THREADS ?= 4

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF of fdpch to its floorplan and scan targets."""
+"""Holds a placed DEF of a level to its floorplan and scan targets."""
 
 import argparse
 import fnmatch
@@ -183,6 +183,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--settings", default=str(ROOT / "flow" / "settings.tcl"))
+    parser.add_argument("--level", default="fdpch", help="level whose outline settings follow the common ones")
     parser.add_argument("--tolerance", type=float, default=0.01,
                         help="allowed distance of the sized utilization from the target")
     parser.add_argument("--spare-prefix", default=SPARE_PREFIX,
@@ -190,6 +191,7 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings(Path(args.settings))
+    settings.update(read_settings(Path(args.settings).parent / "levels" / f"{args.level}.tcl"))
     lefs = [KIT / "sg13g2_stdcell" / "lef" / "sg13g2_stdcell.lef"]
     lefs += [KIT / "sg13g2_sram" / "lef" / f"{master}.lef" for master in settings["macro_masters"]]
     masters = read_lef(lefs)

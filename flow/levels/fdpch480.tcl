@@ -1,7 +1,9 @@
 # outline
-# No fixed figures yet: the floorplan sizes the L from the netlist.
-set die_size {}
-set die_notch_corner {}
+# The L that the sizing rule gave the first synthesis (438 rows), kept as
+# figures once the first placement projected 51.3% after the tree and
+# repairs. Integration holds them from here on.
+set die_size {2518.08 1678.32}
+set die_notch_corner {1511.04 922.32}
 
 # units that get a spare group at their centre
 set spare_units {u_fdpch.u_despreader u_fdpch.u_combiner u_fdpch.u_sir_unit u_fdpch.u_cfg_regs u_fdpch.u_pass_scheduler}

@@ -68,3 +68,115 @@ reason = "registers are 32-bit words, so the byte-address bits are ignored"
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the bridge starts an access on psel alone, so that a setup phase seen while the bridge was still in reset is served; the master holds penable until pready"
+
+# faults of the own checks, planted in built files of the copy
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/tie_pin.py build/fdpch480/pnr/fdpch480.final.v u_fdpch.u_record_out.m_axis_rec_tvalid SCD 0"
+command = "make check-scan LEVEL=fdpch480"
+says = "net 1'b0 has no driver"
+needs = ["build/fdpch480/pnr/fdpch480.final.v"]
+release = true
+
+[[fault]]
+name = "scan_enable_stuck"
+build = "python3 tests/faults/tie_pin.py build/fdpch480/pnr/fdpch480.final.v u_fdpch.u_record_out.m_axis_rec_tvalid SCE 0"
+command = "make check-scan LEVEL=fdpch480"
+says = "chains did not shift the pattern through"
+needs = ["build/fdpch480/pnr/fdpch480.final.v"]
+release = true
+
+[[fault]]
+name = "record_valid_no_reset"
+patch = "tests/faults/record_valid_no_reset.patch"
+command = "make check-xprop-rtl LEVEL=fdpch480"
+says = "m_axis_rec_tvalid unknown at"
+release = true
+
+[[fault]]
+name = "synth_valid_no_reset"
+build = "python3 tests/faults/tie_pin.py build/fdpch480/synth/fdpch480.v u_fdpch.u_record_out.m_axis_rec_tvalid RESET_B 1"
+command = "make check-xprop-synth LEVEL=fdpch480"
+says = "m_axis_rec_tvalid unknown at"
+needs = ["build/fdpch480/synth/fdpch480.v"]
+release = true
+
+[[fault]]
+name = "netlist_valid_no_reset"
+build = "python3 tests/faults/tie_pin.py build/fdpch480/pnr/fdpch480.final.v u_fdpch.u_record_out.m_axis_rec_tvalid RESET_B 1"
+command = "make check-xprop-netlist LEVEL=fdpch480"
+says = "m_axis_rec_tvalid unknown at"
+needs = ["build/fdpch480/pnr/fdpch480.final.v"]
+release = true
+
+[[fault]]
+name = "utilization_low"
+build = "python3 tests/faults/change_cells.py build/fdpch480/pnr/final.def remove"
+command = "make check-utilization LEVEL=fdpch480"
+says = "% is under"
+needs = ["build/fdpch480/pnr/final.def"]
+
+[[fault]]
+name = "utilization_high"
+build = "python3 tests/faults/change_cells.py build/fdpch480/pnr/final.def duplicate"
+command = "make check-utilization LEVEL=fdpch480"
+says = "% is over"
+needs = ["build/fdpch480/pnr/final.def"]
+
+[[fault]]
+name = "hold_cells_renamed"
+build = "python3 tests/faults/rename_hold.py build/fdpch480/pnr/final.def"
+command = "make check-hold-area LEVEL=fdpch480"
+says = "FAIL: hold cells take"
+needs = ["build/fdpch480/pnr/final.def"]
+
+[[fault]]
+name = "offlist_and4"
+build = "python3 tests/faults/swap_master.py build/fdpch480/pnr/final.def sg13g2_nand3_1 sg13g2_and4_1"
+command = "make check-offlist LEVEL=fdpch480"
+says = "1 off-list (sg13g2_and4_1 1)"
+needs = ["build/fdpch480/pnr/final.def", "build/fdpch480/pnr/fdpch480.final.v"]
+
+[[fault]]
+name = "tm2_close_bars"
+build = "python3 tests/faults/tm2_bars.py build/fdpch480/pnr/final.gds"
+command = "make check-tm2 LEVEL=fdpch480"
+says = "TM2.bR: 3.000 um apart"
+needs = ["build/fdpch480/pnr/final.gds"]
+
+[[fault]]
+name = "clock_leaf_unbuffered"
+build = "python3 tests/faults/unbuffer_clock.py build/fdpch480/pnr/final.def"
+command = "make check-clocks LEVEL=fdpch480 CLOCK_MODES=func CLOCK_CORNERS=slow"
+says = "clock nets drive more than"
+needs = ["build/fdpch480/pnr/final.def", "build/fdpch480/pnr/fdpch480.spef"]
+release = true
+
+[[fault]]
+name = "clock_slew_tight"
+build = "python3 tests/faults/tighten_clock_slew.py constraints/func.sdc constraints/shift.sdc"
+command = "make check-clocks LEVEL=fdpch480 CLOCK_MODES=func CLOCK_CORNERS=slow"
+says = "clock pins have a slew over"
+needs = ["build/fdpch480/pnr/final.def", "build/fdpch480/pnr/fdpch480.spef"]
+release = true
+
+[[fault]]
+name = "chain_unbalanced"
+build = "python3 tests/faults/move_scan_flop.py build/fdpch480/pnr/fdpch480.final.v 'u_fdpch.u_cfg_regs.wait_count[3]$' 'u_fdpch.u_record_out.m_axis_rec_tdata[61]$'"
+command = "make check-chain-balance LEVEL=fdpch480"
+says = "the chains differ by 3 flops"
+needs = ["build/fdpch480/pnr/fdpch480.final.v"]
+
+[[fault]]
+name = "input_wait_unregistered"
+patch = "tests/faults/input_wait_unregistered.patch"
+command = "make check-input-wait LEVEL=fdpch480"
+says = "ERROR: INPUT_WAIT read"
+release = true
+
+[[fault]]
+name = "input_wait_count_long"
+patch = "tests/faults/input_wait_count_long.patch"
+command = "make check-input-wait LEVEL=fdpch480"
+says = "ERROR: INPUT_WAIT read"
+release = true

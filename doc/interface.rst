@@ -1,9 +1,43 @@
 Interface
 =========
 
-This document gives what is seen at the ports and registers of ``fdpch``,
-fully enough to verify the block from outside. The function and the
-arithmetic are in :doc:`spec`.
+This document gives what is seen at the ports and registers of ``fdpch``
+and ``fdpch480``, fully enough to verify either from outside. The function
+and the arithmetic are in :doc:`spec`.
+
+Products
+--------
+
+Both products have the same ports, register map, record format and cycle
+rules. They differ in ``NUM_CHANNELS`` and in the ranges that follow from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - From ``NUM_CHANNELS``
+     - ``fdpch``
+     - ``fdpch480``
+   * - ``PARAMS``
+     - 0x10 + ``NUM_CHANNELS``
+     - 0x00000013
+     - 0x00000015
+   * - code fields of ``CELL_CODES``
+     - ``n`` below ``NUM_CHANNELS`` - 1
+     - [15:0], codes 0 and 1
+     - [31:0], codes 0 to 3
+   * - user ``u`` (registers and records)
+     - below 120 (``NUM_CHANNELS`` - 1)
+     - 0 to 239
+     - 0 to 479
+   * - user register addresses
+     - 0x2000 to 0x2000 + 0x780 (``NUM_CHANNELS`` - 1) - 8
+     - 0x2000 to 0x2EF8
+     - 0x2000 to 0x3DF8
+   * - first user address refused
+     - 0x2000 + 0x780 (``NUM_CHANNELS`` - 1)
+     - 0x2F00
+     - 0x3E00
 
 Ports
 -----
@@ -130,7 +164,7 @@ Record
    * - Bits
      - Field
    * - 63:55
-     - user number (0 to 239)
+     - user number ``u``
    * - 54:47
      - symbol number ``k`` in the frame (0 to 149)
    * - 46
@@ -176,9 +210,8 @@ range completes with ``pslverr`` high, reads 0 and changes nothing.
    * - 0x0004
      - ``PARAMS``
      - R
-     - 0x00000013
-     - [3:0] ``NUM_CHANNELS``, [7:4] ``REVISION``: 1 in revision 1
-       (release 1.5), 0 before (``PARAMS`` 0x00000003)
+     - see *Products*
+     - [3:0] ``NUM_CHANNELS``, [7:4] ``REVISION`` (1). Other bits read 0
    * - 0x0008
      - ``FILTER``
      - RW
@@ -189,7 +222,7 @@ range completes with ``pslverr`` high, reads 0 and changes nothing.
      - RW
      - 0
      - [31:0] records dropped, saturating. A read returns the count and
-       clears it (revision 1). Any write and a core reset clear it
+       clears it. Any write and a core reset clear it
    * - 0x0010
      - ``PASSES``
      - R
@@ -203,9 +236,8 @@ range completes with ``pslverr`` high, reads 0 and changes nothing.
      - [15:0] the most ``clk_core`` cycles that one beat waited at
        ``s_axis_samp`` (``tvalid`` high and ``tready`` low) since the last
        clear, saturating at 0xFFFF. [31:16] read 0. A read returns the
-       value and clears it (revision 1). Any write clears it (the data is
-       ignored, ``pslverr`` low). A core reset clears it, an APB reset does
-       not
+       value and clears it. Any write clears it (the data is ignored,
+       ``pslverr`` low). A core reset clears it, an APB reset does not
    * - 0x0400 + 0x40 c
      - ``CELL_TIMING[c]``
      - RW
@@ -220,8 +252,8 @@ range completes with ``pslverr`` high, reads 0 and changes nothing.
      - ``CELL_CODES[c]``
      - RW
      - 0
-     - [8n+7:8n] code number of F-DPCH code ``n`` (``n`` below
-       ``NUM_CHANNELS - 1``). Other bits read 0
+     - [8n+7:8n] code number of F-DPCH code ``n`` (see *Products*). Other bits
+       read 0 and a write to them is ignored
    * - 0x0420 + 0x40 c + 4 p
      - ``PATH[c][p]``
      - RW
@@ -254,12 +286,20 @@ range completes with ``pslverr`` high, reads 0 and changes nothing.
      - [23:0] ``N``
 
 ``c`` is the cell (0 to 11), ``p`` the path (0 to 7), ``q`` 0 to 95 and ``u``
-the user (0 to 239). A write to ``USER_CTRL`` sets the enable and the target,
-and sets the start flag to the written enable, so a user that is enabled (or
-whose target is rewritten while it is enabled) loads its filters from its next
-measurement. The estimate and user registers are memory words. The memories
-are not initialized, so software must write ``USER_CTRL`` of all 240 users
-before traffic.
+the user (see *Products*). Addresses from the first refused user address up to
+0x3FFC are not listed. A write to ``USER_CTRL`` sets the enable and the
+target, and sets the start flag to the written enable, so a user that is
+enabled (or whose target is rewritten while it is enabled) loads its filters
+from its next measurement. The estimate and user registers are memory words.
+The memories are not initialized, so software must write ``USER_CTRL`` of
+every user before traffic.
+
+Software finds the product from ``PARAMS`` [3:0]. The dies of releases 1.0 to
+1.5 answer the user registers up to user 479 at three channels
+(:doc:`integration`, *Users above 239 on the released die*), and those of
+releases 1.0 to 1.4 read ``REVISION`` 0 and clear ``DROPPED`` and
+``INPUT_WAIT`` by a write alone (:doc:`spec`, *Event registers in revision
+1*).
 
 The ``PATH`` registers are words of the path table, each with a valid flop
 (see :doc:`spec`, *Memories*). A write sets the flop of its word, and the APB
@@ -334,13 +374,12 @@ Conflicts and their outcome
    * - record queue full
      - the record is dropped and ``DROPPED`` counts it. The user's filter
        update is still written
-   * - read of ``DROPPED`` while records are dropped (revision 1)
+   * - read of ``DROPPED`` while records are dropped
      - the read returns the count held in the cycle in which the register
        block decodes it, and the edge that ends that cycle clears the count.
        A record dropped in the decode cycle or later counts after the clear,
        so the next read returns it
    * - APB reset during a read of ``DROPPED`` or ``INPUT_WAIT``
-       (revision 1)
      - if the reset ends the access in the register block before its
        clearing edge, the register keeps its value and the read is not
        answered. Otherwise the register is cleared, and the value that the
@@ -351,7 +390,7 @@ Conflicts and their outcome
      - returns the longest wait including the running one, counted up to
        two ``clk_core`` cycles before the cycle that answers the read, which
        lies between the start of the transfer and ``apb_pready``
-   * - read of ``INPUT_WAIT`` (revision 1)
+   * - wait that runs through a read of ``INPUT_WAIT``
      - the edge that ends the answer cycle takes the value and clears the
        register, as a write does at the end of its decode cycle. A wait that
        runs through the read is counted again from the refused edge that

@@ -129,8 +129,8 @@ Every quantity that depends on the channel count follows from
      - 4 (0 to 3)
    * - users
      - 120 (``NUM_CHANNELS`` - 1)
-     - 240 (0 to 239)
-     - 480 (0 to 479)
+     - 240
+     - 480
    * - correlators
      - 2 ``NUM_CHANNELS``
      - 6
@@ -153,7 +153,7 @@ Every quantity that depends on the channel count follows from
      - 48
 
 The register values and addresses that follow from it are given in
-:doc:`interface`. Everything else is the same in both products: the 12 cells
+:doc:`interface`, *Products*. Everything else is the same in both products: the 12 cells
 and 96 paths, the seven macros, the path table, the record queue, the pass
 rate and the cycle rules at the ports and registers.
 

@@ -35,6 +35,67 @@ For the chip team:
 - ``spares_in_use.csv`` marks the eight spares of group 12 that revision 1
   takes. The other 475 spares stay free for a later change.
 
+Users above 239 on the released die
+-----------------------------------
+
+The die that the fab holds is the release 1.4 layout with revision 1 on its
+metal masks (release 1.5). Like every release from 1.0 to 1.5, it decodes
+the user registers for users 0 to 479, although it has three channels and
+serves users 0 to 239, and :doc:`interface` refuses every user address from
+0x2F00 on. On that die an access to a user ``u`` from 240 to 479 (0x2F00 to
+0x3DF8) does the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Outcome on the released die
+   * - write of ``USER_CTRL[u]``
+     - completes without ``pslverr`` and writes the enable, the start flag
+       (set to the enable) and the target into bits 63:50 of word ``u`` of
+       ``u_user_state``, as for a user below 240. No other word or field
+       changes
+   * - read of ``USER_CTRL[u]``
+     - completes without ``pslverr`` and returns the fields last written to
+       word ``u``, or undefined data if none was written since power-up
+   * - read of ``USER_AMP[u]`` or ``USER_NOISE[u]``
+     - completes without ``pslverr`` and returns bits 49:34 or 33:10 of word
+       ``u``. Nothing writes these bits on this die, so the value is
+       undefined
+   * - write of ``USER_AMP[u]`` or ``USER_NOISE[u]``
+     - completes with ``pslverr`` and changes nothing, as for every user
+
+Users 480 to 511 (0x3E00 to 0x3FFC) and the fourth word of every user are
+refused as specified.
+
+The SIR unit never reads or writes words 240 to 511 at three channels,
+because the highest user number that it forms is
+(11 x 2 + 1) x 10 + 9 = 239. An enabled user above 239 therefore gives no
+record and keeps its start flag set, and the records and filters of users 0
+to 239 are not affected. Such an access takes one cycle of the user-state
+port, like an access to any user.
+
+Software must not use ``pslverr`` to find the number of users. It should
+read ``PARAMS`` [3:0] and access only the users below
+120 (``NUM_CHANNELS`` - 1), which are users 0 to 239 on this die. Software
+written for ``fdpch480`` that enables users 240 to 479 on this die gets no
+error and no record of them. The sources of release 1.6 decode the user
+registers from ``NUM_CHANNELS``, and ``fdpch`` built from them refuses these
+addresses.
+
+These outcomes were read from the release 1.5 sources (the address decode of
+``cfg_regs``, the user number of ``sir_unit`` and the user-state port between
+them) and checked in a simulation of those sources with revision 1 at three
+channels, made outside the project's checks. It wrote ``USER_CTRL[240]`` and
+``USER_CTRL[479]`` without ``pslverr``, read them back, and found no other
+word or field changed. It got ``pslverr`` at 0x3E00 and on writes of
+``USER_AMP[240]`` and ``USER_NOISE[240]``. With users 0 to 479 enabled and
+one path on each of the 12 cells for 3,772 chips, the SIR unit made 330
+updates, which reached every user from 0 to 239 and none above, and words 240
+to 511 did not change. The same bench on the release 1.6 sources got
+``pslverr`` at 0x2F00 and 0x3DF0. Only the RTL was simulated, not the
+netlist of the die.
+
 Release 1.4
 -----------
 

@@ -86,6 +86,13 @@ $(PICTURE): $(PLACED_DEF) scripts/picture.tcl
 	    openroad -exit -no_init -threads $(PNR_THREADS) scripts/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/logs/picture.log; exit 1; }
 
+# cells of the placed layout coloured by unit
+# The placed DEF is checked, not made, so that the picture never starts a layout run.
+.PHONY: unit-picture
+unit-picture:
+	$(call check_input,$(PLACED_DEF))
+	python3 scripts/unit_picture.py $(PLACED_DEF) $(UNIT_PICTURE) $(CHECK_LEFS) --width 900
+
 # clock trees and post-tree repair
 $(PNR_DIR)/5_cts.stamp: FORCE $(DONT_USE_LIST)
 	@python3 scripts/stamp.py $@ $(FLOW_INPUTS) flow/report.tcl flow/cts.tcl $(SYNTH_SDC) $(PNR_HOOKS)

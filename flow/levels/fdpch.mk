@@ -5,4 +5,5 @@ SPARE_TABLE := doc/integration/spares_fdpch.csv
 PICTURE := doc/placed.png
 ROUTED_PICTURE := doc/routed.png
 SPARE_PICTURE := doc/spares.png
+UNIT_PICTURE := doc/fdpch_units.png
 BENCH_DEFINES :=

@@ -5,4 +5,5 @@ SPARE_TABLE := doc/integration/spares_fdpch480.csv
 PICTURE := doc/fdpch480_placed.png
 ROUTED_PICTURE := doc/fdpch480_routed.png
 SPARE_PICTURE := doc/fdpch480_spares.png
+UNIT_PICTURE := doc/fdpch480_units.png
 BENCH_DEFINES := -DDUT_TOP=fdpch480 -DNUM_CHANNELS=5

@@ -11,6 +11,7 @@ NUM_CODES = NUM_CHANNELS - 1
 NUM_CELLS = 12
 NUM_PATHS = 8
 NUM_USERS = NUM_CELLS * NUM_CODES * 10
+CHANNEL_CHOICES = (3, 5)
 FRAME_CHIPS = 38400
 SYMBOL_CHIPS = 256
 SYMBOLS_PER_FRAME = FRAME_CHIPS // SYMBOL_CHIPS
@@ -22,6 +23,16 @@ Y_TAPS = (10, 7, 5, 0)
 X_Q_MASK = (1 << 4) | (1 << 6) | (1 << 15)
 Y_Q_MASK = (1 << 5) | (1 << 6) | sum(1 << bit for bit in range(8, 16))
 Y_START = MASK18
+
+
+def set_channels(channels):
+    # three channels in fdpch, five in fdpch480. the code and user counts follow
+    global NUM_CHANNELS, NUM_CODES, NUM_USERS
+    if channels not in CHANNEL_CHOICES:
+        raise ValueError(f"{channels} channels, not one of {CHANNEL_CHOICES}")
+    NUM_CHANNELS = channels
+    NUM_CODES = channels - 1
+    NUM_USERS = NUM_CELLS * NUM_CODES * 10
 
 
 def parity(value):
@@ -1004,10 +1015,13 @@ def print_jump_matrices():
 
 def main():
     parser = argparse.ArgumentParser(description="fdpch reference model")
+    parser.add_argument("--channels", type=int, choices=CHANNEL_CHOICES, default=NUM_CHANNELS,
+                        help="correlator channels per pass (3 for fdpch, 5 for fdpch480)")
     parser.add_argument("--selftest", action="store_true", help="check hand-worked values")
     parser.add_argument("--jump-matrices", action="store_true",
                         help="print the 256-chip jump of x and y, one row mask per result bit")
     args = parser.parse_args()
+    set_channels(args.channels)
     if args.jump_matrices:
         print_jump_matrices()
     if args.selftest:

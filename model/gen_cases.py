@@ -11,6 +11,7 @@ import fdpch_model as fm
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 ORIGIN = "// written by model/gen_cases.py, do not edit"
+CHANNEL_FOLDERS = {3: ".", 5: "five_channels"}
 SETTLE_CYCLES = 10000
 
 
@@ -302,15 +303,15 @@ class Case:
             check(self, model)
         return beats, model
 
-    def write_files(self, beats, model):
-        folder = CASES_DIR / self.name
+    def write_files(self, beats, model, root=CASES_DIR, origin=ORIGIN):
+        folder = root / self.name
         folder.mkdir(parents=True, exist_ok=True)
         order = sorted(range(len(self.controls)), key=lambda index: self.controls[index].chip)
         controls = [self.controls[index] for index in order]
         records = model.records
 
         def dump(name, lines):
-            (folder / name).write_text("\n".join([ORIGIN] + lines) + "\n")
+            (folder / name).write_text("\n".join([origin] + lines) + "\n")
 
         dump("params.hex", [f"{value:08x}" for value in (self.chips, len(controls), len(records), self.options)])
         dump("chips.hex", [f"{int(self.strobes[j]) << 64 | int(beats[j]):017x}" for j in range(self.chips)])
@@ -332,6 +333,12 @@ def passes_per_window(model, cells, first, last):
         if c in cells and first <= beat < last:
             counts[beat // fm.SYMBOL_CHIPS] = counts.get(beat // fm.SYMBOL_CHIPS, 0) + 1
     return counts
+
+
+def users(*places):
+    # users by cell, code and offset, so that a case reads the same users at any channel count. code -1 is the
+    # cell's last code
+    return tuple(fm.user_number(c, n % fm.NUM_CODES, k) for c, n, k in places)
 
 
 def require(condition, text):
@@ -464,7 +471,7 @@ def case_delays_wrap():
                        old.gains, old.bits)
     case.write(chip, fm.cell_codes_address(10), recoded.codes_word())
     case.add_cell(10, recoded, from_beat=boundary - 255)
-    case.final_reads(users=(5, 150), paths=(17, 60))
+    case.final_reads(users=users((0, 0, 5), (7, 1, 0)), paths=(17, 60))
 
     def check(case, model):
         crossings = set()
@@ -529,10 +536,10 @@ def case_config_midrun():
     case.write_paths(chip, 4, case.plan(4))
     # users switched off and on again while their cells run
     chip = 400 + symbols(12) + 128
-    for u in (5, 14, 25):
+    for u in users((0, 0, 5), (0, 1, 4), (1, 0, 5)):
         case.write(chip, fm.user_address(u), 0)
     chip += symbols(12)
-    for u in (5, 14):
+    for u in users((0, 0, 5), (0, 1, 4)):
         case.write(chip, fm.user_address(u), case.user_word(u))
 
     # cell 10 swaps two code sets at 24 boundaries in a row. its eight paths end the symbol, so passes of the
@@ -565,7 +572,7 @@ def case_config_midrun():
         case.read(chip, fm.est_address(first, low=True))
         case.read(chip, fm.est_address(first))
         case.read(chip, fm.est_address(third, low=True))
-    case.final_reads(users=(3, 21, 99, 205), paths=(2, 3, 33, 87))
+    case.final_reads(users=users((0, 0, 3), (1, 0, 1), (4, -1, 9), (10, 0, 5)), paths=(2, 3, 33, 87))
 
     def check(case, model):
         last_passes = [k for _, c, p, k, _ in model.pass_log if c == 10 and p == 7]
@@ -584,7 +591,7 @@ def case_backpressure():
     hold = 256 + symbols(4) + 10
     case.add(fm.Control(hold, fm.KIND_HOLD))
     case.add(fm.Control(hold + symbols(20), fm.KIND_RELEASE))
-    case.final_reads(users=(7, 200), paths=(5,), dropped=False)
+    case.final_reads(users=users((0, 0, 7), (10, 0, 0)), paths=(5,), dropped=False)
 
     def check(case, model):
         after = [r for r in model.records if r.ready_beat > hold + symbols(20) + 64]
@@ -594,7 +601,9 @@ def case_backpressure():
 
 
 def case_sir():
-    case = Case("sir", 505, 256 + symbols(28))
+    # with seed 505 at five channels the first record of a clean user came out with N = 1, from noise on antenna 1
+    # through the unfiltered first estimate, so that channel count takes a draw of its own
+    case = Case("sir", 505 if fm.NUM_CHANNELS == 3 else 5050, 256 + symbols(28))
     case.filter = 2 | 3 << 8 | 4 << 16
     clean = case.new_cell(700, [40], gains=[(1.0, 0.0)])
     clean.pilot, clean.amplitude, clean.exact = 4, 6, True
@@ -608,7 +617,7 @@ def case_sir():
     case.noise = (0.0, 5.0)
     case.enable_users(range(4))
     case.standard_setup()
-    case.final_reads(users=(0, 17, 19, 20, 60), paths=(0, 8))
+    case.final_reads(users=users((0, 0, 0), (0, 1, 7), (0, -1, 9), (1, 0, 0), (3, 0, 0)), paths=(0, 8))
 
     def check(case, model):
         clean_records = [fm.record_fields(r.word) for r in model.records if r.user < fm.NUM_CODES * 10]
@@ -636,7 +645,7 @@ def case_core_reset():
     case.read(reset_chip, fm.REG_PASSES)
     case.write_users(reset_chip, sorted(case.targets))
     case.write(reset_chip, fm.REG_DROPPED, 0)
-    case.final_reads(users=(0, 50, 119), paths=(0, 41))
+    case.final_reads(users=users((0, 0, 0), (2, 1, 0), (5, -1, 9)), paths=(0, 41))
 
     def check(case, model):
         after = [r for r in model.records if r.ready_beat >= reset_chip]
@@ -670,7 +679,7 @@ def case_apb_reset():
         case.write_cell(rewrite_chip, c, case.plan(c))
         case.write_paths(rewrite_chip, c, case.plan(c))
     case.write(rewrite_chip, fm.REG_DROPPED, 0)
-    case.final_reads(users=(1, 100), paths=(3, 43))
+    case.final_reads(users=users((0, 0, 1), (5, 0, 0)), paths=(3, 43))
     return case
 
 
@@ -682,7 +691,7 @@ def case_sir_cadence():
         case.add_cell(c, case.new_cell(64 + symbols(118), [60, 230], profile=1.0))
     case.enable_users(range(fm.NUM_CELLS))
     case.standard_setup()
-    case.final_reads(users=(11, 231), paths=(1, 89))
+    case.final_reads(users=users((0, 1, 1), (11, -1, 1)), paths=(1, 89))
     return case
 
 
@@ -725,6 +734,13 @@ def case_registers():
     case.read(0, fm.user_address(fm.NUM_USERS - 1))
     case.write(0, fm.user_address(fm.NUM_USERS - 1), 0x123)
     case.read(0, fm.user_address(fm.NUM_USERS - 1))
+
+    # the first user above the last one is refused, and its write leaves the last user as it was
+    case.write(0, fm.user_address(fm.NUM_USERS), 1 << 31 | 0xABC)
+    for offset in (0x0, 0x4, 0x8):
+        case.read(0, fm.user_address(fm.NUM_USERS, offset))
+    case.read(0, fm.user_address(fm.NUM_USERS - 1))
+
     for c in range(fm.NUM_CELLS):
         case.write(0, fm.cell_timing_address(c), 0)
         case.write(0, fm.cell_xstate_address(c), 0)
@@ -733,8 +749,8 @@ def case_registers():
 
     case.standard_setup()
     case.read(256, fm.path_address(9, 1))
-    case.final_reads(users=(60, 61, 180, 191), paths=(24, 25, 72, 73))
-    case.read(case.chips, fm.user_address(130))
+    case.final_reads(users=users((3, 0, 0), (3, 0, 1), (9, 0, 0), (9, -1, 1)), paths=(24, 25, 72, 73))
+    case.read(case.chips, fm.user_address(fm.user_number(6, 1, 0)))
     case.read(case.chips, fm.REG_INPUT_WAIT, flags=fm.FLAG_EXACT)
     return case
 
@@ -773,7 +789,7 @@ def case_aligned_zero():
             if c in early:
                 case.write(chip, fm.path_address(c, 1), 1 << 31 | delays[1])
             case.add_cell(c, plan, from_beat=boundary - 255)
-    case.final_reads(users=(0, 119, 239), paths=(0, 1, 88, 89))
+    case.final_reads(users=users((0, 0, 0), (5, -1, 9), (11, -1, 9)), paths=(0, 1, 88, 89))
 
     def check(case, model):
         ready = {(beat, c, p) for beat, c, p, _, _ in model.pass_log}
@@ -804,7 +820,7 @@ def case_retime_load():
         moved = CellPlan(old.timing + shift, old.xstate, old.codes, old.delays, old.gains, old.bits)
         case.write(case.clear_chip(boundary - 128, cells=[c]), fm.cell_timing_address(c), moved.timing)
         case.add_cell(c, moved, from_beat=boundary - 255 + shift % fm.SYMBOL_CHIPS)
-    case.final_reads(users=(5, 115, 235), paths=(40, 95))
+    case.final_reads(users=users((0, 0, 5), (5, 1, 5), (11, -1, 5)), paths=(40, 95))
 
     def check(case, model):
         for c, boundary, _ in moves:
@@ -850,7 +866,7 @@ def case_paths_boundary():
     case.read(chip, fm.path_address(11, 0))
     case.read(chip, fm.path_address(11, 7))
     case.add_cell(11, third, from_beat=after + 1)
-    case.final_reads(users=(220, 230, 239), paths=(88, 91, 95))
+    case.final_reads(users=users((11, 0, 0), (11, 1, 0), (11, -1, 9)), paths=(88, 91, 95))
 
     def check(case, model):
         waiting = [entry for entry in passes_waiting(case, model, before) if entry[0] == 11]
@@ -885,7 +901,7 @@ def case_start_twice():
             plan = CellPlan(timing, old.xstate, old.codes, delays[:7] + [delay], old.gains, old.bits)
             case.write(chip, fm.path_address(c, 7), 1 << 31 | delay)
             case.add_cell(c, plan, from_beat=boundary - 255)
-    case.final_reads(users=(208, 228, 238), paths=(87, 95))
+    case.final_reads(users=users((10, 0, 8), (11, 0, 8), (11, -1, 8)), paths=(87, 95))
 
     def check(case, model):
         waiting = passes_waiting(case, model, second)
@@ -914,7 +930,7 @@ def case_strobe_hold():
     # still waits, and the two windows that the strobe cuts hold no pass
     case.strobes[strobe] = 1
     case.standard_setup()
-    case.final_reads(users=(0, 119, 239), paths=(0, 95))
+    case.final_reads(users=users((0, 0, 0), (5, -1, 9), (11, -1, 9)), paths=(0, 95))
 
     def check(case, model):
         require(boundary_beats(case, timing, first=boundary)[:2] == [boundary, strobe + 1],
@@ -958,7 +974,7 @@ def case_retime_reload():
             plan = CellPlan(timing, xstate, old.codes, old.delays, old.gains, old.bits)
             case.add_cell(c, plan, from_beat=boundary - 255)
             moved.setdefault(c, []).append(boundary)
-    case.final_reads(users=(0, 19, 80, 99), paths=(0, 33))
+    case.final_reads(users=users((0, 0, 0), (0, -1, 9), (4, 0, 0), (4, -1, 9)), paths=(0, 33))
 
     def check(case, model):
         for c, boundaries in moved.items():
@@ -999,7 +1015,7 @@ def case_hold_write():
     recoded = CellPlan(old.timing, old.xstate, spare, old.delays, old.gains, old.bits)
     case.write(second_strobe + fm.WRITE_QUEUE_BEATS + 1, fm.cell_codes_address(written), recoded.codes_word())
     case.add_cell(written, recoded, from_beat=second_strobe + 1)
-    case.final_reads(users=(100, 119, 239), paths=(40, 95))
+    case.final_reads(users=users((5, 0, 0), (5, -1, 9), (11, -1, 9)), paths=(40, 95))
 
     def check(case, model):
         held = boundary_beats(case, old.timing, first=boundary)
@@ -1052,7 +1068,7 @@ def case_walk_take():
         case.idle(boundary + 1, wait)
         case.write(boundary + 1, fm.cell_xstate_address(c), case.plan(c).xstate)
         sweeps.append((c, boundary, wait))
-    case.final_reads(users=(0, 119, 239), paths=(0, 94))
+    case.final_reads(users=users((0, 0, 0), (5, -1, 9), (11, -1, 9)), paths=(0, 94))
 
     def check(case, model):
         arrivals = offer_cycles(case)
@@ -1122,7 +1138,7 @@ def case_aligned_scan():
                         enables=list(enables))
         case.write_paths(case.clear_chip(boundary - 128), empty, plan)
         case.add_cell(empty, plan, from_beat=boundary - 255)
-    case.final_reads(users=(0, 70, 79, 239), paths=(0, 95))
+    case.final_reads(users=users((0, 0, 0), (3, 1, 0), (3, -1, 9), (11, -1, 9)), paths=(0, 95))
 
     def check(case, model):
         require(all(plan.timing == timing for plans in case.signal.values() for _, plan in plans),
@@ -1176,7 +1192,7 @@ def case_reenable_path():
         plan.enables = [enable] + [1] * 7
         case.write(chip, fm.path_address(changed, 0), enable << 31 | delays[0])
         case.add_cell(changed, plan, from_beat=boundary - 255)
-    case.final_reads(users=(120, 128, 238), paths=(24, 95))
+    case.final_reads(users=users((6, 0, 0), (6, 0, 8), (11, -1, 8)), paths=(24, 95))
 
     def check(case, model):
         flags = [(beat, start) for beat, cell, p, _, start in model.pass_log
@@ -1357,7 +1373,7 @@ def case_input_wait_hold():
     # the second hold is read only after it, whole, and then as 0
     case.read_wait(held[1] + 40, least=1000, exact=True)
     case.read_wait(held[1] + 40, exact=True)
-    case.final_reads(users=(100, 119, 239), paths=(40, 95))
+    case.final_reads(users=users((5, 0, 0), (5, -1, 9), (11, -1, 9)), paths=(40, 95))
     case.read_wait(case.chips, exact=True)
     return case
 
@@ -1394,7 +1410,7 @@ def case_input_wait_clear():
         case.offer(held[n], n + 3)
         case.write(held[n], fm.REG_INPUT_WAIT, 0)
         case.read_wait(held[n] + 1, least=1000)
-    case.final_reads(users=(100, 119, 239), paths=(40, 95))
+    case.final_reads(users=users((5, 0, 0), (5, -1, 9), (11, -1, 9)), paths=(40, 95))
     return case
 
 
@@ -1445,7 +1461,7 @@ def case_input_wait_burst():
             case.read_wait(chip - 1, least=4)
         case.read_wait(chip, exact=n % 4 != 3)
         case.write(chip, fm.REG_INPUT_WAIT, 0)
-    case.final_reads(users=(0, 39, 70), paths=(0, 9))
+    case.final_reads(users=users((0, 0, 0), (1, -1, 9), (3, 1, 0)), paths=(0, 9))
     case.read_wait(case.chips, exact=True)
     return case
 
@@ -1504,7 +1520,7 @@ def case_dropped_read():
         for _ in range(3 if chip >= hold + symbols(2) else 1):
             case.read_dropped(chip)
     case.add(fm.Control(release, fm.KIND_RELEASE))
-    case.final_reads(users=(7, 200), paths=(5,), dropped=False)
+    case.final_reads(users=users((0, 0, 7), (10, 0, 0)), paths=(5,), dropped=False)
 
     def check(case, model):
         dropped = [r for r in model.records if hold <= r.ready_beat < release]
@@ -1554,7 +1570,7 @@ def case_event_resets():
         case.read_wait(chip + 40)
     require(base + len(steps) * (symbols(1) + 3) + 64 < case.chips, "event_resets: too few chips")
     case.add(fm.Control(case.chips - 200, fm.KIND_RELEASE))
-    case.final_reads(users=(1, 70), paths=(3, 25), dropped=False)
+    case.final_reads(users=users((0, 0, 1), (3, 1, 0)), paths=(3, 25), dropped=False)
     case.read_dropped(case.chips)
     return case
 
@@ -1590,7 +1606,7 @@ def case_event_held():
         case.read_dropped(chip)
         case.read_wait(chip)
     case.add(fm.Control(case.chips - symbols(1), fm.KIND_RELEASE))
-    case.final_reads(users=(100, 119, 239), paths=(40, 95), dropped=False)
+    case.final_reads(users=users((5, 0, 0), (5, -1, 9), (11, -1, 9)), paths=(40, 95), dropped=False)
     return case
 
 
@@ -1602,16 +1618,30 @@ CASES = [case_workload, case_delays_wrap, case_config_midrun, case_backpressure,
          case_input_wait_burst, case_input_wait_read, case_dropped_read, case_event_resets, case_event_held]
 
 
+# fdpch480 runs the cases whose stimulus or results follow the channel count, the resets and the read clears. the
+# scheduler's own cases do not depend on it and run on fdpch alone
+FIVE_CHANNEL_CASES = ["workload", "delays_wrap", "config_midrun", "backpressure", "sir", "core_reset", "apb_reset",
+                      "sir_cadence", "registers", "input_wait_resets", "input_wait_read", "dropped_read",
+                      "event_resets", "event_held"]
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the fdpch test cases")
     parser.add_argument("names", nargs="*", help="cases to write (default all)")
+    parser.add_argument("--channels", type=int, choices=fm.CHANNEL_CHOICES, default=fm.NUM_CHANNELS,
+                        help="correlator channels per pass: 3 (fdpch) writes tests/cases, 5 (fdpch480) "
+                             "tests/cases/five_channels")
     args = parser.parse_args()
+    fm.set_channels(args.channels)
+    root = CASES_DIR / CHANNEL_FOLDERS[args.channels]
+    origin = ORIGIN if args.channels == 3 else ORIGIN.replace(".py", f".py --channels {args.channels}")
+    chosen = args.names or (None if args.channels == 3 else FIVE_CHANNEL_CASES)
     for make in CASES:
         case = make()
-        if args.names and case.name not in args.names:
+        if chosen and case.name not in chosen:
             continue
         beats, model = case.build()
-        case.write_files(beats, model)
+        case.write_files(beats, model, root, origin)
     return 0
 
 

@@ -1,5 +1,13 @@
 `timescale 1ns/1ps
 
+// product under test
+`ifndef DUT_TOP
+`define DUT_TOP fdpch
+`endif
+`ifndef NUM_CHANNELS
+`define NUM_CHANNELS 3
+`endif
+
 module fdpch_tb;
 
   localparam int MAX_CHIPS = 1 << 18;
@@ -30,7 +38,7 @@ module fdpch_tb;
   localparam logic [13:0] ADDR_INPUT_WAIT = 14'h0014;
   localparam logic [13:0] ADDR_CELL_BASE = 14'h0400;
   localparam logic [31:0] ID_VALUE = 32'h46445043;
-  localparam int NUM_CHANNELS = 3;
+  localparam int NUM_CHANNELS = `NUM_CHANNELS;
   localparam int NUM_USERS = 12 * (NUM_CHANNELS - 1) * 10;
   localparam int REVISION = 1;
   localparam logic [31:0] PARAMS_VALUE = 32'(REVISION * 16 + NUM_CHANNELS);
@@ -90,7 +98,7 @@ module fdpch_tb;
   logic apb_pslverr;
   logic [7:0] scan_out;
 
-  fdpch dut (
+  `DUT_TOP dut (
     .clk_core           (clk_core),
     .rst_core_n         (rst_core_n),
     .s_axis_samp_tdata  (s_axis_samp_tdata),
@@ -119,7 +127,7 @@ module fdpch_tb;
   // run options
   string test_name = "workload";
   string case_name = "";
-  string cases_root = "tests/cases/";
+  string cases_root = NUM_CHANNELS == 5 ? "tests/cases/five_channels/" : "tests/cases/";
   int unsigned seed = 1;
   int stalls = 0;
   int sink_gap = 0;
@@ -156,6 +164,8 @@ module fdpch_tb;
   bit background_running = 1'b0;
   bit sink_hold = 1'b0;
   int matched_count = 0;
+  bit served [0:511];
+  int users_served = 0;
   int certain_matched = 0;
   int certain_cursor = 0;
   int received_total = 0;
@@ -289,6 +299,10 @@ module fdpch_tb;
 
     matched[chosen] = 1'b1;
     matched_count++;
+    if (!served[record[63:55]]) begin
+      served[record[63:55]] = 1'b1;
+      users_served++;
+    end
     if (!expected_info[chosen][0]) begin
       if (chosen != certain_cursor)
         fail($sformatf("record %0d arrived before record %0d: got %s, still waiting for %s",
@@ -817,6 +831,9 @@ module fdpch_tb;
   task automatic reset_matching();
     for (int i = 0; i < record_count; i++)
       matched[i] = 1'b0;
+    for (int i = 0; i < 512; i++)
+      served[i] = 1'b0;
+    users_served = 0;
     for (int i = 0; i < chip_count; i++)
       accept_cycle[i] = -1;
     matched_count = 0;
@@ -1510,6 +1527,8 @@ module fdpch_tb;
   initial begin
     real started;
     bit measured;
+    if (NUM_CHANNELS != 3 && NUM_CHANNELS != 5)
+      fail($sformatf("no cases are written for %0d channels", NUM_CHANNELS));
     void'($value$plusargs("test=%s", test_name));
     measured = test_name == "workload" || test_name == "backpressure";
     void'($value$plusargs("case=%s", case_name));
@@ -1560,6 +1579,11 @@ module fdpch_tb;
       $display("FIGURE passes_per_symbol %0d", passes_figure);
       if (test_name == "workload" && passes_figure < 96)
         fail($sformatf("%0d passes in a symbol period, fewer than the 96 paths", passes_figure));
+    end
+    if (test_name == "workload") begin
+      $display("FIGURE users_served %0d", users_served);
+      if (users_served < NUM_USERS)
+        fail($sformatf("records of %0d users matched, fewer than the %0d users", users_served, NUM_USERS));
     end
     if (latency_eligible && max_latency_chips >= 0)
       $display("FIGURE record_latency_chips %0d", max_latency_chips);

@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// product under test
+`ifndef DUT_TOP
+`define DUT_TOP fdpch
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 8;
@@ -19,7 +24,7 @@ module scan_shift_tb;
   always #(SHIFT_PERIOD / 2.0) clk_core = ~clk_core;
 
   // shift mode: both resets released, functional inputs held low
-  fdpch dut (
+  `DUT_TOP dut (
     .clk_core           (clk_core),
     .rst_core_n         (1'b1),
     .s_axis_samp_tdata  (64'd0),

@@ -1,5 +1,13 @@
 `timescale 1ns/1ps
 
+// product under test
+`ifndef DUT_TOP
+`define DUT_TOP fdpch
+`endif
+`ifndef NUM_CHANNELS
+`define NUM_CHANNELS 3
+`endif
+
 module xprop_tb;
 
   localparam real CORE_PERIOD = 8.68;
@@ -43,7 +51,7 @@ module xprop_tb;
   wire apb_pslverr;
   wire [7:0] scan_out;
 
-  fdpch dut (
+  `DUT_TOP dut (
     .clk_core           (clk_core),
     .rst_core_n         (rst_core_n),
     .s_axis_samp_tdata  (s_axis_samp_tdata),
@@ -111,6 +119,7 @@ module xprop_tb;
 
   // traffic from a case of the top-level testbench
   string case_name = "workload";
+  string cases_root = `NUM_CHANNELS == 5 ? "tests/cases/five_channels/" : "tests/cases/";
   logic [64:0] chips [0:MAX_CHIPS-1];
   logic [95:0] control [0:MAX_CONTROL-1];
   int chip_count = 0;
@@ -125,8 +134,8 @@ module xprop_tb;
       chips[i] = 'x;
     for (int i = 0; i < MAX_CONTROL; i++)
       control[i] = 'x;
-    $readmemh({"tests/cases/", case_name, "/chips.hex"}, chips);
-    $readmemh({"tests/cases/", case_name, "/control.hex"}, control);
+    $readmemh({cases_root, case_name, "/chips.hex"}, chips);
+    $readmemh({cases_root, case_name, "/control.hex"}, control);
     while (chip_count < MAX_CHIPS && !$isunknown(chips[chip_count]))
       chip_count++;
     if (chip_count == 0 || $isunknown(control[0]))

@@ -1,5 +1,20 @@
 `timescale 1ns/1ps
 
+// product under test, and the path of the fdpch core inside it with a trailing dot (u_fdpch. in fdpch480)
+`ifndef DUT_TOP
+`define DUT_TOP fdpch
+`endif
+`ifndef CORE_PATH
+`define CORE_PATH
+`endif
+
+// a flat netlist keeps the core's names as escaped identifiers under dut, so the path is pasted into the name
+`ifdef INPUT_WAIT_NETLIST
+`define CORE_NET(name) dut.\```CORE_PATH``name
+`else
+`define CORE_NET(name) dut.`CORE_PATH``name
+`endif
+
 module input_wait_exact_tb;
 
   localparam real CORE_PERIOD = 8.68;
@@ -50,7 +65,7 @@ module input_wait_exact_tb;
   wire apb_pslverr;
   wire [7:0] scan_out;
 
-  fdpch dut (
+  `DUT_TOP dut (
     .clk_core           (clk_core),
     .rst_core_n         (rst_core_n),
     .s_axis_samp_tdata  (s_axis_samp_tdata),
@@ -81,17 +96,10 @@ module input_wait_exact_tb;
   // only place where the bench learns the cycle of a read or a clear
   // a read cut by an APB reset has no answer, so its clear is placed from the edge at which the register block
   // takes the access (live rises) and the edge from which the block's copy of presetn is low
-`ifdef INPUT_WAIT_NETLIST
-  wire acknowledge = dut.\u_cfg_regs.acknowledge_toggle ;
-  wire access_live = dut.\u_cfg_regs.live ;
-  wire apb_reset_seen_n = dut.\u_apb_reset_core_sync.second ;
-  wire core_reset_seen_n = dut.\u_core_reset_sync.second ;
-`else
-  wire acknowledge = dut.u_cfg_regs.acknowledge_toggle;
-  wire access_live = dut.u_cfg_regs.live;
-  wire apb_reset_seen_n = dut.u_apb_reset_core_sync.second;
-  wire core_reset_seen_n = dut.u_core_reset_sync.second;
-`endif
+  wire acknowledge = `CORE_NET(u_cfg_regs.acknowledge_toggle) ;
+  wire access_live = `CORE_NET(u_cfg_regs.live) ;
+  wire apb_reset_seen_n = `CORE_NET(u_apb_reset_core_sync.second) ;
+  wire core_reset_seen_n = `CORE_NET(u_core_reset_sync.second) ;
 
   // edge monitor
   int edge_index = 0;
@@ -123,7 +131,7 @@ module input_wait_exact_tb;
       unknown_ready++;
 `ifndef INPUT_WAIT_NETLIST
     if (edge_index < MAX_EDGES) begin
-      drop_at[edge_index] = dut.u_record_out.drop === 1'b1;
+      drop_at[edge_index] = `CORE_NET(u_record_out.drop) === 1'b1;
       load_at[edge_index] = loading;
       load_value[edge_index] = loading_value;
     end
@@ -300,19 +308,19 @@ module input_wait_exact_tb;
   // loaded by forcing the register across one rising edge. no cell is configured, so nothing else drops
   task automatic force_drops(input int cycles);
     @(negedge clk_core);
-    force dut.u_record_out.drop = 1'b1;
+    force `CORE_NET(u_record_out.drop) = 1'b1;
     repeat (cycles)
       @(negedge clk_core);
-    release dut.u_record_out.drop;
+    release `CORE_NET(u_record_out.drop);
   endtask
 
   task automatic load_count(input logic [31:0] value);
     @(negedge clk_core);
     loading = 1'b1;
     loading_value = value;
-    force dut.u_record_out.dropped_count = value;
+    force `CORE_NET(u_record_out.dropped_count) = value;
     @(negedge clk_core);
-    release dut.u_record_out.dropped_count;
+    release `CORE_NET(u_record_out.dropped_count);
     loading = 1'b0;
   endtask
 

@@ -168,51 +168,66 @@ check-input-wait-netlist: $(SIM_CELLS)
 # cell, fill included, where it stood, with the router and antenna checks clean.
 METAL_TRIAL_DIR := $(BUILD)/metal_trial
 METAL_TRIAL_SCRIPT := tests/eco/spare_trial.tcl
-
-.PHONY: metal-trial check-metal-eco
-
-metal-trial:
-	$(call check_input,$(PNR_DIR)/6_2_detail_route.odb)
-	$(MAKE) --no-print-directory eco -o $(PNR_DIR)/6_2_detail_route.odb ECO_SCRIPT=$(METAL_TRIAL_SCRIPT) \
-	    ECO_METAL_ONLY=1 ECO_DIR=$(METAL_TRIAL_DIR)
-
-check-metal-eco: metal-trial
-	python3 scripts/compare_base_layers.py $(CHECK_DEF) $(METAL_TRIAL_DIR)/final.def
-	python3 scripts/check_spares.py $(METAL_TRIAL_DIR)/final.def $(CHECK_LEFS) --cells $(SPARE_CELLS) \
-	    --table $(SPARE_TABLE) --min-groups $(SPARE_MIN_GROUPS) --reach $(SPARE_REACH_UM) \
-	    --used tests/eco/spare_trial_used.txt
-# release 1.4 layout against its committed digest, and the masks of a metal-only change
-RELEASE_DIGEST := doc/integration/fdpch_release_1_4.digest
+METAL_TRIAL_USED := tests/eco/spare_trial_used.txt
 KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 DIGEST_LAYERS = --top $(CHECK_GDS_TOP) --lyp $(KIT_LAYERS) --map $(LAYER_MAP)
+DIGEST_TIMEOUT := 600
 BASE_GDS ?= $(PNR_DIR)/final.gds
 BASE_DEF ?= $(PNR_DIR)/final.def
-MASK_GDS ?= $(ECO_DIR)/final.gds
-MASK_DEF ?= $(ECO_DIR)/final.def
-MASK_LIST := $(CHECK_DIR)/masks_to_remake.txt
-DIGEST_TIMEOUT := 600
+LAYOUT_DIGEST ?= $(CHECK_DIR)/base.digest
 
-.PHONY: layout-digest check-base check-masks
+.PHONY: metal-trial check-metal-eco check-metal-trial layout-digest check-base check-masks
 
-# run once on the released layout, and the result committed
+# digest of the routed base, the reference of the mask check
 layout-digest:
 	$(call check_input,$(BASE_GDS))
 	$(call check_input,$(BASE_DEF))
-	$(CHECK_PYTHON_KLAYOUT) scripts/layout_digest.py $(BASE_GDS) $(BASE_DEF) -o $(RELEASE_DIGEST) $(DIGEST_LAYERS) \
-	    --label "fdpch release 1.4, the base of the metal-only release 1.5"
+	@mkdir -p $(dir $(LAYOUT_DIGEST))
+	timeout $(DIGEST_TIMEOUT) $(CHECK_PYTHON_KLAYOUT) scripts/layout_digest.py $(BASE_GDS) $(BASE_DEF) \
+	    -o $(LAYOUT_DIGEST) $(DIGEST_LAYERS) --label "routed $(SYNTH_TOP) layout, base of a metal-only change"
 
+# the change, the base digest and the merged GDS of the change, by the base's own merge
+metal-trial: layout-digest
+	$(call check_input,$(PNR_DIR)/6_2_detail_route.odb)
+	$(MAKE) --no-print-directory eco -o $(PNR_DIR)/6_2_detail_route.odb ECO_SCRIPT=$(METAL_TRIAL_SCRIPT) \
+	    ECO_METAL_ONLY=1 ECO_DIR=$(METAL_TRIAL_DIR)
+	@mkdir -p $(METAL_TRIAL_DIR)/logs
+	$(MAKE) --no-print-directory PNR_DIR=$(METAL_TRIAL_DIR) -o $(METAL_TRIAL_DIR)/final.def $(METAL_TRIAL_DIR)/final.gds
+
+check-metal-eco: metal-trial
+	$(MAKE) --no-print-directory check-metal-trial
+
+# the trial's layout against its base: cells, held wiring, spares and masks
+check-metal-trial:
+	$(call check_input,$(METAL_TRIAL_DIR)/final.def)
+	$(call check_input,$(METAL_TRIAL_DIR)/changed_nets.txt)
+	python3 scripts/compare_base_layers.py $(BASE_DEF) $(METAL_TRIAL_DIR)/final.def \
+	    --changed-nets $(METAL_TRIAL_DIR)/changed_nets.txt
+	python3 scripts/check_spares.py $(METAL_TRIAL_DIR)/final.def $(CHECK_LEFS) --cells $(SPARE_CELLS) \
+	    --table $(SPARE_TABLE) --min-groups $(SPARE_MIN_GROUPS) --reach $(SPARE_REACH_UM) --used $(METAL_TRIAL_USED)
+	$(MAKE) --no-print-directory check-masks
+
+# a rebuilt base against a digest of the same layout, such as one committed with a release
 check-base:
-	$(call check_input,$(RELEASE_DIGEST))
+	@test -n "$(BASE_DIGEST)" || { echo "check-base: give the digest as BASE_DIGEST=FILE"; exit 1; }
+	$(call check_input,$(BASE_DIGEST))
 	$(call check_input,$(BASE_GDS))
 	$(call check_input,$(BASE_DEF))
-	timeout $(DIGEST_TIMEOUT) $(CHECK_PYTHON_KLAYOUT) scripts/check_layout_digest.py $(RELEASE_DIGEST) \
+	timeout $(DIGEST_TIMEOUT) $(CHECK_PYTHON_KLAYOUT) scripts/check_layout_digest.py $(BASE_DIGEST) \
 	    $(BASE_GDS) $(BASE_DEF) $(DIGEST_LAYERS)
 
+# masks that a metal-only change remakes
+# Every layer below Metal1, TopVia1, TopMetal1 and TopMetal2 must equal the digest, and so must the DEF
+# outside the regular nets (cells, pins, blockages, the power grid). The trial is the default change.
+MASK_DIGEST ?= $(LAYOUT_DIGEST)
+MASK_GDS ?= $(METAL_TRIAL_DIR)/final.gds
+MASK_DEF ?= $(METAL_TRIAL_DIR)/final.def
+MASK_LIST ?= $(dir $(MASK_GDS))masks_to_remake.txt
+
 check-masks:
-	$(call check_input,$(RELEASE_DIGEST))
+	$(call check_input,$(MASK_DIGEST))
 	$(call check_input,$(MASK_GDS))
 	$(call check_input,$(MASK_DEF))
-	@mkdir -p $(CHECK_DIR)
-	timeout $(DIGEST_TIMEOUT) $(CHECK_PYTHON_KLAYOUT) scripts/check_masks.py $(RELEASE_DIGEST) $(MASK_GDS) \
+	timeout $(DIGEST_TIMEOUT) $(CHECK_PYTHON_KLAYOUT) scripts/check_masks.py $(MASK_DIGEST) $(MASK_GDS) \
 	    $(DIGEST_LAYERS) --def $(MASK_DEF) --list $(MASK_LIST)
 	@cat $(MASK_LIST)

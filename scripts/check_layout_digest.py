@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fails unless a rebuilt GDS and DEF match a committed layout digest in every layer and section."""
+"""Fails unless a rebuilt GDS and DEF match a layout digest in every layer and section."""
 
 import argparse
 import sys
@@ -11,7 +11,7 @@ REQUIRED = ["components", "pins", "specialnets.connections", "nets.connections"]
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("digest", help="committed digest file")
+    parser.add_argument("digest", help="digest of the layout, such as one committed with a release")
     parser.add_argument("gds")
     parser.add_argument("def_file", metavar="def")
     parser.add_argument("--top", default="fdpch")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compares the GDS of a metal-only change with the committed layout digest and lists the masks to remake.
+"""Compares the GDS of a metal-only change with the layout digest of its base and lists the masks to remake.
 With --def, the change's DEF must also match the digest in everything but the regular nets and the via
 definitions: cells, pins, blockages, rows, tracks and the power grid's wiring."""
 
@@ -15,7 +15,7 @@ FREE_DEF_SECTIONS = ("nets", "nets.connections", "nets.vias", "vias")
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("digest", help="committed digest file of the released layout")
+    parser.add_argument("digest", help="digest of the base layout")
     parser.add_argument("gds", help="GDS of the change")
     parser.add_argument("--top", default="fdpch")
     parser.add_argument("--lyp", required=True, help="the kit's layer properties, for layer names")
@@ -30,11 +30,11 @@ def main():
 
     try:
         digest = read_digest(arguments.digest)
-        released = {key[1]: (key[2],) + value for key, value in digest.items() if key[0] == "gds"}
+        base = {key[1]: (key[2],) + value for key, value in digest.items() if key[0] == "gds"}
         names = layer_names(arguments.lyp, arguments.map)
         changed = {entry[1]: entry[2:] for entry in gds_entries(arguments.gds, arguments.top, names)}
-        released_def = {key[1:]: value for key, value in digest.items()
-                        if key[0] == "def" and key[1] not in FREE_DEF_SECTIONS}
+        base_def = {key[1:]: value for key, value in digest.items()
+                    if key[0] == "def" and key[1] not in FREE_DEF_SECTIONS}
         changed_def = {}
         if arguments.def_file:
             changed_def = {entry[1:3]: entry[3:] for entry in def_entries(arguments.def_file)
@@ -42,21 +42,21 @@ def main():
     except DigestError as error:
         print(f"FAIL: {error}")
         return 1
-    if not released:
+    if not base:
         print(f"FAIL: {arguments.digest} has no GDS layers")
         return 1
 
     failures = []
     remake = {}
-    for layer in sorted(set(released) | set(changed), key=lambda text: tuple(int(part) for part in text.split("/"))):
+    for layer in sorted(set(base) | set(changed), key=lambda text: tuple(int(part) for part in text.split("/"))):
         if layer not in changed:
-            failures.append(f"{layer} {released[layer][0]}: in the released layout, missing in the change")
-        elif layer not in released:
-            failures.append(f"{layer} {changed[layer][0]}: drawn in the change, not in the released layout")
-        elif released[layer] != changed[layer]:
-            name, count, _ = released[layer]
+            failures.append(f"{layer} {base[layer][0]}: in the base layout, missing in the change")
+        elif layer not in base:
+            failures.append(f"{layer} {changed[layer][0]}: drawn in the change, not in the base layout")
+        elif base[layer] != changed[layer]:
+            name, count, _ = base[layer]
             mask = name.split(".")[0]
-            detail = f"{layer} {name}: {count} shapes released, {changed[layer][1]} in the change"
+            detail = f"{layer} {name}: {count} shapes in the base, {changed[layer][1]} in the change"
             if mask in MASKS:
                 remake.setdefault(mask, []).append(layer)
                 print(f"changed: {detail}")
@@ -65,22 +65,22 @@ def main():
 
     # the DEF outside the regular nets: cells, pins, blockages and the power grid
     if arguments.def_file:
-        if not released_def:
+        if not base_def:
             failures.append(f"{arguments.digest} has no DEF entries to hold")
-        for key in sorted(set(released_def) | set(changed_def)):
+        for key in sorted(set(base_def) | set(changed_def)):
             label = " ".join(key)
             if key not in changed_def:
-                failures.append(f"def {label}: in the released layout, missing in the change")
-            elif key not in released_def:
-                failures.append(f"def {label}: in the change, not in the released layout")
-            elif released_def[key] != changed_def[key]:
-                failures.append(f"def {label}: {released_def[key][0]} items released, {changed_def[key][0]} in the "
+                failures.append(f"def {label}: in the base layout, missing in the change")
+            elif key not in base_def:
+                failures.append(f"def {label}: in the change, not in the base layout")
+            elif base_def[key] != changed_def[key]:
+                failures.append(f"def {label}: {base_def[key][0]} items in the base, {changed_def[key][0]} in the "
                                 f"change, digest differs")
         print(f"{arguments.def_file}: {len(changed_def)} DEF entries outside the regular nets against "
-              f"{len(released_def)} released")
+              f"{len(base_def)} in the base")
 
-    held = sum(1 for layer in released if released[layer][0].split(".")[0] not in MASKS)
-    print(f"{arguments.gds}: {len(changed)} layers against {len(released)} released, {held} of them held")
+    held = sum(1 for layer in base if base[layer][0].split(".")[0] not in MASKS)
+    print(f"{arguments.gds}: {len(changed)} layers against {len(base)} in the base, {held} of them held")
     for line in failures:
         print(f"FAIL: {line}")
     ordered = [mask for mask in MASKS if mask in remake]
@@ -95,7 +95,7 @@ def main():
     lines += [f"{mask} {' '.join(remake[mask])}" for mask in ordered]
     listing.parent.mkdir(parents=True, exist_ok=True)
     listing.write_text("\n".join(lines) + "\n")
-    print(f"PASS: every held layer matches the released layout, the masks to remake are listed in {arguments.list}")
+    print(f"PASS: every held layer matches the base layout, the masks to remake are listed in {arguments.list}")
     return 0
 
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Holds the spare cells of a final DEF to the release 1.4 spare table, their mix, places, ties, clock and reach,
-and to the list of spares in use."""
+"""Holds the spare cells of a final DEF to the committed spare table of the layout, their mix, places, ties, clock
+and reach, and to the list of spares in use."""
 
 import argparse
 import csv
@@ -126,8 +126,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF")
-    parser.add_argument("--table", default=str(ROOT / "doc" / "integration" / "spares_release_1_4.csv"),
-                        help="committed spare table of the base layout")
+    parser.add_argument("--table", required=True, help="committed spare table of the routed layout")
     parser.add_argument("--cells", default=str(ROOT / "flow" / "spare_cells.csv"), help="mix of one group")
     parser.add_argument("--settings", default=str(ROOT / "flow" / "settings.tcl"), help="for the macro halo")
     parser.add_argument("--used", help="spare instances that a metal-only change has taken into use, one a line")

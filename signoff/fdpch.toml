@@ -212,7 +212,7 @@ name = "metal_eco_adds_cell"
 build = "cp tests/faults/eco_adds_cell.tcl tests/eco/spare_trial.tcl"
 command = "make check-metal-eco"
 says = "a metal-only change added, removed, moved or resized 1 cells"
-needs = ["build/fdpch/pnr/6_2_detail_route.odb", "build/fdpch/pnr/fdpch.spef", "build/fdpch/pnr/final.def", "build/fdpch/synth/cells/dont_use.txt"]
+needs = ["build/fdpch/pnr/6_2_detail_route.odb", "build/fdpch/pnr/fdpch.spef", "build/fdpch/pnr/final.def", "build/fdpch/pnr/final.gds", "build/fdpch/synth/cells/dont_use.txt"]
 release = true
 
 # a spare flop that drives logic must be on a chain
@@ -223,3 +223,74 @@ command = "make check-chain-balance"
 says = "FAIL: spare flop spare_g05_flop_0 is on no chain"
 needs = ["build/fdpch/pnr/fdpch.final.v"]
 release = true
+
+# spares of the routed layout against its table and the used list
+[[fault]]
+name = "spare_last_group_missing"
+build = "python3 tests/faults/remove_spare_group.py build/fdpch/pnr/final.def --group 22"
+command = "make check-spares"
+says = "FAIL: spare group 22 is missing"
+needs = ["build/fdpch/pnr/final.def"]
+
+[[fault]]
+name = "spare_flop_data_rewired"
+build = "python3 tests/faults/rewire_spare_pin.py build/fdpch/pnr/final.def spare_g05_flop_0 D 'u_sir_unit.state_write_data[31]$' Q"
+command = "make check-spares"
+says = "FAIL: spare_g05_flop_0 is connected but not listed in flow/spares_used.txt: D is on"
+needs = ["build/fdpch/pnr/final.def"]
+
+[[fault]]
+name = "spare_flop_clock_rewired"
+build = "python3 tests/faults/rewire_spare_pin.py build/fdpch/pnr/final.def spare_g05_flop_0 CLK 'u_sir_unit.state_write_data[31]$' Q"
+command = "make check-spares"
+says = "FAIL: spare_g05_flop_0 is connected but not listed in flow/spares_used.txt: CLK is on"
+needs = ["build/fdpch/pnr/final.def"]
+
+# the trial change of make metal-trial against its base and the base digest
+[[fault]]
+name = "mask_activ_moved"
+build = "python3 tests/faults/move_base_shape.py build/fdpch/metal_trial/final.gds"
+command = "make check-masks"
+says = "FAIL: 1/0 Activ.drawing"
+needs = ["build/fdpch/metal_trial/final.gds", "build/fdpch/metal_trial/final.def", "build/fdpch/checks/base.digest"]
+
+[[fault]]
+name = "mask_strap_moved"
+build = "python3 tests/faults/move_special_wire.py build/fdpch/metal_trial/final.def --layer Metal5"
+command = "make check-masks"
+says = "FAIL: def specialnets Metal5"
+needs = ["build/fdpch/metal_trial/final.gds", "build/fdpch/metal_trial/final.def", "build/fdpch/checks/base.digest"]
+
+[[fault]]
+name = "trial_held_wire_moved"
+build = "python3 tests/faults/move_metal2_wire.py build/fdpch/metal_trial/final.def build/fdpch/metal_trial/final.gds"
+command = "make check-metal-trial"
+says = "is not in build/fdpch/metal_trial/changed_nets.txt, but its pins or wiring differ"
+needs = ["build/fdpch/metal_trial/final.gds", "build/fdpch/metal_trial/final.def", "build/fdpch/metal_trial/changed_nets.txt", "build/fdpch/pnr/final.def", "build/fdpch/checks/base.digest"]
+
+[[fault]]
+name = "trial_changed_net_unrouted"
+build = "python3 tests/faults/unroute_net.py build/fdpch/metal_trial/final.def build/fdpch/metal_trial/changed_nets.txt"
+command = "make check-metal-trial"
+says = "pins but no wiring"
+needs = ["build/fdpch/metal_trial/final.gds", "build/fdpch/metal_trial/final.def", "build/fdpch/metal_trial/changed_nets.txt", "build/fdpch/pnr/final.def", "build/fdpch/checks/base.digest"]
+
+[[fault]]
+name = "base_metal2_moved"
+build = "python3 tests/faults/move_metal2_wire.py build/fdpch/pnr/final.def build/fdpch/pnr/final.gds"
+command = "make check-base BASE_DIGEST=build/fdpch/checks/base.digest"
+says = "FAIL: def nets Metal2: digest differs"
+needs = ["build/fdpch/pnr/final.def", "build/fdpch/pnr/final.gds", "build/fdpch/checks/base.digest"]
+
+# each read clear one cycle late, which the exact bench must see
+[[fault]]
+name = "dropped_clear_late"
+patch = "tests/faults/dropped_late_clear.patch"
+command = "make check-input-wait"
+says = "ERROR: DROPPED read"
+
+[[fault]]
+name = "input_wait_clear_late"
+patch = "tests/faults/input_wait_late_clear.patch"
+command = "make check-input-wait"
+says = "ERROR: INPUT_WAIT read"

@@ -180,3 +180,100 @@ patch = "tests/faults/input_wait_count_long.patch"
 command = "make check-input-wait LEVEL=fdpch480"
 says = "ERROR: INPUT_WAIT read"
 release = true
+
+[[fault]]
+name = "spare_group_missing"
+build = "python3 tests/faults/remove_spare_group.py build/fdpch480/pnr/final.def"
+command = "make check-spares LEVEL=fdpch480"
+says = "FAIL: spare group 05 is missing"
+needs = ["build/fdpch480/pnr/final.def"]
+release = true
+
+# a trial metal-only change that places a cell must stop the change stage
+[[fault]]
+name = "metal_eco_adds_cell"
+build = "cp tests/faults/eco_adds_cell.tcl tests/eco/spare_trial.tcl"
+command = "make check-metal-eco LEVEL=fdpch480"
+says = "a metal-only change added, removed, moved or resized 1 cells"
+needs = ["build/fdpch480/pnr/6_2_detail_route.odb", "build/fdpch480/pnr/fdpch480.spef", "build/fdpch480/pnr/final.def", "build/fdpch480/pnr/final.gds", "build/fdpch480/synth/cells/dont_use.txt"]
+release = true
+
+# a spare flop that drives logic must be on a chain
+[[fault]]
+name = "spare_flop_off_chain"
+build = "python3 tests/faults/use_spare_flop.py build/fdpch480/pnr/fdpch480.final.v spare_g05_flop_0 'u_fdpch.u_sir_unit.state_write_data[31]$' D"
+command = "make check-chain-balance LEVEL=fdpch480"
+says = "FAIL: spare flop spare_g05_flop_0 is on no chain"
+needs = ["build/fdpch480/pnr/fdpch480.final.v"]
+release = true
+
+# spares of the routed layout against its table and the used list
+[[fault]]
+name = "spare_last_group_missing"
+build = "python3 tests/faults/remove_spare_group.py build/fdpch480/pnr/final.def --group 23"
+command = "make check-spares LEVEL=fdpch480"
+says = "FAIL: spare group 23 is missing"
+needs = ["build/fdpch480/pnr/final.def"]
+
+[[fault]]
+name = "spare_flop_data_rewired"
+build = "python3 tests/faults/rewire_spare_pin.py build/fdpch480/pnr/final.def spare_g05_flop_0 D 'u_fdpch.u_sir_unit.state_write_data[31]$' Q"
+command = "make check-spares LEVEL=fdpch480"
+says = "FAIL: spare_g05_flop_0 is connected but not listed in flow/spares_used.txt: D is on"
+needs = ["build/fdpch480/pnr/final.def"]
+
+[[fault]]
+name = "spare_flop_clock_rewired"
+build = "python3 tests/faults/rewire_spare_pin.py build/fdpch480/pnr/final.def spare_g05_flop_0 CLK 'u_fdpch.u_sir_unit.state_write_data[31]$' Q"
+command = "make check-spares LEVEL=fdpch480"
+says = "FAIL: spare_g05_flop_0 is connected but not listed in flow/spares_used.txt: CLK is on"
+needs = ["build/fdpch480/pnr/final.def"]
+
+# the trial change of make metal-trial against its base and the base digest
+[[fault]]
+name = "mask_activ_moved"
+build = "python3 tests/faults/move_base_shape.py build/fdpch480/metal_trial/final.gds --top fdpch480"
+command = "make check-masks LEVEL=fdpch480"
+says = "FAIL: 1/0 Activ.drawing"
+needs = ["build/fdpch480/metal_trial/final.gds", "build/fdpch480/metal_trial/final.def", "build/fdpch480/checks/base.digest"]
+
+[[fault]]
+name = "mask_strap_moved"
+build = "python3 tests/faults/move_special_wire.py build/fdpch480/metal_trial/final.def --layer Metal5"
+command = "make check-masks LEVEL=fdpch480"
+says = "FAIL: def specialnets Metal5"
+needs = ["build/fdpch480/metal_trial/final.gds", "build/fdpch480/metal_trial/final.def", "build/fdpch480/checks/base.digest"]
+
+[[fault]]
+name = "trial_held_wire_moved"
+build = "python3 tests/faults/move_metal2_wire.py build/fdpch480/metal_trial/final.def build/fdpch480/metal_trial/final.gds --top fdpch480"
+command = "make check-metal-trial LEVEL=fdpch480"
+says = "is not in build/fdpch480/metal_trial/changed_nets.txt, but its pins or wiring differ"
+needs = ["build/fdpch480/metal_trial/final.gds", "build/fdpch480/metal_trial/final.def", "build/fdpch480/metal_trial/changed_nets.txt", "build/fdpch480/pnr/final.def", "build/fdpch480/checks/base.digest"]
+
+[[fault]]
+name = "trial_changed_net_unrouted"
+build = "python3 tests/faults/unroute_net.py build/fdpch480/metal_trial/final.def build/fdpch480/metal_trial/changed_nets.txt"
+command = "make check-metal-trial LEVEL=fdpch480"
+says = "pins but no wiring"
+needs = ["build/fdpch480/metal_trial/final.gds", "build/fdpch480/metal_trial/final.def", "build/fdpch480/metal_trial/changed_nets.txt", "build/fdpch480/pnr/final.def", "build/fdpch480/checks/base.digest"]
+
+[[fault]]
+name = "base_metal2_moved"
+build = "python3 tests/faults/move_metal2_wire.py build/fdpch480/pnr/final.def build/fdpch480/pnr/final.gds --top fdpch480"
+command = "make check-base LEVEL=fdpch480 BASE_DIGEST=build/fdpch480/checks/base.digest"
+says = "FAIL: def nets Metal2: digest differs"
+needs = ["build/fdpch480/pnr/final.def", "build/fdpch480/pnr/final.gds", "build/fdpch480/checks/base.digest"]
+
+# each read clear one cycle late, which the exact bench must see
+[[fault]]
+name = "dropped_clear_late"
+patch = "tests/faults/dropped_late_clear.patch"
+command = "make check-input-wait LEVEL=fdpch480"
+says = "ERROR: DROPPED read"
+
+[[fault]]
+name = "input_wait_clear_late"
+patch = "tests/faults/input_wait_late_clear.patch"
+command = "make check-input-wait LEVEL=fdpch480"
+says = "ERROR: INPUT_WAIT read"

@@ -70,8 +70,12 @@ if {[info exists ::env(PNR_HOOKS)]} {
 }
 
 # register tree
+# Leaf clusters hold at most eight sinks close together, which the two smaller
+# buffers drive within the slew limit. Left free, the builder sized about half
+# the leaves of the release 1.6 netlists up to buf_8, 5,600 um2 more than
+# release 1.4's tree, which the footprint of fdpch has no room for.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_size $clock_cluster_size {*}$tree_options
+  -sink_clustering_size $clock_cluster_size -sink_clustering_buffer $clock_leaf_buffers {*}$tree_options
 set ::clock_tree_built 1
 
 # macro tree

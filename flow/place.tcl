@@ -97,14 +97,26 @@ puts "tie cells: $tie_cells, at most $tie_fanout loads each"
 source $flow_dir/spares.tcl
 
 # repair and legalize
+# macro clock advance as ideal latency
+# The tree stage clocks the macros ahead of the registers for the hold of
+# their inputs. The same advance on their clock pins here lets the placed
+# timing and its repair see the macro read paths as the tree will build them.
+set macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_clock_pins [get_pins "[$inst getName]/$macro_clock_pin"]
+  }
+}
+set_clock_latency [expr {-$macro_clock_advance}] $macro_clock_pins
+
 # setup is repaired here too, so that the placed timing is judged with the drive strengths that the tree stage
 # would give the same paths
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_remap -skip_pin_swap -copy_registers off
+repair_timing -setup -skip_remap -skip_pin_swap -copy_registers off -setup_margin $place_setup_margin
 # Setup repair sizes up cells off the worst paths too. Giving their slack back
 # as area here took about 10,000 um2 (0.3 % of the core) from the final layout.
-repair_timing -recover_power 100
+repair_timing -recover_power 100 -setup_margin $place_setup_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

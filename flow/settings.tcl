@@ -89,6 +89,7 @@ set spare_tie_high sg13g2_tiehi
 # clock tree
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_8
+set clock_leaf_buffers {sg13g2_buf_2 sg13g2_buf_4}
 set clock_cluster_size 8
 set clock_max_skew 0.15
 set macro_clock_pin A_CLK

@@ -86,22 +86,23 @@ Limits
      - RTL, synthesized netlist
    * - ``check-spares``
      - ``spare_groups``, ``spare_reach_um``, ``spare_connected_unlisted``
-     - every spare of the release 1.4 table in place, at least 16 groups,
+     - every spare of the level's table in place, at least 16 groups,
        every row within 400 um, 0 connected spares left off the list
-     - DEF, ``doc/integration/spares_release_1_4.csv``,
-       ``flow/spares_used.txt``
+     - DEF, the level's spare table, ``flow/spares_used.txt``
    * - ``check-metal-eco``
-     - cells moved, router and antenna violations
-     - 0, 0 and 0
-     - routed database, DEF
+     - cells moved, ``nets_rerouted``, the spare figures,
+       ``held_layers_changed``, ``masks_to_remake``
+     - 0 cells moved, no net outside the change's list touched, 0 held
+       layers changed, router and antenna checks clean
+     - routed database, GDS and DEF of the base and of the trial
    * - ``check-base``
      - ``layout_digest_differences``
      - 0
-     - GDS, DEF, ``doc/integration/fdpch_release_1_4.digest``
+     - GDS, DEF, the digest given as ``BASE_DIGEST``
    * - ``check-masks``
      - ``held_layers_changed``, ``masks_to_remake``
      - 0 held layers changed, the masks listed
-     - GDS of the change, ``doc/integration/fdpch_release_1_4.digest``
+     - GDS and DEF of the change, the digest of its base
 
 Scan shift
 ----------
@@ -273,15 +274,17 @@ Spare cells
 -----------
 
 ``check-spares`` runs ``scripts/check_spares.py`` on the final DEF and
-compares its spare cells with the spare table of release 1.4,
-``doc/integration/spares_release_1_4.csv``. The table holds every spare
+compares its spare cells with the level's committed spare table
+(``SPARE_TABLE`` in ``flow/levels/LEVEL.mk``, ``doc/integration/spares_fdpch.csv``
+and ``doc/integration/spares_fdpch480.csv``). The table holds every spare
 cell with its cell, group, place and orientation. A group or a single spare
 that is missing, a spare that the table does not hold, and a spare that is
 moved, turned or given another cell all fail, whatever the group's number.
-The table is written by ``make spare-table`` with ``scripts/spare_table.py``,
-the generator of the views' ``spares.csv``, from the routed release 1.4
-layout, and its first line says so. A metal-only change keeps every cell in
-place, so the table is never written again from a later layout.
+The table is written by ``make spare-table LEVEL=...`` with
+``scripts/spare_table.py``, the generator of the views' ``spares.csv``, from
+the level's routed layout, and its first line says so. A metal-only change
+keeps every cell in place, so the table is never written again from a later
+layout of the same base. Without the table the check fails.
 
 The check also holds every group to the mix of ``flow/spare_cells.csv`` and
 to the names, and every spare to fixed placement on a row site in the
@@ -304,8 +307,8 @@ A leaf is a net driven by a buffer or inverter of the tree, traced back
 through buffers and inverters to ``clk_core``, whose every load is the clock
 pin of a flop. The leaf of an idle spare flop may have at most eight sinks.
 An idle flop has its scan pins tied low and its output open, so it is on no
-chain. The tree builder gave ``spare_g19_flop_0`` a leaf of its own
-(``clknet_leaf_507_clk_core``), so a leaf need not clock a functional flop,
+chain. In release 1.4 the tree builder gave ``spare_g19_flop_0`` a leaf of
+its own (``clknet_leaf_507_clk_core``), so a leaf need not clock a functional flop,
 and the check names every spare flop that is the only sink of its leaf.
 
 A spare that is connected in any other way must be listed in
@@ -315,36 +318,40 @@ of them, on a net whose name carries its group's prefix. A tie cell that
 drives any other cell must be listed itself. A tie cell whose last load a
 change has taken stays in place and may drive nothing.
 
-``check-metal-eco`` runs the trial metal-only change of :doc:`flow`,
-*Metal-only changes*, on a copy of the routed database in
-``build/metal_trial``, compares every cell of the result with the released
-layout (``scripts/compare_base_layers.py``) and runs the spare check on it
-with the trial's list of used spares, ``tests/eco/spare_trial_used.txt``.
-The trial's NAND2, inverter and flop of group 12 are in use and listed, and
-the other 365 spares, tie cells aside, are idle.
+Trial change
+------------
 
-.. rows added to the table of Planted faults
+``check-metal-eco`` makes ``metal-trial`` and then runs
+``check-metal-trial``. ``metal-trial`` writes the digest of the level's
+routed base (*Layout digest* below) into ``build/LEVEL/checks/base.digest``,
+makes the trial metal-only change of :doc:`flow`, *Metal-only changes*, on a
+copy of the routed database in ``build/LEVEL/metal_trial``, and merges the
+trial's GDS there by the base's own merge. ``check-metal-trial`` then holds
+the trial to its base:
 
-   * - ``spare_group_missing``
-     - spare group 05 removed from the DEF with its nets
-     - ``check-spares``
-     - ``FAIL: spare group 05 is missing: none of its 21 cells in
-       spares_release_1_4.csv is in the layout``, and a row 549.8 um from
-       the nearest group
-   * - ``spare_last_group_missing``
-     - spare group 22, the last, removed from the DEF with its nets
-     - ``check-spares``
-     - ``FAIL: spare group 22 is missing: none of its 21 cells in
-       spares_release_1_4.csv is in the layout``, and a row 494.5 um from
-       the nearest group
-   * - ``spare_flop_data_rewired``
-     - ``D`` of ``spare_g05_flop_0`` moved from its tie net onto
-       ``u_sir_unit.state_write_data[31]`` in the DEF, ``Q`` left open, the
-       flop not listed
-     - ``check-spares``
-     - ``FAIL: spare_g05_flop_0 is connected but not listed in
-       flow/spares_used.txt: D is on u_sir_unit.state_write_data\[31\], not
-       on a tie net of group 05``
+1. ``scripts/compare_base_layers.py`` requires every cell, fill included, in
+   its place with its master and orientation, every net outside the trial's
+   ``changed_nets.txt`` with exactly the pins and wiring that it has in the
+   base, and every listed net with two pins or more routed. This covers the
+   routing of the changed nets against the held wiring and the splice.
+2. The spare check runs on the trial's DEF with the trial's list of used
+   spares, ``tests/eco/spare_trial_used.txt``. The trial's NAND2, inverter
+   and flop of group 12 are in use and listed, and every other spare, tie
+   cells aside, must be idle.
+3. ``check-masks`` holds the trial's GDS and DEF to the base digest and
+   lists the masks that the trial remakes in
+   ``build/LEVEL/metal_trial/masks_to_remake.txt``.
+
+``check-metal-trial`` reads the trial as it stands, so after the base is
+rebuilt it must follow a new ``metal-trial``. ``make signoff`` makes
+``metal-trial`` before the sign-off runs, so that the planted faults of the
+trial find its files.
+
+On the routed release 1.4 layout the trial rerouted 6 nets and remade seven
+masks (Metal1 to Metal4 and Via1 to Via3). On the first routed layouts of
+``fdpch`` and ``fdpch480`` in release 1.6 it rerouted 6 nets each, left
+45,354 and 49,700 nets as they were, and remade all nine masks, in about a minute a level
+with four threads.
 
 Footprint
 ---------
@@ -362,19 +369,20 @@ point, so that one result pin fell 0.48 um to the right (``differ: byte
 13487, line 697``). The floorplan now counts every edge in whole sites from
 the core corner.
 
-Release 1.4 digest
-------------------
+Layout digest
+-------------
 
-Release 1.5 changes the metal masks of the routed release 1.4 layout and
-nothing else, so the layout that the change starts from must be release 1.4
-exactly. ``doc/integration/fdpch_release_1_4.digest`` holds a shape count and
-a SHA-256 digest for every GDS layer of release 1.4 and for every part of its
-DEF. It was written by ``make layout-digest`` (``scripts/layout_digest.py``)
-from a clean checkout of the release 1.4 commit (1db113f, tag
-``release-1.4``) built with four threads a stage, and is committed. The GDS
-and DEF of the release run of that commit were not kept, so the digest stands
-for release 1.4 through that rebuild, which a second build of the same
-sources matched. Its first lines say which script and which files it came
+A metal-only change may remake the metal and via masks of its base and
+nothing else. ``scripts/layout_digest.py`` writes a shape count and a
+SHA-256 digest for every GDS layer of a layout and for every part of its
+DEF. ``make layout-digest`` writes the digest of the level's routed layout
+(``BASE_GDS`` and ``BASE_DEF``, ``final.gds`` and ``final.def`` in
+``build/LEVEL/pnr``) to ``LAYOUT_DIGEST``, by default
+``build/LEVEL/checks/base.digest``, and ``make metal-trial`` does so before
+every trial. The digest of a base that goes to the fab is committed with its
+release, so that a rebuild can be held to it before a change. The digest of
+release 1.4, against which revision 1 was made, stays in the commit of
+release 1.5. A digest's first lines say which script and which files it came
 from, and its last line gives the number of entries, so that a file cut
 short cannot be read as complete.
 
@@ -419,27 +427,29 @@ Base check
 ~~~~~~~~~~
 
 ``check-base`` runs ``scripts/check_layout_digest.py`` on ``BASE_GDS`` and
-``BASE_DEF`` (``build/pnr/final.gds`` and ``final.def``) and compares every
-entry with the committed digest. It fails when an entry differs in count or
-digest, is missing from the rebuild or is not in the digest, and names the
-source, section and layer of each. It also fails when the digest file lacks
-the GDS layers or one of the sections ``components``, ``pins``,
-``specialnets.connections`` and ``nets.connections``. The change on the
-routed layout must not start unless this check passes. The check reads the
-64 MB GDS and the 62 MB DEF in about 16 s.
+``BASE_DEF`` and compares every entry with the digest given as
+``BASE_DIGEST``, which has no default. It fails when an entry differs in
+count or digest, is missing from the rebuild or is not in the digest, and
+names the source, section and layer of each. It also fails when the digest
+file lacks the GDS layers or one of the sections ``components``, ``pins``,
+``specialnets.connections`` and ``nets.connections``. A change on a rebuilt
+released layout must not start unless this check passes against the digest
+of that release. The check reads a 64 MB GDS and a 62 MB DEF in about 20 s.
 
 Mask check
 ~~~~~~~~~~
 
-``check-masks`` runs ``scripts/check_masks.py`` on the GDS and DEF of the
-change (``MASK_GDS`` and ``MASK_DEF``, ``build/rev1/pnr/final.gds`` and
-``final.def`` in ``make rev1-masks``) against the digest. A GDS layer belongs
-to a mask by the part of its name before the dot. The GDS layers alone would
-let a moved power strap, rail or pin on Metal1 to Metal5 pass as one more
-mask to remake, so the DEF entries outside the regular nets and the via
-definitions (header, rows, tracks, cells, pins, blockages, non-default rules
-and the power grid's connections, wires and vias) must equal those of release
-1.4 as well.
+``check-masks`` runs ``scripts/check_masks.py`` on the GDS and DEF of a
+change (``MASK_GDS`` and ``MASK_DEF``) against the digest of its base
+(``MASK_DIGEST``). By default these are the trial's ``final.gds`` and
+``final.def`` and the base digest that ``metal-trial`` wrote. A change of a
+released layout gives its own files and the digest committed with its base.
+A GDS layer belongs to a mask by the part of its name before the dot. The
+GDS layers alone would let a moved power strap, rail or pin on Metal1 to
+Metal5 pass as one more mask to remake, so the DEF entries outside the
+regular nets and the via definitions (header, rows, tracks, cells, pins,
+blockages, non-default rules and the power grid's connections, wires and
+vias) must equal those of the base as well.
 
 .. list-table::
    :header-rows: 1
@@ -454,22 +464,22 @@ and the power grid's connections, wires and vias) must equal those of release
 
 The check fails when a held layer or DEF entry differs, when any layer or
 entry of the digest is missing from the change, or when the change draws a
-layer that release 1.4 does not. Only a passing run writes the masks to
-remake, one line per mask with its differing layers, to ``MASK_LIST``
-(``build/rev1/masks.txt`` in ``make rev1-masks``), and a failing run removes
-an earlier list. That list goes with the hand-off. A Metal5 power strap moved
-by 0.48 um in the DEF (planted fault ``mask_strap_moved``) fails it with
-``def specialnets Metal5: 6246 items released, 6246 in the change, digest
-differs``.
+layer that the base does not. Only a passing run writes the masks to remake,
+one line per mask with its differing layers, to ``MASK_LIST``
+(``masks_to_remake.txt`` beside ``MASK_GDS``), and a failing run removes an
+earlier list. That list goes with the hand-off of a change.
 
 Results
 ~~~~~~~
 
-Two separate builds of the release 1.4 sources, from synthesis on and with
-the router at four threads, passed both checks against the digest, which was
-written from the clean checkout of 1db113f.
-Their DEF files are identical byte for byte and their GDS files differ only
-in bytes that leave every layer digest the same.
+A copy of the routed release 1.4 layout passed ``check-base`` against the
+digest of release 1.4 from the commit of release 1.5, every one of its 66
+entries matching. The faults below were planted by hand and by the sign-off
+command in copies of the first routed layouts of both levels in release 1.6
+and of their trial changes, and each failed with the line given. The numbers
+in the lines are those of ``fdpch``. ``fdpch480`` failed with the same lines
+and its own numbers, and with group 23, its last, in
+``spare_last_group_missing``.
 
 .. list-table::
    :header-rows: 1
@@ -478,44 +488,58 @@ in bytes that leave every layer digest the same.
      - Damage
      - Target
      - Result
+   * - ``mask_activ_moved``
+     - the first Activ shape of ``sg13g2_nand2_2`` moved 0.01 um in the
+       trial's GDS
+     - ``check-masks``
+     - ``FAIL: 1/0 Activ.drawing: 6272564 shapes in the base, 6272564 in the
+       change, on a layer that must be held``
+   * - ``mask_strap_moved``
+     - the first Metal5 power strap moved 0.48 um in the trial's DEF
+     - ``check-masks``
+     - ``FAIL: def specialnets Metal5: 6246 items in the base, 6246 in the
+       change, digest differs``
+   * - ``trial_held_wire_moved``
+     - the first vertical Metal2 wire of 5 um or more (net ``_00001_``)
+       moved 0.48 um in the trial's DEF and GDS
+     - ``check-metal-trial``
+     - ``FAIL: net _00001_ is not in build/fdpch/metal_trial/changed_nets.txt,
+       but its pins or wiring differ from the start layout``
+   * - ``trial_changed_net_unrouted``
+     - the wiring of the first routed net of ``changed_nets.txt`` taken out
+       of the trial's DEF, as a splice that lost it would leave it
+     - ``check-metal-trial``
+     - ``FAIL: changed net u_cfg_regs.cells\[1\].xstate\[16\] has 5 pins
+       but no wiring``
    * - ``base_metal2_moved``
-     - the first vertical Metal2 wire of 5 um or more (net ``_00001_`` at
-       x 752.64 um) moved 0.48 um in the DEF and in the GDS
-     - ``check-base``
+     - the first vertical Metal2 wire of 5 um or more moved 0.48 um in the
+       base's DEF and GDS
+     - ``check-base`` against the base digest
      - ``FAIL: gds 10/0 Metal2.drawing: digest differs`` and ``FAIL: def
        nets Metal2: digest differs``
-   * - ``mask_activ_moved``
-     - the first Activ shape of ``sg13g2_nand2_2`` moved 0.01 um
-     - ``check-masks``
-     - ``FAIL: 1/0 Activ.drawing: 6274689 shapes released, 6274689 in the
-       change, on a layer that must be held``
 
-The GDS of the first fault passed ``check-masks`` with ``Metal2 10/0`` as the
-one mask to remake. Two TopMetal2 bars drawn into the top cell
-(``tests/faults/tm2_bars.py``) failed it with ``134/0 TopMetal2.drawing:
-drawn in the change, not in the released layout``. A DEF cut short, a
-routing point that is not a number, an unknown statement and a digest file
-without its end line each failed ``check-base`` with a message naming the
-file.
+Two TopMetal2 bars drawn into the top cell of the trial's GDS
+(``tests/faults/tm2_bars.py``) failed ``check-masks`` with ``FAIL: 134/0
+TopMetal2.drawing: drawn in the change, not in the base layout``. A base DEF
+cut short failed ``check-base`` with ``FAIL: build/fdpch/pnr/final.def: no
+END DESIGN, the file is cut short``, and a digest without its end line with
+``no end line, the file is cut short``.
 
 Planted faults
 --------------
 
 Every check is seen to fail on a damaged input. The damage is a script or a
-patch in ``tests/faults`` or ``eco/faults``, and each is listed as a
-``[[fault]]`` in ``signoff/fdpch.toml`` or, for the checks of revision 1, in
-``signoff/fdpch_rev1.toml``. The sign-off command plants it in a copy of the
-project and its build, runs the check's make target there, and requires the
-target to fail with the text given as ``says``, while the same target passes
-on an undamaged copy. The scan, x-propagation and clock faults of the base
-are planted only with ``--release``, to keep the everyday run short. The
-eight faults of revision 1 are planted in every run of its configuration:
-a Metal2 wire moved in the rebuilt base (``check-base``), an Activ shape and
-a Metal5 strap moved in the change (``check-masks``), the last spare group
-removed and a spare flop's data or clock pin rewired in the change
-(``check-spares``), and each read clear one cycle late in the patched RTL
-(``make rev1-input-wait``, the exact bench). The recorded run of 05e36f9
-caught all eight (run record 13).
+patch in ``tests/faults``, and each is listed as a ``[[fault]]`` in the
+configuration of both levels, ``signoff/fdpch.toml`` and
+``signoff/fdpch480.toml``, on the level's own build. The sign-off command
+plants it in a copy of the project and its build, runs the check's make
+target there, and requires the target to fail with the text given as
+``says``, while the same target passes on an undamaged copy. The scan,
+x-propagation and clock faults, ``spare_group_missing``,
+``spare_flop_off_chain`` and ``metal_eco_adds_cell`` are planted only with
+``--release``, to keep the everyday run short. The faults of the layout
+digest, the masks, the trial, the last spare group, the rewired spare flop
+and the late read clears are planted in every run.
 
 The results below come from damaged copies of the layout of commit fefa0c6,
 made by the same scripts and checked through ``CHECK_DEF``,
@@ -634,3 +658,51 @@ as a build step, it was caught on commit 1db113f with the other 17.
      - ``check-metal-eco``
      - ``a metal-only change added, removed, moved or resized 1 cells,
        first eco_fault_buffer``
+
+The faults that moved from the configuration of revision 1 were planted in
+copies of the first routed layouts of both levels in release 1.6, with each
+level's spare table written there by ``make spare-table``, by hand and
+through the sign-off command, and each failed as below. The lines are those
+of ``fdpch``. In ``fdpch480`` the names carry ``u_fdpch.`` and the last group
+is 23. The late read clears failed the exact bench at ``fdpch480`` only when
+the bench's ``CORE_PATH`` define was given on the command line, because the
+level's bench defines lack it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Damage
+     - Target
+     - Result
+   * - ``spare_last_group_missing``
+     - spare group 22, the last, removed from the DEF with its nets
+     - ``check-spares``
+     - ``FAIL: spare group 22 is missing: none of its 21 cells in
+       spares_fdpch.csv is in the layout``, and a row 494.5 um from the
+       nearest group
+   * - ``spare_flop_data_rewired``
+     - ``D`` of ``spare_g05_flop_0`` moved from its tie net onto the net of
+       ``Q`` of ``u_sir_unit.state_write_data[31]`` in the DEF, the flop not
+       listed
+     - ``check-spares``
+     - ``FAIL: spare_g05_flop_0 is connected but not listed in
+       flow/spares_used.txt: D is on u_sir_unit.state_write_data\[31\], not
+       on a tie net of group 05``
+   * - ``spare_flop_clock_rewired``
+     - ``CLK`` of ``spare_g05_flop_0`` moved onto the same net
+     - ``check-spares``
+     - ``FAIL: spare_g05_flop_0 is connected but not listed in
+       flow/spares_used.txt: CLK is on u_sir_unit.state_write_data\[31\],
+       which no buffer of the clock tree drives``
+   * - ``dropped_clear_late``
+     - a read of ``DROPPED`` cleared one edge after the end of DECODE
+     - ``check-input-wait``
+     - ``ERROR: DROPPED read 1726 (second) answered at edge 40735 returns 0,
+       expected 1``
+   * - ``input_wait_clear_late``
+     - a read of ``INPUT_WAIT`` cleared one edge after the end of the answer
+       cycle
+     - ``check-input-wait``
+     - ``ERROR: INPUT_WAIT read 12 (random, within) answered at edge 322
+       returns 8, expected 9``

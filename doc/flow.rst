@@ -11,6 +11,15 @@ Each stage reads the database of the one before and writes its own, so make
 repeats only the stages whose inputs changed. The place-and-route tool that
 runs the scripts is named in ``tools/``.
 
+The same stages build both products. ``make LEVEL=fdpch`` (the default)
+builds the three-channel block and ``make LEVEL=fdpch480`` the five-channel
+one, each in ``build/LEVEL``. A level's outline, spare units and placement
+margin are set in ``flow/levels/LEVEL.tcl``, read after the common settings,
+and its design file, sign-off configuration and pictures in
+``flow/levels/LEVEL.mk``. The scripts find macros, rows, pins and units by
+query, so the instance prefix ``u_fdpch.`` of ``fdpch480`` needs no other
+change.
+
 Outline
 -------
 
@@ -65,6 +74,17 @@ row count beside the fixed one (``reports/floorplan.txt``). Every edge is
 worked out from the core corner in whole sites and rows, as the rule did, so
 macros and pins fall on exactly the grid points of release 1.2, and the stage
 stops if a fixed figure is off that grid.
+
+``fdpch480`` has an outline of its own, fixed in
+``flow/levels/fdpch480.tcl``. Its first synthesis (38,838 cells, 836,498 um2
+of cells and 146,923 um2 of scan growth) gave the rule's L of 2,518.0 um by
+1,678.7 um (438 rows), on the grid a die of 2,518.08 um by 1,678.32 um with
+the notch corner at 1,511.04 um, 922.32 um, or 4,226,166 um2 against the
+die-area goal of 4,400,000 um2. Its first placement held 1,029,425 um2 of
+cells. That placement already repairs setup to the full margin, so 3.5% of
+growth to the routed layout was assumed, which projected 51.3%, and the
+figures were fixed. The routed layout of run record 14 holds 1,084,971 um2
+(5.4% over the placement), 51.9%.
 
 H has a floor of 1,345 um. Bank 2 and its halo must lie under the notch,
 so 0.4 W = 0.6 H must be at least 784.48 + 20 um, which needs H of 1,341 um.
@@ -243,6 +263,27 @@ the first stage of a reset synchronizer, counts as constrained, as it does in
 sign-off. Every stage also stops if the SDC reads with a warning, such as a
 constraint that matches nothing.
 
+The tree stage clocks the SRAMs about 1.0 ns ahead of the registers (see
+*Clock trees*). With ideal clocks the macro read paths would miss that
+advance, so placement gives the macro clock pins the same advance as an
+ideal latency, and both its timing and its repair see those paths as the
+tree will build them. Setup is repaired to the level's margin. For
+``fdpch480`` that is 0.8 ns, the sign-off goal of +0.5 ns and the 0.3 ns
+that earlier layouts lost from placement to sign-off, so that a long path
+shows before routing. ``fdpch``'s footprint has little room under 52%, so
+its placement repairs to zero, as in release 1.4, and its tree stage to the
+full margin.
+
+The ten correlators of ``fdpch480`` settle in the band under the west end of
+bank 3, 150 um to 400 um below the mouth of the right pair's read channel,
+between the corner stage and the estimator and combiner that read their
+results. Two layouts that held the correlators' registers in a region at the
+inner corner were worse: the region alone gave +0.39 ns at placement and
+-1.25 ns after the tree, at 52.7%, on the code generator's sign bits and the
+core reset into the accumulators, and with the code generator in a larger
+region the placement read -0.20 ns. The flow therefore leaves the
+correlators to the placer (run record 14).
+
 Setup repair sizes up cells beside the worst paths too. Once it has run,
 ``repair_timing -recover_power 100`` gives the slack that those cells do not
 need back as area. On the release 1.4 netlist with its spares this took the
@@ -290,6 +331,11 @@ Clock trees
 The register tree is built from the ``clk_core`` port with ``sg13g2_buf_2``,
 ``sg13g2_buf_4`` and ``sg13g2_buf_8``. The drive-1 buffer and ``sg13g2_buf_16``
 are kept out of the tree, and a cell on the barred list stops the stage. The
+leaf clusters, at most eight sinks close together, are driven by
+``sg13g2_buf_2`` or ``sg13g2_buf_4``. Left free, the builder sized 904 of the
+tree's buffers of the release 1.6 ``fdpch`` netlist as ``sg13g2_buf_8``
+against 443 in release 1.4, 5,600 um2 that took the routed utilization to
+52.1%. With the smaller leaves the worst clock pin reads 197.9 ps at slow. The
 kit's Liberty limits fanout to 8 on clock nets too, so no buffer of the tree
 drives more than 8 sinks. Skew is bounded at 0.15 ns.
 
@@ -402,7 +448,7 @@ Finishing
 ---------
 
 Parasitics are extracted with the flow platform's rules, whose one model
-serves both corners, and written as ``fdpch.spef``. The constraints are read
+serves both corners, and written as ``LEVEL.spef``. The constraints are read
 again on the routed tree, and the report gives setup and hold at both
 corners, the macro clock advance, the worst hold slack at the macro inputs
 and the slew, capacitance and fanout violators. The paths into the macro
@@ -419,7 +465,7 @@ Hand-off views
 --------------
 
 ``make views`` writes the views that the chip receives into
-``build/views``. The list and the use of each file are given in
+``build/LEVEL/views``. The list and the use of each file are given in
 :doc:`integration`. The abstract is written by the place-and-route tool and
 then rewritten by ``scripts/abstract_lef.py``, which marks the L on the
 ``OVERLAP`` layer and keeps the obstructions of Metal1 to Metal5 inside the L,
@@ -449,7 +495,7 @@ Changes on the routed layout
 database. Fillers are removed and the cells that stand are locked, so that
 only new and resized cells move in legalization. Nets whose pins changed lose
 their wires, the incremental global route and a detailed route follow, and
-the rows are filled again. The result is written to ``build/pnr/eco``.
+the rows are filled again. The result is written to ``build/LEVEL/pnr/eco``.
 
 Metal-only changes
 ------------------
@@ -508,73 +554,23 @@ exceptions.
 Revision 1
 ----------
 
-Release 1.5 is revision 1 as a metal-only change of the routed release 1.4
-layout. The sources stay at release 1.4, and ``eco/revision1.patch`` holds
-the change of the RTL, the model, the testbench, the cases and the exact
-``INPUT_WAIT`` bench. ``make rev1-src`` applies it with no fuzz to a copy in
-``build/rev1/src``, so a source that drifted from release 1.4 stops there,
-and ``make rev1-synth`` synthesizes the copy with the base's script and
-settings.
-
-The base is the routed release 1.4 layout, rebuilt by make from the unchanged
-sources with four threads. Before the change, ``make check-base`` compares
-its GDS and DEF with ``doc/integration/fdpch_release_1_4.digest``, a digest
-of every GDS layer and every DEF section of release 1.4 (:doc:`checks`), and
-the change stops on any difference. A rebuild whose router differed on one
-layer away from the change would otherwise give masks that do not fit the
-released ones.
-
-``eco/revision1.tcl`` is the change. Its logic was found by comparing the
-patched synthesis with the routed release 1.4 netlist (``scripts/eco_patch.py``
-gives the changed register inputs and the base nets equal in both) and mapped
-by hand onto the nearest group, group 12 beside the register block, after
-the slack of the nets it taps was read:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Function
-     - Spares of group 12
-     - Base nets tapped or moved
-   * - ``REVISION`` into ``register_read[4]``
-     - ``nand2_0`` (``PARAMS`` select), ``nand2_1`` (the bit)
-     - ``_00900_``, ``access_address[2]``, ``_04531_``; mux ``_29912_``
-       input A0 moves from ``_04532_``
-   * - ``INPUT_WAIT`` clear by a read
-     - ``oai21_0``, ``inverter_0``
-     - ``net3036`` (answer hold), ``_03893_`` (read select), the output of
-       ``_29604_`` (write clear) moves to a new net, and ``_04225_`` is
-       driven by the inverter
-   * - the same clear at ``wait_longest[10]``
-     - none
-     - input B2 of ``_29637_`` moves from ``net8741`` to ``net3052``, since
-       synthesis masked the clear there with a term that only a write met
-   * - ``DROPPED`` clear by a read
-     - ``nor2_0`` (``DECODE`` of a read), ``and2_0`` (select of a live
-       access), ``aoi21_0``, ``inverter_1``
-     - ``_03873_``, ``access_write``, ``net3120``, ``live``,
-       ``dropped_clear``; inverters ``_30450_`` and ``rebuffer359`` move to
-       the joined clear
-
-The script checks the driver of every base net that it taps and the net of
-every base pin that it moves, so a different base stops it. No spare flop,
-buffer or delay cell is needed. ``eco/spares_used.txt`` lists the eight
-spares for the spare check. ``make rev1-route`` runs the change as a
-metal-only change, extracts it and merges its GDS with the base's rules, and
-``make rev1-views`` writes its hand-off views. ``make rev1-masks`` compares
-the GDS with the release 1.4 digest: every layer below Metal1, TopVia1,
-TopMetal1 and TopMetal2 must be unchanged, and the metal and via masks that
-differ are listed in ``build/rev1/masks.txt``.
-
-The change reroutes 26 nets: 14 base nets, 8 new nets and the 4 tie nets of
-group 12 whose loads changed. Every other net keeps its wiring, so the clock
-tree and hold elsewhere are those of release 1.4.
+Release 1.5 is revision 1 of the 240-handset die, a change of the metal and
+via masks of the routed release 1.4 layout that maps the read clears of
+``DROPPED`` and ``INPUT_WAIT`` onto eight spares of group 12 and reroutes 26
+nets against every other net held as fixed wiring. That die rebuilds and
+signs off from a checkout of release 1.5's commit (``44b5c75``) on its own,
+with that commit's limits: there ``make signoff`` rebuilds release 1.4,
+holds it to the committed digest of release 1.4, makes the change and signs
+off both. Since release 1.6 the sources hold revision 1's function, and the
+change's patch, configuration, digest, script and make rules are no longer
+in the tree. A later metal-only change of that die would bring its base line
+back into the tree from that commit. The general metal-only stage, the
+trial change and their checks stay (*Metal-only changes*).
 
 Release 1.3 was such a change on the routed release 1.2 layout, but with new
 cells in the base layers. Its sources, patch, layout script and sign-off
 configuration stay in its own commit (``f58581e``), where ``make signoff``
-rebuilds and signs it off. Release 1.4 takes its function into the sources
-and is a full layout again.
+rebuilds and signs it off.
 
 Stages
 ------
@@ -584,7 +580,7 @@ Stages
 
    * - Stage
      - Script
-     - Database in ``build/pnr``
+     - Database in ``build/LEVEL/pnr``
    * - floorplan, macros, pins
      - ``flow/floorplan.tcl``
      - ``1_floorplan.odb``
@@ -602,7 +598,7 @@ Stages
      - ``4_2_scan_stitch.odb``
    * - tie split, spare cells, repair, detailed placement
      - ``flow/place.tcl`` (``PLACE_STEP=detail``), ``flow/spares.tcl``
-     - ``4_3_place.odb``, ``fdpch.placed.def``
+     - ``4_3_place.odb``, ``LEVEL.placed.def``
    * - clock trees, repair
      - ``flow/cts.tcl``
      - ``5_cts.odb``
@@ -611,12 +607,12 @@ Stages
      - ``6_1_global_route.odb``
    * - fill, detailed route
      - ``flow/route.tcl`` (``ROUTE_STEP=detail``)
-     - ``6_2_detail_route.odb``, ``final.def``, ``fdpch.final.v``
+     - ``6_2_detail_route.odb``, ``final.def``, ``LEVEL.final.v``
    * - extraction, routed timing
      - ``flow/finish.tcl``
-     - ``fdpch.spef``
+     - ``LEVEL.spef``
 
-Logs are in ``build/pnr/logs`` and reports in ``build/pnr/reports``. The
+Logs are in ``build/LEVEL/pnr/logs`` and reports in ``build/LEVEL/pnr/reports``. The
 databases of the place-and-route tool can only be read by that tool, so
 other tools get the layout as DEF. The technology LEF is the flow platform's
 copy for the kit, which the sign-off command also reads. Cell and macro
@@ -630,9 +626,11 @@ LEFs and Liberty are the kit's.
    * - ``make floorplan``
      - floorplanned database and ``reports/floorplan.txt``
    * - ``make place``
-     - placed database, ``fdpch.placed.def``, ``reports/place.txt``
-   * - ``make picture``
-     - ``doc/placed.png`` from the placed DEF
+     - placed database, ``LEVEL.placed.def``, ``reports/place.txt``
+   * - ``make picture``, ``make unit-picture``
+     - the placed layout (``doc/placed.png``, ``doc/fdpch480_placed.png``)
+       and the same with its units marked (``doc/fdpch_units.png``,
+       ``doc/fdpch480_units.png``)
    * - ``make check-floorplan``
      - ``scripts/check_floorplan.py`` on the placed DEF
    * - ``make early``
@@ -640,19 +638,20 @@ LEFs and Liberty are the kit's.
    * - ``make cts``
      - clock trees and repair, ``reports/cts.txt``
    * - ``make route``
-     - routed database, ``final.def``, ``fdpch.spef``, ``reports/final.txt``
+     - routed database, ``final.def``, ``LEVEL.spef``, ``reports/final.txt``
    * - ``make gds``
-     - ``final.gds`` and ``doc/routed.png``
+     - ``final.gds`` and the routed picture (``doc/routed.png``,
+       ``doc/fdpch480_routed.png``)
    * - ``make views``
-     - the hand-off views in ``build/views``
+     - the hand-off views in ``build/LEVEL/views``
    * - ``make eco``
      - the routed database with the edits of ``ECO_SCRIPT``, metal only with
        ``ECO_METAL_ONLY=1``
    * - ``make signoff``
      - the whole sign-off and the project's own checks (:doc:`checks`)
 
-``scripts/check_floorplan.py`` holds the placed DEF to this document and to
-``flow/settings.tcl``. It checks the outline, the projected utilization
+``scripts/check_floorplan.py`` holds the placed DEF to this document, to
+``flow/settings.tcl`` and to the level's settings. It checks the outline, the projected utilization
 (placed cells times the growth factor of the settings plus macros, within 2
 points of the target), every macro's
 slot and orientation, the 20 um keep-out around each macro, the empty notch,

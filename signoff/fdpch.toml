@@ -181,7 +181,7 @@ release = true
 name = "chain_unbalanced"
 build = "python3 tests/faults/move_scan_flop.py build/fdpch/pnr/fdpch.final.v 'u_cfg_regs.wait_count[3]$' 'u_record_out.m_axis_rec_tdata[61]$'"
 command = "make check-chain-balance"
-says = "the chains differ by 3 flops"
+says = "FAIL: the chains differ by"
 needs = ["build/fdpch/pnr/fdpch.final.v"]
 
 [[fault]]

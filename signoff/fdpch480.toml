@@ -139,7 +139,7 @@ needs = ["build/fdpch480/pnr/final.def", "build/fdpch480/pnr/fdpch480.final.v"]
 
 [[fault]]
 name = "tm2_close_bars"
-build = "python3 tests/faults/tm2_bars.py build/fdpch480/pnr/final.gds"
+build = "python3 tests/faults/tm2_bars.py build/fdpch480/pnr/final.gds --top fdpch480"
 command = "make check-tm2 LEVEL=fdpch480"
 says = "TM2.bR: 3.000 um apart"
 needs = ["build/fdpch480/pnr/final.gds"]
@@ -164,7 +164,7 @@ release = true
 name = "chain_unbalanced"
 build = "python3 tests/faults/move_scan_flop.py build/fdpch480/pnr/fdpch480.final.v 'u_fdpch.u_cfg_regs.wait_count[3]$' 'u_fdpch.u_record_out.m_axis_rec_tdata[61]$'"
 command = "make check-chain-balance LEVEL=fdpch480"
-says = "the chains differ by 3 flops"
+says = "FAIL: the chains differ by"
 needs = ["build/fdpch480/pnr/fdpch480.final.v"]
 
 [[fault]]

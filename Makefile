@@ -243,7 +243,8 @@ views: $(VIEWS)
 # tables of the integration notes, from the views
 .PHONY: integration-tables
 integration-tables: $(VIEWS)
-	cp $(VIEW_TABLES)/*.csv $(VIEWS_DIR)/spare_groups.csv doc/integration/
+	@mkdir -p doc/integration/$(LEVEL)
+	cp $(VIEW_TABLES)/*.csv $(VIEWS_DIR)/spare_groups.csv doc/integration/$(LEVEL)/
 
 # change on the routed layout
 # ECO_SCRIPT holds the edits, in the place-and-route tool's Tcl. A change

@@ -6,4 +6,4 @@ PICTURE := doc/fdpch480_placed.png
 ROUTED_PICTURE := doc/fdpch480_routed.png
 SPARE_PICTURE := doc/fdpch480_spares.png
 UNIT_PICTURE := doc/fdpch480_units.png
-BENCH_DEFINES := -DDUT_TOP=fdpch480 -DNUM_CHANNELS=5
+BENCH_DEFINES := -DDUT_TOP=fdpch480 -DNUM_CHANNELS=5 -DCORE_PATH=u_fdpch.

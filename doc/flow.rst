@@ -511,6 +511,14 @@ edits added, removed, moved or resized any cell. Nets whose pins changed, new
 nets and tie nets whose loads changed included, lose their wires, and the
 patched layout is written as a DEF with ``changed_nets.txt``.
 
+The outputs of an idle spare are open, so the base layout keeps no way to
+them free, and wires of neighbouring nets may cover them. On the release 1.6
+layout of ``fdpch`` the trial change below stopped in the router with no
+access to the output of group 12's inverter. Every net with wiring on Metal1
+or Metal2 over a spare in use therefore loses its wires too and is listed
+with the changed nets: 11 nets in the trial on ``fdpch``, a clock leaf among
+them, and 13 on ``fdpch480``. Their pins stay as they were.
+
 The detailed router reroutes neighbours of what it routes, clock trunks
 included, whatever their wire type or hold. The changed nets are therefore
 routed in a scratch session of their own (``flow/eco_route.tcl``). It reads

@@ -86,6 +86,7 @@ if {$metal_only} {
     error "a metal-only change added, removed, moved or resized [llength $changed] cells, first [lindex $changed 0]"
   }
   set used 0
+  set used_boxes {}
   foreach inst [$block getInsts] {
     if {![string match $spare_prefix* [$inst getName]]} {
       continue
@@ -94,6 +95,7 @@ if {$metal_only} {
       $inst setDoNotTouch 1
     } elseif {![unused_spare $inst]} {
       incr used
+      lappend used_boxes [$inst getBBox]
     } elseif {![string match "*_flop_*" [$inst getName]]} {
       $inst setDoNotTouch 1
     }
@@ -118,6 +120,39 @@ if {$metal_only} {
       }
     }
   }
+
+  # spare pins under held wiring
+  # The outputs of an idle spare are open, so nothing kept a way to them free,
+  # and wires of neighbouring nets may cover them. Nets with wiring on Metal1
+  # or Metal2 over a spare in use are routed again with the changed nets.
+  set covering 0
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getName] in $rerouted} {
+      continue
+    }
+    set over 0
+    $shapes begin [$net getWire]
+    while {!$over && [$shapes next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] > 2} {
+        continue
+      }
+      foreach box $used_boxes {
+        if {[$shape xMin] < [$box xMax] && [$shape xMax] > [$box xMin]
+            && [$shape yMin] < [$box yMax] && [$shape yMax] > [$box yMin]} {
+          set over 1
+          break
+        }
+      }
+    }
+    if {$over} {
+      lappend rerouted [$net getName]
+      odb::dbWire_destroy [$net getWire]
+      incr covering
+    }
+  }
+
   set removed_nets 0
   dict for {name pins} $before {
     if {[$block findNet $name] eq "NULL"} {
@@ -131,7 +166,7 @@ if {$metal_only} {
   puts $list_file [join $rerouted "\n"]
   close $list_file
   write_def $eco_dir/patched.def
-  set lines [list "nets unwired for rerouting [llength $rerouted]" \
+  set lines [list "nets unwired for rerouting [llength $rerouted], $covering of them for wiring over spares in use" \
     "metal only: no cell added, removed, moved or resized; $used spare cells in use" \
     "run time [expr {[clock seconds] - $start_time}] s"]
   write_stage_report eco_edit $lines 0

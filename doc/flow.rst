@@ -79,7 +79,7 @@ stops if a fixed figure is off that grid.
 ``flow/levels/fdpch480.tcl``. Its first synthesis (38,838 cells, 836,498 um2
 of cells and 146,923 um2 of scan growth) gave the rule's L of 2,518.0 um by
 1,678.7 um (438 rows), on the grid a die of 2,518.08 um by 1,678.32 um with
-the notch corner at 1,511.04 um, 922.32 um, or 4,226,166 um2 against the
+the notch corner at 1,511.04 um, 922.32 um, or 4,226,144 um2 against the
 die-area goal of 4,400,000 um2. Its first placement held 1,029,425 um2 of
 cells. That placement already repairs setup to the full margin, so 3.5% of
 growth to the routed layout was assumed, which projected 51.3%, and the

@@ -14,8 +14,10 @@ tool takes more.
 Inputs
 ------
 
-The checks read the final layout by default. Any of them can be pointed at an
-earlier stage, such as ``CHECK_DEF=build/pnr/fdpch.placed.def``.
+The checks read the final layout of the level that ``LEVEL`` names
+(``fdpch`` by default, or ``fdpch480``) in ``build/LEVEL``. Any of them can
+be pointed at an earlier stage, such as
+``CHECK_DEF=build/fdpch/pnr/fdpch.placed.def``.
 
 .. list-table::
    :header-rows: 1
@@ -24,16 +26,16 @@ earlier stage, such as ``CHECK_DEF=build/pnr/fdpch.placed.def``.
      - Default
      - Contents
    * - ``CHECK_NETLIST``
-     - ``build/pnr/fdpch.final.v``
+     - ``build/LEVEL/pnr/LEVEL.final.v``
      - scan-stitched gate-level netlist
    * - ``CHECK_DEF``
-     - ``build/pnr/final.def``
+     - ``build/LEVEL/pnr/final.def``
      - layout
    * - ``CHECK_GDS``
-     - ``build/pnr/final.gds``
-     - merged GDS, top cell ``CHECK_GDS_TOP`` (``fdpch``)
+     - ``build/LEVEL/pnr/final.gds``
+     - merged GDS, top cell ``CHECK_GDS_TOP`` (the level's top)
    * - ``CHECK_SPEF``
-     - ``build/pnr/fdpch.spef``
+     - ``build/LEVEL/pnr/LEVEL.spef``
      - parasitics for the clock check, with ``CORNER`` in the name standing
        for ``slow``, ``fast`` or ``typ``
 

@@ -1610,19 +1610,53 @@ def case_event_held():
     return case
 
 
+def case_rescramble():
+    case = Case("rescramble", 3232, 256 + symbols(11))
+    timing = fm.FRAME_CHIPS - symbols(80) + 100
+    delays = [480, 484, 488, 492, 497, 502, 506, 511]
+    for c in range(fm.NUM_CELLS):
+        case.add_cell(c, case.new_cell(timing, delays))
+    case.enable_users(range(fm.NUM_CELLS))
+    case.standard_setup()
+
+    # under the workload's load every cell takes a new x state at two boundaries, three cells at a boundary, so a
+    # change goes to each slot of every cell and only that slot's reload flag makes its first pass rebuild the code.
+    # twelve cells at once would overflow the ready queue with rebuilds
+    changes = []
+    for n, boundary in enumerate(boundary_beats(case, timing, first=512)[1:9]):
+        chip = case.clear_chip(boundary - 128)
+        for c in range(3 * n % fm.NUM_CELLS, 3 * n % fm.NUM_CELLS + 3):
+            old = case.plan(c)
+            plan = CellPlan(timing, int(case.rng.integers(1, 1 << 18)), old.codes, old.delays, old.gains, old.bits)
+            case.write(chip, fm.cell_xstate_address(c), plan.xstate)
+            case.add_cell(c, plan, from_beat=boundary - 255)
+            changes.append((c, boundary))
+    case.final_reads(users=users((0, 0, 0), (11, -1, 9)), paths=(0, 95))
+
+    def check(case, model):
+        for c in range(fm.NUM_CELLS):
+            require(sum(cell == c for cell, _ in changes) == 2, f"rescramble: cell {c} changes {changes}")
+        for c, boundary in changes:
+            after = [k for beat, cell, _, k, _ in model.pass_log if cell == c and boundary <= beat < boundary + 256]
+            require(len(after) == fm.NUM_PATHS, f"rescramble: cell {c} passes {after} after boundary {boundary}")
+    case.checks.append(check)
+    return case
+
+
 CASES = [case_workload, case_delays_wrap, case_config_midrun, case_backpressure, case_sir,
          case_core_reset, case_apb_reset, case_sir_cadence, case_registers, case_aligned_zero, case_retime_load,
          case_paths_boundary, case_start_twice, case_strobe_hold, case_retime_reload, case_hold_write,
          case_walk_take, case_aligned_scan, case_reenable_path, case_scan_tie, case_hold_wake,
          case_walk_pop, case_input_wait_hold, case_input_wait_clear, case_input_wait_resets,
-         case_input_wait_burst, case_input_wait_read, case_dropped_read, case_event_resets, case_event_held]
+         case_input_wait_burst, case_input_wait_read, case_dropped_read, case_event_resets, case_event_held,
+         case_rescramble]
 
 
-# fdpch480 runs the cases whose stimulus or results follow the channel count, the resets and the read clears. the
-# scheduler's own cases do not depend on it and run on fdpch alone
+# fdpch480 runs the cases whose stimulus or results follow the channel count, the resets, the read clears and the
+# reload of every slot. the other cases of the scheduler do not depend on it and run on fdpch alone
 FIVE_CHANNEL_CASES = ["workload", "delays_wrap", "config_midrun", "backpressure", "sir", "core_reset", "apb_reset",
                       "sir_cadence", "registers", "input_wait_resets", "input_wait_read", "dropped_read",
-                      "event_resets", "event_held"]
+                      "event_resets", "event_held", "rescramble"]
 
 
 def main():

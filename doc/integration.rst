@@ -1,39 +1,64 @@
 Integration notes
 =================
 
-``fdpch`` is delivered as a hard macro for the chip's top level. It is an L
-whose top-right corner (the notch) is left to the down-converter. Signals are
-routed on Metal1 to Metal5, the supply grid uses Metal5 and TopMetal1, and the
-block's supply pins are its TopMetal1 straps. Nothing of the block is drawn on
-TopMetal2, which belongs to the chip.
+Two products are delivered as hard macros for the chip's top level:
+``fdpch``, with three correlator channels a pass for 240 emulated handsets,
+and ``fdpch480``, with five channels for 480. Both come from one RTL and
+have the same ports, clocks, modes, port budgets, supplies and cell list.
+They differ in outline, in the range of users and in ``PARAMS``
+(:doc:`interface`, *Products*). Each is an L whose top-right corner (the
+notch) is left to the down-converter. Signals are routed on Metal1 to
+Metal5, the supply grid uses Metal5 and TopMetal1, and the block's supply
+pins are its TopMetal1 straps. Nothing of either block is drawn on
+TopMetal2, which belongs to the chip. The two top cells have their own
+names, so both products can stand on one chip.
 
-The tables below come from the views of the release 1.4 layout, built from a
-clean checkout and signed off in run record 12. They are written by ``make
-views`` and copied here by ``make integration-tables``, so they are
+The tables below come from the views of the release 1.6 layouts, built from a
+clean checkout and signed off in run record 14. They are written by ``make
+views LEVEL=fdpch`` or ``LEVEL=fdpch480`` and copied into
+``doc/integration/LEVEL`` by ``make integration-tables``, so they are
 regenerated from any later layout. Figures in the text name their run.
 
-Release 1.5
------------
+Products and databases
+----------------------
 
-Release 1.5 is revision 1 of the die, a change of the metal and via masks of
-release 1.4 (:doc:`spec`, *Event registers in revision 1*). Reads of
-``DROPPED`` and ``INPUT_WAIT`` clear them, and ``PARAMS`` reads 0x00000013.
-For the chip team:
+.. list-table::
+   :header-rows: 1
 
-- Every layer below Metal1, TopVia1, TopMetal1 and TopMetal2 is that of
-  release 1.4, and so are the cells, pins, blockages and power grid of the
-  DEF (``make rev1-masks``). The masks to remake are listed in
-  ``masks_to_remake.txt`` of the views of the change (``make rev1-views``,
-  ``build/rev1/views``): Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4,
-  Via4 and Metal5. They were listed against
-  ``doc/integration/fdpch_release_1_4.digest``, which the views carry.
-- The LEF abstract equals that of release 1.4 byte for byte, antenna figures
-  included, since no net of a port is rerouted (``make rev1-footprint``).
-  The SDC of both modes is unchanged. The GDS, the netlist, the SPEF, the
-  timing models and the scan chain list are those of the change. The chains
-  are unchanged, since no spare flop is used.
-- ``spares_in_use.csv`` marks the eight spares of group 12 that revision 1
-  takes. The other 475 spares stay free for a later change.
+   * - Product
+     - Top cell
+     - Users
+     - Die (um)
+     - Database
+   * - ``fdpch480``, release 1.6
+     - ``fdpch480``
+     - 0 to 479
+     - 2,518.08 by 1,678.32
+     - the release 1.6 layout, rebuilt by ``make signoff`` from release
+       1.6's commit
+   * - ``fdpch``, release 1.6
+     - ``fdpch``
+     - 0 to 239
+     - 2,440.80 by 1,625.40
+     - a new layout of the revision 1 sources on the release 1.4 footprint,
+       the base of the next full-mask set of the 240-handset die, rebuilt by
+       ``make signoff`` from release 1.6's commit
+   * - ``fdpch`` in the fab, release 1.5
+     - ``fdpch``
+     - 0 to 239 (and the erratum below)
+     - 2,440.80 by 1,625.40
+     - release 1.4's layout with revision 1 on its metal masks, rebuilt and
+       signed off from a checkout of release 1.5's commit ``44b5c75`` on its
+       own, with that commit's limits
+
+The die in the fab and the release 1.6 ``fdpch`` share the footprint (outline,
+pins, supply pins and obstructions) and the function (revision 1), so the
+chip's top level takes either abstract. Their GDS, netlists, parasitics and
+timing models differ. Release 1.5's views, with the masks that revision 1
+remade (Metal1 to Metal5 and Via1 to Via4) and the digest of release 1.4
+they were listed against, are written by ``make rev1-views`` at that commit.
+A later metal-only change of that die starts from that commit and brings its
+base line back.
 
 Users above 239 on the released die
 -----------------------------------
@@ -96,76 +121,81 @@ to 511 did not change. The same bench on the release 1.6 sources got
 ``pslverr`` at 0x2F00 and 0x3DF0. Only the RTL was simulated, not the
 netlist of the die.
 
-Release 1.4
------------
-
-Release 1.4 is a new layout of the release 1.3 function (the register
-``INPUT_WAIT``, :doc:`interface`), with spare cells for later changes on the
-metal masks alone. For the chip team:
+``fdpch`` at release 1.6
+------------------------
 
 - The outline, the pins (shapes, layers and order), the supply pins and the
-  obstructions of the LEF abstract are those of release 1.2 and 1.3. ``make
+  obstructions of the LEF abstract are those of releases 1.2 to 1.5. ``make
   check-footprint`` compares them with the release 1.2 abstract by ``cmp``.
   The antenna figures of the pins (``ANTENNAGATEAREA``,
   ``ANTENNADIFFAREA``, ``ANTENNAPARTIAL*`` and ``ANTENNAMAX*``) follow the
-  new wires and gates behind each pin and differ from release 1.2, so the
-  chip's antenna check must read the new abstract.
+  wires and gates behind each pin, so 467 antenna lines differ from release
+  1.2, and the chip's antenna check must read the new abstract.
 - The GDS, the scan-inserted netlist, the SPEF, the timing models of both
   modes and the scan chain list are new. The SDC of both modes is unchanged.
-- The layout carries spare cell groups (:doc:`spec`, *Spare cells*), listed
-  by ``make views`` in ``spares.csv`` (instance, cell, group, place and
-  orientation of each spare) and ``spare_groups.csv`` (one line a group),
+- The layout carries 23 spare cell groups (:doc:`spec`, *Spare cells*),
+  listed by ``make views`` in ``spares.csv`` (instance, cell, group, place
+  and orientation of each spare) and ``spare_groups.csv`` (one line a group),
   and in the table below. A later metal-only change rewires them on Metal1
   to Metal5 and vias, with base layers and fill as they are. A change in the
   ``pclk`` domain needs a spare flop's clock pin rewired from its
   ``clk_core`` leaf.
-- The scan chains hold the 9,210 functional flops, 1,152 on chains 0 and 1
-  and 1,151 on the others. The 23 spare flops are on no chain.
 
 .. csv-table::
-   :file: integration/spare_groups.csv
+   :file: integration/fdpch/spare_groups.csv
+   :header-rows: 1
+
+``fdpch480`` at release 1.6
+---------------------------
+
+- The outline is its own L, 3:2 with the notch of 0.4 W by 0.45 H, sized
+  from its first synthesis and placement (:doc:`flow`, *Sizing*). The
+  macros, read channels and pin edges follow ``fdpch``'s, and the pins keep
+  the same order on each edge.
+- Its 24 spare cell groups are listed as ``fdpch``'s.
+
+.. csv-table::
+   :file: integration/fdpch480/spare_groups.csv
    :header-rows: 1
 
 Views
 -----
 
-``make views`` writes the views into ``build/views``, and builds the routed
-layout and its GDS first where they are missing.
+``make views LEVEL=...`` writes the views of a level into
+``build/LEVEL/views``, and builds the routed layout and its GDS first where
+they are missing. The files are named after the top cell (``LEVEL`` below).
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
-   * - ``fdpch.gds``
+   * - ``LEVEL.gds``
      - layout merged with the kit's standard cells and SRAM macros, checked
        to hold no TopMetal2 shape
-   * - ``fdpch.lef``
+   * - ``LEVEL.lef``
      - abstract: pins, supply pins on TopMetal1, the outline of the L and
        obstructions on Metal1 to Metal5
-   * - ``fdpch.v``
+   * - ``LEVEL.v``
      - scan-inserted netlist of the routed layout, without filler cells
-   * - ``fdpch_slow.spef``, ``fdpch_fast.spef``
+   * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
      - extracted parasitics of the routed layout
-   * - ``fdpch_slow.lib``, ``fdpch_fast.lib``
+   * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``
      - timing models of the functional mode at 1.08 V, 125 C and at 1.32 V,
        -40 C
-   * - ``fdpch_shift_slow.lib``, ``fdpch_shift_fast.lib``
+   * - ``LEVEL_shift_slow.lib``, ``LEVEL_shift_fast.lib``
      - timing models of the scan shift mode at the same two corners
    * - ``func.sdc``, ``shift.sdc``
      - constraints of the two modes for the block's netlist, without the
        sign-off's SDC procedures
    * - ``scan_chains.txt``
-     - length and end flops of each scan chain, traced in ``fdpch.v``
+     - length and end flops of each scan chain, traced in ``LEVEL.v``
    * - ``spares.csv``, ``spare_groups.csv``
      - every spare instance with its cell, group, place and orientation, and
        each group with its centre, cell count and area
    * - ``spares_in_use.csv``
      - the spare table with a column ``in_use``, 1 for each spare that a
-       change has taken (none in release 1.4, eight in revision 1)
-   * - ``masks_to_remake.txt``, ``fdpch_release_1_4.digest``
-     - revision 1 only: the metal and via masks that differ from release
-       1.4, and the digest of release 1.4 that they were listed against
+       change has taken (none in release 1.6)
    * - ``cell_list.py``, ``liberty.py``, ``cell_list.sh``
      - the script that derives the approved cell list from the kit's slow
        Liberty, and the command that runs it
@@ -181,8 +211,12 @@ fab's list.
 Outline
 -------
 
-.. csv-table::
-   :file: integration/outline.csv
+.. csv-table:: Outline of ``fdpch``
+   :file: integration/fdpch/outline.csv
+   :header-rows: 1
+
+.. csv-table:: Outline of ``fdpch480``
+   :file: integration/fdpch480/outline.csv
    :header-rows: 1
 
 Coordinates are in um from the block's origin at the lower-left corner. LEF
@@ -207,8 +241,12 @@ place the down-converter in the notch and route over it on every layer.
 Pins
 ----
 
-.. csv-table::
-   :file: integration/pins.csv
+.. csv-table:: Pins of ``fdpch``
+   :file: integration/fdpch/pins.csv
+   :header-rows: 1
+
+.. csv-table:: Pins of ``fdpch480``
+   :file: integration/fdpch480/pins.csv
    :header-rows: 1
 
 Signal pins are 0.72 um deep and 0.2 um wide, on Metal2 along the bottom edge
@@ -223,8 +261,12 @@ output, one pair in each eighth of the height.
 Supply and grid
 ---------------
 
-.. csv-table::
-   :file: integration/supplies.csv
+.. csv-table:: Supply pins of ``fdpch``
+   :file: integration/fdpch/supplies.csv
+   :header-rows: 1
+
+.. csv-table:: Supply pins of ``fdpch480``
+   :file: integration/fdpch480/supplies.csv
    :header-rows: 1
 
 The supply pins are vertical TopMetal1 straps over the whole height of each
@@ -255,10 +297,11 @@ and a toggle handshake, so the chip needs no relation between the two.
 The block contains its own clock trees from the two ports. The SRAM clock
 pins are driven by a separate tree that clocks them about 1.0 ns before the
 registers at the slow corner, so that the macro inputs meet their hold times.
-In the routed layout of run record 12 the macros led the mean register by
-0.995 to 1.113 ns at the slow corner (mean register 2.075 ns after the port)
-and by 0.417 to 0.463 ns at the fast corner (mean register 0.889 ns), from
-the flow's final report. This advance is inside the block and inside its
+In the routed layouts of run record 14 the macros led the mean register of
+``fdpch`` by 0.910 to 1.042 ns at the slow corner (mean register 2.080 ns
+after the port) and by 0.395 to 0.434 ns at the fast corner (0.884 ns), and
+those of ``fdpch480`` by 0.988 to 1.052 ns (1.972 ns) and 0.437 to 0.458 ns
+(0.852 ns), from the flow's final reports. This advance is inside the block and inside its
 timing models. The chip sees only the insertion delay from the port to the
 earliest and latest sink, which the models give as clock tree arcs (table
 below).
@@ -301,9 +344,10 @@ ports straight through and every clock gate is open. ``pclk`` is not used.
 The scan outputs are gated by ``test_mode`` and stay low in functional
 operation, where ``test_mode`` and ``scan_en`` must be held low.
 
-In the netlist of run record 12, chains 0 and 1 hold 1,152 flops and chains
-2 to 7 hold 1,151 (9,210 in all), from ``scan_chains.txt`` of the views. The
-23 spare flops are on no chain.
+In the netlists of run record 14, from ``scan_chains.txt`` of the views,
+``fdpch``'s chains 0 and 1 hold 1,152 flops and chains 2 to 7 hold 1,151
+(9,210 in all), and ``fdpch480``'s chains 0 and 1 hold 1,266 and chains 2
+to 7 hold 1,265 (10,122). The 23 and 24 spare flops are on no chain.
 Only the shift mode has constraints. Capture cycles (``test_mode`` high,
 ``scan_en`` low) are not timed by any delivered SDC, and no test patterns
 are delivered.
@@ -330,14 +374,18 @@ parasitics of both corners loaded, and ``scripts/handoff_timing.tcl`` reads
 each delivered file back at each corner in a session of its own, where any
 warning stops the views step.
 
-.. csv-table::
-   :file: integration/constraints.csv
+.. csv-table:: Reference pins and slack of ``fdpch``
+   :file: integration/fdpch/constraints.csv
+   :header-rows: 1
+
+.. csv-table:: Reference pins and slack of ``fdpch480``
+   :file: integration/fdpch480/constraints.csv
    :header-rows: 1
 
 The slack is that of the whole mode at the corner, with the views' own
 parasitics. In the functional mode it agrees within 1 ps with the flow's
 final report. The reference pins name
-instances of ``fdpch.v``. At the chip level they take the block's instance
+instances of ``LEVEL.v``. At the chip level they take the block's instance
 path in front. The delivered files propagate the clocks, because the trees
 are built.
 
@@ -347,8 +395,8 @@ Timing models
 Each model is written by the place-and-route tool in a session that holds
 only its own corner, from its mode's constraints without
 ``set_driving_cell`` and with the views' parasitics of that corner. The
-functional models are ``fdpch_slow.lib`` and ``fdpch_fast.lib``. The shift
-models, ``fdpch_shift_slow.lib`` and ``fdpch_shift_fast.lib``, are those
+functional models are ``LEVEL_slow.lib`` and ``LEVEL_fast.lib``. The shift
+models, ``LEVEL_shift_slow.lib`` and ``LEVEL_shift_fast.lib``, are those
 with which the chip times its scan chains.
 ``scripts/compare_models.tcl`` times the same arcs on the model and on the
 routed block in each mode and at each corner, with zero port delays, zero
@@ -356,8 +404,12 @@ uncertainty, the mode's clocks, case analysis and derates, 20 fF loads and a
 0.0966 ns input transition (a breakpoint of the models' tables). In the
 shift mode the compared ports are ``scan_in`` and ``scan_out``.
 
-.. csv-table::
-   :file: integration/models.csv
+.. csv-table:: Model against block of ``fdpch``
+   :file: integration/fdpch/models.csv
+   :header-rows: 1
+
+.. csv-table:: Model against block of ``fdpch480``
+   :file: integration/fdpch480/models.csv
    :header-rows: 1
 
 Setup, hold and clock-to-output arcs agree with the block within 3 ps in
@@ -399,7 +451,7 @@ Sources of the figures
 The five tables are written by ``make views`` (``scripts/pin_table.py``
 from ``final.def``, ``scripts/view_tables.py`` from the timing sessions) and
 copied here by ``make integration-tables``. The text takes the macro clock
-advance from ``build/pnr/reports/final.txt``, the IR drop, power and the
+advance from ``build/LEVEL/pnr/reports/final.txt``, the IR drop, power and the
 sign-off clock arrival from the whole sign-off run, and the chain lengths
 from ``scan_chains.txt``. These figures must be taken again from each new
 routed layout.

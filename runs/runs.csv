@@ -36,3 +36,13 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 13_release_1_5_signoff,05e36f9,signed off (SIGNOFF PASS) base and change from a clean checkout,1.112,0,0.090 (fast),0,0,975334,make signoff --record; fdpch 30 and fdpch-rev1 31 checks passed; 0 cells changed; 26 nets rerouted; 9 masks; own checks of both passed; 59 min
 13_release_1_5,44b5c75,released (SIGNOFF PASS with --release) base and change from a clean checkout,1.112,0,0.090 (fast),0,0,975334,make signoff --release; fdpch 31 checks and 18 faults; fdpch-rev1 32 checks and 8 faults; records 17 of 17 each; own checks of both passed; 42 min
 13_release_1_5_ci,44b5c75,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run; 13 min
+14_fdpch480_synthesis,f0aee3c,synthesis,n/a,n/a,n/a,n/a,n/a,836498,fdpch480 first synthesis; 38838 cells; 10122 flops; unit-named 39207 cells (make channel-counts)
+14_fdpch480_first_place,85baa97 (working tree),placement,0.847,0,0.069 (fast),n/a,n/a,1029425,fdpch480 sized L 2518.08 x 1678.32; macro clock advance as ideal latency; setup repaired to 0.8 ns; projected 51.3%
+14_fdpch480_first_route,85baa97 (working tree),routed,0.953 (flow),0,0.086 (fast),0,0,1083331,fdpch480 first route; sign-off without function checks: setup +1.171 ns hold +0.096 ns; 20 checks passed; 51.9%
+14_fdpch480_corner_region,85baa97 (working tree),routed,0.273 (flow),0,n/a,0,0,1112467,despreader registers held at the inner corner: placed +0.391 ns; tree -1.245 ns; 52.7%; dropped
+14_fdpch480_corner_region_codegen,85baa97 (working tree),placement,-0.200,-0.616,0.066 (fast),n/a,n/a,n/a,despreader and code generator held at the inner corner: placed -0.200 ns; dropped
+14_fdpch_first_route,85baa97 (working tree),routed,0.866 (flow),0,0.076 (fast),0,0,984167,fdpch on the release 1.4 footprint: 52.1% over the 52% limit; 904 clock buffers of buf_8
+14_fdpch_no_advance,85baa97 (working tree),routed,0.851 (flow),0,n/a,0,0,989710,placement without the macro clock advance as in release 1.4: 52.3%
+14_fdpch_margin_06,85baa97 (working tree),routed,0.745 (flow),0,n/a,0,0,983330,tree setup margin 0.6 ns: 52.1%; dropped
+14_fdpch_leaf_buffers,648d48d,routed,0.912 (flow),0,0.082 (fast),0,0,976592,tree leaves on buf_2 and buf_4: 51.88%; clock slew 197.9 ps slow
+14_fdpch480_leaf_buffers,648d48d,routed,0.840 (flow),0,0.063 (fast),0,0,1084971,fdpch480 with the same flow: 51.91%; clock slew 171.3 ps slow

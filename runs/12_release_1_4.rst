@@ -199,12 +199,12 @@ centre of each of the correlators, combiner, SIR unit, register block and
 scheduler, the rest on the lattice over both arms
 and its repairs at the edges. ``spares.csv`` and ``spare_groups.csv`` of the
 views list every instance and group, and
-``doc/integration/spare_groups.csv`` is the group table of the hand-off.
+``doc/integration/release_1_4_spare_groups.csv`` is the group table of the hand-off.
 Each group holds 21 cells on 263.09 um2, the whole 6,051 um2 (0.19% of the
 core), and the farthest row site lies 376.9 um from a group centre.
 
 .. csv-table:: Spare groups of release 1.4 (``spare_groups.csv`` of the views)
-   :file: ../doc/integration/spare_groups.csv
+   :file: ../doc/integration/release_1_4_spare_groups.csv
    :header-rows: 1
 
 The trial metal-only change of ``make check-metal-eco`` took

@@ -41,7 +41,7 @@ plusargs = ["+test=aligned_zero", "+test=retime_load", "+test=paths_boundary", "
             "+test=strobe_hold", "+test=retime_reload", "+test=hold_write", "+test=walk_take",
             "+test=aligned_scan", "+test=reenable_path", "+test=scan_tie", "+test=hold_wake",
             "+test=walk_pop", "+test=paths_boundary +stalls +seed=1",
-            "+test=hold_write +stalls +seed=3"]
+            "+test=hold_write +stalls +seed=3", "+test=rescramble"]
 
 # input wait: long waits, clears, both resets and bursts under stalls
 [[extra_bench]]
@@ -49,6 +49,12 @@ top = "fdpch_tb"
 files = ["tb/fdpch_tb.sv"]
 plusargs = ["+test=input_wait_hold", "+test=input_wait_clear", "+test=input_wait_resets",
             "+test=input_wait_burst +stalls +seed=5"]
+
+# read clears of revision 1: reads against waits and drops, reads cut by resets, reads held by the walk
+[[extra_bench]]
+top = "fdpch_tb"
+files = ["tb/fdpch_tb.sv"]
+plusargs = ["+test=input_wait_read", "+test=dropped_read", "+test=event_resets", "+test=event_held"]
 
 # clock-domain crossings of the APB bridge
 [[crossing]]

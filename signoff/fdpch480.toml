@@ -33,6 +33,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
+# resets in each cycle of a transfer from a random start, delays and code changes mid-run, input wait across resets
+[[extra_bench]]
+top = "fdpch_tb"
+files = ["tb/fdpch_tb.sv"]
+defines = { DUT_TOP = "fdpch480", NUM_CHANNELS = "5" }
+plusargs = ["+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",
+            "+test=reset_apb +verilator+rand+reset+2 +verilator+seed+11", "+test=delays_wrap",
+            "+test=config_midrun +stalls +seed=2", "+test=input_wait_resets"]
+
 # clock-domain crossings of the APB bridge
 [[crossing]]
 scheme = "synchroniser"

@@ -1479,7 +1479,8 @@ channels load the record queue most, for one symbol period of 7,680 cycles.
      - first, never delayed
    * - record queue
      - 96 (48 writes, 48 reads) on average
-     - up to 48 writes within one pass
+     - one write for each user of the cell that the SIR unit finishes, four
+       at five channels
    * - offer reads
      - 216 (an entry and its path's start flags for 96 passes, and 12 offers
        read again when a window opens)

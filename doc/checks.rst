@@ -666,9 +666,8 @@ copies of the first routed layouts of both levels in release 1.6, with each
 level's spare table written there by ``make spare-table``, by hand and
 through the sign-off command, and each failed as below. The lines are those
 of ``fdpch``. In ``fdpch480`` the names carry ``u_fdpch.`` and the last group
-is 23. The late read clears failed the exact bench at ``fdpch480`` only when
-the bench's ``CORE_PATH`` define was given on the command line, because the
-level's bench defines lack it.
+is 23. The exact bench of ``fdpch480`` takes ``CORE_PATH=u_fdpch.`` from
+the level's bench defines (``flow/levels/fdpch480.mk``).
 
 .. list-table::
    :header-rows: 1

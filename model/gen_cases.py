@@ -582,7 +582,9 @@ def case_config_midrun():
 
 
 def case_backpressure():
-    case = Case("backpressure", 404, 256 + symbols(27))
+    # four codes a cell give twice the records a symbol, so five channels fill the queue in half the hold
+    held = symbols(20 if fm.NUM_CHANNELS == 3 else 10)
+    case = Case("backpressure", 404, 256 + symbols(7) + held)
     delays = [0, 40, 96, 150, 230, 310, 400, 505]
     for c in range(fm.NUM_CELLS):
         case.add_cell(c, case.new_cell(180 + 20 * c, delays, profile=4.0))
@@ -590,20 +592,24 @@ def case_backpressure():
     case.standard_setup()
     hold = 256 + symbols(4) + 10
     case.add(fm.Control(hold, fm.KIND_HOLD))
-    case.add(fm.Control(hold + symbols(20), fm.KIND_RELEASE))
+    case.add(fm.Control(hold + held, fm.KIND_RELEASE))
     case.final_reads(users=users((0, 0, 7), (10, 0, 0)), paths=(5,), dropped=False)
 
     def check(case, model):
-        after = [r for r in model.records if r.ready_beat > hold + symbols(20) + 64]
+        after = [r for r in model.records if r.ready_beat > hold + held + 64]
         require(len(after) > 50 and not any(r.uncertain for r in after), "backpressure: no certain tail")
     case.checks.append(check)
     return case
 
 
 def case_sir():
-    # with seed 505 at five channels the first record of a clean user came out with N = 1, from noise on antenna 1
-    # through the unfiltered first estimate, so that channel count takes a draw of its own
-    case = Case("sir", 505 if fm.NUM_CHANNELS == 3 else 5050, 256 + symbols(28))
+    # five channels give twice the records a symbol, so fewer symbols are enough. there seed 505 gave the first
+    # record of a clean user N = 1, from noise on antenna 1 through the unfiltered first estimate, so five channels
+    # take a draw of their own
+    if fm.NUM_CHANNELS == 3:
+        case = Case("sir", 505, 256 + symbols(28))
+    else:
+        case = Case("sir", 5050, 256 + symbols(18))
     case.filter = 2 | 3 << 8 | 4 << 16
     clean = case.new_cell(700, [40], gains=[(1.0, 0.0)])
     clean.pilot, clean.amplitude, clean.exact = 4, 6, True
@@ -1500,7 +1506,9 @@ def case_input_wait_read():
 
 
 def case_dropped_read():
-    case = Case("dropped_read", 2727, 256 + symbols(20))
+    # five channels drop twice the records a symbol, so their hold is about half as long
+    held = symbols(15 if fm.NUM_CHANNELS == 3 else 8)
+    case = Case("dropped_read", 2727, 256 + symbols(5) + held)
     delays = [0, 40, 96, 150, 230, 310, 400, 505]
     for c in range(fm.NUM_CELLS):
         case.add_cell(c, case.new_cell(180 + 20 * c, delays, profile=4.0))
@@ -1510,7 +1518,7 @@ def case_dropped_read():
     # the queue fills about three symbols into the hold. from then on records are dropped in bursts while reads
     # of DROPPED follow each other back to back, so that drops fall in every cycle of a read
     hold = 256 + symbols(2) + 10
-    release = hold + symbols(15)
+    release = hold + held
     case.read(hold - 1, fm.REG_DROPPED)
     case.add(fm.Control(hold, fm.KIND_HOLD))
     # a pause of 0 to 22 cycles before each chip's reads moves them against the pass that drops the records

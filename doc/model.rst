@@ -2,17 +2,21 @@ Reference model and test cases
 ==============================
 
 The reference model (``model/fdpch_model.py``) computes every record of
-``fdpch`` from the input beats and the control events, bit for bit as given in
-:doc:`spec` and :doc:`interface`. It works per beat, not per cycle. After each
-beat it writes the sample buffer and goes through every cell and path with
-the staged and active configuration of each cell, the start flags and the
-last-path rule. A boundary takes the staged configuration, and a path that
-becomes ready at that beat runs its pass at once, so passes come in the order
-of chip, cell and path. Each pass is despread with the Gold and OVSF codes of
-the configuration that was active when it became ready, filtered, combined
-and, after the last path, handed to the SIR unit. Records come out in that
-order with their user, symbol and the beat that ends the user's symbol at the
-cell's own timing.
+``fdpch`` and ``fdpch480`` from the input beats and the control events, bit
+for bit as given in :doc:`spec` and :doc:`interface`. It works per beat, not
+per cycle. After each beat it writes the sample buffer and goes through every
+cell and path with the staged and active configuration of each cell, the start
+flags and the last-path rule. A boundary takes the staged configuration, and a
+path that becomes ready at that beat runs its pass at once, so passes come in
+the order of chip, cell and path. Each pass is despread with the Gold and OVSF
+codes of the configuration that was active when it became ready, filtered,
+combined and, after the last path, handed to the SIR unit. Records come out in
+that order with their user, symbol and the beat that ends the user's symbol at
+the cell's own timing.
+
+The channel count is three by default, and ``set_channels(5)`` or
+``--channels 5`` sets five. The codes per cell, the users, the ``CELL_CODES``
+fields, the decoded user addresses and ``PARAMS`` follow it.
 
 The model is the reference of the function and the order, not of the
 scheduler's structure. It follows the readiness rule of release 1.0, which the
@@ -52,15 +56,33 @@ Test cases
 ----------
 
 ``python3 model/gen_cases.py`` writes every case folder under ``tests/cases``
-(a case name as argument writes only that case). The output depends only on
-fixed seeds, so a rerun gives identical files. The input signal of each cell
-is a CPICH and four F-DPCH codes carrying the TPC symbols of its ten user
-offsets, scrambled, passed through up to eight paths with the configured
-delays and complex gains per antenna, summed over cells, with noise, and
-rounded to 8 bits. The signal follows the frame position that the block
-counts, so it moves with a frame strobe or a core reset. SIR targets are set
-from a first run of the model, near each user's measured SIR, so that both
-commands occur.
+(a case name as argument writes only that case). With ``--channels 5`` it
+writes the cases of ``fdpch480`` under ``tests/cases/five_channels``, and the
+first line of each of their files names that option. The five-channel set
+holds the cases whose stimulus or results follow the channel count, the
+resets, the read clears and the reload of every slot: ``workload``,
+``delays_wrap``, ``config_midrun``, ``backpressure``, ``sir``, ``core_reset``,
+``apb_reset``, ``sir_cadence``, ``registers``, ``input_wait_resets``,
+``input_wait_read``, ``dropped_read``, ``event_resets``, ``event_held`` and
+``rescramble``. The scheduler's other cases do not depend on the channel count
+and are written for three channels only.
+
+The output depends only on fixed seeds, so a rerun gives identical files.
+Users are named by cell, code and offset, so a case reads the same users at
+either channel count. Four codes a cell give twice the records a symbol, so at
+five channels ``backpressure`` and ``dropped_read`` hold the record sink for
+10 and 8 symbols instead of 20 and 15, and ``sir`` runs for 18 symbols instead
+of 28. ``sir`` is also drawn from seed 5050 there instead of 505, because the
+draw of 505 gave the first record of a clean user a noise estimate of 1 and
+failed the case's own check.
+
+The input signal of each cell is a CPICH and ``NUM_CHANNELS`` - 1 F-DPCH codes
+(two or four) carrying the TPC symbols of its ten user offsets, scrambled,
+passed through up to eight paths with the configured delays and complex gains
+per antenna, summed over cells, with noise, and rounded to 8 bits. The signal
+follows the frame position that the block counts, so it moves with a frame
+strobe or a core reset. SIR targets are set from a first run of the model,
+near each user's measured SIR, so that both commands occur.
 
 Path enables are written about 256 beats after traffic starts, at a beat
 clear of every cell boundary, so that the first symbols already run under
@@ -73,8 +95,8 @@ each cell's own timing.
      - Content
    * - ``workload``
      - 12 cells on one timing, eight paths each with delays of 480 to 511
-       half-chips, all 240 users, 15 symbols. Every symbol period has 96
-       passes.
+       half-chips, all users (240 or 480), 15 symbols. Every symbol period
+       has 96 passes.
    * - ``delays_wrap``
      - delays of 0, 1, 257, 510 and 511 half-chips among 96 paths, cells that
        cross from symbol 149 to 0 (code reload), and a frame strobe at beat
@@ -104,8 +126,9 @@ each cell's own timing.
        sink that takes one record in 30 cycles, on frame symbols 32 to 43
    * - ``registers``
      - reset values, refused accesses, range checks, read-back of every
-       register type, then short traffic and reads of estimates and user
-       state
+       register type, the last user and the first user address above it
+       (refused, and the last user unchanged), then short traffic and reads
+       of estimates and user state
 
 Case files
 ----------

@@ -119,7 +119,8 @@ Runs
      - Covers
    * - ``+test=workload``
      - sustained load: 96 passes per symbol and the record latency with 12
-       aligned cells and delays of 480 to 511 half-chips (review R1), 240 users
+       aligned cells and delays of 480 to 511 half-chips (review R1), all 240
+       users (480 in ``fdpch480``)
    * - ``+test=delays_wrap``
      - delays of 0, 1, 257, 510 and 511 half-chips, symbols across the frame
        wrap, a frame strobe mid-run, a code change while passes of the
@@ -145,20 +146,20 @@ Runs
      - APB reset in mid-traffic, cleared registers, configuration rewritten
    * - ``+test=registers``
      - reset values, refused accesses, range checks, read-back of every
-       register type
+       register type, the last user and the first user address above it
+       (finding D5, see *Probe of the user registers*)
    * - ``+test=reset_core`` (random start)
      - core reset alone in each cycle of an APB write and read (R2)
    * - ``+test=reset_apb`` (random start)
      - APB reset alone in each cycle of an APB write and read (R2)
 
-Fifteen more runs use the same testbench as the sign-off's extra bench
+Sixteen more runs use the same testbench as the sign-off's extra bench
 (``[[extra_bench]]`` in ``signoff/fdpch.toml``). The first seven cases were
 written for the review of the release 1.1 storage (:doc:`design_review`) and
-for two mutants, and are locked as well. The rest were written for the
-review of the release 1.2 scheduler and for one mutant, and two replay locked
-cases with input bursts. They count for coverage and mutants while working
-but not at a release, where the locked runs above alone must meet the
-bars.
+for two mutants. The rest were written for the review of the release 1.2
+scheduler and for one mutant, and two replay cases of the bench with input
+bursts. They count for coverage and mutants while working but not at a
+release, where the runs above alone must meet the bars.
 
 .. list-table::
    :header-rows: 1
@@ -210,8 +211,12 @@ bars.
      - frame strobes that cut a cell's window while the loader ends the old
        one, swept around the walk of that cell (U1)
    * - ``+test=paths_boundary +stalls +seed=1``, ``+test=hold_write +stalls +seed=3``
-     - the locked cases under input bursts that put six chips between the
+     - the two cases under input bursts that put six chips between the
        input and the walk (V1)
+   * - ``+test=rescramble``
+     - every cell takes a new x state at two boundaries, three cells at a
+       boundary, under the ``workload`` load, so that each slot's reload
+       flag alone makes the first pass rebuild the code (release 1.6)
 
 ``start_twice``, ``strobe_hold`` and ``hold_write`` fail on the RTL from
 before the review's fixes (a start flag lost on symbol 83, and beats refused
@@ -654,7 +659,7 @@ Results
        exact bench and ten by runs of the bench
 
 Weaknesses of the revision 1 benches
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - By the rule, a read clears ``INPUT_WAIT`` at A but returns waits only up
   to A - 2, so the refused edge A - 1 is counted in neither read. A wait of
@@ -672,6 +677,222 @@ Weaknesses of the revision 1 benches
 - The exact bench takes the clear of a cut read from ``live`` and the reset
   synchronizer, both by hierarchical names, and assumes that DECODE of a
   register access lasts one cycle.
+
+Two products
+------------
+
+``fdpch`` and ``fdpch480`` are verified by the same benches, each of which
+takes the product from defines. With no define given a bench tests ``fdpch``
+as before, so every run of ``fdpch`` is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 20 42
+
+   * - Define
+     - ``fdpch`` (default)
+     - ``fdpch480``
+     - Read by
+   * - ``DUT_TOP``
+     - ``fdpch``
+     - ``fdpch480``
+     - testbench, scan shift bench, unknown-output bench, exact
+       ``INPUT_WAIT`` bench
+   * - ``NUM_CHANNELS``
+     - 3
+     - 5
+     - testbench, unknown-output bench
+   * - ``CORE_PATH``
+     - empty
+     - ``u_fdpch.``
+     - exact ``INPUT_WAIT`` bench
+
+The sign-off command gives the testbench the defines of the ``bench`` entry
+of ``design480.json`` and of each ``[[extra_bench]]`` of
+``signoff/fdpch480.toml``. The four-state benches take them as ``-D`` options
+of the simulator.
+
+``NUM_CHANNELS`` sets the users (120 (``NUM_CHANNELS`` - 1)), the expected
+``PARAMS`` (0x00000013 or 0x00000015), the bits of ``CELL_CODES[11]`` that the
+reset runs write, and the folder of the cases, ``tests/cases`` at three
+channels and ``tests/cases/five_channels`` at five (``+cases=DIR`` still
+overrides it). The testbench stops with any other count, for which no cases
+are written. The unknown-output bench plays the ``workload`` of the same
+folder. ``CORE_PATH`` is put in front of the internal names that the exact
+bench watches and forces: ``u_cfg_regs.acknowledge_toggle``,
+``u_cfg_regs.live``, the second stages of both reset synchronizers of
+``clk_core``, ``u_record_out.drop`` and ``u_record_out.dropped_count``. On the
+RTL it becomes part of the hierarchical path. In a flat netlist it is pasted
+into the escaped name (``dut.\u_fdpch.u_cfg_regs.live``), which the four-state
+simulator reads and Verilator does not, so the netlist form of the exact bench
+runs in the four-state simulator only. With these defines the exact bench
+passed on the RTL and on the synthesized netlist of each product (0
+mismatches), the unknown-output bench passed on the RTL of each (0 unknown
+outputs), and the scan shift bench passed on the final netlist of the
+``fdpch480`` layout in the build at that time (0 failing chains). Without
+``CORE_PATH`` the exact bench does not elaborate on ``fdpch480``.
+
+The ``workload`` run counts the users whose record matched an expected record,
+prints ``FIGURE users_served N`` and fails when N is below the product's
+users. The five-channel ``workload`` expects 672 records over 14 symbols, so
+each of the 480 users has at least one.
+
+Runs of fdpch480
+~~~~~~~~~~~~~~~~
+
+The bench of ``fdpch480`` plays the five-channel cases (:doc:`model`). Its
+checks are those of ``fdpch``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Covers
+   * - ``+test=workload``
+     - 12 aligned cells with 96 paths and all 480 users: 96 passes per
+       symbol, the record latency and the users served
+   * - ``+test=registers``
+     - as in ``fdpch``, with four codes in ``CELL_CODES``, ``PARAMS``
+       0x00000015, user 479 and the refused user address 0x3E00
+   * - ``+test=core_reset``, ``+test=apb_reset``
+     - a reset of one domain in mid-traffic and an access right after it
+   * - ``+test=backpressure``
+     - ``m_axis_rec_tready`` low for 10 symbols with 96 paths, records dropped
+   * - ``+test=sir``, ``+test=sir_cadence``
+     - the SIR unit at four users a cell symbol: a noise-free cell of four
+       codes whose N stays 0, noisy cells with both commands, and cells whose
+       last paths end on successive passes with a slow record sink
+   * - ``+test=input_wait_read``, ``+test=dropped_read``,
+       ``+test=event_resets``, ``+test=event_held``
+     - the read clears of revision 1
+   * - ``+test=rescramble``
+     - a new x state for every cell in both of its slots under full load
+
+The extra bench (``[[extra_bench]]`` of ``signoff/fdpch480.toml``) adds the
+random-start runs ``reset_core`` and ``reset_apb``, ``delays_wrap``,
+``config_midrun +stalls +seed=2`` and ``input_wait_resets``.
+
+The random-start runs were meant to fill the bench's last places. With
+``reset_core`` as its twelfth run, the bench and its extra runs caught 25 of
+the 30 mutants drawn over all modules, one short of the bar, and mutant 20 (the reload flag
+of one slot of cell 3 rewritten in every cycle, so that a reload is lost) was
+among the survivors. ``rescramble`` was written for it and catches it, and it
+took the twelfth place because the bench alone must meet the bars at a
+release. Mutant 104 (the write strobe of cell 11's registers stuck at 1) is
+caught by ``reset_core`` alone, which is now in the extra bench.
+
+The other cases of ``fdpch``, those of the scheduler and
+``input_wait_hold``, ``input_wait_clear`` and ``input_wait_burst``, do not
+depend on the channel count and run on ``fdpch`` only. Written at five
+channels into a scratch folder, all of them except ``aligned_scan`` were
+generated, and each passed in the sign-off's mutant build of ``fdpch480``
+with no mutant on. At five channels ``aligned_scan`` reads the estimate of a
+path that its draw leaves disabled, which the generator refuses.
+
+``fdpch`` keeps its bench. Its extra benches add the four read-clear cases of
+revision 1, which the revision's own configuration ran before, and
+``rescramble``.
+
+Probe of the user registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``registers`` case of each product writes ``USER_CTRL`` of the last user
+(239 or 479) and reads it back, then writes 0x80000ABC to ``USER_CTRL`` of the
+first user address above it (0x2F00 or 0x3E00), reads the three words of
+that user, and reads the last user again. Every access above the last user
+must end with ``pslverr`` and read data 0, and the last user must still read
+0x00000123.
+
+Release 1.5's RTL (commit ``44b5c75`` with the RTL part of its revision 1
+patch applied, in a scratch copy) decodes users up to 479 at three channels.
+The testbench of this release, built on it in Verilator, fails the
+``registers`` case at the write::
+
+    BENCH FAIL: control entry 49 (chip 0): write of 80000abc to 2f00 ended with pslverr 0, expected 1 (at 7314.170 ns, run registers)
+
+The same build on the present RTL passes. On ``44b5c75`` without the patch
+the case fails earlier, at ``read of 0004 returned 00000003, expected
+00000013``. Only ``registers`` was run on these copies.
+
+Figures of both products
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Measured with ``signoff run signoff/fdpch.toml --only
+lock,design,bench,coverage,mutants -j 4`` and the same for
+``signoff/fdpch480.toml``, each with the extra benches above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - ``fdpch``
+     - ``fdpch480``
+   * - users served (``bench_users_served``)
+     - 240
+     - 480
+   * - passes per symbol
+     - 96
+     - 96
+   * - largest record latency
+     - 466 chips
+     - 466 chips
+   * - simulation time of the bench's runs
+     - 35.2 s
+     - 33.6 s
+   * - lines and branches covered
+     - 100% and 99.4%
+     - 99.8% and 99.2%
+   * - mutants caught, all modules
+     - 28 of 30
+     - 26 of 30
+   * - mutants caught, control logic
+     - 18 of 20
+     - 18 of 20
+
+The simulation time is the sign-off's sum over the bench's runs, taken
+while coverage ran beside them. By their own benches alone, ``fdpch``
+covered 99.5% of lines and 98.8% of branches and caught 28 of 30 and 17 of
+20 mutants, and ``fdpch480`` 99.8%, 98.8%, 26 of 30 and 17 of 20. The
+survivors of ``fdpch`` (24, 25, 90 and 100 of this draw) are the changes of
+mutants 25, 26, 90 and 100 in the table below. Those of ``fdpch480``
+over all modules are mutants 1, 11, 14 and 29. Mutant 1 adds 8,192 to an
+imaginary sum of the despreader in every beat, which after the 64 beats of a
+pass is 2^19 and vanishes in the 17-bit result. Mutant 11 leaves
+``beat_first`` of the sample buffer without reset, and zeros are shifted
+through it within five cycles of any reset. Mutant 14 drops bit 14 of the SIR
+unit's multiplier operand, which needs an amplitude or a noise estimate of
+16,384 or more. In trial cases with strong signals the amplitude reached
+17,312 only with 35% of the samples clipped, and in four trial draws no
+record had both a noise estimate with that bit set and a target of 256 or
+more. Mutant 29 clears bit
+8 of the copy of the gate's chip count, so a pass ready less than 256 chips
+before the gate is held until the gate releases, which no case showed as a
+change of record or order. In control logic, mutant 103 leaves the valid bit
+of cell 5's code store without reset, and a pass after a reset rebuilds its
+code anyway because the reload flags are set by the reset. Mutant 105 loads
+the boundary work's cell number in idle cycles too, where no read of it
+takes effect.
+These were read from the RTL and not proved.
+
+Weaknesses of the release 1.6 benches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- In two bench runs one after the other, with other jobs loading the
+  machine, the simulation time was 33.8 s for ``fdpch480`` and 31.3 s for
+  ``fdpch``, whose bench took 24.3 s on a quieter machine. The 40 s
+  that the sign-off allows leave no room for another run of that size.
+- The random-start reset runs of ``fdpch480`` are in its extra bench, so at a
+  release they are not run on that product.
+- The probe checks the first user address above the last user and, as
+  before, 0x3E00 and 0x3FFC. The addresses between them are not probed one
+  by one.
+- The five-channel cases come from the same model as the three-channel ones.
+  A rule of the channel count that the model and the RTL both get wrong
+  passes the bench, so the counts of users, codes, ``PARAMS`` values and
+  addresses were also compared with :doc:`spec` and :doc:`interface` by
+  reading.
 
 Running
 -------
@@ -692,7 +913,8 @@ their timing checks, which Verilator leaves undriven, so a plain behavioural
 model of each cell is used there. The same files run in the four-state
 simulator, as described in ``tools/README.rst``.
 
-The bench has 11 locked runs and the extra bench 15 more.
+The bench of ``fdpch`` has 11 runs and its extra benches 24 more. That of
+``fdpch480`` has 12 runs and 5 more (see *Two products*).
 
 Surviving mutants
 -----------------

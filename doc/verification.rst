@@ -735,7 +735,10 @@ outputs), and the scan shift bench passed on the final netlist of the
 The ``workload`` run counts the users whose record matched an expected record,
 prints ``FIGURE users_served N`` and fails when N is below the product's
 users. The five-channel ``workload`` expects 672 records over 14 symbols, so
-each of the 480 users has at least one.
+each of the 480 users has at least one. On a scratch copy of the
+three-channel ``workload`` with user 5 switched off, the run printed
+``FIGURE users_served 239`` and failed with ``records of 239 users matched,
+fewer than the 240 users``.
 
 Runs of fdpch480
 ~~~~~~~~~~~~~~~~

@@ -799,3 +799,131 @@ that came back from the router without wiring (it now stops), and that paths
 through the asynchronous clear of ``live`` into the new ``DROPPED`` clear are
 not timed, as for the other loads of ``live`` since release 1.0. The first
 and last stay as known weaknesses in :doc:`verification`.
+
+Release 1.6 ``fdpch480`` and the next base
+------------------------------------------
+
+Release 1.6 adds ``fdpch480``, the same RTL at five channels on an outline
+of its own, takes revision 1 into the sources and lays ``fdpch`` out again on
+the release 1.4 footprint. Its plan was reviewed from the requirements, the
+plan, the released specification, interface notes, the RTL of the register
+block, combiner, SIR unit and despreader, the model, the case generator, run
+records 08, 12 and 13 and the locked limits (D). The resulting specification
+of both products, the benches and cases at five channels and the floorplan
+and placement of ``fdpch480`` were reviewed again from the requirements, the
+plan and this text, with both routed layouts at hand (E).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - medium
+     - The die in the fab was to move to release 1.5's commit while the
+       locked limits change (a new goal, a second level), so that commit no
+       longer matches the lock and signs off only from its own checkout.
+     - The README and :doc:`integration` say that the die in the fab
+       rebuilds and signs off from a checkout of release 1.5's commit on its
+       own, with that commit's limits, and that a later metal-only change
+       brings its base line back from there.
+     - the README's *Release* section and the table *Products and
+       databases* of :doc:`integration`
+   * - D2
+     - high
+     - ``fdpch480`` had no locked limits, and ``fdpch``'s would have held it
+       to a die below the plan's and to a users figure that half its users
+       meet.
+     - ``signoff/fdpch480.limits.toml`` is locked with its own die-area goal
+       (4,400,000 um2) and ``bench_users_served`` of 480 (240 for ``fdpch``).
+     - the workload of each level printing ``FIGURE users_served`` (240 and
+       480) and the goals check of each level's sign-off
+   * - D3
+     - high
+     - Routing with placed slack down to -0.43 ns and asking for +0.5 ns at
+       sign-off would find a long path at the ten-correlator corner only
+       after routing.
+     - ``fdpch480``'s placement repairs setup to 0.8 ns, with the macro clock
+       advance as an ideal latency, and stops when the placed slack is under
+       the level's goal of +0.8 ns (``place_setup_goal``).
+     - the first placement's +0.847 ns and worst paths in run record 14, and
+       the planted fault ``placed_slack_under_goal``
+   * - D4
+     - medium
+     - A register copy of the corner's read for both products would take
+       ``fdpch`` over 52% on its fixed footprint.
+     - No pipeline stage was needed, since ``fdpch480`` placed at +0.847 ns.
+       ``fdpch``'s new layout first came to 52.1% through a clock tree with
+       twice release 1.4's ``buf_8`` cells, and the tree's leaves are now
+       ``buf_2`` or ``buf_4``.
+     - ``make check-utilization`` on ``fdpch`` (51.88%) and ``make
+       check-footprint``
+   * - D5
+     - high
+     - ``cfg_regs`` decoded users below 480 at any channel count, so at three
+       channels a write to ``USER_CTRL[240]`` (0x2F00) completed without
+       ``pslverr``.
+     - Every range that depends on the channel count is decoded from
+       ``NUM_CHANNELS``. The erratum of the die in the fab is in
+       :doc:`integration`, *Users above 239 on the released die*.
+     - the ``registers`` case of each level, which probes the last user and
+       the first address above it and failed on release 1.5's RTL
+       (``write of 80000abc to 2f00 ended with pslverr 0, expected 1``)
+   * - E1
+     - high
+     - ``fdpch480``'s main bench left the random-start reset runs,
+       ``delays_wrap`` and ``config_midrun`` to an extra bench, which the
+       gate-level runs and the release's coverage and mutants do not read,
+       while ``fdpch``'s main bench holds them.
+     - Not changed. A bench holds twelve runs at most, and the plan names
+       eleven for ``fdpch480``. The twelfth is ``rescramble``, the only run
+       that catches a lost reload flag, without which the main bench caught
+       25 of 30 mutants. The four runs stay in an extra bench of the
+       configuration, which every sign-off runs on the RTL. The final and
+       synthesized netlists are proved equal to that RTL by the
+       equivalence and RTL checks, so the gate-level runs would add only the
+       start states that they draw.
+     - the extra bench of ``signoff/fdpch480.toml`` in every sign-off run,
+       and its equivalence and RTL checks
+   * - E2
+     - high
+     - No run record held the derivative's sign-off or its placed timing,
+       and nothing stopped a placement under +0.8 ns: a trial with the
+       correlators held at the corner placed at +0.391 ns and went on to the
+       tree and routing.
+     - Run record 14 holds both levels' sign-off, the first placement's
+       worst paths and the two corner trials. Placement stops under the
+       level's goal.
+     - run record 14, ``runs/signoff.csv`` and the planted fault
+       ``placed_slack_under_goal``
+   * - E3
+     - medium
+     - ``fdpch480``'s routed utilization is 51.91%, 3,189 um2 under the 52%
+       limit, so a change that adds cells would fail the utilization check.
+     - None. The outline is sized to the specification's target of 52%, and
+       the check's window is 50.5% to 52%. A later change is made on the
+       metal masks with the spare cells, which are already placed and
+       counted.
+     - ``make check-utilization LEVEL=fdpch480``
+   * - E4
+     - medium
+     - The ten correlators of ``fdpch480`` settle about 260 um below the
+       corner stage, in the band between bank 3 and the user-state macro that
+       the plan gives the SIR unit, and no review table of release 1.6
+       existed.
+     - This table. The correlators stay where the placer puts them: two
+       layouts that held them at the inner corner placed at +0.391 ns and
+       -0.200 ns, against +0.847 ns free (:doc:`flow`, *Placement*).
+     - the unit picture ``doc/fdpch480_units.png`` and the corner trials in
+       run record 14
+
+The second review also found that the specification's path-table budget
+counted up to 48 record writes in one pass where at most ``NUM_CHANNELS`` - 1
+records come, that the ``registers`` case does not read ``USER_AMP`` and
+``USER_NOISE`` of the last user, and that the five-channel ``sir`` case needed
+a new seed because its clean cell picks up noise through the estimate of
+antenna 1.

@@ -213,6 +213,15 @@ report_checks -path_delay max -group_path_count 10 -corner slow -format full_clo
   > $pnr_dir/reports/place_setup.txt
 report_design_area
 
+# placed timing before the tree
+# A layout whose placed setup slack at slow is under the level's goal goes no
+# further: its worst paths are read and the RTL or floorplan is fixed first.
+set placed_slack [sta::worst_slack -corner slow -max]
+if {$placed_slack < $place_setup_goal} {
+  error [format "placed setup slack %.3f ns at slow is under the goal of %.2f ns (reports/place_setup.txt)" \
+    $placed_slack $place_setup_goal]
+}
+
 write_db $pnr_dir/4_3_place.odb
 write_def $pnr_dir/$design.placed.def
 write_verilog $pnr_dir/$design.placed.v

@@ -286,3 +286,12 @@ name = "input_wait_clear_late"
 patch = "tests/faults/input_wait_late_clear.patch"
 command = "make check-input-wait LEVEL=fdpch480"
 says = "ERROR: INPUT_WAIT read"
+
+# a placement under the level's placed-slack goal must stop the flow before the tree
+[[fault]]
+name = "placed_slack_under_goal"
+build = "sed -i 's/^set place_setup_goal 0.8$/set place_setup_goal 5.0/' flow/levels/fdpch480.tcl"
+command = "make place LEVEL=fdpch480"
+says = "is under the goal of 5.00 ns"
+needs = ["build/fdpch480/synth/fdpch480.v", "build/fdpch480/synth/inputs.sha256", "build/fdpch480/synth/settings.txt", "build/fdpch480/synth/cells/approved.txt", "build/fdpch480/synth/cells/dont_use.txt", "build/fdpch480/synth/cells/inputs.sha256"]
+release = true

@@ -11,3 +11,7 @@ set spare_units {u_despreader u_combiner u_sir_unit u_cfg_regs u_pass_scheduler}
 # The footprint leaves little room under 52%, so placement repairs to zero
 # and the tree stage to the full margin, as in release 1.4.
 set place_setup_margin 0.0
+
+# placed setup slack at slow that the layout must reach before the tree
+# The plan's rule, 5% of the period, as in release 1.4.
+set place_setup_goal -0.43

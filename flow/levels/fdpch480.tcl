@@ -12,3 +12,6 @@ set spare_units {u_fdpch.u_despreader u_fdpch.u_combiner u_fdpch.u_sir_unit u_fd
 # Placed timing must show the sign-off goal plus what earlier layouts lost
 # from placement to sign-off before the layout is routed.
 set place_setup_margin 0.8
+
+# placed setup slack at slow that the layout must reach before the tree
+set place_setup_goal 0.8

@@ -45,6 +45,35 @@ def write_png(path, pixels, width, height):
                            + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
+class Canvas:
+    """RGB pixels over a layout, x to the right, y upward from (left, bottom) at scale pixels per um."""
+
+    def __init__(self, width, height, left, bottom, scale, layout_rows, background):
+        self.width = width
+        self.height = height
+        self.left = left
+        self.bottom = bottom
+        self.scale = scale
+        self.layout_rows = layout_rows
+        self.pixels = bytearray(background * (width * height))
+
+    def column(self, x):
+        return int((x - self.left) * self.scale)
+
+    def row(self, y):
+        return self.layout_rows - 1 - int((y - self.bottom) * self.scale)
+
+    def paint(self, column0, row0, column1, row1, colour):
+        column0, column1 = max(0, column0), min(self.width - 1, column1)
+        for line in range(max(0, row0), min(self.height - 1, row1) + 1):
+            if column1 >= column0:
+                offset = (line * self.width + column0) * 3
+                self.pixels[offset:offset + (column1 - column0 + 1) * 3] = bytes(colour) * (column1 - column0 + 1)
+
+    def fill(self, x0, y0, x1, y1, colour):
+        self.paint(self.column(x0), self.row(y1), self.column(x1), self.row(y0), colour)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("layout")
@@ -95,23 +124,8 @@ def main():
     scale = (args.width - 1) / (max(xs) - left)
     width = args.width
     height = int((max(ys) - bottom) * scale) + 1
-    pixels = bytearray(BACKGROUND * (width * height))
-
-    def column(x):
-        return int((x - left) * scale)
-
-    def row(y):
-        return height - 1 - int((y - bottom) * scale)
-
-    def paint(column0, row0, column1, row1, colour):
-        column0, column1 = max(0, column0), min(width - 1, column1)
-        for line in range(max(0, row0), min(height - 1, row1) + 1):
-            if column1 >= column0:
-                offset = (line * width + column0) * 3
-                pixels[offset:offset + (column1 - column0 + 1) * 3] = bytes(colour) * (column1 - column0 + 1)
-
-    def fill(x0, y0, x1, y1, colour):
-        paint(column(x0), row(y1), column(x1), row(y0), colour)
+    canvas = Canvas(width, height, left, bottom, scale, height, BACKGROUND)
+    column, row, paint, fill = canvas.column, canvas.row, canvas.paint, canvas.fill
 
     # cells and macros
     spares = {name for group in groups.values() for name in group.values()}
@@ -151,7 +165,7 @@ def main():
                         y = text_row + line * args.scale
                         paint(x, y, x + args.scale - 1, y + args.scale - 1, LABEL)
 
-    write_png(args.out, pixels, width, height)
+    write_png(args.out, canvas.pixels, width, height)
     in_use = sum(1 for group in groups.values() if used & set(group.values()))
     print(f"spare picture: {len(groups)} groups marked in {args.out} ({width} by {height}), {in_use} with spares in use"
           + (f", {len(stray)} spare instances fit no group" if stray else ""))

@@ -1,6 +1,8 @@
-# Targets: cells (approved and don't-use lists), synth (SYNTH_NETLIST with its reports), equivalence.
+# Targets: cells (approved and don't-use lists), synth (SYNTH_NETLIST with its reports), equivalence,
+# equivalence-netlists.
 # For other steps: SYNTH_NETLIST, SYNTH_SDC, APPROVED_LIST, DONT_USE_LIST, STDCELL_SLOW_LIB, SRAM_MACROS.
 # equivalence proves EQ_NETLIST (default SYNTH_NETLIST) against the RTL; EQ_SCAN=1 for a scan-stitched netlist.
+# equivalence-netlists proves a scan-stitched EQ_NETLIST against EQ_GOLDEN_NETLIST (default SYNTH_NETLIST).
 # SYNTH_PARAMETERS (NAME=VALUE ..) overrides parameters of the top; SYNTH_UNIT_NAMES=1 names every cell by its unit.
 
 BUILD ?= build
@@ -14,7 +16,7 @@ SRAM_SLOW_LIBS := $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)
 SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 TECH_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
-.PHONY: FORCE cells synth equivalence
+.PHONY: FORCE cells synth equivalence equivalence-netlists
 
 # cell lists
 CELL_DIR := $(BUILD)/synth/cells
@@ -91,7 +93,8 @@ EQ_SCAN_OUTPUTS := scan_out
 EQ_BUDGET_S ?= 3600
 EQ_LIBS := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 EQ_REMOVED_PORTS = $(if $(filter 1,$(EQ_SCAN)),$(EQ_SCAN_OUTPUTS))
-EQ_CONSTANTS = $(if $(filter 1,$(EQ_SCAN)),scan_en: 0)
+comma := ,
+EQ_CONSTANTS = $(if $(filter 1,$(EQ_SCAN)),scan_en: 0$(comma) test_mode: 0)
 EQ_OPEN_VALUES := ^(x|undriven|full_case|parallel_case)
 
 equivalence: $(EQ_NETLIST)
@@ -117,6 +120,28 @@ equivalence: $(EQ_NETLIST)
 	    -e "s|@CLOCKS@|$(shell echo $(EQ_CLOCKS) | sed 's/ /, /g')|" \
 	    -e "s|@CONSTANTS@|$(EQ_CONSTANTS)|" -e "s|@THREADS@|$(SYNTH_THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" \
 	    tools/eqcheck/job.yaml.in > $$eq_dir/job.yaml; \
+	cd $$eq_dir && eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$$?; \
+	grep -E 'Verdict|error' run.log || tail -5 run.log; \
+	if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved"; exit 1; fi
+
+# equivalence of a scan-stitched netlist with another netlist, in functional mode
+# eqcheck found no relation between the registers of the RTL and of fdpch's placed netlist at release 1.6
+# (exit 2), while it proved the synthesized netlist against the RTL and the placed one against the
+# synthesized one, so placed netlists are proved in these two steps
+EQ_GOLDEN_NETLIST ?= $(SYNTH_NETLIST)
+
+equivalence-netlists: $(EQ_NETLIST) $(EQ_GOLDEN_NETLIST)
+	mkdir -p $(BUILD)/eq_netlists
+	set -e; eq_dir=$$(cd $(BUILD)/eq_netlists && pwd -P); \
+	rm -rf $$eq_dir/*; \
+	mkdir -p $$eq_dir/in; \
+	python3 tools/eqcheck/drop_ports.py $(EQ_GOLDEN_NETLIST) $$eq_dir/in/golden.v $(EQ_SCAN_OUTPUTS); \
+	python3 tools/eqcheck/drop_ports.py $(EQ_NETLIST) $$eq_dir/in/netlist.v $(EQ_SCAN_OUTPUTS); \
+	sed -e "s|@TOP@|$(SYNTH_TOP)|" \
+	    -e "s|@LIBERTY@|$(shell echo $(EQ_LIBS) | sed "s/[^ ]*/'&'/g; s/ /, /g")|" \
+	    -e "s|@CLOCKS@|$(shell echo $(EQ_CLOCKS) | sed 's/ /, /g')|" \
+	    -e "s|@THREADS@|$(SYNTH_THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" \
+	    tools/eqcheck/netlists.yaml.in > $$eq_dir/job.yaml; \
 	cd $$eq_dir && eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$$?; \
 	grep -E 'Verdict|error' run.log || tail -5 run.log; \
 	if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved"; exit 1; fi

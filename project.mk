@@ -9,9 +9,10 @@ LEVEL_LOGS := build/logs
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_bench
 
-# equivalence of the scan-stitched placed netlist with the RTL
+# equivalence of the scan-stitched placed netlist with the RTL, through the synthesized netlist
 eq-placed: $(PLACED_NETLIST)
-	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST) EQ_SCAN=1
+	$(MAKE) equivalence
+	$(MAKE) equivalence-netlists EQ_NETLIST=$(PLACED_NETLIST)
 
 # one target for every level, side by side, each with its own log
 # usage: $(call each_level,TARGET,MAKE FLAGS)

@@ -246,10 +246,14 @@ stitch, ``repair_design`` buffers the scan enable and mends slew, load and
 fanout, ``repair_timing -setup`` sizes and buffers the paths that miss, and
 detailed placement legalizes. That repair rebuilds no logic cone, swaps no
 pins and copies no register (``-skip_remap -skip_pin_swap -copy_registers
-off``): the placed netlist is proved equal to the RTL in CI with the
-synthesis's hints, and cones that the repair had rebuilt (the path-table write
-data and the combiner's multiplier) left that proof undecided after 12
-minutes. Setup is repaired at this stage so that the placed
+off``): CI proves the synthesized netlist equal to the RTL with the
+synthesis's hints and the placed netlist equal to the synthesized one, and
+cones that the repair had rebuilt (the path-table write data and the
+combiner's multiplier) left the proof undecided after 12 minutes. The placed
+netlist of release 1.6's ``fdpch`` against the RTL in one step ended
+undecided, with no relation found between the registers behind the inferred
+clock gates, so the proof goes through the synthesized netlist for both
+levels. Setup is repaired at this stage so that the placed
 timing, which must come within 5% of the period before the tree is built, is
 judged with the drive strengths that the later stages would give those paths
 anyway. Without it the first release 1.1 layout read -1.110 ns at placement

@@ -1,31 +1,33 @@
 name,figure,value
 fdpch,bench_passes_per_symbol,96
 fdpch,bench_record_latency_chips,466
-fdpch,cell_area_um2,975334
+fdpch,bench_users_served,240
+fdpch,cell_area_um2,976603
 fdpch,core_area_um2,3.87961e+06
 fdpch,die_area_um2,3.96728e+06
-fdpch,excepted_endpoints,390
+fdpch,excepted_endpoints,378
 fdpch,exceptions,10
-fdpch,hold_slack_ns,0.090152
+fdpch,hold_slack_ns,0.101332
 fdpch,max_delays_ns,8.68
 fdpch,period_ns,8.68
-fdpch,power_mw,38.436
-fdpch,setup_slack_ns,1.11187
-fdpch,synth_cells,34841
+fdpch,power_mw,37.7725
+fdpch,setup_slack_ns,1.02991
+fdpch,synth_cells,34857
 fdpch,timed_endpoints,52508
-fdpch,wire_length_um,3.29583e+06
-fdpch-rev1,bench_passes_per_symbol,96
-fdpch-rev1,bench_record_latency_chips,466
-fdpch-rev1,cell_area_um2,975334
-fdpch-rev1,core_area_um2,3.87961e+06
-fdpch-rev1,die_area_um2,3.96728e+06
-fdpch-rev1,excepted_endpoints,390
-fdpch-rev1,exceptions,10
-fdpch-rev1,hold_slack_ns,0.090167
-fdpch-rev1,max_delays_ns,8.68
-fdpch-rev1,period_ns,8.68
-fdpch-rev1,power_mw,38.4376
-fdpch-rev1,setup_slack_ns,1.11185
-fdpch-rev1,synth_cells,34838
-fdpch-rev1,timed_endpoints,52508
-fdpch-rev1,wire_length_um,3.29873e+06
+fdpch,wire_length_um,3.35563e+06
+fdpch480,bench_passes_per_symbol,96
+fdpch480,bench_record_latency_chips,466
+fdpch480,bench_users_served,480
+fdpch480,cell_area_um2,1.08497e+06
+fdpch480,core_area_um2,4.13566e+06
+fdpch480,die_area_um2,4.22614e+06
+fdpch480,excepted_endpoints,386
+fdpch480,exceptions,10
+fdpch480,hold_slack_ns,0.081621
+fdpch480,max_delays_ns,8.68
+fdpch480,period_ns,8.68
+fdpch480,power_mw,41.922
+fdpch480,setup_slack_ns,1.10927
+fdpch480,synth_cells,38831
+fdpch480,timed_endpoints,57964
+fdpch480,wire_length_um,3.57471e+06

@@ -5,192 +5,164 @@ tester and, for every enabled emulated handset, sends one 64-bit record per
 slot with the received TPC bit and the handset's own power command. Samples
 arrive as AXI4-Stream at one chip per 30 cycles of the 115.2 MHz core clock,
 records leave as AXI4-Stream, and configuration is APB on an asynchronous
-50 MHz clock. The block is one flat level on IHP SG13G2, restricted to the
-fab's yield-approved cell list, with seven single-port SRAM macros on an
-L-shaped outline. It runs three correlator channels per pass (the CPICH and
-two F-DPCH codes), which serve 240 handsets. A register gives the longest
-wait of a sample beat at the input, and spare cells in the base layers take
-later fixes on the metal masks alone. Revision 1 of the die (release 1.5),
-made on the metal masks alone, clears the event registers on a read.
+50 MHz clock. Each product is one flat level on IHP SG13G2, restricted to
+the fab's yield-approved cell list, with seven single-port SRAM macros on an
+L-shaped outline.
 
-![routed layout](doc/routed.png)
+One RTL gives two products:
 
-The 23 spare cell groups are marked on the routed layout in
-[doc/spares.png](doc/spares.png), and the group that revision 1 takes in
-[doc/revision1.png](doc/revision1.png).
+- `fdpch` runs three correlator channels per pass (the CPICH and two F-DPCH
+  codes) and serves 240 handsets. It is the block on the die in the fab.
+- `fdpch480` (`rtl/fdpch480.sv`) is `fdpch` with `NUM_CHANNELS` 5: ten
+  correlators, the CPICH and four F-DPCH codes per pass, 480 handsets, on an
+  outline of its own. `PARAMS` reads 0x00000015 against `fdpch`'s
+  0x00000013.
+
+Both carry revision 1's function (reads of `DROPPED` and `INPUT_WAIT` clear
+them) and decode the user registers from `NUM_CHANNELS`, so an address above
+the last user gets `pslverr` ([doc/interface.rst](doc/interface.rst)).
+
+<img src="doc/fdpch480_routed.png" alt="routed fdpch480" width="450">
+
+The routed `fdpch480`. Its units are marked in
+[doc/fdpch480_units.png](doc/fdpch480_units.png), its spare groups in
+[doc/fdpch480_spares.png](doc/fdpch480_spares.png), and `fdpch`'s layout in
+[doc/routed.png](doc/routed.png).
 
 ## Release
 
-Release 1.5 is revision 1 of the die, a change of the metal and via masks of
-the routed release 1.4 layout. A read of `DROPPED` or `INPUT_WAIT` clears the
-register at the edge at which its value is taken (the end of DECODE for
-`DROPPED`, the end of the answer cycle for `INPUT_WAIT`), so that no event
-between a read and a clearing write is lost, and `PARAMS` reads 0x00000013
-with `REVISION` 1 in [7:4] ([doc/spec.rst](doc/spec.rst), *Event registers
-in revision 1*; [doc/interface.rst](doc/interface.rst)). The sources stay at
-release 1.4, and `eco/revision1.patch` holds the change of the RTL, model,
-testbench, cases and exact bench, which make applies to a copy. The change
-(`eco/revision1.tcl`) takes eight spares of group 12 and moves four inputs
-and one output of base cells. Only its 26 nets are routed again, against
-every other net held as fixed wiring, so no cell, no other wire and no layer
-below Metal1 or above Metal5 moves; the metal and via masks Metal1 to Metal5
-are remade ([doc/flow.rst](doc/flow.rst), *Revision 1*). Before the change,
-`make check-base` holds the rebuilt release 1.4 layout to a committed digest
-of every GDS layer and DEF section.
+Release 1.6 adds `fdpch480` and a new layout of `fdpch` from the revision 1
+sources on the release 1.4 footprint, the base of the next full-mask set of
+the 240-handset die (run record 14).
 
-On a clean checkout of commit 05e36f9, `make signoff SIGNOFF_FLAGS=--record`
-rebuilt release 1.4, held it to the digest, made revision 1 on it and ended
-`SIGNOFF PASS` for both configurations (the base with 30 checks, the change
-with 31 checks, its goals of 0 cells added, removed, moved or resized and 26
-nets rerouted, and 8 planted faults caught), and every project check passed
-on both layouts, in 59 minutes (run record 13). A first recorded run on
-4fe536d signed off the base but failed the change's function and logic
-checks, since `make signoff` did not yet build the patched sources and their
-synthesis. Release 1.5 is commit 44b5c75, which holds those figures: on a
-clean checkout of it, `make signoff SIGNOFF_FLAGS=--release` ended `SIGNOFF
-PASS` for the base (31 checks, 18 planted faults caught, the record matched)
-and for revision 1 (32 checks, 8 planted faults caught, the record matched),
-and every project check of both passed, in 42 minutes. CI passed on the same
-checkout in 13 minutes.
+The die in the fab is release 1.4's layout with revision 1 on its metal
+masks (release 1.5). It rebuilds and signs off from a checkout of release
+1.5's commit (44b5c75) on its own, with that commit's limits, where `make
+signoff` rebuilds release 1.4, holds it to its digest and makes revision 1
+on it. A later metal-only change of that die would bring that base line
+(sources, digest, change configuration) back into the tree from that commit.
+Releases 1.0 to 1.5 decode users 240 to 479 at three channels without
+`pslverr`; [doc/integration.rst](doc/integration.rst) gives that erratum of
+the die in the fab.
 
-Release 1.4 (commit 1db113f) is the base: a new layout of the release 1.3
-function with `INPUT_WAIT` in the sources, on the release 1.2 footprint, with
-23 groups of spare cells (run record 12). On a clean checkout of it, `make
-signoff SIGNOFF_FLAGS=--release` ended `SIGNOFF PASS` with the release bars
-(31 checks, 18 planted faults caught, the record matched) in 29.8 minutes.
-
-Release 1.3 is commit f58581e (run record 11), a change on the routed
-release 1.2 layout whose patch, layout script and second sign-off
-configuration live in that commit; `make signoff` there rebuilds and signs
-it off. Release 1.2 is commit 0df7db1 (run record 09), release 1.1 is commit
-6c2a30e (run record 07) and release 1.0 is commit 9430813 (run record 05);
-each stays buildable from its own checkout.
+Earlier releases: 1.5 is commit 44b5c75, 1.4 is 1db113f, 1.3 is f58581e,
+1.2 is 0df7db1, 1.1 is 6c2a30e and 1.0 is 9430813. Each stays buildable from
+its own checkout.
 
 ## Targets and results
 
-Figures of release 1.5 come from the recorded sign-off of the change in run
-record 13 (commit 05e36f9) and the project's own checks on the changed layout;
-those of releases 1.4 and 1.3 from run records 12 and 10.
+Figures of release 1.6 come from the recorded sign-off of both levels from a
+clean checkout of commit 9ded710 and the project's own checks in the same
+run (run record 14). Those of the die in the fab come from release 1.5's
+record (run record 13, commit 05e36f9), as released at commit 44b5c75.
 
-| Target | Limit | Release 1.5 (revision 1) | Release 1.4 | Release 1.3 | Source |
+| Target | Limit | `fdpch480` (1.6) | `fdpch` (1.6) | `fdpch` in the fab (1.5) | Source |
 | --- | --- | --- | --- | --- | --- |
-| `clk_core` setup, slow corner, 260 ps uncertainty, 5% derate | 0 ns slack; +0.5 ns goal since 1.4 | +1.112 ns (func) | +1.112 ns (func) | +0.348 ns | sign-off slack, goals |
-| `clk_core` hold, fast and slow corners | 0 ns slack; +0.05 ns goal since 1.4 | +0.090 ns (fast) | +0.090 ns (fast) | +0.093 ns | sign-off slack, goals |
-| Metal-only change | no cell added, removed, moved or resized; nets rerouted as planned | 0 cells; 26 nets (14 base, 8 new, 4 tie); masks Metal1 to Metal5 and Via1 to Via4 | trial on group 12: 6 nets | 266 cells added (33 flops, 182 gates, 51 buffers) | sign-off frozen and goals, `make rev1-masks` |
-| Base layers, TopVia1, TopMetal1, TopMetal2, power grid, pins | those of release 1.4 | identical to the release 1.4 digest | | | `make rev1-masks`, `make check-base` |
-| LEF abstract | that of release 1.4 (1.2 footprint) | identical to release 1.4, antenna figures included | outline, pins, obstructions as 1.2 | as 1.2 | `make rev1-footprint`, `make check-footprint` |
-| `pclk` 50 MHz asynchronous, crossings bounded | every crossing listed | 5 of 5 crossing items | same | same | sign-off crossings |
-| Modes | `func`, `shift` (25 MHz, eight chains) | both timed; chains of 1,151 to 1,152 flops shift in simulation | same | 1,151 to 1,152 | sign-off slack, `make check-scan`, `make check-chain-balance` |
-| Clock-path transition | 230 ps at every tree pin and corner (150 ps typical) | 181.9 ps slow, 137.3 ps typical, 113.0 ps fast | same | 210.0, 139.3, 92.9 | `make check-clocks` |
-| Utilization | 52% (held between 50.5% and 52%) | 51.84% | 51.84% with the spares | 51.81% | `make check-utilization` |
-| Die area | at most 3,968,000 um2 | 3,967,276 um2 | same | same | sign-off goals |
-| Static IR drop | 3% per rail | 0.064% | 0.064% | 0.053% | sign-off ir |
-| Hold buffers | under 8% of cell area | 1.01% | 1.01% | 1.09% | `make check-hold-area` |
+| `clk_core` setup, slow corner, 260 ps uncertainty, 5% derate | 0 ns; goal +0.5 ns | +1.109 ns | +1.030 ns | +1.112 ns | sign-off slack, goals |
+| `clk_core` hold, fast and slow corners | 0 ns; goal +0.05 ns | +0.082 ns (fast) | +0.101 ns (fast) | +0.090 ns (fast) | sign-off slack, goals |
+| Placed setup at slow, before the tree | +0.8 ns (`fdpch480`), -0.43 ns (`fdpch`) | +0.847 ns | +0.193 ns | | flow, placement report |
+| `pclk` 50 MHz asynchronous, crossings bounded | every crossing listed | 5 of 5 | 5 of 5 | 5 of 5 | sign-off crossings |
+| Modes | `func`, `shift` (25 MHz, eight chains) | both timed; chains of 1,265 and 1,266 flops shift | both timed; 1,151 and 1,152 | same | sign-off slack, `make check-scan`, `make check-chain-balance` |
+| Clock-path transition | 230 ps at every tree pin and corner (150 ps typical) | 171.3 ps slow, 119.8 typical, 89.1 fast | 197.9, 139.3, 111.0 | 181.9, 137.3, 113.0 | `make check-clocks` |
+| Utilization | 52% (held between 50.5% and 52%) | 51.91% | 51.88% | 51.84% | `make check-utilization` |
+| Die area | `fdpch480` at most 4,400,000 um2, `fdpch` at most 3,968,000 um2 | 4,226,144 um2 | 3,967,276 um2 | 3,967,276 um2 | sign-off goals |
+| Static IR drop | 3% per rail | 0.087% | 0.051% | 0.064% | sign-off ir |
+| Hold buffers | under 8% of cell area | 1.19% | 0.97% | 1.01% | `make check-hold-area` |
 | Off-list instances | none | 0 | 0 | 0 | `make check-offlist` |
-| Spare cells | at least 16 groups, every row within 400 um | 8 of group 12 in use, 475 free | 23 groups, 483 cells, 6,051 um2, worst row 376.9 um | none | `make check-spares` |
+| Spare cells | at least 16 groups, every row within 400 um | 24 groups, 504 cells, worst row 389.0 um | 23 groups, 483 cells, 380.8 um | 23 groups, 8 cells in use | `make check-spares` |
 | Passes per symbol, 96 paths | 96 | 96 | 96 | 96 | testbench `workload` |
+| Users served by the workload | 480 and 240 | 480 | 240 | not measured | testbench `workload` |
 | Record latency | 640 chips | 466 chips | 466 | 466 | testbench |
-| Instances | at most 64,000 | 45,009 placed, as 1.4 | 45,009 placed (34,848 synthesized) | 44,356 | `scripts/instance_count.py`, synthesis |
+| Instances | at most 64,000 | 50,641 placed (38,831 synthesized) | 45,170 (34,857) | 45,009 (34,838) | `scripts/instance_count.py`, sign-off size |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean | sign-off drc, lvs, antenna, routing |
 | TopMetal2 (TM2.bR) | no violation | nothing on TopMetal2 | same | same | `make check-tm2` |
 | Unknown control outputs after reset | none | 0 | 0 | 0 | `make check-xprop` |
-| `INPUT_WAIT` and `DROPPED` exact reads | no mismatch | 0 on the RTL, the synthesis and the change's netlist | 0 in 1,100 reads and 506 writes | not checked | `make check-input-wait`, `-synth`, `-netlist` |
-| Mutants of the changed RTL | every one killed | 12 of 12 | | | `make rev1-mutants` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.5% lines, 98.8% branches; 93.3% and 90.0% (85.0% by the locked bench alone) | 99.5% lines, 98.8% branches; 93.3% and 85.0% | 99.5%, 98.8%; 93.3%, 90.0% | sign-off coverage, mutants |
-| Power, `workload` run | none given | 38.4 mW | 38.4 mW | 38.9 mW | sign-off power |
+| `INPUT_WAIT` and `DROPPED` exact reads | no mismatch | 0 | 0 | 0 | `make check-input-wait`, `-synth` |
+| Coverage, lines and branches | 90% | 99.8%, 99.2% | 100%, 99.4% | 99.5%, 98.8% | sign-off coverage |
+| Mutants, all and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
+| Power, `workload` run | none given | 41.9 mW | 37.8 mW | 38.4 mW | sign-off power |
 
 ## What is closed and what is open
 
-Closed: the whole sign-off of the release 1.4 base and of revision 1 on it,
-each with every check passed, the setup and hold goals, the goals of the
-change (no cell added, removed, moved or resized, at most 26 nets rerouted),
-the project's own checks on both layouts, the base check against the
-release 1.4 digest, the mask check, the abstract of revision 1 equal to that
-of release 1.4, the mutants of the changed RTL, and the hand-off views with
-the masks to remake and the spares in use. `signoff/pending` is empty.
+Closed: the whole sign-off of both levels from a clean checkout, each with
+every check passed, the setup and hold goals, the users-served goals (240 and
+480) and the die-area goals, and every project check of each level (scan
+shift, chain balance, unknown outputs on RTL, synthesis and final netlist,
+utilization, hold cells, off-list cells, TopMetal2, clock slew, exact
+`INPUT_WAIT` reads, spare cells, the trial metal-only change with its mask
+list, and `fdpch`'s footprint against release 1.4). `signoff/pending` is
+empty.
 
 Open or not measured, none of them a failed check:
 
-- The release 1.4 digest was written from a clean rebuild of its commit,
-  which a second build matched, since the GDS and DEF handed off by its
-  release run were not kept (doc/checks.rst).
+- `fdpch480`'s main bench catches 26 of 30 mutants, exactly the bar. Its
+  random-start reset runs, `delays_wrap` and `config_midrun` did not fit in
+  its twelve runs and stand in an extra bench, which the sign-off runs on
+  the RTL but not on the netlists, and which does not count at a release
+  (doc/verification.rst, doc/design_review.rst E1).
+- The ten correlators of `fdpch480` sit in the band under the west end of
+  bank 3, 150 um to 400 um below the right read channel's mouth, not at the
+  inner corner as planned. Two layouts that held them at the corner placed
+  at +0.391 ns and -0.200 ns, against +0.847 ns (run record 14).
+- Both levels come within 0.1 point of the 52% utilization limit (51.91%
+  and 51.88%), so a change that adds cells must use the spares.
+- `fdpch480`'s outline was projected at 51.3% from its first placement and
+  came to 51.91%.
+- The trial metal-only change reroutes the nets whose wiring covers a spare
+  in use, a clock leaf among them on `fdpch`, so a real change remakes
+  every metal mask that those nets cross.
+- The release 1.4 abstract's 467 antenna lines differ from release 1.2's in
+  `fdpch`'s new layout; outline, pins and obstructions do not.
 - A read of `INPUT_WAIT` clears at the end of the answer cycle but returns
-  waits counted up to the edge before, so the refused edge that starts the
-  answer cycle is in neither read, as at a write clear in release 1.4: a
-  one-cycle wait there is lost, and a wait through a read is reported in two
-  parts, one cycle short (doc/spec.rst). The plan keeps the rules at a clear,
-  so the RTL does not load that cycle's waiting bit.
+  waits counted up to the edge before, so a one-cycle wait at the refused
+  edge that starts the answer cycle is lost (doc/spec.rst).
 - A read cut short by an APB reset loses its value when the reset falls from
-  about two `clk_core` cycles before its clearing edge until `apb_pready`
-  (doc/spec.rst). The exact bench sweeps the reset over the first 12 cycles
-  of the transfer.
-- Every changed net is routed whole, so the 14 base nets that gain or lose a
-  pin move their wires and all nine metal and via masks change. Routing only
-  a branch to each new pin was not tried.
-- The `DROPPED` steps of the exact bench (forced drops, saturation) run on
-  the RTL only, since a netlist has no `drop` net; the `INPUT_WAIT` steps
-  also run on the synthesized and the changed netlist.
-- The trial metal-only change of `make check-metal-eco` was signed off under
-  the release 1.5 frozen table for its frozen and slack checks only (6 nets
-  rerouted, setup +1.112 ns, hold +0.090 ns), since its function differs from
-  the design.
-- The release 1.4 abstract is not byte for byte that of release 1.2: 499
-  antenna lines differ, outline, pins and obstructions do not
-  (`make check-footprint`).
+  about two `clk_core` cycles before its clearing edge until `apb_pready`.
+- The exact `INPUT_WAIT` bench reads internal nets by name (through
+  `CORE_PATH` in `fdpch480`), its `DROPPED` steps run on the RTL only, and
+  it was not run on the final netlists by the own checks.
 - Spare check: an idle spare flop moved to another `clk_core` leaf and a used
-  spare with an open input still pass; the scan checks call a spare flop
-  idle while its output drives nothing (doc/verification.rst).
-- The exact `INPUT_WAIT` bench reads internal nets by name (the acknowledge
-  toggle, `live`, the reset synchronizers) and assumes one DECODE cycle for a
-  register access.
-- The plan expected the scheduler near 11,000 cells and the design near
-  33,500 synthesized cells; they reach 12,345 and 34,848.
+  spare with an open input still pass (doc/verification.rst).
 - A held walk can keep the input low for longer than the testbench's
-  25-cycle rule, and an APB write that waits through such a hold can pass
-  the testbench's transfer limit (doc/spec.rst, *Chip events*).
-- Two own cases (`hold_wake`, `walk_pop`) meet their race in only a few
-  steps of their sweeps (doc/verification.rst).
+  25-cycle rule, and two own cases (`hold_wake`, `walk_pop`) meet their race
+  in only a few steps of their sweeps.
 - The static IR drop feeds the grid at every TopMetal1 pin shape, not at the
-  chip's own supply points.
-- The timing models and SPEF carry the flow's nominal extraction
-  (doc/integration.rst).
-- DRC density is not checked.
-- The block serves 240 handsets (three channels per pass, `make
-  channel-counts`).
+  chip's own supply points. The timing models and SPEF carry the flow's
+  nominal extraction. DRC density is not checked.
+- The die in the fab answers user addresses 240 to 479 without `pslverr`
+  (the erratum in doc/integration.rst).
 
 ## Hand-off views
 
-`make views` builds the layout where it is missing and writes the views for
-the chip team into `build/views`: the merged GDS (checked free of
-TopMetal2), the LEF abstract of the L (notch free on every layer), the
-scan-inserted netlist, SPEF for the slow and fast corners, timing models of
-the functional and shift modes at both corners (each written with its corner
+`make views LEVEL=fdpch` or `LEVEL=fdpch480` builds the level's layout where
+it is missing and writes its views for the chip team into
+`build/LEVEL/views`: the merged GDS (checked free of TopMetal2), the LEF
+abstract of the L (notch free on every layer), the scan-inserted netlist,
+SPEF for the slow and fast corners, timing models of the functional and
+shift modes at both corners (each written in a session with its corner
 alone), the SDC of both modes without the sign-off command's procedures, the
-scan chain list, and the cell-list script with its command.
-[doc/integration.rst](doc/integration.rst) gives the outline, pins,
-supplies, clocks, resets, scan protocol and what the models leave out, and
-`make integration-tables` refreshes its tables from the views. The views
-also list the spare cells and groups (`spares.csv`, `spare_groups.csv`) and
-mark the spares in use (`spares_in_use.csv`). `make rev1-views` writes the
-same views of revision 1 into `build/rev1/views`, with the masks to remake
-(`masks_to_remake.txt`) and the release 1.4 digest they were listed against.
+scan chain list, the spare tables (`spares.csv`, `spare_groups.csv`,
+`spares_in_use.csv`) and the cell-list script with its command.
+[doc/integration.rst](doc/integration.rst) gives both products, their
+outlines, pins, supplies, clocks, resets, scan protocol, which commit each
+die's database comes from and what the models leave out, and `make
+integration-tables LEVEL=...` refreshes its tables from the views.
 
 ## Layout of the repository
 
 | Folder | Contents |
 | --- | --- |
-| `rtl/` | SystemVerilog, one module per file, top `fdpch` |
-| `tb/` | self-checking top-level testbench, scan and unknown-output benches |
-| `model/` | bit-exact reference model and the case generator |
-| `tests/cases/` | stimulus and expected records written by `model/gen_cases.py` |
+| `rtl/` | SystemVerilog, one module per file, tops `fdpch` and `fdpch480` |
+| `tb/` | self-checking top-level testbench, scan and unknown-output benches, each taking the product from defines |
+| `model/` | bit-exact reference model and the case generator, at three or five channels |
+| `tests/cases/` | stimulus and expected records written by `model/gen_cases.py`, five-channel cases in `tests/cases/five_channels/` |
 | `tests/faults/` | damage scripts and patches that the release run plants to see each own check fail |
 | `tests/input_wait/`, `tests/eco/` | the exact `INPUT_WAIT` bench and the trial metal-only change |
-| `eco/` | revision 1: the patch of the sources, the change script, its make rules, the spares it uses, mutants of the changed RTL and faults of its exact bench |
-| `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | layout flow in OpenROAD Tcl, one file a stage, settings in `flow/settings.tcl` |
-| `scripts/` | cell list, own checks, view writers, layout reports |
+| `constraints/` | SDC of the `func` and `shift` modes, shared by both levels |
+| `flow/` | layout flow in OpenROAD Tcl, one file a stage, settings in `flow/settings.tcl` and by level in `flow/levels/` |
+| `scripts/` | cell list, own checks, view writers, layout reports and pictures |
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
-| `signoff/` | sign-off configurations of the base (`fdpch.toml`) and of revision 1 (`fdpch_rev1.toml`), locked limits and the pending list |
+| `signoff/` | sign-off configurations of both levels, locked limits and the pending list |
 | `doc/` | specification, interface, design review, flow, verification, checks and integration notes |
 | `runs/` | run table (`runs/runs.csv`), sign-off figures (`runs/signoff.csv`) and run records |
 
@@ -207,29 +179,28 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the lock, design, testbench, coverage and mutant checks of the
-sign-off command on the sources and the lock, design, testbench and
-coverage checks on the sources patched to revision 1, synthesizes and places
-the design, proves the placed scan netlist equal to the RTL, holds the
-placed design to the floorplan and scan rules, runs the exact `INPUT_WAIT`
-bench on both RTLs and the early sign-off on the placed DEF.
+For each level side by side, it runs the lock, design, testbench, coverage
+and mutant checks of the sign-off command, synthesizes and places the
+design, proves the synthesized netlist equal to the RTL and the placed scan
+netlist equal to the synthesized one, holds the placed
+design to the floorplan and scan rules, runs the exact `INPUT_WAIT` bench
+and the early sign-off on the placed DEF.
 
-`make signoff` rebuilds the release 1.4 layout to GDS and its views from a
-clean checkout, holds it to the release 1.4 digest, makes revision 1 on it
-with its GDS and views, runs the sign-off of both configurations side by
-side and then the project checks of each (59 minutes on a clean checkout, four threads a
-stage and four sign-off jobs each). `make signoff SIGNOFF_FLAGS=--release`
-adds the release bars and plants the faults. Other targets: `make synth`,
-`make place`, `make route`, `make gds`, `make views`, `make own-checks`,
-`make picture`, `make spare-picture`, `make check-footprint`, `make
-check-base`, `make eco ECO_SCRIPT=FILE [ECO_METAL_ONLY=1]`, and for revision
-1 `make rev1-src`, `rev1-synth`, `rev1-bench`, `rev1-route`, `rev1-views`,
-`rev1-masks`, `rev1-mutants` and `rev1-own-checks`.
-`make channel-counts` synthesizes the
-design at three, four and five channels per pass into `build/synth_ch3` to
-`build/synth_ch5` and lists the cells and flops of every unit
+`make signoff` rebuilds both levels to GDS and their views from a clean
+checkout, makes the trial metal-only change on each, runs the sign-off of
+both configurations side by side and then the project checks of each (four
+threads a stage and four sign-off jobs for each level). `make signoff
+SIGNOFF_FLAGS=--release` adds the release bars and plants the faults.
+
+Every layout target takes `LEVEL=fdpch` (the default) or `LEVEL=fdpch480`
+and builds in `build/LEVEL`: `make synth`, `make place`, `make route`, `make
+gds`, `make views`, `make own-checks`, `make picture`, `make unit-picture`,
+`make spare-picture`, `make check-footprint` (fdpch), `make metal-trial`,
+`make check-metal-eco` and `make eco ECO_SCRIPT=FILE [ECO_METAL_ONLY=1]`.
+`make channel-counts` synthesizes the design at three, four and five
+channels and lists the cells and flops of every unit
 (`scripts/unit_counts.py`). `make measure` runs the `workload` and an input
 burst run with monitors bound into the testbench and prints the scheduler's
 walk length, the cycles from a take to the next pick and the longest refusal
-of a beat. `python3 model/gen_cases.py NAME` regenerates a test case (the
-locked cases are never regenerated). `build/` holds every generated file and is not committed.
+of a beat. `python3 model/gen_cases.py NAME [--channels 5]` regenerates a
+test case. `build/` holds every generated file and is not committed.

@@ -278,14 +278,15 @@ beside it for more than 50 um (the kit's rule TM2.bR), over the block as
 anywhere else. The block draws nothing on TopMetal2, so its own layout cannot
 break the rule.
 
-The static IR drop inside the block is 0.047% of 1.2 V on VDD (0.56 mV) and
-0.064% on VSS (0.77 mV), from the whole sign-off run of record 12 with the
-supplies fed at every TopMetal1 pin shape. Of the specification's 3% per
-rail, the chip's grid may therefore drop 2.953% (35.4 mV) on VDD and 2.936%
-(35.2 mV) on VSS up to the block's TopMetal1 pins. This holds when every
-strap is joined. If the chip feeds fewer straps, the drop along the block's
-straps grows, which was not measured. The block drew 38.4 mW on the
-testbench's workload at the typical corner in the same run.
+The static IR drop inside the block, on the worse rail, is 0.051% of 1.2 V
+(0.61 mV) in ``fdpch`` and 0.087% (1.04 mV) in ``fdpch480``, from the
+recorded sign-off of run record 14 with the supplies fed at every TopMetal1
+pin shape. Of the specification's 3% per rail, the chip's grid may
+therefore drop 2.949% (35.4 mV) up to ``fdpch``'s TopMetal1 pins and 2.913%
+(35.0 mV) up to ``fdpch480``'s. This holds when every strap is joined. If
+the chip feeds fewer straps, the drop along the block's straps grows, which
+was not measured. The blocks drew 37.8 mW and 41.9 mW on the testbench's
+workload at the typical corner in the same run.
 
 Clocks
 ------
@@ -443,7 +444,8 @@ The models leave out:
   wiring at the slow corner and minimum at the fast one (about 11% either
   way). On the release 1.0 layout sign-off measured the mean ``clk_core``
   register arrival at the slow corner at 2.128 ns against the views' 2.000 ns
-  (run record 05). That comparison was not repeated for this layout.
+  (run record 05). That comparison was not repeated for the release 1.6
+layouts.
 
 Sources of the figures
 ----------------------

@@ -274,7 +274,30 @@ before it had passed every check but the record (new figures) and, for
 figures of this run. The rows of the revision 1 configuration, which left
 the tree, were taken out of it.
 
-The worst setup paths at slow in ``func`` from the sign-off's reports::
+Release run
+~~~~~~~~~~~
+
+On a clean checkout of e037038 (the commit that holds this run's figures,
+the README and the notes), ``make signoff SIGNOFF_FLAGS=--release`` ended
+``SIGNOFF PASS`` for both levels with every own check passed, in 44
+minutes::
+
+    PASS  faults       28 of 28 items passed, 228 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS fdpch: 31 passed; not applicable: frozen, rebuilt, levels
+    PASS  faults       29 of 29 items passed, 246 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS fdpch480: 31 passed; not applicable: frozen, rebuilt, levels
+
+CI (``.ci/run`` with an empty ``HOME``) passed on a clean checkout of the same
+commit in 16 minutes, with both levels' placed netlists proved through their
+synthesized netlists.
+
+Worst paths
+~~~~~~~~~~~
+
+The worst setup paths at slow in ``func`` from the recorded sign-off's
+reports::
 
     fdpch480  +1.109 ns  u_sir_unit.operand_b[8] -> u_sir_unit.u_multiplier.high_product[26]
               +1.128 ns  u_sir_unit.read_pointer[1] -> u_sir_unit.state_address[8]

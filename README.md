@@ -33,7 +33,13 @@ The routed `fdpch480`. Its units are marked in
 
 Release 1.6 adds `fdpch480` and a new layout of `fdpch` from the revision 1
 sources on the release 1.4 footprint, the base of the next full-mask set of
-the 240-handset die (run record 14).
+the 240-handset die (run record 14). Release 1.6 is commit e037038: on a
+clean checkout of it, `make signoff SIGNOFF_FLAGS=--release` ended `SIGNOFF
+PASS` for `fdpch` (31 checks, 28 planted faults caught, the record matched)
+and for `fdpch480` (31 checks, 29 planted faults caught, the record
+matched), and every project check of both levels passed, in 44 minutes. CI
+passed on the same checkout in 16 minutes. The figures below come from the
+recorded run on commit 9ded710, which the release run matched.
 
 The die in the fab is release 1.4's layout with revision 1 on its metal
 masks (release 1.5). It rebuilds and signs off from a checkout of release

@@ -915,9 +915,11 @@ plan and this text, with both routed layouts at hand (E).
        corner stage, in the band between bank 3 and the user-state macro that
        the plan gives the SIR unit, and no review table of release 1.6
        existed.
-     - This table. The correlators stay where the placer puts them: two
-       layouts that held them at the inner corner placed at +0.391 ns and
-       -0.200 ns, against +0.847 ns free (:doc:`flow`, *Placement*).
+     - This table. The correlators stay where the placer puts them: three
+       layouts that held them at the inner corner, by a fence, a larger
+       fence with the code generator and a guide, placed at +0.391 ns,
+       -0.200 ns and +0.391 ns, against +0.847 ns free (:doc:`flow`,
+       *Placement*).
      - the unit picture ``doc/fdpch480_units.png`` and the corner trials in
        run record 14
 

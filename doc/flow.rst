@@ -281,11 +281,12 @@ full margin.
 The ten correlators of ``fdpch480`` settle in the band under the west end of
 bank 3, 150 um to 400 um below the mouth of the right pair's read channel,
 between the corner stage and the estimator and combiner that read their
-results. Two layouts that held the correlators' registers in a region at the
-inner corner were worse: the region alone gave +0.39 ns at placement and
+results. Three layouts that held the correlators' registers in a region at
+the inner corner were worse: the region alone gave +0.39 ns at placement and
 -1.25 ns after the tree, at 52.7%, on the code generator's sign bits and the
-core reset into the accumulators, and with the code generator in a larger
-region the placement read -0.20 ns. The flow therefore leaves the
+core reset into the accumulators, with the code generator in a larger
+region the placement read -0.20 ns, and the same region given as a guide
+was placed as a fence, at +0.39 ns. The flow therefore leaves the
 correlators to the placer (run record 14).
 
 Setup repair sizes up cells beside the worst paths too. Once it has run,

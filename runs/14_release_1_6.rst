@@ -149,7 +149,7 @@ The correlators
 
 The placer puts the ten correlators in the band under the west end of bank
 3, 150 um to 400 um below the mouth of the right pair's read channel, and
-the corner stage at the inner corner (``doc/fdpch480_units.png``). Two
+the corner stage at the inner corner (``doc/fdpch480_units.png``). Three
 layouts held them at the corner by a placement region west of the right
 pair's halo, from below bank 3 up to the notch:
 
@@ -168,6 +168,11 @@ pair's halo, from below bank 3 up to the notch:
      - -0.200 ns, the corner stage into the code generator
      - not run
      - not run
+   * - despreader registers in the first region as a guide (``SUGGESTED``)
+     - +0.391 ns, the same paths as the first region; the placement stopped
+       at its goal of +0.8 ns
+     - not run
+     - not run
    * - none (released)
      - +0.847 ns
      - +0.903 ns
@@ -176,7 +181,10 @@ pair's halo, from below bank 3 up to the notch:
 The code generator's sign and swap bits fan out to all ten correlators and
 are read in the same cycle as the corner stage's sums, and the pocket at the
 corner also holds the corner stage, the code generator and part of the
-register block. The correlators are therefore left to the placer.
+register block. The place-and-route tool placed the guide of the third trial
+exactly as the fence of the first, so no softer pull was available. After
+these three trials, made on the released commit's flow with the region added
+by hand and not kept, the correlators are left to the placer.
 
 ``fdpch`` on the release 1.4 footprint
 --------------------------------------

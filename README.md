@@ -108,8 +108,10 @@ Open or not measured, none of them a failed check:
   (doc/verification.rst, doc/design_review.rst E1).
 - The ten correlators of `fdpch480` sit in the band under the west end of
   bank 3, 150 um to 400 um below the right read channel's mouth, not at the
-  inner corner as planned. Two layouts that held them at the corner placed
-  at +0.391 ns and -0.200 ns, against +0.847 ns (run record 14).
+  inner corner as planned. Three layouts that held them at the corner (a
+  fence, a larger fence with the code generator, a guide) placed at
+  +0.391 ns, -0.200 ns and +0.391 ns, against +0.847 ns with the correlators
+  free, so the plan's place stays a miss (run record 14).
 - Both levels come within 0.1 point of the 52% utilization limit (51.91%
   and 51.88%), so a change that adds cells must use the spares.
 - `fdpch480`'s outline was projected at 51.3% from its first placement and

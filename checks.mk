@@ -163,6 +163,40 @@ check-input-wait-netlist: $(SIM_CELLS)
 	    $(SIM_MODELS) $(CHECK_NETLIST) $(INPUT_WAIT_BENCH))
 	$(call input_wait_figure,$(CHECK_DIR)/input_wait/netlist.log)
 
+# port digests of every output over the testbench's runs, written from a release checkout
+# (DIGEST_SOURCE) into tests/cases/port_digests by make port-digests
+DIGEST_SOURCE ?= .
+DIGEST_FILE ?= tests/cases/port_digests/$(LEVEL).txt
+DIGEST_DIR := $(CHECK_DIR)/port_digests
+DIGEST_LIST := $(DIGEST_DIR)/files.f
+DIGEST_MONITOR := tests/monitors/port_digest.sv
+DIGEST_JOBS ?= 3
+DIGEST_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+    $(DIGEST_SOURCE)/$(DESIGN_JSON) 2>/dev/null)
+DIGEST_OPTIONS = --level $(LEVEL) --config $(SIGNOFF_CONFIG) --source $(DIGEST_SOURCE) --list $(DIGEST_LIST) \
+    --work $(DIGEST_DIR) --jobs $(DIGEST_JOBS)
+
+.PHONY: port-digests digest-run
+
+# the runs start in DIGEST_SOURCE, so every name outside it is absolute
+$(DIGEST_LIST): FORCE $(SIM_CELLS)
+	@test -n "$(DIGEST_RTL)" || { echo "$@: no RTL files in $(DIGEST_SOURCE)/$(DESIGN_JSON)"; exit 1; }
+	@mkdir -p $(dir $@)
+	@printf '%s\n' $(abspath $(SIM_CELLS)) $(filter-out $(SIM_CELLS),$(SIM_MODELS)) $(DIGEST_RTL) tb/fdpch_tb.sv \
+	    $(abspath $(DIGEST_MONITOR)) > $@
+
+port-digests: $(DIGEST_LIST)
+	python3 scripts/port_digests.py generate $(DIGEST_OPTIONS) --output $(DIGEST_FILE)
+
+# one run beside the monitor, for scripts/port_digests.py
+digest-run: SIM_THREADS := 4
+digest-run: SIM_TIMEOUT_S := 600
+digest-run:
+	@test -f "$(DIGEST_LIST)" -a -n "$(DIGEST_RUN)" -a -n "$(DIGEST_LOG)" \
+	    || { echo "$@: give DIGEST_LIST, DIGEST_RUN and DIGEST_LOG"; exit 1; }
+	cd $(DIGEST_SOURCE) && $(call sim_run,$(abspath $(DIGEST_LIST)),fdpch_tb port_digest,\
+	    $(DIGEST_RUN) $(BENCH_DEFINES)) < /dev/null > $(abspath $(DIGEST_LOG)) 2>&1
+
 # trial of a metal-only change on the routed layout
 # The trial takes three spares of one group into use and must leave every
 # cell, fill included, where it stood, with the router and antenna checks clean.

@@ -1,0 +1,189 @@
+#!/usr/bin/env python3
+"""Digests of every output port over the testbench's runs of one level, written from a release checkout."""
+
+import argparse
+import json
+import os
+import re
+import signal
+import subprocess
+import sys
+import tomllib
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+STREAMS = ("core", "apb")
+BLOCK_SAMPLES = 1024
+RUN_TIMEOUT_S = 900
+
+DIGEST_LINE = re.compile(r"PORT_DIGEST (core|apb) (\d+) (\d+) ([0-9a-f]{16})")
+
+
+class DigestError(Exception):
+    pass
+
+
+def level_runs(config_path):
+    """Every case folder of the level, then the plusargs of its benches on the testbench, each once."""
+    with open(config_path, "rb") as file:
+        config = tomllib.load(file)
+    design = json.loads(Path(config["design"]).read_text())
+    bench = design["bench"]
+    period_ns = design["clocks"][0]["period_ns"]
+
+    # the testbench takes the five-channel folder at five channels
+    channels = (bench.get("defines") or {}).get("NUM_CHANNELS", "3")
+    cases = Path("tests/cases/five_channels" if channels == "5" else "tests/cases")
+    plusargs = [f"+test={folder.name}" for folder in sorted(cases.iterdir())
+                if folder.is_dir() and folder.name not in ("five_channels", "port_digests")]
+    plusargs += bench["plusargs"]
+    for extra in config.get("extra_bench", []):
+        if extra["top"] == bench["top"]:
+            plusargs += extra["plusargs"]
+
+    runs = []
+    for entry in plusargs:
+        run = " ".join(entry.split() + [f"+period_ns={period_ns}"])
+        if run not in runs:
+            runs.append(run)
+    return runs
+
+
+def run_simulation(level, source, file_list, run, log):
+    """One run through make's digest-run, with its log parsed."""
+    command = ["make", "--no-print-directory", "-s", f"LEVEL={level}", "digest-run", f"DIGEST_SOURCE={source}",
+               f"DIGEST_LIST={file_list}", f"DIGEST_RUN={run}", f"DIGEST_LOG={log}"]
+    process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                               start_new_session=True)
+    try:
+        output, _ = process.communicate(timeout=RUN_TIMEOUT_S)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.communicate()
+        return {"problem": f"timed out after {RUN_TIMEOUT_S} s", "streams": None}
+    result = {"problem": None, "streams": None}
+    try:
+        text = Path(log).read_text(errors="replace")
+    except OSError:
+        result["problem"] = f"no log ({output.strip().splitlines()[-1] if output.strip() else 'make printed nothing'})"
+        return result
+
+    streams = {stream: [] for stream in STREAMS}
+    passed = failed = False
+    for line in text.splitlines():
+        if line.startswith("PORT_DIGEST"):
+            match = DIGEST_LINE.fullmatch(line.strip())
+            if not match:
+                result["problem"] = f"unparsed line in {log}: {line.strip()}"
+                return result
+            streams[match[1]].append((int(match[2]), int(match[3]), match[4]))
+        elif line.strip() == "BENCH PASS":
+            passed = True
+        elif line.startswith("BENCH FAIL"):
+            failed = True
+    if process.returncode != 0:
+        result["problem"] = f"simulation ended with status {process.returncode}, see {log}"
+    elif failed or not passed:
+        result["problem"] = f"no BENCH PASS, see {log}"
+    else:
+        for stream, blocks in streams.items():
+            problem = block_order_problem(blocks)
+            if problem:
+                result["problem"] = f"{stream} stream: {problem}, see {log}"
+                break
+    result["streams"] = streams
+    return result
+
+
+def block_order_problem(blocks):
+    if not blocks:
+        return "no blocks"
+    for index, (block, samples, _) in enumerate(blocks):
+        if block != index:
+            return f"block {block} where block {index} was due"
+        if samples != BLOCK_SAMPLES and index != len(blocks) - 1:
+            return f"block {block} of {samples} samples before the last block"
+        if not 0 < samples <= BLOCK_SAMPLES:
+            return f"block {block} of {samples} samples"
+    return None
+
+
+def simulate_all(level, source, file_list, work, runs, attempt, jobs):
+    work.mkdir(parents=True, exist_ok=True)
+
+    def one(item):
+        index, run = item
+        return run_simulation(level, source, file_list, run, work / f"run{index:02d}.{attempt}.log")
+
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        return list(pool.map(one, enumerate(runs)))
+
+
+def source_commit(source):
+    commit = subprocess.run(["git", "-C", source, "rev-parse", "HEAD"], capture_output=True, text=True)
+    if commit.returncode != 0:
+        raise DigestError(f"{source} is not a git checkout: {commit.stderr.strip()}")
+    changes = subprocess.run(["git", "-C", source, "status", "--porcelain", "--untracked-files=no"],
+                             capture_output=True, text=True)
+    if changes.returncode != 0 or changes.stdout.strip():
+        raise DigestError(f"{source} has uncommitted changes, so its digests would name no commit")
+    return commit.stdout.strip()
+
+
+def generate(arguments):
+    commit = source_commit(arguments.source)
+    runs = level_runs(arguments.config)
+    print(f"{arguments.level}: {len(runs)} runs on {arguments.source} at {commit}, each twice")
+    first = simulate_all(arguments.level, arguments.source, arguments.list, arguments.work, runs, 1, arguments.jobs)
+    second = simulate_all(arguments.level, arguments.source, arguments.list, arguments.work, runs, 2, arguments.jobs)
+
+    problems = []
+    for run, one, two in zip(runs, first, second):
+        if one["problem"] or two["problem"]:
+            problems.append(f"{run}: {one['problem'] or two['problem']}")
+        elif one["streams"] != two["streams"]:
+            problems.append(f"{run}: digests differ between two runs, so the run does not repeat")
+        else:
+            counts = ", ".join(f"{stream} {len(one['streams'][stream])} blocks" for stream in STREAMS)
+            print(f"{run}: {counts}, repeated")
+    if problems:
+        for problem in problems:
+            print(f"ERROR: {problem}")
+        raise DigestError(f"{len(problems)} of {len(runs)} runs failed or did not repeat, nothing written")
+
+    lines = [f"# scripts/port_digests.py generated this file from commit {commit} for {arguments.level}",
+             f"# per run its plusargs, then stream, block, samples and FNV-1a digest of each block of "
+             f"{BLOCK_SAMPLES} falling edges"]
+    for run, result in zip(runs, first):
+        lines.append(f"run {run}")
+        for stream in STREAMS:
+            lines += [f"{stream} {block} {samples} {digest}" for block, samples, digest in result["streams"][stream]]
+    arguments.output.parent.mkdir(parents=True, exist_ok=True)
+    arguments.output.write_text("\n".join(lines) + "\n")
+    blocks = sum(len(result["streams"][stream]) for result in first for stream in STREAMS)
+    print(f"{arguments.output}: {len(runs)} runs, {blocks} blocks")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("mode", choices=["generate"])
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--config", required=True, help="the level's sign-off configuration")
+    parser.add_argument("--list", required=True, type=Path, help="file list of the simulation")
+    parser.add_argument("--work", required=True, type=Path, help="folder of the run logs")
+    parser.add_argument("--source", default=".", help="checkout whose RTL and testbench run")
+    parser.add_argument("--output", type=Path, help="digest file to write")
+    parser.add_argument("--jobs", type=int, default=3)
+    arguments = parser.parse_args()
+    arguments.list = arguments.list.resolve()
+    arguments.work = arguments.work.resolve()
+    try:
+        generate(arguments)
+    except (DigestError, OSError, KeyError, tomllib.TOMLDecodeError, json.JSONDecodeError) as error:
+        print(f"ERROR: {error}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -164,7 +164,7 @@ check-input-wait-netlist: $(SIM_CELLS)
 	$(call input_wait_figure,$(CHECK_DIR)/input_wait/netlist.log)
 
 # port digests of every output over the testbench's runs, written from a release checkout
-# (DIGEST_SOURCE) into tests/cases/port_digests by make port-digests
+# (DIGEST_SOURCE) into tests/cases/port_digests by make port-digests, and checked on this checkout's RTL
 DIGEST_SOURCE ?= .
 DIGEST_FILE ?= tests/cases/port_digests/$(LEVEL).txt
 DIGEST_DIR := $(CHECK_DIR)/port_digests
@@ -176,7 +176,7 @@ DIGEST_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 DIGEST_OPTIONS = --level $(LEVEL) --config $(SIGNOFF_CONFIG) --source $(DIGEST_SOURCE) --list $(DIGEST_LIST) \
     --work $(DIGEST_DIR) --jobs $(DIGEST_JOBS)
 
-.PHONY: port-digests digest-run
+.PHONY: port-digests check-digests digest-run
 
 # the runs start in DIGEST_SOURCE, so every name outside it is absolute
 $(DIGEST_LIST): FORCE $(SIM_CELLS)
@@ -187,6 +187,10 @@ $(DIGEST_LIST): FORCE $(SIM_CELLS)
 
 port-digests: $(DIGEST_LIST)
 	python3 scripts/port_digests.py generate $(DIGEST_OPTIONS) --output $(DIGEST_FILE)
+
+check-digests: $(DIGEST_LIST)
+	$(call check_input,$(DIGEST_FILE))
+	python3 scripts/port_digests.py check $(DIGEST_OPTIONS) --digests $(DIGEST_FILE)
 
 # one run beside the monitor, for scripts/port_digests.py
 digest-run: SIM_THREADS := 4

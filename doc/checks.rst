@@ -86,6 +86,10 @@ Limits
      - ``input_wait_mismatches``
      - 0
      - RTL, synthesized netlist
+   * - ``check-digests``
+     - ``port_digest_mismatches``
+     - 0
+     - RTL, ``tests/cases/port_digests/LEVEL.txt``
    * - ``check-spares``
      - ``spare_groups``, ``spare_reach_um``, ``spare_connected_unlisted``
      - every spare of the level's table in place, at least 16 groups,
@@ -271,6 +275,14 @@ Exact input wait reads
 on the RTL, and ``check-input-wait-synth`` on the synthesized netlist. The
 bench and its faults are described in :doc:`verification`, *Exact input wait
 check*.
+
+Port digests
+------------
+
+``check-digests`` runs every case and bench run of the level with the port
+monitor on the RTL and compares each block of 1,024 cycles with the digests
+of release 1.6. The monitor, the files and the generator are described in
+:doc:`verification`, *Port digests*.
 
 Spare cells
 -----------

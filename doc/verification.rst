@@ -897,6 +897,88 @@ Weaknesses of the release 1.6 benches
   addresses were also compared with :doc:`spec` and :doc:`interface` by
   reading.
 
+Port digests
+------------
+
+Release 1.7 lowers power and must leave every output port unchanged in every
+cycle. The testbench compares records and register reads, but not the cycle
+of each output, so both levels are also held to the ports of release 1.6
+(commit ``e037038``) through digests committed in
+``tests/cases/port_digests/LEVEL.txt``.
+
+``tests/monitors/port_digest.sv`` is compiled beside ``tb/fdpch_tb.sv`` as a
+second top and reads the ports through ``fdpch_tb.dut``. It samples two
+streams at falling clock edges, half a period away from every register update
+and from every input change of the testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Sampled at
+     - Ports
+   * - ``core``
+     - falling edge of ``clk_core``
+     - ``s_axis_samp_tready``, ``m_axis_rec_tvalid``, ``m_axis_rec_tdata``,
+       ``scan_out``
+   * - ``apb``
+     - falling edge of ``pclk``
+     - ``apb_pready``, ``apb_pslverr``, ``apb_prdata``
+
+Each bit is taken as a value bit and an unknown bit, so 0, 1, X and Z give
+different digests. The samples of a stream are counted from the first falling
+edge of the simulation, the reset included, and cut into blocks of 1,024. A
+block's digest is the 64-bit FNV-1a hash of the bytes of its samples. The
+monitor prints one line per block, and the last, partial block at the end of
+the run.
+
+The runs of a level are its case folders (``tests/cases`` for ``fdpch``,
+``tests/cases/five_channels`` for ``fdpch480``) as ``+test=NAME``, followed by
+the entries of its bench and of its ``[[extra_bench]]`` tables on
+``fdpch_tb`` that are not yet listed, each with ``+period_ns=8.68``. They run
+in the four-state simulator with four threads each, three at a time
+(``DIGEST_JOBS``). Registers start unknown there, and the Verilator options of
+the random-start reset runs have no effect.
+
+A digest file starts with a line that names ``scripts/port_digests.py`` and
+the commit that it ran on. Each run follows as a line with its plusargs and
+one line per block with the stream, block, number of samples and digest. The
+files are written from a clean checkout of a release in ``DIR`` by::
+
+    make port-digests LEVEL=fdpch DIGEST_SOURCE=DIR
+    make port-digests LEVEL=fdpch480 DIGEST_SOURCE=DIR
+
+The generator takes the RTL, testbench and cases of ``DIR`` and the monitor
+and run list of this checkout. It simulates every run twice and writes nothing
+unless every run ends in ``BENCH PASS`` with the same digests both times. A
+checkout with uncommitted changes is refused. On ``e037038`` every run of both
+levels passed and repeated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Runs
+     - ``core`` blocks
+     - ``apb`` blocks
+   * - ``fdpch``
+     - 37
+     - 5,525
+     - 2,411
+   * - ``fdpch480``
+     - 18
+     - 2,859
+     - 1,245
+
+``make check-digests`` (with ``LEVEL=fdpch480`` for the other level) runs the
+same runs on the RTL of this checkout and compares every block with the file.
+For each run that differs it prints the first differing block of each stream
+with its cycles, counted from 0 at the first falling edge. The check fails
+when a block differs or is missing on either side, when a run of the level
+has no digests, when a run does not end in ``BENCH PASS``, crashes or runs
+out of its 600 s, and when a line of the file cannot be read.
+``FIGURE port_digest_mismatches`` counts the failing runs.
+
 Running
 -------
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Digests of every output port over the testbench's runs of one level, written from a release checkout."""
+"""Digests of every output port over the testbench's runs of one level: written from a release checkout,
+or checked against the committed ones."""
 
 import argparse
 import json
@@ -15,8 +16,11 @@ from pathlib import Path
 STREAMS = ("core", "apb")
 BLOCK_SAMPLES = 1024
 RUN_TIMEOUT_S = 900
+CLOCKS = {"core": "clk_core", "apb": "pclk"}
 
 DIGEST_LINE = re.compile(r"PORT_DIGEST (core|apb) (\d+) (\d+) ([0-9a-f]{16})")
+BLOCK_LINE = re.compile(r"(core|apb) (\d+) (\d+) ([0-9a-f]{16})")
+HEADER = "# scripts/port_digests.py generated this file from commit "
 
 
 class DigestError(Exception):
@@ -151,7 +155,7 @@ def generate(arguments):
             print(f"ERROR: {problem}")
         raise DigestError(f"{len(problems)} of {len(runs)} runs failed or did not repeat, nothing written")
 
-    lines = [f"# scripts/port_digests.py generated this file from commit {commit} for {arguments.level}",
+    lines = [f"{HEADER}{commit} for {arguments.level}",
              f"# per run its plusargs, then stream, block, samples and FNV-1a digest of each block of "
              f"{BLOCK_SAMPLES} falling edges"]
     for run, result in zip(runs, first):
@@ -164,23 +168,113 @@ def generate(arguments):
     print(f"{arguments.output}: {len(runs)} runs, {blocks} blocks")
 
 
+def read_digests(path):
+    lines = path.read_text().splitlines()
+    if not lines or not lines[0].startswith(HEADER):
+        raise DigestError(f"{path}: the first line does not name the generator and the commit")
+    runs = {}
+    blocks = None
+    for number, line in enumerate(lines, 1):
+        if line.startswith("#"):
+            continue
+        if line.startswith("run +"):
+            run = line[len("run "):]
+            if run in runs:
+                raise DigestError(f"{path}:{number}: run {run} given twice")
+            blocks = runs[run] = {stream: [] for stream in STREAMS}
+            continue
+        match = BLOCK_LINE.fullmatch(line)
+        if not match or blocks is None:
+            raise DigestError(f"{path}:{number}: unparsed line: {line}")
+        blocks[match[1]].append((int(match[2]), int(match[3]), match[4]))
+    if not runs:
+        raise DigestError(f"{path}: no runs")
+    for run, streams in runs.items():
+        for stream, blocks in streams.items():
+            problem = block_order_problem(blocks)
+            if problem:
+                raise DigestError(f"{path}: {run}: {stream} stream: {problem}")
+    return runs
+
+
+def first_difference(stream, expected, simulated):
+    for index in range(max(len(expected), len(simulated))):
+        if index >= len(simulated):
+            how, samples = "not simulated", expected[index][1]
+        elif index >= len(expected):
+            how, samples = "not in the digests", simulated[index][1]
+        elif expected[index] != simulated[index]:
+            how, samples = "differs", max(expected[index][1], simulated[index][1])
+        else:
+            continue
+        first = index * BLOCK_SAMPLES
+        return f"{stream} block {index} ({CLOCKS[stream]} cycles {first} to {first + samples - 1}) {how}"
+    return None
+
+
+def check(arguments):
+    digests = read_digests(arguments.digests)
+    runs = list(digests)
+    missing = [run for run in level_runs(arguments.config) if run not in digests]
+    results = simulate_all(arguments.level, arguments.source, arguments.list, arguments.work, runs, 1, arguments.jobs)
+
+    failed = differing = compared = 0
+    for run, result in zip(runs, results):
+        if result["problem"]:
+            failed += 1
+            print(f"FAILED {run}: {result['problem']}")
+            continue
+        differences = [first_difference(stream, digests[run][stream], result["streams"][stream]) for stream in STREAMS]
+        differences = [difference for difference in differences if difference]
+        compared += sum(min(len(digests[run][stream]), len(result["streams"][stream])) for stream in STREAMS)
+        if differences:
+            differing += 1
+            print(f"DIFFERS {run}: first at {', '.join(differences)}")
+        else:
+            counts = ", ".join(f"{stream} {len(digests[run][stream])} blocks" for stream in STREAMS)
+            print(f"equal {run}: {counts}")
+    for run in missing:
+        print(f"MISSING {run}: a run of the level without digests in {arguments.digests}")
+
+    print(f"{arguments.level}: {len(runs)} runs, {compared} blocks compared, {len(runs) - failed - differing} equal, "
+          f"{differing} differ, {failed} failed, {len(missing)} missing")
+    print(f"FIGURE port_digest_mismatches {failed + differing + len(missing)}")
+    if differing:
+        print(f"FAIL: {differing} of {len(runs)} runs differ from the committed port digests")
+    if failed:
+        print(f"FAIL: {failed} of {len(runs)} runs did not end in BENCH PASS")
+    if missing:
+        print(f"FAIL: no digests for {len(missing)} of the level's runs, which must be written from the release checkout")
+    if failed or differing or missing:
+        return 1
+    print(f"PASS: every block of {len(runs)} runs equals the digests of {arguments.digests}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("mode", choices=["generate"])
+    parser.add_argument("mode", choices=["generate", "check"])
     parser.add_argument("--level", required=True)
     parser.add_argument("--config", required=True, help="the level's sign-off configuration")
     parser.add_argument("--list", required=True, type=Path, help="file list of the simulation")
     parser.add_argument("--work", required=True, type=Path, help="folder of the run logs")
     parser.add_argument("--source", default=".", help="checkout whose RTL and testbench run")
     parser.add_argument("--output", type=Path, help="digest file to write")
+    parser.add_argument("--digests", type=Path, help="digest file to check against")
     parser.add_argument("--jobs", type=int, default=3)
     arguments = parser.parse_args()
     arguments.list = arguments.list.resolve()
     arguments.work = arguments.work.resolve()
+    if (arguments.mode == "generate" and not arguments.output) or (arguments.mode == "check" and not arguments.digests):
+        parser.error("generate needs --output, check needs --digests")
     try:
+        if arguments.mode == "check":
+            return check(arguments)
         generate(arguments)
     except (DigestError, OSError, KeyError, tomllib.TOMLDecodeError, json.JSONDecodeError) as error:
         print(f"ERROR: {error}")
+        if arguments.mode == "check":
+            print("FAIL: the port digest check could not run")
         return 1
     return 0
 

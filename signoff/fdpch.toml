@@ -300,3 +300,11 @@ name = "input_wait_clear_late"
 patch = "tests/faults/input_wait_late_clear.patch"
 command = "make check-input-wait"
 says = "ERROR: INPUT_WAIT read"
+
+# one record a cycle late, which passes the bench and must change the port digests
+[[fault]]
+name = "record_late"
+patch = "tests/faults/record_late.patch"
+command = "make check-digests"
+says = "runs differ from the committed port digests"
+release = true

@@ -295,3 +295,11 @@ command = "make place LEVEL=fdpch480"
 says = "is under the goal of 5.00 ns"
 needs = ["build/fdpch480/synth/fdpch480.v", "build/fdpch480/synth/inputs.sha256", "build/fdpch480/synth/settings.txt", "build/fdpch480/synth/cells/approved.txt", "build/fdpch480/synth/cells/dont_use.txt", "build/fdpch480/synth/cells/inputs.sha256"]
 release = true
+
+# one record a cycle late, which passes the bench and must change the port digests
+[[fault]]
+name = "record_late"
+patch = "tests/faults/record_late.patch"
+command = "make check-digests LEVEL=fdpch480"
+says = "runs differ from the committed port digests"
+release = true

@@ -29,11 +29,12 @@ define each_level
 endef
 
 # continuous integration of one level: bench, flow through placement, equivalence, floorplan rules,
-# exact INPUT_WAIT reads and the early sign-off
-ci-level: bench place eq-placed check-floorplan check-input-wait early
+# exact INPUT_WAIT reads, port digests against release 1.6 and the early sign-off
+ci-level: bench place eq-placed check-floorplan check-input-wait check-digests early
 
+# the levels run side by side, so each takes one digest run at a time
 ci:
-	$(call each_level,ci-level)
+	$(call each_level,ci-level,DIGEST_JOBS=1)
 
 include checks.mk
 include spares.mk

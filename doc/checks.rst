@@ -550,8 +550,8 @@ plants it in a copy of the project and its build, runs the check's make
 target there, and requires the target to fail with the text given as
 ``says``, while the same target passes on an undamaged copy. The scan,
 x-propagation and clock faults, ``spare_group_missing``,
-``spare_flop_off_chain`` and ``metal_eco_adds_cell`` are planted only with
-``--release``, to keep the everyday run short. The faults of the layout
+``spare_flop_off_chain``, ``metal_eco_adds_cell`` and ``record_late`` are
+planted only with ``--release``, to keep the everyday run short. The faults of the layout
 digest, the masks, the trial, the last spare group, the rewired spare flop
 and the late read clears are planted in every run.
 
@@ -719,3 +719,26 @@ the level's bench defines (``flow/levels/fdpch480.mk``).
      - ``check-input-wait``
      - ``ERROR: INPUT_WAIT read 12 (random, within) answered at edge 322
        returns 8, expected 9``
+
+The fault of the port digest check was applied with ``patch -p1`` to a clean
+clone of the project and checked by hand on both levels. Every run of the
+patched RTL still ended in ``BENCH PASS``. The lines are those of ``fdpch``.
+``fdpch480`` failed with 16 of its 18 runs differing, ``workload`` first at
+``core`` block 34. At both levels the two runs without records,
+``input_wait_read`` and ``input_wait_resets``, stayed equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Damage
+     - Target
+     - Result
+   * - ``record_late``
+     - the first record after a core reset that finds the output empty is
+       sent through the staged register of ``rtl/record_out.sv`` and leaves
+       one cycle late with its data
+     - ``check-digests``
+     - ``DIFFERS +test=workload +period_ns=8.68: first at core block 29
+       (clk_core cycles 29696 to 30719) differs``, and ``FAIL: 35 of 37 runs
+       differ from the committed port digests``

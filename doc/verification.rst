@@ -979,6 +979,13 @@ has no digests, when a run does not end in ``BENCH PASS``, crashes or runs
 out of its 600 s, and when a line of the file cannot be read.
 ``FIGURE port_digest_mismatches`` counts the failing runs.
 
+The check is part of ``make ci`` on both levels and of ``own-checks``. On a
+machine shared with other jobs it took 13 s for ``fdpch`` and 6.5 s for
+``fdpch480`` with three runs at a time, and 33 s and 19 s with the levels side
+by side and one run at a time each, as ``make ci`` runs it. A record sent one
+cycle late passes every run of the bench but fails the check
+(``record_late`` in :doc:`checks`, *Planted faults*).
+
 Running
 -------
 

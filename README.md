@@ -191,8 +191,10 @@ For each level side by side, it runs the lock, design, testbench, coverage
 and mutant checks of the sign-off command, synthesizes and places the
 design, proves the synthesized netlist equal to the RTL and the placed scan
 netlist equal to the synthesized one, holds the placed
-design to the floorplan and scan rules, runs the exact `INPUT_WAIT` bench
-and the early sign-off on the placed DEF.
+design to the floorplan and scan rules, runs the exact `INPUT_WAIT` bench,
+compares every output port over the testbench's runs with the digests of
+release 1.6 (`make check-digests`) and runs the early sign-off on the placed
+DEF.
 
 `make signoff` rebuilds both levels to GDS and their views from a clean
 checkout, makes the trial metal-only change on each, runs the sign-off of
@@ -211,4 +213,6 @@ channels and lists the cells and flops of every unit
 burst run with monitors bound into the testbench and prints the scheduler's
 walk length, the cycles from a take to the next pick and the longest refusal
 of a beat. `python3 model/gen_cases.py NAME [--channels 5]` regenerates a
-test case. `build/` holds every generated file and is not committed.
+test case. `make port-digests DIGEST_SOURCE=DIR` writes the port digests of
+a level again from a release checkout in `DIR`. `build/` holds every
+generated file and is not committed.

@@ -653,7 +653,7 @@ def breakdown(arguments):
     gate_pin = float(pin_group(gate, "CLK").get("capacitance")) * 1e-12 * voltage ** 2
     measured = statistics.median(gate_closed) if gate_closed else None
     energy_rows.append(("sg13g2_slgcp_1 (closed)", gate.get("area"), len(gate_closed),
-                        "" if measured is None else round(measured * 1e15, 2), round(gate_clock * 1e3, 2), "",
+                        "" if measured is None else round(measured * 1e15, 2), "", round(gate_clock * 1e3, 2),
                         round(gate_pin * 1e15, 2), round(((measured or gate_clock * 1e-12) + gate_pin) * 1e15, 2)))
     energy_rows.append(("sg13g2_and2_2 isolation bit", cells["sg13g2_and2_2"].get("area"), "", "", "", "", "", ""))
     write_table(out / "clock_energy.csv",

@@ -1,0 +1,798 @@
+Release 1.7: power recovery on both products
+============================================
+
+Release 1.7 must lower the sign-off's power of each product by 15% without
+changing what any port sees in any cycle. Release 1.6 signed off ``fdpch`` at
+37.77 mW and ``fdpch480`` at 41.92 mW on the testbench's ``workload`` run
+(typical corner, ``func`` mode, final netlist with extracted parasitics).
+
+Breakdown of release 1.6
+------------------------
+
+Every figure in this section comes from the sign-off outputs of the release
+run of release 1.6 on commit ``e037038`` (``report.json``,
+``power/instances.tsv``, ``power/clocks.log``, ``activity/activity.tcl`` and
+the final DEF and netlist of each level), except the access counts and load
+shares, which come from the ``workload`` run (``+test=workload
++period_ns=8.68``) of the same commit's RTL and testbench with two monitors
+beside it: ``tests/monitors/macro_access_monitor.sv`` counts the state of
+each ``sram_sp`` in every ``clk_core`` cycle, and ``scripts/load_monitor.py``
+writes a monitor of the cycles in which each register vector of the final
+netlist takes a new value. ``make -f power.mk power-breakdown`` runs both and
+``scripts/power_breakdown.py``, which writes the tables in ``runs/power/``::
+
+    make -f power.mk LEVEL=fdpch BUILD=BUILD_FOLDER POWER_SOURCE=CHECKOUT_OF_e037038 \
+        POWER_SIGNOFF=RELEASE_RUN/fdpch/signoff/fdpch POWER_LAYOUT=RELEASE_RUN/fdpch/pnr \
+        POWER_RUN="the release run of release 1.6 on commit e037038" power-breakdown
+
+The script stops unless the DEF is the one whose hash the sign-off recorded
+and the checkout's RTL and testbench files (19 for ``fdpch``, 20 for
+``fdpch480``) match the sign-off's inputs. The RTL run is 139,942 cycles of
+8.68 ns at ``fdpch`` (1,214.7 us, 18.22 symbols of 7,680 cycles) and 144,366
+at ``fdpch480`` (1,253.1 us, 18.80 symbols), one clock edge more than the
+sign-off's activity run counted on the netlist. The sample banks are read in
+14 of these symbols, 6,144 reads of each bank a symbol.
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``fdpch`` (mW)
+     - ``fdpch480`` (mW)
+   * - total (``power_mw``)
+     - 37.77
+     - 41.92
+   * - internal
+     - 30.54
+     - 33.23
+   * - switching
+     - 7.22
+     - 8.68
+   * - leakage
+     - 0.014
+     - 0.016
+   * - clock
+     - 6.98
+     - 8.79
+   * - sequential
+     - 18.09
+     - 19.72
+   * - combinational
+     - 3.47
+     - 4.65
+   * - macro
+     - 9.23
+     - 8.76
+
+The instance table added up with the sign-off's own grouping (the ``GROUP``
+lines of ``power/clocks.log``) gives each figure to 0.01 uW. The clock figure
+is the whole power of every cell whose output carries a clock: the tree's
+buffers, the clock gates and the ``pclk`` mux, with the switching of the nets
+that they drive. The flops' own clock pin power is in the sequential figure.
+
+Macros
+~~~~~~
+
+The access count is the Liberty's ``A_CLK`` energy of each counted read
+(49.63 pJ for a 256x64 macro, 39.05 pJ for the 64x64, 68.90 pJ for the
+512x64) and write (63.44, 50.50 and 80.02 pJ) over the run's length. It
+leaves out the address, data and mask pins and leakage, which the sign-off
+includes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - ``fdpch`` sign-off (mW)
+     - ``fdpch`` access count (mW)
+     - ``fdpch480`` sign-off (mW)
+     - ``fdpch480`` access count (mW)
+   * - ``u_sample_buffer.u_sbuf_bank0``
+     - 2.270
+     - 3.568
+     - 2.140
+     - 3.459
+   * - ``u_sample_buffer.u_sbuf_bank1``
+     - 2.275
+     - 3.568
+     - 2.141
+     - 3.459
+   * - ``u_sample_buffer.u_sbuf_bank2``
+     - 2.274
+     - 3.568
+     - 2.141
+     - 3.459
+   * - ``u_sample_buffer.u_sbuf_bank3``
+     - 2.274
+     - 3.568
+     - 2.140
+     - 3.459
+   * - ``u_channel_est.u_path_table``
+     - 0.083
+     - 0.314
+     - 0.085
+     - 0.335
+   * - ``u_combiner.u_psum``
+     - 0.038
+     - 0.200
+     - 0.089
+     - 0.386
+   * - ``u_sir_unit.u_user_state``
+     - 0.013
+     - 0.058
+     - 0.024
+     - 0.111
+   * - all seven
+     - 9.23
+     - 14.84
+     - 8.76
+     - 14.67
+
+No cycle reads and writes one macro at once, since ``sram_sp`` drives
+``A_REN`` with ``enable`` and not ``write``. In two cycles the enables are
+still unknown, and these are counted in no column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Reads
+     - Writes
+     - Reads a symbol
+     - Writes a symbol
+     - Idle cycles a symbol
+   * - ``u_sample_buffer.u_sbuf_bank0``
+     - 86,016
+     - 1,024
+     - 4,720.5
+     - 56.2
+     - 2,903.1
+   * - ``u_sample_buffer.u_sbuf_bank1``
+     - 86,016
+     - 1,024
+     - 4,720.5
+     - 56.2
+     - 2,903.1
+   * - ``u_sample_buffer.u_sbuf_bank2``
+     - 86,016
+     - 1,024
+     - 4,720.5
+     - 56.2
+     - 2,903.1
+   * - ``u_sample_buffer.u_sbuf_bank3``
+     - 86,016
+     - 1,024
+     - 4,720.5
+     - 56.2
+     - 2,903.1
+   * - ``u_channel_est.u_path_table``
+     - 4,924
+     - 2,160
+     - 270.2
+     - 118.5
+     - 7,291.1
+   * - ``u_combiner.u_psum``
+     - 2,688
+     - 2,736
+     - 147.5
+     - 150.2
+     - 7,382.2
+   * - ``u_sir_unit.u_user_state``
+     - 345
+     - 576
+     - 18.9
+     - 31.6
+     - 7,629.3
+
+At ``fdpch480``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Reads
+     - Writes
+     - Reads a symbol
+     - Writes a symbol
+     - Idle cycles a symbol
+   * - ``u_sample_buffer.u_sbuf_bank0``
+     - 86,016
+     - 1,024
+     - 4,575.9
+     - 54.5
+     - 3,049.5
+   * - ``u_sample_buffer.u_sbuf_bank1``
+     - 86,016
+     - 1,024
+     - 4,575.9
+     - 54.5
+     - 3,049.5
+   * - ``u_sample_buffer.u_sbuf_bank2``
+     - 86,016
+     - 1,024
+     - 4,575.9
+     - 54.5
+     - 3,049.5
+   * - ``u_sample_buffer.u_sbuf_bank3``
+     - 86,016
+     - 1,024
+     - 4,575.9
+     - 54.5
+     - 3,049.5
+   * - ``u_channel_est.u_path_table``
+     - 5,260
+     - 2,496
+     - 279.8
+     - 132.8
+     - 7,267.3
+   * - ``u_combiner.u_psum``
+     - 5,376
+     - 5,424
+     - 286.0
+     - 288.5
+     - 7,105.4
+   * - ``u_sir_unit.u_user_state``
+     - 681
+     - 1,152
+     - 36.2
+     - 61.3
+     - 7,582.4
+
+The Liberty gives the ``A_CLK`` energy for each state of ``A_MEN``,
+``A_WEN`` and ``A_REN`` as ``when`` conditions. The sign-off annotates each
+pin with its toggle rate and duty alone, so the timer takes the chance of a
+state as the product of the three duties. For bank 0 of ``fdpch`` the
+activity gives duties of 0.622 (``A_MEN``), 0.0073 (``A_WEN``) and 0.615
+(``A_REN``), so the timer reads in 0.622 x 0.993 x 0.615 = 0.380 of the
+cycles, while the run reads in 0.615 of them (``A_REN`` is high only in a
+read). It also charges 0.31 pJ in the 23% of cycles that it gives to
+``A_REN`` high with ``A_MEN`` low, a state that never occurs. From these
+duties the ``A_CLK`` pin gives 2.215 mW and the other pins 0.037 mW, which
+is the 2.252 mW of internal power that the sign-off reports for the bank.
+The same holds for every macro (``signoff_clock_pin_mw_from_duties`` in
+``macros.csv``). Because the figure follows the product of the enable and
+read duties, a bank read in half as many cycles falls to about a quarter of
+its sign-off figure, not to half.
+
+Units
+~~~~~
+
+Each unit holds the cells named under its instance. Cells that synthesis and
+the layout named without a unit are assigned by their connections: a cell of
+the clock tree is shared among the units by the registers and macros below
+it, a cell that drives a net named in a unit belongs to that unit, and any
+other cell goes to the unit of most of the cells that it drives, else of
+those that drive it. The cells assigned this way without the layout's
+buffers agree with release 1.6's synthesis by unit (run record 14) within
+9%: the despreader 3,592 against 3,718, the scheduler 11,631 against 12,293,
+the register block 2,641 against 2,860, the code generator 1,883 against
+2,004 and the combiner 2,487 against 2,718 at three channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Clock gates
+     - Clock-tree buffers
+     - Other cells
+     - Macros
+     - Total
+   * - ``u_sample_buffer``
+     - 4.28
+     - 0.00
+     - 1.21
+     - 0.97
+     - 9.09
+     - 15.55
+   * - ``u_pass_scheduler``
+     - 4.22
+     - 0.29
+     - 1.79
+     - 0.30
+     - 0.00
+     - 6.60
+   * - ``u_sir_unit``
+     - 2.53
+     - 0.01
+     - 0.90
+     - 0.02
+     - 0.01
+     - 3.47
+   * - ``u_despreader``
+     - 1.27
+     - 0.01
+     - 0.34
+     - 1.69
+     - 0.00
+     - 3.30
+   * - ``u_combiner``
+     - 1.63
+     - 0.05
+     - 0.65
+     - 0.25
+     - 0.04
+     - 2.62
+   * - ``u_cfg_regs``
+     - 1.40
+     - 0.06
+     - 0.58
+     - 0.02
+     - 0.00
+     - 2.06
+   * - ``u_channel_est``
+     - 1.04
+     - 0.00
+     - 0.38
+     - 0.05
+     - 0.08
+     - 1.55
+   * - ``u_code_gen``
+     - 0.94
+     - 0.02
+     - 0.35
+     - 0.15
+     - 0.00
+     - 1.46
+   * - ``u_record_out``
+     - 0.27
+     - 0.01
+     - 0.11
+     - 0.01
+     - 0.00
+     - 0.39
+   * - ``u_sample_writer``
+     - 0.19
+     - 0.01
+     - 0.08
+     - 0.01
+     - 0.00
+     - 0.28
+   * - ``u_apb_bridge``
+     - 0.17
+     - 0.00
+     - 0.07
+     - 0.00
+     - 0.00
+     - 0.25
+   * - reset synchronizers and ``pclk`` mux
+     - 0.03
+     - 0.00
+     - 0.02
+     - 0.00
+     - 0.00
+     - 0.05
+   * - spare cells
+     - 0.11
+     - 0.00
+     - 0.07
+     - 0.00
+     - 0.00
+     - 0.18
+   * - total
+     - 18.09
+     - 0.45
+     - 6.53
+     - 3.47
+     - 9.23
+     - 37.77
+
+At ``fdpch480`` (units under ``u_fdpch``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Clock gates
+     - Clock-tree buffers
+     - Other cells
+     - Macros
+     - Total
+   * - ``u_sample_buffer``
+     - 4.39
+     - 0.00
+     - 1.26
+     - 0.84
+     - 8.56
+     - 15.05
+   * - ``u_pass_scheduler``
+     - 4.62
+     - 0.29
+     - 2.54
+     - 0.37
+     - 0.00
+     - 7.83
+   * - ``u_despreader``
+     - 1.94
+     - 0.01
+     - 0.52
+     - 2.71
+     - 0.00
+     - 5.17
+   * - ``u_sir_unit``
+     - 2.58
+     - 0.01
+     - 1.06
+     - 0.04
+     - 0.02
+     - 3.71
+   * - ``u_combiner``
+     - 1.79
+     - 0.05
+     - 0.78
+     - 0.42
+     - 0.09
+     - 3.14
+   * - ``u_cfg_regs``
+     - 1.39
+     - 0.06
+     - 0.75
+     - 0.01
+     - 0.00
+     - 2.22
+   * - ``u_code_gen``
+     - 1.18
+     - 0.02
+     - 0.51
+     - 0.17
+     - 0.00
+     - 1.88
+   * - ``u_channel_est``
+     - 1.05
+     - 0.00
+     - 0.47
+     - 0.05
+     - 0.08
+     - 1.66
+   * - ``u_record_out``
+     - 0.28
+     - 0.01
+     - 0.15
+     - 0.01
+     - 0.00
+     - 0.45
+   * - ``u_sample_writer``
+     - 0.18
+     - 0.01
+     - 0.12
+     - 0.02
+     - 0.00
+     - 0.33
+   * - ``u_apb_bridge``
+     - 0.17
+     - 0.00
+     - 0.08
+     - 0.00
+     - 0.00
+     - 0.25
+   * - reset synchronizers and ``pclk`` mux
+     - 0.03
+     - 0.00
+     - 0.02
+     - 0.00
+     - 0.00
+     - 0.05
+   * - spare cells
+     - 0.12
+     - 0.00
+     - 0.06
+     - 0.00
+     - 0.00
+     - 0.18
+   * - total
+     - 19.72
+     - 0.46
+     - 8.33
+     - 4.65
+     - 8.76
+     - 41.92
+
+Clock tree
+~~~~~~~~~~
+
+The clock tree's own power here is its buffers' internal power and the
+switching of every net marked ``USE CLOCK`` in the DEF, the nets from the
+ports and the gated nets included. It leaves out the clock gates' internal
+power and every leakage, which the sign-off's clock figure holds, and the
+flops' clock pins, which are in the sequential figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``fdpch`` (mW)
+     - ``fdpch480`` (mW)
+   * - clock-tree buffers, internal
+     - 2.215
+     - 3.494
+   * - nets driven by the buffers, switching
+     - 4.314
+     - 4.831
+   * - nets driven by clock gates, switching
+     - 0.014
+     - 0.012
+   * - nets driven by the clock ports, switching
+     - 0.016
+     - 0.004
+   * - clock tree, own power (sum of the four above)
+     - 6.559
+     - 8.341
+   * - clock gates, internal
+     - 0.439
+     - 0.449
+   * - sign-off clock figure
+     - 6.982
+     - 8.786
+
+Registers
+~~~~~~~~~
+
+A register's flops are behind a gate when their clock pin, traced through
+the tree's buffers, reaches the output of an ``sg13g2_slgcp_1``. Of the 9,210
+flops of ``fdpch``, 5,917 are behind a gate (the ``clock_gate`` wrappers, and
+11 gates that synthesis inferred for 63 flops of the combiner). The other
+3,293 are clocked in every cycle and draw 15.89 mW of the 17.98 mW of the
+design's flops (the sequential figure adds 0.11 mW of spare flops).
+Synthesis built 1,582 flops with an enable (``$_DFFE`` in their names), and
+63 of them are behind an inferred gate: the rest keep their value through a
+feedback multiplexer. At ``fdpch480`` 6,765 of 10,122 flops are behind a
+gate, and the 3,357 others draw 16.43 mW.
+
+The load share is the share of the run's cycles in which any bit of the
+vector changes, counted in the RTL run. The clock share is the toggle
+density of the flops' clock pins in ``activity/activity.tcl`` over twice
+115.2 MHz. The power of the cycles clocked without a load is the flops'
+energy per idle clock (below) times 115.2 MHz times the clock share less the
+load share. The fifteen largest at ``fdpch``, with vectors of one RTL array
+or generate loop taken together, are the same fifteen at ``fdpch480``. Every
+one of them is clocked in every cycle and none is behind a gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register group
+     - Flops
+     - Load share ``fdpch``
+     - Load share ``fdpch480``
+     - Power ``fdpch`` (mW)
+     - Power ``fdpch480`` (mW)
+     - Clocked without a load ``fdpch`` (mW)
+   * - ``u_pass_scheduler.count[*][*]``
+     - 96
+     - 0.00001
+     - 0.00001
+     - 0.463
+     - 0.463
+     - 0.516
+   * - ``u_cfg_regs.path_valid``
+     - 96
+     - 0.00069
+     - 0.00067
+     - 0.433
+     - 0.423
+     - 0.515
+   * - ``u_pass_scheduler.old_delay[*]``
+     - 72
+     - 0.00000
+     - 0.00000
+     - 0.352
+     - 0.353
+     - 0.387
+   * - ``u_pass_scheduler.staged_delay[*]``
+     - 72
+     - 0.00001
+     - 0.00001
+     - 0.329
+     - 0.324
+     - 0.387
+   * - ``u_sir_unit.state_write_mask``
+     - 64
+     - 0.00961
+     - 0.01863
+     - 0.316
+     - 0.318
+     - 0.340
+   * - ``u_sir_unit.state_write_data``
+     - 64
+     - 0.01228
+     - 0.02288
+     - 0.307
+     - 0.309
+     - 0.340
+   * - ``u_combiner.u_psum.read_data``
+     - 64
+     - 0.01691
+     - 0.03268
+     - 0.245
+     - 0.256
+     - 0.338
+   * - ``u_channel_est.u_path_table.read_data``
+     - 64
+     - 0.02229
+     - 0.02393
+     - 0.279
+     - 0.281
+     - 0.336
+   * - ``u_channel_est.table_write_mask``
+     - 64
+     - 0.04685
+     - 0.04541
+     - 0.328
+     - 0.328
+     - 0.328
+   * - ``u_sample_buffer.request_data``
+     - 64
+     - 0.05855
+     - 0.05675
+     - 0.252
+     - 0.256
+     - 0.324
+   * - ``u_channel_est.table_write_data``
+     - 64
+     - 0.06406
+     - 0.06842
+     - 0.315
+     - 0.318
+     - 0.322
+   * - ``u_combiner.psum_write_data``
+     - 64
+     - 0.11781
+     - 0.22822
+     - 0.263
+     - 0.276
+     - 0.303
+   * - ``u_sir_unit.u_user_state.read_data``
+     - 54
+     - 0.00241
+     - 0.00468
+     - 0.243
+     - 0.248
+     - 0.290
+   * - ``u_sample_buffer.half[*]``
+     - 128
+     - 0.61467
+     - 0.59583
+     - 0.957
+     - 1.052
+     - 0.265
+   * - ``u_pass_scheduler.pointer[*]``
+     - 48
+     - 0.00091
+     - 0.00088
+     - 0.197
+     - 0.197
+     - 0.258
+
+These 1,078 flops draw 5.28 mW at ``fdpch``. Over all ungated vectors the
+cycles without a load come to 14.92 mW at ``fdpch`` and 15.11 mW at
+``fdpch480``. The seven macro pin registers hold 438 flops (the 512x64
+macro's register keeps 54 of its 64 bits) and draw 2.51 mW, 1.49 mW of it in
+cycles without a load. ``registers.csv`` lists every vector and
+``register_families.csv`` the groups.
+
+A flop behind a closed gate still draws power when its D input toggles. The
+scheduler's state and code copies (``cells[*].slots[*].xstate_copy`` and
+``codes_copy``, 816 flops at ``fdpch`` and 1,200 at ``fdpch480``, clock share
+0.0002) draw 0.63 mW and 0.98 mW, and the despreader's ``result_data`` (204
+and 340 flops, clock share 0.010) 0.31 mW and 0.50 mW, with D inputs that
+toggle in 15% to 23% of the cycles.
+
+Energy of a clock without a load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's energy of a flop that does not load is the median of its 612
+flops at ``fdpch`` whose D and Q never toggle and whose clock runs in every
+cycle, internal power over clock cycles. It equals the Liberty's held-state
+entry of the clock pin plus its unconditional entry, both at 0.1 ns slew:
+the timer charges the two together. The clock pin's 2.94 fF adds its
+switching on the leaf net, which the sign-off books on the leaf buffer. A
+closed gate is measured on the one gate of the layout that never opened.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Area (um2)
+     - Sign-off, from the instances (fJ)
+     - Liberty, held state (fJ)
+     - Liberty, unconditional (fJ)
+     - Clock pin on its net (fJ)
+     - A clock in all (fJ)
+   * - ``sg13g2_sdfrbpq_1``, not loading
+     - 63.50
+     - 42.4
+     - 20.8
+     - 21.2
+     - 4.2
+     - 46.6
+   * - ``sg13g2_slgcp_1``, closed
+     - 30.84
+     - 14.7
+     - none
+     - 14.6
+     - 7.2
+     - 21.9
+   * - ``sg13g2_and2_2``, isolation of one bit
+     - 10.89
+     - 
+     - 
+     - 
+     - 
+     - 
+
+The figures at ``fdpch480`` are the same within 0.2 fJ.
+
+Area under the utilization limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-utilization`` (``scripts/check_utilization.py``) adds every
+standard cell of LEF class ``CORE`` except fill and decap (``CORE SPACER``),
+antenna cells included, and the macros, and divides by the core L: the die
+outline less the rows' margins of 10.08 um and 11.34 um. The sign-off's own
+utilisation (42.35%) divides by the core's bounding rectangle and is not the
+limit's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core L (um2)
+     - Standard cells (um2)
+     - Macros (um2)
+     - Utilization
+     - Under 52% (um2)
+   * - ``fdpch``
+     - 3,167,344
+     - 976,603
+     - 666,494
+     - 51.88%
+     - 3,922
+   * - ``fdpch480``
+     - 3,374,334
+     - 1,084,971
+     - 666,494
+     - 51.91%
+     - 3,188
+
+Against the plan's estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Sample-bank reads, 18.3 mW in full traffic: the counted reads confirm it
+  for a symbol of full traffic (24,576 reads of 49.63 pJ in 66.67 us, 18.30
+  mW), and give 14.27 mW over the run. The sign-off, on which the goal is
+  measured, books 9.09 mW at ``fdpch`` and 8.56 mW at ``fdpch480`` for the
+  four banks, half of the plan's figure: only 14 of the run's 18.2 symbols
+  carry reads, and the timer takes the read share as 0.380 in place of
+  0.615.
+- Pin registers, about 0.7 mW net: the breakdown shows 1.49 mW at ``fdpch``
+  in cycles without a load, before the gates' own cost, more than twice the
+  plan's figure. With the plan's 25 fJ a clock the same cycles come to 0.80
+  mW. The difference is the sign-off's 46.6 fJ a clock for an idle flop,
+  which counts the Liberty's held-state and unconditional clock pin entries
+  together. The sample banks' pin registers load in 61% of the run's cycles
+  (80% only within a symbol of traffic).
+- SIR unit, working 384 of 7,680 cycles at three channels with its idle
+  registers mostly behind inferred gates: its registers load in 4,433 of the
+  run's cycles at ``fdpch``, 243 a symbol over the run (37% under the plan)
+  and 317 a symbol over the 14 symbols of traffic (17% under). The reason
+  does not hold: no SIR flop is behind an inferred gate, and 554 of its 866 flops
+  (all but the four queue entries) are clocked in every cycle and draw 2.51
+  mW. At ``fdpch480`` the registers load in 8,299 cycles.
+- ``fdpch``'s area under 52%, about 5,200 um2: 3,922 um2, 25% less.
+
+Not checked
+~~~~~~~~~~~
+
+No timer ran for this breakdown: the tables re-add the sign-off's
+per-instance power, and their sums reproduce every sign-off figure. The unit
+of an unnamed cell rests on its connections, checked only against the cell
+counts of the synthesis by unit. The Liberty look-ups take a clock slew of
+0.1 ns. They read the kit's standard-cell Liberty, which differs from the
+flow platform's copy that the sign-off read in ten cells, none of them the
+flop, the gate or the AND gate above; the SRAM Liberty files differ only in
+the form of one capacitance limit. The access-count figures rest on the
+typical SRAM Liberty alone, as the power check does.

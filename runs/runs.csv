@@ -51,3 +51,4 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 14_release_1_6_ci,e037038,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run; both levels: bench; coverage; mutants; placement; placed netlist proved through the synthesized one; floorplan check; exact reads; early sign-off; 16 min
 14_release_1_6,e037038,released (SIGNOFF PASS with --release) fdpch and fdpch480 from a clean checkout,1.030 / 1.109,0,0.101 / 0.082 (fast),0,0,976603 / 1084971,make signoff --release; fdpch 31 checks and 28 faults; fdpch480 31 checks and 29 faults; records 18 of 18 each; own checks of both passed; 44 min
 14_fdpch480_corner_guide,e037038 (working tree),placement,0.391,0,n/a,n/a,n/a,n/a,despreader registers in the first corner region as a guide (SUGGESTED): placed as a fence; stopped at the placed-slack goal of 0.8 ns; dropped
+15_release_1_7_breakdown,e037038,power breakdown of the released layouts (no new layout),n/a,n/a,n/a,n/a,n/a,976603 / 1084971,make -f power.mk power-breakdown on the release run of release 1.6; sign-off power 37.77 / 41.92 mW re-added from the instance tables; workload run on the RTL with the access and load monitors; 3922 / 3188 um2 under 52%

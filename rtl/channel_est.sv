@@ -231,13 +231,16 @@ module channel_est #(
   sram_sp #(
     .WORDS (256)
   ) u_path_table (
-    .clk        (clk),
-    .enable     (table_enable),
-    .write      (table_write),
-    .address    (table_address),
-    .write_data (table_write_data),
-    .write_mask (table_write_mask),
-    .read_data  (table_read_data)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .port_rst_n  (port_rst_n),
+    .test_enable (test_enable),
+    .enable      (table_enable),
+    .write       (table_write),
+    .address     (table_address),
+    .write_data  (table_write_data),
+    .write_mask  (table_write_mask),
+    .read_data   (table_read_data)
   );
 
   assign queue_read_data = table_read_data;

@@ -4,6 +4,7 @@ module combiner #(
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         port_rst_n,
+  input  logic                         test_enable,
 
   input  logic                         estimate_valid,
   input  logic [3:0]                   estimate_cell,
@@ -214,13 +215,16 @@ module combiner #(
   sram_sp #(
     .WORDS (64)
   ) u_psum (
-    .clk        (clk),
-    .enable     (psum_enable),
-    .write      (psum_write),
-    .address    (psum_address),
-    .write_data (psum_write_data),
-    .write_mask ({64{1'b1}}),
-    .read_data  (psum_read_data)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .port_rst_n  (port_rst_n),
+    .test_enable (test_enable),
+    .enable      (psum_enable),
+    .write       (psum_write),
+    .address     (psum_address),
+    .write_data  (psum_write_data),
+    .write_mask  ({64{1'b1}}),
+    .read_data   (psum_read_data)
   );
 
   assign sum_cell = estimate_cell;

@@ -2,6 +2,7 @@ module sample_buffer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        port_rst_n,
+  input  logic        test_enable,
   input  logic        buffer_write,
   input  logic [9:0]  buffer_write_pos,
   input  logic [63:0] buffer_write_data,
@@ -25,20 +26,32 @@ module sample_buffer (
   logic        pending_phase;
   logic [7:0]  next_word;
   logic [7:0]  issue_word;
-  logic [7:0]  issue_word_after;
   logic [1:0]  issue_rotation;
   logic        issue_phase;
+  logic [9:0]  issue_chip;
+  logic [1:0]  slot_offset [4];
+  logic [9:0]  slot_chip [4];
+  logic [1:0]  slot_bank [4];
+  logic [3:0]  slot_read;
+  logic [3:0]  read_enable;
+  logic [7:0]  read_address [4];
+  logic [3:0]  write_enable;
+  logic [7:0]  write_address [4];
+  logic [63:0] write_words;
 
   logic [3:0]  request_enable;
   logic        request_write;
   logic [7:0]  request_address [4];
   logic [63:0] request_data;
+  logic        request_odd;
+  logic [63:0] request_mask;
   logic [63:0] bank_read [4];
 
   logic [4:0]  beat_valid;
   logic [4:0]  beat_first;
   logic [4:0]  beat_last;
   logic [2:0]  beat_phase;
+  logic [2:0]  beat_upper;
   logic [7:0]  beat_rotation;
 
   logic [31:0] half [4];
@@ -57,20 +70,55 @@ module sample_buffer (
     end
   end
 
-  // read addresses
-  // chip w sits in bank w[1:0] at word w[9:2], so the banks below the start chip's bank read the next word.
+  // beat chips
+  // slot s of a beat holds the one of its four chips with w[1:0] == s. chip w of phase p is kept in bank
+  // {w[2] ^ p, w[1]} at word {p, w[9:3]}, in the upper half when w is odd, so a slot always reads the same
+  // half of one of two banks.
   assign issue_word = read_first ? pending_start[9:2] : next_word;
-  assign issue_word_after = issue_word + 8'd1;
   assign issue_rotation = read_first ? pending_start[1:0] : beat_rotation[1:0];
   assign issue_phase = read_first ? pending_phase : beat_phase[0];
+  assign issue_chip = {issue_word, issue_rotation};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_word <= '0;
     end else if (read_issue) begin
-      next_word <= issue_word_after;
+      next_word <= issue_word + 8'd1;
     end
   end
+
+  // a beat after the first that starts on an odd chip finds that chip in the word that the beat before read
+  // for its last chip. the bank is not read in between, so its pin register still holds the word.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      slot_offset[s] = 2'(s) - issue_rotation;
+      slot_chip[s] = issue_chip + {8'd0, slot_offset[s]};
+      slot_bank[s] = {slot_chip[s][2] ^ issue_phase, slot_chip[s][1]};
+      slot_read[s] = read_first || !issue_rotation[0] || 2'(s) != issue_rotation;
+    end
+    for (int b = 0; b < 4; b++) begin
+      read_enable[b] = 1'b0;
+      read_address[b] = {issue_phase, slot_chip[2 * (b % 2)][9:3]};
+      for (int k = 0; k < 2; k++) begin
+        if (slot_read[2 * (b % 2) + k] && slot_bank[2 * (b % 2) + k] == 2'(b)) begin
+          read_enable[b] = read_issue;
+          read_address[b] = {issue_phase, slot_chip[2 * (b % 2) + k][9:3]};
+        end
+      end
+    end
+  end
+
+  // write words
+  // a chip writes its phase 0 half to bank {w[2], w[1]} and its phase 1 half to the bank two above, so banks 0
+  // and 1 take one phase and banks 2 and 3 the other, each in the half that w[0] selects.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      write_enable[b] = buffer_write && (b % 2) == int'(buffer_write_pos[1]);
+      write_address[b] = {1'(b / 2) ^ buffer_write_pos[2], buffer_write_pos[9:3]};
+    end
+  end
+
+  assign write_words = buffer_write_pos[2] ? {buffer_write_data[31:0], buffer_write_data[63:32]} : buffer_write_data;
 
   // bank requests, the write goes first
   // the read issue already waits for a write cycle, so the two never meet here.
@@ -80,75 +128,93 @@ module sample_buffer (
     @(posedge clk) disable iff (!rst_n || !port_rst_n) !(read_issue && buffer_write)
   );
 
+  // address, data and mask pins change only with an access
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_enable <= '0;
       request_write <= 1'b0;
       request_data <= '0;
+      request_odd <= 1'b0;
       for (int b = 0; b < 4; b++) begin
         request_address[b] <= '0;
       end
     end else begin
       request_write <= buffer_write;
-      request_data <= buffer_write_data;
+      request_enable <= write_enable | read_enable;
+      if (buffer_write) begin
+        request_data <= write_words;
+        request_odd <= buffer_write_pos[0];
+      end
       for (int b = 0; b < 4; b++) begin
-        if (buffer_write) begin
-          request_enable[b] <= buffer_write_pos[1:0] == 2'(b);
-          request_address[b] <= buffer_write_pos[9:2];
-        end else begin
-          request_enable[b] <= read_issue;
-          request_address[b] <= (2'(b) < issue_rotation) ? issue_word_after : issue_word;
+        if (write_enable[b]) begin
+          request_address[b] <= write_address[b];
+        end else if (read_enable[b]) begin
+          request_address[b] <= read_address[b];
         end
       end
     end
   end
 
+  assign request_mask = {{32{request_odd}}, {32{~request_odd}}};
+
   sram_sp #(
     .WORDS (256)
   ) u_sbuf_bank0 (
-    .clk        (clk),
-    .enable     (request_enable[0]),
-    .write      (request_write),
-    .address    (request_address[0]),
-    .write_data (request_data),
-    .write_mask ({64{1'b1}}),
-    .read_data  (bank_read[0])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .port_rst_n  (port_rst_n),
+    .test_enable (test_enable),
+    .enable      (request_enable[0]),
+    .write       (request_write),
+    .address     (request_address[0]),
+    .write_data  ({2{request_data[31:0]}}),
+    .write_mask  (request_mask),
+    .read_data   (bank_read[0])
   );
 
   sram_sp #(
     .WORDS (256)
   ) u_sbuf_bank1 (
-    .clk        (clk),
-    .enable     (request_enable[1]),
-    .write      (request_write),
-    .address    (request_address[1]),
-    .write_data (request_data),
-    .write_mask ({64{1'b1}}),
-    .read_data  (bank_read[1])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .port_rst_n  (port_rst_n),
+    .test_enable (test_enable),
+    .enable      (request_enable[1]),
+    .write       (request_write),
+    .address     (request_address[1]),
+    .write_data  ({2{request_data[31:0]}}),
+    .write_mask  (request_mask),
+    .read_data   (bank_read[1])
   );
 
   sram_sp #(
     .WORDS (256)
   ) u_sbuf_bank2 (
-    .clk        (clk),
-    .enable     (request_enable[2]),
-    .write      (request_write),
-    .address    (request_address[2]),
-    .write_data (request_data),
-    .write_mask ({64{1'b1}}),
-    .read_data  (bank_read[2])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .port_rst_n  (port_rst_n),
+    .test_enable (test_enable),
+    .enable      (request_enable[2]),
+    .write       (request_write),
+    .address     (request_address[2]),
+    .write_data  ({2{request_data[63:32]}}),
+    .write_mask  (request_mask),
+    .read_data   (bank_read[2])
   );
 
   sram_sp #(
     .WORDS (256)
   ) u_sbuf_bank3 (
-    .clk        (clk),
-    .enable     (request_enable[3]),
-    .write      (request_write),
-    .address    (request_address[3]),
-    .write_data (request_data),
-    .write_mask ({64{1'b1}}),
-    .read_data  (bank_read[3])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .port_rst_n  (port_rst_n),
+    .test_enable (test_enable),
+    .enable      (request_enable[3]),
+    .write       (request_write),
+    .address     (request_address[3]),
+    .write_data  ({2{request_data[63:32]}}),
+    .write_mask  (request_mask),
+    .read_data   (bank_read[3])
   );
 
   // beat tags along the read pipeline
@@ -160,27 +226,43 @@ module sample_buffer (
       beat_first <= '0;
       beat_last <= '0;
       beat_phase <= '0;
+      beat_upper <= '0;
       beat_rotation <= '0;
     end else begin
       beat_valid <= {beat_valid[3:0], read_issue};
       beat_first <= {beat_first[3:0], read_first};
       beat_last <= {beat_last[3:0], read_last};
       beat_phase <= {beat_phase[1:0], issue_phase};
+      beat_upper <= {beat_upper[1:0], issue_chip[2] ^ issue_phase};
       beat_rotation <= {beat_rotation[5:0], issue_rotation};
     end
   end
 
-  // half-chip phase select
+  // slot select
+  // a slot below the beat's first chip holds a chip of the next four, whose bank differs in its upper bit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int b = 0; b < 4; b++) begin
-        half[b] <= '0;
+      for (int s = 0; s < 4; s++) begin
+        half[s] <= '0;
       end
     end else begin
-      for (int b = 0; b < 4; b++) begin
-        half[b] <= beat_phase[2] ? bank_read[b][63:32] : bank_read[b][31:0];
+      for (int s = 0; s < 4; s++) begin
+        half[s] <= bank_read[{beat_upper[2] ^ (2'(s) < beat_rotation[5:4]), 1'(s / 2)}][32 * (s % 2) +: 32];
       end
     end
+  end
+
+  // each bank read in a beat holds a word that the slot select takes two cycles later
+  for (genvar b = 0; b < 4; b++) begin : bank_check
+    logic [3:0] taken;
+
+    for (genvar s = 0; s < 4; s++) begin : slot
+      assign taken[s] = (s / 2) == (b % 2) && (beat_upper[2] ^ (2'(s) < beat_rotation[5:4])) == 1'(b / 2);
+    end
+
+    bank_read_used: assert property (
+      @(posedge clk) disable iff (!rst_n || !port_rst_n) $past(request_enable[b] && !request_write, 2) |-> (|taken)
+    );
   end
 
   // corner rotation, I+Q and I-Q

@@ -284,13 +284,16 @@ module sir_unit #(
   sram_sp #(
     .WORDS (512)
   ) u_user_state (
-    .clk        (clk),
-    .enable     (state_enable),
-    .write      (state_write),
-    .address    (state_address),
-    .write_data (state_write_data),
-    .write_mask (state_write_mask),
-    .read_data  (state_read_data)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .port_rst_n  (port_rst_n),
+    .test_enable (test_enable),
+    .enable      (state_enable),
+    .write       (state_write),
+    .address     (state_address),
+    .write_data  (state_write_data),
+    .write_mask  (state_write_mask),
+    .read_data   (state_read_data)
   );
 
   assign user_apb_read_data = state_read_data;

@@ -2,6 +2,9 @@ module sram_sp #(
   parameter int WORDS = 256
 ) (
   input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     port_rst_n,
+  input  logic                     test_enable,
   input  logic                     enable,
   input  logic                     write,
   input  logic [$clog2(WORDS)-1:0] address,
@@ -12,15 +15,39 @@ module sram_sp #(
 
   logic        macro_write;
   logic        macro_read;
+  logic        read_taken;
+  logic        pin_clk;
   logic [63:0] macro_read_data;
 
   assign macro_write = enable & write;
   assign macro_read = enable & ~write;
 
-  // the macro holds A_DOUT until its next read, so the pin register needs no enable
-  always_ff @(posedge clk) begin
+  // pin register, clocked only after a read
+  // the macro holds A_DOUT until its next read, so the register holds the same value as one clocked in every
+  // cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_taken <= 1'b0;
+    end else begin
+      read_taken <= macro_read;
+    end
+  end
+
+  clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (read_taken),
+    .test_enable (test_enable),
+    .gated_clk   (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
     read_data <= macro_read_data;
   end
+
+  // the check also waits for the reset port, because its synchronizer can power up released
+  pin_load_after_read: assert property (
+    @(posedge clk) disable iff (!rst_n || !port_rst_n) read_taken |-> $past(enable && !write)
+  );
 
   case (WORDS)
     64: begin : memory

@@ -262,7 +262,7 @@ module sample_buffer (
 
     bank_read_used: assert property (
       @(posedge clk) disable iff (!rst_n || !port_rst_n) $past(request_enable[b] && !request_write, 2) |-> (|taken)
-    );
+    ) else $error("sample bank %0d read in a beat that takes none of its words", b);
   end
 
   // corner rotation, I+Q and I-Q

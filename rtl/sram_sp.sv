@@ -16,6 +16,7 @@ module sram_sp #(
   logic        macro_write;
   logic        macro_read;
   logic        read_taken;
+  logic        pin_load;
   logic        pin_clk;
   logic [63:0] macro_read_data;
 
@@ -33,9 +34,11 @@ module sram_sp #(
     end
   end
 
+  assign pin_load = read_taken;
+
   clock_gate u_pin_gate (
     .clk         (clk),
-    .enable      (read_taken),
+    .enable      (pin_load),
     .test_enable (test_enable),
     .gated_clk   (pin_clk)
   );
@@ -45,9 +48,9 @@ module sram_sp #(
   end
 
   // the check also waits for the reset port, because its synchronizer can power up released
-  pin_load_after_read: assert property (
-    @(posedge clk) disable iff (!rst_n || !port_rst_n) read_taken |-> $past(enable && !write)
-  );
+  pin_gate_after_read: assert property (
+    @(posedge clk) disable iff (!rst_n || !port_rst_n) pin_load |-> $past(enable && !write)
+  ) else $error("pin register gate open in a cycle that follows no read");
 
   case (WORDS)
     64: begin : memory

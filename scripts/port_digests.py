@@ -86,7 +86,9 @@ def run_simulation(level, source, file_list, run, log):
         elif line.startswith("BENCH FAIL"):
             failed = True
     if process.returncode != 0:
-        result["problem"] = f"simulation ended with status {process.returncode}, see {log}"
+        errors = [line.strip() for line in text.splitlines() if line.lstrip().upper().startswith(("ERROR", "%ERROR"))]
+        first = f" ({errors[0]})" if errors else ""
+        result["problem"] = f"simulation ended with status {process.returncode}{first}, see {log}"
     elif failed or not passed:
         result["problem"] = f"no BENCH PASS, see {log}"
     else:

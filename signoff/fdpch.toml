@@ -81,6 +81,11 @@ min = 0.5
 figure = "hold_slack_ns"
 min = 0.05
 
+# power on the workload run, 85% of release 1.6
+[[goal]]
+figure = "power_mw"
+max = 32.1
+
 # APB inputs that the bridge does not need
 [[allow]]
 what = "unread_input"
@@ -307,4 +312,19 @@ name = "record_late"
 patch = "tests/faults/record_late.patch"
 command = "make check-digests"
 says = "runs differ from the committed port digests"
+release = true
+
+# power-only enables widened: the ports stay as in release 1.6 or fail, and the enable's assertion fails
+[[fault]]
+name = "bank_read_wide"
+patch = "tests/faults/bank_read_wide.patch"
+command = "make check-digests"
+says = "read in a beat that takes none of its words"
+release = true
+
+[[fault]]
+name = "pin_gate_wide"
+patch = "tests/faults/pin_gate_wide.patch"
+command = "make check-digests"
+says = "pin register gate open in a cycle that follows no read"
 release = true

@@ -266,12 +266,21 @@ module cfg_regs #(
   end
 
   // passes since core reset
+  // the gate opens during the core reset too, so that the reset reaches the count without a falling edge
   logic [31:0] passes;
+  logic        passes_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_passes_gate (
+    .clk         (clk),
+    .enable      (result_valid | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (passes_clk)
+  );
+
+  always_ff @(posedge passes_clk or negedge rst_n) begin
     if (!rst_n) begin
       passes <= '0;
-    end else if (result_valid) begin
+    end else begin
       passes <= passes + 32'd1;
     end
   end
@@ -279,6 +288,7 @@ module cfg_regs #(
   // register read data, registered because the select fans out over the whole register file
   logic [31:0] register_value;
   logic [31:0] register_read;
+  logic        register_clk;
 
   always_comb begin
     register_value = '0;
@@ -299,10 +309,15 @@ module cfg_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == DECODE) begin
-      register_read <= register_value;
-    end
+  clock_gate u_register_gate (
+    .clk         (clk),
+    .enable      (state == DECODE),
+    .test_enable (test_enable),
+    .gated_clk   (register_clk)
+  );
+
+  always_ff @(posedge register_clk) begin
+    register_read <= register_value;
   end
 
   // an access to a cell's path words waits while its boundary work takes them, and a write of a cell or path

@@ -188,6 +188,10 @@ module channel_est #(
   logic [7:0]  table_address;
   logic [63:0] table_write_data;
   logic [63:0] table_write_mask;
+  logic        request_load;
+  logic        request_clk;
+
+  assign request_load = result_valid | update | queue_grant | schedule_grant | apb_take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -200,7 +204,15 @@ module channel_est #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // address, data and mask load only for an access
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_load),
+    .test_enable (test_enable),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (result_valid | update) begin
       table_address <= {1'b0, result_cell, result_path};
     end else if (queue_request) begin
@@ -250,6 +262,10 @@ module channel_est #(
   // results come at least 64 cycles apart, so updates never overlap
   // the check also waits for the reset port, because its synchronizer can power up released and leave the flops at
   // their start values for two cycles
+  request_gate_used: assert property (
+    @(posedge clk) disable iff (!rst_n || !port_rst_n) $past(request_load && rst_n) |-> table_enable
+  ) else $error("path table request gate open in a cycle before no access");
+
   result_spacing: assert property (
     @(posedge clk) disable iff (!rst_n || !port_rst_n) !(result_valid & (read_wait | data_wait | update | estimate_valid))
   );

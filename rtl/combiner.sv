@@ -109,11 +109,18 @@ module combiner #(
   // pair sum and shift
   logic signed [32:0] pair_first;
   logic signed [33:0] pair_sum;
+  logic               first_clk;
+  logic               term_clk;
 
-  always_ff @(posedge clk) begin
-    if (!product_step[0]) begin
-      pair_first <= product;
-    end
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (!product_step[0]),
+    .test_enable (test_enable),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    pair_first <= product;
   end
 
   assign pair_sum = product_step[1] ? 34'(pair_first) - 34'($signed(product)) : 34'(pair_first) + 34'($signed(product));
@@ -132,13 +139,18 @@ module combiner #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (product_step[0]) begin
-      term <= pair_sum[33:8];
-      term_code <= product_step[4:3];
-      term_antenna <= product_step[2];
-      term_is_im <= product_step[1];
-    end
+  clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (product_step[0]),
+    .test_enable (test_enable),
+    .gated_clk   (term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
+    term <= pair_sum[33:8];
+    term_code <= product_step[4:3];
+    term_antenna <= product_step[2];
+    term_is_im <= product_step[1];
   end
 
   // accumulate onto the stored partial sum
@@ -148,6 +160,8 @@ module combiner #(
   logic [31:0] addend;
   logic [31:0] total;
   logic        code_done;
+  logic        re_clk;
+  logic        im_clk;
 
   always_comb begin
     case ({term_antenna, term_is_im})
@@ -161,13 +175,26 @@ module combiner #(
   assign total = addend + {{6{term[25]}}, term};
   assign code_done = term_valid & term_antenna & term_is_im;
 
-  always_ff @(posedge clk) begin
-    if (term_valid & ~term_is_im) begin
-      accumulator_re <= total;
-    end
-    if (term_valid & term_is_im) begin
-      accumulator_im <= total;
-    end
+  clock_gate u_re_gate (
+    .clk         (clk),
+    .enable      (term_valid & ~term_is_im),
+    .test_enable (test_enable),
+    .gated_clk   (re_clk)
+  );
+
+  clock_gate u_im_gate (
+    .clk         (clk),
+    .enable      (term_valid & term_is_im),
+    .test_enable (test_enable),
+    .gated_clk   (im_clk)
+  );
+
+  always_ff @(posedge re_clk) begin
+    accumulator_re <= total;
+  end
+
+  always_ff @(posedge im_clk) begin
+    accumulator_im <= total;
   end
 
   // partial sum requests: read ahead of each code, write after it, clear after reset
@@ -178,8 +205,11 @@ module combiner #(
   logic        clearing;
   logic [5:0]  clear_address;
   logic        read_now;
+  logic        request_load;
+  logic        request_clk;
 
   assign read_now = running & (step[2:0] == 3'd2);
+  assign request_load = clearing | read_now | code_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -197,7 +227,15 @@ module combiner #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // address and data load only for an access
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_load),
+    .test_enable (test_enable),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (clearing) begin
       psum_address <= clear_address;
     end else if (read_now) begin
@@ -236,6 +274,10 @@ module combiner #(
   // a pass must end before the next estimate and after the clear
   // the check also waits for the reset port, because its synchronizer can power up released and leave the flops at
   // their start values for two cycles
+  request_gate_used: assert property (
+    @(posedge clk) disable iff (!rst_n || !port_rst_n) $past(request_load && rst_n) |-> psum_enable
+  ) else $error("partial sum request gate open in a cycle before no access");
+
   estimate_spacing: assert property (
     @(posedge clk) disable iff (!rst_n || !port_rst_n) !(estimate_valid & (running | clearing))
   );

@@ -47,6 +47,8 @@ module despreader (
   logic [16:0] real_base [CORRELATORS];
   logic [16:0] imag_base [CORRELATORS];
 
+  logic        pending_clk;
+  logic        active_clk;
   logic        acc_clk;
   logic        result_clk;
   logic        result_load;
@@ -54,18 +56,33 @@ module despreader (
   // pass tags
   // the next pass is taken while the last beats of this one are still on their way, so its tags wait
   // in pending_tag until its first beat arrives.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // both gates open during reset, so that the reset reaches these flops even without a falling edge of rst_n
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      ((pass_valid & pass_ready) | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (pending_clk)
+  );
+
+  clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      ((sample_valid & sample_first) | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (active_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_tag <= '0;
-    end else if (pass_valid && pass_ready) begin
+    end else begin
       pending_tag <= {pass_cell, pass_path, pass_symbol, pass_last, pass_first};
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_tag <= '0;
-    end else if (sample_valid && sample_first) begin
+    end else begin
       active_tag <= pending_tag;
     end
   end

@@ -100,12 +100,22 @@ module sir_unit #(
   logic [7:0]         symbol;
   logic signed [32:0] u;
   logic signed [32:0] v;
+  logic               start_load;
+  logic               start_clk;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      user <= head_user;
-      symbol <= head_symbol;
-    end
+  // u and v are read in stage 1 alone, so they load with the user number
+  assign start_load = start;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start_load),
+    .test_enable (test_enable),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    user <= head_user;
+    symbol <= head_symbol;
     u <= 33'($signed(head_re)) + 33'($signed(head_im));
     v <= 33'($signed(head_re)) - 33'($signed(head_im));
   end
@@ -117,17 +127,23 @@ module sir_unit #(
   logic [15:0] mn_next;
   logic        tpc;
   logic [15:0] ma;
+  logic        magnitude_clk;
 
   assign u_magnitude = u[32] ? -u : u;
   assign v_magnitude = v[32] ? -v : v;
   assign ma_next = (u_magnitude[32:22] != '0) ? 16'hffff : u_magnitude[21:6];
   assign mn_next = (v_magnitude[32:22] != '0) ? 16'hffff : v_magnitude[21:6];
 
-  always_ff @(posedge clk) begin
-    if (stage[1]) begin
-      tpc <= u[32];
-      ma <= ma_next;
-    end
+  clock_gate u_magnitude_gate (
+    .clk         (clk),
+    .enable      (stage[1]),
+    .test_enable (test_enable),
+    .gated_clk   (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk) begin
+    tpc <= u[32];
+    ma <= ma_next;
   end
 
   // stage 3: user word, amplitude filter
@@ -140,20 +156,26 @@ module sir_unit #(
   logic [16:0] amp_difference;
   logic [16:0] amp_step;
   logic [15:0] amp_next;
+  logic        word_clk;
 
   // the start flag selects ma and pn outright, because A and N are undefined before the first update
   assign amp_difference = {1'b0, ma} - {1'b0, state_read_data[49:34]};
   assign amp_step = $signed(amp_difference) >>> amp_shift;
   assign amp_next = state_read_data[62] ? ma : state_read_data[49:34] + amp_step[15:0];
 
-  always_ff @(posedge clk) begin
-    if (stage[3]) begin
-      enabled <= state_read_data[63];
-      first <= state_read_data[62];
-      target <= state_read_data[61:50];
-      noise_old <= state_read_data[33:10];
-      amplitude <= amp_next;
-    end
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (stage[3]),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    enabled <= state_read_data[63];
+    first <= state_read_data[62];
+    target <= state_read_data[61:50];
+    noise_old <= state_read_data[33:10];
+    amplitude <= amp_next;
   end
 
   // stage 4: noise filter on pn from the multiplier
@@ -163,23 +185,42 @@ module sir_unit #(
   logic [24:0] noise_step;
   logic [23:0] noise_next;
   logic [23:0] noise;
+  logic        noise_clk;
 
   assign pn = product[31:8];
   assign noise_difference = {1'b0, pn} - {1'b0, noise_old};
   assign noise_step = $signed(noise_difference) >>> noise_shift;
   assign noise_next = first ? pn : noise_old + noise_step[23:0];
 
-  always_ff @(posedge clk) begin
-    if (stage[4]) begin
-      noise <= noise_next;
-    end
+  clock_gate u_noise_gate (
+    .clk         (clk),
+    .enable      (stage[4]),
+    .test_enable (test_enable),
+    .gated_clk   (noise_clk)
+  );
+
+  always_ff @(posedge noise_clk) begin
+    noise <= noise_next;
   end
 
   // multiplier: mn*mn issued in stage 1, A*A in stage 3, T*N in stage 4
   logic [23:0] operand_a;
   logic [15:0] operand_b;
+  logic        operand_load;
+  logic        operand_clk;
 
-  always_ff @(posedge clk) begin
+  // the multiplier's products are taken in stages 4, 6 and 7 alone, so the operands load only in the stages
+  // that issue them
+  assign operand_load = stage[1] | stage[3] | stage[4];
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (operand_load),
+    .test_enable (test_enable),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     if (stage[3]) begin
       operand_a <= 24'(amp_next);
       operand_b <= amp_next;
@@ -206,9 +247,23 @@ module sir_unit #(
   // stages 6 and 7: compare A*A with T*N*16
   logic [31:0] amp_square;
   logic        up;
+  logic        square_load;
+  logic        square_clk;
+
+  assign square_load = stage[6];
+
+  clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (square_load),
+    .test_enable (test_enable),
+    .gated_clk   (square_clk)
+  );
+
+  always_ff @(posedge square_clk) begin
+    amp_square <= product[31:0];
+  end
 
   always_ff @(posedge clk) begin
-    amp_square <= product[31:0];
     up <= {8'd0, amp_square} < {product[35:0], 4'd0};
   end
 
@@ -252,6 +307,8 @@ module sir_unit #(
   logic [8:0]  state_address;
   logic [63:0] state_write_data;
   logic [63:0] state_write_mask;
+  logic        request_load;
+  logic        request_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -263,8 +320,18 @@ module sir_unit #(
     end
   end
 
+  // address, data and mask load only for an access
+  assign request_load = pipeline_take | apb_take;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_load),
+    .test_enable (test_enable),
+    .gated_clk   (request_clk)
+  );
+
   // the start flag is written 0 only if this update read it set
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clk) begin
     if (start) begin
       state_address <= head_user;
     end else if (pipeline_write) begin
@@ -300,6 +367,23 @@ module sir_unit #(
 
   // the check also waits for the reset port, because its synchronizer can power up released and leave the flops at
   // their start values for two cycles
+  // power-only gates: each opens only in a cycle whose loaded value is then used
+  start_gate_used: assert property (
+    @(posedge clk) disable iff (!rst_n || !port_rst_n) $past(start_load && rst_n) |-> stage[1]
+  ) else $error("SIR start gate open in a cycle that starts no user");
+
+  operand_gate_used: assert property (
+    @(posedge clk) disable iff (!rst_n || !port_rst_n) operand_load |-> (stage[1] | stage[3] | stage[4])
+  ) else $error("SIR operand gate open in a cycle that issues no product");
+
+  square_gate_used: assert property (
+    @(posedge clk) disable iff (!rst_n || !port_rst_n) $past(square_load && rst_n) |-> stage[7]
+  ) else $error("SIR square gate open in a cycle before no compare");
+
+  request_gate_used: assert property (
+    @(posedge clk) disable iff (!rst_n || !port_rst_n) $past(request_load && rst_n) |-> state_enable
+  ) else $error("SIR state request gate open in a cycle before no access");
+
   queue_overflow: assert property (
     @(posedge clk) disable iff (!rst_n || !port_rst_n) !(sum_valid & (queue_count == 3'd4))
   );

@@ -328,3 +328,45 @@ patch = "tests/faults/pin_gate_wide.patch"
 command = "make check-digests"
 says = "pin register gate open in a cycle that follows no read"
 release = true
+
+[[fault]]
+name = "sir_start_wide"
+patch = "tests/faults/sir_start_wide.patch"
+command = "make check-digests"
+says = "SIR start gate open in a cycle that starts no user"
+release = true
+
+[[fault]]
+name = "sir_operand_wide"
+patch = "tests/faults/sir_operand_wide.patch"
+command = "make check-digests"
+says = "SIR operand gate open in a cycle that issues no product"
+release = true
+
+[[fault]]
+name = "sir_square_wide"
+patch = "tests/faults/sir_square_wide.patch"
+command = "make check-digests"
+says = "SIR square gate open in a cycle before no compare"
+release = true
+
+[[fault]]
+name = "sir_request_wide"
+patch = "tests/faults/sir_request_wide.patch"
+command = "make check-digests"
+says = "SIR state request gate open in a cycle before no access"
+release = true
+
+[[fault]]
+name = "table_request_wide"
+patch = "tests/faults/table_request_wide.patch"
+command = "make check-digests"
+says = "path table request gate open in a cycle before no access"
+release = true
+
+[[fault]]
+name = "psum_request_wide"
+patch = "tests/faults/psum_request_wide.patch"
+command = "make check-digests"
+says = "partial sum request gate open in a cycle before no access"
+release = true

@@ -177,9 +177,45 @@ the previous beat's frame position plus one, modulo 38,400. The first beat
 after a core reset has frame position 0 if no strobe came.
 
 The block keeps a free-running 10-bit write position ``w`` (the buffer index
-of the chip written next), reset to 0. Chip ``w`` is stored in bank
-``w[1:0]`` at word address ``w[9:2]``. The frame position is kept apart from
+of the chip written next), reset to 0. The frame position is kept apart from
 ``w``, because 38,400 is not a multiple of 1,024.
+
+Sample storage
+~~~~~~~~~~~~~~
+
+Each 64-bit word of the four sample banks holds two consecutive chips of one
+half-chip phase, so that a pass reads only the words of its own phase. Phase
+``p`` of chip ``w`` (32 bits, two antennas) is stored as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - bank
+     - ``{w[2] ^ p, w[1]}``
+   * - word address
+     - ``{p, w[9:3]}``
+   * - half of the word
+     - bits 31:0 for even ``w``, bits 63:32 for odd ``w``
+
+A chip is written in one cycle. Its phase 0 goes to bank ``{w[2], w[1]}`` and
+its phase 1 to the bank two above, each under a 32-bit bit mask that selects
+the half.
+
+A read beat takes the four chips ``s`` to ``s + 3`` of a pass. Chip ``x`` of
+the beat lands in slot ``x[1:0]``, and a slot always reads the same half of
+one of two banks, so the slot select is a 2:1 choice of bank. A beat that
+starts on an even chip reads two words in two banks. A pass that starts on an
+odd chip reads three words in its first beat. Each later beat of such a pass
+then finds its first chip in the upper half of the word that the beat before
+read for its last chip. That bank is not read in between, so its pin register
+still holds the word, and the beat reads two banks.
+
+The address, data and mask registers of a bank load only in a cycle with an
+access of that bank. A bank's pin register is clocked only in the cycle after
+one of its reads, which leaves it holding the same word as a register clocked
+in every cycle, because the macro holds ``A_DOUT`` until its next read.
 
 Scheduling
 ----------
@@ -939,8 +975,9 @@ Pipeline and units
      - 4-entry write queue for ``s_axis_samp``, frame position, write
        position, chip events to the scheduler, the waiting bit of the input
    * - ``sample_buffer``
-     - four bank wrappers, phase select, the bank rotation by
-       ``w_start[1:0]``, ``I+Q`` and ``I-Q`` of four chips and two antennas
+     - four bank wrappers, bank and half by phase, the slot select and the
+       rotation by ``w_start[1:0]``, ``I+Q`` and ``I-Q`` of four chips and two
+       antennas
    * - ``pass_scheduler``
      - boundary test, active timing, generation slots, windows, boundary
        work on the path words, offers and the choice among 12, start flags,
@@ -1075,7 +1112,9 @@ All seven macros are single-port, one-cycle access, with a bit mask
 (``A_BM``). Each sits in an ``sram_sp`` wrapper whose inputs come from
 registers and whose read data is registered at the macro pins: a request in
 cycle ``n`` gives read data in cycle ``n + 2``, held until the next read.
-The BIST pins are tied off and ``A_DLY`` is tied high.
+The pin register is clocked through a clock gate only in the cycle after a
+read. The request registers of every macro load only in a cycle with an
+access. The BIST pins are tied off and ``A_DLY`` is tied high.
 
 .. list-table::
    :header-rows: 1
@@ -1085,7 +1124,7 @@ The BIST pins are tied off and ``A_DLY`` is tied high.
      - Contents
    * - ``u_sbuf_bank0`` to ``u_sbuf_bank3``
      - RM_IHPSG13_1P_256x64_c2_bm_bist
-     - sample buffer, 1,024 chips, one beat a word
+     - sample buffer, 1,024 chips, two chips of one phase a word
    * - ``u_path_table``
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - estimates, path words and the record queue, see below

@@ -94,14 +94,28 @@ module code_gen (
   assign pass_ready = slot_state == SLOT_EMPTY;
 
   // pass slot
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the slot, set-up and work gates open during the core reset too, so that the reset reaches their flops
+  // without a falling edge
+  logic slot_clk;
+  logic setup_clk;
+  logic work_clk;
+  logic codes_clk;
+
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      ((pass_valid & pass_ready) | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_cell <= '0;
       slot_symbol <= '0;
       slot_reload <= 1'b0;
       slot_xstate <= '0;
       slot_codes <= '0;
-    end else if (pass_valid && pass_ready) begin
+    end else begin
       slot_cell <= pass_cell;
       slot_symbol <= pass_symbol;
       slot_reload <= pass_reload;
@@ -172,7 +186,14 @@ module code_gen (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_setup_gate (
+    .clk         (clk),
+    .enable      ((slot_state == SLOT_LOAD) | ((slot_state == SLOT_JUMP) & ~setup_done) | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk or negedge rst_n) begin
     if (!rst_n) begin
       setup_x <= '0;
       setup_y <= '0;
@@ -187,7 +208,7 @@ module code_gen (
         setup_y <= stored_y;
         setup_symbol <= stored_symbol;
       end
-    end else if (slot_state == SLOT_JUMP && !setup_done) begin
+    end else begin
       setup_x <= jumped_x;
       setup_y <= jumped_y;
       setup_symbol <= setup_symbol + 8'd1;
@@ -266,22 +287,36 @@ module code_gen (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_work_gate (
+    .clk         (clk),
+    .enable      (code_advance | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (work_clk)
+  );
+
+  always_ff @(posedge work_clk or negedge rst_n) begin
     if (!rst_n) begin
       work_x <= '0;
       work_y <= '0;
       work_beat <= '0;
-    end else if (code_advance) begin
+    end else begin
       work_x <= x_run[21:4];
       work_y <= y_run[21:4];
       work_beat <= beat_index + 6'd1;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_codes_gate (
+    .clk         (clk),
+    .enable      (code_restart | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (codes_clk)
+  );
+
+  always_ff @(posedge codes_clk or negedge rst_n) begin
     if (!rst_n) begin
       work_codes <= '0;
-    end else if (code_restart) begin
+    end else begin
       work_codes <= slot_codes;
     end
   end

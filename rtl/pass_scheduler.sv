@@ -255,17 +255,24 @@ module pass_scheduler #(
   end
 
   // read stage
-  always_ff @(posedge clk) begin
-    if (walk_reading) begin
-      read_cell <= walk_index;
-      read_timing <= timing[walk_index];
-      read_slot <= slot[walk_index];
-      read_fresh <= fresh[walk_index];
-      read_head <= head[walk_index];
-      read_filled <= filled[walk_index];
-      read_window_slot <= window_slot[walk_index];
-      read_position <= position[walk_index];
-    end
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (walk_reading),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_cell <= walk_index;
+    read_timing <= timing[walk_index];
+    read_slot <= slot[walk_index];
+    read_fresh <= fresh[walk_index];
+    read_head <= head[walk_index];
+    read_filled <= filled[walk_index];
+    read_window_slot <= window_slot[walk_index];
+    read_position <= position[walk_index];
   end
 
   // write stage: the staged words, flags and reload flags are taken as they stand in this cycle
@@ -941,19 +948,26 @@ module pass_scheduler #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      pass_cell <= best_cell;
-      pass_path <= offer_path[best_cell];
-      pass_symbol <= offer_symbol[best_cell];
-      pass_start <= offer_stamp[best_cell][9:0] - 10'd255;
-      pass_phase <= offer_delay[best_cell][0];
-      pass_last <= offer_last[best_cell];
-      pass_first <= taken_start;
-      pass_reload <= reload[best_cell][take_slot];
-      pass_codes <= 32'(slot_codes[best_cell][take_slot]);
-      pass_xstate <= slot_xstate[best_cell][take_slot];
-    end
+  logic descriptor_clk;
+
+  clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_enable),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    pass_cell <= best_cell;
+    pass_path <= offer_path[best_cell];
+    pass_symbol <= offer_symbol[best_cell];
+    pass_start <= offer_stamp[best_cell][9:0] - 10'd255;
+    pass_phase <= offer_delay[best_cell][0];
+    pass_last <= offer_last[best_cell];
+    pass_first <= taken_start;
+    pass_reload <= reload[best_cell][take_slot];
+    pass_codes <= 32'(slot_codes[best_cell][take_slot]);
+    pass_xstate <= slot_xstate[best_cell][take_slot];
   end
 
   // boundary work: read the cell's eight words, rank the enabled paths by delay, write the new slot's list

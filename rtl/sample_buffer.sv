@@ -44,6 +44,7 @@ module sample_buffer (
   logic [7:0]  request_address [4];
   logic [63:0] request_data;
   logic        request_odd;
+  logic        data_clk;
   logic [63:0] request_mask;
   logic [63:0] bank_read [4];
 
@@ -129,22 +130,34 @@ module sample_buffer (
   );
 
   // address, data and mask pins change only with an access
+  // the data gate opens during the core reset too, so that the reset reaches its flops without a falling edge
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (buffer_write | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_data <= '0;
+      request_odd <= 1'b0;
+    end else begin
+      request_data <= write_words;
+      request_odd <= buffer_write_pos[0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_enable <= '0;
       request_write <= 1'b0;
-      request_data <= '0;
-      request_odd <= 1'b0;
       for (int b = 0; b < 4; b++) begin
         request_address[b] <= '0;
       end
     end else begin
       request_write <= buffer_write;
       request_enable <= write_enable | read_enable;
-      if (buffer_write) begin
-        request_data <= write_words;
-        request_odd <= buffer_write_pos[0];
-      end
       for (int b = 0; b < 4; b++) begin
         if (write_enable[b]) begin
           request_address[b] <= write_address[b];

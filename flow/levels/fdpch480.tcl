@@ -10,8 +10,10 @@ set spare_units {u_fdpch.u_despreader u_fdpch.u_combiner u_fdpch.u_sir_unit u_fd
 
 # setup margin of the placement repair
 # Placed timing must show the sign-off goal plus what earlier layouts lost
-# from placement to sign-off before the layout is routed.
-set place_setup_margin 0.8
+# from placement to sign-off before the layout is routed. The repair keeps
+# 0.1 ns over the goal, because the legalization after its power recovery
+# took the first release 1.7 placement from the margin down to 0.766 ns.
+set place_setup_margin 0.9
 
 # placed setup slack at slow that the layout must reach before the tree
 set place_setup_goal 0.8

@@ -167,6 +167,8 @@ check-input-wait-netlist: $(SIM_CELLS)
 # (DIGEST_SOURCE) into tests/cases/port_digests by make port-digests, and checked on this checkout's RTL
 DIGEST_SOURCE ?= .
 DIGEST_FILE ?= tests/cases/port_digests/$(LEVEL).txt
+# release 1.6, whose ports every later release keeps cycle for cycle
+DIGEST_BASELINE := e037038a1f3cafe2b8571188464d2d34c820ff1d
 DIGEST_DIR := $(CHECK_DIR)/port_digests
 DIGEST_LIST := $(DIGEST_DIR)/files.f
 DIGEST_MONITOR := tests/monitors/port_digest.sv
@@ -190,7 +192,7 @@ port-digests: $(DIGEST_LIST)
 
 check-digests: $(DIGEST_LIST)
 	$(call check_input,$(DIGEST_FILE))
-	python3 scripts/port_digests.py check $(DIGEST_OPTIONS) --digests $(DIGEST_FILE)
+	python3 scripts/port_digests.py check $(DIGEST_OPTIONS) --digests $(DIGEST_FILE) --baseline $(DIGEST_BASELINE)
 
 # one run beside the monitor, for scripts/port_digests.py
 digest-run: SIM_THREADS := 4

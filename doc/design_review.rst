@@ -929,3 +929,64 @@ records come, that the ``registers`` case does not read ``USER_AMP`` and
 ``USER_NOISE`` of the last user, and that the five-channel ``sir`` case needed
 a new seed because its clean cell picks up noise through the estimate of
 antenna 1.
+
+Release 1.7 power recovery
+--------------------------
+
+Release 1.7 lowers the power of both products with every port unchanged in
+every cycle. Its plan was reviewed from the requirements, the whole plan and
+the kit's standard-cell and SRAM Liberty files, against the plan's budgets
+and goals (P). The storage change, the gating and the checks were reviewed
+again from the requirements, the plan and the RTL with the port digests at
+hand (G).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - high
+     - A goal on clock gating alone left the sample banks' reads, about half
+       of each product's power, untouched, and the measures named came to
+       5% to 9%.
+     - The sample buffer stores each phase's chips two to a word, so a beat
+       reads two banks, three in the first beat of a pass from an odd chip.
+       The goal is 15% (32.1 mW and 35.6 mW), and each measure was costed
+       from the breakdown of release 1.6.
+     - the breakdown and the measures' costs in run record 15, and the
+       ``power_mw`` goal of each level's sign-off
+   * - P2
+     - medium
+     - Gates, earlier enables and scan-enable buffers add area, and
+       ``fdpch`` had about 3,900 um2 under 52% on its fixed footprint.
+     - A costed area budget with the measures ranked on ``fdpch``. Enables
+       turned into gates remove their feedback multiplexers, which pays for
+       the gates that only save power.
+     - ``make check-utilization`` on both layouts and ``make
+       check-footprint``
+   * - P3
+     - medium
+     - A bank enable or gate that saves power but leaves the ports unchanged
+       gives mutants that no port shows.
+     - Each power-only enable has an assertion next to it: a bank is read
+       only for a word that the slot select takes, and each power-only gate
+       opens only in a cycle whose loaded value is used. Eight planted faults
+       widen them.
+     - the faults ``bank_read_wide``, ``pin_gate_wide``, ``sir_start_wide``,
+       ``sir_operand_wide``, ``sir_square_wide``, ``sir_request_wide``,
+       ``table_request_wide`` and ``psum_request_wide``, and the sign-off's
+       mutants of the changed RTL
+   * - P4
+     - medium
+     - The comparison with release 1.6 had no source in a clean checkout.
+     - Digests of every output port over every block of 1,024 cycles of
+       every testbench run of each level, written from release 1.6's commit
+       before the first RTL change, are committed under
+       ``tests/cases/port_digests`` with their generator.
+     - ``make check-digests`` on both levels in CI and sign-off, and the
+       fault ``record_late``

@@ -212,8 +212,9 @@ then finds its first chip in the upper half of the word that the beat before
 read for its last chip. That bank is not read in between, so its pin register
 still holds the word, and the beat reads two banks.
 
-The address, data and mask registers of a bank load only in a cycle with an
-access of that bank. A bank's pin register is clocked only in the cycle after
+A bank's address register loads only in a cycle with an access of that bank,
+and the write data and mask registers, common to the four banks, only in a
+cycle with a write. A bank's pin register is clocked only in the cycle after
 one of its reads, which leaves it holding the same word as a register clocked
 in every cycle, because the macro holds ``A_DOUT`` until its next read.
 

@@ -176,8 +176,36 @@ proc uncovered {centres} {
   return $left
 }
 
-# logic-dense places first: the centre of each named unit's cells
+# groups of a released layout stay where its committed table has them, so that a
+# later metal-only change finds each spare at its released place
 set corners {}
+if {$spare_table ne ""} {
+  set table_corners [dict create]
+  set table_file [open $spare_table]
+  foreach line [split [read $table_file] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "#*" $line] || [string match "instance,*" $line]} {
+      continue
+    }
+    lassign [split $line ,] name cell group x y
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    if {[dict exists $table_corners $group]} {
+      lassign [dict get $table_corners $group] x0 y0
+      set x [expr {min($x, $x0)}]
+      set y [expr {min($y, $y0)}]
+    }
+    dict set table_corners $group [list $x $y]
+  }
+  close $table_file
+  if {[dict size $table_corners] == 0} {
+    error "$spare_table holds no spare group"
+  }
+  set corners [dict values $table_corners]
+  puts "spare groups: [llength $corners] from $spare_table"
+}
+
+# logic-dense places first: the centre of each named unit's cells
 set unit_sums [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -191,7 +219,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach unit $spare_units {
+foreach unit [expr {$spare_table eq "" ? $spare_units : {}}] {
   if {![dict exists $unit_sums $unit]} {
     error "no cells of $unit for its spare group"
   }
@@ -218,7 +246,7 @@ for {set j -1} {[$core yMin] + $j * $lattice <= [$core yMax] + $lattice} {incr j
     lappend lattice_points [list $x [expr {[$core yMin] + $j * $lattice}]]
   }
 }
-foreach point $lattice_points {
+foreach point [expr {$spare_table eq "" ? $lattice_points : {}}] {
   lassign $point x y
   set reaches 0
   foreach demand_point $demand {
@@ -247,7 +275,7 @@ foreach point $lattice_points {
   lappend corners $corner
   lappend taken [list {*}$corner [expr {[lindex $corner 0] + $group_width}] [expr {[lindex $corner 1] + $group_height}]]
 }
-for {set round 0} {$round < 50} {incr round} {
+for {set round 0} {$round < 50 && $spare_table eq ""} {incr round} {
   set left [uncovered [lmap corner $corners {centre_of $corner}]]
   if {[llength $left] == 0} {
     break

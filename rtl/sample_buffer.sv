@@ -44,6 +44,7 @@ module sample_buffer (
   logic [7:0]  request_address [4];
   logic [63:0] request_data;
   logic        request_odd;
+  logic        data_load;
   logic        data_clk;
   logic [63:0] request_mask;
   logic [63:0] bank_read [4];
@@ -131,9 +132,11 @@ module sample_buffer (
 
   // address, data and mask pins change only with an access
   // the data gate opens during the core reset too, so that the reset reaches its flops without a falling edge
+  assign data_load = buffer_write;
+
   clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (buffer_write | ~rst_n),
+    .enable      (data_load | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (data_clk)
   );
@@ -169,6 +172,17 @@ module sample_buffer (
   end
 
   assign request_mask = {{32{request_odd}}, {32{~request_odd}}};
+
+  // data and mask load only for a write, and a bank's address only for its own access
+  data_gate_used: assert property (
+    @(posedge clk) disable iff (!rst_n || !port_rst_n) $past(data_load && rst_n) |-> request_write
+  ) else $error("sample write data gate open in a cycle before no write");
+
+  for (genvar b = 0; b < 4; b++) begin : address_check
+    address_load_used: assert property (
+      @(posedge clk) disable iff (!rst_n || !port_rst_n) $past(rst_n) && $changed(request_address[b]) |-> request_enable[b]
+    ) else $error("sample bank %0d address changed in a cycle without its access", b);
+  end
 
   sram_sp #(
     .WORDS (256)
@@ -269,8 +283,10 @@ module sample_buffer (
   for (genvar b = 0; b < 4; b++) begin : bank_check
     logic [3:0] taken;
 
+    // the held slot of a later beat of an odd pass takes its word from the beat before
     for (genvar s = 0; s < 4; s++) begin : slot
-      assign taken[s] = (s / 2) == (b % 2) && (beat_upper[2] ^ (2'(s) < beat_rotation[5:4])) == 1'(b / 2);
+      assign taken[s] = (s / 2) == (b % 2) && (beat_upper[2] ^ (2'(s) < beat_rotation[5:4])) == 1'(b / 2)
+                        && !(beat_rotation[4] && !beat_first[2] && 2'(s) == beat_rotation[5:4]);
     end
 
     bank_read_used: assert property (

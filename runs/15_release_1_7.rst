@@ -784,6 +784,68 @@ Against the plan's estimates
   mW. At ``fdpch480`` the registers load in 8,299 cycles.
 - ``fdpch``'s area under 52%, about 5,200 um2: 3,922 um2, 25% less.
 
+Measures and their cost
+-----------------------
+
+The measures below are ranked on ``fdpch`` by saving per um2, with each
+saving taken from the tables of the breakdown and net of the energy of any
+gate that the measure adds (a closed ``sg13g2_slgcp_1`` costs 21.9 fJ a
+clock, 2.5 uW). An idle flop costs 46.6 fJ a clock (5.37 uW) in the
+sign-off's model, and the flops that a gate stops stop their part of the
+clock tree too, which the estimates leave out. This section was written
+after the first RTL change had been committed, from the tables above, which
+were committed before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Flops or macros
+     - Estimated saving at ``fdpch`` (mW)
+     - Area (um2)
+   * - sample buffer by phase: two bank reads a beat
+     - four banks
+     - 6.7 by the sign-off's model (9.09 to about 2.4, reads and enables
+       both at about half their duty), 7.1 by counted reads; the doubled
+       writes cost 0.21
+     - about +400 (address logic per bank, write data swap), the held chip
+       needs no register
+   * - request registers of the user state, path table and partial sums
+       loaded only with an access
+     - 343
+     - 1.74 (idle clocks 1.75, three gates 0.01)
+     - +160 (three gates and their root buffers)
+   * - pin registers of the three small macros clocked after a read
+     - 182
+     - 0.96
+     - +160, and three ``read_taken`` flops
+   * - SIR unit's u, v, operands and A*A loaded only when used
+     - 134
+     - 0.70
+     - +220 (four gates)
+   * - stage registers of the SIR unit, the combiner, the despreader tags,
+       the pass count and register read, the code generator, the scheduler's
+       read stage and pass descriptor and the sample write data: enables
+       turned into gates
+     - 652
+     - 3.4 (idle clocks 3.75 less about 15 gates)
+     - about -6,000 (652 feedback multiplexers less the gates)
+   * - pin registers of the sample banks clocked after a read
+     - 256
+     - 0.95 once the banks are read half as often (idle in 69% of cycles)
+     - +220 (four gates)
+   * - operand isolation
+     - none
+     - not taken: combinational power is 3.5 mW in all, and the multipliers'
+       and trees' inputs now hold between their loads behind the gates above
+     - 0
+
+The estimates add up to about 14.4 mW at ``fdpch`` against the 5.7 mW that
+the goal needs. The area budget of ``fdpch`` is the 3,922 um2 under 52%;
+the enables turned into gates pay for the rest, and the synthesized
+standard-cell area falls from 755,231 um2 to 749,082 um2 (``fdpch``) and from
+836,498 um2 to 829,266 um2 (``fdpch480``).
+
 Not checked
 ~~~~~~~~~~~
 

@@ -170,10 +170,13 @@ def generate(arguments):
     print(f"{arguments.output}: {len(runs)} runs, {blocks} blocks")
 
 
-def read_digests(path):
+def read_digests(path, baseline=None):
     lines = path.read_text().splitlines()
     if not lines or not lines[0].startswith(HEADER):
         raise DigestError(f"{path}: the first line does not name the generator and the commit")
+    named = lines[0][len(HEADER):].split()[0]
+    if baseline and not named.startswith(baseline):
+        raise DigestError(f"{path}: written from commit {named}, not from the baseline {baseline}")
     runs = {}
     blocks = None
     for number, line in enumerate(lines, 1):
@@ -215,7 +218,7 @@ def first_difference(stream, expected, simulated):
 
 
 def check(arguments):
-    digests = read_digests(arguments.digests)
+    digests = read_digests(arguments.digests, arguments.baseline)
     runs = list(digests)
     missing = [run for run in level_runs(arguments.config) if run not in digests]
     results = simulate_all(arguments.level, arguments.source, arguments.list, arguments.work, runs, 1, arguments.jobs)
@@ -264,6 +267,7 @@ def main():
     parser.add_argument("--output", type=Path, help="digest file to write")
     parser.add_argument("--digests", type=Path, help="digest file to check against")
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--baseline", help="commit that the digest file must name")
     arguments = parser.parse_args()
     arguments.list = arguments.list.resolve()
     arguments.work = arguments.work.resolve()

@@ -370,3 +370,24 @@ patch = "tests/faults/psum_request_wide.patch"
 command = "make check-digests"
 says = "partial sum request gate open in a cycle before no access"
 release = true
+
+[[fault]]
+name = "held_read_wide"
+patch = "tests/faults/held_read_wide.patch"
+command = "make check-digests"
+says = "read in a beat that takes none of its words"
+release = true
+
+[[fault]]
+name = "data_gate_wide"
+patch = "tests/faults/data_gate_wide.patch"
+command = "make check-digests"
+says = "sample write data gate open in a cycle before no write"
+release = true
+
+[[fault]]
+name = "address_load_wide"
+patch = "tests/faults/address_load_wide.patch"
+command = "make check-digests"
+says = "address changed in a cycle without its access"
+release = true

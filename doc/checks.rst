@@ -281,8 +281,54 @@ Port digests
 
 ``check-digests`` runs every case and bench run of the level with the port
 monitor on the RTL and compares each block of 1,024 cycles with the digests
-of release 1.6. The monitor, the files and the generator are described in
-:doc:`verification`, *Port digests*.
+of release 1.6. The check fails unless the digest file names the baseline
+commit ``DIGEST_BASELINE`` (release 1.6, ``e037038``). The monitor, the files
+and the generator are described in :doc:`verification`, *Port digests*.
+
+The same runs hold the assertions of the power-only enables, each of which
+names the enable in its message, so a run with a widened enable ends with an
+error and the check reports it. Eleven planted faults widen one enable each
+at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Widened enable
+     - Assertion
+   * - ``bank_read_wide``
+     - every sample bank read in every beat
+     - ``bank_read_used`` (``sample_buffer``)
+   * - ``held_read_wide``
+     - the held chip's bank read again
+     - ``bank_read_used``
+   * - ``data_gate_wide``
+     - sample write data gate open in read cycles
+     - ``data_gate_used``
+   * - ``address_load_wide``
+     - bank address loaded without its access
+     - ``address_load_used``
+   * - ``pin_gate_wide``
+     - pin register gate open with a request
+     - ``pin_gate_after_read`` (``sram_sp``)
+   * - ``sir_start_wide``
+     - SIR start gate open in stage 2
+     - ``start_gate_used`` (``sir_unit``)
+   * - ``sir_operand_wide``
+     - SIR operand gate open in stage 2
+     - ``operand_gate_used``
+   * - ``sir_square_wide``
+     - SIR A*A register loaded in stage 5
+     - ``square_gate_used``
+   * - ``sir_request_wide``
+     - user-state request registers loaded in stage 2
+     - ``request_gate_used``
+   * - ``table_request_wide``
+     - path-table request registers loaded after a result
+     - ``request_gate_used`` (``channel_est``)
+   * - ``psum_request_wide``
+     - partial-sum request registers loaded with every term
+     - ``request_gate_used`` (``combiner``)
 
 Spare cells
 -----------

@@ -990,3 +990,44 @@ hand (G).
        ``tests/cases/port_digests`` with their generator.
      - ``make check-digests`` on both levels in CI and sign-off, and the
        fault ``record_late``
+   * - G1
+     - medium
+     - ``bank_read_used`` counted the held slot's bank as taken, so a later
+       beat of an odd pass that read the held bank again passed every check,
+       18% more bank reads on the ``workload`` run.
+     - The held slot of a later beat no longer counts as taking its bank.
+     - the fault ``held_read_wide`` at both levels
+   * - G2
+     - medium
+     - The random-start reset runs (``+verilator+rand+reset+2``) start from
+       unknown values in the simulator that writes the port digests, so no
+       digest compares release 1.7 with release 1.6 from a random start.
+     - Open. The locked testbench's random-start runs pass in the sign-off's
+       bench and gate-level runs on both levels, which check the outputs
+       after reset but do not compare them with release 1.6.
+     - the sign-off's bench and gatesim checks
+   * - G3
+     - medium
+     - The sample buffer's write data, mask and bank address registers load
+       only with an access, but had no assertion, and widening their enables
+       passed every check.
+     - Assertions next to them, and two faults.
+     - the faults ``data_gate_wide`` and ``address_load_wide`` at both
+       levels
+   * - G4
+     - low
+     - ``make port-digests`` on a later commit would overwrite the baseline,
+       and the check read only the generator's name in the first line.
+     - The check fails unless the digest file names the baseline commit
+       ``e037038`` (``DIGEST_BASELINE``).
+     - ``make check-digests`` on a file that names another commit, seen
+       failing
+   * - G5
+     - low
+     - The sign-off draws its mutants from the RTL without assertions, so
+       the assertions of the power-only enables kill none of them. Seven of
+       them restate their enable's expression.
+     - The assertions serve the planted faults, which widen each enable. A
+       mutant of a power-only enable that changes no output is replaced by
+       the sign-off's proof, and a survivor is listed in run record 15.
+     - the sign-off's mutants on both levels

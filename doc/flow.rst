@@ -271,10 +271,12 @@ The tree stage clocks the SRAMs about 1.0 ns ahead of the registers (see
 *Clock trees*). With ideal clocks the macro read paths would miss that
 advance, so placement gives the macro clock pins the same advance as an
 ideal latency, and both its timing and its repair see those paths as the
-tree will build them. Setup is repaired to the level's margin. For
-``fdpch480`` that is 0.8 ns, the sign-off goal of +0.5 ns and the 0.3 ns
-that earlier layouts lost from placement to sign-off, so that a long path
-shows before routing. ``fdpch``'s footprint has little room under 52%, so
+tree will build them. Setup is repaired to the level's margin. ``fdpch480``
+must place at +0.8 ns, the sign-off goal of +0.5 ns and the 0.3 ns that
+earlier layouts lost from placement to sign-off, so that a long path shows
+before routing. Its repair keeps 0.9 ns, because the legalization after the
+power recovery took the first release 1.7 placement from 0.8 ns to 0.766 ns
+on the path table's filter (run record 15). ``fdpch``'s footprint has little room under 52%, so
 its placement repairs to zero, as in release 1.4, and its tree stage to the
 full margin.
 
@@ -291,7 +293,11 @@ correlators to the placer (run record 14).
 
 Setup repair sizes up cells beside the worst paths too. Once it has run,
 ``repair_timing -recover_power 100`` gives the slack that those cells do not
-need back as area. On the release 1.4 netlist with its spares this took the
+need back as area. Legalization after that recovery can stretch a net that
+the recovery left with a small driver, so where the placed slack is then
+under the level's margin the stage repairs setup once more without a
+recovery (release 1.7's ``fdpch480`` with its released spare groups read
+-1.28 ns there before this step, run record 15). On the release 1.4 netlist with its spares this took the
 routed cell area from 985,644 um2 to 975,329 um2, 0.33% of the core, with
 the final setup slack at +0.951 ns against +0.964 ns. The tree stage recovers
 once more after hold repair, keeping the setup margin.
@@ -301,7 +307,11 @@ Spare cells
 
 ``flow/spares.tcl`` adds the spare groups once the chains are stitched and the
 tie cells split, so that neither step takes a spare (:doc:`spec`, *Spare
-cells*). The mix of a group is ``flow/spare_cells.csv``. A group is packed
+cells*). The mix of a group is ``flow/spare_cells.csv``. A level whose spare
+table is committed (``spare_table`` in ``flow/levels/LEVEL.tcl``, the table of
+*Spare cells* in :doc:`checks`) gets its groups at the lower left corners that
+the table gives, so that a new layout on a released outline keeps them in
+place (release 1.7). The search below made the tables of release 1.6. A group is packed
 into a block three rows high and 24 um wide, widest cells first into the
 shortest row. The script finds the rows (cut around the macro halos, so the
 notch and the halos have none), the centres of the named units and the free

@@ -984,7 +984,35 @@ machine shared with other jobs it took 13 s for ``fdpch`` and 6.5 s for
 ``fdpch480`` with three runs at a time, and 33 s and 19 s with the levels side
 by side and one run at a time each, as ``make ci`` runs it. A record sent one
 cycle late passes every run of the bench but fails the check
-(``record_late`` in :doc:`checks`, *Planted faults*).
+(``record_late`` in :doc:`checks`, *Planted faults*). The check also fails
+unless the file names the baseline commit (``DIGEST_BASELINE`` in
+``checks.mk``), so that digests written from a later commit cannot pass.
+
+The random-start reset runs start from unknown values in the four-state
+simulator, so no digest compares a random start of release 1.7 with one of
+release 1.6. Those runs pass in the sign-off's bench and gate-level runs,
+which check the outputs after reset against the bench alone.
+
+Power-only enables
+------------------
+
+The enables of release 1.7 that save power without changing a port are each
+checked by an assertion next to them, which fails when the enable opens in a
+cycle whose loaded value is not used: a sample bank read in a beat that
+takes none of its words (the held slot of a later beat of a pass from an odd
+chip does not count), the sample write data loaded before no write, a bank
+address changed without that bank's access, a macro's pin register gate
+opened in a cycle that follows no read, and the SIR unit's start, operand,
+A*A and user-state request gates and the request gates of the path table and
+partial sums opened before no use. The assertions run in every simulation of
+the RTL, the port digest runs included, and name the enable in their message.
+Eleven planted faults widen one enable each and were seen to fail the digest
+check with the assertion's message while the testbench passed (all but
+``bank_read_wide`` and ``sir_start_wide``, which also change a record).
+
+The sign-off draws its mutants from the RTL without assertions, so these
+assertions kill none of them. A mutant of a power-only enable that changes no
+output is replaced by the sign-off's own proof.
 
 Running
 -------

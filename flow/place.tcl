@@ -121,6 +121,18 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# last repair without power recovery
+# Legalization after the recovery can stretch a net that the recovery left
+# with a small driver: release 1.7's fdpch480 placement with its released
+# spare groups read -1.28 ns on such a net. One more repair, which gives no
+# slack back, brings the paths under the margin to it again.
+if {[sta::worst_slack -corner slow -max] < $place_setup_margin} {
+  repair_timing -setup -skip_remap -skip_pin_swap -copy_registers off -setup_margin $place_setup_margin
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+}
+
 # every register clocked, every endpoint timed
 if {![check_setup -verbose -no_clock]} {
   error "registers without a clock"

@@ -296,3 +296,10 @@ $(BUILD)/synth_ch%/units.txt: FORCE $(APPROVED_LIST) $(DONT_USE_LIST)
 
 
 include project.mk
+
+# slack of the slot select and of every clock gate's enable at slow, on the routed layout
+.PHONY: gate-paths
+gate-paths: $(FINAL_SPEF)
+	$(call run_stage,flow/gate_paths.tcl,gate_paths)
+	@head -1 $(PNR_DIR)/reports/gate_paths.txt
+	@tail -n +2 $(PNR_DIR)/reports/gate_paths.txt | sort -k2 -n | head -5

@@ -278,15 +278,16 @@ beside it for more than 50 um (the kit's rule TM2.bR), over the block as
 anywhere else. The block draws nothing on TopMetal2, so its own layout cannot
 break the rule.
 
-The static IR drop inside the block, on the worse rail, is 0.051% of 1.2 V
-(0.61 mV) in ``fdpch`` and 0.087% (1.04 mV) in ``fdpch480``, from the
-recorded sign-off of run record 14 with the supplies fed at every TopMetal1
+The static IR drop inside the block, on the worse rail, is 0.066% of 1.2 V
+(0.79 mV) in ``fdpch`` and 0.052% (0.62 mV) in ``fdpch480``, from the
+recorded sign-off of run record 15 with the supplies fed at every TopMetal1
 pin shape. Of the specification's 3% per rail, the chip's grid may
-therefore drop 2.949% (35.4 mV) up to ``fdpch``'s TopMetal1 pins and 2.913%
-(35.0 mV) up to ``fdpch480``'s. This holds when every strap is joined. If
+therefore drop 2.934% (35.2 mV) up to ``fdpch``'s TopMetal1 pins and 2.948%
+(35.4 mV) up to ``fdpch480``'s. This holds when every strap is joined. If
 the chip feeds fewer straps, the drop along the block's straps grows, which
-was not measured. The blocks drew 37.8 mW and 41.9 mW on the testbench's
-workload at the typical corner in the same run.
+was not measured. The blocks drew 24.7 mW and 28.4 mW on the testbench's
+workload at the typical corner in the same run, against 37.8 mW and 41.9 mW
+in release 1.6.
 
 Clocks
 ------

@@ -858,3 +858,273 @@ flow platform's copy that the sign-off read in ten cells, none of them the
 flop, the gate or the AND gate above; the SRAM Liberty files differ only in
 the form of one capacitance limit. The access-count figures rest on the
 typical SRAM Liberty alone, as the power check does.
+
+Sample buffer by phase
+----------------------
+
+The first storage by phase registered a lower word, an upper word and a held
+chip at the slot stage and rotated them into chips, with enables on every
+stage register. Synthesized alone it took 16,400 um2 more than release 1.6's
+sample buffer, and its first layouts came to 52.6% (``fdpch``) and 52.7%
+(``fdpch480``). The held chip needs no register: a later beat of a pass from
+an odd chip finds it in the pin register of the bank that the beat before
+read for its last chip, because that bank is not read in between. With chip
+``x`` of a beat in slot ``x[1:0]``, each slot reads the same half of one of
+two banks, so the slot stage is release 1.6's half select with the bank in
+place of the phase, and the rotation after it is unchanged. Synthesized
+alone, this buffer is 2,500 um2 over release 1.6's, most of it the address
+logic of each bank and the write data swap. The slot select meets with
++4.035 ns (``fdpch``) and +3.814 ns (``fdpch480``) at slow on the routed
+layouts (``make gate-paths``), far from the worst setup paths of either
+level.
+
+Gates and area
+--------------
+
+Synthesis infers a gate for 63 of the 1,582 flops with an enable, because
+the registers are kept for the equivalence proof and the RTL check, so every
+enable kept its multiplexer. Enables turned into gates of the
+``clock_gate`` wrapper remove those multiplexers, and they paid for the gates
+that only save power. The layouts went as follows (``make
+check-utilization`` on the routed layout, placed slack at slow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ``fdpch``
+     - ``fdpch480``
+   * - storage by phase with registered words, enables
+     - 52.6%
+     - 52.7%
+   * - slot select, pin register gates
+     - 52.0%
+     - 52.3%
+   * - gates of the SIR unit, combiner, despreader and registers, request
+       gates
+     - 52.00%
+     - placed at +0.766 ns, stopped
+   * - the same with the register trees built of ``buf_2`` and ``buf_4``
+     - 52.43%
+     - 52.23%
+   * - gates of the code generator, scheduler and write data, placement
+       margin of 0.9 ns at ``fdpch480``
+     - 51.79%
+     - 51.79%, placed at +0.894 ns
+   * - spare groups from the release 1.6 tables
+     - 51.90%
+     - placed at -1.28 ns, stopped
+   * - last placement repair without power recovery
+     - 51.90%
+     - 51.84%, placed at +1.100 ns
+
+The gates of 64 to 137 registers built their trees with a ``buf_8`` at each
+gate and ``buf_8`` inner nodes, 250 of them at ``fdpch`` against 92 in
+release 1.6. A tree of ``buf_2`` and ``buf_4`` alone was tried to save that
+area: the tree's latency rose from 2.1 ns to 3.0 ns at slow, hold repair
+doubled (1,323 cells at ``fdpch``), and both levels grew, so the buffer list
+stays as it was. Placement at ``fdpch480`` first repaired to its goal of
+0.8 ns and then lost 0.034 ns in the legalization after the power recovery,
+on the path table's filter (``read_data[32]`` to ``table_write_data[47]``),
+so its repair now keeps 0.9 ns. With the spare groups of release 1.6 placed
+from their tables, the legalization after the recovery left one net of the
+combiner's adder with 0.15 pF of estimated wire behind a small driver, and
+the placement read -1.28 ns. The stage now repairs once more without a
+recovery when the legalized slack is under the margin, which gave +1.100 ns.
+
+Recorded sign-off
+-----------------
+
+A clean checkout of commit ``8fd291a`` ran ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` in 44 minutes: ``SIGNOFF PASS`` for
+``fdpch`` and for ``fdpch480`` (30 checks each, 16 planted faults each, the
+record written to ``runs/signoff.csv``), and every project check of both
+levels passed, ``fdpch``'s footprint and the port digests included. The
+tables of ``runs/power/fdpch_1_7`` and ``runs/power/fdpch480_1_7`` come from
+that run's outputs through ``make -f power.mk power-breakdown`` on the same
+checkout. ::
+
+    SIGNOFF PASS fdpch: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS fdpch480: 30 passed; not applicable: frozen, rebuilt, levels, record
+    PASS  faults       16 of 16 items passed, 138 s
+    PASS: every block of 37 runs equals the digests of tests/cases/port_digests/fdpch.txt
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW)
+     - ``fdpch`` 1.6
+     - ``fdpch`` 1.7
+     - ``fdpch480`` 1.6
+     - ``fdpch480`` 1.7
+   * - total (goal 32.1 and 35.6)
+     - 37.77
+     - 24.67 (-34.7%)
+     - 41.92
+     - 28.37 (-32.3%)
+   * - internal
+     - 30.54
+     - 18.40
+     - 33.23
+     - 20.88
+   * - switching
+     - 7.22
+     - 6.26
+     - 8.68
+     - 7.48
+   * - clock
+     - 6.98
+     - 6.11
+     - 8.79
+     - 7.34
+   * - sequential
+     - 18.09
+     - 12.22
+     - 19.72
+     - 13.58
+   * - combinational
+     - 3.47
+     - 3.54
+     - 4.65
+     - 4.77
+   * - macro
+     - 9.23
+     - 2.80
+     - 8.76
+     - 2.68
+   * - clock tree's own (buffers and clock nets)
+     - 6.56
+     - 5.64
+     - 8.34
+     - 6.88
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (mW)
+     - ``fdpch`` 1.6
+     - ``fdpch`` 1.7
+     - ``fdpch480`` 1.6
+     - ``fdpch480`` 1.7
+   * - ``u_sample_buffer``
+     - 15.55
+     - 7.98
+     - 15.05
+     - 7.89
+   * - ``u_pass_scheduler``
+     - 6.60
+     - 6.51
+     - 7.83
+     - 7.32
+   * - ``u_despreader``
+     - 3.30
+     - 3.13
+     - 5.17
+     - 4.94
+   * - ``u_sir_unit``
+     - 3.47
+     - 1.08
+     - 3.71
+     - 1.26
+   * - ``u_combiner``
+     - 2.62
+     - 1.63
+     - 3.14
+     - 2.15
+   * - ``u_cfg_regs``
+     - 2.06
+     - 1.81
+     - 2.22
+     - 1.91
+   * - ``u_code_gen``
+     - 1.46
+     - 0.86
+     - 1.88
+     - 1.07
+   * - ``u_channel_est``
+     - 1.55
+     - 0.40
+     - 1.66
+     - 0.43
+
+Each sample bank is read 43,008 to 43,344 times in the run against 86,016,
+and written 2,048 times against 1,024: two banks a beat, and a third in the
+first beat of each pass from an odd chip. A bank's sign-off power fell from
+2.27 mW to 0.68 mW at ``fdpch``, to 30% and not to half, because the
+sign-off takes the read state from the product of the enable's and the read
+pin's duties, both halved. The four banks saved 6.42 mW at ``fdpch`` against
+the estimate of 6.7 mW, and 5.99 mW at ``fdpch480``. By counted accesses the
+four banks of ``fdpch`` fell from 14.27 mW to 7.48 mW, against the estimate
+of 7.1 mW less 0.21 mW for the doubled writes. The SIR unit,
+combiner, channel estimator and code generator, where most of the gates
+stand, fell by 1.3 to 2.4 mW each at ``fdpch``. In all ``fdpch`` saved 13.1
+mW against an estimate of about 14.4 mW, and ``fdpch480`` 13.5 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``fdpch`` 1.7
+     - ``fdpch480`` 1.7
+   * - setup at slow (goal +0.5 ns)
+     - +0.896 ns
+     - +0.779 ns
+   * - hold at fast (goal +0.05 ns)
+     - +0.107 ns
+     - +0.082 ns
+   * - placed setup at slow before the tree
+     - +0.087 ns (goal -0.43 ns)
+     - +1.100 ns (goal +0.8 ns)
+   * - utilization (``make check-utilization``)
+     - 51.90%
+     - 51.84%
+   * - clock slew, slow, typical, fast
+     - 198.0, 133.9, 103.9 ps
+     - 181.1, 120.3, 82.4 ps
+   * - hold cells
+     - 1.23%
+     - 1.55%
+   * - static IR drop
+     - 0.066%
+     - 0.052%
+   * - synthesized and placed cells
+     - 34,327 and 45,010
+     - 38,193 and 50,388
+   * - coverage, lines and branches
+     - 100%, 99.4%
+     - 99.8%, 99.2%
+   * - mutants, all and control, by the main bench (with the extra benches)
+     - 28 of 30, 17 of 20 (28, 18)
+     - 27 of 30, 16 of 20 (27, 17)
+   * - spare groups, worst row
+     - 23 groups as in the release 1.6 table, 380.8 um
+     - 24 groups as in the table, 389.0 um
+   * - scan chains
+     - 3 x 1,153 and 5 x 1,152 flops
+     - 3 x 1,267 and 5 x 1,266 flops
+
+The slot select meets with +4.035 ns and +3.814 ns, and the enables of the
+new gates with +2.769 ns (the path table's request gate at ``fdpch480``) or
+more, at slow on the routed layouts (``make gate-paths``). The survivors
+among the recorded run's drawn mutants were at ``fdpch``
+``register_write`` stuck at 1 in a cell's restart flag, an inverted bit of
+``walk_index`` in ``walk_reading``, the APB pending term of the path table,
+and a reset constant of ``old_enable``; at ``fdpch480`` a bit of the
+despreader's carry-save sum, a bit of the SIR multiplier's operand, a bit of
+``copy_gate_count``, ``store_cell[5].valid`` without reset, the
+``work_pending`` condition and the test-mode path of a reset synchronizer.
+None of them is in a power-only enable, and each is listed here with no new
+test, since the locked testbench cannot change and the bars are met.
+
+Not checked or open
+~~~~~~~~~~~~~~~~~~~
+
+- No digest compares a random start of release 1.7 with release 1.6
+  (review G2); the random-start runs pass in the sign-off's bench and
+  gate-level runs.
+- The assertions of the power-only enables are checked by planted faults,
+  not by the sign-off's mutants, which are drawn without assertions.
+- The measures' costs were written after the first RTL change was committed,
+  from the breakdown tables committed before it.
+- The release run and CI of the released commit are recorded in the run
+  table.

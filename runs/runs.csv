@@ -52,3 +52,10 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 14_release_1_6,e037038,released (SIGNOFF PASS with --release) fdpch and fdpch480 from a clean checkout,1.030 / 1.109,0,0.101 / 0.082 (fast),0,0,976603 / 1084971,make signoff --release; fdpch 31 checks and 28 faults; fdpch480 31 checks and 29 faults; records 18 of 18 each; own checks of both passed; 44 min
 14_fdpch480_corner_guide,e037038 (working tree),placement,0.391,0,n/a,n/a,n/a,n/a,despreader registers in the first corner region as a guide (SUGGESTED): placed as a fence; stopped at the placed-slack goal of 0.8 ns; dropped
 15_release_1_7_breakdown,e037038,power breakdown of the released layouts (no new layout),n/a,n/a,n/a,n/a,n/a,976603 / 1084971,make -f power.mk power-breakdown on the release run of release 1.6; sign-off power 37.77 / 41.92 mW re-added from the instance tables; workload run on the RTL with the access and load monitors; 3922 / 3188 um2 under 52%
+15_first_storage,bfed5e9 (working tree),routed,n/a,n/a,n/a,n/a,0,993391 / 1106492,storage by phase with registered words and a held chip and enables on every stage: 52.6% / 52.7%; dropped for the slot select
+15_slot_select,72dbce5,routed,n/a,n/a,n/a,n/a,0,981804 / 1097010,slot select and pin register gates: 52.0% / 52.3%; power 30.18 / 34.59 mW by --only power
+15_unit_gates,42e8a42,placed (fdpch480 stopped),0.766,0,n/a,n/a,0,980571 / n/a,gates of SIR unit combiner despreader registers and request gates: fdpch 52.00%; fdpch480 placed under its goal on the path table's filter
+15_small_tree_buffers,42e8a42 (working tree),routed,n/a,n/a,n/a,n/a,0,994171 / 1096035,register trees of buf_2 and buf_4 only: latency 2.1 to 3.0 ns; hold repair doubled; 52.43% / 52.23%; power 26.37 / 28.37 mW; dropped
+15_more_gates,bd1749a,routed; sign-off --only power slack electrical clocks,1.022 / 1.136,0,0.095 / 0.090,0,0,973818 / 1081145,gates of code generator scheduler and write data; fdpch480 placement margin 0.9: 51.79% / 51.79%; fdpch480 placed at +0.894 ns; power 24.30 / 27.81 mW
+15_spare_tables,3cb99f1,placed (fdpch480 stopped),-1.28,-33.6,n/a,n/a,n/a,977203 / n/a,spare groups from the release 1.6 tables: fdpch 51.90%; fdpch480 placed at -1.28 ns on a combiner net after legalization
+15_release_1_7_record,8fd291a,recorded (SIGNOFF PASS with --record) fdpch and fdpch480 from a clean checkout,0.896 / 0.779,0,0.107 / 0.082 (fast),0,0,977209 / 1082707,make signoff SIGNOFF_FLAGS=--record; 30 checks and 16 faults each; own checks of both passed; power 24.67 / 28.37 mW; 51.90% / 51.84%; placed +0.087 / +1.100 ns; 44 min

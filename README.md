@@ -31,96 +31,116 @@ The routed `fdpch480`. Its units are marked in
 
 ## Release
 
-Release 1.6 adds `fdpch480` and a new layout of `fdpch` from the revision 1
-sources on the release 1.4 footprint, the base of the next full-mask set of
-the 240-handset die (run record 14). Release 1.6 is commit e037038: on a
-clean checkout of it, `make signoff SIGNOFF_FLAGS=--release` ended `SIGNOFF
-PASS` for `fdpch` (31 checks, 28 planted faults caught, the record matched)
-and for `fdpch480` (31 checks, 29 planted faults caught, the record
-matched), and every project check of both levels passed, in 44 minutes. CI
-passed on the same checkout in 16 minutes. The figures below come from the
-recorded run on commit 9ded710, which the release run matched.
+Release 1.7 lowers the power of both products by about a third with every
+output port unchanged in every cycle, on the release 1.6 outlines, macro
+places, pin edges and spare groups (run record 15). The sample buffer keeps
+two chips of one half-chip phase in each word, so a read beat takes two
+banks instead of four. Every macro's pin register is clocked only after a
+read, the request registers of the macros load only with an access, and the
+stage and result registers of the SIR unit, combiner, despreader, code
+generator, scheduler and register block are clock gated through the
+`clock_gate` wrapper. Every output port of every testbench run of both
+levels equals release 1.6's, block by block of 1,024 cycles
+(`make check-digests`), and each enable that only saves power has an
+assertion that a planted fault widens. `fdpch` keeps the release 1.4
+footprint.
 
-The die in the fab is release 1.4's layout with revision 1 on its metal
-masks (release 1.5). It rebuilds and signs off from a checkout of release
-1.5's commit (44b5c75) on its own, with that commit's limits, where `make
-signoff` rebuilds release 1.4, holds it to its digest and makes revision 1
-on it. A later metal-only change of that die would bring that base line
-(sources, digest, change configuration) back into the tree from that commit.
-Releases 1.0 to 1.5 decode users 240 to 479 at three channels without
-`pslverr`; [doc/integration.rst](doc/integration.rst) gives that erratum of
-the die in the fab.
+The figures below come from the recorded sign-off of both levels on a clean
+checkout of commit 8fd291a (`make signoff SIGNOFF_FLAGS=--record`): `SIGNOFF
+PASS` for `fdpch` and `fdpch480` (30 checks each, 16 planted faults each),
+and every project check of both levels passed, in 44 minutes. The release
+run of the released commit is given in the run table and run record 15.
 
-Earlier releases: 1.5 is commit 44b5c75, 1.4 is 1db113f, 1.3 is f58581e,
-1.2 is 0df7db1, 1.1 is 6c2a30e and 1.0 is 9430813. Each stays buildable from
-its own checkout.
+Release 1.6 is commit e037038. The die in the fab is release 1.4's layout
+with revision 1 on its metal masks (release 1.5). It rebuilds and signs off
+from a checkout of release 1.5's commit (44b5c75) on its own, with that
+commit's limits, where `make signoff` rebuilds release 1.4, holds it to its
+digest and makes revision 1 on it. A later metal-only change of that die
+would bring that base line (sources, digest, change configuration) back into
+the tree from that commit. Releases 1.0 to 1.5 decode users 240 to 479 at
+three channels without `pslverr`; [doc/integration.rst](doc/integration.rst)
+gives that erratum of the die in the fab.
+
+Earlier releases: 1.6 is commit e037038, 1.5 is 44b5c75, 1.4 is 1db113f, 1.3
+is f58581e, 1.2 is 0df7db1, 1.1 is 6c2a30e and 1.0 is 9430813. Each stays
+buildable from its own checkout.
 
 ## Targets and results
 
-Figures of release 1.6 come from the recorded sign-off of both levels from a
-clean checkout of commit 9ded710 and the project's own checks in the same
-run (run record 14). Those of the die in the fab come from release 1.5's
-record (run record 13, commit 05e36f9), as released at commit 44b5c75.
+Figures of release 1.7 come from the recorded sign-off of both levels on a
+clean checkout of commit 8fd291a and the project's own checks in the same
+run (run record 15). Release 1.6's power comes from its release run (run
+record 14). Those of the die in the fab come from release 1.5's record (run
+record 13, commit 05e36f9), as released at commit 44b5c75.
 
-| Target | Limit | `fdpch480` (1.6) | `fdpch` (1.6) | `fdpch` in the fab (1.5) | Source |
+| Target | Limit | `fdpch480` (1.7) | `fdpch` (1.7) | `fdpch` in the fab (1.5) | Source |
 | --- | --- | --- | --- | --- | --- |
-| `clk_core` setup, slow corner, 260 ps uncertainty, 5% derate | 0 ns; goal +0.5 ns | +1.109 ns | +1.030 ns | +1.112 ns | sign-off slack, goals |
-| `clk_core` hold, fast and slow corners | 0 ns; goal +0.05 ns | +0.082 ns (fast) | +0.101 ns (fast) | +0.090 ns (fast) | sign-off slack, goals |
-| Placed setup at slow, before the tree | +0.8 ns (`fdpch480`), -0.43 ns (`fdpch`) | +0.847 ns | +0.193 ns | | flow, placement report |
+| Power, `workload` run, typical corner | goal 35.6 mW (`fdpch480`), 32.1 mW (`fdpch`), 85% of release 1.6 | 28.37 mW (41.92 in 1.6) | 24.67 mW (37.77 in 1.6) | 38.4 mW | sign-off power, goals |
+| Output ports against release 1.6 | equal in every cycle | 18 runs, 4,104 blocks equal | 37 runs, 7,936 blocks equal | | `make check-digests` |
+| `clk_core` setup, slow corner, 260 ps uncertainty, 5% derate | 0 ns; goal +0.5 ns | +0.779 ns | +0.896 ns | +1.112 ns | sign-off slack, goals |
+| `clk_core` hold, fast and slow corners | 0 ns; goal +0.05 ns | +0.082 ns (fast) | +0.107 ns (fast) | +0.090 ns (fast) | sign-off slack, goals |
+| Placed setup at slow, before the tree | +0.8 ns (`fdpch480`), -0.43 ns (`fdpch`) | +1.100 ns | +0.087 ns | | flow, placement report |
 | `pclk` 50 MHz asynchronous, crossings bounded | every crossing listed | 5 of 5 | 5 of 5 | 5 of 5 | sign-off crossings |
-| Modes | `func`, `shift` (25 MHz, eight chains) | both timed; chains of 1,265 and 1,266 flops shift | both timed; 1,151 and 1,152 | same | sign-off slack, `make check-scan`, `make check-chain-balance` |
-| Clock-path transition | 230 ps at every tree pin and corner (150 ps typical) | 171.3 ps slow, 119.8 typical, 89.1 fast | 197.9, 139.3, 111.0 | 181.9, 137.3, 113.0 | `make check-clocks` |
-| Utilization | 52% (held between 50.5% and 52%) | 51.91% | 51.88% | 51.84% | `make check-utilization` |
+| Modes | `func`, `shift` (25 MHz, eight chains) | both timed; chains of 1,266 and 1,267 flops shift | both timed; 1,152 and 1,153 | same | sign-off slack, `make check-scan`, `make check-chain-balance` |
+| Clock-path transition | 230 ps at every tree pin and corner (150 ps typical) | 181.1 ps slow, 120.3 typical, 82.4 fast | 198.0, 133.9, 103.9 | 181.9, 137.3, 113.0 | `make check-clocks` |
+| Utilization | 52% (held between 50.5% and 52%) | 51.84% | 51.90% | 51.84% | `make check-utilization` |
 | Die area | `fdpch480` at most 4,400,000 um2, `fdpch` at most 3,968,000 um2 | 4,226,144 um2 | 3,967,276 um2 | 3,967,276 um2 | sign-off goals |
-| Static IR drop | 3% per rail | 0.087% | 0.051% | 0.064% | sign-off ir |
-| Hold buffers | under 8% of cell area | 1.19% | 0.97% | 1.01% | `make check-hold-area` |
+| Static IR drop | 3% per rail | 0.052% | 0.066% | 0.064% | sign-off ir |
+| Hold buffers | under 8% of cell area | 1.55% | 1.23% | 1.01% | `make check-hold-area` |
 | Off-list instances | none | 0 | 0 | 0 | `make check-offlist` |
-| Spare cells | at least 16 groups, every row within 400 um | 24 groups, 504 cells, worst row 389.0 um | 23 groups, 483 cells, 380.8 um | 23 groups, 8 cells in use | `make check-spares` |
+| Spare cells | at least 16 groups, every row within 400 um | 24 groups as in release 1.6, 504 cells, worst row 389.0 um | 23 groups as in release 1.6, 483 cells, 380.8 um | 23 groups, 8 cells in use | `make check-spares` |
 | Passes per symbol, 96 paths | 96 | 96 | 96 | 96 | testbench `workload` |
 | Users served by the workload | 480 and 240 | 480 | 240 | not measured | testbench `workload` |
 | Record latency | 640 chips | 466 chips | 466 | 466 | testbench |
-| Instances | at most 64,000 | 50,641 placed (38,831 synthesized) | 45,170 (34,857) | 45,009 (34,838) | `scripts/instance_count.py`, sign-off size |
+| Instances | at most 64,000 | 50,388 placed (38,193 synthesized) | 45,010 (34,327) | 45,009 (34,838) | sign-off size |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean | sign-off drc, lvs, antenna, routing |
 | TopMetal2 (TM2.bR) | no violation | nothing on TopMetal2 | same | same | `make check-tm2` |
 | Unknown control outputs after reset | none | 0 | 0 | 0 | `make check-xprop` |
 | `INPUT_WAIT` and `DROPPED` exact reads | no mismatch | 0 | 0 | 0 | `make check-input-wait`, `-synth` |
 | Coverage, lines and branches | 90% | 99.8%, 99.2% | 100%, 99.4% | 99.5%, 98.8% | sign-off coverage |
-| Mutants, all and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
-| Power, `workload` run | none given | 41.9 mW | 37.8 mW | 38.4 mW | sign-off power |
+| Mutants, all and control, main bench | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | 28 of 30, 17 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
 
 ## What is closed and what is open
 
-Closed: the whole sign-off of both levels from a clean checkout, each with
-every check passed, the setup and hold goals, the users-served goals (240 and
-480) and the die-area goals, and every project check of each level (scan
-shift, chain balance, unknown outputs on RTL, synthesis and final netlist,
-utilization, hold cells, off-list cells, TopMetal2, clock slew, exact
-`INPUT_WAIT` reads, spare cells, the trial metal-only change with its mask
-list, and `fdpch`'s footprint against release 1.4). `signoff/pending` is
-empty.
+Closed: the power goals of both levels (34.7% and 32.3% below release 1.6),
+every output port equal to release 1.6 over every testbench run, the whole
+sign-off of both levels from a clean checkout with every check passed, the
+setup and hold goals, `fdpch480`'s placed-slack goal, the users-served and
+die-area goals, and every project check of each level (scan shift, chain
+balance, unknown outputs on RTL, synthesis and final netlist, utilization,
+hold cells, off-list cells, TopMetal2, clock slew, exact `INPUT_WAIT` reads,
+port digests, spare cells against their release 1.6 tables, the trial
+metal-only change with its mask list, and `fdpch`'s footprint against
+release 1.4). `signoff/pending` is empty.
 
 Open or not measured, none of them a failed check:
 
-- `fdpch480`'s main bench catches 26 of 30 mutants, exactly the bar. Its
-  random-start reset runs, `delays_wrap` and `config_midrun` did not fit in
-  its twelve runs and stand in an extra bench, which the sign-off runs on
-  the RTL but not on the netlists, and which does not count at a release
-  (doc/verification.rst, doc/design_review.rst E1).
+- No port digest compares a random start of release 1.7 with release 1.6:
+  the random-start reset runs start from unknown values in the simulator
+  that writes and checks the digests (doc/design_review.rst G2).
+- The assertions of the power-only enables are held by eleven planted faults;
+  the sign-off draws its mutants without assertions, so they kill none of
+  them.
+- The costs of the release 1.7 measures were written into run record 15
+  after the first RTL change was committed, from the breakdown committed
+  before it.
+- The sign-off books a sample bank's reads from the product of two pin
+  duties, so its figure for the banks (2.71 mW at `fdpch`) is lower than
+  their counted accesses give (7.48 mW, 14.27 mW in release 1.6); the goal
+  is measured on the sign-off's figure (run record 15).
+- `fdpch480`'s main bench catches 27 of 30 mutants. Its random-start reset
+  runs, `delays_wrap` and `config_midrun` stand in an extra bench, which the
+  sign-off runs on the RTL but not on the netlists, and which does not count
+  at a release (doc/verification.rst, doc/design_review.rst E1).
 - The ten correlators of `fdpch480` sit in the band under the west end of
-  bank 3, 150 um to 400 um below the right read channel's mouth, not at the
-  inner corner as planned. Three layouts that held them at the corner (a
-  fence, a larger fence with the code generator, a guide) placed at
-  +0.391 ns, -0.200 ns and +0.391 ns, against +0.847 ns with the correlators
-  free, so the plan's place stays a miss (run record 14).
-- Both levels come within 0.1 point of the 52% utilization limit (51.91%
-  and 51.88%), so a change that adds cells must use the spares.
-- `fdpch480`'s outline was projected at 51.3% from its first placement and
-  came to 51.91%.
+  bank 3, not at the inner corner as planned, after three trials in release
+  1.6 (run record 14).
+- Both levels come within 0.2 point of the 52% utilization limit (51.84%
+  and 51.90%), so a change that adds cells must use the spares.
 - The trial metal-only change reroutes the nets whose wiring covers a spare
-  in use, a clock leaf among them on `fdpch`, so a real change remakes
-  every metal mask that those nets cross.
-- The release 1.4 abstract's 467 antenna lines differ from release 1.2's in
-  `fdpch`'s new layout; outline, pins and obstructions do not.
+  in use, so a real change remakes every metal mask that those nets cross.
+- The release 1.4 abstract's antenna lines differ from release 1.2's in
+  `fdpch`'s new layout (476 lines); outline, pins and obstructions do not.
 - A read of `INPUT_WAIT` clears at the end of the answer cycle but returns
   waits counted up to the edge before, so a one-cycle wait at the refused
   edge that starts the answer cycle is lost (doc/spec.rst).

@@ -1126,5 +1126,23 @@ Not checked or open
   not by the sign-off's mutants, which are drawn without assertions.
 - The measures' costs were written after the first RTL change was committed,
   from the breakdown tables committed before it.
-- The release run and CI of the released commit are recorded in the run
-  table.
+
+Release run
+-----------
+
+A clean checkout of commit ``dd72c9e``, which adds the record's figures and
+these notes to ``8fd291a``, ran ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=6`` in 34 minutes and exited 0, with every project check of
+both levels passed. ::
+
+    PASS  faults       40 of 40 items passed, 366 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS fdpch: 31 passed; not applicable: frozen, rebuilt, levels
+    PASS  faults       41 of 41 items passed, 362 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS fdpch480: 31 passed; not applicable: frozen, rebuilt, levels
+
+``.ci/run`` on another clean checkout of the same commit, with an empty
+``HOME``, passed in 14.5 minutes, both proofs of equivalence of each level
+(synthesized netlist against the RTL, placed against synthesized) ending
+``EQUIVALENT``.

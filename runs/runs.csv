@@ -59,3 +59,5 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 15_more_gates,bd1749a,routed; sign-off --only power slack electrical clocks,1.022 / 1.136,0,0.095 / 0.090,0,0,973818 / 1081145,gates of code generator scheduler and write data; fdpch480 placement margin 0.9: 51.79% / 51.79%; fdpch480 placed at +0.894 ns; power 24.30 / 27.81 mW
 15_spare_tables,3cb99f1,placed (fdpch480 stopped),-1.28,-33.6,n/a,n/a,n/a,977203 / n/a,spare groups from the release 1.6 tables: fdpch 51.90%; fdpch480 placed at -1.28 ns on a combiner net after legalization
 15_release_1_7_record,8fd291a,recorded (SIGNOFF PASS with --record) fdpch and fdpch480 from a clean checkout,0.896 / 0.779,0,0.107 / 0.082 (fast),0,0,977209 / 1082707,make signoff SIGNOFF_FLAGS=--record; 30 checks and 16 faults each; own checks of both passed; power 24.67 / 28.37 mW; 51.90% / 51.84%; placed +0.087 / +1.100 ns; 44 min
+15_release_1_7,dd72c9e,released (SIGNOFF PASS with --release) fdpch and fdpch480 from a clean checkout,0.896 / 0.779,0,0.107 / 0.082 (fast),0,0,977209 / 1082707,make signoff --release; fdpch 31 checks and 40 faults; fdpch480 31 checks and 41 faults; records 18 of 18 each; own checks of both passed; 34 min
+15_release_1_7_ci,dd72c9e,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run; both levels: bench; coverage; mutants; placement; both equivalence proofs; floorplan check; exact reads; port digests; early sign-off; 15 min

@@ -48,8 +48,14 @@ footprint.
 The figures below come from the recorded sign-off of both levels on a clean
 checkout of commit 8fd291a (`make signoff SIGNOFF_FLAGS=--record`): `SIGNOFF
 PASS` for `fdpch` and `fdpch480` (30 checks each, 16 planted faults each),
-and every project check of both levels passed, in 44 minutes. The release
-run of the released commit is given in the run table and run record 15.
+and every project check of both levels passed, in 44 minutes.
+
+Release 1.7 is commit dd72c9e: on a clean checkout of it, `make signoff
+SIGNOFF_FLAGS=--release` ended `SIGNOFF PASS` for `fdpch` (31 checks, 40
+planted faults caught, the record matched 18 of 18) and for `fdpch480` (31
+checks, 41 planted faults caught, the record matched 18 of 18), and every
+project check of both levels passed, in 34 minutes. CI passed on the same
+checkout with an empty HOME in 15 minutes.
 
 Release 1.6 is commit e037038. The die in the fab is release 1.4's layout
 with revision 1 on its metal masks (release 1.5). It rebuilds and signs off

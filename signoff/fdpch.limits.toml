@@ -93,7 +93,8 @@ figure = "bench_users_served"
 min = 240
 
 # outline: the L at 52% utilization of its core, as the bounding box of the die
-# (release 1.2: 2,440.8 by 1,625.4 um, routed cell area 969,884 um2 and macros 666,494 um2)
+# (release 1.2: 2,440.8 by 1,625.4 um, routed cell area 969,884 um2 and macros 666,494 um2;
+# release 1.8 adds the memory self-test, 11,000 to 16,000 um2 of cells by the plan)
 [[goal]]
 figure = "die_area_um2"
-max = 3968000
+max = 4000000

@@ -74,7 +74,8 @@ Ports
      - out
      - 1
      - ``clk_core``
-     - low while the write queue is full and during core reset
+     - low while the write queue is full, during core reset and while a
+       memory self-test runs
    * - ``frame_strobe``
      - in
      - 1
@@ -238,6 +239,25 @@ range completes with ``pslverr`` high, reads 0 and changes nothing.
        clear, saturating at 0xFFFF. [31:16] read 0. A read returns the
        value and clears it. Any write clears it (the data is ignored,
        ``pslverr`` low). A core reset clears it, an APB reset does not
+   * - 0x0020
+     - ``MBIST_CTRL``
+     - RW
+     - 0
+     - [0] start. A write of 1 starts a test, and the bit reads 1 while a
+       test runs. [14:8] invert, bit 8 + ``m`` for macro ``m``. Other bits
+       read 0 and a write to them is ignored
+   * - 0x0024
+     - ``MBIST_STATUS``
+     - R
+     - 0
+     - [0] busy, [1] done, [8:2] fail, bit 2 + ``m`` for macro ``m``. Other
+       bits read 0
+   * - 0x0028
+     - ``MBIST_FAIL``
+     - R
+     - 0
+     - first mismatch of the last test: [31] valid, [18:16] macro, [15:12]
+       element, [8:0] word address. Other bits read 0
    * - 0x0400 + 0x40 c
      - ``CELL_TIMING[c]``
      - RW
@@ -286,8 +306,8 @@ range completes with ``pslverr`` high, reads 0 and changes nothing.
      - [23:0] ``N``
 
 ``c`` is the cell (0 to 11), ``p`` the path (0 to 7), ``q`` 0 to 95 and ``u``
-the user (see *Products*). Addresses from the first refused user address up to
-0x3FFC are not listed. A write to ``USER_CTRL`` sets the enable and the
+the user (see *Products*). Addresses 0x0018, 0x001C and 0x002C to 0x03FC,
+and those from the first refused user address up to 0x3FFC, are not listed. A write to ``USER_CTRL`` sets the enable and the
 target, and sets the start flag to the written enable, so a user that is
 enabled (or whose target is rewritten while it is enabled) loads its filters
 from its next measurement. The estimate and user registers are memory words.
@@ -303,7 +323,7 @@ releases 1.0 to 1.4 read ``REVISION`` 0 and clear ``DROPPED`` and
 
 The ``PATH`` registers are words of the path table, each with a valid flop
 (see :doc:`spec`, *Memories*). A write sets the flop of its word, and the APB
-reset clears all 96 flops at once. A ``PATH`` register whose flop is clear
+reset and the start of a memory self-test clear all 96 flops at once. A ``PATH`` register whose flop is clear
 reads 0 and is taken as 0 (disabled, ``d`` = 0) at the cell's boundary, so
 every ``PATH`` register reads its reset value after an APB reset although the
 memory is not cleared. A write in flight when the APB reset arrives leaves
@@ -315,6 +335,63 @@ starts after the write completes, so it is changed while no pass runs.
 Configuration writes go to the staged copy. A cell's staged timing,
 scrambling state, code numbers, path delays and enables become active together
 at its next symbol boundary (see :doc:`spec`, *Scheduling*).
+
+Memory self-test
+----------------
+
+The memory self-test checks the seven macros with a March test at
+``clk_core`` (:doc:`spec`, *Memory self-test*). The macro index ``m`` of the
+registers is 0 to 3 for the sample banks ``u_sbuf_bank0`` to ``u_sbuf_bank3``,
+4 for the path table, 5 for the partial sums and 6 for the user state. The
+three registers are in the ``clk_core`` domain. A core reset clears them and
+an APB reset leaves them as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Set by
+     - Cleared by
+   * - busy (``MBIST_CTRL`` [0], ``MBIST_STATUS`` [0])
+     - the start
+     - the end of the test, a core reset
+   * - invert (``MBIST_CTRL`` [14:8])
+     - a write while no test runs
+     - a write while no test runs, a core reset
+   * - done (``MBIST_STATUS`` [1])
+     - the end of a completed test
+     - the start, a core reset
+   * - fail of macro ``m`` (``MBIST_STATUS`` [2 + ``m``])
+     - a mismatch of macro ``m`` during the test, seen while the test runs
+     - the start, a core reset
+   * - ``MBIST_FAIL``
+     - the first mismatch of the test
+     - the start, a core reset
+
+A write of ``MBIST_CTRL`` while no test runs stores [14:8], and if bit 0 is
+set it also starts a test, which uses the invert bits just written. A write
+of ``MBIST_CTRL`` while a test runs completes normally and changes nothing.
+Busy covers the whole test, from the start through the wait for the record
+queue to done. While a test runs, ``s_axis_samp_tready`` is low, no pass runs
+and no new record is made. Records queued before the start still leave, and
+the ports return to traffic after the test as after a core reset.
+
+To run the test, software writes 0x00000001 to ``MBIST_CTRL`` and polls
+``MBIST_STATUS`` until done is set, about 0.11 ms later with an empty record
+queue. The macros are good when the fail bits read 0 (``MBIST_STATUS`` =
+0x00000002). A test leaves every ``PATH`` register reading 0 and the
+estimate and user words undefined, so software writes the ``PATH`` registers
+and every user's ``USER_CTRL`` again before traffic. The other configuration
+registers keep their values.
+
+An invert bit makes its macro fail on every read, which checks the fail path
+from APB. A test started with invert bits set reads those fail bits set, and
+``MBIST_FAIL`` reads valid, element 1, address 0 and the lowest inverted
+macro. The invert bits stay for later tests until they are written again or
+a core reset clears them.
+
+Until a test is started, every port behaves as in release 1.7 in every cycle,
+apart from the answers at 0x0020 to 0x0028, which release 1.7 refused.
 
 Conflicts and their outcome
 ---------------------------
@@ -430,6 +507,54 @@ Conflicts and their outcome
      - ``tready`` low, no beat accepted
    * - ``m_axis_rec`` during core reset
      - ``tvalid`` low, queued records are lost
+   * - write of ``MBIST_CTRL`` while a test runs or waits for the record
+       queue
+     - completes normally (``pslverr`` low) and changes nothing. No second
+       test starts and the invert bits stay
+   * - write of ``MBIST_CTRL`` during core reset
+     - completes at once with ``pslverr`` high and no effect, as every
+       access, so no test starts
+   * - start while records are queued and the sink holds
+       ``m_axis_rec_tready`` low
+     - busy rises and the functional units stop at once. A record that the
+       SIR unit has not yet handed to the record queue is lost and not
+       counted in ``DROPPED``. The queued records wait, and leave in order
+       and unchanged when the sink takes them. The macros switch to the test
+       only when the queue's table part is empty, so busy stays high and done
+       low for as long as the sink holds. A core reset ends the wait, and the
+       queued records are then lost as at any core reset
+   * - access to ``PATH``, ``EST_*`` or ``USER_*`` while a test runs or waits
+     - completes with ``pslverr`` high, reads 0 and changes nothing
+   * - access to any other register while a test runs or waits
+     - answered as usual. Cell register writes go to the staged copy
+   * - beat at ``s_axis_samp`` while a test runs or waits
+     - ``tready`` low, no beat accepted. ``INPUT_WAIT`` counts none of these
+       cycles, and a beat that waits through the test counts as a new wait
+       from the end of the test
+   * - core reset during a test or its wait
+     - ends the test at the edge at which the reset reaches the registers.
+       The macros return to their functional pins with undefined contents.
+       Busy, done, the fail bits, ``MBIST_FAIL`` and the invert bits read 0.
+       The valid flops were cleared at the start, so every ``PATH`` register
+       reads 0 and no pass runs until software writes them
+   * - APB reset during a test or its wait
+     - the test runs on. The self-test registers keep their values and can
+       be read after the reset. The configuration registers and the valid
+       flops are cleared as at every APB reset
+   * - APB reset during a write of ``MBIST_CTRL``
+     - the test starts if the register block decodes the write before the
+       reset ends the access there, and not otherwise. ``MBIST_STATUS`` read
+       after the reset tells which
+   * - write of ``MBIST_CTRL`` in the first ``pclk`` cycle after a reset
+     - as for every register: either completes with ``pslverr`` high and no
+       effect, or completes normally and starts a test. After an APB reset
+       alone a test can still be running, and the write then changes nothing
+   * - ``PATH``, ``EST_*`` and ``USER_*`` after a test
+     - every valid flop is clear, so every ``PATH`` register reads 0 until
+       written. After a completed test the estimate and user words hold the
+       values given in :doc:`spec`, *Resets and the test*, and after a test
+       ended by a core reset they are undefined. Software treats them as
+       undefined in both cases
 
 Resets
 ------
@@ -447,7 +572,9 @@ Resets
        boundary of each cell takes its whole staged configuration.
        Configuration registers, the path-word valid flops and memory
        contents stay. ``PASSES`` restarts from 0, ``INPUT_WAIT`` reads 0 and
-       the next beat is frame position 0
+       the next beat is frame position 0. It also ends a memory self-test,
+       which leaves the memories undefined, and clears the self-test
+       registers
    * - ``presetn``
      - 200 ns
      - aborts the APB transfer in progress, clears the handshake in both
@@ -455,7 +582,9 @@ Resets
        valid flops, so every ``PATH`` register reads 0 at once. The counters
        ``DROPPED``, ``PASSES`` and ``INPUT_WAIT`` keep their values. The pipeline
        runs on with the active configuration until each cell's next
-       boundary, which takes the cleared configuration with a code reload
+       boundary, which takes the cleared configuration with a code reload.
+       A memory self-test runs on and the self-test registers keep their
+       values
 
 Both resets are asserted asynchronously at the ports and reach the registers
 through two-stage synchronizers, for assertion and release alike. After

@@ -57,6 +57,13 @@ and adds ``fdpch480``. It also decodes the user registers from
 to 479 at three channels, an erratum of the released die
 (:doc:`integration`, *Users above 239 on the released die*).
 
+Release 1.7 lowers the power of both products with every port unchanged,
+cycle for cycle. Release 1.8 adds a memory self-test of the seven macros,
+started and read over APB (see *Memory self-test*). It runs a March test
+through the macros' BIST pins at ``clk_core`` and gives each macro's result in
+three new registers. No port is added, and until a test is started the
+ports behave as in release 1.7 (:doc:`interface`, *Memory self-test*).
+
 Ports, registers, the record format and the outcome of conflicting requests
 are given in :doc:`interface`. This document gives the function, the
 arithmetic, the units and their interfaces, clocking, resets and the sizing.
@@ -999,13 +1006,17 @@ Pipeline and units
      - record queue in the path table, ``m_axis_rec`` master, drop count
    * - ``apb_bridge``, ``cfg_regs``
      - APB slave on ``pclk``. Register file, staged cell words, path-word
-       valid flops, written flags, the input wait counters and memory
-       requests on ``clk_core``.
+       valid flops, written flags, the input wait counters, the memory
+       self-test registers and memory requests on ``clk_core``.
        Toggle handshake between them
+   * - ``mem_bist``
+     - memory self-test sequencer for all seven macros, capture of the
+       first mismatch
    * - ``sram_sp``, ``clock_gate``, ``sync_2ff``, ``reset_sync``,
-       ``clock_mux``
-     - wrappers of the macros, the clock gate cell, synchronizers and the
-       test clock multiplexer
+       ``clock_mux``, ``reset_gate``
+     - wrappers of the macros with their BIST drive, compare and fail
+       flag, the clock gate cell, synchronizers, the test clock multiplexer
+       and the gate of the held units' reset
 
 Unit interfaces
 ~~~~~~~~~~~~~~~
@@ -1115,7 +1126,8 @@ registers and whose read data is registered at the macro pins: a request in
 cycle ``n`` gives read data in cycle ``n + 2``, held until the next read.
 The pin register is clocked through a clock gate only in the cycle after a
 read. The request registers of every macro load only in a cycle with an
-access. The BIST pins are tied off and ``A_DLY`` is tied high.
+access. The BIST pins serve the memory self-test, and ``A_DLY`` is tied
+high.
 
 .. list-table::
    :header-rows: 1
@@ -1196,7 +1208,7 @@ the order of ``d >> 1``, then path number. Entries at later positions are
 never read.
 
 Each path word has a valid flop in ``cfg_regs``, 96 in all. The APB reset
-clears every flop, and an APB write of the word sets its flop when the write
+and the start of a memory self-test clear every flop, and an APB write of the word sets its flop when the write
 completes. A word whose flop is clear reads as 0 over APB and is taken as 0
 (disabled, ``d`` = 0) by the boundary work, which uses the copy of the flops
 taken at the boundary chip. The flop qualifies only the staged field, and the
@@ -1233,6 +1245,302 @@ initialization, because the valid flops and the list counts are cleared by
 the resets. The start flags load the first estimate and the first filter
 values, and software writes every user's control word before traffic
 (:doc:`interface`).
+
+Memory self-test
+----------------
+
+The memory self-test runs March C- on all seven macros together, through
+their BIST pins and at ``clk_core``. Software starts it by a write of
+``MBIST_CTRL`` and reads the result from ``MBIST_STATUS`` and ``MBIST_FAIL``
+(:doc:`interface`, *Memory self-test*). ``mem_bist`` holds the sequencer and
+the capture of the first mismatch, and broadcasts the address, the operation
+and the expected data to the seven ``sram_sp`` wrappers. Each wrapper drives
+its macro's BIST pins, compares its read data and keeps its macro's fail flag.
+``mem_bist`` is clocked through its own clock gate, which is open only while a
+test runs and while the core reset is asserted.
+
+The macro index gives the macro's bit in the registers and its number in
+``MBIST_FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Instance
+     - Depth (words)
+   * - 0 to 3
+     - ``u_sample_buffer.u_sbuf_bank0`` to ``u_sbuf_bank3``
+     - 256
+   * - 4
+     - ``u_channel_est.u_path_table``
+     - 256
+   * - 5
+     - ``u_combiner.u_psum``
+     - 64
+   * - 6
+     - ``u_sir_unit.u_user_state``
+     - 512
+
+Algorithm
+~~~~~~~~~
+
+The sequencer steps one address for all macros, from 0 to 511 in an ascending
+element and from 511 to 0 in a descending one. A macro takes part in an
+operation only while the address is below its depth, so every element visits
+each of its words once, and the macros of 64 and 256 words are idle for the
+rest of the element. One operation is issued in every cycle, with no idle
+cycle between operations, addresses or elements.
+
+Two data backgrounds ``D`` are used, solid (0x0000_0000_0000_0000) and
+checkerboard (0xAAAA_AAAA_AAAA_AAAA, even bits 0 and odd bits 1). In the
+table, 0 stands for ``D`` and 1 for its complement. The element number is the
+one that ``MBIST_FAIL`` reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Background
+     - Order
+     - Operations at each address
+   * - 0
+     - solid
+     - up
+     - w0
+   * - 1
+     - solid
+     - up
+     - r0, w1
+   * - 2
+     - solid
+     - up
+     - r1, w0
+   * - 3
+     - solid
+     - down
+     - r0, w1
+   * - 4
+     - solid
+     - down
+     - r1, w0
+   * - 5
+     - solid
+     - up
+     - r0
+   * - 6 to 11
+     - checkerboard
+     - as 0 to 5
+     - as 0 to 5
+   * - 12
+     - checkerboard
+     - up
+     - w1 under the lower mask, read, w1 under the upper mask, r1
+
+Elements 0 to 11 write all 64 bits. In element 12 the lower mask has
+``A_BIST_BM[31:0]`` set and ``[63:32]`` clear, and the upper mask the
+opposite, which are the two halves that the function writes. The first read
+of element 12 expects the complement in bits 31:0 and ``D`` in bits 63:32.
+
+The test takes 512 x 10 x 2 cycles for the two backgrounds and 512 x 4 for
+element 12, 12,288 operation cycles in all. A completed test leaves
+0x5555_5555_5555_5555, the complement of the checkerboard, in every word of
+every macro.
+
+Compare
+~~~~~~~
+
+A read of the test is compared in the wrapper after the pin register, so no
+load is added at ``A_DOUT``. A read issued in cycle ``t`` is loaded into the
+pin register at the end of cycle ``t + 1`` and compared in cycle ``t + 2``.
+The pin register's clock gate opens for test reads as for functional reads.
+
+The word is compared in four groups of 16 bits, each with one expected bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Bits
+     - r0, solid
+     - r1, solid
+     - r0, checkerboard
+     - r1, checkerboard
+     - first read of element 12
+   * - ``g0``
+     - even bits of 31:0
+     - 0
+     - 1
+     - 0
+     - 1
+     - 1
+   * - ``g1``
+     - odd bits of 31:0
+     - 0
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``g2``
+     - even bits of 63:32
+     - 0
+     - 1
+     - 0
+     - 1
+     - 0
+   * - ``g3``
+     - odd bits of 63:32
+     - 0
+     - 1
+     - 1
+     - 0
+     - 1
+
+The last read of element 12 expects the bits of r1, checkerboard. Every group
+of every test read is compared. The expected bit of every group of macro
+``m`` is inverted while ``MBIST_CTRL`` [8 + ``m``] is set. A group with
+expected bit 1 mismatches when any of its bits is 0 (all-ones reduction), and
+one with expected bit 0 when any of its bits is 1 (all-zeros reduction), so
+the compare needs no XOR per bit. A read mismatches when any of its groups
+does.
+
+The fail flag of a macro sets at the end of a compare cycle in which the
+macro mismatches and stays set until the next start or a core reset. It is
+read in ``MBIST_STATUS`` while the test runs. ``mem_bist`` captures the first
+mismatch of a test: the macro, the element and the word address of the
+failing read. Where several macros mismatch in that cycle, the lowest index
+is taken. Once a mismatch is captured, later ones leave the capture as it is.
+
+With the invert bit of macro ``m`` set, every test read of ``m``
+mismatches. Its fail flag sets, and the capture gives element 1, address 0
+and the lowest inverted macro. The invert bits thus show each macro's fail
+path, both reductions of each group and the capture from APB.
+
+BIST pins
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Driven by
+   * - ``A_BIST_CLK``
+     - the macro's ``A_CLK`` net, on the macro clock tree with its advance
+   * - ``A_BIST_EN``
+     - the wrapper, high from the switch to the end of the test
+   * - ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``
+     - the broadcast operation, only while the address is below the
+       macro's depth
+   * - ``A_BIST_ADDR``
+     - the broadcast address, its low 6, 8 or 9 bits
+   * - ``A_BIST_DIN``, ``A_BIST_BM``
+     - a few nets for the background, its complement and the masks, fanned
+       out at the macro
+   * - ``A_DLY``
+     - tied high
+
+Both clock pins of a macro are on one net, so the clock multiplexer inside the
+macro chooses between two copies of one clock and cannot glitch. The macro
+clock advance, the clock tree and the clock reports take both pins, because
+the Liberty times ``A_DOUT`` from ``A_CLK`` alone. ``A_BIST_EN`` has no
+timing arc. It changes only at the end of a cycle in which the macro has no
+access, and the cycle after the change has no access either. A core reset
+during a test is the exception (see *Resets and the test*).
+
+Sequence
+~~~~~~~~
+
+A live write of ``MBIST_CTRL`` with bit 0 set, while no test runs, starts a
+test at the edge that ends its ``DECODE`` cycle. At that edge busy rises, and
+the fail flags, done, the captured mismatch and the 96 path-word valid flops
+are cleared. A write that an APB reset has ended before its ``DECODE`` cycle starts
+nothing.
+
+From that edge on, the sample writer, the sample buffer, the pass scheduler,
+the code generator, the despreader, the combiner and the SIR unit are held in
+reset, as by a core reset, until busy falls. ``reset_gate`` forms their
+asynchronous reset from the synchronized core reset and the hold, and in
+``test_mode`` the hold is ignored. The seven ``sram_sp`` wrappers are never
+held, those inside the held units included. While the units are held:
+
+- ``s_axis_samp_tready`` is low from the cycle after ``DECODE``, no beat is
+  accepted and no pass runs.
+- The SIR unit makes no record, and a record that it has not yet handed to
+  the record queue is lost, as at a core reset. ``DROPPED`` does not count
+  it.
+- ``record_out`` and ``channel_est`` keep running, so the records already in
+  the record queue (its holding register, path-table words 192 to 255, the
+  reads in flight and its two output registers) leave in order under the
+  stream rules.
+- ``input_waiting`` is low, so ``INPUT_WAIT`` counts no cycle of the test.
+  It keeps its value, and a beat that waits through the test is counted as a
+  new wait from the release.
+- ``PASSES``, ``DROPPED`` and the configuration registers keep their values.
+  Cell register writes go to the staged copy.
+
+The macros switch to their BIST pins only when the record queue's table part
+is empty (no record in the holding register or the table, and no read in
+flight) and the path table has no access in progress. A sink that holds
+``m_axis_rec_tready`` low therefore delays the test for as long as it does,
+and busy stays high meanwhile. A core reset ends that wait.
+
+``A_BIST_EN`` of every macro then rises at the end of a cycle without access,
+one more cycle without access follows, and the 12,288 operation cycles run.
+After the last operation, a read, ``A_BIST_EN`` falls at the end of a cycle
+without access and the last read is compared. The held units are released in
+the cycle in which busy falls and done rises. They start as at the end of a
+core reset:
+
+- The combiner clears partial-sum words 0 to 47 in the 48 cycles that follow.
+- The next accepted beat has frame position 0 unless a frame strobe comes.
+- The active timing is 0 and every cell is marked, so each cell's first
+  boundary takes its whole staged configuration.
+- ``s_axis_samp_tready`` rises at the first edge after the release.
+
+Because the valid flops are clear, every path is taken as disabled and no pass
+runs until software writes ``PATH`` registers again. With the record queue
+empty at the start, a test takes about 12,300 ``clk_core`` cycles (about
+0.107 ms) from the start to done.
+
+Resets and the test
+~~~~~~~~~~~~~~~~~~~
+
+A core reset ends a running test, or its wait for the record queue, at the
+edge at which the reset reaches the registers. ``A_BIST_EN`` falls at that
+edge whatever the cycle before it did, and the macros return to their
+functional pins. Busy, done, the fail flags, the captured mismatch and the
+invert bits are cleared. An APB reset does not stop a test and leaves the
+three self-test registers as they are. It clears the configuration registers
+and the valid flops as always, and the status can be read after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the test
+     - Completed
+     - Ended by a core reset
+   * - sample banks, path table, user state
+     - 0x5555_5555_5555_5555 in every word
+     - undefined
+   * - partial sums
+     - words 0 to 47 cleared after the release, words 48 to 63 hold
+       0x5555_5555_5555_5555
+     - words 0 to 47 cleared after the reset, words 48 to 63 undefined
+   * - path-word valid flops
+     - clear
+     - clear
+   * - configuration registers
+     - kept
+     - kept
+   * - ``MBIST_STATUS``, ``MBIST_FAIL``
+     - done set, the fail flags and the first mismatch of the test
+     - 0
+
+Software treats the estimate and user words as undefined after any test and
+writes the ``PATH`` registers and every user's ``USER_CTRL`` before traffic.
+
+The flops of ``mem_bist`` and the fail flags are scan flops on the eight
+chains like every other register, and the clock gate of ``mem_bist`` takes
+``scan_en`` as its test enable.
 
 Clocks, resets and modes
 ------------------------
@@ -1275,7 +1583,9 @@ the scheduler, so that the first boundary after the reset moves the cell to a
 new slot and takes the whole staged configuration whatever its written flags.
 It clears the 48 partial-sum words in the 48 cycles after release (before any
 pass can end). It also clears ``INPUT_WAIT``. Configuration registers, the path-word valid
-flops, the written flags and the memories keep their contents. While the core is in reset,
+flops, the written flags and the memories keep their contents. A core reset
+also ends a running memory self-test, whose macros are then undefined, and
+clears the self-test registers (see *Resets and the test*). While the core is in reset,
 ``s_axis_samp_tready`` and ``m_axis_rec_tvalid`` are low and every APB access
 completes at once with ``pslverr`` and read data 0.
 
@@ -1284,7 +1594,8 @@ handshake on both sides, clears the configuration registers to their reset
 values (every path and cell disabled) and clears the path-word valid flops.
 It sets both written flags of every cell, so each cell takes the cleared
 configuration, with a code reload, at its next boundary. The core pipeline
-keeps running, and ``INPUT_WAIT`` keeps its value and its count.
+keeps running, and ``INPUT_WAIT`` keeps its value and its count. A memory
+self-test runs on, and its registers keep their values.
 
 The minimum length of each reset is 200 ns (10 ``pclk`` periods), long enough
 for both synchronizers in both domains and the bridge's handshake.

@@ -1031,3 +1031,95 @@ hand (G).
        mutant of a power-only enable that changes no output is replaced by
        the sign-off's proof, and a survivor is listed in run record 15.
      - the sign-off's mutants on both levels
+
+Release 1.8 memory self-test
+----------------------------
+
+Release 1.8 adds a memory self-test of the seven macros, started and read
+over APB, with no new port. Its plan was reviewed from the requirements, the
+whole plan, the released specification and interface notes, the RTL of the
+macro wrapper, the register block, the channel estimator, the record queue
+and the sample buffer, the testbench, both sign-off configurations, run record
+15, the kit's SRAM Liberty and behavioral model, and the sign-off command's
+notes on benches, mutants and the lock (M).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - high
+     - The record queue keeps its 64 records in path-table words 192 to
+       255. With records queued at the start, an estimator held in reset
+       grants the queue's read without making it, so the queue's count of
+       reads in flight sticks at two and it never sends again. Left running,
+       the estimator passes the reads to a macro that ignores them under
+       ``A_BIST_EN``, and March data leaves as records. With ``tready`` held
+       low, the March writes overwrite the queued records.
+     - The channel estimator and the record queue are not held. The macros
+       switch to their BIST pins only when the queue's table part is empty
+       (no record in the holding register or the table, no read in flight)
+       and the path table is idle. The two output registers drain under the
+       stream rules, and a sink that holds ``tready`` low delays the test
+       until it resumes or a core reset ends the wait.
+     - bench step ``mbist_queued`` at both levels (a start with records
+       queued and the sink stalled, every record checked against the model,
+       the result read after the sink resumes)
+   * - M2
+     - high
+     - About 10,000 um2 of test logic against about 3,200 um2 free under
+       52% on ``fdpch``'s footprint gives about 52.2%. The L scaled to hold
+       52%, about 3,982,000 um2, was over the die-area goal of 3,968,000
+       um2, and the broadcast registers were not costed.
+     - The die-area goal of ``fdpch`` becomes 4,000,000 um2, the L at 52%
+       with the test's costed cells (11,000 to 16,000 um2 with broadcast
+       registers). ``fdpch`` keeps its footprint if recovery that takes
+       nothing from the function or the spare groups holds 52%, and
+       otherwise takes the smallest scaled L, given in
+       :doc:`integration`. ``fdpch480`` stays within 4,400,000 um2.
+     - ``make check-utilization`` on both routed layouts, the
+       ``die_area_um2`` goals of both sign-off configurations, and the
+       costed area budget in run record 16
+   * - M3
+     - high
+     - The mask element writes one half of a word, so a good macro reads
+       the complement in one half and the background in the other, which no
+       pattern of even and odd bits expresses. Either every good macro fails
+       the clean test, or the mask element is not compared and a stuck mask
+       bit goes unseen.
+     - The compare works on four 16-bit groups (even and odd bits of each
+       half), each with its own expected bit, by all-ones and all-zeros
+       reductions.
+     - bench step ``mbist_clean`` passing at both levels, and ``make
+       check-mbist-faults`` finding a stuck mask bit in every macro
+   * - M4
+     - high
+     - A core reset in the middle of a test (in the descending element of
+       the solid background, with path-table words 92 to 255 all ones) left
+       the ``PATH`` valid flops set, since only the APB reset cleared them.
+       At the next boundary every cell took the all-ones words as enabled
+       paths with a delay of 511, passes ran on paths that software never
+       enabled, and ``PATH`` reads returned values never written.
+     - The start clears the 96 valid flops. After any test, completed or
+       ended by a core reset, the memory words are undefined and the valid
+       flops clear (:doc:`spec`, *Resets and the test*).
+     - bench step ``mbist_core_reset`` at both levels (a core reset in the
+       middle of a test, then traffic without ``PATH`` writes: no pass, no
+       record, ``PATH`` reads 0)
+
+The review also noted the following, and the plan takes each in:
+
+- The flow's macro clock advance and clock tree found ``A_CLK`` alone. They
+  must take ``A_BIST_CLK`` too, or the BIST pins sit about 1 ns late on the
+  register tree while the timer times ``A_DOUT`` from ``A_CLK``.
+- The pin register's clock gate and its assertion must admit the test's
+  reads.
+- The test steps add about 9% to the main benches' 31 to 35 s (estimate).
+- A mutant that removes one input of a reduction shows only with a real
+  one-bit fault, which the sign-off's bench cannot plant. ``make
+  check-mbist-faults`` covers it, and a survivor is listed.

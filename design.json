@@ -5,6 +5,7 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/reset_gate.sv",
     "rtl/sram_sp.sv",
     "rtl/pipelined_multiplier.sv",
     "rtl/sample_writer.sv",
@@ -17,6 +18,7 @@
     "rtl/sir_unit.sv",
     "rtl/record_out.sv",
     "rtl/apb_bridge.sv",
+    "rtl/mem_bist.sv",
     "rtl/cfg_regs.sv",
     "rtl/fdpch.sv"
   ],

@@ -47,7 +47,17 @@ module cfg_regs #(
   output logic [11:0]  restart_written,
   input  logic [11:0]  config_taken,
   input  logic [11:0]  path_hold,
-  input  logic         config_hold
+  input  logic         config_hold,
+
+  output logic         bist_start,
+  output logic [6:0]   bist_invert,
+  input  logic         bist_busy,
+  input  logic         bist_done,
+  input  logic [6:0]   bist_fail,
+  input  logic         bist_capture_valid,
+  input  logic [2:0]   bist_capture_macro,
+  input  logic [3:0]   bist_capture_element,
+  input  logic [8:0]   bist_capture_address
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4644_5043;
@@ -106,6 +116,8 @@ module cfg_regs #(
   logic       estimate_hit;
   logic       user_hit;
   logic       user_control;
+  logic       bist_hit;
+  logic       memory_refused;
   logic       read_only;
   logic       out_of_range;
   logic       access_error;
@@ -123,12 +135,17 @@ module cfg_regs #(
   assign estimate_hit = (access_address[13:10] == 4'b0110) & (access_address[9:3] < 7'd96);
   assign user_hit = access_address[13] & (access_address[12:4] < USERS) & (access_address[3:2] != 2'd3);
   assign user_control = access_address[3:2] == 2'd0;
+  assign bist_hit = (access_address[13:5] == 9'd1) & (access_address[4:2] <= 3'd2);
 
-  // ID, PARAMS and PASSES, and the user filter words, are read only
-  assign read_only = (global_hit & ((access_address[4:2] <= 3'd1) | (access_address[4:2] == 3'd4))) | (user_hit & ~user_control);
+  // the memories are on their self-test pins while a test runs
+  assign memory_refused = bist_busy & (path_hit | estimate_hit | user_hit);
+
+  // ID, PARAMS and PASSES, the self-test status, and the user filter words, are read only
+  assign read_only = (global_hit & ((access_address[4:2] <= 3'd1) | (access_address[4:2] == 3'd4)))
+                   | (bist_hit & (access_address[4:2] != 3'd0)) | (user_hit & ~user_control);
   assign out_of_range = timing_hit & (access_data[15:0] > LAST_FRAME_CHIP);
-  assign access_error = ~(global_hit | timing_hit | xstate_hit | codes_hit | path_hit | estimate_hit | user_hit)
-                      | (access_write & (read_only | out_of_range));
+  assign access_error = ~(global_hit | bist_hit | timing_hit | xstate_hit | codes_hit | path_hit | estimate_hit | user_hit)
+                      | (access_write & (read_only | out_of_range)) | memory_refused;
   assign register_write = (state == DECODE) & access_write & ~access_error & ~held;
 
   // staged configuration, clock gated per register
@@ -235,6 +252,8 @@ module cfg_regs #(
     always_ff @(posedge clk or negedge apb_rst_n) begin
       if (!apb_rst_n) begin
         path_valid[q] <= 1'b0;
+      end else if (bist_start) begin
+        path_valid[q] <= 1'b0;
       end else if (path_write_done & (path_index == 7'(q))) begin
         path_valid[q] <= 1'b1;
       end
@@ -285,6 +304,29 @@ module cfg_regs #(
     end
   end
 
+  // self-test control
+  // a write while a test runs changes nothing, so the invert field holds for the whole test
+  logic bist_write;
+  logic invert_clk;
+
+  assign bist_write = register_write & bist_hit & ~bist_busy;
+  assign bist_start = bist_write & access_data[0];
+
+  clock_gate u_invert_gate (
+    .clk         (clk),
+    .enable      (bist_write | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (invert_clk)
+  );
+
+  always_ff @(posedge invert_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_invert <= '0;
+    end else begin
+      bist_invert <= access_data[14:8];
+    end
+  end
+
   // register read data, registered because the select fans out over the whole register file
   logic [31:0] register_value;
   logic [31:0] register_read;
@@ -299,6 +341,13 @@ module cfg_regs #(
         3'd2: register_value = {12'd0, filter_noise, 4'd0, filter_amp, 4'd0, filter_est};
         3'd3: register_value = dropped_count;
         default: register_value = passes;
+      endcase
+    end else if (bist_hit) begin
+      case (access_address[3:2])
+        2'd0: register_value = {17'd0, bist_invert, 7'd0, bist_busy};
+        2'd1: register_value = {23'd0, bist_fail, bist_done, bist_busy};
+        default: register_value = {bist_capture_valid, 12'd0, bist_capture_macro, bist_capture_element, 3'd0,
+                                   bist_capture_address};
       endcase
     end else if (timing_hit) begin
       register_value = {16'd0, cell_timing[16*cell_index +: 16]};

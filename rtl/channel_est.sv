@@ -45,7 +45,13 @@ module channel_est #(
   input  logic [63:0]                 table_apb_write_data,
   input  logic [63:0]                 table_apb_write_mask,
   output logic                        table_apb_done,
-  output logic [63:0]                 table_apb_read_data
+  output logic [63:0]                 table_apb_read_data,
+  output logic                        table_idle,
+
+  input  logic [24:0]                 bist_drive,
+  input  logic                        bist_invert,
+  output logic                        bist_mismatch,
+  output logic                        bist_fail
 );
 
   // cpich turned by 1 - j
@@ -252,8 +258,15 @@ module channel_est #(
     .address     (table_address),
     .write_data  (table_write_data),
     .write_mask  (table_write_mask),
-    .read_data   (table_read_data)
+    .read_data   (table_read_data),
+    .bist_drive    (bist_drive),
+    .bist_invert   (bist_invert),
+    .bist_mismatch (bist_mismatch),
+    .bist_fail     (bist_fail)
   );
+
+  // no estimate update on its way and no access this cycle, so none in the next either while the queue is empty
+  assign table_idle = ~(estimator_busy | table_enable);
 
   assign queue_read_data = table_read_data;
   assign schedule_read_data = table_read_data;

@@ -4,6 +4,7 @@ module combiner #(
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         port_rst_n,
+  input  logic                         memory_rst_n,
   input  logic                         test_enable,
 
   input  logic                         estimate_valid,
@@ -18,7 +19,12 @@ module combiner #(
   output logic [1:0]                   sum_code,
   output logic [7:0]                   sum_symbol,
   output logic [31:0]                  sum_re,
-  output logic [31:0]                  sum_im
+  output logic [31:0]                  sum_im,
+
+  input  logic [24:0]                  bist_drive,
+  input  logic                         bist_invert,
+  output logic                         bist_mismatch,
+  output logic                         bist_fail
 );
 
   localparam int CODES = NUM_CHANNELS - 1;
@@ -254,7 +260,7 @@ module combiner #(
     .WORDS (64)
   ) u_psum (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (memory_rst_n),
     .port_rst_n  (port_rst_n),
     .test_enable (test_enable),
     .enable      (psum_enable),
@@ -262,7 +268,11 @@ module combiner #(
     .address     (psum_address),
     .write_data  (psum_write_data),
     .write_mask  ({64{1'b1}}),
-    .read_data   (psum_read_data)
+    .read_data   (psum_read_data),
+    .bist_drive    (bist_drive),
+    .bist_invert   (bist_invert),
+    .bist_mismatch (bist_mismatch),
+    .bist_fail     (bist_fail)
   );
 
   assign sum_cell = estimate_cell;

@@ -78,6 +78,49 @@ module fdpch #(
     .reset_n_out (core_rst_apb_n)
   );
 
+  // memory self-test
+  // a running test holds the units in front of the record queue as a core reset does
+  logic        units_rst_n;
+  logic        bist_hold_n;
+  logic        bist_start;
+  logic [6:0]  bist_invert;
+  logic        bist_busy;
+  logic        bist_done;
+  logic [6:0]  bist_mismatch;
+  logic [6:0]  bist_fail;
+  logic        bist_capture_valid;
+  logic [2:0]  bist_capture_macro;
+  logic [3:0]  bist_capture_element;
+  logic [8:0]  bist_capture_address;
+  logic [24:0] bist_drive;
+  logic        queue_idle;
+  logic        table_idle;
+
+  reset_gate u_units_reset_gate (
+    .reset_n_in  (core_rst_n),
+    .hold_n      (bist_hold_n),
+    .test_mode   (test_mode),
+    .reset_n_out (units_rst_n)
+  );
+
+  mem_bist u_mem_bist (
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .test_enable     (scan_en),
+    .start           (bist_start),
+    .queue_idle      (queue_idle),
+    .table_idle      (table_idle),
+    .mismatch        (bist_mismatch),
+    .bist_drive      (bist_drive),
+    .hold_n          (bist_hold_n),
+    .busy            (bist_busy),
+    .done            (bist_done),
+    .capture_valid   (bist_capture_valid),
+    .capture_macro   (bist_capture_macro),
+    .capture_element (bist_capture_element),
+    .capture_address (bist_capture_address)
+  );
+
   // sample writer to scheduler and buffer
   logic        chip_valid;
   logic        chip_ready;
@@ -205,7 +248,7 @@ module fdpch #(
 
   sample_writer u_sample_writer (
     .clk                (clk_core),
-    .rst_n              (core_rst_n),
+    .rst_n              (units_rst_n),
     .test_enable        (scan_en),
     .s_axis_samp_tdata  (s_axis_samp_tdata),
     .s_axis_samp_tvalid (s_axis_samp_tvalid),
@@ -223,8 +266,9 @@ module fdpch #(
 
   sample_buffer u_sample_buffer (
     .clk               (clk_core),
-    .rst_n             (core_rst_n),
+    .rst_n             (units_rst_n),
     .port_rst_n        (rst_core_n),
+    .memory_rst_n      (core_rst_n),
     .test_enable       (scan_en),
     .buffer_write      (buffer_write),
     .buffer_write_pos  (buffer_write_pos),
@@ -242,14 +286,18 @@ module fdpch #(
     .sample_first      (sample_first),
     .sample_last       (sample_last),
     .sample_plus       (sample_plus),
-    .sample_minus      (sample_minus)
+    .sample_minus      (sample_minus),
+    .bist_drive        (bist_drive),
+    .bist_invert       (bist_invert[3:0]),
+    .bist_mismatch     (bist_mismatch[3:0]),
+    .bist_fail         (bist_fail[3:0])
   );
 
   pass_scheduler #(
     .NUM_CHANNELS (NUM_CHANNELS)
   ) u_pass_scheduler (
     .clk            (clk_core),
-    .rst_n          (core_rst_n),
+    .rst_n          (units_rst_n),
     .test_enable    (scan_en),
     .chip_valid     (chip_valid),
     .chip_frame_pos (chip_frame_pos),
@@ -288,7 +336,7 @@ module fdpch #(
 
   code_gen u_code_gen (
     .clk              (clk_core),
-    .rst_n            (core_rst_n),
+    .rst_n            (units_rst_n),
     .test_enable      (scan_en),
     .pass_valid       (pass_valid),
     .pass_ready       (pass_ready),
@@ -310,7 +358,7 @@ module fdpch #(
 
   despreader u_despreader (
     .clk              (clk_core),
-    .rst_n            (core_rst_n),
+    .rst_n            (units_rst_n),
     .test_enable      (scan_en),
     .pass_valid       (pass_valid),
     .pass_ready       (pass_ready),
@@ -378,15 +426,21 @@ module fdpch #(
     .table_apb_write_data    (table_apb_write_data),
     .table_apb_write_mask    (table_apb_write_mask),
     .table_apb_done          (table_apb_done),
-    .table_apb_read_data     (table_apb_read_data)
+    .table_apb_read_data     (table_apb_read_data),
+    .table_idle              (table_idle),
+    .bist_drive              (bist_drive),
+    .bist_invert             (bist_invert[4]),
+    .bist_mismatch           (bist_mismatch[4]),
+    .bist_fail               (bist_fail[4])
   );
 
   combiner #(
     .NUM_CHANNELS (NUM_CHANNELS)
   ) u_combiner (
     .clk             (clk_core),
-    .rst_n           (core_rst_n),
+    .rst_n           (units_rst_n),
     .port_rst_n      (rst_core_n),
+    .memory_rst_n    (core_rst_n),
     .test_enable     (scan_en),
     .estimate_valid  (estimate_valid),
     .estimate_cell   (estimate_cell),
@@ -399,15 +453,20 @@ module fdpch #(
     .sum_code        (sum_code),
     .sum_symbol      (sum_symbol),
     .sum_re          (sum_re),
-    .sum_im          (sum_im)
+    .sum_im          (sum_im),
+    .bist_drive      (bist_drive),
+    .bist_invert     (bist_invert[5]),
+    .bist_mismatch   (bist_mismatch[5]),
+    .bist_fail       (bist_fail[5])
   );
 
   sir_unit #(
     .NUM_CHANNELS (NUM_CHANNELS)
   ) u_sir_unit (
     .clk                 (clk_core),
-    .rst_n               (core_rst_n),
+    .rst_n               (units_rst_n),
     .port_rst_n          (rst_core_n),
+    .memory_rst_n        (core_rst_n),
     .test_enable         (scan_en),
     .sum_valid           (sum_valid),
     .sum_cell            (sum_cell),
@@ -425,7 +484,11 @@ module fdpch #(
     .user_apb_done       (user_apb_done),
     .user_apb_read_data  (user_apb_read_data),
     .record_valid        (record_valid),
-    .record_data         (record_data)
+    .record_data         (record_data),
+    .bist_drive          (bist_drive),
+    .bist_invert         (bist_invert[6]),
+    .bist_mismatch       (bist_mismatch[6]),
+    .bist_fail           (bist_fail[6])
   );
 
   record_out u_record_out (
@@ -442,6 +505,7 @@ module fdpch #(
     .queue_grant       (queue_grant),
     .queue_read_valid  (queue_read_valid),
     .queue_read_data   (queue_read_data),
+    .queue_idle        (queue_idle),
     .dropped_clear     (dropped_clear),
     .dropped_read      (dropped_read),
     .dropped_count     (dropped_count),
@@ -515,7 +579,16 @@ module fdpch #(
     .restart_written         (restart_written),
     .config_taken            (config_taken),
     .path_hold               (path_hold),
-    .config_hold             (config_hold)
+    .config_hold             (config_hold),
+    .bist_start              (bist_start),
+    .bist_invert             (bist_invert),
+    .bist_busy               (bist_busy),
+    .bist_done               (bist_done),
+    .bist_fail               (bist_fail),
+    .bist_capture_valid      (bist_capture_valid),
+    .bist_capture_macro      (bist_capture_macro),
+    .bist_capture_element    (bist_capture_element),
+    .bist_capture_address    (bist_capture_address)
   );
 
 endmodule

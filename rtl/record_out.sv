@@ -14,6 +14,7 @@ module record_out (
   input  logic        queue_grant,
   input  logic        queue_read_valid,
   input  logic [63:0] queue_read_data,
+  output logic        queue_idle,
 
   input  logic        dropped_clear,
   input  logic        dropped_read,
@@ -58,6 +59,9 @@ module record_out (
   assign queue_address = write_possible ? write_pointer : read_pointer;
   assign write_taken = queue_grant & write_possible;
   assign read_taken = queue_grant & ~write_possible;
+
+  // the table part is empty, the output registers aside
+  assign queue_idle = ~holding_valid & (table_count == 7'd0) & (reads_in_flight == 2'd0);
 
   // holding register until the table takes the write
   clock_gate u_holding_gate (

@@ -2,6 +2,7 @@ module sample_buffer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        port_rst_n,
+  input  logic        memory_rst_n,
   input  logic        test_enable,
   input  logic        buffer_write,
   input  logic [9:0]  buffer_write_pos,
@@ -19,7 +20,12 @@ module sample_buffer (
   output logic        sample_first,
   output logic        sample_last,
   output logic [71:0] sample_plus,
-  output logic [71:0] sample_minus
+  output logic [71:0] sample_minus,
+
+  input  logic [24:0] bist_drive,
+  input  logic [3:0]  bist_invert,
+  output logic [3:0]  bist_mismatch,
+  output logic [3:0]  bist_fail
 );
 
   logic [9:0]  pending_start;
@@ -188,7 +194,7 @@ module sample_buffer (
     .WORDS (256)
   ) u_sbuf_bank0 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (memory_rst_n),
     .port_rst_n  (port_rst_n),
     .test_enable (test_enable),
     .enable      (request_enable[0]),
@@ -196,14 +202,18 @@ module sample_buffer (
     .address     (request_address[0]),
     .write_data  ({2{request_data[31:0]}}),
     .write_mask  (request_mask),
-    .read_data   (bank_read[0])
+    .read_data   (bank_read[0]),
+    .bist_drive    (bist_drive),
+    .bist_invert   (bist_invert[0]),
+    .bist_mismatch (bist_mismatch[0]),
+    .bist_fail     (bist_fail[0])
   );
 
   sram_sp #(
     .WORDS (256)
   ) u_sbuf_bank1 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (memory_rst_n),
     .port_rst_n  (port_rst_n),
     .test_enable (test_enable),
     .enable      (request_enable[1]),
@@ -211,14 +221,18 @@ module sample_buffer (
     .address     (request_address[1]),
     .write_data  ({2{request_data[31:0]}}),
     .write_mask  (request_mask),
-    .read_data   (bank_read[1])
+    .read_data   (bank_read[1]),
+    .bist_drive    (bist_drive),
+    .bist_invert   (bist_invert[1]),
+    .bist_mismatch (bist_mismatch[1]),
+    .bist_fail     (bist_fail[1])
   );
 
   sram_sp #(
     .WORDS (256)
   ) u_sbuf_bank2 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (memory_rst_n),
     .port_rst_n  (port_rst_n),
     .test_enable (test_enable),
     .enable      (request_enable[2]),
@@ -226,14 +240,18 @@ module sample_buffer (
     .address     (request_address[2]),
     .write_data  ({2{request_data[63:32]}}),
     .write_mask  (request_mask),
-    .read_data   (bank_read[2])
+    .read_data   (bank_read[2]),
+    .bist_drive    (bist_drive),
+    .bist_invert   (bist_invert[2]),
+    .bist_mismatch (bist_mismatch[2]),
+    .bist_fail     (bist_fail[2])
   );
 
   sram_sp #(
     .WORDS (256)
   ) u_sbuf_bank3 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (memory_rst_n),
     .port_rst_n  (port_rst_n),
     .test_enable (test_enable),
     .enable      (request_enable[3]),
@@ -241,7 +259,11 @@ module sample_buffer (
     .address     (request_address[3]),
     .write_data  ({2{request_data[63:32]}}),
     .write_mask  (request_mask),
-    .read_data   (bank_read[3])
+    .read_data   (bank_read[3]),
+    .bist_drive    (bist_drive),
+    .bist_invert   (bist_invert[3]),
+    .bist_mismatch (bist_mismatch[3]),
+    .bist_fail     (bist_fail[3])
   );
 
   // beat tags along the read pipeline

@@ -4,6 +4,7 @@ module sir_unit #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        port_rst_n,
+  input  logic        memory_rst_n,
   input  logic        test_enable,
 
   input  logic        sum_valid,
@@ -24,7 +25,12 @@ module sir_unit #(
   output logic [63:0] user_apb_read_data,
 
   output logic        record_valid,
-  output logic [63:0] record_data
+  output logic [63:0] record_data,
+
+  input  logic [24:0] bist_drive,
+  input  logic        bist_invert,
+  output logic        bist_mismatch,
+  output logic        bist_fail
 );
 
   localparam int CODES = NUM_CHANNELS - 1;
@@ -352,7 +358,7 @@ module sir_unit #(
     .WORDS (512)
   ) u_user_state (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (memory_rst_n),
     .port_rst_n  (port_rst_n),
     .test_enable (test_enable),
     .enable      (state_enable),
@@ -360,7 +366,11 @@ module sir_unit #(
     .address     (state_address),
     .write_data  (state_write_data),
     .write_mask  (state_write_mask),
-    .read_data   (state_read_data)
+    .read_data   (state_read_data),
+    .bist_drive    (bist_drive),
+    .bist_invert   (bist_invert),
+    .bist_mismatch (bist_mismatch),
+    .bist_fail     (bist_fail)
   );
 
   assign user_apb_read_data = state_read_data;

@@ -10,8 +10,15 @@ module sram_sp #(
   input  logic [$clog2(WORDS)-1:0] address,
   input  logic [63:0]              write_data,
   input  logic [63:0]              write_mask,
-  output logic [63:0]              read_data
+  output logic [63:0]              read_data,
+
+  input  logic [24:0]              bist_drive,
+  input  logic                     bist_invert,
+  output logic                     bist_mismatch,
+  output logic                     bist_fail
 );
+
+  localparam int ADDRESS_BITS = $clog2(WORDS);
 
   logic        macro_write;
   logic        macro_read;
@@ -23,14 +30,61 @@ module sram_sp #(
   assign macro_write = enable & write;
   assign macro_read = enable & ~write;
 
-  // pin register, clocked only after a read
+  // self-test broadcast
+  logic                    bist_enable;
+  logic                    bist_access;
+  logic                    bist_write;
+  logic [8:0]              bist_address;
+  logic                    bist_data_even;
+  logic                    bist_data_odd;
+  logic                    bist_mask_low;
+  logic                    bist_mask_high;
+  logic                    bist_check;
+  logic [8:6]              bist_check_address;
+  logic [3:0]              bist_expected;
+  logic                    bist_clear;
+
+  assign bist_enable = bist_drive[0];
+  assign bist_access = bist_drive[1];
+  assign bist_write = bist_drive[2];
+  assign bist_address = bist_drive[11:3];
+  assign bist_data_even = bist_drive[12];
+  assign bist_data_odd = bist_drive[13];
+  assign bist_mask_low = bist_drive[14];
+  assign bist_mask_high = bist_drive[15];
+  assign bist_check = bist_drive[16];
+  assign bist_check_address = bist_drive[19:17];
+  assign bist_expected = bist_drive[23:20];
+  assign bist_clear = bist_drive[24];
+
+  // a macro takes part while the common address is below its depth
+  logic        bist_in_depth;
+  logic        bist_check_in_depth;
+  logic        bist_macro_access;
+  logic        bist_read;
+  logic [63:0] bist_macro_data;
+  logic [63:0] bist_macro_mask;
+
+  assign bist_in_depth = WORDS >= 512 || (bist_address >> ADDRESS_BITS) == '0;
+  assign bist_check_in_depth = WORDS >= 512 || (bist_check_address >> (ADDRESS_BITS - 6)) == '0;
+  assign bist_macro_access = bist_access & bist_in_depth;
+  assign bist_read = bist_macro_access & ~bist_write;
+
+  for (genvar i = 0; i < 64; i += 2) begin : bist_pattern
+    assign bist_macro_data[i] = bist_data_even;
+    assign bist_macro_data[i + 1] = bist_data_odd;
+    assign bist_macro_mask[i] = i < 32 ? bist_mask_low : bist_mask_high;
+    assign bist_macro_mask[i + 1] = i < 32 ? bist_mask_low : bist_mask_high;
+  end
+
+  // pin register, clocked only after a read of either port
   // the macro holds A_DOUT until its next read, so the register holds the same value as one clocked in every
   // cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_taken <= 1'b0;
     end else begin
-      read_taken <= macro_read;
+      read_taken <= macro_read | bist_read;
     end
   end
 
@@ -49,8 +103,45 @@ module sram_sp #(
 
   // the check also waits for the reset port, because its synchronizer can power up released
   pin_gate_after_read: assert property (
-    @(posedge clk) disable iff (!rst_n || !port_rst_n) pin_load |-> $past(enable && !write)
+    @(posedge clk) disable iff (!rst_n || !port_rst_n) pin_load |-> $past((enable && !write) || bist_read)
   ) else $error("pin register gate open in a cycle that follows no read");
+
+  // compare by four groups: even and odd bits of each half, each against its expected bit
+  logic [3:0] group_miss;
+
+  for (genvar g = 0; g < 4; g++) begin : compare
+    logic [15:0] bits;
+    logic        expected;
+
+    for (genvar i = 0; i < 16; i++) begin : pick
+      assign bits[i] = read_data[32 * (g / 2) + 2 * i + g % 2];
+    end
+
+    assign expected = bist_expected[g] ^ bist_invert;
+    assign group_miss[g] = expected ? ~&bits : |bits;
+  end
+
+  assign bist_mismatch = bist_check & bist_check_in_depth & |group_miss;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_fail <= 1'b0;
+    end else if (bist_clear) begin
+      bist_fail <= 1'b0;
+    end else if (bist_mismatch) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
+  // the macro's pin mux switches only between idle cycles
+  bist_switch_idle: assert property (
+    @(posedge clk) disable iff (!rst_n || !port_rst_n)
+      (bist_enable != $past(bist_enable)) |-> !$past(enable || bist_access) && !(enable || bist_access)
+  ) else $error("BIST enable switched next to an access");
+
+  functional_idle_in_bist: assert property (
+    @(posedge clk) disable iff (!rst_n || !port_rst_n) bist_enable |-> !enable
+  ) else $error("functional access while the macro is on its BIST pins");
 
   case (WORDS)
     64: begin : memory
@@ -64,14 +155,14 @@ module sram_sp #(
         .A_DLY       (1'b1),
         .A_DOUT      (macro_read_data),
         .A_BM        (write_mask),
-        .A_BIST_CLK  (1'b0),
-        .A_BIST_EN   (1'b0),
-        .A_BIST_MEN  (1'b0),
-        .A_BIST_WEN  (1'b0),
-        .A_BIST_REN  (1'b0),
-        .A_BIST_ADDR ('0),
-        .A_BIST_DIN  ('0),
-        .A_BIST_BM   ('0)
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_enable),
+        .A_BIST_MEN  (bist_macro_access),
+        .A_BIST_WEN  (bist_write),
+        .A_BIST_REN  (~bist_write),
+        .A_BIST_ADDR (bist_address[ADDRESS_BITS-1:0]),
+        .A_BIST_DIN  (bist_macro_data),
+        .A_BIST_BM   (bist_macro_mask)
       );
     end
     256: begin : memory
@@ -85,14 +176,14 @@ module sram_sp #(
         .A_DLY       (1'b1),
         .A_DOUT      (macro_read_data),
         .A_BM        (write_mask),
-        .A_BIST_CLK  (1'b0),
-        .A_BIST_EN   (1'b0),
-        .A_BIST_MEN  (1'b0),
-        .A_BIST_WEN  (1'b0),
-        .A_BIST_REN  (1'b0),
-        .A_BIST_ADDR ('0),
-        .A_BIST_DIN  ('0),
-        .A_BIST_BM   ('0)
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_enable),
+        .A_BIST_MEN  (bist_macro_access),
+        .A_BIST_WEN  (bist_write),
+        .A_BIST_REN  (~bist_write),
+        .A_BIST_ADDR (bist_address[ADDRESS_BITS-1:0]),
+        .A_BIST_DIN  (bist_macro_data),
+        .A_BIST_BM   (bist_macro_mask)
       );
     end
     512: begin : memory
@@ -106,14 +197,14 @@ module sram_sp #(
         .A_DLY       (1'b1),
         .A_DOUT      (macro_read_data),
         .A_BM        (write_mask),
-        .A_BIST_CLK  (1'b0),
-        .A_BIST_EN   (1'b0),
-        .A_BIST_MEN  (1'b0),
-        .A_BIST_WEN  (1'b0),
-        .A_BIST_REN  (1'b0),
-        .A_BIST_ADDR ('0),
-        .A_BIST_DIN  ('0),
-        .A_BIST_BM   ('0)
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_enable),
+        .A_BIST_MEN  (bist_macro_access),
+        .A_BIST_WEN  (bist_write),
+        .A_BIST_REN  (~bist_write),
+        .A_BIST_ADDR (bist_address[ADDRESS_BITS-1:0]),
+        .A_BIST_DIN  (bist_macro_data),
+        .A_BIST_BM   (bist_macro_mask)
       );
     end
   endcase

@@ -4,6 +4,7 @@ module cfg_regs #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         apb_rst_n,
+  input  logic         path_valid_rst_n,
   input  logic         test_enable,
 
   input  logic         request_toggle,
@@ -243,16 +244,15 @@ module cfg_regs #(
   end
 
   // staged path words live in the path table. a word whose valid flop is clear reads as its reset value, so that
-  // the APB reset clears all 96 at once
+  // the APB reset clears all 96 at once. A memory self-test holds them clear from its start, because it
+  // overwrites the words.
   logic path_write_done;
 
   assign path_write_done = table_apb_request & table_apb_done & path_hit & access_write & live;
 
   for (genvar q = 0; q < 96; q++) begin : paths
-    always_ff @(posedge clk or negedge apb_rst_n) begin
-      if (!apb_rst_n) begin
-        path_valid[q] <= 1'b0;
-      end else if (bist_start) begin
+    always_ff @(posedge clk or negedge path_valid_rst_n) begin
+      if (!path_valid_rst_n) begin
         path_valid[q] <= 1'b0;
       end else if (path_write_done & (path_index == 7'(q))) begin
         path_valid[q] <= 1'b1;

@@ -81,6 +81,7 @@ module fdpch #(
   // memory self-test
   // a running test holds the units in front of the record queue as a core reset does
   logic        units_rst_n;
+  logic        path_valid_rst_n;
   logic        bist_hold_n;
   logic        bist_start;
   logic [6:0]  bist_invert;
@@ -101,6 +102,13 @@ module fdpch #(
     .hold_n      (bist_hold_n),
     .test_mode   (test_mode),
     .reset_n_out (units_rst_n)
+  );
+
+  reset_gate u_path_valid_reset_gate (
+    .reset_n_in  (apb_rst_core_n),
+    .hold_n      (bist_hold_n),
+    .test_mode   (test_mode),
+    .reset_n_out (path_valid_rst_n)
   );
 
   mem_bist u_mem_bist (
@@ -541,6 +549,7 @@ module fdpch #(
     .clk                     (clk_core),
     .rst_n                   (core_rst_n),
     .apb_rst_n               (apb_rst_core_n),
+    .path_valid_rst_n        (path_valid_rst_n),
     .test_enable             (scan_en),
     .request_toggle          (request_toggle),
     .address                 (request_address),

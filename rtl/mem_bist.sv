@@ -18,7 +18,7 @@ module mem_bist (
   output logic [8:0]  capture_address
 );
 
-  localparam logic [3:0] LAST_ELEMENT = 4'd12;
+  localparam logic [13:0] LAST_OPERATION = 14'd12287;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -28,6 +28,46 @@ module mem_bist (
     LEAVE,
     FINISH
   } state_t;
+
+  // element, phase and address of an operation
+  // The test is one count of 12,288 operations. Elements start on multiples of 512 operations, so bits 13:9
+  // give the element and the rest of the count the word and the phase.
+  function automatic logic [14:0] locate(input logic [13:0] operation);
+    logic [4:0] block;
+    logic [3:0] element;
+    logic [1:0] phase;
+    logic [8:0] word;
+    block = operation[13:9];
+    phase = '0;
+    word = operation[8:0];
+    case (block)
+      5'd0: element = 4'd0;
+      5'd1, 5'd2: element = 4'd1;
+      5'd3, 5'd4: element = 4'd2;
+      5'd5, 5'd6: element = 4'd3;
+      5'd7, 5'd8: element = 4'd4;
+      5'd9: element = 4'd5;
+      5'd10: element = 4'd6;
+      5'd11, 5'd12: element = 4'd7;
+      5'd13, 5'd14: element = 4'd8;
+      5'd15, 5'd16: element = 4'd9;
+      5'd17, 5'd18: element = 4'd10;
+      5'd19: element = 4'd11;
+      default: element = 4'd12;
+    endcase
+    if (element == 4'd12) begin
+      phase = operation[1:0];
+      word = {block[1:0], operation[8:2]};
+    end else if (element != 4'd0 && element != 4'd5 && element != 4'd6 && element != 4'd11) begin
+      // two-operation elements start on an odd block
+      phase = {1'b0, operation[0]};
+      word = {~block[0], operation[8:1]};
+    end
+    if (element == 4'd3 || element == 4'd4 || element == 4'd9 || element == 4'd10) begin
+      word = ~word;
+    end
+    return {element, phase, word};
+  endfunction
 
   // sequencer clock, open only while a test runs
   logic gate_enable;
@@ -42,56 +82,44 @@ module mem_bist (
     .gated_clk   (sequencer_clk)
   );
 
-  // element decode
-  state_t     state;
-  logic [3:0] element;
-  logic [1:0] phase;
-  logic [8:0] address;
-  logic       background;
-  logic       descending;
-  logic [1:0] last_phase;
-  logic       write;
-  logic       value;
-  logic       mask_low;
-  logic       mask_high;
-  logic       last_address;
-  logic       word_done;
-  logic       element_done;
-  logic       next_descending;
+  // operation decode
+  state_t      state;
+  logic [13:0] operation;
+  logic [3:0]  element;
+  logic [1:0]  phase;
+  logic [8:0]  address;
+  logic        background;
+  logic        write;
+  logic        value;
+  logic        upper_value;
+  logic        mask_low;
+  logic        mask_high;
+  logic        running;
 
+  assign {element, phase, address} = locate(operation);
+  assign background = element >= 4'd6;
+  assign running = state == RUN;
+
+  // the mask element writes one half at a time, and its first read finds the lower half written and the upper kept
   always_comb begin
-    background = element >= 4'd6;
-    descending = 1'b0;
-    last_phase = 2'd1;
     write = phase[0];
     value = 1'b0;
     mask_low = 1'b1;
     mask_high = 1'b1;
     case (element)
       4'd0, 4'd6: begin
-        last_phase = 2'd0;
         write = 1'b1;
       end
-      4'd1, 4'd7: begin
+      4'd1, 4'd3, 4'd7, 4'd9: begin
         value = phase[0];
       end
-      4'd2, 4'd8: begin
-        value = ~phase[0];
-      end
-      4'd3, 4'd9: begin
-        descending = 1'b1;
-        value = phase[0];
-      end
-      4'd4, 4'd10: begin
-        descending = 1'b1;
+      4'd2, 4'd4, 4'd8, 4'd10: begin
         value = ~phase[0];
       end
       4'd5, 4'd11: begin
-        last_phase = 2'd0;
         write = 1'b0;
       end
       default: begin
-        last_phase = 2'd3;
         write = ~phase[0];
         value = 1'b1;
         mask_low = ~phase[1];
@@ -100,75 +128,42 @@ module mem_bist (
     endcase
   end
 
-  assign last_address = descending ? address == 9'd0 : address == 9'd511;
-  assign word_done = phase == last_phase;
-  assign element_done = word_done & last_address;
-  assign next_descending = (element == 4'd2) | (element == 4'd3) | (element == 4'd8) | (element == 4'd9);
+  assign upper_value = (element == 4'd12) & (phase == 2'd1) ? 1'b0 : value;
 
-  // reads in flight to the compare, two cycles behind the access
-  logic       read_first;
-  logic       read_second;
-  logic [3:0] element_first;
-  logic [3:0] element_second;
-  logic [1:0] phase_first;
-  logic [1:0] phase_second;
-  logic [8:0] address_first;
-  logic [8:0] address_second;
-  logic       running;
+  // reads in flight to the compare, two cycles behind the access, by the depths that they reach
+  logic       read;
+  logic [2:0] read_first;
+  logic [2:0] read_second;
+  logic [3:0] expected_first;
+  logic [3:0] expected_second;
 
-  assign running = state == RUN;
+  assign read = running & ~write;
 
   always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_first <= 1'b0;
-      read_second <= 1'b0;
+      read_first <= '0;
+      read_second <= '0;
     end else begin
-      read_first <= running & ~write;
+      read_first <= {read & (address[8:6] == 3'd0), read & ~address[8], read};
       read_second <= read_first;
     end
   end
 
+  // expected bit of each group: even and odd bits of the lower, then of the upper half
   always_ff @(posedge sequencer_clk) begin
-    element_first <= element;
-    element_second <= element_first;
-    phase_first <= phase;
-    phase_second <= phase_first;
-    address_first <= address;
-    address_second <= address_first;
+    expected_first <= {upper_value ^ background, upper_value, value ^ background, value};
+    expected_second <= expected_first;
   end
-
-  // expected bit of each group for the read in the pin registers
-  // groups are the even and odd bits of the lower and upper half; the mask element's first read finds the
-  // lower half written and the upper half kept
-  logic       expected_value;
-  logic       expected_upper;
-  logic       expected_background;
-  logic [3:0] expected;
-
-  assign expected_background = element_second >= 4'd6;
-
-  always_comb begin
-    case (element_second)
-      4'd2, 4'd4, 4'd8, 4'd10: expected_value = 1'b1;
-      4'd12: expected_value = 1'b1;
-      default: expected_value = 1'b0;
-    endcase
-  end
-
-  assign expected_upper = (element_second == LAST_ELEMENT) & ~phase_second[1] ? 1'b0 : expected_value;
-  assign expected = {expected_upper ^ expected_background, expected_upper,
-                     expected_value ^ expected_background, expected_value};
 
   // sequence
+  // the count also runs in the cycle after the last operation, so that it is always two ahead of the compare
   always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       busy <= 1'b0;
       done <= 1'b0;
       hold_n <= 1'b1;
-      element <= '0;
-      phase <= '0;
-      address <= '0;
+      operation <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -177,9 +172,7 @@ module mem_bist (
             busy <= 1'b1;
             done <= 1'b0;
             hold_n <= 1'b0;
-            element <= '0;
-            phase <= '0;
-            address <= '0;
+            operation <= '0;
           end
         end
         DRAIN: begin
@@ -191,20 +184,13 @@ module mem_bist (
           state <= RUN;
         end
         RUN: begin
-          if (!word_done) begin
-            phase <= phase + 2'd1;
-          end else if (!last_address) begin
-            phase <= '0;
-            address <= descending ? address - 9'd1 : address + 9'd1;
-          end else if (element != LAST_ELEMENT) begin
-            phase <= '0;
-            element <= element + 4'd1;
-            address <= next_descending ? 9'd511 : 9'd0;
-          end else begin
+          operation <= operation + 14'd1;
+          if (operation == LAST_OPERATION) begin
             state <= LEAVE;
           end
         end
         LEAVE: begin
+          operation <= operation + 14'd1;
           state <= FINISH;
         end
         default: begin
@@ -218,7 +204,9 @@ module mem_bist (
   end
 
   // first mismatch, lowest macro first
-  logic [2:0] first_macro;
+  logic [2:0]  first_macro;
+  logic [13:0] capture_operation;
+  logic [1:0]  capture_phase;
 
   always_comb begin
     first_macro = 3'd0;
@@ -233,20 +221,19 @@ module mem_bist (
     if (!rst_n) begin
       capture_valid <= 1'b0;
       capture_macro <= '0;
-      capture_element <= '0;
-      capture_address <= '0;
+      capture_operation <= '0;
     end else if (start & ~busy) begin
       capture_valid <= 1'b0;
       capture_macro <= '0;
-      capture_element <= '0;
-      capture_address <= '0;
+      capture_operation <= '0;
     end else if (|mismatch & ~capture_valid) begin
       capture_valid <= 1'b1;
       capture_macro <= first_macro;
-      capture_element <= element_second;
-      capture_address <= address_second;
+      capture_operation <= operation - 14'd2;
     end
   end
+
+  assign {capture_element, capture_phase, capture_address} = locate(capture_operation);
 
   // broadcast to the seven macro wrappers
   // the pins switch to the self-test one idle cycle before the first access and back one idle cycle after the
@@ -272,9 +259,9 @@ module mem_bist (
   assign bist_drive[13] = value ^ background;
   assign bist_drive[14] = mask_low;
   assign bist_drive[15] = mask_high;
-  assign bist_drive[16] = read_second;
-  assign bist_drive[19:17] = address_second[8:6];
-  assign bist_drive[23:20] = expected;
+  assign bist_drive[18:16] = read_second;
+  assign bist_drive[19] = 1'b0;
+  assign bist_drive[23:20] = expected_second;
   assign bist_drive[24] = start & ~busy;
 
   sequencer_gate_used: assert property (

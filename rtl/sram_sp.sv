@@ -39,8 +39,7 @@ module sram_sp #(
   logic                    bist_data_odd;
   logic                    bist_mask_low;
   logic                    bist_mask_high;
-  logic                    bist_check;
-  logic [8:6]              bist_check_address;
+  logic [2:0]              bist_check;
   logic [3:0]              bist_expected;
   logic                    bist_clear;
 
@@ -52,21 +51,20 @@ module sram_sp #(
   assign bist_data_odd = bist_drive[13];
   assign bist_mask_low = bist_drive[14];
   assign bist_mask_high = bist_drive[15];
-  assign bist_check = bist_drive[16];
-  assign bist_check_address = bist_drive[19:17];
+  assign bist_check = bist_drive[18:16];
   assign bist_expected = bist_drive[23:20];
   assign bist_clear = bist_drive[24];
 
   // a macro takes part while the common address is below its depth
   logic        bist_in_depth;
-  logic        bist_check_in_depth;
+  logic        bist_compare;
   logic        bist_macro_access;
   logic        bist_read;
   logic [63:0] bist_macro_data;
   logic [63:0] bist_macro_mask;
 
   assign bist_in_depth = WORDS >= 512 || (bist_address >> ADDRESS_BITS) == '0;
-  assign bist_check_in_depth = WORDS >= 512 || (bist_check_address >> (ADDRESS_BITS - 6)) == '0;
+  assign bist_compare = WORDS >= 512 ? bist_check[0] : WORDS >= 256 ? bist_check[1] : bist_check[2];
   assign bist_macro_access = bist_access & bist_in_depth;
   assign bist_read = bist_macro_access & ~bist_write;
 
@@ -121,7 +119,7 @@ module sram_sp #(
     assign group_miss[g] = expected ? ~&bits : |bits;
   end
 
-  assign bist_mismatch = bist_check & bist_check_in_depth & |group_miss;
+  assign bist_mismatch = bist_compare & |group_miss;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

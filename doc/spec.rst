@@ -1208,7 +1208,8 @@ the order of ``d >> 1``, then path number. Entries at later positions are
 never read.
 
 Each path word has a valid flop in ``cfg_regs``, 96 in all. The APB reset
-and the start of a memory self-test clear every flop, and an APB write of the word sets its flop when the write
+clears every flop, a memory self-test holds them clear from its start until
+it ends, and an APB write of the word sets its flop when the write
 completes. A word whose flop is clear reads as 0 over APB and is taken as 0
 (disabled, ``d`` = 0) by the boundary work, which uses the copy of the flops
 taken at the boundary chip. The flop qualifies only the staged field, and the
@@ -1449,11 +1450,12 @@ during a test is the exception (see *Resets and the test*).
 Sequence
 ~~~~~~~~
 
-A live write of ``MBIST_CTRL`` with bit 0 set, while no test runs, starts a
+A write of ``MBIST_CTRL`` with bit 0 set, while no test runs, starts a
 test at the edge that ends its ``DECODE`` cycle. At that edge busy rises, and
-the fail flags, done, the captured mismatch and the 96 path-word valid flops
-are cleared. A write that an APB reset has ended before its ``DECODE`` cycle starts
-nothing.
+the fail flags, done and the captured mismatch are cleared. The 96 path-word
+valid flops are held clear through their own ``reset_gate`` from that edge
+until busy falls. A write that an APB reset has ended before its ``DECODE``
+cycle starts nothing.
 
 From that edge on, the sample writer, the sample buffer, the pass scheduler,
 the code generator, the despreader, the combiner and the SIR unit are held in

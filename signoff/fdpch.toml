@@ -391,3 +391,10 @@ patch = "tests/faults/address_load_wide.patch"
 command = "make check-digests"
 says = "address changed in a cycle without its access"
 release = true
+
+[[fault]]
+name = "sequencer_gate_wide"
+patch = "tests/faults/sequencer_gate_wide.patch"
+command = "make check-digests"
+says = "self-test sequencer gate open while no test runs"
+release = true

@@ -48,7 +48,7 @@ module channel_est #(
   output logic [63:0]                 table_apb_read_data,
   output logic                        table_idle,
 
-  input  logic [24:0]                 bist_drive,
+  input  logic [25:0]                 bist_drive,
   input  logic                        bist_invert,
   output logic                        bist_mismatch,
   output logic                        bist_fail

@@ -21,7 +21,7 @@ module combiner #(
   output logic [31:0]                  sum_re,
   output logic [31:0]                  sum_im,
 
-  input  logic [24:0]                  bist_drive,
+  input  logic [25:0]                  bist_drive,
   input  logic                         bist_invert,
   output logic                         bist_mismatch,
   output logic                         bist_fail

@@ -93,7 +93,7 @@ module fdpch #(
   logic [2:0]  bist_capture_macro;
   logic [3:0]  bist_capture_element;
   logic [8:0]  bist_capture_address;
-  logic [24:0] bist_drive;
+  logic [25:0] bist_drive;
   logic        queue_idle;
   logic        table_idle;
 

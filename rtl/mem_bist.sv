@@ -8,7 +8,7 @@ module mem_bist (
   input  logic        table_idle,
   input  logic [6:0]  mismatch,
 
-  output logic [24:0] bist_drive,
+  output logic [25:0] bist_drive,
   output logic        hold_n,
   output logic        busy,
   output logic        done,
@@ -92,6 +92,7 @@ module mem_bist (
   logic        write;
   logic        value;
   logic        upper_value;
+  logic        lower_data;
   logic        mask_low;
   logic        mask_high;
   logic        running;
@@ -100,7 +101,8 @@ module mem_bist (
   assign background = element >= 4'd6;
   assign running = state == RUN;
 
-  // the mask element writes one half at a time, and its first read finds the lower half written and the upper kept
+  // the mask element writes one half at a time and offers the other half the value that it does not hold, so
+  // that a mask bit stuck on shows in either half. Its first read finds the lower half written and the upper kept.
   always_comb begin
     write = phase[0];
     value = 1'b0;
@@ -129,6 +131,7 @@ module mem_bist (
   end
 
   assign upper_value = (element == 4'd12) & (phase == 2'd1) ? 1'b0 : value;
+  assign lower_data = (element == 4'd12) ? mask_low : value;
 
   // reads in flight to the compare, two cycles behind the access, by the depths that they reach
   logic       read;
@@ -238,7 +241,7 @@ module mem_bist (
   // broadcast to the seven macro wrappers
   // the pins switch to the self-test one idle cycle before the first access and back one idle cycle after the
   // last, from a flop of its own, because the macro's pin select has no timing arc. Data and masks need only
-  // four nets, fanned out at each macro.
+  // six nets, fanned out at each macro.
   logic bist_enable;
 
   always_ff @(posedge sequencer_clk or negedge rst_n) begin
@@ -255,14 +258,15 @@ module mem_bist (
   assign bist_drive[1] = running;
   assign bist_drive[2] = write;
   assign bist_drive[11:3] = address;
-  assign bist_drive[12] = value;
-  assign bist_drive[13] = value ^ background;
+  assign bist_drive[12] = lower_data;
+  assign bist_drive[13] = lower_data ^ background;
   assign bist_drive[14] = mask_low;
   assign bist_drive[15] = mask_high;
   assign bist_drive[18:16] = read_second;
-  assign bist_drive[19] = 1'b0;
-  assign bist_drive[23:20] = expected_second;
-  assign bist_drive[24] = start & ~busy;
+  assign bist_drive[19] = value;
+  assign bist_drive[20] = value ^ background;
+  assign bist_drive[24:21] = expected_second;
+  assign bist_drive[25] = start & ~busy;
 
   sequencer_gate_used: assert property (
     @(posedge clk) gate_enable |-> (start || busy || !rst_n)

@@ -22,7 +22,7 @@ module sample_buffer (
   output logic [71:0] sample_plus,
   output logic [71:0] sample_minus,
 
-  input  logic [24:0] bist_drive,
+  input  logic [25:0] bist_drive,
   input  logic [3:0]  bist_invert,
   output logic [3:0]  bist_mismatch,
   output logic [3:0]  bist_fail

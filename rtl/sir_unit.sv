@@ -27,7 +27,7 @@ module sir_unit #(
   output logic        record_valid,
   output logic [63:0] record_data,
 
-  input  logic [24:0] bist_drive,
+  input  logic [25:0] bist_drive,
   input  logic        bist_invert,
   output logic        bist_mismatch,
   output logic        bist_fail

@@ -12,7 +12,7 @@ module sram_sp #(
   input  logic [63:0]              write_mask,
   output logic [63:0]              read_data,
 
-  input  logic [24:0]              bist_drive,
+  input  logic [25:0]              bist_drive,
   input  logic                     bist_invert,
   output logic                     bist_mismatch,
   output logic                     bist_fail
@@ -35,8 +35,10 @@ module sram_sp #(
   logic                    bist_access;
   logic                    bist_write;
   logic [8:0]              bist_address;
-  logic                    bist_data_even;
-  logic                    bist_data_odd;
+  logic                    bist_lower_even;
+  logic                    bist_lower_odd;
+  logic                    bist_upper_even;
+  logic                    bist_upper_odd;
   logic                    bist_mask_low;
   logic                    bist_mask_high;
   logic [2:0]              bist_check;
@@ -47,13 +49,15 @@ module sram_sp #(
   assign bist_access = bist_drive[1];
   assign bist_write = bist_drive[2];
   assign bist_address = bist_drive[11:3];
-  assign bist_data_even = bist_drive[12];
-  assign bist_data_odd = bist_drive[13];
+  assign bist_lower_even = bist_drive[12];
+  assign bist_lower_odd = bist_drive[13];
   assign bist_mask_low = bist_drive[14];
   assign bist_mask_high = bist_drive[15];
   assign bist_check = bist_drive[18:16];
-  assign bist_expected = bist_drive[23:20];
-  assign bist_clear = bist_drive[24];
+  assign bist_upper_even = bist_drive[19];
+  assign bist_upper_odd = bist_drive[20];
+  assign bist_expected = bist_drive[24:21];
+  assign bist_clear = bist_drive[25];
 
   // a macro takes part while the common address is below its depth
   logic        bist_in_depth;
@@ -69,8 +73,8 @@ module sram_sp #(
   assign bist_read = bist_macro_access & ~bist_write;
 
   for (genvar i = 0; i < 64; i += 2) begin : bist_pattern
-    assign bist_macro_data[i] = bist_data_even;
-    assign bist_macro_data[i + 1] = bist_data_odd;
+    assign bist_macro_data[i] = i < 32 ? bist_lower_even : bist_upper_even;
+    assign bist_macro_data[i + 1] = i < 32 ? bist_lower_odd : bist_upper_odd;
     assign bist_macro_mask[i] = i < 32 ? bist_mask_low : bist_mask_high;
     assign bist_macro_mask[i + 1] = i < 32 ? bist_mask_low : bist_mask_high;
   end

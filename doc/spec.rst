@@ -1339,8 +1339,14 @@ one that ``MBIST_FAIL`` reports.
 
 Elements 0 to 11 write all 64 bits. In element 12 the lower mask has
 ``A_BIST_BM[31:0]`` set and ``[63:32]`` clear, and the upper mask the
-opposite, which are the two halves that the function writes. The first read
-of element 12 expects the complement in bits 31:0 and ``D`` in bits 63:32.
+opposite, which are the two halves that the function writes. Each write of
+element 12 offers the masked-off half the value that it does not hold: the
+first write offers the complement to both halves, and the second offers the
+complement to the upper half and ``D`` to the lower half, which then holds
+the complement. A mask bit stuck at 1 in either half therefore changes a bit
+that must keep its value, and one stuck at 0 leaves a bit unwritten. The
+first read of element 12 expects the complement in bits 31:0 and ``D`` in
+bits 63:32.
 
 The test takes 512 x 10 x 2 cycles for the two backgrounds and 512 x 4 for
 element 12, 12,288 operation cycles in all. A completed test leaves
@@ -1434,8 +1440,8 @@ BIST pins
    * - ``A_BIST_ADDR``
      - the broadcast address, its low 6, 8 or 9 bits
    * - ``A_BIST_DIN``, ``A_BIST_BM``
-     - a few nets for the background, its complement and the masks, fanned
-       out at the macro
+     - six nets, the even and odd data bits of each half and the mask of
+       each half, fanned out at the macro
    * - ``A_DLY``
      - tied high
 

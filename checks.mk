@@ -20,7 +20,7 @@ CLOCK_CORNERS := slow fast typ
     check-utilization check-hold-area check-offlist check-tm2 check-clocks measure
 
 own-checks: check-scan check-chain-balance check-xprop check-utilization check-hold-area check-offlist check-tm2 \
-    check-clocks check-input-wait check-input-wait-synth check-digests check-spares check-metal-eco
+    check-clocks check-input-wait check-input-wait-synth check-digests check-spares check-metal-eco check-mbist-faults
 
 check_input = @test -f $(1) || { echo "$@: $(1) not found"; exit 1; }
 
@@ -271,3 +271,25 @@ check-masks:
 	timeout $(DIGEST_TIMEOUT) $(CHECK_PYTHON_KLAYOUT) scripts/check_masks.py $(MASK_DIGEST) $(MASK_GDS) \
 	    $(DIGEST_LAYERS) --def $(MASK_DEF) --list $(MASK_LIST)
 	@cat $(MASK_LIST)
+
+# memory self-test from APB against macro models with one planted fault a run
+# The models are first held to the kit's model without a fault.
+MBIST_DIR := $(CHECK_DIR)/mbist_faults
+MBIST_MODELS := tests/mbist/faulty_sram.sv $(foreach macro,$(SRAM_MACROS),tests/mbist/$(macro).sv)
+MBIST_JOBS ?= 4
+
+.PHONY: check-mbist-faults mbist-fault-run
+
+check-mbist-faults: $(SIM_CELLS)
+	$(call sim_check,model_tb,,^(FIGURE|ERROR),$(MBIST_DIR)/models.log,\
+	    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(MBIST_MODELS) tests/mbist/model_tb.sv)
+	@printf '%s\n' $(SIM_CELLS) tb/cells/clock_gates.v $(MBIST_MODELS) $(SYNTH_FILES) tests/mbist/mbist_fault_tb.sv \
+	    > $(MBIST_DIR)/files.f
+	python3 scripts/mbist_faults.py --level $(LEVEL) --list $(MBIST_DIR)/files.f --work $(MBIST_DIR) --jobs $(MBIST_JOBS)
+
+# one run of the self-test bench, for scripts/mbist_faults.py
+mbist-fault-run: SIM_THREADS := 1
+mbist-fault-run: SIM_TIMEOUT_S := 300
+mbist-fault-run:
+	@test -f "$(MBIST_LIST)" -a -n "$(MBIST_LOG)" || { echo "$@: give MBIST_LIST, MBIST_RUN and MBIST_LOG"; exit 1; }
+	$(call sim_run,$(MBIST_LIST),mbist_fault_tb,$(MBIST_RUN) $(BENCH_DEFINES)) < /dev/null > $(MBIST_LOG) 2>&1

@@ -276,7 +276,7 @@ check-masks:
 # The models are first held to the kit's model without a fault.
 MBIST_DIR := $(CHECK_DIR)/mbist_faults
 MBIST_MODELS := tests/mbist/faulty_sram.sv $(foreach macro,$(SRAM_MACROS),tests/mbist/$(macro).sv)
-MBIST_JOBS ?= 4
+MBIST_JOBS ?= 2
 
 .PHONY: check-mbist-faults mbist-fault-run
 

@@ -90,6 +90,10 @@ Limits
      - ``port_digest_mismatches``
      - 0
      - RTL, ``tests/cases/port_digests/LEVEL.txt``
+   * - ``check-mbist-faults``
+     - ``model_mismatches``, ``mbist_faults_missed``
+     - 0, and a clean self-test with every fail bit clear
+     - RTL, the macro models in ``tests/mbist``
    * - ``check-spares``
      - ``spare_groups``, ``spare_reach_um``, ``spare_connected_unlisted``
      - every spare of the level's table in place, at least 16 groups,
@@ -329,6 +333,126 @@ at both levels.
    * - ``psum_request_wide``
      - partial-sum request registers loaded with every term
      - ``request_gate_used`` (``combiner``)
+
+Memory self-test faults
+-----------------------
+
+``check-mbist-faults`` runs the memory self-test of the level's RTL against
+macro models that carry one planted fault a run. The models in
+``tests/mbist`` take the place of the kit's models of the three SRAM sizes.
+They have the same ports and behave as the kit's functional model at its
+pins, and a plusarg chooses the macro instance, the fault class and its words
+and bits. Before the fault runs, ``tests/mbist/model_tb.sv`` holds the three
+models without a fault to the kit's model over 20,000 cycles of random
+traffic on both the functional and the BIST pins (``model_mismatches``).
+Every one of the 18 fault kinds, planted in all three models, made that bench
+fail.
+
+The bench ``tests/mbist/mbist_fault_tb.sv`` runs the whole level as software
+does. It writes 1 to ``MBIST_CTRL``, polls ``MBIST_STATUS`` until the test is
+done and reads ``MBIST_FAIL``, with no samples and an open record sink. Every
+macro powers up with a seeded pattern (``+macro_fill``) instead of unknown
+words, because a bit that no write reaches, such as one behind a mask stuck at
+0, would stay unknown in four states and hide its fault. The script
+``scripts/mbist_faults.py`` makes one clean run and one run for each fault,
+two at a time, and prints a table of class by macro with the element and word
+of the captured first mismatch.
+
+A fault counts as found when the fail bit of its own macro is set, no other
+fail bit is set and ``MBIST_FAIL`` names that macro. The check fails when the
+clean run sets a fail bit or a capture, when a fault is missed or reported in
+another macro, and when a run gives no result (an error exit, the 300 s limit
+of a run, a log without the three result lines, or a fault run in which not
+exactly one model planted the fault). Every class below is one that March C- with the mask
+element is meant to find, so none may be missed.
+
+In the table, ``D`` is the macro's depth (256 for the sample banks and the
+path table, 64 for the partial sums, 512 for the user state) and ``m`` its
+index in ``MBIST_STATUS``. A coupling fault has its aggressor and victim in
+different words and is planted with the aggressor below the victim and above
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Fault
+     - Word and bit
+   * - ``sa0``, ``sa1``
+     - cell stuck at 0 or 1
+     - word ``D-1`` bit ``63-m``, word 0 bit ``m``
+   * - ``tf_up``, ``tf_down``
+     - cell that cannot rise or fall
+     - word ``D-1`` bit ``33+2m``, word ``D/2`` bit ``31-m``
+   * - ``cfin_up``, ``cfin_down``
+     - victim inverts when the aggressor rises or falls
+     - aggressor word 1 bit ``5+m`` with victim word ``D-1`` bit ``40+m``,
+       aggressor word ``D-1`` bit ``17+m`` with victim word ``D/2-1`` bit
+       ``10+m``
+   * - ``cfid_up0`` to ``cfid_down1``
+     - victim set to 0 or 1 when the aggressor rises or falls
+     - as ``cfin``
+   * - ``cfst_00`` to ``cfst_11``
+     - victim held at a value while the aggressor holds a state
+     - as ``cfin``
+   * - ``af_also``
+     - address x writes word y as well as its own word
+     - x = ``D-1`` with y = ``D/4``, x = 2 with y = ``D-1``
+   * - ``af_instead``
+     - address x reaches word y and never its own word
+     - as ``af_also``
+   * - ``mask_sa0``, ``mask_sa1``
+     - mask input bit stuck at 0 or 1
+     - bit ``3+m`` of the lower half, bit ``33+2m`` of the upper half
+
+On the release 1.8 RTL (``fdpch`` and ``fdpch480`` alike) the clean test
+passes in 12,316 ``clk_core`` cycles from the start write to done, and 217
+of the 224 faults are found. The check fails because a bit of the lower
+mask stuck at 1 is missed in all seven macros. The mask element offers the
+inverted background to both halves in both of its writes. In the second
+write the lower half is masked off but already holds that value, so a lower
+mask bit stuck at 1 writes nothing new. The upper mask bit stuck at 1 is found
+in the first write of the mask element, and both stuck-at-0 faults are found
+in element 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Classes
+     - Found in
+     - Element of the first mismatch
+   * - stuck-at, transition
+     - all seven macros
+     - 1 to 3
+   * - inversion, idempotent and state coupling, both orders
+     - all seven macros
+     - 1 to 5
+   * - address decoder, both kinds and both orders
+     - all seven macros
+     - 1 or 3
+   * - mask bit stuck at 0, either half
+     - all seven macros
+     - 1
+   * - mask bit of the upper half stuck at 1
+     - all seven macros
+     - 12
+   * - mask bit of the lower half stuck at 1
+     - none
+     - missed
+
+The 225 runs take about 60 s at ``fdpch`` with two simulations at a time
+(``MBIST_JOBS``). The check covers faults inside the macros only. It plants
+no coupling between two bits of one word, no linked faults, no retention or
+timing faults, and one position of each class in each macro. The compare, the
+fail flags and the capture are exercised only as these faults reach them, and
+the check runs on the RTL, not on a netlist.
+
+The fault ``mbist_skip_element`` (``tests/faults/mbist_skip_element.patch``)
+makes the sequencer go from element 2 to element 4, leaving out the
+descending ``r0, w1`` of the solid background. On a patched copy the clean
+run set every fail bit, with the first mismatch in macro 6, element 4, word
+511, and the check ended with ``FAIL: the self-test fails without a planted
+fault``.
 
 Spare cells
 -----------

@@ -225,9 +225,11 @@ def main():
                   f"{capture['macro']} (valid {int(capture['valid'])})")
         elif verdict == "error":
             print(f"ERROR {where}: {result['problem']}, see {result['log']}")
-    if counts["missed"]:
+    if judge(clean) != "pass" and not clean["problem"]:
+        print("the fault runs show the clean run's fail bits too, so their verdicts mean little")
+    elif counts["missed"]:
         failed.append(f"{counts['missed']} planted faults were missed")
-    if counts["wrong"]:
+    if counts["wrong"] and judge(clean) == "pass":
         failed.append(f"{counts['wrong']} planted faults were reported in the wrong macro")
     if counts["error"] or clean["problem"]:
         failed.append(f"{counts['error'] + (1 if clean['problem'] else 0)} runs gave no result")

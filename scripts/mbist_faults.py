@@ -67,6 +67,15 @@ def fault_list(macros):
         add("mask_sa1", 0, 3 + index, name="mask_sa1 low")
         add("mask_sa0", 0, high_bit, name="mask_sa0 high")
         add("mask_sa1", 0, high_bit, name="mask_sa1 high")
+
+    # every bit stuck at 0 and at 1 in one macro or another, so that each input of the compare's reductions sees
+    # a fault
+    for value in (0, 1):
+        for bit in range(64):
+            index = macros[(bit + 3 * value) % len(macros)]
+            depth = MACROS[index][1]
+            faults.append({"macro": index, "class": f"sa{value} each bit", "model": f"sa{value}",
+                           "word": (37 * bit + 101 * value) % depth, "bit": bit, "other_word": 0, "other_bit": 0})
     return faults
 
 
@@ -144,10 +153,15 @@ def judge(result):
     return "missed" if not capture["valid"] else "wrong"
 
 
-def cell(result):
-    verdict = judge(result)
+def cell(results):
+    """The first mismatch of a single fault, or the count found of several."""
+    if not results:
+        return ""
+    if len(results) > 1:
+        return f"{sum(judge(result) == 'found' for result in results)}/{len(results)}"
+    verdict = judge(results[0])
     if verdict == "found":
-        capture = result["capture"]
+        capture = results[0]["capture"]
         return f"e{capture['element']} w{capture['word']}"
     return verdict.upper()
 
@@ -198,16 +212,18 @@ def main():
     for fault in faults:
         if fault["class"] not in classes:
             classes.append(fault["class"])
-    table = {(result["fault"]["class"], result["fault"]["macro"]): result for result in results[1:]}
+    table = {}
+    for result in results[1:]:
+        table.setdefault((result["fault"]["class"], result["fault"]["macro"]), []).append(result)
     width = max([len(name) for name in classes] + [5])
     print()
     print(f"{'class':<{width}}  " + "  ".join(f"{SHORT_NAMES[index]:<10}" for index in macros))
     for name in classes:
-        cells = [cell(table[(name, index)]) if (name, index) in table else "" for index in macros]
+        cells = [cell(table.get((name, index), [])) for index in macros]
         print(f"{name:<{width}}  " + "  ".join(f"{text:<10}" for text in cells))
     print()
-    print("found: e element and w word of the first mismatch in MBIST_FAIL; MISSED: no fail bit; "
-          "WRONG: another macro's fail bit or capture; ERROR: the run gave no result")
+    print("found: e element and w word of the first mismatch in MBIST_FAIL, or found of planted; "
+          "MISSED: no fail bit; WRONG: another macro's fail bit or capture; ERROR: the run gave no result")
 
     # every planted fault is of a class that March C- with the mask element finds
     counts = {"found": 0, "missed": 0, "wrong": 0, "error": 0}

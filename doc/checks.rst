@@ -404,11 +404,20 @@ it.
    * - ``mask_sa0``, ``mask_sa1``
      - mask input bit stuck at 0 or 1
      - bit ``3+m`` of the lower half, bit ``33+2m`` of the upper half
+   * - ``sa0 each bit``, ``sa1 each bit``
+     - cell stuck at 0 or 1, once for each of the 64 bits
+     - bit b in macro ``(b + 3v) mod 7`` for stuck-at v, at word
+       ``(37b + 101v) mod D``
 
-On the release 1.8 RTL (``fdpch`` and ``fdpch480`` alike) the clean test
-passes in 12,316 ``clk_core`` cycles from the start write to done, and 217
-of the 224 faults are found. The check fails because a bit of the lower
-mask stuck at 1 is missed in all seven macros. The mask element offers the
+The last two rows put a fault on every input of the compare's reductions,
+which the sign-off's bench cannot do. A copy of the RTL whose compare left
+bit 15 out of its group missed both of the faults on that bit, and ten
+coupling faults in the partial sums whose victim is bit 15.
+
+On the release 1.8 RTL the clean test passes at both levels, and the poll
+reads done 12,316 ``clk_core`` cycles after the start write. 345 of the 352
+faults are found at each level. The check fails because a bit of the lower mask stuck
+at 1 is missed in all seven macros. The mask element offers the
 inverted background to both halves in both of its writes. In the second
 write the lower half is masked off but already holds that value, so a lower
 mask bit stuck at 1 writes nothing new. The upper mask bit stuck at 1 is found
@@ -421,7 +430,7 @@ in element 1.
    * - Classes
      - Found in
      - Element of the first mismatch
-   * - stuck-at, transition
+   * - stuck-at, transition, each bit stuck at 0 or 1
      - all seven macros
      - 1 to 3
    * - inversion, idempotent and state coupling, both orders
@@ -440,12 +449,13 @@ in element 1.
      - none
      - missed
 
-The 225 runs take about 60 s at ``fdpch`` with two simulations at a time
-(``MBIST_JOBS``). The check covers faults inside the macros only. It plants
-no coupling between two bits of one word, no linked faults, no retention or
-timing faults, and one position of each class in each macro. The compare, the
-fail flags and the capture are exercised only as these faults reach them, and
-the check runs on the RTL, not on a netlist.
+The 353 runs take 67 s at ``fdpch`` with two simulations at a time
+(``MBIST_JOBS``), and 71 s at ``fdpch480``. The check covers faults inside
+the macros only. It plants no coupling between two bits of one word, no
+linked faults, no retention or timing faults, and one position of each other
+class in each macro. The compare, the fail flags and the capture are
+exercised only as these faults reach them, and the check runs on the RTL, not
+on a netlist.
 
 The fault ``mbist_skip_element`` (``tests/faults/mbist_skip_element.patch``)
 makes the sequencer go from element 2 to element 4, leaving out the

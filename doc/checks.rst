@@ -414,46 +414,38 @@ which the sign-off's bench cannot do. A copy of the RTL whose compare left
 bit 15 out of its group missed both of the faults on that bit, and ten
 coupling faults in the partial sums whose victim is bit 15.
 
-On the release 1.8 RTL the clean test passes at both levels, and the poll
-reads done 12,316 ``clk_core`` cycles after the start write. 345 of the 352
-faults are found at each level. The check fails because a bit of the lower mask stuck
-at 1 is missed in all seven macros. The mask element offers the
-inverted background to both halves in both of its writes. In the second
-write the lower half is masked off but already holds that value, so a lower
-mask bit stuck at 1 writes nothing new. The upper mask bit stuck at 1 is found
-in the first write of the mask element, and both stuck-at-0 faults are found
-in element 1.
+On the release 1.8 RTL the clean test passes at both levels, the poll reads
+done 12,316 ``clk_core`` cycles after the start write, and all 352 faults are
+found in their own macros. The element of the first mismatch of each class is
+given below.
 
 .. list-table::
    :header-rows: 1
 
    * - Classes
-     - Found in
      - Element of the first mismatch
    * - stuck-at, transition, each bit stuck at 0 or 1
-     - all seven macros
      - 1 to 3
    * - inversion, idempotent and state coupling, both orders
-     - all seven macros
      - 1 to 5
    * - address decoder, both kinds and both orders
-     - all seven macros
      - 1 or 3
    * - mask bit stuck at 0, either half
-     - all seven macros
      - 1
-   * - mask bit of the upper half stuck at 1
-     - all seven macros
+   * - mask bit stuck at 1, either half
      - 12
-   * - mask bit of the lower half stuck at 1
-     - none
-     - missed
 
-The 353 runs take 67 s at ``fdpch`` with two simulations at a time
-(``MBIST_JOBS``), and 71 s at ``fdpch480``. The check covers faults inside
-the macros only. It plants no coupling between two bits of one word, no
-linked faults, no retention or timing faults, and one position of each other
-class in each macro. The compare, the fail flags and the capture are
+A bit of the lower mask stuck at 1 is found because the mask element offers
+the lower half the background in its second write, while that half holds the
+inverted background. With the inverted background offered to both halves in
+both writes, the check missed that fault in all seven macros (345 of 352
+found).
+
+The 353 runs take 67 s to 94 s at either level with two simulations at a
+time (``MBIST_JOBS``). The check covers faults inside the macros only. It
+plants no coupling between two bits of one word, no linked faults, no
+retention or timing faults, and one position of each other class in each
+macro. The compare, the fail flags and the capture are
 exercised only as these faults reach them, and the check runs on the RTL, not
 on a netlist.
 

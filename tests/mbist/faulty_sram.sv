@@ -103,7 +103,7 @@ module faulty_sram #(
     hold_victim();
   endtask
 
-  // the decoder fault: af_also writes a second word along, af_instead reaches the other word alone
+  // af_also writes a second word along, af_instead reaches the other word alone
   function automatic int decoded(input int word);
     if (fault_class == "af_instead" && word == fault_word)
       return other_word;

@@ -1,5 +1,3 @@
-// the fault models without a fault against the kit's model, on random traffic at both sets of pins
-
 module model_tb;
 
   localparam int CYCLES = 20000;

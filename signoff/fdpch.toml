@@ -398,3 +398,11 @@ patch = "tests/faults/sequencer_gate_wide.patch"
 command = "make check-digests"
 says = "self-test sequencer gate open while no test runs"
 release = true
+
+# the self-test must find the planted macro faults and reject a sequencer that skips an element
+[[fault]]
+name = "mbist_skip_element"
+patch = "tests/faults/mbist_skip_element.patch"
+command = "make check-mbist-faults"
+says = "FAIL: the self-test fails without a planted fault"
+release = true

@@ -362,7 +362,50 @@ a 256x64 path table, a 64x64 partial-sum memory and a 512x64 user-state
 memory. Their contents are undefined after power-up. The core reset clears
 the 48 partial-sum words in the 48 cycles after its release, and software
 must write the control word of every user before traffic
-(:doc:`interface`). The SRAMs' BIST ports are tied off inside the block.
+(:doc:`interface`).
+
+From release 1.8 each macro's BIST pins are driven by the block's own memory
+self-test (:doc:`spec`, *Memory self-test*). The chip needs no test pin for
+it, since the test is started and read over APB in the ``func`` mode, with
+``test_mode`` and ``scan_en`` low and both clocks running. The chip's test
+program reaches it through the chip's APB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Expected
+   * - 1
+     - write 0x00000001 to ``MBIST_CTRL`` (0x0020)
+     - ``pslverr`` low
+   * - 2
+     - read ``MBIST_STATUS`` (0x0024) until bit 0 (busy) is clear
+     - busy for 12,292 ``clk_core`` cycles (106.7 us) from the write's
+       decode when the record queue is empty
+   * - 3
+     - read ``MBIST_STATUS``
+     - 0x00000002 (done, no fail bit)
+   * - 4
+     - read ``MBIST_FAIL`` (0x0028)
+     - 0x00000000
+
+A fail bit ``2 + m`` names the failing macro ``m`` (0 to 3 the sample banks,
+4 the path table, 5 the partial sums, 6 the user state), and ``MBIST_FAIL``
+gives the element and word of the first mismatch. Writing bit ``8 + m`` of
+``MBIST_CTRL`` with the start makes macro ``m`` fail on every read, which
+checks the fail path from APB: the status then reads bit ``2 + m`` with done,
+and ``MBIST_FAIL`` reads 0x8000_1000 with the macro in bits 18:16.
+
+While the test runs, ``s_axis_samp_tready`` is low, no record is made and the
+memory-backed registers (``PATH``, ``EST_*``, ``USER_*``) answer with
+``pslverr``. Records already queued leave first, so a sink that holds
+``m_axis_rec_tready`` low delays the test. After the test every word of every
+macro holds 0x5555_5555_5555_5555 except partial-sum words 0 to 47, which
+the block clears, every ``PATH`` register reads 0, and the other
+configuration registers keep their values. Software writes the ``PATH``
+registers and every ``USER_CTRL`` again before traffic. A core reset ends a
+test at once and leaves the memories undefined.
 
 Constraints
 -----------

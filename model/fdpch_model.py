@@ -326,6 +326,8 @@ KIND_IDLE = 0x07
 KIND_OFFER = 0x08
 KIND_BOTH_RESETS = 0x09
 KIND_CUT_READ = 0x0A
+KIND_MBIST_START = 0x0B
+KIND_MBIST_WAIT = 0x0C
 
 FLAG_ERROR = 0x01
 FLAG_EITHER = 0x02
@@ -345,6 +347,9 @@ REG_FILTER = 0x0008
 REG_DROPPED = 0x000C
 REG_PASSES = 0x0010
 REG_INPUT_WAIT = 0x0014
+REG_MBIST_CTRL = 0x0020
+REG_MBIST_STATUS = 0x0024
+REG_MBIST_FAIL = 0x0028
 CELL_BASE = 0x0400
 CELL_STRIDE = 0x40
 EST_BASE = 0x1800
@@ -378,7 +383,8 @@ def user_address(u, offset=0):
 def decode_address(address):
     address &= 0x3FFC
     fixed = {REG_ID: ("id",), REG_PARAMS: ("params",), REG_FILTER: ("filter",),
-             REG_DROPPED: ("dropped",), REG_PASSES: ("passes",), REG_INPUT_WAIT: ("input_wait",)}
+             REG_DROPPED: ("dropped",), REG_PASSES: ("passes",), REG_INPUT_WAIT: ("input_wait",),
+             REG_MBIST_CTRL: ("mbist_ctrl",), REG_MBIST_STATUS: ("mbist_status",), REG_MBIST_FAIL: ("mbist_fail",)}
     if address in fixed:
         return fixed[address]
     if CELL_BASE <= address < CELL_BASE + CELL_STRIDE * NUM_CELLS:
@@ -465,6 +471,13 @@ APB_CYCLES_MIN = 10
 RESET_CYCLES_MIN = 23
 RELEASE_MARGIN_BEATS = 16
 WRITE_QUEUE_BEATS = 4
+QUEUE_RECORDS = 64
+NUM_MACROS = 7
+
+# memory self-test: March C- on two backgrounds (10 operations a word each) and the mask element (4), over the
+# 512 words of the deepest macro
+MBIST_OPERATIONS = 512 * (10 * 2 + 4)
+MBIST_MASK_ELEMENT = 12
 
 
 class Fdpch:
@@ -476,6 +489,7 @@ class Fdpch:
         self.pass_log = []
         self.now = 0
         self.holding = None
+        self.holding_whole = False
         self.hold_windows = []
         self.beat_index = 0
         self.queue_peak = 0
@@ -498,6 +512,7 @@ class Fdpch:
         self.user_busy_until = [0] * NUM_USERS
         self.reset_core()
         self.dropped_known = True
+        self.clear_mbist()
 
     def problem(self, text):
         self.problems.append(f"beat {self.beat_index}: {text}")
@@ -531,6 +546,14 @@ class Fdpch:
         self.dropped = 0
         self.dropped_known = False
 
+    def clear_mbist(self):
+        self.mbist_busy = False
+        self.mbist_done = False
+        self.mbist_invert = 0
+        self.mbist_failed = 0
+        self.mbist_capture = 0
+        self.mbist_running = 0
+
     def in_flight(self):
         return bool(self.pass_done) and self.pass_done[-1] + RECORD_TAIL_CYCLES > self.now
 
@@ -544,9 +567,18 @@ class Fdpch:
 
     def apb_write(self, address, data):
         reg = decode_address(address)
-        if reg is None or reg[0] in ("id", "params", "passes", "user_amp", "user_noise"):
+        if reg is None or reg[0] in ("id", "params", "passes", "user_amp", "user_noise", "mbist_status",
+                                     "mbist_fail"):
             return True
         name = reg[0]
+        if self.mbist_busy and name in ("path", "est", "user_ctrl"):
+            return True
+        if name == "mbist_ctrl":
+            if data & 1 and not self.mbist_busy:
+                self.problem("memory test started by a plain write, which the testbench does not follow")
+            if not self.mbist_busy:
+                self.mbist_invert = data >> 8 & 0x7F
+            return False
         if name == "input_wait":
             return False
         if name == "filter":
@@ -605,6 +637,16 @@ class Fdpch:
         # the input wait depends on cycle timing, so the testbench checks it against its own monitor
         if name == "input_wait":
             return None, False
+        if name == "mbist_ctrl":
+            return self.mbist_invert << 8 | int(self.mbist_busy), False
+        if name == "mbist_status":
+            if self.mbist_busy and self.mbist_running:
+                self.problem("MBIST_STATUS read while the fail flags may change")
+            return int(self.mbist_busy) | int(self.mbist_done) << 1 | self.mbist_failed << 2, False
+        if name == "mbist_fail":
+            return self.mbist_capture, False
+        if self.mbist_busy and name in ("path", "est", "user_ctrl", "user_amp", "user_noise"):
+            return 0, True
         if name == "id":
             return ID_VALUE, False
         if name == "params":
@@ -686,14 +728,24 @@ class Fdpch:
         elif kind == KIND_BOTH_RESETS:
             self.apb_reset()
             self.core_reset()
+        elif kind == KIND_MBIST_START:
+            # the idle time before the start lets the work in flight finish
+            self.now += self.idle_pending + APB_CYCLES_MIN
+            self.idle_pending = 0
+            self.mbist_start(entry.data & 0x7F)
+        elif kind == KIND_MBIST_WAIT:
+            self.now += self.idle_pending
+            self.idle_pending = 0
+            self.mbist_wait()
         elif kind == KIND_OFFER:
             pass
         elif kind == KIND_HOLD:
             if self.holding is None:
                 self.holding = self.now
+                self.holding_whole = bool(entry.flags & FLAG_EXACT)
         elif kind == KIND_RELEASE:
             if self.holding is not None:
-                self.hold_windows.append((self.holding, self.beat_index))
+                self.hold_windows.append((self.holding, self.beat_index, self.holding_whole))
                 self.holding = None
         elif kind == KIND_IDLE:
             self.idle_pending += entry.data
@@ -728,6 +780,66 @@ class Fdpch:
 
         self.now += RESET_CYCLES_MIN
         self.reset_core()
+        self.clear_mbist()
+
+    # memory self-test
+
+    def lose_work_in_flight(self):
+        for record in self.records:
+            if record.done_time > self.now:
+                record.uncertain = True
+        for u in range(NUM_USERS):
+            if self.user_busy_until[u] > self.now:
+                self.user_bad[u] = True
+                self.user_busy_until[u] = self.now
+        for q in range(NUM_CELLS * NUM_PATHS):
+            if self.path_busy_until[q] > self.now:
+                self.est_bad[q] = [True, True]
+                self.path_busy_until[q] = self.now
+
+    def mbist_start(self, invert):
+        # the units ahead of the record queue are held as in a core reset, and the queue keeps its records. the
+        # counters run on, and passes in flight never finish, so PASSES is not known until a core reset
+        if self.mbist_busy:
+            return
+        self.lose_work_in_flight()
+        passes = (self.pass_done, self.pass_done_count)
+        dropped = (self.dropped, self.dropped_known)
+        self.reset_core()
+        self.pass_done, self.pass_done_count = passes
+        self.dropped, self.dropped_known = dropped
+        if any(done > self.now for done in self.pass_done):
+            self.pass_done = [done for done in self.pass_done if done <= self.now]
+            self.pass_done.append(1 << 62)
+
+        # the valid flops clear at the start, and the test leaves every memory word undefined
+        for config in self.staged:
+            config.enable = [0] * NUM_PATHS
+            config.delay = [0] * NUM_PATHS
+        self.buffer_bad[:] = True
+        self.est_bad = [[True, True] for _ in range(NUM_CELLS * NUM_PATHS)]
+        self.user_known = [False] * NUM_USERS
+        self.user_bad = [True] * NUM_USERS
+
+        self.mbist_busy = True
+        self.mbist_running = invert
+        self.mbist_done = False
+        self.mbist_failed = 0
+        self.mbist_capture = 0
+
+    def mbist_wait(self):
+        if not self.mbist_busy:
+            self.problem("wait for a memory test that does not run")
+            return
+        self.now += MBIST_OPERATIONS + RESET_CYCLES_MIN
+        invert = self.mbist_running
+        self.mbist_busy = False
+        self.mbist_done = True
+        self.mbist_failed = invert
+        if invert:
+            macro = (invert & -invert).bit_length() - 1
+            self.mbist_capture = 1 << 31 | macro << 16 | 1 << 12
+        self.mbist_running = 0
 
     # input beats
 
@@ -865,11 +977,17 @@ class Fdpch:
                 self.beat(int(beats[j]), bool(strobes[j]))
 
         if self.holding is not None:
-            self.hold_windows.append((self.holding, len(beats) + RELEASE_MARGIN_BEATS))
-        for hold_time, release_beat in self.hold_windows:
-            for record in self.records:
-                if record.done_time > hold_time and record.ready_beat < release_beat + RELEASE_MARGIN_BEATS:
-                    record.uncertain = True
+            self.hold_windows.append((self.holding, len(beats) + RELEASE_MARGIN_BEATS, self.holding_whole))
+        for hold_time, release_beat, whole in self.hold_windows:
+            held = [record for record in self.records
+                    if record.done_time > hold_time and record.ready_beat < release_beat + RELEASE_MARGIN_BEATS]
+            # a hold that the queue takes whole loses no record
+            if whole and len(held) > QUEUE_RECORDS:
+                self.problems.append(f"{len(held)} records in a hold that the queue must take whole")
+            if whole:
+                continue
+            for record in held:
+                record.uncertain = True
         for record in self.records:
             if record.tainted:
                 self.problems.append(f"record of user {record.user} symbol {record.symbol} "

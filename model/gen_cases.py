@@ -188,7 +188,8 @@ class Case:
     # frame positions as the block counts them
 
     def frame_positions(self):
-        resets = {entry.chip for entry in self.controls if entry.kind == fm.KIND_CORE_RESET
+        # a memory test restarts the frame count as a core reset does
+        resets = {entry.chip for entry in self.controls if entry.kind in (fm.KIND_CORE_RESET, fm.KIND_MBIST_START)
                   or (entry.kind == fm.KIND_CUT_READ and entry.data & fm.CUT_CORE)}
         positions = np.zeros(self.chips, dtype=np.int64)
         f = 0
@@ -1651,20 +1652,75 @@ def case_rescramble():
     return case
 
 
+def case_mbist_traffic():
+    queued_chip = 256 + symbols(5)
+    abort_chip = queued_chip + symbols(7)
+    case = Case("mbist_traffic", 1818, abort_chip + symbols(3))
+    cells = range(3)
+    for c in cells:
+        delays = sorted(int(d) for d in case.rng.choice(np.arange(0, 400), size=3, replace=False))
+        case.add_cell(c, case.new_cell(90 + 310 * c, delays))
+    case.enable_users(cells)
+    case.standard_setup()
+
+    # records of the last symbols wait in the queue under a held sink when the test starts, and the test waits for
+    # the queue to drain after the sink resumes
+    hold_chip = queued_chip - symbols(2)
+    case.add(fm.Control(hold_chip, fm.KIND_HOLD, fm.FLAG_EXACT))
+    case.idle(queued_chip, 3000)
+    case.add(fm.Control(queued_chip, fm.KIND_MBIST_START))
+    case.idle(queued_chip, 1500)
+    case.read(queued_chip, fm.REG_MBIST_STATUS)
+    case.read(queued_chip, fm.REG_MBIST_CTRL)
+    case.read(queued_chip, fm.path_address(0, 0))
+    case.add(fm.Control(queued_chip, fm.KIND_RELEASE))
+    case.add(fm.Control(queued_chip, fm.KIND_MBIST_WAIT))
+    for address in (fm.REG_MBIST_STATUS, fm.REG_MBIST_FAIL, fm.REG_MBIST_CTRL, fm.REG_PASSES,
+                    fm.path_address(1, 0), fm.cell_timing_address(1)):
+        case.read(queued_chip, address)
+
+    # the test leaves the path flops clear and the user words undefined, so both are written again
+    for c in cells:
+        case.write_paths(queued_chip, c, case.plan(c))
+    case.write_users(queued_chip, sorted(case.targets))
+
+    # a test started in mid-traffic and ended by a core reset. no path is written after it
+    case.add(fm.Control(abort_chip, fm.KIND_MBIST_START))
+    case.idle(abort_chip, 4000)
+    case.add(fm.Control(abort_chip, fm.KIND_CORE_RESET))
+    for address in (fm.REG_MBIST_STATUS, fm.REG_MBIST_CTRL, fm.REG_MBIST_FAIL, fm.REG_PASSES):
+        case.read(abort_chip, address)
+    case.final_reads(dropped=False)
+    for c in cells:
+        for p in range(fm.NUM_PATHS):
+            case.read(case.chips, fm.path_address(c, p))
+
+    def check(case, model):
+        before = [r for r in model.records if r.ready_beat < hold_chip]
+        held = [r for r in model.records if hold_chip <= r.ready_beat < queued_chip]
+        after = [r for r in model.records if queued_chip <= r.ready_beat < abort_chip]
+        require(len(held) >= 6 and not any(r.uncertain for r in before + held), "mbist_traffic: queued records")
+        require(len(after) > 30 and not any(r.uncertain for r in after[:-12]), "mbist_traffic: records after the test")
+        require(not any(r.ready_beat >= abort_chip for r in model.records), "mbist_traffic: record after the abort")
+        require(not any(entry[0] >= abort_chip for entry in model.pass_log), "mbist_traffic: pass after the abort")
+    case.checks.append(check)
+    return case
+
+
 CASES = [case_workload, case_delays_wrap, case_config_midrun, case_backpressure, case_sir,
          case_core_reset, case_apb_reset, case_sir_cadence, case_registers, case_aligned_zero, case_retime_load,
          case_paths_boundary, case_start_twice, case_strobe_hold, case_retime_reload, case_hold_write,
          case_walk_take, case_aligned_scan, case_reenable_path, case_scan_tie, case_hold_wake,
          case_walk_pop, case_input_wait_hold, case_input_wait_clear, case_input_wait_resets,
          case_input_wait_burst, case_input_wait_read, case_dropped_read, case_event_resets, case_event_held,
-         case_rescramble]
+         case_rescramble, case_mbist_traffic]
 
 
 # fdpch480 runs the cases whose stimulus or results follow the channel count, the resets, the read clears and the
 # reload of every slot. the other cases of the scheduler do not depend on it and run on fdpch alone
 FIVE_CHANNEL_CASES = ["workload", "delays_wrap", "config_midrun", "backpressure", "sir", "core_reset", "apb_reset",
                       "sir_cadence", "registers", "input_wait_resets", "input_wait_read", "dropped_read",
-                      "event_resets", "event_held", "rescramble"]
+                      "event_resets", "event_held", "rescramble", "mbist_traffic"]
 
 
 def main():

@@ -36,6 +36,9 @@ module fdpch_tb;
   localparam logic [13:0] ADDR_DROPPED = 14'h000C;
   localparam logic [13:0] ADDR_PASSES = 14'h0010;
   localparam logic [13:0] ADDR_INPUT_WAIT = 14'h0014;
+  localparam logic [13:0] ADDR_MBIST_CTRL = 14'h0020;
+  localparam logic [13:0] ADDR_MBIST_STATUS = 14'h0024;
+  localparam logic [13:0] ADDR_MBIST_FAIL = 14'h0028;
   localparam logic [13:0] ADDR_CELL_BASE = 14'h0400;
   localparam logic [31:0] ID_VALUE = 32'h46445043;
   localparam int NUM_CHANNELS = `NUM_CHANNELS;
@@ -57,6 +60,15 @@ module fdpch_tb;
   localparam logic [7:0] KIND_OFFER = 8'h08;
   localparam logic [7:0] KIND_BOTH_RESETS = 8'h09;
   localparam logic [7:0] KIND_CUT_READ = 8'h0A;
+  localparam logic [7:0] KIND_MBIST_START = 8'h0B;
+  localparam logic [7:0] KIND_MBIST_WAIT = 8'h0C;
+
+  // memory self-test. the sample input stays refused from the start to the release of the held units, which is
+  // the 12,288 operation cycles, the switch of the macros to their BIST pins and back, and the reset release
+  localparam int NUM_MACROS = 7;
+  localparam longint MBIST_OPERATIONS = 12288;
+  localparam longint MBIST_HOLD_CYCLES = 12293;
+  localparam longint MBIST_WAIT_LIMIT = 40000;
 
   // input wait monitor sizes, and the saturation value of INPUT_WAIT
   localparam int WAIT_RUNS = 1 << 16;
@@ -163,6 +175,7 @@ module fdpch_tb;
   bit background_on = 1'b0;
   bit background_running = 1'b0;
   bit sink_hold = 1'b0;
+  bit base_run_done = 1'b0;
   int matched_count = 0;
   bit served [0:511];
   int users_served = 0;
@@ -470,6 +483,9 @@ module fdpch_tb;
   int core_low_edges = 0;
   int core_high_edges = 0;
   int refused_edges = 0;
+  logic ready_last = 1'b0;
+  longint ready_fall_cycle = -1;
+  longint ready_rise_cycle = -1;
 
   always @(posedge clk_core) begin
     core_edge++;
@@ -543,6 +559,12 @@ module fdpch_tb;
         last_accept = cycle;
       end
     end
+
+    if (rst_core_n && ready_last === 1'b1 && s_axis_samp_tready === 1'b0)
+      ready_fall_cycle = cycle;
+    if (rst_core_n && ready_last === 1'b0 && s_axis_samp_tready === 1'b1)
+      ready_rise_cycle = cycle;
+    ready_last = s_axis_samp_tready;
 
     rec_stalled = rst_core_n && m_axis_rec_tvalid === 1'b1 && !m_axis_rec_tready;
     rec_data_held = m_axis_rec_tdata;
@@ -960,6 +982,10 @@ module fdpch_tb;
       KIND_OFFER: begin
         offer_early(int'(control[index][95:64]), int'(value), where);
       end
+      KIND_MBIST_START:
+        mbist_start(value[6:0], where);
+      KIND_MBIST_WAIT:
+        mbist_finish(exact, where);
       KIND_HOLD:
         sink_hold = 1'b1;
       KIND_RELEASE:
@@ -1523,6 +1549,276 @@ module fdpch_tb;
              domain_name(core), received_total, passes_before, passes_after);
   endtask
 
+  // memory self-test
+  logic [6:0] mbist_invert = '0;
+  longint mbist_issue_cycle = 0;
+  longint mbist_hold_cycles = 0;
+  int mbist_tests = 0;
+
+  function automatic logic [31:0] mbist_capture(input logic [6:0] invert);
+    // the first mismatch is element 1 at word 0, where every macro of the test reads together
+    for (int m = 0; m < NUM_MACROS; m++)
+      if (invert[m])
+        return {1'b1, 12'd0, 3'(m), 4'd1, 3'd0, 9'd0};
+    return '0;
+  endfunction
+
+  task automatic expect_refused(input logic write, input logic [13:0] address, input string where);
+    logic [31:0] rdata;
+    logic error;
+    bus_access(write, address, 32'h5A5A_A5A5, rdata, error);
+    if (!error || rdata !== '0)
+      fail($sformatf("%s: %s of %h ended with pslverr %b and data %h, expected pslverr and 0", where,
+                     access_name(write), address, error, rdata));
+  endtask
+
+  task automatic mbist_start(input logic [6:0] invert, input string where);
+    logic [31:0] status;
+    logic [31:0] capture;
+    mbist_issue_cycle = cycle;
+    write_ok(ADDR_MBIST_CTRL, {17'd0, invert, 8'h01});
+    mbist_invert = invert;
+    mbist_tests++;
+
+    // the start clears done, the fail flags and the capture, long before the first read of the test
+    read_ok(ADDR_MBIST_STATUS, status);
+    read_ok(ADDR_MBIST_FAIL, capture);
+    if (status !== 32'h1 || capture !== '0)
+      fail($sformatf("%s: after a start MBIST_STATUS reads %h and MBIST_FAIL %h, expected 1 and 0", where, status,
+                     capture));
+    if (ready_fall_cycle < mbist_issue_cycle)
+      fail($sformatf("%s: s_axis_samp_tready stayed high after a start", where));
+  endtask
+
+  // polls until the first fail flag is set, which every inverted macro reaches in element 1
+  task automatic mbist_first_fail(input string where);
+    logic [31:0] status;
+    logic [31:0] capture;
+    longint started;
+    started = cycle;
+    status = '0;
+    while (status[8:2] == '0) begin
+      read_ok(ADDR_MBIST_STATUS, status);
+      if (cycle - started > MBIST_WAIT_LIMIT)
+        fail($sformatf("%s: no fail flag set in %0d cycles", where, MBIST_WAIT_LIMIT));
+    end
+    if (status !== {23'd0, mbist_invert, 2'b01})
+      fail($sformatf("%s: MBIST_STATUS reads %h at the first fail, expected %h", where, status,
+                     {23'd0, mbist_invert, 2'b01}));
+    read_ok(ADDR_MBIST_FAIL, capture);
+    if (capture !== mbist_capture(mbist_invert))
+      fail($sformatf("%s: MBIST_FAIL reads %h, expected %h", where, capture, mbist_capture(mbist_invert)));
+  endtask
+
+  task automatic mbist_finish(input bit timed, input string where);
+    logic [31:0] status;
+    logic [31:0] expected_status;
+    logic [31:0] capture;
+    logic [31:0] control;
+    longint started;
+    started = cycle;
+    status = 32'h1;
+    while (status[1] == 1'b0) begin
+      read_ok(ADDR_MBIST_STATUS, status);
+      if (status[0] == status[1] || (status[8:2] & ~mbist_invert) != '0)
+        fail($sformatf("%s: MBIST_STATUS reads %h while the test of invert %h runs", where, status, mbist_invert));
+      if (cycle - started > MBIST_WAIT_LIMIT)
+        fail($sformatf("%s: the test is not done after %0d cycles", where, MBIST_WAIT_LIMIT));
+    end
+    expected_status = {23'd0, mbist_invert, 2'b10};
+    if (status !== expected_status)
+      fail($sformatf("%s: MBIST_STATUS reads %h at the end, expected %h", where, status, expected_status));
+    read_ok(ADDR_MBIST_FAIL, capture);
+    if (capture !== mbist_capture(mbist_invert))
+      fail($sformatf("%s: MBIST_FAIL reads %h after the test, expected %h", where, capture,
+                     mbist_capture(mbist_invert)));
+    read_ok(ADDR_MBIST_CTRL, control);
+    if (control !== {17'd0, mbist_invert, 8'h00})
+      fail($sformatf("%s: MBIST_CTRL reads %h after the test, expected %h", where, control,
+                     {17'd0, mbist_invert, 8'h00}));
+
+    // the held units are released with done, so the input is taken again within a few cycles
+    started = cycle;
+    while (ready_rise_cycle < ready_fall_cycle) begin
+      @(posedge clk_core);
+      if (cycle - started > 8)
+        fail($sformatf("%s: s_axis_samp_tready still low 8 cycles after done was read", where));
+    end
+    mbist_hold_cycles = ready_rise_cycle - ready_fall_cycle;
+    $display("memory test %0d (invert %h): input refused for %0d cycles", mbist_tests, mbist_invert,
+             mbist_hold_cycles);
+    if (mbist_hold_cycles < MBIST_OPERATIONS)
+      fail($sformatf("%s: the test held the input for %0d cycles, fewer than its %0d operations", where,
+                     mbist_hold_cycles, MBIST_OPERATIONS));
+    if (timed && mbist_hold_cycles != MBIST_HOLD_CYCLES)
+      fail($sformatf("%s: the test held the input for %0d cycles, expected %0d", where, mbist_hold_cycles,
+                     MBIST_HOLD_CYCLES));
+  endtask
+
+  task automatic mbist_expect_idle(input logic [6:0] invert, input string where);
+    expect_register(ADDR_MBIST_CTRL, {17'd0, invert, 8'h00}, where);
+    expect_register(ADDR_MBIST_STATUS, '0, where);
+    expect_register(ADDR_MBIST_FAIL, '0, where);
+  endtask
+
+  // a core reset ends the test at once and clears every field
+  task automatic mbist_abort(input string where);
+    apb_lock();
+    pulse_core_reset(RESET_NS);
+    wait_core_ready();
+    wait_pclk(SETTLE_PCLK);
+    apb_unlock();
+    mbist_expect_idle('0, where);
+  endtask
+
+  // while a test runs the memory words are refused and every other register answers
+  task automatic mbist_busy_accesses(input string where);
+    logic [13:0] address;
+    logic [31:0] value;
+    logic [13:0] words [0:5];
+    words = '{ADDR_CELL_BASE + 14'h0264, 14'h1800 + 14'h0050, 14'h1804 + 14'h0278,
+              14'h2000 + 14'h0050, 14'h2004 + 14'h0050, 14'h2008 + 14'h0050};
+    foreach (words[i]) begin
+      expect_refused(1'b0, words[i], where);
+      expect_refused(1'b1, words[i], where);
+    end
+
+    expect_register(ADDR_ID, ID_VALUE, where);
+    expect_register(ADDR_PARAMS, PARAMS_VALUE, where);
+    expect_register(ADDR_MBIST_CTRL, {17'd0, mbist_invert, 8'h01}, where);
+    address = ADDR_CELL_BASE + 14'h0080;
+    value = 32'h0000_5A5A;
+    write_ok(address, value);
+    shadow_write(address, value);
+    expect_register(address, value, where);
+    write_ok(ADDR_FILTER, 32'h0003_0402);
+    shadow_write(ADDR_FILTER, 32'h0003_0402);
+    expect_register(ADDR_FILTER, 32'h0003_0402, where);
+    read_ok(ADDR_PASSES, value);
+    expect_register(ADDR_PASSES, value, where);
+    expect_refused(1'b1, ADDR_MBIST_STATUS, where);
+    expect_refused(1'b1, ADDR_MBIST_FAIL, where);
+  endtask
+
+  // registers, every macro's fail path and capture, a clean test, and accesses while a test runs
+  task automatic mbist_register_steps();
+    logic [6:0] several [0:1];
+
+    // reset values and refused accesses
+    mbist_expect_idle('0, "memory test reset values");
+    expect_refused(1'b1, ADDR_MBIST_STATUS, "write of MBIST_STATUS");
+    expect_refused(1'b1, ADDR_MBIST_FAIL, "write of MBIST_FAIL");
+    expect_refused(1'b0, 14'h0018, "read of 0x0018");
+    expect_refused(1'b1, 14'h001C, "write of 0x001C");
+    expect_refused(1'b0, 14'h002C, "read of 0x002C");
+    mbist_expect_idle('0, "memory test registers after refused writes");
+
+    // the invert field alone, with every other bit ignored
+    write_ok(ADDR_MBIST_CTRL, 32'hFFFF_FFFE);
+    mbist_expect_idle(7'h7F, "MBIST_CTRL written with start clear");
+    write_ok(ADDR_MBIST_CTRL, 32'h0000_2A00);
+    mbist_expect_idle(7'h2A, "MBIST_CTRL written with start clear");
+
+    // each macro's fail flag alone, ended by a core reset
+    for (int m = 0; m < NUM_MACROS - 1; m++) begin
+      mbist_start(7'(1 << m), $sformatf("test of macro %0d inverted", m));
+      mbist_first_fail($sformatf("test of macro %0d inverted", m));
+      mbist_abort($sformatf("core reset in the test of macro %0d inverted", m));
+    end
+
+    // several macros at once capture the lowest
+    several = '{7'h7F, 7'h60};
+    foreach (several[i]) begin
+      mbist_start(several[i], $sformatf("test of macros %h inverted", several[i]));
+      mbist_first_fail($sformatf("test of macros %h inverted", several[i]));
+      mbist_abort($sformatf("core reset in the test of macros %h inverted", several[i]));
+    end
+
+    // the last macro's test runs to the end, and a start and an invert write while it runs change nothing
+    mbist_start(7'h40, "test of macro 6 inverted");
+    write_ok(ADDR_MBIST_CTRL, 32'h0000_7F01);
+    write_ok(ADDR_MBIST_CTRL, 32'h0000_1500);
+    expect_register(ADDR_MBIST_CTRL, 32'h0000_4001, "start and invert write while a test runs");
+    mbist_busy_accesses("access while the test of macro 6 runs");
+    mbist_first_fail("test of macro 6 inverted");
+    mbist_finish(1'b1, "test of macro 6 inverted");
+
+    // a clean test after it clears the flags at its start
+    write_ok(ADDR_MBIST_CTRL, 32'h0000_0000);
+    mbist_start('0, "clean test");
+    mbist_finish(1'b1, "clean test");
+
+    // the path flops are clear, and the path write during the test left them so
+    expect_register(ADDR_CELL_BASE + 14'h0264, '0, "PATH after a test");
+    for (int c = 0; c < 12; c++)
+      for (int p = 0; p < 8; p++)
+        expect_register(ADDR_CELL_BASE + 14'(c * 64 + 32 + p * 4), '0, "PATH after a test");
+  endtask
+
+  // a start in the first pclk cycle after a reset, which either ends with pslverr and no effect or starts a test
+  task automatic mbist_start_at_release(input bit core, input logic [6:0] invert_before, output logic error);
+    logic [31:0] rdata;
+    logic aborted;
+    string where;
+    where = {"start in the first cycle after the ", domain_name(core), " reset"};
+    apb_lock();
+    if (core)
+      pulse_core_reset(RESET_NS);
+    else
+      pulse_apb_reset(RESET_NS);
+    mbist_issue_cycle = cycle;
+    apb_transfer(1'b1, ADDR_MBIST_CTRL, 32'h0000_0001, rdata, error, aborted, 1'b1);
+    if (core)
+      wait_core_ready();
+    wait_pclk(SETTLE_PCLK);
+    apb_unlock();
+    if (!core)
+      shadow_clear();
+    if (aborted)
+      fail($sformatf("%s: the write was given up", where));
+    $display("%s: %s", where, error ? "pslverr" : "started");
+    if (error) begin
+      // the core reset clears the invert field, the APB reset leaves the register block alone
+      expect_register(ADDR_MBIST_CTRL, core ? 32'h0 : {17'd0, invert_before, 8'h00}, where);
+      expect_register(ADDR_MBIST_STATUS, core ? 32'h0 : 32'h2, where);
+    end else begin
+      mbist_invert = '0;
+      mbist_tests++;
+      if (ready_fall_cycle < mbist_issue_cycle)
+        fail($sformatf("%s: s_axis_samp_tready stayed high after a start", where));
+      mbist_finish(1'b1, where);
+    end
+  endtask
+
+  // an APB reset in the middle of a test leaves it running
+  task automatic mbist_apb_reset_steps();
+    logic error;
+    mbist_start('0, "test across an APB reset");
+    wait_cycles(3000);
+    apb_lock();
+    pulse_apb_reset(RESET_NS);
+    wait_pclk(SETTLE_PCLK);
+    apb_unlock();
+    shadow_clear();
+    expect_register(ADDR_MBIST_STATUS, 32'h1, "test across an APB reset");
+    mbist_finish(1'b1, "test across an APB reset");
+
+    write_ok(ADDR_MBIST_CTRL, 32'h0000_2A00);
+    mbist_start_at_release(1'b0, 7'h2A, error);
+  endtask
+
+  // a start right after a core reset, then queued records, traffic after a test and a test ended by a core reset
+  task automatic mbist_core_reset_steps();
+    logic error;
+    write_ok(ADDR_MBIST_CTRL, 32'h0000_1500);
+    mbist_start_at_release(1'b1, 7'h15, error);
+    power_on();
+    shadow_clear();
+    case_name = "mbist_traffic";
+    load_case(case_name);
+    run_case(1'b0);
+  endtask
+
   // main
   initial begin
     real started;
@@ -1563,6 +1859,8 @@ module fdpch_tb;
                    control_count * 2000.0) * 1.5 + 1.0e6;
     if (test_name == "reset_core" || test_name == "reset_apb")
       watchdog_ns += 4.0 * SYMBOL_CYCLES * period_ns + 400.0e3;
+    if (test_name == "registers" || test_name == "apb_reset" || test_name == "core_reset")
+      watchdog_ns += 8.0e6;
 
     power_on();
     started = $realtime;
@@ -1590,6 +1888,17 @@ module fdpch_tb;
     if (wait_reads > 0)
       $display("INPUT_WAIT: %0d reads within the monitor's bounds, %0d of them exact, highest %0d",
                wait_reads, wait_exact_reads, wait_read_most);
+
+    // memory self-test steps after the run's own steps
+    base_run_done = 1'b1;
+    if (test_name == "registers")
+      mbist_register_steps();
+    else if (test_name == "apb_reset")
+      mbist_apb_reset_steps();
+    else if (test_name == "core_reset")
+      mbist_core_reset_steps();
+    if (mbist_tests > 0)
+      $display("memory tests: %0d started", mbist_tests);
     $display("simulated %0.1f us", ($realtime - started) / 1000.0);
     if (!failed) begin
       $display("BENCH PASS");

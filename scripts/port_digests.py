@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Digests of every output port over the testbench's runs of one level: written from a release checkout,
-or checked against the committed ones."""
+or checked against the committed ones. A run is digested up to the end of its release 1.7 part, which the
+testbench marks before the memory self-test steps of release 1.8."""
 
 import argparse
 import json
@@ -19,6 +20,7 @@ RUN_TIMEOUT_S = 900
 CLOCKS = {"core": "clk_core", "apb": "pclk"}
 
 DIGEST_LINE = re.compile(r"PORT_DIGEST (core|apb) (\d+) (\d+) ([0-9a-f]{16})")
+END_LINE = re.compile(r"PORT_DIGEST_END ([0-9.]+) ns")
 BLOCK_LINE = re.compile(r"(core|apb) (\d+) (\d+) ([0-9a-f]{16})")
 HEADER = "# scripts/port_digests.py generated this file from commit "
 
@@ -74,8 +76,15 @@ def run_simulation(level, source, file_list, run, log):
 
     streams = {stream: [] for stream in STREAMS}
     passed = failed = False
+    end_ns = None
     for line in text.splitlines():
-        if line.startswith("PORT_DIGEST"):
+        if line.startswith("PORT_DIGEST_END"):
+            match = END_LINE.fullmatch(line.strip())
+            if not match or end_ns is not None:
+                result["problem"] = f"unparsed or repeated end line in {log}: {line.strip()}"
+                return result
+            end_ns = float(match[1])
+        elif line.startswith("PORT_DIGEST"):
             match = DIGEST_LINE.fullmatch(line.strip())
             if not match:
                 result["problem"] = f"unparsed line in {log}: {line.strip()}"
@@ -91,6 +100,8 @@ def run_simulation(level, source, file_list, run, log):
         result["problem"] = f"simulation ended with status {process.returncode}{first}, see {log}"
     elif failed or not passed:
         result["problem"] = f"no BENCH PASS, see {log}"
+    elif end_ns is None:
+        result["problem"] = f"the testbench did not mark the end of the release 1.7 part, see {log}"
     else:
         for stream, blocks in streams.items():
             problem = block_order_problem(blocks)
@@ -98,6 +109,7 @@ def run_simulation(level, source, file_list, run, log):
                 result["problem"] = f"{stream} stream: {problem}, see {log}"
                 break
     result["streams"] = streams
+    result["end_ns"] = end_ns
     return result
 
 
@@ -123,6 +135,19 @@ def simulate_all(level, source, file_list, work, runs, attempt, jobs):
 
     with ThreadPoolExecutor(max_workers=jobs) as pool:
         return list(pool.map(one, enumerate(runs)))
+
+
+def new_case(run, baseline, source):
+    """True for a run of a case folder that the baseline commit does not have."""
+    test = next((word[len("+test="):] for word in run.split() if word.startswith("+test=")), None)
+    if test is None or not baseline:
+        return False
+    for folder in ("tests/cases", "tests/cases/five_channels"):
+        if (Path(source) / folder / test).is_dir():
+            known = subprocess.run(["git", "-C", source, "cat-file", "-e", f"{baseline}:{folder}/{test}"],
+                                   capture_output=True)
+            return known.returncode != 0
+    return False
 
 
 def source_commit(source):
@@ -220,7 +245,9 @@ def first_difference(stream, expected, simulated):
 def check(arguments):
     digests = read_digests(arguments.digests, arguments.baseline)
     runs = list(digests)
-    missing = [run for run in level_runs(arguments.config) if run not in digests]
+    undigested = [run for run in level_runs(arguments.config) if run not in digests]
+    new = [run for run in undigested if new_case(run, arguments.baseline, arguments.source)]
+    missing = [run for run in undigested if run not in new]
     results = simulate_all(arguments.level, arguments.source, arguments.list, arguments.work, runs, 1, arguments.jobs)
 
     failed = differing = compared = 0
@@ -237,17 +264,20 @@ def check(arguments):
             print(f"DIFFERS {run}: first at {', '.join(differences)}")
         else:
             counts = ", ".join(f"{stream} {len(digests[run][stream])} blocks" for stream in STREAMS)
-            print(f"equal {run}: {counts}")
+            print(f"equal {run}: {counts} up to {result['end_ns'] / 1000.0:.1f} us, the end of its release 1.7 part")
+    for run in new:
+        print(f"new {run}: its case is newer than the digests' release, so it is not compared")
     for run in missing:
         print(f"MISSING {run}: a run of the level without digests in {arguments.digests}")
 
-    print(f"{arguments.level}: {len(runs)} runs, {compared} blocks compared, {len(runs) - failed - differing} equal, "
-          f"{differing} differ, {failed} failed, {len(missing)} missing")
+    print(f"{arguments.level}: {len(runs)} runs, {compared} blocks compared over each run's release 1.7 part, "
+          f"{len(runs) - failed - differing} equal, {differing} differ, {failed} failed, {len(missing)} missing, "
+          f"{len(new)} new and not compared")
     print(f"FIGURE port_digest_mismatches {failed + differing + len(missing)}")
     if differing:
         print(f"FAIL: {differing} of {len(runs)} runs differ from the committed port digests")
     if failed:
-        print(f"FAIL: {failed} of {len(runs)} runs did not end in BENCH PASS")
+        print(f"FAIL: {failed} of {len(runs)} runs failed, did not end in BENCH PASS or left no digests")
     if missing:
         print(f"FAIL: no digests for {len(missing)} of the level's runs, which must be written from the release checkout")
     if failed or differing or missing:

@@ -25,6 +25,9 @@ module port_digest;
     return hash;
   endfunction
 
+  // the digests end where the run ended in release 1.7, so the memory test steps that follow are left out
+  bit stopped = 1'b0;
+
   // core outputs at each falling edge of clk_core
   longint unsigned core_hash = FNV_OFFSET;
   int core_samples = 0;
@@ -32,7 +35,7 @@ module port_digest;
   logic core_clock_last = 1'b0;
 
   always @(fdpch_tb.dut.clk_core) begin
-    if (core_clock_last === 1'b1 && fdpch_tb.dut.clk_core === 1'b0) begin
+    if (!stopped && core_clock_last === 1'b1 && fdpch_tb.dut.clk_core === 1'b0) begin
       core_hash = fold(core_hash, {6'b0, fdpch_tb.dut.s_axis_samp_tready, fdpch_tb.dut.m_axis_rec_tvalid,
                                    fdpch_tb.dut.m_axis_rec_tdata, fdpch_tb.dut.scan_out}, 10);
       core_samples++;
@@ -53,7 +56,7 @@ module port_digest;
   logic apb_clock_last = 1'b0;
 
   always @(fdpch_tb.dut.pclk) begin
-    if (apb_clock_last === 1'b1 && fdpch_tb.dut.pclk === 1'b0) begin
+    if (!stopped && apb_clock_last === 1'b1 && fdpch_tb.dut.pclk === 1'b0) begin
       apb_hash = fold(apb_hash, {46'b0, fdpch_tb.dut.apb_pready, fdpch_tb.dut.apb_pslverr, fdpch_tb.dut.apb_prdata}, 5);
       apb_samples++;
       if (apb_samples == BLOCK_SAMPLES) begin
@@ -66,12 +69,28 @@ module port_digest;
     apb_clock_last = fdpch_tb.dut.pclk;
   end
 
-  // partial blocks at the end of the run
-  final begin
+  // partial blocks at the end of the release 1.7 part
+  task automatic flush();
     if (core_samples > 0)
       $display("PORT_DIGEST core %0d %0d %016h", core_block, core_samples, core_hash);
     if (apb_samples > 0)
       $display("PORT_DIGEST apb %0d %0d %016h", apb_block, apb_samples, apb_hash);
+  endtask
+
+  always @(fdpch_tb.base_run_done) begin
+    if (fdpch_tb.base_run_done && !stopped) begin
+      stopped = 1'b1;
+      flush();
+      $display("PORT_DIGEST_END %0.3f ns", $realtime);
+    end
+  end
+
+  // a run without later steps finishes in the time step that marks the end
+  final begin
+    if (!stopped) begin
+      flush();
+      $display("PORT_DIGEST_END %0.3f ns", $realtime);
+    end
   end
 
 endmodule

@@ -141,13 +141,17 @@ Runs
      - cells finishing on successive passes, a sink taking one record in 30
        cycles, on frame symbols 32 to 43
    * - ``+test=core_reset``
-     - core reset in mid-traffic, an access right after it, traffic resumed
+     - core reset in mid-traffic, an access right after it, traffic resumed,
+       then memory self-tests with queued records, traffic after a test and
+       a test ended by a core reset (see *Memory self-test steps*)
    * - ``+test=apb_reset``
-     - APB reset in mid-traffic, cleared registers, configuration rewritten
+     - APB reset in mid-traffic, cleared registers, configuration rewritten,
+       then a memory self-test across an APB reset
    * - ``+test=registers``
      - reset values, refused accesses, range checks, read-back of every
        register type, the last user and the first user address above it
-       (finding D5, see *Probe of the user registers*)
+       (finding D5, see *Probe of the user registers*), then the memory
+       self-test's registers and every macro's fail flag
    * - ``+test=reset_core`` (random start)
      - core reset alone in each cycle of an APB write and read (R2)
    * - ``+test=reset_apb`` (random start)
@@ -897,6 +901,132 @@ Weaknesses of the release 1.6 benches
   addresses were also compared with :doc:`spec` and :doc:`interface` by
   reading.
 
+Memory self-test steps
+----------------------
+
+Release 1.8 adds the memory self-test (:doc:`interface`, registers
+``MBIST_CTRL``, ``MBIST_STATUS`` and ``MBIST_FAIL``). Its steps are appended
+to three runs of each level's bench, after the steps that the run had in
+release 1.7, so the bench keeps its 11 runs on ``fdpch`` and its 12 on
+``fdpch480`` and ``workload`` stays the power run. The steps follow the same
+code at both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Steps after the release 1.7 part
+   * - ``+test=registers``
+     - reset values of the three registers, writes of ``MBIST_STATUS`` and
+       ``MBIST_FAIL`` and accesses to 0x0018, 0x001C and 0x002C refused, the
+       invert field written alone with every other bit ignored. Then one test
+       for each of macros 0 to 5 inverted alone and for the sets 0x7F and
+       0x60, each polled to its first fail flag and ended by a core reset. A
+       full test with macro 6 inverted follows, with a start and an invert
+       write while it runs and the accesses of a running test (see below), and
+       then a clean full test. Every ``PATH`` register reads 0 at the end.
+   * - ``+test=apb_reset``
+     - a clean test with an APB reset 3,000 cycles after its start, which
+       runs on to done, then a start in the first ``pclk`` cycle after a
+       second APB reset
+   * - ``+test=core_reset``
+     - a start in the first ``pclk`` cycle after a core reset, then both
+       resets and the case ``mbist_traffic``
+
+Every start is checked the same way. The write completes without
+``pslverr``, the next read of ``MBIST_STATUS`` returns exactly 1 (busy, with
+done and every fail flag clear) and ``MBIST_FAIL`` reads 0, long before the
+first read of the test could set a flag. ``s_axis_samp_tready`` must fall
+after the write. While the testbench polls a running test, ``MBIST_STATUS``
+must show busy or done but not both, and no fail flag outside the inverted
+set. At the end it must read exactly ``{invert, done}``, ``MBIST_CTRL`` the
+invert field with start clear, and ``MBIST_FAIL`` the expected capture:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - ``MBIST_FAIL``
+   * - clean
+     - 0
+   * - macros inverted
+     - valid, the lowest inverted macro, element 1, word 0
+
+Every inverted macro fails first at element 1, word 0, where all macros read
+together, so the capture names the lowest one. The same capture and exactly
+the inverted flags are required at the first fail flag of the tests that a
+core reset ends, and after that reset all three registers read 0.
+
+The test time is taken at the ports. The held sample writer refuses the
+input from the start until the held units are released, and the testbench
+counts the ``clk_core`` cycles from the fall of ``s_axis_samp_tready`` to its
+rise. A test from an empty record queue needs the 12,288 operation cycles
+(512 words, ten operations a word on each of two backgrounds and four in the
+mask element) and five more for the switch of the pins, the last compare
+and the release. 12,293 cycles were measured on the first run of the RTL,
+and every test from an empty queue must take exactly that. A sequencer
+that drops or repeats an element, or a word, fails the check. A test that
+waits for the record queue is only required to take at least 12,288.
+
+While the test of macro 6 runs, the testbench checks what the other
+interfaces do:
+
+- a read and a write of ``PATH[9][1]``, ``EST_HI[10]``, ``EST_LO[79]`` and
+  ``USER_CTRL``, ``USER_AMP`` and ``USER_NOISE`` of user 5 each end with
+  ``pslverr`` and read 0. The ``PATH`` write changes nothing, so that
+  register reads 0 after the test
+- ``ID``, ``PARAMS``, ``PASSES``, ``FILTER`` and a cell register answer as
+  usual, writes included
+- a write of 0x7F01 to ``MBIST_CTRL`` (start with a new invert field) and of
+  0x1500 (invert field alone) complete without ``pslverr`` and change
+  nothing: ``MBIST_CTRL`` still reads 0x4001, and the test ends with the flag
+  of macro 6 alone after exactly 12,293 cycles
+
+A start in the first ``pclk`` cycle after a reset either ends with
+``pslverr`` and no effect, or starts a test, as for any access after a
+release. With ``pslverr`` the registers must read as before the start (0
+after a core reset, and the invert field written before the reset and done
+after an APB reset), otherwise the test must complete with its exact time.
+On the present RTL the start after the core reset ends with ``pslverr`` and
+the one after the APB reset starts a test.
+
+The case ``mbist_traffic`` is written by ``model/gen_cases.py`` at three and
+five channels. The model follows a test as a core reset of the units ahead
+of the record queue. The queue keeps its records, ``PASSES`` keeps counting,
+the path-word valid flops clear, and every memory word becomes undefined, so
+that a read of an estimate or user word, or a measurement of a user whose
+``USER_CTRL`` was not written again, is refused by the generator. A held sink
+normally makes the records of its window uncertain. A hold entry with the
+exact flag is instead taken as one that the queue holds whole, and the
+generator refuses it when more than 64 records fall in it. The case has
+three parts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Steps
+   * - queued records
+     - three cells with traffic for five symbols. The sink is held two
+       symbols before the input stops, and 3,000 cycles later, with the
+       records of the last symbols in the queue, a test starts. After 1,500
+       more cycles ``MBIST_STATUS`` reads busy and ``PATH[0][0]`` is refused.
+       The sink resumes and the test completes. Every record is certain and
+       must arrive in order and unchanged.
+   * - traffic after the test
+     - ``MBIST_STATUS``, ``MBIST_FAIL``, ``PASSES`` and a cell register read
+       as the model gives, and ``PATH[1][0]`` reads 0. ``PATH`` and
+       ``USER_CTRL`` are written again and seven symbols of traffic follow,
+       the first beat at frame position 0, every record checked
+   * - test ended by a core reset
+     - a test started in mid-traffic, so that records not yet in the queue
+       become uncertain, and a core reset 4,000 cycles later. The registers
+       read 0 and three symbols of traffic follow with no path written.
+       ``PASSES`` stays 0, no record arrives and every ``PATH`` reads 0
+       (review M4)
+
 Port digests
 ------------
 
@@ -930,7 +1060,15 @@ different digests. The samples of a stream are counted from the first falling
 edge of the simulation, the reset included, and cut into blocks of 1,024. A
 block's digest is the 64-bit FNV-1a hash of the bytes of its samples. The
 monitor prints one line per block, and the last, partial block at the end of
-the run.
+the run's release 1.7 part.
+
+The testbench sets ``base_run_done`` at the point where the run ended in
+release 1.7, before any memory self-test step. The monitor takes no sample
+after it, prints the partial blocks and a line ``PORT_DIGEST_END`` with the
+time, so a run with appended steps is compared over exactly its release 1.7
+length. A run without such steps finishes in the same time step, and the
+monitor then prints both at the end of the simulation. The check prints the
+end time of each equal run, and fails a run whose log has no end line.
 
 The runs of a level are its case folders (``tests/cases`` for ``fdpch``,
 ``tests/cases/five_channels`` for ``fdpch480``) as ``+test=NAME``, followed by
@@ -949,7 +1087,9 @@ files are written from a clean checkout of a release in ``DIR`` by::
     make port-digests LEVEL=fdpch480 DIGEST_SOURCE=DIR
 
 The generator takes the RTL, testbench and cases of ``DIR`` and the monitor
-and run list of this checkout. It simulates every run twice and writes nothing
+and run list of this checkout. The monitor reads the testbench's end mark,
+so a checkout from before release 1.8 needs the monitor of its own
+commit. It simulates every run twice and writes nothing
 unless every run ends in ``BENCH PASS`` with the same digests both times. A
 checkout with uncommitted changes is refused. On ``e037038`` every run of both
 levels passed and repeated:
@@ -976,7 +1116,9 @@ For each run that differs it prints the first differing block of each stream
 with its cycles, counted from 0 at the first falling edge. The check fails
 when a block differs or is missing on either side, when a run of the level
 has no digests, when a run does not end in ``BENCH PASS``, crashes or runs
-out of its 600 s, and when a line of the file cannot be read.
+out of its 600 s, and when a line of the file cannot be read. A run whose
+case folder the baseline commit does not have (``mbist_traffic``) has no
+digests by design, and is listed as new and not compared.
 ``FIGURE port_digest_mismatches`` counts the failing runs.
 
 The check is part of ``make ci`` on both levels and of ``own-checks``. On a

@@ -142,6 +142,11 @@ def new_case(run, baseline, source):
     test = next((word[len("+test="):] for word in run.split() if word.startswith("+test=")), None)
     if test is None or not baseline:
         return False
+    # without the baseline's tree no run can be shown new, so every run without digests counts as missing
+    tree = subprocess.run(["git", "-C", source, "rev-parse", "--verify", "--quiet", f"{baseline}^{{tree}}"],
+                          capture_output=True)
+    if tree.returncode != 0:
+        return False
     for folder in ("tests/cases", "tests/cases/five_channels"):
         if (Path(source) / folder / test).is_dir():
             known = subprocess.run(["git", "-C", source, "cat-file", "-e", f"{baseline}:{folder}/{test}"],

@@ -1027,6 +1027,59 @@ three parts:
        ``PASSES`` stays 0, no record arrives and every ``PATH`` reads 0
        (review M4)
 
+On both levels the bench passes with these steps, and the sign-off's bench
+took 31.5 s for the 11 runs of ``fdpch`` and 37.6 s for the 12 runs of
+``fdpch480`` (``rtl_simulation_s``, run with ``-j 3`` and ``-j 4``). The bench
+alone reached 99.6% and 99.9% of lines and 98.7% of branches, and caught 28
+of 30 mutants over all modules and 17 of 20 in control logic on each level.
+Every mutant that the draws placed in the self-test (5 on ``fdpch``, 8 on
+``fdpch480``, in ``mem_bist``, the wrappers' compare and depth, the register
+block and the reset gate) was caught. None of the four survivors of either
+level is in the self-test.
+
+Copies of the RTL with one change each were run through the three runs in the
+four-state simulator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Change
+     - Outcome
+   * - mask element skipped
+     - fails, the input is refused for 10,245 cycles
+   * - held units released one cycle early
+     - fails, 12,292 cycles
+   * - capture of the highest failing macro
+     - fails, ``MBIST_FAIL`` names macro 6 in the test of 0x7F
+   * - capture of the sequencer's present word address
+     - fails, word 1 captured
+   * - fail flag set only in the cycles of a mismatch
+     - fails, the flag of macro 6 is clear at done
+   * - fail flag not cleared by a start
+     - fails at the start of the clean test
+   * - expected bits of the upper groups swapped, or the mask element's
+       first read expecting ``~D`` in the upper half
+     - fails, every flag set in the clean tests
+   * - depth ignored in the compare
+     - fails, flags set in the clean tests
+   * - test started before the record queue is empty
+     - fails, a record of all ones leaves in ``mbist_traffic``
+   * - path-word valid flops kept at a start
+     - fails, ``PATH[9][1]`` reads 0x155 after the test
+   * - memory words answered during a test
+     - fails on the read of ``PATH[9][1]``
+   * - start accepted while a test runs
+     - fails, ``MBIST_CTRL`` reads 0x1501
+   * - word address or element captured one stage early
+     - passes
+
+The last two cannot be seen at the ports. Every inverted macro fails first at
+element 1, word 0, and one stage earlier the sequencer still holds that
+element and, in the write phase, that word. Only a real fault at another word
+would tell them apart, as for a mutant that removes one input of a group's
+reduction. Such changes are left to the self-test's own fault-model check.
+
 Port digests
 ------------
 

@@ -1032,7 +1032,7 @@ took 31.5 s for the 11 runs of ``fdpch`` and 37.6 s for the 12 runs of
 ``fdpch480`` (``rtl_simulation_s``, run with ``-j 3`` and ``-j 4``). The bench
 alone reached 99.6% and 99.9% of lines and 98.7% of branches, and caught 28
 of 30 mutants over all modules and 17 of 20 in control logic on each level.
-Every mutant that the draws placed in the self-test (5 on ``fdpch``, 8 on
+Every mutant that the draws placed in the self-test (5 on ``fdpch``, 7 on
 ``fdpch480``, in ``mem_bist``, the wrappers' compare and depth, the register
 block and the reset gate) was caught. None of the four survivors of either
 level is in the self-test.

@@ -1009,7 +1009,7 @@ three parts:
    * - Part
      - Steps
    * - queued records
-     - three cells with traffic for five symbols. The sink is held two
+     - three cells with traffic for three symbols after the first boundary. The sink is held two
        symbols before the input stops, and 3,000 cycles later, with the
        records of the last symbols in the queue, a test starts. After 1,500
        more cycles ``MBIST_STATUS`` reads busy and ``PATH[0][0]`` is refused.
@@ -1023,7 +1023,7 @@ three parts:
    * - test ended by a core reset
      - a test started in mid-traffic, so that records not yet in the queue
        become uncertain, and a core reset 4,000 cycles later. The registers
-       read 0 and three symbols of traffic follow with no path written.
+       read 0 and two symbols of traffic follow with no path written.
        ``PASSES`` stays 0, no record arrives and every ``PATH`` reads 0
        (review M4)
 

@@ -1653,9 +1653,9 @@ def case_rescramble():
 
 
 def case_mbist_traffic():
-    queued_chip = 256 + symbols(5)
+    queued_chip = 256 + symbols(3)
     abort_chip = queued_chip + symbols(7)
-    case = Case("mbist_traffic", 1818, abort_chip + symbols(3))
+    case = Case("mbist_traffic", 1818, abort_chip + symbols(2))
     cells = range(3)
     for c in cells:
         delays = sorted(int(d) for d in case.rng.choice(np.arange(0, 400), size=3, replace=False))

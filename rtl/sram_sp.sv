@@ -64,6 +64,7 @@ module sram_sp #(
   logic        bist_compare;
   logic        bist_macro_access;
   logic        bist_read;
+  logic        bist_macro_write;
   logic [63:0] bist_macro_data;
   logic [63:0] bist_macro_mask;
 
@@ -71,6 +72,9 @@ module sram_sp #(
   assign bist_compare = WORDS >= 512 ? bist_check[0] : WORDS >= 256 ? bist_check[1] : bist_check[2];
   assign bist_macro_access = bist_access & bist_in_depth;
   assign bist_read = bist_macro_access & ~bist_write;
+
+  // every BIST enable is low while idle, because the kit charges the BIST clock pin unless all three are
+  assign bist_macro_write = bist_macro_access & bist_write;
 
   for (genvar i = 0; i < 64; i += 2) begin : bist_pattern
     assign bist_macro_data[i] = i < 32 ? bist_lower_even : bist_upper_even;
@@ -160,8 +164,8 @@ module sram_sp #(
         .A_BIST_CLK  (clk),
         .A_BIST_EN   (bist_enable),
         .A_BIST_MEN  (bist_macro_access),
-        .A_BIST_WEN  (bist_write),
-        .A_BIST_REN  (~bist_write),
+        .A_BIST_WEN  (bist_macro_write),
+        .A_BIST_REN  (bist_read),
         .A_BIST_ADDR (bist_address[ADDRESS_BITS-1:0]),
         .A_BIST_DIN  (bist_macro_data),
         .A_BIST_BM   (bist_macro_mask)
@@ -181,8 +185,8 @@ module sram_sp #(
         .A_BIST_CLK  (clk),
         .A_BIST_EN   (bist_enable),
         .A_BIST_MEN  (bist_macro_access),
-        .A_BIST_WEN  (bist_write),
-        .A_BIST_REN  (~bist_write),
+        .A_BIST_WEN  (bist_macro_write),
+        .A_BIST_REN  (bist_read),
         .A_BIST_ADDR (bist_address[ADDRESS_BITS-1:0]),
         .A_BIST_DIN  (bist_macro_data),
         .A_BIST_BM   (bist_macro_mask)
@@ -202,8 +206,8 @@ module sram_sp #(
         .A_BIST_CLK  (clk),
         .A_BIST_EN   (bist_enable),
         .A_BIST_MEN  (bist_macro_access),
-        .A_BIST_WEN  (bist_write),
-        .A_BIST_REN  (~bist_write),
+        .A_BIST_WEN  (bist_macro_write),
+        .A_BIST_REN  (bist_read),
         .A_BIST_ADDR (bist_address[ADDRESS_BITS-1:0]),
         .A_BIST_DIN  (bist_macro_data),
         .A_BIST_BM   (bist_macro_mask)

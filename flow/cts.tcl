@@ -52,15 +52,17 @@ foreach port [$block getBTerms] {
 }
 
 # macro clock pins off the tree
-# The tree builder ignores latencies set on pins, so the SRAM clock pins are
-# taken off the clock while the register tree is built.
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set iterm [$inst findITerm $macro_clock_pin]
-    lappend macros [list $inst [$iterm getNet]]
-    $iterm disconnect
+# The tree builder ignores latencies set on pins, so the SRAM clock pins,
+# functional and BIST, are taken off the clock while the register tree is built.
+set macro_clock_iterms [macro_clock_iterms]
+set port_net [[$block findBTerm clk_core] getNet]
+foreach iterm $macro_clock_iterms {
+  if {[$iterm getNet] ne $port_net} {
+    error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not clocked from the clock port"
   }
+}
+foreach iterm $macro_clock_iterms {
+  $iterm disconnect
 }
 
 # options that only the place-and-route tool takes come from its hook
@@ -82,7 +84,6 @@ set ::clock_tree_built 1
 # The SRAMs get a tree of their own from the clock port. Delay is then added
 # at the root of whichever tree is early, until the macros are clocked
 # macro_clock_advance ahead of the mean register at the slow corner.
-set port_net [lindex $macros 0 1]
 set root_buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] macro_clock_root]
 set port_box [[$block findBTerm clk_core] getBBox]
 $root_buffer setLocation [$port_box xMin] [$port_box yMin]
@@ -96,11 +97,8 @@ foreach iterm [$root_buffer getITerms] {
     $iterm connect $macro_net
   }
 }
-foreach {inst net} [concat {*}$macros] {
-  if {$net ne $port_net} {
-    error "[$inst getName] is not clocked from the clock port"
-  }
-  [$inst findITerm $macro_clock_pin] connect $macro_net
+foreach iterm $macro_clock_iterms {
+  $iterm connect $macro_net
 }
 clock_tree_synthesis -clk_nets macro_clock -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size {*}$tree_options
@@ -108,12 +106,11 @@ global_connect
 estimate_parasitics -placement
 
 proc macro_clock_offset {corner} {
-  global macros macro_clock_pin
+  global macro_clock_iterms
   set register [mean_clock_arrival clk_core $corner]
   set offsets {}
-  foreach {inst net} [concat {*}$macros] {
-    set pin [get_pins "[$inst getName]/$macro_clock_pin"]
-    lappend offsets [expr {$register - [clock_arrival $pin $corner]}]
+  foreach iterm $macro_clock_iterms {
+    lappend offsets [expr {$register - [clock_arrival [iterm_pin $iterm] $corner]}]
   }
   return $offsets
 }
@@ -192,6 +189,7 @@ foreach corner [dict keys $corner_libs] {
   lappend lines [format "macro clock at %s: %.3f to %.3f ns ahead of the mean register at %.3f ns" $corner \
     [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [mean_clock_arrival clk_core $corner]]
 }
+lappend lines [macro_clock_count $macro_clock_iterms]
 
 # scan enable tree
 set buffers 0

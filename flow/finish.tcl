@@ -26,17 +26,14 @@ set_propagated_clock [all_clocks]
 
 # macro clock offset and limits
 set lines {}
+set macro_clock_iterms [macro_clock_iterms]
 foreach corner [dict keys $corner_libs] {
   set register [mean_clock_arrival clk_core $corner]
-  set offsets {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend offsets [expr {$register - [clock_arrival [get_pins "[$inst getName]/$macro_clock_pin"] $corner]}]
-    }
-  }
+  set offsets [lmap iterm $macro_clock_iterms {expr {$register - [clock_arrival [iterm_pin $iterm] $corner]}}]
   lappend lines [format "macro clock at %s: %.3f to %.3f ns ahead of the mean register at %.3f ns" $corner \
     [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $register]
 }
+lappend lines [macro_clock_count $macro_clock_iterms]
 set macro_inputs {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

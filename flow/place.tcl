@@ -101,13 +101,8 @@ source $flow_dir/spares.tcl
 # The tree stage clocks the macros ahead of the registers for the hold of
 # their inputs. The same advance on their clock pins here lets the placed
 # timing and its repair see the macro read paths as the tree will build them.
-set macro_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_clock_pins [get_pins "[$inst getName]/$macro_clock_pin"]
-  }
-}
-set_clock_latency [expr {-$macro_clock_advance}] $macro_clock_pins
+set macro_clock_iterms [macro_clock_iterms]
+set_clock_latency [expr {-$macro_clock_advance}] [lmap iterm $macro_clock_iterms {iterm_pin $iterm}]
 
 # setup is repaired here too, so that the placed timing is judged with the drive strengths that the tree stage
 # would give the same paths
@@ -220,6 +215,7 @@ puts $report [format "setup at slow: worst slack %.3f ns, total negative slack %
 foreach corner [dict keys $corner_libs] {
   puts $report [format "hold at %s: worst slack %.3f ns" $corner [sta::worst_slack -corner $corner -min]]
 }
+puts $report [macro_clock_count $macro_clock_iterms]
 close $report
 report_checks -path_delay max -group_path_count 10 -corner slow -format full_clock_expanded \
   > $pnr_dir/reports/place_setup.txt

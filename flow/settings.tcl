@@ -92,7 +92,9 @@ set clock_root_buffer sg13g2_buf_8
 set clock_leaf_buffers {sg13g2_buf_2 sg13g2_buf_4}
 set clock_cluster_size 8
 set clock_max_skew 0.15
-set macro_clock_pin A_CLK
+# A_BIST_CLK shares the A_CLK net from release 1.8 and is timed as its own
+# clock pin, so both ride the advanced macro tree.
+set macro_clock_pins {A_CLK A_BIST_CLK}
 set clock_delay_buffer sg13g2_buf_4
 set macro_clock_advance 1.0
 set macro_clock_tolerance 0.08

@@ -78,3 +78,37 @@ proc scan_twin {master} {
   }
   return [dict get $twins [lindex $sizes end]]
 }
+
+# macro clock pins that carry a clock
+# A BIST clock pin that a tie cell holds, as up to release 1.7, is left out.
+proc macro_clock_iterms {} {
+  global macro_clock_pins
+  set iterms {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach name $macro_clock_pins {
+      set iterm [$inst findITerm $name]
+      if {$iterm ne "NULL" && [llength [get_property [iterm_pin $iterm] clocks]]} {
+        lappend iterms $iterm
+      } elseif {$name eq [lindex $macro_clock_pins 0]} {
+        error "[$inst getName]/$name carries no clock"
+      }
+    }
+  }
+  return $iterms
+}
+
+proc iterm_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc macro_clock_count {iterms} {
+  set counts [dict create]
+  foreach iterm $iterms {
+    dict incr counts [[$iterm getMTerm] getName]
+  }
+  set parts [lmap {name count} $counts {string cat "$name $count"}]
+  return "macro clock pins on the macro tree: [llength $iterms] ([join $parts {, }])"
+}

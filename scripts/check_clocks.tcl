@@ -115,9 +115,19 @@ puts "clock network: [llength $sinks] register clock pins, [llength $macro_pins]
   [dict get $counts buffer] buffers, [dict get $counts inverter] inverters, [dict get $counts gate] gates,\
   [dict size $muxes] other cells"
 
+# both clock pins of every macro on the clock
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach name $macro_clock_pins {
+    if {![dict exists $network "[$inst getName]/$name"]} {
+      fail "[$inst getName]/$name carries no clock"
+    }
+  }
+}
+
 # the tree counts as built when no clock port drives more pins than the fanout limit,
 # and every other clock net is held to the same limit
-set block [ord::get_db_block]
 set root_nets {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -262,6 +272,18 @@ puts [format "clock slew: worst %.1f ps at %s over %d pins, %d over the limit of
   [expr {$worst * 1000}] $worst_pin [dict size $network] [llength $over] [expr {$limit * 1000}]]
 foreach entry [lrange [lsort -real -decreasing -index 1 $over] 0 9] {
   puts [format "  %s %.1f ps" {*}[lreplace $entry 1 1 [expr {[lindex $entry 1] * 1000}]]]
+}
+foreach name $macro_clock_pins {
+  set slews {}
+  foreach pin $macro_pins {
+    if {[get_name $pin] eq $name} {
+      lappend slews [get_property $pin slew_max]
+    }
+  }
+  if {[llength $slews]} {
+    puts [format "macro clock slew at %s: worst %.1f ps over %d pins" $name \
+      [expr {[tcl::mathfunc::max {*}$slews] * 1000}] [llength $slews]]
+  }
 }
 puts [format "FIGURE clock_slew_ps_%s_%s %.1f" $mode $corner [expr {$worst * 1000}]]
 if {[llength $over]} {

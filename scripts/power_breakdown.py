@@ -230,6 +230,11 @@ def probability(when, duties):
     return total
 
 
+def clock_pin_power(energies, duties, density):
+    """Watts of a clock pin's own internal power, each condition at the chance that the timer gives it."""
+    return sum(probability(when, duties) * value for when, value in energies if when) * 1e-12 * density / 2
+
+
 def state_holds(when, state):
     return bool(liberty.Function(when).evaluate(state))
 
@@ -534,8 +539,14 @@ def breakdown(arguments):
                   for state, values in SRAM_STATES.items()}
         counted = sum(counts[COUNTED[state]] * energy[state] for state in SRAM_STATES) * 1e-12 / (run_ns * 1e-9)
         duties = {pin: activity[f"{name}.{pin}"][1] for pin in ("A_MEN", "A_WEN", "A_REN")}
-        clock_density = activity[f"{name}.A_CLK"][0]
-        expected = sum(probability(when, duties) * value for when, value in clock_pin if when) * 1e-12 * clock_density / 2
+        expected = clock_pin_power(clock_pin, duties, activity[f"{name}.A_CLK"][0])
+        # the BIST clock pin shares the A_CLK net from release 1.8; its energy
+        # hangs on the BIST enables, which stay low outside a test
+        bist_density = activity.get(f"{name}.A_BIST_CLK", (0.0, 0.0))[0]
+        if bist_density:
+            bist_pin = pin_energies(cells[master], "A_BIST_CLK", arguments.clock_slew_ns)
+            bist_duties = {pin: activity[f"{name}.{pin}"][1] for pin in ("A_BIST_MEN", "A_BIST_WEN", "A_BIST_REN")}
+            expected += clock_pin_power(bist_pin, bist_duties, bist_density)
         assumed = {state: probability(" & ".join(("" if level else "!") + pin for pin, level in values.items()), duties)
                    for state, values in SRAM_STATES.items()}
         rows.append((wrapper, master, mw(internal), mw(switching), mw(leakage), mw(total),

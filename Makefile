@@ -54,7 +54,7 @@ $(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/2_scan_swap.odb $(PNR_DIR)/3_pdn.stamp
 
 # global placement, scan stitching, repair and legalization
 $(PNR_DIR)/4_place.stamp: FORCE $(DONT_USE_LIST)
-	@python3 scripts/stamp.py $@ $(FLOW_INPUTS) flow/place.tcl flow/spares.tcl flow/spare_cells.csv $(SPARE_TABLE) $(SYNTH_SDC)
+	@python3 scripts/stamp.py $@ $(FLOW_INPUTS) flow/report.tcl flow/place.tcl flow/spares.tcl flow/spare_cells.csv $(SPARE_TABLE) $(SYNTH_SDC)
 
 $(PNR_DIR)/4_1_global.odb: $(PNR_DIR)/3_pdn.odb $(PNR_DIR)/4_place.stamp
 	$(call run_stage,flow/place.tcl,4_1_global,PLACE_STEP=global)

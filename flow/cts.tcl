@@ -190,6 +190,7 @@ foreach corner [dict keys $corner_libs] {
     [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [mean_clock_arrival clk_core $corner]]
 }
 lappend lines [macro_clock_count $macro_clock_iterms]
+lappend lines {*}[bist_paths cts]
 
 # scan enable tree
 set buffers 0

@@ -34,6 +34,7 @@ foreach corner [dict keys $corner_libs] {
     [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $register]
 }
 lappend lines [macro_clock_count $macro_clock_iterms]
+lappend lines {*}[bist_paths final]
 set macro_inputs {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set step $::env(PLACE_STEP)
 set stage_input [dict get {global 3_pdn.odb detail 4_2_scan_stitch.odb} $step]
 source $flow_dir/setup.tcl
+source $flow_dir/report.tcl
 
 # tie nets
 # Synthesis leaves one tie cell for every constant, so the tie-high of the
@@ -26,6 +27,52 @@ if {$step eq "global"} {
   foreach tie [tie_nets] {
     set_dont_touch [get_nets [[lindex $tie 1] getName]]
   }
+
+  # self-test sequencer at the centroid of the macros
+  # Its broadcast reaches every macro, so its cells are held in a square at
+  # the centroid of the macro centres, sized for bist_fence_utilization.
+  set block [ord::get_db_block]
+  set macro_centres {}
+  set bist_cells {}
+  set bist_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    } elseif {[string match "$bist_unit.*" [$inst getName]]} {
+      lappend bist_cells $inst
+      set bist_area [expr {$bist_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  if {![llength $bist_cells]} {
+    error "no cells of $bist_unit"
+  }
+  set centre_x [expr {[tcl::mathop::+ {*}[lmap point $macro_centres {lindex $point 0}]] / [llength $macro_centres]}]
+  set centre_y [expr {[tcl::mathop::+ {*}[lmap point $macro_centres {lindex $point 1}]] / [llength $macro_centres]}]
+  set dbu [$block getDbUnitsPerMicron]
+  set half [expr {round(sqrt($bist_area / $bist_fence_utilization) / 2)}]
+  set fence [list [expr {$centre_x - $half}] [expr {$centre_y - $half}] [expr {$centre_x + $half}] [expr {$centre_y + $half}]]
+  set halo [expr {round($macro_halo * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[lindex $fence 0] < [$box xMax] + $halo && [$box xMin] - $halo < [lindex $fence 2]
+        && [lindex $fence 1] < [$box yMax] + $halo && [$box yMin] - $halo < [lindex $fence 3]} {
+      error "the fence of $bist_unit at the macro centroid meets the halo of [$inst getName]"
+    }
+  }
+  set region [odb::dbRegion_create $block $bist_unit]
+  odb::dbBox_create $region {*}$fence
+  foreach inst $bist_cells {
+    $region addInst $inst
+  }
+  puts [format "fence of %s: %d cells, %.0f um2, in %.0f um square at %.1f %.1f um" $bist_unit [llength $bist_cells] \
+    [expr {$bist_area / $dbu / $dbu}] [expr {2.0 * $half / $dbu}] [expr {double($centre_x) / $dbu}] \
+    [expr {double($centre_y) / $dbu}]]
+
   global_placement -timing_driven -density $place_density
   write_db $pnr_dir/4_1_global.odb
   exit
@@ -216,6 +263,9 @@ foreach corner [dict keys $corner_libs] {
   puts $report [format "hold at %s: worst slack %.3f ns" $corner [sta::worst_slack -corner $corner -min]]
 }
 puts $report [macro_clock_count $macro_clock_iterms]
+foreach line [concat [bist_paths place] [compare_spread]] {
+  puts $report $line
+}
 close $report
 report_checks -path_delay max -group_path_count 10 -corner slow -format full_clock_expanded \
   > $pnr_dir/reports/place_setup.txt

@@ -116,3 +116,147 @@ proc router_markers {report_file} {
   }
   return [list $violations $edge_markers]
 }
+
+# memory self-test paths at slow
+# The broadcast ends at the BIST inputs of the macros, the compare at each
+# wrapper's fail flag, and the capture at the sequencer's registers fed from
+# the pin registers. Each group's worst paths go to reports/STAGE_bist.txt.
+proc bist_paths {stage} {
+  global pnr_dir bist_unit
+  set block [ord::get_db_block]
+  set broadcast {}
+  set flags {}
+  set pin_registers {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {[string match A_BIST_* $name] && $name ne "A_BIST_CLK" && [$iterm isInputSignal]} {
+        lappend broadcast "[$inst getName]/$name"
+      }
+    }
+    set wrapper [string map {.memory.u_macro ""} [$inst getName]]
+    lappend flags {*}[get_cells -quiet "$wrapper.bist_fail*"]
+    lappend pin_registers {*}[get_cells -quiet "$wrapper.read_data*"]
+  }
+  set sequencer [get_cells -quiet "$bist_unit.*"]
+  if {![llength $flags] || ![llength $sequencer]} {
+    return [list "self-test paths: no fail flags or no cells of $bist_unit"]
+  }
+  set groups [dict create \
+    broadcast [list -to [get_pins $broadcast]] \
+    compare [list -from $pin_registers -to $flags] \
+    capture [list -from $pin_registers -to $sequencer]]
+  set report [open $pnr_dir/reports/${stage}_bist.txt w]
+  set parts {}
+  dict for {group selection} $groups {
+    set paths [find_timing_paths {*}$selection -path_delay max -corner slow -group_path_count 1]
+    if {![llength $paths]} {
+      lappend parts "$group none"
+      continue
+    }
+    lappend parts [format "%s %.3f ns" $group [get_property [lindex $paths 0] slack]]
+    puts $report "$group paths"
+    close $report
+    report_checks {*}$selection -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded \
+      >> $pnr_dir/reports/${stage}_bist.txt
+    set report [open $pnr_dir/reports/${stage}_bist.txt a]
+  }
+  close $report
+  return [list "self-test paths at slow, worst slack: [join $parts {, }]"]
+}
+
+# compare cells of each macro
+# The compare is every cell on a path from the pin register to the fail flag
+# of its wrapper, found as the cells that lie both behind the pin register and
+# ahead of the flag, buffers of repair included. Each is measured from the
+# macro's pin edge, beside the macro or off its ends.
+proc logic_cone {nets forward} {
+  set cone [dict create]
+  while {[llength $nets] && [dict size $cone] < 50000} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {($forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]) || [dict exists $cone [$inst getName]]} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [string match sg13g2_tie* [$master getName]]} {
+        continue
+      }
+      dict set cone [$inst getName] $inst
+      foreach next [$inst getITerms] {
+        if {($forward ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"} {
+          lappend nets [$next getNet]
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+# fail flag, pin register and compare cells of a macro's wrapper
+proc compare_parts {macro} {
+  set block [ord::get_db_block]
+  set wrapper [string map {.memory.u_macro ""} [$macro getName]]
+  set flag {}
+  set pin_register {}
+  foreach inst [$block getInsts] {
+    if {[string match "$wrapper.bist_fail*" [$inst getName]]} {
+      set flag $inst
+    } elseif {[string match "$wrapper.read_data*" [$inst getName]]} {
+      lappend pin_register $inst
+    }
+  }
+  if {$flag eq {} || ![llength $pin_register]} {
+    error "no fail flag or pin register in $wrapper"
+  }
+  set outputs {}
+  foreach inst $pin_register {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend outputs [$iterm getNet]
+      }
+    }
+  }
+  set ahead [logic_cone [list [[$flag findITerm D] getNet]] 0]
+  set behind [logic_cone $outputs 1]
+  set compare {}
+  dict for {name inst} $ahead {
+    if {[dict exists $behind $name]} {
+      lappend compare $inst
+    }
+  }
+  return [dict create wrapper $wrapper flag $flag pin_register $pin_register compare $compare]
+}
+
+proc compare_spread {} {
+  global macro_clock_pins
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lines {}
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set parts [compare_parts $macro]
+    dict with parts {}
+    set box [$macro getBBox]
+    set pin_box [[$macro findITerm [lindex $macro_clock_pins 0]] getBBox]
+    set edge [expr {[$pin_box yMin] - [$box yMin] < [$box yMax] - [$pin_box yMax] ? [$box yMin] : [$box yMax]}]
+    set distances {}
+    foreach inst [concat [list $flag] $compare] {
+      set cell [$inst getBBox]
+      set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+      set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+      lappend distances [expr {(max(0, [$box xMin] - $x, $x - [$box xMax]) + abs($y - $edge)) / double($dbu)}]
+    }
+    set sorted [lsort -real [lrange $distances 1 end]]
+    lappend lines [format "compare of %s: %d cells, half within %.0f um and all within %.0f um of the pin edge,\
+      fail flag at %.0f um" $wrapper [llength $sorted] [lindex $sorted [expr {[llength $sorted] / 2}]] \
+      [lindex $sorted end] [lindex $distances 0]]
+  }
+  return $lines
+}

@@ -65,6 +65,7 @@ set scan_chains 8
 set scan_out_gate_cell sg13g2_and2_2
 set scan_strip_height 40.0
 set tie_fanout 8
+set bist_fence_utilization 0.5
 set synchronizer_patterns {*_sync *sync_2ff* *reset_sync*}
 
 # spare cells
@@ -96,7 +97,9 @@ set clock_max_skew 0.15
 # clock pin, so both ride the advanced macro tree.
 set macro_clock_pins {A_CLK A_BIST_CLK}
 set clock_delay_buffer sg13g2_buf_4
-set macro_clock_advance 1.0
+# The advance settles between 1.0 and 1.16 ns at slow. Below 1.0 ns the
+# fast corner kept 0.3 ns, and hold repair at the macro inputs grew sixfold.
+set macro_clock_advance 1.08
 set macro_clock_tolerance 0.08
 set hold_margin 0.1
 set setup_margin 0.8

@@ -7,6 +7,9 @@ set die_notch_corner {1464.48 895.86}
 # spare groups of the released layout, as its committed table gives them
 set spare_table [file join [file dirname $flow_dir] doc integration spares_fdpch.csv]
 
+# memory self-test sequencer, placed at the centroid of the macros
+set bist_unit u_mem_bist
+
 # units that get a spare group at their centre
 set spare_units {u_despreader u_combiner u_sir_unit u_cfg_regs u_pass_scheduler}
 

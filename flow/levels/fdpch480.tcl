@@ -8,6 +8,9 @@ set die_notch_corner {1511.04 922.32}
 # spare groups of the released layout, as its committed table gives them
 set spare_table [file join [file dirname $flow_dir] doc integration spares_fdpch480.csv]
 
+# memory self-test sequencer, placed at the centroid of the macros
+set bist_unit u_fdpch.u_mem_bist
+
 # units that get a spare group at their centre
 set spare_units {u_fdpch.u_despreader u_fdpch.u_combiner u_fdpch.u_sir_unit u_fdpch.u_cfg_regs u_fdpch.u_pass_scheduler}
 

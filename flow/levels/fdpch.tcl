@@ -1,8 +1,9 @@
 # outline
-# The die and notch corner are the release 1.2 figures, which integration
-# holds. The sizing rule still runs and reports its drift from them.
-set die_size {2440.80 1625.40}
-set die_notch_corner {1464.48 895.86}
+# The release 1.2 L (2,440.80 by 1,625.40 um, notch corner 1,464.48 895.86)
+# scaled by 1.0035 for the memory self-test, the largest L of its proportions
+# on the site and row grid within the die-area goal of 4,000,000 um2.
+set die_size {2449.44 1632.96}
+set die_notch_corner {1469.76 899.64}
 
 # spare groups of the released layout, as its committed table gives them
 set spare_table [file join [file dirname $flow_dir] doc integration spares_fdpch.csv]

@@ -1,9 +1,9 @@
 # outline
-# The L that the sizing rule gave the first synthesis (438 rows), kept as
-# figures once the first placement projected 51.3% after the tree and
-# repairs. Integration holds them from here on.
-set die_size {2518.08 1678.32}
-set die_notch_corner {1511.04 922.32}
+# The L of release 1.6 (2,518.08 by 1,678.32 um, notch corner 1,511.04
+# 922.32) scaled by 1.006 for the memory self-test. The routed layout at
+# 1.005 came to 52.1%, and at 1.006 to 51.8%.
+set die_size {2532.96 1689.66}
+set die_notch_corner {1520.16 926.10}
 
 # spare groups of the released layout, as its committed table gives them
 set spare_table [file join [file dirname $flow_dir] doc integration spares_fdpch480.csv]

@@ -39,11 +39,11 @@ ci:
 include checks.mk
 include spares.mk
 
-# footprint of the fdpch abstract against release 1.2, which release 1.4 kept
+# footprint of the fdpch abstract against release 1.8, the release 1.2 L scaled for the memory self-test
 # Outline, pins and obstructions must match byte for byte. The antenna
 # figures follow the wires and gates behind each pin, so they are left out of
 # the comparison and their changes are counted.
-RELEASE_LEF := doc/integration/fdpch_release_1_2.lef
+RELEASE_LEF := doc/integration/fdpch_release_1_8.lef
 FOOTPRINT_DIR := $(CHECK_DIR)/footprint
 
 check-footprint: $(VIEWS)
@@ -51,13 +51,13 @@ check-footprint: $(VIEWS)
 	$(call check_input,$(RELEASE_LEF))
 	@mkdir -p $(FOOTPRINT_DIR)
 	grep -v -e '^#' -e 'ANTENNA' $(VIEWS_DIR)/fdpch.lef > $(FOOTPRINT_DIR)/layout.lef
-	grep -v -e '^#' -e 'ANTENNA' $(RELEASE_LEF) > $(FOOTPRINT_DIR)/release_1_2.lef
-	cmp $(FOOTPRINT_DIR)/layout.lef $(FOOTPRINT_DIR)/release_1_2.lef
-	@grep -v '^#' $(RELEASE_LEF) > $(FOOTPRINT_DIR)/antenna_1_2.lef
+	grep -v -e '^#' -e 'ANTENNA' $(RELEASE_LEF) > $(FOOTPRINT_DIR)/release.lef
+	cmp $(FOOTPRINT_DIR)/layout.lef $(FOOTPRINT_DIR)/release.lef
+	@grep -v '^#' $(RELEASE_LEF) > $(FOOTPRINT_DIR)/antenna_release.lef
 	@grep -v '^#' $(VIEWS_DIR)/fdpch.lef > $(FOOTPRINT_DIR)/antenna_layout.lef
-	@echo "antenna lines changed since release 1.2: $$(diff $(FOOTPRINT_DIR)/antenna_1_2.lef \
+	@echo "antenna lines changed since release 1.8: $$(diff $(FOOTPRINT_DIR)/antenna_release.lef \
 	    $(FOOTPRINT_DIR)/antenna_layout.lef | grep -c '^>.*ANTENNA')"
-	@echo "PASS: outline, pins and obstructions of the abstract equal those of releases 1.2 and 1.4"
+	@echo "PASS: outline, pins and obstructions of the abstract equal those of release 1.8"
 
 # whole sign-off of both levels, each with the project's own checks
 # The levels build and sign off side by side, each with its own share of the cores.

@@ -63,28 +63,58 @@ L is
 and ``flow/floorplan.tcl`` solves this for H, then puts the core edges on the
 site and row grid.
 
-Since release 1.4 the outline is no longer sized again from the netlist. The
-die (2,440.8 um by 1,625.4 um) and the notch corner (1,464.48 um, 895.86 um)
-are the release 1.2 figures, set in ``flow/settings.tcl``, because chip
-integration holds that footprint. The 33 flops of ``INPUT_WAIT`` add about
-2,100 um2 after scan, so the rule above now gives 425 rows where the layout
-has 424, and a die of about 3,979,600 um2, over the goal, with pins, grid and
-abstract moved. The floorplan stage still evaluates the rule and reports its
-row count beside the fixed one (``reports/floorplan.txt``). Every edge is
-worked out from the core corner in whole sites and rows, as the rule did, so
-macros and pins fall on exactly the grid points of release 1.2, and the stage
-stops if a fixed figure is off that grid.
+Since release 1.4 the outline is no longer sized again from the netlist.
+Each level's die and notch corner are fixed in ``flow/levels/LEVEL.tcl``,
+because chip integration holds the footprint, and the floorplan stage only
+evaluates the rule and reports its row count beside the fixed one
+(``reports/floorplan.txt``). Every edge is worked out from the core corner in
+whole sites and rows, as the rule did, and the stage stops if a fixed figure
+is off that grid.
 
-``fdpch480`` has an outline of its own, fixed in
-``flow/levels/fdpch480.tcl``. Its first synthesis (38,838 cells, 836,498 um2
-of cells and 146,923 um2 of scan growth) gave the rule's L of 2,518.0 um by
-1,678.7 um (438 rows), on the grid a die of 2,518.08 um by 1,678.32 um with
-the notch corner at 1,511.04 um, 922.32 um, or 4,226,144 um2 against the
-die-area goal of 4,400,000 um2. Its first placement held 1,029,425 um2 of
-cells. That placement already repairs setup to the full margin, so 3.5% of
-growth to the routed layout was assumed, which projected 51.3%, and the
-figures were fixed. The routed layout of run record 14 holds 1,084,971 um2
-(5.4% over the placement), 51.9%.
+Releases 1.2 to 1.7 of ``fdpch`` kept the die of 2,440.80 um by 1,625.40 um
+with the notch corner at 1,464.48 um, 895.86 um (3,967,276 um2). The memory
+self-test of release 1.8 adds 15,884 um2 of synthesized cells and 1,117 um2
+of scan growth, and its routed layout on that footprint would exceed 52%.
+The L is therefore scaled as a whole, width, height and notch corner by the
+same factor, each figure rounded to the grid. The scale 1.0035 gives the
+largest such L within the die-area goal of 4,000,000 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Notch corner (um)
+     - Die area (um2)
+     - Core L (um2)
+     - Rows
+   * - ``fdpch``
+     - 2,449.44 by 1,632.96
+     - 1,469.76, 899.64
+     - 3,999,838
+     - 3,193,402
+     - 426
+   * - ``fdpch480``
+     - 2,532.96 by 1,689.66
+     - 1,520.16, 926.10
+     - 4,279,841
+     - 3,415,454
+     - 441
+
+At 52% that core holds 994,075 um2 of cells beside the macros, and the
+routed release 1.8 layout of ``fdpch`` has 1,004,111 um2 (52.31%). That
+layout would need a scale of 1.0068 to hold 52%, a die of 4,022,452 um2, over
+the goal. The layout keeps the goal's outline, and its utilization stays
+open until the cells shrink by about 10,000 um2.
+
+``fdpch480`` got its outline from the rule at its first synthesis, 2,518.08
+um by 1,678.32 um with the notch corner at 1,511.04 um, 922.32 um (438 rows,
+4,226,144 um2), and held it to release 1.7 at 51.8% routed. The first form
+of the self-test routed at 52.4% on it, at 52.1% scaled by 1.005 and at
+51.8% scaled by 1.006, so the scale 1.006 is taken, 4,279,841 um2 against its goal of
+4,400,000 um2. The macros, pins and spare groups of both levels follow the
+new outlines through the scripts' queries, and the spare tables were derived
+again (*Spare cells*).
 
 H has a floor of 1,345 um. Bank 2 and its halo must lie under the notch,
 so 0.4 W = 0.6 H must be at least 784.48 + 20 um, which needs H of 1,341 um.
@@ -267,9 +297,9 @@ the first stage of a reset synchronizer, counts as constrained, as it does in
 sign-off. Every stage also stops if the SDC reads with a warning, such as a
 constraint that matches nothing.
 
-The tree stage clocks the SRAMs about 1.0 ns ahead of the registers (see
+The tree stage clocks the SRAMs about 1.1 ns ahead of the registers (see
 *Clock trees*). With ideal clocks the macro read paths would miss that
-advance, so placement gives the macro clock pins the same advance as an
+advance, so placement gives both clock pins of every macro the same advance as an
 ideal latency, and both its timing and its repair see those paths as the
 tree will build them. Setup is repaired to the level's margin. ``fdpch480``
 must place at +0.8 ns, the sign-off goal of +0.5 ns and the 0.3 ns that
@@ -291,6 +321,59 @@ region the placement read -0.20 ns, and the same region given as a guide
 was placed as a fence, at +0.39 ns. The flow therefore leaves the
 correlators to the placer (run record 14).
 
+Memory self-test
+~~~~~~~~~~~~~~~~
+
+The sequencer ``u_mem_bist`` drives the BIST inputs of all seven macros, so
+its registers are held in a square fence at the centroid of the macro
+centres, sized for half of its area to be cells. On both levels that point
+lies in the open rows south-west of the inner corner (1,263 um, 696 um on
+``fdpch``, 1,313 um, 720 um on ``fdpch480``). Synthesis keeps names only on
+registers, so the fence holds the sequencer's 54 registers, and its logic
+follows them. The fence made no difference to the routed area of ``fdpch``
+(1,001,200 um2 without it against 1,001,554 um2 with it, on the first form of
+the sequencer).
+
+Each macro's compare and fail flag are inside its ``sram_sp`` wrapper, after
+the pin register. The placement report finds the compare by connectivity, as
+the cells behind the pin register and ahead of the flag, and gives for every
+macro how far its cells and flag lie from the macro's pin edge. Left free,
+the placer puts the flags 510 um to 860 um from the pin edge, toward the
+sequencer and the status register, and strings the reduction along the way.
+Half of each compare lies within 80 um of the edge for the right pair, the
+partial sums and the user state, and 490 um to 760 um away for the left pair
+and the path table (``fdpch``). Two layouts of ``fdpch`` held the
+compare at the pin edge instead, in a fence 25 um deep along the macro's pin
+edge inside the read channel. The table sets them against the same layout
+left free, all three with the first form of the sequencer and the earlier
+advance window (*Clock trees*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Held at the pin edge
+     - After the tree
+     - Routed setup at slow
+     - Utilization
+   * - compare and flag
+     - +0.507 ns
+     - -0.641 ns, 213 slew violations
+     - 53.2%
+   * - flag alone
+     - +0.078 ns
+     - -1.023 ns at global route
+     - 53.2% at global route
+   * - nothing (kept)
+     - +0.970 ns
+     - +1.023 ns
+     - 52.4%
+
+The held layouts failed on the read paths of banks 2 and 3, from ``A_DOUT``
+to the pin register (-0.64 ns on ``u_sbuf_bank2.read_data[42]``), because
+the compare and its wires crowd the 50 um of rows in the right pair's read
+channel. The compare has over 2.5 ns of slack at slow wherever the placer
+puts it, so it is left free and only reported.
+
 Setup repair sizes up cells beside the worst paths too. Once it has run,
 ``repair_timing -recover_power 100`` gives the slack that those cells do not
 need back as area. Legalization after that recovery can stretch a net that
@@ -311,7 +394,11 @@ cells*). The mix of a group is ``flow/spare_cells.csv``. A level whose spare
 table is committed (``spare_table`` in ``flow/levels/LEVEL.tcl``, the table of
 *Spare cells* in :doc:`checks`) gets its groups at the lower left corners that
 the table gives, so that a new layout on a released outline keeps them in
-place (release 1.7). The search below made the tables of release 1.6. A group is packed
+place (release 1.7). The search below made the tables of release 1.6, and
+those of release 1.8 on the scaled outlines, where groups of the old tables
+fell off the rows (``make spare-table`` on the routed layout of each level,
+with ``spare_table`` empty). On ``fdpch`` it makes 23 groups, and every row
+lies within 376.9 um of one. A group is packed
 into a block three rows high and 24 um wide, widest cells first into the
 shortest row. The script finds the rows (cut around the macro halos, so the
 notch and the halos have none), the centres of the named units and the free
@@ -368,17 +455,26 @@ the input of a leaf buffer of the macro tree, whose nets are the longest. Clock 
 copied, so each gate keeps its own branch and its registers. The ``pclk``
 domain gets its tree behind the clock mux ``u_pclk_mux``.
 
-The SRAMs read and write on a clock that arrives about 1.0 ns before the
-mean register clock at the slow corner. The advance is sized from the input
-hold of the macros at the slow corner, up to 1.06 ns on ``A_DIN``, and their
-input setup still keeps over 6 ns. The tree builder ignores latencies that
-are set on pins, so the macro clock pins are taken off the clock before the
-register tree is built. They then get a tree of their own from the clock
-port, behind the buffer ``macro_clock_root``. Buffer stages are added at the
-root of whichever tree is early until the mean advance at the slow corner is
-1.0 ns within 0.08 ns. Both trees are made of buffers, so the advance shrinks
-with the cell delays at the fast corner, to about 0.4 ns against a fast-corner
-input hold of 0.41 ns, and hold repair covers what is left there.
+The tree stage sets the clock of the SRAMs 1.0 ns to 1.16 ns before the
+mean register clock at the slow corner. The advance is sized from the
+input hold of the macros at the slow corner, up to 1.06 ns on ``A_DIN``, and
+their input setup still keeps over 6 ns. From release 1.8 each macro's
+``A_BIST_CLK`` shares the net of its ``A_CLK``. The Liberty times the BIST
+inputs from ``A_BIST_CLK`` and ``A_DOUT`` from ``A_CLK`` alone, so both pins
+take the same branch, and every step below handles the 14 pins together. The
+tree builder ignores latencies that are set on pins, so the macro clock pins
+are taken off the clock before the register tree is built. They then get a
+tree of their own from the clock port, behind the buffer
+``macro_clock_root``. Buffer stages are added at the root of whichever tree
+is early until the mean advance at the slow corner is 1.08 ns within
+0.08 ns. Both trees are made of buffers, so the advance shrinks with the
+cell delays at the fast corner, to about 0.4 ns against a fast-corner input
+hold of 0.41 ns, and hold repair covers what is left there. The window used
+to be 1.0 ns within 0.08 ns. A release 1.8 layout of ``fdpch`` on its new
+outline settled at 0.92 ns there, 0.29 ns at fast, and its tree stage took 1,271 hold
+cells (9,925 um2), 828 of them in front of ``A_DIN`` and ``A_BM``, against 137
+in release 1.7. With the window above 1.0 ns it took 1,013 (7,913 um2), and
+``fdpch480`` 586 against 1,328 (both on the first form of the sequencer).
 
 Before the trees, every port that switches gets a buffer, and each scan input
 gets the approved delay cell as well. In shift mode the ``pclk`` registers
@@ -465,8 +561,10 @@ Finishing
 Parasitics are extracted with the flow platform's rules, whose one model
 serves both corners, and written as ``LEVEL.spef``. The constraints are read
 again on the routed tree, and the report gives setup and hold at both
-corners, the macro clock advance, the worst hold slack at the macro inputs
-and the slew, capacitance and fanout violators. The paths into the macro
+corners, the macro clock advance, the worst hold slack at the macro inputs,
+the worst slack at slow of the self-test's broadcast, compare and capture
+(paths in ``reports/final_bist.txt``) and the slew, capacitance and fanout
+violators. The paths into the macro
 inputs at both corners are in ``reports/final_macro_hold.txt``.
 
 The GDS is merged by KLayout (``scripts/merge_gds.py``) from ``final.def``,

@@ -376,7 +376,10 @@ puts it, so it is left free and only reported.
 
 Setup repair sizes up cells beside the worst paths too. Once it has run,
 ``repair_timing -recover_power 100`` gives the slack that those cells do not
-need back as area. Legalization after that recovery can stretch a net that
+need back as area. The recovery takes ``-skip_remap -skip_pin_swap`` as well,
+because on the release 1.8 netlist of ``fdpch`` it otherwise rebuilt 373
+gates, which the placed netlist's proof against the synthesized one must not
+meet. Legalization after that recovery can stretch a net that
 the recovery left with a small driver, so where the placed slack is then
 under the level's margin the stage repairs setup once more without a
 recovery (release 1.7's ``fdpch480`` with its released spare groups read

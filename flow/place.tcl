@@ -158,7 +158,7 @@ repair_design
 repair_timing -setup -skip_remap -skip_pin_swap -copy_registers off -setup_margin $place_setup_margin
 # Setup repair sizes up cells off the worst paths too. Giving their slack back
 # as area here took about 10,000 um2 (0.3 % of the core) from the final layout.
-repair_timing -recover_power 100 -setup_margin $place_setup_margin
+repair_timing -recover_power 100 -skip_remap -skip_pin_swap -setup_margin $place_setup_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -102,10 +102,10 @@ largest such L within the die-area goal of 4,000,000 um2:
      - 441
 
 At 52% that core holds 994,075 um2 of cells beside the macros, and the
-routed release 1.8 layout of ``fdpch`` has 1,004,111 um2 (52.31%). That
-layout would need a scale of 1.0068 to hold 52%, a die of 4,022,452 um2, over
-the goal. The layout keeps the goal's outline, and its utilization stays
-open until the cells shrink by about 10,000 um2.
+routed release 1.8 layout of ``fdpch`` has 998,236 um2 (52.13%). That
+layout would need a scale of 1.0059 to hold 52%, with 427 rows and a die of
+4,018,524 um2, over the goal. The layout keeps the goal's outline, and its
+utilization stays open until the cells shrink by about 4,200 um2.
 
 ``fdpch480`` got its outline from the rule at its first synthesis, 2,518.08
 um by 1,678.32 um with the notch corner at 1,511.04 um, 922.32 um (438 rows,

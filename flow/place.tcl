@@ -29,8 +29,8 @@ if {$step eq "global"} {
   }
 
   # self-test sequencer at the centroid of the macros
-  # Its broadcast reaches every macro, so its cells are held in a square at
-  # the centroid of the macro centres, sized for bist_fence_utilization.
+  # Its broadcast reaches every macro, so its registers, the only cells that
+  # keep its name, are held in a square at the centroid of the macro centres.
   set block [ord::get_db_block]
   set macro_centres {}
   set bist_cells {}

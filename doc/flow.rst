@@ -102,10 +102,12 @@ largest such L within the die-area goal of 4,000,000 um2:
      - 441
 
 At 52% that core holds 994,075 um2 of cells beside the macros, and the
-routed release 1.8 layout of ``fdpch`` has 998,236 um2 (52.13%). That
-layout would need a scale of 1.0059 to hold 52%, with 427 rows and a die of
-4,018,524 um2, over the goal. The layout keeps the goal's outline, and its
-utilization stays open until the cells shrink by about 4,200 um2.
+routed release 1.8 layout of ``fdpch`` has 998,236 um2 (52.13%). Its cells
+would fit 52% at a scale of 1.0059, with 427 rows and a die of 4,018,524 um2,
+over the goal, but the layout routed on that outline came to 1,005,589 um2
+(52.15%), since repair varies by several thousand um2 from one outline to the
+next. The layout keeps the goal's outline, and its utilization stays open
+until the cells shrink by at least 4,200 um2.
 
 ``fdpch480`` got its outline from the rule at its first synthesis, 2,518.08
 um by 1,678.32 um with the notch corner at 1,511.04 um, 922.32 um (438 rows,

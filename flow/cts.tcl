@@ -171,11 +171,11 @@ estimate_parasitics -placement
 # long reset nets still broke at sign-off with the margin alone.
 set_max_transition $repair_max_slew [current_design]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -skip_remap -skip_pin_swap -setup_margin $setup_margin
 set before [instance_names]
 repair_timing -hold -hold_margin $hold_margin
 set hold_cells [added_cells $before]
-repair_timing -recover_power 100 -setup_margin $setup_margin
+repair_timing -recover_power 100 -skip_remap -skip_pin_swap -setup_margin $setup_margin
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 check_placement -verbose

@@ -19,6 +19,12 @@ set spare_units {u_despreader u_combiner u_sir_unit u_cfg_regs u_pass_scheduler}
 # and the tree stage to the full margin, as in release 1.4.
 set place_setup_margin 0.0
 
+# setup margin of the tree stage's repair
+# Release 1.7 kept +0.896 ns at sign-off against the goal of +0.5 ns with a
+# margin of 0.8 ns, and the self-test's cells leave no room under 52% at the
+# die-area goal for the cells that the last 0.1 ns of that margin costs.
+set setup_margin 0.7
+
 # placed setup slack at slow that the layout must reach before the tree
 # The plan's rule, 5% of the period, as in release 1.4.
 set place_setup_goal -0.43

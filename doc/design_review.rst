@@ -1067,9 +1067,9 @@ notes on benches, mutants and the lock (M).
        and the path table is idle. The two output registers drain under the
        stream rules, and a sink that holds ``tready`` low delays the test
        until it resumes or a core reset ends the wait.
-     - bench step ``mbist_queued`` at both levels (a start with records
-       queued and the sink stalled, every record checked against the model,
-       the result read after the sink resumes)
+     - main bench run ``core_reset`` at both levels, case ``mbist_traffic``
+       (a start with records queued and the sink stalled, every record
+       checked against the model, the result read after the sink resumes)
    * - M2
      - high
      - About 10,000 um2 of test logic against about 3,200 um2 free under
@@ -1095,8 +1095,9 @@ notes on benches, mutants and the lock (M).
      - The compare works on four 16-bit groups (even and odd bits of each
        half), each with its own expected bit, by all-ones and all-zeros
        reductions.
-     - bench step ``mbist_clean`` passing at both levels, and ``make
-       check-mbist-faults`` finding a stuck mask bit in every macro
+     - the clean test of the main bench run ``registers`` at both levels, and
+       ``make check-mbist-faults`` finding a stuck mask bit of either half in
+       every macro
    * - M4
      - high
      - A core reset in the middle of a test (in the descending element of
@@ -1105,12 +1106,23 @@ notes on benches, mutants and the lock (M).
        At the next boundary every cell took the all-ones words as enabled
        paths with a delay of 511, passes ran on paths that software never
        enabled, and ``PATH`` reads returned values never written.
-     - The start clears the 96 valid flops. After any test, completed or
-       ended by a core reset, the memory words are undefined and the valid
-       flops clear (:doc:`spec`, *Resets and the test*).
-     - bench step ``mbist_core_reset`` at both levels (a core reset in the
-       middle of a test, then traffic without ``PATH`` writes: no pass, no
-       record, ``PATH`` reads 0)
+     - A test holds the 96 valid flops clear from its start. After any test,
+       completed or ended by a core reset, the memory words are undefined and
+       the valid flops clear (:doc:`spec`, *Resets and the test*).
+     - main bench run ``core_reset`` at both levels, case ``mbist_traffic``
+       (a core reset in the middle of a test, then traffic without ``PATH``
+       writes: no pass, no record, ``PATH`` reads 0)
+   * - M5
+     - high
+     - Found by ``make check-mbist-faults`` on the first RTL, after the
+       review: the mask element's second write offered the lower half the
+       complement that it already held, so a lower mask bit stuck at 1
+       rewrote an equal value and was missed in all seven macros (217 of 224
+       planted faults found).
+     - The second write offers the lower half the background, from a data
+       net for each half (:doc:`spec`, *Algorithm*).
+     - ``make check-mbist-faults`` at both levels, 352 of 352 planted faults
+       found
 
 The review also noted the following, and the plan takes each in:
 

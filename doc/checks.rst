@@ -543,9 +543,12 @@ Footprint
 ---------
 
 ``make check-footprint``, which ``make signoff`` runs after the own checks,
-compares the LEF abstract of the views with that of release 1.2
-(``doc/integration/fdpch_release_1_2.lef``) by ``cmp``, with comment and
-antenna lines left out of both. Outline, pins, their shapes and layers and
+compares the LEF abstract of the views with that of release 1.8
+(``doc/integration/fdpch_release_1_8.lef``, the scaled L that the chip's
+next full-mask set takes) by ``cmp``, with comment and antenna lines left
+out of both. Releases 1.2 to 1.7 held ``fdpch`` to the release 1.2 abstract,
+which ``doc/integration/fdpch_release_1_2.lef`` keeps, and the check fails
+on it with the release 1.8 layout. Outline, pins, their shapes and layers and
 the obstructions must be identical. The antenna figures of a pin follow the
 wires and gates behind it, so they change with every new layout, and the
 target prints how many antenna lines changed (499 of them on the release 1.4

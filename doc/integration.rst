@@ -13,8 +13,8 @@ pins are its TopMetal1 straps. Nothing of either block is drawn on
 TopMetal2, which belongs to the chip. The two top cells have their own
 names, so both products can stand on one chip.
 
-The tables below come from the views of the release 1.6 layouts, built from a
-clean checkout and signed off in run record 14. They are written by ``make
+The tables below come from the views of the release 1.8 layouts, built from a
+clean checkout and signed off in run record 16. They are written by ``make
 views LEVEL=fdpch`` or ``LEVEL=fdpch480`` and copied into
 ``doc/integration/LEVEL`` by ``make integration-tables``, so they are
 regenerated from any later layout. Figures in the text name their run.
@@ -30,19 +30,19 @@ Products and databases
      - Users
      - Die (um)
      - Database
-   * - ``fdpch480``, release 1.6
+   * - ``fdpch480``, release 1.8
      - ``fdpch480``
      - 0 to 479
-     - 2,518.08 by 1,678.32
-     - the release 1.6 layout, rebuilt by ``make signoff`` from release
-       1.6's commit
-   * - ``fdpch``, release 1.6
+     - 2,532.96 by 1,689.66
+     - the release 1.8 layout, rebuilt by ``make signoff`` from release
+       1.8's commit
+   * - ``fdpch``, release 1.8
      - ``fdpch``
      - 0 to 239
-     - 2,440.80 by 1,625.40
-     - a new layout of the revision 1 sources on the release 1.4 footprint,
-       the base of the next full-mask set of the 240-handset die, rebuilt by
-       ``make signoff`` from release 1.6's commit
+     - 2,449.44 by 1,632.96
+     - the release 1.8 layout on its scaled L, the base of the next
+       full-mask set of the 240-handset die, rebuilt by ``make signoff``
+       from release 1.8's commit
    * - ``fdpch`` in the fab, release 1.5
      - ``fdpch``
      - 0 to 239 (and the erratum below)
@@ -51,10 +51,12 @@ Products and databases
        signed off from a checkout of release 1.5's commit ``44b5c75`` on its
        own, with that commit's limits
 
-The die in the fab and the release 1.6 ``fdpch`` share the footprint (outline,
-pins, supply pins and obstructions) and the function (revision 1), so the
-chip's top level takes either abstract. Their GDS, netlists, parasitics and
-timing models differ. Release 1.5's views, with the masks that revision 1
+Release 1.8 adds the memory self-test, whose cells do not fit under 52% on
+the footprint of the die in the fab, so both products have larger outlines
+than in release 1.7 (see below). The die in the fab keeps its own footprint
+and function (revision 1) and has no memory self-test. Its abstract no
+longer fits the release 1.8 ``fdpch``, so the chip's next full-mask set
+takes the new abstract. Release 1.5's views, with the masks that revision 1
 remade (Metal1 to Metal5 and Via1 to Via4) and the digest of release 1.4
 they were listed against, are written by ``make rev1-views`` at that commit.
 A later metal-only change of that die starts from that commit and brings its
@@ -121,38 +123,42 @@ to 511 did not change. The same bench on the release 1.6 sources got
 ``pslverr`` at 0x2F00 and 0x3DF0. Only the RTL was simulated, not the
 netlist of the die.
 
-``fdpch`` at release 1.6
+``fdpch`` at release 1.8
 ------------------------
 
-- The outline, the pins (shapes, layers and order), the supply pins and the
-  obstructions of the LEF abstract are those of releases 1.2 to 1.5. ``make
-  check-footprint`` compares them with the release 1.2 abstract by ``cmp``.
-  The antenna figures of the pins (``ANTENNAGATEAREA``,
-  ``ANTENNADIFFAREA``, ``ANTENNAPARTIAL*`` and ``ANTENNAMAX*``) follow the
-  wires and gates behind each pin, so 467 antenna lines differ from release
-  1.2, and the chip's antenna check must read the new abstract.
+- The outline is release 1.2's L scaled by 1.0035 in both directions: 2,449.44
+  by 1,632.96 um with the notch corner at 1,469.76, 899.64 um, a bounding
+  box of 3,999,838 um2 against the die-area goal of 4,000,000 um2. It is
+  the largest L of the mission's proportions on the site and row grid
+  within the goal (:doc:`flow`, *Sizing*). The macros, read channels and
+  pin edges follow the scripts' queries as before, so every pin keeps its
+  edge, layer and order, at positions scaled with the edge. ``make
+  check-footprint`` compares the outline, pins and obstructions of the
+  abstract with ``doc/integration/fdpch_release_1_8.lef`` by ``cmp``, and
+  the chip's next full-mask set takes this abstract.
 - The GDS, the scan-inserted netlist, the SPEF, the timing models of both
   modes and the scan chain list are new. The SDC of both modes is unchanged.
 - The layout carries 23 spare cell groups (:doc:`spec`, *Spare cells*),
-  listed by ``make views`` in ``spares.csv`` (instance, cell, group, place
-  and orientation of each spare) and ``spare_groups.csv`` (one line a group),
-  and in the table below. A later metal-only change rewires them on Metal1
-  to Metal5 and vias, with base layers and fill as they are. A change in the
-  ``pclk`` domain needs a spare flop's clock pin rewired from its
-  ``clk_core`` leaf.
+  placed on the new outline and listed by ``make views`` in ``spares.csv``
+  (instance, cell, group, place and orientation of each spare) and
+  ``spare_groups.csv`` (one line a group), and in the table below. A later
+  metal-only change rewires them on Metal1 to Metal5 and vias, with base
+  layers and fill as they are. A change in the ``pclk`` domain needs a spare
+  flop's clock pin rewired from its ``clk_core`` leaf.
 
 .. csv-table::
    :file: integration/fdpch/spare_groups.csv
    :header-rows: 1
 
-``fdpch480`` at release 1.6
+``fdpch480`` at release 1.8
 ---------------------------
 
-- The outline is its own L, 3:2 with the notch of 0.4 W by 0.45 H, sized
-  from its first synthesis and placement (:doc:`flow`, *Sizing*). The
-  macros, read channels and pin edges follow ``fdpch``'s, and the pins keep
-  the same order on each edge.
-- Its 24 spare cell groups are listed as ``fdpch``'s.
+- The outline is release 1.6's L scaled by 1.006: 2,532.96 by 1,689.66 um
+  with the notch corner at 1,520.16, 926.10 um, a bounding box of 4,279,841
+  um2 against the die-area goal of 4,400,000 um2. The macros, read channels
+  and pin edges follow ``fdpch``'s, and the pins keep the same order on
+  each edge.
+- Its 23 spare cell groups are listed as ``fdpch``'s.
 
 .. csv-table::
    :file: integration/fdpch480/spare_groups.csv

@@ -71,3 +71,123 @@ to about 3,188,900 um2 (0.68%, 0.34% in each direction), a die of about
 ``fdpch480``'s to about 3,397,000 um2, a die of about 4,254,000 um2 against
 4,400,000 um2. The outline of each level is taken from its first placement
 with the test and given in the integration notes.
+
+Design
+------
+
+``mem_bist`` holds one count of the test's 12,288 operations and decodes
+element, word and phase from it, because every element starts on a multiple
+of 512 operations. A first form with separate element, phase and address
+counters and two pipeline stages of each toward the compare synthesized
+2,000 um2 larger; the count keeps the first mismatch as the operation two
+behind it, and the register read decodes it. The ``PATH`` valid flops are
+held clear through a ``reset_gate`` of their own while a test runs instead
+of being cleared by the start, which took 1,000 um2 of clear logic off the 96
+flops. The units ahead of the record queue take their reset through another
+``reset_gate`` from the core reset and the sequencer's hold.
+
+Two faults were found and fixed before the layouts were recorded:
+
+- ``make check-mbist-faults`` found 217 of 224 planted faults on the first
+  RTL. The seven misses were a lower mask bit stuck at 1 in each macro: the
+  mask element's second write offered the lower half the inverted
+  background that it already held. The second write now offers the lower
+  half the background from a data net of its own (review M5), and all 352
+  faults are found at both levels.
+- The first layouts showed each macro's BIST write enable high while no
+  test ran, since the idle count decodes to a write, so the kit charged the
+  BIST clock pin of every macro in every cycle (0.527 pJ each at typical,
+  about 0.42 mW for seven). The BIST write and read enables now follow the
+  access, and all three enables are low while no test runs.
+
+Verification
+------------
+
+The main bench of each level runs the test in three of its existing runs,
+after the steps of release 1.7: ``registers`` (every macro's fail flag and
+first mismatch with its expected data inverted, a full test with macro 6
+inverted during which the memory-backed registers are refused and a start
+and an invert write change nothing, then the clean timed test),
+``apb_reset`` (an APB reset during a test and a start in the first
+``pclk`` cycle after an APB reset) and ``core_reset`` (a start in the first
+cycle after a core reset, then the case ``mbist_traffic``: a start with
+records queued and the sink stalled, traffic after the test with ``PATH``
+and ``USER_CTRL`` written again, and a test ended by a core reset followed by
+traffic without paths). ``doc/verification.rst`` lists the steps. The test
+holds the input for exactly 12,293 cycles in every timed test. The port
+digest monitor stops at the mark where each run ended in release 1.7, and
+``make check-digests`` compares that part with release 1.6's digests.
+
+Worst paths of releases 1.7 and 1.8
+-----------------------------------
+
+The paths below come from the sign-off's timing reports of the release run
+of release 1.7 (commit ``dd72c9e``) and of the recorded run of release 1.8,
+functional mode, extracted parasitics and 5% OCV, setup at slow and hold at
+fast. They were read from ``timing/func/<corner>/setup.rpt``, ``hold.rpt``
+and ``sta.tsv`` of each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and release
+     - Worst setup path
+     - Slack
+     - Worst hold path
+     - Slack
+   * - ``fdpch`` 1.7
+     - ``u_sir_unit.read_pointer[0]`` to ``u_sir_unit.v[32]``
+     - +0.896 ns
+     - ``u_pass_scheduler.cells[9].position_now[6]`` to ``read_position[6]``
+     - +0.107 ns
+   * - ``fdpch`` 1.8
+     - port ``scan_en`` to ``u_apb_bridge.write_data[17]`` (SCE)
+     - +1.013 ns
+     - ``u_sir_unit.u_multiplier.low_product[3]`` to ``amp_square[5]``
+     - +0.110 ns
+   * - ``fdpch480`` 1.7
+     - port ``scan_en`` to ``u_apb_bridge.address[6]`` (SCE)
+     - +0.779 ns
+     - ``u_combiner.operand_step[4]`` to ``u_sir_unit.queue_entry[2].data[17]``
+     - +0.082 ns
+   * - ``fdpch480`` 1.8
+     - port ``scan_en`` to ``u_apb_bridge.write_data[14]`` (SCE)
+     - +1.093 ns
+     - ``u_sir_unit.up`` to ``u_record_out.queue_write_data[45]``
+     - +0.107 ns
+
+The ``scan_en`` paths are the port's input delay of 0.4 of the ``clk_core``
+period (3.472 ns) into the scan enable of a ``pclk`` flop, bounded to one
+``clk_core`` period, in the ``path delay`` group. Every worst hold path is a
+direct flop-to-flop connection whose capture clock passes a clock gate.
+
+Why ``fdpch480`` fell from +1.109 ns (release 1.6) to +0.779 ns (release
+1.7): no register-to-register path got worse. Release 1.6's worst path,
+``u_sir_unit.operand_b[8]`` to ``u_multiplier.high_product[26]``, had
++1.419 ns in release 1.7, and the worst register-to-register slack rose to
++1.217 ns. The scan enable path to ``address[6]`` lost 0.978 ns against
+release 1.6 (+1.756 ns). 0.84 ns of it is the scan enable net, which grew
+from six cells over 606 um to ten cells over 1,316 um, two of them hold
+buffers, after 20 more clock-gate test enables joined the tree (263 against
+243, with 18 hold buffers in the tree against two). The other 0.13 ns is
+the later mean clock arrival (2.063 ns to 2.192 ns), to which the port's
+budget is referred, since the new clock gates delay the registers behind
+them. The reports and netlists were read; no layout log confirms why the
+tree was built this way.
+
+Why ``fdpch`` fell from +1.030 ns to +0.896 ns in release 1.7: the worst
+path moved to the SIR unit. Release 1.7 loads ``u`` and ``v`` through the
+new clock gate ``u_start_gate``, so the capture clock of ``v[32]`` arrives
+0.273 ns before the launch clock of ``read_pointer[0]``. The logic between
+the two registers is unchanged. Release 1.6's report does not hold that
+endpoint's path, so the loss of 0.330 ns at it cannot be split between the
+gated capture clock and the placement.
+
+Release 1.8 gains at both levels. At ``fdpch`` the endpoint ``v[32]`` has
++1.222 ns on the scaled outline, where its worst start is now
+``read_pointer[1]``, and the scan enable paths to the bridge are the worst
+left. At ``fdpch480`` the scan enable tree reaches ``address[6]`` with
++1.437 ns (+0.779 ns in release 1.7). Its 2,141 cells hold no hold buffer
+(18 in release 1.7), and the layout's hold repair as a whole placed fewer
+cells once the tree stage settled the macro clock advance between 1.0 and
+1.16 ns (``doc/flow.rst``). The worst is another bridge flop at +1.093 ns.

@@ -31,19 +31,18 @@ The routed `fdpch480`. Its units are marked in
 
 ## Release
 
-Release 1.7 lowers the power of both products by about a third with every
-output port unchanged in every cycle, on the release 1.6 outlines, macro
-places, pin edges and spare groups (run record 15). The sample buffer keeps
-two chips of one half-chip phase in each word, so a read beat takes two
-banks instead of four. Every macro's pin register is clocked only after a
-read, the request registers of the macros load only with an access, and the
-stage and result registers of the SIR unit, combiner, despreader, code
-generator, scheduler and register block are clock gated through the
-`clock_gate` wrapper. Every output port of every testbench run of both
-levels equals release 1.6's, block by block of 1,024 cycles
-(`make check-digests`), and each enable that only saves power has an
-assertion that a planted fault widens. `fdpch` keeps the release 1.4
-footprint.
+Release 1.8 adds a memory self-test of all seven SRAM macros to both
+products, with no new port. A write of `MBIST_CTRL` starts a March C- test
+with solid and checkerboard backgrounds and a mask element through the
+macros' own BIST pins at `clk_core`; `MBIST_STATUS` gives each macro's
+fail flag and `MBIST_FAIL` the first mismatch
+([doc/interface.rst](doc/interface.rst)). The test takes 12,292 cycles
+(107 us) and holds the units ahead of the record queue as a core reset
+does. While no test has been started every port sees what it saw in release
+1.7 in every cycle (`make check-digests`). The test's cells did not fit
+under 52% on the earlier outlines, so both products are on larger Ls of the
+same proportions, `fdpch` at the die-area goal of 4,000,000 um2
+([doc/integration.rst](doc/integration.rst)).
 
 The figures below come from the recorded sign-off of both levels on a clean
 checkout of commit 8fd291a (`make signoff SIGNOFF_FLAGS=--record`): `SIGNOFF

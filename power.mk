@@ -60,3 +60,66 @@ power-breakdown: $(POWER_LOG)
 	    --def $(POWER_LAYOUT)/final.def $(CHECK_LEFS) $(addprefix --liberty ,$(POWER_LIBS)) \
 	    --simulation $(POWER_LOG) --source $(POWER_SOURCE) --prefix "$(CORE_PATH)" --run "$(POWER_RUN)" \
 	    --utilization-max $(UTILIZATION_MAX_PCT) --out $(POWER_TABLES)
+
+# power of one symbol period of full traffic: make -f power.mk LEVEL=fdpch symbol-power
+# The routed netlist runs the workload three times: once to trace the pass count and the macro
+# pins, once to dump the chosen window and once to dump the whole run for the comparison.
+include tools/pnr.mk
+
+SYMBOL_DIR ?= $(BUILD)/symbol_power
+SYMBOL_TABLES ?= $(SYMBOL_DIR)/tables
+SYMBOL_SPEF ?= $(POWER_LAYOUT)/$(SYNTH_TOP).spef
+SYMBOL_SCOPE := fdpch_tb/dut
+SYMBOL_SIGNOFF_LIBS = $(shell sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $(POWER_SIGNOFF)/power/power.tcl | tr -d '"')
+SYMBOL_MACRO_LIBS = $(filter-out %stdcell_typ_1p20V_25C.lib,$(SYMBOL_SIGNOFF_LIBS))
+SYMBOL_FILES = $(abspath $(SIM_CELLS)) $(abspath tb/cells/clock_gates.v) $(filter-out $(SIM_CELLS) tb/cells/clock_gates.v,$(SIM_MODELS)) \
+    $(abspath $(POWER_NETLIST)) $(abspath $(POWER_SOURCE)/tb/fdpch_tb.sv)
+
+.PHONY: symbol-power
+
+$(SYMBOL_DIR)/symbol_trace.sv $(SYMBOL_DIR)/symbol_dump.sv &: $(POWER_NETLIST) scripts/symbol_power.py
+	@mkdir -p $(SYMBOL_DIR)
+	python3 scripts/symbol_power.py monitors --netlist $(POWER_NETLIST) --prefix "$(CORE_PATH)" \
+	    --trace $(SYMBOL_DIR)/symbol_trace.sv --dump $(SYMBOL_DIR)/symbol_dump.sv
+
+$(SYMBOL_DIR)/%.f: $(SIM_CELLS) $(SYMBOL_DIR)/%.sv
+	@printf '%s\n' $(SYMBOL_FILES) $(abspath $(SYMBOL_DIR)/$*.sv) > $@
+
+# trace of the pass count and the macro pins, one line a cycle
+$(SYMBOL_DIR)/trace.txt: $(SYMBOL_DIR)/symbol_trace.f
+	cd $(POWER_SOURCE) && $(call sim_run,$(abspath $<),fdpch_tb symbol_trace,\
+	    $(POWER_WORKLOAD) $(BENCH_DEFINES) +trace_file=$(abspath $@).tmp) < /dev/null > $(abspath $(SYMBOL_DIR))/trace.log 2>&1 \
+	    || { tail -20 $(SYMBOL_DIR)/trace.log; exit 1; }
+	@grep -q '^BENCH PASS' $(SYMBOL_DIR)/trace.log || { grep -E '^(ERROR|FATAL|BENCH)' $(SYMBOL_DIR)/trace.log | head -5; exit 1; }
+	@mv $@.tmp $@
+
+$(SYMBOL_DIR)/window.json: $(SYMBOL_DIR)/trace.txt
+	python3 scripts/symbol_power.py window --trace $< --out $@
+
+# the dumps end the run at their last cycle
+window_cycles = $(shell python3 -c 'import json, sys; window = json.load(open(sys.argv[1])); \
+    print(window["first"], window["last"]) if sys.argv[2] == "window" else print(2, window["run_cycles"])' $(1) $(2))
+
+$(SYMBOL_DIR)/%.vcd: $(SYMBOL_DIR)/window.json $(SYMBOL_DIR)/symbol_dump.f
+	$(eval cycles := $(call window_cycles,$<,$*))
+	cd $(POWER_SOURCE) && $(call sim_run,$(abspath $(SYMBOL_DIR))/symbol_dump.f,fdpch_tb symbol_dump,\
+	    $(POWER_WORKLOAD) $(BENCH_DEFINES) +dump_first=$(word 1,$(cycles)) +dump_last=$(word 2,$(cycles)) \
+	    +dump_file=$(abspath $@).tmp) < /dev/null > $(abspath $(SYMBOL_DIR))/$*_dump.log 2>&1 \
+	    || { tail -20 $(SYMBOL_DIR)/$*_dump.log; exit 1; }
+	@grep '^DUMP' $(SYMBOL_DIR)/$*_dump.log
+	@mv $@.tmp $@
+
+$(SYMBOL_DIR)/%.tsv: $(SYMBOL_DIR)/%.vcd scripts/symbol_power.tcl
+	$(call check_input,$(POWER_SIGNOFF)/power/power.tcl)
+	POWER_LIBS="$(SYMBOL_SIGNOFF_LIBS)" POWER_NETLIST=$(POWER_NETLIST) POWER_TOP=$(SYNTH_TOP) POWER_SPEF=$(SYMBOL_SPEF) \
+	    POWER_VCD=$< POWER_SCOPE=$(SYMBOL_SCOPE) POWER_TABLE=$@.tmp \
+	    $(PNR_RUN) scripts/symbol_power.tcl > $(SYMBOL_DIR)/$*_power.log 2>&1 || { tail -20 $(SYMBOL_DIR)/$*_power.log; exit 1; }
+	@grep -E '^(Total|UNANNOTATED pins)' $(SYMBOL_DIR)/$*_power.log
+	@mv $@.tmp $@
+
+symbol-power: $(SYMBOL_DIR)/window.tsv $(SYMBOL_DIR)/run.tsv
+	$(call check_input,$(POWER_SIGNOFF)/report.json)
+	python3 scripts/symbol_power.py tables --window $(SYMBOL_DIR)/window.json --window-power $(SYMBOL_DIR)/window.tsv \
+	    --run-power $(SYMBOL_DIR)/run.tsv --signoff $(POWER_SIGNOFF) --def $(POWER_LAYOUT)/final.def \
+	    --source $(POWER_SOURCE) $(addprefix --liberty ,$(SYMBOL_MACRO_LIBS)) --period-ns $(POWER_PERIOD_NS) \
+	    --run "$(POWER_RUN)" --out $(SYMBOL_TABLES)

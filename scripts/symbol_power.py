@@ -232,6 +232,14 @@ def make_tables(arguments):
               "access_count_run_mw", "timer_symbol_mw", "access_count_symbol_mw")
     write(out / "macros.csv", header, rows, arguments.run)
 
+    # the timer's total with its macro figure replaced by the counted accesses, which leave out the macros'
+    # data, address and mask pins and their leakage
+    everything = rows[-1]
+    rows = [("total_with_counted_macros", "", round((run["total"] - run["macro"]) * 1e3 + everything[6], 4),
+             round((window["total"] - window["macro"]) * 1e3 + everything[8], 4))]
+    with open(out / "figures.csv", "a", newline="") as handle:
+        csv.writer(handle, lineterminator="\n").writerows(rows)
+
     rows = [("first_cycle", chosen["first"]), ("last_cycle", chosen["last"]), ("cycles", chosen["cycles"]),
             ("passes", chosen["passes"]), ("qualifying_windows", chosen["windows"]),
             ("first_qualifying", chosen["first_window"]), ("last_qualifying", chosen["last_window"]),

@@ -154,6 +154,7 @@ def choose_window(arguments):
     result = {"first": first, "last": last, "cycles": length, "passes": passes[last] - passes[first - 1],
               "run_cycles": len(cycles) - 1, "run_passes": passes[-1], "windows": len(found),
               "first_window": min(item[1] for item in found), "last_window": max(item[1] for item in found),
+              "fewest_bank_reads": min(item[0] for item in found), "most_bank_reads": heaviest,
               "window": window, "run": run}
     Path(arguments.out).write_text(json.dumps(result, indent=1) + "\n")
     print(f"window of cycles {first} to {last}: {result['passes']} passes, {heaviest} sample bank reads; "
@@ -243,6 +244,7 @@ def make_tables(arguments):
     rows = [("first_cycle", chosen["first"]), ("last_cycle", chosen["last"]), ("cycles", chosen["cycles"]),
             ("passes", chosen["passes"]), ("qualifying_windows", chosen["windows"]),
             ("first_qualifying", chosen["first_window"]), ("last_qualifying", chosen["last_window"]),
+            ("fewest_bank_reads", chosen["fewest_bank_reads"]), ("most_bank_reads", chosen["most_bank_reads"]),
             ("run_cycles", chosen["run_cycles"]), ("run_passes", chosen["run_passes"]),
             ("symbol_us", round(chosen["cycles"] * period * 1e6, 3)),
             ("run_us", round(chosen["run_cycles"] * period * 1e6, 3)),

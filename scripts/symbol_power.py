@@ -238,6 +238,19 @@ def make_tables(arguments):
     everything = rows[-1]
     rows = [("total_with_counted_macros", "", round((run["total"] - run["macro"]) * 1e3 + everything[6], 4),
              round((window["total"] - window["macro"]) * 1e3 + everything[8], 4))]
+
+    # the sign-off's instance figures scaled, instance by instance, by the timer's ratio of symbol to run.
+    # The two timers book the clock pin energy of a flop differently, and this carries the sign-off's
+    # booking over to the symbol.
+    signed = power_breakdown.read_instances(signoff / "power" / "instances.tsv")
+    symbol = power_breakdown.read_instances(arguments.window_power)
+    whole = power_breakdown.read_instances(arguments.run_power)
+    scaled = 0.0
+    for name, figures in signed.items():
+        ratio = symbol[name][4] / whole[name][4] if whole[name][4] > 0 else 1.0
+        scaled += figures[4] * ratio
+    rows.append(("signoff_scaled_to_symbol", "", round(sum(figures[4] for figures in signed.values()) * 1e3, 4),
+                 round(scaled * 1e3, 4)))
     with open(out / "figures.csv", "a", newline="") as handle:
         csv.writer(handle, lineterminator="\n").writerows(rows)
 

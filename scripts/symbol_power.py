@@ -246,10 +246,10 @@ def make_tables(arguments):
     symbol = power_breakdown.read_instances(arguments.window_power)
     whole = power_breakdown.read_instances(arguments.run_power)
     scaled = 0.0
-    for name, figures in signed.items():
+    for name, powers in signed.items():
         ratio = symbol[name][4] / whole[name][4] if whole[name][4] > 0 else 1.0
-        scaled += figures[4] * ratio
-    rows.append(("signoff_scaled_to_symbol", "", round(sum(figures[4] for figures in signed.values()) * 1e3, 4),
+        scaled += powers[4] * ratio
+    rows.append(("signoff_scaled_to_symbol", "", round(sum(powers[4] for powers in signed.values()) * 1e3, 4),
                  round(scaled * 1e3, 4)))
     with open(out / "figures.csv", "a", newline="") as handle:
         csv.writer(handle, lineterminator="\n").writerows(rows)

@@ -284,16 +284,64 @@ beside it for more than 50 um (the kit's rule TM2.bR), over the block as
 anywhere else. The block draws nothing on TopMetal2, so its own layout cannot
 break the rule.
 
-The static IR drop inside the block, on the worse rail, is 0.066% of 1.2 V
-(0.79 mV) in ``fdpch`` and 0.052% (0.62 mV) in ``fdpch480``, from the
-recorded sign-off of run record 15 with the supplies fed at every TopMetal1
+The static IR drop inside the block, on the worse rail, is 0.050% of 1.2 V
+(0.60 mV) in ``fdpch`` and 0.049% (0.59 mV) in ``fdpch480``, from the
+recorded sign-off of run record 16 with the supplies fed at every TopMetal1
 pin shape. Of the specification's 3% per rail, the chip's grid may
-therefore drop 2.934% (35.2 mV) up to ``fdpch``'s TopMetal1 pins and 2.948%
-(35.4 mV) up to ``fdpch480``'s. This holds when every strap is joined. If
-the chip feeds fewer straps, the drop along the block's straps grows, which
-was not measured. The blocks drew 24.7 mW and 28.4 mW on the testbench's
-workload at the typical corner in the same run, against 37.8 mW and 41.9 mW
-in release 1.6.
+therefore drop 2.950% (35.4 mV) up to either block's TopMetal1 pins. This
+holds when every strap is joined. If the chip feeds fewer straps, the drop
+along the block's straps grows, which was not measured.
+
+Power budget
+------------
+
+The chip's power budget should take the larger figures below, because the
+sign-off's figure averages a run that includes symbols without passes and
+its macro model books the sample-bank reads at about half their counted
+energy. Every figure is at the typical corner (1.20 V, 25 C) from the
+recorded layouts of run record 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW)
+     - ``fdpch``
+     - ``fdpch480``
+     - Method
+   * - sign-off, ``workload`` run average
+     - 25.38
+     - 28.46
+     - the sign-off's power check on the final netlist with extracted
+       parasitics and the activity of the whole ``workload`` run
+   * - counted-access total
+     - 30.64
+     - 33.86
+     - the sign-off's figure with its macro power (2.79 and 2.68 mW)
+       replaced by the counted reads and writes of every macro over the
+       same run times the Liberty's ``A_CLK`` energy of each (8.05 and
+       8.08 mW)
+   * - one symbol of full traffic, on the sign-off's footing
+     - 30.00
+     - 34.59
+     - the project's own estimate: the routed netlist simulated over the
+       ``workload`` run, the 7,680-cycle window in which 96 passes complete
+       with the most sample-bank reads, OpenROAD's timer on that window's
+       and the whole run's activity, and each instance's sign-off figure
+       scaled by its own ratio of window to run
+   * - one symbol of full traffic, macros by counted accesses
+     - 35.94
+     - 40.81
+     - the line above with the macros of the window (4.59 and 4.66 mW from
+       the timer) replaced by their counted accesses (10.53 and 10.88 mW)
+
+``make -f power.mk symbol-power`` makes the last two figures from a sign-off
+run's layout (run record 16). OpenROAD's timer books a flop's clock-pin
+energy about half as high as the sign-off's timer, so the project's
+unscaled figures (20.79 and 23.40 mW for the whole run, 24.92 and 28.84 mW
+for the symbol) are lower than the sign-off's, and the scaled line takes the
+sign-off's footing. The SRAM figures rest on the kit's typical Liberty
+alone and are estimates. In release 1.7 the same blocks drew 24.67 mW and
+28.37 mW by the sign-off.
 
 Clocks
 ------
@@ -305,11 +353,12 @@ and a toggle handshake, so the chip needs no relation between the two.
 The block contains its own clock trees from the two ports. The SRAM clock
 pins are driven by a separate tree that clocks them about 1.0 ns before the
 registers at the slow corner, so that the macro inputs meet their hold times.
-In the routed layouts of run record 14 the macros led the mean register of
-``fdpch`` by 0.910 to 1.042 ns at the slow corner (mean register 2.080 ns
-after the port) and by 0.395 to 0.434 ns at the fast corner (0.884 ns), and
-those of ``fdpch480`` by 0.988 to 1.052 ns (1.972 ns) and 0.437 to 0.458 ns
-(0.852 ns), from the flow's final reports. This advance is inside the block and inside its
+Both clock pins of every macro, ``A_CLK`` and ``A_BIST_CLK``, are on that
+tree. In the routed layouts of run record 16 the macros led the mean
+register of ``fdpch`` by 1.055 to 1.198 ns at the slow corner (mean register
+2.334 ns after the port) and by 0.456 to 0.506 ns at the fast corner (1.008
+ns), and those of ``fdpch480`` by 1.014 to 1.055 ns (2.217 ns) and 0.421 to
+0.444 ns (0.949 ns), from the flow's final reports. This advance is inside the block and inside its
 timing models. The chip sees only the insertion delay from the port to the
 earliest and latest sink, which the models give as clock tree arcs (table
 below).
@@ -352,10 +401,10 @@ ports straight through and every clock gate is open. ``pclk`` is not used.
 The scan outputs are gated by ``test_mode`` and stay low in functional
 operation, where ``test_mode`` and ``scan_en`` must be held low.
 
-In the netlists of run record 14, from ``scan_chains.txt`` of the views,
-``fdpch``'s chains 0 and 1 hold 1,152 flops and chains 2 to 7 hold 1,151
-(9,210 in all), and ``fdpch480``'s chains 0 and 1 hold 1,266 and chains 2
-to 7 hold 1,265 (10,122). The 23 and 24 spare flops are on no chain.
+In the netlists of run record 16, from ``scan_chains.txt`` of the views,
+each of ``fdpch``'s eight chains holds 1,162 flops (9,296 in all) and each
+of ``fdpch480``'s 1,276 (10,208), the self-test's flops included. The 23
+spare flops of each level are on no chain.
 Only the shift mode has constraints. Capture cycles (``test_mode`` high,
 ``scan_en`` low) are not timed by any delivered SDC, and no test patterns
 are delivered.

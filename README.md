@@ -72,80 +72,92 @@ buildable from its own checkout.
 
 ## Targets and results
 
-Figures of release 1.7 come from the recorded sign-off of both levels on a
-clean checkout of commit 8fd291a and the project's own checks in the same
-run (run record 15). Release 1.6's power comes from its release run (run
-record 14). Those of the die in the fab come from release 1.5's record (run
-record 13, commit 05e36f9), as released at commit 44b5c75.
+Figures of release 1.8 come from the recorded sign-off of both levels on a
+clean checkout and the project's own checks in the same run (run record
+16). Those of release 1.7 come from its recorded sign-off on commit 8fd291a
+(run record 15), and those of the die in the fab from release 1.5's record
+(run record 13, commit 05e36f9), as released at commit 44b5c75.
 
-| Target | Limit | `fdpch480` (1.7) | `fdpch` (1.7) | `fdpch` in the fab (1.5) | Source |
-| --- | --- | --- | --- | --- | --- |
-| Power, `workload` run, typical corner | goal 35.6 mW (`fdpch480`), 32.1 mW (`fdpch`), 85% of release 1.6 | 28.37 mW (41.92 in 1.6) | 24.67 mW (37.77 in 1.6) | 38.4 mW | sign-off power, goals |
-| Output ports against release 1.6 | equal in every cycle | 18 runs, 4,104 blocks equal | 37 runs, 7,936 blocks equal | | `make check-digests` |
-| `clk_core` setup, slow corner, 260 ps uncertainty, 5% derate | 0 ns; goal +0.5 ns | +0.779 ns | +0.896 ns | +1.112 ns | sign-off slack, goals |
-| `clk_core` hold, fast and slow corners | 0 ns; goal +0.05 ns | +0.082 ns (fast) | +0.107 ns (fast) | +0.090 ns (fast) | sign-off slack, goals |
-| Placed setup at slow, before the tree | +0.8 ns (`fdpch480`), -0.43 ns (`fdpch`) | +1.100 ns | +0.087 ns | | flow, placement report |
-| `pclk` 50 MHz asynchronous, crossings bounded | every crossing listed | 5 of 5 | 5 of 5 | 5 of 5 | sign-off crossings |
-| Modes | `func`, `shift` (25 MHz, eight chains) | both timed; chains of 1,266 and 1,267 flops shift | both timed; 1,152 and 1,153 | same | sign-off slack, `make check-scan`, `make check-chain-balance` |
-| Clock-path transition | 230 ps at every tree pin and corner (150 ps typical) | 181.1 ps slow, 120.3 typical, 82.4 fast | 198.0, 133.9, 103.9 | 181.9, 137.3, 113.0 | `make check-clocks` |
-| Utilization | 52% (held between 50.5% and 52%) | 51.84% | 51.90% | 51.84% | `make check-utilization` |
-| Die area | `fdpch480` at most 4,400,000 um2, `fdpch` at most 3,968,000 um2 | 4,226,144 um2 | 3,967,276 um2 | 3,967,276 um2 | sign-off goals |
-| Static IR drop | 3% per rail | 0.052% | 0.066% | 0.064% | sign-off ir |
-| Hold buffers | under 8% of cell area | 1.55% | 1.23% | 1.01% | `make check-hold-area` |
-| Off-list instances | none | 0 | 0 | 0 | `make check-offlist` |
-| Spare cells | at least 16 groups, every row within 400 um | 24 groups as in release 1.6, 504 cells, worst row 389.0 um | 23 groups as in release 1.6, 483 cells, 380.8 um | 23 groups, 8 cells in use | `make check-spares` |
-| Passes per symbol, 96 paths | 96 | 96 | 96 | 96 | testbench `workload` |
-| Users served by the workload | 480 and 240 | 480 | 240 | not measured | testbench `workload` |
-| Record latency | 640 chips | 466 chips | 466 | 466 | testbench |
-| Instances | at most 64,000 | 50,388 placed (38,193 synthesized) | 45,010 (34,327) | 45,009 (34,838) | sign-off size |
-| DRC, LVS, antennas, routing | clean | clean | clean | clean | sign-off drc, lvs, antenna, routing |
-| TopMetal2 (TM2.bR) | no violation | nothing on TopMetal2 | same | same | `make check-tm2` |
-| Unknown control outputs after reset | none | 0 | 0 | 0 | `make check-xprop` |
-| `INPUT_WAIT` and `DROPPED` exact reads | no mismatch | 0 | 0 | 0 | `make check-input-wait`, `-synth` |
-| Coverage, lines and branches | 90% | 99.8%, 99.2% | 100%, 99.4% | 99.5%, 98.8% | sign-off coverage |
-| Mutants, all and control, main bench | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | 28 of 30, 17 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
+| Target | Limit | `fdpch480` 1.8 | `fdpch480` 1.7 | `fdpch` 1.8 | `fdpch` 1.7 | `fdpch` in the fab (1.5) | Source |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Power, `workload` run, typical corner | goal 35.6 mW (`fdpch480`), 32.1 mW (`fdpch`) | 28.46 mW | 28.37 mW | 25.38 mW | 24.67 mW | 38.4 mW | sign-off power, goals |
+| Memory self-test | every macro tested, planted faults found | clean test passes, 352 of 352 faults found | no test | clean test passes, 352 of 352 | no test | no test | testbench, `make check-mbist-faults` |
+| Output ports against release 1.6, no test started | equal in every cycle | 18 runs, 4,104 blocks equal | 18 runs, 4,104 blocks | 37 runs, 7,936 blocks | 37 runs, 7,936 blocks | | `make check-digests` |
+| `clk_core` setup, slow corner, 260 ps uncertainty, 5% derate | 0 ns; goal +0.5 ns | +1.093 ns | +0.779 ns | +1.013 ns | +0.896 ns | +1.112 ns | sign-off slack, goals |
+| `clk_core` hold, fast and slow corners | 0 ns; goal +0.05 ns | +0.107 ns (fast) | +0.082 ns | +0.109 ns | +0.107 ns | +0.090 ns | sign-off slack, goals |
+| Placed setup at slow, before the tree | +0.8 ns (`fdpch480`), -0.43 ns (`fdpch`) | +0.926 ns | +1.100 ns | +0.423 ns | +0.087 ns | | flow, placement report |
+| `pclk` 50 MHz asynchronous, crossings bounded | every crossing listed | 5 of 5 | 5 of 5 | 5 of 5 | 5 of 5 | 5 of 5 | sign-off crossings |
+| Modes | `func`, `shift` (25 MHz, eight chains) | both timed; 8 chains of 1,276 flops shift | 1,266 and 1,267 | 8 of 1,162 | 1,152 and 1,153 | same | sign-off slack, `make check-scan`, `make check-chain-balance` |
+| Clock-path transition, slow, typical, fast | 230 ps at every tree pin and corner (150 ps typical) | 181.8, 128.2, 104.3 ps | 181.1, 120.3, 82.4 | 170.3, 117.0, 89.5 | 198.0, 133.9, 103.9 | 181.9, 137.3, 113.0 | `make check-clocks` |
+| Utilization | 52% (held between 50.5% and 52%) | 51.94% | 51.84% | 51.98% | 51.90% | 51.84% | `make check-utilization` |
+| Die area | at most 4,400,000 um2 (`fdpch480`), 4,000,000 um2 (`fdpch`, 3,968,000 up to 1.7) | 4,279,841 um2 | 4,226,144 um2 | 3,999,838 um2 | 3,967,276 um2 | 3,967,276 um2 | sign-off goals |
+| Static IR drop | 3% per rail | 0.049% | 0.052% | 0.050% | 0.066% | 0.064% | sign-off ir |
+| Hold buffers | under 8% of cell area | 1.39% | 1.55% | 0.74% | 1.23% | 1.01% | `make check-hold-area` |
+| Off-list instances | none | 0 | 0 | 0 | 0 | 0 | `make check-offlist` |
+| Spare cells | at least 16 groups, every row within 400 um | 23 groups, 483 cells, worst row 398.8 um | 24 groups, 504 cells, 389.0 um | 23 groups, 483 cells, 376.9 um | 23 groups, 483 cells, 380.8 um | 23 groups, 8 cells in use | `make check-spares` |
+| Passes per symbol, 96 paths | 96 | 96 | 96 | 96 | 96 | 96 | testbench `workload` |
+| Users served by the workload | 480 and 240 | 480 | 480 | 240 | 240 | not measured | testbench `workload` |
+| Record latency | 640 chips | 466 chips | 466 | 466 | 466 | 466 | testbench |
+| Instances | at most 64,000 | 52,060 placed (39,417 synthesized) | 50,388 (38,193) | 46,039 (35,512) | 45,010 (34,327) | 45,009 (34,838) | sign-off size |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean | clean | clean | sign-off drc, lvs, antenna, routing |
+| TopMetal2 (TM2.bR) | no violation | nothing on TopMetal2 | same | same | same | same | `make check-tm2` |
+| Unknown control outputs after reset | none | 0 | 0 | 0 | 0 | 0 | `make check-xprop` |
+| `INPUT_WAIT` and `DROPPED` exact reads | no mismatch | 0 | 0 | 0 | 0 | 0 | `make check-input-wait`, `-synth` |
+| Main bench time, all runs | under 40 s | 33.5 s | 33.0 s | 32.4 s | 29.3 s | | sign-off bench (`rtl_simulation_s`; 1.7 from its release run) |
+| Coverage, lines and branches, main bench | 90% | 99.9%, 98.8% | 99.8%, 99.2% (all benches) | 99.6%, 98.8% | 100%, 99.4% (all benches) | 99.5%, 98.8% | sign-off coverage |
+| Mutants, all and control, main bench | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 27 of 30, 16 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
 
 ## What is closed and what is open
 
-Closed: the power goals of both levels (34.7% and 32.3% below release 1.6),
-every output port equal to release 1.6 over every testbench run, the whole
-sign-off of both levels from a clean checkout with every check passed, the
-setup and hold goals, `fdpch480`'s placed-slack goal, the users-served and
-die-area goals, and every project check of each level (scan shift, chain
-balance, unknown outputs on RTL, synthesis and final netlist, utilization,
-hold cells, off-list cells, TopMetal2, clock slew, exact `INPUT_WAIT` reads,
-port digests, spare cells against their release 1.6 tables, the trial
-metal-only change with its mask list, and `fdpch`'s footprint against
-release 1.4). `signoff/pending` is empty.
+Closed: the memory self-test on both levels (a clean test, every macro's
+fail path from APB, 352 of 352 planted macro faults found by the own
+check), every output port equal to release 1.6 over the release 1.7 part of
+every testbench run, the whole sign-off of both levels from a clean checkout
+with every check passed, the power, setup, hold, die-area, users-served and
+placed-slack goals, and every project check of each level (scan shift,
+chain balance, unknown outputs on RTL, synthesis and final netlist,
+utilization, hold cells, off-list cells, TopMetal2, clock slew at every tree
+pin and both clock pins of every macro, exact `INPUT_WAIT` reads, port
+digests, the self-test's fault models, spare cells against their new
+tables, the trial metal-only change with its mask list, and `fdpch`'s
+footprint against the release 1.8 abstract). `signoff/pending` is empty.
 
 Open or not measured, none of them a failed check:
 
-- No port digest compares a random start of release 1.7 with release 1.6:
-  the random-start reset runs start from unknown values in the simulator
-  that writes and checks the digests (doc/design_review.rst G2).
-- The assertions of the power-only enables are held by eleven planted faults;
-  the sign-off draws its mutants without assertions, so they kill none of
-  them.
-- The costs of the release 1.7 measures were written into run record 15
-  after the first RTL change was committed, from the breakdown committed
-  before it.
+- `fdpch` routes at 51.98%, 0.02 point (about 640 um2) under the 52%
+  limit, on the largest L within its die-area goal, after its repair
+  margins were cut (run record 16). A change that adds cells must use the
+  spares.
+- `fdpch`'s power rose 0.71 mW over release 1.7, against the plan's 0.5
+  mW: its clock tree's trunk holds 141 more buffers on the larger L (+0.48
+  mW), the macro branch clocks seven more pins (+0.09 mW) and the compares
+  follow every sample-bank read (+0.13 mW). `fdpch480` rose 0.09 mW. Both
+  stay within their goals.
 - The sign-off books a sample bank's reads from the product of two pin
-  duties, so its figure for the banks (2.71 mW at `fdpch`) is lower than
-  their counted accesses give (7.48 mW, 14.27 mW in release 1.6); the goal
-  is measured on the sign-off's figure (run record 15).
-- `fdpch480`'s main bench catches 27 of 30 mutants. Its random-start reset
-  runs, `delays_wrap` and `config_midrun` stand in an extra bench, which the
-  sign-off runs on the RTL but not on the netlists, and which does not count
-  at a release (doc/verification.rst, doc/design_review.rst E1).
+  duties, so its power is lower than counted accesses give; the chip's
+  budget in [doc/integration.rst](doc/integration.rst) gives both, and a
+  full-traffic symbol by the project's own method.
+- The self-test's broadcast decodes the word address from the operation
+  count before the wire, so it meets with 1.27 ns at slow rather than the
+  plan's roughly 6 ns.
+- The fault-model check covers neither coupling between two bits of one
+  word nor linked, retention or timing faults, and runs on the RTL only. A
+  mutant that removes one input of a reduction can only be seen by it, not
+  by the sign-off's bench.
+- No port digest compares a random start of release 1.8 with release 1.6
+  (doc/design_review.rst G2), and the digests cover each run's release 1.7
+  part only.
+- The assertions of the power-only enables and of the sequencer's clock
+  gate are held by planted faults; the sign-off draws its mutants without
+  assertions.
+- `fdpch480`'s random-start reset runs, `delays_wrap` and `config_midrun`
+  stand in an extra bench, which the sign-off runs on the RTL but not on
+  the netlists, and which does not count at a release.
 - The ten correlators of `fdpch480` sit in the band under the west end of
   bank 3, not at the inner corner as planned, after three trials in release
   1.6 (run record 14).
-- Both levels come within 0.2 point of the 52% utilization limit (51.84%
-  and 51.90%), so a change that adds cells must use the spares.
 - The trial metal-only change reroutes the nets whose wiring covers a spare
   in use, so a real change remakes every metal mask that those nets cross.
-- The release 1.4 abstract's antenna lines differ from release 1.2's in
-  `fdpch`'s new layout (476 lines); outline, pins and obstructions do not.
 - A read of `INPUT_WAIT` clears at the end of the answer cycle but returns
   waits counted up to the edge before, so a one-cycle wait at the refused
   edge that starts the answer cycle is lost (doc/spec.rst).
@@ -163,7 +175,7 @@ Open or not measured, none of them a failed check:
   chip's own supply points. The timing models and SPEF carry the flow's
   nominal extraction. DRC density is not checked.
 - The die in the fab answers user addresses 240 to 479 without `pslverr`
-  (the erratum in doc/integration.rst).
+  (the erratum in doc/integration.rst), and has no memory self-test.
 
 ## Hand-off views
 

@@ -44,31 +44,24 @@ under 52% on the earlier outlines, so both products are on larger Ls of the
 same proportions, `fdpch` at the die-area goal of 4,000,000 um2
 ([doc/integration.rst](doc/integration.rst)).
 
-The figures below come from the recorded sign-off of both levels on a clean
-checkout of commit 8fd291a (`make signoff SIGNOFF_FLAGS=--record`): `SIGNOFF
-PASS` for `fdpch` and `fdpch480` (30 checks each, 16 planted faults each),
-and every project check of both levels passed, in 44 minutes.
+The recorded sign-off of release 1.8 (`make signoff SIGNOFF_FLAGS=--record`
+on a clean checkout) is written up in run record 16 with the commit that it
+ran on; the release run follows it.
 
-Release 1.7 is commit dd72c9e: on a clean checkout of it, `make signoff
-SIGNOFF_FLAGS=--release` ended `SIGNOFF PASS` for `fdpch` (31 checks, 40
-planted faults caught, the record matched 18 of 18) and for `fdpch480` (31
-checks, 41 planted faults caught, the record matched 18 of 18), and every
-project check of both levels passed, in 34 minutes. CI passed on the same
-checkout with an empty HOME in 15 minutes.
+Release 1.7 is commit dd72c9e, release 1.6 is e037038. The die in the fab
+is release 1.4's layout with revision 1 on its metal masks (release 1.5). It
+still rebuilds and signs off from a checkout of release 1.5's commit
+(44b5c75) on its own, with that commit's limits, where `make signoff`
+rebuilds release 1.4, holds it to its digest and makes revision 1 on it. A
+later metal-only change of that die would bring that base line (sources,
+digest, change configuration) back into the tree from that commit. Releases
+1.0 to 1.5 decode users 240 to 479 at three channels without `pslverr`;
+[doc/integration.rst](doc/integration.rst) gives that erratum of the die in
+the fab.
 
-Release 1.6 is commit e037038. The die in the fab is release 1.4's layout
-with revision 1 on its metal masks (release 1.5). It rebuilds and signs off
-from a checkout of release 1.5's commit (44b5c75) on its own, with that
-commit's limits, where `make signoff` rebuilds release 1.4, holds it to its
-digest and makes revision 1 on it. A later metal-only change of that die
-would bring that base line (sources, digest, change configuration) back into
-the tree from that commit. Releases 1.0 to 1.5 decode users 240 to 479 at
-three channels without `pslverr`; [doc/integration.rst](doc/integration.rst)
-gives that erratum of the die in the fab.
-
-Earlier releases: 1.6 is commit e037038, 1.5 is 44b5c75, 1.4 is 1db113f, 1.3
-is f58581e, 1.2 is 0df7db1, 1.1 is 6c2a30e and 1.0 is 9430813. Each stays
-buildable from its own checkout.
+Earlier releases: 1.7 is commit dd72c9e, 1.6 is e037038, 1.5 is 44b5c75,
+1.4 is 1db113f, 1.3 is f58581e, 1.2 is 0df7db1, 1.1 is 6c2a30e and 1.0 is
+9430813. Each stays buildable from its own checkout.
 
 ## Targets and results
 

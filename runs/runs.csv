@@ -61,3 +61,7 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 15_release_1_7_record,8fd291a,recorded (SIGNOFF PASS with --record) fdpch and fdpch480 from a clean checkout,0.896 / 0.779,0,0.107 / 0.082 (fast),0,0,977209 / 1082707,make signoff SIGNOFF_FLAGS=--record; 30 checks and 16 faults each; own checks of both passed; power 24.67 / 28.37 mW; 51.90% / 51.84%; placed +0.087 / +1.100 ns; 44 min
 15_release_1_7,dd72c9e,released (SIGNOFF PASS with --release) fdpch and fdpch480 from a clean checkout,0.896 / 0.779,0,0.107 / 0.082 (fast),0,0,977209 / 1082707,make signoff --release; fdpch 31 checks and 40 faults; fdpch480 31 checks and 41 faults; records 18 of 18 each; own checks of both passed; 34 min
 15_release_1_7_ci,dd72c9e,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run; both levels: bench; coverage; mutants; placement; both equivalence proofs; floorplan check; exact reads; port digests; early sign-off; 15 min
+16_first_layouts,0d3f2e1,routed fdpch and fdpch480,n/a,0,n/a,0,0,1001554 / n/a,first self-test RTL; fdpch on the L scaled by 1.0035 at 52.2%; fdpch480 at 52.4% on its release 1.6 outline and 51.8% at a scale of 1.006
+16_fdpch_utilization,4167083,routed fdpch,0.735,0,0.090 (fast),0,0,998236,placement's power recovery without rebuilt gates: 52.13% at the die-area goal's outline; a scale of 1.0059 (over the goal) 52.15%
+16_fdpch_recovery,ef23ac0,routed fdpch and fdpch480,0.834 / 1.020,0,0.089 / 0.087 (fast),0,0,993286 / 1107544,tree-stage repairs without rebuilt gates and fdpch's setup margin 0.7 ns: 51.98% / 51.94%; margin 0.6 ns gave 52.003%
+16_record_first,ef23ac0,fdpch SIGNOFF PASS with --record; fdpch480 SIGNOFF FAIL (faults),1.013 / 1.093,0,0.109 / 0.107 (fast),0,0,993286 / 1107550,fdpch480's fault spare_last_group_missing named group 23 of the old table of 24 groups; fixed to group 22; every other check and every own check of both passed; power 25.38 / 28.46 mW

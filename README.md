@@ -44,9 +44,10 @@ under 52% on the earlier outlines, so both products are on larger Ls of the
 same proportions, `fdpch` at the die-area goal of 4,000,000 um2
 ([doc/integration.rst](doc/integration.rst)).
 
-The recorded sign-off of release 1.8 (`make signoff SIGNOFF_FLAGS=--record`
-on a clean checkout) is written up in run record 16 with the commit that it
-ran on; the release run follows it.
+The figures below come from the recorded sign-off of both levels on a clean
+checkout of commit bacf762 (`make signoff SIGNOFF_FLAGS=--record`): `SIGNOFF
+PASS` for `fdpch` and `fdpch480` (30 checks each, 16 planted faults each),
+and every project check of both levels passed, in 53 minutes (run record 16).
 
 Release 1.7 is commit dd72c9e, release 1.6 is e037038. The die in the fab
 is release 1.4's layout with revision 1 on its metal masks (release 1.5). It
@@ -96,7 +97,7 @@ clean checkout and the project's own checks in the same run (run record
 | TopMetal2 (TM2.bR) | no violation | nothing on TopMetal2 | same | same | same | same | `make check-tm2` |
 | Unknown control outputs after reset | none | 0 | 0 | 0 | 0 | 0 | `make check-xprop` |
 | `INPUT_WAIT` and `DROPPED` exact reads | no mismatch | 0 | 0 | 0 | 0 | 0 | `make check-input-wait`, `-synth` |
-| Main bench time, all runs | under 40 s | 33.5 s | 33.0 s | 32.4 s | 29.3 s | | sign-off bench (`rtl_simulation_s`; 1.7 from its release run) |
+| Main bench time, all runs | under 40 s | 33.8 s | 33.0 s | 31.6 s | 29.3 s | | sign-off bench (`rtl_simulation_s`; 1.7 from its release run) |
 | Coverage, lines and branches, main bench | 90% | 99.9%, 98.8% | 99.8%, 99.2% (all benches) | 99.6%, 98.8% | 100%, 99.4% (all benches) | 99.5%, 98.8% | sign-off coverage |
 | Mutants, all and control, main bench | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 27 of 30, 16 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
 

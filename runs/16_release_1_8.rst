@@ -192,6 +192,20 @@ left. At ``fdpch480`` the scan enable tree reaches ``address[6]`` with
 cells once the tree stage settled the macro clock advance between 1.0 and
 1.16 ns (``doc/flow.rst``). The worst is another bridge flop at +1.093 ns.
 
+In the recorded run the main bench of each level alone covered 99.6% of
+the lines and 98.8% of the branches at ``fdpch`` and 99.9% and 98.8% at
+``fdpch480``, and caught 28 of 30 drawn mutants and 17 of 20 in control
+logic at ``fdpch``, 28 of 30 and 16 of 20 at ``fdpch480``. Every mutant
+drawn inside the self-test was caught but one: at ``fdpch480`` the path
+table's BIST write enable with ``bist_write`` inverted, which turns the test's
+writes into nothing and its reads into writes of the expected data, so the
+test still passes. The ``registers`` run now reads estimate and user words
+after the clean test, which must hold the pattern that a completed test
+leaves, and catches it. The other survivors are listed with their reasons in
+``doc/verification.rst``. The main benches ran 31.6 s and 33.8 s together
+(``rtl_simulation_s``), against 29.3 s and 33.0 s in release 1.7's release
+run.
+
 The fault-model check (``make check-mbist-faults``, ``doc/checks.rst``)
 runs the test of each level's RTL from APB against macro models that carry
 one planted fault a run: stuck-at, transition, inversion, idempotent and
@@ -259,3 +273,162 @@ address before the wire and reaches ``A_BIST_MEN`` of the partial-sum macro,
 so its slack is 1.27 ns rather than the plan's roughly 6 ns of macro input
 setup, which assumed a registered address. The compare from the pin register
 through the reductions to the fail flag keeps over 3.3 ns.
+
+Power
+-----
+
+The sign-off's power on the ``workload`` run is 25.38 mW at ``fdpch`` and
+28.46 mW at ``fdpch480``, against 24.67 mW and 28.37 mW in release 1.7 and
+goals of 32.1 mW and 35.6 mW. ``fdpch480`` stays within the plan's 0.5 mW
+(+0.09 mW), and ``fdpch`` does not (+0.71 mW). The sign-off's instance
+figures (``power/instances.tsv`` of both runs) give the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``fdpch`` (mW)
+     - 1.7
+     - 1.8
+     - Change
+   * - clock tree trunk buffers (500 and 641 cells)
+     - 1.723
+     - 2.201
+     - +0.478
+   * - macro clock branch (9 and 14 cells)
+     - 0.165
+     - 0.250
+     - +0.085
+   * - clock tree leaf buffers
+     - 3.693
+     - 3.733
+     - +0.040
+   * - sample bank wrappers (pin registers and compares)
+     - 0.944
+     - 1.076
+     - +0.132
+   * - everything else
+     - 18.143
+     - 18.117
+     - -0.026
+
+The tree stage built 141 more trunk buffers on the larger L, and the macro
+branch now clocks both clock pins of every macro. The compares follow the
+pin registers, so they switch with every sample bank read. The sequencer
+and the BIST pins draw nothing while idle. At ``fdpch480`` the trunk shrank
+(-0.08 mW) and the wrappers rose by 0.09 mW. No recovery of the tree was
+tried, because both goals hold with margin. The chip's power budget, with
+the counted-access total and the power of a full-traffic symbol by the
+project's own method (``make -f power.mk symbol-power``), is in
+``doc/integration.rst``, *Power budget*.
+
+Before and after
+----------------
+
+Release 1.7 from its recorded run on ``8fd291a`` (its bench time from its
+release run), release 1.8 from the recorded run on ``bacf762``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``fdpch`` 1.7
+     - ``fdpch`` 1.8
+     - ``fdpch480`` 1.7
+     - ``fdpch480`` 1.8
+   * - power, ``workload``, typical (mW)
+     - 24.67
+     - 25.38
+     - 28.37
+     - 28.46
+   * - setup at slow (goal +0.5 ns)
+     - +0.896
+     - +1.013
+     - +0.779
+     - +1.093
+   * - hold at fast (goal +0.05 ns)
+     - +0.107
+     - +0.109
+     - +0.082
+     - +0.107
+   * - placed setup at slow
+     - +0.087
+     - +0.423
+     - +1.100
+     - +0.926
+   * - utilization
+     - 51.90%
+     - 51.98%
+     - 51.84%
+     - 51.94%
+   * - die area (um2)
+     - 3,967,276
+     - 3,999,838
+     - 4,226,144
+     - 4,279,841
+   * - clock slew, slow, typical, fast (ps)
+     - 198.0, 133.9, 103.9
+     - 170.3, 117.0, 89.5
+     - 181.1, 120.3, 82.4
+     - 181.8, 128.2, 104.3
+   * - clock tree buffers (trunk, leaf, macro branch)
+     - 500, 1,714, 9
+     - 641, 1,704, 14
+     - 625, 1,944, 9
+     - 824, 1,893, 14
+   * - hold cells of the cell area
+     - 1.23%
+     - 0.74%
+     - 1.55%
+     - 1.39%
+   * - static IR drop, worse rail
+     - 0.066%
+     - 0.050%
+     - 0.052%
+     - 0.049%
+   * - instances, placed (synthesized)
+     - 45,010 (34,327)
+     - 46,039 (35,512)
+     - 50,388 (38,193)
+     - 52,060 (39,417)
+   * - scan chains
+     - 3 x 1,153 and 5 x 1,152
+     - 8 x 1,162
+     - 3 x 1,267 and 5 x 1,266
+     - 8 x 1,276
+   * - main bench, all runs (s)
+     - 29.3
+     - 31.6
+     - 33.0
+     - 33.8
+
+The recorded run
+----------------
+
+A clean checkout of ``bacf762`` ran ``make signoff SIGNOFF_FLAGS=--record``
+in 53 minutes::
+
+    SIGNOFF PASS fdpch: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS fdpch480: 30 passed; not applicable: frozen, rebuilt, levels, record
+    PASS: the clean self-test passes and every one of the 352 planted faults is found in its own macro
+    PASS: utilization 51.98% is within 50.5% to 52%
+    PASS: every block of 37 runs equals the digests of tests/cases/port_digests/fdpch.txt
+
+Every project check of both levels passed. A first record run on
+``ef23ac0`` had ended ``SIGNOFF FAIL`` at ``fdpch480`` on one planted
+fault, whose damage script named spare group 23 of the release 1.7 table of
+24 groups; the release 1.8 table has 23, and the fault now removes group 22.
+Every other check of that run passed with the same figures.
+
+Not checked or open
+-------------------
+
+- ``fdpch`` stands 0.02 point under the 52% limit at the die-area goal.
+- ``fdpch``'s power rose 0.71 mW against the plan's 0.5 mW (above).
+- The broadcast meets with 1.27 ns at slow, not the plan's roughly 6 ns.
+- The fault-model check leaves out coupling within a word, linked,
+  retention and timing faults, and the netlists.
+- The port digests cover the release 1.7 part of each run, and no random
+  start.
+- The power of a full-traffic symbol rests on OpenROAD's timer scaled to
+  the sign-off's instance figures, and the SRAM figures on the typical
+  Liberty alone.

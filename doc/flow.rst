@@ -101,13 +101,13 @@ largest such L within the die-area goal of 4,000,000 um2:
      - 3,415,454
      - 441
 
-At 52% that core holds 994,075 um2 of cells beside the macros, and the
-routed release 1.8 layout of ``fdpch`` has 998,236 um2 (52.13%). Its cells
-would fit 52% at a scale of 1.0059, with 427 rows and a die of 4,018,524 um2,
-over the goal, but the layout routed on that outline came to 1,005,589 um2
-(52.15%), since repair varies by several thousand um2 from one outline to the
-next. The layout keeps the goal's outline, and its utilization stays open
-until the cells shrink by at least 4,200 um2.
+At 52% that core holds 994,075 um2 of cells beside the macros. With the
+repairs of release 1.7 the routed release 1.8 layout of ``fdpch`` had
+998,236 um2 (52.13%), and on an outline scaled by 1.0059 (427 rows, 4,018,524
+um2, over the goal) 1,005,589 um2 (52.15%), since repair varies by several
+thousand um2 from one outline to the next. The layout keeps the goal's
+outline, and the tree stage's repairs hold it under 52% (*Clock tree*): it
+routes with 993,286 um2 (51.98%).
 
 ``fdpch480`` got its outline from the rule at its first synthesis, 2,518.08
 um by 1,678.32 um with the notch corner at 1,511.04 um, 922.32 um (438 rows,
@@ -495,8 +495,15 @@ reads estimated nominal wires while sign-off reads the slow corner with the
 largest extracted ones. It also holds every slew to 1.5 ns, against the
 library's 2.5 ns, because long reset nets to the SRAM output registers broke
 the library's limit at sign-off with the margin alone. Setup is repaired to a
-margin of 0.8 ns at this stage, where the estimate of the routed timing is
-closest. Sign-off has read up to 0.21 ns below the flow's final figure, the
+margin of 0.8 ns at this stage (0.7 ns at ``fdpch``), where the estimate of
+the routed timing is closest. The setup repair and the power recovery that
+follows take ``-skip_remap -skip_pin_swap``, as placement's do, because on
+the release 1.8 netlist of ``fdpch`` they rebuilt 301 cones of logic, which
+release 1.7's did not, and the remapped cells cost area that the footprint
+does not have. ``fdpch`` takes the smaller margin for the same reason:
+release 1.7 met setup at sign-off with +0.896 ns against the goal of +0.5
+ns, and at 0.7 ns release 1.8 meets it with +1.013 ns at 51.98%, where 0.8 ns
+left it over 52%. Sign-off has read up to 0.21 ns below the flow's final figure, the
 final figure has come out up to 0.13 ns below the tree stage's, and the
 sign-off goal is +0.5 ns, which leaves a later metal-only change room. Global
 routing reads setup about 0.3 ns worse than both, so the route stage repairs

@@ -40,6 +40,8 @@ module fdpch_tb;
   localparam logic [13:0] ADDR_MBIST_STATUS = 14'h0024;
   localparam logic [13:0] ADDR_MBIST_FAIL = 14'h0028;
   localparam logic [13:0] ADDR_CELL_BASE = 14'h0400;
+  localparam logic [13:0] ADDR_EST_BASE = 14'h1800;
+  localparam logic [13:0] ADDR_USER_BASE = 14'h2000;
   localparam logic [31:0] ID_VALUE = 32'h46445043;
   localparam int NUM_CHANNELS = `NUM_CHANNELS;
   localparam int NUM_USERS = 12 * (NUM_CHANNELS - 1) * 10;
@@ -1703,6 +1705,8 @@ module fdpch_tb;
   // registers, every macro's fail path and capture, a clean test, and accesses while a test runs
   task automatic mbist_register_steps();
     logic [6:0] several [0:1];
+    int edge_paths [0:1] = '{0, 95};
+    int edge_users [0:1] = '{0, NUM_USERS - 1};
 
     // reset values and refused accesses
     mbist_expect_idle('0, "memory test reset values");
@@ -1753,6 +1757,17 @@ module fdpch_tb;
     for (int c = 0; c < 12; c++)
       for (int p = 0; p < 8; p++)
         expect_register(ADDR_CELL_BASE + 14'(c * 64 + 32 + p * 4), '0, "PATH after a test");
+
+    // every word holds 0x5555_5555_5555_5555 after a completed test, so each field reads its even bits set
+    foreach (edge_paths[i]) begin
+      expect_register(ADDR_EST_BASE + 14'(8 * edge_paths[i]), 32'h5555_5555, "EST_HI after a test");
+      expect_register(ADDR_EST_BASE + 14'(8 * edge_paths[i] + 4), 32'h5555_5555, "EST_LO after a test");
+    end
+    foreach (edge_users[i]) begin
+      expect_register(ADDR_USER_BASE + 14'(16 * edge_users[i]), 32'h4000_0555, "USER_CTRL after a test");
+      expect_register(ADDR_USER_BASE + 14'(16 * edge_users[i] + 4), 32'h0000_5555, "USER_AMP after a test");
+      expect_register(ADDR_USER_BASE + 14'(16 * edge_users[i] + 8), 32'h0055_5555, "USER_NOISE after a test");
+    end
   endtask
 
   // a start in the first pclk cycle after a reset, which either ends with pslverr and no effect or starts a test

@@ -925,7 +925,9 @@ code at both levels.
        0x60, each polled to its first fail flag and ended by a core reset. A
        full test with macro 6 inverted follows, with a start and an invert
        write while it runs and the accesses of a running test (see below), and
-       then a clean full test. Every ``PATH`` register reads 0 at the end.
+       then a clean full test. Every ``PATH`` register reads 0 at the end,
+       and the estimate and user words read the pattern of a completed test
+       (see *Survivors of release 1.8*).
    * - ``+test=apb_reset``
      - a clean test with an APB reset 3,000 cycles after its start, which
        runs on to done, then a start in the first ``pclk`` cycle after a
@@ -1293,6 +1295,121 @@ Release 1.0's mutants 16, 21 and 27 were answered by the APB output timing
 check, ``sir_cadence`` on frame symbols 32 to 43 and the write rate check
 (see the run records of that release). Their code changed in release 1.1,
 except for the ``pclk`` multiplexer that mutant 16 inverted.
+
+Survivors of release 1.8
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The recorded sign-off of release 1.8 left mutants 27, 28, 90 and 97 of
+``fdpch`` and 1, 15, 93, 107 and 109 of ``fdpch480`` alive on the bench.
+Numbers are those of that run's ``mutants.csv``. Where the description was
+not enough, the change was read from the mutated netlist of the draw. Each
+change that a new step was tried against was applied by hand to a copy of the
+RTL and run in Verilator.
+
+After the clean test of ``registers``, the bench reads ``EST_HI`` and
+``EST_LO`` of paths 0 and 95 and the three user registers of user 0 and of
+the last user (239 or 479). A completed test leaves 0x5555_5555_5555_5555 in
+every word, so the fields give the following values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Word bits
+     - Value
+   * - ``EST_HI``, ``EST_LO``
+     - 63:32, 31:0
+     - 0x55555555
+   * - ``USER_CTRL``
+     - 63, 62, 61:50
+     - 0x40000555
+   * - ``USER_AMP``
+     - 49:34
+     - 0x00005555
+   * - ``USER_NOISE``
+     - 33:10
+     - 0x00555555
+
+Both levels pass these reads. They do not catch mutant 93, and no port or
+register was found to show any survivor in a short run, for the reasons
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reason
+   * - ``fdpch`` 27: any decoded access to ``CELL_TIMING[10]`` or
+       ``CELL_XSTATE[10]`` marks cell 10 for a new slot and a code rebuild,
+       reads included
+     - as mutant 25 of release 1.2, whose change it repeats. The decoded
+       address is held after the access, so the mark is renewed at every
+       boundary until the bus moves to another address, and cell 10 then
+       changes slot and rebuilds its code at each boundary with the same
+       configuration. Records and register values are unchanged. A move holds
+       the walk only while the other slot still has a window or the cell's
+       boundary work is pending. A trial case with cell 10 alone, eight paths
+       at 504 to 511 half-chips and a read of ``CELL_TIMING[10]`` left as the
+       last access made the copy move the cell at six boundaries in a row
+       without a single stall cycle, and passed. Only the time of the passes
+       and the wait of a ``PATH[10]`` access behind the boundary work change,
+       and :doc:`interface` bounds neither, so the case was not kept
+   * - ``fdpch`` 28: bit 1 of the walk index inverted in
+       ``walk_index <= LAST_CELL``
+     - as mutant 26 of release 1.2. The index holds 0 to 12 (a held cell
+       loads its number, at most 11), and the inverted bit maps 0 to 11 onto 0
+       to 11 and 12 onto 14, so the test gives the same answer for every value
+   * - ``fdpch`` 90: the estimator's APB access in flight not counted as
+       pending
+     - the same change as mutant 90 of release 1.2 (see above)
+   * - ``fdpch`` 97: the write enable of ``old_delay`` held high in idle
+       cycles of the boundary work
+     - the netlist places the inverted constant in the enable of
+       ``old_delay``, not in ``old_enable``. This is the change of mutant 100
+       of release 1.2: a previous delay is read only where its previous
+       enable is set, and the work sets that enable from the same read that
+       writes the delay. A copy in which ``old_enable[0]`` stays set in idle
+       cycles instead fails ``reenable_path`` (record of user 64), but that
+       case is in the extra bench, and the drawn change passes it
+   * - ``fdpch480`` 1: carry term of bit 12 stuck at 1 in the imaginary
+       four-chip sum of the despreader
+     - the four terms are 9-bit values, so both carry rows are 0 at bit 12
+       and ``carry_3[13]`` is 0 in the unchanged sum. The change sets it in
+       every beat, which adds 8,192 to the sum 64 times in a pass, 2^19 in
+       all, and the 17-bit accumulator drops that
+   * - ``fdpch480`` 15: operand bit 14 stuck at 0 in the SIR unit's high
+       partial product, ``a * b[15:8]``
+     - it changes a product only for an operand of 16,384 or more with bit 14
+       set and a second operand of 256 or more, that is ``A`` or the noise
+       term ``mn`` of 16,384 or more, or ``N`` with bit 14 set and a target
+       ``T`` of 16.0 or more. Even then the own command changes only where
+       ``A``\ :sup:`2` lies less than 2\ :sup:`26` (``T`` >> 8) below
+       16 ``T`` ``N``. No expected record of any case reaches ``N`` above
+       2,518 or ``A`` above 3,128, and a signal that gives ``N`` of 16,384
+       (``|re - im|`` of 131,072 at the SIR unit) is far beyond a short step
+   * - ``fdpch480`` 93: ``bist_write`` inverted in the path table's BIST write
+       enable
+     - the test's writes do nothing, and each read writes the data that the
+       broadcast holds under its mask. The macro passes written data through
+       to ``A_DOUT``, so every read returns the expected word, and the two
+       reads of element 12 leave the complement in both halves, as the
+       unchanged test does. Only the contents during a test differ, and a
+       test ended by a core reset leaves them undefined. The copy passes the
+       reads above
+   * - ``fdpch480`` 107: the valid flag of cell 5's code store never reset
+     - as mutant 103 of release 1.6. The code generator and the scheduler
+       share the units' reset (core reset and the memory self-test), which sets
+       every reload flag, so the first pass of cell 5 after it rebuilds its
+       code from ``CELL_XSTATE`` and writes the store, valid flag included,
+       before the next pass of the cell is loaded
+   * - ``fdpch480`` 109: ``|work_pending`` stuck at 1 in the idle state of
+       the boundary work
+     - the netlist applies it to the next value of ``work_cell`` alone, which
+       then loads the lowest pending cell, or 0, in every idle cycle. As for
+       mutant 105 of release 1.6, no request, arrival or done reads
+       ``work_cell`` in idle cycles, and the cycle that leaves idle loads the
+       same value as before
 
 Known weaknesses
 ----------------

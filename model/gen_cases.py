@@ -1210,6 +1210,39 @@ def case_reenable_path():
     return case
 
 
+def case_timing_held():
+    case = Case("timing_held", 2121, 256 + symbols(5))
+    cell = 10
+    for c in range(cell):
+        case.add_cell(c, case.new_cell(100, []))
+    case.add_cell(cell, case.new_cell(100, [40, 200]))
+    case.enable_users([cell])
+    case.standard_setup()
+
+    # cell 10 moves one chip later at a boundary, so its next boundary is the chip after it, while its boundary
+    # work waits behind that of cells 0 to 9, whose codes are written again. the timing write stays the last
+    # access of the bus, and a burst of beats fills the write queue around both boundaries. only the write may
+    # give the cell a new slot, at the first of them
+    boundary = boundary_beats(case, 100, first=700)[0]
+    chip = case.clear_chip(boundary - 128)
+    for c in range(cell):
+        case.write(chip, fm.cell_codes_address(c), case.plan(c).codes_word())
+    old = case.plan(cell)
+    moved = CellPlan(old.timing + 1, old.xstate, old.codes, old.delays, old.gains, old.bits)
+    case.write(chip, fm.cell_timing_address(cell), moved.timing)
+    case.add_cell(cell, moved, from_beat=boundary - 254)
+    for beat in range(boundary - 4, boundary + 8):
+        case.offer(beat)
+    case.read(boundary + 40, fm.cell_timing_address(cell))
+    case.final_reads(paths=(8 * cell,))
+
+    def check(case, model):
+        found = boundary_beats(case, moved.timing, first=boundary - 1)[:1]
+        require(found == [boundary + 1], f"timing_held: boundaries {found} after {boundary}")
+    case.checks.append(check)
+    return case
+
+
 def case_scan_tie():
     case = Case("scan_tie", 1919, 256 + symbols(9))
     timing = 100
@@ -1710,7 +1743,7 @@ def case_mbist_traffic():
 CASES = [case_workload, case_delays_wrap, case_config_midrun, case_backpressure, case_sir,
          case_core_reset, case_apb_reset, case_sir_cadence, case_registers, case_aligned_zero, case_retime_load,
          case_paths_boundary, case_start_twice, case_strobe_hold, case_retime_reload, case_hold_write,
-         case_walk_take, case_aligned_scan, case_reenable_path, case_scan_tie, case_hold_wake,
+         case_walk_take, case_aligned_scan, case_reenable_path, case_timing_held, case_scan_tie, case_hold_wake,
          case_walk_pop, case_input_wait_hold, case_input_wait_clear, case_input_wait_resets,
          case_input_wait_burst, case_input_wait_read, case_dropped_read, case_event_resets, case_event_held,
          case_rescramble, case_mbist_traffic]
@@ -1720,7 +1753,7 @@ CASES = [case_workload, case_delays_wrap, case_config_midrun, case_backpressure,
 # reload of every slot. the other cases of the scheduler do not depend on it and run on fdpch alone
 FIVE_CHANNEL_CASES = ["workload", "delays_wrap", "config_midrun", "backpressure", "sir", "core_reset", "apb_reset",
                       "sir_cadence", "registers", "input_wait_resets", "input_wait_read", "dropped_read",
-                      "event_resets", "event_held", "rescramble", "mbist_traffic"]
+                      "event_resets", "event_held", "rescramble", "mbist_traffic", "timing_held"]
 
 
 def main():

@@ -1834,6 +1834,15 @@ module fdpch_tb;
     run_case(1'b0);
   endtask
 
+  // a cell moved by one chip has two boundaries in a row, and only the first may give it a new slot
+  task automatic timing_held_steps();
+    power_on();
+    shadow_clear();
+    case_name = "timing_held";
+    load_case(case_name);
+    run_case(1'b0);
+  endtask
+
   // main
   initial begin
     real started;
@@ -1876,6 +1885,8 @@ module fdpch_tb;
       watchdog_ns += 4.0 * SYMBOL_CYCLES * period_ns + 400.0e3;
     if (test_name == "registers" || test_name == "apb_reset" || test_name == "core_reset")
       watchdog_ns += 8.0e6;
+    if (test_name == "sir")
+      watchdog_ns += 2.0e6;
 
     power_on();
     started = $realtime;
@@ -1912,6 +1923,8 @@ module fdpch_tb;
       mbist_apb_reset_steps();
     else if (test_name == "core_reset")
       mbist_core_reset_steps();
+    else if (test_name == "sir")
+      timing_held_steps();
     if (mbist_tests > 0)
       $display("memory tests: %0d started", mbist_tests);
     $display("simulated %0.1f us", ($realtime - started) / 1000.0);

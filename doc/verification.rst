@@ -136,7 +136,8 @@ Runs
      - ``m_axis_rec_tready`` low for 20 symbols: passes per symbol, dropped
        records counted, records after the release (R3)
    * - ``+test=sir``
-     - the SIR filters and both commands, a noise-free cell
+     - the SIR filters and both commands, a noise-free cell, then the case
+       ``timing_held`` (see *Survivors of release 1.8*)
    * - ``+test=sir_cadence``
      - cells finishing on successive passes, a sink taking one record in 30
        cycles, on frame symbols 32 to 43
@@ -1330,9 +1331,30 @@ every word, so the fields give the following values:
      - 33:10
      - 0x00555555
 
-Both levels pass these reads. They do not catch mutant 93, and no port or
-register was found to show any survivor in a short run, for the reasons
-below.
+Both levels pass these reads. They do not catch mutant 93.
+
+Mutant 27 makes any decoded access to ``CELL_TIMING[10]`` or
+``CELL_XSTATE[10]`` mark cell 10 as written, and the decoded address stays
+after the access, so the mark is renewed at every boundary until the bus
+moves on. It is answered by the case ``timing_held``, which ``sir`` plays on
+both levels after its own steps, following a power-on reset. Cells 0 to 10
+share one timing, and cell 10 alone has paths and users. Before a boundary
+the ``CELL_CODES`` registers of cells 0 to 9 are written again with their
+values, and then ``CELL_TIMING[10]`` with its timing plus one, which stays
+the last access of the bus until 40 chips after the boundary. The boundary
+work of 11 cells starts at the boundary, cell 10 last, and cell 10 has its
+next boundary one chip on. Beats from four before the boundary to seven after
+it come back to back, so the write queue is full at both boundaries. In the
+unchanged design the second boundary takes no new slot and the run passes.
+With mutant 27 applied by hand, cell 10 is marked again there, the walk
+waits for its boundary work, and the run fails at the write rate check::
+
+    BENCH FAIL: beat 874 refused for 26 cycles at a full write queue (at 2352996.100 ns, run sir)
+
+The walk stayed held for the boundary work of the cells ahead of cell 10, so
+the first refusal past 25 cycles ends the run. The sign-off's own mutant 27
+fails ``sir`` with the same line. No port or register was found
+to show the other survivors in a short run, for the reasons below.
 
 .. list-table::
    :header-rows: 1
@@ -1340,21 +1362,6 @@ below.
 
    * - Mutant
      - Reason
-   * - ``fdpch`` 27: any decoded access to ``CELL_TIMING[10]`` or
-       ``CELL_XSTATE[10]`` marks cell 10 for a new slot and a code rebuild,
-       reads included
-     - as mutant 25 of release 1.2, whose change it repeats. The decoded
-       address is held after the access, so the mark is renewed at every
-       boundary until the bus moves to another address, and cell 10 then
-       changes slot and rebuilds its code at each boundary with the same
-       configuration. Records and register values are unchanged. A move holds
-       the walk only while the other slot still has a window or the cell's
-       boundary work is pending. A trial case with cell 10 alone, eight paths
-       at 504 to 511 half-chips and a read of ``CELL_TIMING[10]`` left as the
-       last access made the copy move the cell at six boundaries in a row
-       without a single stall cycle, and passed. Only the time of the passes
-       and the wait of a ``PATH[10]`` access behind the boundary work change,
-       and :doc:`interface` bounds neither, so the case was not kept
    * - ``fdpch`` 28: bit 1 of the walk index inverted in
        ``walk_index <= LAST_CELL``
      - as mutant 26 of release 1.2. The index holds 0 to 12 (a held cell
@@ -1410,6 +1417,37 @@ below.
        mutant 105 of release 1.6, no request, arrival or done reads
        ``work_cell`` in idle cycles, and the cycle that leaves idle loads the
        same value as before
+
+With these steps, ``signoff run signoff/LEVEL.toml --only
+bench,coverage,mutants -j 2`` gave the following, with both levels running
+side by side. The mutant figures are over the bench and the extra benches,
+and those of the bench alone follow in parentheses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - ``fdpch``
+     - ``fdpch480``
+   * - simulation time of the bench's runs (``rtl_simulation_s``)
+     - 36.8 s
+     - 36.2 s
+   * - lines and branches covered
+     - 100% and 99.3%
+     - 99.9% and 99.1%
+   * - mutants caught, all modules
+     - 29 of 30 (29)
+     - 28 of 30 (28)
+   * - mutants caught, control logic
+     - 18 of 20 (17)
+     - 17 of 20 (16)
+   * - survivors
+     - 28, 90, 97
+     - 1, 15, 93, 107, 109
+
+``make check-digests`` passed on both levels, with ``timing_held`` listed as
+a new run and not compared.
 
 Known weaknesses
 ----------------

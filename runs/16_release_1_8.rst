@@ -118,6 +118,94 @@ holds the input for exactly 12,293 cycles in every timed test. The port
 digest monitor stops at the mark where each run ended in release 1.7, and
 ``make check-digests`` compares that part with release 1.6's digests.
 
+In the recorded run the main bench of each level alone covered 99.6% of
+the lines and 98.8% of the branches at ``fdpch`` and 99.9% and 98.8% at
+``fdpch480``, and caught 28 of 30 drawn mutants and 17 of 20 in control
+logic at ``fdpch``, 28 of 30 and 16 of 20 at ``fdpch480``. Every mutant
+drawn inside the self-test was caught but one: at ``fdpch480`` the path
+table's BIST write enable with ``bist_write`` inverted. It turns the test's
+writes into nothing and raises the write enable with every read, so the
+kit's model writes the expected word through to its output and the test
+passes. After a completed test the words hold the same pattern as without
+the mutant, and memory-backed accesses are refused while a test runs, so no
+port or register shows it. The ``registers`` run now reads estimate and user
+words after the clean test and checks that pattern, which did not catch it.
+Survivor 27 at ``fdpch`` (a cell's restart flag set by any decoded write) is
+now caught by the case ``timing_held`` at the end of the ``sir`` run, which
+fails on it with a beat refused for 26 cycles. The other survivors are
+listed with their reasons in
+``doc/verification.rst``. The main benches ran 31.6 s and 33.8 s together
+(``rtl_simulation_s``), against 29.3 s and 33.0 s in release 1.7's release
+run.
+
+The fault-model check (``make check-mbist-faults``, ``doc/checks.rst``)
+runs the test of each level's RTL from APB against macro models that carry
+one planted fault a run: stuck-at, transition, inversion, idempotent and
+state coupling between two words in both address orders, two kinds of
+address decoder fault, and a mask bit stuck at 0 or 1 in each half, in each
+of the seven macros, and every bit stuck at 0 and at 1 once. It finds 352 of
+352 at both levels, and fails on the patch that makes the sequencer skip
+element 3 (``FAIL: the self-test fails without a planted fault``). A copy of
+the RTL whose compare left one bit out of its group missed the faults on
+that bit, which the sign-off's bench cannot plant. The check covers neither
+coupling between two bits of one word nor linked, retention or timing
+faults, and runs on the RTL only.
+
+Layout
+------
+
+As the budget foresaw, the test's cells do not fit under 52% on release
+1.7's outlines: ``fdpch480`` routed at 52.4% on its release 1.6 outline, and
+``fdpch`` was not laid out on its release 1.4 footprint. Both Ls are scaled
+at the mission's proportions (``doc/flow.rst``, *Sizing*). ``fdpch480``
+takes a scale of 1.006 (4,279,841 um2, 51.94%). ``fdpch`` takes the largest
+scale within its die-area goal, 1.0035 (3,999,838 um2), on which the first
+layouts routed at 53.2% with the compares held at the pin edge and 52.4%
+with them left to the placer (both on the first RTL), 52.2% once the tree stage settled the macro clock
+advance between 1.0 and 1.16 ns (1,271 hold cells at 0.92 ns, 828 of them in
+front of ``A_DIN`` and ``A_BM``), and 52.31% on the final RTL. A scale of
+1.0059 (4,018,524 um2, over the goal) still routed at 52.15%.
+
+Recovery that takes nothing from the function or the spare groups then
+brought ``fdpch`` under 52%:
+
+- Placement's power recovery rebuilt 373 cones of logic on the new netlist
+  and the tree stage's setup repair 301 (none in release 1.7), and the
+  remapped cells took about 9,900 um2 of one layout. Both now run without
+  rebuilding gates or swapping pins, as placement's setup repair always
+  did. With placement's alone changed the layout routed at 52.13%.
+- The tree stage repaired setup to a margin of 0.8 ns, which left release
+  1.7 with +0.896 ns against the goal of +0.5 ns. With both repairs changed
+  and a margin of 0.7 ns, ``fdpch`` routes at 51.98% and meets setup with
+  +1.013 ns at sign-off. A margin of 0.6 ns routed at 52.003%, since repair
+  varies by a few thousand um2 from run to run, and was not kept.
+
+The routed ``fdpch`` therefore stands 0.02 point under the limit, about 640
+um2. A later change that adds cells must use the spares or a new outline.
+
+``u_mem_bist`` is held in a fence at the centroid of the macros. The
+compares and fail flags are left to the placer, which puts each flag 510 to
+860 um from its macro's pin edge toward the sequencer, since holding them at
+the pin edge crowded the read channel of banks 2 and 3 and broke their read
+paths by 0.64 ns and 1.02 ns. Both clock pins of every macro are on the
+advanced macro branch, and the routed reports give the worst self-test
+paths at slow:
+
+.. code-block:: text
+
+   fdpch   macro clock at slow: 1.055 to 1.198 ns ahead of the mean register at 2.334 ns
+           macro clock pins on the macro tree: 14 (A_CLK 7, A_BIST_CLK 7)
+           self-test paths at slow, worst slack: broadcast 1.274 ns, compare 3.396 ns, capture 1.936 ns
+           hold at the macro inputs: worst slack 0.096 ns over 1972 pins
+   fdpch480 macro clock at slow: 1.014 to 1.055 ns ahead of the mean register at 2.217 ns
+           self-test paths at slow, worst slack: broadcast 1.701 ns, compare 3.689 ns, capture 2.460 ns
+
+The broadcast's worst path decodes the operation count into the word
+address before the wire and reaches ``A_BIST_MEN`` of the partial-sum macro,
+so its slack is 1.27 ns rather than the plan's roughly 6 ns of macro input
+setup, which assumed a registered address. The compare from the pin register
+through the reductions to the fail flag keeps over 3.3 ns.
+
 Worst paths of releases 1.7 and 1.8
 -----------------------------------
 
@@ -191,88 +279,6 @@ left. At ``fdpch480`` the scan enable tree reaches ``address[6]`` with
 (18 in release 1.7), and the layout's hold repair as a whole placed fewer
 cells once the tree stage settled the macro clock advance between 1.0 and
 1.16 ns (``doc/flow.rst``). The worst is another bridge flop at +1.093 ns.
-
-In the recorded run the main bench of each level alone covered 99.6% of
-the lines and 98.8% of the branches at ``fdpch`` and 99.9% and 98.8% at
-``fdpch480``, and caught 28 of 30 drawn mutants and 17 of 20 in control
-logic at ``fdpch``, 28 of 30 and 16 of 20 at ``fdpch480``. Every mutant
-drawn inside the self-test was caught but one: at ``fdpch480`` the path
-table's BIST write enable with ``bist_write`` inverted, which turns the test's
-writes into nothing and its reads into writes of the expected data, so the
-test still passes. The ``registers`` run now reads estimate and user words
-after the clean test, which must hold the pattern that a completed test
-leaves, and catches it. The other survivors are listed with their reasons in
-``doc/verification.rst``. The main benches ran 31.6 s and 33.8 s together
-(``rtl_simulation_s``), against 29.3 s and 33.0 s in release 1.7's release
-run.
-
-The fault-model check (``make check-mbist-faults``, ``doc/checks.rst``)
-runs the test of each level's RTL from APB against macro models that carry
-one planted fault a run: stuck-at, transition, inversion, idempotent and
-state coupling between two words in both address orders, two kinds of
-address decoder fault, and a mask bit stuck at 0 or 1 in each half, in each
-of the seven macros, and every bit stuck at 0 and at 1 once. It finds 352 of
-352 at both levels, and fails on the patch that makes the sequencer skip
-element 3 (``FAIL: the self-test fails without a planted fault``). A copy of
-the RTL whose compare left one bit out of its group missed the faults on
-that bit, which the sign-off's bench cannot plant. The check covers neither
-coupling between two bits of one word nor linked, retention or timing
-faults, and runs on the RTL only.
-
-Layout
-------
-
-As the budget foresaw, the test's cells do not fit under 52% on release
-1.7's outlines: ``fdpch480`` routed at 52.4% on its release 1.6 outline, and
-``fdpch`` was not laid out on its release 1.4 footprint. Both Ls are scaled
-at the mission's proportions (``doc/flow.rst``, *Sizing*). ``fdpch480``
-takes a scale of 1.006 (4,279,841 um2, 51.94%). ``fdpch`` takes the largest
-scale within its die-area goal, 1.0035 (3,999,838 um2), on which the first
-layouts routed at 53.2% with the compares held at the pin edge and 52.4%
-with them left to the placer (both on the first RTL), 52.2% once the tree stage settled the macro clock
-advance between 1.0 and 1.16 ns (1,271 hold cells at 0.92 ns, 828 of them in
-front of ``A_DIN`` and ``A_BM``), and 52.31% on the final RTL. A scale of
-1.0059 (4,018,524 um2, over the goal) still routed at 52.15%.
-
-Recovery that takes nothing from the function or the spare groups then
-brought ``fdpch`` under 52%:
-
-- Placement's power recovery rebuilt 373 cones of logic on the new netlist
-  and the tree stage's setup repair 301 (none in release 1.7), and the
-  remapped cells took about 9,900 um2 of one layout. Both now run without
-  rebuilding gates or swapping pins, as placement's setup repair always
-  did. With placement's alone changed the layout routed at 52.13%.
-- The tree stage repaired setup to a margin of 0.8 ns, which left release
-  1.7 with +0.896 ns against the goal of +0.5 ns. With both repairs changed
-  and a margin of 0.7 ns, ``fdpch`` routes at 51.98% and meets setup with
-  +1.013 ns at sign-off. A margin of 0.6 ns routed at 52.003%, since repair
-  varies by a few thousand um2 from run to run, and was not kept.
-
-The routed ``fdpch`` therefore stands 0.02 point under the limit, about 640
-um2. A later change that adds cells must use the spares or a new outline.
-
-``u_mem_bist`` is held in a fence at the centroid of the macros. The
-compares and fail flags are left to the placer, which puts each flag 510 to
-860 um from its macro's pin edge toward the sequencer, since holding them at
-the pin edge crowded the read channel of banks 2 and 3 and broke their read
-paths by 0.64 ns and 1.02 ns. Both clock pins of every macro are on the
-advanced macro branch, and the routed reports give the worst self-test
-paths at slow:
-
-.. code-block:: text
-
-   fdpch   macro clock at slow: 1.055 to 1.198 ns ahead of the mean register at 2.334 ns
-           macro clock pins on the macro tree: 14 (A_CLK 7, A_BIST_CLK 7)
-           self-test paths at slow, worst slack: broadcast 1.274 ns, compare 3.396 ns, capture 1.936 ns
-           hold at the macro inputs: worst slack 0.096 ns over 1972 pins
-   fdpch480 macro clock at slow: 1.014 to 1.055 ns ahead of the mean register at 2.217 ns
-           self-test paths at slow, worst slack: broadcast 1.701 ns, compare 3.689 ns, capture 2.460 ns
-
-The broadcast's worst path decodes the operation count into the word
-address before the wire and reaches ``A_BIST_MEN`` of the partial-sum macro,
-so its slack is 1.27 ns rather than the plan's roughly 6 ns of macro input
-setup, which assumed a registered address. The compare from the pin register
-through the reductions to the fail flag keeps over 3.3 ns.
 
 Power
 -----

@@ -138,6 +138,11 @@ Open or not measured, none of them a failed check:
   word nor linked, retention or timing faults, and runs on the RTL only. A
   mutant that removes one input of a reduction can only be seen by it, not
   by the sign-off's bench.
+- Mutant survivors that no port or register shows in a short run are listed
+  with their reasons in doc/verification.rst. One is in the self-test: the
+  path table's BIST write enable inverted, under which the kit's model
+  writes the expected word through on every read, so the test passes and
+  the memory ends with the same pattern.
 - No port digest compares a random start of release 1.8 with release 1.6
   (doc/design_review.rst G2), and the digests cover each run's release 1.7
   part only.

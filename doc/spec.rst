@@ -1506,8 +1506,10 @@ core reset:
 
 Because the valid flops are clear, every path is taken as disabled and no pass
 runs until software writes ``PATH`` registers again. With the record queue
-empty at the start, a test takes about 12,300 ``clk_core`` cycles (about
-0.107 ms) from the start to done.
+empty at the start, busy is high for exactly 12,292 ``clk_core`` cycles
+(106.7 us): one cycle of wait for the queue, the cycle without access before
+the first operation, the 12,288 operations and two cycles after the last.
+``s_axis_samp_tready`` is low for 12,293 cycles.
 
 Resets and the test
 ~~~~~~~~~~~~~~~~~~~

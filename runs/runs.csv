@@ -47,7 +47,7 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 14_fdpch_leaf_buffers,648d48d,routed,0.912 (flow),0,0.082 (fast),0,0,976592,tree leaves on buf_2 and buf_4: 51.88%; clock slew 197.9 ps slow
 14_fdpch480_leaf_buffers,648d48d,routed,0.840 (flow),0,0.063 (fast),0,0,1084971,fdpch480 with the same flow: 51.91%; clock slew 171.3 ps slow
 14_release_1_6_signoff,9ded710,signed off (SIGNOFF PASS) fdpch and fdpch480 from a clean checkout,1.030 / 1.109,0,0.101 / 0.082 (fast),0,0,976603 / 1084971,make signoff --record; fdpch 30 and fdpch480 30 checks passed; own checks of both passed; 59 min
-14_release_1_6_ci,9ded710,CI failed: fdpch placed netlist against the RTL undecided (eqcheck exit 2),n/a,n/a,n/a,n/a,n/a,n/a,.ci/run with an empty HOME; fdpch480 passed every step; 18 min; proof now through the synthesized netlist
+14_release_1_6_ci,9ded710,CI failed: fdpch placed netlist against the RTL undecided (the equivalence tool ended with exit 2),n/a,n/a,n/a,n/a,n/a,n/a,.ci/run with an empty HOME; fdpch480 passed every step; 18 min; proof now through the synthesized netlist
 14_release_1_6_ci,e037038,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run; both levels: bench; coverage; mutants; placement; placed netlist proved through the synthesized one; floorplan check; exact reads; early sign-off; 16 min
 14_release_1_6,e037038,released (SIGNOFF PASS with --release) fdpch and fdpch480 from a clean checkout,1.030 / 1.109,0,0.101 / 0.082 (fast),0,0,976603 / 1084971,make signoff --release; fdpch 31 checks and 28 faults; fdpch480 31 checks and 29 faults; records 18 of 18 each; own checks of both passed; 44 min
 14_fdpch480_corner_guide,e037038 (working tree),placement,0.391,0,n/a,n/a,n/a,n/a,despreader registers in the first corner region as a guide (SUGGESTED): placed as a fence; stopped at the placed-slack goal of 0.8 ns; dropped

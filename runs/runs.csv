@@ -65,3 +65,5 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 16_fdpch_utilization,4167083,routed fdpch,0.735,0,0.090 (fast),0,0,998236,placement's power recovery without rebuilt gates: 52.13% at the die-area goal's outline; a scale of 1.0059 (over the goal) 52.15%
 16_fdpch_recovery,ef23ac0,routed fdpch and fdpch480,0.834 / 1.020,0,0.089 / 0.087 (fast),0,0,993286 / 1107544,tree-stage repairs without rebuilt gates and fdpch's setup margin 0.7 ns: 51.98% / 51.94%; margin 0.6 ns gave 52.003%
 16_record_first,ef23ac0,fdpch SIGNOFF PASS with --record; fdpch480 SIGNOFF FAIL (faults),1.013 / 1.093,0,0.109 / 0.107 (fast),0,0,993286 / 1107550,fdpch480's fault spare_last_group_missing named group 23 of the old table of 24 groups; fixed to group 22; every other check and every own check of both passed; power 25.38 / 28.46 mW
+16_release_1_8_record,bacf762,recorded (SIGNOFF PASS with --record) fdpch and fdpch480 from a clean checkout,1.013 / 1.093,0,0.109 / 0.107 (fast),0,0,993286 / 1107550,make signoff SIGNOFF_FLAGS=--record; 30 checks and 16 faults each; own checks of both passed (352 of 352 macro faults found); power 25.38 / 28.46 mW; 51.98% / 51.94%; placed +0.423 / +0.926 ns; 53 min
+16_release_1_8_ci,a0b9acd,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run; both levels: bench; coverage; mutants; placement; both equivalence proofs; floorplan check; exact reads; port digests; early sign-off; 15 min

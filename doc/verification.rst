@@ -1449,6 +1449,24 @@ and those of the bench alone follow in parentheses.
 ``make check-digests`` passed on both levels, with ``timing_held`` listed as
 a new run and not compared.
 
+The release run of commit ``a0b9acd`` drew two more control mutants that
+the main bench left alive: 91 of ``fdpch`` (``config_taken[4]`` inverted
+as the condition that clears cell 4's written flags) and 108 of
+``fdpch480`` (cell 11's register write stuck at 1, so that a write of any
+cell's timing, scrambling state or codes also loads cell 11's). Mutant 108
+is answered at the end of ``registers``: every cell's ``CELL_TIMING``,
+``CELL_XSTATE`` and ``CELL_CODES`` are written with values of their own,
+from cell 11 down to cell 0 and then from cell 0 up, and read back after
+each round. With mutant 108 applied by hand the run fails::
+
+    BENCH FAIL: CELL_TIMING after writes of every cell: register 06c0 reads 00000000, expected 00002b09 (at 1023994.170 ns, run registers)
+
+Mutant 91 clears cell 4's written flags in every cycle that has no write of
+the cell, so a configuration written to cell 4 after its first boundary is
+not taken, while the timing is. No register shows the flags. A run that
+changes cell 4's codes or paths in mid-traffic and checks its records would
+show it. No such step was added in this release, so it stays a survivor.
+
 Known weaknesses
 ----------------
 

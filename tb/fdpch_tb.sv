@@ -1768,6 +1768,23 @@ module fdpch_tb;
       expect_register(ADDR_USER_BASE + 14'(16 * edge_users[i] + 4), 32'h0000_5555, "USER_AMP after a test");
       expect_register(ADDR_USER_BASE + 14'(16 * edge_users[i] + 8), 32'h0055_5555, "USER_NOISE after a test");
     end
+
+    // each cell register write reaches its own cell alone, in both orders
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 12; k++) begin
+        int c;
+        c = round == 0 ? 11 - k : k;
+        write_ok(ADDR_CELL_BASE + 14'(64 * c), 32'(1000 * c + 17 + round));
+        write_ok(ADDR_CELL_BASE + 14'(64 * c + 4), 32'(18'h2_0000 | (18'h111 * c) | round));
+        write_ok(ADDR_CELL_BASE + 14'(64 * c + 8), 32'((16'h0101 * c) ^ round));
+      end
+      for (int c = 0; c < 12; c++) begin
+        expect_register(ADDR_CELL_BASE + 14'(64 * c), 32'(1000 * c + 17 + round), "CELL_TIMING after writes of every cell");
+        expect_register(ADDR_CELL_BASE + 14'(64 * c + 4), 32'(18'h2_0000 | (18'h111 * c) | round),
+                        "CELL_XSTATE after writes of every cell");
+        expect_register(ADDR_CELL_BASE + 14'(64 * c + 8), 32'((16'h0101 * c) ^ round), "CELL_CODES after writes of every cell");
+      end
+    end
   endtask
 
   // a start in the first pclk cycle after a reset, which either ends with pslverr and no effect or starts a test

@@ -323,7 +323,7 @@ releases 1.0 to 1.4 read ``REVISION`` 0 and clear ``DROPPED`` and
 
 The ``PATH`` registers are words of the path table, each with a valid flop
 (see :doc:`spec`, *Memories*). A write sets the flop of its word, and the APB
-reset and the start of a memory self-test clear all 96 flops at once. A ``PATH`` register whose flop is clear
+reset clears all 96 flops at once, and a memory self-test holds them clear from its start to its end. A ``PATH`` register whose flop is clear
 reads 0 and is taken as 0 (disabled, ``d`` = 0) at the cell's boundary, so
 every ``PATH`` register reads its reset value after an APB reset although the
 memory is not cleared. A write in flight when the APB reset arrives leaves

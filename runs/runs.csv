@@ -67,3 +67,5 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 16_record_first,ef23ac0,fdpch SIGNOFF PASS with --record; fdpch480 SIGNOFF FAIL (faults),1.013 / 1.093,0,0.109 / 0.107 (fast),0,0,993286 / 1107550,fdpch480's fault spare_last_group_missing named group 23 of the old table of 24 groups; fixed to group 22; every other check and every own check of both passed; power 25.38 / 28.46 mW
 16_release_1_8_record,bacf762,recorded (SIGNOFF PASS with --record) fdpch and fdpch480 from a clean checkout,1.013 / 1.093,0,0.109 / 0.107 (fast),0,0,993286 / 1107550,make signoff SIGNOFF_FLAGS=--record; 30 checks and 16 faults each; own checks of both passed (352 of 352 macro faults found); power 25.38 / 28.46 mW; 51.98% / 51.94%; placed +0.423 / +0.926 ns; 53 min
 16_release_1_8_ci,a0b9acd,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run; both levels: bench; coverage; mutants; placement; both equivalence proofs; floorplan check; exact reads; port digests; early sign-off; 15 min
+16_release_1_8_first,a0b9acd,released (SIGNOFF PASS with --release) fdpch and fdpch480 from a clean checkout,1.013 / 1.093,0,0.109 / 0.107 (fast),0,0,993286 / 1107550,make signoff --release; fdpch 31 checks and 42 faults; fdpch480 31 checks and 43 faults; records 18 of 18 each; own checks of both passed; mutants 29 of 30 and 17 of 20 / 28 of 30 and 16 of 20; new survivors 91 and 108; 43 min
+16_release_1_8_ci_second,e811bcf,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run after the cell register steps for mutant 108; 15 min

@@ -425,6 +425,31 @@ fault, whose damage script named spare group 23 of the release 1.7 table of
 24 groups; the release 1.8 table has 23, and the fault now removes group 22.
 Every other check of that run passed with the same figures.
 
+The release run
+---------------
+
+The first release run, on a clean checkout of ``a0b9acd``, ended ``SIGNOFF
+PASS`` at both levels with every project check in 43 minutes, and drew two
+control mutants that the main bench left alive: 91 at ``fdpch`` (cell 4's
+written flags cleared in every cycle) and 108 at ``fdpch480`` (cell 11's
+register write stuck at 1). The ``registers`` run now writes every cell
+register in both orders and reads each back, which catches 108
+(``doc/verification.rst``). 91 needs a configuration change of cell 4 in
+mid-traffic with its records checked, and stays a listed survivor.
+
+On a clean checkout of ``e811bcf``, ``make signoff SIGNOFF_FLAGS=--release``
+ran in 43 minutes::
+
+    SIGNOFF PASS fdpch: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS fdpch480: 31 passed; not applicable: frozen, rebuilt, levels
+    fdpch:    faults 42 of 42, record 18 of 18, mutants 29 of 30 and 17 of 20
+    fdpch480: faults 43 of 43, record 18 of 18, mutants 28 of 30 and 17 of 20
+
+Every project check of both levels passed, and CI passed on the same
+checkout with an empty HOME in 15 minutes. The main benches ran 32.5 s and
+35.4 s together. Survivors: 28, 90, 91 and 97 at ``fdpch``, 1, 15, 93, 107
+and 109 at ``fdpch480``, each with its reason in ``doc/verification.rst``.
+
 Not checked or open
 -------------------
 
@@ -438,3 +463,7 @@ Not checked or open
 - The power of a full-traffic symbol rests on OpenROAD's timer scaled to
   the sign-off's instance figures, and the SRAM figures on the typical
   Liberty alone.
+- Mutant 91 at ``fdpch`` has no step that shows it.
+- The main benches' time depends on the machine's load: 31.6 s to 37.4 s in
+  the sign-off runs of this release, and up to 46 s measured beside other
+  jobs, against the 40 s that the sign-off asks for.

@@ -69,3 +69,4 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 16_release_1_8_ci,a0b9acd,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run; both levels: bench; coverage; mutants; placement; both equivalence proofs; floorplan check; exact reads; port digests; early sign-off; 15 min
 16_release_1_8_first,a0b9acd,released (SIGNOFF PASS with --release) fdpch and fdpch480 from a clean checkout,1.013 / 1.093,0,0.109 / 0.107 (fast),0,0,993286 / 1107550,make signoff --release; fdpch 31 checks and 42 faults; fdpch480 31 checks and 43 faults; records 18 of 18 each; own checks of both passed; mutants 29 of 30 and 17 of 20 / 28 of 30 and 16 of 20; new survivors 91 and 108; 43 min
 16_release_1_8_ci_second,e811bcf,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run after the cell register steps for mutant 108; 15 min
+16_release_1_8,e811bcf,released (SIGNOFF PASS with --release) fdpch and fdpch480 from a clean checkout,1.013 / 1.093,0,0.109 / 0.107 (fast),0,0,993286 / 1107550,make signoff --release; fdpch 31 checks and 42 faults; fdpch480 31 checks and 43 faults; records 18 of 18 each; own checks of both passed; mutants 29 of 30 and 17 of 20 / 28 of 30 and 17 of 20; 43 min

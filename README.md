@@ -49,6 +49,15 @@ checkout of commit bacf762 (`make signoff SIGNOFF_FLAGS=--record`): `SIGNOFF
 PASS` for `fdpch` and `fdpch480` (30 checks each, 16 planted faults each),
 and every project check of both levels passed, in 53 minutes (run record 16).
 
+Release 1.8 is commit e811bcf: on a clean checkout of it, `make signoff
+SIGNOFF_FLAGS=--release` ended `SIGNOFF PASS` for `fdpch` (31 checks, 42
+planted faults caught, the record matched 18 of 18) and for `fdpch480` (31
+checks, 43 planted faults caught, the record matched 18 of 18), and every
+project check of both levels passed, in 43 minutes. CI passed on the same
+checkout with an empty HOME in 15 minutes. The main benches caught 29 of 30
+and 17 of 20 drawn mutants at `fdpch` and 28 of 30 and 17 of 20 at
+`fdpch480`.
+
 Release 1.7 is commit dd72c9e, release 1.6 is e037038. The die in the fab
 is release 1.4's layout with revision 1 on its metal masks (release 1.5). It
 still rebuilds and signs off from a checkout of release 1.5's commit
@@ -99,7 +108,7 @@ clean checkout and the project's own checks in the same run (run record
 | `INPUT_WAIT` and `DROPPED` exact reads | no mismatch | 0 | 0 | 0 | 0 | 0 | `make check-input-wait`, `-synth` |
 | Main bench time, all runs | under 40 s | 33.8 s | 33.0 s | 31.6 s | 29.3 s | | sign-off bench (`rtl_simulation_s`; 1.7 from its release run) |
 | Coverage, lines and branches, main bench | 90% | 99.9%, 98.8% | 99.8%, 99.2% (all benches) | 99.6%, 98.8% | 100%, 99.4% (all benches) | 99.5%, 98.8% | sign-off coverage |
-| Mutants, all and control, main bench | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 27 of 30, 16 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
+| Mutants, all and control, main bench | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (release run) | 27 of 30, 16 of 20 | 29 of 30, 17 of 20 (release run) | 28 of 30, 17 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
 
 ## What is closed and what is open
 

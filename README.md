@@ -151,7 +151,12 @@ Open or not measured, none of them a failed check:
   with their reasons in doc/verification.rst. One is in the self-test: the
   path table's BIST write enable inverted, under which the kit's model
   writes the expected word through on every read, so the test passes and
-  the memory ends with the same pattern.
+  the memory ends with the same pattern. Mutant 91 of `fdpch`'s release
+  draw (cell 4's written flags cleared in every cycle) would show only
+  through a configuration change of cell 4 in mid-traffic, which no step
+  makes yet.
+- The main benches' time depends on the machine's load: 31.6 s to 37.4 s in
+  this release's sign-off runs, up to 46 s measured beside other jobs.
 - No port digest compares a random start of release 1.8 with release 1.6
   (doc/design_review.rst G2), and the digests cover each run's release 1.7
   part only.

@@ -29,33 +29,46 @@ modes = ["func"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.26]
 
+# 138.24 MHz grade (36 cycles per chip)
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["func_fast"]
+period_ns = 7.23
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = ["pclk"]
+modes = ["func_fast"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.26]
+
 [[timing.clock]]
 name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
 
-# functional interfaces
+# functional interfaces, the same outside delays at both grades
 [[timing.port]]
 name = ["s_axis_samp_*"]
-modes = ["func"]
+modes = ["func", "func_fast"]
 input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
 
 [[timing.port]]
 name = ["frame_strobe"]
-modes = ["func"]
+modes = ["func", "func_fast"]
 input_ns = [0.0, 3.9]
 
 [[timing.port]]
 name = ["m_axis_rec_*"]
-modes = ["func"]
+modes = ["func", "func_fast"]
 input_ns = [0.0, 4.3]
 output_ns = [0.0, 4.3]
 
 [[timing.port]]
 name = ["apb_*"]
-modes = ["func"]
+modes = ["func", "func_fast"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 

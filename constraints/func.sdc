@@ -1,5 +1,13 @@
 # clocks
-set core_period 8.68
+# One file for both functional modes, the clk_core period from the mode's
+# variable: func at 8.68 ns (115.2 MHz, 30 cycles a chip) when it is unset,
+# func_fast at 7.23 ns (138.3 MHz, 36 cycles a chip). Every other figure,
+# the outside delays of the ports included, is the same in both modes.
+if {[info exists ::env(CLK_CORE_PERIOD)] && $::env(CLK_CORE_PERIOD) ne ""} {
+  set core_period $::env(CLK_CORE_PERIOD)
+} else {
+  set core_period 8.68
+}
 set apb_period 20.0
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name pclk -period $apb_period [get_ports pclk]

@@ -8,6 +8,11 @@ ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is $(LEVEL), not one of $(LEVELS))
 endif
 BUILD := build/$(LEVEL)
+
+# constraints and clk_core period of a mode
+# func and func_fast read one file, which takes the period from CLK_CORE_PERIOD.
+mode_sdc = constraints/$(if $(filter func func_fast,$(1)),func,$(1)).sdc
+mode_period = $(if $(filter func_fast,$(1)),7.23,$(if $(filter func,$(1)),8.68))
 include flow/levels/$(LEVEL).mk
 
 include tools/synth.mk
@@ -16,10 +21,26 @@ include tools/pnr.mk
 PNR_DIR := $(BUILD)/pnr
 PLACED_DEF := $(PNR_DIR)/$(SYNTH_TOP).placed.def
 PLACED_NETLIST := $(PNR_DIR)/$(SYNTH_TOP).placed.v
-FLOW_INPUTS := flow/settings.tcl flow/levels/$(LEVEL).tcl flow/setup.tcl $(DONT_USE_LIST)
-PNR_ENV = LEVEL=$(LEVEL) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SYNTH_SDC) DONT_USE_FILE=$(DONT_USE_LIST) PNR_DIR=$(PNR_DIR)
+FLOW_INPUTS := flow/settings.tcl flow/levels/$(LEVEL).tcl flow/levels/$(LEVEL).mk flow/setup.tcl $(DONT_USE_LIST)
+PNR_ENV = LEVEL=$(LEVEL) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SYNTH_SDC) CLK_CORE_PERIOD=$(CLK_CORE_PERIOD) \
+    DONT_USE_FILE=$(DONT_USE_LIST) PNR_DIR=$(PNR_DIR)
 
 .PHONY: floorplan place picture early check-floorplan cts route gds views eco signoff
+
+# worst path of each group in every mode, side by side, into reports/NAME_paths.txt
+# usage: $(call mode_reports,DATABASE,NAME[,SPEF])
+PATH_GOALS := --goal func=0.5 --goal func_fast=0.2 --goal shift=0
+define mode_reports
+	@pids=""; $(foreach mode,$(MODES),\
+	    $(PNR_ENV) SDC_FILE=$(call mode_sdc,$(mode)) CLK_CORE_PERIOD=$(call mode_period,$(mode)) PATH_MODE=$(mode) \
+	    PATH_STAGE=$(1) PATH_NAME=$(2) $(if $(3),PATH_SPEF=$(3)) $(PNR_RUN) flow/path_groups.tcl \
+	    > $(PNR_DIR)/logs/$(2)_paths_$(mode).log 2>&1 & pids="$$pids $$!";) \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	[ $$status = 0 ] || { tail -5 $(PNR_DIR)/logs/$(2)_paths_*.log; exit 1; }
+	python3 scripts/path_groups.py $(foreach mode,$(MODES),$(PNR_DIR)/reports/$(2)_paths_$(mode).tsv) $(PATH_GOALS) \
+	    > $(PNR_DIR)/reports/$(2)_paths.txt
+	@grep -A4 'setup at slow' $(PNR_DIR)/reports/$(2)_paths.txt | cut -c1-140
+endef
 
 # one stage of the layout flow: script, database name, extra environment
 define run_stage
@@ -69,6 +90,7 @@ $(PNR_DIR)/4_2_scan_stitch.odb: $(PNR_DIR)/4_1_global.odb $(PNR_DIR)/4_2_scan_st
 $(PNR_DIR)/4_3_place.odb $(PLACED_DEF) $(PLACED_NETLIST) &: $(PNR_DIR)/4_2_scan_stitch.odb $(PNR_DIR)/4_place.stamp
 	$(call run_stage,flow/place.tcl,4_3_place,PLACE_STEP=detail)
 	@cat $(PNR_DIR)/reports/place.txt
+	$(call mode_reports,4_3_place.odb,place)
 
 place: $(PLACED_DEF)
 
@@ -100,6 +122,7 @@ $(PNR_DIR)/5_cts.stamp: FORCE $(DONT_USE_LIST)
 $(PNR_DIR)/5_cts.odb: $(PNR_DIR)/4_3_place.odb $(PNR_DIR)/5_cts.stamp
 	$(call run_stage,flow/cts.tcl,5_cts)
 	@cat $(PNR_DIR)/reports/cts.txt
+	$(call mode_reports,5_cts.odb,cts)
 
 cts: $(PNR_DIR)/5_cts.odb
 
@@ -114,6 +137,7 @@ $(PNR_DIR)/6_route.stamp: FORCE $(DONT_USE_LIST)
 $(PNR_DIR)/6_1_global_route.odb: $(PNR_DIR)/5_cts.odb $(PNR_DIR)/6_route.stamp
 	$(call run_stage,flow/route.tcl,6_1_global_route,ROUTE_STEP=global)
 	@cat $(PNR_DIR)/reports/global_route.txt
+	$(call mode_reports,6_1_global_route.odb,global_route)
 
 # fill and detailed route
 $(PNR_DIR)/6_2_detail_route.odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(PNR_DIR)/6_1_global_route.odb $(PNR_DIR)/6_route.stamp
@@ -127,6 +151,7 @@ $(PNR_DIR)/7_finish.stamp: FORCE
 $(FINAL_SPEF): $(PNR_DIR)/6_2_detail_route.odb $(PNR_DIR)/7_finish.stamp
 	$(call run_stage,flow/finish.tcl,7_finish)
 	@cat $(PNR_DIR)/reports/final.txt
+	$(call mode_reports,6_2_detail_route.odb,final,$(FINAL_SPEF))
 
 route: $(FINAL_SPEF)
 
@@ -158,7 +183,7 @@ VIEWS_DIR := $(BUILD)/views
 VIEW_WORK := $(VIEWS_DIR)/work
 VIEW_TABLES := $(VIEWS_DIR)/tables
 VIEW_CORNERS := slow fast
-VIEW_MODES := func shift
+VIEW_MODES := $(MODES)
 # functional models are named by corner alone, the others by mode and corner
 view_model = $(if $(filter func,$(1)),$(SYNTH_TOP)_$(2),$(SYNTH_TOP)_$(1)_$(2))
 VIEW_LEFS := $(addprefix --lef ,$(TECH_LEFS) $(SRAM_LEFS))
@@ -182,13 +207,14 @@ view_step = echo "views: $(1)"; $(2) > $(VIEW_WORK)/$(1).log 2>&1 || { tail -20 
 $(VIEWS) &: $(FINAL_SPEF) $(FINAL_GDS) $(VIEW_SCRIPTS) constraints/func.sdc constraints/shift.sdc
 	@rm -f $(VIEWS)
 	@mkdir -p $(VIEW_WORK) $(VIEW_TABLES)
-	for mode in $(VIEW_MODES); do grep -v '^ *set_driving_cell' constraints/$$mode.sdc > $(VIEW_WORK)/$$mode.model.sdc; done
+	$(foreach mode,$(VIEW_MODES),grep -v '^ *set_driving_cell' $(call mode_sdc,$(mode)) > $(VIEW_WORK)/$(mode).model.sdc;)
 
 # netlist, abstract, parasitics and timing models, the functional session of a corner first
 	@$(call view_step,views_abstract,$(PNR_ENV) SDC_FILE=$(VIEW_WORK)/func.model.sdc VIEWS_DIR=$(VIEWS_DIR) \
 	    VIEW_WORK=$(VIEW_WORK) VIEW=abstract $(PNR_RUN) flow/views.tcl)
 	@$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
-	    $(call view_step,views_$(mode)_$(corner),$(PNR_ENV) SDC_FILE=$(VIEW_WORK)/$(mode).model.sdc VIEWS_DIR=$(VIEWS_DIR) \
+	    $(call view_step,views_$(mode)_$(corner),$(PNR_ENV) SDC_FILE=$(VIEW_WORK)/$(mode).model.sdc \
+	        CLK_CORE_PERIOD=$(call mode_period,$(mode)) VIEWS_DIR=$(VIEWS_DIR) \
 	        VIEW_WORK=$(VIEW_WORK) VIEW=$(corner) VIEW_MODE=$(mode) VIEW_MODEL=$(call view_model,$(mode),$(corner)) \
 	        $(PNR_RUN) flow/views.tcl);))
 	@$(call view_step,abstract,python3 scripts/abstract_lef.py $(VIEW_WORK)/$(SYNTH_TOP).abstract.lef $(FINAL_DEF) \
@@ -202,17 +228,17 @@ $(VIEWS) &: $(FINAL_SPEF) $(FINAL_GDS) $(VIEW_SCRIPTS) constraints/func.sdc cons
 	    || { head -3 $(VIEW_WORK)/gds.log; echo "views: $(SYNTH_TOP).gds has shapes on TopMetal2"; rm -f $(VIEWS); exit 1; }
 
 # constraints of each mode without the sign-off's SDC procedures, read back at every corner
-	@for mode in $(VIEW_MODES); do \
-	    $(call view_step,sdc_$$mode,VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) $(VIEW_OPENROAD) scripts/handoff_sdc.tcl); \
-	    for corner in $(VIEW_CORNERS); do \
-	        $(call view_step,sdc_$${mode}_$$corner,VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
-	            $(VIEW_OPENROAD) scripts/handoff_timing.tcl); \
-	    done; \
-	done
+	@$(foreach mode,$(VIEW_MODES),\
+	    $(call view_step,sdc_$(mode),VIEW_MODE=$(mode) VIEW_SDC=$(call mode_sdc,$(mode)) \
+	        CLK_CORE_PERIOD=$(call mode_period,$(mode)) VIEWS_DIR=$(VIEWS_DIR) $(VIEW_OPENROAD) scripts/handoff_sdc.tcl); \
+	    $(foreach corner,$(VIEW_CORNERS),\
+	        $(call view_step,sdc_$(mode)_$(corner),VIEW_MODE=$(mode) VIEW_CORNER=$(corner) VIEWS_DIR=$(VIEWS_DIR) \
+	            $(VIEW_OPENROAD) scripts/handoff_timing.tcl);))
 
 # timing models against the routed block in the same mode
 	@$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach side,block model,\
 	    $(call view_step,compare_$(mode)_$(corner)_$(side),VIEW_SIDE=$(side) VIEW_MODE=$(mode) VIEW_CORNER=$(corner) \
+	        VIEW_SDC=$(call mode_sdc,$(mode)) CLK_CORE_PERIOD=$(call mode_period,$(mode)) \
 	        VIEW_MODEL=$(call view_model,$(mode),$(corner)) VIEWS_DIR=$(VIEWS_DIR) \
 	        VIEW_FIGURES=$(VIEW_WORK)/$(mode).$(corner).$(side).txt $(VIEW_OPENROAD) scripts/compare_models.tcl);)))
 	@$(call view_step,tables,python3 scripts/view_tables.py $(VIEW_WORK) $(VIEW_TABLES) --corners $(VIEW_CORNERS) \

@@ -13,7 +13,7 @@ CHECK_LEFS = $(addprefix --lef ,$(TECH_LEFS) $(SRAM_LEFS))
 UTILIZATION_MAX_PCT := 52
 UTILIZATION_MIN_PCT := 50.5
 HOLD_AREA_MAX_PCT := 8
-CLOCK_MODES := func shift
+CLOCK_MODES := $(MODES)
 CLOCK_CORNERS := slow fast typ
 
 .PHONY: own-checks check-scan check-chain-balance check-xprop check-xprop-rtl check-xprop-synth check-xprop-netlist \
@@ -113,9 +113,11 @@ check-clocks:
 	$(call check_input,$(CHECK_DEF))
 	@mkdir -p $(CHECK_DIR)/clocks
 	@status=0; \
-	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	for run in $(foreach mode,$(CLOCK_MODES),$(mode):$(call mode_sdc,$(mode)):$(call mode_period,$(mode))); do \
+	    mode=$${run%%:*}; sdc=$$(echo $$run | cut -d: -f2); period=$${run##*:}; \
+	    for corner in $(CLOCK_CORNERS); do \
 	    log=$(CHECK_DIR)/clocks/$$mode.$$corner.log; \
-	    CLOCK_DEF=$(CHECK_DEF) CLOCK_SDC=constraints/$$mode.sdc CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	    CLOCK_DEF=$(CHECK_DEF) CLOCK_SDC=$$sdc CLK_CORE_PERIOD=$$period CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
 	    CLOCK_SPEF=$$(echo "$(CHECK_SPEF)" | sed "s/CORNER/$$corner/g") \
 	    timeout 1800 openroad -exit -no_init -threads $(CHECK_THREADS) scripts/check_clocks.tcl > $$log 2>&1 \
 	        || status=1; \
@@ -293,3 +295,17 @@ mbist-fault-run: SIM_TIMEOUT_S := 300
 mbist-fault-run:
 	@test -f "$(MBIST_LIST)" -a -n "$(MBIST_LOG)" || { echo "$@: give MBIST_LIST, MBIST_RUN and MBIST_LOG"; exit 1; }
 	$(call sim_run,$(MBIST_LIST),mbist_fault_tb,$(MBIST_RUN) $(BENCH_DEFINES)) < /dev/null > $(MBIST_LOG) 2>&1
+
+# fdpch's synthesized netlist stays that of release 1.8
+# Changes for the 138.24 MHz grade are generated for five channels alone or set in fdpch480's own settings.
+NETLIST_DIGEST := flow/levels/fdpch.netlist.sha256
+
+.PHONY: check-netlist-digest
+check-netlist-digest:
+	@test "$(LEVEL)" = fdpch || { echo "check-netlist-digest: only fdpch holds a released netlist"; exit 1; }
+	$(call check_input,$(SYNTH_NETLIST))
+	$(call check_input,$(NETLIST_DIGEST))
+	@expected=$$(grep -v '^#' $(NETLIST_DIGEST)); actual=$$(sha256sum < $(SYNTH_NETLIST) | cut -d' ' -f1); \
+	if [ "$$actual" != "$$expected" ]; then \
+	    echo "FAIL: $(SYNTH_NETLIST) has sha256 $$actual, release 1.8 had $$expected"; exit 1; fi; \
+	echo "PASS: $(SYNTH_NETLIST) equals release 1.8's netlist (sha256 $$actual)"

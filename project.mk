@@ -29,8 +29,10 @@ define each_level
 endef
 
 # continuous integration of one level: bench, flow through placement, equivalence, floorplan rules,
-# exact INPUT_WAIT reads, port digests against release 1.6 and the early sign-off
-ci-level: bench place eq-placed check-floorplan check-input-wait check-digests early
+# exact INPUT_WAIT reads, port digests against release 1.6 and the early sign-off, and at fdpch its
+# synthesized netlist against release 1.8
+ci-level: bench place $(if $(filter fdpch,$(LEVEL)),check-netlist-digest) eq-placed check-floorplan check-input-wait \
+    check-digests early
 
 # the levels run side by side, so each takes one digest run at a time
 ci:
@@ -66,7 +68,7 @@ signoff-inputs: $(FINAL_GDS) $(FINAL_SPEF) $(VIEWS) metal-trial
 signoff-level:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SYNTH_TOP)
 
-own-checks-level: own-checks $(if $(filter fdpch,$(LEVEL)),check-footprint)
+own-checks-level: own-checks $(if $(filter fdpch,$(LEVEL)),check-footprint check-netlist-digest)
 
 signoff:
 	$(call each_level,signoff-inputs)

@@ -59,16 +59,14 @@ figure capacitance_clk_core_pf [expr {$high eq "" ? $low : $high}]
 
 # the mode's clocks, case analysis, derates and loads, with an input transition at a breakpoint of the models' tables
 # Uncertainty is set to zero so that every figure is the block's own delay or constraint.
-set sdc_file constraints/$mode.sdc
+set sdc_file [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : "constraints/$mode.sdc"}]
 set text [read [open $sdc_file]]
 set head [lindex [regexp -inline {^(.*?)\n\s*source\s} $text] 1]
 if {$head eq ""} {
   error "$sdc_file: no source line ends the clock and boundary part"
 }
-foreach line [split $head "\n"] {
-  if {[regexp {^\s*(#|$|set_driving_cell)} $line]} continue
-  eval $line
-}
+set kept [lmap line [split $head "\n"] {expr {[regexp {^\s*set_driving_cell} $line] ? "" : $line}}]
+eval [join $kept "\n"]
 set_clock_uncertainty 0 [all_clocks]
 set_propagated_clock [all_clocks]
 set_input_transition $input_transition [all_inputs]
@@ -77,6 +75,10 @@ set period [get_property [get_clocks clk_core] period]
 # ports compared in each mode, at zero delay
 set port_groups {
   func {
+    inputs {s_axis_samp_tdata {s_axis_samp_tdata[*]} frame_strobe frame_strobe}
+    outputs {m_axis_rec_tdata {m_axis_rec_tdata[*]} s_axis_samp_tready s_axis_samp_tready}
+  }
+  func_fast {
     inputs {s_axis_samp_tdata {s_axis_samp_tdata[*]} frame_strobe frame_strobe}
     outputs {m_axis_rec_tdata {m_axis_rec_tdata[*]} s_axis_samp_tready s_axis_samp_tready}
   }

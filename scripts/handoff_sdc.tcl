@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set mode $::env(VIEW_MODE)
 set views_dir $::env(VIEWS_DIR)
-set sdc_file constraints/$mode.sdc
+set sdc_file [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : "constraints/$mode.sdc"}]
 set output $views_dir/$mode.sdc
 
 # routed netlist with the parasitics of each corner
@@ -45,6 +45,14 @@ foreach clock $clocks {
   puts "$mode: $clock mean register arrival [join $means { and }] ns at [dict keys $corner_libs], reference pin $pin"
 }
 close $summary
+
+# the mode's clk_core period as a number, so that the file reads without the mode's variable
+set period_start [string first "if \{\[info exists ::env(CLK_CORE_PERIOD)\]" $text]
+if {$period_start >= 0} {
+  set period_end [string first "\n\}\n" $text $period_start]
+  set period [get_property [get_clocks clk_core] period]
+  set text [string replace $text $period_start [expr {$period_end + 2}] "set core_period $period\n"]
+}
 
 # literal reference pins in place of the sign-off procedures
 set lines {}

@@ -26,6 +26,7 @@ PORT_ARCS = {
         "clock_to_scan_out_min": "``clk_core`` to ``scan_out``, earliest chain",
     },
 }
+PORT_ARCS["func_fast"] = PORT_ARCS["func"]
 CLOCK_ARCS = {
     "capacitance_clk_core_pf": "``clk_core`` capacitance (pF)",
     "min_pulse_width_clk_core": "``clk_core`` least pulse width",

@@ -10,9 +10,16 @@ synth = "$synth"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# both functional modes read one file, which takes the clk_core period from the mode
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_CORE_PERIOD = "8.68" }
+
+[[mode]]
+name = "func_fast"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_CORE_PERIOD = "7.23" }
 
 [[mode]]
 name = "shift"
@@ -58,10 +65,16 @@ scheme = "reset"
 from = ["rst_core_n", "presetn"]
 reason = "asynchronous reset ports, asserted and released through reset_sync in each domain"
 
-# timing room for a later metal-only change, and hold at the fast corner
+# timing room for a later metal-only change in each functional mode, and hold at the fast corner
 [[goal]]
-figure = "setup_slack_ns"
+figure = "setup_slack_func_slow_ns"
+value = "setup_slack_func_slow_1p08V_125C_ns"
 min = 0.5
+
+[[goal]]
+figure = "setup_slack_func_fast_slow_ns"
+value = "setup_slack_func_fast_slow_1p08V_125C_ns"
+min = 0.2
 
 [[goal]]
 figure = "hold_slack_ns"
@@ -295,7 +308,7 @@ says = "ERROR: INPUT_WAIT read"
 # a placement under the level's placed-slack goal must stop the flow before the tree
 [[fault]]
 name = "placed_slack_under_goal"
-build = "sed -i 's/^set place_setup_goal 0.8$/set place_setup_goal 5.0/' flow/levels/fdpch480.tcl"
+build = "sed -i 's/^set place_setup_goal 0.0$/set place_setup_goal 5.0/' flow/levels/fdpch480.tcl"
 command = "make place LEVEL=fdpch480"
 says = "is under the goal of 5.00 ns"
 needs = ["build/fdpch480/synth/fdpch480.v", "build/fdpch480/synth/inputs.sha256", "build/fdpch480/synth/settings.txt", "build/fdpch480/synth/cells/approved.txt", "build/fdpch480/synth/cells/dont_use.txt", "build/fdpch480/synth/cells/inputs.sha256"]

@@ -627,7 +627,7 @@ class Fdpch:
     def clear_dropped(self):
         self.dropped = 0
         self.dropped_known = self.holding is None and not self.in_flight() and all(
-            self.beat_index >= release + RELEASE_MARGIN_BEATS for _, release in self.hold_windows)
+            self.beat_index >= release + RELEASE_MARGIN_BEATS for _, release, _ in self.hold_windows)
 
     def apb_read(self, address, open_value=False):
         reg = decode_address(address)

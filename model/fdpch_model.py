@@ -35,6 +35,14 @@ def set_channels(channels):
     NUM_USERS = NUM_CELLS * NUM_CODES * 10
 
 
+def set_beat(cycles):
+    # clk_core cycles a chip: 30 at 115.2 MHz, 36 at 138.24 MHz
+    global BEAT_CYCLES_MIN
+    if cycles not in BEAT_CHOICES:
+        raise ValueError(f"{cycles} cycles a chip, not one of {BEAT_CHOICES}")
+    BEAT_CYCLES_MIN = cycles
+
+
 def parity(value):
     return bin(value).count("1") & 1
 
@@ -462,6 +470,7 @@ class CellConfig:
 
 # cycle bounds used only to decide which records and reads are certain
 BEAT_CYCLES_MIN = 30
+BEAT_CHOICES = (30, 36)
 SCAN_CYCLES = 26
 PASS_CYCLES_MAX = 72
 BURST_SLACK_CYCLES = 450

@@ -10,9 +10,12 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import fdpch_model as fm
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+FAST_CASES_DIR = CASES_DIR.parent / "cases_fast"
 ORIGIN = "// written by model/gen_cases.py, do not edit"
 CHANNEL_FOLDERS = {3: ".", 5: "five_channels"}
 SETTLE_CYCLES = 10000
+# clk_core period of each chip period, as the testbench runs it
+CLOCK_PERIODS_PS = {30: 8680, 36: 7230}
 
 
 @dataclass
@@ -353,7 +356,7 @@ def boundary_beats(case, timing, first=0):
 
 
 def beat_cycles(case):
-    # the model's own clock: one beat in 30 cycles, the shortest APB access and the idle entries
+    # the model's own clock: one beat a chip period, the shortest APB access and the idle entries
     extra = np.zeros(case.chips, dtype=np.int64)
     for entry in case.controls:
         if entry.chip >= case.chips:
@@ -380,10 +383,10 @@ def passes_waiting(case, model, beat, pass_cycles=64):
 
 
 # cycle figures that aim the sweeps of the own cases. the bus, write and pass figures were measured in the testbench,
-# which hides a wait of up to 28 cycles before a beat in that beat's slot. a cell write issued after a boundary beat
-# waits for the walk of that chip and then takes HELD_WRITE_CYCLES more. the walk, scan and work figures are those
-# of the chip walk over one cell a cycle and of the choice that scans one offer a cycle
-OFFER_SLACK_CYCLES = 28
+# which hides a wait of up to two cycles less than a beat before a beat in that beat's slot. a cell write issued after
+# a boundary beat waits for the walk of that chip and then takes HELD_WRITE_CYCLES more. the walk, scan and work
+# figures are those of the chip walk over one cell a cycle and of the choice that scans one offer a cycle
+OFFER_MARGIN_CYCLES = 2
 BUS_ACCESS_CYCLES = 16
 WRITE_DONE_CYCLES = 7
 WALK_WRITE_CYCLES = 3
@@ -398,7 +401,7 @@ HELD_WRITE_CYCLES = 12
 
 
 def offer_cycles(case):
-    # acceptance cycle of every beat, one beat in 30 cycles unless its control entries take longer
+    # acceptance cycle of every beat, one beat a chip period unless its control entries take longer
     extra = np.zeros(case.chips, dtype=np.int64)
     for entry in case.controls:
         if entry.chip >= case.chips:
@@ -407,11 +410,15 @@ def offer_cycles(case):
             extra[entry.chip] += BUS_ACCESS_CYCLES
         elif entry.kind == fm.KIND_IDLE:
             extra[entry.chip] += entry.data
-    return np.cumsum(np.maximum(fm.BEAT_CYCLES_MIN, extra + 2))
+    return np.cumsum(np.maximum(fm.BEAT_CYCLES_MIN, extra + OFFER_MARGIN_CYCLES))
+
+
+def offer_slack():
+    return fm.BEAT_CYCLES_MIN - OFFER_MARGIN_CYCLES
 
 
 def slot_wait(wait):
-    return OFFER_SLACK_CYCLES + wait if wait > 0 else 0
+    return offer_slack() + wait if wait > 0 else 0
 
 
 def pass_takes(arrivals, model):
@@ -1125,8 +1132,8 @@ def case_aligned_scan():
     boundaries = boundary_beats(case, timing, first=512)
 
     # unchanged code numbers move the listed cells, so the boundary work holds the passes of the boundary chip. a
-    # wait before the next beat puts the end of the work at a new phase of the chip period each time, against the
-    # scans that start at each chip
+    # wait before the next beat puts the end of the work at a new phase of the chip period each time, a sixth of the
+    # period apart, against the scans that start at each chip
     moves = {2: range(12), 3: range(12), 5: (0, 2, 4, 6, 7, 8, 10), 6: range(1, 12), 7: range(12), 9: range(4, 12)}
     for step, (index, cells) in enumerate(moves.items()):
         boundary = boundaries[index]
@@ -1134,7 +1141,7 @@ def case_aligned_scan():
         for c in cells:
             case.write(chip, fm.cell_codes_address(c), case.plan(c).codes_word())
         work = WALK_WRITE_CYCLES + WORK_CELL_CYCLES * len(cells) - 1 - WALK_CYCLES
-        case.idle(boundary + 1, slot_wait((work - 5 * step) % fm.BEAT_CYCLES_MIN))
+        case.idle(boundary + 1, slot_wait((work - fm.BEAT_CYCLES_MIN // len(moves) * step) % fm.BEAT_CYCLES_MIN))
 
     # cell 7 takes an empty list at boundary 3 and its own list again at boundary 5
     empty = 7
@@ -1145,7 +1152,9 @@ def case_aligned_scan():
                         enables=list(enables))
         case.write_paths(case.clear_chip(boundary - 128), empty, plan)
         case.add_cell(empty, plan, from_beat=boundary - 255)
-    case.final_reads(users=users((0, 0, 0), (3, 1, 0), (3, -1, 9), (11, -1, 9)), paths=(0, 95))
+    # the draw of paths follows the channel count, so only listed paths are read
+    listed_paths = [q for q in (0, 95) if case.plan(q // fm.NUM_PATHS).enables[q % fm.NUM_PATHS]]
+    case.final_reads(users=users((0, 0, 0), (3, 1, 0), (3, -1, 9), (11, -1, 9)), paths=listed_paths)
 
     def check(case, model):
         require(all(plan.timing == timing for plans in case.signal.values() for _, plan in plans),
@@ -1354,7 +1363,7 @@ def case_walk_pop():
     for step in range(steps):
         strobe = 1024 + period * step
         case.strobes[strobe] = 1
-        wait = 28 + step
+        wait = offer_slack() + step
         case.idle(strobe + 3, wait)
         strobes.append((strobe, wait))
     case.final_reads(paths=[8 * c + p for c in timings for p in range(3)])
@@ -1587,7 +1596,7 @@ def case_event_resets():
     # and a read of one of the two registers is cut by a reset that starts 0 to 15 clk_core cycles into the
     # transfer. the burst ends 20 chips before, because beats still in the write queue at a core reset are lost.
     # after an APB reset the configuration is written again, and both registers are read
-    period_ps = 8680
+    period_ps = CLOCK_PERIODS_PS[fm.BEAT_CYCLES_MIN]
     steps = [(fm.REG_DROPPED, False, k) for k in range(0, 16)] + [(fm.REG_INPUT_WAIT, False, k) for k in range(0, 16)]
     steps += [(address, True, k) for address in (fm.REG_DROPPED, fm.REG_INPUT_WAIT) for k in (2, 6, 10)]
     base = 512 + symbols(2)
@@ -1755,6 +1764,13 @@ FIVE_CHANNEL_CASES = ["workload", "delays_wrap", "config_midrun", "backpressure"
                       "sir_cadence", "registers", "input_wait_resets", "input_wait_read", "dropped_read",
                       "event_resets", "event_held", "rescramble", "mbist_traffic", "timing_held"]
 
+# fdpch480 at 36 cycles a chip runs the cases whose races and sweeps are timed against the chip period: waits and
+# writes aimed at the walk, the scans and the boundary work, passes still queued at a boundary, and resets at each
+# cycle of a transfer. hold_write is left out, because at 36 cycles too few passes wait at its held boundary
+FAST_CASES = ["workload", "delays_wrap", "config_midrun", "aligned_zero", "aligned_scan", "paths_boundary",
+              "start_twice", "strobe_hold", "retime_load", "retime_reload", "rescramble", "reenable_path",
+              "walk_take", "walk_pop", "hold_wake", "scan_tie", "timing_held", "event_resets", "event_held"]
+
 
 def main():
     parser = argparse.ArgumentParser(description="write the fdpch test cases")
@@ -1762,11 +1778,25 @@ def main():
     parser.add_argument("--channels", type=int, choices=fm.CHANNEL_CHOICES, default=fm.NUM_CHANNELS,
                         help="correlator channels per pass: 3 (fdpch) writes tests/cases, 5 (fdpch480) "
                              "tests/cases/five_channels")
+    parser.add_argument("--beat-cycles", type=int, choices=fm.BEAT_CHOICES, default=fm.BEAT_CYCLES_MIN,
+                        help="clk_core cycles a chip: 36 (fdpch480 at 138.24 MHz) writes tests/cases_fast")
+    parser.add_argument("--out", type=Path, help="folder to write the cases in, instead of the default")
     args = parser.parse_args()
     fm.set_channels(args.channels)
-    root = CASES_DIR / CHANNEL_FOLDERS[args.channels]
-    origin = ORIGIN if args.channels == 3 else ORIGIN.replace(".py", f".py --channels {args.channels}")
-    chosen = args.names or (None if args.channels == 3 else FIVE_CHANNEL_CASES)
+    fm.set_beat(args.beat_cycles)
+    options = "" if args.channels == 3 else f" --channels {args.channels}"
+    if args.beat_cycles == 30:
+        root = CASES_DIR / CHANNEL_FOLDERS[args.channels]
+        chosen = args.names or (None if args.channels == 3 else FIVE_CHANNEL_CASES)
+    else:
+        # the faster grade is fdpch480's alone
+        if args.channels != 5:
+            parser.error("--beat-cycles 36 is for five channels only")
+        root = FAST_CASES_DIR
+        chosen = args.names or FAST_CASES
+        options += f" --beat-cycles {args.beat_cycles}"
+    origin = ORIGIN.replace(".py", ".py" + options)
+    root = args.out or root
     for make in CASES:
         case = make()
         if chosen and case.name not in chosen:

@@ -126,6 +126,39 @@ check-clocks:
 	done; done; \
 	exit $$status
 
+# fdpch480 at 138.24 MHz: a copy of the testbench with a chip of 36 cycles on the cases written for it
+FAST_DIR := $(CHECK_DIR)/fast_grade
+FAST_BENCH := $(FAST_DIR)/fdpch_tb.sv
+FAST_LIST := $(FAST_DIR)/files.f
+FAST_CASES_DIR := tests/cases_fast
+FAST_PERIOD_NS := 7.23
+FAST_JOBS ?= 4
+FAST_RUNS := "+test=workload" "+test=delays_wrap" "+test=config_midrun +stalls +seed=2" "+test=aligned_zero" \
+    "+test=aligned_scan" "+test=paths_boundary" "+test=start_twice" "+test=strobe_hold" "+test=retime_load" \
+    "+test=retime_reload" "+test=rescramble" "+test=reenable_path" "+test=walk_take" "+test=walk_pop" \
+    "+test=hold_wake" "+test=scan_tie" "+test=timing_held" "+test=event_resets" "+test=event_held"
+
+.PHONY: check-fast-grade fast-grade-run
+
+ifeq ($(LEVEL),fdpch480)
+own-checks: check-fast-grade
+endif
+
+check-fast-grade: $(SIM_CELLS)
+	@test "$(LEVEL)" = fdpch480 || { echo "$@: the 138.24 MHz grade is fdpch480's alone"; exit 1; }
+	python3 scripts/fast_bench.py bench tb/fdpch_tb.sv $(FAST_BENCH)
+	@printf '%s\n' $(SIM_MODELS) $(SYNTH_FILES) $(FAST_BENCH) > $(FAST_LIST)
+	python3 scripts/fast_bench.py run --level $(LEVEL) --list $(FAST_LIST) --cases $(FAST_CASES_DIR) \
+	    --work $(FAST_DIR) --period-ns $(FAST_PERIOD_NS) --jobs $(FAST_JOBS) $(FAST_RUNS)
+
+# one run of the copy, for scripts/fast_bench.py
+fast-grade-run: SIM_THREADS := 1
+fast-grade-run: SIM_TIMEOUT_S := 600
+fast-grade-run:
+	@test -f "$(FAST_LIST)" -a -n "$(FAST_RUN)" -a -n "$(FAST_LOG)" \
+	    || { echo "$@: give FAST_LIST, FAST_RUN and FAST_LOG"; exit 1; }
+	$(call sim_run,$(FAST_LIST),fdpch_tb,$(FAST_RUN) $(BENCH_DEFINES)) < /dev/null > $(FAST_LOG) 2>&1
+
 # scheduler figures of the workload and of input bursts: walk length, cycles from a take to the next pick,
 # longest refusal of a beat at a full write queue
 MEASURE_RUNS := "+test=workload" "+test=config_midrun +stalls +seed=2"

@@ -414,3 +414,10 @@ patch = "tests/faults/mbist_skip_element.patch"
 command = "make check-mbist-faults"
 says = "FAIL: the self-test fails without a planted fault"
 release = true
+
+# a wrong expected record of the 36-cycle workload must fail the check of the 138.24 MHz grade
+[[fault]]
+name = "fast_record_changed"
+patch = "tests/faults/fast_record_changed.patch"
+command = "make check-fast-grade LEVEL=fdpch480"
+says = "FAIL: workload: BENCH FAIL: record 100 mismatch"

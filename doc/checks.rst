@@ -90,6 +90,11 @@ Limits
      - ``port_digest_mismatches``
      - 0
      - RTL, ``tests/cases/port_digests/LEVEL.txt``
+   * - ``check-fast-grade`` (``fdpch480``)
+     - ``fast_grade_failing_cases``, ``fast_passes_per_symbol``,
+       ``fast_record_latency_chips``
+     - 0 failing cases, 96 passes, at most 640 chips
+     - RTL, ``tests/cases_fast``
    * - ``check-mbist-faults``
      - ``model_mismatches``, ``mbist_faults_missed``
      - 0, and a clean self-test with every fail bit clear
@@ -333,6 +338,129 @@ at both levels.
    * - ``psum_request_wide``
      - partial-sum request registers loaded with every term
      - ``request_gate_used`` (``combiner``)
+
+Faster grade
+------------
+
+``fdpch480`` also runs at 138.24 MHz, where a chip arrives every 36 cycles
+of ``clk_core``. The testbench is locked at 30 cycles a chip, so
+``check-fast-grade`` plays the grade in a copy of it.
+``scripts/fast_bench.py`` writes the copy to
+``build/fdpch480/checks/fast_grade/fdpch_tb.sv``, in which ``CHIP_CYCLES``
+becomes 36 and ``SYMBOL_CYCLES`` 9,216. Each of the two lines must stand
+exactly once in ``tb/fdpch_tb.sv`` as released, and the copy must differ from
+the testbench in those two lines alone, or the script stops and writes
+nothing.
+
+The copy runs on ``fdpch480``'s RTL (the files of ``design480.json`` with the
+level's bench defines) at a ``clk_core`` period of 7.23 ns, one run for each
+case of ``tests/cases_fast``, four runs side by side with one thread each.
+Those cases are written by the model at 36 cycles a chip, and every case file
+must begin with the line that ``model/gen_cases.py --channels 5 --beat-cycles
+36`` writes. The cases and the reasons for each are given in
+:doc:`verification`, *Faster grade*. A case passes when its run ends in
+``BENCH PASS``, every record is matched (every certain one where a reset or
+hold leaves records uncertain), the number of beats played equals the case's
+own, and a measured record latency is at most 640 chips. ``workload`` must
+also measure exactly 96 passes in every symbol of 9,216 cycles and a latency.
+The check prints one line for each case and ``FIGURE
+fast_grade_failing_cases``.
+
+``make check-fast-grade LEVEL=fdpch480`` passed on the RTL of release 1.8 in
+5 s, every case with all its certain records matched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Records matched (certain)
+     - ``record_latency_chips``
+   * - ``workload``
+     - 672 of 672, with 96 passes a symbol
+     - 428
+   * - ``delays_wrap``
+     - 796 of 796
+     - 296
+   * - ``config_midrun +stalls +seed=2``
+     - 757 of 757
+     - not measured
+   * - ``aligned_zero``
+     - 528 of 528
+     - 233
+   * - ``aligned_scan``
+     - 568 of 568
+     - 83
+   * - ``paths_boundary``
+     - 528 of 528
+     - 426
+   * - ``start_twice``, ``strobe_hold``, ``reenable_path``
+     - 432 of 432 each
+     - 426, 428, 428
+   * - ``retime_load``
+     - 580 of 580
+     - 428
+   * - ``retime_reload``
+     - 624 of 624
+     - 425
+   * - ``rescramble``
+     - 480 of 480
+     - 428
+   * - ``walk_take``
+     - 576 of 576
+     - 270
+   * - ``walk_pop``
+     - 120 of 120
+     - 267
+   * - ``hold_wake``
+     - 704 of 704
+     - 105
+   * - ``scan_tie``
+     - 396 of 396
+     - 33
+   * - ``timing_held``
+     - 20 of 20
+     - 110
+   * - ``event_resets``
+     - 20 of 548 (4)
+     - not measured
+   * - ``event_held``
+     - 162 of 624 (48)
+     - not measured
+
+The check failed on each of the following inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - record 100 of ``workload`` expecting N of 16 instead of 15 (planted
+       fault ``fast_record_changed``)
+     - ``FAIL: workload: BENCH FAIL: record 100 mismatch: expected
+       15293011c0000100 (... N 16 low 0), got 15293011c00000f0 (... N 15
+       low 0)``
+   * - ``expected_info.hex`` of ``walk_take`` removed
+     - ``FAIL: walk_take: .../walk_take/expected_info.hex not found``, and no
+       run started
+   * - ``workload`` of ``tests/cases/five_channels``, written at 30 cycles
+     - ``FAIL: workload: .../workload/params.hex begins '// written by
+       model/gen_cases.py --channels 5, do not edit', not ...``
+   * - a testbench whose ``SYMBOL_CYCLES`` line reads ``256 * CHIP_CYCLES``
+     - ``FAIL: ...: the line 'localparam longint SYMBOL_CYCLES = 7680;'
+       stands 0 times, not once, so the copy is not made``
+   * - a testbench holding its text twice
+     - ``... the line 'localparam longint CHIP_CYCLES = 30;' stands 2 times,
+       not once ...``
+
+The planted fault failed the same way through ``signoff run
+signoff/fdpch480.toml --only faults``, which reported it as caught. Note that
+the 30-cycle ``workload`` passes in the copy (96 passes, latency 428 chips),
+because the records of a case do not depend on the chip period, so only the
+first line of its files tells it apart. A copy with ``CHIP_CYCLES`` changed
+alone measured ``FIGURE passes_per_symbol 72`` on the 36-cycle ``workload``
+and failed with ``72 passes in a symbol period, fewer than the 96 paths``. The
+96 passes of a symbol come in a burst of 6,144 cycles, so a window of 7,680
+cycles in a symbol of 9,216 holds as few as 96 - 1,536 / 64 = 72 of them.
 
 Memory self-test faults
 -----------------------

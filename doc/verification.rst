@@ -1212,6 +1212,120 @@ The sign-off draws its mutants from the RTL without assertions, so these
 assertions kill none of them. A mutant of a power-only enable that changes no
 output is replaced by the sign-off's own proof.
 
+Faster grade
+------------
+
+At 138.24 MHz (``clk_core`` 7.23 ns) ``fdpch480`` takes a chip every 36
+cycles instead of 30, and nothing else changes at its ports. The testbench
+and its cases stay at 30 cycles. The grade is tested by ``make
+check-fast-grade LEVEL=fdpch480`` (:doc:`checks`, *Faster grade*), which runs
+a copy of the testbench with a chip of 36 cycles and a symbol of 9,216 cycles
+on cases that the model writes for that period. The check is one of
+``fdpch480``'s own checks, so ``make signoff`` runs it.
+
+Cases
+~~~~~
+
+A copy that changed the chip spacing alone would count passes in windows of
+7,680 cycles and see too few of them, and cases written at 30 cycles would
+place their races elsewhere at 36 and pass without meeting them. The model
+and the generator therefore take the chip period (``--beat-cycles``, 30 by
+default). These figures follow it:
+
+- the model's own clock, one beat in 36 cycles, which decides which records
+  and reads are certain
+- the slack of a beat's slot, in which the testbench hides a wait of up to
+  two cycles less than the chip period (28 or 34 cycles), so that the waits
+  of ``walk_take``, ``aligned_scan`` and ``walk_pop`` move a beat by the
+  cycles that they intend
+- the six phases of ``aligned_scan``'s boundary work, a sixth of the chip
+  period apart (6 cycles at 36), so that they still cover the period against
+  the scans
+- the offsets of ``event_resets``' cut reads, taken in steps of the 7.23 ns
+  period, so that the resets still fall in each of the first 16 cycles of a
+  transfer
+
+The generator's case checks passed for every case written. At 30 cycles the
+generator writes all 33 cases of ``tests/cases`` and all 17 of
+``tests/cases/five_channels`` again byte for byte.
+
+``model/gen_cases.py --channels 5 --beat-cycles 36`` writes the cases below
+to ``tests/cases_fast``. They are the cases whose races and sweeps are timed
+against the chip period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Case
+     - Race at the chip period
+   * - ``workload``
+     - 96 passes in every symbol, the record latency and all 480 users
+   * - ``delays_wrap``
+     - delays of 0 to 511 half-chips, the frame wrap, a strobe mid-run and a
+       code change while passes of the symbol before still wait
+   * - ``config_midrun +stalls +seed=2``
+     - code swaps at 24 boundaries in a row while passes of the symbol before
+       wait, with input bursts
+   * - ``aligned_zero``, ``aligned_scan``
+     - the boundary work of 12 cells while the first passes are ready, and
+       its end at six phases of the chip period
+   * - ``paths_boundary``, ``start_twice``, ``reenable_path``
+     - paths rewritten, moved, or switched off and on again at a boundary,
+       the first two while passes of the cell still wait
+   * - ``strobe_hold``, ``retime_load``, ``retime_reload``, ``rescramble``
+     - strobes, timing moves and new x states at boundaries under full load,
+       with at least 72 passes waiting where the case asks for it
+   * - ``walk_take``, ``walk_pop``, ``hold_wake``, ``scan_tie``
+     - takes, writes, waits and window openings aimed at the chip walk, the
+       loader and the boundary work, in cycles from the beat
+   * - ``timing_held``
+     - two boundaries in a row with a full write queue
+   * - ``event_resets``, ``event_held``
+     - reads cut by resets in each of the first 16 cycles of a transfer, and
+       reads while the walk is held
+
+The other cases are left out for the following reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Reason
+   * - ``hold_write``
+     - at 36 cycles only 18 passes wait at its second strobe, where its check
+       asks for 24, so the generator refuses it and the held chip event would
+       not meet queued passes
+   * - ``backpressure``, ``dropped_read``, ``sir``, ``sir_cadence``
+     - holds, drops and filter results are counted in records and symbols.
+       The slow sink takes a record per chip period in the copy too, and the
+       pauses of ``dropped_read`` are aimed at the pass, not at the beat
+   * - ``registers``, ``core_reset``, ``apb_reset``, ``mbist_traffic``
+     - registers, resets and the self-test run in ``pclk`` cycles or in the
+       self-test's own 12,292 cycles, whatever the chip period
+   * - ``input_wait_read``, ``input_wait_resets``, ``input_wait_burst``,
+       ``input_wait_hold``, ``input_wait_clear``
+     - their waits come from beats offered back to back and from held walks,
+       not from the spacing of beats. Exact reads are the exact bench's
+       (*Exact input wait check*)
+
+Results
+~~~~~~~
+
+Every case passed on the RTL of release 1.8 with all its certain records
+matched, and ``workload`` measured 96 passes a symbol and a latency of 428
+chips (466 at 30 cycles). The figures of each case and the failures seen on
+bad inputs are given in :doc:`checks`, *Faster grade*.
+
+The generator aims the sweeps of ``walk_take`` and ``hold_wake`` with bus
+figures measured at 8.68 ns (16 cycles an APB access, 7 cycles to a write's
+completion). At 7.23 ns an access of the same length in ``pclk`` cycles spans
+about three more ``clk_core`` cycles, so the offsets of their writes can lie a
+cycle or two from the estimate that the case checks hold. The takes and waits
+that depend only on beats are not affected. ``hold_write`` stays untested at
+36 cycles.
+
 Running
 -------
 

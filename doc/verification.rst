@@ -795,8 +795,9 @@ The other cases of ``fdpch``, those of the scheduler and
 depend on the channel count and run on ``fdpch`` only. Written at five
 channels into a scratch folder, all of them except ``aligned_scan`` were
 generated, and each passed in the sign-off's mutant build of ``fdpch480``
-with no mutant on. At five channels ``aligned_scan`` reads the estimate of a
-path that its draw leaves disabled, which the generator refuses.
+with no mutant on. At five channels ``aligned_scan`` read the estimate of a
+path that its draw leaves disabled, which the generator refused. It now reads
+only listed paths (see *Faster grade*).
 
 ``fdpch`` keeps its bench. Its extra benches add the four read-clear cases of
 revision 1, which the revision's own configuration ran before, and

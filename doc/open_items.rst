@@ -1,0 +1,243 @@
+Open items
+==========
+
+Release 1.8 of ``fdpch`` and ``fdpch480`` (commit ``e811bcf``) meets every
+target of the specification, and ``signoff/pending`` is empty. The whole
+sign-off of both levels passed from a clean checkout with every check,
+together with the memory self-test on both levels (a clean test, the fail
+path of every macro from APB, and 352 of 352 planted macro faults found),
+every output port equal to release 1.6 over the release 1.7 part of every
+testbench run, and the power, setup, hold, die-area, users-served and
+placed-slack goals. Every project check of each level passed as well: scan
+shift, chain balance, unknown outputs on the RTL, the synthesized and the
+final netlist, utilization, hold cells, off-list cells, TopMetal2, clock
+slew at every tree pin and at both clock pins of every macro, exact
+``INPUT_WAIT`` reads, port digests, the self-test's fault models, spare
+cells against their new tables, the trial metal-only change with its mask
+list, and the footprint of ``fdpch`` against the release 1.8 abstract (run
+record 16).
+
+The items below are margins, limits of the checks and known behaviour.
+None of them is a failed check.
+
+``fdpch480`` at 138.24 MHz
+--------------------------
+
+Release 1.9 adds to ``fdpch480`` a second functional mode, ``func_fast``,
+for a chip that clocks the block at 36 times the chip rate. The locked
+limits give ``clk_core`` at most 7.23 ns and ``pclk`` 20 ns in that mode,
+with an uncertainty of 0.26 ns for setup and 0.05 ns for hold, and bind the
+outside delays of the functional ports (3.5, 3.9, 4.3 and 9 ns) to both
+functional modes. At that clock a chip arrives every 36 cycles. No layout,
+timing or bench run of the mode has been recorded yet, so every figure of
+its column in the targets table of the README is open.
+
+Utilization room of ``fdpch``
+-----------------------------
+
+``fdpch`` routes at 51.98%, 0.02 point (about 640 um2) under the 52% limit,
+on the largest L within its die-area goal of 4,000,000 um2. It reached that
+figure only after placement and the tree stage stopped rebuilding gates and
+the tree stage's setup margin was cut to 0.7 ns. The repair varies by a few
+thousand um2 from one run to the next, and a margin of 0.6 ns routed at
+52.003%. A change that adds cells must use the spares or a new outline
+(run record 16, *Layout*, and :doc:`flow`, *Sizing*).
+
+Main bench time
+---------------
+
+The sign-off asks the main bench to finish all its runs in under 40 s. The
+recorded run measured 31.6 s at ``fdpch`` and 33.8 s at ``fdpch480``, but
+the time depends on the load of the machine. It ranged from 31.6 s to
+37.4 s in the sign-off runs of release 1.8, and up to 46 s was measured
+beside other jobs (run record 16).
+
+Power of ``fdpch`` against the plan
+-----------------------------------
+
+``fdpch``'s power rose by 0.71 mW over release 1.7, from 24.67 mW to
+25.38 mW, against the 0.5 mW that the plan allowed. The sign-off's
+instance figures give the cause. The clock tree's trunk holds 141 more
+buffers on the larger L (+0.48 mW), the macro branch clocks seven more pins
+because both clock pins of every macro are on it (+0.09 mW), and the
+compares follow every sample-bank read (+0.13 mW). ``fdpch480`` rose by
+0.09 mW. Both stay within their goals of 32.1 mW and 35.6 mW, and no
+recovery of the tree was tried (run record 16, *Power*).
+
+Power of the sample-bank reads
+------------------------------
+
+The kit's SRAM Liberty gives the clock pin energy for each state of the
+enables. The sign-off annotates each pin with its own duty, so it takes the
+chance of a state as the product of the duties, and books a sample bank's
+reads at about half their counted energy. Its figure is therefore lower
+than counted accesses give. :doc:`integration`, *Power budget*, gives the
+chip's budget with both figures and the power of a full-traffic symbol by
+the project's own method, and run record 15 derives the effect for bank 0.
+
+Self-test broadcast
+-------------------
+
+The self-test's broadcast decodes the word address from the operation count
+before the wire, and its worst path reaches ``A_BIST_MEN`` of the
+partial-sum macro. It meets with 1.274 ns at slow at ``fdpch`` and
+1.701 ns at ``fdpch480``, rather than the roughly 6 ns of macro input setup
+that the plan expected from a registered address (run record 16,
+*Layout*).
+
+Fault models of the self-test
+-----------------------------
+
+``make check-mbist-faults`` plants no coupling between two bits of one
+word and no linked, retention or timing faults, and it runs on the RTL
+only. A copy of the RTL whose compare leaves one bit out of its reduction
+group is seen only by this check, through the faults on that bit, because
+the sign-off's bench cannot plant a macro fault (:doc:`checks`, *Memory
+self-test faults*).
+
+Self-test mutant that no port shows
+-----------------------------------
+
+At ``fdpch480`` the mutant that inverts ``bist_write`` in the path table's
+BIST write enable survives. It turns the test's writes into nothing and
+raises the write enable with every read, so the kit's model writes the
+expected word through to its output and the test passes. After a completed
+test the words hold the same pattern as without the mutant, and
+memory-backed accesses are refused while a test runs, so no port or register
+shows it. The ``registers`` run reads the estimate and user words after the
+clean test and does not catch it either (run record 16, *Verification*).
+The other survivors are listed in :doc:`verification`, *Surviving mutants*.
+
+Mutant 91 of ``fdpch``
+----------------------
+
+Mutant 91 of the release draw clears cell 4's written flags in every cycle
+that has no write of the cell. A configuration written to cell 4 after its
+first boundary is then not taken, while the timing is, and no register
+shows the flags. Only a run that changes cell 4's codes or paths in
+mid-traffic and checks its records would show it, and no step of the
+benches does that yet (:doc:`verification`, *Surviving mutants*).
+
+Port digests
+------------
+
+``make check-digests`` compares each run only up to the point where it
+ended in release 1.7, so the release 1.8 steps of every run are not
+compared with release 1.6. The random-start reset runs start from unknown
+values in the four-state simulator that writes the digests, so no digest
+compares a random start with release 1.6 (:doc:`design_review`, G2). Those
+runs pass in the sign-off's bench and gate-level runs, which check the
+outputs after reset against the bench alone (:doc:`verification`, *Port
+digests*).
+
+Assertions of the power-only enables
+------------------------------------
+
+Each power-only enable of release 1.7, and the clock gate of the self-test
+sequencer, is checked by an assertion next to it. The sign-off draws its
+mutants from the RTL without assertions, so these assertions kill no
+mutant. They are held only by planted faults that widen one enable each
+and fail ``make check-digests`` with the assertion's message, the
+sequencer's among them (``sequencer_gate_wide``, "self-test sequencer gate
+open while no test runs"). See :doc:`verification`, *Power-only enables*.
+
+Extra bench of ``fdpch480``
+---------------------------
+
+The random-start runs ``reset_core`` and ``reset_apb``, ``delays_wrap``,
+``config_midrun`` and ``input_wait_resets`` of ``fdpch480`` stand in an
+extra bench. The sign-off runs it on the RTL but not on the netlists, and
+it does not count at a release, where the main bench alone must meet the
+mutant bars (:doc:`verification`, *Runs of fdpch480*).
+
+Placement of the correlators of ``fdpch480``
+--------------------------------------------
+
+The ten correlators of ``fdpch480`` sit in the band under the west end of
+bank 3, not at the inner corner as planned. Three layouts that held them at
+the corner were worse, so the flow leaves them to the placer (run record
+14, *The correlators*, and :doc:`flow`, *Placement*).
+
+Masks of a metal-only change
+----------------------------
+
+The metal-only stage reroutes every net whose wiring on Metal1 or Metal2
+covers a spare in use, so that the router can reach the spare's pins. A
+real change therefore remakes every metal mask that those nets cross, not
+only the masks of the changed nets (:doc:`flow`, *Metal-only changes*).
+
+Wait lost across an ``INPUT_WAIT`` read
+---------------------------------------
+
+A read of ``INPUT_WAIT`` clears the register at the end of its answer cycle
+but returns the waits counted up to the edge before. A one-cycle wait at
+the refused edge that starts the answer cycle is therefore in neither
+read, and a wait that runs through the read is reported one cycle short in
+all. This is the specified behaviour (:doc:`spec`, *Input wait*, and
+:doc:`interface`, *Conflicts and their outcome*).
+
+Read cut short by an APB reset
+------------------------------
+
+A read of ``DROPPED`` or ``INPUT_WAIT`` cut short by an APB reset loses its
+value when the reset falls from about two ``clk_core`` cycles before the
+clearing edge until ``apb_pready``. In that window the register is cleared
+and the reset aborts the transfer. The window is given in cycles of each
+clock in :doc:`spec`, *Event registers in revision 1*, and the outcome in
+:doc:`interface`, *Conflicts and their outcome*.
+
+Exact input wait bench
+----------------------
+
+The exact ``INPUT_WAIT`` bench reads internal nets by name, through
+``CORE_PATH`` in ``fdpch480``. Its ``DROPPED`` steps rest on forced
+internal signals and run on the RTL only, and the own checks did not run
+the bench on the final netlists, only on the RTL and the synthesized
+netlist (:doc:`verification`, *Weaknesses of the revision 1 benches*).
+
+Spare check
+-----------
+
+An idle spare flop whose clock pin is moved to another ``clk_core`` leaf
+still counts as idle, and a spare listed as used with an input left open
+still passes ``make check-spares`` (:doc:`verification`, *Known
+weaknesses*).
+
+Held walks and the write rate rule
+----------------------------------
+
+A held walk can keep the input low for longer than the 25 cycles that the
+testbench's write rate check allows. A run that meets such a wait with a
+full write queue fails the check, although the design works as specified.
+The own cases ``hold_wake`` and ``walk_pop`` meet their race in
+only a few steps of their sweeps, so a change of the scheduler's cycle
+timing can move it out of their range (:doc:`verification`, *Known
+weaknesses*).
+
+Supply points of the IR drop
+----------------------------
+
+The static IR drop feeds the grid at every TopMetal1 pin shape of the
+block, not at the chip's own supply points (run record 05).
+
+Extraction of the views
+-----------------------
+
+The timing models and SPEF files of the views carry the flow's single
+nominal extraction, while the sign-off uses maximum wiring at the slow
+corner and minimum at the fast one (:doc:`integration`, *Timing models*).
+
+DRC density
+-----------
+
+DRC density is not checked, neither by the sign-off's DRC nor by the own
+checks (run records 05 and 06).
+
+The die in the fab
+------------------
+
+The die in the fab is release 1.4's layout with revision 1 on its metal
+masks. Like every release from 1.0 to 1.5 it answers user addresses 240 to
+479 without ``pslverr``, and it has no memory self-test. The erratum and
+its outcome for each access are in :doc:`integration`, *Users above 239 on
+the released die*.

@@ -4,6 +4,7 @@
 
 LEVEL ?= fdpch
 BUILD ?= build/$(LEVEL)
+include flow/modes.mk
 include flow/levels/$(LEVEL).mk
 include tools/synth.mk
 PNR_DIR ?= $(BUILD)/pnr
@@ -123,3 +124,12 @@ symbol-power: $(SYMBOL_DIR)/window.tsv $(SYMBOL_DIR)/run.tsv
 	    --run-power $(SYMBOL_DIR)/run.tsv --signoff $(POWER_SIGNOFF) --def $(POWER_LAYOUT)/final.def \
 	    --source $(POWER_SOURCE) $(addprefix --liberty ,$(SYMBOL_MACRO_LIBS)) --period-ns $(POWER_PERIOD_NS) \
 	    --run "$(POWER_RUN)" --out $(SYMBOL_TABLES)
+
+# power at 138.24 MHz with the same work a chip: make -f power.mk LEVEL=fdpch480 grade-power
+# The sign-off's power run again with the clock trees and every ungated clock pin toggling 8.68/7.23 times as
+# often, and every other net at the workload run's rate.
+.PHONY: grade-power
+grade-power:
+	$(call check_input,$(POWER_SIGNOFF)/power/power.tcl)
+	python3 scripts/grade_power.py $(POWER_SIGNOFF)/power $(BUILD)/grade_power --period $(POWER_PERIOD_NS) \
+	    --fast-period $(call mode_period,func_fast)

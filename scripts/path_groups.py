@@ -33,8 +33,6 @@ def group_of(row):
     start, end, role = row["start"], row["end"], row["role"]
     if role in ("recovery", "removal"):
         return "reset recovery and removal"
-    if row["start_clock"] not in ("-", row["end_clock"]):
-        return "clock domain crossing"
     if is_port(start):
         port = port_name(start)
         if port in TEST_PORTS:
@@ -46,6 +44,8 @@ def group_of(row):
         return "ports"
     if is_port(end):
         return "scan ports" if port_name(end) == "scan_out" else "ports"
+    if row["start_clock"] not in ("-", row["end_clock"]):
+        return "clock domain crossing"
     if is_macro_pin(start):
         return "macro reads"
     if is_macro_pin(end):

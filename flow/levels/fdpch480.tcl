@@ -5,8 +5,8 @@
 set die_size {2538.24 1693.44}
 set die_notch_corner {1523.04 929.88}
 
-# spare groups derived on the new outline
-set spare_table ""
+# spare groups of the released layout, as its committed table gives them
+set spare_table [file join [file dirname $flow_dir] doc integration spares_fdpch480.csv]
 
 # memory self-test sequencer, placed at the centroid of the macros
 set bist_unit u_fdpch.u_mem_bist
@@ -27,12 +27,14 @@ set place_setup_margin 0.9
 set place_setup_goal 0.0
 
 # macro clock advance at 7.23 ns
-# The floor is the hold at the macro inputs, which the tree's advance
-# covers: below 1.0 ns the fast corner kept 0.3 ns and hold repair in front
-# of the macros grew sixfold. The ceiling is the macro input setup, 2.76 ns
-# of slack at an advance of 1.04 ns, so about 3.5 ns. The user-state read,
-# clock to A_DOUT up to 6.73 ns at slow, kept 0.77 ns at 1.04 ns and needs
-# about 0.47 ns of advance for the goal of 0.2 ns. The advance of release
-# 1.8 lies inside both bounds and stays.
-set macro_clock_advance 1.08
+# The floor is the hold at the macro inputs. With the advance settled near
+# 1.0 ns the tree stage added 1,040 hold cells, most in front of the macro
+# inputs, and the layout routed at 52.2%; at 1.2 ns it added 366. The
+# ceiling is the macro input setup, whose tightest paths are the self-test
+# broadcast (1.06 ns of slack at 1.2 ns), and the hold at the ports, since
+# the advance delays the register tree: at 1.3 ns the mean register clock
+# came 0.14 ns later, the tree stage added 715 hold cells and the layout
+# routed at 52.5%. The user-state read (clock to A_DOUT up to 6.73 ns at
+# slow) keeps 0.88 ns at 1.2 ns and needs about 0.5 ns of advance.
+set macro_clock_advance 1.2
 set macro_clock_tolerance 0.08

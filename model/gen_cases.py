@@ -1749,13 +1749,54 @@ def case_mbist_traffic():
     return case
 
 
+def case_cell4_change():
+    case = Case("cell4_change", 3636, 256 + symbols(8))
+    cell = 4
+    timing = 300
+    delays = [30, 90, 200, 350]
+    case.add_cell(cell, case.new_cell(timing, delays))
+    case.enable_users([cell])
+    case.standard_setup()
+    boundaries = boundary_beats(case, timing, first=512)
+
+    # new code numbers with one path moved and one switched off, then three symbols on a new x state alone. the
+    # code state continues from the symbol before, so only the restart flag of the x state write rebuilds it
+    recode, rescramble = boundaries[1], boundaries[4]
+    old = case.plan(cell)
+    codes = [int(code) for code in case.rng.choice([code for code in range(1, 256) if code not in old.codes],
+                                                   size=fm.NUM_CODES, replace=False)]
+    recoded = CellPlan(timing, old.xstate, codes, [30, 120, 200, 350], list(old.gains), old.bits,
+                       enables=[1, 1, 1, 0])
+    chip = case.clear_chip(recode - 128)
+    case.write(chip, fm.cell_codes_address(cell), recoded.codes_word())
+    case.write_paths(chip, cell, recoded)
+    case.add_cell(cell, recoded, from_beat=recode - 255)
+
+    rescrambled = CellPlan(timing, int(case.rng.integers(1, 1 << 18)), codes, recoded.delays, recoded.gains,
+                           recoded.bits, enables=recoded.enables)
+    chip = case.clear_chip(rescramble - 128)
+    case.write(chip, fm.cell_xstate_address(cell), rescrambled.xstate)
+    case.add_cell(cell, rescrambled, from_beat=rescramble - 255)
+    case.final_reads(users=users((cell, 0, 0), (cell, -1, 9)), paths=(8 * cell + 1, 8 * cell + 3))
+
+    def check(case, model):
+        for first, last, paths in ((recode, rescramble, {0, 1, 2}), (rescramble, case.chips, {0, 1, 2})):
+            taken = {p for beat, c, p, _, _ in model.pass_log if c == cell and first <= beat < last}
+            require(taken == paths, f"cell4_change: cell {cell} paths {sorted(taken)} from beat {first}")
+            records = [r for r in model.records if first <= r.ready_beat < last]
+            require(len(records) >= 6 and not any(r.uncertain for r in records),
+                    f"cell4_change: {len(records)} records from beat {first}")
+    case.checks.append(check)
+    return case
+
+
 CASES = [case_workload, case_delays_wrap, case_config_midrun, case_backpressure, case_sir,
          case_core_reset, case_apb_reset, case_sir_cadence, case_registers, case_aligned_zero, case_retime_load,
          case_paths_boundary, case_start_twice, case_strobe_hold, case_retime_reload, case_hold_write,
          case_walk_take, case_aligned_scan, case_reenable_path, case_timing_held, case_scan_tie, case_hold_wake,
          case_walk_pop, case_input_wait_hold, case_input_wait_clear, case_input_wait_resets,
          case_input_wait_burst, case_input_wait_read, case_dropped_read, case_event_resets, case_event_held,
-         case_rescramble, case_mbist_traffic]
+         case_rescramble, case_mbist_traffic, case_cell4_change]
 
 
 # fdpch480 runs the cases whose stimulus or results follow the channel count, the resets, the read clears and the

@@ -68,6 +68,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=registers",
+      "+test=cell4_change",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_apb +verilator+rand+reset+2 +verilator+seed+11"
     ]

@@ -28,6 +28,7 @@ UNITS = {
     "u_record_out": (140, 85, 35),
     "u_apb_bridge": (0, 200, 210),
     "u_cfg_regs": (110, 160, 30),
+    "u_mem_bist": (230, 0, 230),
 }
 TURNED = {"E", "W", "FE", "FW", "R90", "R270", "MXR90", "MYR90"}
 

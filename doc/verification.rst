@@ -153,6 +153,11 @@ Runs
        register type, the last user and the first user address above it
        (finding D5, see *Probe of the user registers*), then the memory
        self-test's registers and every macro's fail flag
+   * - ``+test=cell4_change``
+     - cell 4 alone, with new code numbers, path 1 moved and path 3 switched
+       off at one boundary, and a new x state alone three symbols later,
+       every record of its users checked (see *Survivors of release 1.8*,
+       mutant 91)
    * - ``+test=reset_core`` (random start)
      - core reset alone in each cycle of an APB write and read (R2)
    * - ``+test=reset_apb`` (random start)
@@ -1346,7 +1351,7 @@ their timing checks, which Verilator leaves undriven, so a plain behavioural
 model of each cell is used there. The same files run in the four-state
 simulator, as described in ``tools/README.rst``.
 
-The bench of ``fdpch`` has 11 runs and its extra benches 24 more. That of
+The bench of ``fdpch`` has 12 runs and its extra benches 24 more. That of
 ``fdpch480`` has 12 runs and 5 more (see *Two products*).
 
 Surviving mutants
@@ -1566,7 +1571,7 @@ a new run and not compared.
 
 The release run of commit ``a0b9acd`` drew two more control mutants that
 the main bench left alive: 91 of ``fdpch`` (``config_taken[4]`` inverted
-as the condition that clears cell 4's written flags) and 108 of
+as the condition that clears cell 4's restart flag) and 108 of
 ``fdpch480`` (cell 11's register write stuck at 1, so that a write of any
 cell's timing, scrambling state or codes also loads cell 11's). Mutant 108
 is answered at the end of ``registers``: every cell's ``CELL_TIMING``,
@@ -1576,11 +1581,47 @@ each round. With mutant 108 applied by hand the run fails::
 
     BENCH FAIL: CELL_TIMING after writes of every cell: register 06c0 reads 00000000, expected 00002b09 (at 1023994.170 ns, run registers)
 
-Mutant 91 clears cell 4's written flags in every cycle that has no write of
-the cell, so a configuration written to cell 4 after its first boundary is
-not taken, while the timing is. No register shows the flags. A run that
-changes cell 4's codes or paths in mid-traffic and checks its records would
-show it. No such step was added in this release, so it stays a survivor.
+The mutated netlist applies mutant 91 to cell 4's restart flag
+(``restart_written[4]``) alone, and its written flag works as before. The
+restart flag is cleared in every cycle without a write of the cell, so a
+timing or x state write after the cell's first boundary moves the cell to a
+new slot without its reload flag. The code generator then continues the code
+state of the symbol before, which was built from the old x state. No
+register shows the flag.
+
+It is answered by the case ``cell4_change``, the twelfth run of the bench of
+``fdpch``. Cell 4 runs alone on four paths. At its second boundary after the
+paths are enabled it takes new code numbers, path 1 moved from 90 to 120
+half-chips and path 3 switched off, and three symbols later a new x state
+alone, with the timing unchanged, so the code state would continue. With the
+restart flag of cell 4 changed by hand in a copy of the RTL, the run fails
+at the first record after the new x state::
+
+    BENCH FAIL: record 10 mismatch: expected 2a021115c00000c0 (user 84 symbol 4 tpc 0 up 0 start 1 A 4444 N 12 low 0), got 2a02702080000050 (user 84 symbol 4 tpc 1 up 1 start 1 A 520 N 5 low 0) (at 480364.220 ns, run cell4_change)
+
+A copy in which both flags of cell 4 are cleared in this way fails as well,
+because the path words, written after the cell's first boundary, are never
+taken and ``PASSES`` reads 0 at the end. ``signoff run signoff/fdpch.toml
+--only lock,design,bench,coverage,mutants -j 4`` then gave the following for
+``fdpch``, with the bench alone in parentheses. Its draw is that of release
+1.8, and mutant 91 is caught by ``cell4_change``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - ``fdpch``
+   * - simulation time of the bench's 12 runs (``rtl_simulation_s``)
+     - 37.3 s, of which 1.5 s for ``cell4_change``
+   * - lines and branches covered
+     - 100% and 99.3% (99.6% and 98.8%)
+   * - mutants caught, all modules
+     - 29 of 30 (29)
+   * - mutants caught, control logic
+     - 18 of 20 (18)
+   * - survivors
+     - 28, 90, 97
 
 Known weaknesses
 ----------------

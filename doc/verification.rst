@@ -1623,6 +1623,9 @@ taken and ``PASSES`` reads 0 at the end. ``signoff run signoff/fdpch.toml
    * - survivors
      - 28, 90, 97
 
+``make check-digests LEVEL=fdpch`` passes with the 37 runs of release 1.6
+equal and ``cell4_change`` listed as a new run, not compared.
+
 Known weaknesses
 ----------------
 

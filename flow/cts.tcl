@@ -71,6 +71,12 @@ if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)
 }
 
+# non-default rule of the trees' inner nets, where the level sets one
+# The builder gives the upper half of the levels wider wires by default.
+if {[info exists clock_tree_ndr]} {
+  lappend tree_options -apply_ndr $clock_tree_ndr
+}
+
 # register tree
 # Leaf clusters hold at most eight sinks close together, which the two smaller
 # buffers drive within the slew limit. Left free, the builder sized about half

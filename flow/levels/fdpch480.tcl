@@ -38,3 +38,11 @@ set place_setup_goal 0.0
 # slow) keeps 0.88 ns at 1.2 ns and needs about 0.5 ns of advance.
 set macro_clock_advance 1.2
 set macro_clock_tolerance 0.08
+
+# wider wires on every inner net of the clock trees
+# With the default rule on the upper half of the levels alone, a level-7
+# net of 250 um read 151.0 ps at the typical corner at a leaf buffer's input,
+# over the 150 ps that the clock check holds at every tree pin. With the
+# rule on every net between tree buffers it reads 146.3 ps, and the layout
+# keeps its cells.
+set clock_tree_ndr full

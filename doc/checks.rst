@@ -80,7 +80,7 @@ Limits
    * - ``check-clocks``
      - ``clock_slew_ps_MODE_CORNER``
      - the SDC's clock-path limit at every corner, and 150 ps at the
-       typical corner
+       typical corner, in every mode of the level
      - DEF, SDC, Liberty
    * - ``check-input-wait``, ``check-input-wait-synth``
      - ``input_wait_mismatches``
@@ -95,6 +95,10 @@ Limits
        ``fast_record_latency_chips``
      - 0 failing cases, 96 passes, at most 640 chips
      - RTL, ``tests/cases_fast``
+   * - ``check-netlist-digest`` (``fdpch``)
+     - sha256 of the synthesized netlist
+     - equal to release 1.8's, ``flow/levels/fdpch.netlist.sha256``
+     - synthesized netlist
    * - ``check-mbist-faults``
      - ``model_mismatches``, ``mbist_faults_missed``
      - 0, and a clean self-test with every fail bit clear
@@ -239,9 +243,10 @@ A GDS with two bars 6 um wide, 3 um apart over 60 um, failed with
 Clocks
 ------
 
-``scripts/check_clocks.tcl`` runs in OpenROAD once for each mode (``func``,
-``shift``) and corner (``slow``, ``fast``, ``typ``) on the DEF, the
-extracted parasitics, that corner's Liberty and the mode's SDC. The tree counts as built when no clock
+``scripts/check_clocks.tcl`` runs in OpenROAD once for each mode of the
+level (``func`` and ``shift``, and ``func_fast`` at ``fdpch480``) and corner
+(``slow``, ``fast``, ``typ``) on the DEF, the extracted parasitics, that
+corner's Liberty and the mode's SDC, with ``func_fast``'s period. The tree counts as built when no clock
 port drives more than 8 pins, the kit's fanout limit, and every other net of
 the clock network is held to the same limit.
 
@@ -685,6 +690,20 @@ whose floorplan took the core's right edge from the die figure by floating
 point, so that one result pin fell 0.48 um to the right (``differ: byte
 13487, line 697``). The floorplan now counts every edge in whole sites from
 the core corner.
+
+Netlist digest
+--------------
+
+``make check-netlist-digest LEVEL=fdpch`` compares the sha256 of
+``fdpch``'s synthesized netlist with that of release 1.8, which
+``flow/levels/fdpch.netlist.sha256`` keeps. Every change of release 1.9 is
+generated for five channels alone or set in ``fdpch480``'s own settings, so
+``fdpch``'s netlist must not move, and with it its layout and its room of
+about 640 um2 under 52%. CI runs the check after synthesis, and ``make
+signoff`` among ``fdpch``'s own checks. A netlist with one comment line
+appended failed with ``FAIL: build/fdpch/synth/fdpch.v has sha256
+ca182c2b..., release 1.8 had 694585a6...``, and the planted fault
+``netlist_changed`` does the same in the sign-off's copy.
 
 Layout digest
 -------------

@@ -20,6 +20,20 @@ and its design file, sign-off configuration and pictures in
 query, so the instance prefix ``u_fdpch.`` of ``fdpch480`` needs no other
 change.
 
+Each level has modes and a flow mode, in ``flow/levels/LEVEL.mk``.
+``fdpch`` has ``func`` and ``shift``, and synthesis and layout aim at
+``func`` (8.68 ns). ``fdpch480`` has ``func``, ``func_fast`` and ``shift``,
+and aims at ``func_fast``: synthesis, placement, tree and repair read
+``constraints/func.sdc`` with ``CLK_CORE_PERIOD`` at 7.23 ns
+(``flow/modes.mk`` gives each mode's file and period). After placement, the
+tree, global routing and extraction the stage also writes the worst path of
+every group in each of the level's modes, setup at slow and hold at fast,
+into ``reports/STAGE_paths.txt`` (``flow/path_groups.tcl``,
+``scripts/path_groups.py``). The groups are register to register by the
+endpoint's unit, macro reads, macro inputs, the self-test's broadcast and
+its other paths, ports, scan ports, the scan enable, clock gate enables,
+reset recovery and clock domain crossings.
+
 Outline
 -------
 
@@ -113,10 +127,13 @@ routes with 993,286 um2 (51.98%).
 um by 1,678.32 um with the notch corner at 1,511.04 um, 922.32 um (438 rows,
 4,226,144 um2), and held it to release 1.7 at 51.8% routed. The first form
 of the self-test routed at 52.4% on it, at 52.1% scaled by 1.005 and at
-51.8% scaled by 1.006, so the scale 1.006 is taken, 4,279,841 um2 against its goal of
-4,400,000 um2. The macros, pins and spare groups of both levels follow the
-new outlines through the scripts' queries, and the spare tables were derived
-again (*Spare cells*).
+51.8% scaled by 1.006, so the scale 1.006 was taken in release 1.8,
+4,279,841 um2 against its goal of 4,400,000 um2. Laid out at 7.23 ns, the
+release 1.8 netlist routed at 52.04% on it, so release 1.9 scales the L by
+1.008 (2,538.24 um by 1,693.44 um, notch corner 1,523.04 um, 929.88 um, 442
+rows, 4,298,341 um2), on which it routes at 51.87%. The macros, pins and
+spare groups of both levels follow the new outlines through the scripts'
+queries, and the spare tables were derived again (*Spare cells*).
 
 H has a floor of 1,345 um. Bank 2 and its halo must lie under the notch,
 so 0.4 W = 0.6 H must be at least 784.48 + 20 um, which needs H of 1,341 um.
@@ -304,11 +321,13 @@ The tree stage clocks the SRAMs about 1.1 ns ahead of the registers (see
 advance, so placement gives both clock pins of every macro the same advance as an
 ideal latency, and both its timing and its repair see those paths as the
 tree will build them. Setup is repaired to the level's margin. ``fdpch480``
-must place at +0.8 ns, the sign-off goal of +0.5 ns and the 0.3 ns that
-earlier layouts lost from placement to sign-off, so that a long path shows
-before routing. Its repair keeps 0.9 ns, because the legalization after the
-power recovery took the first release 1.7 placement from 0.8 ns to 0.766 ns
-on the path table's filter (run record 15). ``fdpch``'s footprint has little room under 52%, so
+places in ``func_fast`` and must reach 0 ns there. The tree and route
+repairs then add what the routed layout needs for the goal of +0.2 ns: the
+trial at 7.23 ns lost 0.26 ns from placement to the routed layout (run
+record 17). Until release 1.8 it had to place at +0.8 ns at 8.68 ns. Its
+repair keeps 0.9 ns, because the legalization after the power recovery took
+the first release 1.7 placement from 0.8 ns to 0.766 ns on the path table's
+filter (run record 15). ``fdpch``'s footprint has little room under 52%, so
 its placement repairs to zero, as in release 1.4, and its tree stage to the
 full margin.
 
@@ -461,7 +480,8 @@ copied, so each gate keeps its own branch and its registers. The ``pclk``
 domain gets its tree behind the clock mux ``u_pclk_mux``.
 
 The tree stage sets the clock of the SRAMs 1.0 ns to 1.16 ns before the
-mean register clock at the slow corner. The advance is sized from the
+mean register clock at the slow corner (1.12 ns to 1.28 ns at ``fdpch480``
+from release 1.9, below). The advance is sized from the
 input hold of the macros at the slow corner, up to 1.06 ns on ``A_DIN``, and
 their input setup still keeps over 6 ns. From release 1.8 each macro's
 ``A_BIST_CLK`` shares the net of its ``A_CLK``. The Liberty times the BIST
@@ -480,6 +500,29 @@ outline settled at 0.92 ns there, 0.29 ns at fast, and its tree stage took 1,271
 cells (9,925 um2), 828 of them in front of ``A_DIN`` and ``A_BM``, against 137
 in release 1.7. With the window above 1.0 ns it took 1,013 (7,913 um2), and
 ``fdpch480`` 586 against 1,328 (both on the first form of the sequencer).
+
+At 7.23 ns ``fdpch480`` sets its own advance in ``flow/levels/fdpch480.tcl``.
+Its floor is the macro input hold and its ceiling the macro input setup,
+whose tightest paths are the self-test's broadcast, and the hold at the
+ports, which the later register tree makes harder. Aimed at 1.08 ns the
+advance settled near 1.0 ns, the tree stage took 1,040 hold cells and the
+layout routed at 52.2%. Aimed at 1.3 ns the mean register clock came 0.14 ns
+later, the tree stage took 715 and the layout routed at 52.5%. At 1.2 ns it
+took 366 and routed at 51.87%, with the broadcast at +1.1 ns and the
+user-state read (clock to ``A_DOUT`` up to 6.73 ns at slow) at about
++0.9 ns, which needs about 0.5 ns of advance for its goal.
+
+The tree builder gives the upper half of the levels of each tree a
+non-default rule of wider wires. At ``fdpch480`` on the 1.008 outline one
+net of level 7, 250 um from a ``sg13g2_buf_8`` to a leaf buffer, read
+151.0 ps at the typical corner, over the 150 ps that the clock check holds
+at every tree pin, while the slow corner read under 0.23 ns. A wire's slew
+grows less from typical to slow than a cell's, so the 0.23 ns at slow does
+not cover it. ``fdpch480`` therefore takes the rule on every inner net of
+the trees (``clock_tree_ndr full``), which left the layout's cells as they
+were and brought the pin to 146.3 ps. A tighter slew aim at slow (0.20 ns
+or 0.22 ns) met the limit too, but the sharper leaves took 450 to 800 more
+hold cells and the layout routed over 52%.
 
 Before the trees, every port that switches gets a buffer, and each scan input
 gets the approved delay cell as well. In shift mode the ``pclk`` registers

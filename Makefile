@@ -229,7 +229,7 @@ $(VIEWS) &: $(FINAL_SPEF) $(FINAL_GDS) $(VIEW_SCRIPTS) constraints/func.sdc cons
 	    $(call view_step,sdc_$(mode),VIEW_MODE=$(mode) VIEW_SDC=$(call mode_sdc,$(mode)) \
 	        CLK_CORE_PERIOD=$(call mode_period,$(mode)) VIEWS_DIR=$(VIEWS_DIR) $(VIEW_OPENROAD) scripts/handoff_sdc.tcl); \
 	    $(foreach corner,$(VIEW_CORNERS),\
-	        $(call view_step,sdc_$(mode)_$(corner),VIEW_MODE=$(mode) VIEW_CORNER=$(corner) VIEWS_DIR=$(VIEWS_DIR) \
+	        $(call view_step,sdc_timing_$(mode)_$(corner),VIEW_MODE=$(mode) VIEW_CORNER=$(corner) VIEWS_DIR=$(VIEWS_DIR) \
 	            $(VIEW_OPENROAD) scripts/handoff_timing.tcl);))
 
 # timing models against the routed block in the same mode

@@ -131,7 +131,7 @@ of the self-test routed at 52.4% on it, at 52.1% scaled by 1.005 and at
 4,279,841 um2 against its goal of 4,400,000 um2. Laid out at 7.23 ns, the
 release 1.8 netlist routed at 52.04% on it, so release 1.9 scales the L by
 1.008 (2,538.24 um by 1,693.44 um, notch corner 1,523.04 um, 929.88 um, 442
-rows, 4,298,341 um2), on which it routes at 51.87%. The macros, pins and
+rows, 4,298,357 um2), on which it routes at 51.87%. The macros, pins and
 spare groups of both levels follow the new outlines through the scripts'
 queries, and the spare tables were derived again (*Spare cells*).
 

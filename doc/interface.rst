@@ -54,7 +54,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 115.2 MHz
+     - core clock, 115.2 MHz, or 138.24 MHz at ``fdpch480``'s faster grade
    * - ``rst_core_n``
      - in
      - 1
@@ -155,6 +155,13 @@ and not always in the next cycle. A longer wait occurs only while a cell
 holds the chip walk (see *Conflicts and their outcome*). ``INPUT_WAIT``
 gives the longest wait of a beat, so the buffer in front of the block can be
 sized from a run.
+
+Both products take ``clk_core`` at 115.2 MHz, where the input brings one
+chip in 30 cycles. ``fdpch480`` also takes it at 138.24 MHz, where the
+input brings one chip in 36 cycles. Every rule of this document is counted
+in cycles or in chips and holds at both grades, so no port or register
+behaves differently in any cycle. The minimum reset lengths are the same at
+both grades.
 
 Record
 ------
@@ -378,8 +385,8 @@ the ports return to traffic after the test as after a core reset.
 
 To run the test, software writes 0x00000001 to ``MBIST_CTRL`` and polls
 ``MBIST_STATUS`` until done is set, about 0.11 ms later with an empty record
-queue. The macros are good when the fail bits read 0 (``MBIST_STATUS`` =
-0x00000002). A test leaves every ``PATH`` register reading 0 and the
+queue (12,292 cycles, 0.09 ms at 138.24 MHz). The macros are good when the
+fail bits read 0 (``MBIST_STATUS`` = 0x00000002). A test leaves every ``PATH`` register reading 0 and the
 estimate and user words undefined, so software writes the ``PATH`` registers
 and every user's ``USER_CTRL`` again before traffic. The other configuration
 registers keep their values.

@@ -8,7 +8,9 @@ derived from a signal-to-interference estimate against the user's target. It
 is built on IHP SG13G2, restricted to the yield-approved cell list, clocked by
 ``clk_core`` at 115.2 MHz (30 cycles per chip) and configured over APB on
 ``pclk`` (50 MHz, asynchronous). It contains seven SRAM macros, and its
-standard-cell count is given under *Sizing*.
+standard-cell count is given under *Sizing*. ``fdpch480`` also has a
+faster grade at 138.24 MHz (36 cycles per chip), with the same function in
+every cycle (see *Clocks, resets and modes*).
 
 One RTL gives two products, which differ only in ``NUM_CHANNELS``, the
 correlator channels per pass (see *Products*):
@@ -63,6 +65,8 @@ started and read over APB (see *Memory self-test*). It runs a March test
 through the macros' BIST pins at ``clk_core`` and gives each macro's result in
 three new registers. No port is added, and until a test is started the
 ports behave as in release 1.7 (:doc:`interface`, *Memory self-test*).
+Release 1.9 closes ``fdpch480`` at 138.24 MHz as well as at 115.2 MHz, on
+one layout and with the RTL of release 1.8.
 
 Ports, registers, the record format and the outcome of conflicting requests
 are given in :doc:`interface`. This document gives the function, the
@@ -74,22 +78,34 @@ every record with it.
 Timing units
 ------------
 
+Both products run at 115.2 MHz, 30 times the chip rate. ``fdpch480`` also
+runs at 138.24 MHz, 36 times the chip rate. No counter of the block assumes
+a chip spacing, so only the figures below that depend on it differ between
+the grades.
+
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Value
-   * - ``clk_core`` period
+     - 115.2 MHz
+     - 138.24 MHz (``fdpch480``)
+   * - ``clk_core`` period in the constraints
      - 8.68 ns (1/115.2 MHz = 8.6806 ns)
+     - 7.23 ns (1/138.24 MHz = 7.2338 ns)
    * - Cycles per chip
      - 30
+     - 36
    * - Symbol (256 chips)
      - 7,680 cycles
+     - 9,216 cycles
    * - Slot (10 symbols)
      - 76,800 cycles
+     - 92,160 cycles
    * - Frame (15 slots, 150 symbols, 38,400 chips)
      - 1,152,000 cycles
+     - 1,382,400 cycles
    * - Pass (one path, one symbol, four chips a cycle)
+     - 64 read cycles
      - 64 read cycles
 
 Signal model
@@ -378,7 +394,7 @@ and reload flags are read as they stand in the write stage, not in the read
 stage. The read of the next cell overlaps the write of the one before, so a
 walk takes 14 cycles from the event register to the end of cell 11, and the
 scheduler takes one chip in 14 cycles at most. The input rate is one chip in
-30 cycles, and the 4-entry write queue absorbs bursts.
+30 cycles (36 at 138.24 MHz), and the 4-entry write queue absorbs bursts.
 
 From its read to its write a cell belongs to the walk. The loader neither
 reads a cell that the walk writes in that cycle nor writes a cell that the
@@ -1507,7 +1523,7 @@ core reset:
 Because the valid flops are clear, every path is taken as disabled and no pass
 runs until software writes ``PATH`` registers again. With the record queue
 empty at the start, busy is high for exactly 12,292 ``clk_core`` cycles
-(106.7 us): one cycle of wait for the queue, the cycle without access before
+(106.7 us at 115.2 MHz, 88.9 us at 138.24 MHz): one cycle of wait for the queue, the cycle without access before
 the first operation, the 12,288 operations and two cycles after the last.
 ``s_axis_samp_tready`` is low for 12,293 cycles.
 
@@ -1561,15 +1577,25 @@ Clocks, resets and modes
    * - Clock
      - Source
      - ``func``
+     - ``func_fast`` (``fdpch480``)
      - ``shift``
    * - ``clk_core``
      - port
      - 8.68 ns
+     - 7.23 ns
      - 40 ns (scan clock)
    * - ``pclk``
      - port
      - 20 ns, asynchronous
+     - 20 ns, asynchronous
      - not used, the domain runs on ``clk_core``
+
+``func`` is the 115.2 MHz grade of both products. ``func_fast`` is the
+138.24 MHz grade of ``fdpch480``, timed on the same layout as its ``func``
+and ``shift``. The two functional modes differ only in the ``clk_core``
+period. The port budgets are the same outside delays in both, because the
+delays of the down-converter and the uplink emulator do not shrink with the
+period (:doc:`integration`, *Speed grades of fdpch480*).
 
 Each domain has a ``reset_sync`` for its own reset and one for the other
 domain's reset. Both assertion and release are synchronized (two stages), so
@@ -1878,7 +1904,9 @@ offer, so a boundary of 12 aligned cells, or a phase jump, costs up to about
 Boundary work can hold passes for up to about 400 cycles in a symbol, whether
 the cells are aligned or not. With both, a symbol needs at most about 7,500
 of its 7,680 cycles (98%). Both occur only where cells move or the phase
-jumps, and the ``workload`` run finishes 96 passes in every symbol.
+jumps, and the ``workload`` run finishes 96 passes in every symbol. At
+138.24 MHz a symbol has 9,216 cycles, so the same passes take at most 75% of
+it.
 
 Record latency
 ~~~~~~~~~~~~~~
@@ -1892,7 +1920,10 @@ at most 14 cycles, so the worst record leaves about 520 chips after the
 symbol, against 640. The ``workload`` run of ``fdpch`` measures 466 chips
 (465 in release 1.1). In ``fdpch480`` the combiner takes 16 more products a
 pass and the SIR unit keeps pace with its sums, so the last record of a cell
-comes about 16 cycles later, under one chip.
+comes about 16 cycles later, under one chip. At 138.24 MHz each of these
+cycle counts is a smaller part of a chip, and the ``workload`` case written
+at 36 cycles a chip measures 428 chips on ``fdpch480`` (:doc:`checks`,
+*Faster grade*).
 
 Buffer lifetime
 ~~~~~~~~~~~~~~~

@@ -1135,3 +1135,126 @@ The review also noted the following, and the plan takes each in:
 - A mutant that removes one input of a reduction shows only with a real
   one-bit fault, which the sign-off's bench cannot plant. ``make
   check-mbist-faults`` covers it, and a survivor is listed.
+
+Release 1.9 138.24 MHz grade of ``fdpch480``
+--------------------------------------------
+
+Release 1.9 closes ``fdpch480`` at 138.24 MHz as a second functional mode,
+``func_fast``, on the layout that keeps its 115.2 MHz mode and scan shift.
+Its plan was reviewed from the requirements, the whole plan, the locked
+limits with the new mode, run record 16, the flow notes, specification,
+interface and integration notes, the SDC, both sign-off configurations, the
+RTL, the testbench and case generator, the sign-off command's notes on
+timing, levels and the lock, and the kit's SRAM and cell Liberty at the slow
+corner, against the budgets and at the limits (F). Release 1.8 as released,
+with its run record, pictures and README, was reviewed as well, and its
+findings are taken into release 1.9 (K).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - high
+     - ``fdpch`` routes at 51.98%, about 640 um2 under 52% at its die-area
+       goal, and its repair moves by a few thousand um2 from one setting to
+       the next (a margin of 0.6 ns routed at 52.003%). The plan let into
+       ``fdpch`` any RTL change that fitted at three channels and derived
+       the macro clock advance and repair margins again in the common
+       settings, so ``fdpch`` would be synthesized and repaired again and
+       could pass 52%.
+     - Every release 1.9 change is generated for five channels alone or set
+       in ``fdpch480``'s own settings, and ``fdpch``'s synthesized netlist
+       and settings stay those of release 1.8. No RTL change was needed.
+     - ``make check-netlist-digest`` (the sha256 of ``fdpch``'s synthesized
+       netlist against release 1.8's, in CI and in ``fdpch``'s own checks),
+       the fault ``netlist_changed``, and ``fdpch``'s routed DEF equal to
+       release 1.8's in run record 17
+   * - F2
+     - medium
+     - The plan scaled the port budgets of ``func_fast`` with the period
+       (samples 2.92 ns, strobe 3.25 ns, results 3.59 ns). That assumes the
+       down-converter's and the uplink's own delays shrink with the period,
+       which the specification does not say, so the sign-off's port check
+       would pass on budgets that the chip may not meet.
+     - ``func_fast`` keeps the specification's outside delays (3.5, 3.9, 4.3
+       and 9 ns), and the locked limits bind the functional port budgets to
+       both modes. Port paths then lose the whole 1.45 ns, and the trial at
+       7.23 ns costs that group.
+     - the sign-off's ``sdc`` and ``slack`` checks in ``func_fast`` against
+       the locked limits, and the port group of the trial in run record 17
+   * - F3
+     - medium
+     - The testbench fixes ``CHIP_CYCLES`` at 30 and ``SYMBOL_CYCLES`` at
+       7,680, so a copy that changes the chip spacing alone counts passes
+       in 7,680-cycle windows and sees 80, not 96. The boundary-heavy cases
+       were written with the model's beat at 30 cycles and their races swept
+       modulo 30, so at 36 cycles the races land elsewhere and the runs pass
+       without covering them.
+     - The check builds a copy of the testbench with a chip of 36 cycles
+       and a symbol of 9,216 cycles, and runs it on cases that the model
+       writes again at 36 cycles, with the sweeps taken modulo 36 and the
+       generator's own case checks passing.
+     - ``make check-fast-grade`` (``scripts/fast_bench.py`` on
+       ``tests/cases_fast``) and the fault ``fast_record_changed``
+   * - F4
+     - medium
+     - The sign-off configuration of ``fdpch480`` held ``setup_slack_ns``,
+       the worst slack of all modes, to +0.5 ns, so ``func_fast`` at its
+       own goal of +0.2 ns would fail the level. The placement goal of +0.8
+       ns cannot be met in ``func_fast``, and its planted fault edits that
+       exact setting, so lowering the goal alone would leave the fault
+       unplanted and fail the release run.
+     - Goals per mode, and the placement goal and its fault changed
+       together.
+     - the goals ``setup_slack_func_slow_ns`` (at least +0.5 ns) and
+       ``setup_slack_func_fast_slow_ns`` (at least +0.2 ns) of ``fdpch480``'s
+       sign-off, the placement goal of 0 ns in ``flow/levels/fdpch480.tcl``
+       with the fault ``placed_slack_under_goal`` editing it, and the
+       recorded and release runs in run record 17
+   * - K1
+     - low
+     - The unit pictures of both levels showed the memory self-test among
+       the other cells.
+     - ``u_mem_bist`` has its own colour and its own entry in the legend of
+       both levels.
+     - ``scripts/unit_picture.py``, in the unit pictures of both levels
+   * - K2
+     - medium
+     - Mutant 91 of ``fdpch`` (cell 4's restart flag cleared in every cycle
+       without a write) survived with no bench step that could show it.
+     - The case ``cell4_change`` changes cell 4's codes and paths in
+       mid-traffic and then its x state alone, with every record checked,
+       as the twelfth run of ``fdpch``'s main bench.
+     - the run ``cell4_change`` of ``fdpch``'s bench (:doc:`verification`),
+       which kills mutant 91 in the sign-off's mutant check
+   * - K3
+     - medium
+     - Run record 16 named only the worst path of each level, the scan
+       enable into a ``pclk`` flop, so the worst functional path was not
+       seen.
+     - The endpoints are grouped (register to register by unit, macro
+       reads, macro inputs, ports, scan enable, self-test, clock gate
+       enables and the rest), and the worst path of each group is given in
+       each mode, for setup at slow and hold at fast.
+     - ``scripts/path_groups.py`` and ``flow/path_groups.tcl`` in every
+       stage report of the flow, and the group tables of run record 17
+   * - K4
+     - low
+     - The README had 268 lines and 21 open items, each explained there.
+     - The README keeps the design, the picture, the targets table, the
+       releases and the open items one line each, misses first. The
+       explanations stand in :doc:`open_items`.
+     - the README (about 80 lines) and :doc:`open_items`
+
+The review also noted that with 1 ns of macro clock advance the user-state
+read (clock to ``A_DOUT`` up to 6.73 ns at slow) allows about 142 MHz at the
++0.2 ns goal, not 157 MHz as the plan had it. The grade therefore has
+little margin there, and a larger advance moves margin from the macro
+inputs to the reads. The plan takes this in, and the advance of the layout
+is given in :doc:`integration`, *Clocks*.

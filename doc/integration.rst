@@ -4,20 +4,25 @@ Integration notes
 Two products are delivered as hard macros for the chip's top level:
 ``fdpch``, with three correlator channels a pass for 240 emulated handsets,
 and ``fdpch480``, with five channels for 480. Both come from one RTL and
-have the same ports, clocks, modes, port budgets, supplies and cell list.
-They differ in outline, in the range of users and in ``PARAMS``
-(:doc:`interface`, *Products*). Each is an L whose top-right corner (the
-notch) is left to the down-converter. Signals are routed on Metal1 to
-Metal5, the supply grid uses Metal5 and TopMetal1, and the block's supply
-pins are its TopMetal1 straps. Nothing of either block is drawn on
-TopMetal2, which belongs to the chip. The two top cells have their own
-names, so both products can stand on one chip.
+have the same ports, clocks, port budgets, supplies and cell list. They
+differ in outline, in the range of users and in ``PARAMS``
+(:doc:`interface`, *Products*), and ``fdpch480`` has a second speed grade.
+Both run ``clk_core`` at 115.2 MHz, and ``fdpch480`` also at 138.24 MHz on
+the same layout (see *Speed grades of fdpch480*). Each is an L whose
+top-right corner (the notch) is left to the down-converter. Signals are
+routed on Metal1 to Metal5, the supply grid uses Metal5 and TopMetal1, and
+the block's supply pins are its TopMetal1 straps. Nothing of either block is
+drawn on TopMetal2, which belongs to the chip. The two top cells have their
+own names, so both products can stand on one chip.
 
-The tables below come from the views of the release 1.8 layouts, built from a
-clean checkout and signed off in run record 16. They are written by ``make
-views LEVEL=fdpch`` or ``LEVEL=fdpch480`` and copied into
-``doc/integration/LEVEL`` by ``make integration-tables``, so they are
-regenerated from any later layout. Figures in the text name their run.
+The tables of ``fdpch`` come from the views of its release 1.8 layout,
+signed off in run record 16, which release 1.9 keeps unchanged. Those of
+``fdpch480`` come from the views of its release 1.9 layout, built from
+commit ``dd47071``, whose flow sources and settings the recorded run of
+release 1.9 rebuilds (run record 17). The tables are written by ``make views
+LEVEL=fdpch`` or ``LEVEL=fdpch480`` and copied into ``doc/integration/LEVEL``
+by ``make integration-tables``, so they are regenerated from any later
+layout. Figures in the text name their layout or run.
 
 Products and databases
 ----------------------
@@ -28,39 +33,130 @@ Products and databases
    * - Product
      - Top cell
      - Users
+     - ``clk_core``
      - Die (um)
      - Database
-   * - ``fdpch480``, release 1.8
+   * - ``fdpch480``, release 1.9
      - ``fdpch480``
      - 0 to 479
-     - 2,532.96 by 1,689.66
-     - the release 1.8 layout, rebuilt by ``make signoff`` from release
-       1.8's commit
-   * - ``fdpch``, release 1.8
+     - 115.2 MHz and 138.24 MHz
+     - 2,538.24 by 1,693.44
+     - the release 1.9 layout, rebuilt by ``make signoff``
+   * - ``fdpch``, release 1.9
      - ``fdpch``
      - 0 to 239
+     - 115.2 MHz
      - 2,449.44 by 1,632.96
      - the release 1.8 layout on its scaled L, the base of the next
        full-mask set of the 240-handset die, rebuilt by ``make signoff``
-       from release 1.8's commit
+       with a synthesized netlist and routed DEF equal to release 1.8's
    * - ``fdpch`` in the fab, release 1.5
      - ``fdpch``
      - 0 to 239 (and the erratum below)
+     - 115.2 MHz
      - 2,440.80 by 1,625.40
      - release 1.4's layout with revision 1 on its metal masks, rebuilt and
        signed off from a checkout of release 1.5's commit ``44b5c75`` on its
        own, with that commit's limits
 
-Release 1.8 adds the memory self-test, whose cells do not fit under 52% on
-the footprint of the die in the fab, so both products have larger outlines
-than in release 1.7 (see below). The die in the fab keeps its own footprint
-and function (revision 1) and has no memory self-test. Its abstract no
-longer fits the release 1.8 ``fdpch``, so the chip's next full-mask set
-takes the new abstract. Release 1.5's views, with the masks that revision 1
-remade (Metal1 to Metal5 and Via1 to Via4) and the digest of release 1.4
-they were listed against, are written by ``make rev1-views`` at that commit.
-A later metal-only change of that die starts from that commit and brings its
-base line back.
+The memory self-test of release 1.8 does not fit under 52% on the footprint
+of the die in the fab, so both products have larger outlines than in release
+1.7, and ``fdpch480``'s grew again for its faster grade (see below). The die
+in the fab keeps its own footprint and function (revision 1) and has no
+memory self-test. Its abstract no longer fits the release 1.8 ``fdpch``, so
+the chip's next full-mask set takes the new abstract. Release 1.5's views,
+with the masks that revision 1 remade (Metal1 to Metal5 and Via1 to Via4)
+and the digest of release 1.4 they were listed against, are written by
+``make rev1-views`` at that commit. A later metal-only change of that die
+starts from that commit and brings its base line back.
+
+Speed grades of ``fdpch480``
+----------------------------
+
+``fdpch480`` is signed off at two speed grades on one layout, 115.2 MHz
+(mode ``func``) and 138.24 MHz (mode ``func_fast``), 30 and 36 times the
+chip rate. The chip chooses the grade by the frequency of ``clk_core``
+alone. No pin or register selects it, and every port and register behaves
+the same in every cycle at both grades (:doc:`interface`). At 138.24 MHz
+the input brings one chip in 36 cycles instead of 30, and a symbol takes
+9,216 cycles instead of 7,680. ``fdpch`` has the 115.2 MHz grade only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 115.2 MHz
+     - 138.24 MHz
+   * - mode
+     - ``func``
+     - ``func_fast``
+   * - ``clk_core`` period in the SDC
+     - 8.68 ns
+     - 7.23 ns
+   * - input rate
+     - one chip in 30 cycles
+     - one chip in 36 cycles
+   * - constraints
+     - ``func.sdc``
+     - ``func_fast.sdc``
+   * - timing models, slow and fast
+     - ``fdpch480_slow.lib``, ``fdpch480_fast.lib``
+     - ``fdpch480_func_fast_slow.lib``, ``fdpch480_func_fast_fast.lib``
+   * - setup goal at slow at sign-off
+     - +0.5 ns
+     - +0.2 ns
+
+Scan shift (``shift.sdc`` and the shift models) is the same at both grades.
+The two SDC files come from one constraints file and differ only in the
+``clk_core`` period, and with it the scan port budgets and the bound on the
+crossings between the clock domains, which are set from the period. The
+compared arcs of the two grades' models are equal (see *Timing models*),
+because no arc of the block depends on the period, but the chip should load
+the pair of its grade. The power of each grade is given under *Power
+budget*.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets are the outside delays of the specification, the same at
+both grades, because the delays of the down-converter and the uplink
+emulator do not shrink with the ``clk_core`` period. At 138.24 MHz each
+sample, strobe and result path inside the block therefore has 1.45 ns less
+than at 115.2 MHz. The APB ports keep 9 ns of the unchanged 20 ns ``pclk``
+period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+   * - ``s_axis_samp_tdata``, ``s_axis_samp_tvalid``, ``s_axis_samp_tready``
+     - ``clk_core``
+     - 3.5
+     - 3.5
+   * - ``frame_strobe``
+     - ``clk_core``
+     - 3.9
+     -
+   * - ``m_axis_rec_tdata``, ``m_axis_rec_tvalid``, ``m_axis_rec_tready``
+     - ``clk_core``
+     - 4.3
+     - 4.3
+   * - APB ports
+     - ``pclk``
+     - 9.0
+     - 9.0
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``clk_core``
+     - 40% of the period (3.47 and 2.89)
+     - 40% of the period (3.47 and 2.89)
+
+These are maximum delays, counted from the reference pins given under
+*Constraints*, and every minimum delay is 0. Every input is driven by
+``sg13g2_buf_4`` and every port loaded with 20 fF. In the shift mode every
+port takes 40% of the 40 ns scan clock.
 
 Users above 239 on the released die
 -----------------------------------
@@ -123,9 +219,12 @@ to 511 did not change. The same bench on the release 1.6 sources got
 ``pslverr`` at 0x2F00 and 0x3DF0. Only the RTL was simulated, not the
 netlist of the die.
 
-``fdpch`` at release 1.8
+``fdpch`` at release 1.9
 ------------------------
 
+- The layout is that of release 1.8. Release 1.9 leaves its synthesized
+  netlist and settings as they were, and its routed DEF equals release
+  1.8's.
 - The outline is release 1.2's L scaled by 1.0035 in both directions: 2,449.44
   by 1,632.96 um with the notch corner at 1,469.76, 899.64 um, a bounding
   box of 3,999,838 um2 against the die-area goal of 4,000,000 um2. It is
@@ -136,8 +235,6 @@ netlist of the die.
   check-footprint`` compares the outline, pins and obstructions of the
   abstract with ``doc/integration/fdpch_release_1_8.lef`` by ``cmp``, and
   the chip's next full-mask set takes this abstract.
-- The GDS, the scan-inserted netlist, the SPEF, the timing models of both
-  modes and the scan chain list are new. The SDC of both modes is unchanged.
 - The layout carries 23 spare cell groups (:doc:`spec`, *Spare cells*),
   placed on the new outline and listed by ``make views`` in ``spares.csv``
   (instance, cell, group, place and orientation of each spare) and
@@ -150,15 +247,19 @@ netlist of the die.
    :file: integration/fdpch/spare_groups.csv
    :header-rows: 1
 
-``fdpch480`` at release 1.8
+``fdpch480`` at release 1.9
 ---------------------------
 
-- The outline is release 1.6's L scaled by 1.006: 2,532.96 by 1,689.66 um
-  with the notch corner at 1,520.16, 926.10 um, a bounding box of 4,279,841
-  um2 against the die-area goal of 4,400,000 um2. The macros, read channels
-  and pin edges follow ``fdpch``'s, and the pins keep the same order on
-  each edge.
-- Its 23 spare cell groups are listed as ``fdpch``'s.
+- The outline is release 1.6's L scaled by 1.008: 2,538.24 by 1,693.44 um
+  with the notch corner at 1,523.04, 929.88 um, a bounding box of 4,298,357
+  um2 against the die-area goal of 4,400,000 um2. Release 1.8's outline
+  (scale 1.006) was too small for the repair at 7.23 ns, which routed at
+  52.04% on it. The macros, read channels and pin edges follow ``fdpch``'s,
+  and the pins keep the same order on each edge. The abstract, GDS, netlist,
+  parasitics and every timing model are new, so the chip takes the release
+  1.9 views of ``fdpch480`` whole.
+- Its 26 spare cell groups, derived again on the new outline, are listed as
+  ``fdpch``'s.
 
 .. csv-table::
    :file: integration/fdpch480/spare_groups.csv
@@ -187,12 +288,15 @@ they are missing. The files are named after the top cell (``LEVEL`` below).
    * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
      - extracted parasitics of the routed layout
    * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``
-     - timing models of the functional mode at 1.08 V, 125 C and at 1.32 V,
-       -40 C
+     - timing models of the functional mode (115.2 MHz) at 1.08 V, 125 C
+       and at 1.32 V, -40 C
+   * - ``fdpch480_func_fast_slow.lib``, ``fdpch480_func_fast_fast.lib``
+     - timing models of ``fdpch480``'s 138.24 MHz mode at the same two
+       corners
    * - ``LEVEL_shift_slow.lib``, ``LEVEL_shift_fast.lib``
      - timing models of the scan shift mode at the same two corners
-   * - ``func.sdc``, ``shift.sdc``
-     - constraints of the two modes for the block's netlist, without the
+   * - ``func.sdc``, ``func_fast.sdc`` (``fdpch480``), ``shift.sdc``
+     - constraints of each mode for the block's netlist, without the
        sign-off's SDC procedures
    * - ``scan_chains.txt``
      - length and end flops of each scan chain, traced in ``LEVEL.v``
@@ -201,7 +305,7 @@ they are missing. The files are named after the top cell (``LEVEL`` below).
        each group with its centre, cell count and area
    * - ``spares_in_use.csv``
      - the spare table with a column ``in_use``, 1 for each spare that a
-       change has taken (none in release 1.6)
+       change has taken (none in the released layouts)
    * - ``cell_list.py``, ``liberty.py``, ``cell_list.sh``
      - the script that derives the approved cell list from the kit's slow
        Liberty, and the command that runs it
@@ -285,21 +389,37 @@ anywhere else. The block draws nothing on TopMetal2, so its own layout cannot
 break the rule.
 
 The static IR drop inside the block, on the worse rail, is 0.050% of 1.2 V
-(0.60 mV) in ``fdpch`` and 0.049% (0.59 mV) in ``fdpch480``, from the
-recorded sign-off of run record 16 with the supplies fed at every TopMetal1
-pin shape. Of the specification's 3% per rail, the chip's grid may
-therefore drop 2.950% (35.4 mV) up to either block's TopMetal1 pins. This
-holds when every strap is joined. If the chip feeds fewer straps, the drop
-along the block's straps grows, which was not measured.
+(0.60 mV) in ``fdpch``, from the recorded sign-off of run record 16, and
+TBD-IR-480 in ``fdpch480``, from the recorded sign-off of run record 17,
+with the supplies fed at every TopMetal1 pin shape. The chip's grid may take
+the rest of the specification's 3% per rail up to the block's TopMetal1
+pins, 2.950% (35.4 mV) at ``fdpch``. This holds when every strap is joined.
+If the chip feeds fewer straps, the drop along the block's straps grows,
+which was not measured.
 
 Power budget
 ------------
 
-The chip's power budget should take the larger figures below, because the
-sign-off's figure averages a run that includes symbols without passes and
-its macro model books the sample-bank reads at about half their counted
-energy. Every figure is at the typical corner (1.20 V, 25 C) from the
-recorded layouts of run record 16.
+Every figure below is at the typical corner (1.20 V, 25 C), on the final
+netlist with extracted parasitics. ``fdpch``'s come from the recorded run of
+run record 16, whose layout release 1.9 keeps, and ``fdpch480``'s from the
+recorded run of release 1.9 (run record 17).
+
+At 115.2 MHz the figure is the sign-off's power check with the activity of
+the whole ``workload`` run. At 138.24 MHz the block does the same work a
+chip, and the chip rate does not change with the grade, so every net keeps
+its toggles per second except those that toggle at the clock's own rate:
+the clock trees and every clock pin behind no clock gate. These switch
+8.68/7.23 (1.20) times as often. ``make -f power.mk LEVEL=fdpch480
+grade-power`` (``scripts/grade_power.py``) runs the sign-off's own power
+script of the recorded run again with every net at the rate of
+``clk_core`` scaled by that ratio and every other net as the ``workload``
+run left it, and prints the totals at both grades.
+
+The chip's power budget should take the larger figures of the table,
+because the sign-off's figure averages a run that includes symbols without
+passes and its macro model books the sample-bank reads at about half their
+counted energy.
 
 .. list-table::
    :header-rows: 1
@@ -308,57 +428,93 @@ recorded layouts of run record 16.
      - ``fdpch``
      - ``fdpch480``
      - Method
-   * - sign-off, ``workload`` run average
+   * - sign-off, ``workload`` run average, 115.2 MHz
      - 25.38
-     - 28.46
-     - the sign-off's power check on the final netlist with extracted
-       parasitics and the activity of the whole ``workload`` run
-   * - counted-access total
+     - TBD-POWER-115
+     - the sign-off's power check with the activity of the whole
+       ``workload`` run
+   * - same work a chip at 138.24 MHz
+     -
+     - TBD-POWER-138
+     - the line above with the nets at the clock's rate 1.20 times as fast
+       (``grade-power``)
+   * - counted-access total, 115.2 MHz
      - 30.64
-     - 33.86
-     - the sign-off's figure with its macro power (2.79 and 2.68 mW)
-       replaced by the counted reads and writes of every macro over the
-       same run times the Liberty's ``A_CLK`` energy of each (8.05 and
-       8.08 mW)
-   * - one symbol of full traffic, on the sign-off's footing
+     - not made
+     - the sign-off's figure with its macro power (2.79 mW) replaced by the
+       counted reads and writes of every macro over the same run times the
+       Liberty's ``A_CLK`` energy of each (8.05 mW)
+   * - one symbol of full traffic, on the sign-off's footing, 115.2 MHz
      - 30.00
-     - 34.59
+     - not made
      - the project's own estimate: the routed netlist simulated over the
        ``workload`` run, the 7,680-cycle window in which 96 passes complete
        with the most sample-bank reads, OpenROAD's timer on that window's
        and the whole run's activity, and each instance's sign-off figure
        scaled by its own ratio of window to run
-   * - one symbol of full traffic, macros by counted accesses
+   * - one symbol of full traffic, macros by counted accesses, 115.2 MHz
      - 35.94
-     - 40.81
-     - the line above with the macros of the window (4.59 and 4.66 mW from
-       the timer) replaced by their counted accesses (10.53 and 10.88 mW)
+     - not made
+     - the line above with the macros of the window (4.59 mW from the
+       timer) replaced by their counted accesses (10.53 mW)
 
 ``make -f power.mk symbol-power`` makes the last two figures from a sign-off
-run's layout (run record 16). OpenROAD's timer books a flop's clock-pin
-energy about half as high as the sign-off's timer, so the project's
-unscaled figures (20.79 and 23.40 mW for the whole run, 24.92 and 28.84 mW
-for the symbol) are lower than the sign-off's, and the scaled line takes the
-sign-off's footing. The SRAM figures rest on the kit's typical Liberty
-alone and are estimates. In release 1.7 the same blocks drew 24.67 mW and
-28.37 mW by the sign-off.
+run's layout. OpenROAD's timer books a flop's clock-pin energy about half
+as high as the sign-off's timer, so the project's unscaled figures for
+``fdpch`` (20.79 mW for the whole run, 24.92 mW for the symbol) are lower
+than the sign-off's, and the scaled line takes the sign-off's footing. The
+SRAM figures rest on the kit's typical Liberty alone and are estimates.
+
+The last three lines were not made on ``fdpch480``'s release 1.9 layout. On
+its release 1.8 layout they gave 33.86, 34.59 and 40.81 mW against a
+sign-off figure of 28.46 mW (run record 16).
 
 Clocks
 ------
 
-``clk_core`` (115.2 MHz) and ``pclk`` (50 MHz) are asynchronous. Every
-crossing between them is inside the block, through two-flop synchronizers
-and a toggle handshake, so the chip needs no relation between the two.
+``clk_core`` (115.2 MHz, or 138.24 MHz at ``fdpch480``'s faster grade) and
+``pclk`` (50 MHz) are asynchronous. Every crossing between them is inside
+the block, through two-flop synchronizers and a toggle handshake, so the
+chip needs no relation between the two.
 
 The block contains its own clock trees from the two ports. The SRAM clock
-pins are driven by a separate tree that clocks them about 1.0 ns before the
-registers at the slow corner, so that the macro inputs meet their hold times.
-Both clock pins of every macro, ``A_CLK`` and ``A_BIST_CLK``, are on that
-tree. In the routed layouts of run record 16 the macros led the mean
-register of ``fdpch`` by 1.055 to 1.198 ns at the slow corner (mean register
-2.334 ns after the port) and by 0.456 to 0.506 ns at the fast corner (1.008
-ns), and those of ``fdpch480`` by 1.014 to 1.055 ns (2.217 ns) and 0.421 to
-0.444 ns (0.949 ns), from the flow's final reports. This advance is inside the block and inside its
+pins are driven by a separate tree that clocks them ahead of the registers,
+so that the macro inputs meet their hold times. Both clock pins of every
+macro, ``A_CLK`` and ``A_BIST_CLK``, are on that tree. The flow aims the
+advance at 1.08 ns at the slow corner in ``fdpch`` and at 1.2 ns in
+``fdpch480``. The window of ``fdpch480`` was derived again for 7.23 ns. Its
+floor is the hold at the macro inputs, which took 1,040 hold cells with the
+advance near 1.0 ns, and its ceiling the macro input setup and the hold at
+the ports, since a larger advance delays the register tree. The user-state
+read (clock to ``A_DOUT`` up to 6.73 ns at slow) needs about 0.5 ns of it
+at 138.24 MHz. Both grades share one tree, so the advance is the same at
+both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layout
+     - Advance at slow (ns)
+     - Mean register at slow (ns)
+     - Advance at fast (ns)
+     - Mean register at fast (ns)
+   * - ``fdpch``
+     - release 1.8, run record 16
+     - 1.055 to 1.198
+     - 2.334
+     - 0.456 to 0.506
+     - 1.008
+   * - ``fdpch480``
+     - commit ``dd47071``
+     - 1.152 to 1.218
+     - 2.459
+     - 0.475 to 0.509
+     - 1.041
+
+The advance is the lead of each macro clock pin over the mean register clock
+arrival, which is counted from the port. The figures come from the flow's
+final report of each layout. The advance is inside the block and inside its
 timing models. The chip sees only the insertion delay from the port to the
 earliest and latest sink, which the models give as clock tree arcs (table
 below).
@@ -401,10 +557,10 @@ ports straight through and every clock gate is open. ``pclk`` is not used.
 The scan outputs are gated by ``test_mode`` and stay low in functional
 operation, where ``test_mode`` and ``scan_en`` must be held low.
 
-In the netlists of run record 16, from ``scan_chains.txt`` of the views,
-each of ``fdpch``'s eight chains holds 1,162 flops (9,296 in all) and each
-of ``fdpch480``'s 1,276 (10,208), the self-test's flops included. The 23
-spare flops of each level are on no chain.
+From ``scan_chains.txt`` of the views, each of ``fdpch``'s eight chains
+holds 1,162 flops (9,296 in all, run record 16) and each of ``fdpch480``'s
+1,276 (10,208, commit ``dd47071``), the self-test's flops included. The
+spare flops (23 in ``fdpch``, 26 in ``fdpch480``) are on no chain.
 Only the shift mode has constraints. Capture cycles (``test_mode`` high,
 ``scan_en`` low) are not timed by any delivered SDC, and no test patterns
 are delivered.
@@ -436,7 +592,8 @@ program reaches it through the chip's APB:
      - ``pslverr`` low
    * - 2
      - read ``MBIST_STATUS`` (0x0024) until bit 0 (busy) is clear
-     - busy for 12,292 ``clk_core`` cycles (106.7 us) from the write's
+     - busy for 12,292 ``clk_core`` cycles (106.7 us at 115.2 MHz, 88.9 us
+       at 138.24 MHz) from the write's
        decode when the record queue is empty
    * - 3
      - read ``MBIST_STATUS``
@@ -465,7 +622,8 @@ test at once and leaves the memories undefined.
 Constraints
 -----------
 
-``constraints/func.sdc`` and ``constraints/shift.sdc`` count every port
+``constraints/func.sdc``, which serves both functional modes with the
+``clk_core`` period of each, and ``constraints/shift.sdc`` count every port
 budget from the register clock pin nearest the mean clock arrival, which a
 procedure of the sign-off command finds once the trees are built. The
 delivered SDC files give that pin by name instead, so they read without it.
@@ -483,11 +641,11 @@ warning stops the views step.
    :header-rows: 1
 
 The slack is that of the whole mode at the corner, with the views' own
-parasitics. In the functional mode it agrees within 1 ps with the flow's
-final report. The reference pins name
-instances of ``LEVEL.v``. At the chip level they take the block's instance
-path in front. The delivered files propagate the clocks, because the trees
-are built.
+parasitics. In the mode that the flow aims at (``func`` in ``fdpch``,
+``func_fast`` in ``fdpch480``) it agrees within 2 ps with the flow's final
+report. The reference pins name instances of ``LEVEL.v``. At the chip level
+they take the block's instance path in front. The delivered files propagate
+the clocks, because the trees are built.
 
 Timing models
 -------------
@@ -495,7 +653,9 @@ Timing models
 Each model is written by the place-and-route tool in a session that holds
 only its own corner, from its mode's constraints without
 ``set_driving_cell`` and with the views' parasitics of that corner. The
-functional models are ``LEVEL_slow.lib`` and ``LEVEL_fast.lib``. The shift
+functional models are ``LEVEL_slow.lib`` and ``LEVEL_fast.lib``, and
+``fdpch480_func_fast_slow.lib`` and ``fdpch480_func_fast_fast.lib`` for the
+138.24 MHz grade. The shift
 models, ``LEVEL_shift_slow.lib`` and ``LEVEL_shift_fast.lib``, are those
 with which the chip times its scan chains.
 ``scripts/compare_models.tcl`` times the same arcs on the model and on the
@@ -513,13 +673,15 @@ shift mode the compared ports are ``scan_in`` and ``scan_out``.
    :header-rows: 1
 
 Setup, hold and clock-to-output arcs agree with the block within 3 ps in
-both modes and at both corners. The least pulse width of the model is larger
-than the block needs, which is safe. The clock tree arcs are the insertion
-delays without the 5% derates, while the block's figures include them. The
-chip must derate these arcs itself if it balances its own clocks against
-them. The shift models have the same clock tree arcs as the functional ones.
-In shift mode ``clk_core`` also reaches the ``pclk`` registers through their
-clock mux, but none of them is its earliest or latest sink.
+every mode and at both corners. In ``fdpch480`` the compared arcs of
+``func`` and ``func_fast`` are equal. The least pulse width of the model is
+larger than the block needs, which is safe. The clock tree arcs are the
+insertion delays without the 5% derates, while the block's figures include
+them. The chip must derate these arcs itself if it balances its own clocks
+against them. The shift models have the same clock tree arcs as the
+functional ones. In shift mode ``clk_core`` also reaches the ``pclk``
+registers through their clock mux, but none of them is its earliest or
+latest sink.
 
 In the shift models every port that is not held constant is timed against
 ``clk_core`` at 40 ns, the APB ports included, as ``shift.sdc`` constrains
@@ -538,21 +700,23 @@ The models leave out:
   log). Both ports therefore get ordinary setup and hold arcs against both
   clocks in place of the bound;
 - ``apb_paddr[1:0]`` and ``apb_penable``, which the block does not read;
-- the sign-off's parasitic corners. Both SPEF files and all four models use
+- the sign-off's parasitic corners. Both SPEF files and every model use
   the flow's single nominal extraction model, while sign-off uses maximum
   wiring at the slow corner and minimum at the fast one (about 11% either
   way). On the release 1.0 layout sign-off measured the mean ``clk_core``
   register arrival at the slow corner at 2.128 ns against the views' 2.000 ns
-  (run record 05). That comparison was not repeated for the release 1.6
-layouts.
+  (run record 05). That comparison was not repeated for later layouts.
 
 Sources of the figures
 ----------------------
 
-The five tables are written by ``make views`` (``scripts/pin_table.py``
-from ``final.def``, ``scripts/view_tables.py`` from the timing sessions) and
-copied here by ``make integration-tables``. The text takes the macro clock
-advance from ``build/LEVEL/pnr/reports/final.txt``, the IR drop, power and the
-sign-off clock arrival from the whole sign-off run, and the chain lengths
-from ``scan_chains.txt``. These figures must be taken again from each new
-routed layout.
+The five tables of each level and its spare groups are written by ``make
+views`` (``scripts/pin_table.py`` from ``final.def``,
+``scripts/view_tables.py`` from the timing sessions,
+``scripts/spare_table.py`` from ``final.def``) and copied here by ``make
+integration-tables``. The text takes the macro clock advance from
+``build/LEVEL/pnr/reports/final.txt``, the IR drop, power and the sign-off
+clock arrival from the whole sign-off run, the power of the 138.24 MHz grade
+from ``make -f power.mk LEVEL=fdpch480 grade-power`` on that run, and the
+chain lengths from ``scan_chains.txt``. These figures must be taken again
+from each new routed layout.

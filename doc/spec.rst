@@ -65,8 +65,8 @@ started and read over APB (see *Memory self-test*). It runs a March test
 through the macros' BIST pins at ``clk_core`` and gives each macro's result in
 three new registers. No port is added, and until a test is started the
 ports behave as in release 1.7 (:doc:`interface`, *Memory self-test*).
-Release 1.9 closes ``fdpch480`` at 138.24 MHz as well as at 115.2 MHz, on
-one layout and with the RTL of release 1.8.
+Release 1.9 adds that grade, on the same layout as 115.2 MHz and with the
+RTL of release 1.8.
 
 Ports, registers, the record format and the outcome of conflicting requests
 are given in :doc:`interface`. This document gives the function, the
@@ -1523,9 +1523,10 @@ core reset:
 Because the valid flops are clear, every path is taken as disabled and no pass
 runs until software writes ``PATH`` registers again. With the record queue
 empty at the start, busy is high for exactly 12,292 ``clk_core`` cycles
-(106.7 us at 115.2 MHz, 88.9 us at 138.24 MHz): one cycle of wait for the queue, the cycle without access before
-the first operation, the 12,288 operations and two cycles after the last.
-``s_axis_samp_tready`` is low for 12,293 cycles.
+(106.7 us at 115.2 MHz, 88.9 us at 138.24 MHz): one cycle of wait for the
+queue, the cycle without access before the first operation, the 12,288
+operations and two cycles after the last. ``s_axis_samp_tready`` is low for
+12,293 cycles.
 
 Resets and the test
 ~~~~~~~~~~~~~~~~~~~

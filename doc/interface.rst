@@ -386,10 +386,10 @@ the ports return to traffic after the test as after a core reset.
 To run the test, software writes 0x00000001 to ``MBIST_CTRL`` and polls
 ``MBIST_STATUS`` until done is set, about 0.11 ms later with an empty record
 queue (12,292 cycles, 0.09 ms at 138.24 MHz). The macros are good when the
-fail bits read 0 (``MBIST_STATUS`` = 0x00000002). A test leaves every ``PATH`` register reading 0 and the
-estimate and user words undefined, so software writes the ``PATH`` registers
-and every user's ``USER_CTRL`` again before traffic. The other configuration
-registers keep their values.
+fail bits read 0 (``MBIST_STATUS`` = 0x00000002). A test leaves every
+``PATH`` register reading 0 and the estimate and user words undefined, so
+software writes the ``PATH`` registers and every user's ``USER_CTRL`` again
+before traffic. The other configuration registers keep their values.
 
 An invert bit makes its macro fail on every read, which checks the fail path
 from APB. A test started with invert bits set reads those fail bits set, and

@@ -17,9 +17,9 @@ own names, so both products can stand on one chip.
 
 The tables of ``fdpch`` come from the views of its release 1.8 layout,
 signed off in run record 16, which release 1.9 keeps unchanged. Those of
-``fdpch480`` come from the views of its release 1.9 layout, built from
-commit ``dd47071``, whose flow sources and settings the recorded run of
-release 1.9 rebuilds (run record 17). The tables are written by ``make views
+``fdpch480`` come from the views of its release 1.9 layout in the recorded
+run of run record 17 (commit ``7877d61``), and ``fdpch``'s tables of that
+run equal release 1.8's. The tables are written by ``make views
 LEVEL=fdpch`` or ``LEVEL=fdpch480`` and copied into ``doc/integration/LEVEL``
 by ``make integration-tables``, so they are regenerated from any later
 layout. Figures in the text name their layout or run.
@@ -390,7 +390,7 @@ break the rule.
 
 The static IR drop inside the block, on the worse rail, is 0.050% of 1.2 V
 (0.60 mV) in ``fdpch``, from the recorded sign-off of run record 16, and
-TBD-IR-480 in ``fdpch480``, from the recorded sign-off of run record 17,
+0.039% (0.46 mV) in ``fdpch480``, from the recorded sign-off of run record 17,
 with the supplies fed at every TopMetal1 pin shape. The chip's grid may take
 the rest of the specification's 3% per rail up to the block's TopMetal1
 pins, 2.950% (35.4 mV) at ``fdpch``. This holds when every strap is joined.
@@ -430,12 +430,12 @@ counted energy.
      - Method
    * - sign-off, ``workload`` run average, 115.2 MHz
      - 25.38
-     - TBD-POWER-115
+     - 28.92
      - the sign-off's power check with the activity of the whole
        ``workload`` run
    * - same work a chip at 138.24 MHz
      -
-     - TBD-POWER-138
+     - 32.23
      - the line above with the nets at the clock's rate 1.20 times as fast
        (``grade-power``)
    * - counted-access total, 115.2 MHz
@@ -506,7 +506,7 @@ both.
      - 0.456 to 0.506
      - 1.008
    * - ``fdpch480``
-     - commit ``dd47071``
+     - release 1.9, run record 17
      - 1.152 to 1.218
      - 2.459
      - 0.475 to 0.509
@@ -559,7 +559,7 @@ operation, where ``test_mode`` and ``scan_en`` must be held low.
 
 From ``scan_chains.txt`` of the views, each of ``fdpch``'s eight chains
 holds 1,162 flops (9,296 in all, run record 16) and each of ``fdpch480``'s
-1,276 (10,208, commit ``dd47071``), the self-test's flops included. The
+1,276 (10,208, run record 17), the self-test's flops included. The
 spare flops (23 in ``fdpch``, 26 in ``fdpch480``) are on no chain.
 Only the shift mode has constraints. Capture cycles (``test_mode`` high,
 ``scan_en`` low) are not timed by any delivered SDC, and no test patterns

@@ -70,3 +70,11 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 16_release_1_8_first,a0b9acd,released (SIGNOFF PASS with --release) fdpch and fdpch480 from a clean checkout,1.013 / 1.093,0,0.109 / 0.107 (fast),0,0,993286 / 1107550,make signoff --release; fdpch 31 checks and 42 faults; fdpch480 31 checks and 43 faults; records 18 of 18 each; own checks of both passed; mutants 29 of 30 and 17 of 20 / 28 of 30 and 16 of 20; new survivors 91 and 108; 43 min
 16_release_1_8_ci_second,e811bcf,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run after the cell register steps for mutant 108; 15 min
 16_release_1_8,e811bcf,released (SIGNOFF PASS with --release) fdpch and fdpch480 from a clean checkout,1.013 / 1.093,0,0.109 / 0.107 (fast),0,0,993286 / 1107550,make signoff --release; fdpch 31 checks and 42 faults; fdpch480 31 checks and 43 faults; records 18 of 18 each; own checks of both passed; mutants 29 of 30 and 17 of 20 / 28 of 30 and 17 of 20; 43 min
+17_trial_7_23,88b638d with the SDC of e5c631f and placement goal 0 ns,routed fdpch480 at 7.23 ns (release 1.8 RTL and outline),0.669 (func_fast; func 1.796),0,0.062 (fast),0,0,1111053,trial: signoff --only timing; 52.04% on release 1.8's outline; groups in runs/17_trial
+17_advance_1_08,e209c31,routed fdpch480 on the 1.008 outline,0.600 (flow),0,0.067 (flow),0,0,1123850,macro clock advance aimed at 1.08 ns settled near 1.0 ns; 1040 hold cells at the tree stage; 52.2%
+17_advance_1_2,96ae77a,routed fdpch480 on the 1.008 outline,0.721 (func_fast; func 1.591),0,0.094 (fast),0,0,1113488,advance 1.2 ns; 366 hold cells; 51.87%; clock check failed one pin at 151.0 ps at typical
+17_advance_1_3,e209c31 with advance 1.3 ns,routed fdpch480 on the 1.008 outline,0.660 (flow),0,0.078 (flow),0,0,1134047,715 hold cells; 52.5%
+17_slew_aim_0_20,96ae77a with a tree slew aim of 0.20 ns,routed fdpch480,0.654 (flow),0,0.082 (flow),0,0,1128827,typical slew 141.9 ps; 1175 hold cells; 52.3%
+17_slew_aim_0_22,96ae77a with a tree slew aim of 0.22 ns,routed fdpch480,0.521 (flow),0,0.056 (flow),0,0,1122671,typical slew 129.4 ps; 814 hold cells; 52.1%
+17_release_1_9_ci,649bfab,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run; both levels; fdpch netlist digest equal to release 1.8; 17 min
+17_release_1_9_record,7877d61,SIGNOFF PASS fdpch and fdpch480 recorded from a clean checkout,1.013 / 0.671 (func_fast; func 1.616),0,0.109 / 0.085 (fast),0,0,993286 / 1113463,make signoff --record; 30 checks each; own checks of both passed; fdpch480 28.92 mW (32.23 mW at 138.24 MHz); 51.86%; 71 min

@@ -25,7 +25,8 @@ Main bench time
 
 The sign-off asks the main bench to finish all its runs in under 40 s. The
 recorded run of release 1.9 measured 44.2 s at ``fdpch`` and 45.3 s at
-``fdpch480``, with both levels signed off side by side. The figure is the
+``fdpch480``, and its release run 41.1 s and 42.4 s, with both levels
+signed off side by side. The figure is the
 runs' CPU time added up and follows the machine's load: ``fdpch480``'s bench
 has not changed since release 1.8, whose recorded run read 33.8 s, and the
 same benches took 37.3 s and 37.9 s alone. ``fdpch``'s bench gained the run

@@ -534,12 +534,22 @@ the netlist digest of ``fdpch``, its footprint against release 1.8 and the
 ``649bfab`` (the same flow) with an empty HOME in 17 minutes. Excerpts of
 both levels' sign-off logs and project checks are in ``runs/17_signoff/``.
 
+On a clean checkout of ``8dbd634``, ``make signoff SIGNOFF_FLAGS=--release``
+ended ``SIGNOFF PASS`` for ``fdpch`` (31 checks, 43 planted faults caught,
+record 18 of 18 matched) and ``fdpch480`` (31 checks, 44 faults, record 20
+of 20, goals 8 of 8), and every project check of both levels passed, in 58
+minutes. The main benches alone caught 29 of 30 and 18 of 20 control
+mutants at ``fdpch`` and 28 of 30 and 17 of 20 at ``fdpch480``, the draws of
+the recorded run. The bench time read 41.1 s and 42.4 s.
+CI passed on a clean checkout of ``8dbd634`` with an empty HOME in 16
+minutes.
+
 Not checked or open
 -------------------
 
-- The sign-off's bench time read 44.2 s and 45.3 s in the recorded run,
-  over 40 s, with the benches unchanged or 1.5 s longer, so the figure is
-  the machine's load.
+- The sign-off's bench time read 44.2 s and 45.3 s in the recorded run and
+  41.1 s and 42.4 s in the release run, over 40 s, with the benches
+  unchanged or 1.5 s longer, so the figure is the machine's load.
 - The 36-cycle check leaves out ``hold_write``, whose race the generator
   cannot reach at 36 cycles, and the cases that are counted in records or
   pclk cycles. It tells a case written at 30 cycles only by its origin line,

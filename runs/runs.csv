@@ -78,3 +78,5 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 17_slew_aim_0_22,96ae77a with a tree slew aim of 0.22 ns,routed fdpch480,0.521 (flow),0,0.056 (flow),0,0,1122671,typical slew 129.4 ps; 814 hold cells; 52.1%
 17_release_1_9_ci,649bfab,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run; both levels; fdpch netlist digest equal to release 1.8; 17 min
 17_release_1_9_record,7877d61,SIGNOFF PASS fdpch and fdpch480 recorded from a clean checkout,1.013 / 0.671 (func_fast; func 1.616),0,0.109 / 0.085 (fast),0,0,993286 / 1113463,make signoff --record; 30 checks each; own checks of both passed; fdpch480 28.92 mW (32.23 mW at 138.24 MHz); 51.86%; 71 min
+17_release_1_9,8dbd634,released (SIGNOFF PASS with --release) fdpch and fdpch480 from a clean checkout,1.013 / 0.671 (func_fast; func 1.616),0,0.109 / 0.085 (fast),0,0,993286 / 1113463,make signoff --release; fdpch 31 checks and 43 faults and record 18 of 18; fdpch480 31 checks and 44 faults and record 20 of 20; own checks of both passed; mutants 29 of 30 and 18 of 20 / 28 of 30 and 17 of 20; 58 min
+17_release_1_9_ci,8dbd634,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run; both levels; fdpch netlist digest equal to release 1.8; 16 min

@@ -440,13 +440,13 @@ counted energy.
        (``grade-power``)
    * - counted-access total, 115.2 MHz
      - 30.64
-     - not made
+     - 34.32
      - the sign-off's figure with its macro power (2.79 mW) replaced by the
        counted reads and writes of every macro over the same run times the
        Liberty's ``A_CLK`` energy of each (8.05 mW)
    * - one symbol of full traffic, on the sign-off's footing, 115.2 MHz
      - 30.00
-     - not made
+     - 35.07
      - the project's own estimate: the routed netlist simulated over the
        ``workload`` run, the 7,680-cycle window in which 96 passes complete
        with the most sample-bank reads, OpenROAD's timer on that window's
@@ -454,7 +454,7 @@ counted energy.
        scaled by its own ratio of window to run
    * - one symbol of full traffic, macros by counted accesses, 115.2 MHz
      - 35.94
-     - not made
+     - 41.29
      - the line above with the macros of the window (4.59 mW from the
        timer) replaced by their counted accesses (10.53 mW)
 
@@ -465,9 +465,13 @@ as high as the sign-off's timer, so the project's unscaled figures for
 than the sign-off's, and the scaled line takes the sign-off's footing. The
 SRAM figures rest on the kit's typical Liberty alone and are estimates.
 
-The last three lines were not made on ``fdpch480``'s release 1.9 layout. On
-its release 1.8 layout they gave 33.86, 34.59 and 40.81 mW against a
-sign-off figure of 28.46 mW (run record 16).
+The last three lines of ``fdpch480`` were made on the checkout of its
+recorded run (``make -f power.mk LEVEL=fdpch480 power-breakdown`` and
+``symbol-power``), where the counted accesses of all seven macros give
+8.08 mW over the run against the sign-off's 2.68 mW, and 10.88 mW in the
+symbol window against the timer's 4.67 mW. On the release 1.8 layout they
+gave 33.86, 34.59 and 40.81 mW against a sign-off figure of 28.46 mW (run
+record 16).
 
 Clocks
 ------

@@ -449,6 +449,13 @@ clock trees alone (about 6 mW). The nets at the clock's rate carry about
 draw their internal energy at each edge as well. The grade has no power
 goal.
 
+The project's other power figures of ``fdpch480`` at 115.2 MHz, made on the
+checkout of the recorded run (``make -f power.mk power-breakdown`` and
+``symbol-power``), are 34.32 mW with every macro's counted accesses, 35.07
+mW for one symbol of full traffic on the sign-off's footing and 41.29 mW for
+that symbol with the macros' counted accesses (33.86, 34.59 and 40.81 mW in
+release 1.8).
+
 Before and after
 ----------------
 
@@ -560,5 +567,3 @@ Not checked or open
 - The costed fixes of the trial are estimates, not built.
 - The path groups come from the names of a path's ends, so a scan path from
   a self-test flop counts under the self-test.
-- The counted-access and one-symbol power figures of ``fdpch480`` were not
-  made on the release 1.9 layout.

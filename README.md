@@ -44,7 +44,7 @@ Figures of release 1.9 come from the recorded sign-off of both levels on a clean
 
 Release 1.9 is commit 8dbd634. It adds the 138.24 MHz grade `func_fast` to `fdpch480` on one layout with its 115.2 MHz sign-off, with the RTL of release 1.8, which met the grade without a change, and `fdpch` unchanged. On a clean checkout of it, `make signoff SIGNOFF_FLAGS=--release` ended `SIGNOFF PASS` for `fdpch` and `fdpch480` with every project check of both levels passed, and CI passed on the same checkout (run record 17).
 
-Release 1.8 is commit e811bcf. It added a memory self-test of all seven SRAM macros to both products, started and read over APB with no new port, and puts both on larger Ls of the same proportions. On a clean checkout of it, `make signoff SIGNOFF_FLAGS=--release` ended `SIGNOFF PASS` for `fdpch` and `fdpch480` with every project check of both levels passed, and CI passed on the same checkout (run record 16).
+Release 1.8 is commit e811bcf. It added a memory self-test of all seven SRAM macros to both products, started and read over APB with no new port, and put both on larger Ls of the same proportions. On a clean checkout of it, `make signoff SIGNOFF_FLAGS=--release` ended `SIGNOFF PASS` for `fdpch` and `fdpch480` with every project check of both levels passed, and CI passed on the same checkout (run record 16).
 
 Earlier releases: 1.7 is commit dd72c9e, 1.6 is e037038, 1.5 is 44b5c75, 1.4 is 1db113f, 1.3 is f58581e, 1.2 is 0df7db1, 1.1 is 6c2a30e and 1.0 is 9430813. Each stays buildable from its own checkout. The die in the fab is release 1.4's layout with revision 1 on its metal masks (release 1.5), and it rebuilds and signs off from a checkout of release 1.5's commit with that commit's limits ([doc/flow.rst](doc/flow.rst), *Revision 1*).
 

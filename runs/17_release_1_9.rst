@@ -310,9 +310,9 @@ the flow's extracted parasitics, every endpoint's worst path). The flow's
 figures run below the sign-off's: +0.576 ns against +0.671 ns for
 ``func_fast`` at ``fdpch480``, and +0.834 ns against +1.013 ns at
 ``fdpch``. Register to register names the worst unit. ``func`` at
-``fdpch480`` has the same paths as ``func_fast`` with 1.45 ns more, except
-the scan enable and the ports, whose budgets do not follow the period in
-the same way.
+``fdpch480`` has the same paths as ``func_fast`` with 1.45 ns more, the
+ports included, since their outside delays stay, except the scan enable,
+whose input delay of 40% of the period gains only 0.87 ns.
 
 .. list-table:: ``fdpch480``, setup at slow
    :header-rows: 1

@@ -147,7 +147,7 @@ module cfg_regs #(
   assign out_of_range = timing_hit & (access_data[15:0] > LAST_FRAME_CHIP);
   assign access_error = ~(global_hit | bist_hit | timing_hit | xstate_hit | codes_hit | path_hit | estimate_hit | user_hit)
                       | (access_write & (read_only | out_of_range)) | memory_refused;
-  assign register_write = (state == DECODE) & access_write & ~access_error & ~held;
+  assign register_write = (state == DECODE) & live & access_write & ~access_error & ~held;
 
   // staged configuration, clock gated per register
   // every gate here opens during the APB reset. its synchronizer can power up low, and a flop behind a closed
@@ -444,8 +444,11 @@ module cfg_regs #(
             state <= DECODE;
           end
         end
+        // an APB reset ends an access that has not reached a memory, also one that a hold keeps here
         DECODE: begin
-          if (held) begin
+          if (~live) begin
+            state <= IDLE;
+          end else if (held) begin
             state <= DECODE;
           end else if (access_error | ~(estimate_hit | path_hit | user_hit)) begin
             state <= ANSWER;
@@ -483,7 +486,7 @@ module cfg_regs #(
   assign wait_hit = access_address == 12'd5;
   // revision 1: a write clears in DECODE, and a live read at the edge that ends the answer cycle, where read_data
   // takes wait_longest
-  assign wait_clear = ((state == DECODE) & access_write & wait_hit) | (finish & live & wait_hit & ~access_write);
+  assign wait_clear = ((state == DECODE) & live & access_write & wait_hit) | (finish & live & wait_hit & ~access_write);
   assign wait_saturated = &wait_count;
   assign wait_longer = input_waiting & ~wait_saturated & (wait_count == wait_longest);
 

@@ -362,6 +362,10 @@ repeated per cell.
      - 4
      - loader (skip, window end), choice (take)
      - loader, choice
+   * - head window taken flag
+     - 1
+     - choice (set at a take), loader (cleared when the head window ends)
+     - choice
    * - load request flag
      - 1
      - set by the walk, the choice and the boundary work, cleared by the
@@ -592,7 +596,9 @@ These windows give the readiness rule at every chip, including the passes
 that a frame strobe repeats or skips. When a strobe moves the phase, the
 entries of the closed window that were not yet ready are dropped, and the new
 window rebuilds them at the new phase. A timing change taken at a boundary
-moves the phase in the same way.
+moves the phase in the same way. Each cell has a flag that a pass of its head
+window has been taken, set by the take and cleared when the head window
+ends, and a take without it starts the window's sums (see *Combining*).
 
 A closed window ends when its last pass has been chosen (see *Offers and the
 choice*), and its place is then free for the next window. A cell that needs a
@@ -810,7 +816,10 @@ multiplier gives one product a cycle, 8 (``NUM_CHANNELS`` - 1) products a
 pass, within the 64 cycles of the next pass. After the pass with the last
 flag, the ``NUM_CHANNELS`` - 1 sums of the cell go to the SIR unit with the
 user numbers of symbol ``k``, one every 8 cycles, and the partial sums are
-cleared.
+cleared. The first pass taken from each window carries ``pass_new_sum`` and
+adds its terms to zero instead of the stored sums, so a record sums the
+passes of its own window alone. A window that a phase jump closes before its
+last pass gives no record, and its sums are not carried into a later one.
 
 SIR and TPC
 -----------

@@ -12,6 +12,7 @@ module channel_est #(
   input  logic [7:0]                  result_symbol,
   input  logic                        result_last,
   input  logic                        result_first,
+  input  logic                        result_new_sum,
   input  logic [68*NUM_CHANNELS-1:0]  result_data,
   input  logic [3:0]                  est_shift,
 
@@ -19,6 +20,7 @@ module channel_est #(
   output logic [3:0]                  estimate_cell,
   output logic [7:0]                  estimate_symbol,
   output logic                        estimate_last,
+  output logic                        estimate_new_sum,
   output logic [63:0]                 estimate_h,
   output logic [68*NUM_CHANNELS-69:0] estimate_data,
 
@@ -137,6 +139,7 @@ module channel_est #(
     estimate_cell <= result_cell;
     estimate_symbol <= result_symbol;
     estimate_last <= result_last;
+    estimate_new_sum <= result_new_sum;
   end
 
   // passed through, because the despreader holds its result for 64 cycles, longer than the combiner reads it

@@ -11,6 +11,7 @@ module combiner #(
   input  logic [3:0]                   estimate_cell,
   input  logic [7:0]                   estimate_symbol,
   input  logic                         estimate_last,
+  input  logic                         estimate_new_sum,
   input  logic [63:0]                  estimate_h,
   input  logic [68*NUM_CHANNELS-69:0]  estimate_data,
 
@@ -159,7 +160,8 @@ module combiner #(
     term_is_im <= product_step[1];
   end
 
-  // accumulate onto the stored partial sum
+  // accumulate onto the stored partial sum. the first pass of a window starts from zero, because a window that a
+  // phase jump closed before its last pass leaves its sums in the memory
   logic [63:0] psum_read_data;
   logic [31:0] accumulator_re;
   logic [31:0] accumulator_im;
@@ -171,8 +173,8 @@ module combiner #(
 
   always_comb begin
     case ({term_antenna, term_is_im})
-      2'b00: addend = psum_read_data[63:32];
-      2'b01: addend = psum_read_data[31:0];
+      2'b00: addend = estimate_new_sum ? '0 : psum_read_data[63:32];
+      2'b01: addend = estimate_new_sum ? '0 : psum_read_data[31:0];
       2'b10: addend = accumulator_re;
       default: addend = accumulator_im;
     endcase

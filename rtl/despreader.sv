@@ -9,6 +9,7 @@ module despreader (
   input  logic [7:0]   pass_symbol,
   input  logic         pass_last,
   input  logic         pass_first,
+  input  logic         pass_new_sum,
   input  logic         sample_valid,
   input  logic         sample_first,
   input  logic         sample_last,
@@ -23,12 +24,13 @@ module despreader (
   output logic [7:0]   result_symbol,
   output logic         result_last,
   output logic         result_first,
+  output logic         result_new_sum,
   output logic [339:0] result_data
 );
 
   localparam int CHANNELS = 5;
   localparam int CORRELATORS = 2 * CHANNELS;
-  localparam int TAG_BITS = 17;
+  localparam int TAG_BITS = 18;
 
   logic [TAG_BITS-1:0] pending_tag;
   logic [TAG_BITS-1:0] active_tag;
@@ -75,7 +77,7 @@ module despreader (
     if (!rst_n) begin
       pending_tag <= '0;
     end else begin
-      pending_tag <= {pass_cell, pass_path, pass_symbol, pass_last, pass_first};
+      pending_tag <= {pass_cell, pass_path, pass_symbol, pass_last, pass_first, pass_new_sum};
     end
   end
 
@@ -173,7 +175,7 @@ module despreader (
     end
   end
 
-  assign {result_cell, result_path, result_symbol, result_last, result_first} = result_tag;
+  assign {result_cell, result_path, result_symbol, result_last, result_first, result_new_sum} = result_tag;
 
   function automatic logic [16:0] carry_save_sum(
     input logic [16:0] base,

@@ -149,6 +149,7 @@ module fdpch #(
   logic        pass_phase;
   logic        pass_last;
   logic        pass_first;
+  logic        pass_new_sum;
   logic        pass_reload;
   logic [31:0] pass_codes;
   logic [17:0] pass_xstate;
@@ -175,6 +176,7 @@ module fdpch #(
   logic [7:0]             result_symbol;
   logic                   result_last;
   logic                   result_first;
+  logic                   result_new_sum;
   logic [RESULT_BITS-1:0] result_data;
 
   // estimates and sums
@@ -182,6 +184,7 @@ module fdpch #(
   logic [3:0]               estimate_cell;
   logic [7:0]               estimate_symbol;
   logic                     estimate_last;
+  logic                     estimate_new_sum;
   logic [63:0]              estimate_h;
   logic [ESTIMATE_BITS-1:0] estimate_data;
   logic                     sum_valid;
@@ -337,6 +340,7 @@ module fdpch #(
     .pass_phase     (pass_phase),
     .pass_last      (pass_last),
     .pass_first     (pass_first),
+    .pass_new_sum   (pass_new_sum),
     .pass_reload    (pass_reload),
     .pass_codes     (pass_codes),
     .pass_xstate    (pass_xstate)
@@ -375,6 +379,7 @@ module fdpch #(
     .pass_symbol      (pass_symbol),
     .pass_last        (pass_last),
     .pass_first       (pass_first),
+    .pass_new_sum     (pass_new_sum),
     .sample_valid     (sample_valid),
     .sample_first     (sample_first),
     .sample_last      (sample_last),
@@ -389,6 +394,7 @@ module fdpch #(
     .result_symbol    (result_symbol),
     .result_last      (result_last),
     .result_first     (result_first),
+    .result_new_sum   (result_new_sum),
     .result_data      (result_data)
   );
 
@@ -405,12 +411,14 @@ module fdpch #(
     .result_symbol           (result_symbol),
     .result_last             (result_last),
     .result_first            (result_first),
+    .result_new_sum          (result_new_sum),
     .result_data             (result_data),
     .est_shift               (est_shift),
     .estimate_valid          (estimate_valid),
     .estimate_cell           (estimate_cell),
     .estimate_symbol         (estimate_symbol),
     .estimate_last           (estimate_last),
+    .estimate_new_sum        (estimate_new_sum),
     .estimate_h              (estimate_h),
     .estimate_data           (estimate_data),
     .queue_request           (queue_request),
@@ -454,6 +462,7 @@ module fdpch #(
     .estimate_cell   (estimate_cell),
     .estimate_symbol (estimate_symbol),
     .estimate_last   (estimate_last),
+    .estimate_new_sum (estimate_new_sum),
     .estimate_h      (estimate_h),
     .estimate_data   (estimate_data),
     .sum_valid       (sum_valid),

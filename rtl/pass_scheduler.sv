@@ -34,6 +34,7 @@ module pass_scheduler #(
   output logic         pass_phase,
   output logic         pass_last,
   output logic         pass_first,
+  output logic         pass_new_sum,
   output logic         pass_reload,
   output logic [31:0]  pass_codes,
   output logic [17:0]  pass_xstate
@@ -127,6 +128,7 @@ module pass_scheduler #(
   logic [1:0]           offer_flags [CELLS];
   logic [3:0]           pointer [CELLS];
   logic [CELLS-1:0]     need;
+  logic [CELLS-1:0]     head_taken;
 
   // chip events
   logic        event_valid;
@@ -605,6 +607,17 @@ module pass_scheduler #(
 
     // an opening window drops the offer, and the loader reads it again. a set of the load request wins over
     // the loader's clear
+    // a pass of the head window was taken, so the next one adds to its partial sums
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_taken[c] <= 1'b0;
+      end else if (take_cell[c]) begin
+        head_taken[c] <= 1'b1;
+      end else if (pop_here) begin
+        head_taken[c] <= 1'b0;
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         offer_valid[c] <= 1'b0;
@@ -965,6 +978,7 @@ module pass_scheduler #(
     pass_phase <= offer_delay[best_cell][0];
     pass_last <= offer_last[best_cell];
     pass_first <= taken_start;
+    pass_new_sum <= ~head_taken[best_cell];
     pass_reload <= reload[best_cell][take_slot];
     pass_codes <= 32'(slot_codes[best_cell][take_slot]);
     pass_xstate <= slot_xstate[best_cell][take_slot];

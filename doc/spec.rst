@@ -715,9 +715,13 @@ bits 35:34 of the path's own word (word ``96 + 8c + p``, see *Memories*).
 When a cell moves to a new slot, the boundary work writes the flag of every
 path of the cell in that slot, after the cell's list. The flag is set when
 the path is enabled in the new list and was disabled in the previous list or
-had another delay ``d`` there, and cleared otherwise. The first move after a
-core reset finds an empty previous list, so it sets the flag of every enabled
-path. The loader reads the word of the offer's path after its entry, and the
+had another delay ``d`` there. Otherwise it keeps the value that the slot
+holds, which is set only where no pass of the path took it under the slot's
+earlier list, for example because a phase jump dropped the pass or a window
+opened past the path. After an empty previous list the flag is written from
+the comparison alone, and the path's flag of the other slot is cleared in the
+same write. A core reset empties every list, so the first move after it sets
+the flag of every enabled path and writes both slots. The loader reads the word of the offer's path after its entry, and the
 offer keeps both flags. A pass carries, as ``pass_first``, its path's flag of
 its own slot, or the flag of the other slot when no live window of the cell
 uses that slot. It clears the flag of its own slot, and the flag of the other
@@ -726,15 +730,15 @@ goes ahead of every other scheduler request on the path table port, and the
 next pass is not taken until it is done, so no later read or write of the
 flag overtakes it.
 
-The flags of the slot that a cell has not yet used since the memories came up
-are undefined. Such a flag is read only as the other slot's flag of a path's
-first pass after a core reset, whose own flag is set, and that pass clears
-it. The slot is written in full by the cell's next move. A pass still waiting from the slot before therefore
-keeps its own flag, and the path's first pass under the new list takes the
-new one, as each path's next ready pass does in release 1.0, also when a path
-changes at two moves in a row. A flag of a slot that no window uses any more
-is one that no pass of that list took, for example because a phase jump
-dropped the pass, and it goes to the path's next pass.
+A pass still waiting from the slot before therefore keeps its own flag, and
+the path's first pass under the new list takes the new one, as each path's
+next ready pass does in release 1.0, also when a path changes at two moves in
+a row. A flag of a slot that no window uses any more is one that no pass of
+that list took, and it goes to the path's next pass. A flag that the slot
+being entered keeps goes to the path's first pass under the new list, so a
+flag is carried across any number of moves whose windows skip the path. Note
+that such a kept flag is not taken by a pass of the list before that is
+still waiting at the move, because the other slot is then in use.
 
 Scrambling and channelization codes
 -----------------------------------

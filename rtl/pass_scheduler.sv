@@ -1106,11 +1106,15 @@ module pass_scheduler #(
     end
   end
 
-  // a path's flag of the new slot is set when the path is enabled and was disabled or had another delay before
+  // a path's flag of the new slot is set when the path is enabled and was disabled or had another delay before,
+  // and otherwise left as it is, since only a pass clears it. After an empty list, which follows every core reset,
+  // both slots' flags are written, so that a flag of a slot not used since the memories came up is never kept.
   logic rank_changed;
+  logic old_empty;
 
   assign rank_changed = staged_enable[rank_path]
                       & (~old_enable[rank_path] | (old_delay[rank_path] != staged_delay[rank_path]));
+  assign old_empty = old_count == 4'd0;
 
   always_comb begin
     work_done = '0;
@@ -1143,10 +1147,12 @@ module pass_scheduler #(
     end else if (work_state == WORK_FLAGS) begin
       if (work_slot) begin
         table_write_data[FLAG_BIT+1] = rank_changed;
-        table_write_mask[FLAG_BIT+1] = 1'b1;
+        table_write_mask[FLAG_BIT+1] = rank_changed | old_empty;
+        table_write_mask[FLAG_BIT] = old_empty;
       end else begin
         table_write_data[FLAG_BIT] = rank_changed;
-        table_write_mask[FLAG_BIT] = 1'b1;
+        table_write_mask[FLAG_BIT] = rank_changed | old_empty;
+        table_write_mask[FLAG_BIT+1] = old_empty;
       end
     end else if (work_slot) begin
       table_write_data[33:22] = {rank_path, staged_delay[rank_path]};

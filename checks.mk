@@ -160,9 +160,9 @@ fast-grade-run:
 	$(call sim_run,$(FAST_LIST),fdpch_tb,$(FAST_RUN) $(BENCH_DEFINES)) < /dev/null > $(FAST_LOG) 2>&1
 
 # scheduler figures of the workload and of input bursts: walk length, cycles from a take to the next pick,
-# longest refusal of a beat at a full write queue
+# longest refusal of a beat at a full write queue, and the longest wait of a pass after its ready chip
 MEASURE_RUNS := "+test=workload" "+test=config_midrun +stalls +seed=2"
-MEASURE_MONITORS := tests/monitors/refusal_monitor.sv tests/monitors/scheduler_monitor.sv
+MEASURE_MONITORS := tests/monitors/refusal_monitor.sv tests/monitors/scheduler_monitor.sv tests/monitors/pass_age_monitor.sv
 
 measure: $(SIM_CELLS)
 	@mkdir -p $(CHECK_DIR)/measure

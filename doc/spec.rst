@@ -441,9 +441,22 @@ accepted before the write completes has been processed by every cell, so the
 write is applied at the first boundary after it at the input. This costs an
 APB write up to 14 cycles in steady operation and up to about 170 cycles
 after a burst of 12 beats. The write queue fills meanwhile, so ``s_axis_samp_tready`` can
-stay low for as long as the older window's passes take to start (up to about
-240 chips at full load, see *Record latency*) or the boundary work takes to
-finish (about 400 cycles). None of the cases occurs in steady operation.
+stay low for as long as the older window's passes take to start (up to 245
+chips, see *Buffer lifetime*) or the boundary work takes to finish (about
+400 cycles). None of the cases occurs in steady operation.
+
+The walk also takes no chip from the event register while a ready pass waits
+that became ready 245 or more chips before that chip. Passes are taken oldest
+first, so the ready chip of the last taken pass, which the pass descriptor
+keeps as ``w_start + 255``, is never later than that of a waiting ready pass.
+The walk waits while that chip lies 245 or more chips before the chip in the
+event register, until a scan during which no offer changed, and at whose end
+no cell loads, finds no ready pass. The sample writer stops behind it, so no
+pass starts more than 245 chips after its ready chip (see *Buffer lifetime*).
+Steady operation stays below the limit, because 96 passes that become ready at
+one chip start within 228 chips at the worst rate of *Pass rate*, and the
+boundary wait adds up to 13 chips only where cells move. Repeated phase jumps
+under load bring the wait.
 
 Generation slots
 ~~~~~~~~~~~~~~~~
@@ -493,7 +506,7 @@ the slot of its own window.
 A move needs the other slot free. No live window of the cell may use it, and
 the cell's boundary work from an earlier boundary must be done. Otherwise
 the walk waits at the cell (see *Chip events*). At a normal boundary the older
-window has ended long before, since its last pass starts within about 240
+window has ended long before, since its last pass starts within 245
 chips of its last ready chip.
 
 Boundary work
@@ -662,7 +675,8 @@ of *Boundary work* when it begins and judges every offer against the copy, so
 a chip or a gate release in mid-scan cannot make a later cell win a tie. A
 scan is started when an offer was loaded, dropped or taken since the last
 scan began, and when ``N_done`` has moved or the gate has been released since
-the last scan began and no pick stands. A move in mid-scan therefore starts
+the last scan began, or the walk waits for the oldest pass (see *Chip
+events*), and no pick stands. A move in mid-scan therefore starts
 the next scan as soon as the running one ends without a pick. A scan takes
 14 cycles.
 
@@ -1931,7 +1945,10 @@ together, the last pass starts after 95 x 72 cycles (228 chips). Its pass,
 estimator, combiner, SIR unit and record queue add under 10 chips, the
 boundary wait up to 13 chips more, and the walk delays each ready time by
 at most 14 cycles, so the worst record leaves about 520 chips after the
-symbol, against 640. The ``workload`` run of ``fdpch`` measures 466 chips
+symbol, against 640. After repeated phase jumps no pass starts later than
+245 chips after its ready chip (see *Buffer lifetime*), so a record of a
+symbol that no strobe cuts leaves at most about 510 chips of input after the
+symbol's end. The ``workload`` run of ``fdpch`` measures 466 chips
 (465 in release 1.1). In ``fdpch480`` the combiner takes 16 more products a
 pass and the SIR unit keeps pace with its sums, so the last record of a cell
 comes about 16 cycles later, under one chip. At 138.24 MHz each of these
@@ -1942,8 +1959,10 @@ at 36 cycles a chip measures 428 chips on ``fdpch480`` (:doc:`checks`,
 Buffer lifetime
 ~~~~~~~~~~~~~~~
 
-A chip is overwritten 1,024 chips after it is written. A pass ends at most
-about 241 chips after its ready chip, the boundary wait included, so it reads
-chips at most about 497 chips old. Nothing behind the despreader stalls it. A
-chip event that waits stops the sample writer too, so it cannot shorten this
-margin.
+A chip is overwritten 1,024 chips after it is written. A pass starts at most
+245 chips after its ready chip, in chips written at the input, because the
+walk holds the chip event and so the sample writer until the oldest waiting
+ready pass has started (see *Chip events*). Its jump cycles (up to 149) and
+its 64 read cycles let at most about 16 more chips in, since the walk takes one
+chip in 14 cycles, so it reads chips at most about 516 chips old. Nothing
+behind the despreader stalls it.

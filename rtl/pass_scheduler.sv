@@ -48,6 +48,7 @@ module pass_scheduler #(
   localparam logic [7:0] SYMBOLS = 8'd150;
   localparam logic [7:0] LAST_SYMBOL = 8'd149;
   localparam logic [15:0] LAST_FRAME_POS = 16'd38399;
+  localparam logic [9:0] BACKLOG_CHIPS = 10'd245;
 
   // path word fields: staged {enable, delay} of path j, one sorted entry {path, delay} per slot, and the start
   // flags of path j in slots 0 and 1
@@ -199,7 +200,11 @@ module pass_scheduler #(
   logic        stall;
   logic        write_go;
 
-  assign walk_start = event_valid & ~walk_active;
+  // the walk takes no chip while a ready pass waits that became ready BACKLOG_CHIPS or more chips before it, so
+  // that no pass starts later than that and the buffer still holds every chip that it reads
+  logic backlog_hold;
+
+  assign walk_start = event_valid & ~walk_active & ~backlog_hold;
   assign walk_reading = walk_active & ~walk_held & (walk_index <= LAST_CELL);
   assign walk_end = write_go & (read_cell == LAST_CELL);
 
@@ -847,7 +852,7 @@ module pass_scheduler #(
 
   assign offer_event = loader_load | open_window | take;
   assign pick_stands = scan_finished & best_valid & ~offers_changed;
-  assign scan_begin = ~scan_active & (offers_changed | (time_moved & ~pick_stands));
+  assign scan_begin = ~scan_active & (offers_changed | ((time_moved | backlog_hold) & ~pick_stands));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -911,6 +916,28 @@ module pass_scheduler #(
   assign loading = (|need) | (load_state != LOAD_IDLE);
   assign take = pick_stands & ~loading & ~clear_pending & (~pass_valid | pass_ready) & ~write_cell[best_cell];
   assign take_slot = offer_slot[best_cell];
+
+  // passes are taken oldest first, so the last taken pass is never newer than a waiting ready one. Its age counts
+  // until a scan that saw every offer settled finds none ready
+  logic       scan_end;
+  logic       backlog_valid;
+  logic [9:0] backlog_lead;
+
+  assign scan_end = scan_active & (scan_index == LAST_CELL + 4'd1) & ~candidate_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      backlog_valid <= 1'b0;
+    end else if (take) begin
+      backlog_valid <= 1'b1;
+    end else if (scan_end & ~best_valid & ~loading & ~offers_changed & ~offer_event) begin
+      backlog_valid <= 1'b0;
+    end
+  end
+
+  // the descriptor keeps the taken pass's first chip, 255 before its ready chip
+  assign backlog_lead = chip_count[9:0] - pass_start;
+  assign backlog_hold = backlog_valid & (backlog_lead >= BACKLOG_CHIPS + 10'd255) & ~(&backlog_lead[9:8]);
   assign take_pointer = pointer[best_cell] + 4'd1;
 
   // start flags: a pass takes its own slot's flag, and one left in the other slot when no window uses that slot,
@@ -1196,6 +1223,15 @@ module pass_scheduler #(
 
   assign return_engine = return_valid[2] & return_from_engine[2];
   assign return_offer = return_valid[2] & ~return_from_engine[2];
+
+  // no pass starts later than the backlog limit after its ready chip, counted in chips written
+  logic [11:0] written_count;
+
+  assign written_count = event_valid ? chip_count : chip_count - 12'd1;
+
+  pass_age: assert property (
+    @(posedge clk) disable iff (!rst_n) take |-> (written_count - best_stamp) <= 12'(BACKLOG_CHIPS)
+  ) else $error("pass taken %0d chips after its ready chip", written_count - best_stamp);
 
   // the port returns read data in grant order, three cycles on
   read_latency: assert property (

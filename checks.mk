@@ -198,6 +198,18 @@ check-input-wait-netlist: $(SIM_CELLS)
 	    $(SIM_MODELS) $(CHECK_NETLIST) $(INPUT_WAIT_BENCH))
 	$(call input_wait_figure,$(CHECK_DIR)/input_wait/netlist.log)
 
+# cell register writes held by queued chips and cut by an APB reset, with held writes that complete as controls
+APB_ABORT_BENCH := tests/apb_abort/apb_abort_tb.sv
+APB_ABORT_SUMMARY := ^(APB_ABORT:|FIGURE|BENCH)
+
+.PHONY: check-apb-abort
+
+check-apb-abort: $(SIM_CELLS)
+	$(call sim_check,apb_abort_tb,,$(APB_ABORT_SUMMARY),$(CHECK_DIR)/apb_abort/rtl.log,\
+	    $(SIM_MODELS) $(SYNTH_FILES) $(APB_ABORT_BENCH))
+	@grep -qx 'FIGURE abort_mismatches 0' $(CHECK_DIR)/apb_abort/rtl.log \
+	    || { echo "$@: $(CHECK_DIR)/apb_abort/rtl.log has no zero mismatch figure"; exit 1; }
+
 # port digests of every output over the testbench's runs, written from a release checkout
 # (DIGEST_SOURCE) into tests/cases/port_digests by make port-digests, and checked on this checkout's RTL
 DIGEST_SOURCE ?= .

@@ -56,6 +56,12 @@ top = "fdpch_tb"
 files = ["tb/fdpch_tb.sv"]
 plusargs = ["+test=input_wait_read", "+test=dropped_read", "+test=event_resets", "+test=event_held"]
 
+# cell register writes held by queued chips and cut by an APB reset, with held writes that complete
+[[extra_bench]]
+top = "apb_abort_tb"
+files = ["tests/apb_abort/apb_abort_tb.sv"]
+plusargs = ["+verilator+seed+3"]
+
 # clock-domain crossings of the APB bridge
 [[crossing]]
 scheme = "synchroniser"

@@ -49,6 +49,13 @@ plusargs = ["+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",
             "+test=reset_apb +verilator+rand+reset+2 +verilator+seed+11", "+test=delays_wrap",
             "+test=config_midrun +stalls +seed=2", "+test=input_wait_resets"]
 
+# cell register writes held by queued chips and cut by an APB reset, with held writes that complete
+[[extra_bench]]
+top = "apb_abort_tb"
+files = ["tests/apb_abort/apb_abort_tb.sv"]
+defines = { DUT_TOP = "fdpch480", NUM_CHANNELS = "5" }
+plusargs = ["+verilator+seed+3"]
+
 # clock-domain crossings of the APB bridge
 [[crossing]]
 scheme = "synchroniser"

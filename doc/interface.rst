@@ -100,7 +100,9 @@ Ports
      - in
      - 1
      -
-     - APB clock, 50 MHz, asynchronous to ``clk_core``
+     - APB clock, 50 MHz, asynchronous to ``clk_core``. ``pclk`` can stop
+       between transfers. Both clocks must run while either reset is
+       asserted
    * - ``presetn``
      - in
      - 1
@@ -194,13 +196,15 @@ finishing pass, then by code.
 Registers
 ---------
 
-A register access completes in one ``clk_core`` round trip through the
-bridge. An access to a memory word (``PATH``, ``EST_*`` and ``USER_*``) also
+A register access completes within 8 ``pclk`` cycles of its setup phase at
+either grade, unless it waits as given below. An access to a memory word (``PATH``, ``EST_*`` and ``USER_*``) also
 waits for a free cycle of its memory port, and an access to ``PATH[c][p]``
 waits while the boundary work of cell ``c`` takes its path words (see
 *Conflicts and their outcome*). Every access to an address that is not
 listed, a write to a read-only register and a write of a value outside its
-range completes with ``pslverr`` high, reads 0 and changes nothing.
+range completes with ``pslverr`` high, reads 0 and changes nothing. Bits
+outside a register's fields read 0 and are ignored by a write, so only a
+``CELL_TIMING`` value above 38,399 is out of range.
 
 .. list-table::
    :header-rows: 1
@@ -425,7 +429,7 @@ Conflicts and their outcome
    * - APB access to ``PATH[c][p]`` while cell ``c``'s boundary work is
        queued or running
      - waits from the cell's write of its boundary chip until the work
-       has written the cell's new list, at most about 300 ``clk_core``
+       has written the cell's new list, at most 400 ``clk_core``
        cycles, and then completes normally. The cell's path words are taken
        as one set as of the boundary chip, and a write that completes after
        the wait is applied at the following boundary
@@ -509,7 +513,9 @@ Conflicts and their outcome
        after it
      - completes at once with ``pslverr`` high, read data 0, no effect
    * - APB access during APB reset
-     - not accepted (``apb_pready`` low, the bridge is in reset)
+     - not accepted (``apb_pready`` low, the bridge is in reset). A transfer
+       still selected when ``presetn`` rises is served as one that starts in
+       the first ``pclk`` cycle after the release
    * - ``s_axis_samp`` during core reset
      - ``tready`` low, no beat accepted
    * - ``m_axis_rec`` during core reset

@@ -293,7 +293,11 @@ pass and is then cleared.
 Path delays lie within 0 to 511 half-chips, so every pass of symbol ``k`` of a
 cell becomes ready before any pass of its symbol ``k + 1``. A frame strobe that
 moves the frame position by other than a multiple of 256 chips breaks this for
-the symbols that it cuts, whose records are then undefined.
+the symbols that it cuts, those of which a pass reads chips on both sides of
+the strobe, whose records are then undefined. A strobe that moves it by a
+multiple of 256 chips keeps this order, but opens new windows in the same way
+(see *Windows*), so the symbols that it cuts are undefined too. Every other
+record is exact.
 
 The scheduler meets these rules without scanning the paths. Each cell keeps
 the enabled paths of a taken configuration as a list, sorted once when the
@@ -609,7 +613,8 @@ These windows give the readiness rule at every chip, including the passes
 that a frame strobe repeats or skips. When a strobe moves the phase, the
 entries of the closed window that were not yet ready are dropped, and the new
 window rebuilds them at the new phase. A timing change taken at a boundary
-moves the phase in the same way. Each cell has a flag that a pass of its head
+moves the phase in the same way. The window that it opens takes only the
+entries at or above its ``x``, and its record sums those paths. Each cell has a flag that a pass of its head
 window has been taken, set by the take and cleared when the head window
 ends, and a take without it starts the window's sums (see *Combining*).
 
@@ -864,7 +869,8 @@ estimate is below the target::
 
     up = 1 if A*A < (T*N) << 4 else 0
 
-``A*A`` has 32 bits and ``(T*N) << 4`` 40 bits, compared unsigned. A user that
+``A*A`` has 32 bits and ``(T*N) << 4`` 40 bits, compared unsigned. A record
+carries ``A``, ``N`` and the command after its update. A user that
 is not enabled gives no record and its state is not changed. The start flag is
 cleared by the update that uses it.
 

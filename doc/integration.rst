@@ -536,8 +536,8 @@ Resets
    * - ``rst_core_n``
      - low
      - 200 ns
-     - the core pipeline, queues, active configuration, record queue and
-       partial sums
+     - the core pipeline, queues, active configuration and record queue,
+       and starts every cell's partial sums anew
    * - ``presetn``
      - low
      - 200 ns
@@ -574,9 +574,9 @@ Memories
 
 The seven macros are the kit's single-port SRAMs: four 256x64 sample banks,
 a 256x64 path table, a 64x64 partial-sum memory and a 512x64 user-state
-memory. Their contents are undefined after power-up. The core reset clears
-the 48 partial-sum words in the 48 cycles after its release, and software
-must write the control word of every user before traffic
+memory. Their contents are undefined after power-up. The partial sums need
+no clearing, because the first pass of every window starts them anew, and
+software must write the control word of every user before traffic
 (:doc:`interface`).
 
 From release 1.8 each macro's BIST pins are driven by the block's own memory

@@ -580,8 +580,9 @@ Resets
      - Effect alone
    * - ``rst_core_n``
      - 200 ns
-     - clears the core pipeline, queues, active timing, record queue and
-       partial sums, and empties every cell's lists of paths, so the first
+     - clears the core pipeline, queues, active timing and record queue,
+       starts every cell's partial sums anew, and empties every cell's lists
+       of paths, so the first
        boundary of each cell takes its whole staged configuration.
        Configuration registers, the path-word valid flops and memory
        contents stay. ``PASSES`` restarts from 0, ``INPUT_WAIT`` reads 0 and

@@ -838,11 +838,12 @@ sum of the cell and code (32-bit I and Q, modulo 2^32) adds
 multiplier gives one product a cycle, 8 (``NUM_CHANNELS`` - 1) products a
 pass, within the 64 cycles of the next pass. After the pass with the last
 flag, the ``NUM_CHANNELS`` - 1 sums of the cell go to the SIR unit with the
-user numbers of symbol ``k``, one every 8 cycles, and the partial sums are
-cleared. The first pass taken from each window carries ``pass_new_sum`` and
-adds its terms to zero instead of the stored sums, so a record sums the
-passes of its own window alone. A window that a phase jump closes before its
-last pass gives no record, and its sums are not carried into a later one.
+user numbers of symbol ``k``, one every 8 cycles. The first pass taken from
+each window carries ``pass_new_sum`` and adds its terms to zero instead of
+the stored sums, so a record sums the passes of its own window alone. The
+memory is therefore never cleared, neither after a record nor after a reset.
+A window that a phase jump closes before its last pass gives no record, and
+its sums are not carried into a later one.
 
 SIR and TPC
 -----------
@@ -1547,7 +1548,6 @@ without access and the last read is compared. The held units are released in
 the cycle in which busy falls and done rises. They start as at the end of a
 core reset:
 
-- The combiner clears partial-sum words 0 to 47 in the 48 cycles that follow.
 - The next accepted beat has frame position 0 unless a frame strobe comes.
 - The active timing is 0 and every cell is marked, so each cell's first
   boundary takes its whole staged configuration.
@@ -1582,9 +1582,9 @@ and the valid flops as always, and the status can be read after it.
      - 0x5555_5555_5555_5555 in every word
      - undefined
    * - partial sums
-     - words 0 to 47 cleared after the release, words 48 to 63 hold
-       0x5555_5555_5555_5555
-     - words 0 to 47 cleared after the reset, words 48 to 63 undefined
+     - 0x5555_5555_5555_5555 in every word, never read before the first pass
+       of a window writes it
+     - undefined, never read before the first pass of a window writes it
    * - path-word valid flops
      - clear
      - clear
@@ -1641,7 +1641,7 @@ registers.
 The synchronizers have no reset of their own, so one can power up released,
 and its domain can then run for up to two cycles from its start state before
 the reset reaches the registers. Only macro writes outlast that, into memories
-that are undefined or cleared after the release. Every clock gate in front of
+that are undefined after the release. Every clock gate in front of
 a register with a reset is open while that reset is asserted, so the register
 is cleared even when its synchronizer powers up asserted.
 
@@ -1651,8 +1651,8 @@ queue and the output stage. It empties every cell's lists by clearing their
 counts, and sets every start flag and reload flag. It also marks every cell in
 the scheduler, so that the first boundary after the reset moves the cell to a
 new slot and takes the whole staged configuration whatever its written flags.
-It clears the 48 partial-sum words in the 48 cycles after release (before any
-pass can end). It also clears ``INPUT_WAIT``. Configuration registers, the path-word valid
+The partial sums are not cleared, since the first pass of every window starts
+them anew (see *Combining*). It also clears ``INPUT_WAIT``. Configuration registers, the path-word valid
 flops, the written flags and the memories keep their contents. A core reset
 also ends a running memory self-test, whose macros are then undefined, and
 clears the self-test registers (see *Resets and the test*). While the core is in reset,

@@ -30,7 +30,6 @@ module combiner #(
 
   localparam int CODES = NUM_CHANNELS - 1;
   localparam int LAST_STEP = 8 * CODES - 1;
-  localparam int LAST_WORD = 47;
 
   // step bits: code, antenna, re or im, first or second product of the pair
   logic       running;
@@ -205,32 +204,27 @@ module combiner #(
     accumulator_im <= total;
   end
 
-  // partial sum requests: read ahead of each code, write after it, clear after reset
+  // partial sum requests: read ahead of each code, write after it. The memory is never cleared, since the first
+  // pass of every window starts from zero
   logic        psum_enable;
   logic        psum_write;
   logic [5:0]  psum_address;
   logic [63:0] psum_write_data;
-  logic        clearing;
-  logic [5:0]  clear_address;
   logic        read_now;
   logic        request_load;
   logic        request_clk;
 
   assign read_now = running & (step[2:0] == 3'd2);
-  assign request_load = clearing | read_now | code_done;
+  assign request_load = read_now | code_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       psum_enable <= 1'b0;
       psum_write <= 1'b0;
-      clearing <= 1'b1;
-      clear_address <= '0;
       sum_valid <= 1'b0;
     end else begin
-      psum_enable <= clearing | read_now | code_done;
-      psum_write <= clearing | code_done;
-      clearing <= clearing & (clear_address != 6'(LAST_WORD));
-      clear_address <= clear_address + 6'(clearing);
+      psum_enable <= read_now | code_done;
+      psum_write <= code_done;
       sum_valid <= code_done & estimate_last;
     end
   end
@@ -244,18 +238,12 @@ module combiner #(
   );
 
   always_ff @(posedge request_clk) begin
-    if (clearing) begin
-      psum_address <= clear_address;
-    end else if (read_now) begin
+    if (read_now) begin
       psum_address <= {estimate_cell, step_code};
     end else begin
       psum_address <= {estimate_cell, term_code};
     end
-    if (clearing | estimate_last) begin
-      psum_write_data <= '0;
-    end else begin
-      psum_write_data <= {accumulator_re, total};
-    end
+    psum_write_data <= {accumulator_re, total};
   end
 
   sram_sp #(
@@ -283,7 +271,7 @@ module combiner #(
   assign sum_re = accumulator_re;
   assign sum_im = accumulator_im;
 
-  // a pass must end before the next estimate and after the clear
+  // a pass must end before the next estimate
   // the check also waits for the reset port, because its synchronizer can power up released and leave the flops at
   // their start values for two cycles
   request_gate_used: assert property (
@@ -291,7 +279,7 @@ module combiner #(
   ) else $error("partial sum request gate open in a cycle before no access");
 
   estimate_spacing: assert property (
-    @(posedge clk) disable iff (!rst_n || !port_rst_n) !(estimate_valid & (running | clearing))
+    @(posedge clk) disable iff (!rst_n || !port_rst_n) !(estimate_valid & running)
   );
 
 endmodule

@@ -935,9 +935,18 @@ module pass_scheduler #(
     end
   end
 
-  // the descriptor keeps the taken pass's first chip, 255 before its ready chip
+  // the descriptor keeps the taken pass's first chip, 255 before its ready chip. The decision is registered,
+  // which keeps it off the walk's start: a take or a clear in the cycle before only makes it more cautious, and
+  // the chip count moves only at a walk start, 14 cycles before the next one.
   assign backlog_lead = chip_count[9:0] - pass_start;
-  assign backlog_hold = backlog_valid & (backlog_lead >= BACKLOG_CHIPS + 10'd255) & ~(&backlog_lead[9:8]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      backlog_hold <= 1'b0;
+    end else begin
+      backlog_hold <= backlog_valid & (backlog_lead >= BACKLOG_CHIPS + 10'd255) & ~(&backlog_lead[9:8]);
+    end
+  end
   assign take_pointer = pointer[best_cell] + 4'd1;
 
   // start flags: a pass takes its own slot's flag, and one left in the other slot when no window uses that slot,

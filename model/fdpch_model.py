@@ -490,7 +490,8 @@ MBIST_MASK_ELEMENT = 12
 
 
 class Fdpch:
-    def __init__(self):
+    def __init__(self, jump_clears=True):
+        self.jump_clears = jump_clears
         self.problems = []
         self.records = []
         self.access_results = {}
@@ -546,14 +547,19 @@ class Fdpch:
         self.generation = [0] * NUM_CELLS
         self.generation_codes = [[(0, (0,) * NUM_CODES)] for _ in range(NUM_CELLS)]
         self.waiting = []
-        self.psum = [(0, 0)] * (NUM_CELLS * NUM_CODES)
-        self.psum_bad = [False] * (NUM_CELLS * NUM_CODES)
+        self.clear_psums()
+        self.last_jump = None
         self.pass_free = self.now
         self.pass_done = []
         self.queue_begins = []
         self.pass_done_count = 0
         self.dropped = 0
         self.dropped_known = False
+
+    def clear_psums(self):
+        self.psum = [(0, 0)] * (NUM_CELLS * NUM_CODES)
+        self.psum_bad = [False] * (NUM_CELLS * NUM_CODES)
+        self.psum_cut = [False] * (NUM_CELLS * NUM_CODES)
 
     def clear_mbist(self):
         self.mbist_busy = False
@@ -856,6 +862,12 @@ class Fdpch:
         self.now += BEAT_CYCLES_MIN + self.idle_pending
         self.idle_pending = 0
         f = 0 if strobe else self.frame_next
+
+        # a jump opens a new window in every cell, and the first pass of a window starts from zero sums. the first
+        # chip after a core reset cannot jump, since the count restarts at 0 there
+        if f != self.frame_next and self.jump_clears:
+            self.last_jump = self.beat_index
+            self.clear_psums()
         self.frame_next = (f + 1) % FRAME_CHIPS
         w = self.write_pos
         self.buffer[w] = tdata
@@ -926,6 +938,9 @@ class Fdpch:
 
         positions = (np.arange(SYMBOL_CHIPS) + w - 255) % BUFFER_CHIPS
         samples_bad = bool(self.buffer_bad[positions].any())
+
+        # the symbol of a pass that reads chips on both sides of a jump is cut, and its records are undefined
+        cut = self.last_jump is not None and self.beat_index - self.last_jump < SYMBOL_CHIPS - 1
         s_i, s_q = symbol_code(config.xstate, k)
         results = despread_symbol(self.buffer[positions], delay & 1, s_i, s_q, config.codes)
 
@@ -941,17 +956,20 @@ class Fdpch:
             term = combine(h, [results[n + 1][a] for a in range(2)])
             self.psum[slot] = psum_add(self.psum[slot], term)
             self.psum_bad[slot] = self.psum_bad[slot] or samples_bad or h_bad
+            self.psum_cut[slot] = self.psum_cut[slot] or cut
 
         if p == self.last_path[c]:
             for n in range(NUM_CODES):
                 slot = NUM_CODES * c + n
                 re, im = self.psum[slot]
                 bad = self.psum_bad[slot]
+                cut_sum = self.psum_cut[slot]
                 self.psum[slot] = (0, 0)
                 self.psum_bad[slot] = False
-                self.sir(user_number(c, n, k), k, re, im, bad, self.beat_index - (delay >> 1), done)
+                self.psum_cut[slot] = False
+                self.sir(user_number(c, n, k), k, re, im, bad, self.beat_index - (delay >> 1), done, cut_sum)
 
-    def sir(self, u, k, re, im, bad, end_beat, done):
+    def sir(self, u, k, re, im, bad, end_beat, done, cut):
         if not self.user_known[u]:
             self.problem(f"user {u} measured before its USER_CTRL was written")
             return
@@ -968,7 +986,7 @@ class Fdpch:
         self.user_busy_until[u] = done + RECORD_TAIL_CYCLES
         word = record_word(u, k, result.tpc, result.up, start, result.amp, result.noise)
         self.records.append(Record(u, k, word, max(0, end_beat), self.beat_index,
-                                   done + RECORD_TAIL_CYCLES, tainted=self.user_bad[u]))
+                                   done + RECORD_TAIL_CYCLES, uncertain=cut, tainted=self.user_bad[u]))
 
     # whole case
 

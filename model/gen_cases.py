@@ -267,9 +267,9 @@ class Case:
 
     # model runs
 
-    def simulate(self, beats):
+    def simulate(self, beats, jump_clears=True):
         self.refresh_user_writes()
-        model = fm.Fdpch()
+        model = fm.Fdpch(jump_clears)
         model.run(beats, self.strobes, self.controls)
         return model
 
@@ -292,8 +292,10 @@ class Case:
 
     def build(self):
         beats = self.beats()
+        # the targets are aimed on a run that keeps the sums across a jump, which leaves the USER_CTRL words of the
+        # strobe cases as they were before the sums were cleared there
         if self.targets:
-            self.calibrate_targets(self.simulate(beats))
+            self.calibrate_targets(self.simulate(beats, jump_clears=False))
         model = self.simulate(beats)
         if model.problems:
             raise RuntimeError(f"{self.name}: " + "; ".join(model.problems[:5]))

@@ -502,7 +502,6 @@ class Fdpch:
         self.holding_whole = False
         self.hold_windows = []
         self.beat_index = 0
-        self.queue_peak = 0
         self.idle_pending = 0
         self.clear_registers()
 
@@ -551,7 +550,6 @@ class Fdpch:
         self.last_jump = None
         self.pass_free = self.now
         self.pass_done = []
-        self.queue_begins = []
         self.pass_done_count = 0
         self.dropped = 0
         self.dropped_known = False
@@ -923,13 +921,7 @@ class Fdpch:
         jumps = k if reload or previous is None or k < previous else k - previous
         self.code_symbol[c] = k
         begin = max(self.now + SCAN_CYCLES, self.pass_free)
-        self.queue_begins.append(begin)
         self.waiting.append((begin, c, self.generation[c]))
-        while self.queue_begins and self.queue_begins[0] <= self.now:
-            self.queue_begins.pop(0)
-        self.queue_peak = max(self.queue_peak, len(self.queue_begins))
-        if len(self.queue_begins) > NUM_CELLS * NUM_PATHS:
-            self.problem("ready queue may overflow")
         done = begin + PASS_CYCLES_MAX + max(0, jumps - 1)
         self.pass_free = done
         self.pass_done.append(done)

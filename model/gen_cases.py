@@ -216,8 +216,10 @@ class Case:
         i = g & 255
         s_i, s_q = fm.frame_code(plan.xstate)
         level = np.full(len(beats), plan.pilot, dtype=float)
+        # code 0 is the CPICH's, so a code field left at 0 carries no data
         for n, code in enumerate(plan.codes):
-            level += plan.amplitude * plan.bits[n][k] * fm.ovsf_row(code)[i]
+            if code:
+                level += plan.amplitude * plan.bits[n][k] * fm.ovsf_row(code)[i]
         return level * ((s_i[g] - s_q[g]) + 1j * (s_i[g] + s_q[g]))
 
     def received(self, exact):
@@ -305,6 +307,7 @@ class Case:
             if entry.kind == fm.KIND_READ and data is not None:
                 entry.data = data
             entry.flags = (entry.flags & ~fm.FLAG_ERROR) | (fm.FLAG_ERROR if error else 0)
+        self.built_beats = beats
         for check in self.checks:
             check(self, model)
         return beats, model
@@ -1792,20 +1795,150 @@ def case_cell4_change():
     return case
 
 
+def case_strobe_sums():
+    case = Case("strobe_sums", 3737, 256 + symbols(8))
+    cell = 0
+    timing = 17
+    plan = case.new_cell(timing, [20, 400])
+    plan.codes = [1, 2] + [0] * (fm.NUM_CODES - 2)
+    case.add_cell(cell, plan)
+    case.filter = 0
+    case.enable_users(range(fm.NUM_CELLS))
+    case.standard_setup()
+
+    # both paths are switched off between the passes of a symbol, and a strobe then moves the cell past both, so
+    # the window loses its last entry after path 0 has run. the boundary 16 chips later takes the empty list, and
+    # the paths come back at a boundary whose symbol lies wholly after the strobe
+    cut = boundary_beats(case, timing, first=700)[0]
+    case.write(cut + 40, fm.path_address(cell, 0), 20)
+    case.write(cut + 40, fm.path_address(cell, 1), 400)
+    strobe = cut + 128
+    case.strobes[strobe] = 1
+    chip = case.clear_chip(strobe + 400)
+    case.write(chip, fm.path_address(cell, 0), 1 << 31 | 20)
+    case.write(chip, fm.path_address(cell, 1), 1 << 31 | 400)
+    returned = boundary_beats(case, timing, first=chip + 1)[0]
+    case.final_reads(users=users((cell, 0, 1), (cell, -1, 1)), paths=(0, 1))
+
+    def check(case, model):
+        passes = [(beat, p) for beat, c, p, _, _ in model.pass_log if c == cell and cut <= beat < returned + 256]
+        require(passes == [(cut + 10, 0), (returned + 10, 0), (returned + 200, 1)],
+                f"strobe_sums: passes {passes} from the cut boundary {cut}")
+        require(returned + 10 - 255 >= strobe, f"strobe_sums: symbol at {returned} reads chips before the strobe")
+        first = [r for r in model.records if r.ready_beat == returned + 200]
+        require(len(first) == fm.NUM_CODES and not any(r.uncertain for r in first),
+                f"strobe_sums: records after boundary {returned}")
+
+        # the sums left by the cut window must change the record, or the case cannot see them
+        kept = fm.Fdpch(jump_clears=False)
+        kept.run(case.built_beats, case.strobes, case.controls)
+        words = {r.word for r in kept.records if r.ready_beat == returned + 200}
+        require(words.isdisjoint(r.word for r in first), "strobe_sums: the kept sums give the same records")
+    case.checks.append(check)
+    return case
+
+
+def storm_case(name, seed, count):
+    first = 838
+    case = Case(name, seed, first + 60 * (count - 1) + symbols(7))
+    timing = 207
+    for c in range(fm.NUM_CELLS):
+        case.add_cell(c, case.new_cell(timing, [200] * fm.NUM_PATHS))
+    case.filter = 1
+    case.options = fm.OPTION_LONG_WAITS
+    case.enable_users(range(fm.NUM_CELLS))
+
+    # 96 passes are ready at x = 100 of every window. each strobe comes at x = 110 or 120 and moves every cell to
+    # x = 50, so each opens a window whose 96 passes are ready 50 chips later while those before still wait
+    strobes = [first + 60 * n for n in range(count)]
+    for strobe in strobes:
+        case.strobes[strobe] = 1
+    case.standard_setup()
+
+    # the passes that the strobes queued take several symbols to drain, so the final reads wait longer
+    case.final_reads(users=users((0, 0, 0), (11, -1, 9)), paths=(0, 95))
+    case.idle(case.chips - 1, 20000)
+
+    def check(case, model):
+        require(case.frame_positions()[first - 1] % fm.SYMBOL_CHIPS == 69, f"{name}: first strobe off position 70")
+        ready = {}
+        for beat, _, _, _, _ in model.pass_log:
+            ready[beat] = ready.get(beat, 0) + 1
+        for beat in [first - 20] + [strobe + 50 for strobe in strobes]:
+            require(ready.get(beat) == fm.NUM_CELLS * fm.NUM_PATHS, f"{name}: {ready.get(beat)} passes at {beat}")
+        waiting = passes_waiting(case, model, strobes[-1])
+        require(len(waiting) >= (count - 1) * 72, f"{name}: {len(waiting)} passes wait at the last strobe")
+        cut = [r for r in model.records if r.uncertain]
+        require(len(cut) == count * fm.NUM_USERS // 10, f"{name}: {len(cut)} records of cut symbols")
+        after = [r for r in model.records if r.ready_beat - 255 >= strobes[-1]]
+        require(len(after) >= 5 * fm.NUM_USERS // 10 and not any(r.uncertain for r in after),
+                f"{name}: records after the last strobe")
+    case.checks.append(check)
+    return case
+
+
+def case_strobe_storm():
+    return storm_case("strobe_storm", 3838, 4)
+
+
+def case_strobe_storm3():
+    return storm_case("strobe_storm3", 3939, 3)
+
+
+def case_start_skip():
+    case = Case("start_skip", 4040, 256 + symbols(5))
+    cell = 0
+    plan = case.new_cell(200, [40, 460])
+    case.add_cell(cell, plan)
+    case.enable_users([cell])
+
+    # the estimate word of path 0 is written before the core reset, so a pass of path 0 without its start flag
+    # filters a known value
+    case.write(0, fm.REG_FILTER, case.filter)
+    case.write_cell(0, cell, plan)
+    case.write_users(0, range(fm.NUM_USERS))
+    case.write_paths(0, cell, plan)
+    case.write(0, fm.est_address(0), 0x7F007F00)
+    case.write(0, fm.est_address(0, low=True), 0x80FF80FF)
+    case.add(fm.Control(0, fm.KIND_CORE_RESET))
+    case.write(0, fm.REG_DROPPED, 0)
+
+    # the first two boundaries open their windows past path 0, each in another slot, and the third moves the cell
+    # back to the slot of the first. path 0 runs first after that, with the flag of the core reset
+    case.write(case.clear_chip(380), fm.cell_timing_address(cell), 300)
+    moved = CellPlan(300, plan.xstate, plan.codes, plan.delays, plan.gains, plan.bits)
+    case.add_cell(cell, moved, from_beat=300)
+    case.write(case.clear_chip(500), fm.cell_xstate_address(cell), plan.xstate)
+    case.final_reads(users=users((cell, 0, 0), (cell, -1, 0)), paths=(0, 1))
+
+    def check(case, model):
+        # the first boundary after the core reset falls on the reset timing of 0
+        found = [boundary_beats(case, timing, first)[0] for timing, first in ((0, 0), (200, 256), (300, 456))]
+        require(found == [255, 455, 555], f"start_skip: boundaries {found}")
+        flags = [(beat, start) for beat, c, p, _, start in model.pass_log if c == cell and p == 0]
+        require(flags[0] == (575, True), f"start_skip: path 0 passes {flags[:2]}")
+        first = [r for r in model.records if r.user == fm.user_number(cell, 0, 0) and r.symbol == 0]
+        require(first and not first[0].uncertain, "start_skip: no certain record of user 0 symbol 0")
+    case.checks.append(check)
+    return case
+
+
 CASES = [case_workload, case_delays_wrap, case_config_midrun, case_backpressure, case_sir,
          case_core_reset, case_apb_reset, case_sir_cadence, case_registers, case_aligned_zero, case_retime_load,
          case_paths_boundary, case_start_twice, case_strobe_hold, case_retime_reload, case_hold_write,
          case_walk_take, case_aligned_scan, case_reenable_path, case_timing_held, case_scan_tie, case_hold_wake,
          case_walk_pop, case_input_wait_hold, case_input_wait_clear, case_input_wait_resets,
          case_input_wait_burst, case_input_wait_read, case_dropped_read, case_event_resets, case_event_held,
-         case_rescramble, case_mbist_traffic, case_cell4_change]
+         case_rescramble, case_mbist_traffic, case_cell4_change, case_strobe_sums, case_strobe_storm,
+         case_strobe_storm3, case_start_skip]
 
 
 # fdpch480 runs the cases whose stimulus or results follow the channel count, the resets, the read clears and the
 # reload of every slot. the other cases of the scheduler do not depend on it and run on fdpch alone
 FIVE_CHANNEL_CASES = ["workload", "delays_wrap", "config_midrun", "backpressure", "sir", "core_reset", "apb_reset",
                       "sir_cadence", "registers", "input_wait_resets", "input_wait_read", "dropped_read",
-                      "event_resets", "event_held", "rescramble", "mbist_traffic", "timing_held"]
+                      "event_resets", "event_held", "rescramble", "mbist_traffic", "timing_held", "strobe_sums",
+                      "strobe_storm", "strobe_storm3", "start_skip"]
 
 # fdpch480 at 36 cycles a chip runs the cases whose races and sweeps are timed against the chip period: waits and
 # writes aimed at the walk, the scans and the boundary work, passes still queued at a boundary, and resets at each

@@ -62,6 +62,12 @@ top = "apb_abort_tb"
 files = ["tests/apb_abort/apb_abort_tb.sv"]
 plusargs = ["+verilator+seed+3"]
 
+# partial sums of a strobe-cut window, pass backlog of repeated strobes, start flag kept across skipped windows
+[[extra_bench]]
+top = "fdpch_tb"
+files = ["tb/fdpch_tb.sv"]
+plusargs = ["+test=strobe_sums", "+test=strobe_storm", "+test=strobe_storm3", "+test=start_skip"]
+
 # clock-domain crossings of the APB bridge
 [[crossing]]
 scheme = "synchroniser"

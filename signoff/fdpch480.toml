@@ -56,6 +56,13 @@ files = ["tests/apb_abort/apb_abort_tb.sv"]
 defines = { DUT_TOP = "fdpch480", NUM_CHANNELS = "5" }
 plusargs = ["+verilator+seed+3"]
 
+# partial sums of a strobe-cut window, pass backlog of repeated strobes, start flag kept across skipped windows
+[[extra_bench]]
+top = "fdpch_tb"
+files = ["tb/fdpch_tb.sv"]
+defines = { DUT_TOP = "fdpch480", NUM_CHANNELS = "5" }
+plusargs = ["+test=strobe_sums", "+test=strobe_storm", "+test=strobe_storm3", "+test=start_skip"]
+
 # clock-domain crossings of the APB bridge
 [[crossing]]
 scheme = "synchroniser"

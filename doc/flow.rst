@@ -271,7 +271,11 @@ connections. Scan inputs stay open until the first global placement.
 The stitch then sorts the scan flops by height and cuts them into eight bands
 of equal count, so the chains differ by at most one flop. Each band is walked
 in an even number of strips about 40 um high, left to right and back, so every
-chain starts and ends at the left edge beside its scan pins. Chain i runs
+chain starts and ends at the left edge beside its scan pins. Within a strip
+the flops of one clock net (the root or one clock gate's output) follow each
+other, the groups in the order of their mean position, because neighbours
+behind different gates see the skew between the gates' branches in shift,
+which hold repair pays for with buffers on ``SCD``. Chain i runs
 from ``scan_in[i]`` to ``scan_out[i]``, and ``scan_en`` drives every
 ``SCE``. A chain never ends on the first stage of a synchronizer, nor on a
 flop whose output is already a port. A synchronizer is an instance whose name

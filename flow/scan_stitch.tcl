@@ -136,9 +136,18 @@ if {$test_mode eq "NULL" || $gate_master eq "NULL"} {
   error "scan output gating needs the test_mode net and $scan_out_gate_cell"
 }
 
+# clock net of a flop, the root or the output of its clock gate
+proc clock_net {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
 # Bands of equal flop count from the bottom up, one per chain. Each band is
 # walked in an even number of strips, left to right and back, so that every
-# chain starts and ends at the left edge beside its scan ports.
+# chain starts and ends at the left edge beside its scan ports. Within a strip
+# the flops of one clock net follow each other, in the order of their mean
+# position. Neighbours behind different clock gates see the skew between the
+# gates' branches in shift, which hold repair would pay for with buffers.
 set flops [lsort -integer -index 2 $flops]
 set total [llength $flops]
 set start 0
@@ -152,12 +161,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set band_height [expr {max(1, [lindex $band end 2] - $bottom)}]
   set strips [expr {2 * max(1, round($band_height / (2.0 * $scan_strip_height * [$block getDbUnitsPerMicron])))}]
   set order {}
+  set group_sum [dict create]
+  set group_count [dict create]
   foreach flop $band {
     lassign $flop inst x y
     set strip [expr {min($strips - 1, int(($y - $bottom) * $strips / $band_height))}]
-    lappend order [list $inst $strip [expr {$strip % 2 ? -$x : $x}]]
+    set along [expr {$strip % 2 ? -$x : $x}]
+    set group "$strip [clock_net $inst]"
+    dict incr group_sum $group $along
+    dict incr group_count $group
+    lappend order [list $inst $strip $along $group]
   }
+  set order [lmap entry $order {
+    set group [lindex $entry 3]
+    lreplace $entry 3 3 [expr {[dict get $group_sum $group] / [dict get $group_count $group]}]
+  }]
   set order [lsort -integer -index 2 $order]
+  set order [lsort -integer -index 3 $order]
   set order [lsort -integer -index 1 $order]
   set chain_insts [lmap entry $order {lindex $entry 0}]
 

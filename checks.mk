@@ -20,7 +20,8 @@ CLOCK_CORNERS := slow fast typ
     check-utilization check-hold-area check-offlist check-tm2 check-clocks measure
 
 own-checks: check-scan check-chain-balance check-xprop check-utilization check-hold-area check-offlist check-tm2 \
-    check-clocks check-input-wait check-input-wait-synth check-digests check-spares check-metal-eco check-mbist-faults
+    check-clocks check-input-wait check-input-wait-synth check-digests check-spares check-metal-eco check-mbist-faults \
+    check-apb-abort
 
 check_input = @test -f $(1) || { echo "$@: $(1) not found"; exit 1; }
 

@@ -29,9 +29,9 @@ define each_level
 endef
 
 # continuous integration of one level: bench, flow through placement, equivalence, floorplan rules,
-# exact INPUT_WAIT reads, port digests against release 1.6 and the early sign-off, and at fdpch its
-# synthesized netlist against release 1.8
-ci-level: bench place $(if $(filter fdpch,$(LEVEL)),check-netlist-digest) eq-placed check-floorplan check-input-wait \
+# exact INPUT_WAIT reads, held register writes cut by an APB reset, port digests against release 1.6 and the
+# early sign-off, and at fdpch its synthesized netlist against its committed digest
+ci-level: bench place $(if $(filter fdpch,$(LEVEL)),check-netlist-digest) eq-placed check-floorplan check-input-wait check-apb-abort \
     check-digests early
 
 # the levels run side by side, so each takes one digest run at a time

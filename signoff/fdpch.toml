@@ -127,6 +127,13 @@ needs = ["build/fdpch/pnr/fdpch.final.v"]
 release = true
 
 [[fault]]
+name = "abort_write_survives"
+patch = "tests/faults/abort_write_survives.patch"
+command = "make check-apb-abort"
+says = "after an APB reset"
+release = true
+
+[[fault]]
 name = "record_valid_no_reset"
 patch = "tests/faults/record_valid_no_reset.patch"
 command = "make check-xprop-rtl"

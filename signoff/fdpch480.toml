@@ -128,6 +128,13 @@ needs = ["build/fdpch480/pnr/fdpch480.final.v"]
 release = true
 
 [[fault]]
+name = "abort_write_survives"
+patch = "tests/faults/abort_write_survives.patch"
+command = "make check-apb-abort LEVEL=fdpch480"
+says = "after an APB reset"
+release = true
+
+[[fault]]
 name = "record_valid_no_reset"
 patch = "tests/faults/record_valid_no_reset.patch"
 command = "make check-xprop-rtl LEVEL=fdpch480"

@@ -342,7 +342,8 @@ mbist-fault-run:
 	@test -f "$(MBIST_LIST)" -a -n "$(MBIST_LOG)" || { echo "$@: give MBIST_LIST, MBIST_RUN and MBIST_LOG"; exit 1; }
 	$(call sim_run,$(MBIST_LIST),mbist_fault_tb,$(MBIST_RUN) $(BENCH_DEFINES)) < /dev/null > $(MBIST_LOG) 2>&1
 
-# fdpch's synthesized netlist stays that of release 1.8
+# fdpch's synthesized netlist stays that of its committed digest, so that a change of the flow or the tools that
+# alters it is seen
 # Changes for the 138.24 MHz grade are generated for five channels alone or set in fdpch480's own settings.
 NETLIST_DIGEST := flow/levels/fdpch.netlist.sha256
 
@@ -353,5 +354,5 @@ check-netlist-digest:
 	$(call check_input,$(NETLIST_DIGEST))
 	@expected=$$(grep -v '^#' $(NETLIST_DIGEST)); actual=$$(sha256sum < $(SYNTH_NETLIST) | cut -d' ' -f1); \
 	if [ "$$actual" != "$$expected" ]; then \
-	    echo "FAIL: $(SYNTH_NETLIST) has sha256 $$actual, release 1.8 had $$expected"; exit 1; fi; \
-	echo "PASS: $(SYNTH_NETLIST) equals release 1.8's netlist (sha256 $$actual)"
+	    echo "FAIL: $(SYNTH_NETLIST) has sha256 $$actual, the committed digest is $$expected"; exit 1; fi; \
+	echo "PASS: $(SYNTH_NETLIST) equals the netlist of the committed digest (sha256 $$actual)"

@@ -426,11 +426,11 @@ command = "make check-mbist-faults"
 says = "FAIL: the self-test fails without a planted fault"
 release = true
 
-# a synthesized netlist that is not release 1.8's must fail the netlist digest
+# a synthesized netlist other than the committed digest's must fail the netlist digest
 [[fault]]
 name = "netlist_changed"
 build = "sh -c 'echo // changed >> build/fdpch/synth/fdpch.v'"
 command = "make check-netlist-digest LEVEL=fdpch"
-says = "release 1.8 had 694585a631331578939f1d1897ec40b50744c6a5fe508a5ee52abc960cf9664b"
+says = "the committed digest is 5761e936e1c8de4a86155f10782d2de214a2c03868ceabe7f44c7ea40096a635"
 needs = ["build/fdpch/synth/fdpch.v"]
 release = true

@@ -40,7 +40,13 @@ that bursts hold at most 12 beats, that a pass takes at most 72 cycles plus
 its code jumps, and that ``m_axis_rec_tready`` is high except between a hold
 and a release. A record is marked uncertain when it may be produced while
 ``m_axis_rec_tready`` is held low (up to 16 beats after the release) or when
-a core reset may cut it off. Filter updates are modelled whether or not the
+a core reset may cut it off, and when the strobe that precedes it cuts its
+symbol: a pass of the symbol reads chips on both sides of a phase jump (a
+chip whose frame position is not the previous one plus one, other than the
+first after a core reset). Such a record keeps its predicted value, which the
+testbench still requires if it arrives. At every phase jump the model clears
+every cell's partial sums before the chip's passes, as the first pass of each
+new window does in the block. Filter updates are modelled whether or not the
 record is dropped.
 
 The model also tracks undefined state: the sample buffer before it is written,
@@ -63,8 +69,9 @@ holds the cases whose stimulus or results follow the channel count, the
 resets, the read clears and the reload of every slot: ``workload``,
 ``delays_wrap``, ``config_midrun``, ``backpressure``, ``sir``, ``core_reset``,
 ``apb_reset``, ``sir_cadence``, ``registers``, ``input_wait_resets``,
-``input_wait_read``, ``dropped_read``, ``event_resets``, ``event_held`` and
-``rescramble``. The scheduler's other cases do not depend on the channel count
+``input_wait_read``, ``dropped_read``, ``event_resets``, ``event_held``,
+``rescramble``, ``mbist_traffic``, ``timing_held``, ``strobe_sums``,
+``strobe_storm``, ``strobe_storm3`` and ``start_skip``. The scheduler's other cases do not depend on the channel count
 and are written for three channels only.
 
 The output depends only on fixed seeds, so a rerun gives identical files.
@@ -82,7 +89,10 @@ passed through up to eight paths with the configured delays and complex gains
 per antenna, summed over cells, with noise, and rounded to 8 bits. The signal
 follows the frame position that the block counts, so it moves with a frame
 strobe or a core reset. SIR targets are set from a first run of the model,
-near each user's measured SIR, so that both commands occur.
+near each user's measured SIR, so that both commands occur. That first run
+keeps the partial sums across a phase jump, so that the targets, and with them
+the stimulus of every case written before the sums were cleared there, stay as
+they were.
 
 Path enables are written about 256 beats after traffic starts, at a beat
 clear of every cell boundary, so that the first symbols already run under

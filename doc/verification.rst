@@ -238,6 +238,68 @@ only (two and one), so a change of the scheduler's cycle timing can move it
 out of their range. Their check functions confirm the boundaries and the
 ready passes but not the cycle of the race.
 
+Four more runs, at both channel counts, cover the mends of release 1.10 and
+form an extra bench of their own. Each fails on the RTL of release 1.9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``+test=strobe_sums``
+     - cell 0 with two paths, both disabled after path 0's pass, and a strobe
+       that drops path 1's entry of that window. After the empty list the
+       paths are enabled again, and the first record of the next symbol must
+       sum its own two passes alone. Release 1.9 added path 0's share of the
+       cut window (record 4 at three channels, record 8 at five)
+   * - ``+test=strobe_storm``
+     - all 96 paths ready at one chip and four strobes 60 chips apart, each
+       opening windows whose 96 passes become ready at one chip. No pass may
+       start more than 245 chips after its ready chip, and every record of a
+       symbol that no strobe cuts must be exact. In release 1.9 the last
+       window's passes read chips that the buffer had overwritten (record 140
+       at three channels, 280 at five)
+   * - ``+test=strobe_storm3``
+     - the same with three strobes, which release 1.9 met without holding the
+       input, so that records of the symbols after the storm left up to 753
+       chips late (797 in the run's figure, which counts the cut records too)
+   * - ``+test=start_skip``
+     - cell 0 after a core reset, its first window and the window after a
+       timing change both opened past path 0, and a move back into the first
+       slot. Path 0's first pass must take its start flag and load the
+       written estimate word. Release 1.9 lost the flag (record 4 at three
+       channels, 8 at five)
+
+The storm runs print ``record_latency_chips`` 930 and 783 at three channels
+(931 and 784 at five), over 640, because the testbench counts every matched
+record. The records over 640 are those of the symbols that the strobes cut,
+which wait behind up to four windows of 96 passes and which the model marks
+uncertain. In a copy of the testbench that printed each record's latency
+(not committed), the certain records of both storm runs left at most 609
+chips after their symbol at three channels and 610 at five. The extra benches give no figure to the sign-off's
+goals, so the latency goal is judged on the main runs alone.
+
+Cut register writes
+-------------------
+
+``tests/apb_abort/apb_abort_tb.sv`` (module ``apb_abort_tb``, ``make
+check-apb-abort``) judges at the ports that an APB reset ends a cell register
+write that waits for queued chips. With cells 2, 7 and 9 configured and one
+chip offered every 30 cycles, the source holds back 12 chips and offers them
+on consecutive cycles, a write of ``CELL_TIMING``, ``CELL_XSTATE`` or
+``CELL_CODES`` starts with the burst, and ``presetn`` is pulsed low for 200 ns
+100 to 500 ns into the transfer while the master drops it. 30 ``clk_core``
+cycles after the release the written register, the cell's other two
+registers and a ``PATH`` word must read 0. Control rounds without the reset
+must read back the written value. A round counts only if ``pready`` had not
+come when ``presetn`` fell, and at least three quarters must count (45 of 45
+do). It runs in the own checks and CI of both levels and as an extra bench of
+the sign-off. On release 1.9 it fails with ``CELL_TIMING[2] after an APB
+reset 100 ns into its write reads 0000207b, expected 00000000``, and the
+planted fault ``abort_write_survives`` brings that back. It does not judge the
+records, so that no later boundary takes an aborted value is shown only
+through the cleared registers.
+
 Release 1.3 testbench
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -226,7 +226,7 @@ DIGEST_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 DIGEST_OPTIONS = --level $(LEVEL) --config $(SIGNOFF_CONFIG) --source $(DIGEST_SOURCE) --list $(DIGEST_LIST) \
     --work $(DIGEST_DIR) --jobs $(DIGEST_JOBS)
 
-.PHONY: port-digests check-digests digest-run
+.PHONY: port-digests port-digests-replace check-digests digest-run
 
 # the runs start in DIGEST_SOURCE, so every name outside it is absolute
 $(DIGEST_LIST): FORCE $(SIM_CELLS)
@@ -237,6 +237,11 @@ $(DIGEST_LIST): FORCE $(SIM_CELLS)
 
 port-digests: $(DIGEST_LIST)
 	python3 scripts/port_digests.py generate $(DIGEST_OPTIONS) --output $(DIGEST_FILE)
+
+# runs whose outputs a design change alters, written again from DIGEST_SOURCE into the committed file
+# usage: make port-digests-replace DIGEST_REPLACE='--run "+test=NAME +period_ns=8.68" --reason "TEXT"'
+port-digests-replace: $(DIGEST_LIST)
+	python3 scripts/port_digests.py replace $(DIGEST_OPTIONS) --digests $(DIGEST_FILE) $(DIGEST_REPLACE)
 
 check-digests: $(DIGEST_LIST)
 	$(call check_input,$(DIGEST_FILE))

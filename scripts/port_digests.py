@@ -200,6 +200,54 @@ def generate(arguments):
     print(f"{arguments.output}: {len(runs)} runs, {blocks} blocks")
 
 
+def replace(arguments):
+    """Runs written again from a later checkout, where a design change alters their outputs, spliced into the
+    file with a line that names the commit and the reason. Every other run keeps the baseline's digests."""
+    commit = source_commit(arguments.source)
+    digests = read_digests(arguments.digests)
+    runs = list(arguments.run)
+    unknown = [run for run in runs if run not in digests and run not in level_runs(arguments.config)]
+    if unknown:
+        raise DigestError(f"not runs of the level: {', '.join(unknown)}")
+    print(f"{arguments.level}: {len(runs)} runs on {arguments.source} at {commit}, each twice")
+    first = simulate_all(arguments.level, arguments.source, arguments.list, arguments.work, runs, 1, arguments.jobs)
+    second = simulate_all(arguments.level, arguments.source, arguments.list, arguments.work, runs, 2, arguments.jobs)
+    problems = [f"{run}: {one['problem'] or two['problem']}" for run, one, two in zip(runs, first, second)
+                if one["problem"] or two["problem"]]
+    problems += [f"{run}: digests differ between two runs, so the run does not repeat"
+                 for run, one, two in zip(runs, first, second)
+                 if not (one["problem"] or two["problem"]) and one["streams"] != two["streams"]]
+    if problems:
+        for problem in problems:
+            print(f"ERROR: {problem}")
+        raise DigestError(f"{len(problems)} of {len(runs)} runs failed or did not repeat, nothing written")
+
+    lines = arguments.digests.read_text().splitlines()
+    header = [line for line in lines if line.startswith("#")]
+    body = {}
+    order = []
+    current = None
+    for line in lines:
+        if line.startswith("#"):
+            continue
+        if line.startswith("run +"):
+            current = line[len("run "):]
+            order.append(current)
+            body[current] = []
+        else:
+            body[current].append(line)
+    for run, result in zip(runs, first):
+        if run not in body:
+            order.append(run)
+        body[run] = [f"{stream} {block} {samples} {digest}" for stream in STREAMS
+                     for block, samples, digest in result["streams"][stream]]
+        note = f"# run {run} written from commit {commit}: {arguments.reason}"
+        header = [line for line in header if not line.startswith(f"# run {run} written from commit ")] + [note]
+        print(f"{run}: replaced, {len(body[run])} blocks")
+    text = header + [item for run in order for item in [f"run {run}"] + body[run]]
+    arguments.digests.write_text("\n".join(text) + "\n")
+
+
 def read_digests(path, baseline=None):
     lines = path.read_text().splitlines()
     if not lines or not lines[0].startswith(HEADER):
@@ -293,7 +341,7 @@ def check(arguments):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("mode", choices=["generate", "check"])
+    parser.add_argument("mode", choices=["generate", "check", "replace"])
     parser.add_argument("--level", required=True)
     parser.add_argument("--config", required=True, help="the level's sign-off configuration")
     parser.add_argument("--list", required=True, type=Path, help="file list of the simulation")
@@ -303,15 +351,22 @@ def main():
     parser.add_argument("--digests", type=Path, help="digest file to check against")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--baseline", help="commit that the digest file must name")
+    parser.add_argument("--run", action="append", default=[], help="replace: a run to write again, as in the file")
+    parser.add_argument("--reason", help="replace: why the run's outputs changed")
     arguments = parser.parse_args()
     arguments.list = arguments.list.resolve()
     arguments.work = arguments.work.resolve()
     if (arguments.mode == "generate" and not arguments.output) or (arguments.mode == "check" and not arguments.digests):
         parser.error("generate needs --output, check needs --digests")
+    if arguments.mode == "replace" and not (arguments.digests and arguments.run and arguments.reason):
+        parser.error("replace needs --digests, --run and --reason")
     try:
         if arguments.mode == "check":
             return check(arguments)
-        generate(arguments)
+        if arguments.mode == "replace":
+            replace(arguments)
+        else:
+            generate(arguments)
     except (DigestError, OSError, KeyError, tomllib.TOMLDecodeError, json.JSONDecodeError) as error:
         print(f"ERROR: {error}")
         if arguments.mode == "check":

@@ -1945,7 +1945,8 @@ FIVE_CHANNEL_CASES = ["workload", "delays_wrap", "config_midrun", "backpressure"
 # cycle of a transfer. hold_write is left out, because at 36 cycles too few passes wait at its held boundary
 FAST_CASES = ["workload", "delays_wrap", "config_midrun", "aligned_zero", "aligned_scan", "paths_boundary",
               "start_twice", "strobe_hold", "retime_load", "retime_reload", "rescramble", "reenable_path",
-              "walk_take", "walk_pop", "hold_wake", "scan_tie", "timing_held", "event_resets", "event_held"]
+              "walk_take", "walk_pop", "hold_wake", "scan_tie", "timing_held", "event_resets", "event_held",
+              "strobe_sums", "start_skip"]
 
 
 def main():

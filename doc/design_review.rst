@@ -1258,3 +1258,70 @@ read (clock to ``A_DOUT`` up to 6.73 ns at slow) allows about 142 MHz at the
 little margin there, and a larger advance moves margin from the macro
 inputs to the reads. The plan takes this in, and the advance of the layout
 is given in :doc:`integration`, *Clocks*.
+
+Release 1.10
+------------
+
+Four defects of release 1.9 were shown at the ports, each on legal input and
+at both levels (P). Release 1.10 mends each at its cause. The scheduler's
+hold and the combiner's new first pass change the architecture, so their
+rules were worked through the plan's budgets again: the buffer lifetime, the
+record latency, the pass rate and the cycle timing of the locked runs, whose
+port digests stay those of release 1.6 (:doc:`verification`, *Port digests*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - high
+     - A strobe dropped the last entry of a window after path 0's pass, and
+       the partial sums of that window stayed in the memory until the cell's
+       next pass with the last flag, so a later symbol that no strobe cuts
+       carried path 0's share (``fdpch`` user 1 symbol 1).
+     - The first pass taken from each window starts the sums from zero
+       (``pass_new_sum``, a flag per cell that a pass of the head window was
+       taken). The zero write after a record and the clear after a reset
+       went with it.
+     - the run ``strobe_sums`` at both levels and at 36 cycles
+   * - P2
+     - high
+     - Four strobes 60 chips apart with all 96 paths ready at one chip
+       queued 384 passes, the last window's passes read chips that the buffer
+       had overwritten, and later symbols that no strobe cuts came out
+       wrong. With three strobes their records left up to 753 chips late.
+     - The walk takes no chip while the last taken pass became ready 245 or
+       more chips before it, and passes are taken oldest first, so no pass
+       starts more than 245 chips after its ready chip.
+     - the runs ``strobe_storm`` and ``strobe_storm3`` at both levels, the
+       scheduler's assertion ``pass_age`` in every run, and the longest wait
+       in ``make measure``
+   * - P3
+     - medium
+     - Two windows in a row opened past path 0, and the move back into the
+       first slot overwrote the start flag that the core reset had set there,
+       so path 0's first pass filtered an estimate word that software had
+       written.
+     - The boundary work writes a path's flag of the new slot only to set
+       it, and after an empty previous list it writes both slots.
+     - the run ``start_skip`` at both levels and at 36 cycles
+   * - P4
+     - high
+     - A ``CELL_CODES``, ``CELL_TIMING`` or ``CELL_XSTATE`` write waiting in
+       ``DECODE`` behind queued chips survived an APB reset and wrote the
+       register that the reset had cleared.
+     - An APB reset ends an access in ``DECODE`` at once, and neither a
+       register write nor the ``INPUT_WAIT`` write clear acts without the
+       live flag.
+     - ``make check-apb-abort`` at both levels with its fault
+       ``abort_write_survives``, and the sign-off's extra bench
+
+The mend of P3 leaves one case open: a flag kept in the slot that a cell
+enters is not taken by a pass of the list before that is still waiting at
+that move, since the other slot is then in use, and it goes to the path's
+first pass under the new list instead (:doc:`open_items`).

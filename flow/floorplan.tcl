@@ -115,10 +115,10 @@ proc find_macro {pattern} {
 }
 
 set slots {}
-foreach {pattern orientation} {
-  *sbuf_bank0* R0 *sbuf_bank1* MX *sbuf_bank2* R0 *sbuf_bank3* MX
-  *user_state* MX *path_table* MX *psum* R0
-} {
+foreach {pattern orientation} [list \
+  *sbuf_bank0* R0 *sbuf_bank1* MX *sbuf_bank2* R0 *sbuf_bank3* MX \
+  *user_state* MX *path_table* MX *psum* $psum_orientation \
+] {
   set inst [find_macro $pattern]
   set master [$inst getMaster]
   dict set slots $pattern [dict create inst $inst orientation $orientation \

@@ -36,6 +36,7 @@ set core_margin_y 11.34
 set macro_halo 20.0
 set read_channel 90.0
 set table_channel 170.0
+set psum_orientation R0
 set bank_setback 120.0
 set mouth_depth 30.0
 set track_pitch_x 0.48

@@ -277,7 +277,9 @@ def main():
         expected["*sbuf_bank3*"] = (core_right - size["*sbuf_bank3*"][0], expected["*sbuf_bank2*"][1]
                                     - settings["read_channel"] - size["*sbuf_bank3*"][1])
         expected["*psum*"] = (core_left, core_bottom + size["*path_table*"][1] + settings["table_channel"])
-        for pattern, orient in SLOTS:
+        slots = dict(SLOTS)
+        slots["*psum*"] = {"R0": "N", "MX": "FS"}[settings.get("psum_orientation", "R0")]
+        for pattern, orient in slots.items():
             item = macros[found[pattern]]
             location = item["location"]
             result.check(item["orient"] == orient, f"{found[pattern]} orientation",

@@ -120,8 +120,11 @@ repairs of release 1.7 the routed release 1.8 layout of ``fdpch`` had
 998,236 um2 (52.13%), and on an outline scaled by 1.0059 (427 rows, 4,018,524
 um2, over the goal) 1,005,589 um2 (52.15%), since repair varies by several
 thousand um2 from one outline to the next. The layout keeps the goal's
-outline, and the tree stage's repairs hold it under 52% (*Clock tree*): it
-routes with 993,286 um2 (51.98%).
+outline, and the tree stage's repairs hold it under 52% (*Clock tree*):
+release 1.9 routed with 993,286 um2 (51.98%). The mends of release 1.10 add
+about 750 um2 of synthesized cells, and with the scan chains ordered by clock
+net (*Scan*), which removes most hold cells from the scan inputs, it
+routes with 992,856 um2 (51.96%).
 
 ``fdpch480`` got its outline from the rule at its first synthesis, 2,518.08
 um by 1,678.32 um with the notch corner at 1,511.04 um, 922.32 um (438 rows,
@@ -129,9 +132,16 @@ um by 1,678.32 um with the notch corner at 1,511.04 um, 922.32 um (438 rows,
 of the self-test routed at 52.4% on it, at 52.1% scaled by 1.005 and at
 51.8% scaled by 1.006, so the scale 1.006 was taken in release 1.8,
 4,279,841 um2 against its goal of 4,400,000 um2. Laid out at 7.23 ns, the
-release 1.8 netlist routed at 52.04% on it, so release 1.9 scales the L by
+release 1.8 netlist routed at 52.04% on it, so release 1.9 scaled the L by
 1.008 (2,538.24 um by 1,693.44 um, notch corner 1,523.04 um, 929.88 um, 442
-rows, 4,298,357 um2), on which it routes at 51.87%. The macros, pins and
+rows, 4,298,357 um2), on which it routed at 51.87%. The RTL of release 1.10
+routed at 52.04% to 52.26% there, and at 52.06% with the partial-sum strip
+turned, so release 1.10 scales the L by about 1.016 (2,559.36 um by 1,704.78
+um, notch corner 1,536.00 um, 937.44 um, 445 rows, 4,363,146 um2), on which
+it routes at 51.12%. A scale of about 1.011 routed at 52.00%. The repair for
+the 7.23 ns grade and the trees take the routed cells to 1.12 times the
+netlist's, so ``fdpch480`` projects its utilization with a growth factor of
+1.12 instead of the settings' 1.09, which gives 51.1% on this outline. The macros, pins and
 spare groups of both levels follow the new outlines through the scripts'
 queries, and the spare tables were derived again (*Spare cells*).
 
@@ -174,7 +184,16 @@ bottom edge, MX on the top edge.
      - MX
    * - ``*psum*``
      - above the path table, across a 170 um channel
-     - R0
+     - R0 (``fdpch``), MX (``fdpch480``)
+
+The partial-sum strip closes Metal1 to Metal4 over its 784 um, and Metal5
+runs across it, so a net that crosses it goes round its east end. At
+``fdpch480`` its pins face up, toward the combiner that the placer puts above
+it. Turned down, as at ``fdpch``, the nets from the combiner to its pins and
+every clock net with loads on both sides went round: level-2 and level-9
+clock nets that span 300 um routed 1,500 to 1,750 um and read up to 0.27 ns
+of slew at slow (run record 18). ``fdpch`` keeps its released footprint and
+passes the clock check with the strip turned down.
 
 The 120 um between bank 0, bank 1 and the notch edge is the corridor from the
 sample pins to the inner corner. Rows are cut 20 um around every macro, which
@@ -866,8 +885,8 @@ LEFs and Liberty are the kit's.
 
 ``scripts/check_floorplan.py`` holds the placed DEF to this document, to
 ``flow/settings.tcl`` and to the level's settings. It checks the outline, the projected utilization
-(placed cells times the growth factor of the settings plus macros, within 2
-points of the target), every macro's
+(the netlist's placed cells times the level's growth factor, plus macros,
+within one point of the target of 51.5%), every macro's
 slot and orientation, the 20 um keep-out around each macro, the empty notch,
 the edge of every pin, pin and wire layers (signals on Metal1 to Metal5,
 supplies on TopMetal1, nothing on TopMetal2), and the scan chains, traced

@@ -1,9 +1,17 @@
 # outline
 # The L of release 1.6 (2,518.08 by 1,678.32 um, notch corner 1,511.04
-# 922.32) scaled by 1.008 for the 7.23 ns grade. At the release 1.8 scale of
-# 1.006 the layout aimed at 7.23 ns routed at 52.04%.
-set die_size {2538.24 1693.44}
-set die_notch_corner {1523.04 929.88}
+# 922.32) scaled by about 1.016 and snapped to the site and row grid. At the
+# release 1.9 scale of 1.008 the layouts of release 1.10's RTL routed at
+# 52.04% to 52.26%, and with the partial-sum memory turned at 52.06%. A scale
+# of about 1.011 routed at 52.00%.
+set die_size {2559.36 1704.78}
+set die_notch_corner {1536.00 937.44}
+
+# growth of the netlist's cells to the routed layout
+# The repair for the 7.23 ns grade and the trees take the routed cells of
+# release 1.10 to 1.12 times the netlist's (1,115,613 against 995,393 um2),
+# over the 1.09 of the settings.
+set growth_after_scan 1.12
 
 # spare groups of the released layout, as its committed table gives them
 set spare_table [file join [file dirname $flow_dir] doc integration spares_fdpch480.csv]
@@ -39,10 +47,17 @@ set place_setup_goal 0.0
 set macro_clock_advance 1.2
 set macro_clock_tolerance 0.08
 
-# wider wires on every inner net of the clock trees
-# With the default rule on the upper half of the levels alone, a level-7
-# net of 250 um read 151.0 ps at the typical corner at a leaf buffer's input,
-# over the 150 ps that the clock check holds at every tree pin. With the
-# rule on every net between tree buffers it reads 146.3 ps, and the layout
-# keeps its cells.
-set clock_tree_ndr full
+# wider wires on the upper half of the clock trees' levels, the builder's default
+# Release 1.9 put the rule on every inner net to bring one net that crossed
+# the partial-sum strip to 146.3 ps at typical. With the strip's pins turned
+# up no tree net crosses it, and on the same outline the rule on every net
+# read 191.7 ps at slow and 145.8 ps at typical against 171.8 ps and 124.7 ps
+# with the default, since the wider spacing takes more tracks near the macros.
+set clock_tree_ndr half
+
+# partial-sum memory with its pins on its top edge, toward the combiner
+# Its strip closes Metal1 to Metal4 over 784 um, so every net from the
+# combiner above it to pins on its lower edge, and every clock net with loads
+# on both sides, went round its east end: level-2 and level-9 clock nets of
+# 300 um spans routed 1,500 to 1,750 um and broke the clock slew limit.
+set psum_orientation MX

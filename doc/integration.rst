@@ -15,11 +15,8 @@ the block's supply pins are its TopMetal1 straps. Nothing of either block is
 drawn on TopMetal2, which belongs to the chip. The two top cells have their
 own names, so both products can stand on one chip.
 
-The tables of ``fdpch`` come from the views of its release 1.8 layout,
-signed off in run record 16, which release 1.9 keeps unchanged. Those of
-``fdpch480`` come from the views of its release 1.9 layout in the recorded
-run of run record 17 (commit ``7877d61``), and ``fdpch``'s tables of that
-run equal release 1.8's. The tables are written by ``make views
+The tables of both products come from the views of their release 1.10
+layouts in the recorded run of run record 18. The tables are written by ``make views
 LEVEL=fdpch`` or ``LEVEL=fdpch480`` and copied into ``doc/integration/LEVEL``
 by ``make integration-tables``, so they are regenerated from any later
 layout. Figures in the text name their layout or run.
@@ -36,20 +33,20 @@ Products and databases
      - ``clk_core``
      - Die (um)
      - Database
-   * - ``fdpch480``, release 1.9
+   * - ``fdpch480``, release 1.10
      - ``fdpch480``
      - 0 to 479
      - 115.2 MHz and 138.24 MHz
-     - 2,538.24 by 1,693.44
-     - the release 1.9 layout, rebuilt by ``make signoff``
-   * - ``fdpch``, release 1.9
+     - 2,559.36 by 1,704.78
+     - the release 1.10 layout, rebuilt by ``make signoff``
+   * - ``fdpch``, release 1.10
      - ``fdpch``
      - 0 to 239
      - 115.2 MHz
      - 2,449.44 by 1,632.96
-     - the release 1.8 layout on its scaled L, the base of the next
-       full-mask set of the 240-handset die, rebuilt by ``make signoff``
-       with a synthesized netlist and routed DEF equal to release 1.8's
+     - the release 1.10 layout on release 1.8's footprint, the base of the
+       next full-mask set of the 240-handset die, rebuilt by ``make
+       signoff``
    * - ``fdpch`` in the fab, release 1.5
      - ``fdpch``
      - 0 to 239 (and the erratum below)
@@ -219,12 +216,32 @@ to 511 did not change. The same bench on the release 1.6 sources got
 ``pslverr`` at 0x2F00 and 0x3DF0. Only the RTL was simulated, not the
 netlist of the die.
 
-``fdpch`` at release 1.9
-------------------------
+Release 1.10 at the ports
+-------------------------
 
-- The layout is that of release 1.8. Release 1.9 leaves its synthesized
-  netlist and settings as they were, and its routed DEF equals release
-  1.8's.
+Release 1.10 mends four behaviours of release 1.9 at both products
+(:doc:`design_review`, *Release 1.10*). What the chip sees:
+
+- After a frame strobe that moves the frame position, the records of the
+  symbols that it cuts are undefined, and every other record is exact. A
+  window that the strobe closes before its last pass gives no record.
+- No pass starts more than 245 chips after its ready chip. After repeated
+  strobes under full load the block holds ``s_axis_samp_tready`` low until
+  the oldest waiting pass has started. Steady operation never meets the
+  wait.
+- An APB reset ends a cell register write that waits behind queued chips,
+  as it ends every other transfer.
+- A path's start flag is no longer lost when two windows in a row open past
+  the path.
+
+Both products have new synthesized netlists and layouts, so the chip takes
+every view of release 1.10 whole. ``fdpch`` keeps release 1.8's footprint.
+
+``fdpch`` at release 1.10
+-------------------------
+
+- The layout is new, on release 1.8's outline and with release 1.8's pin
+  places, and its synthesized netlist is that of the mended RTL.
 - The outline is release 1.2's L scaled by 1.0035 in both directions: 2,449.44
   by 1,632.96 um with the notch corner at 1,469.76, 899.64 um, a bounding
   box of 3,999,838 um2 against the die-area goal of 4,000,000 um2. It is
@@ -247,17 +264,17 @@ netlist of the die.
    :file: integration/fdpch/spare_groups.csv
    :header-rows: 1
 
-``fdpch480`` at release 1.9
----------------------------
+``fdpch480`` at release 1.10
+----------------------------
 
-- The outline is release 1.6's L scaled by 1.008: 2,538.24 by 1,693.44 um
-  with the notch corner at 1,523.04, 929.88 um, a bounding box of 4,298,357
-  um2 against the die-area goal of 4,400,000 um2. Release 1.8's outline
-  (scale 1.006) was too small for the repair at 7.23 ns, which routed at
-  52.04% on it. The macros, read channels and pin edges follow ``fdpch``'s,
-  and the pins keep the same order on each edge. The abstract, GDS, netlist,
-  parasitics and every timing model are new, so the chip takes the release
-  1.9 views of ``fdpch480`` whole.
+- The outline is release 1.6's L scaled by about 1.016: 2,559.36 by 1,704.78
+  um with the notch corner at 1,536.00, 937.44 um, a bounding box of
+  4,363,146 um2 against the die-area goal of 4,400,000 um2. Release 1.9's
+  outline (scale 1.008) routed release 1.10's RTL at 52.04% to 52.26%. The
+  partial-sum memory has its pins on its top edge, toward the combiner
+  (:doc:`flow`, *Macros*). The other macros, the read channels and the pin
+  edges follow ``fdpch``'s, and the pins keep the same order on each edge.
+  The abstract, GDS, netlist, parasitics and every timing model are new.
 - Its 26 spare cell groups, derived again on the new outline, are listed as
   ``fdpch``'s.
 

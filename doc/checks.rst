@@ -97,8 +97,13 @@ Limits
      - RTL, ``tests/cases_fast``
    * - ``check-netlist-digest`` (``fdpch``)
      - sha256 of the synthesized netlist
-     - equal to release 1.8's, ``flow/levels/fdpch.netlist.sha256``
+     - equal to the committed digest, ``flow/levels/fdpch.netlist.sha256``
      - synthesized netlist
+   * - ``check-apb-abort``
+     - ``abort_mismatches``, ``abort_cut_waiting``
+     - 0 mismatches, at least three quarters of the rounds cut while their
+       write waits
+     - RTL
    * - ``check-mbist-faults``
      - ``model_mismatches``, ``mbist_faults_missed``
      - 0, and a clean self-test with every fail bit clear
@@ -695,15 +700,15 @@ Netlist digest
 --------------
 
 ``make check-netlist-digest LEVEL=fdpch`` compares the sha256 of
-``fdpch``'s synthesized netlist with that of release 1.8, which
-``flow/levels/fdpch.netlist.sha256`` keeps. Every change of release 1.9 is
-generated for five channels alone or set in ``fdpch480``'s own settings, so
-``fdpch``'s netlist must not move, and with it its layout and its room of
-about 640 um2 under 52%. CI runs the check after synthesis, and ``make
+``fdpch``'s synthesized netlist with the committed digest in
+``flow/levels/fdpch.netlist.sha256``, written with ``sha256sum`` from the
+netlist of release 1.10's RTL. A change of the flow, the settings or the
+tools that moves ``fdpch``'s netlist, and with it its layout and its room
+under 52%, is seen there. CI runs the check after synthesis, and ``make
 signoff`` among ``fdpch``'s own checks. A netlist with one comment line
-appended failed with ``FAIL: build/fdpch/synth/fdpch.v has sha256
-ca182c2b..., release 1.8 had 694585a6...``, and the planted fault
-``netlist_changed`` does the same in the sign-off's copy.
+appended fails with ``FAIL: build/fdpch/synth/fdpch.v has sha256 ..., the
+committed digest is 5761e936...``, and the planted fault ``netlist_changed``
+does the same in the sign-off's copy.
 
 Layout digest
 -------------

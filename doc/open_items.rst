@@ -1,21 +1,14 @@
-Open items
-==========
-
-Release 1.9 adds the 138.24 MHz grade ``func_fast`` to ``fdpch480`` on one
-layout with its 115.2 MHz mode, with the RTL of release 1.8 and ``fdpch``'s
-release 1.8 layout. Its recorded run on a clean checkout signed off both
-levels with every check of the sign-off and every project check: both
-modes' setup, hold, power and die-area goals, the 36-cycle run of
-``fdpch480``, the memory self-test with 352 of 352 planted macro faults
-found, every output port equal to release 1.6 over the release 1.7 part of
-every testbench run, scan shift, chain balance, unknown outputs on the RTL,
-the synthesized and the final netlist, utilization, hold cells, off-list
-cells, TopMetal2, clock slew at every tree pin in every mode, exact
-``INPUT_WAIT`` reads, spare cells against their tables, the trial
-metal-only change with its mask list, the footprint of ``fdpch`` against
-the release 1.8 abstract and its netlist against release 1.8's (run record
-17). ``signoff/pending`` is empty. The main bench time alone missed its
-target.
+Release 1.10 mends four defects of release 1.9 that were shown at the ports
+(:doc:`design_review`, *Release 1.10*): partial sums of a window that a
+strobe cut reached a later symbol, repeated strobes queued passes beyond
+the buffer and the record latency, a start flag was lost when two windows
+skipped its path, and a held cell register write survived an APB reset.
+Both levels were laid out again, ``fdpch`` on release 1.8's footprint and
+``fdpch480`` on a larger L with the partial-sum memory turned (run record
+18).
+Its recorded run on a clean checkout signed off both levels with every check
+of the sign-off and every project check (run record 18). ``signoff/pending``
+is empty. The main bench time of ``fdpch480`` alone missed its target.
 
 The items below are margins, limits of the checks and known behaviour.
 None of them is a failed check.
@@ -24,50 +17,96 @@ Main bench time
 ---------------
 
 The sign-off asks the main bench to finish all its runs in under 40 s. The
-recorded run of release 1.9 measured 44.2 s at ``fdpch`` and 45.3 s at
-``fdpch480``, and its release run 41.1 s and 42.4 s, with both levels
-signed off side by side. The figure is the
-runs' CPU time added up and follows the machine's load: ``fdpch480``'s bench
-has not changed since release 1.8, whose recorded run read 33.8 s, and the
-same benches took 37.3 s and 37.9 s alone. ``fdpch``'s bench gained the run
-``cell4_change`` (1.5 s) in release 1.9. The sign-off runs of release 1.8
-ranged from 31.6 s to 37.4 s (run records 16 and 17).
+recorded run of release 1.10 measured 38.8 s at ``fdpch`` and 42.4 s at
+``fdpch480``, with both levels signed off side by side. The figure is the
+runs' CPU time added up and follows the machine's load: release 1.9's
+recorded run read 44.2 s and 45.3 s and its release run 41.1 s and 42.4 s,
+and the same benches took 37.3 s and 37.9 s alone then (run records 17 and
+18).
 
 Power at 138.24 MHz
 -------------------
 
-At 138.24 MHz ``fdpch480`` draws 32.23 mW by the project's estimate, 3.30 mW
+At 138.24 MHz ``fdpch480`` draws 32.38 mW by the project's estimate, 3.31 mW
 more than at 115.2 MHz, against the plan's 1.5 to 2.5 mW. The plan counted
 the clock trees alone, about 6 mW, while the nets that toggle at the clock's
 rate carry about 16.5 mW with the clock pins of every ungated flop and of the
 macros. The estimate scales those nets of the sign-off's 115.2 MHz run by
 8.68/7.23 and keeps every other net's rate. No run at 7.23 ns was simulated
 for power, and the grade has no power goal (:doc:`integration`, *Power
-budget*, run record 17).
+budget*, run records 17 and 18).
 
 36-cycle check
 --------------
 
-``make check-fast-grade`` runs 19 of the cases at 36 cycles a chip. It
+``make check-fast-grade`` runs 21 of the cases at 36 cycles a chip. It
 leaves out ``hold_write``, whose race the generator cannot reach at 36
-cycles (18 passes wait, 24 are needed), and the cases that are counted in
-records, symbols or ``pclk`` cycles rather than timed against the chip. It
-tells a case written at 30 cycles only by its origin line, since the
-expected records do not depend on the beat. The generator's APB figures (16
-cycles an access, 7 to a write's completion) were measured at 8.68 ns, so
-two cases may land their writes a cycle or two from their estimate
-(:doc:`verification`, *Faster grade*).
+cycles (18 passes wait, 24 are needed), the storm cases, whose latency
+figure counts the records of cut symbols (750 chips at 36 cycles in
+``strobe_storm``), and the cases that are counted in records, symbols or
+``pclk`` cycles rather than timed against the chip. It tells a case written
+at 30 cycles only by its origin line, since the expected records do not
+depend on the beat. The generator's APB figures (16 cycles an access, 7 to
+a write's completion) were measured at 8.68 ns, so two cases may land their
+writes a cycle or two from their estimate (:doc:`verification`, *Faster
+grade*).
 
 Utilization room of ``fdpch``
 -----------------------------
 
-``fdpch`` routes at 51.98%, 0.02 point (about 640 um2) under the 52% limit,
-on the largest L within its die-area goal of 4,000,000 um2. It reached that
-figure only after placement and the tree stage stopped rebuilding gates and
-the tree stage's setup margin was cut to 0.7 ns. The repair varies by a few
-thousand um2 from one run to the next, and a margin of 0.6 ns routed at
-52.003%. A change that adds cells must use the spares or a new outline
-(run record 16, *Layout*, and :doc:`flow`, *Sizing*).
+``fdpch`` routes at 51.96%, about 1,300 um2 under the 52% limit, on the
+largest L of its proportions within its die-area goal of 4,000,000 um2,
+which is also the footprint of release 1.8. The mends of release 1.10 add
+about 750 um2 of synthesized cells. The first layouts of the mended RTL
+routed at 52.09% and 52.24%, because their hold cells rose to 1.39% of the
+cell area, most of them on scan inputs between flops behind different
+clock gates. Stitching each strip's flops by clock net and taking out the
+combiner's clear, which the mend made redundant, brought it to 51.96%. The
+repair still varies by a few thousand um2 from one netlist to the next, so a
+change that adds cells must use the spares or look for room in the repairs
+(run record 18, *Layout*).
+
+Outline of ``fdpch480``
+-----------------------
+
+``fdpch480`` routes at 51.12% on an L scaled by about 1.016 from release
+1.6's, 4,363,146 um2 against its goal of 4,400,000 um2. At release 1.9's
+scale of 1.008 the mended RTL routed at 52.04% to 52.26%, and at about 1.011
+at 52.00%. The floorplan check projects 51.1% with the growth of 1.12 that
+this level's layouts show, against the 1.09 that the settings give ``fdpch``
+(run record 18).
+
+Record latency in the storm runs
+--------------------------------
+
+``strobe_storm`` and ``strobe_storm3`` print ``record_latency_chips`` 930
+and 783 (931 and 784 at five channels), over 640, because the testbench
+counts every matched record. The records over 640 are those of the symbols
+that the strobes cut, which wait behind up to four windows of 96 passes and
+which the specification leaves undefined. Their certain records leave
+within 610 chips, measured with a copy of the testbench that printed each
+record's latency. The extra benches give no figure to the sign-off's goals,
+and the 36-cycle check leaves the two cases out for this reason
+(:doc:`verification`, *Runs*).
+
+Start flag kept across a move
+-----------------------------
+
+The boundary work keeps a start flag that the slot being entered still
+holds. If the list before has a pass of that path still waiting at the move,
+that pass does not take the kept flag, since the other slot is then in use,
+and the path's first pass under the new list takes it instead. The rule of
+*Scheduling* gives the flag to the earlier pass. This needs a window that
+skipped the path two moves before and a pass of it ready late in the
+window between, and no run of the testbench shows it (:doc:`spec`, *Start flags*).
+
+Cut register writes
+-------------------
+
+``make check-apb-abort`` judges the registers after an APB reset that cuts a
+held write, not the records, so that no later boundary takes the aborted
+value is shown only through the cleared registers (:doc:`verification`,
+*Cut register writes*).
 
 Power of ``fdpch`` against the plan
 -----------------------------------

@@ -80,3 +80,14 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 17_release_1_9_record,7877d61,SIGNOFF PASS fdpch and fdpch480 recorded from a clean checkout,1.013 / 0.671 (func_fast; func 1.616),0,0.109 / 0.085 (fast),0,0,993286 / 1113463,make signoff --record; 30 checks each; own checks of both passed; fdpch480 28.92 mW (32.23 mW at 138.24 MHz); 51.86%; 71 min
 17_release_1_9,8dbd634,released (SIGNOFF PASS with --release) fdpch and fdpch480 from a clean checkout,1.013 / 0.671 (func_fast; func 1.616),0,0.109 / 0.085 (fast),0,0,993286 / 1113463,make signoff --release; fdpch 31 checks and 43 faults and record 18 of 18; fdpch480 31 checks and 44 faults and record 20 of 20; own checks of both passed; mutants 29 of 30 and 18 of 20 / 28 of 30 and 17 of 20; 58 min
 17_release_1_9_ci,8dbd634,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run; both levels; fdpch netlist digest equal to release 1.8; 16 min
+18_fdpch_mended_first,c078de9 with the first form of the scheduler (start flag copy and stamp register),routed fdpch,0.850,0,0.069 (fast),0,n/a,996920,52.09%; hold cells 1.39% in the next form
+18_fdpch_scan_by_clock,fde2414 (scan chains by clock net) before the combiner clear was taken out,routed fdpch,0.842,0,0.078 (fast),0,n/a,995469,52.04%; 124 hold chains on scan inputs against 459
+18_fdpch_final,41599a1,routed fdpch,0.822,0,0.095 (fast),0,n/a,992856,51.96%; hold cells 0.63%; flow figures
+18_fdpch480_scale_1_008,e86c67f on release 1.9's outline,routed fdpch480,0.077 (func_fast),0,0.081 (fast),0,n/a,1127180,52.26%; psum read through a max-cap buffer
+18_fdpch480_scale_1_016_full,e86c67f on an L scaled by about 1.016 with the tree rule on every inner net,routed fdpch480,0.786 (func_fast),0,0.090 (fast),0,n/a,1115232,51.1%; clock slew 267.2 ps slow and 211.9 ps typical over the limits
+18_fdpch480_scale_1_016_half,the same with the default tree rule,routed fdpch480,0.544 (func_fast),0,0.084 (fast),0,n/a,1113454,51.1%; one pin at 165.9 ps typical
+18_fdpch480_psum_turned_1_008,the same with the partial-sum memory turned on release 1.9's outline,routed fdpch480,0.769 (func_fast),0,0.074 (fast),0,n/a,1120151,52.06%; clock slew 171.8 and 124.7 ps
+18_fdpch480_psum_turned_1_011,the same on an L scaled by about 1.011,routed fdpch480,0.700 (func_fast),0,0.082 (fast),0,n/a,1128992,52.00% (over 52%)
+18_fdpch480_final,41599a1 (partial sums turned; scale about 1.016),routed fdpch480,0.749 (func_fast),0,0.092 (fast),0,n/a,1115613,51.12%; hold cells 0.29%; clock slew 173.5 and 128.6 ps; flow figures
+18_release_1_10_ci,28e2a92,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run; both levels
+18_release_1_10_record,41599a1,SIGNOFF PASS fdpch and fdpch480 recorded from a clean checkout,1.036 / 0.680 (func_fast; func 1.550),0,0.064 (shift) / 0.113 (fast),0,0,992856 / 1115613,make signoff --record; 30 checks each; own checks of both passed; fdpch480 29.07 mW (32.38 mW at 138.24 MHz); 51.12% and 51.96%; 64 min

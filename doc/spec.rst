@@ -66,7 +66,12 @@ through the macros' BIST pins at ``clk_core`` and gives each macro's result in
 three new registers. No port is added, and until a test is started the
 ports behave as in release 1.7 (:doc:`interface`, *Memory self-test*).
 Release 1.9 adds that grade, on the same layout as 115.2 MHz and with the
-RTL of release 1.8.
+RTL of release 1.8. Release 1.10 mends four behaviours at the ports: a
+window cut by a strobe no longer leaves its partial sums to a later symbol,
+no pass starts more than 245 chips after its ready chip, a path's start flag
+survives two windows that skip the path, and an APB reset ends a held cell
+register write (see *Combining*, *Chip events*, *Start flags* and
+:doc:`interface`, *Resets*).
 
 Ports, registers, the record format and the outcome of conflicting requests
 are given in :doc:`interface`. This document gives the function, the

@@ -1314,8 +1314,9 @@ default). These figures follow it:
   transfer
 
 The generator's case checks passed for every case written. At 30 cycles the
-generator writes all 33 cases of ``tests/cases`` and all 17 of
-``tests/cases/five_channels`` again byte for byte.
+generator writes the 38 cases of ``tests/cases`` and the 21 of
+``tests/cases/five_channels`` as they are committed (run record 18 lists
+the strobe cases whose records of cut symbols changed in release 1.10).
 
 ``model/gen_cases.py --channels 5 --beat-cycles 36`` writes the cases below
 to ``tests/cases_fast``. They are the cases whose races and sweeps are timed
@@ -1352,6 +1353,9 @@ against the chip period.
    * - ``event_resets``, ``event_held``
      - reads cut by resets in each of the first 16 cycles of a transfer, and
        reads while the walk is held
+   * - ``strobe_sums``, ``start_skip``
+     - the window cut between path 0's and path 1's pass, and the two windows
+       opened past path 0, timed in chips from the boundary
 
 The other cases are left out for the following reasons.
 
@@ -1365,6 +1369,10 @@ The other cases are left out for the following reasons.
      - at 36 cycles only 18 passes wait at its second strobe, where its check
        asks for 24, so the generator refuses it and the held chip event would
        not meet queued passes
+   * - ``strobe_storm``, ``strobe_storm3``
+     - the check holds each case's latency figure to 640 chips, and the
+       testbench counts there the records of the symbols that the strobes
+       cut, 750 chips in ``strobe_storm`` at 36 cycles
    * - ``backpressure``, ``dropped_read``, ``sir``, ``sir_cadence``
      - holds, drops and filter results are counted in records and symbols.
        The slow sink takes a record per chip period in the copy too, and the

@@ -6,9 +6,10 @@ skipped its path, and a held cell register write survived an APB reset.
 Both levels were laid out again, ``fdpch`` on release 1.8's footprint and
 ``fdpch480`` on a larger L with the partial-sum memory turned (run record
 18).
-Its recorded run on a clean checkout signed off both levels with every check
-of the sign-off and every project check (run record 18). ``signoff/pending``
-is empty. The main bench time of ``fdpch480`` alone missed its target.
+Its recorded run and its release run on clean checkouts signed off both
+levels with every check of the sign-off and every project check, the release
+run with every planted fault (run record 18). ``signoff/pending`` is empty.
+The main bench time of ``fdpch480`` missed its target in the recorded run.
 
 The items below are margins, limits of the checks and known behaviour.
 None of them is a failed check.
@@ -18,7 +19,8 @@ Main bench time
 
 The sign-off asks the main bench to finish all its runs in under 40 s. The
 recorded run of release 1.10 measured 38.8 s at ``fdpch`` and 42.4 s at
-``fdpch480``, with both levels signed off side by side. The figure is the
+``fdpch480``, and its release run 37.2 s and 39.7 s, with both levels signed
+off side by side. The figure is the
 runs' CPU time added up and follows the machine's load: release 1.9's
 recorded run read 44.2 s and 45.3 s and its release run 41.1 s and 42.4 s,
 and the same benches took 37.3 s and 37.9 s alone then (run records 17 and

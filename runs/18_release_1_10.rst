@@ -276,6 +276,24 @@ Every own check of both levels passed. CI passed on a clean checkout of
 ``28e2a92``, whose sources are those of the recorded commit, with an empty
 HOME.
 
+On a clean checkout of ``ae7a60c``, which adds the record, the pictures, the
+integration tables and the documents, ``make signoff
+SIGNOFF_FLAGS=--release`` ran in 49 minutes:
+
+.. code-block:: text
+
+   fdpch     PASS  faults       44 of 44 items passed
+             PASS  record       18 of 18 items passed
+   SIGNOFF PASS fdpch: 31 passed; not applicable: frozen, rebuilt, levels
+   fdpch480  PASS  goals        8 of 8 items passed
+             PASS  faults       45 of 45 items passed
+             PASS  record       20 of 20 items passed
+   SIGNOFF PASS fdpch480: 31 passed; not applicable: frozen, rebuilt, levels
+
+Every own check of both levels passed again, and the main benches took
+37.2 s and 39.7 s. CI passed on a clean checkout of ``ae7a60c`` with an
+empty HOME. Release 1.10 is ``ae7a60c``.
+
 .. list-table::
    :header-rows: 1
 
@@ -351,4 +369,4 @@ Not checked or open
 - ``apb_abort_tb`` judges the registers, not the records.
 - The variant of the first defect with an APB reset in place of the ``PATH``
   writes was not run.
-- The main bench time of ``fdpch480`` missed 40 s.
+- The main bench time of ``fdpch480`` missed 40 s in the recorded run (42.4 s), not in the release run (39.7 s).

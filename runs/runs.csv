@@ -91,3 +91,5 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 18_fdpch480_final,41599a1 (partial sums turned; scale about 1.016),routed fdpch480,0.749 (func_fast),0,0.092 (fast),0,n/a,1115613,51.12%; hold cells 0.29%; clock slew 173.5 and 128.6 ps; flow figures
 18_release_1_10_ci,28e2a92,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run; both levels
 18_release_1_10_record,41599a1,SIGNOFF PASS fdpch and fdpch480 recorded from a clean checkout,1.036 / 0.680 (func_fast; func 1.550),0,0.064 (shift) / 0.113 (fast),0,0,992856 / 1115613,make signoff --record; 30 checks each; own checks of both passed; fdpch480 29.07 mW (32.38 mW at 138.24 MHz); 51.12% and 51.96%; 64 min
+18_release_1_10,ae7a60c,released (SIGNOFF PASS with --release) fdpch and fdpch480 from a clean checkout,1.036 / 0.680 (func_fast; func 1.550),0,0.064 (shift) / 0.113 (fast),0,0,992856 / 1115613,make signoff --release; fdpch 31 checks and 44 faults and record 18 of 18; fdpch480 31 checks and 45 faults and record 20 of 20; own checks of both passed; 49 min
+18_release_1_10_ci,ae7a60c,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run; both levels

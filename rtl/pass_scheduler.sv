@@ -253,13 +253,33 @@ module pass_scheduler #(
   always_ff @(posedge clk) begin
     if (walk_start) begin
       walk_frame_pos <= event_frame_pos;
-      walk_jump <= event_jump;
       walk_count <= chip_count;
     end
     if (walk_end) begin
       done_count <= walk_count;
     end
   end
+
+  // age of a chip: chips since the last phase jump, 255 for 255 or more. Every jump lands on frame position 0, so
+  // the age is the frame position from a jump until the position reaches 255. A pass whose ready chip is younger
+  // than 255 reads chips on both sides of the jump, so its symbol is cut, and it is not run
+  logic       walk_young;
+  logic       previous_young;
+  logic [7:0] walk_age;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_jump <= 1'b0;
+      walk_young <= 1'b0;
+      previous_young <= 1'b0;
+    end else if (walk_start) begin
+      walk_jump <= event_jump;
+      walk_young <= event_jump | (walk_young & (event_frame_pos < 16'd255));
+      previous_young <= walk_young;
+    end
+  end
+
+  assign walk_age = walk_young ? walk_frame_pos[7:0] : 8'd255;
 
   // read stage
   logic read_clk;
@@ -329,6 +349,24 @@ module pass_scheduler #(
   assign tail = read_head + read_filled[1:0];
   assign newest = tail - 2'd1;
 
+  // a window takes only the entries whose chips all follow the last jump. One that closes with none left in it
+  // gives its place to the window that opens, unless it is the head
+  logic [8:0] uncut_low;
+  logic       all_cut;
+  logic [7:0] new_uncut_low;
+  logic       closing_cut;
+  logic [7:0] closing_high;
+  logic       replace_window;
+  logic [1:0] open_index;
+
+  assign uncut_low = {1'b0, new_low} + {1'b0, ~walk_age};
+  assign all_cut = uncut_low[8];
+  assign new_uncut_low = all_cut ? 8'd255 : uncut_low[7:0];
+  assign closing_cut = previous_young;
+  assign closing_high = (closing_cut & (&read_position)) ? 8'd254 : read_position;
+  assign replace_window = closing_cut & (read_filled > 3'd1);
+  assign open_index = replace_window ? newest : tail;
+
   always_comb begin
     for (int w = 0; w < WINDOWS; w++) begin
       read_live[w] = {1'b0, 2'(w) - read_head} < read_filled;
@@ -339,7 +377,7 @@ module pass_scheduler #(
 
   // a cell that cannot take a new window holds the walk: all windows live, or a move into a slot still in use
   assign stall = read_valid & new_window
-               & ((read_filled == 3'(WINDOWS)) | (change & (other_slot_live | write_work_pending)));
+               & (((read_filled == 3'(WINDOWS)) & ~replace_window) | (change & (other_slot_live | write_work_pending)));
   assign write_go = read_valid & ~stall;
   assign open_window = write_go & new_window;
   assign take_boundary = write_go & boundary;
@@ -350,8 +388,13 @@ module pass_scheduler #(
   assign path_hold = work_pending;
 
   logic [11:0] new_base;
+  logic [11:0] open_base;
 
   assign new_base = walk_count - 12'(new_low);
+
+  // a window whose every entry is cut keeps none at 255 either: its stamps move 1,024 chips later, so that such an
+  // entry is not ready before the window closes below it
+  assign open_base = {new_base[11] ^ (new_base[10] & all_cut), new_base[10] ^ all_cut, new_base[9:0]};
 
   // engines that meet the walk
   logic [CELLS-1:0] walk_touch;
@@ -378,6 +421,8 @@ module pass_scheduler #(
   logic [7:0]       load_symbol;
   logic             load_window_slot;
   logic [CELLS-1:0] need_set;
+  logic [CELLS-1:0] carry_drop;
+  logic             carry_write;
   logic [CELLS-1:0] work_done;
   logic [3:0]       work_cell;
   logic [3:0]       work_count;
@@ -385,7 +430,7 @@ module pass_scheduler #(
   assign walk_touch = (walk_reading ? cell_bit(walk_index) : '0) | write_cell;
   assign take_cell = take ? cell_bit(best_cell) : '0;
   assign load_cell_bit = cell_bit(load_cell);
-  assign need_set = (open_window ? write_cell : '0) | take_cell | work_done;
+  assign need_set = (open_window ? write_cell : '0) | take_cell | work_done | carry_drop;
   assign wake = loader_pop | (|work_done);
 
   // per-cell registers, written from the shared buses
@@ -500,28 +545,28 @@ module pass_scheduler #(
 
       clock_gate u_open_gate (
         .clk         (clk),
-        .enable      (open_window & write_cell[c] & (tail == 2'(w))),
+        .enable      (open_window & write_cell[c] & (open_index == 2'(w))),
         .test_enable (test_enable),
         .gated_clk   (open_clk)
       );
 
       clock_gate u_close_gate (
         .clk         (clk),
-        .enable      (open_window & write_cell[c] & (read_filled != 3'd0) & (newest == 2'(w))),
+        .enable      (open_window & write_cell[c] & (read_filled != 3'd0) & ~replace_window & (newest == 2'(w))),
         .test_enable (test_enable),
         .gated_clk   (close_clk)
       );
 
       always_ff @(posedge open_clk) begin
-        base <= new_base;
+        base <= open_base;
         symbol <= new_symbol;
-        low <= new_low;
+        low <= new_uncut_low;
         window_slot_bit <= new_slot;
       end
 
       // the window that was open ends at the last position that it saw, 255 at a boundary
       always_ff @(posedge close_clk) begin
-        high <= read_position;
+        high <= closing_high;
       end
 
       assign window_base[c][w] = base;
@@ -552,7 +597,7 @@ module pass_scheduler #(
         head[c] <= '0;
         filled[c] <= '0;
       end else if (open_window & write_cell[c]) begin
-        filled[c] <= read_filled + 3'd1;
+        filled[c] <= replace_window ? read_filled : read_filled + 3'd1;
       end else if (pop_here) begin
         head[c] <= load_head + 2'd1;
         filled[c] <= load_filled - 3'd1;
@@ -629,7 +674,7 @@ module pass_scheduler #(
         need[c] <= 1'b0;
         pointer[c] <= '0;
       end else begin
-        if ((open_window & write_cell[c]) | take_cell[c]) begin
+        if ((open_window & write_cell[c]) | take_cell[c] | carry_drop[c]) begin
           offer_valid[c] <= 1'b0;
         end else if (loader_load & load_cell_bit[c]) begin
           offer_valid[c] <= 1'b1;
@@ -692,6 +737,7 @@ module pass_scheduler #(
   logic        flag_arrival;
   logic [2:0]  load_path;
   logic        load_opened;
+  logic        load_carried;
   logic [7:0]  entry_position;
   logic [11:0] head_base;
   logic [7:0]  head_low;
@@ -730,6 +776,7 @@ module pass_scheduler #(
   assign load_exhausted = load_pointer >= load_count;
   assign load_closed = load_filled > 3'd1;
   assign load_opened = open_window & write_cell[load_cell];
+  assign load_carried = carry_write & (work_cell == load_cell);
   assign load_arrival = (load_state == LOAD_WAIT) & return_offer;
   assign flag_arrival = (load_state == FLAG_WAIT) & return_offer;
 
@@ -766,7 +813,7 @@ module pass_scheduler #(
         loader_pop = 1'b1;
       end
     end
-    if (load_arrival & ~load_stale & ~load_opened) begin
+    if (load_arrival & ~load_stale & ~load_opened & ~load_carried) begin
       if (entry_position < head_low) begin
         loader_skip = 1'b1;
       end else if (load_closed & (entry_position > head_high)) begin
@@ -775,7 +822,7 @@ module pass_scheduler #(
         loader_entry = 1'b1;
       end
     end
-    if (flag_arrival & ~load_stale & ~load_opened) begin
+    if (flag_arrival & ~load_stale & ~load_opened & ~load_carried) begin
       loader_load = 1'b1;
     end
   end
@@ -821,7 +868,7 @@ module pass_scheduler #(
       endcase
       if (load_pick) begin
         load_stale <= 1'b0;
-      end else if (load_opened) begin
+      end else if (load_opened | load_carried) begin
         load_stale <= 1'b1;
       end
     end
@@ -850,7 +897,7 @@ module pass_scheduler #(
   logic [11:0] gate_lead;
   logic        loading;
 
-  assign offer_event = loader_load | open_window | take;
+  assign offer_event = loader_load | open_window | take | carry_write;
   assign pick_stands = scan_finished & best_valid & ~offers_changed;
   assign scan_begin = ~scan_active & (offers_changed | ((time_moved | backlog_hold) & ~pick_stands));
 
@@ -914,7 +961,10 @@ module pass_scheduler #(
   // a cell still loading may hold an older pass, and the walk's write of the picked cell goes first. the flag
   // clear of the pass before must have reached the table
   assign loading = (|need) | (load_state != LOAD_IDLE);
-  assign take = pick_stands & ~loading & ~clear_pending & (~pass_valid | pass_ready) & ~write_cell[best_cell];
+  logic carry_wait;
+
+  assign take = pick_stands & ~loading & ~clear_pending & (~pass_valid | pass_ready) & ~write_cell[best_cell]
+              & ~carry_wait;
   assign take_slot = offer_slot[best_cell];
 
   // passes are taken oldest first, so the last taken pass is never newer than a waiting ready one. Its age counts
@@ -967,6 +1017,10 @@ module pass_scheduler #(
 
   assign other_free = ~(|(best_live & (take_slot ? ~window_slot[best_cell] : window_slot[best_cell])));
   assign taken_start = offer_flags[best_cell][0] | (offer_flags[best_cell][1] & other_free);
+
+  // a pass of the list before a move whose path has a flag in the new slot waits until the boundary work has
+  // carried that flag into the pass's own slot and the offer has been read again
+  assign carry_wait = work_pending[best_cell] & ~other_free & offer_flags[best_cell][1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1031,6 +1085,7 @@ module pass_scheduler #(
   logic [8:0]  staged_delay [8];
   logic [7:0]  old_enable;
   logic [8:0]  old_delay [8];
+  logic [7:0]  kept_flag;
   logic [3:0]  next_work_cell;
   logic        work_arrival;
   logic [ENTRY_BITS-1:0] old_entry;
@@ -1135,6 +1190,7 @@ module pass_scheduler #(
     end else if (work_arrival) begin
       staged_enable[received[2:0]] <= arrival_valid & table_read_data[9];
       staged_delay[received[2:0]] <= arrival_valid ? table_read_data[8:0] : 9'd0;
+      kept_flag[received[2:0]] <= work_slot ? table_read_data[FLAG_BIT+1] : table_read_data[FLAG_BIT];
       if (received < old_count) begin
         old_enable[old_entry[11:9]] <= 1'b1;
         old_delay[old_entry[11:9]] <= old_entry[8:0];
@@ -1142,15 +1198,21 @@ module pass_scheduler #(
     end
   end
 
-  // a path's flag of the new slot is set when the path is enabled and was disabled or had another delay before,
-  // and otherwise left as it is, since only a pass clears it. After an empty list, which follows every core reset,
-  // both slots' flags are written, so that a flag of a slot not used since the memories came up is never kept.
+  // a path's flag of the new slot is set when the path is enabled and was disabled or had another delay before, and
+  // cleared otherwise. A flag that the new slot still held belongs to the path's next pass, which may be one of the
+  // list before that still waits, so it is carried into the slot being left. After an empty list, which follows
+  // every core reset, the slot being left is cleared instead, since no pass waits there and a slot not used since
+  // the memories came up holds no flag.
   logic rank_changed;
   logic old_empty;
+  logic carried;
 
   assign rank_changed = staged_enable[rank_path]
                       & (~old_enable[rank_path] | (old_delay[rank_path] != staged_delay[rank_path]));
   assign old_empty = old_count == 4'd0;
+  assign carried = kept_flag[rank_path] & ~old_empty;
+  assign carry_write = engine_grant & (work_state == WORK_FLAGS) & carried;
+  assign carry_drop = carry_write ? cell_bit(work_cell) : '0;
 
   always_comb begin
     work_done = '0;
@@ -1183,12 +1245,14 @@ module pass_scheduler #(
     end else if (work_state == WORK_FLAGS) begin
       if (work_slot) begin
         table_write_data[FLAG_BIT+1] = rank_changed;
-        table_write_mask[FLAG_BIT+1] = rank_changed | old_empty;
-        table_write_mask[FLAG_BIT] = old_empty;
+        table_write_mask[FLAG_BIT+1] = 1'b1;
+        table_write_data[FLAG_BIT] = carried;
+        table_write_mask[FLAG_BIT] = carried | old_empty;
       end else begin
         table_write_data[FLAG_BIT] = rank_changed;
-        table_write_mask[FLAG_BIT] = rank_changed | old_empty;
-        table_write_mask[FLAG_BIT+1] = old_empty;
+        table_write_mask[FLAG_BIT] = 1'b1;
+        table_write_data[FLAG_BIT+1] = carried;
+        table_write_mask[FLAG_BIT+1] = carried | old_empty;
       end
     end else if (work_slot) begin
       table_write_data[33:22] = {rank_path, staged_delay[rank_path]};

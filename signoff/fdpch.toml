@@ -127,6 +127,13 @@ needs = ["build/fdpch/pnr/fdpch.final.v"]
 release = true
 
 [[fault]]
+name = "cut_passes_run"
+patch = "tests/faults/cut_passes_run.patch"
+command = "make check-latency"
+says = "has no BENCH PASS"
+release = true
+
+[[fault]]
 name = "abort_write_survives"
 patch = "tests/faults/abort_write_survives.patch"
 command = "make check-apb-abort"

@@ -497,6 +497,7 @@ class Fdpch:
         self.access_results = {}
         self.passes_bounds = []
         self.pass_log = []
+        self.cut_log = []
         self.now = 0
         self.holding = None
         self.holding_whole = False
@@ -897,6 +898,10 @@ class Fdpch:
         self.last_path[c] = new.last_path()
         self.last_boundary[c] = self.beat_index
 
+        # a symbol whose last path was cut gave no record, so its cut marks end here
+        for n in range(NUM_CODES):
+            self.psum_cut[NUM_CODES * c + n] = False
+
         # a queued pass keeps its codes only while its generation copy is not reused
         self.generation[c] += 1
         self.generation_codes[c].append((new.xstate, tuple(new.codes)))
@@ -909,6 +914,14 @@ class Fdpch:
     # one pass: despread, estimate, combine and, after the last path, the sir unit
 
     def run_pass(self, c, p, k, w):
+        # a pass that reads chips on both sides of a jump is cut and not run. it only marks the cell's sums, so
+        # that a record of its symbol from the passes that did run is uncertain
+        if self.last_jump is not None and self.beat_index - self.last_jump < SYMBOL_CHIPS - 1:
+            for n in range(NUM_CODES):
+                self.psum_cut[NUM_CODES * c + n] = True
+            self.cut_log.append((self.beat_index, c, p, k))
+            return
+
         config = self.active[c]
         q = NUM_PATHS * c + p
         delay = config.delay[p]
@@ -931,8 +944,6 @@ class Fdpch:
         positions = (np.arange(SYMBOL_CHIPS) + w - 255) % BUFFER_CHIPS
         samples_bad = bool(self.buffer_bad[positions].any())
 
-        # the symbol of a pass that reads chips on both sides of a jump is cut, and its records are undefined
-        cut = self.last_jump is not None and self.beat_index - self.last_jump < SYMBOL_CHIPS - 1
         s_i, s_q = symbol_code(config.xstate, k)
         results = despread_symbol(self.buffer[positions], delay & 1, s_i, s_q, config.codes)
 
@@ -948,7 +959,6 @@ class Fdpch:
             term = combine(h, [results[n + 1][a] for a in range(2)])
             self.psum[slot] = psum_add(self.psum[slot], term)
             self.psum_bad[slot] = self.psum_bad[slot] or samples_bad or h_bad
-            self.psum_cut[slot] = self.psum_cut[slot] or cut
 
         if p == self.last_path[c]:
             for n in range(NUM_CODES):

@@ -161,7 +161,8 @@ class Case:
     def ready_beats(self):
         model = fm.Fdpch()
         model.run(np.zeros(self.chips, dtype=np.uint64), self.strobes, self.controls)
-        return {entry[0] for entry in model.pass_log}
+        # chips with cut passes count too, which keeps the chips and pauses of every case where they were
+        return {entry[0] for entry in model.pass_log + model.cut_log}
 
     def quiet_chip(self, chip):
         # the pause before beat chip - 1 drains the pipeline, so that beat must start no pass itself
@@ -170,7 +171,7 @@ class Case:
             chip += 1
         return chip
 
-    def final_reads(self, users=(), paths=(), passes=True, dropped=True):
+    def final_reads(self, users=(), paths=(), passes=True, dropped=True, unstarted=()):
         ready = self.ready_beats()
         while self.chips - 1 in ready:
             self.chips += 1
@@ -182,7 +183,7 @@ class Case:
         if dropped:
             self.read(chip, fm.REG_DROPPED)
         for u in users:
-            for offset in (0x0, 0x4, 0x8):
+            for offset in (0x0,) if u in unstarted else (0x0, 0x4, 0x8):
                 self.read(chip, fm.user_address(u, offset))
         for q in paths:
             self.read(chip, fm.est_address(q))
@@ -1034,7 +1035,7 @@ def case_hold_write():
     recoded = CellPlan(old.timing, old.xstate, spare, old.delays, old.gains, old.bits)
     case.write(second_strobe + fm.WRITE_QUEUE_BEATS + 1, fm.cell_codes_address(written), recoded.codes_word())
     case.add_cell(written, recoded, from_beat=second_strobe + 1)
-    case.final_reads(users=users((5, 0, 0), (5, -1, 9), (11, -1, 9)), paths=(40, 95))
+    hold_final_reads(case)
 
     def check(case, model):
         held = boundary_beats(case, old.timing, first=boundary)
@@ -1352,8 +1353,8 @@ def case_walk_pop():
     # a strobe every 131 chips. it cuts the window of cell 2 at e_max = 127 and opens one at x = 253, so the window
     # before the strobe ends by a read above e_max and the cell's next boundary is three chips after the strobe.
     # cells 0 and 1 open their windows at x = 250 with 13 entries to skip between them, which keeps the loader away
-    # from cell 2 for about 100 cycles. the path at e = 255 gives cell 2 a pass in every window that opens at the
-    # strobe, and cells 3 to 11 have no paths
+    # from cell 2 for about 100 cycles. the path at e = 255 gives cell 2 an entry in every window that opens at the
+    # strobe, whose pass two chips later is cut and not run, and cells 3 to 11 have no paths
     target = 2
     timings = {0: 7, 1: 7, target: 4}
     lists = {0: [10, 60, 120, 180, 270, 330, 390, 460], 1: [10, 60, 120, 270, 330],
@@ -1380,7 +1381,9 @@ def case_walk_pop():
                 require(found == [strobe + timing - 1], f"walk_pop: cell {c} boundary {found} after strobe {strobe}")
             ready = sorted((beat - strobe, c, p) for beat, c, p, _, _ in model.pass_log
                            if strobe - 12 <= beat < strobe + 6)
-            require(ready == [(2, target, 7)], f"walk_pop: passes ready around strobe {strobe}: {ready}")
+            cut = sorted((beat - strobe, c, p) for beat, c, p, _ in model.cut_log if strobe - 12 <= beat < strobe + 6)
+            require(not ready and cut == [(2, target, 7)],
+                    f"walk_pop: passes around strobe {strobe}: {ready} run, {cut} cut")
     case.checks.append(check)
     return case
 
@@ -1405,6 +1408,15 @@ def hold_cells(case):
     case.enable_users(range(fm.NUM_CELLS))
 
 
+def hold_final_reads(case, dropped=True):
+    # the strobes cut the last paths of symbol 79, the only symbol of the users at offset 9, and a cut symbol
+    # updates no user. their filter state stays undefined, so only USER_CTRL is read, with the start flag still set.
+    # the users at offset 1 take the filter reads, as their symbol 81 comes before and after the strobes
+    last = users((5, -1, 9), (11, -1, 9))
+    case.final_reads(users=users((5, 0, 0), (5, -1, 1), (11, -1, 1)) + last, paths=(40, 95), dropped=dropped,
+                     unstarted=last)
+
+
 def case_input_wait_hold():
     first_strobe = 101 + symbols(6)
     case = Case("input_wait_hold", 2323, first_strobe + 2 * (symbols(4) + 121) + symbols(1))
@@ -1427,7 +1439,7 @@ def case_input_wait_hold():
     # the second hold is read only after it, whole, and then as 0
     case.read_wait(held[1] + 40, least=1000, exact=True)
     case.read_wait(held[1] + 40, exact=True)
-    case.final_reads(users=users((5, 0, 0), (5, -1, 9), (11, -1, 9)), paths=(40, 95))
+    hold_final_reads(case)
     case.read_wait(case.chips, exact=True)
     return case
 
@@ -1464,7 +1476,7 @@ def case_input_wait_clear():
         case.offer(held[n], n + 3)
         case.write(held[n], fm.REG_INPUT_WAIT, 0)
         case.read_wait(held[n] + 1, least=1000)
-    case.final_reads(users=users((5, 0, 0), (5, -1, 9), (11, -1, 9)), paths=(40, 95))
+    hold_final_reads(case)
     return case
 
 
@@ -1662,7 +1674,7 @@ def case_event_held():
         case.read_dropped(chip)
         case.read_wait(chip)
     case.add(fm.Control(case.chips - symbols(1), fm.KIND_RELEASE))
-    case.final_reads(users=users((5, 0, 0), (5, -1, 9), (11, -1, 9)), paths=(40, 95), dropped=False)
+    hold_final_reads(case, dropped=False)
     return case
 
 
@@ -1849,13 +1861,14 @@ def storm_case(name, seed, count):
     case.enable_users(range(fm.NUM_CELLS))
 
     # 96 passes are ready at x = 100 of every window. each strobe comes at x = 110 or 120 and moves every cell to
-    # x = 50, so each opens a window whose 96 passes are ready 50 chips later while those before still wait
+    # x = 50, so each opens a window whose 96 passes are ready 50 chips later. those passes read chips from before
+    # the strobe, so they are cut, and the strobes leave no backlog of passes
     strobes = [first + 60 * n for n in range(count)]
     for strobe in strobes:
         case.strobes[strobe] = 1
     case.standard_setup()
 
-    # the passes that the strobes queued take several symbols to drain, so the final reads wait longer
+    # the final reads follow a long pause, after every pass has finished
     case.final_reads(users=users((0, 0, 0), (11, -1, 9)), paths=(0, 95))
     case.idle(case.chips - 1, 20000)
 
@@ -1864,15 +1877,21 @@ def storm_case(name, seed, count):
         ready = {}
         for beat, _, _, _, _ in model.pass_log:
             ready[beat] = ready.get(beat, 0) + 1
-        for beat in [first - 20] + [strobe + 50 for strobe in strobes]:
-            require(ready.get(beat) == fm.NUM_CELLS * fm.NUM_PATHS, f"{name}: {ready.get(beat)} passes at {beat}")
-        waiting = passes_waiting(case, model, strobes[-1])
-        require(len(waiting) >= (count - 1) * 72, f"{name}: {len(waiting)} passes wait at the last strobe")
-        cut = [r for r in model.records if r.uncertain]
-        require(len(cut) == count * fm.NUM_USERS // 10, f"{name}: {len(cut)} records of cut symbols")
+        cut = {}
+        for beat, _, _, _ in model.cut_log:
+            cut[beat] = cut.get(beat, 0) + 1
+        window = fm.NUM_CELLS * fm.NUM_PATHS
+        require(ready.get(first - 20) == window, f"{name}: {ready.get(first - 20)} passes run at {first - 20}")
+        for beat in [strobe + 50 for strobe in strobes]:
+            require(cut.get(beat) == window and beat not in ready,
+                    f"{name}: {cut.get(beat)} passes cut and {ready.get(beat)} run at {beat}")
+        run = [entry for entry in model.pass_log if strobes[0] <= entry[0] < strobes[-1] + 255]
+        require(not run, f"{name}: passes run during the storm {run[:4]}")
+        require(not any(r.uncertain for r in model.records), f"{name}: uncertain records")
+        require(not any(strobes[0] <= r.ready_beat < strobes[-1] + 255 for r in model.records),
+                f"{name}: records of cut symbols")
         after = [r for r in model.records if r.ready_beat - 255 >= strobes[-1]]
-        require(len(after) >= 5 * fm.NUM_USERS // 10 and not any(r.uncertain for r in after),
-                f"{name}: records after the last strobe")
+        require(len(after) >= 5 * fm.NUM_USERS // 10, f"{name}: {len(after)} records after the last strobe")
     case.checks.append(check)
     return case
 

@@ -1850,12 +1850,15 @@ def case_strobe_sums():
     return case
 
 
-def storm_case(name, seed, count):
+def storm_case(name, seed, count, late_cell=False):
     first = 838
     case = Case(name, seed, first + 60 * (count - 1) + symbols(7))
     timing = 207
-    for c in range(fm.NUM_CELLS):
+    storm = range(fm.NUM_CELLS - 1 if late_cell else fm.NUM_CELLS)
+    for c in storm:
         case.add_cell(c, case.new_cell(timing, [200] * fm.NUM_PATHS))
+    if late_cell:
+        case.add_cell(fm.NUM_CELLS - 1, case.new_cell(7, [500]))
     case.filter = 1
     case.options = fm.OPTION_LONG_WAITS
     case.enable_users(range(fm.NUM_CELLS))
@@ -1869,27 +1872,29 @@ def storm_case(name, seed, count):
     case.standard_setup()
 
     # the final reads follow a long pause, after every pass has finished
-    case.final_reads(users=users((0, 0, 0), (11, -1, 9)), paths=(0, 95))
+    case.final_reads(users=users((0, 0, 0), (11, -1, 9)), paths=(0, 88 if late_cell else 95))
     case.idle(case.chips - 1, 20000)
 
     def check(case, model):
         require(case.frame_positions()[first - 1] % fm.SYMBOL_CHIPS == 69, f"{name}: first strobe off position 70")
         ready = {}
-        for beat, _, _, _, _ in model.pass_log:
-            ready[beat] = ready.get(beat, 0) + 1
+        for beat, c, _, _, _ in model.pass_log:
+            if c in storm:
+                ready[beat] = ready.get(beat, 0) + 1
         cut = {}
-        for beat, _, _, _ in model.cut_log:
-            cut[beat] = cut.get(beat, 0) + 1
-        window = fm.NUM_CELLS * fm.NUM_PATHS
+        for beat, c, _, _ in model.cut_log:
+            if c in storm:
+                cut[beat] = cut.get(beat, 0) + 1
+        window = len(storm) * fm.NUM_PATHS
         require(ready.get(first - 20) == window, f"{name}: {ready.get(first - 20)} passes run at {first - 20}")
         for beat in [strobe + 50 for strobe in strobes]:
             require(cut.get(beat) == window and beat not in ready,
                     f"{name}: {cut.get(beat)} passes cut and {ready.get(beat)} run at {beat}")
         run = [entry for entry in model.pass_log if strobes[0] <= entry[0] < strobes[-1] + 255]
-        require(not run, f"{name}: passes run during the storm {run[:4]}")
+        require(all(entry[1] not in storm for entry in run), f"{name}: passes run during the storm {run[:4]}")
         require(not any(r.uncertain for r in model.records), f"{name}: uncertain records")
-        require(not any(strobes[0] <= r.ready_beat < strobes[-1] + 255 for r in model.records),
-                f"{name}: records of cut symbols")
+        require(not any(strobes[0] <= r.ready_beat < strobes[-1] + 255 and r.user // (10 * fm.NUM_CODES) in storm
+                        for r in model.records), f"{name}: records of cut symbols")
         after = [r for r in model.records if r.ready_beat - 255 >= strobes[-1]]
         require(len(after) >= 5 * fm.NUM_USERS // 10, f"{name}: {len(after)} records after the last strobe")
     case.checks.append(check)
@@ -1902,6 +1907,33 @@ def case_strobe_storm():
 
 def case_strobe_storm3():
     return storm_case("strobe_storm3", 3939, 3)
+
+
+def case_storm_latency():
+    case = storm_case("storm_latency", 4141, 4, late_cell=True)
+    late = fm.NUM_CELLS - 1
+    last_strobe = 838 + 60 * 3
+
+    # each strobe puts cell 11 at x = 250, where its one path is ready and cut, and its boundary comes 6 chips
+    # later. the pass of the window after the last strobe is ready 256 chips after that strobe, so it reads no chip
+    # from before it, and its records are exact and must leave within the latency target counted in time
+    def check(case, model):
+        require(boundary_beats(case, 7, first=last_strobe)[0] == last_strobe + 6,
+                f"storm_latency: cell {late} boundary after the last strobe")
+        ready = last_strobe + 6 + 250
+        passes = [(beat, k) for beat, c, _, k, _ in model.pass_log if c == late and beat >= last_strobe]
+        require(passes and passes[0][0] == ready and ready - last_strobe >= fm.SYMBOL_CHIPS - 1,
+                f"storm_latency: cell {late} passes {passes[:2]} after the last strobe")
+        cut = [beat for beat, c, _, _ in model.cut_log if c == late]
+        require(cut == list(np.flatnonzero(case.strobes)), f"storm_latency: cell {late} passes cut at {cut}")
+        symbol = passes[0][1]
+        first = [r for r in model.records if r.ready_beat == ready]
+        require(len(first) == fm.NUM_CODES
+                and all(r.user // (10 * fm.NUM_CODES) == late and r.symbol == symbol and not r.uncertain
+                        and r.end_beat == last_strobe + 6 for r in first),
+                f"storm_latency: records of cell {late} symbol {symbol}")
+    case.checks.append(check)
+    return case
 
 
 def case_start_skip():
@@ -1949,7 +1981,7 @@ CASES = [case_workload, case_delays_wrap, case_config_midrun, case_backpressure,
          case_walk_pop, case_input_wait_hold, case_input_wait_clear, case_input_wait_resets,
          case_input_wait_burst, case_input_wait_read, case_dropped_read, case_event_resets, case_event_held,
          case_rescramble, case_mbist_traffic, case_cell4_change, case_strobe_sums, case_strobe_storm,
-         case_strobe_storm3, case_start_skip]
+         case_strobe_storm3, case_start_skip, case_storm_latency]
 
 
 # fdpch480 runs the cases whose stimulus or results follow the channel count, the resets, the read clears and the
@@ -1957,7 +1989,7 @@ CASES = [case_workload, case_delays_wrap, case_config_midrun, case_backpressure,
 FIVE_CHANNEL_CASES = ["workload", "delays_wrap", "config_midrun", "backpressure", "sir", "core_reset", "apb_reset",
                       "sir_cadence", "registers", "input_wait_resets", "input_wait_read", "dropped_read",
                       "event_resets", "event_held", "rescramble", "mbist_traffic", "timing_held", "strobe_sums",
-                      "strobe_storm", "strobe_storm3", "start_skip"]
+                      "strobe_storm", "strobe_storm3", "start_skip", "storm_latency"]
 
 # fdpch480 at 36 cycles a chip runs the cases whose races and sweeps are timed against the chip period: waits and
 # writes aimed at the walk, the scans and the boundary work, passes still queued at a boundary, and resets at each

@@ -138,7 +138,7 @@ FAST_RUNS := "+test=workload" "+test=delays_wrap" "+test=config_midrun +stalls +
     "+test=aligned_scan" "+test=paths_boundary" "+test=start_twice" "+test=strobe_hold" "+test=retime_load" \
     "+test=retime_reload" "+test=rescramble" "+test=reenable_path" "+test=walk_take" "+test=walk_pop" \
     "+test=hold_wake" "+test=scan_tie" "+test=timing_held" "+test=event_resets" "+test=event_held" \
-    "+test=strobe_sums" "+test=start_skip"
+    "+test=strobe_sums" "+test=start_skip" "+test=start_kept"
 
 .PHONY: check-fast-grade fast-grade-run
 

@@ -1974,6 +1974,85 @@ def case_start_skip():
     return case
 
 
+class LateFlagModel(fm.Fdpch):
+    # the model with one path's start flag held back from a chosen pass to the path's next one
+    def __init__(self, key):
+        super().__init__()
+        self.key = key
+
+    def run_pass(self, c, p, k, w):
+        q = fm.NUM_PATHS * c + p
+        if (self.beat_index, c, p) != self.key:
+            return super().run_pass(c, p, k, w)
+        start = self.path_start[q]
+        self.path_start[q] = False
+        super().run_pass(c, p, k, w)
+        self.path_start[q] = start
+
+
+def case_start_kept():
+    case = Case("start_kept", 4242, 256 + symbols(7))
+    cell = fm.NUM_CELLS - 1
+    timing = 17
+    for c in range(cell):
+        case.add_cell(c, case.new_cell(timing, [412, 413] * 4))
+    plan = case.new_cell(timing, [200] * fm.NUM_PATHS)
+    plan.enables = [1] * 7 + [0]
+    case.add_cell(cell, plan)
+    case.filter = 2
+    case.enable_users(range(fm.NUM_CELLS))
+
+    # the estimate word of path 7 is written before traffic, so a pass of path 7 without its start flag filters a
+    # known value
+    q = fm.NUM_PATHS * cell + 7
+    case.write(0, fm.est_address(q), 0x7F007F00)
+    case.write(0, fm.est_address(q, low=True), 0x80FF80FF)
+    case.standard_setup()
+
+    # path 7 is enabled for the boundary B1 at chip 1040, which moves the cell to its other slot and sets the flag
+    # there. the new timing puts B1 at x = 150, past every path, so no pass takes the flag. unchanged x states move
+    # the cell back at B2, where path 7's pass of the new window waits behind the 88 passes of cells 0 to 10 ready at
+    # the same chip, and into the flagged slot again at B3 before that pass is taken
+    first = boundary_beats(case, timing, first=956)[0]
+    moved = CellPlan(123, plan.xstate, plan.codes, plan.delays, plan.gains, plan.bits)
+    case.write(first - 200, fm.path_address(cell, 7), 1 << 31 | 200)
+    case.write(first - 200, fm.cell_timing_address(cell), moved.timing)
+    case.write(first + 20, fm.cell_xstate_address(cell), plan.xstate)
+    case.write(first + 140, fm.cell_xstate_address(cell), plan.xstate)
+    second, third = boundary_beats(case, moved.timing, first=first + 1)[:2]
+    case.add_cell(cell, moved, from_beat=second - 255)
+    case.final_reads(users=users((cell, 0, 3), (cell, -1, 3), (cell, 0, 4), (cell, -1, 4)), paths=(q,))
+
+    def check(case, model):
+        require((second, third) == (first + 106, first + 362),
+                f"start_kept: boundaries {second} and {third} after {first}")
+        skipped = [entry for entry in model.pass_log if entry[1] == cell and first <= entry[0] < second]
+        require(not skipped, f"start_kept: passes of cell {cell} in the window of B1 {skipped[:4]}")
+        flags = [(beat, start) for beat, c, p, _, start in model.pass_log
+                 if c == cell and p == 7 and first <= beat < third + 256]
+        require(flags == [(second + 100, True), (third + 100, False)], f"start_kept: path 7 passes {flags}")
+        ready = [entry for entry in model.pass_log if entry[0] == second + 100]
+        require(len(ready) == fm.NUM_CELLS * fm.NUM_PATHS and ready[-1][1:3] == (cell, 7),
+                f"start_kept: {len(ready)} passes ready with path 7's at {second + 100}")
+
+        # B3 is walked well before path 7's pass of B2 is taken
+        arrivals = offer_cycles(case)
+        take = pass_takes(arrivals, model)[second + 100, cell, 7][0]
+        margin = (take - arrivals[third]) / fm.BEAT_CYCLES_MIN
+        require(margin >= 10, f"start_kept: path 7 taken {margin:.0f} chips after B3")
+
+        # the records of B2's symbol and after are certain, and a flag that goes to B3's pass instead changes them
+        late = LateFlagModel((second + 100, cell, 7))
+        late.run(case.built_beats, case.strobes, case.controls)
+        records = [r for r in model.records if r.user // (10 * fm.NUM_CODES) == cell and r.ready_beat > second]
+        other = {(r.user, r.symbol): r.word for r in late.records}
+        require(records and not any(r.uncertain for r in records), f"start_kept: records of cell {cell}")
+        changed = [r for r in records if other.get((r.user, r.symbol)) != r.word]
+        require(len(changed) >= 2 * fm.NUM_CODES, f"start_kept: a late flag changes {len(changed)} records")
+    case.checks.append(check)
+    return case
+
+
 CASES = [case_workload, case_delays_wrap, case_config_midrun, case_backpressure, case_sir,
          case_core_reset, case_apb_reset, case_sir_cadence, case_registers, case_aligned_zero, case_retime_load,
          case_paths_boundary, case_start_twice, case_strobe_hold, case_retime_reload, case_hold_write,
@@ -1981,7 +2060,7 @@ CASES = [case_workload, case_delays_wrap, case_config_midrun, case_backpressure,
          case_walk_pop, case_input_wait_hold, case_input_wait_clear, case_input_wait_resets,
          case_input_wait_burst, case_input_wait_read, case_dropped_read, case_event_resets, case_event_held,
          case_rescramble, case_mbist_traffic, case_cell4_change, case_strobe_sums, case_strobe_storm,
-         case_strobe_storm3, case_start_skip, case_storm_latency]
+         case_strobe_storm3, case_start_skip, case_storm_latency, case_start_kept]
 
 
 # fdpch480 runs the cases whose stimulus or results follow the channel count, the resets, the read clears and the
@@ -1989,7 +2068,7 @@ CASES = [case_workload, case_delays_wrap, case_config_midrun, case_backpressure,
 FIVE_CHANNEL_CASES = ["workload", "delays_wrap", "config_midrun", "backpressure", "sir", "core_reset", "apb_reset",
                       "sir_cadence", "registers", "input_wait_resets", "input_wait_read", "dropped_read",
                       "event_resets", "event_held", "rescramble", "mbist_traffic", "timing_held", "strobe_sums",
-                      "strobe_storm", "strobe_storm3", "start_skip", "storm_latency"]
+                      "strobe_storm", "strobe_storm3", "start_skip", "storm_latency", "start_kept"]
 
 # fdpch480 at 36 cycles a chip runs the cases whose races and sweeps are timed against the chip period: waits and
 # writes aimed at the walk, the scans and the boundary work, passes still queued at a boundary, and resets at each
@@ -1997,7 +2076,7 @@ FIVE_CHANNEL_CASES = ["workload", "delays_wrap", "config_midrun", "backpressure"
 FAST_CASES = ["workload", "delays_wrap", "config_midrun", "aligned_zero", "aligned_scan", "paths_boundary",
               "start_twice", "strobe_hold", "retime_load", "retime_reload", "rescramble", "reenable_path",
               "walk_take", "walk_pop", "hold_wake", "scan_tie", "timing_held", "event_resets", "event_held",
-              "strobe_sums", "start_skip"]
+              "strobe_sums", "start_skip", "start_kept"]
 
 
 def main():

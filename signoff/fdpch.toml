@@ -66,7 +66,8 @@ plusargs = ["+verilator+seed+3"]
 [[extra_bench]]
 top = "fdpch_tb"
 files = ["tb/fdpch_tb.sv"]
-plusargs = ["+test=strobe_sums", "+test=strobe_storm", "+test=strobe_storm3", "+test=start_skip"]
+plusargs = ["+test=strobe_sums", "+test=strobe_storm", "+test=strobe_storm3", "+test=start_skip",
+            "+test=storm_latency", "+test=start_kept"]
 
 # clock-domain crossings of the APB bridge
 [[crossing]]

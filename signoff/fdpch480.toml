@@ -61,7 +61,8 @@ plusargs = ["+verilator+seed+3"]
 top = "fdpch_tb"
 files = ["tb/fdpch_tb.sv"]
 defines = { DUT_TOP = "fdpch480", NUM_CHANNELS = "5" }
-plusargs = ["+test=strobe_sums", "+test=strobe_storm", "+test=strobe_storm3", "+test=start_skip"]
+plusargs = ["+test=strobe_sums", "+test=strobe_storm", "+test=strobe_storm3", "+test=start_skip",
+            "+test=storm_latency", "+test=start_kept"]
 
 # clock-domain crossings of the APB bridge
 [[crossing]]

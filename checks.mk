@@ -21,7 +21,7 @@ CLOCK_CORNERS := slow fast typ
 
 own-checks: check-scan check-chain-balance check-xprop check-utilization check-hold-area check-offlist check-tm2 \
     check-clocks check-input-wait check-input-wait-synth check-digests check-spares check-metal-eco check-mbist-faults \
-    check-apb-abort
+    check-apb-abort check-latency
 
 check_input = @test -f $(1) || { echo "$@: $(1) not found"; exit 1; }
 
@@ -211,6 +211,36 @@ check-apb-abort: $(SIM_CELLS)
 	    $(SIM_MODELS) $(SYNTH_FILES) $(APB_ABORT_BENCH))
 	@grep -qx 'FIGURE abort_mismatches 0' $(CHECK_DIR)/apb_abort/rtl.log \
 	    || { echo "$@: $(CHECK_DIR)/apb_abort/rtl.log has no zero mismatch figure"; exit 1; }
+
+# record latency of the storm runs in time, the bench's figure from the acceptance of the symbol's last chip plus
+# every cycle in which the input was refused, since a held input does not move the uplink slot
+LATENCY_DIR := $(CHECK_DIR)/latency
+LATENCY_RUNS := storm_latency strobe_storm strobe_storm3
+LATENCY_MONITOR := tests/monitors/refusal_monitor.sv
+LATENCY_MAX_CHIPS := 640
+LATENCY_CHIP_CYCLES := 30
+
+.PHONY: check-latency
+
+check-latency: $(SIM_CELLS)
+	@mkdir -p $(LATENCY_DIR)
+	@printf '%s\n' $(SIM_MODELS) $(SYNTH_FILES) tb/fdpch_tb.sv $(LATENCY_MONITOR) > $(LATENCY_DIR)/files.f
+	@status=0; for run in $(LATENCY_RUNS); do \
+	    log=$(LATENCY_DIR)/$$run.log; \
+	    $(call sim_run,$(LATENCY_DIR)/files.f,fdpch_tb,+test=$$run $(BENCH_DEFINES)) < /dev/null > $$log 2>&1; \
+	    grep -E '^(FIGURE|BENCH)' $$log; \
+	    awk -v run=$$run -v limit=$(LATENCY_MAX_CHIPS) -v chip=$(LATENCY_CHIP_CYCLES) ' \
+	        /^BENCH PASS$$/ { passed = 1 } \
+	        /^FIGURE record_latency_chips / { latency = $$3; latency_lines++; if (NF != 3 || $$3 !~ /^[0-9]+$$/) bad = 1 } \
+	        /^FIGURE refused_cycles_total / { refused = $$3; refused_lines++; if (NF != 3 || $$3 !~ /^[0-9]+$$/) bad = 1 } \
+	        END { \
+	            if (!passed) { print "LATENCY: " run " has no BENCH PASS"; exit 1 } \
+	            if (latency_lines != 1 || refused_lines != 1 || bad) { print "LATENCY: " run " figures missing or unparsed"; exit 1 } \
+	            total = latency + int((refused + chip - 1) / chip); \
+	            printf "LATENCY: %s %d chips after the symbol plus %d refused cycles, %d chips of %d\n", \
+	                run, latency, refused, total, limit; \
+	            exit (total > limit) }' $$log || { echo "$@: $$run failed, see $$log"; status=1; }; \
+	done; exit $$status
 
 # port digests of every output over the testbench's runs, written from a release checkout
 # (DIGEST_SOURCE) into tests/cases/port_digests by make port-digests, and checked on this checkout's RTL

@@ -7,12 +7,14 @@ module refusal_monitor (
 
   int unsigned refused;
   int unsigned longest;
+  longint unsigned total;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       refused <= 0;
     end else if (valid & ~ready) begin
       refused <= refused + 1;
+      total <= total + 1;
       if (refused + 1 > longest) begin
         longest <= refused + 1;
       end
@@ -23,10 +25,12 @@ module refusal_monitor (
 
   initial begin
     longest = 0;
+    total = 0;
   end
 
   final begin
     $display("FIGURE longest_refusal_cycles %0d", longest);
+    $display("FIGURE refused_cycles_total %0d", total);
   end
 
 endmodule

@@ -58,6 +58,7 @@ class Case:
         self.targets = {}
         self.user_writes = []
         self.checks = []
+        self.moves = []
 
     # stimulus description
 
@@ -1010,41 +1011,30 @@ def case_retime_reload():
 
 
 def case_hold_write():
-    boundary = 1 + symbols(6)
-    first_strobe = boundary + 100
-    second_strobe = first_strobe + 20
-    case = Case("hold_write", 1616, second_strobe + symbols(5))
-    timing = symbols(70) + 2
-    delays = [478, 482, 486, 490, 495, 500, 504, 509]
+    first = 1 + symbols(6)
+    gap = WRITE_HOLD_GAP
+    case = Case("hold_write", 1616, first + gap + symbols(5))
     written = 5
+    hold_cells(case)
 
-    # every strobe puts cell 0 at position 255 and the other cells at position 0, a boundary. at the second
-    # strobe cell 0 needs a fifth window while its passes of the symbol before still wait, so the chip event
-    # waits on a boundary of cell 5. cell 0 is read first for offers, so it frees a window again at once
-    for c in range(fm.NUM_CELLS):
-        case.add_cell(c, case.new_cell(timing - (c != 0), delays))
-    case.enable_users(range(fm.NUM_CELLS))
-    case.strobes[first_strobe] = 1
-    case.strobes[second_strobe] = 1
+    # cell 5 runs gap chips behind cell 0, so its boundary falls on b2, where the walk holds at cell 0. the write
+    # comes five beats after b2, while the walk still holds, and belongs to the boundary after it
+    case.plan(written).timing = case.plan(HOLD_CELL).timing + gap
+    hold_moves(case, first, 1, gap)
     case.standard_setup()
-
-    # the write comes five beats after the held boundary and belongs to the boundary after it
+    held = case.moves[0][1]
     old = case.plan(written)
     taken = {code for plans in case.signal.values() for _, plan in plans for code in plan.codes}
     spare = [code for code in range(1, 256) if code not in taken][:fm.NUM_CODES]
     recoded = CellPlan(old.timing, old.xstate, spare, old.delays, old.gains, old.bits)
-    case.write(second_strobe + fm.WRITE_QUEUE_BEATS + 1, fm.cell_codes_address(written), recoded.codes_word())
-    case.add_cell(written, recoded, from_beat=second_strobe + 1)
+    case.write(held + fm.WRITE_QUEUE_BEATS + 1, fm.cell_codes_address(written), recoded.codes_word())
+    case.add_cell(written, recoded, from_beat=held + 1)
     hold_final_reads(case)
 
     def check(case, model):
-        held = boundary_beats(case, old.timing, first=boundary)
-        require(second_strobe in held and second_strobe + 256 in held,
-                f"hold_write: cell {written} boundaries {held[:4]}")
-        waiting = passes_waiting(case, model, second_strobe)
-        require(len(waiting) >= 24, f"hold_write: {len(waiting)} passes wait at the second strobe")
-        cut = [entry for entry in model.pass_log if boundary <= entry[0] < second_strobe + 238]
-        require(not cut, f"hold_write: passes in the cut symbols {cut[:4]}")
+        found = boundary_beats(case, old.timing, first=first)
+        require(held in found and held + 256 in found, f"hold_write: cell {written} boundaries {found[:4]}")
+        require_holds(case, model, *WRITE_HOLD_CYCLES)
     case.checks.append(check)
     return case
 
@@ -1387,17 +1377,57 @@ def case_walk_pop():
     case.checks.append(check)
     return case
 
-def hold_pairs(case, first_strobe, pairs):
-    # two strobes 20 chips apart hold the chip walk as in hold_write. each pair comes 121 chips past four whole
-    # symbols after the pair before, so every hold meets the same state. the sixth beat after the second strobe
-    # waits through the hold, as found in the testbench, and an offer entry on another beat fails there
-    held = []
-    for n in range(pairs):
-        strobe = first_strobe + n * (symbols(4) + 121)
-        case.strobes[strobe] = 1
-        case.strobes[strobe + 20] = 1
-        held.append(strobe + 26)
-    return held
+# a gap of 6 puts cell 0 at x = 250 and gives the longest hold. a case that writes a cell register during the hold
+# takes a gap of 80, which shortens the hold to about 3,000 cycles, so that the held write ends well within the
+# testbench's limit of 2,000 pclk cycles an access
+HOLD_CELL = 0
+LONG_HOLD_GAP = 6
+WRITE_HOLD_GAP = 80
+WRITE_HOLD_CYCLES = (1000, 3500)
+# the input wait cases need a beat refused 600 cycles and then at least 1,000 more after a clear
+LONG_HOLD_CYCLES = 2000
+
+
+def hold_moves(case, first, count, gap):
+    # cell 0 takes a timing gap chips later before its boundary b1 and its own timing again five chips after b1,
+    # before the boundary b2 that follows gap chips on. b1 moves the cell to its other slot at x = 256 - gap, and b2
+    # moves it back into the slot of the window before b1, whose passes are ready in its last 16 chips and wait
+    # behind those of the other cells. the walk holds at b2 until they have all been taken. the moves come four
+    # symbols apart, so every hold meets the same state
+    require(gap > fm.WRITE_QUEUE_BEATS, f"{case.name}: b2 only {gap} chips after b1")
+    timing = case.plan(HOLD_CELL).timing
+    for n in range(count):
+        b1 = first + n * symbols(4)
+        case.write(b1 - 128, fm.cell_timing_address(HOLD_CELL), timing + gap)
+        case.write(b1 + fm.WRITE_QUEUE_BEATS + 1, fm.cell_timing_address(HOLD_CELL), timing)
+        case.moves.append((b1, b1 + gap))
+
+    # b2 is in the walk, the next chip in the event register and four in the write queue, so the sixth beat after
+    # b2 waits through the hold. an offer entry on another beat fails there
+    return [b2 + 6 for _, b2 in case.moves]
+
+
+def move_holds(case, model):
+    # the walk reaches cell 0 at b2 and waits until the last pass of the cell's window before b1 is taken, and every
+    # later chip is walked that much later. passes are timed as in pass_takes, so the figures are estimates
+    arrivals = offer_cycles(case)
+    holds = []
+    for b1, b2 in case.moves:
+        takes = pass_takes(arrivals, model)
+        walk = arrivals[b2] + WALK_WRITE_CYCLES + HOLD_CELL
+        old = [takes[ready, c, p][0] for ready, c, p, _, _ in model.pass_log
+               if c == HOLD_CELL and b1 - fm.SYMBOL_CHIPS <= ready < b1]
+        waiting = [key for key, (take, _, _) in takes.items() if key[0] < b2 and take > walk]
+        cycles = max([0] + [take - walk for take in old])
+        arrivals = arrivals + np.where(np.arange(case.chips) >= b2, cycles, 0)
+        holds.append((b2, len(waiting), int(cycles)))
+    return holds
+
+
+def require_holds(case, model, least, most=None):
+    for b2, waiting, cycles in move_holds(case, model):
+        require(cycles >= least and (most is None or cycles <= most),
+                f"{case.name}: walk held about {cycles} cycles at {b2} with {waiting} passes waiting")
 
 
 def hold_cells(case):
@@ -1409,20 +1439,15 @@ def hold_cells(case):
 
 
 def hold_final_reads(case, dropped=True):
-    # the strobes cut the last paths of symbol 79, the only symbol of the users at offset 9, and a cut symbol
-    # updates no user. their filter state stays undefined, so only USER_CTRL is read, with the start flag still set.
-    # the users at offset 1 take the filter reads, as their symbol 81 comes before and after the strobes
-    last = users((5, -1, 9), (11, -1, 9))
-    case.final_reads(users=users((5, 0, 0), (5, -1, 1), (11, -1, 1)) + last, paths=(40, 95), dropped=dropped,
-                     unstarted=last)
+    case.final_reads(users=users((5, 0, 0), (5, -1, 9), (11, -1, 9)), paths=(40, 95), dropped=dropped)
 
 
 def case_input_wait_hold():
-    first_strobe = 101 + symbols(6)
-    case = Case("input_wait_hold", 2323, first_strobe + 2 * (symbols(4) + 121) + symbols(1))
+    first = 1 + symbols(6)
+    case = Case("input_wait_hold", 2323, first + 2 * symbols(4) + symbols(1))
     case.options = fm.OPTION_LONG_WAITS
     hold_cells(case)
-    held = hold_pairs(case, first_strobe, 2)
+    held = hold_moves(case, first, 2, LONG_HOLD_GAP)
     case.standard_setup()
 
     # the first hold is read twice while the beat waits. every read clears, so the second read and the one after
@@ -1441,18 +1466,19 @@ def case_input_wait_hold():
     case.read_wait(held[1] + 40, exact=True)
     hold_final_reads(case)
     case.read_wait(case.chips, exact=True)
+    case.checks.append(lambda case, model: require_holds(case, model, LONG_HOLD_CYCLES))
     return case
 
 
 def case_input_wait_clear():
-    first_strobe = 101 + symbols(6)
-    pairs = 10
-    case = Case("input_wait_clear", 2222, first_strobe + pairs * (symbols(4) + 121) + symbols(1))
+    first = 1 + symbols(6)
+    holds = 10
+    case = Case("input_wait_clear", 2222, first + holds * symbols(4) + symbols(1))
     # a write takes longer than any wait at a full write queue, so only a held walk gives a wait that surely runs
     # through it
     case.options = fm.OPTION_LONG_WAITS
     hold_cells(case)
-    held = hold_pairs(case, first_strobe, pairs)
+    held = hold_moves(case, first, holds, LONG_HOLD_GAP)
     case.standard_setup()
 
     # a write while the held beat waits, first right after a clear, so the wait is the longest in every cycle, then
@@ -1467,7 +1493,7 @@ def case_input_wait_clear():
 
     # a burst after a clear leaves a short longest wait, and the write during the next hold is swept over the
     # cycles in which the held wait overtakes it
-    for n in range(2, pairs):
+    for n in range(2, holds):
         after = held[n - 1] + 1
         case.write(after, fm.REG_INPUT_WAIT, 0)
         for beat in range(after, after + 6):
@@ -1477,6 +1503,7 @@ def case_input_wait_clear():
         case.write(held[n], fm.REG_INPUT_WAIT, 0)
         case.read_wait(held[n] + 1, least=1000)
     hold_final_reads(case)
+    case.checks.append(lambda case, model: require_holds(case, model, LONG_HOLD_CYCLES))
     return case
 
 
@@ -1644,13 +1671,13 @@ def case_event_resets():
 
 
 def case_event_held():
-    first_strobe = 101 + symbols(6)
-    case = Case("event_held", 2929, first_strobe + 2 * (symbols(4) + 121) + symbols(1))
+    first = 1 + symbols(6)
+    case = Case("event_held", 2929, first + 2 * symbols(4) + symbols(1))
     case.options = fm.OPTION_LONG_WAITS
     hold_cells(case)
-    held = hold_pairs(case, first_strobe, 2)
+    held = hold_moves(case, first, 2, WRITE_HOLD_GAP)
     case.standard_setup()
-    case.add(fm.Control(first_strobe - symbols(3), fm.KIND_HOLD))
+    case.add(fm.Control(held[0] - symbols(3), fm.KIND_HOLD))
 
     # while the walk is held, a write of a cell register waits in the register block until the walk has passed
     # cell 11. reads of both registers are chained before and after it, with records dropped and a beat waiting
@@ -1675,6 +1702,7 @@ def case_event_held():
         case.read_wait(chip)
     case.add(fm.Control(case.chips - symbols(1), fm.KIND_RELEASE))
     hold_final_reads(case, dropped=False)
+    case.checks.append(lambda case, model: require_holds(case, model, *WRITE_HOLD_CYCLES))
     return case
 
 
@@ -2072,7 +2100,8 @@ FIVE_CHANNEL_CASES = ["workload", "delays_wrap", "config_midrun", "backpressure"
 
 # fdpch480 at 36 cycles a chip runs the cases whose races and sweeps are timed against the chip period: waits and
 # writes aimed at the walk, the scans and the boundary work, passes still queued at a boundary, and resets at each
-# cycle of a transfer. hold_write is left out, because at 36 cycles too few passes wait at its held boundary
+# cycle of a transfer. hold_write is left out, because its write lands well inside a held walk of thousands of
+# cycles at either chip period
 FAST_CASES = ["workload", "delays_wrap", "config_midrun", "aligned_zero", "aligned_scan", "paths_boundary",
               "start_twice", "strobe_hold", "retime_load", "retime_reload", "rescramble", "reenable_path",
               "walk_take", "walk_pop", "hold_wake", "scan_tie", "timing_held", "event_resets", "event_held",

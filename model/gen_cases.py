@@ -1691,9 +1691,14 @@ def case_event_held():
         case.read_wait(beat, least=1)
         case.read_wait(beat + 40)
 
-    # a read of a path word of cell 11 waits while the boundary work of the 12 cells takes the path words
+    # cells 1 to 11 get their code numbers again before three boundaries, so that all of them move there, and cell 0
+    # keeps its slots for the second hold. a read of a path word of cell 11 waits while the boundary work takes the
+    # path words, cell 11 last
     timing = case.plan(11).timing
     for boundary in boundary_beats(case, timing, first=held[0] + symbols(1))[:3]:
+        write_chip = case.clear_chip(boundary - 128)
+        for c in range(1, fm.NUM_CELLS):
+            case.write(write_chip, fm.cell_codes_address(c), case.plan(c).codes_word())
         chip = boundary + 1
         case.read_dropped(chip)
         case.read_wait(chip)

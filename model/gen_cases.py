@@ -2105,7 +2105,7 @@ FIVE_CHANNEL_CASES = ["workload", "delays_wrap", "config_midrun", "backpressure"
 
 # fdpch480 at 36 cycles a chip runs the cases whose races and sweeps are timed against the chip period: waits and
 # writes aimed at the walk, the scans and the boundary work, passes still queued at a boundary, and resets at each
-# cycle of a transfer. hold_write is left out, because its write lands well inside a held walk of thousands of
+# cycle of a transfer. hold_write is left out, because its write lands well inside a held walk of over 2,000
 # cycles at either chip period
 FAST_CASES = ["workload", "delays_wrap", "config_midrun", "aligned_zero", "aligned_scan", "paths_boundary",
               "start_twice", "strobe_hold", "retime_load", "retime_reload", "rescramble", "reenable_path",

@@ -30,6 +30,23 @@ Small functions of the model can be used on their own to check units:
 the x and y registers as one row mask per result bit, and ``--selftest``
 checks hand-worked values and a noise-free single-path cell.
 
+Cut passes
+----------
+
+A pass whose ready chip comes less than 255 chips after a phase jump reads
+chips on both sides of the jump, and the model does not run it. A phase jump
+is a chip whose frame position is not the previous one plus one, other than
+the first chip after a core reset. A cut pass takes no start flag, changes no
+estimate, partial sum, reload flag or code state, and is not counted in
+``PASSES``. It only marks the partial sums of its cell, so that a record of
+the same symbol from the passes that did run is uncertain. A symbol whose
+last path is cut gives no record and no user update, and its marks are
+cleared at the cell's next boundary. The model lists the cut passes apart
+from the passes that ran, and the case checks read both lists.
+
+At every phase jump the model also clears every cell's partial sums before
+the chip's passes, as the first pass of each new window does in the block.
+
 What the model cannot know
 --------------------------
 
@@ -39,15 +56,10 @@ beat every 30 ``clk_core`` cycles (plus the waits of the control entries),
 that bursts hold at most 12 beats, that a pass takes at most 72 cycles plus
 its code jumps, and that ``m_axis_rec_tready`` is high except between a hold
 and a release. A record is marked uncertain when it may be produced while
-``m_axis_rec_tready`` is held low (up to 16 beats after the release) or when
-a core reset may cut it off, and when the strobe that precedes it cuts its
-symbol: a pass of the symbol reads chips on both sides of a phase jump (a
-chip whose frame position is not the previous one plus one, other than the
-first after a core reset). Such a record keeps its predicted value, which the
-testbench still requires if it arrives. At every phase jump the model clears
-every cell's partial sums before the chip's passes, as the first pass of each
-new window does in the block. Filter updates are modelled whether or not the
-record is dropped.
+``m_axis_rec_tready`` is held low (up to 16 beats after the release), when
+a core reset may cut it off, and when a pass of its symbol was cut. Such a
+record keeps its predicted value, which the testbench still requires if it
+arrives. Filter updates are modelled whether or not the record is dropped.
 
 The model also tracks undefined state: the sample buffer before it is written,
 the beats that a core reset may catch in the write queue, estimates and user
@@ -61,18 +73,22 @@ new slot, which changes only when passes run.
 Test cases
 ----------
 
-``python3 model/gen_cases.py`` writes every case folder under ``tests/cases``
-(a case name as argument writes only that case). With ``--channels 5`` it
-writes the cases of ``fdpch480`` under ``tests/cases/five_channels``, and the
-first line of each of their files names that option. The five-channel set
-holds the cases whose stimulus or results follow the channel count, the
-resets, the read clears and the reload of every slot: ``workload``,
+``python3 model/gen_cases.py`` writes the 40 case folders of ``fdpch``
+under ``tests/cases`` (a case name as argument writes only that case). With
+``--channels 5`` it writes the 23 cases of ``fdpch480`` under
+``tests/cases/five_channels``, and the first line of each of their files
+names that option. The five-channel set holds the cases whose stimulus or
+results follow the channel count, the resets, the read clears and the reload
+of every slot, and the cases of the mends of release 1.10: ``workload``,
 ``delays_wrap``, ``config_midrun``, ``backpressure``, ``sir``, ``core_reset``,
 ``apb_reset``, ``sir_cadence``, ``registers``, ``input_wait_resets``,
 ``input_wait_read``, ``dropped_read``, ``event_resets``, ``event_held``,
 ``rescramble``, ``mbist_traffic``, ``timing_held``, ``strobe_sums``,
-``strobe_storm``, ``strobe_storm3`` and ``start_skip``. The scheduler's other cases do not depend on the channel count
-and are written for three channels only.
+``strobe_storm``, ``strobe_storm3``, ``start_skip``, ``storm_latency`` and
+``start_kept``. The scheduler's other cases do not depend on the channel
+count and are written for three channels only. ``--channels 5
+--beat-cycles 36`` writes the 22 cases of the 138.24 MHz grade under
+``tests/cases_fast``, which :doc:`verification` lists (*Faster grade*).
 
 The output depends only on fixed seeds, so a rerun gives identical files.
 Users are named by cell, code and offset, so a case reads the same users at
@@ -97,6 +113,9 @@ they were.
 Path enables are written about 256 beats after traffic starts, at a beat
 clear of every cell boundary, so that the first symbols already run under
 each cell's own timing.
+
+The cases of the main bench are listed below. The others are described
+with their runs in :doc:`verification`.
 
 .. list-table::
    :header-rows: 1
@@ -139,6 +158,69 @@ each cell's own timing.
        register type, the last user and the first user address above it
        (refused, and the last user unchanged), then short traffic and reads
        of estimates and user state
+
+Most cases have a check of their own in the generator, which confirms that
+the stimulus meets what the case is written for (boundaries, ready and cut
+passes, records) and refuses to write the case otherwise. Where a check
+depends on cycles, the generator estimates them from a schedule of one beat
+a chip period plus the bus accesses and pauses of the control entries.
+``passes_waiting`` counts the passes that became ready before a beat and
+have not started when it is written, at one pass in 64 cycles.
+``pass_takes`` gives the cycle at which each pass is taken, from the
+scheduler's figures for a pick, a take and a pass. Cut passes are never
+offered, so neither counts them.
+
+Held walks
+~~~~~~~~~~
+
+``hold_write``, ``input_wait_hold``, ``input_wait_clear`` and ``event_held``
+need a chip walk that waits far longer than a chip period. Strobes no longer
+give one, because a window that a jump closes gives its place to the window
+that opens (:doc:`spec`, *Windows*). The four cases hold the walk at a move
+into a slot that a live window of the cell still uses. All 12 cells carry
+eight paths ready in the last 16 chips of their window, so most of their 96
+passes still wait at every boundary. Before its boundary b1, cell 0 is given
+a timing a gap of ``g`` chips later, and five chips after b1 its own timing
+again. b1 moves the cell to its other slot at x = 256 - ``g``, and the
+boundary b2 ``g`` chips later moves it back into the slot of the window
+before b1. The passes of that window wait behind those of the other cells,
+so the walk holds at b2 until all of them have been taken. The beat six chips after b2 waits
+through the hold, since b2 is in the walk, the next chip in the event
+register and four in the write queue. Moves come four symbols apart, so
+every hold meets the same state.
+
+The generator estimates each hold as the time from the walk of cell 0 at b2
+to the take of the last pass of the cell's window before b1, and delays
+every later chip by that estimate. The check of each case requires the
+estimate to lie within the case's bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Gap ``g``
+     - Holds
+     - Estimated hold required
+   * - ``input_wait_hold``
+     - 6 chips (x = 250)
+     - 2
+     - at least 2,000 cycles
+   * - ``input_wait_clear``
+     - 6 chips
+     - 10
+     - at least 2,000 cycles
+   * - ``hold_write``, ``event_held``
+     - 80 chips (x = 176)
+     - 1 and 2
+     - 1,000 to 3,500 cycles
+
+The input wait cases need a beat refused 600 cycles and then at least 1,000
+more after a clear. ``hold_write`` and ``event_held`` write a cell register
+while the walk holds, and the write waits until the walk has passed cell 11.
+The longer gap shortens their hold, so that the write ends within the
+testbench's limit of 2,000 ``pclk`` cycles an access. In ``hold_write`` cell 5
+runs 80 chips behind cell 0, so its boundary falls on b2 and its
+``CELL_CODES`` write five beats later belongs to the boundary after it.
 
 Case files
 ----------

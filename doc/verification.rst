@@ -190,12 +190,14 @@ release, where the runs above alone must meet the bars.
      - a path changed at two boundaries in a row while its pass waits, and a
        path enabled and then changed at the next boundary (T1)
    * - ``+test=strobe_hold``
-     - a frame strobe one chip after a boundary under full load, four
-       windows of every cell live, no chip event held (T2)
+     - a frame strobe one chip after a boundary under full load, with up to
+       three windows of every cell live (four in release 1.10), no chip event
+       held (T2)
    * - ``+test=hold_write``
-     - two strobes 20 chips apart under full load hold a chip event for
-       1,965 cycles, and a ``CELL_CODES`` write five beats after the held
-       boundary is applied at the boundary after (T3)
+     - a move of cell 0 back into a slot still in use under full load holds
+       the chip walk for about 2,650 cycles, and a ``CELL_CODES`` write of
+       cell 5 five beats after the held boundary is applied at the boundary
+       after (T3, see *Held walks*)
    * - ``+test=retime_reload``
      - timing and x state of cells 0 and 4 changed under load, so the first
        pass after each change rebuilds its code from symbol 0
@@ -228,9 +230,9 @@ release, where the runs above alone must meet the bars.
        boundary, under the ``workload`` load, so that each slot's reload
        flag alone makes the first pass rebuild the code (release 1.6)
 
-``start_twice``, ``strobe_hold`` and ``hold_write`` fail on the RTL from
-before the review's fixes (a start flag lost on symbol 83, and beats refused
-for 26 cycles), and pass on the present RTL. ``walk_pop``, ``scan_tie``,
+``start_twice`` and ``strobe_hold`` fail on the RTL from before the review's
+fixes (a start flag lost on symbol 83, and beats refused for 26 cycles), as
+did the first form of ``hold_write``, whose walk two strobes held. ``walk_pop``, ``scan_tie``,
 ``hold_wake`` and the two burst runs each fail on a copy of the release 1.2
 scheduler without the fix that they cover (see :doc:`design_review`).
 ``hold_wake`` and ``walk_pop`` meet their race in a few steps of their sweep
@@ -238,8 +240,12 @@ only (two and one), so a change of the scheduler's cycle timing can move it
 out of their range. Their check functions confirm the boundaries and the
 ready passes but not the cycle of the race.
 
-Four more runs, at both channel counts, cover the mends of release 1.10 and
-form an extra bench of their own. Each fails on the RTL of release 1.9.
+Six more runs, at both channel counts, cover the mends of release 1.10 and
+of the scheduler that follows it, and form an extra bench of their own. The
+first four were written for release 1.10 and failed on the RTL of release
+1.9. Since cut passes are dropped, ``strobe_storm`` and ``strobe_storm3``
+fail on release 1.10 as well. ``storm_latency`` and ``start_kept`` were
+written for the mended scheduler and fail on release 1.10.
 
 .. list-table::
    :header-rows: 1
@@ -254,11 +260,12 @@ form an extra bench of their own. Each fails on the RTL of release 1.9.
        cut window (record 4 at three channels, record 8 at five)
    * - ``+test=strobe_storm``
      - all 96 paths ready at one chip and four strobes 60 chips apart, each
-       opening windows whose 96 passes become ready at one chip. No pass may
-       start more than 245 chips after its ready chip, and every record of a
-       symbol that no strobe cuts must be exact. In release 1.9 the last
-       window's passes read chips that the buffer had overwritten (record 140
-       at three channels, 280 at five)
+       opening windows whose 96 entries become ready at one chip 50 chips
+       later and are cut. No pass may start more than 245 chips after its
+       ready chip, and every record must be exact and come from a symbol that
+       no strobe cuts. In release 1.9 the last window's passes read chips
+       that the buffer had overwritten (record 140 at three channels, 280 at
+       five)
    * - ``+test=strobe_storm3``
      - the same with three strobes, which release 1.9 met without holding the
        input, so that records of the symbols after the storm left up to 753
@@ -269,15 +276,213 @@ form an extra bench of their own. Each fails on the RTL of release 1.9.
        slot. Path 0's first pass must take its start flag and load the
        written estimate word. Release 1.9 lost the flag (record 4 at three
        channels, 8 at five)
+   * - ``+test=storm_latency``
+     - the input of ``strobe_storm`` with cell 11 apart, at timing 7 with one
+       path at d = 500, and every user enabled. Each strobe puts cell 11 at
+       x = 250, where its pass is ready and cut, and the cell's boundary
+       follows six chips later. The pass of the window after the last strobe
+       is ready 256 chips after that strobe, so the records of users 229 and
+       239 (449 to 479 at five channels) of that symbol are exact, and
+       ``check-latency`` holds the run's latency to 640 chips counted in time.
+       Release 1.10 runs the cut passes and fails at the first record of a
+       cut symbol (user 228 symbol 148, 448 at five channels)
+   * - ``+test=start_kept``
+     - cells 0 to 10 with eight paths at d = 412 and 413 and cell 11 with
+       seven paths at d = 200, path 7 disabled and its estimate word written.
+       Path 7 is enabled and ``CELL_TIMING[11]`` raised by 106 chips before
+       the boundary B1, which moves the cell to its other slot at x = 150, so
+       no pass takes the flag. Unchanged ``CELL_XSTATE`` writes move the cell
+       back at B2 and into the flagged slot again at B3. Path 7's pass of
+       B2's window is the last of 96 ready at one chip and is taken after B3,
+       and it must carry the start flag. Release 1.10 gives the flag to B3's
+       pass and fails at user 223 symbol 3 with ``0x6f81f0e6f0b798e0`` for
+       ``0x6f8190a670005140`` (user 443 at five channels and at 36 cycles),
+       the records that the model gives with the flag moved to B3's pass
 
-The storm runs print ``record_latency_chips`` 930 and 783 at three channels
-(931 and 784 at five), over 640, because the testbench counts every matched
-record. The records over 640 are those of the symbols that the strobes cut,
-which wait behind up to four windows of 96 passes and which the model marks
-uncertain. In a copy of the testbench that printed each record's latency
-(not committed), the certain records of both storm runs left at most 609
-chips after their symbol at three channels and 610 at five. The extra benches give no figure to the sign-off's
-goals, so the latency goal is judged on the main runs alone.
+Release 1.10 runs the cut passes, so the three storm runs fail there at the
+first record of a cut symbol (user 8 symbol 148 in ``strobe_storm`` and
+``strobe_storm3``). On the mended scheduler (see *Cases of the scheduler
+mend*) ``strobe_storm``, ``strobe_storm3`` and ``storm_latency`` pass with
+``record_latency_chips`` 353, 353 and 332 at three channels (354, 354 and
+333 at five) and refuse no beat, which ``make check-latency`` judges in time
+(:doc:`checks`, *Record latency in time*). ``start_kept`` passes there with
+404, 405 and 372 chips at three channels, five channels and 36 cycles. The
+extra benches give no figure to the sign-off's goals, so the latency goal is
+judged on the main runs alone.
+
+Cases of the scheduler mend
+---------------------------
+
+The scheduler that follows release 1.10 runs no pass whose ready chip comes
+less than 255 chips after a jump of the frame position, and a window that
+such a jump closes gives its place to the window that opens, so strobes no
+longer hold the chip walk (:doc:`spec`, *Windows* and *Chip events*). The
+model drops the same passes (:doc:`model`, *Cut passes*), and every case
+with a cut pass was written again. Runs named *mended* below were made on the
+RTL of branch ``rtl45`` at commit ``a9a1830``, and the others on release
+1.10, the RTL of this tree. All ran in the four-state simulator on the
+committed case folders.
+
+Strobe cases
+~~~~~~~~~~~~
+
+The strobe cases keep their beats, strobes and writes, so their
+``chips.hex`` files are unchanged. Their expected records change as follows,
+counted against the files of release 1.10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Three channels, records lost and changed
+     - Five channels
+     - 36 cycles
+   * - ``delays_wrap``
+     - 24, 185
+     - 48, 348
+     - 48, 348
+   * - ``strobe_hold``
+     - 0, 119
+     - not written
+     - 0, 231
+   * - ``walk_pop``
+     - 50, 0
+     - not written
+     - 100, 0
+   * - ``strobe_storm``
+     - 96, 143
+     - 192, 288
+     - not written
+   * - ``strobe_storm3``
+     - 72, 144
+     - 144, 288
+     - not written
+   * - ``strobe_sums``
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+Every lost record is one of a symbol whose last path is cut. The changed
+records are the uncertain records of partly cut symbols, which now sum only
+the passes that ran, and certain records after a cut, because the cut passes
+no longer filter the channel estimates or take the users' start flags. The
+final reads of ``PASSES``, estimates and user state in ``control.hex``
+change with them, and ``passes.hex`` with ``PASSES``, which counts no cut
+pass. Checks that described cut passes running now require them cut.
+``walk_pop`` requires cell 2's pass two chips after each strobe to be cut and
+no pass to run around the strobe, and the storm cases require the 96 entries
+of every strobe's window to be cut, none to run during the storm, and no
+record to be uncertain or to come from a cut symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Mended
+     - Release 1.10
+   * - ``delays_wrap`` at three and five channels and 36 cycles
+     - pass
+     - fail at the first record of a cut symbol (user 188 symbol 148, user
+       368 at five channels and 36 cycles)
+   * - ``strobe_hold`` at three channels and 36 cycles
+     - pass
+     - fail at record 96 (192 at 36 cycles), user 9 symbol 79, whose value
+       follows the cut passes that release 1.10 runs
+   * - ``walk_pop`` at three channels and 36 cycles
+     - pass
+     - fail at the first record of a cut symbol (user 48 symbol 148, user 88
+       at 36 cycles)
+   * - ``strobe_storm``, ``strobe_storm3``, ``storm_latency``
+     - pass
+     - fail (see above)
+   * - ``strobe_sums``
+     - pass
+     - pass
+
+A monitor of the window fill counts bound into ``pass_scheduler`` (not
+committed) saw at most three live windows of each cell in ``strobe_hold`` on
+the mended scheduler and four on release 1.10. Neither holds the walk there.
+
+Held walks
+~~~~~~~~~~
+
+``hold_write``, ``input_wait_hold``, ``input_wait_clear`` and ``event_held``
+were built on a walk that two strobes 20 chips apart held. On the mended
+scheduler their strobe files (commit ``71bd61f``) hold no walk.
+``input_wait_hold``, ``input_wait_clear`` and ``event_held`` fail there
+because beat 1663 is taken before it has been refused for 300, 400 and 200
+cycles, and ``hold_write`` passes without a hold. The cases now hold the walk at a move of cell 0 back
+into a slot that its window before the move still uses (:doc:`model`, *Held
+walks*). A walk-hold monitor bound into ``pass_scheduler`` (not committed)
+counted each hold from the hold decision to the end of the held chip's walk,
+and ``refusal_monitor`` gave the longest refusal of a beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Generator's estimate (cycles)
+     - Held, mended (cycles)
+     - Longest refusal (cycles)
+     - Mended
+     - Release 1.10
+   * - ``hold_write``
+     - 2,772
+     - 2,650
+     - none
+     - pass
+     - pass
+   * - ``hold_write +stalls +seed=3``
+     - 2,772
+     - 2,615
+     - 13, at the bursts
+     - pass
+     - pass
+   * - ``input_wait_hold``
+     - 5,520 twice
+     - 5,308 twice
+     - 5,163
+     - pass
+     - pass
+   * - ``input_wait_clear``
+     - 5,520 ten times
+     - 5,308 ten times
+     - 5,163
+     - pass
+     - pass
+   * - ``event_held``, three and five channels
+     - 3,300 and 3,248
+     - 3,162 and 3,001
+     - 3,017
+     - pass
+     - pass
+   * - ``event_held`` at 36 cycles
+     - 2,712 and 2,666
+     - 2,602 and 2,441
+     - 2,427
+     - pass
+     - pass
+
+Release 1.10 holds the walk for the same cycles, since none of the four cases
+has a strobe. The estimates lie 4 to 8% above the holds seen, the second
+hold of ``event_held`` most, because the generator counts the
+``PATH[11][0]`` read before it, which waits for the boundary work, as a plain
+bus access. ``hold_write`` refuses no beat at its hold. Its write waits in the
+register block from the fifth beat after the held boundary, and the testbench
+offers the next beat only when the write has ended.
+
+On a copy of the mended RTL whose cell and path writes never wait
+(``config_hold`` tied low), ``hold_write`` fails with ``beat 1623 refused for
+26 cycles at a full write queue``, and with ``+stalls +seed=3`` with ``record
+98 arrived before record 96``. ``event_held`` passes on that copy, because
+its write leaves the code numbers as they were.
+
+The three ``PATH[11][0]`` reads of ``event_held`` now follow writes of the
+code numbers of cells 1 to 11, 128 chips before three boundaries of cell 11,
+so that eleven cells move there. Without them no cell moved at those
+boundaries, and the reads met no boundary work. In the mended run a monitor
+of the work flags saw the work of all eleven cells at each of the three
+boundaries, and no chip was walked until it had ended.
 
 Cut register writes
 -------------------
@@ -332,9 +537,9 @@ clear overlap its transfer. The patched ``registers`` case reads and writes
    * - Run
      - What it shows
    * - ``+test=input_wait_hold``
-     - the held walk after two phase jumps 20 chips apart makes one beat wait
-       1,878 cycles, read exactly after the hold and also while the beat
-       waits, then again after a clear
+     - a walk held at a move back into a slot still in use (see *Held
+       walks*) makes one beat wait 5,163 cycles, read exactly after the hold
+       and also while the beat waits, then again after a clear
    * - ``+test=input_wait_clear``
      - writes during held waits, right after a clear (where the running wait
        is the longest in every cycle) and with a longer earlier wait in the
@@ -357,7 +562,15 @@ that leaves the count, and a clear that loses to the longest-count update in
 its cycle (``input_wait_clear``), an APB reset that clears the register, a
 core reset that leaves the longest count, and a waiting bit without reset
 (``input_wait_resets``), and a longest-count compare taken one early
-(``input_wait_burst``).
+(``input_wait_burst``). The rewritten ``input_wait_hold`` and
+``input_wait_clear`` were run again on copies of the mended RTL with the
+first three faults. Saturation on the low byte fails ``input_wait_hold``
+with ``INPUT_WAIT reads 255 (000000ff), the input waited between 299 and 312
+cycles over the transfer``. A clear that leaves the count fails
+``input_wait_clear`` with ``INPUT_WAIT reads 0 (00000000), the input waited
+between 4737 and 4750 cycles over the transfer``, and a clear that loses to
+the update with ``INPUT_WAIT reads 419 (000001a3), the input waited between
+0 and 26 cycles over the transfer``.
 
 The RTL's own assertions (queue and holding-register overflow, spacing of
 results and estimates, no pass read over a sample write) are disabled while
@@ -611,10 +824,11 @@ waits eight ``pclk`` cycles after the release.
        (6 reads), each after a burst and with records dropped, with the
        configuration written again after each APB reset
    * - ``+test=event_held``
-     - during two held chip walks (1,878 cycles of waiting), a
-       ``CELL_CODES`` write held in the register block between reads of both
-       registers, and at three boundaries a ``PATH[11][0]`` read held by the
-       boundary work between them, with ``m_axis_rec_tready`` low
+     - during two held chip walks (3,162 and 3,001 cycles, one beat refused
+       for up to 3,017 cycles), a ``CELL_CODES`` write held in the register
+       block between reads of both registers, and at three boundaries a
+       ``PATH[11][0]`` read held by the boundary work of 11 cells between
+       them, with ``m_axis_rec_tready`` low
 
 ``input_wait_hold``, ``input_wait_resets`` and ``input_wait_burst`` keep
 their stimulus. Their reads follow the read clear: a read during a held wait
@@ -1313,10 +1527,10 @@ default). These figures follow it:
   period, so that the resets still fall in each of the first 16 cycles of a
   transfer
 
-The generator's case checks passed for every case written. At 30 cycles the
-generator writes the 38 cases of ``tests/cases`` and the 21 of
-``tests/cases/five_channels`` as they are committed (run record 18 lists
-the strobe cases whose records of cut symbols changed in release 1.10).
+At 30 cycles the generator writes the 40 cases of ``tests/cases`` and the
+23 of ``tests/cases/five_channels`` as they are committed, and at 36 cycles
+the 22 below, and every case check passed. The strobe cases whose records
+changed when cut passes were dropped are listed in *Strobe cases*.
 
 ``model/gen_cases.py --channels 5 --beat-cycles 36`` writes the cases below
 to ``tests/cases_fast``. They are the cases whose races and sweeps are timed
@@ -1353,9 +1567,10 @@ against the chip period.
    * - ``event_resets``, ``event_held``
      - reads cut by resets in each of the first 16 cycles of a transfer, and
        reads while the walk is held
-   * - ``strobe_sums``, ``start_skip``
-     - the window cut between path 0's and path 1's pass, and the two windows
-       opened past path 0, timed in chips from the boundary
+   * - ``strobe_sums``, ``start_skip``, ``start_kept``
+     - the window cut between path 0's and path 1's pass, the two windows
+       opened past path 0, and a pass of the list before a move that is taken
+       after the next move, timed in chips from the boundary
 
 The other cases are left out for the following reasons.
 
@@ -1366,13 +1581,20 @@ The other cases are left out for the following reasons.
    * - Case
      - Reason
    * - ``hold_write``
-     - at 36 cycles only 18 passes wait at its second strobe, where its check
-       asks for 24, so the generator refuses it and the held chip event would
-       not meet queued passes
-   * - ``strobe_storm``, ``strobe_storm3``
-     - the check holds each case's latency figure to 640 chips, and the
-       testbench counts there the records of the symbols that the strobes
-       cut, 750 chips in ``strobe_storm`` at 36 cycles
+     - its write lands inside a held walk of over 2,000 cycles at either chip
+       period, so nothing in it is timed against the period. Written at 36
+       cycles into a scratch folder, it passed on the mended scheduler with
+       the walk held 2,074 cycles (estimate 2,184)
+   * - ``strobe_storm``, ``strobe_storm3``, ``storm_latency``
+     - their passes take the same cycles at either period, so at 36 cycles
+       they span fewer chips, and the 30-cycle runs that ``check-latency``
+       judges in time at both levels are the harder ones. Written at 36
+       cycles into a scratch folder, the three passed on the mended scheduler
+       with ``record_latency_chips`` 310, 310 and 293 and no refused cycle,
+       against 354, 354 and 333 at 30 cycles
+   * - ``cell4_change``
+     - cell 4 runs alone on four paths, so no pass waits and no write meets
+       the walk
    * - ``backpressure``, ``dropped_read``, ``sir``, ``sir_cadence``
      - holds, drops and filter results are counted in records and symbols.
        The slow sink takes a record per chip period in the copy too, and the
@@ -1402,6 +1624,11 @@ cycle or two from the estimate that the case checks hold. The takes and waits
 that depend only on beats are not affected. ``hold_write`` stays untested at
 36 cycles.
 
+With the present cases, ``make check-fast-grade LEVEL=fdpch480`` on release
+1.10 fails 4 of the 22 cases, ``delays_wrap``, ``strobe_hold`` and
+``walk_pop``, whose cut passes release 1.10 runs, and ``start_kept``. The
+same 22 runs of the copy passed on the mended scheduler.
+
 Running
 -------
 
@@ -1421,8 +1648,10 @@ their timing checks, which Verilator leaves undriven, so a plain behavioural
 model of each cell is used there. The same files run in the four-state
 simulator, as described in ``tools/README.rst``.
 
-The bench of ``fdpch`` has 12 runs and its extra benches 24 more. That of
-``fdpch480`` has 12 runs and 5 more (see *Two products*).
+The bench of ``fdpch`` has 12 runs, and its extra benches have 30 more on
+the testbench and one on ``apb_abort_tb``. That of ``fdpch480`` has 12 runs,
+and its extra benches 11 more and one on ``apb_abort_tb`` (see *Two
+products*).
 
 Surviving mutants
 -----------------
@@ -1700,15 +1929,16 @@ Known weaknesses
 ----------------
 
 - The write rate check allows 25 cycles, but a chip event can wait much
-  longer after two phase jumps of a cell within the drain time of its oldest
-  window, at a move to a slot that is still in use, or while the cell's own
-  boundary work is pending (:doc:`spec`, *Chip events*). A run that meets
-  such a wait with a full write queue fails the check although the design
-  works as specified. ``hold_write`` waits 1,965 cycles and passes only
-  because the queue is not full then. A first version of that case, with all
-  12 cells held, failed the check after the wait: each empty window is freed
-  by an offer read, one cell at a time in cell order, and cell 11 needed more
-  than 25 cycles.
+  longer at a move to a slot that is still in use, while the cell's own
+  boundary work is pending, when timing changes a few chips apart fill four
+  windows of a cell, and at the 245-chip backlog (:doc:`spec`, *Chip
+  events*). A run that meets such a wait with a full write queue fails the
+  check although the design works as specified. ``hold_write`` holds the walk
+  for about 2,650 cycles and passes only because its held write keeps the
+  next beat back, so the queue never fills. An early version of that case,
+  held by strobes with all 12 cells held, failed the check after the wait:
+  each empty window is freed by an offer read, one cell at a time in cell
+  order, and cell 11 needed more than 25 cycles.
 - A start flag set for a slot whose windows all ended before any pass of the
   path was taken (a pass dropped by a phase jump) goes to the path's next
   pass from either slot. No present case drops such a pass.
@@ -1728,7 +1958,8 @@ Known weaknesses
   the present crossing timing (the clear acts about six edges after the
   write's setup phase). The bench cannot tell which step meets it.
 - Saturation at 65,535 cannot be reached at the ports: held waits reach
-  about 1,900 cycles here and about 7,200 at most by the specification.
+  5,163 cycles here (``input_wait_hold``) and about 7,200 at most by the
+  specification.
 - ``registers`` catches the inverted ``pclk`` mux input only through the
   APB output timing check, whose 0.5 ns window follows the bench's own
   ``pclk`` edges.

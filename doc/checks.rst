@@ -104,6 +104,12 @@ Limits
      - 0 mismatches, at least three quarters of the rounds cut while their
        write waits
      - RTL
+   * - ``check-latency``
+     - ``record_latency_chips`` and ``refused_cycles_total`` of each storm
+       run
+     - every run passes the testbench, and its latency plus its refused
+       cycles in chips is at most 640 chips
+     - RTL, the storm cases of the level's folder
    * - ``check-mbist-faults``
      - ``model_mismatches``, ``mbist_faults_missed``
      - 0, and a clean self-test with every fail bit clear
@@ -348,6 +354,43 @@ at both levels.
    * - ``psum_request_wide``
      - partial-sum request registers loaded with every term
      - ``request_gate_used`` (``combiner``)
+
+Record latency in time
+----------------------
+
+The testbench's ``record_latency_chips`` counts from the acceptance of the
+beat that ends a user's symbol, so a held input hides its own wait from the
+figure, while the uplink slot does not move. ``check-latency`` runs
+``storm_latency``, ``strobe_storm`` and ``strobe_storm3`` with
+``tests/monitors/refusal_monitor.sv`` bound into the level, from
+``tests/cases`` at ``fdpch`` and from ``tests/cases/five_channels`` at
+``fdpch480``. The monitor prints ``refused_cycles_total``, the number of
+``clk_core`` cycles in which a beat was offered and refused. Each run must end
+in ``BENCH PASS`` with one latency figure and one refusal figure, and the
+latency plus the refused cycles in chips of 30 cycles, rounded up, must not
+exceed the specification's 640 chips. The check prints one ``LATENCY:`` line
+a run and fails when any run fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL and runs
+     - Result
+   * - release 1.10, ``make check-latency`` at both levels
+     - fails. Every run fails the testbench at the first record of a cut
+       symbol, ``storm_latency`` at user 228 symbol 148 (448 at
+       ``fdpch480``) and the storm cases at user 8 symbol 148, so the check
+       prints ``LATENCY: storm_latency has no BENCH PASS`` and the same for
+       the other two
+   * - release 1.10, ``storm_latency`` written into a scratch folder with
+       the cut passes run
+     - passes the testbench with 863 chips (864 at five channels) and
+       15,087 refused cycles, 5,056 of them at one beat, so 1,366 chips in
+       all (1,367), and the check's rule fails it
+   * - the mended scheduler of branch ``rtl45`` (commit ``a9a1830``), the
+       three runs with the monitor at both channel counts
+     - 332, 353 and 353 chips at three channels (333, 354 and 354 at five)
+       and no refused cycle, so each run meets the rule
 
 Faster grade
 ------------

@@ -387,7 +387,7 @@ a run and fails when any run fails.
      - passes the testbench with 863 chips (864 at five channels) and
        15,087 refused cycles, 5,056 of them at one beat, so 1,366 chips in
        all (1,367), and the check's rule fails it
-   * - the mended scheduler of branch ``rtl45`` (commit ``a9a1830``), the
+   * - the mended scheduler of commit ``306d5fa``, the
        three runs with the monitor at both channel counts
      - 332, 353 and 353 chips at three channels (333, 354 and 354 at five)
        and no refused cycle, so each run meets the rule

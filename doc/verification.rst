@@ -319,8 +319,8 @@ such a jump closes gives its place to the window that opens, so strobes no
 longer hold the chip walk (:doc:`spec`, *Windows* and *Chip events*). The
 model drops the same passes (:doc:`model`, *Cut passes*), and every case
 with a cut pass was written again. Runs named *mended* below were made on the
-RTL of branch ``rtl45`` at commit ``a9a1830``, and the others on release
-1.10, the RTL of this tree. All ran in the four-state simulator on the
+RTL of commit ``306d5fa``, and the others on the RTL of release 1.10
+(commit ``ae7a60c``). All ran in the four-state simulator on the
 committed case folders.
 
 Strobe cases
@@ -408,7 +408,7 @@ Held walks
 
 ``hold_write``, ``input_wait_hold``, ``input_wait_clear`` and ``event_held``
 were built on a walk that two strobes 20 chips apart held. On the mended
-scheduler their strobe files (commit ``71bd61f``) hold no walk.
+scheduler their strobe files (commit ``6a7a893``) hold no walk.
 ``input_wait_hold``, ``input_wait_clear`` and ``event_held`` fail there
 because beat 1663 is taken before it has been refused for 300, 400 and 200
 cycles, and ``hold_write`` passes without a hold. The cases now hold the walk at a move of cell 0 back

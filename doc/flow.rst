@@ -523,6 +523,11 @@ outline settled at 0.92 ns there, 0.29 ns at fast, and its tree stage took 1,271
 cells (9,925 um2), 828 of them in front of ``A_DIN`` and ``A_BM``, against 137
 in release 1.7. With the window above 1.0 ns it took 1,013 (7,913 um2), and
 ``fdpch480`` 586 against 1,328 (both on the first form of the sequencer).
+``fdpch`` aims at 1.2 ns from release 1.11 on, as ``fdpch480`` does. With
+release 1.11's scheduler its advance settled at 1.05 ns once, within the old
+window, and the hold cells rose from about 6,000 um2 to 13,200 um2, most in
+front of the macro inputs, so that the layout routed at 52.3%. At 1.2 ns it
+settled at 1.19 ns and took 4,400 um2 (run record 19).
 
 At 7.23 ns ``fdpch480`` sets its own advance in ``flow/levels/fdpch480.tcl``.
 Its floor is the macro input hold and its ceiling the macro input setup,
@@ -561,7 +566,7 @@ reads estimated nominal wires while sign-off reads the slow corner with the
 largest extracted ones. It also holds every slew to 1.5 ns, against the
 library's 2.5 ns, because long reset nets to the SRAM output registers broke
 the library's limit at sign-off with the margin alone. Setup is repaired to a
-margin of 0.8 ns at this stage (0.7 ns at ``fdpch``), where the estimate of
+margin of 0.8 ns at this stage (0.5 ns at ``fdpch``), where the estimate of
 the routed timing is closest. The setup repair and the power recovery that
 follows take ``-skip_remap -skip_pin_swap``, as placement's do, because on
 the release 1.8 netlist of ``fdpch`` they rebuilt 301 cones of logic, which
@@ -569,12 +574,19 @@ release 1.7's did not, and the remapped cells cost area that the footprint
 does not have. ``fdpch`` takes the smaller margin for the same reason:
 release 1.7 met setup at sign-off with +0.896 ns against the goal of +0.5
 ns, and at 0.7 ns release 1.8 meets it with +1.013 ns at 51.98%, where 0.8 ns
-left it over 52%. Sign-off has read up to 0.21 ns below the flow's final figure, the
+left it over 52%. Release 1.11's scheduler adds about 1,450 um2 of
+synthesized cells, and at 0.7 ns its first layout routed at 52.19%. At 0.6,
+0.5, 0.4 and 0.3 ns it routed at 52.2%, 52.1%, 52.1% and 52.1%, so the margin
+buys area down to about 0.5 ns and no further, and ``fdpch`` takes 0.5 ns. Sign-off has read up to 0.21 ns below the flow's final figure, the
 final figure has come out up to 0.13 ns below the tree stage's, and the
 sign-off goal is +0.5 ns, which leaves a later metal-only change room. Global
 routing reads setup about 0.3 ns worse than both, so the route stage repairs
 only a miss. A margin of 0.8 ns there as well added 1,600 cells and took
-utilization to 52.4%. Hold is repaired to a margin of 0.1 ns, which the inputs of the SRAMs
+utilization to 52.4%. Its slew and hold repair adds about 3,600 um2 after the
+tree stage's last power recovery, so ``fdpch`` recovers power once more
+after it (``route_recover_power``), to 0.8 ns at the global route's
+estimate. Recovered to 0.5 ns there, release 1.11's layout routed at 51.93%
+but sign-off read +0.465 ns against the goal of +0.5 ns (run record 19). Hold is repaired to a margin of 0.1 ns, which the inputs of the SRAMs
 need, with the approved buffers and the one approved delay cell
 (``sg13g2_dlygate4sd1_1``). The report gives the macro clock advance at both
 corners, the scan enable tree (every ``SCE`` behind buffers of fanout 8 at
@@ -873,8 +885,9 @@ LEFs and Liberty are the kit's.
        command, synthesis and placement, the proofs that the synthesized
        netlist equals the RTL and the placed scan netlist the synthesized
        one, the floorplan and scan rules on the placed design, the exact
-       ``INPUT_WAIT`` bench, the port digests against release 1.6 and the
-       early sign-off on the placed DEF
+       ``INPUT_WAIT`` bench, the bench of cut register writes, the record
+       latency of the storm runs in time, the port digests against release
+       1.6 and the early sign-off on the placed DEF
    * - ``make signoff``
      - both levels rebuilt to GDS and their views from a clean checkout,
        the trial metal-only change on each, the sign-off of both

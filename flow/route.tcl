@@ -40,6 +40,9 @@ if {$step eq "global"} {
   set before [instance_names]
   repair_timing -hold -hold_margin $hold_margin
   set hold_cells [added_cells $before]
+  if {$route_recover_power} {
+    repair_timing -recover_power 100 -skip_remap -skip_pin_swap -setup_margin $route_recover_margin
+  }
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   detailed_placement
   global_route -end_incremental

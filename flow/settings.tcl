@@ -112,6 +112,10 @@ set cap_margin 10
 
 # routing
 set route_layers Metal2-Metal5
+# Power recovery after the global route's repair, where a level needs the
+# area back (see the level's settings).
+set route_recover_power 0
+set route_recover_margin 0.8
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10

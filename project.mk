@@ -29,10 +29,11 @@ define each_level
 endef
 
 # continuous integration of one level: bench, flow through placement, equivalence, floorplan rules,
-# exact INPUT_WAIT reads, held register writes cut by an APB reset, port digests against release 1.6 and the
-# early sign-off, and at fdpch its synthesized netlist against its committed digest
+# exact INPUT_WAIT reads, held register writes cut by an APB reset, record latency of the storm runs in time,
+# port digests against release 1.6 and the early sign-off, and at fdpch its synthesized netlist against its
+# committed digest
 ci-level: bench place $(if $(filter fdpch,$(LEVEL)),check-netlist-digest) eq-placed check-floorplan check-input-wait check-apb-abort \
-    check-digests early
+    check-latency check-digests early
 
 # the levels run side by side, so each takes one digest run at a time
 ci:

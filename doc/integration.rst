@@ -216,6 +216,22 @@ to 511 did not change. The same bench on the release 1.6 sources got
 ``pslverr`` at 0x2F00 and 0x3DF0. Only the RTL was simulated, not the
 netlist of the die.
 
+Release 1.11 at the ports
+-------------------------
+
+Release 1.11 mends two behaviours of release 1.10 at both products
+(:doc:`design_review`, *Release 1.11*). What the chip sees:
+
+- A pass whose chips reach back across a frame strobe that moves the frame
+  position is not run. A cut symbol whose last path is such a pass gives no
+  record, and its user's filters are not updated. Every record of a symbol
+  that no strobe cuts is exact and leaves within the latency of steady
+  operation, also after many strobes in a row, and the passes that strobes
+  cut no longer hold ``s_axis_samp_tready`` low.
+- A path's start flag that the cell's windows skipped goes to the path's
+  next pass also when the cell moves back into the flag's slot while that
+  pass still waits.
+
 Release 1.10 at the ports
 -------------------------
 
@@ -502,8 +518,8 @@ The block contains its own clock trees from the two ports. The SRAM clock
 pins are driven by a separate tree that clocks them ahead of the registers,
 so that the macro inputs meet their hold times. Both clock pins of every
 macro, ``A_CLK`` and ``A_BIST_CLK``, are on that tree. The flow aims the
-advance at 1.08 ns at the slow corner in ``fdpch`` and at 1.2 ns in
-``fdpch480``. The window of ``fdpch480`` was derived again for 7.23 ns. Its
+advance at 1.2 ns at the slow corner in both products (1.08 ns in ``fdpch``
+up to release 1.10). The window of ``fdpch480`` was derived again for 7.23 ns. Its
 floor is the hold at the macro inputs, which took 1,040 hold cells with the
 advance near 1.0 ns, and its ceiling the macro input setup and the hold at
 the ports, since a larger advance delays the register tree. The user-state

@@ -1321,7 +1321,50 @@ port digests stay those of release 1.6 (:doc:`verification`, *Port digests*).
      - ``make check-apb-abort`` at both levels with its fault
        ``abort_write_survives``, and the sign-off's extra bench
 
-The mend of P3 leaves one case open: a flag kept in the slot that a cell
-enters is not taken by a pass of the list before that is still waiting at
-that move, since the other slot is then in use, and it goes to the path's
-first pass under the new list instead (:doc:`open_items`).
+The mend of P3 left one case open, which release 1.11 closes as P6.
+
+Release 1.11
+------------
+
+Two defects of release 1.10 were shown at the ports, each on legal input and
+at both levels. Release 1.11 mends each at its cause. Cut passes that are
+not run and windows that give their place change the architecture, so the
+record latency, the buffer lifetime and the window count were worked through
+again (:doc:`spec`, *Record latency* and *Buffer lifetime*). The port digests
+of the locked runs stay those of release 1.6 (:doc:`verification`, *Port
+digests*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - P5
+     - high
+     - After four strobes 60 chips apart under full load the passes of the
+       strobes' windows, whose symbols are cut, still ran. About 384 passes
+       queued ahead of the first symbol after the storm, and the hold of P2
+       held the input for about 316 chips, so a record of a symbol that no
+       strobe cuts left about 750 chips after its end, counted in time.
+     - A pass whose ready chip comes less than 255 chips after a jump of the
+       frame position is not run: each window's lowest position leaves out
+       those entries. A window that closes with no entry that may run gives
+       its place to the next, so strobes never hold the walk.
+     - the run ``storm_latency`` at both levels, ``strobe_storm`` and
+       ``strobe_storm3``, and ``make check-latency``
+   * - P6
+     - medium
+     - A flag set at a move stayed in its slot when that slot's window
+       skipped the path. The cell moved back into the slot while the path's
+       next pass, from the list between, still waited, so that pass ran
+       without the flag and the new list's pass took it.
+     - The boundary work carries a flag that the new slot still holds into
+       the slot being left, and writes the new slot's flag from the
+       comparison alone. A pass of the list before whose offer holds a flag
+       of the new slot waits for the work, which drops the offer so that it
+       is read again.
+     - the run ``start_kept`` at both levels and at 36 cycles

@@ -41,17 +41,16 @@ budget*, run records 17 and 18).
 36-cycle check
 --------------
 
-``make check-fast-grade`` runs 21 of the cases at 36 cycles a chip. It
-leaves out ``hold_write``, whose race the generator cannot reach at 36
-cycles (18 passes wait, 24 are needed), the storm cases, whose latency
-figure counts the records of cut symbols (750 chips at 36 cycles in
-``strobe_storm``), and the cases that are counted in records, symbols or
-``pclk`` cycles rather than timed against the chip. It tells a case written
-at 30 cycles only by its origin line, since the expected records do not
-depend on the beat. The generator's APB figures (16 cycles an access, 7 to
-a write's completion) were measured at 8.68 ns, so two cases may land their
-writes a cycle or two from their estimate (:doc:`verification`, *Faster
-grade*).
+``make check-fast-grade`` runs 22 of the cases at 36 cycles a chip. It
+leaves out ``hold_write``, whose write lands inside a held walk of over
+2,000 cycles at either period, the storm cases, whose 30-cycle runs
+``check-latency`` judges in time and which span fewer chips at 36 cycles,
+and the cases that are counted in records, symbols or ``pclk`` cycles rather
+than timed against the chip. It tells a case written at 30 cycles only by
+its origin line, since the expected records do not depend on the beat. The
+generator's APB figures (16 cycles an access, 7 to a write's completion)
+were measured at 8.68 ns, so two cases may land their writes a cycle or two
+from their estimate (:doc:`verification`, *Faster grade*).
 
 Utilization room of ``fdpch``
 -----------------------------
@@ -78,29 +77,27 @@ at 52.00%. The floorplan check projects 51.1% with the growth of 1.12 that
 this level's layouts show, against the 1.09 that the settings give ``fdpch``
 (run record 18).
 
-Record latency in the storm runs
---------------------------------
+Record latency after timing changes under full load
+---------------------------------------------------
 
-``strobe_storm`` and ``strobe_storm3`` print ``record_latency_chips`` 930
-and 783 (931 and 784 at five channels), over 640, because the testbench
-counts every matched record. The records over 640 are those of the symbols
-that the strobes cut, which wait behind up to four windows of 96 passes and
-which the specification leaves undefined. Their certain records leave
-within 610 chips, measured with a copy of the testbench that printed each
-record's latency. The extra benches give no figure to the sign-off's goals,
-and the 36-cycle check leaves the two cases out for this reason
-(:doc:`verification`, *Runs*).
-
-Start flag kept across a move
------------------------------
-
-The boundary work keeps a start flag that the slot being entered still
-holds. If the list before has a pass of that path still waiting at the move,
-that pass does not take the kept flag, since the other slot is then in use,
-and the path's first pass under the new list takes it instead. The rule of
-*Scheduling* gives the flag to the earlier pass. This needs a window that
-skipped the path two moves before and a pass of it ready late in the
-window between, and no run of the testbench shows it (:doc:`spec`, *Start flags*).
+A timing change taken at a boundary opens a window that repeats the
+entries at or above its ``x`` (:doc:`spec`, *Windows*), and a move back into
+a slot that the window before the last move still uses holds the walk until
+that window's passes have started (:doc:`spec`, *Chip events*). Both put
+real passes ahead of later symbols while time runs on. ``input_wait_hold``
+moves cell 0 away and back six chips apart under full load, twice. On the
+scheduler of commit ``306d5fa`` it refuses the input for 10,324 cycles in
+all, 5,163 at one beat (about 172 chips), and prints
+``record_latency_chips`` 624, counted from the acceptance of each symbol's
+last chip. Counted in time a record of such a run can therefore leave more
+than 640 chips after its symbol, about 800 if its symbol ended during a
+hold (an estimate from the two figures). The same follows by reasoning for
+every cell changing its timing at one boundary to an ``x`` near 200 while
+every path's delay lies above that: about 192 passes become ready within 55
+chips and the last starts about 450 chips after the boundary. Release 1.10
+holds the same. Jumps of the frame position no longer queue passes or hold
+the input (:doc:`spec`, *Record latency*), and ``check-latency`` judges only
+the storm runs.
 
 Cut register writes
 -------------------

@@ -71,7 +71,11 @@ window cut by a strobe no longer leaves its partial sums to a later symbol,
 no pass starts more than 245 chips after its ready chip, a path's start flag
 survives two windows that skip the path, and an APB reset ends a held cell
 register write (see *Combining*, *Chip events*, *Start flags* and
-:doc:`interface`, *Resets*).
+:doc:`interface`, *Resets*). Release 1.11 runs no pass whose chips reach back
+across a jump of the frame position, so a record of a symbol that no strobe
+cuts leaves in time after any sequence of strobes, and a start flag that a
+cell's windows skipped goes to the path's next pass also when that pass is
+one of the list before a move (see *Windows* and *Start flags*).
 
 Ports, registers, the record format and the outcome of conflicting requests
 are given in :doc:`interface`. This document gives the function, the
@@ -301,8 +305,11 @@ moves the frame position by other than a multiple of 256 chips breaks this for
 the symbols that it cuts, those of which a pass reads chips on both sides of
 the strobe, whose records are then undefined. A strobe that moves it by a
 multiple of 256 chips keeps this order, but opens new windows in the same way
-(see *Windows*), so the symbols that it cuts are undefined too. Every other
-record is exact.
+(see *Windows*), so the symbols that it cuts are undefined too. Such a pass,
+whose ready chip comes less than 255 chips after the jump, is not run. A cut
+symbol whose last enabled path is not run gives no record and no filter
+update, and one whose last path runs gives a record of the passes that ran.
+Every other record is exact.
 
 The scheduler meets these rules without scanning the paths. Each cell keeps
 the enabled paths of a taken configuration as a list, sorted once when the
@@ -419,12 +426,14 @@ walk's chip, is set when the walk has written cell 11.
 A cell holds the walk when it needs a new window at that chip and cannot take
 one. This happens in three cases:
 
-- All four windows of the cell are live. A phase jump (a frame strobe that
-  moves the phase, or a boundary that changes the timing) opens a window, and
-  the boundary after it opens another, so one jump under full load needs
-  three windows and a jump one chip after a boundary needs four. Only two
-  jumps within the time that the oldest window takes to drain bring a fifth,
-  and the walk waits there while that window still has passes waiting.
+- All four windows of the cell are live, and the open window, which the chip
+  closes, is the head or can still hold an entry. A phase jump (a frame strobe
+  that moves the phase, or a boundary that changes the timing) opens a window,
+  and the boundary after it opens another. A window that closes less than 255
+  chips after a jump of the frame position holds no entry that may run, and
+  the window that opens takes its place (see *Windows*), so jumps of the frame
+  position never bring a fifth window. Only timing changes at boundaries a
+  few chips apart, while the oldest window still has passes waiting, can.
 - The chip is a boundary at which the cell moves to a new slot, and that slot
   is still used by a live window of the cell.
 - The chip is such a boundary, and the cell's own boundary work from an
@@ -464,8 +473,11 @@ no cell loads, finds no ready pass. The sample writer stops behind it, so no
 pass starts more than 245 chips after its ready chip (see *Buffer lifetime*).
 Steady operation stays below the limit, because 96 passes that become ready at
 one chip start within 228 chips at the worst rate of *Pass rate*, and the
-boundary wait adds up to 13 chips only where cells move. Repeated phase jumps
-under load bring the wait.
+boundary wait adds up to 13 chips only where cells move. Jumps of the frame
+position add no passes, because the passes that they cut are not run. The
+code jump cycles of each cell's first pass after a jump can still bring 96
+passes that are ready together close to the limit (244 chips in
+``strobe_storm``, so no run reaches the wait).
 
 Generation slots
 ~~~~~~~~~~~~~~~~
@@ -590,43 +602,64 @@ need not be 0.
      - Value
    * - base stamp ``B``
      - 12
-     - chip count of the opening chip minus its ``x``
+     - chip count of the opening chip minus its ``x``, plus 1,024 when every
+       entry of the window is cut
    * - symbol ``k``
      - 8
      - ``((f - T_active[c] - 255) mod 38,400) >> 8`` of the opening chip
    * - lowest position ``e_min``
      - 8
-     - ``x`` of the opening chip
+     - ``x + 255 - a`` of the opening chip, at most 255, where ``a`` is the
+       age of the opening chip
    * - highest position ``e_max``
      - 8
-     - the position counter when the window closes
+     - the position counter when the window closes, but 254 where the counter
+       is 255 and the age of the last chip processed is below 255
    * - slot
      - 1
      - the cell's current slot, after any move at that chip
 
-Each cell also has an 8-bit position counter, the ``x`` of the last chip
-processed in its open window. It is loaded with ``e_min`` when a window opens
-and advanced by every other chip event. An entry of the open window is ready
-when its ``e`` is not above the counter, which the offers test through their
-stamps (see *Offers and the loader*). The open window closes when the next
-one opens, and its ``e_max`` is then the counter, 255 at a normal boundary.
-An entry of a window's slot list belongs to the window when ``e_min <= e <=
-e_max``. Its ready chip has the stamp ``B + e``, its pass reads from
-``w_start = (B + e)[9:0] - 255``, and its symbol is the window's ``k``.
+The age of a chip is the number of chips since the last jump of the frame
+position, 0 at the jump and 255 for 255 or more, and it is 255 from a core
+reset until the first jump. Every jump lands on frame position 0, so the age
+of a chip younger than 255 is its frame position, and the scheduler keeps only
+a flag for the chip in hand and one for the chip before. A pass of an entry
+whose ready chip has an age below 255 reads chips on both sides of the jump,
+so its symbol is cut, and ``e_min`` leaves out exactly those entries. A window
+opened at a chip of age ``a`` has them all cut when ``x + 255 - a`` exceeds
+255. Its ``e_min`` is then 255, and its stamps are 1,024 chips later, so that an
+entry at 255 is not ready before the window closes, which it does within 256
+chips, with ``e_max`` below it.
 
-These windows give the readiness rule at every chip, including the passes
-that a frame strobe repeats or skips. When a strobe moves the phase, the
-entries of the closed window that were not yet ready are dropped, and the new
-window rebuilds them at the new phase. A timing change taken at a boundary
-moves the phase in the same way. The window that it opens takes only the
-entries at or above its ``x``, and its record sums those paths. Each cell has a flag that a pass of its head
-window has been taken, set by the take and cleared when the head window
-ends, and a take without it starts the window's sums (see *Combining*).
+Each cell also has an 8-bit position counter, the ``x`` of the last chip
+processed in its open window. It is loaded with the opening chip's ``x`` when
+a window opens and advanced by every other chip event. An entry of the open
+window is ready when its ``e`` is not above the counter, which the offers test
+through their stamps (see *Offers and the loader*). The open window closes
+when the next one opens, and its ``e_max`` is then the counter, 255 at a
+normal boundary. An entry of a window's slot list belongs to the window when
+``e_min <= e <= e_max``. Its ready chip has the stamp ``B + e``, its pass
+reads from ``w_start = (B + e)[9:0] - 255``, and its symbol is the window's
+``k``.
+
+These windows give the readiness rule at every chip, including the passes that
+a frame strobe repeats or skips. When a strobe moves the phase, the entries of
+the closed window that were not yet ready are dropped, and the new window
+rebuilds them at the new phase. A timing change taken at a boundary moves the
+phase in the same way. The window that it opens takes only the entries at or
+above its ``x``, and its record sums those paths. Each cell has a flag that a
+pass of its head window has been taken, set by the take and cleared when the
+head window ends, and a take without it starts the window's sums (see
+*Combining*).
 
 A closed window ends when its last pass has been chosen (see *Offers and the
-choice*), and its place is then free for the next window. A cell that needs a
-new window while all four are live holds the chip event (see *Chip
-events*).
+choice*), and its place is then free for the next window. A window that closes
+while the age of the last chip processed is below 255 holds no entry that may
+run. When it is not the head, the window that opens at that chip takes its
+place and the fill count stays. The head is ended by the loader as any closed
+window is, since every entry lies below its ``e_min`` or above its ``e_max``.
+A cell that needs a new window while all four are live holds the chip event
+(see *Chip events*).
 
 Offers and the loader
 ~~~~~~~~~~~~~~~~~~~~~
@@ -643,8 +676,9 @@ its ``e_max``.
 
 One loader serves every cell whose load request flag is set, the lowest cell
 first. The flag is set when a window of the cell opens (which drops a loaded
-offer), when the choice takes the cell's offer and when the boundary work
-finishes the cell. The loader reads the cell's head and fill count, pointer,
+offer), when the choice takes the cell's offer, when the boundary work
+finishes the cell and when it carries a start flag of the cell (which also
+drops a loaded offer, see *Start flags*). The loader reads the cell's head and fill count, pointer,
 list count and head window in one cycle and decides in the next:
 
 .. list-table::
@@ -673,8 +707,9 @@ list count and head window in one cycle and decides in the next:
      - loads the offer and clears the flag
 
 A set of the flag in the cycle of the loader's read or decision wins over
-the loader's clear, so no request is lost. A read whose cell opened a window
-after the loader read the cell is dropped, and the cell is served again.
+the loader's clear, so no request is lost. A read whose cell opened a window,
+or had a start flag carried, after the loader read the cell is dropped, and
+the cell is served again.
 
 The choice
 ~~~~~~~~~~
@@ -694,7 +729,9 @@ The pick of a finished scan stands while no offer has been loaded, dropped or
 taken since that scan began. It is taken as a pass when the descriptor is
 free, no cell's load request flag is set, the loader is idle and the start
 flag clear of the pass before has been written, because a cell that is still
-loading may hold an older pass. A move of ``N_done`` or a
+loading may hold an older pass. A pick of the list before a move whose offer
+holds a set flag of the new slot also waits until the cell's boundary work
+is done (see *Start flags*). A move of ``N_done`` or a
 gate release does not change a standing pick: an offer that becomes ready
 later has a stamp after the copy, and so after the pick. Within a cell the
 list is ordered by ``d >> 1``, then path number, so the choice follows the
@@ -739,30 +776,39 @@ bits 35:34 of the path's own word (word ``96 + 8c + p``, see *Memories*).
 When a cell moves to a new slot, the boundary work writes the flag of every
 path of the cell in that slot, after the cell's list. The flag is set when
 the path is enabled in the new list and was disabled in the previous list or
-had another delay ``d`` there. Otherwise it keeps the value that the slot
-holds, which is set only where no pass of the path took it under the slot's
-earlier list, for example because a phase jump dropped the pass or a window
-opened past the path. After an empty previous list the flag is written from
-the comparison alone, and the path's flag of the other slot is cleared in the
-same write. A core reset empties every list, so the first move after it sets
-the flag of every enabled path and writes both slots. The loader reads the word of the offer's path after its entry, and the
-offer keeps both flags. A pass carries, as ``pass_first``, its path's flag of
-its own slot, or the flag of the other slot when no live window of the cell
-uses that slot. It clears the flag of its own slot, and the flag of the other
+had another delay ``d`` there, and cleared otherwise. A flag that the new
+slot still held when the work read the path's word is one that no pass of
+the path took under the slot's earlier list, for example because a phase
+jump dropped the pass or a window opened past the path, and it belongs to
+the path's next pass. The same write therefore sets the path's flag in the
+slot being left. After an empty previous list that flag is cleared instead,
+since no pass of that list waits. A core reset empties every list, so the
+first move after it sets the flag of every enabled path and clears the
+other slot.
+
+The loader reads the word of the offer's path after its entry, and the offer
+keeps both flags. A pass carries, as ``pass_first``, its path's flag of its
+own slot, or the flag of the other slot when no live window of the cell uses
+that slot. It clears the flag of its own slot, and the flag of the other
 slot in the second case, by one masked write of the path's word. That write
 goes ahead of every other scheduler request on the path table port, and the
 next pass is not taken until it is done, so no later read or write of the
 flag overtakes it.
 
-A pass still waiting from the slot before therefore keeps its own flag, and
-the path's first pass under the new list takes the new one, as each path's
-next ready pass does in release 1.0, also when a path changes at two moves in
-a row. A flag of a slot that no window uses any more is one that no pass of
-that list took, and it goes to the path's next pass. A flag that the slot
-being entered keeps goes to the path's first pass under the new list, so a
-flag is carried across any number of moves whose windows skip the path. Note
-that such a kept flag is not taken by a pass of the list before that is
-still waiting at the move, because the other slot is then in use.
+While the boundary work of a move is pending, a pass of the list before
+whose offer holds a set flag of the new slot is not taken. When the work
+carries a flag into the slot being left, it drops the cell's offer and any
+read of the cell's flags still in flight, so the waiting pass is loaded again
+and takes the carried flag as its own.
+
+A flag set at a boundary therefore goes to the path's first pass that
+becomes ready after that boundary, as each path's next ready pass does in
+release 1.0. A pass still waiting from the list before a move takes a flag
+that its own list set or that was carried to it, and never the flag of the
+new list. A flag that no window of its list took goes to the next list's
+pass of the path, through the other slot's flag once its own list's windows
+have ended, or by the carry when the cell moves back into that slot first, so
+a flag is kept across any number of moves whose windows skip the path.
 
 Scrambling and channelization codes
 -----------------------------------
@@ -1849,8 +1895,9 @@ to its total. ``cfg_regs`` keeps the 883 flops of release 1.1.
    * - Purpose
      - Flops
    * - chip events: the chip count, the frame positions of the chip in hand
-       and the one before, the jump and event flags
-     - 47
+       and the one before, the jump and event flags, and the age of the chip
+       walked before
+     - 55
    * - walk: state, index, the walk's chip and count, ``N_done``, the write
        hold, and the 40 flops of the read stage
      - 89
@@ -1867,25 +1914,26 @@ to its total. ``cfg_regs`` keeps the 883 flops of release 1.1.
        12 x (1 + 8)
      - 108
    * - offers, 12 x 29 for the valid flag, stamp, path, phase, last flag,
-       symbol, slot and two start flags, and 12 x 5 for the pointer and the
-       load request flag
-     - 408
+       symbol, slot and two start flags, and 12 x 6 for the pointer, the load
+       request flag and the head window taken flag
+     - 420
    * - loader
      - 28
    * - choice: scan, candidate, copies of ``N_done`` and the gate, best
-       offer, and the pass gate itself
-     - 82
+       offer, the pass gate itself and the backlog hold
+     - 84
    * - start-flag clear
      - 11
    * - pass descriptor (the code field has 16 bits at three channels)
-     - 64
-   * - boundary engine, 23 for its state, indices, cell and count, and 160
-       for the staged and previous enables and delays of one cell
-     - 183
+     - 65
+   * - boundary engine, 23 for its state, indices, cell and count, 160 for
+       the staged and previous enables and delays of one cell, and 8 for the
+       flags that the new slot held
+     - 191
    * - path-table read returns
      - 6
    * - total
-     - 4,110
+     - 4,141
 
 Path table port
 ~~~~~~~~~~~~~~~
@@ -1951,29 +1999,38 @@ Record latency
 ~~~~~~~~~~~~~~
 
 Latency counts from the end of the user's symbol at the cell's own timing, so
-the path delay (up to 255.5 chips) is the block's. When all 96 paths are ready
+the path delay (up to 255.5 chips) is the block's. It is time at the chip
+rate, so a wait of the input counts too. When all 96 paths are ready
 together, the last pass starts after 95 x 72 cycles (228 chips). Its pass,
 estimator, combiner, SIR unit and record queue add under 10 chips, the
-boundary wait up to 13 chips more, and the walk delays each ready time by
-at most 14 cycles, so the worst record leaves about 520 chips after the
-symbol, against 640. After repeated phase jumps no pass starts later than
-245 chips after its ready chip (see *Buffer lifetime*), so a record of a
-symbol that no strobe cuts leaves at most about 510 chips of input after the
-symbol's end. The ``workload`` run of ``fdpch`` measures 466 chips
-(465 in release 1.1). In ``fdpch480`` the combiner takes 16 more products a
-pass and the SIR unit keeps pace with its sums, so the last record of a cell
-comes about 16 cycles later, under one chip. At 138.24 MHz each of these
-cycle counts is a smaller part of a chip, and the ``workload`` case written
-at 36 cycles a chip measures 428 chips on ``fdpch480`` (:doc:`checks`,
-*Faster grade*).
+boundary wait up to 13 chips more, and the walk delays each ready time by at
+most 14 cycles, so the worst record leaves about 520 chips after the symbol,
+against 640. After a frame strobe the first pass of each cell can take up to
+149 code jump cycles more, about 60 chips for 12 cells, and the walk's hold
+at 245 chips (see *Chip events*) then bounds the start of the last pass,
+which leaves the worst record at about 525 chips. A strobe adds no other
+work, because the passes that it cuts are not run, and it never holds the
+input, because a window without an entry that may run takes no window place.
+The same bound therefore holds for a record of a symbol that no strobe cuts
+after any sequence of strobes. The ``workload`` run of ``fdpch`` measures 466
+chips (465 in release 1.1). The ``storm_latency`` run, with four strobes 60
+chips apart under full load, measures 332 chips and ``strobe_storm`` 353, with
+no beat refused (``make check-latency``). In ``fdpch480`` the combiner takes
+16 more products a pass and the SIR unit keeps pace with its sums, so the
+last record of a cell comes about 16 cycles later, under one chip (333 and
+354 chips in the same runs). At 138.24 MHz each of these cycle counts is a
+smaller part of a chip, and the ``workload`` case written at 36 cycles a chip
+measures 428 chips on ``fdpch480`` (:doc:`checks`, *Faster grade*).
 
 Buffer lifetime
 ~~~~~~~~~~~~~~~
 
 A chip is overwritten 1,024 chips after it is written. A pass starts at most
-245 chips after its ready chip, in chips written at the input, because the
-walk holds the chip event and so the sample writer until the oldest waiting
-ready pass has started (see *Chip events*). Its jump cycles (up to 149) and
-its 64 read cycles let at most about 16 more chips in, since the walk takes one
-chip in 14 cycles, so it reads chips at most about 516 chips old. Nothing
-behind the despreader stalls it.
+245 chips after its ready chip, because the walk holds the chip event and so
+the sample writer until the oldest waiting ready pass has started (see *Chip
+events*). Steady operation stays below that limit, and after strobes it is
+approached only where the code jumps of every cell's first pass meet 96
+passes that are ready together, as in ``strobe_storm`` (244 chips). Its jump
+cycles (up to 149) and its 64 read cycles let at most about 16 more chips in,
+since the walk takes one chip in 14 cycles, so it reads chips at most about
+516 chips old. Nothing behind the despreader stalls it.

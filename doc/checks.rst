@@ -745,12 +745,12 @@ Netlist digest
 ``make check-netlist-digest LEVEL=fdpch`` compares the sha256 of
 ``fdpch``'s synthesized netlist with the committed digest in
 ``flow/levels/fdpch.netlist.sha256``, written with ``sha256sum`` from the
-netlist of release 1.10's RTL. A change of the flow, the settings or the
+netlist of release 1.11's RTL (commit ``306d5fa``). A change of the flow, the settings or the
 tools that moves ``fdpch``'s netlist, and with it its layout and its room
 under 52%, is seen there. CI runs the check after synthesis, and ``make
 signoff`` among ``fdpch``'s own checks. A netlist with one comment line
 appended fails with ``FAIL: build/fdpch/synth/fdpch.v has sha256 ..., the
-committed digest is 5761e936...``, and the planted fault ``netlist_changed``
+committed digest is bedada23...``, and the planted fault ``netlist_changed``
 does the same in the sign-off's copy.
 
 Layout digest

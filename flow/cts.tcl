@@ -159,6 +159,49 @@ if {abs([mean [macro_clock_offset slow]] - $macro_clock_advance) > $macro_clock_
 }
 global_connect
 
+# wide rule on long clock nets, where the level sets a span
+# The builder gives the rule by level, and the root nets of gated trees get
+# none however far their sinks lie. Each clock net whose pins span more than
+# clock_wide_span um takes the rule that most of the tree's ruled nets carry.
+if {[info exists clock_wide_span]} {
+  set rule_counts [dict create]
+  set spans {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      dict incr rule_counts [$rule getName]
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    if {[llength $xs] > 1} {
+      set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+      if {$span > $clock_wide_span} {
+        lappend spans [list $net $span]
+      }
+    }
+  }
+  if {[dict size $rule_counts] == 0} {
+    error "no clock net carries a non-default rule to extend"
+  }
+  set rule_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $rule_counts] 0]
+  set rule [$block findNonDefaultRule $rule_name]
+  foreach item $spans {
+    lassign $item net span
+    $net setNonDefaultRule $rule
+    puts [format "clock net %s spans %.0f um, rule %s" [$net getName] $span $rule_name]
+  }
+}
+
 # constraints again, port budgets against the built tree
 utl::redirectStringBegin
 read_sdc $sdc_file

@@ -55,6 +55,14 @@ set macro_clock_tolerance 0.08
 # with the default, since the wider spacing takes more tracks near the macros.
 set clock_tree_ndr half
 
+# clock nets that take the wide rule by their span
+# The root nets of gated trees get no rule from the builder. On release
+# 1.11's netlist one of them ran 1,712 um from a sg13g2_buf_8 to seven
+# buffers between x = 876 and 2,412 um and read 150.9 ps at the typical
+# corner at its far end, over the 150 ps of the clock check. Eight clock nets
+# span over 1,000 um, and the rule halves their resistance.
+set clock_wide_span 1000
+
 # partial-sum memory with its pins on its top edge, toward the combiner
 # Its strip closes Metal1 to Metal4 over 784 um, so every net from the
 # combiner above it to pins on its lower edge, and every clock net with loads

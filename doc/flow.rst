@@ -552,6 +552,17 @@ were and brought the pin to 146.3 ps. A tighter slew aim at slow (0.20 ns
 or 0.22 ns) met the limit too, but the sharper leaves took 450 to 800 more
 hold cells and the layout routed over 52%.
 
+The builder gives the rule by level, and the root nets of gated trees get
+none however far their sinks lie. On release 1.11's netlist of
+``fdpch480`` the root net of one clock gate ran 1,712 um from a
+``sg13g2_buf_8`` to seven buffers between x = 876 and 2,412 um, and its far
+end read 150.9 ps at the typical corner. Each clock net whose pins span more
+than the level's ``clock_wide_span`` now takes the rule that most of the
+tree's ruled nets carry, after the trees are built. At ``fdpch480`` the span
+is 1,000 um, which gives the rule to nine nets, and the same net's east end
+then reads 149.6 ps at typical and 220.7 ps at slow, the worst clock pins of
+the layout (run record 19). ``fdpch`` sets no span.
+
 Before the trees, every port that switches gets a buffer, and each scan input
 gets the approved delay cell as well. In shift mode the ``pclk`` registers
 run on ``clk_core`` behind the clock mux, so a chain that starts on one of

@@ -15,8 +15,8 @@ the block's supply pins are its TopMetal1 straps. Nothing of either block is
 drawn on TopMetal2, which belongs to the chip. The two top cells have their
 own names, so both products can stand on one chip.
 
-The tables of both products come from the views of their release 1.10
-layouts in the recorded run of run record 18. The tables are written by ``make views
+The tables of both products come from the views of their release 1.11
+layouts in the recorded run of run record 19. The tables are written by ``make views
 LEVEL=fdpch`` or ``LEVEL=fdpch480`` and copied into ``doc/integration/LEVEL``
 by ``make integration-tables``, so they are regenerated from any later
 layout. Figures in the text name their layout or run.
@@ -33,18 +33,18 @@ Products and databases
      - ``clk_core``
      - Die (um)
      - Database
-   * - ``fdpch480``, release 1.10
+   * - ``fdpch480``, release 1.11
      - ``fdpch480``
      - 0 to 479
      - 115.2 MHz and 138.24 MHz
      - 2,559.36 by 1,704.78
-     - the release 1.10 layout, rebuilt by ``make signoff``
-   * - ``fdpch``, release 1.10
+     - the release 1.11 layout, rebuilt by ``make signoff``
+   * - ``fdpch``, release 1.11
      - ``fdpch``
      - 0 to 239
      - 115.2 MHz
      - 2,449.44 by 1,632.96
-     - the release 1.10 layout on release 1.8's footprint, the base of the
+     - the release 1.11 layout on release 1.8's footprint, the base of the
        next full-mask set of the 240-handset die, rebuilt by ``make
        signoff``
    * - ``fdpch`` in the fab, release 1.5
@@ -252,9 +252,12 @@ Release 1.10 mends four behaviours of release 1.9 at both products
 
 Both products have new synthesized netlists and layouts, so the chip takes
 every view of release 1.10 whole. ``fdpch`` keeps release 1.8's footprint.
+Release 1.11 lays both out again on the same outlines and pins, so the chip
+again takes every view whole, and ``fdpch``'s abstract still equals release
+1.8's in outline, pins and obstructions (``make check-footprint``).
 
-``fdpch`` at release 1.10
--------------------------
+``fdpch`` at release 1.10 and 1.11
+----------------------------------
 
 - The layout is new, on release 1.8's outline and with release 1.8's pin
   places, and its synthesized netlist is that of the mended RTL.
@@ -280,8 +283,8 @@ every view of release 1.10 whole. ``fdpch`` keeps release 1.8's footprint.
    :file: integration/fdpch/spare_groups.csv
    :header-rows: 1
 
-``fdpch480`` at release 1.10
-----------------------------
+``fdpch480`` at release 1.10 and 1.11
+-------------------------------------
 
 - The outline is release 1.6's L scaled by about 1.016: 2,559.36 by 1,704.78
   um with the notch corner at 1,536.00, 937.44 um, a bounding box of

@@ -1,15 +1,12 @@
-Release 1.10 mends four defects of release 1.9 that were shown at the ports
-(:doc:`design_review`, *Release 1.10*): partial sums of a window that a
-strobe cut reached a later symbol, repeated strobes queued passes beyond
-the buffer and the record latency, a start flag was lost when two windows
-skipped its path, and a held cell register write survived an APB reset.
-Both levels were laid out again, ``fdpch`` on release 1.8's footprint and
-``fdpch480`` on a larger L with the partial-sum memory turned (run record
-18).
-Its recorded run and its release run on clean checkouts signed off both
-levels with every check of the sign-off and every project check, the release
-run with every planted fault (run record 18). ``signoff/pending`` is empty.
-The main bench time of ``fdpch480`` missed its target in the recorded run.
+Release 1.11 mends two defects of release 1.10 that were shown at the ports
+(:doc:`design_review`, *Release 1.11*): the passes that strobes cut still ran
+and queued ahead of the symbols after a storm, so that their records left
+late in time, and a start flag kept in the slot being entered missed the
+path's next pass when that pass still waited at the move back. Both levels
+were laid out again on their release 1.10 outlines (run record 19). Its
+recorded run and its release run on clean checkouts signed off both levels
+with every check of the sign-off and every project check, the release run
+with every planted fault (run record 19). ``signoff/pending`` is empty.
 
 The items below are margins, limits of the checks and known behaviour.
 None of them is a failed check.
@@ -18,25 +15,23 @@ Main bench time
 ---------------
 
 The sign-off asks the main bench to finish all its runs in under 40 s. The
-recorded run of release 1.10 measured 38.8 s at ``fdpch`` and 42.4 s at
-``fdpch480``, and its release run 37.2 s and 39.7 s, with both levels signed
-off side by side. The figure is the
-runs' CPU time added up and follows the machine's load: release 1.9's
-recorded run read 44.2 s and 45.3 s and its release run 41.1 s and 42.4 s,
-and the same benches took 37.3 s and 37.9 s alone then (run records 17 and
-18).
+recorded run of release 1.11 measured 34.8 s at ``fdpch`` and 34.9 s at
+``fdpch480``, with both levels signed off side by side. The figure is the
+runs' CPU time added up and follows the machine's load: release 1.10's
+recorded run read 38.8 s and 42.4 s and its release run 37.2 s and 39.7 s
+(run records 18 and 19).
 
 Power at 138.24 MHz
 -------------------
 
-At 138.24 MHz ``fdpch480`` draws 32.38 mW by the project's estimate, 3.31 mW
+At 138.24 MHz ``fdpch480`` draws 31.81 mW by the project's estimate, 3.23 mW
 more than at 115.2 MHz, against the plan's 1.5 to 2.5 mW. The plan counted
 the clock trees alone, about 6 mW, while the nets that toggle at the clock's
 rate carry about 16.5 mW with the clock pins of every ungated flop and of the
 macros. The estimate scales those nets of the sign-off's 115.2 MHz run by
 8.68/7.23 and keeps every other net's rate. No run at 7.23 ns was simulated
 for power, and the grade has no power goal (:doc:`integration`, *Power
-budget*, run records 17 and 18).
+budget*, run records 17 to 19).
 
 36-cycle check
 --------------
@@ -55,27 +50,38 @@ from their estimate (:doc:`verification`, *Faster grade*).
 Utilization room of ``fdpch``
 -----------------------------
 
-``fdpch`` routes at 51.96%, about 1,300 um2 under the 52% limit, on the
+``fdpch`` routes at 51.95%, about 1,500 um2 under the 52% limit, on the
 largest L of its proportions within its die-area goal of 4,000,000 um2,
-which is also the footprint of release 1.8. The mends of release 1.10 add
-about 750 um2 of synthesized cells. The first layouts of the mended RTL
-routed at 52.09% and 52.24%, because their hold cells rose to 1.39% of the
-cell area, most of them on scan inputs between flops behind different
-clock gates. Stitching each strip's flops by clock net and taking out the
-combiner's clear, which the mend made redundant, brought it to 51.96%. The
-repair still varies by a few thousand um2 from one netlist to the next, so a
-change that adds cells must use the spares or look for room in the repairs
-(run record 18, *Layout*).
+which is also the footprint of release 1.8. Release 1.11's scheduler adds
+about 1,450 um2 of synthesized cells, and its first layout routed at 52.19%.
+It came under 52% only with three changes of the layout's settings: the
+tree stage's setup margin lowered to 0.5 ns, the macro clock advance aimed
+at 1.2 ns, and a power recovery after the global route's repair, which
+leaves sign-off setup at +0.794 ns against the goal of +0.5 ns (run record
+19, *Layout*). The repair and the hold cells still vary by several thousand
+um2 from one netlist to the next, so a change that adds cells must use the
+spares or find room in the repairs again.
 
 Outline of ``fdpch480``
 -----------------------
 
-``fdpch480`` routes at 51.12% on an L scaled by about 1.016 from release
-1.6's, 4,363,146 um2 against its goal of 4,400,000 um2. At release 1.9's
+``fdpch480`` routes at 51.11% on an L scaled by about 1.016 from release
+1.6's, 4,363,146 um2 against its goal of 4,400,000 um2 (run record 19). At release 1.9's
 scale of 1.008 the mended RTL routed at 52.04% to 52.26%, and at about 1.011
 at 52.00%. The floorplan check projects 51.1% with the growth of 1.12 that
 this level's layouts show, against the 1.09 that the settings give ``fdpch``
 (run record 18).
+
+Clock slew of ``fdpch480`` at the typical corner
+------------------------------------------------
+
+The worst clock pin of ``fdpch480`` reads 149.6 ps at the typical corner,
+against the 150 ps of the clock check, and 220.7 ps at slow against 230 ps.
+It lies at the east end of the root net of one clock gate, whose pins span
+1,620 um along the bottom arm. The net takes the tree's wide rule by its
+span, which took it from 150.9 ps, and it is still driven by one
+``sg13g2_buf_8``, the largest approved buffer (:doc:`flow`, *Clock trees*,
+run record 19). A buffer between its root and its far sinks was not tried.
 
 Record latency after timing changes under full load
 ---------------------------------------------------

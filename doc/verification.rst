@@ -1925,6 +1925,41 @@ taken and ``PASSES`` reads 0 at the end. ``signoff run signoff/fdpch.toml
 ``make check-digests LEVEL=fdpch`` passes with the 37 runs of release 1.6
 equal and ``cell4_change`` listed as a new run, not compared.
 
+Survivors of the scheduler mend
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The recorded sign-off of commit ``ba347c6`` drew new mutants in the mended
+scheduler's lines. On the bench alone it left mutants 28, 90, 96, 98 and
+102 of ``fdpch`` and 1, 15, 93, 106 and 108 of ``fdpch480`` alive. Mutants
+28, 90, 1, 15 and 93 are the changes of the table above under the same
+numbers, and 106 and 108 are the changes of its mutants 107 and 109. The
+three new ones change lines of the mend, and no run can show them, for the
+reasons below, which were worked through the RTL and not run as copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reason
+   * - ``fdpch`` 96 and 98: ``old_empty`` stuck at 0, in the flag write of
+       the slot being left and in ``carried``
+     - after an empty list the other slot then keeps its flag, or takes the
+       flag that the new slot held, instead of being cleared. Every path
+       enabled in the first list after an empty one has its flag of the new
+       slot set, because no previous enable exists, and its first pass takes
+       the other slot's flag with its own, since no window uses the other
+       slot then. A path that is disabled there gets its flag from the
+       comparison at the move that enables it, again against a list without
+       it. A path whose first window skips it keeps its own flag and carries
+       the other one along with it. No pass therefore changes its start flag
+   * - ``fdpch`` 102: ``previous_young`` never reset
+     - it marks the chip before the one in hand, and it is written at every
+       walk start from ``walk_young``, which is reset. The first chip after
+       a reset has no open window to close, since the fill counts are 0, so
+       neither ``replace_window`` nor the closing ``e_max`` reads it before
+       its first write
+
 Known weaknesses
 ----------------
 

@@ -93,3 +93,11 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 18_release_1_10_record,41599a1,SIGNOFF PASS fdpch and fdpch480 recorded from a clean checkout,1.036 / 0.680 (func_fast; func 1.550),0,0.064 (shift) / 0.113 (fast),0,0,992856 / 1115613,make signoff --record; 30 checks each; own checks of both passed; fdpch480 29.07 mW (32.38 mW at 138.24 MHz); 51.12% and 51.96%; 64 min
 18_release_1_10,ae7a60c,released (SIGNOFF PASS with --release) fdpch and fdpch480 from a clean checkout,1.036 / 0.680 (func_fast; func 1.550),0,0.064 (shift) / 0.113 (fast),0,0,992856 / 1115613,make signoff --release; fdpch 31 checks and 44 faults and record 18 of 18; fdpch480 31 checks and 45 faults and record 20 of 20; own checks of both passed; 49 min
 18_release_1_10_ci,ae7a60c,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run; both levels
+19_fdpch_margin,not kept,routed fdpch at tree margins 0.7 to 0.3 ns with an earlier form of 306d5fa's RTL,0.544 to 0.824 (flow),0,n/a,0,n/a,997372 to 1000204,52.1% to 52.2%; the margin buys area down to 0.5 ns only; flow figures
+19_fdpch_advance,not kept,routed fdpch with the macro clock advance settled at 1.05 ns with an earlier form of 306d5fa's RTL,0.698 (flow),0,0.098 (fast),0,n/a,1002427,52.3%; hold cells 13200 um2 at the macro inputs; flow figures
+19_fdpch_advance_1_2,306d5fa,routed fdpch with the advance aimed at 1.2 ns and no recovery after the global route,0.694 (flow),0,0.094 (fast),0,n/a,994331,52.01%; flow figures
+19_fdpch_recover,39f55aa,routed fdpch with power recovered after the global route to 0.5 / 0.8 / 0.6 ns (0.6 ns committed),0.465 (sign-off) / 0.694 / 0.794 (sign-off),0,0.109 (fast),0,0,991840 / 994333 / 992569,51.93% / 52.01% / 51.95%; 0.6 ns kept
+19_fdpch480_final,306d5fa,routed fdpch480 on release 1.10's outline and settings,0.584 (func_fast; sign-off),0,0.106 (fast),0,0,1114234,51.08%; signed off; own clock check failed at typical (150.9 ps)
+19_fdpch480_wide,4fe6878,routed fdpch480 with the wide rule on clock nets over 1000 um,0.648 (func_fast; sign-off),0,0.102 (shift),0,0,1114348,51.09%; clock slew 220.7 and 149.6 ps
+19_release_1_11_record_first,ba347c6,SIGNOFF PASS fdpch and fdpch480 recorded from a clean checkout; fdpch480 own clock check failed,0.794 / 0.584 (func_fast),0,0.109 / 0.106,0,0,992569 / 1114234,make signoff --record; not used
+19_release_1_11_record,763ee08,SIGNOFF PASS fdpch and fdpch480 recorded from a clean checkout,0.794 / 0.648 (func_fast; func 1.571),0,0.109 (fast) / 0.102 (shift),0,0,992569 / 1114348,make signoff --record; 30 checks each; own checks of both passed; 25.31 and 28.58 mW; 51.95% and 51.09%; about 66 min

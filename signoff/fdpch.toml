@@ -439,6 +439,6 @@ release = true
 name = "netlist_changed"
 build = "sh -c 'echo // changed >> build/fdpch/synth/fdpch.v'"
 command = "make check-netlist-digest LEVEL=fdpch"
-says = "the committed digest is 5761e936e1c8de4a86155f10782d2de214a2c03868ceabe7f44c7ea40096a635"
+says = "the committed digest is bedada234ec825e91b5e5aa20b680eefabf6a398d3bc237e524dab2f3d4b867e"
 needs = ["build/fdpch/synth/fdpch.v"]
 release = true

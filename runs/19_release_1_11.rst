@@ -241,7 +241,42 @@ in about 66 minutes:
 
 Every own check of both levels passed. An earlier recorded run on a clean
 checkout of ``ba347c6`` gave the same at both levels, but ``fdpch480``'s
-own clock check failed there at the typical corner (*Layout*).
+own clock check failed there at the typical corner (*Layout*). CI passed on
+a clean checkout of ``e1aa266``, which adds the record, with an empty HOME.
+
+On a clean checkout of ``e1aa266``, which adds the record, the pictures, the
+integration tables and the documents, ``make signoff
+SIGNOFF_FLAGS=--release`` ran in about 50 minutes. ``fdpch480`` signed off,
+and every own check of both levels passed:
+
+.. code-block:: text
+
+   fdpch480  PASS  goals        8 of 8 items passed
+             PASS  faults       46 of 46 items passed
+             PASS  record       20 of 20 items passed
+   SIGNOFF PASS fdpch480: 31 passed; not applicable: frozen, rebuilt, levels
+   fdpch     FAIL  faults       44 of 45 items passed
+             fail netlist_changed: the command exited with 2 and did not print
+             'the committed digest is 5761e936...'
+   SIGNOFF FAIL fdpch (not signed off): 30 passed; failed: faults
+
+The planted fault ``netlist_changed`` still expected release 1.10's
+netlist digest in the check's message, after the digest file had been
+written again for the mended RTL. Commit ``bf8d385`` gives it the new
+digest and changes nothing else. On the same checkout, brought to
+``bf8d385`` with its build kept, since no input of the build changed,
+``signoff run signoff/fdpch.toml --release`` gave:
+
+.. code-block:: text
+
+   fdpch     PASS  faults       45 of 45 items passed
+             PASS  record       18 of 18 items passed
+   SIGNOFF PASS fdpch: 31 passed; not applicable: frozen, rebuilt, levels
+
+It ran in about 29 minutes. Release 1.11 is ``bf8d385``. ``fdpch480``'s
+release run, both levels' own checks and CI were made on
+``e1aa266``, whose files differ from it only in that line of
+``signoff/fdpch.toml``.
 
 .. list-table::
    :header-rows: 1

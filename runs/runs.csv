@@ -101,3 +101,6 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 19_fdpch480_wide,4fe6878,routed fdpch480 with the wide rule on clock nets over 1000 um,0.648 (func_fast; sign-off),0,0.102 (shift),0,0,1114348,51.09%; clock slew 220.7 and 149.6 ps
 19_release_1_11_record_first,ba347c6,SIGNOFF PASS fdpch and fdpch480 recorded from a clean checkout; fdpch480 own clock check failed,0.794 / 0.584 (func_fast),0,0.109 / 0.106,0,0,992569 / 1114234,make signoff --record; not used
 19_release_1_11_record,763ee08,SIGNOFF PASS fdpch and fdpch480 recorded from a clean checkout,0.794 / 0.648 (func_fast; func 1.571),0,0.109 (fast) / 0.102 (shift),0,0,992569 / 1114348,make signoff --record; 30 checks each; own checks of both passed; 25.31 and 28.58 mW; 51.95% and 51.09%; about 66 min
+19_release_1_11_ci,e1aa266,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run; both levels
+19_release_1_11_first,e1aa266,release run from a clean checkout: SIGNOFF PASS fdpch480; fdpch failed the planted fault netlist_changed,0.794 / 0.648 (func_fast; func 1.571),0,0.109 (fast) / 0.102 (shift),0,0,992569 / 1114348,make signoff --release; fdpch480 31 checks and 46 faults and record 20 of 20; own checks of both passed; about 50 min
+19_release_1_11,bf8d385,released (SIGNOFF PASS with --release) fdpch on the checkout of e1aa266 brought to bf8d385,0.794,0,0.109 (fast),0,0,992569,signoff run signoff/fdpch.toml --release; 31 checks and 45 faults and record 18 of 18; build of e1aa266 kept; about 29 min

@@ -45,7 +45,7 @@ Figures of release 1.11 come from the recorded sign-off of both levels on a clea
 
 ## Releases
 
-Release 1.11 mends two defects of release 1.10 shown at the ports: the passes that strobes cut still ran and queued ahead of the symbols after a storm, so that their records left up to 750 chips late in time, and a start flag kept in the slot being entered missed the path's next pass when that pass still waited at the move back. Both levels were laid out again on their release 1.10 outlines; `fdpch` came under 52% with a lower setup margin at the tree stage, a macro clock advance aimed at 1.2 ns and a power recovery after the global route, and `fdpch480`'s long clock nets take the tree's wide rule. The recorded run on a clean checkout of 763ee08 ended `SIGNOFF PASS` at both levels with every project check passed (run record 19). No change on a routed database was needed. The metal-only change of revision 1 runs from release 1.5's commit 44b5c75 and the change of release 1.3 from f58581e, each with its own scripts and patch; the general metal-only stage and its trial change (`tests/eco`, `make eco`) stay in the tree and run in the own checks of this commit.
+Release 1.11 mends two defects of release 1.10 shown at the ports: the passes that strobes cut still ran and queued ahead of the symbols after a storm, so that their records left up to 750 chips late in time, and a start flag kept in the slot being entered missed the path's next pass when that pass still waited at the move back. Both levels were laid out again on their release 1.10 outlines; `fdpch` came under 52% with a lower setup margin at the tree stage, a macro clock advance aimed at 1.2 ns and a power recovery after the global route, and `fdpch480`'s long clock nets take the tree's wide rule. The recorded run on a clean checkout of 763ee08 ended `SIGNOFF PASS` at both levels with every project check passed (run record 19). Release 1.11 is commit bf8d385: on a clean checkout of e1aa266, `make signoff SIGNOFF_FLAGS=--release` ended `SIGNOFF PASS` for `fdpch480` (31 checks, 46 planted faults, record 20 of 20) with every project check of both levels passed, and failed `fdpch` on one planted fault whose expected message still named release 1.10's netlist digest; bf8d385 corrects that line, and the same checkout brought to it gave `SIGNOFF PASS` for `fdpch` (31 checks, 45 planted faults, record 18 of 18). CI passed on a clean checkout of e1aa266. No change on a routed database was needed. The metal-only change of revision 1 runs from release 1.5's commit 44b5c75 and the change of release 1.3 from f58581e, each with its own scripts and patch; the general metal-only stage and its trial change (`tests/eco`, `make eco`) stay in the tree and run in the own checks of this commit.
 
 Release 1.10 is commit ae7a60c. It mended four defects of release 1.9 shown at the ports and was released with SIGNOFF PASS at both levels, every project check and CI (run record 18).
 

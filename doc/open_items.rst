@@ -4,9 +4,12 @@ and queued ahead of the symbols after a storm, so that their records left
 late in time, and a start flag kept in the slot being entered missed the
 path's next pass when that pass still waited at the move back. Both levels
 were laid out again on their release 1.10 outlines (run record 19). Its
-recorded run and its release run on clean checkouts signed off both levels
-with every check of the sign-off and every project check, the release run
-with every planted fault (run record 19). ``signoff/pending`` is empty.
+recorded run on a clean checkout signed off both levels with every check of
+the sign-off and every project check. Its release run signed off
+``fdpch480`` with every planted fault on a clean checkout of ``e1aa266``,
+and ``fdpch`` on that checkout brought to ``bf8d385``, which corrects one
+planted fault's expected message, with its build kept (run record 19).
+``signoff/pending`` is empty.
 
 The items below are margins, limits of the checks and known behaviour.
 None of them is a failed check.

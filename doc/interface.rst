@@ -434,8 +434,9 @@ Conflicts and their outcome
        as one set as of the boundary chip, and a write that completes after
        the wait is applied at the following boundary
    * - a chip at which a cell needs a new window while all four of its
-       windows are live, or a new slot while the other slot or the cell's
-       boundary work is still in use
+       windows are live and the window that the chip closes is the head or
+       can still hold an entry that may run, or a new slot while the other
+       slot or the cell's boundary work is still in use
      - the chip walk waits at that cell and the write queue fills, so
        ``s_axis_samp_tready`` stays low until the older window's passes have
        started or the boundary work is done (see :doc:`spec`, *Chip

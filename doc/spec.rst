@@ -303,9 +303,9 @@ Path delays lie within 0 to 511 half-chips, so every pass of symbol ``k`` of a
 cell becomes ready before any pass of its symbol ``k + 1``. A frame strobe that
 moves the frame position by other than a multiple of 256 chips breaks this for
 the symbols that it cuts, those of which a pass reads chips on both sides of
-the strobe, whose records are then undefined. A strobe that moves it by a
-multiple of 256 chips keeps this order, but opens new windows in the same way
-(see *Windows*), so the symbols that it cuts are undefined too. Such a pass,
+the strobe. A strobe that moves it by a multiple of 256 chips keeps this
+order, but opens new windows in the same way (see *Windows*), so it cuts
+symbols in the same way. Such a pass,
 whose ready chip comes less than 255 chips after the jump, is not run. A cut
 symbol whose last enabled path is not run gives no record and no filter
 update, and one whose last path runs gives a record of the passes that ran.
@@ -941,8 +941,10 @@ record queue.
 Records
 -------
 
-Each enabled user gives one record per slot (the symbol of its offset), so a
-cell symbol gives at most ``NUM_CHANNELS`` - 1 records. The record queue
+Each enabled user gives one record per slot (the symbol of its offset),
+except for a symbol that a strobe cuts and whose last enabled path is not run
+(see *Scheduling*). A cell symbol therefore gives at most ``NUM_CHANNELS`` - 1
+records. The record queue
 holds 64 records in the path table (words 192 to 255) and the two-entry
 output stage. A record that finds the queue full is dropped and counted in
 ``DROPPED``. Its filter update is still written.

@@ -116,6 +116,10 @@ def matrix_power(matrix, n):
     return result
 
 
+# the code generator's long jump, eight symbols a cycle
+CODE_STRIDE_SYMBOLS = 8
+
+
 def jump_matrices(steps=SYMBOL_CHIPS):
     return matrix_power(step_matrix(X_TAPS), steps), matrix_power(step_matrix(Y_TAPS), steps)
 
@@ -1154,10 +1158,11 @@ def selftest():
 
 
 def print_jump_matrices():
-    mx, my = jump_matrices()
-    for name, matrix in (("x", mx), ("y", my)):
-        for r, row in enumerate(matrix):
-            print(f"{name}256[{r:2d}] = 18'h{row:05x}")
+    for symbols in (1, CODE_STRIDE_SYMBOLS):
+        mx, my = jump_matrices(SYMBOL_CHIPS * symbols)
+        for name, matrix in (("x", mx), ("y", my)):
+            for r, row in enumerate(matrix):
+                print(f"{name}{SYMBOL_CHIPS * symbols}[{r:2d}] = 18'h{row:05x}")
 
 
 def main():

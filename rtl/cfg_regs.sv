@@ -45,9 +45,9 @@ module cfg_regs #(
   output logic [383:0] cell_codes,
   output logic [95:0]  path_valid,
   output logic [11:0]  config_written,
-  output logic [11:0]  restart_written,
   input  logic [11:0]  config_taken,
   input  logic [11:0]  path_hold,
+  input  logic [11:0]  move_hold,
   input  logic         config_hold,
 
   output logic         bist_start,
@@ -260,26 +260,20 @@ module cfg_regs #(
     end
   end
 
-  // a cell whose registers were written takes a new slot at its next boundary, and rebuilds its code state if
-  // the timing or the scrambling state was written
+  // a cell whose registers were written takes a new slot at its next boundary
   for (genvar c = 0; c < 12; c++) begin : written
     logic cell_write;
-    logic restart_write;
 
-    assign restart_write = register_write & (cell_index == 4'(c)) & (timing_hit | xstate_hit);
-    assign cell_write = restart_write | (register_write & (cell_index == 4'(c)) & codes_hit)
+    assign cell_write = (register_write & (cell_index == 4'(c)) & (timing_hit | xstate_hit | codes_hit))
                       | (path_write_done & (cell_index == 4'(c)));
 
     always_ff @(posedge clk or negedge apb_rst_n) begin
       if (!apb_rst_n) begin
         config_written[c] <= 1'b1;
-        restart_written[c] <= 1'b1;
       end else if (cell_write) begin
         config_written[c] <= 1'b1;
-        restart_written[c] <= restart_written[c] | restart_write;
       end else if (config_taken[c]) begin
         config_written[c] <= 1'b0;
-        restart_written[c] <= 1'b0;
       end
     end
   end
@@ -371,8 +365,11 @@ module cfg_regs #(
 
   // an access to a cell's path words waits while its boundary work takes them, and a write of a cell or path
   // register waits while a chip event waits, so that a held boundary takes no write that completes after its chip.
-  // Either wait ends before the path table takes the access, which then always completes.
+  // A write of a cell register also waits while a move of that cell waits for its slot, since the move copies the
+  // staged words only once the slot is free. Each wait ends before the path table takes the access, which then
+  // always completes.
   assign held = ~access_error & ((path_hit & path_hold[cell_index])
+                                 | (access_write & (timing_hit | xstate_hit | codes_hit) & move_hold[cell_index])
                                  | (config_hold & access_write & (timing_hit | xstate_hit | codes_hit | path_hit)));
 
   // memory words

@@ -4,9 +4,7 @@ module code_gen (
   input  logic        test_enable,
   input  logic        pass_valid,
   output logic        pass_ready,
-  input  logic [3:0]  pass_cell,
   input  logic [7:0]  pass_symbol,
-  input  logic        pass_reload,
   input  logic [31:0] pass_codes,
   input  logic [17:0] pass_xstate,
   input  logic        buffer_write,
@@ -20,8 +18,6 @@ module code_gen (
   output logic [19:0] chip_negate_imag
 );
 
-  localparam int CELLS = 12;
-
   // rows of M^256, the 256th power of the one-chip step of each register
   localparam logic [17:0] X_JUMP [18] = '{
     18'h00198, 18'h00330, 18'h00660, 18'h00cc0, 18'h01980, 18'h03300,
@@ -34,6 +30,19 @@ module code_gen (
     18'h275eb, 18'h0ef77, 18'h1deee, 18'h3bddc, 18'h37f19, 18'h2fa93
   };
 
+  // rows of M^2048, eight symbols in one cycle, so that the jump from symbol 0 ends within the pass before
+  localparam logic [17:0] X_STRIDE [18] = '{
+    18'h37028, 18'h2e0d1, 18'h1c123, 18'h38246, 18'h3040d, 18'h2089b,
+    18'h011b7, 18'h0236e, 18'h046dc, 18'h08db8, 18'h11b70, 18'h236e0,
+    18'h06d41, 18'h0da82, 18'h1b504, 18'h36a08, 18'h2d491, 18'h1a9a3
+  };
+  localparam logic [17:0] Y_STRIDE [18] = '{
+    18'h084fc, 18'h109f8, 18'h213f0, 18'h02341, 18'h04682, 18'h08d04,
+    18'h11a08, 18'h23410, 18'h06c81, 18'h0d902, 18'h1b204, 18'h36408,
+    18'h2ccb1, 18'h19dc3, 18'h33b86, 18'h273ad, 18'h0e3fb, 18'h1c7f6
+  };
+  localparam logic [7:0] STRIDE_SYMBOLS = 8'd8;
+
   typedef enum logic [2:0] {
     SLOT_EMPTY,
     SLOT_LOAD,
@@ -43,9 +52,7 @@ module code_gen (
   } slot_state_t;
 
   slot_state_t slot_state;
-  logic [3:0]  slot_cell;
   logic [7:0]  slot_symbol;
-  logic        slot_reload;
   logic [17:0] slot_xstate;
   logic [31:0] slot_codes;
 
@@ -54,19 +61,11 @@ module code_gen (
   logic [7:0]  setup_symbol;
   logic [17:0] jumped_x;
   logic [17:0] jumped_y;
+  logic [17:0] strided_x;
+  logic [17:0] strided_y;
+  logic [7:0]  symbols_left;
+  logic        stride;
   logic        setup_done;
-  logic        from_symbol_zero;
-
-  logic [CELLS-1:0] store_clk;
-  logic [CELLS-1:0] store_valid;
-  logic [17:0]      store_x [CELLS];
-  logic [17:0]      store_y [CELLS];
-  logic [7:0]       store_symbol [CELLS];
-  logic             store_write;
-  logic             stored_valid;
-  logic [17:0]      stored_x;
-  logic [17:0]      stored_y;
-  logic [7:0]       stored_symbol;
 
   logic        reading;
   logic [5:0]  issue_count;
@@ -110,15 +109,11 @@ module code_gen (
 
   always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_cell <= '0;
       slot_symbol <= '0;
-      slot_reload <= 1'b0;
       slot_xstate <= '0;
       slot_codes <= '0;
     end else begin
-      slot_cell <= pass_cell;
       slot_symbol <= pass_symbol;
-      slot_reload <= pass_reload;
       slot_xstate <= pass_xstate;
       slot_codes <= pass_codes;
     end
@@ -160,29 +155,19 @@ module code_gen (
   end
 
   // code state at the pass's symbol
-  // a cell number outside the table reads as not valid, so the pass starts from symbol 0.
-  always_comb begin
-    stored_valid = 1'b0;
-    stored_x = '0;
-    stored_y = '0;
-    stored_symbol = '0;
-    for (int c = 0; c < CELLS; c++) begin
-      if (slot_cell == 4'(c)) begin
-        stored_valid = store_valid[c];
-        stored_x = store_x[c];
-        stored_y = store_y[c];
-        stored_symbol = store_symbol[c];
-      end
-    end
-  end
-
-  assign from_symbol_zero = slot_reload || !stored_valid || slot_symbol < stored_symbol;
+  // every pass starts from symbol 0, x from the slot's state and y with all ones, and jumps up to 18 strides and
+  // 7 single symbols, within the 64 reads of the pass before
   assign setup_done = setup_symbol == slot_symbol;
+
+  assign symbols_left = slot_symbol - setup_symbol;
+  assign stride = symbols_left >= STRIDE_SYMBOLS;
 
   always_comb begin
     for (int r = 0; r < 18; r++) begin
       jumped_x[r] = ^(setup_x & X_JUMP[r]);
       jumped_y[r] = ^(setup_y & Y_JUMP[r]);
+      strided_x[r] = ^(setup_x & X_STRIDE[r]);
+      strided_y[r] = ^(setup_y & Y_STRIDE[r]);
     end
   end
 
@@ -199,57 +184,18 @@ module code_gen (
       setup_y <= '0;
       setup_symbol <= '0;
     end else if (slot_state == SLOT_LOAD) begin
-      if (from_symbol_zero) begin
-        setup_x <= slot_xstate;
-        setup_y <= '1;
-        setup_symbol <= '0;
-      end else begin
-        setup_x <= stored_x;
-        setup_y <= stored_y;
-        setup_symbol <= stored_symbol;
-      end
+      setup_x <= slot_xstate;
+      setup_y <= '1;
+      setup_symbol <= '0;
+    end else if (stride) begin
+      setup_x <= strided_x;
+      setup_y <= strided_y;
+      setup_symbol <= setup_symbol + STRIDE_SYMBOLS;
     end else begin
       setup_x <= jumped_x;
       setup_y <= jumped_y;
       setup_symbol <= setup_symbol + 8'd1;
     end
-  end
-
-  // per-cell store
-  assign store_write = slot_state == SLOT_JUMP && setup_done;
-
-  for (genvar c = 0; c < CELLS; c++) begin : store_cell
-    logic        valid;
-    logic [17:0] x;
-    logic [17:0] y;
-    logic [7:0]  symbol;
-
-    // open during reset, so that the store is cleared even without a falling edge of rst_n
-    clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      ((store_write && slot_cell == c) || !rst_n),
-      .test_enable (test_enable),
-      .gated_clk   (store_clk[c])
-    );
-
-    always_ff @(posedge store_clk[c] or negedge rst_n) begin
-      if (!rst_n) begin
-        valid <= 1'b0;
-        x <= '0;
-        y <= '0;
-        symbol <= '0;
-      end else begin
-        valid <= 1'b1;
-        x <= setup_x;
-        y <= setup_y;
-        symbol <= setup_symbol;
-      end
-    end
-
-    assign store_valid[c] = valid;
-    assign store_x[c] = x;
-    assign store_y[c] = y;
-    assign store_symbol[c] = symbol;
   end
 
   // read issue, a sample write takes the cycle

@@ -150,7 +150,6 @@ module fdpch #(
   logic        pass_last;
   logic        pass_first;
   logic        pass_new_sum;
-  logic        pass_reload;
   logic [31:0] pass_codes;
   logic [17:0] pass_xstate;
 
@@ -217,9 +216,9 @@ module fdpch #(
   logic [383:0] cell_codes;
   logic [95:0]  path_valid;
   logic [11:0]  config_written;
-  logic [11:0]  restart_written;
   logic [11:0]  config_taken;
   logic [11:0]  path_hold;
+  logic [11:0]  move_hold;
   logic         config_hold;
 
   // path table port of the scheduler
@@ -319,9 +318,9 @@ module fdpch #(
     .cell_codes     (cell_codes),
     .path_valid     (path_valid),
     .config_written  (config_written),
-    .restart_written (restart_written),
     .config_taken    (config_taken),
     .path_hold      (path_hold),
+    .move_hold      (move_hold),
     .config_hold    (config_hold),
     .table_request    (schedule_request),
     .table_write      (schedule_write),
@@ -341,7 +340,6 @@ module fdpch #(
     .pass_last      (pass_last),
     .pass_first     (pass_first),
     .pass_new_sum   (pass_new_sum),
-    .pass_reload    (pass_reload),
     .pass_codes     (pass_codes),
     .pass_xstate    (pass_xstate)
   );
@@ -352,9 +350,7 @@ module fdpch #(
     .test_enable      (scan_en),
     .pass_valid       (pass_valid),
     .pass_ready       (pass_ready),
-    .pass_cell        (pass_cell),
     .pass_symbol      (pass_symbol),
-    .pass_reload      (pass_reload),
     .pass_codes       (pass_codes),
     .pass_xstate      (pass_xstate),
     .buffer_write     (buffer_write),
@@ -594,9 +590,9 @@ module fdpch #(
     .cell_codes              (cell_codes),
     .path_valid              (path_valid),
     .config_written          (config_written),
-    .restart_written         (restart_written),
     .config_taken            (config_taken),
     .path_hold               (path_hold),
+    .move_hold               (move_hold),
     .config_hold             (config_hold),
     .bist_start              (bist_start),
     .bist_invert             (bist_invert),

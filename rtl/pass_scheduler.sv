@@ -13,9 +13,9 @@ module pass_scheduler #(
   input  logic [383:0] cell_codes,
   input  logic [95:0]  path_valid,
   input  logic [11:0]  config_written,
-  input  logic [11:0]  restart_written,
   output logic [11:0]  config_taken,
   output logic [11:0]  path_hold,
+  output logic [11:0]  move_hold,
   output logic         config_hold,
   output logic         table_request,
   output logic         table_write,
@@ -35,7 +35,6 @@ module pass_scheduler #(
   output logic         pass_last,
   output logic         pass_first,
   output logic         pass_new_sum,
-  output logic         pass_reload,
   output logic [31:0]  pass_codes,
   output logic [17:0]  pass_xstate
 );
@@ -48,7 +47,7 @@ module pass_scheduler #(
   localparam logic [7:0] SYMBOLS = 8'd150;
   localparam logic [7:0] LAST_SYMBOL = 8'd149;
   localparam logic [15:0] LAST_FRAME_POS = 16'd38399;
-  localparam logic [9:0] BACKLOG_CHIPS = 10'd245;
+  localparam logic [9:0] BACKLOG_CHIPS = 10'd480;
 
   // path word fields: staged {enable, delay} of path j, one sorted entry {path, delay} per slot, and the start
   // flags of path j in slots 0 and 1
@@ -107,7 +106,6 @@ module pass_scheduler #(
   logic                 fresh [CELLS];
   logic [17:0]          slot_xstate [CELLS][2];
   logic [CODE_BITS-1:0] slot_codes [CELLS][2];
-  logic [1:0]           reload [CELLS];
   logic [3:0]           count [CELLS][2];
   logic [11:0]          window_base [CELLS][WINDOWS];
   logic [7:0]           window_symbol [CELLS][WINDOWS];
@@ -118,6 +116,7 @@ module pass_scheduler #(
   logic [1:0]           head [CELLS];
   logic [2:0]           filled [CELLS];
   logic [CELLS-1:0]     work_pending;
+  logic [CELLS-1:0]     deferred;
   logic [7:0]           boundary_valid [CELLS];
   logic [CELLS-1:0]     offer_valid;
   logic [11:0]          offer_stamp [CELLS];
@@ -302,12 +301,10 @@ module pass_scheduler #(
     read_position <= position[walk_index];
   end
 
-  // write stage: the staged words, flags and reload flags are taken as they stand in this cycle
+  // write stage: the staged words and flags are taken as they stand in this cycle
   logic [15:0] write_staged_timing;
   logic        write_written;
-  logic        write_restart;
   logic        write_work_pending;
-  logic        write_reload;
   logic [7:0]  position_test;
   logic        boundary;
   logic [15:0] new_timing;
@@ -323,6 +320,7 @@ module pass_scheduler #(
   logic [1:0]  newest;
   logic [WINDOWS-1:0] read_live;
   logic        other_slot_live;
+  logic        defer;
   logic        open_window;
   logic        take_boundary;
   logic        take_change;
@@ -330,9 +328,7 @@ module pass_scheduler #(
 
   assign write_staged_timing = staged_timing[read_cell];
   assign write_written = config_written[read_cell];
-  assign write_restart = restart_written[read_cell];
   assign write_work_pending = work_pending[read_cell];
-  assign write_reload = reload[read_cell][read_slot];
 
   assign position_test = walk_frame_pos[7:0] - read_timing[7:0] + 8'd1;
   assign boundary = position_test == 8'd0;
@@ -364,7 +360,7 @@ module pass_scheduler #(
   assign new_uncut_low = all_cut ? 8'd255 : uncut_low[7:0];
   assign closing_cut = previous_young;
   assign closing_high = (closing_cut & (&read_position)) ? 8'd254 : read_position;
-  assign replace_window = closing_cut & (read_filled > 3'd1);
+  assign replace_window = closing_cut & (read_filled > 3'd1) & ~defer;
   assign open_index = replace_window ? newest : tail;
 
   always_comb begin
@@ -375,9 +371,15 @@ module pass_scheduler #(
 
   assign other_slot_live = |(read_live & (read_slot ? ~read_window_slot : read_window_slot));
 
-  // a cell that cannot take a new window holds the walk: all windows live, or a move into a slot still in use
+  // a move into a slot still used by a live window takes the boundary and waits for the slot: its copy of the
+  // staged words and its boundary work follow once those windows have ended. The window that closes here keeps its
+  // place, so that a window of the slot being left always lies between the old windows and the new one
+  assign defer = change & other_slot_live;
+
+  // a cell that cannot take a new window holds the walk: all windows live, or a move while its own boundary work
+  // is still pending
   assign stall = read_valid & new_window
-               & (((read_filled == 3'(WINDOWS)) & ~replace_window) | (change & (other_slot_live | write_work_pending)));
+               & (((read_filled == 3'(WINDOWS)) & ~replace_window) | (change & write_work_pending));
   assign write_go = read_valid & ~stall;
   assign open_window = write_go & new_window;
   assign take_boundary = write_go & boundary;
@@ -386,6 +388,7 @@ module pass_scheduler #(
 
   assign config_taken = take_change ? write_cell : '0;
   assign path_hold = work_pending;
+  assign move_hold = deferred;
 
   logic [11:0] new_base;
   logic [11:0] open_base;
@@ -405,6 +408,10 @@ module pass_scheduler #(
   logic [3:0]       take_pointer;
   logic             take_slot;
   logic             loader_pop;
+  logic             late_copy;
+  logic [3:0]       copy_cell;
+  logic [17:0]      copy_xstate;
+  logic [CODE_BITS-1:0] copy_codes;
   logic             loader_skip;
   logic             loader_load;
   logic             loader_entry;
@@ -489,6 +496,12 @@ module pass_scheduler #(
 
     assign boundary_valid[c] = valid_copy;
 
+    logic copy_here;
+    logic late_here;
+
+    assign copy_here = take_change & write_cell[c] & ~other_slot_live;
+    assign late_here = late_copy & load_cell_bit[c];
+
     for (genvar s = 0; s < 2; s++) begin : slots
       logic                 slot_clk;
       logic [17:0]          xstate_copy;
@@ -496,7 +509,7 @@ module pass_scheduler #(
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      ((take_change & write_cell[c] & (new_slot == 1'(s))) | ~rst_n),
+        .enable      ((copy_here & (new_slot == 1'(s))) | (late_here & (slot[c] == 1'(s))) | ~rst_n),
         .test_enable (test_enable),
         .gated_clk   (slot_clk)
       );
@@ -506,29 +519,19 @@ module pass_scheduler #(
           xstate_copy <= '0;
           codes_copy <= '0;
         end else begin
-          xstate_copy <= staged_xstate[read_cell];
-          codes_copy <= staged_codes[read_cell];
+          xstate_copy <= copy_xstate;
+          codes_copy <= copy_codes;
         end
       end
 
       assign slot_xstate[c][s] = xstate_copy;
       assign slot_codes[c][s] = codes_copy;
 
-      // a reload not yet taken by a pass carries into the next slot, so that a code change in a symbol without
-      // passes is not lost
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          reload[c][s] <= 1'b1;
           count[c][s] <= '0;
-        end else begin
-          if (take_change & write_cell[c] & (new_slot == 1'(s))) begin
-            reload[c][s] <= write_reload | write_restart | read_fresh;
-          end else if (take_cell[c] & (take_slot == 1'(s))) begin
-            reload[c][s] <= 1'b0;
-          end
-          if (work_done[c] & (slot[c] == 1'(s))) begin
-            count[c][s] <= work_count;
-          end
+        end else if (work_done[c] & (slot[c] == 1'(s))) begin
+          count[c][s] <= work_count;
         end
       end
     end
@@ -611,6 +614,16 @@ module pass_scheduler #(
         work_pending[c] <= 1'b1;
       end else if (work_done[c]) begin
         work_pending[c] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        deferred[c] <= 1'b0;
+      end else if (take_change & write_cell[c] & other_slot_live) begin
+        deferred[c] <= 1'b1;
+      end else if (late_here) begin
+        deferred[c] <= 1'b0;
       end
     end
 
@@ -723,6 +736,8 @@ module pass_scheduler #(
   logic        load_count_slot;
   logic [3:0]  load_count;
   logic        load_blocked;
+  logic        load_late;
+  logic        decide_cancel;
   logic        load_offered;
   logic        load_set_seen;
   logic        load_stale;
@@ -766,13 +781,16 @@ module pass_scheduler #(
       load_pointer <= pointer[next_load_cell];
       load_window_slot <= load_count_slot;
       load_count <= count[next_load_cell][load_count_slot];
-      load_blocked <= work_pending[next_load_cell] & (load_count_slot == slot[next_load_cell]);
+      load_blocked <= work_pending[next_load_cell] & ~deferred[next_load_cell]
+                    & (load_count_slot == slot[next_load_cell]);
+      load_late <= deferred[next_load_cell] & (load_count_slot != slot[next_load_cell]);
       load_offered <= offer_valid[next_load_cell];
       load_set_seen <= need_set[next_load_cell];
     end
   end
 
   assign load_cancel = walk_touch[load_cell];
+  assign decide_cancel = load_cancel | (load_late & read_valid);
   assign load_exhausted = load_pointer >= load_count;
   assign load_closed = load_filled > 3'd1;
   assign load_opened = open_window & write_cell[load_cell];
@@ -806,7 +824,7 @@ module pass_scheduler #(
     loader_load = 1'b0;
     loader_entry = 1'b0;
     loader_clear = 1'b0;
-    if ((load_state == LOAD_DECIDE) & ~load_cancel) begin
+    if ((load_state == LOAD_DECIDE) & ~decide_cancel) begin
       if (load_offered | (load_filled == 3'd0) | load_blocked | (load_exhausted & ~load_closed)) begin
         loader_clear = ~load_set_seen;
       end else if (load_exhausted) begin
@@ -827,6 +845,14 @@ module pass_scheduler #(
     end
   end
 
+  // a move that waits for its slot copies the staged words when the loader first finds a head window of the slot
+  // being left, since the old windows of its own slot have then ended. The walk's copy takes the same bus, so that
+  // step is given up while the walk writes a cell
+  assign late_copy = (load_state == LOAD_DECIDE) & load_late & ~load_cancel & ~read_valid;
+  assign copy_cell = read_valid ? read_cell : load_cell;
+  assign copy_xstate = staged_xstate[copy_cell];
+  assign copy_codes = staged_codes[copy_cell];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_state <= LOAD_IDLE;
@@ -839,7 +865,7 @@ module pass_scheduler #(
           end
         end
         LOAD_DECIDE: begin
-          if (~load_cancel & ~load_offered & (load_filled != 3'd0) & ~load_blocked & ~load_exhausted) begin
+          if (~decide_cancel & ~load_offered & (load_filled != 3'd0) & ~load_blocked & ~load_exhausted) begin
             load_state <= LOAD_REQUEST;
           end else begin
             load_state <= LOAD_IDLE;
@@ -1019,8 +1045,10 @@ module pass_scheduler #(
   assign taken_start = offer_flags[best_cell][0] | (offer_flags[best_cell][1] & other_free);
 
   // a pass of the list before a move whose path has a flag in the new slot waits until the boundary work has
-  // carried that flag into the pass's own slot and the offer has been read again
-  assign carry_wait = work_pending[best_cell] & ~other_free & offer_flags[best_cell][1];
+  // carried that flag into the pass's own slot and the offer has been read again. A pass of an old window of the new
+  // slot, before a move that waits for it, is not of that list
+  assign carry_wait = work_pending[best_cell] & ~other_free & offer_flags[best_cell][1]
+                    & (take_slot != slot[best_cell]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1069,7 +1097,6 @@ module pass_scheduler #(
     pass_last <= offer_last[best_cell];
     pass_first <= taken_start;
     pass_new_sum <= ~head_taken[best_cell];
-    pass_reload <= reload[best_cell][take_slot];
     pass_codes <= 32'(slot_codes[best_cell][take_slot]);
     pass_xstate <= slot_xstate[best_cell][take_slot];
   end
@@ -1095,10 +1122,15 @@ module pass_scheduler #(
   logic        return_engine;
   logic [7:0]  work_start;
 
+  // a move that waits for its slot has its work taken only once the slot is free
+  logic [CELLS-1:0] work_ready;
+
+  assign work_ready = work_pending & ~deferred;
+
   always_comb begin
     next_work_cell = '0;
     for (int c = CELLS - 1; c >= 0; c--) begin
-      if (work_pending[c]) begin
+      if (work_ready[c]) begin
         next_work_cell = 4'(c);
       end
     end
@@ -1140,7 +1172,7 @@ module pass_scheduler #(
     end else begin
       case (work_state)
         WORK_IDLE: begin
-          if (|work_pending) begin
+          if (|work_ready) begin
             work_state <= WORK_READ;
             work_cell <= next_work_cell;
             read_index <= '0;
@@ -1220,21 +1252,24 @@ module pass_scheduler #(
   end
 
   // path table requests: a flag clear first, so that no later read or set of the flag overtakes it, then the
-  // boundary work, then the loader
+  // loader, then the boundary work. The loader needs about two accesses a pass, and the work of 12 cells that move
+  // at one boundary would otherwise keep the next offer from loading for up to 350 cycles
   logic engine_wants;
   logic load_request;
+  logic engine_go;
 
   assign engine_wants = ((work_state == WORK_READ) & (read_index < 4'd8))
                       | ((work_state == WORK_RANK) & staged_enable[rank_path])
                       | (work_state == WORK_FLAGS);
   assign engine_request = engine_wants & ~clear_pending;
   assign load_request = ((load_state == LOAD_REQUEST) | (load_state == FLAG_REQUEST)) & ~clear_pending;
+  assign engine_go = engine_request & ~load_request;
   assign clear_grant = clear_pending & table_grant;
-  assign engine_grant = engine_request & table_grant;
-  assign load_grant = load_request & ~engine_request & table_grant;
+  assign engine_grant = engine_go & table_grant;
+  assign load_grant = load_request & table_grant;
 
   assign table_request = clear_pending | engine_request | load_request;
-  assign table_write = clear_pending | (engine_request & ((work_state == WORK_RANK) | (work_state == WORK_FLAGS)));
+  assign table_write = clear_pending | (engine_go & ((work_state == WORK_RANK) | (work_state == WORK_FLAGS)));
   assign work_start = FIRST_PATH_WORD + {1'b0, work_cell, 3'd0};
 
   always_comb begin
@@ -1263,7 +1298,7 @@ module pass_scheduler #(
     end
     if (clear_pending) begin
       table_address = clear_address;
-    end else if (engine_request) begin
+    end else if (engine_go) begin
       if (work_state == WORK_READ) begin
         table_address = work_start + 8'(read_index[2:0]);
       end else if (work_state == WORK_FLAGS) begin
@@ -1291,7 +1326,7 @@ module pass_scheduler #(
   end
 
   always_ff @(posedge clk) begin
-    return_from_engine <= {return_from_engine[1:0], engine_request & ~clear_pending};
+    return_from_engine <= {return_from_engine[1:0], engine_go & ~clear_pending};
   end
 
   assign return_engine = return_valid[2] & return_from_engine[2];

@@ -2086,6 +2086,106 @@ def case_start_kept():
     return case
 
 
+class SlotModel(fm.Fdpch):
+    # the model with each cell's generation slot, which a boundary changes after a write of the cell's registers
+    def __init__(self):
+        self.windows = []
+        super().__init__()
+
+    def reset_core(self):
+        super().reset_core()
+        self.written = [True] * fm.NUM_CELLS
+        self.slot = [0] * fm.NUM_CELLS
+
+    def apb_write(self, address, data):
+        error = super().apb_write(address, data)
+        register = fm.decode_address(address)
+        if not error and register and register[0] in ("timing", "xstate", "codes", "path"):
+            self.written[register[1]] = True
+        return error
+
+    def boundary(self, c):
+        moved = self.written[c]
+        if moved:
+            self.slot[c] ^= 1
+            self.written[c] = False
+        self.windows.append((self.beat_index, c, self.slot[c], moved))
+        super().boundary(c)
+
+
+def ready_counts(model, beat):
+    counts = {}
+    for ready, c, _, _, _ in model.pass_log:
+        if ready == beat:
+            counts[c] = counts.get(c, 0) + 1
+    return counts
+
+
+def case_retime_return():
+    case = Case("retime_return", 4343, 256 + symbols(6))
+    early, late = range(10), fm.NUM_CELLS - 1
+    timings = {c: 6037 for c in early}
+    timings[10] = 3277
+    timings[late] = 6866
+    for c, timing in timings.items():
+        case.add_cell(c, case.new_cell(timing, [500, 501] * 4 if c == late else [510, 511] * 4))
+    case.options = fm.OPTION_LONG_WAITS
+    case.enable_users(range(fm.NUM_CELLS))
+    case.standard_setup()
+
+    # cells 0 to 9 take 56 chips more at chip 916 and open their windows at x = 200, which readies the last 56 chips
+    # of the symbol again at chip 971, together with cells 10 and 11. cell 11 moves to its other slot at chip 977
+    # at x = 250, and the unchanged x state moves it back at chip 983 into the slot of its window opened at chip
+    # 721, whose passes wait behind the 88 others of chip 971
+    retimed = {c: 6093 for c in early}
+    retimed[late] = 26328
+    taken = {c: 916 for c in early}
+    taken[late] = 977
+    for c, timing in retimed.items():
+        old = case.plan(c)
+        plan = CellPlan(timing, old.xstate, old.codes, old.delays, old.gains, old.bits)
+        case.write(766, fm.cell_timing_address(c), timing)
+        case.add_cell(c, plan, from_beat=taken[c] - 255 + (timing - old.timing) % fm.SYMBOL_CHIPS)
+    case.write(978, fm.cell_xstate_address(late), case.plan(late).xstate)
+    case.final_reads(users=users((0, 0, 0), (10, -1, 9), (late, 0, 0), (late, -1, 9)), paths=(0, 80, 88, 95))
+
+    # the repeated passes keep the despreader behind to the end, so the final reads wait longer
+    case.idle(case.chips - 1, 10000)
+
+    def check(case, model):
+        positions = case.frame_positions()
+
+        def position(chip, timing):
+            return (positions[chip] - timing - 255) % fm.SYMBOL_CHIPS
+
+        require(916 in boundary_beats(case, 6037) and position(916, 6093) == 200,
+                "retime_return: cells 0 to 9 do not open their window at x = 200 at chip 916")
+        require({721, 977} <= set(boundary_beats(case, 6866)) and position(977, 26328) == 250
+                and boundary_beats(case, 26328, first=978)[0] == 983, f"retime_return: cell {late} boundaries")
+        require(ready_counts(model, 915) == {c: fm.NUM_PATHS for c in early},
+                f"retime_return: passes at chip 915 {ready_counts(model, 915)}")
+        require(ready_counts(model, 971) == {c: fm.NUM_PATHS for c in timings},
+                f"retime_return: passes at chip 971 {ready_counts(model, 971)}")
+
+        slots = SlotModel()
+        slots.run(case.built_beats, case.strobes, case.controls)
+        windows = {beat: (slot, moved) for beat, c, slot, moved in slots.windows if c == late}
+        require(windows[977][1] and windows[983] == (windows[721][0], True) and windows[977][0] != windows[721][0],
+                f"retime_return: cell {late} windows {windows}")
+
+        # the passes of the window opened at chip 721 are taken well after chip 983
+        arrivals = offer_cycles(case)
+        takes = pass_takes(arrivals, model)
+        first = min(takes[971, late, p][0] for p in range(fm.NUM_PATHS))
+        margin = (first - arrivals[983]) / fm.BEAT_CYCLES_MIN
+        require(margin >= 100, f"retime_return: cell {late} passes of chip 971 taken {margin:.0f} chips after 983")
+        records = [r for r in model.records if r.end_beat in (972, 983)]
+        require(len(records) == fm.NUM_CELLS * fm.NUM_CODES and not any(r.uncertain for r in model.records),
+                f"retime_return: {len(records)} records of the symbols after chip 983")
+    case.checks.append(check)
+    return case
+
+
 CASES = [case_workload, case_delays_wrap, case_config_midrun, case_backpressure, case_sir,
          case_core_reset, case_apb_reset, case_sir_cadence, case_registers, case_aligned_zero, case_retime_load,
          case_paths_boundary, case_start_twice, case_strobe_hold, case_retime_reload, case_hold_write,
@@ -2093,7 +2193,8 @@ CASES = [case_workload, case_delays_wrap, case_config_midrun, case_backpressure,
          case_walk_pop, case_input_wait_hold, case_input_wait_clear, case_input_wait_resets,
          case_input_wait_burst, case_input_wait_read, case_dropped_read, case_event_resets, case_event_held,
          case_rescramble, case_mbist_traffic, case_cell4_change, case_strobe_sums, case_strobe_storm,
-         case_strobe_storm3, case_start_skip, case_storm_latency, case_start_kept]
+         case_strobe_storm3, case_start_skip, case_storm_latency, case_start_kept,
+         case_retime_return]
 
 
 # fdpch480 runs the cases whose stimulus or results follow the channel count, the resets, the read clears and the
@@ -2101,7 +2202,8 @@ CASES = [case_workload, case_delays_wrap, case_config_midrun, case_backpressure,
 FIVE_CHANNEL_CASES = ["workload", "delays_wrap", "config_midrun", "backpressure", "sir", "core_reset", "apb_reset",
                       "sir_cadence", "registers", "input_wait_resets", "input_wait_read", "dropped_read",
                       "event_resets", "event_held", "rescramble", "mbist_traffic", "timing_held", "strobe_sums",
-                      "strobe_storm", "strobe_storm3", "start_skip", "storm_latency", "start_kept"]
+                      "strobe_storm", "strobe_storm3", "start_skip", "storm_latency", "start_kept",
+                      "retime_return"]
 
 # fdpch480 at 36 cycles a chip runs the cases whose races and sweeps are timed against the chip period: waits and
 # writes aimed at the walk, the scans and the boundary work, passes still queued at a boundary, and resets at each

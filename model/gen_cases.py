@@ -2186,6 +2186,41 @@ def case_retime_return():
     return case
 
 
+def case_retime_repeat():
+    case = Case("retime_repeat", 4444, 256 + symbols(5))
+    timing = 5548
+    boundary = 683
+    for c in range(fm.NUM_CELLS):
+        case.add_cell(c, case.new_cell(timing, [510, 511] * 4))
+    case.options = fm.OPTION_LONG_WAITS
+    case.enable_users(range(fm.NUM_CELLS))
+    case.standard_setup()
+
+    # every cell takes 56 chips more at the boundary and opens its window at x = 200, so 96 passes are ready 55
+    # chips after the 96 of the symbol before
+    chip = case.clear_chip(boundary - 128)
+    for c in range(fm.NUM_CELLS):
+        old = case.plan(c)
+        plan = CellPlan(timing + 56, old.xstate, old.codes, old.delays, old.gains, old.bits)
+        case.write(chip, fm.cell_timing_address(c), plan.timing)
+        case.add_cell(c, plan, from_beat=boundary - 255 + 56)
+    case.final_reads(users=users((0, 0, 0), (5, -1, 9), (11, -1, 9)), paths=(0, 95))
+    case.idle(case.chips - 1, 10000)
+
+    def check(case, model):
+        positions = case.frame_positions()
+        x = (positions[boundary] - timing - 56 - 255) % fm.SYMBOL_CHIPS
+        require(boundary in boundary_beats(case, timing) and x == 200,
+                f"retime_repeat: window at x = {x} at chip {boundary}")
+        every = {c: fm.NUM_PATHS for c in range(fm.NUM_CELLS)}
+        for beat in (boundary - 1, boundary + 55):
+            require(ready_counts(model, beat) == every,
+                    f"retime_repeat: passes at chip {beat} {ready_counts(model, beat)}")
+        require(not any(r.uncertain for r in model.records), "retime_repeat: uncertain records")
+    case.checks.append(check)
+    return case
+
+
 CASES = [case_workload, case_delays_wrap, case_config_midrun, case_backpressure, case_sir,
          case_core_reset, case_apb_reset, case_sir_cadence, case_registers, case_aligned_zero, case_retime_load,
          case_paths_boundary, case_start_twice, case_strobe_hold, case_retime_reload, case_hold_write,
@@ -2194,7 +2229,7 @@ CASES = [case_workload, case_delays_wrap, case_config_midrun, case_backpressure,
          case_input_wait_burst, case_input_wait_read, case_dropped_read, case_event_resets, case_event_held,
          case_rescramble, case_mbist_traffic, case_cell4_change, case_strobe_sums, case_strobe_storm,
          case_strobe_storm3, case_start_skip, case_storm_latency, case_start_kept,
-         case_retime_return]
+         case_retime_return, case_retime_repeat]
 
 
 # fdpch480 runs the cases whose stimulus or results follow the channel count, the resets, the read clears and the
@@ -2203,7 +2238,7 @@ FIVE_CHANNEL_CASES = ["workload", "delays_wrap", "config_midrun", "backpressure"
                       "sir_cadence", "registers", "input_wait_resets", "input_wait_read", "dropped_read",
                       "event_resets", "event_held", "rescramble", "mbist_traffic", "timing_held", "strobe_sums",
                       "strobe_storm", "strobe_storm3", "start_skip", "storm_latency", "start_kept",
-                      "retime_return"]
+                      "retime_return", "retime_repeat"]
 
 # fdpch480 at 36 cycles a chip runs the cases whose races and sweeps are timed against the chip period: waits and
 # writes aimed at the walk, the scans and the boundary work, passes still queued at a boundary, and resets at each

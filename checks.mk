@@ -212,10 +212,11 @@ check-apb-abort: $(SIM_CELLS)
 	@grep -qx 'FIGURE abort_mismatches 0' $(CHECK_DIR)/apb_abort/rtl.log \
 	    || { echo "$@: $(CHECK_DIR)/apb_abort/rtl.log has no zero mismatch figure"; exit 1; }
 
-# record latency of the storm runs in time, the bench's figure from the acceptance of the symbol's last chip plus
-# every cycle in which the input was refused, since a held input does not move the uplink slot
+# record latency in time of the strobe storms and of timing changes under load, the bench's figure from the
+# acceptance of the symbol's last chip plus every cycle in which the input was refused, since a held input does not
+# move the uplink slot
 LATENCY_DIR := $(CHECK_DIR)/latency
-LATENCY_RUNS := storm_latency strobe_storm strobe_storm3
+LATENCY_RUNS := storm_latency strobe_storm strobe_storm3 retime_return retime_repeat
 LATENCY_MONITOR := tests/monitors/refusal_monitor.sv
 LATENCY_MAX_CHIPS := 640
 LATENCY_CHIP_CYCLES := 30

@@ -62,12 +62,13 @@ top = "apb_abort_tb"
 files = ["tests/apb_abort/apb_abort_tb.sv"]
 plusargs = ["+verilator+seed+3"]
 
-# partial sums of a strobe-cut window, pass backlog of repeated strobes, start flag kept across skipped windows
+# partial sums of a strobe-cut window, pass backlog of repeated strobes, start flag kept across skipped windows,
+# passes repeated by timing changes under full load
 [[extra_bench]]
 top = "fdpch_tb"
 files = ["tb/fdpch_tb.sv"]
 plusargs = ["+test=strobe_sums", "+test=strobe_storm", "+test=strobe_storm3", "+test=start_skip",
-            "+test=storm_latency", "+test=start_kept"]
+            "+test=storm_latency", "+test=start_kept", "+test=retime_return", "+test=retime_repeat"]
 
 # clock-domain crossings of the APB bridge
 [[crossing]]

@@ -58,7 +58,7 @@ class Case:
         self.targets = {}
         self.user_writes = []
         self.checks = []
-        self.moves = []
+        self.rounds = []
 
     # stimulus description
 
@@ -1011,30 +1011,37 @@ def case_retime_reload():
 
 
 def case_hold_write():
-    first = 1 + symbols(6)
-    gap = WRITE_HOLD_GAP
-    case = Case("hold_write", 1616, first + gap + symbols(5))
+    first = 1 + symbols(2)
+    count = 4
     written = 5
+    case = Case("hold_write", 1616, first + count * HOLD_ROUND_CHIPS + symbols(3))
     hold_cells(case)
 
-    # cell 5 runs gap chips behind cell 0, so its boundary falls on b2, where the walk holds at cell 0. the write
-    # comes five beats after b2, while the walk still holds, and belongs to the boundary after it
-    case.plan(written).timing = case.plan(HOLD_CELL).timing + gap
-    hold_moves(case, first, 1, gap)
+    # ten cells move in rounds, and the backlog reaches the bound in the last round only, where the chip
+    # BACKLOG_CHIPS after the round boundary waits. cell 11 stays out, which keeps that hold near 1,500 cycles.
+    # cell 5 stays out too, with a boundary at the waiting chip, and its timing write five beats later belongs to
+    # the boundary after it. a code change would serve as well, but the model flags a new code while passes of the
+    # cell from two boundaries before still wait behind the backlog
+    moving = [c for c in range(fm.NUM_CELLS) if c not in (written, 11)]
+    held = first + (count - 1) * HOLD_ROUND_CHIPS + BACKLOG_CHIPS
+    timing = case.plan(written).timing
+    case.plan(written).timing = timing + (held - 255 - timing) % fm.SYMBOL_CHIPS
+    hold_rounds(case, first, count, moving)
     case.standard_setup()
-    held = case.moves[0][1]
     old = case.plan(written)
-    taken = {code for plans in case.signal.values() for _, plan in plans for code in plan.codes}
-    spare = [code for code in range(1, 256) if code not in taken][:fm.NUM_CODES]
-    recoded = CellPlan(old.timing, old.xstate, spare, old.delays, old.gains, old.bits)
-    case.write(held + fm.WRITE_QUEUE_BEATS + 1, fm.cell_codes_address(written), recoded.codes_word())
-    case.add_cell(written, recoded, from_beat=held + 1)
+    moved = CellPlan(old.timing + 1, old.xstate, old.codes, old.delays, old.gains, old.bits)
+    case.write(held + 1 + fm.WRITE_QUEUE_BEATS, fm.cell_timing_address(written), moved.timing)
+    case.add_cell(written, moved, from_beat=held + 2)
     hold_final_reads(case)
+    case.idle(case.chips - 1, drain_cycles(case))
 
     def check(case, model):
         found = boundary_beats(case, old.timing, first=first)
         require(held in found and held + 256 in found, f"hold_write: cell {written} boundaries {found[:4]}")
-        require_holds(case, model, *WRITE_HOLD_CYCLES)
+        holds, slack, _, _ = walk_holds(case)
+        require([hold.chip for hold in holds] == [held], f"hold_write: walk held at {[hold.chip for hold in holds]}")
+        require_hold(case, holds[0], *WRITE_HOLD_CYCLES)
+        require_quiet(case, slack)
     case.checks.append(check)
     return case
 
@@ -1377,65 +1384,226 @@ def case_walk_pop():
     case.checks.append(check)
     return case
 
-# a gap of 6 puts cell 0 at x = 250 and gives the longest hold. a case that writes a cell register during the hold
-# takes a gap of 80, which shortens the hold to about 3,000 cycles, so that the held write ends well within the
-# testbench's limit of 2,000 pclk cycles an access
-HOLD_CELL = 0
-LONG_HOLD_GAP = 6
-WRITE_HOLD_GAP = 80
-WRITE_HOLD_CYCLES = (1000, 3500)
-# the input wait cases need a beat refused 600 cycles and then at least 1,000 more after a clear
+# holds of the chip walk. the input wait cases need a beat refused 600 cycles and then at least 1,000 more after a
+# clear. a case that writes a cell register during a hold keeps it under 3,500 cycles, so that the held write ends
+# well within the testbench's limit of 2,000 pclk cycles an access. the backlog bound clears about 160 cycles
+# after the last take of a despreader that runs dry, as measured on the 245-chip bound of release 1.11
+BACKLOG_CHIPS = 480
+HOLD_ROUND_CHIPS = 2 * fm.SYMBOL_CHIPS + 1
+ROUND_WRITE_CHIPS = 8
 LONG_HOLD_CYCLES = 2000
+WRITE_HOLD_CYCLES = (1000, 3500)
+IDLE_SCAN_CYCLES = 160
+WINDOW_END_CYCLES = 10
+HOLD_MARGIN_CYCLES = 300
+PASS_READ_CYCLES = 64
 
 
-def hold_moves(case, first, count, gap):
-    # cell 0 takes a timing gap chips later before its boundary b1 and its own timing again five chips after b1,
-    # before the boundary b2 that follows gap chips on. b1 moves the cell to its other slot at x = 256 - gap, and b2
-    # moves it back into the slot of the window before b1, whose passes are ready in its last 16 chips and wait
-    # behind those of the other cells. the walk holds at b2 until they have all been taken. the moves come four
-    # symbols apart, so every hold meets the same state
-    require(gap > fm.WRITE_QUEUE_BEATS, f"{case.name}: b2 only {gap} chips after b1")
-    timing = case.plan(HOLD_CELL).timing
-    for n in range(count):
-        b1 = first + n * symbols(4)
-        case.write(b1 - 128, fm.cell_timing_address(HOLD_CELL), timing + gap)
-        case.write(b1 + fm.WRITE_QUEUE_BEATS + 1, fm.cell_timing_address(HOLD_CELL), timing)
-        case.moves.append((b1, b1 + gap))
+@dataclass
+class Hold:
+    chip: int
+    cycles: int
+    margin: int
+    walked: bool
 
-    # b2 is in the walk, the next chip in the event register and four in the write queue, so the sixth beat after
-    # b2 waits through the hold. an offer entry on another beat fails there
-    return [b2 + 6 for _, b2 in case.moves]
+    # a chip held at the backlog bound waits in the event register and the next four in the write queue, so the
+    # fifth beat after it is refused through the hold. a chip held at a cell is in the walk, which moves that beat
+    # on by one. an offer entry on another beat fails there
+    @property
+    def beat(self):
+        return self.chip + 1 + fm.WRITE_QUEUE_BEATS + int(self.walked)
 
 
-def move_holds(case, model):
-    # the walk reaches cell 0 at b2 and waits until the last pass of the cell's window before b1 is taken, and every
-    # later chip is walked that much later. passes are timed as in pass_takes, so the figures are estimates
-    arrivals = offer_cycles(case)
-    holds = []
-    for b1, b2 in case.moves:
-        takes = pass_takes(arrivals, model)
-        walk = arrivals[b2] + WALK_WRITE_CYCLES + HOLD_CELL
-        old = [takes[ready, c, p][0] for ready, c, p, _, _ in model.pass_log
-               if c == HOLD_CELL and b1 - fm.SYMBOL_CHIPS <= ready < b1]
-        waiting = [key for key, (take, _, _) in takes.items() if key[0] < b2 and take > walk]
-        cycles = max([0] + [take - walk for take in old])
-        arrivals = arrivals + np.where(np.arange(case.chips) >= b2, cycles, 0)
-        holds.append((b2, len(waiting), int(cycles)))
-    return holds
+class WindowModel(fm.Fdpch):
+    # the model with the chip of every boundary, each of which opens a window of its cell
+    def __init__(self):
+        super().__init__()
+        self.boundary_log = []
 
-
-def require_holds(case, model, least, most=None):
-    for b2, waiting, cycles in move_holds(case, model):
-        require(cycles >= least and (most is None or cycles <= most),
-                f"{case.name}: walk held about {cycles} cycles at {b2} with {waiting} passes waiting")
+    def boundary(self, c):
+        self.boundary_log.append((self.beat_index, c))
+        super().boundary(c)
 
 
 def hold_cells(case):
-    timing = symbols(70) + 2
-    delays = [478, 482, 486, 490, 495, 500, 504, 509]
+    # every path at e = 255, so the 96 passes of a symbol are ready at its last chip
+    timing = fm.FRAME_CHIPS - symbols(3) + 2
+    delays = [510, 511] * (fm.NUM_PATHS // 2)
     for c in range(fm.NUM_CELLS):
-        case.add_cell(c, case.new_cell(timing - (c != 0), delays))
+        case.add_cell(c, case.new_cell(timing, delays))
     case.enable_users(range(fm.NUM_CELLS))
+
+
+def hold_rounds(case, first, count, cells=range(fm.NUM_CELLS), spacing=2):
+    # the cells take a timing one chip later before each round boundary, which moves them to their other slot and
+    # opens a window at x = 255 that repeats all eight paths, so up to 192 passes are ready within two chips.
+    # rounds two symbols apart are longer than the bound, so no move meets a slot still in use. rounds a symbol
+    # apart open two windows a symbol, so a cell needs a fifth window once its passes wait more than a symbol, and
+    # each move waits for its slot meanwhile. the timing is written late, after that wait has ended
+    for n in range(count):
+        boundary = first + n * (symbols(spacing) + 1)
+        for c in cells:
+            old = case.plan(c)
+            moved = CellPlan((old.timing + 1) % fm.FRAME_CHIPS, old.xstate, old.codes, old.delays, old.gains,
+                             old.bits)
+            case.write(boundary - ROUND_WRITE_CHIPS, fm.cell_timing_address(c), moved.timing)
+            case.add_cell(c, moved, from_beat=boundary - 254)
+        case.rounds.append(boundary)
+
+
+def pass_times(arrivals, model):
+    # take of every pass in the order of the pass log. the descriptor is free once the code generator's slot has
+    # loaded the pass before, and the slot once the pass before that has started. the slot jumps the code state
+    # from symbol 0 before the pass starts, eight symbols a cycle and then one. a pass reads 64 cycles and each
+    # chip written meanwhile adds one, so passes run faster while the input is held
+    takes = np.zeros(len(model.pass_log), dtype=np.int64)
+    take = load = start = end = -(1 << 40)
+    for n, (ready, _, _, k, _) in enumerate(model.pass_log):
+        jumps = k // 8 + k % 8
+        take = max(arrivals[ready] + PICK_CYCLES, take + PICK_AFTER_TAKE_CYCLES, load + 1)
+        load = max(take + 1, start + 1)
+        start = max(load + PASS_START_CYCLES - 1 + jumps, end)
+        writes = np.searchsorted(arrivals, start + PASS_READ_CYCLES) - np.searchsorted(arrivals, start)
+        end = start + PASS_READ_CYCLES + writes
+        takes[n] = take
+    return takes
+
+
+def window_ends(model, opened, takes):
+    # a window ends once its last pass has been taken, and only the oldest window of a cell can end
+    last = {c: np.full(len(chips), -(1 << 40), dtype=np.int64) for c, chips in opened.items()}
+    for (ready, c, _, _, _), take in zip(model.pass_log, takes):
+        index = int(np.searchsorted(opened[c], ready, side="right")) - 1
+        last[c][index] = max(last[c][index], take)
+    return {c: np.maximum.accumulate(times) + WINDOW_END_CYCLES for c, times in last.items()}
+
+
+def walk_holds(case, pauses=()):
+    # a chip waits from its arrival while the last pass taken became ready BACKLOG_CHIPS or more chips before it,
+    # until a pass of a later chip is taken or a scan finds no ready pass, and such a scan clears the bound until
+    # the next take. the walk then waits at a cell that needs a new window while four are live, until the oldest
+    # has ended. each hold delays every later chip by its length, as does each pause of the input, a bus access
+    # that waits before the beat of its chip. slack is the time by which a chip escaped a hold, and the margin of a
+    # hold the least slack of the three chips before it
+    model = WindowModel()
+    model.run(np.zeros(case.chips, dtype=np.uint64), case.strobes, case.controls)
+    opened = {}
+    for chip, c in model.boundary_log:
+        opened.setdefault(c, []).append(chip)
+    fifth = {}
+    for c, chips in opened.items():
+        for index in range(4, len(chips)):
+            fifth.setdefault(chips[index], []).append((c, index - 4))
+    arrivals = offer_cycles(case).astype(np.int64)
+    for chip, cycles in pauses:
+        arrivals[chip:] += cycles
+    readies = np.array([entry[0] for entry in model.pass_log], dtype=np.int64)
+    slack = np.full(case.chips, 1 << 40, dtype=np.int64)
+    holds = []
+    released = -1
+    chip = 0
+    while chip < case.chips:
+        takes = pass_times(arrivals, model)
+        ends = window_ends(model, opened, takes)
+        found = None
+        for chip in range(chip, case.chips):
+            begin = arrivals[chip]
+            taken = int(np.searchsorted(takes, arrivals[chip], side="left"))
+            later = int(np.searchsorted(readies, chip - BACKLOG_CHIPS, side="right"))
+            if taken > 0 and readies[taken - 1] <= chip - BACKLOG_CHIPS:
+                dry = takes[taken - 1] + IDLE_SCAN_CYCLES
+                if taken == len(readies) or readies[taken] >= chip or arrivals[readies[taken]] >= dry:
+                    begin, ending = max(begin, dry), -1
+                elif later < len(readies) and readies[later] < chip:
+                    begin, ending = max(begin, takes[later]), later
+                else:
+                    last = takes[int(np.searchsorted(readies, chip, side="left")) - 1]
+                    begin, ending = max(begin, last + IDLE_SCAN_CYCLES), -1
+            elif (taken > 0 and later != released and 0 < later < len(readies) and readies[later] < chip
+                  and arrivals[readies[later]] < takes[later - 1] + IDLE_SCAN_CYCLES):
+                slack[chip] = arrivals[chip] - takes[later]
+            walk = begin + WALK_WRITE_CYCLES
+            escaped = [walk + c - ends[c][oldest] for c, oldest in fifth.get(chip, ())]
+            for c, oldest in fifth.get(chip, ()):
+                walk = max(walk, ends[c][oldest] - c)
+            finish = max(begin, walk - WALK_WRITE_CYCLES)
+            if finish == arrivals[chip] and escaped:
+                slack[chip] = min(slack[chip], min(escaped))
+            if finish > arrivals[chip]:
+                found = (int(finish - arrivals[chip]), finish > begin)
+                released = ending if begin > arrivals[chip] else -1
+                break
+        if found is None:
+            break
+        margin = int(slack[max(0, chip - 3):chip].min(initial=1 << 40))
+        holds.append(Hold(chip, found[0], margin, found[1]))
+        arrivals[chip:] += found[0]
+        chip += 1
+    return holds, slack, model, arrivals
+
+
+def require_quiet(case, slack):
+    # a chip that only just escapes a hold could be held in the block
+    close = [chip for chip in range(case.chips) if slack[chip] < HOLD_MARGIN_CYCLES]
+    require(not close, f"{case.name}: chips {close[:4]} escape a hold by less than {HOLD_MARGIN_CYCLES} cycles")
+
+
+def require_hold(case, hold, least, most=None):
+    require(hold.cycles >= least and (most is None or hold.cycles <= most),
+            f"{case.name}: walk held about {hold.cycles} cycles at chip {hold.chip}")
+    require(hold.margin >= HOLD_MARGIN_CYCLES,
+            f"{case.name}: the chips before the hold at {hold.chip} escape one by {hold.margin} cycles only")
+
+
+def chosen_holds(case, count, least, most=None, pauses=()):
+    # held beats of the first holds of the stimulus so far that lie within the bounds
+    found = [hold.beat for hold in walk_holds(case, pauses)[0]
+             if hold.cycles >= least and (most is None or hold.cycles <= most)][:count]
+    require(len(found) == count, f"{case.name}: {len(found)} holds of {least} cycles or more, not {count}")
+    return found
+
+
+def require_holds(case, beats, least, most=None, pauses=()):
+    holds, slack, _, _ = walk_holds(case, pauses)
+    found = {hold.beat: hold for hold in holds}
+    for beat in beats:
+        require(beat in found, f"{case.name}: no hold at beat {beat}, held at {sorted(found)}")
+        require_hold(case, found[beat], least, most)
+    require_quiet(case, slack)
+
+
+def move_waits(case, cells, pauses=()):
+    # a move into a slot still in use waits until the windows of that slot from before the move before it have
+    # ended, and writes of the cell's registers wait meanwhile. the last take of those windows at each round, and
+    # the chip arrivals under the holds
+    _, _, model, arrivals = walk_holds(case, pauses)
+    takes = pass_times(arrivals, model)
+    spacing = case.rounds[1] - case.rounds[0]
+    waits = []
+    for boundary in case.rounds:
+        old = [take for (ready, c, _, _, _), take in zip(model.pass_log, takes)
+               if c in cells and boundary - 2 * spacing <= ready < boundary - spacing]
+        waits.append(max(old, default=-(1 << 40)))
+    return waits, arrivals
+
+
+def require_round_writes(case, cells, pauses=()):
+    # the write for each round must come after the move of the round before has its slot, or the testbench stops
+    # the input while the write waits
+    waits, arrivals = move_waits(case, cells, pauses)
+    for n in range(len(case.rounds) - 1):
+        write = arrivals[case.rounds[n + 1] - ROUND_WRITE_CHIPS - 1]
+        require(write - waits[n] >= HOLD_MARGIN_CYCLES,
+                f"{case.name}: the timing write before {case.rounds[n + 1]} meets the move at {case.rounds[n]} "
+                f"still waiting for its slot")
+
+
+def drain_cycles(case):
+    # the model's passes take their longest time and never hold the input, so its backlog at the end of an
+    # overloaded case is far longer than the block's. the final reads wait until the model has run it off
+    model = fm.Fdpch()
+    model.run(np.zeros(case.chips, dtype=np.uint64), case.strobes, case.controls)
+    return max(0, max(model.pass_done, default=0) + 2 * fm.RECORD_TAIL_CYCLES - model.now)
 
 
 def hold_final_reads(case, dropped=True):
@@ -1443,12 +1611,14 @@ def hold_final_reads(case, dropped=True):
 
 
 def case_input_wait_hold():
-    first = 1 + symbols(6)
-    case = Case("input_wait_hold", 2323, first + 2 * symbols(4) + symbols(1))
+    first = 1 + symbols(2)
+    count = 5
+    case = Case("input_wait_hold", 2323, first + count * HOLD_ROUND_CHIPS + symbols(3))
     case.options = fm.OPTION_LONG_WAITS
     hold_cells(case)
-    held = hold_moves(case, first, 2, LONG_HOLD_GAP)
+    hold_rounds(case, first, count)
     case.standard_setup()
+    held = chosen_holds(case, 2, LONG_HOLD_CYCLES)
 
     # the first hold is read twice while the beat waits. every read clears, so the second read and the one after
     # the hold count the wait from the answer of the read before
@@ -1466,20 +1636,23 @@ def case_input_wait_hold():
     case.read_wait(held[1] + 40, exact=True)
     hold_final_reads(case)
     case.read_wait(case.chips, exact=True)
-    case.checks.append(lambda case, model: require_holds(case, model, LONG_HOLD_CYCLES))
+    case.idle(case.chips - 1, drain_cycles(case))
+    case.checks.append(lambda case, model: require_holds(case, held, LONG_HOLD_CYCLES))
     return case
 
 
 def case_input_wait_clear():
-    first = 1 + symbols(6)
+    first = 1 + symbols(2)
+    count = 13
     holds = 10
-    case = Case("input_wait_clear", 2222, first + holds * symbols(4) + symbols(1))
+    case = Case("input_wait_clear", 2222, first + count * HOLD_ROUND_CHIPS + symbols(3))
     # a write takes longer than any wait at a full write queue, so only a held walk gives a wait that surely runs
     # through it
     case.options = fm.OPTION_LONG_WAITS
     hold_cells(case)
-    held = hold_moves(case, first, holds, LONG_HOLD_GAP)
+    hold_rounds(case, first, count)
     case.standard_setup()
+    held = chosen_holds(case, holds, LONG_HOLD_CYCLES)
 
     # a write while the held beat waits, first right after a clear, so the wait is the longest in every cycle, then
     # with the longer wait of the hold before still in the register
@@ -1503,7 +1676,8 @@ def case_input_wait_clear():
         case.write(held[n], fm.REG_INPUT_WAIT, 0)
         case.read_wait(held[n] + 1, least=1000)
     hold_final_reads(case)
-    case.checks.append(lambda case, model: require_holds(case, model, LONG_HOLD_CYCLES))
+    case.idle(case.chips - 1, drain_cycles(case))
+    case.checks.append(lambda case, model: require_holds(case, held, LONG_HOLD_CYCLES))
     return case
 
 
@@ -1671,16 +1845,36 @@ def case_event_resets():
 
 
 def case_event_held():
-    first = 1 + symbols(6)
-    case = Case("event_held", 2929, first + 2 * symbols(4) + symbols(1))
+    first = 1 + symbols(2)
+
+    # cells 2 to 11 move, which keeps each hold under 3,500 cycles. the despreader keeps pace with rounds two
+    # symbols apart at 36 cycles a chip, so there the rounds come every symbol, and the walk holds where a cell
+    # needs a fifth window
+    moving = range(2, fm.NUM_CELLS)
+    count, spacing = (5, 2) if fm.BEAT_CYCLES_MIN == 30 else (7, 1)
+    case = Case("event_held", 2929, first + count * (symbols(spacing) + 1) + symbols(3))
     case.options = fm.OPTION_LONG_WAITS
     hold_cells(case)
-    held = hold_moves(case, first, 2, WRITE_HOLD_GAP)
+    hold_rounds(case, first, count, moving, spacing)
     case.standard_setup()
-    case.add(fm.Control(held[0] - symbols(3), fm.KIND_HOLD))
+    case.add(fm.Control(first - symbols(1), fm.KIND_HOLD))
 
-    # while the walk is held, a write of a cell register waits in the register block until the walk has passed
-    # cell 11. reads of both registers are chained before and after it, with records dropped and a beat waiting
+    # a read of a path word of cell 11 one chip after the first three round boundaries waits while the boundary
+    # work takes the path words of every cell that moves there, cell 11 last, and the next beat waits with it.
+    # these moves find their slots free, so the work starts at the boundary
+    pauses = [(boundary + 1, len(moving) * WORK_CELL_CYCLES) for boundary in case.rounds[:3]]
+    for boundary in case.rounds[:3]:
+        chip = boundary + 1
+        case.read_dropped(chip)
+        case.read_wait(chip)
+        case.read(chip, fm.path_address(11, 0))
+        case.read_dropped(chip)
+        case.read_wait(chip)
+
+    # while a chip waits, a write of a cell register waits in the register block until every chip taken before it
+    # has been walked. reads of both registers are chained before and after it, with records dropped and a beat
+    # waiting
+    held = chosen_holds(case, 2, *WRITE_HOLD_CYCLES, pauses=pauses)
     codes = case.plan(5).codes_word()
     for beat in held:
         case.offer(beat, 200)
@@ -1690,24 +1884,18 @@ def case_event_held():
         case.read_dropped(beat)
         case.read_wait(beat, least=1)
         case.read_wait(beat + 40)
-
-    # cells 1 to 11 get their code numbers again before three boundaries, so that all of them move there, and cell 0
-    # keeps its slots for the second hold. a read of a path word of cell 11 waits while the boundary work takes the
-    # path words, cell 11 last
-    timing = case.plan(11).timing
-    for boundary in boundary_beats(case, timing, first=held[0] + symbols(1))[:3]:
-        write_chip = case.clear_chip(boundary - 128)
-        for c in range(1, fm.NUM_CELLS):
-            case.write(write_chip, fm.cell_codes_address(c), case.plan(c).codes_word())
-        chip = boundary + 1
-        case.read_dropped(chip)
-        case.read_wait(chip)
-        case.read(chip, fm.path_address(11, 0))
-        case.read_dropped(chip)
-        case.read_wait(chip)
     case.add(fm.Control(case.chips - symbols(1), fm.KIND_RELEASE))
     hold_final_reads(case, dropped=False)
-    case.checks.append(lambda case, model: require_holds(case, model, *WRITE_HOLD_CYCLES))
+    case.idle(case.chips - 1, drain_cycles(case))
+
+    def check(case, model):
+        require_holds(case, held, *WRITE_HOLD_CYCLES, pauses=pauses)
+        waits, arrivals = move_waits(case, [11], pauses)
+        for boundary, wait in list(zip(case.rounds, waits))[:3]:
+            require(arrivals[boundary] - wait >= HOLD_MARGIN_CYCLES,
+                    f"event_held: the move of cell 11 at {boundary} waits for its slot")
+        require_round_writes(case, moving, pauses)
+    case.checks.append(check)
     return case
 
 
@@ -2242,8 +2430,8 @@ FIVE_CHANNEL_CASES = ["workload", "delays_wrap", "config_midrun", "backpressure"
 
 # fdpch480 at 36 cycles a chip runs the cases whose races and sweeps are timed against the chip period: waits and
 # writes aimed at the walk, the scans and the boundary work, passes still queued at a boundary, and resets at each
-# cycle of a transfer. hold_write is left out, because its write lands well inside a held walk of over 2,000
-# cycles at either chip period
+# cycle of a transfer. hold_write is left out, because its write lands well inside a hold of over 1,000 cycles, and
+# its rounds reach the backlog bound only at 30 cycles a chip
 FAST_CASES = ["workload", "delays_wrap", "config_midrun", "aligned_zero", "aligned_scan", "paths_boundary",
               "start_twice", "strobe_hold", "retime_load", "retime_reload", "rescramble", "reenable_path",
               "walk_take", "walk_pop", "hold_wake", "scan_tie", "timing_held", "event_resets", "event_held",
@@ -2275,10 +2463,11 @@ def main():
         options += f" --beat-cycles {args.beat_cycles}"
     origin = ORIGIN.replace(".py", ".py" + options)
     root = args.out or root
+    # a case is built only where it is written, since the held walks are planned for their own grades
     for make in CASES:
-        case = make()
-        if chosen and case.name not in chosen:
+        if chosen and make.__name__[len("case_"):] not in chosen:
             continue
+        case = make()
         beats, model = case.build()
         case.write_files(beats, model, root, origin)
     return 0

@@ -42,11 +42,12 @@ ci:
 include checks.mk
 include spares.mk
 
-# footprint of the fdpch abstract against release 1.8, the release 1.2 L scaled for the memory self-test
+# footprint of the fdpch abstract against release 1.12, the L that the sizing rule gives for its netlist
 # Outline, pins and obstructions must match byte for byte. The antenna
 # figures follow the wires and gates behind each pin, so they are left out of
 # the comparison and their changes are counted.
-RELEASE_LEF := doc/integration/fdpch_release_1_8.lef
+RELEASE_LEF := doc/integration/fdpch_release_1_12.lef
+RELEASE_FOOTPRINT := 1.12
 FOOTPRINT_DIR := $(CHECK_DIR)/footprint
 
 check-footprint: $(VIEWS)
@@ -58,9 +59,9 @@ check-footprint: $(VIEWS)
 	cmp $(FOOTPRINT_DIR)/layout.lef $(FOOTPRINT_DIR)/release.lef
 	@grep -v '^#' $(RELEASE_LEF) > $(FOOTPRINT_DIR)/antenna_release.lef
 	@grep -v '^#' $(VIEWS_DIR)/fdpch.lef > $(FOOTPRINT_DIR)/antenna_layout.lef
-	@echo "antenna lines changed since release 1.8: $$(diff $(FOOTPRINT_DIR)/antenna_release.lef \
+	@echo "antenna lines changed since release $(RELEASE_FOOTPRINT): $$(diff $(FOOTPRINT_DIR)/antenna_release.lef \
 	    $(FOOTPRINT_DIR)/antenna_layout.lef | grep -c '^>.*ANTENNA')"
-	@echo "PASS: outline, pins and obstructions of the abstract equal those of release 1.8"
+	@echo "PASS: outline, pins and obstructions of the abstract equal those of release $(RELEASE_FOOTPRINT)"
 
 # whole sign-off of both levels, each with the project's own checks
 # The levels build and sign off side by side, each with its own share of the cores.

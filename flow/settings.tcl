@@ -112,8 +112,8 @@ set cap_margin 10
 
 # routing
 set route_layers Metal2-Metal5
-# Power recovery after the global route's repair, where a level needs the
-# area back (see the level's settings).
+# Power recovery after the global route's repair, for a level that needs the
+# area back, as release 1.11's fdpch did (run record 19).
 set route_recover_power 0
 set route_recover_margin 0.8
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -440,6 +440,6 @@ release = true
 name = "netlist_changed"
 build = "sh -c 'echo // changed >> build/fdpch/synth/fdpch.v'"
 command = "make check-netlist-digest LEVEL=fdpch"
-says = "the committed digest is bedada234ec825e91b5e5aa20b680eefabf6a398d3bc237e524dab2f3d4b867e"
+says = "the committed digest is ef4af0ade7be31d77ddc48fe8c08c219192dd1e4c6a57863d6b6d1481286c080"
 needs = ["build/fdpch/synth/fdpch.v"]
 release = true

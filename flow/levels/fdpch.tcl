@@ -1,11 +1,14 @@
 # outline
-# The release 1.2 L (2,440.80 by 1,625.40 um, notch corner 1,464.48 895.86)
-# scaled by 1.0035 for the memory self-test, the largest L of its proportions
-# on the site and row grid within the die-area goal of 4,000,000 um2.
-set die_size {2449.44 1632.96}
-set die_notch_corner {1469.76 899.64}
+# The L that the sizing rule gives at 51.5% for the netlist without the code
+# generator's per-cell store, 421 rows, snapped to the site and row grid. The
+# L of release 1.8 (2,449.44 by 1,632.96 um, 426 rows) routed that netlist at
+# 50.4%, under the check's 50.5%.
+set die_size {2421.12 1614.06}
+set die_notch_corner {1452.48 888.30}
 
 # spare groups of the released layout, as its committed table gives them
+# The table was written from the first layout on this outline, which placed
+# the groups by unit and lattice.
 set spare_table [file join [file dirname $flow_dir] doc integration spares_fdpch.csv]
 
 # memory self-test sequencer, placed at the centroid of the macros
@@ -15,8 +18,8 @@ set bist_unit u_mem_bist
 set spare_units {u_despreader u_combiner u_sir_unit u_cfg_regs u_pass_scheduler}
 
 # setup margin of the placement repair
-# The footprint leaves little room under 52%, so placement repairs to zero
-# and the tree stage to the full margin, as in release 1.4.
+# Placement repairs to zero and the tree stage to the settings' full margin,
+# as in release 1.4.
 set place_setup_margin 0.0
 
 # macro clock advance
@@ -29,21 +32,13 @@ set place_setup_margin 0.0
 set macro_clock_advance 1.2
 
 # setup margin of the tree stage's repair
-# Release 1.7 kept +0.896 ns at sign-off against the goal of +0.5 ns with a
-# margin of 0.8 ns, and the self-test's cells leave no room under 52% at the
-# die-area goal for the cells that the last 0.1 ns of that margin costs.
+# Release 1.7 kept +0.896 ns at sign-off against the goal of +0.5 ns with the
+# settings' margin of 0.8 ns. With the netlist of release 1.12 that margin sent
+# the repair into the scan-enable tree, whose ends it could not lift to 0.8 ns:
+# it left -0.086 ns after the tree and +0.096 ns after the global route, where
+# 0.5 ns left +0.592 and +0.720 ns (run record 20).
 set setup_margin 0.5
 
 # placed setup slack at slow that the layout must reach before the tree
 # The plan's rule, 5% of the period, as in release 1.4.
 set place_setup_goal -0.43
-
-# power recovery after the global route's repair
-# The global route's slew and hold repair adds about 3,600 um2 after the
-# tree stage's last recovery, and release 1.11's layout ended 256 um2 over
-# 52% without it. The recovery keeps the global route's worst slack at its
-# margin: recovered to 0.5 ns, the layout routed at 51.93% and sign-off read
-# +0.465 ns against the goal of +0.5 ns, while 0.8 ns, above the global
-# route's +0.66 ns, resized 9 cells and left 52.01%.
-set route_recover_power 1
-set route_recover_margin 0.6

@@ -1,11 +1,10 @@
 # outline
-# The L of release 1.6 (2,518.08 by 1,678.32 um, notch corner 1,511.04
-# 922.32) scaled by about 1.016 and snapped to the site and row grid. At the
-# release 1.9 scale of 1.008 the layouts of release 1.10's RTL routed at
-# 52.04% to 52.26%, and with the partial-sum memory turned at 52.06%. A scale
-# of about 1.011 routed at 52.00%.
-set die_size {2559.36 1704.78}
-set die_notch_corner {1536.00 937.44}
+# The L of release 1.6, whose 438 rows the sizing rule gives again at 51.5%
+# for the netlist without the code generator's per-cell store. The L of
+# release 1.11, scaled from it by about 1.016 for the larger netlist of
+# release 1.10, routed that netlist at 50.2%, under the check's 50.5%.
+set die_size {2518.08 1678.32}
+set die_notch_corner {1511.04 922.32}
 
 # growth of the netlist's cells to the routed layout
 # The repair for the 7.23 ns grade and the trees take the routed cells of
@@ -14,6 +13,8 @@ set die_notch_corner {1536.00 937.44}
 set growth_after_scan 1.12
 
 # spare groups of the released layout, as its committed table gives them
+# The table was written from the first layout on this outline, which placed
+# the groups by unit and lattice.
 set spare_table [file join [file dirname $flow_dir] doc integration spares_fdpch480.csv]
 
 # memory self-test sequencer, placed at the centroid of the macros

@@ -106,10 +106,10 @@ Limits
      - RTL
    * - ``check-latency``
      - ``record_latency_chips`` and ``refused_cycles_total`` of each storm
-       run
+       and timing change run
      - every run passes the testbench, and its latency plus its refused
        cycles in chips is at most 640 chips
-     - RTL, the storm cases of the level's folder
+     - RTL, the storm and timing change cases of the level's folder
    * - ``check-mbist-faults``
      - ``model_mismatches``, ``mbist_faults_missed``
      - 0, and a clean self-test with every fail bit clear
@@ -361,10 +361,10 @@ Record latency in time
 The testbench's ``record_latency_chips`` counts from the acceptance of the
 beat that ends a user's symbol, so a held input hides its own wait from the
 figure, while the uplink slot does not move. ``check-latency`` runs
-``storm_latency``, ``strobe_storm`` and ``strobe_storm3`` with
-``tests/monitors/refusal_monitor.sv`` bound into the level, from
-``tests/cases`` at ``fdpch`` and from ``tests/cases/five_channels`` at
-``fdpch480``. The monitor prints ``refused_cycles_total``, the number of
+``storm_latency``, ``strobe_storm``, ``strobe_storm3``, ``retime_return``
+and ``retime_repeat`` with ``tests/monitors/refusal_monitor.sv`` bound into
+the level, from ``tests/cases`` at ``fdpch`` and from
+``tests/cases/five_channels`` at ``fdpch480``. The monitor prints ``refused_cycles_total``, the number of
 ``clk_core`` cycles in which a beat was offered and refused. Each run must end
 in ``BENCH PASS`` with one latency figure and one refusal figure, and the
 latency plus the refused cycles in chips of 30 cycles, rounded up, must not
@@ -391,6 +391,14 @@ a run and fails when any run fails.
        three runs with the monitor at both channel counts
      - 332, 353 and 353 chips at three channels (333, 354 and 354 at five)
        and no refused cycle, so each run meets the rule
+   * - release 1.11, ``make check-latency`` at both levels
+     - fails. The three storm runs keep the figures above. ``retime_return``
+       passes the testbench with 792 chips and 9,940 refused cycles, 1,124
+       chips in all at both levels, and ``retime_repeat`` with 691 chips and
+       5,207 refused cycles, 865 chips (692 and 866 at ``fdpch480``)
+   * - release 1.12, ``make check-latency`` at both levels in the recorded
+       run (run record 20)
+     - passes. ``storm_latency``, ``strobe_storm``, ``strobe_storm3``, ``retime_return`` and ``retime_repeat`` measure 329, 344, 330, 605 and 636 chips at ``fdpch`` (329, 347, 333, 606 and 636 at ``fdpch480``), no refused cycle
 
 Faster grade
 ------------
@@ -479,6 +487,10 @@ fast_grade_failing_cases``.
    * - ``event_held``
      - 162 of 624 (48)
      - not measured
+
+``event_held`` was written again for the scheduler of commit ``363104a``,
+whose moves wait for their slots (:doc:`verification`, *Held walks*). There
+it matches 182 of 760 records (48 certain).
 
 The check failed on each of the following inputs.
 
@@ -724,12 +736,14 @@ Footprint
 ---------
 
 ``make check-footprint``, which ``make signoff`` runs after the own checks,
-compares the LEF abstract of the views with that of release 1.8
-(``doc/integration/fdpch_release_1_8.lef``, the scaled L that the chip's
-next full-mask set takes) by ``cmp``, with comment and antenna lines left
-out of both. Releases 1.2 to 1.7 held ``fdpch`` to the release 1.2 abstract,
-which ``doc/integration/fdpch_release_1_2.lef`` keeps, and the check fails
-on it with the release 1.8 layout. Outline, pins, their shapes and layers and
+compares the LEF abstract of the views with that of release 1.12
+(``doc/integration/fdpch_release_1_12.lef``, the L that the sizing rule gives
+for its netlist, which the chip's next full-mask set takes) by ``cmp``, with
+comment and antenna lines left out of both. Releases 1.2 to 1.7 held
+``fdpch`` to the release 1.2 abstract, which
+``doc/integration/fdpch_release_1_2.lef`` keeps, and releases 1.8 to 1.11 to
+the release 1.8 abstract in ``doc/integration/fdpch_release_1_8.lef``. The
+check fails on either with the release 1.12 layout. Outline, pins, their shapes and layers and
 the obstructions must be identical. The antenna figures of a pin follow the
 wires and gates behind it, so they change with every new layout, and the
 target prints how many antenna lines changed (499 of them on the release 1.4

@@ -394,8 +394,8 @@ scheduler without it, which fails the listed run while the RTL passes it.
        which takes the new codes one boundary early.
      - Cell and path writes wait from the cycle after the walk stops until
        it has written cell 11.
-     - locked runs ``hold_write`` and ``strobe_hold``, and ``hold_write``
-       with input bursts
+     - runs ``hold_write``, with and without input bursts, and
+       ``event_held``, whose writes wait during a held walk
    * - V1
      - high
      - In an input burst the walk can be six chips behind the input (four in
@@ -1368,3 +1368,70 @@ digests*).
        of the new slot waits for the work, which drops the offer so that it
        is read again.
      - the run ``start_kept`` at both levels and at 36 cycles
+
+Release 1.12
+------------
+
+Two defects of release 1.11 were shown at the ports, each on legal input and
+at both levels, in the record latency after timing changes under full load.
+Release 1.12 mends them at their causes. A move that waits for its slot, the
+walk's higher backlog bound and a code generator that keeps no state per
+cell change the architecture, so the record latency, the buffer lifetime,
+the walk's holds and the code state were worked through again (:doc:`spec`,
+*Chip events*, *Generation slots*, *Scrambling and channelization codes*,
+*Record latency* and *Buffer lifetime*). The fix of R4 no longer holds: each
+pass now builds its code state from symbol 0, so no state kept per cell can
+be overwritten or left behind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - P7
+     - high
+     - Cell 11 changed its timing at chip 977 and took an unchanged x state
+       at chip 983, a move back into the slot of its window opened at chip
+       721, whose passes waited behind 168 passes of the other cells. The
+       walk held at chip 983 until they had started, one beat waited 9,927
+       cycles, and the records of the next symbols left about 790 chips
+       after their end, counted in time.
+     - A move into a slot still used by a live window no longer holds the
+       walk. The cell takes its timing and opens its window at the boundary
+       chip, and the copy of the staged words into the slot and the
+       boundary work wait until the slot's old windows have ended, while
+       writes of the cell's registers wait. The loader goes ahead of the
+       boundary work on the path table.
+     - the run ``retime_return`` at both levels and ``make check-latency``
+   * - P8
+     - high
+     - Every cell took 56 chips more at the boundary at chip 683, so each
+       window opened at ``x`` = 200 and repeated its eight paths, and 192
+       passes waited. The walk held the input at its 245-chip bound, the
+       first pass of each cell after the core reset and after the move
+       jumped up to 129 symbols one a cycle, beyond the pass before, and the
+       boundary work of the 12 moves kept the loader off the path table. The
+       repeated windows' records left about 690 chips after their symbol in
+       time.
+     - The walk's backlog bound is 480 chips, which the buffer allows (a
+       pass reads chips at most about 741 chips old). The code generator
+       jumps eight symbols a cycle while eight or more remain, so every
+       jump runs within the pass before, and it builds each pass's code
+       state from symbol 0, which leaves no state to keep per cell and no
+       reload flag. The loader goes ahead of the boundary work.
+     - the run ``retime_repeat`` at both levels and ``make check-latency``
+   * - P9
+     - low
+     - A timing change at ``x`` above about 205 on every cell at once, with
+       every path at the last positions, asks 192 passes within fewer chips
+       than the despreader needs to start them at 66 or 67 cycles each, so
+       the repeated windows' records can leave more than 640 chips after
+       their symbol (about 690 at ``x`` = 255, by reasoning).
+     - None in the design. The despreader's rate is the specification's
+       (one pass per 64 cycles), and such a change repeats up to a whole
+       symbol of every cell. Listed in :doc:`open_items`.
+     - reasoning in :doc:`spec`, *Record latency*

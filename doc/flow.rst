@@ -77,11 +77,13 @@ L is
 and ``flow/floorplan.tcl`` solves this for H, then puts the core edges on the
 site and row grid.
 
-Since release 1.4 the outline is no longer sized again from the netlist.
-Each level's die and notch corner are fixed in ``flow/levels/LEVEL.tcl``,
-because chip integration holds the footprint, and the floorplan stage only
-evaluates the rule and reports its row count beside the fixed one
-(``reports/floorplan.txt``). Every edge is worked out from the core corner in
+Since release 1.4 the outline is not sized again from the netlist at every
+run. Each level's die and notch corner are fixed in
+``flow/levels/LEVEL.tcl``, because chip integration holds the footprint, and
+the floorplan stage evaluates the rule and reports its row count beside the
+fixed one (``reports/floorplan.txt``). A release whose netlist no longer
+fits its fixed L between 50.5% and 52% takes the rule's L again, and
+integration takes the new footprint. Every edge is worked out from the core corner in
 whole sites and rows, as the rule did, and the stage stops if a fixed figure
 is off that grid.
 
@@ -144,6 +146,40 @@ netlist's, so ``fdpch480`` projects its utilization with a growth factor of
 1.12 instead of the settings' 1.09, which gives 51.1% on this outline. The macros, pins and
 spare groups of both levels follow the new outlines through the scripts'
 queries, and the spare tables were derived again (*Spare cells*).
+
+Release 1.12's code generator keeps no state per cell (:doc:`spec`,
+*Scrambling and channelization codes*), which removes 540 flops and 33,806
+um2 of synthesized cells at ``fdpch``. On the outlines of release 1.11 the
+layouts routed at 50.4% (``fdpch``) and 50.2% (``fdpch480``), under the
+check's 50.5%, and the rule gave 421 rows against 426 and 438 against 445.
+Both levels therefore take the rule's L:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Notch corner (um)
+     - Die area (um2)
+     - Core L (um2)
+     - Rows
+   * - ``fdpch``
+     - 2,421.12 by 1,614.06
+     - 1,452.48, 888.30
+     - 3,907,832
+     - 3,117,840
+     - 421
+   * - ``fdpch480``
+     - 2,518.08 by 1,678.32
+     - 1,511.04, 922.32
+     - 4,226,144
+     - 3,374,334
+     - 438
+
+``fdpch480``'s is its L of releases 1.6 and 1.7 again. The spare groups were
+placed on each new outline by unit and lattice, and their tables written
+from that layout (*Spare cells*). Routed, ``fdpch`` reaches 51.77% and
+``fdpch480`` 51.54% (run record 20).
 
 H has a floor of 1,345 um. Bank 2 and its halo must lie under the notch,
 so 0.4 W = 0.6 H must be at least 784.48 + 20 um, which needs H of 1,341 um.
@@ -588,16 +624,19 @@ ns, and at 0.7 ns release 1.8 meets it with +1.013 ns at 51.98%, where 0.8 ns
 left it over 52%. Release 1.11's scheduler adds about 1,450 um2 of
 synthesized cells, and at 0.7 ns its first layout routed at 52.19%. At 0.6,
 0.5, 0.4 and 0.3 ns it routed at 52.2%, 52.1%, 52.1% and 52.1%, so the margin
-buys area down to about 0.5 ns and no further, and ``fdpch`` takes 0.5 ns. Sign-off has read up to 0.21 ns below the flow's final figure, the
+buys area down to about 0.5 ns and no further, and ``fdpch`` takes 0.5 ns.
+On release 1.12's smaller netlist the settings' 0.8 ns sent the repair into
+the scan-enable tree, whose ends reach about +0.6 to +0.7 ns at this stage,
+and left -0.086 ns after the tree and +0.096 ns after the global route, so
+``fdpch`` keeps 0.5 ns (run record 20). Sign-off has read up to 0.21 ns below the flow's final figure, the
 final figure has come out up to 0.13 ns below the tree stage's, and the
 sign-off goal is +0.5 ns, which leaves a later metal-only change room. Global
 routing reads setup about 0.3 ns worse than both, so the route stage repairs
 only a miss. A margin of 0.8 ns there as well added 1,600 cells and took
 utilization to 52.4%. Its slew and hold repair adds about 3,600 um2 after the
-tree stage's last power recovery, so ``fdpch`` recovers power once more
-after it (``route_recover_power``), to 0.8 ns at the global route's
-estimate. Recovered to 0.5 ns there, release 1.11's layout routed at 51.93%
-but sign-off read +0.465 ns against the goal of +0.5 ns (run record 19). Hold is repaired to a margin of 0.1 ns, which the inputs of the SRAMs
+tree stage's last power recovery, and release 1.11's ``fdpch`` recovered
+power once more after it (``route_recover_power``) to come under 52% (run
+record 19). On release 1.12's outlines neither level needs it. Hold is repaired to a margin of 0.1 ns, which the inputs of the SRAMs
 need, with the approved buffers and the one approved delay cell
 (``sg13g2_dlygate4sd1_1``). The report gives the macro clock advance at both
 corners, the scan enable tree (every ``SCE`` behind buffers of fanout 8 at

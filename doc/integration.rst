@@ -15,8 +15,8 @@ the block's supply pins are its TopMetal1 straps. Nothing of either block is
 drawn on TopMetal2, which belongs to the chip. The two top cells have their
 own names, so both products can stand on one chip.
 
-The tables of both products come from the views of their release 1.11
-layouts in the recorded run of run record 19. The tables are written by ``make views
+The tables of both products come from the views of their release 1.12
+layouts in the recorded run of run record 20. The tables are written by ``make views
 LEVEL=fdpch`` or ``LEVEL=fdpch480`` and copied into ``doc/integration/LEVEL``
 by ``make integration-tables``, so they are regenerated from any later
 layout. Figures in the text name their layout or run.
@@ -33,20 +33,19 @@ Products and databases
      - ``clk_core``
      - Die (um)
      - Database
-   * - ``fdpch480``, release 1.11
+   * - ``fdpch480``, release 1.12
      - ``fdpch480``
      - 0 to 479
      - 115.2 MHz and 138.24 MHz
-     - 2,559.36 by 1,704.78
-     - the release 1.11 layout, rebuilt by ``make signoff``
-   * - ``fdpch``, release 1.11
+     - 2,518.08 by 1,678.32
+     - the release 1.12 layout, rebuilt by ``make signoff``
+   * - ``fdpch``, release 1.12
      - ``fdpch``
      - 0 to 239
      - 115.2 MHz
-     - 2,449.44 by 1,632.96
-     - the release 1.11 layout on release 1.8's footprint, the base of the
-       next full-mask set of the 240-handset die, rebuilt by ``make
-       signoff``
+     - 2,421.12 by 1,614.06
+     - the release 1.12 layout on its new footprint, the base of the next
+       full-mask set of the 240-handset die, rebuilt by ``make signoff``
    * - ``fdpch`` in the fab, release 1.5
      - ``fdpch``
      - 0 to 239 (and the erratum below)
@@ -60,8 +59,9 @@ The memory self-test of release 1.8 does not fit under 52% on the footprint
 of the die in the fab, so both products have larger outlines than in release
 1.7, and ``fdpch480``'s grew again for its faster grade (see below). The die
 in the fab keeps its own footprint and function (revision 1) and has no
-memory self-test. Its abstract no longer fits the release 1.8 ``fdpch``, so
-the chip's next full-mask set takes the new abstract. Release 1.5's views,
+memory self-test. Its abstract no longer fits ``fdpch`` since release 1.8,
+so the chip's next full-mask set takes the new abstract, which release 1.12
+changes again (see *fdpch and fdpch480 at release 1.12*). Release 1.5's views,
 with the masks that revision 1 remade (Metal1 to Metal5 and Via1 to Via4)
 and the digest of release 1.4 they were listed against, are written by
 ``make rev1-views`` at that commit. A later metal-only change of that die
@@ -216,6 +216,57 @@ to 511 did not change. The same bench on the release 1.6 sources got
 ``pslverr`` at 0x2F00 and 0x3DF0. Only the RTL was simulated, not the
 netlist of the die.
 
+Release 1.12 at the ports
+-------------------------
+
+Release 1.12 mends two behaviours of release 1.11 at both products
+(:doc:`design_review`, *Release 1.12*). What the chip sees:
+
+- After timing changes under full load the records leave within 640 chips
+  of their symbol in time where the despreader's rate allows it
+  (:doc:`spec`, *Record latency*). A boundary at which a cell moves into the
+  slot of a window whose passes still wait no longer holds
+  ``s_axis_samp_tready`` low. Until those passes have started, a write of
+  that cell's ``CELL_TIMING``, ``CELL_XSTATE`` or ``CELL_CODES`` waits
+  (:doc:`interface`, *Conflicts and their outcome*).
+- The input is held at the backlog bound only when a ready pass has waited
+  480 chips (245 in release 1.11), which only input that asks more passes
+  than the despreader can run reaches.
+- Records leave a little earlier in every run, since each pass's code jumps
+  run within the pass before: the ``workload`` run's worst record leaves
+  456 chips after its symbol (466 in release 1.11). Their values
+  and order are those of release 1.11.
+
+Both products have new synthesized netlists, layouts and outlines, so the
+chip takes every view whole, its abstract included (see below).
+
+``fdpch`` and ``fdpch480`` at release 1.12
+------------------------------------------
+
+- The code generator keeps no state per cell, which removes 540 flops. On
+  their release 1.11 outlines the layouts routed at 50.4% and 50.2%, under
+  the utilization window's 50.5%, so both take the L that the sizing rule
+  gives again (:doc:`flow`, *Sizing*): ``fdpch`` 2,421.12 by 1,614.06 um
+  with the notch corner at 1,452.48, 888.30 um (3,907,832 um2), and
+  ``fdpch480`` 2,518.08 by 1,678.32 um with the notch corner at 1,511.04,
+  922.32 um (4,226,144 um2), its L of releases 1.6 and 1.7.
+- The macros, read channels and pin edges follow the scripts' queries as
+  before, so every pin keeps its edge, layer and order, at positions scaled
+  with the edge. ``make check-footprint`` compares ``fdpch``'s abstract with
+  ``doc/integration/fdpch_release_1_12.lef``, and the chip's next full-mask
+  set takes this abstract instead of release 1.8's.
+- The spare cell groups were placed on each new outline by unit and lattice
+  (22 groups in ``fdpch``, 25 in ``fdpch480``) and their
+  tables written from that layout. The tables below list them.
+
+.. csv-table:: Spare groups of ``fdpch``
+   :file: integration/fdpch/spare_groups.csv
+   :header-rows: 1
+
+.. csv-table:: Spare groups of ``fdpch480``
+   :file: integration/fdpch480/spare_groups.csv
+   :header-rows: 1
+
 Release 1.11 at the ports
 -------------------------
 
@@ -274,14 +325,10 @@ again takes every view whole, and ``fdpch``'s abstract still equals release
 - The layout carries 23 spare cell groups (:doc:`spec`, *Spare cells*),
   placed on the new outline and listed by ``make views`` in ``spares.csv``
   (instance, cell, group, place and orientation of each spare) and
-  ``spare_groups.csv`` (one line a group), and in the table below. A later
+  ``spare_groups.csv`` (one line a group). A later
   metal-only change rewires them on Metal1 to Metal5 and vias, with base
   layers and fill as they are. A change in the ``pclk`` domain needs a spare
   flop's clock pin rewired from its ``clk_core`` leaf.
-
-.. csv-table::
-   :file: integration/fdpch/spare_groups.csv
-   :header-rows: 1
 
 ``fdpch480`` at release 1.10 and 1.11
 -------------------------------------
@@ -296,10 +343,6 @@ again takes every view whole, and ``fdpch``'s abstract still equals release
   The abstract, GDS, netlist, parasitics and every timing model are new.
 - Its 26 spare cell groups, derived again on the new outline, are listed as
   ``fdpch``'s.
-
-.. csv-table::
-   :file: integration/fdpch480/spare_groups.csv
-   :header-rows: 1
 
 Views
 -----

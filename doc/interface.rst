@@ -430,15 +430,28 @@ Conflicts and their outcome
        queued or running
      - waits from the cell's write of its boundary chip until the work
        has written the cell's new list, at most 400 ``clk_core``
-       cycles, and then completes normally. The cell's path words are taken
-       as one set as of the boundary chip, and a write that completes after
-       the wait is applied at the following boundary
+       cycles after the work can start, and then completes normally. The
+       cell's path words are taken as one set as of the boundary chip, and a
+       write that completes after the wait is applied at the following
+       boundary
+   * - a boundary at which cell ``c`` moves into the slot of a window that
+       still has passes waiting (after timing changes under full load)
+     - the chip walk goes on. The move takes its scrambling state, code
+       numbers and path words as of the boundary chip once those passes
+       have started (see :doc:`spec`, *Generation slots*). Until then a
+       write of ``CELL_TIMING[c]``, ``CELL_XSTATE[c]`` or ``CELL_CODES[c]``
+       waits, and then completes and is applied at the first boundary after
+       it. Records are those of a move at that boundary. An APB reset while
+       the move waits clears the staged words before the move copies them,
+       so the window that it opened takes the cleared scrambling state and
+       code numbers with the path list of its boundary chip, and its records
+       belong to neither configuration
    * - a chip at which a cell needs a new window while all four of its
        windows are live and the window that the chip closes is the head or
-       can still hold an entry that may run, or a new slot while the other
-       slot or the cell's boundary work is still in use
+       can still hold an entry that may run, or a new slot while the cell's
+       boundary work from an earlier move is still pending
      - the chip walk waits at that cell and the write queue fills, so
-       ``s_axis_samp_tready`` stays low until the older window's passes have
+       ``s_axis_samp_tready`` stays low until the oldest window's passes have
        started or the boundary work is done (see :doc:`spec`, *Chip
        events*). Cells before it have taken the chip. No beat is lost
    * - APB write of a cell or path register while the chip walk waits
@@ -597,7 +610,7 @@ Resets
        valid flops, so every ``PATH`` register reads 0 at once. The counters
        ``DROPPED``, ``PASSES`` and ``INPUT_WAIT`` keep their values. The pipeline
        runs on with the active configuration until each cell's next
-       boundary, which takes the cleared configuration with a code reload.
+       boundary, which takes the cleared configuration.
        A memory self-test runs on and the self-test registers keep their
        values
 

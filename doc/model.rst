@@ -26,8 +26,9 @@ slots or the path table.
 Small functions of the model can be used on their own to check units:
 ``gold_step``, ``gold_chips``, ``jump_matrices``, ``ovsf_chip``,
 ``despread_symbol``, ``channel_filter``, ``combine`` and ``sir_update``.
-``python3 model/fdpch_model.py --jump-matrices`` prints the 256-chip jump of
-the x and y registers as one row mask per result bit, and ``--selftest``
+``python3 model/fdpch_model.py --jump-matrices`` prints the 256-chip and
+2,048-chip jumps of the x and y registers as one row mask per result bit,
+which the code generator's constants copy, and ``--selftest``
 checks hand-worked values and a noise-free single-path cell.
 
 Cut passes
@@ -37,7 +38,7 @@ A pass whose ready chip comes less than 255 chips after a phase jump reads
 chips on both sides of the jump, and the model does not run it. A phase jump
 is a chip whose frame position is not the previous one plus one, other than
 the first chip after a core reset. A cut pass takes no start flag, changes no
-estimate, partial sum, reload flag or code state, and is not counted in
+estimate or partial sum, and is not counted in
 ``PASSES``. It only marks the partial sums of its cell, so that a record of
 the same symbol from the passes that did run is uncertain. A symbol whose
 last path is cut gives no record and no user update, and its marks are
@@ -54,8 +55,12 @@ Records and reads that depend on cycle timing are bounded, not simulated. The
 model assumes that no beat is offered before its place in a schedule of one
 beat every 30 ``clk_core`` cycles (plus the waits of the control entries),
 that bursts hold at most 12 beats, that a pass takes at most 72 cycles plus
-its code jumps, and that ``m_axis_rec_tready`` is high except between a hold
-and a release. A record is marked uncertain when it may be produced while
+one cycle for each symbol that a code state kept per cell would have to
+jump, and that ``m_axis_rec_tready`` is high except between a hold
+and a release. The block's code generator keeps no such state and jumps
+within the pass before (:doc:`spec`, *Scrambling and channelization
+codes*), so the pass bound lies above its cycles. The bound is kept as it
+was, so that the committed cases are written again byte for byte. A record is marked uncertain when it may be produced while
 ``m_axis_rec_tready`` is held low (up to 16 beats after the release), when
 a core reset may cut it off, and when a pass of its symbol was cut. Such a
 record keeps its predicted value, which the testbench still requires if it
@@ -73,19 +78,20 @@ new slot, which changes only when passes run.
 Test cases
 ----------
 
-``python3 model/gen_cases.py`` writes the 40 case folders of ``fdpch``
+``python3 model/gen_cases.py`` writes the 42 case folders of ``fdpch``
 under ``tests/cases`` (a case name as argument writes only that case). With
-``--channels 5`` it writes the 23 cases of ``fdpch480`` under
+``--channels 5`` it writes the 25 cases of ``fdpch480`` under
 ``tests/cases/five_channels``, and the first line of each of their files
 names that option. The five-channel set holds the cases whose stimulus or
 results follow the channel count, the resets, the read clears and the reload
-of every slot, and the cases of the mends of release 1.10: ``workload``,
-``delays_wrap``, ``config_midrun``, ``backpressure``, ``sir``, ``core_reset``,
-``apb_reset``, ``sir_cadence``, ``registers``, ``input_wait_resets``,
-``input_wait_read``, ``dropped_read``, ``event_resets``, ``event_held``,
-``rescramble``, ``mbist_traffic``, ``timing_held``, ``strobe_sums``,
-``strobe_storm``, ``strobe_storm3``, ``start_skip``, ``storm_latency`` and
-``start_kept``. The scheduler's other cases do not depend on the channel
+of every slot, the cases of the mends of release 1.10 and the timing change
+cases of the record latency: ``workload``, ``delays_wrap``, ``config_midrun``,
+``backpressure``, ``sir``, ``core_reset``, ``apb_reset``, ``sir_cadence``,
+``registers``, ``input_wait_resets``, ``input_wait_read``, ``dropped_read``,
+``event_resets``, ``event_held``, ``rescramble``, ``mbist_traffic``,
+``timing_held``, ``strobe_sums``, ``strobe_storm``, ``strobe_storm3``,
+``start_skip``, ``storm_latency``, ``start_kept``, ``retime_return`` and
+``retime_repeat``. The scheduler's other cases do not depend on the channel
 count and are written for three channels only. ``--channels 5
 --beat-cycles 36`` writes the 22 cases of the 138.24 MHz grade under
 ``tests/cases_fast``, which :doc:`verification` lists (*Faster grade*).
@@ -168,59 +174,104 @@ a chip period plus the bus accesses and pauses of the control entries.
 have not started when it is written, at one pass in 64 cycles.
 ``pass_takes`` gives the cycle at which each pass is taken, from the
 scheduler's figures for a pick, a take and a pass. Cut passes are never
-offered, so neither counts them.
+offered, so neither counts them. ``SlotModel`` is the model with each cell's
+slot pointer added. A boundary moves the cell to its other slot after a
+write of any of its cell or path registers, and the model lists every
+boundary with its slot, so that ``retime_return`` can check its move back.
 
 Held walks
 ~~~~~~~~~~
 
 ``hold_write``, ``input_wait_hold``, ``input_wait_clear`` and ``event_held``
-need a chip walk that waits far longer than a chip period. Strobes no longer
-give one, because a window that a jump closes gives its place to the window
-that opens (:doc:`spec`, *Windows*). The four cases hold the walk at a move
-into a slot that a live window of the cell still uses. All 12 cells carry
-eight paths ready in the last 16 chips of their window, so most of their 96
-passes still wait at every boundary. Before its boundary b1, cell 0 is given
-a timing a gap of ``g`` chips later, and five chips after b1 its own timing
-again. b1 moves the cell to its other slot at x = 256 - ``g``, and the
-boundary b2 ``g`` chips later moves it back into the slot of the window
-before b1. The passes of that window wait behind those of the other cells,
-so the walk holds at b2 until all of them have been taken. The beat six chips after b2 waits
-through the hold, since b2 is in the walk, the next chip in the event
-register and four in the write queue. Moves come four symbols apart, so
-every hold meets the same state.
+need a chip walk that waits far longer than a chip period. A move into a slot
+still in use now waits for the slot instead of holding the walk, so the four
+cases hold it where the despreader falls behind. All 12 cells carry eight
+paths at d = 510 and 511 (e = 255), so the 96 passes of a symbol are ready at
+its last chip. Before each round boundary the moving cells are given a timing
+one chip later. The boundary moves them to their other slot and opens a
+window at x = 255 that repeats all eight paths, so up to 192 passes are ready
+within two chips. A round of two symbols and a chip then brings up to 288
+passes, more than the despreader runs in that time at 30 cycles a chip.
 
-The generator estimates each hold as the time from the walk of cell 0 at b2
-to the take of the last pass of the cell's window before b1, and delays
-every later chip by that estimate. The check of each case requires the
-estimate to lie within the case's bounds:
+Rounds come two symbols and a chip apart, longer than the backlog bound, so
+no move meets a slot still in use. The backlog then grows from round to
+round until the walk waits at the chip 480 chips after a round boundary,
+where the last pass taken is one of that boundary's window. The wait lasts
+until the first pass of the window after it is taken. That chip is in the
+event register and the next four are in the write queue, so the fifth beat
+after it is refused through the hold.
+
+At 36 cycles a chip the despreader keeps pace with such rounds. There
+``event_held`` moves ten cells every symbol. Each moving cell then opens two
+windows a symbol, and at the boundary one chip after a move it needs a fifth
+window while the passes of the window from two moves before still wait. The
+walk holds at that cell until the window has ended, with the chip in the
+walk, so the sixth beat after it is refused. Each such move also waits for
+its slot. The timing writes of every round come eight chips before its
+boundary, after that wait has ended.
+
+The generator estimates the holds from the pass log. Each pass is taken when
+its pick stands and the descriptor is free, which it is once the code
+generator has loaded the pass before, and starts when the pass before has
+ended. A pass reads for 64 cycles plus one for each chip written meanwhile.
+A chip waits from its arrival while the last pass taken became ready 480 or
+more chips before it, until a pass of a later chip is taken, or until 160
+cycles after the last take when no ready pass is left. The walk then waits
+at a cell that needs a new window while four are live, until the oldest has
+ended. Every hold delays the later chips by its length, and so do the bus
+accesses that are known to wait (the ``PATH`` reads of ``event_held``, 29
+cycles for each moving cell). The reads, writes and offers of each case are
+placed on the held beats of the estimate, and the check of each case builds
+the estimate again from its finished stimulus and requires:
+
+- every chosen hold within the case's bounds,
+- at least 300 cycles by which each chip that is not held escapes a hold,
+  including the three chips before each chosen hold,
+- in ``hold_write``, no hold but the one chosen, since it keeps the
+  25-cycle rule for refused beats,
+- in ``event_held``, slots free for the moves of cell 11 at its ``PATH``
+  reads, and each timing write at least 300 cycles after the move before it
+  has its slot.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Gap ``g``
-     - Holds
+     - Moving cells, rounds
+     - Holds used
      - Estimated hold required
    * - ``input_wait_hold``
-     - 6 chips (x = 250)
+     - 12, five two symbols apart
      - 2
      - at least 2,000 cycles
    * - ``input_wait_clear``
-     - 6 chips
+     - 12, thirteen two symbols apart
      - 10
      - at least 2,000 cycles
-   * - ``hold_write``, ``event_held``
-     - 80 chips (x = 176)
-     - 1 and 2
+   * - ``hold_write``
+     - 10 (not cells 5 and 11), four two symbols apart
+     - 1
+     - 1,000 to 3,500 cycles
+   * - ``event_held``
+     - 10 (cells 2 to 11), five two symbols apart, or seven a symbol apart
+       at 36 cycles
+     - 2
      - 1,000 to 3,500 cycles
 
 The input wait cases need a beat refused 600 cycles and then at least 1,000
 more after a clear. ``hold_write`` and ``event_held`` write a cell register
-while the walk holds, and the write waits until the walk has passed cell 11.
-The longer gap shortens their hold, so that the write ends within the
-testbench's limit of 2,000 ``pclk`` cycles an access. In ``hold_write`` cell 5
-runs 80 chips behind cell 0, so its boundary falls on b2 and its
-``CELL_CODES`` write five beats later belongs to the boundary after it.
+during the hold, and the write waits until every chip accepted before it has
+been walked. Fewer moving cells keep their holds short, so that the write
+ends within the testbench's limit of 2,000 ``pclk`` cycles an access. In
+``hold_write`` cells 5 and 11 keep their timing. Cell 5 has a boundary at the
+held chip of the last round, and its ``CELL_TIMING`` write five beats later
+belongs to the boundary after it. A code change would serve as well in the
+block, but the model flags a new code while passes of the cell from two
+boundaries before still wait behind the backlog.
+
+The model's own pass timing never holds the input, so its backlog at the end
+of an overloaded case is far longer than the block's. These cases wait
+before their final reads until the model has run it off.
 
 Case files
 ----------

@@ -86,27 +86,38 @@ span, which took it from 150.9 ps, and it is still driven by one
 ``sg13g2_buf_8``, the largest approved buffer (:doc:`flow`, *Clock trees*,
 run record 19). A buffer between its root and its far sinks was not tried.
 
-Record latency after timing changes under full load
----------------------------------------------------
+Record latency after timing changes at every cell
+--------------------------------------------------
 
-A timing change taken at a boundary opens a window that repeats the
-entries at or above its ``x`` (:doc:`spec`, *Windows*), and a move back into
-a slot that the window before the last move still uses holds the walk until
-that window's passes have started (:doc:`spec`, *Chip events*). Both put
-real passes ahead of later symbols while time runs on. ``input_wait_hold``
-moves cell 0 away and back six chips apart under full load, twice. On the
-scheduler of commit ``306d5fa`` it refuses the input for 10,324 cycles in
-all, 5,163 at one beat (about 172 chips), and prints
-``record_latency_chips`` 624, counted from the acceptance of each symbol's
-last chip. Counted in time a record of such a run can therefore leave more
-than 640 chips after its symbol, about 800 if its symbol ended during a
-hold (an estimate from the two figures). The same follows by reasoning for
-every cell changing its timing at one boundary to an ``x`` near 200 while
-every path's delay lies above that: about 192 passes become ready within 55
-chips and the last starts about 450 chips after the boundary. Release 1.10
-holds the same. Jumps of the frame position no longer queue passes or hold
-the input (:doc:`spec`, *Record latency*), and ``check-latency`` judges only
-the storm runs.
+A timing change taken at a boundary opens a window at ``x`` that repeats the
+cell's paths at or above ``x`` (:doc:`spec`, *Windows*). The input is no
+longer held for such changes, and the repeated passes run at the
+despreader's rate, so with every cell changed at one boundary and every path
+at the last positions the last repeated record leaves about ``x + 433``
+chips after its symbol (:doc:`spec`, *Record latency*). Up to ``x`` of about
+205 this is within 640 chips (``retime_repeat``, ``x`` = 200, 636
+chips). A change of every cell at a larger ``x``, that is by fewer than about
+51 chips, repeats more of each symbol than the despreader can run in time,
+and its repeated records can leave up to about 690 chips after their symbol
+(at ``x`` = 255, by reasoning, not run). The records of the symbols before
+and after such a change keep the bound. The limit follows from the
+specification's pass rate, one pass per 64 cycles, and is listed as P9 in
+:doc:`design_review`. Such changes repeated faster than the despreader can
+run them hold the input at the 480-chip backlog bound: ``input_wait_hold``,
+built for that, moves every cell one chip later in five rounds two symbols
+apart, refuses 8,632 cycles in all and measures ``record_latency_chips`` 982
+(on the scheduler of commit ``363104a``, :doc:`verification`).
+
+The walk still holds the input in two cases that timing changes under full
+load can bring, both found by reasoning and not run (:doc:`spec`, *Chip
+events*). A cell whose oldest window still has passes waiting more than
+about 250 chips needs a fifth window at its fourth boundary in that time,
+which takes two timing changes of the cell a few chips apart, and the walk
+waits until the oldest window's passes have started. A move while the cell's
+boundary work from an earlier move is pending needs a second change of the
+cell within about 13 chips, or, while a move waits for its slot, an APB reset
+or a ``PATH`` write that was already in flight at the boundary chip. Either
+wait counts in time for every later record.
 
 Cut register writes
 -------------------

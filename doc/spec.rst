@@ -75,7 +75,12 @@ register write (see *Combining*, *Chip events*, *Start flags* and
 across a jump of the frame position, so a record of a symbol that no strobe
 cuts leaves in time after any sequence of strobes, and a start flag that a
 cell's windows skipped goes to the path's next pass also when that pass is
-one of the list before a move (see *Windows* and *Start flags*).
+one of the list before a move (see *Windows* and *Start flags*). Release
+1.12 no longer holds the input at a move into a slot still in use, lets a
+pass wait up to 480 chips, and builds every pass's code state from symbol 0
+within the pass before, so the records after timing changes under full load
+leave in time where the despreader's rate allows it (see *Generation
+slots*, *Scrambling and channelization codes* and *Record latency*).
 
 Ports, registers, the record format and the outcome of conflicting requests
 are given in :doc:`interface`. This document gives the function, the
@@ -341,10 +346,6 @@ repeated per cell.
      - 2 x (18 + 8 (``NUM_CHANNELS`` - 1))
      - walk, when the cell moves to a new slot
      - choice (descriptor)
-   * - reload flags, two slots
-     - 2
-     - set by the walk at a move, cleared by the choice
-     - walk, choice
    * - list counts, two slots
      - 2 x 4
      - boundary work
@@ -410,8 +411,7 @@ arithmetic and the hold conditions are computed, and the results are
 written: windows open and close, the position counter moves, and at a
 boundary the cell takes its staged timing and, if it must, moves to its other
 slot. The staged cell words, the written flags, the valid flops and the work
-and reload flags are read as they stand in the write stage, not in the read
-stage. The read of the next cell overlaps the write of the one before, so a
+flags are read as they stand in the write stage, not in the read stage. The read of the next cell overlaps the write of the one before, so a
 walk takes 14 cycles from the event register to the end of cell 11, and the
 scheduler takes one chip in 14 cycles at most. The input rate is one chip in
 30 cycles (36 at 138.24 MHz), and the 4-entry write queue absorbs bursts.
@@ -424,7 +424,7 @@ that cycle, and takes it in the next one. ``N_done``, the chip count of the
 walk's chip, is set when the walk has written cell 11.
 
 A cell holds the walk when it needs a new window at that chip and cannot take
-one. This happens in three cases:
+one. This happens in two cases:
 
 - All four windows of the cell are live, and the open window, which the chip
   closes, is the head or can still hold an entry. A phase jump (a frame strobe
@@ -433,11 +433,13 @@ one. This happens in three cases:
   chips after a jump of the frame position holds no entry that may run, and
   the window that opens takes its place (see *Windows*), so jumps of the frame
   position never bring a fifth window. Only timing changes at boundaries a
-  few chips apart, while the oldest window still has passes waiting, can.
-- The chip is a boundary at which the cell moves to a new slot, and that slot
-  is still used by a live window of the cell.
-- The chip is such a boundary, and the cell's own boundary work from an
-  earlier boundary is still pending.
+  few chips apart, while the oldest window still has passes waiting more than
+  about 250 chips, can.
+- The chip is a boundary at which the cell moves to a new slot, and the
+  cell's own boundary work from an earlier move is still pending.
+
+A move into a slot that a live window of the cell still uses does not hold
+the walk. The move waits for the slot instead (see *Generation slots*).
 
 The held cell writes nothing. Cells before it have taken the chip and cells
 after it have not. The walk reads the held cell again whenever a window of
@@ -458,55 +460,52 @@ taken at a boundary up to six beats before it. With the wait, every chip
 accepted before the write completes has been processed by every cell, so the
 write is applied at the first boundary after it at the input. This costs an
 APB write up to 14 cycles in steady operation and up to about 170 cycles
-after a burst of 12 beats. The write queue fills meanwhile, so ``s_axis_samp_tready`` can
-stay low for as long as the older window's passes take to start (up to 245
-chips, see *Buffer lifetime*) or the boundary work takes to finish (about
-400 cycles). None of the cases occurs in steady operation.
+after a burst of 12 beats. The write queue fills meanwhile, so
+``s_axis_samp_tready`` can stay low for as long as the oldest window's passes
+take to start or the boundary work takes to finish (about 400 cycles).
+Neither case occurs in steady operation. A second move while the first one's
+work is pending needs writes of the cell less than about 13 chips apart
+around two boundaries, or, while a move waits for its slot, an APB reset or
+a ``PATH`` write that was already in flight at the boundary chip, because
+every other write of the cell waits until the slot is free.
 
 The walk also takes no chip from the event register while a ready pass waits
-that became ready 245 or more chips before that chip. Passes are taken oldest
+that became ready 480 or more chips before that chip. Passes are taken oldest
 first, so the ready chip of the last taken pass, which the pass descriptor
 keeps as ``w_start + 255``, is never later than that of a waiting ready pass.
-The walk waits while that chip lies 245 or more chips before the chip in the
+The walk waits while that chip lies 480 or more chips before the chip in the
 event register, until a scan during which no offer changed, and at whose end
 no cell loads, finds no ready pass. The sample writer stops behind it, so no
-pass starts more than 245 chips after its ready chip (see *Buffer lifetime*).
-Steady operation stays below the limit, because 96 passes that become ready at
-one chip start within 228 chips at the worst rate of *Pass rate*, and the
-boundary wait adds up to 13 chips only where cells move. Jumps of the frame
-position add no passes, because the passes that they cut are not run. The
-code jump cycles of each cell's first pass after a jump can still bring 96
-passes that are ready together close to the limit (244 chips in
-``strobe_storm``, so no run reaches the wait).
+pass starts more than 480 chips after its ready chip (see *Buffer lifetime*).
+Steady operation stays far below the limit, because 96 passes that become
+ready at one chip start within 228 chips at the worst rate of *Pass rate*,
+and the boundary wait adds up to 13 chips only where cells move. Jumps of the
+frame position add no passes, because the passes that they cut are not run
+(244 chips in ``strobe_storm``). A timing change at a boundary can repeat
+every path of its cell (see *Windows*), so all 12 cells changed at one
+boundary can queue 192 passes at once, whose last starts about 366
+chips after it became ready (``retime_repeat``). Only input that asks more
+passes of the despreader than it can run, such as such changes at every
+symbol, reaches the wait.
 
 Generation slots
 ~~~~~~~~~~~~~~~~
 
 Each cell has two generation slots and a slot pointer that names its current
-slot. A slot holds one taken configuration: the x state, the code numbers, a
-reload flag and the list of enabled paths. The list is kept in the path words
+slot. A slot holds one taken configuration: the x state, the code numbers and
+the list of enabled paths. The list is kept in the path words
 (see *Memories*) and its length, the count of 0 to 8, in a register. Slots
 are selected by the pointer rather than by symbol parity, because a timing
 change can repeat or skip a symbol number.
 
-``cfg_regs`` keeps two written flags per cell, listed below. Both are cleared
-when a boundary moves the cell to a new slot, in the walk's write stage of
-that cell. A write that completes in that cycle leaves them set, so the write
-is taken at the next boundary. A write that completes between the cell's read
-and write stages is taken at this boundary, since the write stage reads the
-flags and the staged words as they stand.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Flag
-     - Set by
-   * - ``config_written``
-     - a write of the cell's ``CELL_TIMING``, ``CELL_XSTATE``, ``CELL_CODES``
-       or any of its ``PATH`` registers, and the APB reset
-   * - ``restart_written``
-     - a write of the cell's ``CELL_TIMING`` or ``CELL_XSTATE``, and the APB
-       reset
+``cfg_regs`` keeps a written flag per cell, ``config_written``, set by a
+write of the cell's ``CELL_TIMING``, ``CELL_XSTATE``, ``CELL_CODES`` or any of
+its ``PATH`` registers and by the APB reset. It is cleared when a boundary
+moves the cell to a new slot, in the walk's write stage of that cell. A write
+that completes in that cycle leaves it set, so the write is taken at the next
+boundary. A write that completes between the cell's read and write stages is
+taken at this boundary, since the write stage reads the flag and the staged
+words as they stand.
 
 The cell takes its staged timing at every boundary. It moves to its other
 slot when its ``config_written`` flag is set, and at its first boundary after
@@ -516,25 +515,40 @@ slot when the boundary chip is processed, and the boundary work is queued for
 the cell. At a boundary without a move the current slot is kept and the path
 table is not accessed.
 
-The reload flag of the new slot is set when ``restart_written`` is set, at the
-first boundary after a core reset, and when the reload flag of the slot that
-it follows was never taken. The first pass of the slot carries it as
-``pass_reload`` and clears it. A reload rebuilds the same code state, so a
-write of an unchanged timing or x state costs only the boundary work and the
-jump cycles of the next pass. Every pass takes the x state and code numbers of
-the slot of its own window.
+Every pass takes the x state and code numbers of the slot of its own window,
+and the code generator builds the pass's code state from them at symbol 0
+(see *Scrambling and channelization codes*), so a write of an unchanged
+value costs only the boundary work.
 
-A move needs the other slot free. No live window of the cell may use it, and
-the cell's boundary work from an earlier boundary must be done. Otherwise
-the walk waits at the cell (see *Chip events*). At a normal boundary the older
-window has ended long before, since its last pass starts within 245
-chips of its last ready chip.
+A move needs the cell's boundary work from an earlier move to be done,
+otherwise the walk waits at the cell (see *Chip events*). It also needs the
+other slot free of live windows. At a normal boundary the older windows have
+ended long before, since a window's last pass starts within 228 chips of its
+last ready chip in steady operation. After timing changes under full load
+they may not have, and the move then waits for the slot without holding the
+walk. The cell takes its timing and opens its window in that slot at the
+boundary chip as at any move, and its boundary work is queued. The copy of
+the staged x state and code numbers into the slot, and the boundary work,
+wait until the old windows of that slot have ended, which the loader finds
+when the cell's head window is one of the slot being left. The copy is then
+made in one cycle in which the walk writes no cell. Until the copy, a write of the cell's ``CELL_TIMING``,
+``CELL_XSTATE`` or ``CELL_CODES`` waits in ``cfg_regs``, as an access to its
+``PATH`` registers waits until the boundary work is done, so the copy and
+the work still take the staged words as of the boundary chip. The window
+that the move's chip closes keeps its place even if it holds no entry that
+may run (see *Windows*), so a window of the slot being left always lies
+between the old windows and the new one. The old windows' passes take the
+slot's earlier contents, and the new window's passes, which become ready at
+or after the boundary chip, wait for the work as after every move (see
+*Boundary work*). Records and their order are those of a walk that held at
+the move until the slot was free.
 
 Boundary work
 ~~~~~~~~~~~~~
 
 One engine takes the path words of every cell with work queued, the lowest
-cell first. For each cell it reads the cell's eight path words. They give the
+cell first, and a cell whose move waits for its slot only after the copy of
+its staged words (see *Generation slots*). For each cell it reads the cell's eight path words. They give the
 staged field of every path and the list of the slot being left, which gives
 each path's previous enable and delay. The staged fields are qualified by a
 copy of the cell's eight valid flops (``boundary_valid``, 96 flops in all),
@@ -656,7 +670,8 @@ A closed window ends when its last pass has been chosen (see *Offers and the
 choice*), and its place is then free for the next window. A window that closes
 while the age of the last chip processed is below 255 holds no entry that may
 run. When it is not the head, the window that opens at that chip takes its
-place and the fill count stays. The head is ended by the loader as any closed
+place and the fill count stays, unless that chip moves the cell into a slot
+that a live window still uses (see *Generation slots*). The head is ended by the loader as any closed
 window is, since every entry lies below its ``e_min`` or above its ``e_max``.
 A cell that needs a new window while all four are live holds the chip event
 (see *Chip events*).
@@ -686,6 +701,11 @@ list count and head window in one cycle and decides in the next:
 
    * - Cell state
      - Loader action
+   * - a move of the cell waits for its slot, and the head window is one of
+       the slot being left
+     - copies the staged words into the cell's slot (see *Generation
+       slots*) and decides as below. In a cycle in which the walk writes a
+       cell, the step is given up and repeated
    * - offer loaded, no live window, or the head window's slot list being
        written by the boundary work
      - clears the flag
@@ -738,8 +758,8 @@ list is ordered by ``d >> 1``, then path number, so the choice follows the
 readiness order by chip, then cell, then path.
 
 The taken offer becomes the pass descriptor, with ``w_start``, the phase
-``d[0]``, the window's symbol and the code numbers, x state and reload flag of
-the offer's slot, read from the chosen cell in one cycle. The pointer moves
+``d[0]``, the window's symbol and the code numbers and x state of the offer's
+slot, read from the chosen cell in one cycle. The pointer moves
 on, the offer is cleared and the cell's load request flag is set, so the
 loader reads the next entry while the pass runs.
 
@@ -828,12 +848,13 @@ At chip ``i`` (before the step) the code chip has the bits::
 with sign ``sI = 1 - 2 cI`` and ``sQ = 1 - 2 cQ``. At symbol 0 the x register
 loads the cell's configured x state and y loads all ones. The state at symbol
 ``k`` is the symbol-0 state advanced by ``256 k`` chip steps. The code
-generator keeps one state per cell with the symbol number that it belongs to.
-For a pass of a later symbol it applies a fixed 256-step jump (the matrix
-power ``M^256`` of each register, an XOR network) once a cycle until the
-numbers match. For a pass of an earlier symbol, or with the reload flag, it
-loads symbol 0 first. Up to 149 jump cycles can precede a pass, and in steady
-state one jump precedes the first pass of each cell's symbol.
+generator builds it for every pass from the x state of the pass's slot, with
+two fixed jumps of each register (XOR networks for the matrix powers
+``M^2048`` and ``M^256``), eight symbols a cycle while eight or more remain and
+then one. A pass of symbol ``k`` takes ``k >> 3`` plus ``k & 7`` jump cycles, at
+most 23 for symbol 149, and they run while the pass before reads its 64
+beats. No code state is kept between passes, so the code of a pass never
+depends on the passes of other cells or on the order of the symbols.
 
 The OVSF chip of code number ``n`` (8 bits) at chip index ``i`` of the symbol
 is ``o = 1 - 2 * parity(bitrev8(n) & i)``, where ``bitrev8`` reverses the eight
@@ -1094,8 +1115,8 @@ Pipeline and units
        work on the path words, offers and the choice among 12, start flags,
        pass descriptors
    * - ``code_gen``
-     - per-cell Gold state with its symbol, 256-chip jump, four chips a
-       cycle, OVSF chips
+     - Gold state of each pass from symbol 0, 2,048-chip and 256-chip jumps,
+       four chips a cycle, OVSF chips
    * - ``despreader``
      - 2 ``NUM_CHANNELS`` correlators, one-cycle four-chip descramble, sum
        and accumulate
@@ -1147,8 +1168,8 @@ reset port ahead of it, read only by assertions. ``test_enable`` is
      - ``pass_valid``, ``pass_ready`` (taken when both are high),
        ``pass_cell[3:0]``, ``pass_path[2:0]``, ``pass_symbol[7:0]``,
        ``pass_start[9:0]``, ``pass_phase``, ``pass_last``, ``pass_first``
-       (start flag), ``pass_reload``, ``pass_codes[31:0]`` (code ``n`` in bits
-       ``8n+7:8n``), ``pass_xstate[17:0]``
+       (start flag), ``pass_codes[31:0]`` (code ``n`` in bits ``8n+7:8n``),
+       ``pass_xstate[17:0]``
    * - ``pass_scheduler`` to ``channel_est``
      - scheduler port on the path table, for offer reads and the boundary
        work: ``schedule_request``, ``schedule_write``,
@@ -1205,16 +1226,19 @@ reset port ahead of it, read only by assertions. ``test_enable`` is
        ``cell_xstate[215:0]``, ``cell_codes[383:0]`` (cell ``c`` at
        ``c*16``, ``c*18``, ``c*32``)
    * - ``cfg_regs`` and ``pass_scheduler``
-     - ``path_valid[95:0]`` (the valid flop of path word ``q = 8c + p``),
-       ``config_written[11:0]`` and ``restart_written[11:0]`` (the written
-       flags of each cell) to the scheduler. The scheduler returns
-       ``config_taken[11:0]`` (pulse when a boundary moves the cell to a new
-       slot, clears both flags) and ``path_hold[11:0]`` (the cell's boundary
-       work is queued or running), and ``config_hold`` (from the cycle after
-       the walk stops at a cell until it has written cell 11).
-       While ``path_hold[c]`` is high, ``cfg_regs`` does not request the
-       path table for an access to ``PATH[c][p]``. While ``config_hold`` is
-       high, a write of a cell or path register waits in ``cfg_regs``.
+     - ``path_valid[95:0]`` (the valid flop of path word ``q = 8c + p``) and
+       ``config_written[11:0]`` (the written flag of each cell) to the
+       scheduler. The scheduler returns ``config_taken[11:0]`` (pulse when a
+       boundary moves the cell to a new slot, clears the flag),
+       ``path_hold[11:0]`` (the cell's boundary work is queued or running),
+       ``move_hold[11:0]`` (the cell's move waits for its slot, see
+       *Generation slots*) and ``config_hold`` (from the cycle after the walk
+       stops at a cell until it has written cell 11). While ``path_hold[c]``
+       is high, ``cfg_regs`` does not request the path table for an access
+       to ``PATH[c][p]``. While ``move_hold[c]`` is high, a write of
+       ``CELL_TIMING[c]``, ``CELL_XSTATE[c]`` or ``CELL_CODES[c]`` waits, and
+       while ``config_hold`` is high, a write of any cell or path register
+       waits in ``cfg_regs``.
    * - ``apb_bridge`` and ``cfg_regs``
      - ``request_toggle`` with held ``address[13:0]``, ``write``,
        ``write_data[31:0]`` (``pclk``), ``acknowledge_toggle`` with held
@@ -1701,7 +1725,7 @@ is cleared even when its synchronizer powers up asserted.
 A core reset (``rst_core_n``) clears the pipeline, the write queue, the chip
 count, the windows, offers and boundary work, the active timing, the record
 queue and the output stage. It empties every cell's lists by clearing their
-counts, and sets every start flag and reload flag. It also marks every cell in
+counts, and sets every start flag. It also marks every cell in
 the scheduler, so that the first boundary after the reset moves the cell to a
 new slot and takes the whole staged configuration whatever its written flags.
 The partial sums are not cleared, since the first pass of every window starts
@@ -1715,8 +1739,8 @@ completes at once with ``pslverr`` and read data 0.
 An APB reset (``presetn``) aborts the transfer in progress, clears the
 handshake on both sides, clears the configuration registers to their reset
 values (every path and cell disabled) and clears the path-word valid flops.
-It sets both written flags of every cell, so each cell takes the cleared
-configuration, with a code reload, at its next boundary. The core pipeline
+It sets the written flag of every cell, so each cell takes the cleared
+configuration at its next boundary. The core pipeline
 keeps running, and ``INPUT_WAIT`` keeps its value and its count. A memory
 self-test runs on, and its registers keep their values.
 
@@ -1823,7 +1847,11 @@ Release 1.0 held staged, active and previous copies of the configuration and
 a 96-entry ready queue in flops. Release 1.1 kept the path configuration and
 the pass order in the path table, but repeated the scheduling logic for each
 of the 12 cells. Release 1.2 serves the cells with one copy of that logic and
-keeps the start flags in the path words. The figures below come from a flat
+keeps the start flags in the path words. Release 1.12 drops the code
+generator's store of a code state per cell (540 flops), and its flat
+synthesis of ``fdpch`` has 34,525 cells, 8,749 flops and 732,878 um2 of
+standard cells, against 35,580 cells, 9,318 flops and 766,684 um2 in release
+1.11. The figures below come from a flat
 synthesis of ``fdpch`` (``make synth``), the scheduler's from the synthesis
 with unit names (``make channel-counts``), and those of the earlier releases
 from their synthesis reports.
@@ -1905,29 +1933,29 @@ to its total. ``cfg_regs`` keeps the 883 flops of release 1.1.
      - 89
    * - active timing, slot pointer and core-reset mark, 12 x (16 + 1 + 1)
      - 216
-   * - generation slots, 12 x 2 x (18 + 16 + 4 + 1) for x state, code
-       numbers, count and reload flag
-     - 936
+   * - generation slots, 12 x 2 x (18 + 16 + 4) for x state, code numbers
+       and count
+     - 912
    * - windows, 12 x (4 x 37 + 8 + 5) for four windows of base, symbol,
        lowest and highest position and slot, the position counter, and the
        head and fill count
      - 1,932
-   * - work flags and the copy of the valid flops at the boundary chip,
-       12 x (1 + 8)
-     - 108
+   * - work and waiting-move flags and the copy of the valid flops at the
+       boundary chip, 12 x (1 + 1 + 8)
+     - 120
    * - offers, 12 x 29 for the valid flag, stamp, path, phase, last flag,
        symbol, slot and two start flags, and 12 x 6 for the pointer, the load
        request flag and the head window taken flag
      - 420
    * - loader
-     - 28
+     - 29
    * - choice: scan, candidate, copies of ``N_done`` and the gate, best
        offer, the pass gate itself and the backlog hold
      - 84
    * - start-flag clear
      - 11
    * - pass descriptor (the code field has 16 bits at three channels)
-     - 65
+     - 64
    * - boundary engine, 23 for its state, indices, cell and count, 160 for
        the staged and previous enables and delays of one cell, and 8 for the
        flags that the new slot held
@@ -1935,7 +1963,7 @@ to its total. ``cfg_regs`` keeps the 883 flops of release 1.1.
    * - path-table read returns
      - 6
    * - total
-     - 4,141
+     - 4,129
 
 Path table port
 ~~~~~~~~~~~~~~~
@@ -1984,8 +2012,10 @@ Pass rate
 
 96 passes of 64 read cycles take 6,144 of the 7,680 cycles of a symbol.
 Sample writes take at most 256 read cycles a symbol, and each pass has at
-most four set-up and jump cycles, so a pass takes at most 72 cycles and 96
-passes at most 6,912 cycles (90%). The next offer is loaded and chosen while
+most four set-up cycles, since its code jumps run during the reads of the
+pass before, so a pass takes at most 72 cycles and 96 passes at most 6,912
+cycles (90%). Back to back, passes follow each other every 66 or 67 cycles
+(``retime_repeat``). The next offer is loaded and chosen while
 a pass runs (31 cycles in the ``workload`` run, ``make measure``), so the
 choice adds no cycles in steady operation. A window opening drops the cell's
 offer, so a boundary of 12 aligned cells, or a phase jump, costs up to about
@@ -2007,32 +2037,46 @@ together, the last pass starts after 95 x 72 cycles (228 chips). Its pass,
 estimator, combiner, SIR unit and record queue add under 10 chips, the
 boundary wait up to 13 chips more, and the walk delays each ready time by at
 most 14 cycles, so the worst record leaves about 520 chips after the symbol,
-against 640. After a frame strobe the first pass of each cell can take up to
-149 code jump cycles more, about 60 chips for 12 cells, and the walk's hold
-at 245 chips (see *Chip events*) then bounds the start of the last pass,
-which leaves the worst record at about 525 chips. A strobe adds no other
-work, because the passes that it cuts are not run, and it never holds the
-input, because a window without an entry that may run takes no window place.
-The same bound therefore holds for a record of a symbol that no strobe cuts
-after any sequence of strobes. The ``workload`` run of ``fdpch`` measures 466
-chips (465 in release 1.1). The ``storm_latency`` run, with four strobes 60
-chips apart under full load, measures 332 chips and ``strobe_storm`` 353, with
-no beat refused (``make check-latency``). In ``fdpch480`` the combiner takes
-16 more products a pass and the SIR unit keeps pace with its sums, so the
-last record of a cell comes about 16 cycles later, under one chip (333 and
-354 chips in the same runs). At 138.24 MHz each of these cycle counts is a
-smaller part of a chip, and the ``workload`` case written at 36 cycles a chip
-measures 428 chips on ``fdpch480`` (:doc:`checks`, *Faster grade*).
+against 640. A strobe adds no work, because the passes that it cuts are not
+run, and it never holds the input, because a window without an entry that
+may run takes no window place. The same bound therefore holds for a record
+of a symbol that no strobe cuts after any sequence of strobes. The
+``workload`` run of ``fdpch`` measures 456 chips. The
+``storm_latency`` run, with four strobes 60 chips apart under full load,
+measures 329 chips and ``strobe_storm`` 344, with no beat refused
+(``make check-latency``).
+
+A timing change taken at a boundary opens a window at ``x`` that repeats the
+cell's paths at or above ``x`` (see *Windows*). Their symbol ended ``x``
+chips before the boundary, and its passes become ready up to ``255 - x``
+chips after it, on top of the passes of the symbol before, which become ready
+up to one chip before it. No move of such a change holds the input, since a
+move into a slot still in use waits for it (see *Generation slots*), and the
+passes that wait longer than in steady operation stay far below the walk's
+480-chip bound. The work is then only that of the passes, at 66 or 67 cycles
+each. With every cell changed at one boundary and every path at ``e`` = 255,
+192 passes wait at once, and the last record of a repeated window leaves
+about ``x + 433`` chips after its symbol: 636 chips at ``x`` = 200 in
+``retime_repeat``, and 605 chips for the records after the move back
+into a slot still in use in ``retime_return`` (``make check-latency``). Such
+a change at ``x`` above about 205 asks more passes than the despreader can
+run within 640 chips of the repeated symbol (see :doc:`open_items`).
+
+In ``fdpch480`` the combiner takes 16 more products a pass and the SIR unit
+keeps pace with its sums, so the last record of a cell comes about 16 cycles
+later, under one chip (329 and 347 chips, 606 and 636 in the timing change runs in the same runs). At 138.24 MHz each of
+these cycle counts is a smaller part of a chip, and the ``workload`` case
+written at 36 cycles a chip measures {{FAST}} chips on ``fdpch480``
+(:doc:`checks`, *Faster grade*).
 
 Buffer lifetime
 ~~~~~~~~~~~~~~~
 
 A chip is overwritten 1,024 chips after it is written. A pass starts at most
-245 chips after its ready chip, because the walk holds the chip event and so
+480 chips after its ready chip, because the walk holds the chip event and so
 the sample writer until the oldest waiting ready pass has started (see *Chip
-events*). Steady operation stays below that limit, and after strobes it is
-approached only where the code jumps of every cell's first pass meet 96
-passes that are ready together, as in ``strobe_storm`` (244 chips). Its jump
-cycles (up to 149) and its 64 read cycles let at most about 16 more chips in,
-since the walk takes one chip in 14 cycles, so it reads chips at most about
-516 chips old. Nothing behind the despreader stalls it.
+events*). Steady operation stays far below that limit, and only input that
+asks more passes than the despreader can run reaches it. A pass's jump cycles
+run during the pass before, and its 64 read cycles and write stalls let at
+most about 6 more chips in, since the walk takes one chip in 14 cycles, so it
+reads chips at most about 741 chips old. Nothing behind the despreader stalls it.

@@ -194,10 +194,11 @@ release, where the runs above alone must meet the bars.
        three windows of every cell live (four in release 1.10), no chip event
        held (T2)
    * - ``+test=hold_write``
-     - a move of cell 0 back into a slot still in use under full load holds
-       the chip walk for about 2,650 cycles, and a ``CELL_CODES`` write of
-       cell 5 five beats after the held boundary is applied at the boundary
-       after (T3, see *Held walks*)
+     - ten cells moved in four rounds under full load bring the backlog to
+       its bound, so a chip waits about 1,700 cycles in the event register,
+       and a ``CELL_TIMING`` write of cell 5, whose boundary is that chip,
+       five beats later is applied at the boundary after (T3, V1, see *Held
+       walks*)
    * - ``+test=retime_reload``
      - timing and x state of cells 0 and 4 changed under load, so the first
        pass after each change rebuilds its code from symbol 0
@@ -240,12 +241,14 @@ only (two and one), so a change of the scheduler's cycle timing can move it
 out of their range. Their check functions confirm the boundaries and the
 ready passes but not the cycle of the race.
 
-Six more runs, at both channel counts, cover the mends of release 1.10 and
+Eight more runs, at both channel counts, cover the mends of release 1.10 and
 of the scheduler that follows it, and form an extra bench of their own. The
 first four were written for release 1.10 and failed on the RTL of release
 1.9. Since cut passes are dropped, ``strobe_storm`` and ``strobe_storm3``
 fail on release 1.10 as well. ``storm_latency`` and ``start_kept`` were
-written for the mended scheduler and fail on release 1.10.
+written for the mended scheduler and fail on release 1.10. ``retime_return``
+and ``retime_repeat`` pass the testbench on release 1.11, and
+``check-latency`` fails them there.
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +264,7 @@ written for the mended scheduler and fail on release 1.10.
    * - ``+test=strobe_storm``
      - all 96 paths ready at one chip and four strobes 60 chips apart, each
        opening windows whose 96 entries become ready at one chip 50 chips
-       later and are cut. No pass may start more than 245 chips after its
+       later and are cut. No pass may start more than 480 chips after its
        ready chip, and every record must be exact and come from a symbol that
        no strobe cuts. In release 1.9 the last window's passes read chips
        that the buffer had overwritten (record 140 at three channels, 280 at
@@ -298,6 +301,22 @@ written for the mended scheduler and fail on release 1.10.
        pass and fails at user 223 symbol 3 with ``0x6f81f0e6f0b798e0`` for
        ``0x6f8190a670005140`` (user 443 at five channels and at 36 cycles),
        the records that the model gives with the flag moved to B3's pass
+   * - ``+test=retime_return``
+     - cells 0 to 9 at timing 6037, cell 10 at 3277 and cell 11 at 6866, all
+       paths at d = 510 and 511 (500 and 501 in cell 11). Cells 0 to 9 take
+       56 chips more at chip 916 and open their windows at x = 200, so 80
+       passes are ready at chip 915 and 96 at chip 971. Cell 11 takes timing
+       26328 at chip 977, where x = 250, and an unchanged ``CELL_XSTATE[11]``
+       moves it back at chip 983 into the slot of its window opened at chip
+       721, whose passes are the last of chip 971. The move waits for that
+       slot without holding the walk, and every record must leave within 640
+       chips of its symbol in time
+   * - ``+test=retime_repeat``
+     - 12 aligned cells at timing 5548 with all paths at d = 510 and 511.
+       Every cell takes 56 chips more at the boundary at chip 683 and opens
+       its window at x = 200, so 96 passes are ready at chip 682 and 96 more
+       at chip 738, the first passes after the core reset. Every record must
+       leave within 640 chips of its symbol in time
 
 Release 1.10 runs the cut passes, so the three storm runs fail there at the
 first record of a cut symbol (user 8 symbol 148 in ``strobe_storm`` and
@@ -309,6 +328,39 @@ mend*) ``strobe_storm``, ``strobe_storm3`` and ``storm_latency`` pass with
 404, 405 and 372 chips at three channels, five channels and 36 cycles. The
 extra benches give no figure to the sign-off's goals, so the latency goal is
 judged on the main runs alone.
+
+On release 1.11 both timing change runs pass the testbench with exact
+records at both channel counts. ``check-latency`` fails them with the
+figures below (five channels in parentheses). In ``retime_return`` beat 989
+is refused for 9,927 cycles at the move back, and in ``retime_repeat`` beat
+988 for 5,194 cycles at the backlog bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``record_latency_chips``
+     - Refused cycles
+     - Judged in time
+   * - ``retime_return``
+     - 792 (792)
+     - 9,940 (9,940)
+     - 1,124 chips (1,124)
+   * - ``retime_repeat``
+     - 691 (692)
+     - 5,207 (5,207)
+     - 865 chips (866)
+
+The rule adds every refused cycle, also for a symbol that ended before the
+hold. A monitor of every acceptance and record (not committed) gave the
+latency of each record in time, counted from the cycle in which the symbol's
+last chip would have been accepted without the refusals before it. In
+``retime_return`` the symbols that end at chips 972 and 983 leave 785 and
+792 chips after their end, and each symbol after the hold about 790 chips
+(793 at most, 794 at five channels). In ``retime_repeat`` the windows opened
+at chip 683 leave 691 chips after their symbol's end at chip 483 (692 at
+five channels), the next symbol 648, and the symbols after the hold 646 and
+640 (647 and 641).
 
 Cases of the scheduler mend
 ---------------------------
@@ -407,82 +459,83 @@ Held walks
 ~~~~~~~~~~
 
 ``hold_write``, ``input_wait_hold``, ``input_wait_clear`` and ``event_held``
-were built on a walk that two strobes 20 chips apart held. On the mended
-scheduler their strobe files (commit ``6a7a893``) hold no walk.
-``input_wait_hold``, ``input_wait_clear`` and ``event_held`` fail there
-because beat 1663 is taken before it has been refused for 300, 400 and 200
-cycles, and ``hold_write`` passes without a hold. The cases now hold the walk at a move of cell 0 back
-into a slot that its window before the move still uses (:doc:`model`, *Held
-walks*). A walk-hold monitor bound into ``pass_scheduler`` (not committed)
-counted each hold from the hold decision to the end of the held chip's walk,
-and ``refusal_monitor`` gave the longest refusal of a beat:
+were first built on a walk that two strobes held, and then on a move of cell
+0 back into a slot still in use (commit ``9a0b504``). The scheduler of commit
+``363104a`` lets such a move wait for its slot without holding the input and
+raises the backlog bound to 480 chips. The four cases now hold the walk at
+the backlog bound, and ``event_held`` at 36 cycles where a cell needs a fifth
+window (:doc:`model`, *Held walks*). The runs below were made on that
+scheduler in the four-state simulator. A monitor bound into
+``pass_scheduler`` (not committed) counted the cycles that each chip waited
+in the event register at the bound, and the length of each walk less its 14
+cycles, and ``refusal_monitor`` gave the longest refusal of a beat.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Generator's estimate (cycles)
-     - Held, mended (cycles)
+     - Held (cycles)
      - Longest refusal (cycles)
-     - Mended
-     - Release 1.10
+     - Result
    * - ``hold_write``
-     - 2,772
-     - 2,650
+     - 1,401
+     - 1,679
      - none
      - pass
-     - pass
    * - ``hold_write +stalls +seed=3``
-     - 2,772
-     - 2,615
+     - 1,401
+     - 1,290
      - 13, at the bursts
      - pass
-     - pass
    * - ``input_wait_hold``
-     - 5,520 twice
-     - 5,308 twice
-     - 5,163
-     - pass
+     - 3,403 and 3,343
+     - 3,614 and 3,616
+     - 3,496
      - pass
    * - ``input_wait_clear``
-     - 5,520 ten times
-     - 5,308 ten times
-     - 5,163
-     - pass
+     - 3,337 to 3,405, ten times
+     - 3,561 to 3,694
+     - 3,576
      - pass
    * - ``event_held``, three and five channels
-     - 3,300 and 3,248
-     - 3,162 and 3,001
-     - 3,017
+     - 1,216 and 2,341
+     - 1,426 and 2,453
+     - 2,335
      - pass
-     - pass
-   * - ``event_held`` at 36 cycles
-     - 2,712 and 2,666
-     - 2,602 and 2,441
-     - 2,427
-     - pass
+   * - ``event_held`` at 36 cycles, in the walk
+     - 2,186 and 2,089
+     - 2,381 and 2,247
+     - 2,217
      - pass
 
-Release 1.10 holds the walk for the same cycles, since none of the four cases
-has a strobe. The estimates lie 4 to 8% above the holds seen, the second
-hold of ``event_held`` most, because the generator counts the
-``PATH[11][0]`` read before it, which waits for the boundary work, as a plain
-bus access. ``hold_write`` refuses no beat at its hold. Its write waits in the
-register block from the fifth beat after the held boundary, and the testbench
+Every hold came at the chip that the generator estimated. The estimates lie
+5 to 20% below the holds seen, and input bursts shortened the hold of
+``hold_write``. The cases also hold the walk in rounds that they do not use,
+``input_wait_hold`` and ``input_wait_clear`` in the third (1,601 cycles
+estimated, 1,773 held) and ``event_held`` at 36 cycles in the fifth (375 and
+407). ``hold_write`` refuses no beat at its hold. Its write waits in the
+register block from the fifth beat after the held chip, and the testbench
 offers the next beat only when the write has ended.
 
-On a copy of the mended RTL whose cell and path writes never wait
-(``config_hold`` tied low), ``hold_write`` fails with ``beat 1623 refused for
-26 cycles at a full write queue``, and with ``+stalls +seed=3`` with ``record
-98 arrived before record 96``. ``event_held`` passes on that copy, because
-its write leaves the code numbers as they were.
+On a copy of that scheduler whose cell and path writes never wait
+(``config_hold`` tied low), ``hold_write`` fails with ``beat 2537 refused for
+26 cycles at a full write queue``, with and without input bursts. With the
+rule for refused beats lifted it fails at a record of user 100 symbol 10,
+because cell 5 took its new timing one boundary early. ``event_held`` passes
+on that copy, because its write leaves the code numbers as they were.
 
-The three ``PATH[11][0]`` reads of ``event_held`` now follow writes of the
-code numbers of cells 1 to 11, 128 chips before three boundaries of cell 11,
-so that eleven cells move there. Without them no cell moved at those
-boundaries, and the reads met no boundary work. In the mended run a monitor
-of the work flags saw the work of all eleven cells at each of the three
-boundaries, and no chip was walked until it had ended.
+The three ``PATH[11][0]`` reads of ``event_held`` come one chip after the
+first three round boundaries, where cells 2 to 11 move into free slots. Each
+read waits for the boundary work of the ten cells, cell 11 last, and the next
+beat waits with it. At 36 cycles the later moves wait for their slots, and a
+read there would also wait until the old windows of the slot had ended.
+
+On release 1.11, whose bound is 245 chips, all seven runs fail, because the
+walk waits at other chips. ``input_wait_hold``, ``input_wait_clear`` and
+``event_held`` fail at their first offer entry (beat 2537, or 1805 at 36
+cycles, taken before it was refused), and ``hold_write`` with ``beat 1276
+refused for 26 cycles at a full write queue``.
 
 Cut register writes
 -------------------
@@ -537,9 +590,9 @@ clear overlap its transfer. The patched ``registers`` case reads and writes
    * - Run
      - What it shows
    * - ``+test=input_wait_hold``
-     - a walk held at a move back into a slot still in use (see *Held
-       walks*) makes one beat wait 5,163 cycles, read exactly after the hold
-       and also while the beat waits, then again after a clear
+     - a walk held at the backlog bound (see *Held walks*) makes one beat
+       wait 3,496 cycles, read exactly after the hold and also while the beat
+       waits, then again after a clear
    * - ``+test=input_wait_clear``
      - writes during held waits, right after a clear (where the running wait
        is the longest in every cycle) and with a longer earlier wait in the
@@ -563,14 +616,17 @@ its cycle (``input_wait_clear``), an APB reset that clears the register, a
 core reset that leaves the longest count, and a waiting bit without reset
 (``input_wait_resets``), and a longest-count compare taken one early
 (``input_wait_burst``). The rewritten ``input_wait_hold`` and
-``input_wait_clear`` were run again on copies of the mended RTL with the
-first three faults. Saturation on the low byte fails ``input_wait_hold``
-with ``INPUT_WAIT reads 255 (000000ff), the input waited between 299 and 312
-cycles over the transfer``. A clear that leaves the count fails
-``input_wait_clear`` with ``INPUT_WAIT reads 0 (00000000), the input waited
-between 4737 and 4750 cycles over the transfer``, and a clear that loses to
-the update with ``INPUT_WAIT reads 419 (000001a3), the input waited between
-0 and 26 cycles over the transfer``.
+``input_wait_clear`` were run again on copies of the scheduler of commit
+``363104a`` with the first three faults and with
+``tests/faults/input_wait_count_long.patch``. Saturation on the low byte
+fails ``input_wait_hold`` with ``INPUT_WAIT reads 255 (000000ff), the input
+waited between 1627 and 1627 cycles over the transfer``. A clear that leaves
+the count fails ``input_wait_clear`` with ``INPUT_WAIT reads 0 (00000000),
+the input waited between 3064 and 3078 cycles over the transfer``, and a
+clear that loses to the update with ``INPUT_WAIT reads 419 (000001a3), the
+input waited between 0 and 27 cycles over the transfer``. The long count
+fails both, ``input_wait_hold`` with ``INPUT_WAIT reads 1642 (0000066a), the
+input waited between 1627 and 1627 cycles over the transfer``.
 
 The RTL's own assertions (queue and holding-register overflow, spacing of
 results and estimates, no pass read over a sample write) are disabled while
@@ -824,10 +880,10 @@ waits eight ``pclk`` cycles after the release.
        (6 reads), each after a burst and with records dropped, with the
        configuration written again after each APB reset
    * - ``+test=event_held``
-     - during two held chip walks (3,162 and 3,001 cycles, one beat refused
-       for up to 3,017 cycles), a ``CELL_CODES`` write held in the register
+     - during two held chip walks (1,426 and 2,453 cycles, one beat refused
+       for up to 2,335 cycles), a ``CELL_CODES`` write held in the register
        block between reads of both registers, and at three boundaries a
-       ``PATH[11][0]`` read held by the boundary work of 11 cells between
+       ``PATH[11][0]`` read held by the boundary work of 10 cells between
        them, with ``m_axis_rec_tready`` low
 
 ``input_wait_hold``, ``input_wait_resets`` and ``input_wait_burst`` keep
@@ -1581,10 +1637,10 @@ The other cases are left out for the following reasons.
    * - Case
      - Reason
    * - ``hold_write``
-     - its write lands inside a held walk of over 2,000 cycles at either chip
-       period, so nothing in it is timed against the period. Written at 36
-       cycles into a scratch folder, it passed on the mended scheduler with
-       the walk held 2,074 cycles (estimate 2,184)
+     - its write lands inside a hold of over 1,000 cycles, so nothing in it is
+       timed against the period. Its rounds two symbols apart reach the
+       backlog bound only at 30 cycles, and the generator refuses the case at
+       36
    * - ``strobe_storm``, ``strobe_storm3``, ``storm_latency``
      - their passes take the same cycles at either period, so at 36 cycles
        they span fewer chips, and the 30-cycle runs that ``check-latency``
@@ -1592,6 +1648,8 @@ The other cases are left out for the following reasons.
        cycles into a scratch folder, the three passed on the mended scheduler
        with ``record_latency_chips`` 310, 310 and 293 and no refused cycle,
        against 354, 354 and 333 at 30 cycles
+   * - ``retime_return``, ``retime_repeat``
+     - for the same reason. They were not written at 36 cycles
    * - ``cell4_change``
      - cell 4 runs alone on four paths, so no pass waits and no write meets
        the walk
@@ -1964,12 +2022,11 @@ Known weaknesses
 ----------------
 
 - The write rate check allows 25 cycles, but a chip event can wait much
-  longer at a move to a slot that is still in use, while the cell's own
-  boundary work is pending, when timing changes a few chips apart fill four
-  windows of a cell, and at the 245-chip backlog (:doc:`spec`, *Chip
-  events*). A run that meets such a wait with a full write queue fails the
+  longer while the cell's own boundary work is pending at a move, where a
+  cell needs a fifth window, and at the 480-chip backlog bound (:doc:`spec`,
+  *Chip events*). A run that meets such a wait with a full write queue fails the
   check although the design works as specified. ``hold_write`` holds the walk
-  for about 2,650 cycles and passes only because its held write keeps the
+  for about 1,700 cycles and passes only because its held write keeps the
   next beat back, so the queue never fills. An early version of that case,
   held by strobes with all 12 cells held, failed the check after the wait:
   each empty window is freed by an offer read, one cell at a time in cell
@@ -1993,8 +2050,8 @@ Known weaknesses
   the present crossing timing (the clear acts about six edges after the
   write's setup phase). The bench cannot tell which step meets it.
 - Saturation at 65,535 cannot be reached at the ports: held waits reach
-  5,163 cycles here (``input_wait_hold``) and about 7,200 at most by the
-  specification.
+  3,576 cycles here (``input_wait_clear``), and a wait at the backlog bound
+  ends once the passes of one chip, 96 at most, have been taken.
 - ``registers`` catches the inverted ``pclk`` mux input only through the
   APB output timing check, whose 0.5 ns window follows the bench's own
   ``pclk`` edges.

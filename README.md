@@ -70,14 +70,14 @@ Required: the sign-off command `signoff` (only `SIGNOFF PASS` counts as signed o
 Misses: none in the recorded run.
 
 Margins and weaknesses:
-- After timing changes under full load a record can leave more than 640 chips after its symbol in time: `input_wait_hold` refuses the input for 10,324 cycles at moves back into a slot still in use and measures 624 chips from acceptance. `make check-latency` judges the storm runs only.
+- After timing changes under full load a record can leave more than 640 chips after its symbol in time: `input_wait_hold` refuses the input for 10,324 cycles at moves back into a slot still in use and measures 624 chips from acceptance. The cases `retime_return` and `retime_repeat` show it on release 1.11 with records 793 and 691 chips after their symbol in time, and `make check-latency` fails both at both levels.
 - `fdpch480`'s worst clock pin reads 149.6 ps at the typical corner against 150 ps, on the root net of one clock gate.
 - Three new mutant survivors of `fdpch` in the mended lines (96, 98, 102) are reasoned equivalent, not proved.
 - The cut-write bench judges the registers after the reset, not the records.
 - `fdpch` routes at 51.95%, about 1,500 um2 under the 52% limit, on its released footprint, and needed three layout settings to get there.
 - `fdpch480` routes at 51.09% on an L scaled by about 1.016, since smaller Ls routed at 52.00% and above in release 1.10.
 - `fdpch480` at 138.24 MHz draws 3.23 mW more by the project's estimate, over the plan's 1.5 to 2.5 mW (no goal).
-- The 36-cycle check leaves out `hold_write`, the storm cases and the cases counted in records or `pclk` cycles.
+- The 36-cycle check leaves out `hold_write`, the storm and timing change cases and the cases counted in records or `pclk` cycles.
 - The power at 138.24 MHz is scaled from the 115.2 MHz run, not simulated at 7.23 ns.
 - The sign-off books the sample-bank reads at about half their counted energy.
 - The self-test's broadcast meets with about 1.3 ns at slow, not the plan's roughly 6 ns.

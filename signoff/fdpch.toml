@@ -266,9 +266,9 @@ release = true
 # spares of the routed layout against its table and the used list
 [[fault]]
 name = "spare_last_group_missing"
-build = "python3 tests/faults/remove_spare_group.py build/fdpch/pnr/final.def --group 22"
+build = "python3 tests/faults/remove_spare_group.py build/fdpch/pnr/final.def --group 21"
 command = "make check-spares"
-says = "FAIL: spare group 22 is missing"
+says = "FAIL: spare group 21 is missing"
 needs = ["build/fdpch/pnr/final.def"]
 
 [[fault]]

@@ -267,9 +267,9 @@ release = true
 # spares of the routed layout against its table and the used list
 [[fault]]
 name = "spare_last_group_missing"
-build = "python3 tests/faults/remove_spare_group.py build/fdpch480/pnr/final.def --group 25"
+build = "python3 tests/faults/remove_spare_group.py build/fdpch480/pnr/final.def --group 24"
 command = "make check-spares LEVEL=fdpch480"
-says = "FAIL: spare group 25 is missing"
+says = "FAIL: spare group 24 is missing"
 needs = ["build/fdpch480/pnr/final.def"]
 
 [[fault]]

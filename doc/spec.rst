@@ -2066,7 +2066,7 @@ In ``fdpch480`` the combiner takes 16 more products a pass and the SIR unit
 keeps pace with its sums, so the last record of a cell comes about 16 cycles
 later, under one chip (329 and 347 chips, 606 and 636 in the timing change runs in the same runs). At 138.24 MHz each of
 these cycle counts is a smaller part of a chip, and the ``workload`` case
-written at 36 cycles a chip measures {{FAST}} chips on ``fdpch480``
+written at 36 cycles a chip measures 420 chips on ``fdpch480``
 (:doc:`checks`, *Faster grade*).
 
 Buffer lifetime

@@ -216,7 +216,7 @@ check-apb-abort: $(SIM_CELLS)
 # acceptance of the symbol's last chip plus every cycle in which the input was refused, since a held input does not
 # move the uplink slot
 LATENCY_DIR := $(CHECK_DIR)/latency
-LATENCY_RUNS := storm_latency strobe_storm strobe_storm3 retime_return retime_repeat
+LATENCY_RUNS := storm_latency strobe_storm strobe_storm3 retime_return retime_repeat retime_recode
 LATENCY_MONITOR := tests/monitors/refusal_monitor.sv
 LATENCY_MAX_CHIPS := 640
 LATENCY_CHIP_CYCLES := 30

@@ -70,7 +70,8 @@
       "+test=registers",
       "+test=cell4_change",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_apb +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=reset_apb +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=retime_recode"
     ]
   },
   "spec": "doc/spec.rst",

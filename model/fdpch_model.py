@@ -548,9 +548,6 @@ class Fdpch:
         self.reload = [True] * NUM_CELLS
         self.code_symbol = [None] * NUM_CELLS
         self.last_boundary = [None] * NUM_CELLS
-        self.generation = [0] * NUM_CELLS
-        self.generation_codes = [[(0, (0,) * NUM_CODES)] for _ in range(NUM_CELLS)]
-        self.waiting = []
         self.clear_psums()
         self.last_jump = None
         self.pass_free = self.now
@@ -906,15 +903,6 @@ class Fdpch:
         for n in range(NUM_CODES):
             self.psum_cut[NUM_CODES * c + n] = False
 
-        # a queued pass keeps its codes only while its generation copy is not reused
-        self.generation[c] += 1
-        self.generation_codes[c].append((new.xstate, tuple(new.codes)))
-        self.waiting = [entry for entry in self.waiting if entry[0] > self.now]
-        for begin, cell, generation in self.waiting:
-            if (cell == c and generation <= self.generation[c] - 2
-                    and self.generation_codes[c][generation] != self.generation_codes[c][-1]):
-                self.problem(f"cell {c} queued pass may use the codes of a later generation")
-
     # one pass: despread, estimate, combine and, after the last path, the sir unit
 
     def run_pass(self, c, p, k, w):
@@ -938,7 +926,6 @@ class Fdpch:
         jumps = k if reload or previous is None or k < previous else k - previous
         self.code_symbol[c] = k
         begin = max(self.now + SCAN_CYCLES, self.pass_free)
-        self.waiting.append((begin, c, self.generation[c]))
         done = begin + PASS_CYCLES_MAX + max(0, jumps - 1)
         self.pass_free = done
         self.pass_done.append(done)

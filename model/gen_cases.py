@@ -2374,6 +2374,70 @@ def case_retime_return():
     return case
 
 
+def case_retime_recode():
+    case = Case("retime_recode", 4545, 256 + symbols(6))
+    early, late = range(10), fm.NUM_CELLS - 1
+    timings = {c: 6037 for c in early}
+    timings[10] = 3277
+    timings[late] = 6866
+    for c, timing in timings.items():
+        case.add_cell(c, case.new_cell(timing, [500, 501] * 4 if c == late else [510, 511] * 4))
+    case.options = fm.OPTION_LONG_WAITS
+    case.enable_users(range(fm.NUM_CELLS))
+    case.standard_setup()
+
+    # as retime_return, but cell 11 takes x = 236 at chip 977, so its next boundary is 20 chips on, and new code
+    # numbers written between the two move it back at chip 997 into the slot of its window opened at chip 721, whose
+    # passes still wait. those passes must keep the codes of their own window, and the window opened at chip 997
+    # takes the new ones
+    retimed = {c: 6093 for c in early}
+    retimed[late] = 26342
+    taken = {c: 916 for c in early}
+    taken[late] = 977
+    for c, timing in retimed.items():
+        old = case.plan(c)
+        plan = CellPlan(timing, old.xstate, old.codes, old.delays, old.gains, old.bits)
+        case.write(766, fm.cell_timing_address(c), timing)
+        case.add_cell(c, plan, from_beat=taken[c] - 255 + (timing - old.timing) % fm.SYMBOL_CHIPS)
+    old = case.plan(late)
+    used = {code for plans in case.signal.values() for _, plan in plans for code in plan.codes}
+    spare = [code for code in range(1, 256) if code not in used][:fm.NUM_CODES]
+    recoded = CellPlan(old.timing, old.xstate, spare, old.delays, old.gains, old.bits)
+    case.write(986, fm.cell_codes_address(late), recoded.codes_word())
+    case.add_cell(late, recoded, from_beat=997 - 255 + 250)
+    case.final_reads(users=users((0, 0, 0), (10, -1, 9), (late, 0, 0), (late, -1, 9)), paths=(0, 80, 88, 95))
+    case.idle(case.chips - 1, 10000)
+
+    def check(case, model):
+        positions = case.frame_positions()
+
+        def position(chip, timing):
+            return (positions[chip] - timing - 255) % fm.SYMBOL_CHIPS
+
+        require(916 in boundary_beats(case, 6037) and position(916, 6093) == 200,
+                "retime_recode: cells 0 to 9 do not open their window at x = 200 at chip 916")
+        require({721, 977} <= set(boundary_beats(case, 6866)) and position(977, 26342) == 236
+                and boundary_beats(case, 26342, first=978)[0] == 997, f"retime_recode: cell {late} boundaries")
+        require(ready_counts(model, 971) == {c: fm.NUM_PATHS for c in timings},
+                f"retime_recode: passes at chip 971 {ready_counts(model, 971)}")
+
+        slots = SlotModel()
+        slots.run(case.built_beats, case.strobes, case.controls)
+        windows = {beat: (slot, moved) for beat, c, slot, moved in slots.windows if c == late}
+        require(windows[977][1] and windows[997] == (windows[721][0], True) and windows[977][0] != windows[721][0],
+                f"retime_recode: cell {late} windows {windows}")
+
+        # the passes of the window opened at chip 721 are taken well after chip 997, when its slot holds new codes
+        arrivals = offer_cycles(case)
+        takes = pass_takes(arrivals, model)
+        first = min(takes[971, late, p][0] for p in range(fm.NUM_PATHS))
+        margin = (first - arrivals[997]) / fm.BEAT_CYCLES_MIN
+        require(margin >= 100, f"retime_recode: cell {late} passes of chip 971 taken {margin:.0f} chips after 997")
+        require(not any(r.uncertain for r in model.records), "retime_recode: uncertain records")
+    case.checks.append(check)
+    return case
+
+
 def case_retime_repeat():
     case = Case("retime_repeat", 4444, 256 + symbols(5))
     timing = 5548
@@ -2417,7 +2481,7 @@ CASES = [case_workload, case_delays_wrap, case_config_midrun, case_backpressure,
          case_input_wait_burst, case_input_wait_read, case_dropped_read, case_event_resets, case_event_held,
          case_rescramble, case_mbist_traffic, case_cell4_change, case_strobe_sums, case_strobe_storm,
          case_strobe_storm3, case_start_skip, case_storm_latency, case_start_kept,
-         case_retime_return, case_retime_repeat]
+         case_retime_return, case_retime_repeat, case_retime_recode]
 
 
 # fdpch480 runs the cases whose stimulus or results follow the channel count, the resets, the read clears and the
@@ -2426,7 +2490,7 @@ FIVE_CHANNEL_CASES = ["workload", "delays_wrap", "config_midrun", "backpressure"
                       "sir_cadence", "registers", "input_wait_resets", "input_wait_read", "dropped_read",
                       "event_resets", "event_held", "rescramble", "mbist_traffic", "timing_held", "strobe_sums",
                       "strobe_storm", "strobe_storm3", "start_skip", "storm_latency", "start_kept",
-                      "retime_return", "retime_repeat"]
+                      "retime_return", "retime_repeat", "retime_recode"]
 
 # fdpch480 at 36 cycles a chip runs the cases whose races and sweeps are timed against the chip period: waits and
 # writes aimed at the walk, the scans and the boundary work, passes still queued at a boundary, and resets at each

@@ -70,8 +70,7 @@
       "+test=registers",
       "+test=cell4_change",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_apb +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=retime_recode"
+      "+test=reset_apb +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -57,13 +57,14 @@ defines = { DUT_TOP = "fdpch480", NUM_CHANNELS = "5" }
 plusargs = ["+verilator+seed+3"]
 
 # partial sums of a strobe-cut window, pass backlog of repeated strobes, start flag kept across skipped windows,
-# passes repeated by timing changes under full load
+# passes repeated by timing changes under full load, and a move that waits for its slot with new codes
 [[extra_bench]]
 top = "fdpch_tb"
 files = ["tb/fdpch_tb.sv"]
 defines = { DUT_TOP = "fdpch480", NUM_CHANNELS = "5" }
 plusargs = ["+test=strobe_sums", "+test=strobe_storm", "+test=strobe_storm3", "+test=start_skip",
-            "+test=storm_latency", "+test=start_kept", "+test=retime_return", "+test=retime_repeat"]
+            "+test=storm_latency", "+test=start_kept", "+test=retime_return", "+test=retime_repeat",
+            "+test=retime_recode"]
 
 # clock-domain crossings of the APB bridge
 [[crossing]]

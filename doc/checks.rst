@@ -361,8 +361,9 @@ Record latency in time
 The testbench's ``record_latency_chips`` counts from the acceptance of the
 beat that ends a user's symbol, so a held input hides its own wait from the
 figure, while the uplink slot does not move. ``check-latency`` runs
-``storm_latency``, ``strobe_storm``, ``strobe_storm3``, ``retime_return``
-and ``retime_repeat`` with ``tests/monitors/refusal_monitor.sv`` bound into
+``storm_latency``, ``strobe_storm``, ``strobe_storm3``, ``retime_return``,
+``retime_repeat`` and ``retime_recode`` with
+``tests/monitors/refusal_monitor.sv`` bound into
 the level, from ``tests/cases`` at ``fdpch`` and from
 ``tests/cases/five_channels`` at ``fdpch480``. The monitor prints ``refused_cycles_total``, the number of
 ``clk_core`` cycles in which a beat was offered and refused. Each run must end

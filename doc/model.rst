@@ -78,9 +78,9 @@ new slot, which changes only when passes run.
 Test cases
 ----------
 
-``python3 model/gen_cases.py`` writes the 42 case folders of ``fdpch``
+``python3 model/gen_cases.py`` writes the 43 case folders of ``fdpch``
 under ``tests/cases`` (a case name as argument writes only that case). With
-``--channels 5`` it writes the 25 cases of ``fdpch480`` under
+``--channels 5`` it writes the 26 cases of ``fdpch480`` under
 ``tests/cases/five_channels``, and the first line of each of their files
 names that option. The five-channel set holds the cases whose stimulus or
 results follow the channel count, the resets, the read clears and the reload
@@ -90,8 +90,8 @@ cases of the record latency: ``workload``, ``delays_wrap``, ``config_midrun``,
 ``registers``, ``input_wait_resets``, ``input_wait_read``, ``dropped_read``,
 ``event_resets``, ``event_held``, ``rescramble``, ``mbist_traffic``,
 ``timing_held``, ``strobe_sums``, ``strobe_storm``, ``strobe_storm3``,
-``start_skip``, ``storm_latency``, ``start_kept``, ``retime_return`` and
-``retime_repeat``. The scheduler's other cases do not depend on the channel
+``start_skip``, ``storm_latency``, ``start_kept``, ``retime_return``,
+``retime_repeat`` and ``retime_recode``. The scheduler's other cases do not depend on the channel
 count and are written for three channels only. ``--channels 5
 --beat-cycles 36`` writes the 22 cases of the 138.24 MHz grade under
 ``tests/cases_fast``, which :doc:`verification` lists (*Faster grade*).

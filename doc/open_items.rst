@@ -1,14 +1,10 @@
-Release 1.11 mends two defects of release 1.10 that were shown at the ports
-(:doc:`design_review`, *Release 1.11*): the passes that strobes cut still ran
-and queued ahead of the symbols after a storm, so that their records left
-late in time, and a start flag kept in the slot being entered missed the
-path's next pass when that pass still waited at the move back. Both levels
-were laid out again on their release 1.10 outlines (run record 19). Its
-recorded run on a clean checkout signed off both levels with every check of
-the sign-off and every project check. Its release run signed off
-``fdpch480`` with every planted fault on a clean checkout of ``e1aa266``,
-and ``fdpch`` on that checkout brought to ``bf8d385``, which corrects one
-planted fault's expected message, with its build kept (run record 19).
+Release 1.12 mends two defects of release 1.11 that were shown at the ports
+(:doc:`design_review`, *Release 1.12*): a move back into a slot still in use
+held the input while the passes ahead drained, and a timing change at every
+cell queued 192 passes behind a 245-chip hold and the reload jumps of the
+first passes, so that records left more than 640 chips after their symbol
+in time. Both levels were laid out again on the Ls that the sizing rule
+gives for the smaller netlist (run record 20). {SIGNOFF_STATE}
 ``signoff/pending`` is empty.
 
 The items below are margins, limits of the checks and known behaviour.
@@ -27,14 +23,14 @@ recorded run read 38.8 s and 42.4 s and its release run 37.2 s and 39.7 s
 Power at 138.24 MHz
 -------------------
 
-At 138.24 MHz ``fdpch480`` draws 31.81 mW by the project's estimate, 3.23 mW
+At 138.24 MHz ``fdpch480`` draws 31.60 mW by the project's estimate, 3.17 mW
 more than at 115.2 MHz, against the plan's 1.5 to 2.5 mW. The plan counted
 the clock trees alone, about 6 mW, while the nets that toggle at the clock's
 rate carry about 16.5 mW with the clock pins of every ungated flop and of the
 macros. The estimate scales those nets of the sign-off's 115.2 MHz run by
 8.68/7.23 and keeps every other net's rate. No run at 7.23 ns was simulated
 for power, and the grade has no power goal (:doc:`integration`, *Power
-budget*, run records 17 to 19).
+budget*, run records 17 to 20).
 
 36-cycle check
 --------------
@@ -50,41 +46,19 @@ generator's APB figures (16 cycles an access, 7 to a write's completion)
 were measured at 8.68 ns, so two cases may land their writes a cycle or two
 from their estimate (:doc:`verification`, *Faster grade*).
 
-Utilization room of ``fdpch``
------------------------------
+Footprints of release 1.12
+--------------------------
 
-``fdpch`` routes at 51.95%, about 1,500 um2 under the 52% limit, on the
-largest L of its proportions within its die-area goal of 4,000,000 um2,
-which is also the footprint of release 1.8. Release 1.11's scheduler adds
-about 1,450 um2 of synthesized cells, and its first layout routed at 52.19%.
-It came under 52% only with three changes of the layout's settings: the
-tree stage's setup margin lowered to 0.5 ns, the macro clock advance aimed
-at 1.2 ns, and a power recovery after the global route's repair, which
-leaves sign-off setup at +0.794 ns against the goal of +0.5 ns (run record
-19, *Layout*). The repair and the hold cells still vary by several thousand
-um2 from one netlist to the next, so a change that adds cells must use the
-spares or find room in the repairs again.
-
-Outline of ``fdpch480``
------------------------
-
-``fdpch480`` routes at 51.11% on an L scaled by about 1.016 from release
-1.6's, 4,363,146 um2 against its goal of 4,400,000 um2 (run record 19). At release 1.9's
-scale of 1.008 the mended RTL routed at 52.04% to 52.26%, and at about 1.011
-at 52.00%. The floorplan check projects 51.1% with the growth of 1.12 that
-this level's layouts show, against the 1.09 that the settings give ``fdpch``
-(run record 18).
-
-Clock slew of ``fdpch480`` at the typical corner
-------------------------------------------------
-
-The worst clock pin of ``fdpch480`` reads 149.6 ps at the typical corner,
-against the 150 ps of the clock check, and 220.7 ps at slow against 230 ps.
-It lies at the east end of the root net of one clock gate, whose pins span
-1,620 um along the bottom arm. The net takes the tree's wide rule by its
-span, which took it from 150.9 ps, and it is still driven by one
-``sg13g2_buf_8``, the largest approved buffer (:doc:`flow`, *Clock trees*,
-run record 19). A buffer between its root and its far sinks was not tried.
+Both products take new outlines in release 1.12, the Ls that the sizing
+rule gives at 51.5% for the netlist without the code generator's per-cell
+store: ``fdpch`` 2,421.12 by 1,614.06 um (421 rows) and ``fdpch480`` its L of
+releases 1.6 and 1.7, 2,518.08 by 1,678.32 um (438 rows). On their release
+1.11 outlines the layouts routed at 50.4% and 50.2%, under the utilization
+window's 50.5% (run record 20). The chip's next full-mask set therefore
+takes a new ``fdpch`` abstract again, after release 1.8's, and
+``make check-footprint`` now holds release 1.12's. Routed, ``fdpch`` reaches
+51.77% and ``fdpch480`` 51.54%, each with more than 7,000 um2 on either side
+of the window.
 
 Record latency after timing changes at every cell
 --------------------------------------------------

@@ -241,7 +241,7 @@ only (two and one), so a change of the scheduler's cycle timing can move it
 out of their range. Their check functions confirm the boundaries and the
 ready passes but not the cycle of the race.
 
-Eight more runs, at both channel counts, cover the mends of release 1.10 and
+Nine more runs, at both channel counts, cover the mends of release 1.10 and
 of the scheduler that follows it, and form an extra bench of their own. The
 first four were written for release 1.10 and failed on the RTL of release
 1.9. Since cut passes are dropped, ``strobe_storm`` and ``strobe_storm3``
@@ -317,6 +317,14 @@ and ``retime_repeat`` pass the testbench on release 1.11, and
        its window at x = 200, so 96 passes are ready at chip 682 and 96 more
        at chip 738, the first passes after the core reset. Every record must
        leave within 640 chips of its symbol in time
+   * - ``+test=retime_recode``
+     - ``retime_return`` with cell 11 at x = 236 after its timing change, so
+       its next boundary comes 20 chips on, and new code numbers for cell 11
+       written between the two. The move back at chip 997 waits for the
+       slot of the window opened at chip 721, whose passes start about 300
+       chips later and must keep their own codes. Written for survivor 106
+       of release 1.12's recorded run, the walk's copy made at such a move,
+       which fails it at record 66 (user 225 symbol 125)
 
 Release 1.10 runs the cut passes, so the three storm runs fail there at the
 first record of a cut symbol (user 8 symbol 148 in ``strobe_storm`` and
@@ -1706,10 +1714,10 @@ their timing checks, which Verilator leaves undriven, so a plain behavioural
 model of each cell is used there. The same files run in the four-state
 simulator, as described in ``tools/README.rst``.
 
-The bench of ``fdpch`` has 12 runs, and its extra benches have 30 more on
-the testbench and one on ``apb_abort_tb``. That of ``fdpch480`` has 12 runs,
-and its extra benches 11 more and one on ``apb_abort_tb`` (see *Two
-products*).
+The bench of ``fdpch`` has 12 runs, the sign-off's limit, and its extra
+benches have 33 more on the testbench and one on ``apb_abort_tb``. That of
+``fdpch480`` has 12 runs, and its extra benches 14 more and one on
+``apb_abort_tb`` (see *Two products*).
 
 Surviving mutants
 -----------------

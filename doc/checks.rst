@@ -397,9 +397,12 @@ a run and fails when any run fails.
        passes the testbench with 792 chips and 9,940 refused cycles, 1,124
        chips in all at both levels, and ``retime_repeat`` with 691 chips and
        5,207 refused cycles, 865 chips (692 and 866 at ``fdpch480``)
-   * - release 1.12, ``make check-latency`` at both levels in the recorded
+   * - release 1.12, ``make check-latency`` at both levels in the release
        run (run record 20)
-     - passes. ``storm_latency``, ``strobe_storm``, ``strobe_storm3``, ``retime_return`` and ``retime_repeat`` measure 329, 344, 330, 605 and 636 chips at ``fdpch`` (329, 347, 333, 606 and 636 at ``fdpch480``), no refused cycle
+     - passes. ``storm_latency``, ``strobe_storm``, ``strobe_storm3``,
+       ``retime_return``, ``retime_repeat`` and ``retime_recode`` measure 329,
+       344, 330, 605, 636 and 593 chips at ``fdpch`` (329, 347, 333, 606, 636
+       and 594 at ``fdpch480``), no refused cycle
 
 Faster grade
 ------------

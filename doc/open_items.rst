@@ -4,7 +4,12 @@ held the input while the passes ahead drained, and a timing change at every
 cell queued 192 passes behind a 245-chip hold and the reload jumps of the
 first passes, so that records left more than 640 chips after their symbol
 in time. Both levels were laid out again on the Ls that the sizing rule
-gives for the smaller netlist (run record 20). {SIGNOFF_STATE}
+gives for the smaller netlist (run record 20). Its release run on a clean checkout of
+``b0c2bf0`` signed off both levels with every check of the sign-off, every
+planted fault and every project check, and CI passed on a clean checkout of
+the same commit. Its recorded run on a clean checkout of ``e2b3852`` ended
+``SIGNOFF FAIL`` at both levels on one planted fault alone, whose build still
+named the last spare group of the old layouts (run record 20).
 ``signoff/pending`` is empty.
 
 The items below are margins, limits of the checks and known behaviour.

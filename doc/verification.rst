@@ -2026,6 +2026,57 @@ reasons below, which were worked through the RTL and not run as copies.
        neither ``replace_window`` nor the closing ``e_max`` reads it before
        its first write
 
+Survivors of release 1.12
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run of commit ``b0c2bf0`` (run record 20) drew its mutants from
+the RTL of release 1.12 and judged them on the 12 main runs alone. It caught
+29 of 30 and 14 of 20 at ``fdpch`` and 27 of 30 and 15 of 20 at
+``fdpch480``, each at or above its bar. The survivors below were worked
+through the RTL; only 106 of ``fdpch`` was run as a copy. Those marked open
+change what the block does and have no main run that shows them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reason
+   * - ``fdpch`` 26: bit 1 of ``walk_index`` inverted in ``walk_index <=
+       LAST_CELL``
+     - equivalent. The index runs from 0 to 12, and for each of those values
+       the inverted bit gives the same answer against 11
+   * - ``fdpch`` 94 and 96: ``old_empty`` stuck at 0; 95: the reset of
+       ``old_enable`` changed in bit 0
+     - 96 is 96 of the scheduler mend above, and 94 the same change of the
+       flag write. 95 leaves path 0 enabled in the list before an empty
+       one, which the start flag's comparison reads only after a list
+       without path 0, where every enabled path takes a flag anyway. Not
+       proved
+   * - ``fdpch`` 100: ``previous_young`` never reset
+     - 102 of the scheduler mend above
+   * - ``fdpch`` 90: ``apb_slot | apb_data_wait`` stuck at 0 in the
+       estimator's APB wait
+     - 90 of the scheduler mend above, the same change
+   * - ``fdpch`` 106: ``~other_slot_live`` stuck at 1 in the walk's copy
+     - caught by ``retime_recode`` in the extra bench, at record 66, run as
+       a copy. No main run moves a cell into a slot still in use
+   * - ``fdpch480`` 94: ``~load_cancel`` stuck at 0 in ``late_copy``
+     - equivalent by reasoning. The copy takes the staged words, which the
+       walk's read of the cell does not change, and the step that it gives
+       up repeats without it, since the copy has cleared the waiting flag
+   * - ``fdpch480`` 90: ``open_window`` stuck at 0 in one close gate; 29:
+       ``newest`` bit 0 stuck at 1 in another
+     - open. Each leaves one window's ``e_max`` of one cell unwritten where
+       the window closes, and no main run reads that window's entries above
+       the stale value
+   * - ``fdpch480`` 97: ``~wake`` stuck at 0; 99: ``~walk_held`` stuck at 1
+     - open. Both change how a walk held at a cell resumes, and the main
+       runs of ``fdpch480`` hold the walk only at the backlog bound, which
+       does not set ``walk_held``
+   * - ``fdpch480`` 1, 15 and 93
+     - 1, 15 and 93 of the scheduler mend above
+
 Known weaknesses
 ----------------
 

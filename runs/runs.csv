@@ -104,3 +104,11 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 19_release_1_11_ci,e1aa266,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run; both levels
 19_release_1_11_first,e1aa266,release run from a clean checkout: SIGNOFF PASS fdpch480; fdpch failed the planted fault netlist_changed,0.794 / 0.648 (func_fast; func 1.571),0,0.109 (fast) / 0.102 (shift),0,0,992569 / 1114348,make signoff --release; fdpch480 31 checks and 46 faults and record 20 of 20; own checks of both passed; about 50 min
 19_release_1_11,bf8d385,released (SIGNOFF PASS with --release) fdpch on the checkout of e1aa266 brought to bf8d385,0.794,0,0.109 (fast),0,0,992569,signoff run signoff/fdpch.toml --release; 31 checks and 45 faults and record 18 of 18; build of e1aa266 kept; about 29 min
+20_waiting_move_first,not kept (scheduler mend without the code generator change),routed,0.507 (global route),0,0.315 (slow),0,0,1002024,fdpch on release 1.11's outline: 52.25% utilization over 52%; worst paths in the SIR unit and partial-sum reads
+20_code_store_gone_old_outline,363104a,routed,0.720 (global route),0,0.100 (fast),0,0,942579,fdpch on release 1.11's outline: 50.4% under the window's 50.5%
+20_margin_0_8,363104a,routed,0.096 (global route),0,0.100 (fast),0,0,952141,fdpch tree margin 0.8 ns: -0.086 ns after the tree; 50.69%
+20_no_recovery,363104a,routed,0.629 (global route),0,0.100 (fast),0,0,943842,fdpch tree margin 0.5 ns without power recovery on release 1.11's outline: 50.43%
+20_fdpch480_old_outline,363104a,routed,0.408 (global route),0,0.102 (fast),0,0,1085115,fdpch480 on release 1.11's outline: 50.2% under the window's 50.5%
+20_recorded,e2b3852,recorded run from a clean checkout: SIGNOFF FAIL on the planted fault spare_last_group_missing alone at both levels,0.799 / 0.814 (func_fast; func 1.684),0,0.116 (fast) / 0.092 (shift),0,0,947659 / 1072532,make signoff --record; 29 checks passed at each level; every project check passed
+20_release_1_12_ci,b0c2bf0,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run; both levels; about 28 min
+20_release_1_12,b0c2bf0,released (SIGNOFF PASS with --release) from a clean checkout,0.799 / 0.814 (func_fast; func 1.684),0,0.116 (fast) / 0.092 (shift),0,0,947659 / 1072532,make signoff --release; 31 checks and 45 faults and record 18 of 18 (fdpch); 31 checks and 46 faults and record 20 of 20 (fdpch480); own checks of both passed; about 60 min

@@ -2473,6 +2473,161 @@ def case_retime_repeat():
     return case
 
 
+
+def wait_gate_case(name, seed, movers):
+    case = Case(name, seed, 256 + symbols(6))
+    moving = 6
+    for c in range(fm.NUM_CELLS):
+        case.add_cell(c, case.new_cell(178, [510, 511] * 4))
+    case.options = fm.OPTION_LONG_WAITS
+    case.enable_users(range(fm.NUM_CELLS))
+    case.standard_setup()
+
+    # every cell opens its windows at chips 433, 689 and 945. cell 6 takes one chip more at chip 689 (x = 255), so
+    # its next window opens at chip 690 and its passes are ready at chip 945, behind the 88 of chip 944. the movers
+    # take one chip more again: those other than cell 6 at chip 945 (x = 254), each a move, which sets the pass
+    # gate at chip 945, and cell 6 at chip 946 (x = 255), a move back into the slot whose windows have ended. an
+    # unchanged code word written between cell 6's two boundaries moves it again at chip 947, into the slot of its
+    # window opened at chip 690, whose passes have not started, so the move waits for its slot under the gate
+    case.write(659, fm.cell_timing_address(moving), 179)
+    old = case.plan(moving)
+    case.add_cell(moving, CellPlan(179, old.xstate, old.codes, old.delays, old.gains, old.bits), from_beat=689 - 255 + 1)
+    for c in movers:
+        old = case.plan(c)
+        case.write(905, fm.cell_timing_address(c), 180)
+        taken = 946 if c == moving else 945
+        case.add_cell(c, CellPlan(180, old.xstate, old.codes, old.delays, old.gains, old.bits),
+                      from_beat=taken - 255 + (180 - old.timing))
+    case.write(947, fm.cell_codes_address(moving), case.plan(moving).codes_word())
+    case.final_reads(users=users((0, 0, 4), (moving, 0, 3), (moving, -1, 4), (11, -1, 4)), paths=(0, 48, 55, 95))
+    case.idle(case.chips - 1, 10000)
+
+    def check(case, model):
+        positions = case.frame_positions()
+
+        def position(chip, timing):
+            return (positions[chip] - timing - 255) % fm.SYMBOL_CHIPS
+
+        require({433, 689, 945} <= set(boundary_beats(case, 178)) and position(689, 179) == 255
+                and position(945, 180) == 254 and 946 in boundary_beats(case, 179) and position(946, 180) == 255
+                and boundary_beats(case, 180, first=946)[0] == 947, "wait_gate: boundaries")
+        require(ready_counts(model, 944) == {c: fm.NUM_PATHS for c in range(fm.NUM_CELLS) if c != moving}
+                and ready_counts(model, 945) == {moving: fm.NUM_PATHS},
+                f"wait_gate: passes at chips 944 and 945 {ready_counts(model, 944)} {ready_counts(model, 945)}")
+
+        slots = SlotModel()
+        slots.run(case.built_beats, case.strobes, case.controls)
+        windows = {beat: (slot, moved) for beat, c, slot, moved in slots.windows if c == moving}
+        require(windows[689][1] and windows[690] == (windows[689][0], False) and windows[946][1]
+                and windows[946][0] != windows[690][0] and windows[947] == (windows[690][0], True),
+                f"wait_gate: cell {moving} windows {windows}")
+        others = {c: moved for beat, c, slot, moved in slots.windows if c != moving and beat == 945}
+        require(others == {c: c in movers for c in range(fm.NUM_CELLS) if c != moving}, "wait_gate: moves at chip 945")
+
+        # the passes of the window opened at chip 690 are taken well after chip 947
+        arrivals = offer_cycles(case)
+        takes = pass_takes(arrivals, model)
+        first = min(takes[945, moving, p][0] for p in range(fm.NUM_PATHS))
+        margin = (first - arrivals[947]) / fm.BEAT_CYCLES_MIN
+        require(margin >= 100, f"wait_gate: cell {moving} passes of chip 945 taken {margin:.0f} chips after 947")
+        require(not any(r.uncertain for r in model.records), "wait_gate: uncertain records")
+    case.checks.append(check)
+    return case
+
+
+def case_wait_gate():
+    return wait_gate_case("wait_gate", 4646, range(fm.NUM_CELLS))
+
+
+def case_wait_gate_few():
+    # cells 7 to 11 set the gate at chip 945, so the symbol is repeated at six cells and not at all 12. the boundary
+    # work takes the lowest cell first, so cell 6's work of chip 946 goes ahead of theirs, and some of it still waits
+    # when cell 6 moves at chip 947
+    return wait_gate_case("wait_gate_few", 4848, range(6, fm.NUM_CELLS))
+
+
+def case_wait_reset():
+    case = Case("wait_reset", 4747, 256 + symbols(6))
+    early, late = range(10), fm.NUM_CELLS - 1
+    timings = {c: 229 for c in early}
+    timings[10] = 74
+    timings[late] = 79
+    delays = {c: [200, 201] * 4 for c in early}
+    delays[10] = [510, 511] * 4
+    delays[late] = [500, 501] * 4
+    for c, timing in timings.items():
+        case.add_cell(c, case.new_cell(timing, delays[c]))
+    case.options = fm.OPTION_LONG_WAITS
+    # the APB reset clears FILTER, so the case runs at 0 throughout
+    case.filter = 0
+    case.enable_users(range(fm.NUM_CELLS))
+    case.standard_setup()
+
+    # all 96 passes are ready together at chips 72 mod 256, those of cell 11 last. cell 11 takes six chips more at
+    # chip 1102 (x = 250), a move, and an unchanged x state written after it moves it back at chip 1108 into the slot
+    # of its window opened at chip 846, whose passes, ready at chip 1096, wait behind the 88 others. an APB reset
+    # in that wait, six chips after the move, and every register that it clears written again with the same values,
+    # must leave the window opened at chip 1108 with the words that it took, while cell 11's words read 0. the user
+    # words are memory, which the reset leaves
+    case.write(866, fm.cell_timing_address(late), 85)
+    old = case.plan(late)
+    case.add_cell(late, CellPlan(85, old.xstate, old.codes, old.delays, old.gains, old.bits),
+                  from_beat=1102 - 255 + 6)
+    case.write(1103, fm.cell_xstate_address(late), case.plan(late).xstate)
+    reset_chip = 1114
+    case.add(fm.Control(reset_chip, fm.KIND_APB_RESET))
+    case.read(reset_chip, fm.cell_xstate_address(late))
+    case.read(reset_chip, fm.cell_codes_address(late))
+    case.write(reset_chip, fm.REG_FILTER, case.filter)
+    for c in early:
+        case.write_cell(reset_chip, c, case.plan(c, reset_chip))
+        case.write_paths(reset_chip, c, case.plan(c, reset_chip))
+    case.write_cell(reset_chip, 10, case.plan(10, reset_chip))
+    case.write_paths(reset_chip, 10, case.plan(10, reset_chip))
+
+    # cell 11's writes would wait for the copy longer than a bus access may take, so they follow it
+    rewrite_chip = 1330
+    case.write_cell(rewrite_chip, late, case.plan(late, rewrite_chip))
+    case.write_paths(rewrite_chip, late, case.plan(late, rewrite_chip))
+    # DROPPED is not known after an APB reset
+    case.final_reads(users=users((0, 0, 4), (10, -1, 4), (late, 0, 3), (late, -1, 4)), paths=(0, 80, 88, 95),
+                     dropped=False)
+    case.idle(case.chips - 1, 10000)
+
+    def check(case, model):
+        positions = case.frame_positions()
+
+        def position(chip, timing):
+            return (positions[chip] - timing - 255) % fm.SYMBOL_CHIPS
+
+        require({846, 1102} <= set(boundary_beats(case, 79)) and position(1102, 85) == 250
+                and boundary_beats(case, 85, first=1103)[0] == 1108 and position(1108, 85) == 0,
+                f"wait_reset: cell {late} boundaries")
+        require(ready_counts(model, 1096) == {c: fm.NUM_PATHS for c in timings},
+                f"wait_reset: passes at chip 1096 {ready_counts(model, 1096)}")
+
+        slots = SlotModel()
+        slots.run(case.built_beats, case.strobes, case.controls)
+        windows = {beat: (slot, moved) for beat, c, slot, moved in slots.windows if c == late}
+        require(windows[1102][1] and windows[1108] == (windows[846][0], True) and windows[1102][0] != windows[846][0],
+                f"wait_reset: cell {late} windows {windows}")
+
+        # the passes of the window opened at chip 846 are taken well after the reset, which comes before the beat of
+        # its chip with the writes after it
+        arrivals = offer_cycles(case)
+        takes = pass_takes(arrivals, model)
+        first = min(takes[1096, late, p][0] for p in range(fm.NUM_PATHS))
+        margin = (first - arrivals[reset_chip - 1]) / fm.BEAT_CYCLES_MIN
+        require(margin >= 100, f"wait_reset: cell {late} passes of chip 1096 taken {margin:.0f} chips after the reset")
+        last = max(takes[1096, late, p][0] for p in range(fm.NUM_PATHS))
+        margin = (arrivals[rewrite_chip - 1] - last) / fm.BEAT_CYCLES_MIN
+        require(margin >= 10, f"wait_reset: cell {late} rewritten {margin:.0f} chips after its last pass of chip 1096")
+        opened = [r for r in model.records if r.ready_beat == 1358 and r.user // (fm.NUM_CODES * 10) == late]
+        require(len(opened) == fm.NUM_CODES and not any(r.uncertain for r in model.records),
+                f"wait_reset: {len(opened)} records of cell {late}'s window opened at chip 1108")
+    case.checks.append(check)
+    return case
+
 CASES = [case_workload, case_delays_wrap, case_config_midrun, case_backpressure, case_sir,
          case_core_reset, case_apb_reset, case_sir_cadence, case_registers, case_aligned_zero, case_retime_load,
          case_paths_boundary, case_start_twice, case_strobe_hold, case_retime_reload, case_hold_write,
@@ -2481,7 +2636,7 @@ CASES = [case_workload, case_delays_wrap, case_config_midrun, case_backpressure,
          case_input_wait_burst, case_input_wait_read, case_dropped_read, case_event_resets, case_event_held,
          case_rescramble, case_mbist_traffic, case_cell4_change, case_strobe_sums, case_strobe_storm,
          case_strobe_storm3, case_start_skip, case_storm_latency, case_start_kept,
-         case_retime_return, case_retime_repeat, case_retime_recode]
+         case_retime_return, case_retime_repeat, case_retime_recode, case_wait_gate, case_wait_gate_few, case_wait_reset]
 
 
 # fdpch480 runs the cases whose stimulus or results follow the channel count, the resets, the read clears and the
@@ -2490,7 +2645,7 @@ FIVE_CHANNEL_CASES = ["workload", "delays_wrap", "config_midrun", "backpressure"
                       "sir_cadence", "registers", "input_wait_resets", "input_wait_read", "dropped_read",
                       "event_resets", "event_held", "rescramble", "mbist_traffic", "timing_held", "strobe_sums",
                       "strobe_storm", "strobe_storm3", "start_skip", "storm_latency", "start_kept",
-                      "retime_return", "retime_repeat", "retime_recode"]
+                      "retime_return", "retime_repeat", "retime_recode", "wait_gate", "wait_gate_few", "wait_reset"]
 
 # fdpch480 at 36 cycles a chip runs the cases whose races and sweeps are timed against the chip period: waits and
 # writes aimed at the walk, the scans and the boundary work, passes still queued at a boundary, and resets at each

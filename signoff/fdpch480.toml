@@ -66,6 +66,13 @@ plusargs = ["+test=strobe_sums", "+test=strobe_storm", "+test=strobe_storm3", "+
             "+test=storm_latency", "+test=start_kept", "+test=retime_return", "+test=retime_repeat",
             "+test=retime_recode"]
 
+# moves that wait for their slot while the pass gate stands, and through an APB reset
+[[extra_bench]]
+top = "fdpch_tb"
+files = ["tb/fdpch_tb.sv"]
+defines = { DUT_TOP = "fdpch480", NUM_CHANNELS = "5" }
+plusargs = ["+test=wait_gate", "+test=wait_gate_few", "+test=wait_reset"]
+
 # clock-domain crossings of the APB bridge
 [[crossing]]
 scheme = "synchroniser"

@@ -6,6 +6,7 @@ module cfg_regs #(
   input  logic         apb_rst_n,
   input  logic         path_valid_rst_n,
   input  logic         test_enable,
+  input  logic         test_mode,
 
   input  logic         request_toggle,
   input  logic [13:0]  address,
@@ -182,6 +183,14 @@ module cfg_regs #(
 
   localparam int CODE_BITS = 8 * (NUM_CHANNELS - 1);
 
+  // a move that waits for its slot copies the cell's x state and codes once the slot is free, as they stood at its
+  // boundary chip, so an APB reset in the wait keeps them until the copy (clear_owed) and clears them in the cycle
+  // after it. Reads give the reset value meanwhile, and writes wait until the clear is done. The words' reset is a
+  // register, so it comes one cycle after apb_rst_n. A boundary in that cycle copies the old words, but its path
+  // enables and timing are already clear, so no pass reads them
+  logic [11:0] clear_owed;
+  logic [11:0] words_clearing;
+
   for (genvar c = 0; c < 12; c++) begin : cells
     logic        cell_write;
     logic        timing_clk;
@@ -190,8 +199,19 @@ module cfg_regs #(
     logic [15:0] timing;
     logic [17:0] xstate;
     logic [CODE_BITS-1:0] codes;
+    logic        words_reset_n;
+    logic        words_rst_n;
 
     assign cell_write = register_write & (cell_index == 4'(c));
+
+    always_ff @(posedge clk) begin
+      clear_owed[c] <= move_hold[c] & (clear_owed[c] | ~apb_rst_n);
+      words_reset_n <= move_hold[c] | (apb_rst_n & ~clear_owed[c]);
+    end
+
+    // scan reaches the words through the reset port alone
+    assign words_rst_n = test_mode ? apb_rst_n : words_reset_n;
+    assign words_clearing[c] = clear_owed[c] | ~words_reset_n;
 
     clock_gate u_timing_gate (
       .clk         (clk),
@@ -202,14 +222,14 @@ module cfg_regs #(
 
     clock_gate u_xstate_gate (
       .clk         (clk),
-      .enable      ((cell_write & xstate_hit) | ~apb_rst_n),
+      .enable      ((cell_write & xstate_hit) | ~words_rst_n),
       .test_enable (test_enable),
       .gated_clk   (xstate_clk)
     );
 
     clock_gate u_codes_gate (
       .clk         (clk),
-      .enable      ((cell_write & codes_hit) | ~apb_rst_n),
+      .enable      ((cell_write & codes_hit) | ~words_rst_n),
       .test_enable (test_enable),
       .gated_clk   (codes_clk)
     );
@@ -222,16 +242,16 @@ module cfg_regs #(
       end
     end
 
-    always_ff @(posedge xstate_clk or negedge apb_rst_n) begin
-      if (!apb_rst_n) begin
+    always_ff @(posedge xstate_clk or negedge words_rst_n) begin
+      if (!words_rst_n) begin
         xstate <= '0;
       end else begin
         xstate <= access_data[17:0];
       end
     end
 
-    always_ff @(posedge codes_clk or negedge apb_rst_n) begin
-      if (!apb_rst_n) begin
+    always_ff @(posedge codes_clk or negedge words_rst_n) begin
+      if (!words_rst_n) begin
         codes <= '0;
       end else begin
         codes <= access_data[CODE_BITS-1:0];
@@ -345,9 +365,9 @@ module cfg_regs #(
       endcase
     end else if (timing_hit) begin
       register_value = {16'd0, cell_timing[16*cell_index +: 16]};
-    end else if (xstate_hit) begin
+    end else if (xstate_hit & ~clear_owed[cell_index]) begin
       register_value = {14'd0, cell_xstate[18*cell_index +: 18]};
-    end else if (codes_hit) begin
+    end else if (codes_hit & ~clear_owed[cell_index]) begin
       register_value = cell_codes[32*cell_index +: 32];
     end
   end
@@ -366,10 +386,11 @@ module cfg_regs #(
   // an access to a cell's path words waits while its boundary work takes them, and a write of a cell or path
   // register waits while a chip event waits, so that a held boundary takes no write that completes after its chip.
   // A write of a cell register also waits while a move of that cell waits for its slot, since the move copies the
-  // staged words only once the slot is free. Each wait ends before the path table takes the access, which then
-  // always completes.
+  // staged words only once the slot is free, and while an APB reset in that wait clears the words after the copy.
+  // Each wait ends before the path table takes the access, which then always completes.
   assign held = ~access_error & ((path_hit & path_hold[cell_index])
-                                 | (access_write & (timing_hit | xstate_hit | codes_hit) & move_hold[cell_index])
+                                 | (access_write & (timing_hit | xstate_hit | codes_hit)
+                                    & (move_hold[cell_index] | words_clearing[cell_index]))
                                  | (config_hold & access_write & (timing_hit | xstate_hit | codes_hit | path_hit)));
 
   // memory words

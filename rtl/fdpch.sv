@@ -556,6 +556,7 @@ module fdpch #(
     .apb_rst_n               (apb_rst_core_n),
     .path_valid_rst_n        (path_valid_rst_n),
     .test_enable             (scan_en),
+    .test_mode               (test_mode),
     .request_toggle          (request_toggle),
     .address                 (request_address),
     .write                   (request_write),

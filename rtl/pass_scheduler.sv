@@ -708,20 +708,28 @@ module pass_scheduler #(
     end
   end
 
-  // boundary work waits hold back passes from the oldest boundary on, so that the order stays that of the chips
+  // boundary work waits hold back passes from the oldest boundary on, so that the order stays that of the chips.
+  // A move that waits for its slot is left out of the release, since it waits for passes that can be ready after
+  // the gate's chip. Until its copy, its cell's offer is a pass of an old window of the slot entered, ready before
+  // the move's boundary chip, or the cell is loading, so passes taken oldest first take none at or after that chip.
+  // From its copy until its work is done no pass is taken at all (gate_all)
   logic        gate_valid;
   logic [11:0] gate_count;
+  logic        gate_all;
   logic        gate_release;
 
-  assign gate_release = gate_valid & ~take_change & ~(|work_pending);
+  assign gate_release = gate_valid & ~take_change & ~late_copy & ~(|(work_pending & ~deferred));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gate_valid <= 1'b0;
-    end else if (take_change) begin
+      gate_all <= 1'b0;
+    end else if (take_change | late_copy) begin
       gate_valid <= 1'b1;
+      gate_all <= gate_all | late_copy;
     end else if (gate_release) begin
       gate_valid <= 1'b0;
+      gate_all <= 1'b0;
     end
   end
 
@@ -913,6 +921,7 @@ module pass_scheduler #(
   logic [11:0] copy_done_count;
   logic        copy_gate_valid;
   logic [11:0] copy_gate_count;
+  logic        copy_gate_all;
   logic        best_valid;
   logic [11:0] best_stamp;
   logic        candidate_ready;
@@ -923,7 +932,8 @@ module pass_scheduler #(
   logic [11:0] gate_lead;
   logic        loading;
 
-  assign offer_event = loader_load | open_window | take | carry_write;
+  // a copy of a waiting move sets gate_all, which a scan that began before it has not seen
+  assign offer_event = loader_load | open_window | take | carry_write | late_copy;
   assign pick_stands = scan_finished & best_valid & ~offers_changed;
   assign scan_begin = ~scan_active & (offers_changed | ((time_moved | backlog_hold) & ~pick_stands));
 
@@ -963,6 +973,7 @@ module pass_scheduler #(
       copy_done_count <= done_count;
       copy_gate_valid <= gate_valid;
       copy_gate_count <= gate_count;
+      copy_gate_all <= gate_all;
     end
     candidate_cell <= scan_index;
     candidate_offered <= offer_valid[scan_index];
@@ -971,7 +982,8 @@ module pass_scheduler #(
 
   assign gate_lead = candidate_stamp - copy_gate_count;
   assign candidate_ready = candidate_valid & candidate_offered & copy_done_valid
-                         & not_later(candidate_stamp, copy_done_count) & (~copy_gate_valid | gate_lead[11]);
+                         & not_later(candidate_stamp, copy_done_count)
+                         & (~copy_gate_valid | (gate_lead[11] & ~copy_gate_all));
 
   // the lowest cell wins a tie, since it is scanned first
   always_ff @(posedge clk) begin

@@ -214,15 +214,16 @@ check-apb-abort: $(SIM_CELLS)
 
 # record latency in time of the strobe storms and of timing changes under load, the bench's figure from the
 # acceptance of the symbol's last chip plus every cycle in which the input was refused, since a held input does not
-# move the uplink slot
+# move the uplink slot. The bench prints no figure for a run with a reset, so the latency monitor gives it there,
+# where every record is certain and received
 LATENCY_DIR := $(CHECK_DIR)/latency
 LATENCY_RUNS := storm_latency strobe_storm strobe_storm3 retime_return retime_repeat retime_recode wait_gate_few \
     wait_reset wait_gate
 # runs over the limit that the open items list with their cause: wait_gate repeats one symbol at all 12 cells with
-# every path at the last positions, 192 passes within two chips, more than one pass in 64 cycles runs within 640
-# chips. Their figure is printed and a failed bench still fails the check
+# every path at the last positions, 192 passes within two chips, more than the despreader's one pass in 64 cycles
+# runs within 640 chips. Their figure is printed, and a failed bench still fails the check
 LATENCY_LISTED := wait_gate
-LATENCY_MONITOR := tests/monitors/refusal_monitor.sv
+LATENCY_MONITOR := tests/monitors/refusal_monitor.sv tests/monitors/latency_monitor.sv
 LATENCY_MAX_CHIPS := 640
 LATENCY_CHIP_CYCLES := 30
 
@@ -240,9 +241,16 @@ check-latency: $(SIM_CELLS)
 	        /^BENCH PASS$$/ { passed = 1 } \
 	        /^FIGURE record_latency_chips / { latency = $$3; latency_lines++; if (NF != 3 || $$3 !~ /^[0-9]+$$/) bad = 1 } \
 	        /^FIGURE refused_cycles_total / { refused = $$3; refused_lines++; if (NF != 3 || $$3 !~ /^[0-9]+$$/) bad = 1 } \
+	        /^FIGURE record_latency_chips_all / { all = $$3; all_lines++; if (NF != 3 || $$3 !~ /^[0-9]+$$/) bad = 1 } \
+	        / records received \(/ { for (i = 4; i + 2 <= NF; i++) if ($$i == "records") { \
+	            counted = $$(i - 1); certain = $$(i + 2); sub(/^\(/, "", certain); \
+	            complete = ($$(i - 3) == counted && certain == counted) } } \
 	        END { \
 	            if (!passed) { print "LATENCY: " run " has no BENCH PASS"; exit 1 } \
-	            if (latency_lines != 1 || refused_lines != 1 || bad) { print "LATENCY: " run " figures missing or unparsed"; exit 1 } \
+	            if (all_lines != 1 || refused_lines != 1 || latency_lines > 1 || bad) { print "LATENCY: " run " figures missing or unparsed"; exit 1 } \
+	            if (latency_lines == 1 && latency != all) { print "LATENCY: " run " has two latency figures"; exit 1 } \
+	            if (latency_lines == 0 && !complete) { print "LATENCY: " run " has a reset and records that are not all certain"; exit 1 } \
+	            latency = all; \
 	            total = latency + int((refused + chip - 1) / chip); \
 	            printf "LATENCY: %s %d chips after the symbol plus %d refused cycles, %d chips of %d\n", \
 	                run, latency, refused, total, limit; \

@@ -11,7 +11,7 @@ NUM_CODES = NUM_CHANNELS - 1
 NUM_CELLS = 12
 NUM_PATHS = 8
 NUM_USERS = NUM_CELLS * NUM_CODES * 10
-CHANNEL_CHOICES = (3, 5)
+CHANNEL_CHOICES = (3, 4, 5)
 FRAME_CHIPS = 38400
 SYMBOL_CHIPS = 256
 SYMBOLS_PER_FRAME = FRAME_CHIPS // SYMBOL_CHIPS
@@ -26,7 +26,8 @@ Y_START = MASK18
 
 
 def set_channels(channels):
-    # three channels in fdpch, five in fdpch480. the code and user counts follow
+    # three channels in fdpch, five in fdpch480, four only for the cases of fdpch at four channels. the code and
+    # user counts follow
     global NUM_CHANNELS, NUM_CODES, NUM_USERS
     if channels not in CHANNEL_CHOICES:
         raise ValueError(f"{channels} channels, not one of {CHANNEL_CHOICES}")
@@ -1155,7 +1156,7 @@ def print_jump_matrices():
 def main():
     parser = argparse.ArgumentParser(description="fdpch reference model")
     parser.add_argument("--channels", type=int, choices=CHANNEL_CHOICES, default=NUM_CHANNELS,
-                        help="correlator channels per pass (3 for fdpch, 5 for fdpch480)")
+                        help="correlator channels per pass (3 for fdpch, 5 for fdpch480, 4 for fdpch at four channels)")
     parser.add_argument("--selftest", action="store_true", help="check hand-worked values")
     parser.add_argument("--jump-matrices", action="store_true",
                         help="print the 256-chip jump of x and y, one row mask per result bit")

@@ -12,7 +12,7 @@ import fdpch_model as fm
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 FAST_CASES_DIR = CASES_DIR.parent / "cases_fast"
 ORIGIN = "// written by model/gen_cases.py, do not edit"
-CHANNEL_FOLDERS = {3: ".", 5: "five_channels"}
+CHANNEL_FOLDERS = {3: ".", 4: "four_channels", 5: "five_channels"}
 SETTLE_CYCLES = 10000
 # clk_core period of each chip period, as the testbench runs it
 CLOCK_PERIODS_PS = {30: 8680, 36: 7230}
@@ -2656,13 +2656,18 @@ FAST_CASES = ["workload", "delays_wrap", "config_midrun", "aligned_zero", "align
               "walk_take", "walk_pop", "hold_wake", "scan_tie", "timing_held", "event_resets", "event_held",
               "strobe_sums", "start_skip", "start_kept"]
 
+# fdpch at four channels runs the mended moves that wait for their slot, with the workload for the user count. no
+# product has four channels, so the main testbench refuses them and a bench of their own runs these cases
+FOUR_CHANNEL_CASES = ["workload", "wait_gate", "wait_gate_few", "wait_reset"]
+CHANNEL_CASES = {4: FOUR_CHANNEL_CASES, 5: FIVE_CHANNEL_CASES}
+
 
 def main():
     parser = argparse.ArgumentParser(description="write the fdpch test cases")
     parser.add_argument("names", nargs="*", help="cases to write (default all)")
     parser.add_argument("--channels", type=int, choices=fm.CHANNEL_CHOICES, default=fm.NUM_CHANNELS,
                         help="correlator channels per pass: 3 (fdpch) writes tests/cases, 5 (fdpch480) "
-                             "tests/cases/five_channels")
+                             "tests/cases/five_channels and 4 tests/cases/four_channels")
     parser.add_argument("--beat-cycles", type=int, choices=fm.BEAT_CHOICES, default=fm.BEAT_CYCLES_MIN,
                         help="clk_core cycles a chip: 36 (fdpch480 at 138.24 MHz) writes tests/cases_fast")
     parser.add_argument("--out", type=Path, help="folder to write the cases in, instead of the default")
@@ -2672,7 +2677,7 @@ def main():
     options = "" if args.channels == 3 else f" --channels {args.channels}"
     if args.beat_cycles == 30:
         root = CASES_DIR / CHANNEL_FOLDERS[args.channels]
-        chosen = args.names or (None if args.channels == 3 else FIVE_CHANNEL_CASES)
+        chosen = args.names or CHANNEL_CASES.get(args.channels)
     else:
         # the faster grade is fdpch480's alone
         if args.channels != 5:

@@ -258,6 +258,34 @@ check-latency: $(SIM_CELLS)
 	            exit (total > limit) }' $$log || { echo "$@: $$run failed, see $$log"; status=1; }; \
 	done; exit $$status
 
+# fdpch at four channels, which neither product has, on the cases written for it. the testbench takes three and
+# five channels only, so these cases run in a bench of their own. FOUR_CHANNEL_RTL and FOUR_CHANNEL_CASES may name
+# other sources or case folders
+FOUR_CHANNEL_DIR := $(CHECK_DIR)/four_channels
+FOUR_CHANNEL_BENCH := tests/four_channels/four_channels_tb.sv
+FOUR_CHANNEL_RTL ?= $(SYNTH_FILES)
+FOUR_CHANNEL_CASES ?= $(sort $(dir $(wildcard tests/cases/four_channels/*/params.hex)))
+
+.PHONY: check-four-channels
+
+check-four-channels: $(SIM_CELLS)
+	@test "$(LEVEL)" = fdpch || { echo "$@: four channels are run at LEVEL=fdpch"; exit 1; }
+	@test -n "$(FOUR_CHANNEL_CASES)" || { echo "$@: no case folders"; exit 1; }
+	@mkdir -p $(FOUR_CHANNEL_DIR)
+	@printf '%s\n' $(SIM_MODELS) $(FOUR_CHANNEL_RTL) $(FOUR_CHANNEL_BENCH) > $(FOUR_CHANNEL_DIR)/files.f
+	@status=0; for folder in $(FOUR_CHANNEL_CASES); do \
+	    name=$$(basename $$folder); log=$(FOUR_CHANNEL_DIR)/$$name.log; started=$$(date +%s); \
+	    $(call sim_run,$(FOUR_CHANNEL_DIR)/files.f,four_channels_tb,+case=$$folder) < /dev/null > $$log 2>&1; \
+	    result=$$?; seconds=$$(($$(date +%s) - started)); \
+	    latency=$$(sed -n 's/^FIGURE record_latency_chips //p' $$log); \
+	    if [ $$result -eq 0 ] && grep -qx 'BENCH PASS' $$log; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	    reason=$$(sed -n 's/^BENCH FAIL: //p' $$log | head -1); \
+	    [ $$verdict = pass ] || [ -n "$$reason" ] || reason="exit $$result without a verdict"; \
+	    figure=$${latency:+latency $$latency chips}; \
+	    echo "FOUR_CHANNELS: $$name $$verdict, $${figure:-no latency figure}, $$seconds s$${reason:+, $$reason}"; \
+	done; \
+	[ $$status -eq 0 ] || echo "$@: failed, logs in $(FOUR_CHANNEL_DIR)"; exit $$status
+
 # port digests of every output over the testbench's runs, written from a release checkout
 # (DIGEST_SOURCE) into tests/cases/port_digests by make port-digests, and checked on this checkout's RTL
 DIGEST_SOURCE ?= .

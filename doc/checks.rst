@@ -110,6 +110,11 @@ Limits
      - every run passes the testbench, and its latency plus its refused
        cycles in chips is at most 640 chips
      - RTL, the storm and timing change cases of the level's folder
+   * - ``check-four-channels`` (``fdpch``)
+     - ``record_latency_chips`` of each case of ``tests/cases/four_channels``
+     - every case passes the four-channel bench, every record within 640
+       chips
+     - RTL at four channels
    * - ``check-mbist-faults``
      - ``model_mismatches``, ``mbist_faults_missed``
      - 0, and a clean self-test with every fail bit clear
@@ -403,6 +408,74 @@ a run and fails when any run fails.
        ``retime_return``, ``retime_repeat`` and ``retime_recode`` measure 329,
        344, 330, 605, 636 and 593 chips at ``fdpch`` (329, 347, 333, 606, 636
        and 594 at ``fdpch480``), no refused cycle
+
+Four channels
+-------------
+
+The RTL takes ``NUM_CHANNELS`` from 3 to 5, and the moves that wait for
+their slot are also checked at four channels, which neither product has. The
+testbench refuses that count, so ``tests/four_channels/four_channels_tb.sv``
+(top ``four_channels_tb``) plays one folder of ``tests/cases/four_channels``
+(``+case=DIR/``) on ``fdpch`` with ``NUM_CHANNELS`` set to 4.
+``make check-four-channels`` runs it on every folder there at ``LEVEL=fdpch``,
+prints one ``FOUR_CHANNELS:`` line a case with its verdict, latency and time,
+and fails when any case fails. ``FOUR_CHANNEL_RTL`` and
+``FOUR_CHANNEL_CASES`` point it at other sources or case folders.
+
+The bench reads ``PARAMS`` (0x00000014) after both resets have been released.
+It then carries out the entries of each chip (writes, reads with their
+expected data and ``pslverr``, APB resets of 200 ns and idle gaps) before
+it offers the chip's beat, at one chip per 30 cycles of ``clk_core`` at
+8.68 ns. ``pclk`` runs at 50 MHz. After an APB reset the bench waits 8
+``pclk`` cycles, because an access before the release has reached both
+domains may end with ``pslverr``. The record sink is always ready, and the
+run goes on for 100 chips after the last expected record, so that a record
+too many is seen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - record value and order
+     - a record differs from the oldest open expected record of its user,
+       or arrives before it, or has no open expected record
+   * - missing records
+     - an expected record has not arrived 1,024 chips after the last beat
+   * - record latency
+     - a record leaves more than 640 chips after the acceptance of the beat
+       that ends its symbol, rounded up to whole chips of 30 cycles
+   * - bus access
+     - ``apb_pready`` has not come 2,000 ``pclk`` cycles after the access
+       phase started
+   * - input
+     - a beat is refused for 20,000 cycles
+   * - case
+     - an entry has a kind or flag other than those above, or an expected
+       record is marked uncertain
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL and cases
+     - Result
+   * - commit ``2f86917``, the four cases
+     - ``workload``, ``wait_gate_few`` and ``wait_reset`` pass with 456, 580
+       and 548 chips. ``wait_gate`` matches all 219 records and fails on 12
+       records over 640 chips, 693 at most, with 10 refused cycles. Its
+       repeated symbol at all 12 cells asks more passes than the despreader
+       runs within the limit, as at three channels, where the testbench
+       measures 692 chips (``make check-latency``)
+   * - release 1.12, the four cases
+     - ``wait_gate`` and ``wait_gate_few`` hang, with beat 1465 refused for
+       20,000 cycles. ``wait_reset`` fails at the first record of the window
+       that cell 11 opened at chip 1108 (user 333, symbol 3), with ``A`` 333
+       and ``N`` 0 against the model's 3,414 and 2,749. ``workload`` passes
+       with 456 chips
+   * - commit ``2f86917``, scratch copies of ``wait_reset``
+     - each fails at the planted fault: one expected word changed in bit 4,
+       two records of user 332 swapped, one expected record removed (record
+       not expected) and one added (1 of 184 records missing)
 
 Faster grade
 ------------

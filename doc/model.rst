@@ -15,8 +15,11 @@ that order with their user, symbol and the beat that ends the user's symbol at
 the cell's own timing.
 
 The channel count is three by default, and ``set_channels(5)`` or
-``--channels 5`` sets five. The codes per cell, the users, the ``CELL_CODES``
-fields, the decoded user addresses and ``PARAMS`` follow it.
+``--channels 5`` sets five. ``--channels 4`` sets four, a count that neither
+product has, for the cases of :doc:`checks`, *Four channels*. The codes per
+cell, the users, the ``CELL_CODES`` fields, the decoded user addresses and
+``PARAMS`` follow the count (three codes, 360 users, ``PARAMS`` 0x00000014
+and user registers up to 0x3678 at four channels).
 
 The model is the reference of the function and the order, not of the
 scheduler's structure. It follows the readiness rule of release 1.0, which the
@@ -92,7 +95,12 @@ cases of the record latency: ``workload``, ``delays_wrap``, ``config_midrun``,
 ``timing_held``, ``strobe_sums``, ``strobe_storm``, ``strobe_storm3``,
 ``start_skip``, ``storm_latency``, ``start_kept``, ``retime_return``,
 ``retime_repeat`` and ``retime_recode``. The scheduler's other cases do not depend on the channel
-count and are written for three channels only. ``--channels 5
+count and are written for three channels only. ``--channels 4`` writes
+``workload``, ``wait_gate``, ``wait_gate_few`` and ``wait_reset`` under
+``tests/cases/four_channels`` for ``make check-four-channels``
+(:doc:`checks`, *Four channels*). ``backpressure``, ``dropped_read`` and
+``sir`` take their lengths for any count other than three from five channels,
+so they are not written at four. ``--channels 5
 --beat-cycles 36`` writes the 22 cases of the 138.24 MHz grade under
 ``tests/cases_fast``, which :doc:`verification` lists (*Faster grade*).
 

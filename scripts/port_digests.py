@@ -37,11 +37,11 @@ def level_runs(config_path):
     bench = design["bench"]
     period_ns = design["clocks"][0]["period_ns"]
 
-    # the testbench takes the five-channel folder at five channels
+    # the testbench takes the five-channel folder at five channels. the four-channel cases run in a bench of their own
     channels = (bench.get("defines") or {}).get("NUM_CHANNELS", "3")
     cases = Path("tests/cases/five_channels" if channels == "5" else "tests/cases")
     plusargs = [f"+test={folder.name}" for folder in sorted(cases.iterdir())
-                if folder.is_dir() and folder.name not in ("five_channels", "port_digests")]
+                if folder.is_dir() and folder.name not in ("five_channels", "four_channels", "port_digests")]
     plusargs += bench["plusargs"]
     for extra in config.get("extra_bench", []):
         if extra["top"] == bench["top"]:

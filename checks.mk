@@ -277,11 +277,26 @@ check-four-channels: $(SIM_CELLS)
 	    name=$$(basename $$folder); log=$(FOUR_CHANNEL_DIR)/$$name.log; started=$$(date +%s); \
 	    $(call sim_run,$(FOUR_CHANNEL_DIR)/files.f,four_channels_tb,+case=$$folder) < /dev/null > $$log 2>&1; \
 	    result=$$?; seconds=$$(($$(date +%s) - started)); \
-	    latency=$$(sed -n 's/^FIGURE record_latency_chips //p' $$log); \
+	    latency=$$(sed -n 's/^FIGURE record_latency_chips \([0-9][0-9]*\)$$/\1/p' $$log); \
+	    refused=$$(sed -n 's/^FIGURE refused_cycles_total \([0-9][0-9]*\)$$/\1/p' $$log); \
 	    if [ $$result -eq 0 ] && grep -qx 'BENCH PASS' $$log; then verdict=pass; else verdict=FAIL; status=1; fi; \
 	    reason=$$(sed -n 's/^BENCH FAIL: //p' $$log | head -1); \
 	    [ $$verdict = pass ] || [ -n "$$reason" ] || reason="exit $$result without a verdict"; \
-	    figure=$${latency:+latency $$latency chips}; \
+	    if [ $$verdict = pass ]; then \
+	        if [ $$(echo "$$latency" | wc -w) -ne 1 ] || [ $$(echo "$$refused" | wc -w) -ne 1 ]; then \
+	            verdict=FAIL; status=1; reason="figures missing or unparsed"; \
+	        else \
+	            total=$$((latency + (refused + $(LATENCY_CHIP_CYCLES) - 1) / $(LATENCY_CHIP_CYCLES))); \
+	            reason="$$total chips in time of $(LATENCY_MAX_CHIPS)"; \
+	            if [ $$total -gt $(LATENCY_MAX_CHIPS) ]; then \
+	                case " $(LATENCY_LISTED) " in \
+	                    *" $$name "*) reason="$$reason, over the limit, a listed miss";; \
+	                    *) verdict=FAIL; status=1; reason="$$reason, over the limit";; \
+	                esac; \
+	            fi; \
+	        fi; \
+	    fi; \
+	    figure=$${latency:+latency $$latency chips, $$refused refused cycles}; \
 	    echo "FOUR_CHANNELS: $$name $$verdict, $${figure:-no latency figure}, $$seconds s$${reason:+, $$reason}"; \
 	done; \
 	[ $$status -eq 0 ] || echo "$@: failed, logs in $(FOUR_CHANNEL_DIR)"; exit $$status

@@ -31,9 +31,9 @@ endef
 # continuous integration of one level: bench, flow through placement, equivalence, floorplan rules,
 # exact INPUT_WAIT reads, held register writes cut by an APB reset, record latency of the storm runs in time,
 # port digests against release 1.6 and the early sign-off, and at fdpch its synthesized netlist against its
-# committed digest
-ci-level: bench place $(if $(filter fdpch,$(LEVEL)),check-netlist-digest) eq-placed check-floorplan check-input-wait check-apb-abort \
-    check-latency check-digests early
+# committed digest and the RTL at four channels
+ci-level: bench place $(if $(filter fdpch,$(LEVEL)),check-netlist-digest check-four-channels) eq-placed check-floorplan \
+    check-input-wait check-apb-abort check-latency check-digests early
 
 # the levels run side by side, so each takes one digest run at a time
 ci:
@@ -70,7 +70,7 @@ signoff-inputs: $(FINAL_GDS) $(FINAL_SPEF) $(VIEWS) metal-trial
 signoff-level:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SYNTH_TOP)
 
-own-checks-level: own-checks $(if $(filter fdpch,$(LEVEL)),check-footprint check-netlist-digest)
+own-checks-level: own-checks $(if $(filter fdpch,$(LEVEL)),check-footprint check-netlist-digest check-four-channels)
 
 signoff:
 	$(call each_level,signoff-inputs)

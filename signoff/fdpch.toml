@@ -447,6 +447,6 @@ release = true
 name = "netlist_changed"
 build = "sh -c 'echo // changed >> build/fdpch/synth/fdpch.v'"
 command = "make check-netlist-digest LEVEL=fdpch"
-says = "the committed digest is ef4af0ade7be31d77ddc48fe8c08c219192dd1e4c6a57863d6b6d1481286c080"
+says = "the committed digest is 3762b3273f59b904e10c49cb85b4eb4bc27b287252f5486fa52133b3f96cc1ba"
 needs = ["build/fdpch/synth/fdpch.v"]
 release = true

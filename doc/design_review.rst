@@ -1435,3 +1435,54 @@ be overwritten or left behind.
        (one pass per 64 cycles), and such a change repeats up to a whole
        symbol of every cell. Listed in :doc:`open_items`.
      - reasoning in :doc:`spec`, *Record latency*
+
+Release 1.13
+------------
+
+Two defects of release 1.12's move that waits for its slot were shown at the
+ports, both on legal input and at both levels. Release 1.13 mends them at
+their causes (:doc:`spec`, *Generation slots* and *Boundary work*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - P10
+     - high
+     - Every cell took one chip more at chip 945, cell 6 at chip 946, and an
+       unchanged code word moved cell 6 again at chip 947 into the slot of
+       its window opened at chip 690, whose passes were ready at chip 945.
+       The pass gate of the moves at chip 945 was released only once no
+       cell had work pending, and the waiting move's work stayed pending
+       until those passes had run, which the gate held back. At cell 6's
+       next boundary the cell needed a fifth window, and the walk held the
+       input for good.
+     - The gate's release leaves waiting moves out. Until its copy, the
+       cell's offer is a pass of an old window, ready before the move's
+       boundary chip, or the cell is loading, so passes taken oldest first
+       take none at or after that chip. From the copy until the cell's work
+       is done no pass is taken.
+     - the runs ``wait_gate`` and ``wait_gate_few`` at both levels and
+       ``make check-latency``
+   * - P11
+     - high
+     - An APB reset while cell 11's move at chip 1108 waited for its slot
+       cleared the staged x state and codes, and the copy took the cleared
+       words with the path list of the boundary chip, so the window's
+       records belonged to neither configuration.
+     - The cell's x state and codes are kept through the APB reset until
+       the copy and cleared in the cycle after it. Reads give 0 from the
+       reset on, and writes of the cell's words wait until the clear.
+     - the run ``wait_reset`` at both levels
+   * - P9
+     - low
+     - ``wait_gate`` runs P9's case: at ``x`` = 254 and 255 on every cell its
+       repeated records leave 692 chips after their symbol at ``fdpch`` and
+       693 at ``fdpch480``.
+     - None in the design, as in release 1.12. Listed in :doc:`open_items`.
+     - ``make check-latency``, as a listed miss

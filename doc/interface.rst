@@ -442,10 +442,10 @@ Conflicts and their outcome
        write of ``CELL_TIMING[c]``, ``CELL_XSTATE[c]`` or ``CELL_CODES[c]``
        waits, and then completes and is applied at the first boundary after
        it. Records are those of a move at that boundary. An APB reset while
-       the move waits clears the staged words before the move copies them,
-       so the window that it opened takes the cleared scrambling state and
-       code numbers with the path list of its boundary chip, and its records
-       belong to neither configuration
+       the move waits clears ``CELL_XSTATE[c]`` and ``CELL_CODES[c]`` only
+       after the copy: they read 0 from the reset on, and a write of the
+       cell's registers waits until they are cleared, a cycle after the
+       copy
    * - a chip at which a cell needs a new window while all four of its
        windows are live and the window that the chip closes is the head or
        can still hold an entry that may run, or a new slot while the cell's
@@ -610,7 +610,9 @@ Resets
        valid flops, so every ``PATH`` register reads 0 at once. The counters
        ``DROPPED``, ``PASSES`` and ``INPUT_WAIT`` keep their values. The pipeline
        runs on with the active configuration until each cell's next
-       boundary, which takes the cleared configuration.
+       boundary, which takes the cleared configuration. A move that waits
+       for its slot still copies the words that it took (see *Conflicts and
+       their outcome*).
        A memory self-test runs on and the self-test registers keep their
        values
 

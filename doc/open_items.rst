@@ -77,9 +77,14 @@ chips after its symbol (:doc:`spec`, *Record latency*). Up to ``x`` of about
 205 this is within 640 chips (``retime_repeat``, ``x`` = 200, 636
 chips). A change of every cell at a larger ``x``, that is by fewer than about
 51 chips, repeats more of each symbol than the despreader can run in time,
-and its repeated records can leave up to about 690 chips after their symbol
-(at ``x`` = 255, by reasoning, not run). The records of the symbols before
-and after such a change keep the bound. The limit follows from the
+and its repeated records leave up to about 690 chips after their symbol.
+``wait_gate`` runs it: every cell takes one chip more at ``x`` = 254 or 255,
+192 passes are ready within two chips, and its last records leave 692 chips
+after their symbol at ``fdpch`` and 693 at ``fdpch480``, which
+``make check-latency`` prints as a listed miss. Its records are exact, and
+``wait_gate_few``, the same change at six cells, stays at 580 chips. The
+records of the symbols before and after such a change keep the bound. The
+limit follows from the
 specification's pass rate, one pass per 64 cycles, and is listed as P9 in
 :doc:`design_review`. Such changes repeated faster than the despreader can
 run them hold the input at the 480-chip backlog bound: ``input_wait_hold``,

@@ -80,7 +80,10 @@ one of the list before a move (see *Windows* and *Start flags*). Release
 pass wait up to 480 chips, and builds every pass's code state from symbol 0
 within the pass before, so the records after timing changes under full load
 leave in time where the despreader's rate allows it (see *Generation
-slots*, *Scrambling and channelization codes* and *Record latency*).
+slots*, *Scrambling and channelization codes* and *Record latency*). Release
+1.13 lets such a move wait for its slot while the pass gate of earlier moves
+stands, and keeps the words that it copies through an APB reset in the wait
+(see *Generation slots* and *Boundary work*).
 
 Ports, registers, the record format and the outcome of conflicting requests
 are given in :doc:`interface`. This document gives the function, the
@@ -534,7 +537,13 @@ when the cell's head window is one of the slot being left. The copy is then
 made in one cycle in which the walk writes no cell. Until the copy, a write of the cell's ``CELL_TIMING``,
 ``CELL_XSTATE`` or ``CELL_CODES`` waits in ``cfg_regs``, as an access to its
 ``PATH`` registers waits until the boundary work is done, so the copy and
-the work still take the staged words as of the boundary chip. The window
+the work still take the staged words as of the boundary chip. An APB reset
+during the wait clears the cell's staged x state and code numbers only in
+the cycle after the copy (``clear_owed``, one flop a cell). Reads of
+``CELL_XSTATE`` and ``CELL_CODES`` give 0 from the reset on, and writes of
+the cell's words wait until they are cleared. The valid flops of the path
+words are copied at the boundary chip (see *Boundary work*), so the whole
+set is that of the boundary chip. The window
 that the move's chip closes keeps its place even if it holds no entry that
 may run (see *Windows*), so a window of the slot being left always lies
 between the old windows and the new one. The old windows' passes take the
@@ -587,10 +596,17 @@ While boundary work is pending, no pass is chosen whose ready chip is at or
 after the boundary chip that queued the work, because the list of that
 boundary is not yet complete. The gate keeps the chip count of the first
 boundary chip with a move after the engine was last idle, until all pending
-work is done, and compares stamps with it modulo 4,096 chips. A cell's offer
-is not loaded from a slot whose list is being written. This keeps the order
-of the readiness rule, at the cost of up to about 400 cycles (13 chips) of
-delay at a boundary where cells move.
+work is done, and compares stamps with it modulo 4,096 chips. The work of a
+move that waits for its slot is left out of the release, because the move
+waits for passes of the old windows, which can be ready at or after the
+gate's chip. Those passes are ready before the move's own boundary chip, and
+until the copy the cell's offer is one of them or the cell is loading, so
+passes taken oldest first take none at or after the move's chip. From the
+copy until the cell's work is done, the gate lets no pass be chosen
+(``gate_all``), and the copy starts a new scan. A cell's offer is not loaded
+from a slot whose list is being written. This keeps the order of the
+readiness rule, at the cost of up to about 400 cycles (13 chips) of delay at
+a boundary where cells move.
 
 Windows
 ~~~~~~~
@@ -1740,7 +1756,9 @@ An APB reset (``presetn``) aborts the transfer in progress, clears the
 handshake on both sides, clears the configuration registers to their reset
 values (every path and cell disabled) and clears the path-word valid flops.
 It sets the written flag of every cell, so each cell takes the cleared
-configuration at its next boundary. The core pipeline
+configuration at its next boundary. A cell whose move waits for its slot
+keeps its x state and code numbers until the move has copied them (see
+*Generation slots*). The core pipeline
 keeps running, and ``INPUT_WAIT`` keeps its value and its count. A memory
 self-test runs on, and its registers keep their values.
 

@@ -325,6 +325,31 @@ and ``retime_repeat`` pass the testbench on release 1.11, and
        chips later and must keep their own codes. Written for survivor 106
        of release 1.12's recorded run, the walk's copy made at such a move,
        which fails it at record 66 (user 225 symbol 125)
+   * - ``+test=wait_gate``
+     - 12 aligned cells at timing 178 with all paths at d = 510 and 511.
+       Cell 6 takes timing 179 at chip 689 (x = 255), so its window of chip
+       690 is ready at chip 945, behind the 88 passes of chip 944. Every
+       other cell takes timing 180 at chip 945 (x = 254), which sets the
+       pass gate, and cell 6 at chip 946. An unchanged ``CELL_CODES[6]``
+       written between cell 6's two boundaries moves it at chip 947 into the
+       slot of its window of chip 690, so the move waits for passes that
+       are ready at the gate's chip. The repeated symbol asks 192 passes
+       within two chips
+   * - ``+test=wait_gate_few``
+     - ``wait_gate`` with cells 6 to 11 alone taking the new timing, so the
+       work of the moves at chip 945 still waits when cell 6 moves at chip
+       947, and the repeated symbol asks 48 passes
+   * - ``+test=wait_reset``
+     - cells 0 to 9 at timing 229 with paths at d = 200 and 201, cell 10 at
+       74 with d = 510 and 511 and cell 11 at 79 with d = 500 and 501, so all
+       96 passes are ready together, cell 11's last. ``FILTER`` stays 0.
+       Cell 11 takes timing 85 at chip 1102 (x = 250) and an unchanged
+       ``CELL_XSTATE[11]`` moves it back at chip 1108 into the slot of its
+       window opened at chip 846. An APB reset six chips later falls in the
+       wait. ``CELL_XSTATE[11]`` and ``CELL_CODES[11]`` must read 0, every
+       cleared register is written again with the same values, cell 11's
+       after its copy, and the window of chip 1108 must give the records of
+       the words that it took
 
 Release 1.10 runs the cut passes, so the three storm runs fail there at the
 first record of a cut symbol (user 8 symbol 148 in ``strobe_storm`` and
@@ -369,6 +394,20 @@ last chip would have been accepted without the refusals before it. In
 at chip 683 leave 691 chips after their symbol's end at chip 483 (692 at
 five channels), the next symbol 648, and the symbols after the hold 646 and
 640 (647 and 641).
+
+On release 1.12 ``wait_gate`` and ``wait_gate_few`` hang at both channel
+counts: the gate of chip 945 is never released, cell 6 needs a fifth window
+at chip 1459, and beat 1465 is not accepted for 20,000 cycles.
+``wait_reset`` fails at user 223 symbol 3 with ``0x6f81900780000000`` for
+``0x6f81f0471000e620`` (user 443 with ``0xdd81900f30000000`` for
+``0xdd81903450001fa0`` at five channels), a record of the cleared words. On
+the mended RTL all three pass with exact records in order and no beat
+refused beyond the walk's short hold at chip 947. ``record_latency_chips`` is
+692 in ``wait_gate`` (693 at five channels), 580 in ``wait_gate_few`` (580)
+and 537 in ``wait_reset``, which the bench prints for no run with a reset and
+``check-latency`` takes from the latency monitor. ``wait_gate`` is over the
+640-chip limit by the despreader's rate, a listed miss (:doc:`open_items`,
+*Record latency after timing changes at every cell*).
 
 Cases of the scheduler mend
 ---------------------------

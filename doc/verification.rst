@@ -157,7 +157,11 @@ Runs
      - cell 4 alone, with new code numbers, path 1 moved and path 3 switched
        off at one boundary, and a new x state alone three symbols later,
        every record of its users checked (see *Survivors of release 1.8*,
-       mutant 91)
+       mutant 91). Since release 1.13 cell 7 then joins with eight paths at
+       d = 510 and 511, takes ten chips more at chip 2859 (x = 246) and new
+       code numbers five chips later, so its move back at chip 2869 waits
+       for the slot of its window opened at chip 2603, whose last passes
+       must keep the old codes (see *Survivors of release 1.13*)
    * - ``+test=reset_core`` (random start)
      - core reset alone in each cycle of an APB write and read (R2)
    * - ``+test=reset_apb`` (random start)

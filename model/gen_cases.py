@@ -1988,7 +1988,7 @@ def case_mbist_traffic():
 
 
 def case_cell4_change():
-    case = Case("cell4_change", 3636, 256 + symbols(8))
+    case = Case("cell4_change", 3636, 256 + symbols(12))
     cell = 4
     timing = 300
     delays = [30, 90, 200, 350]
@@ -2015,15 +2015,57 @@ def case_cell4_change():
     chip = case.clear_chip(rescramble - 128)
     case.write(chip, fm.cell_xstate_address(cell), rescrambled.xstate)
     case.add_cell(cell, rescrambled, from_beat=rescramble - 255)
+
+    # cell 7 joins at the boundary at chip 2347 with eight paths at d = 510 and 511, so its window opened at chip
+    # 2603 readies eight passes at chip 2858. ten chips more at chip 2859 (x = 246) and new code numbers written
+    # five chips later move it back at chip 2869 into the slot of that window, whose last passes have not started,
+    # so the move waits for its slot: those passes keep their codes and the window of chip 2869 takes the new ones
+    mover = 7
+    joined, held, retimed = boundaries[7], boundaries[8], boundaries[9]
+    plan = case.new_cell(timing, [510, 511] * 4)
+    case.add_cell(mover, plan, from_beat=joined - 255)
+    case.enable_users([mover])
+    chip = case.clear_chip(joined - 128)
+    case.write_cell(chip, mover, plan)
+    case.write_paths(chip, mover, plan)
+    case.write_users(chip, range(mover * fm.NUM_CODES * 10, (mover + 1) * fm.NUM_CODES * 10))
+    moved = CellPlan(timing + 10, plan.xstate, plan.codes, plan.delays, plan.gains, plan.bits)
+    case.write(case.clear_chip(retimed - 128), fm.cell_timing_address(mover), moved.timing)
+    case.add_cell(mover, moved, from_beat=retimed - 255 + 10)
+    used = {code for plans in case.signal.values() for _, plan in plans for code in plan.codes}
+    fresh = [code for code in range(1, 256) if code not in used][:fm.NUM_CODES]
+    recoded_back = CellPlan(moved.timing, moved.xstate, fresh, moved.delays, moved.gains, moved.bits)
+    case.write(retimed + 5, fm.cell_codes_address(mover), recoded_back.codes_word())
+    case.add_cell(mover, recoded_back, from_beat=retimed + 10)
     case.final_reads(users=users((cell, 0, 0), (cell, -1, 9)), paths=(8 * cell + 1, 8 * cell + 3))
 
     def check(case, model):
         for first, last, paths in ((recode, rescramble, {0, 1, 2}), (rescramble, case.chips, {0, 1, 2})):
             taken = {p for beat, c, p, _, _ in model.pass_log if c == cell and first <= beat < last}
             require(taken == paths, f"cell4_change: cell {cell} paths {sorted(taken)} from beat {first}")
-            records = [r for r in model.records if first <= r.ready_beat < last]
+            records = [r for r in model.records if first <= r.ready_beat < last and r.user // (fm.NUM_CODES * 10) == cell]
             require(len(records) >= 6 and not any(r.uncertain for r in records),
                     f"cell4_change: {len(records)} records from beat {first}")
+
+        positions = case.frame_positions()
+        require((positions[retimed] - moved.timing - 255) % fm.SYMBOL_CHIPS == 246
+                and boundary_beats(case, moved.timing, first=retimed + 1)[0] == retimed + 10,
+                "cell4_change: boundaries of the move back")
+        slots = SlotModel()
+        slots.run(case.built_beats, case.strobes, case.controls)
+        windows = {beat: (slot, moved) for beat, c, slot, moved in slots.windows if c == mover}
+        require(windows[retimed][1] and windows[retimed + 10] == (windows[held][0], True)
+                and not windows[held][1], f"cell4_change: cell {mover} windows {windows}")
+
+        # some passes of the window opened at chip 2603 start after the move back
+        arrivals = offer_cycles(case)
+        takes = pass_takes(arrivals, model)
+        last = max(takes[held + 255, mover, p][0] for p in range(fm.NUM_PATHS))
+        margin = (last - arrivals[retimed + 10]) / fm.BEAT_CYCLES_MIN
+        require(margin >= 3, f"cell4_change: last pass of chip {held + 255} taken {margin:.1f} chips after the move")
+        records = [r for r in model.records if r.ready_beat in (held + 255, retimed + 10 + 255)]
+        require(len(records) == 2 * fm.NUM_CODES and not any(r.uncertain for r in model.records),
+                f"cell4_change: {len(records)} records of cell {mover}'s windows around the move back")
     case.checks.append(check)
     return case
 

@@ -418,6 +418,14 @@ run fails.
        ``retime_return``, ``retime_repeat`` and ``retime_recode`` measure 329,
        344, 330, 605, 636 and 593 chips at ``fdpch`` (329, 347, 333, 606, 636
        and 594 at ``fdpch480``), no refused cycle
+   * - commit ``2f86917``, ``wait_reset`` without the latency monitor
+     - fails: ``LATENCY: wait_reset figures missing or unparsed``
+   * - release 1.13, ``make check-latency`` at both levels in the release
+       run (run record 21)
+     - passes. The six runs above keep their figures, ``wait_gate_few`` and
+       ``wait_reset`` measure 580 and 537 chips at both levels, and
+       ``wait_gate`` 693 chips in time at ``fdpch`` and 694 at ``fdpch480``
+       (692 and 693 plus 10 refused cycles), printed as a listed miss
 
 Four channels
 -------------

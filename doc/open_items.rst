@@ -1,41 +1,45 @@
-Release 1.12 mends two defects of release 1.11 that were shown at the ports
-(:doc:`design_review`, *Release 1.12*): a move back into a slot still in use
-held the input while the passes ahead drained, and a timing change at every
-cell queued 192 passes behind a 245-chip hold and the reload jumps of the
-first passes, so that records left more than 640 chips after their symbol
-in time. Both levels were laid out again on the Ls that the sizing rule
-gives for the smaller netlist (run record 20). Its release run on a clean checkout of
-``b0c2bf0`` signed off both levels with every check of the sign-off, every
-planted fault and every project check, and CI passed on a clean checkout of
-the same commit. Its recorded run on a clean checkout of ``e2b3852`` ended
-``SIGNOFF FAIL`` at both levels on one planted fault alone, whose build still
-named the last spare group of the old layouts (run record 20).
-``signoff/pending`` is empty.
+Release 1.13 mends two defects of release 1.12's move that waits for its
+slot, shown at the ports (:doc:`design_review`, *Release 1.13*): under the
+pass gate of earlier moves it stopped the block for good, and an APB reset in
+the wait gave its window records of neither configuration. Both levels were
+laid out again on release 1.12's outlines (run record 21). Its release run on
+a clean checkout of ``fa26ace`` signed off both levels with every check of
+the sign-off, every planted fault and every project check, and CI passed on
+a clean checkout of the same commit. Its recorded run on a clean checkout of
+``1060d7f`` ended ``SIGNOFF FAIL`` at ``fdpch`` on the control mutants alone
+(run record 21). ``signoff/pending`` holds the project's own two misses
+below.
 
 The items below are margins, limits of the checks and known behaviour.
-None of them is a failed check.
+Two are listed misses: the main bench time of the release run (*Main bench time*), and one run that misses a requirement:
+``wait_gate``, whose records leave up to 694 chips after their symbol in time at
+the despreader's rate (*Record latency after timing changes at every cell*).
 
 Main bench time
 ---------------
 
 The sign-off asks the main bench to finish all its runs in under 40 s. The
-recorded run of release 1.11 measured 34.8 s at ``fdpch`` and 34.9 s at
-``fdpch480``, with both levels signed off side by side. The figure is the
-runs' CPU time added up and follows the machine's load: release 1.10's
-recorded run read 38.8 s and 42.4 s and its release run 37.2 s and 39.7 s
-(run records 18 and 19).
+release run of release 1.13 measured 52.1 s at ``fdpch`` and 50.4 s at
+``fdpch480``, with both levels signed off side by side and CI running on the
+same machine. The figure is the runs' CPU time added up and follows the
+machine: release 1.12's bench, which read 32.5 s and 32.3 s in its release
+run, read 46 s and 42 s here side by side, and the same runs of release 1.13
+alone 55 s and 54 s, each run varying by up to half between repeats. The one
+change of the main runs, the longer ``cell4_change``, adds about 1.3 s at
+``fdpch`` (run record 21). The target is missed in this run and stays
+listed.
 
 Power at 138.24 MHz
 -------------------
 
-At 138.24 MHz ``fdpch480`` draws 31.60 mW by the project's estimate, 3.17 mW
+At 138.24 MHz ``fdpch480`` draws 32.15 mW by the project's estimate, 3.28 mW
 more than at 115.2 MHz, against the plan's 1.5 to 2.5 mW. The plan counted
 the clock trees alone, about 6 mW, while the nets that toggle at the clock's
 rate carry about 16.5 mW with the clock pins of every ungated flop and of the
 macros. The estimate scales those nets of the sign-off's 115.2 MHz run by
 8.68/7.23 and keeps every other net's rate. No run at 7.23 ns was simulated
 for power, and the grade has no power goal (:doc:`integration`, *Power
-budget*, run records 17 to 20).
+budget*, run records 17 to 21).
 
 36-cycle check
 --------------
@@ -54,16 +58,16 @@ from their estimate (:doc:`verification`, *Faster grade*).
 Footprints of release 1.12
 --------------------------
 
-Both products take new outlines in release 1.12, the Ls that the sizing
+Release 1.13 keeps them. Both products took new outlines in release 1.12, the Ls that the sizing
 rule gives at 51.5% for the netlist without the code generator's per-cell
 store: ``fdpch`` 2,421.12 by 1,614.06 um (421 rows) and ``fdpch480`` its L of
 releases 1.6 and 1.7, 2,518.08 by 1,678.32 um (438 rows). On their release
 1.11 outlines the layouts routed at 50.4% and 50.2%, under the utilization
 window's 50.5% (run record 20). The chip's next full-mask set therefore
 takes a new ``fdpch`` abstract again, after release 1.8's, and
-``make check-footprint`` now holds release 1.12's. Routed, ``fdpch`` reaches
-51.77% and ``fdpch480`` 51.54%, each with more than 7,000 um2 on either side
-of the window.
+``make check-footprint`` now holds release 1.12's. Routed, release 1.13's
+``fdpch`` reaches 51.66% and ``fdpch480`` 51.60%, each with more than 6,000
+um2 on either side of the window (run record 21).
 
 Record latency after timing changes at every cell
 --------------------------------------------------

@@ -2120,6 +2120,45 @@ change what the block does and have no main run that shows them.
    * - ``fdpch480`` 1, 15 and 93
      - 1, 15 and 93 of the scheduler mend above
 
+Survivors of release 1.13
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run of commit ``fa26ace`` (run record 21) drew its mutants from
+the RTL of release 1.13 and judged them on the 12 main runs alone. It caught
+29 of 30 and 14 of 20 at ``fdpch`` and 27 of 30 and 15 of 20 at ``fdpch480``, each at or
+above its bar. The survivors below were worked through the RTL; those marked
+open change what the block does and have no main run that shows them. The
+first bench of the mended RTL caught 13 of 20 control mutants at ``fdpch``,
+so ``cell4_change`` gained a move of cell 7 that waits for its slot, which
+catches 106.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reason
+   * - ``fdpch`` 26, 90, 93 to 95 and 100
+     - the changes of 26, 90, 94 to 96 and 100 of release 1.12 above, with
+       the same reasons
+   * - ``fdpch`` 98: ``other_slot_live`` stuck at 0 where the waiting flag is
+       set
+     - open. The move copies nothing and its work writes the list at once.
+       A copy of the RTL with the flag never set at any cell fails
+       ``cell4_change`` at record 30, but the sign-off's mutant survives
+       every run of both benches, and which cell it changes was not traced
+   * - ``fdpch480`` 21: ``CELL_CODES[4]`` never reset
+     - open. No run reads ``CELL_CODES[4]`` after an APB reset that follows
+       a write of it (``wait_reset`` reads cell 11's)
+   * - ``fdpch480`` 90: ``open_window`` stuck at 0 in one close gate
+     - open, as 90 of release 1.12 above
+   * - ``fdpch480`` 94: ``~load_cancel`` stuck at 0 in ``late_copy``
+     - equivalent by reasoning, as 94 of release 1.12 above
+   * - ``fdpch480`` 1, 15 and 93
+     - 1, 15 and 93 of the scheduler mend above
+   * - ``fdpch480`` 97 and 99
+     - open, as in release 1.12
+
 Known weaknesses
 ----------------
 

@@ -112,3 +112,7 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,no
 20_recorded,e2b3852,recorded run from a clean checkout: SIGNOFF FAIL on the planted fault spare_last_group_missing alone at both levels,0.799 / 0.814 (func_fast; func 1.684),0,0.116 (fast) / 0.092 (shift),0,0,947659 / 1072532,make signoff --record; 29 checks passed at each level; every project check passed
 20_release_1_12_ci,b0c2bf0,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run; both levels; about 28 min
 20_release_1_12,b0c2bf0,released (SIGNOFF PASS with --release) from a clean checkout,0.799 / 0.814 (func_fast; func 1.684),0,0.116 (fast) / 0.092 (shift),0,0,947659 / 1072532,make signoff --release; 31 checks and 45 faults and record 18 of 18 (fdpch); 31 checks and 46 faults and record 20 of 20 (fdpch480); own checks of both passed; about 60 min
+21_layout_working_tree,2f86917,routed,0.673 / 0.658 (flow's final report; func_fast at fdpch480),0,0.091 / 0.085 (fast),0,0,944270 / 1074511,layouts of both levels in the working tree on release 1.12's outlines: 51.7% and 51.6%
+21_recorded,1060d7f,recorded run from a clean checkout: SIGNOFF FAIL at fdpch on the control mutants alone (13 of 20); SIGNOFF PASS at fdpch480,0.896 / 0.635 (func_fast; func 1.505),0,0.097 (fast) / 0.097 (shift),0,0,944270 / 1074510,make signoff --record; 29 checks passed at fdpch and 30 at fdpch480; every project check passed
+21_release_1_13_ci,fa26ace,CI passed from a clean checkout with an empty HOME,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run; both levels; run beside the release run
+21_release_1_13,fa26ace,released (SIGNOFF PASS with --release) from a clean checkout,0.896 / 0.635 (func_fast; func 1.505),0,0.097 (fast) / 0.097 (shift),0,0,944270 / 1074510,make signoff --release; 31 checks and 45 faults and record 18 of 18 (fdpch); 31 checks and 46 faults and record 20 of 20 (fdpch480); own checks of both passed; main bench 52.1 s and 50.4 s over the 40 s target
